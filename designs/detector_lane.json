@@ -43,6 +43,7 @@
       "rtl/top/activity_control.sv",
       "rtl/top/apb_registers.sv",
       "rtl/top/beat_fifo.sv",
+      "rtl/top/channel_bus.sv",
       "rtl/top/core_control.sv",
       "rtl/top/core_reset.sv",
       "rtl/top/dispatch_spine.sv",

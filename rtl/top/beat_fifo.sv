@@ -1,4 +1,4 @@
-// Eight-beat buffer of soft-bit beats returned by one lane.
+// Eight-beat buffer of the soft-bit beats returned by one lane.
 module beat_fifo (
   input  logic        clk,
   input  logic        clk_packet,
@@ -10,22 +10,26 @@ module beat_fifo (
   output logic [60:0] head_beat
 );
 
-  logic [60:0] beats [8];
-  logic [2:0]  write_index;
-  logic [2:0]  read_index;
-  logic [3:0]  count;
+  localparam int DEPTH = 8;
+
+  // POINTERS
+  // Both pointers are one-hot, so the head is an AND-OR of the entries with no decoder
+  // in front of it.
+  logic [DEPTH-1:0] write_select;
+  logic [DEPTH-1:0] read_select;
+  logic [3:0]       count;
 
   always_ff @(posedge clk) begin
     if (!reset_core_n) begin
-      write_index <= 3'd0;
-      read_index  <= 3'd0;
-      count       <= 4'd0;
+      write_select <= DEPTH'(1);
+      read_select  <= DEPTH'(1);
+      count        <= 4'd0;
     end else begin
       if (write) begin
-        write_index <= write_index + 3'd1;
+        write_select <= {write_select[DEPTH-2:0], write_select[DEPTH-1]};
       end
       if (read) begin
-        read_index <= read_index + 3'd1;
+        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
       end
       if (write != read) begin
         if (write) begin
@@ -37,13 +41,24 @@ module beat_fifo (
     end
   end
 
-  always_ff @(posedge clk_packet) begin
-    if (write) begin
-      beats[write_index] <= write_beat;
+  assign head_valid = (count != 4'd0);
+
+  // STORE
+  logic [DEPTH-1:0][60:0] beats;
+
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    always_ff @(posedge clk_packet) begin
+      if (write && write_select[entry]) begin
+        beats[entry] <= write_beat;
+      end
     end
   end
 
-  assign head_valid = (count != 4'd0);
-  assign head_beat  = beats[read_index];
+  always_comb begin
+    head_beat = '0;
+    for (int entry = 0; entry < DEPTH; entry++) begin
+      head_beat = head_beat | ({61{read_select[entry]}} & beats[entry]);
+    end
+  end
 
 endmodule

@@ -82,31 +82,59 @@ module symbol_buffer (
   assign rx_finished_tag = rx_slot;
 
   // ERROR COUNTERS
+  // The counters take their events from a register, so the port register at the west pin
+  // drives one flip-flop here instead of two saturating adders.
+  logic index_error_seen;
+  logic eop_error_seen;
+
+  always_ff @(posedge clk) begin
+    if (!reset_core_n) begin
+      index_error_seen <= 1'b0;
+      eop_error_seen   <= 1'b0;
+    end else begin
+      index_error_seen <= accepted && index_error;
+      eop_error_seen   <= accepted && packet_end && (eop_wrong || !eop_flag);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_core_n) begin
       index_errors <= 16'd0;
       eop_errors   <= 16'd0;
-    end else if (accepted) begin
-      if (index_error && (index_errors != 16'hFFFF)) begin
+    end else begin
+      if (index_error_seen && (index_errors != 16'hFFFF)) begin
         index_errors <= index_errors + 16'd1;
       end
-      if (packet_end && (eop_wrong || !eop_flag) && (eop_errors != 16'hFFFF)) begin
+      if (eop_error_seen && (eop_errors != 16'hFFFF)) begin
         eop_errors <= eop_errors + 16'd1;
       end
     end
   end
 
   // OCCUPANCY
+  // Words written and freed are counted one cycle late, from registered events. Both come
+  // in read cycles only, and the count is used only in read cycles, so it is always up to
+  // date where it is used.
+  logic        sram_write;   // also the write count's event, one cycle after the beat
   logic [12:0] word_count;
+  logic        word_freed_seen;
   logic        next_slot;
   logic        pending;
   logic        room;
 
   always_ff @(posedge clk) begin
     if (!reset_core_n) begin
+      word_freed_seen <= 1'b0;
+    end else begin
+      word_freed_seen <= word_freed;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_core_n) begin
       word_count <= 13'd0;
-    end else if (accepted != word_freed) begin
-      if (accepted) begin
+    end else if (sram_write != word_freed_seen) begin
+      if (sram_write) begin
         word_count <= word_count + 13'd1;
       end else begin
         word_count <= word_count - 13'd1;
@@ -144,7 +172,6 @@ module symbol_buffer (
   // write data are common to both banks, so their hold buffers sit before the split.
   logic [10:0]  sram_address;
   logic [1:0]   sram_enable;
-  logic         sram_write;
   logic [116:0] sram_wdata;
 
   always_ff @(posedge clk) begin
