@@ -6,6 +6,7 @@ module dispatcher (
   // symbol buffer
   input  logic         phase,
   input  logic [12:0]  write_pointer,
+  input  logic         writing,
   output logic         read_issue,
   output logic [11:0]  read_address,
   input  logic [116:0] read_data,
@@ -82,7 +83,7 @@ module dispatcher (
   logic        head_ready;
   logic        reject;
 
-  assign read_issue   = !phase && (read_pointer != write_pointer) && (!blocked || head_ready);
+  assign read_issue   = !phase && (writing || (read_pointer != write_pointer)) && (!blocked || head_ready);
   assign read_address = read_pointer[11:0];
 
   always_ff @(posedge clk) begin

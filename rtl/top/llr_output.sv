@@ -28,9 +28,13 @@ module llr_output (
   logic [63:0] spare_data;
   logic        spare_tag;
   logic        output_load;
+  logic [63:0] next_data;
+  logic        next_tag;
 
   assign beat_ready  = !spare_valid;
   assign output_load = !llr_valid || llr_ready;
+  assign next_data   = spare_valid ? spare_data : beat;
+  assign next_tag    = spare_valid ? spare_tag : beat_tag;
 
   always_ff @(posedge clk) begin
     if (!reset_core_n) begin
@@ -44,12 +48,15 @@ module llr_output (
     end
   end
 
+  // The data registers load on every free cycle, valid or not, so that llr_ready selects
+  // between two ready values at each port register and nothing else. A free spare entry
+  // takes every beat, whether or not the port register takes it too.
   always_ff @(posedge clk_packet) begin
-    if (output_load && (spare_valid || beat_valid)) begin
-      llr_data   <= spare_valid ? spare_data : beat;
-      output_tag <= spare_valid ? spare_tag : beat_tag;
+    if (output_load) begin
+      llr_data   <= next_data;
+      output_tag <= next_tag;
     end
-    if (!spare_valid && beat_valid && !output_load) begin
+    if (!spare_valid) begin
       spare_data <= beat;
       spare_tag  <= beat_tag;
     end

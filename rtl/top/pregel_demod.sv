@@ -288,6 +288,7 @@ module pregel_demod (
   // SYMBOL BUFFER
   logic         phase;
   logic [12:0]  write_pointer;
+  logic         writing;
   logic         read_issue;
   logic [11:0]  read_address;
   logic         word_freed;
@@ -312,6 +313,7 @@ module pregel_demod (
     .eop_errors        (eop_errors),
     .phase             (phase),
     .write_pointer     (write_pointer),
+    .writing           (writing),
     .read_issue        (read_issue),
     .read_address      (read_address),
     .word_freed        (word_freed),
@@ -333,6 +335,7 @@ module pregel_demod (
     .reset_core_n          (reset_core_n),
     .phase                 (phase),
     .write_pointer         (write_pointer),
+    .writing               (writing),
     .read_issue            (read_issue),
     .read_address          (read_address),
     .read_data             (read_data),

@@ -24,11 +24,18 @@ module symbol_buffer (
   // dispatcher
   output logic             phase,          // high in read cycles
   output logic [12:0]      write_pointer,
+  output logic             writing,        // a word is written in this cycle, not yet in write_pointer
   input  logic             read_issue,     // in write cycles, for the read cycle that follows
   input  logic [11:0]      read_address,
   input  logic             word_freed,
   output logic [116:0]     read_data
 );
+
+  // MACRO INPUTS
+  logic [10:0]  sram_address;
+  logic [1:0]   sram_enable;
+  logic         sram_write;   // also the counters' write event, one cycle after the beat
+  logic [116:0] sram_wdata;
 
   // PORT REGISTERS
   logic         rx_valid_q;
@@ -82,18 +89,16 @@ module symbol_buffer (
   assign rx_finished_tag = rx_slot;
 
   // ERROR COUNTERS
-  // The counters take their events from a register, so the port register at the west pin
-  // drives one flip-flop here instead of two saturating adders.
-  logic index_error_seen;
+  // Events are counted one cycle after the beat, from registers, so that the port register
+  // at the west pin drives no adder. The index check reaches the counter through the macro
+  // write data, which holds it anyway.
   logic eop_error_seen;
 
   always_ff @(posedge clk) begin
     if (!reset_core_n) begin
-      index_error_seen <= 1'b0;
-      eop_error_seen   <= 1'b0;
+      eop_error_seen <= 1'b0;
     end else begin
-      index_error_seen <= accepted && index_error;
-      eop_error_seen   <= accepted && packet_end && (eop_wrong || !eop_flag);
+      eop_error_seen <= accepted && packet_end && (eop_wrong || !eop_flag);
     end
   end
 
@@ -102,7 +107,7 @@ module symbol_buffer (
       index_errors <= 16'd0;
       eop_errors   <= 16'd0;
     end else begin
-      if (index_error_seen && (index_errors != 16'hFFFF)) begin
+      if (sram_write && sram_wdata[109] && (index_errors != 16'hFFFF)) begin
         index_errors <= index_errors + 16'd1;
       end
       if (eop_error_seen && (eop_errors != 16'hFFFF)) begin
@@ -113,9 +118,8 @@ module symbol_buffer (
 
   // OCCUPANCY
   // Words written and freed are counted one cycle late, from registered events. Both come
-  // in read cycles only, and the count is used only in read cycles, so it is always up to
-  // date where it is used.
-  logic        sram_write;   // also the write count's event, one cycle after the beat
+  // in read cycles only, and the count is used only in read cycles, so it is up to date
+  // wherever it is used.
   logic [12:0] word_count;
   logic        word_freed_seen;
   logic        next_slot;
@@ -170,10 +174,8 @@ module symbol_buffer (
   // MACRO CONTROL
   // Address, enables and write data are registered for the cycle that follows. Address and
   // write data are common to both banks, so their hold buffers sit before the split.
-  logic [10:0]  sram_address;
-  logic [1:0]   sram_enable;
-  logic [116:0] sram_wdata;
-
+  // The write pointer also steps one cycle after the beat. A read issued in that cycle sees
+  // the word through sram_write.
   always_ff @(posedge clk) begin
     if (!reset_core_n) begin
       sram_enable   <= 2'd0;
@@ -183,14 +185,16 @@ module symbol_buffer (
       sram_enable <= {accepted && write_pointer[11], accepted && !write_pointer[11]};
       sram_write  <= accepted;
       if (accepted) begin
-        sram_address  <= write_pointer[10:0];
-        write_pointer <= write_pointer + 13'd1;
+        sram_address <= write_pointer[10:0];
       end
     end else begin
       sram_enable <= {read_issue && read_address[11], read_issue && !read_address[11]};
       sram_write  <= 1'b0;
       if (read_issue) begin
         sram_address <= read_address[10:0];
+      end
+      if (sram_write) begin
+        write_pointer <= write_pointer + 13'd1;
       end
     end
   end
@@ -199,6 +203,8 @@ module symbol_buffer (
   always_ff @(posedge clk_packet) begin
     sram_wdata <= {7'd0, index_error, rx_slot, packet_end, rx_data_q[106:0]};
   end
+
+  assign writing = sram_write;
 
   // MACROS
   logic [116:0] bank0_rdata;
