@@ -63,12 +63,10 @@ module llr_output (
   end
 
   // PACKET END
+  // No reset: llr_valid is reset, so a pulse left over at the first reset edge falls at the
+  // next one, while every register that counts it is still in reset.
   always_ff @(posedge clk) begin
-    if (!reset_core_n) begin
-      llr_finished <= 1'b0;
-    end else begin
-      llr_finished <= llr_valid && llr_data[63] && llr_ready;
-    end
+    llr_finished <= llr_valid && llr_data[63] && llr_ready;
   end
 
   always_ff @(posedge clk) begin

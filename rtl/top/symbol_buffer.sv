@@ -64,8 +64,14 @@ module symbol_buffer (
   assign index       = rx_data_q[106:96];
   assign eop_flag    = rx_data_q[107];
   assign index_error = (index > slot_tones_last[rx_slot]);
-  assign tone_end    = (tone == slot_tones_last[rx_slot]);
-  assign packet_end  = tone_end && (symbol == slot_symbols_last[rx_slot]);
+
+  // The end marks are compared a cycle ahead, so that rx_ready sees them from registers.
+  // Beats are taken at least two cycles apart, and a slot's first beat comes at least three
+  // cycles after its push, so the marks are up to date whenever a beat is taken.
+  always_ff @(posedge clk) begin
+    tone_end   <= (tone == slot_tones_last[rx_slot]);
+    packet_end <= (tone == slot_tones_last[rx_slot]) && (symbol == slot_symbols_last[rx_slot]);
+  end
 
   always_ff @(posedge clk) begin
     if (!reset_core_n) begin
@@ -122,9 +128,9 @@ module symbol_buffer (
   // wherever it is used.
   logic [12:0] word_count;
   logic        word_freed_seen;
-  logic        next_slot;
-  logic        pending;
-  logic        room;
+  logic        after_slot;
+  logic        ready_kept;
+  logic        ready_taken;
 
   always_ff @(posedge clk) begin
     if (!reset_core_n) begin
@@ -146,9 +152,11 @@ module symbol_buffer (
     end
   end
 
-  assign next_slot = (accepted && packet_end) ? !rx_slot : rx_slot;
-  assign pending   = slot_valid[next_slot] && !rx_done[next_slot];
-  assign room      = !word_count[12] && !(accepted && (word_count[11:0] == 12'hFFF));
+  // Ready is prepared from registers for both outcomes of the beat in the port register,
+  // so that the beat selects at the pin and does not travel to the slot logic and back.
+  assign after_slot  = packet_end ? !rx_slot : rx_slot;
+  assign ready_kept  = slot_valid[rx_slot] && !rx_done[rx_slot] && !word_count[12];
+  assign ready_taken = slot_valid[after_slot] && !rx_done[after_slot] && !word_count[12] && (word_count[11:0] != 12'hFFF);
 
   // READY
   // Ready is decided in read cycles for the write cycle that follows, so a beat taken in a
@@ -166,7 +174,7 @@ module symbol_buffer (
       rx_ready   <= 1'b0;
       ready_prev <= 1'b0;
     end else begin
-      rx_ready   <= phase && core_ready && pending && room;
+      rx_ready   <= phase && core_ready && (accepted ? ready_taken : ready_kept);
       ready_prev <= rx_ready;
     end
   end
