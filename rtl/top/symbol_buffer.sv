@@ -50,6 +50,18 @@ module symbol_buffer (
 
   assign accepted = rx_valid_q && ready_prev;
 
+  // A second copy of rx_valid, on the ungated clock so that synthesis keeps it apart, feeds
+  // only rx_ready. The ready's select then stays beside the west pin instead of sharing the
+  // accepted term that the buffer's control uses 150 um away.
+  logic rx_valid_ready;
+  logic accepted_ready;
+
+  always_ff @(posedge clk) begin
+    rx_valid_ready <= rx_valid;
+  end
+
+  assign accepted_ready = rx_valid_ready && ready_prev;
+
   // PACKET COUNT
   logic        rx_slot;
   logic [10:0] tone;
@@ -174,7 +186,7 @@ module symbol_buffer (
       rx_ready   <= 1'b0;
       ready_prev <= 1'b0;
     end else begin
-      rx_ready   <= phase && core_ready && (accepted ? ready_taken : ready_kept);
+      rx_ready   <= phase && core_ready && (accepted_ready ? ready_taken : ready_kept);
       ready_prev <= rx_ready;
     end
   end
