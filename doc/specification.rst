@@ -275,7 +275,7 @@ cycle stage               place
 1     SRAM access         the buffer macros (218 ps typical access)
 2     read register       beside the buffer
 3     spine register      on the spine, level with the lane
-4     channel register    in the channel beside the lane's pin edge
+4     channel register    on the spine, one copy for the four lanes
 5     lane input register inside the lane, within 15 um of its pin
 ===== =================== ==================================================
 

@@ -7,27 +7,30 @@ dispatcher, the order queue and merger, the APB registers, the core reset
 pipeline, the activity controller and the clock taps. Its RTL is in
 ``rtl/top``, one module per file.
 
-================== ===================== ==================================================
-instance           module                contents
-================== ===================== ==================================================
-``u_apb``          ``apb_registers``     APB port registers, register file, requester side
-                                         of both handshakes (``pclk``)
-``u_core_control`` ``core_control``      descriptor slots, responder side of both
-                                         handshakes
-``u_estimate``     ``estimate_input``    ``hest_`` port, tone framing, QR credit, owner of
-                                         the factor memories
-``u_buffer``       ``symbol_buffer``     ``rx_`` port, packet count, six macros, read
-                                         register
-``u_dispatch``     ``dispatcher``        read issue, dispatch decision, lane credits and
-                                         acknowledge counters
-``u_disp_spine``   ``dispatch_spine``    spine register of the vector bus
-``u_channel_lane*`` ``lane_channel``     channel registers beside each lane
-``u_order_queue``  ``order_queue``       64 entries and a registered head
-``u_merger``       ``merger``            four eight-beat buffers (``beat_fifo``), merge
-``u_llr_output``   ``llr_output``        two-entry output stage, packet end, ``PACKETS``
-``u_core_reset``   ``core_reset``        ``rst_n`` synchronizer, reset pipeline, ready point
-``u_activity``     ``activity_control``  tap and group-gate enables
-================== ===================== ==================================================
+===================== ===================== ==================================================
+instance              module                contents
+===================== ===================== ==================================================
+``u_apb``             ``apb_registers``     APB port registers, register file, requester side
+                                            of both handshakes (``pclk``)
+``u_core_control``    ``core_control``      descriptor slots, responder side of both
+                                            handshakes
+``u_estimate``        ``estimate_input``    ``hest_`` port, tone framing, QR credit, owner of
+                                            the factor memories
+``u_buffer``          ``symbol_buffer``     ``rx_`` port, packet count, six macros, read
+                                            register
+``u_dispatch``        ``dispatcher``        read issue, dispatch decision, lane credits and
+                                            acknowledge counters
+``u_disp_spine``      ``dispatch_spine``    spine register of the vector bus
+``u_channel_bus``     ``channel_bus``       channel registers of the vector and factor
+                                            fields, one copy for the four lanes
+``u_channel_lane*``   ``lane_channel``      each lane's valids, credit pulses and returned
+                                            beats
+``u_order_queue``     ``order_queue``       64 entries and a registered head
+``u_merger``          ``merger``            four eight-beat buffers (``beat_fifo``), merge
+``u_llr_output``      ``llr_output``        two-entry output stage, packet end, ``PACKETS``
+``u_core_reset``      ``core_reset``        ``rst_n`` synchronizer, reset pipeline, ready point
+``u_activity``        ``activity_control``  tap and group-gate enables
+===================== ===================== ==================================================
 
 Only control state is reset. Data registers load without a reset and are
 qualified by a valid, so their contents after reset are unknown and never
@@ -60,15 +63,21 @@ no tone is left in the QR engine and every lane has acknowledged every tone it
 was sent. The packet that starts becomes the owner, and the dispatcher's
 acknowledge counters are cleared.
 
-Factor beats go from ``fq_`` straight into the channel register of lane
-``fq_tone mod 4``, with ``fac_addr = fq_tone div 4``, and reach the lane's
-input register one edge later.
+Factor beats go from ``fq_`` into the channel registers, with ``fac_addr =
+fq_tone div 4``, and only the valid of lane ``fq_tone mod 4`` is set. They
+reach the lane's input register one edge later.
 
-Each lane's channel register passes only that lane's beats and holds 0
-otherwise, for vectors as well as factors. Four copies that followed the
-common bus in every cycle would be equal, and synthesis merges equal registers
-(it does so even with a ``keep`` attribute), which would leave one copy where
-the floorplan needs one beside each lane.
+The channel registers hold one copy of the vector and factor fields
+(``u_channel_bus``), which drives all four lanes. Each lane has its own
+valids, credit pulses and returned beats (``u_channel_lane*``). A lane
+therefore sees the fields of the other lanes' beats while its own valid is
+low, and ignores them, because its port registers are qualified by the valid.
+The shared copy is placed on the spine between the four pin groups, and its
+hop to the farthest lane pin is a stage between levels. At placement on the
+interim partition views the worst lane input has 111 ps of slack against its
+65% budget (run ``pregel_demod_place_shared``). Four copies, one beside each
+lane, cost about 3,000 cells more and would be needed only if that hop
+failed on the partitions' own views.
 
 Symbol buffer
 ~~~~~~~~~~~~~
@@ -104,6 +113,26 @@ banks, so that their hold buffers sit before the split.
 and room for the beat. Room is counted in words written less words
 dispatched, and a beat taken in the deciding cycle counts as written.
 
+The port register sits at the west pin, about 150 um from the rest of the
+buffer, so the logic behind a taken beat is kept short:
+
+- The word count, the write pointer and ``INDEX_ERRORS`` and ``EOP_ERRORS``
+  step one cycle after the beat, from the registered write strobe, the
+  macro's write data and a registered dispatch. Beats are taken and words
+  dispatched only in read cycles, and the count and pointer are read only in
+  the cycles that follow, so they are up to date wherever they are used. A
+  read issued in the cycle of a write sees the new word through the write
+  strobe.
+- The tone-end and packet-end marks are compared one cycle ahead. Beats are
+  at least two cycles apart, and a slot's first beat comes at least three
+  cycles after its push, so the marks are current whenever a beat is taken.
+- ``rx_ready`` is prepared from registers for both outcomes of the beat in
+  the port register, and the beat selects between them at the pin. The
+  select reads its own copy of the ``rx_valid`` port register, clocked by the
+  ungated clock so that synthesis keeps it apart from the copy that the
+  buffer's control reads. Shared, the select was placed in the spine and its
+  path ran from the pin to the spine and back.
+
 Dispatch
 ~~~~~~~~
 
@@ -115,7 +144,8 @@ cycle stage                  register
 1     macro access           inside ``fakeram7_2048x39``
 2     read register          ``u_buffer.read_data``
 3     spine register         ``u_disp_spine.spine_*``
-4     channel register       ``u_channel_lane*.vec_*``
+4     channel register       ``u_channel_bus.vec_*``, with the valid in
+                             ``u_channel_lane*.vec_valid``
 5     lane input register    inside ``detector_lane``
 ===== ====================== ============================================
 
@@ -165,6 +195,42 @@ the spare entry is free, which is a register. ``llr_ready`` drives the load
 enables directly. With ``llr_ready`` held high the stage sends one beat every
 cycle, and after a stall the spare entry empties in one cycle.
 
+The port register loads in every cycle in which it is free and the spare
+entry in every cycle in which it is empty, whether a beat is valid or not.
+``llr_ready`` then only selects between two settled values at each port
+register. Note that ``llr_data`` may change while ``llr_valid`` is low.
+
+Beat buffers
+~~~~~~~~~~~~
+
+A lane sends a beat whenever it holds one and has a credit, and it starts
+with eight credits (Interface chapter). While ``llr_ready`` is held low no
+credit comes back, so all eight beats reach the top and each buffer needs
+eight entries. The credit loop itself is shorter:
+
+===== ================================================================
+edge  event
+===== ================================================================
+B     the lane sends a beat and its credit count falls
+B+1   channel register (``return_valid``)
+B+2   the beat is in the buffer, the merger may take it in this cycle
+B+3   ``out_credit`` in the channel register
+B+4   the lane's port register
+B+5   the lane's credit count rises
+B+6   the earliest beat sent on that credit
+===== ================================================================
+
+A credit can be spent again six cycles after it was spent, so six credits
+keep a lane sending a beat in every cycle while the merger takes them. The
+depth of eight is therefore set by the lane's credit count, not by the loop.
+With six credits in the lane each buffer could drop two entries (488
+flip-flops in all). That change belongs to the lane and its port, and has not
+been simulated.
+
+Each buffer has one-hot write and read pointers, so its head is an AND-OR
+of the eight entries with no decoder in front of it, and the merger's lane
+select follows directly.
+
 A beat leaves a lane at edge ``B`` and can be on ``llr_`` from ``B+3``.
 In the smoke test with behavioural lanes, a four-stream 1024-QAM packet of
 64 tones and 10 symbols ran at 4.0 cycles per tone in steady state, 400
@@ -173,7 +239,10 @@ tones in 1,600 cycles.
 A packet ends when its last beat is accepted on ``llr_``. That edge is
 registered, ``PACKETS`` counts it, and the slot is released once the packet's
 estimates are also complete. The second condition matters only for a packet
-whose vectors are all error tones.
+whose vectors are all error tones. The register of that edge has no reset.
+A pulse left in it at the first reset edge falls at the next one, because
+``llr_valid`` is reset, and every register that counts it is still in reset
+then.
 
 Registers and handshakes
 ------------------------
@@ -280,13 +349,14 @@ u_gate_packet  port data registers, est data, macro write data,  a slot in use, 
                read register, spine and vector channel data,     one cycle after
                order queue store, beat buffers, output stage
                data, returned beat data
-u_gate_factor  factor channel registers of all four lanes        the QR tap's enable
+u_gate_factor  factor channel registers                          the QR tap's enable
 ============== ================================================= ====================
 
 Every register behind a group gate is a data register whose use is qualified
 by a valid on the ungated clock, and loads only while its packet holds a slot
 or the QR engine is busy. With no packet the top's ungated part is the
-control state, the synchronizers and the APB block.
+control state, the synchronizers, the APB block and the copy of the
+``rx_valid`` port register that ``rx_ready`` reads.
 
 Every enable is a register, and every test enable is ``scan_en | test_mode``.
 
@@ -311,27 +381,31 @@ tap is closed.
 Size
 ----
 
-A quick Yosys synthesis with the partitions and macros as black boxes,
-RVT cells at SS and ABC at 941 ps, gives 17,810 cells, 5,377 of them
-flip-flops, 7 clock gates and one buffer. This is above the planned 10,000
-and 11% under the 20,000 ceiling. Most of the flip-flops are storage that
-the Interface chapter or the floorplan asks for:
+The flow's synthesis (``make -f mk/flow_top.mk top-synth``, partitions and
+macros as black boxes, RVT and LVT cells at SS, ABC at 941 ps) gives 16,964
+cells against the ceiling of 20,000 (run ``pregel_demod_synth_1``). The
+count includes the eleven partition and macro instances, 7 clock gates,
+1,348 buffers, one tie cell and 4,596 flip-flops. Most of the flip-flops are
+storage that the Interface chapter or the floorplan asks for:
 
 ============================================================= ===========
 instance                                                      flip-flops
 ============================================================= ===========
-``u_merger``, four eight-beat buffers of 61 bits              1,996
-``u_channel_lane0`` to ``u_channel_lane3``, 344 each          1,376
-``u_buffer``, ``rx_`` port, macro inputs, read register       431
-``u_order_queue``, 64 entries and head                        342
+``u_merger``, four eight-beat buffers of 61 bits, pointers    2,034
+``u_buffer``, ``rx_`` port, macro inputs, read register       438
+``u_order_queue``, 64 entries and head                        345
 ``u_estimate``, ``hest_`` port and ``est_`` registers         293
+``u_channel_bus``, vector and factor fields                   275
+``u_channel_lane0`` to ``u_channel_lane3``, 68 each           272
 ``u_apb``                                                     265
 ``u_core_control``, slots and status snapshot                 188
 ``u_llr_output``                                              150
-``u_disp_spine``                                              135
-``u_dispatch``                                                125
-``u_activity`` and ``u_core_reset``                           67
+``u_disp_spine``                                              139
+``u_dispatch``                                                123
+``u_activity``, ``u_core_reset``, two left unnamed            74
 ============================================================= ===========
 
 Each loadable data bit costs a mux in front of its flip-flop, about two cells
-on ASAP7, which is where most of the remaining cells are.
+on ASAP7, because the kit's flip-flops have no enable and synthesis inserts no
+leaf clock gates. The beat buffers are 1,952 such bits, so their depth is
+derived above rather than chosen.

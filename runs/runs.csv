@@ -21,3 +21,8 @@ qr_engine_place_5,qr_engine,place,-177.2,-91975.2,12.6,,,7164,4b5f75e
 pregel_demod_place_channels,pregel_demod,place,-44.6,-675.9,-20.2,,,,119dca9
 detector_lane_place_2,detector_lane,place,-1287.4,-6858967.0,12.5,,,17206,9a9b606
 detector_lane_groute_2,detector_lane,global route,-1566.7,-7590863.8,,4979,,17206,9a9b606
+pregel_demod_synth_1,pregel_demod,synth,,,,,,2515,d262415
+pregel_demod_place_shared_1,pregel_demod,place,-26.7,-192.5,-20.2,,,,4bb6d5d
+pregel_demod_place_shared_2,pregel_demod,place,-37.7,-38.9,-20.2,,,,7d4ede8
+pregel_demod_place_shared_3,pregel_demod,place,-48.4,-54.4,-20.2,,,,e30a012
+pregel_demod_place_shared,pregel_demod,place,-22.4,-29.4,-20.2,,,137135,d262415
