@@ -153,6 +153,20 @@ engine input 279 ps. Hold reads -20.2 ps before the tree, as before. The
 last run's placed design area is 137,135 um2 at 70%, partitions counted as
 macros.
 
+Full-buffer test
+----------------
+
+No bench run fills the symbol buffer, so the room terms of the new
+``rx_ready`` were untested. The top's smoke test (``tests/unit/top/run.sh``)
+now pushes a packet of 2,048 tones and 3 symbols, sends its vectors without
+estimates, checks that exactly 4,096 are taken and that ``rx_ready`` stays
+low, and then sends the estimates and checks every soft-bit beat. It passes,
+60 of 60. With the ``word_count != 4095`` term taken out of ``ready_taken``
+in a working copy, it fails as it should::
+
+  FAIL full buffer: 4097 vectors taken, expected 4096 (at 16765370)
+  59 passed, 1 failed
+
 Not checked
 -----------
 

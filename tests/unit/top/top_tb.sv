@@ -179,6 +179,14 @@ module top_tb;
     rx_valid = 1'b0;
   endtask
 
+  int rx_taken = 0;
+
+  always @(posedge clk) begin
+    if (rx_valid && rx_ready) begin
+      rx_taken++;
+    end
+  end
+
   // Every accepted soft-bit beat is checked against the vector it belongs to.
   always @(posedge clk) begin
     if (random_ready) begin
@@ -424,6 +432,43 @@ module top_tb;
     apb_read(12'h004, value, error);
     check((value[1:0] == 2'b01) && !error, "STATUS after an APB reset alone: ready, no core reset seen");
     run_packet(4, 1, 30'(1 << 2), -1, "packet after the APB reset");
+
+    // full symbol buffer: without estimates no vector is dispatched, so the port takes
+    // exactly 4,096 vectors and holds the rest until the factors come
+    tones          = 2048;
+    symbols        = 3;
+    format         = 30'd0;
+    tone_position  = 0;
+    beat_in_tone   = 0;
+    packet_vectors = 6144;
+    received_beats = 0;
+    beat_errors    = 0;
+    expected_beats = 6144;
+    push(2048, 3, 30'd0, error);
+    check(!error, "full buffer: push accepted");
+    rx_taken = 0;
+    fork
+      send_vectors(2048, 3, -1);
+    join_none
+    repeat (9000) @(posedge clk);
+    check(rx_taken == 4096, $sformatf("full buffer: %0d vectors taken, expected 4096", rx_taken));
+    early = 1'b0;
+    repeat (200) begin
+      @(posedge clk);
+      early = early || rx_ready;
+    end
+    check(!early, "full buffer: rx_ready stays low");
+    fork
+      send_estimates(2048);
+    join_none
+    cycles = 0;
+    while ((received_beats < expected_beats) && (cycles < 400000)) begin
+      @(posedge clk);
+      cycles++;
+    end
+    repeat (20) @(posedge clk);
+    check((received_beats == expected_beats) && (beat_errors == 0), $sformatf("full buffer: %0d soft-bit beats, expected 6144, %0d wrong", received_beats, beat_errors));
+    check(rx_taken == 6144, "full buffer: every vector taken once the buffer drains");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
