@@ -187,6 +187,53 @@ module top_tb;
     end
   end
 
+  // IDLE CLOCKS
+  // Edges of every gated clock are counted over a window in which the core is idle.
+  bit count_idle_edges = 1'b0;
+  int idle_edges [7];
+
+  always @(posedge dut.clk_qr) begin
+    if (count_idle_edges) begin
+      idle_edges[0]++;
+    end
+  end
+
+  always @(posedge dut.clk_lane[0]) begin
+    if (count_idle_edges) begin
+      idle_edges[1]++;
+    end
+  end
+
+  always @(posedge dut.clk_lane[1]) begin
+    if (count_idle_edges) begin
+      idle_edges[2]++;
+    end
+  end
+
+  always @(posedge dut.clk_lane[2]) begin
+    if (count_idle_edges) begin
+      idle_edges[3]++;
+    end
+  end
+
+  always @(posedge dut.clk_lane[3]) begin
+    if (count_idle_edges) begin
+      idle_edges[4]++;
+    end
+  end
+
+  always @(posedge dut.clk_packet) begin
+    if (count_idle_edges) begin
+      idle_edges[5]++;
+    end
+  end
+
+  always @(posedge dut.clk_factor) begin
+    if (count_idle_edges) begin
+      idle_edges[6]++;
+    end
+  end
+
   // Every accepted soft-bit beat is checked against the vector it belongs to.
   always @(posedge clk) begin
     if (random_ready) begin
@@ -348,6 +395,18 @@ module top_tb;
     check((value == 32'd0) && !error, "EOP_ERRORS stays 0");
     apb_read(12'h004, value, error);
     check((value[4:0] == 5'b10001) && !error, "STATUS shows both slots free and the core idle");
+    for (int tap = 0; tap < 7; tap++) begin
+      idle_edges[tap] = 0;
+    end
+    count_idle_edges = 1'b1;
+    repeat (200) @(posedge clk);
+    count_idle_edges = 1'b0;
+    check(idle_edges[0] == 0, $sformatf("QR engine clock stopped while idle (%0d edges)", idle_edges[0]));
+    for (int lane = 0; lane < 4; lane++) begin
+      check(idle_edges[lane + 1] == 0, $sformatf("lane %0d clock stopped while idle (%0d edges)", lane, idle_edges[lane + 1]));
+    end
+    check(idle_edges[5] == 0, $sformatf("packet group clock stopped while idle (%0d edges)", idle_edges[5]));
+    check(idle_edges[6] == 0, $sformatf("factor group clock stopped while idle (%0d edges)", idle_edges[6]));
 
     // both slots in use: the third push fails
     push(4, 1, 30'd0, error);
