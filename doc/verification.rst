@@ -214,6 +214,8 @@ bench before the changes below
 the same RTL, bench with them            28 of 30     16 of 20
 sorted-offer lane at ``K`` = 4,          30 of 30     18 of 20
 bench with them
+top with one shared channel copy and     29 of 30     17 of 20
+one-hot beat buffers (commit d262415)
 ======================================== ============ =============
 
 - The push check in the reset section catches the lost reset of
@@ -226,7 +228,8 @@ bench with them
 The other survivors of the first lane structure were inside its tree search
 (the ceiling constant of the next-child metric unit at levels 0 and 1, and the
 frontier and offer registers of single parents), and the sorted-offer lane no
-longer has those registers. The two survivors on the present RTL are below.
+longer has those registers. The reworked top changed the draw, and its four
+survivors are below.
 
 =================================== =====================================================
 survivor                            why no short test reaches it
@@ -237,13 +240,22 @@ stall                               lane's output FIFO, at a fixed point of the 
                                     frame. Both backpressure runs stall the lanes often
                                     without changing a beat, so the stage seems to hold
                                     no live record at that point. We did not prove it.
-``dispatcher.sv:138``, the packet   ``head_ready`` only decides when a blocked head vector
+``dispatcher.sv:139``, the packet   ``head_ready`` only decides when a blocked head vector
 check of ``head_ready`` always      is read again. The vector is sent only when the word
 true                                read passes the same check with its own packet's
                                     acknowledgements, so the beats and their order are
                                     unchanged. The mutant gives the same cycle counts as
                                     the design in the ``workload``, ``backtoback`` and
                                     ``errors`` runs.
+``lane_setup.sv:301``,              Of the same kind as ``pass_d`` above: the stage moves
+``out_high_valid`` of level 3 in    while the lane is stalled, and the stalls of both
+lane 0 ignores the stall            backpressure runs seem to meet no live record there.
+                                    We did not prove it.
+``clock_gate.sv:9``, the test       The tap of lane 1 stays open. Clock gating changes no
+enable of ``u_tap_lane1`` stuck     beat, so the bench cannot see it. The top's smoke test
+at 1                                (``tests/unit/top/run.sh``) counts the edges of every
+                                    gated clock while the core is idle and fails on this
+                                    mutant (199 edges of lane 1's clock in 200 cycles).
 =================================== =====================================================
 
 Four-state reset simulation
@@ -328,4 +340,5 @@ Not covered
   flight, which the chapter does not define.
 - ``presetn`` during an APB access other than a push.
 - Survivor counts other than the default ``K`` of the cases.
-- The two survivors of the mutant check listed above.
+- The four survivors of the mutant check listed above, three of them with no
+  test that reaches them.
