@@ -151,7 +151,8 @@ own edge. The worst lane input from the shared channel copy has 111 ps of
 slack against its 65% budget (``u_lane2/vec_data[79]``), and the worst QR
 engine input 279 ps. Hold reads -20.2 ps before the tree, as before. The
 last run's placed design area is 137,135 um2 at 70%, partitions counted as
-macros.
+macros. ``signoff run --early`` on that database passes lock, placement,
+exceptions, constrained and sdc.
 
 Full-buffer test
 ----------------
