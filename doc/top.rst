@@ -71,7 +71,8 @@ The channel registers hold one copy of the vector and factor fields
 (``u_channel_bus``), which drives all four lanes. Each lane has its own
 valids, credit pulses and returned beats (``u_channel_lane*``). A lane
 therefore sees the fields of the other lanes' beats while its own valid is
-low, and ignores them, because its port registers are qualified by the valid.
+low, and ignores them, because it uses its port registers only under their
+valid.
 The shared copy is placed on the spine between the four pin groups, and its
 hop to the farthest lane pin is a stage between levels. At placement on the
 interim partition views the worst lane input has 111 ps of slack against its
