@@ -179,6 +179,61 @@ module top_tb;
     rx_valid = 1'b0;
   endtask
 
+  int rx_taken = 0;
+
+  always @(posedge clk) begin
+    if (rx_valid && rx_ready) begin
+      rx_taken++;
+    end
+  end
+
+  // IDLE CLOCKS
+  // Edges of every gated clock are counted over a window in which the core is idle.
+  bit count_idle_edges = 1'b0;
+  int idle_edges [7];
+
+  always @(posedge dut.clk_qr) begin
+    if (count_idle_edges) begin
+      idle_edges[0]++;
+    end
+  end
+
+  always @(posedge dut.clk_lane[0]) begin
+    if (count_idle_edges) begin
+      idle_edges[1]++;
+    end
+  end
+
+  always @(posedge dut.clk_lane[1]) begin
+    if (count_idle_edges) begin
+      idle_edges[2]++;
+    end
+  end
+
+  always @(posedge dut.clk_lane[2]) begin
+    if (count_idle_edges) begin
+      idle_edges[3]++;
+    end
+  end
+
+  always @(posedge dut.clk_lane[3]) begin
+    if (count_idle_edges) begin
+      idle_edges[4]++;
+    end
+  end
+
+  always @(posedge dut.clk_packet) begin
+    if (count_idle_edges) begin
+      idle_edges[5]++;
+    end
+  end
+
+  always @(posedge dut.clk_factor) begin
+    if (count_idle_edges) begin
+      idle_edges[6]++;
+    end
+  end
+
   // Every accepted soft-bit beat is checked against the vector it belongs to.
   always @(posedge clk) begin
     if (random_ready) begin
@@ -340,6 +395,18 @@ module top_tb;
     check((value == 32'd0) && !error, "EOP_ERRORS stays 0");
     apb_read(12'h004, value, error);
     check((value[4:0] == 5'b10001) && !error, "STATUS shows both slots free and the core idle");
+    for (int tap = 0; tap < 7; tap++) begin
+      idle_edges[tap] = 0;
+    end
+    count_idle_edges = 1'b1;
+    repeat (200) @(posedge clk);
+    count_idle_edges = 1'b0;
+    check(idle_edges[0] == 0, $sformatf("QR engine clock stopped while idle (%0d edges)", idle_edges[0]));
+    for (int lane = 0; lane < 4; lane++) begin
+      check(idle_edges[lane + 1] == 0, $sformatf("lane %0d clock stopped while idle (%0d edges)", lane, idle_edges[lane + 1]));
+    end
+    check(idle_edges[5] == 0, $sformatf("packet group clock stopped while idle (%0d edges)", idle_edges[5]));
+    check(idle_edges[6] == 0, $sformatf("factor group clock stopped while idle (%0d edges)", idle_edges[6]));
 
     // both slots in use: the third push fails
     push(4, 1, 30'd0, error);
@@ -424,6 +491,43 @@ module top_tb;
     apb_read(12'h004, value, error);
     check((value[1:0] == 2'b01) && !error, "STATUS after an APB reset alone: ready, no core reset seen");
     run_packet(4, 1, 30'(1 << 2), -1, "packet after the APB reset");
+
+    // full symbol buffer: without estimates no vector is dispatched, so the port takes
+    // exactly 4,096 vectors and holds the rest until the factors come
+    tones          = 2048;
+    symbols        = 3;
+    format         = 30'd0;
+    tone_position  = 0;
+    beat_in_tone   = 0;
+    packet_vectors = 6144;
+    received_beats = 0;
+    beat_errors    = 0;
+    expected_beats = 6144;
+    push(2048, 3, 30'd0, error);
+    check(!error, "full buffer: push accepted");
+    rx_taken = 0;
+    fork
+      send_vectors(2048, 3, -1);
+    join_none
+    repeat (9000) @(posedge clk);
+    check(rx_taken == 4096, $sformatf("full buffer: %0d vectors taken, expected 4096", rx_taken));
+    early = 1'b0;
+    repeat (200) begin
+      @(posedge clk);
+      early = early || rx_ready;
+    end
+    check(!early, "full buffer: rx_ready stays low");
+    fork
+      send_estimates(2048);
+    join_none
+    cycles = 0;
+    while ((received_beats < expected_beats) && (cycles < 400000)) begin
+      @(posedge clk);
+      cycles++;
+    end
+    repeat (20) @(posedge clk);
+    check((received_beats == expected_beats) && (beat_errors == 0), $sformatf("full buffer: %0d soft-bit beats, expected 6144, %0d wrong", received_beats, beat_errors));
+    check(rx_taken == 6144, "full buffer: every vector taken once the buffer drains");
 
     $display("%0d passed, %0d failed", passed, failed);
     $finish;
