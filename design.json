@@ -18,7 +18,7 @@
     "rtl/qr_engine/qr_term.sv",
     "rtl/detector_lane/detector_lane.sv",
     "rtl/detector_lane/lane_column.sv",
-    "rtl/detector_lane/lane_level.sv",
+    "rtl/detector_lane/lane_delay.sv",
     "rtl/detector_lane/lane_selector.sv",
     "rtl/detector_lane/lane_setup.sv",
     "rtl/detector_lane/lane_soft.sv",

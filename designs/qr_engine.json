@@ -36,7 +36,7 @@
       "rtl/common/sync_2ff.sv",
       "rtl/detector_lane/detector_lane.sv",
       "rtl/detector_lane/lane_column.sv",
-      "rtl/detector_lane/lane_level.sv",
+      "rtl/detector_lane/lane_delay.sv",
       "rtl/detector_lane/lane_selector.sv",
       "rtl/detector_lane/lane_setup.sv",
       "rtl/detector_lane/lane_soft.sv",

@@ -1,7 +1,7 @@
-// Detector lane: factor memory, rotation, K-best tree search and max-log soft bits for one tone every 16 cycles.
+// Detector lane: factor memory, rotation, K-best tree search and max-log soft bits.
 module detector_lane #(
-  // Survivor count, 4 to 12. Up to K = 8 the lane takes a tone every 16 cycles. Above 8 a level's
-  // loads and steps stretch the frame to 2K cycles (20 at K = 10, 24 at K = 12), below the required rate.
+  // Survivor count, 4 to 12. The lane takes a tone every 16 cycles at K = 4 and every 3K + 12 cycles
+  // above, because the two setup units and the two selectors each serve four levels of K parents.
   parameter int K = 4
 ) (
   input  logic         clk,
@@ -32,11 +32,88 @@ module detector_lane #(
   output logic [3:0]   scan_out
 );
 
-  // Frame of the tone schedule. A level loads K parents and then takes K steps, so above K = 8 the
-  // frame is 2K cycles.
-  localparam int FRAME = (K > 8) ? 2 * K : 16;
-  localparam int LOAD_PHASE = 12;
+  // SCHEDULE
+  // Cycles are counted from the factor read of a tone. Its root enters the I setup unit at ROOT, each
+  // I level takes I_LATENCY cycles to its first survivor and each Q level Q_LATENCY. The frame is the
+  // shortest at which the four windows of K cycles of every shared unit never overlap.
+  localparam int ROOT = 17;
+  localparam int I_LATENCY = K + 7;
+  localparam int Q_LATENCY = K + 5;
+  localparam int STREAM_LATENCY = I_LATENCY + Q_LATENCY;
+
+  function automatic int frame_length();
+    int points [4];
+    int gap;
+    int distance;
+    for (int length = (4 * K > 16) ? 4 * K : 16; length < 256; length++) begin
+      for (int i = 0; i < 4; i++) begin
+        points[i] = (i * STREAM_LATENCY) % length;
+      end
+      gap = length;
+      for (int i = 0; i < 4; i++) begin
+        for (int j = 0; j < 4; j++) begin
+          if (i != j) begin
+            distance = (points[j] - points[i] + length) % length;
+            if (distance < gap) begin
+              gap = distance;
+            end
+          end
+        end
+      end
+      if (gap >= K) begin
+        return length;
+      end
+    end
+    return 0;
+  endfunction
+
+  localparam int FRAME = frame_length();
   localparam int FIFO_DEPTH = 4;
+
+  // A context chain is read by K records from cycle START on. Its source holds the tone from cycle
+  // LOW to HIGH, and it shifts at the latest phase that still lets its last stage cover the reads.
+  function automatic int chain_stages(input int start, input int low, input int high);
+    if (start >= low && start + K - 1 <= high) begin
+      return 0;
+    end
+    for (int j = 1; j < 16; j++) begin
+      for (int c = high; c >= low; c--) begin
+        if (c + 1 + (j - 1) * FRAME <= start && start + K - 1 <= c + j * FRAME) begin
+          return j;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int chain_phase(input int start, input int low, input int high);
+    for (int j = 1; j < 16; j++) begin
+      for (int c = high; c >= low; c--) begin
+        if (c + 1 + (j - 1) * FRAME <= start && start + K - 1 <= c + j * FRAME) begin
+          return c % FRAME;
+        end
+      end
+    end
+    return 0;
+  endfunction
+
+  function automatic int i_start(input int pair);
+    return ROOT + pair * STREAM_LATENCY;
+  endfunction
+
+  function automatic int q_start(input int pair);
+    return ROOT + pair * STREAM_LATENCY + I_LATENCY;
+  endfunction
+
+  localparam int SOFT_START = ROOT + 4 * STREAM_LATENCY;
+
+  // Sources: the vector and format from the read to the next one, the factor word from its capture,
+  // and Z from the cycle after its rounding.
+  localparam int FORMAT_LOW = 1;
+  localparam int WORD_LOW = 2;
+  localparam int SOURCE_HIGH = FRAME;
+  localparam int Z_LOW = 17;
+  localparam int Z_HIGH = FRAME + 16;
 
   assign scan_out = '0;
 
@@ -99,13 +176,13 @@ module detector_lane #(
   end
 
   // FRAME PHASE
-  logic [4:0] phase;
+  logic [5:0] phase;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= '0;
     end else if (en) begin
-      phase <= (phase == 5'(FRAME - 1)) ? 5'd0 : phase + 5'd1;
+      phase <= (phase == 6'(FRAME - 1)) ? 6'd0 : phase + 6'd1;
     end
   end
 
@@ -117,7 +194,7 @@ module detector_lane #(
   logic         read;
   logic [134:0] head;
 
-  assign read = en && phase == 5'd0 && buffer_count != 2'd0;
+  assign read = en && phase == 6'd0 && buffer_count != 2'd0;
   assign head = buffer[buffer_head];
 
   always_ff @(posedge clk) begin
@@ -152,7 +229,7 @@ module detector_lane #(
   always_ff @(posedge clk) begin
     if (reset) begin
       tone_valid <= 1'b0;
-    end else if (en && phase == 5'd0) begin
+    end else if (en && phase == 6'd0) begin
       tone_valid <= read;
     end
   end
@@ -165,14 +242,14 @@ module detector_lane #(
   end
 
   // FACTOR COLUMNS
-  logic [3:0][27:0] column_z;
-  logic [3:0][3:0]  column_exponent;
-  logic [3:0][7:0]  column_weight;
-  logic [3:0][35:0] column_p;
-  logic [3:0]  written;
+  logic [3:0][127:0] column_word;
+  logic [3:0][27:0]  column_z;
+  logic [3:0]        written;
 
   for (genvar c = 0; c < 4; c++) begin : g_column
-    lane_column u_column (
+    lane_column #(
+      .FRAME (FRAME)
+    ) u_column (
       .clk           (clk),
       .reset         (reset),
       .en            (en),
@@ -182,12 +259,9 @@ module detector_lane #(
       .written       (written[c]),
       .read          (read),
       .read_address  (head[104:96]),
-      .phase         (phase),
       .vector        (tone_vector),
-      .z             (column_z[c]),
-      .exponent      (column_exponent[c]),
-      .weight        (column_weight[c]),
-      .off_diagonal  (column_p[c])
+      .word          (column_word[c]),
+      .z             (column_z[c])
     );
   end
 
@@ -219,13 +293,13 @@ module detector_lane #(
     end
   end
 
-  // TONE CONTEXT
-  // Each item moves one stage a frame, and its chain ends at the last level that reads it.
-  logic [1:0]   stream_last;
-  logic [3:0]   exponent_max;
+  // TONE CONSTANTS
+  logic [1:0]      stream_last;
+  logic [3:0]      exponent_max;
   logic [3:0][7:0] weight;
-  logic [23:0]  level_bits;
-  logic [15:0]  shifts;
+  logic [23:0]     level_bits;
+  logic [15:0]     shifts;
+  logic [143:0]    rp_all;
 
   function automatic logic [2:0] pam_bits(input logic [2:0] modulation);
     case (modulation)
@@ -239,35 +313,20 @@ module detector_lane #(
     endcase
   endfunction
 
-  // A level's survivors leave K + 1 cycles after its setup, which takes 7 cycles at an I level and 5 at
-  // a Q level. A level reads the context chain at the stage its first parent arrives in.
-  function automatic int arrival(input int level);
-    int cycles;
-    cycles = 0;
-    for (int e = 0; e < level; e++) begin
-      cycles += ((e % 2 == 0) ? 7 : 5) + K + 1;
-    end
-    return cycles;
-  endfunction
-
-  function automatic int tap(input int level);
-    return arrival(level) / FRAME;
-  endfunction
-
-  localparam int SOFT_TAP = tap(8);
-
   assign stream_last = tone_format[1:0];
+  assign rp_all      = {column_word[3][127:92], column_word[2][127:92], column_word[1][127:92],
+                        column_word[0][127:92]};
 
   always_comb begin
     exponent_max = '0;
     for (int k = 0; k < 4; k++) begin
-      if (2'(k) <= stream_last && column_exponent[k] > exponent_max) begin
-        exponent_max = column_exponent[k];
+      if (2'(k) <= stream_last && column_word[k][83:80] > exponent_max) begin
+        exponent_max = column_word[k][83:80];
       end
     end
     for (int k = 0; k < 4; k++) begin
       if (2'(k) <= stream_last) begin
-        weight[k] = column_weight[k] >> {exponent_max - column_exponent[k], 1'b0};
+        weight[k] = column_word[k][91:84] >> {exponent_max - column_word[k][83:80], 1'b0};
       end else begin
         weight[k] = '0;
       end
@@ -286,166 +345,356 @@ module detector_lane #(
     end
   end
 
-  logic context_load;
+  // CONTEXT CHAINS
+  // Level pair i holds stream 3 - i. Its I level reads Z, the Rp of the streams above, the level
+  // sizes and the weight, its Q level the sizes and the weight.
+  logic [3:0][27:0] i_z;
+  logic [3:0][71:0] i_rp;
+  logic [3:0][23:0] i_bits;
+  logic [3:0][7:0]  i_weight;
+  logic [3:0][23:0] q_bits;
+  logic [3:0][7:0]  q_weight;
 
-  assign context_load = en && phase == 5'(LOAD_PHASE);
+  for (genvar i = 0; i < 4; i++) begin : g_context
+    localparam int I_START = i_start(i);
+    localparam int Q_START = q_start(i);
 
-  logic [SOFT_TAP:0][23:0] context_bits;
-  logic [SOFT_TAP:0][15:0] context_shifts;
+    lane_delay #(
+      .WIDTH  (28),
+      .STAGES (chain_stages(I_START, Z_LOW, Z_HIGH)),
+      .PHASE  (chain_phase(I_START, Z_LOW, Z_HIGH))
+    ) u_z (
+      .clk   (clk),
+      .en    (en),
+      .phase (phase),
+      .in    (column_z[3 - i]),
+      .out   (i_z[i])
+    );
 
-  always_ff @(posedge clk) begin
-    if (context_load) begin
-      context_bits[0]   <= level_bits;
-      context_shifts[0] <= shifts;
-      for (int j = 1; j <= SOFT_TAP; j++) begin
-        context_bits[j]   <= context_bits[j-1];
-        context_shifts[j] <= context_shifts[j-1];
+    lane_delay #(
+      .WIDTH  (32),
+      .STAGES (chain_stages(I_START, WORD_LOW, SOURCE_HIGH)),
+      .PHASE  (chain_phase(I_START, WORD_LOW, SOURCE_HIGH))
+    ) u_i_constants (
+      .clk   (clk),
+      .en    (en),
+      .phase (phase),
+      .in    ({weight[3 - i], level_bits}),
+      .out   ({i_weight[i], i_bits[i]})
+    );
+
+    lane_delay #(
+      .WIDTH  (32),
+      .STAGES (chain_stages(Q_START, WORD_LOW, SOURCE_HIGH)),
+      .PHASE  (chain_phase(Q_START, WORD_LOW, SOURCE_HIGH))
+    ) u_q_constants (
+      .clk   (clk),
+      .en    (en),
+      .phase (phase),
+      .in    ({weight[3 - i], level_bits}),
+      .out   ({q_weight[i], q_bits[i]})
+    );
+
+    // Slot s of pair i is Rp[3-i][3-s]: entries 5, then 4 and 3, then 2, 1 and 0.
+    if (i == 0) begin : g_no_rp
+      assign i_rp[i] = '0;
+    end else begin : g_rp
+      localparam int BASE = (i == 1) ? 5 : (i == 2) ? 3 : 0;
+      logic [24*i-1:0] row;
+      logic [24*i-1:0] slots;
+
+      for (genvar s = 0; s < i; s++) begin : g_slot
+        assign row[24*s +: 24] = rp_all[24*(BASE + i - 1 - s) +: 24];
       end
+
+      lane_delay #(
+        .WIDTH  (24 * i),
+        .STAGES (chain_stages(I_START, WORD_LOW, SOURCE_HIGH)),
+        .PHASE  (chain_phase(I_START, WORD_LOW, SOURCE_HIGH))
+      ) u_rp (
+        .clk   (clk),
+        .en    (en),
+        .phase (phase),
+        .in    (row),
+        .out   (slots)
+      );
+
+      assign i_rp[i] = 72'(slots);
     end
   end
 
-  // Z and the Rp row of stream k go to its I level, its weight to both of its levels.
-  for (genvar k = 0; k < 4; k++) begin : g_context
-    localparam int LEVEL_I = 2 * (3 - k);
-    localparam int Z_DEPTH = tap(LEVEL_I) + 1;
-    localparam int W_DEPTH = tap(LEVEL_I + 1) + 1;
-    localparam int ROW = (k < 3) ? 24 * (3 - k) : 24;
-    localparam int ROW_BASE = (k == 0) ? 0 : (k == 1) ? 72 : 120;
+  logic        root_valid;
+  logic [23:0] soft_bits;
+  logic [15:0] soft_shifts;
 
-    logic [143:0]             rp_all;
-    logic [Z_DEPTH-1:0][27:0] z;
-    logic [Z_DEPTH-1:0][ROW-1:0] rp;
-    logic [W_DEPTH-1:0][7:0]  weight_chain;
+  lane_delay #(
+    .WIDTH  (1),
+    .STAGES (chain_stages(ROOT, FORMAT_LOW, SOURCE_HIGH)),
+    .PHASE  (chain_phase(ROOT, FORMAT_LOW, SOURCE_HIGH))
+  ) u_root_valid (
+    .clk   (clk),
+    .en    (en),
+    .phase (phase),
+    .in    (tone_valid),
+    .out   (root_valid)
+  );
 
-    assign rp_all = {column_p[3], column_p[2], column_p[1], column_p[0]};
-
-    always_ff @(posedge clk) begin
-      if (context_load) begin
-        z[0]            <= column_z[k];
-        weight_chain[0] <= weight[k];
-        if (k < 3) begin
-          rp[0] <= rp_all[ROW_BASE +: ROW];
-        end else begin
-          rp[0] <= '0;
-        end
-        for (int j = 1; j < Z_DEPTH; j++) begin
-          z[j]  <= z[j-1];
-          rp[j] <= rp[j-1];
-        end
-        for (int j = 1; j < W_DEPTH; j++) begin
-          weight_chain[j] <= weight_chain[j-1];
-        end
-      end
-    end
-  end
+  lane_delay #(
+    .WIDTH  (40),
+    .STAGES (chain_stages(SOFT_START, WORD_LOW, SOURCE_HIGH)),
+    .PHASE  (chain_phase(SOFT_START, WORD_LOW, SOURCE_HIGH))
+  ) u_soft_constants (
+    .clk   (clk),
+    .en    (en),
+    .phase (phase),
+    .in    ({shifts, level_bits}),
+    .out   ({soft_shifts, soft_bits})
+  );
 
   // ROOT STREAM
-  // K slots in consecutive cycles, only the first holding a path (the root, metric 0).
-  logic [3:0] root_count;
+  // K records a frame, only the first holding a path (the root, metric 0).
   logic       root_live;
   logic [3:0] root_slot;
-  logic       root_valid;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      root_count <= '0;
-      root_live  <= 1'b0;
+      root_live <= 1'b0;
+      root_slot <= '0;
     end else if (en) begin
-      if (context_load) begin
-        root_count <= 4'd1;
-        root_live  <= 1'b1;
-      end else if (root_count != 4'd0 && root_count < 4'(K)) begin
-        root_count <= root_count + 4'd1;
-        root_live  <= 1'b1;
-      end else begin
-        root_count <= '0;
-        root_live  <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (en) begin
-      if (context_load) begin
-        root_slot  <= '0;
-        root_valid <= tone_valid;
-      end else begin
-        root_slot  <= root_count;
-        root_valid <= 1'b0;
+      if (phase == 6'((ROOT - 1) % FRAME)) begin
+        root_live <= 1'b1;
+        root_slot <= '0;
+      end else if (root_live) begin
+        root_slot <= root_slot + 4'd1;
+        if (root_slot == 4'(K - 1)) begin
+          root_live <= 1'b0;
+        end
       end
     end
   end
 
   // TREE
-  // Level e passes paths of e + 1 symbols; the unused high symbol bits of each stage are 0.
-  wire [8:0]       level_live;
-  wire [8:0]       level_first;
-  wire [8:0]       level_last;
-  wire [8:0][3:0]  level_slot;
-  wire [8:0]       level_valid;
-  wire [8:0][19:0] level_metric;
-  wire [8:0][39:0] level_symbols;
-  wire [8:0][11:0] level_centre;
+  // The I unit and selector serve levels 0, 2, 4 and 6, the Q unit and selector levels 1, 3, 5 and 7.
+  // Survivors of level 7 go to the soft bits while the next tone's root enters the I unit.
+  logic        i_in_live;
+  logic        i_in_first;
+  logic        i_in_last;
+  logic [3:0]  i_in_slot;
+  logic [2:0]  i_in_level;
+  logic        i_in_valid;
+  logic [19:0] i_in_metric;
+  logic [29:0] i_in_symbols;
 
-  assign level_live[0]    = root_live;
-  assign level_first[0]   = root_slot == 4'd0;
-  assign level_last[0]    = root_slot == 4'(K - 1);
-  assign level_slot[0]    = root_slot;
-  assign level_valid[0]   = root_valid;
-  assign level_metric[0]  = '0;
-  assign level_symbols[0] = '0;
-  assign level_centre[0]  = '0;
+  logic        q_live;
+  logic        q_first;
+  logic        q_last;
+  logic [3:0]  q_slot;
+  logic [2:0]  q_level;
+  logic        q_valid;
+  logic [19:0] q_metric;
+  logic [39:0] q_symbols;
 
-  for (genvar e = 0; e < 8; e++) begin : g_level
-    localparam int TAP = tap(e);
-    localparam int STREAM = 3 - e / 2;
-    localparam int SYMBOLS = (e == 0) ? 1 : 5 * e;
-    localparam int ROW = (e % 2 == 0 && e >= 2) ? 24 * (e / 2) : 24;
+  assign i_in_live    = root_live || (q_live && q_level != 3'd0);
+  assign i_in_first   = root_live ? root_slot == 4'd0 : q_first;
+  assign i_in_last    = root_live ? root_slot == 4'(K - 1) : q_last;
+  assign i_in_slot    = root_live ? root_slot : q_slot;
+  assign i_in_level   = root_live ? 3'd0 : q_level;
+  assign i_in_valid   = root_live ? root_slot == 4'd0 && root_valid : q_valid;
+  assign i_in_metric  = root_live ? 20'd0 : q_metric;
+  assign i_in_symbols = root_live ? 30'd0 : q_symbols[29:0];
 
-    logic [27:0]    context_z;
-    logic [ROW-1:0] context_rp;
+  // I levels
+  logic        ia_live;
+  logic        ia_first;
+  logic        ia_last;
+  logic [3:0]  ia_slot;
+  logic [2:0]  ia_level;
+  logic        ia_valid;
+  logic [29:0] ia_symbols;
+  logic [11:0] ia_pass;
+  logic [4:0]  ia_low_symbol;
+  logic [19:0] ia_low_metric;
+  logic [19:0] ia_low_step;
+  logic        ia_high_valid;
+  logic [19:0] ia_high_metric;
+  logic [19:0] ia_high_step;
+  logic [7:0]  ia_weight;
+  logic [4:0]  ia_span;
 
-    if (e % 2 == 0) begin : g_in_phase
-      assign context_z  = g_context[STREAM].z[TAP];
-      assign context_rp = g_context[STREAM].rp[TAP];
-    end else begin : g_quadrature
-      assign context_z  = '0;
-      assign context_rp = '0;
-    end
+  lane_setup #(
+    .CENTRE  (1'b1),
+    .SYMBOLS (30)
+  ) u_i_setup (
+    .clk             (clk),
+    .reset           (reset),
+    .en              (en),
+    .context_z       (i_z),
+    .context_rp      (i_rp),
+    .context_bits    (i_bits),
+    .context_weight  (i_weight),
+    .in_live         (i_in_live),
+    .in_first        (i_in_first),
+    .in_last         (i_in_last),
+    .in_slot         (i_in_slot),
+    .in_level        (i_in_level),
+    .in_valid        (i_in_valid),
+    .in_metric       (i_in_metric),
+    .in_symbols      (i_in_symbols),
+    .in_centre       (12'd0),
+    .out_live        (ia_live),
+    .out_first       (ia_first),
+    .out_last        (ia_last),
+    .out_slot        (ia_slot),
+    .out_level       (ia_level),
+    .out_valid       (ia_valid),
+    .out_symbols     (ia_symbols),
+    .out_pass        (ia_pass),
+    .out_low_symbol  (ia_low_symbol),
+    .out_low_metric  (ia_low_metric),
+    .out_low_step    (ia_low_step),
+    .out_high_valid  (ia_high_valid),
+    .out_high_metric (ia_high_metric),
+    .out_high_step   (ia_high_step),
+    .out_weight      (ia_weight),
+    .out_span        (ia_span)
+  );
 
-    lane_level #(
-      .K     (K),
-      .LEVEL (e)
-    ) u_level (
-      .clk            (clk),
-      .reset          (reset),
-      .en             (en),
-      .context_z      (context_z),
-      .context_rp     (context_rp),
-      .context_bits   (context_bits[TAP]),
-      .context_weight (g_context[STREAM].weight_chain[TAP]),
-      .in_live        (level_live[e]),
-      .in_first       (level_first[e]),
-      .in_last        (level_last[e]),
-      .in_slot        (level_slot[e]),
-      .in_valid       (level_valid[e]),
-      .in_metric      (level_metric[e]),
-      .in_symbols     (level_symbols[e][SYMBOLS-1:0]),
-      .in_centre      (level_centre[e]),
-      .out_live       (level_live[e+1]),
-      .out_first      (level_first[e+1]),
-      .out_last       (level_last[e+1]),
-      .out_slot       (level_slot[e+1]),
-      .out_valid      (level_valid[e+1]),
-      .out_metric     (level_metric[e+1]),
-      .out_symbols    (level_symbols[e+1][5*e+4:0]),
-      .out_centre     (level_centre[e+1])
-    );
+  logic        i_live;
+  logic        i_first;
+  logic        i_last;
+  logic [3:0]  i_slot;
+  logic [2:0]  i_level;
+  logic        i_valid;
+  logic [19:0] i_metric;
+  logic [34:0] i_symbols;
+  logic [11:0] i_centre;
 
-    if (e < 7) begin : g_upper
-      assign level_symbols[e+1][39:5*e+5] = '0;
-    end
-  end
+  lane_selector #(
+    .K           (K),
+    .PASS        (12),
+    .SYMBOLS     (30),
+    .OUT_SYMBOLS (35)
+  ) u_i_selector (
+    .clk              (clk),
+    .reset            (reset),
+    .en               (en),
+    .load             (ia_live),
+    .load_first       (ia_first),
+    .load_last        (ia_last),
+    .load_slot        (ia_slot),
+    .load_level       (ia_level),
+    .load_valid       (ia_valid),
+    .load_symbols     (ia_symbols),
+    .load_pass        (ia_pass),
+    .load_low_symbol  (ia_low_symbol),
+    .load_low_metric  (ia_low_metric),
+    .load_low_step    (ia_low_step),
+    .load_high_valid  (ia_high_valid),
+    .load_high_metric (ia_high_metric),
+    .load_high_step   (ia_high_step),
+    .load_weight      (ia_weight),
+    .load_span        (ia_span),
+    .out_live         (i_live),
+    .out_first        (i_first),
+    .out_last         (i_last),
+    .out_slot         (i_slot),
+    .out_level        (i_level),
+    .out_valid        (i_valid),
+    .out_metric       (i_metric),
+    .out_symbols      (i_symbols),
+    .out_centre       (i_centre)
+  );
+
+  // Q levels
+  logic        qa_live;
+  logic        qa_first;
+  logic        qa_last;
+  logic [3:0]  qa_slot;
+  logic [2:0]  qa_level;
+  logic        qa_valid;
+  logic [34:0] qa_symbols;
+  logic [4:0]  qa_low_symbol;
+  logic [19:0] qa_low_metric;
+  logic [19:0] qa_low_step;
+  logic        qa_high_valid;
+  logic [19:0] qa_high_metric;
+  logic [19:0] qa_high_step;
+  logic [7:0]  qa_weight;
+  logic [4:0]  qa_span;
+
+  lane_setup #(
+    .CENTRE  (1'b0),
+    .SYMBOLS (35)
+  ) u_q_setup (
+    .clk             (clk),
+    .reset           (reset),
+    .en              (en),
+    .context_z       ('0),
+    .context_rp      ('0),
+    .context_bits    (q_bits),
+    .context_weight  (q_weight),
+    .in_live         (i_live),
+    .in_first        (i_first),
+    .in_last         (i_last),
+    .in_slot         (i_slot),
+    .in_level        (i_level),
+    .in_valid        (i_valid),
+    .in_metric       (i_metric),
+    .in_symbols      (i_symbols),
+    .in_centre       (i_centre),
+    .out_live        (qa_live),
+    .out_first       (qa_first),
+    .out_last        (qa_last),
+    .out_slot        (qa_slot),
+    .out_level       (qa_level),
+    .out_valid       (qa_valid),
+    .out_symbols     (qa_symbols),
+    .out_pass        (),
+    .out_low_symbol  (qa_low_symbol),
+    .out_low_metric  (qa_low_metric),
+    .out_low_step    (qa_low_step),
+    .out_high_valid  (qa_high_valid),
+    .out_high_metric (qa_high_metric),
+    .out_high_step   (qa_high_step),
+    .out_weight      (qa_weight),
+    .out_span        (qa_span)
+  );
+
+  lane_selector #(
+    .K           (K),
+    .PASS        (0),
+    .SYMBOLS     (35),
+    .OUT_SYMBOLS (40)
+  ) u_q_selector (
+    .clk              (clk),
+    .reset            (reset),
+    .en               (en),
+    .load             (qa_live),
+    .load_first       (qa_first),
+    .load_last        (qa_last),
+    .load_slot        (qa_slot),
+    .load_level       (qa_level),
+    .load_valid       (qa_valid),
+    .load_symbols     (qa_symbols),
+    .load_pass        (1'b0),
+    .load_low_symbol  (qa_low_symbol),
+    .load_low_metric  (qa_low_metric),
+    .load_low_step    (qa_low_step),
+    .load_high_valid  (qa_high_valid),
+    .load_high_metric (qa_high_metric),
+    .load_high_step   (qa_high_step),
+    .load_weight      (qa_weight),
+    .load_span        (qa_span),
+    .out_live         (q_live),
+    .out_first        (q_first),
+    .out_last         (q_last),
+    .out_slot         (q_slot),
+    .out_level        (q_level),
+    .out_valid        (q_valid),
+    .out_metric       (q_metric),
+    .out_symbols      (q_symbols),
+    .out_centre       ()
+  );
 
   // SOFT BITS
   logic        push;
@@ -458,14 +707,14 @@ module detector_lane #(
     .clk            (clk),
     .reset          (reset),
     .en             (en),
-    .context_bits   (context_bits[SOFT_TAP]),
-    .context_shifts (context_shifts[SOFT_TAP]),
-    .in_live        (level_live[8]),
-    .in_first       (level_first[8]),
-    .in_last        (level_last[8]),
-    .in_valid       (level_valid[8]),
-    .in_metric      (level_metric[8]),
-    .in_symbols     (level_symbols[8]),
+    .context_bits   (soft_bits),
+    .context_shifts (soft_shifts),
+    .in_live        (q_live && q_level == 3'd0),
+    .in_first       (q_first),
+    .in_last        (q_last),
+    .in_valid       (q_valid),
+    .in_metric      (q_metric),
+    .in_symbols     (q_symbols),
     .push           (push),
     .push_data      (push_data),
     .push_last      (push_last)

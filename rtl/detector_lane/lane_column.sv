@@ -1,5 +1,7 @@
 // One column of the factor memory with its write register and its slice of the rotation.
-module lane_column (
+module lane_column #(
+  parameter int FRAME = 16
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         en,
@@ -15,13 +17,24 @@ module lane_column (
   input  logic [8:0]   read_address,
 
   // ROTATION
-  input  logic [4:0]   phase,
   input  logic [95:0]  vector,
-  output logic [27:0]  z,               // Z[c], valid in phase 12
-  output logic [3:0]   exponent,
-  output logic [7:0]   weight,
-  output logic [35:0]  off_diagonal
+  output logic [127:0] word,            // the tone's factor word, held until the next capture
+  output logic [27:0]  z                // Z[c], loaded 16 cycles after the read
 );
+
+  localparam int Z_PHASE = 16 % FRAME;
+
+  // PHASE
+  // Each column keeps its own copy of the frame phase, so that its decodes stay inside the column.
+  (* keep *) logic [5:0] phase;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= '0;
+    end else if (en) begin
+      phase <= (phase == 6'(FRAME - 1)) ? 6'd0 : phase + 6'd1;
+    end
+  end
 
   // WRITE REGISTER
   // Beats of one column are at least 16 cycles apart, so a write waits at most one cycle.
@@ -54,7 +67,7 @@ module lane_column (
   end
 
   // MEMORY BANKS
-  logic [7:0]   address;
+  logic [7:0]        address;
   logic [1:0][127:0] bank_data;
 
   assign address = read ? read_address[7:0] : pending_address[7:0];
@@ -77,9 +90,8 @@ module lane_column (
   // READ CAPTURE
   // The macro output is only defined in the cycle after the read, so it is captured then,
   // whether or not the pipeline is held.
-  logic         capture;
-  logic         capture_bank;
-  logic [127:0] word;
+  logic capture;
+  logic capture_bank;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -94,83 +106,94 @@ module lane_column (
       capture_bank <= read_address[8];
     end
     if (capture) begin
-      word <= bank_data[capture_bank];
+      word <= capture_bank ? bank_data[1] : bank_data[0];
     end
   end
 
-  assign exponent     = word[83:80];
-  assign weight       = word[91:84];
-  assign off_diagonal = word[127:92];
-
-  // PRODUCTS
-  // Phases 2 to 9 take chain (phase-2)/2, I part first. Each 10x12 product is split at bit 6 of
-  // the sample and the halves are summed in the next stage.
-  logic [2:0]         issue;
+  // OPERANDS
+  // Each complex term G y takes three real products: k1 = y_re (g_re + g_im), k2 = g_re (y_im - y_re)
+  // and k3 = g_im (y_re + y_im), so that re = k1 - k3 and im = k1 + k2. Phases 2 to 13 issue kind
+  // (phase - 2) / 4 of chain (phase - 2) % 4.
+  logic [3:0]         issue;
   logic [1:0]         chain;
+  logic [1:0]         kind;
   logic signed [9:0]  g_re;
   logic signed [9:0]  g_im;
   logic signed [11:0] y_re;
   logic signed [11:0] y_im;
-  logic signed [9:0]  left_a;
-  logic signed [9:0]  left_b;
-  logic signed [11:0] right_a;
-  logic signed [11:0] right_b;
+  logic signed [10:0] left;
+  logic signed [12:0] right;
+  logic signed [10:0] left_q;
+  logic signed [12:0] right_q;
+  logic [1:0]         kind_q;
 
-  assign issue   = 3'(phase - 5'd2);
-  assign chain   = issue[2:1];
-  assign g_re    = word[20*chain +: 10];
-  assign g_im    = word[20*chain + 10 +: 10];
-  assign y_re    = vector[24*chain +: 12];
-  assign y_im    = vector[24*chain + 12 +: 12];
-  assign left_a  = g_re;
-  assign left_b  = g_im;
-  assign right_a = issue[0] ? y_im : y_re;
-  assign right_b = issue[0] ? y_re : y_im;
+  assign issue = 4'(phase - 6'd2);
+  assign chain = issue[1:0];
+  assign kind  = issue[3:2];
+  assign g_re  = word[20*chain +: 10];
+  assign g_im  = word[20*chain + 10 +: 10];
+  assign y_re  = vector[24*chain +: 12];
+  assign y_im  = vector[24*chain + 12 +: 12];
 
-  logic signed [16:0] high_a;
-  logic signed [16:0] low_a;
-  logic signed [16:0] high_b;
-  logic signed [16:0] low_b;
-  logic               part_a;
-  logic signed [23:0] contribution;
+  always_comb begin
+    case (kind)
+      2'd0: begin
+        left  = 11'(g_re) + 11'(g_im);
+        right = 13'(y_re);
+      end
+      2'd1: begin
+        left  = 11'(g_re);
+        right = 13'(y_im) - 13'(y_re);
+      end
+      default: begin
+        left  = 11'(g_im);
+        right = 13'(y_re) + 13'(y_im);
+      end
+    endcase
+  end
 
   always_ff @(posedge clk) begin
     if (en) begin
-      high_a <= left_a * $signed(right_a[11:6]);
-      low_a  <= left_a * $signed({1'b0, right_a[5:0]});
-      high_b <= left_b * $signed(right_b[11:6]);
-      low_b  <= left_b * $signed({1'b0, right_b[5:0]});
-      part_a <= issue[0];
+      left_q  <= left;
+      right_q <= right;
+      kind_q  <= kind;
     end
   end
 
-  logic signed [23:0] product_a;
-  logic signed [23:0] product_b;
-
-  assign product_a = (24'(high_a) <<< 6) + 24'(low_a);
-  assign product_b = (24'(high_b) <<< 6) + 24'(low_b);
+  // PRODUCT HALVES
+  // The 11x13 product is split at bit 6 of the sample operand and summed in the next stage.
+  logic signed [17:0] high;
+  logic signed [16:0] low;
+  logic [1:0]         kind_p;
 
   always_ff @(posedge clk) begin
     if (en) begin
-      contribution <= part_a ? product_a + product_b : product_a - product_b;
+      high   <= left_q * $signed(right_q[12:6]);
+      low    <= left_q * $signed({1'b0, right_q[5:0]});
+      kind_p <= kind_q;
     end
   end
 
   // ACCUMULATE
+  // k1 of each chain lands in phases 4 to 7, k2 in 8 to 11 and k3 in 12 to 15.
+  logic signed [25:0] product;
   logic signed [25:0] sum_re;
   logic signed [25:0] sum_im;
 
+  assign product = (26'(high) <<< 6) + 26'(low);
+
   always_ff @(posedge clk) begin
     if (en) begin
-      if (phase == 5'd4) begin
-        sum_re <= 26'(contribution);
-      end else if (phase == 5'd6 || phase == 5'd8 || phase == 5'd10) begin
-        sum_re <= sum_re + 26'(contribution);
-      end
-      if (phase == 5'd5) begin
-        sum_im <= 26'(contribution);
-      end else if (phase == 5'd7 || phase == 5'd9 || phase == 5'd11) begin
-        sum_im <= sum_im + 26'(contribution);
+      if (phase == 6'd4) begin
+        sum_re <= product;
+        sum_im <= product;
+      end else if (phase >= 6'd5 && phase <= 6'd7) begin
+        sum_re <= sum_re + product;
+        sum_im <= sum_im + product;
+      end else if (phase >= 6'd8 && phase <= 6'd11) begin
+        sum_im <= sum_im + product;
+      end else if (phase >= 6'd12 && phase <= 6'd15) begin
+        sum_re <= sum_re - product;
       end
     end
   end
@@ -191,6 +214,10 @@ module lane_column (
     end
   endfunction
 
-  assign z = {scale(sum_im, exponent), scale(sum_re, exponent)};
+  always_ff @(posedge clk) begin
+    if (en && phase == 6'(Z_PHASE)) begin
+      z <= {scale(sum_im, word[83:80]), scale(sum_re, word[83:80])};
+    end
+  end
 
 endmodule

@@ -1,78 +1,118 @@
-// K-best selection of one tree level, one survivor a cycle, from a sorted offer list and the last winner.
+// K-best selection for four tree levels in turn, one survivor a cycle, from each parent's two frontiers.
 module lane_selector #(
-  parameter int K = 8,
-  parameter int LEVEL = 0,
-  localparam int SYMBOLS = (LEVEL == 0) ? 1 : 5 * LEVEL,
-  localparam int PASS = (LEVEL % 2 == 0) ? 12 : 1
+  parameter int K = 4,
+  parameter int PASS = 12,              // bits of centre handed on with each parent, 0 for none
+  parameter int SYMBOLS = 30,           // parent symbols stored at load
+  parameter int OUT_SYMBOLS = 35,
+  localparam int PASS_BITS = (PASS > 0) ? PASS : 1
 ) (
-  input  logic                 clk,
-  input  logic                 reset,
-  input  logic                 en,
+  input  logic                   clk,
+  input  logic                   reset,
+  input  logic                   en,
 
   // PARENT RECORD
-  input  logic                 load,
-  input  logic                 load_first,
-  input  logic                 load_last,
-  input  logic [3:0]           load_slot,
-  input  logic                 load_valid,
-  input  logic [SYMBOLS-1:0]   load_symbols,
-  input  logic [PASS-1:0]      load_pass,
-  input  logic [4:0]           load_low_symbol,
-  input  logic [19:0]          load_low_metric,
-  input  logic [19:0]          load_low_step,
-  input  logic                 load_high_valid,
-  input  logic [4:0]           load_high_symbol,
-  input  logic [19:0]          load_high_metric,
-  input  logic [19:0]          load_high_step,
-  input  logic [7:0]           load_weight,
-  input  logic [4:0]           load_span,
+  input  logic                   load,
+  input  logic                   load_first,
+  input  logic                   load_last,
+  input  logic [3:0]             load_slot,
+  input  logic [2:0]             load_level,
+  input  logic                   load_valid,
+  input  logic [SYMBOLS-1:0]     load_symbols,
+  input  logic [PASS_BITS-1:0]   load_pass,
+  input  logic [4:0]             load_low_symbol,
+  input  logic [19:0]            load_low_metric,
+  input  logic [19:0]            load_low_step,
+  input  logic                   load_high_valid,
+  input  logic [19:0]            load_high_metric,
+  input  logic [19:0]            load_high_step,
+  input  logic [7:0]             load_weight,
+  input  logic [4:0]             load_span,
 
   // SURVIVOR STREAM
-  output logic                 out_live,
-  output logic                 out_first,
-  output logic                 out_last,
-  output logic [3:0]           out_slot,
-  output logic                 out_valid,
-  output logic [19:0]          out_metric,
-  output logic [5*LEVEL+4:0]   out_symbols,
-  output logic [11:0]          out_centre
+  output logic                   out_live,
+  output logic                   out_first,
+  output logic                   out_last,
+  output logic [3:0]             out_slot,
+  output logic [2:0]             out_level,
+  output logic                   out_valid,
+  output logic [19:0]            out_metric,
+  output logic [OUT_SYMBOLS-1:0] out_symbols,
+  output logic [PASS_BITS-1:0]   out_centre
 );
 
-  // One parent's place in the search: the child on offer and the frontier on the other side.
-  typedef struct packed {
-    logic        valid;          // offer valid
-    logic [19:0] metric;         // offer metric, the sort key
-    logic [3:0]  parent;
-    logic        low;            // the offer is the low frontier
-    logic [4:0]  symbol;
-    logic [19:0] step;           // metric step to the next child on the offer's side
-    logic        other_valid;
-    logic [4:0]  other_symbol;
-    logic [19:0] other_metric;
-    logic [19:0] other_step;
-  } entry_t;
+  localparam int DEPTH = (K > 1) ? $clog2(K) : 1;
 
-  // Invalid entries sort last whatever their fields, and the parent number breaks ties.
-  function automatic logic [24:0] order(input entry_t item);
-    return item.valid ? {1'b0, item.metric, item.parent} : '1;
-  endfunction
+  // STAGING
+  // A level's parents are written here while the previous level steps, and all move to the
+  // frontier registers in the cycle after the last one.
+  logic [K-1:0]       staged_valid;
+  logic [K-1:0][4:0]  staged_symbol;
+  logic [K-1:0][19:0] staged_low_metric;
+  logic [K-1:0][19:0] staged_low_step;
+  logic [K-1:0]       staged_high_valid;
+  logic [K-1:0][19:0] staged_high_metric;
+  logic [K-1:0][19:0] staged_high_step;
+  logic [7:0]         staged_weight;
+  logic [4:0]         staged_span;
+  logic [2:0]         staged_level;
+  logic               staged_bank;
+  logic               bank;
+  logic               copy;
 
-  // PAYLOAD
-  logic [K-1:0][SYMBOLS-1:0] payload_symbols;
-  logic [K-1:0][PASS-1:0]    payload_pass;
-  logic [7:0]                weight;
-  logic [4:0]                span;
+  assign bank = load_first ? !staged_bank : staged_bank;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      copy <= 1'b0;
+    end else if (en) begin
+      copy <= load && load_last;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (en && load) begin
-      payload_symbols[load_slot] <= load_symbols;
-      payload_pass[load_slot]    <= load_pass;
+      staged_valid[load_slot]       <= load_valid;
+      staged_symbol[load_slot]      <= load_low_symbol;
+      staged_low_metric[load_slot]  <= load_low_metric;
+      staged_low_step[load_slot]    <= load_low_step;
+      staged_high_valid[load_slot]  <= load_high_valid;
+      staged_high_metric[load_slot] <= load_high_metric;
+      staged_high_step[load_slot]   <= load_high_step;
+      staged_bank                   <= bank;
     end
     if (en && load && load_first) begin
-      weight <= load_weight;
-      span   <= load_span;
+      staged_weight <= load_weight;
+      staged_span   <= load_span;
+      staged_level  <= load_level;
     end
   end
+
+  // PAYLOAD
+  // Written once per parent, in the bank that the level keeps until its last step.
+  logic [1:0][K-1:0][SYMBOLS-1:0]   payload_symbols;
+  logic [1:0][K-1:0][PASS_BITS-1:0] payload_pass;
+
+  always_ff @(posedge clk) begin
+    if (en && load) begin
+      payload_symbols[bank][load_slot] <= load_symbols;
+      payload_pass[bank][load_slot]    <= (PASS > 0) ? load_pass : '0;
+    end
+  end
+
+  // FRONTIERS
+  logic [K-1:0]       low_valid;
+  logic [K-1:0][4:0]  low_symbol;
+  logic [K-1:0][19:0] low_metric;
+  logic [K-1:0][19:0] low_step;
+  logic [K-1:0]       high_valid;
+  logic [K-1:0][4:0]  high_symbol;
+  logic [K-1:0][19:0] high_metric;
+  logic [K-1:0][19:0] high_step;
+  logic [K-1:0]       low_first;        // the low frontier is on offer
+  logic [7:0]         weight;
+  logic [4:0]         span;
+  logic [2:0]         level;
+  logic               active_bank;
 
   // STEP CONTROL
   logic       busy;
@@ -83,7 +123,7 @@ module lane_selector #(
       busy <= 1'b0;
       step <= '0;
     end else if (en) begin
-      if (load && load_last) begin
+      if (copy) begin
         busy <= 1'b1;
         step <= '0;
       end else if (busy) begin
@@ -95,140 +135,133 @@ module lane_selector #(
     end
   end
 
+  // OFFER TREE
+  // Invalid offers lose, and the lower parent number wins a tie.
+  logic [DEPTH:0][K-1:0]       tree_valid;
+  logic [DEPTH:0][K-1:0][19:0] tree_metric;
+  logic [DEPTH:0][K-1:0][3:0]  tree_parent;
+
+  for (genvar p = 0; p < K; p++) begin : g_offer
+    assign tree_valid[0][p]  = low_first[p] || high_valid[p];
+    assign tree_metric[0][p] = low_first[p] ? low_metric[p] : high_metric[p];
+    assign tree_parent[0][p] = 4'(p);
+  end
+
+  for (genvar n = 0; n < DEPTH; n++) begin : g_tree
+    localparam int WIDTH = (K + (1 << n) - 1) >> n;
+
+    for (genvar j = 0; j < K; j++) begin : g_node
+      if (2 * j + 1 < WIDTH) begin : g_pair
+        logic right;
+
+        assign right = tree_valid[n][2*j+1] &&
+                       (!tree_valid[n][2*j] || tree_metric[n][2*j+1] < tree_metric[n][2*j]);
+        assign tree_valid[n+1][j]  = tree_valid[n][2*j] || tree_valid[n][2*j+1];
+        assign tree_metric[n+1][j] = right ? tree_metric[n][2*j+1] : tree_metric[n][2*j];
+        assign tree_parent[n+1][j] = right ? tree_parent[n][2*j+1] : tree_parent[n][2*j];
+      end else if (2 * j < WIDTH) begin : g_single
+        assign tree_valid[n+1][j]  = tree_valid[n][2*j];
+        assign tree_metric[n+1][j] = tree_metric[n][2*j];
+        assign tree_parent[n+1][j] = tree_parent[n][2*j];
+      end else begin : g_empty
+        assign tree_valid[n+1][j]  = 1'b0;
+        assign tree_metric[n+1][j] = '0;
+        assign tree_parent[n+1][j] = '0;
+      end
+    end
+  end
+
+  logic        winner_valid;
+  logic [19:0] winner_metric;
+  logic [3:0]  winner;
+
+  assign winner_valid  = tree_valid[DEPTH][0];
+  assign winner_metric = tree_metric[DEPTH][0];
+  assign winner        = tree_parent[DEPTH][0];
+
   // ADVANCE
-  // The taken side moves one point outwards, and the nearer frontier becomes the offer, low on a tie.
-  function automatic entry_t advance(input entry_t item, input logic [7:0] weight, input logic [4:0] span);
-    entry_t      result;
+  // Each parent steps its offered side one point outwards from its own registers, beside the tree.
+  for (genvar p = 0; p < K; p++) begin : g_parent
+    logic        take;
+    logic [19:0] taken_metric;
+    logic [19:0] taken_step;
     logic [20:0] moved_sum;
     logic [20:0] step_sum;
     logic [19:0] moved_metric;
     logic [19:0] moved_step;
-    logic [4:0]  moved_symbol;
-    logic        moved_valid;
-    logic        moved_first;
-    logic        other_valid;
+    logic        low_valid_next;
+    logic        high_valid_next;
+    logic [19:0] low_metric_next;
+    logic [19:0] high_metric_next;
 
-    moved_sum    = 21'(item.metric) + 21'(item.step);
-    step_sum     = 21'(item.step) + 21'({weight, 5'd0});
-    moved_metric = moved_sum[20] ? 20'hfffff : moved_sum[19:0];
-    moved_step   = step_sum[20] ? 20'hfffff : step_sum[19:0];
-    moved_symbol = item.low ? item.symbol - 5'd1 : item.symbol + 5'd1;
-    moved_valid  = item.valid && (item.low ? item.symbol != 5'd0 : item.symbol != span);
-    other_valid  = item.valid && item.other_valid;
+    assign take             = busy && winner_valid && winner == 4'(p);
+    assign taken_metric     = low_first[p] ? low_metric[p] : high_metric[p];
+    assign taken_step       = low_first[p] ? low_step[p] : high_step[p];
+    assign moved_sum        = 21'(taken_metric) + 21'(taken_step);
+    assign step_sum         = 21'(taken_step) + 21'({weight, 5'd0});
+    assign moved_metric     = moved_sum[20] ? 20'hfffff : moved_sum[19:0];
+    assign moved_step       = step_sum[20] ? 20'hfffff : step_sum[19:0];
+    assign low_valid_next   = low_first[p] ? low_valid[p] && low_symbol[p] != 5'd0 : low_valid[p];
+    assign high_valid_next  = low_first[p] ? high_valid[p] : high_valid[p] && high_symbol[p] != span;
+    assign low_metric_next  = low_first[p] ? moved_metric : low_metric[p];
+    assign high_metric_next = low_first[p] ? high_metric[p] : moved_metric;
 
-    // An invalid entry keeps stale frontiers, which must not come back to life.
-    if (!other_valid) begin
-      moved_first = 1'b1;
-    end else if (!moved_valid) begin
-      moved_first = 1'b0;
-    end else if (item.low) begin
-      moved_first = moved_metric <= item.other_metric;
-    end else begin
-      moved_first = moved_metric < item.other_metric;
-    end
-
-    result.parent = item.parent;
-    if (moved_first) begin
-      result.valid        = moved_valid;
-      result.metric       = moved_metric;
-      result.low          = item.low;
-      result.symbol       = moved_symbol;
-      result.step         = moved_step;
-      result.other_valid  = other_valid;
-      result.other_symbol = item.other_symbol;
-      result.other_metric = item.other_metric;
-      result.other_step   = item.other_step;
-    end else begin
-      result.valid        = other_valid;
-      result.metric       = item.other_metric;
-      result.low          = !item.low;
-      result.symbol       = item.other_symbol;
-      result.step         = item.other_step;
-      result.other_valid  = moved_valid;
-      result.other_symbol = moved_symbol;
-      result.other_metric = moved_metric;
-      result.other_step   = moved_step;
-    end
-    return result;
-  endfunction
-
-  // SELECTION
-  // The last winner waits outside the list for one step, so that its advance runs beside the compare.
-  entry_t [K-1:0] list;
-  entry_t         pending;
-  entry_t         record;
-  entry_t         winner;
-  entry_t         head_advanced;
-  entry_t         pending_advanced;
-  entry_t         insert;
-  logic           pending_wins;
-  logic           take;
-  logic [K:0]     ahead;
-
-  assign record.valid        = load_valid;
-  assign record.metric       = load_low_metric;
-  assign record.parent       = load_slot;
-  assign record.low          = 1'b1;
-  assign record.symbol       = load_low_symbol;
-  assign record.step         = load_low_step;
-  assign record.other_valid  = load_high_valid;
-  assign record.other_symbol = load_high_symbol;
-  assign record.other_metric = load_high_metric;
-  assign record.other_step   = load_high_step;
-
-  assign pending_wins     = order(pending) < order(list[0]);
-  assign winner           = pending_wins ? pending : list[0];
-  assign head_advanced    = advance(list[0], weight, span);
-  assign pending_advanced = advance(pending, weight, span);
-  assign take             = en && busy;
-  assign insert           = load ? record : pending;
-
-  // ahead[i]: the inserted entry goes ahead of list[i]; nothing follows the last place.
-  always_comb begin
-    for (int i = 0; i < K; i++) begin
-      ahead[i] = order(insert) < order(list[i]);
-    end
-    ahead[K] = 1'b1;
-  end
-
-  always_ff @(posedge clk) begin
-    if (en && load) begin
-      if (load_first) begin
-        list[0] <= record;
-        for (int i = 1; i < K; i++) begin
-          list[i].valid <= 1'b0;
-        end
-      end else begin
-        for (int i = 0; i < K; i++) begin
-          if (ahead[i] && (i == 0 || !ahead[i - 1])) begin
-            list[i] <= insert;
-          end else if (ahead[i]) begin
-            list[i] <= list[i - 1];
-          end
-        end
-      end
-    end else if (take && !pending_wins) begin
-      for (int i = 0; i < K; i++) begin
-        if (i < K - 1 && !ahead[i + 1]) begin
-          list[i] <= list[(i < K - 1) ? i + 1 : i];
-        end else if (i == 0 || !ahead[i]) begin
-          list[i] <= insert;
+    always_ff @(posedge clk) begin
+      if (en && copy) begin
+        low_valid[p]   <= staged_valid[p];
+        low_symbol[p]  <= staged_symbol[p];
+        low_metric[p]  <= staged_low_metric[p];
+        low_step[p]    <= staged_low_step[p];
+        high_valid[p]  <= staged_high_valid[p];
+        high_symbol[p] <= staged_symbol[p] + 5'd1;
+        high_metric[p] <= staged_high_metric[p];
+        high_step[p]   <= staged_high_step[p];
+        low_first[p]   <= staged_valid[p];
+      end else if (en && take) begin
+        low_first[p] <= low_valid_next && (!high_valid_next || low_metric_next <= high_metric_next);
+        if (low_first[p]) begin
+          low_valid[p]  <= low_valid_next;
+          low_symbol[p] <= low_symbol[p] - 5'd1;
+          low_metric[p] <= moved_metric;
+          low_step[p]   <= moved_step;
         end else begin
-          list[i] <= list[i];
+          high_valid[p]  <= high_valid_next;
+          high_symbol[p] <= high_symbol[p] + 5'd1;
+          high_metric[p] <= moved_metric;
+          high_step[p]   <= moved_step;
         end
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (en && load && load_first) begin
-      pending.valid <= 1'b0;
-    end else if (take) begin
-      pending <= pending_wins ? pending_advanced : head_advanced;
+    if (en && copy) begin
+      weight      <= staged_weight;
+      span        <= staged_span;
+      level       <= staged_level;
+      active_bank <= staged_bank;
     end
   end
 
   // SURVIVOR OUT
+  logic [4:0]             winner_symbol;
+  logic [SYMBOLS-1:0]     parent_symbols;
+  logic [PASS_BITS-1:0]   parent_pass;
+  logic [OUT_SYMBOLS-1:0] placed;
+
+  assign winner_symbol  = low_first[winner] ? low_symbol[winner] : high_symbol[winner];
+  assign parent_symbols = payload_symbols[active_bank][winner];
+  assign parent_pass    = payload_pass[active_bank][winner];
+
+  always_comb begin
+    placed = OUT_SYMBOLS'(parent_symbols);
+    for (int e = 0; 5 * e + 5 <= OUT_SYMBOLS; e++) begin
+      if (level == 3'(e)) begin
+        placed[5*e +: 5] = winner_symbol;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       out_live <= 1'b0;
@@ -238,36 +271,15 @@ module lane_selector #(
   end
 
   always_ff @(posedge clk) begin
-    if (take) begin
-      out_first  <= step == 4'd0;
-      out_last   <= step == 4'(K - 1);
-      out_slot   <= step;
-      out_valid  <= winner.valid;
-      out_metric <= winner.metric;
-    end
-  end
-
-  if (LEVEL == 0) begin : g_root_symbols
-    always_ff @(posedge clk) begin
-      if (take) begin
-        out_symbols <= winner.symbol;
-      end
-    end
-  end else begin : g_path_symbols
-    always_ff @(posedge clk) begin
-      if (take) begin
-        out_symbols <= {winner.symbol, payload_symbols[winner.parent]};
-      end
-    end
-  end
-
-  if (PASS == 1) begin : g_no_pass
-    assign out_centre = '0;
-  end else begin : g_pass
-    always_ff @(posedge clk) begin
-      if (take) begin
-        out_centre <= payload_pass[winner.parent];
-      end
+    if (en && busy) begin
+      out_first   <= step == 4'd0;
+      out_last    <= step == 4'(K - 1);
+      out_slot    <= step;
+      out_level   <= level + 3'd1;
+      out_valid   <= winner_valid;
+      out_metric  <= winner_metric;
+      out_symbols <= placed;
+      out_centre  <= parent_pass;
     end
   end
 

@@ -1,323 +1,416 @@
-// Parent setup for one tree level: centre, first child, and both frontiers with their metrics and steps.
+// Parent setup shared by the four I levels or the four Q levels: centre, first child, frontier metrics and steps.
 module lane_setup #(
-  parameter int LEVEL = 0,
-  localparam int SYMBOLS = (LEVEL == 0) ? 1 : 5 * LEVEL,
-  localparam int ROW = (LEVEL % 2 == 0 && LEVEL >= 2) ? 24 * (LEVEL / 2) : 24,
-  localparam int PASS = (LEVEL % 2 == 0) ? 12 : 1
+  parameter bit CENTRE = 1'b1,          // I levels: form the centre from Z and the decided symbols
+  parameter int SYMBOLS = 30
 ) (
   input  logic               clk,
   input  logic               reset,
   input  logic               en,
 
-  // TONE CONTEXT
-  input  logic [27:0]        context_z,          // Z of this level's stream, Q in 27:14
-  input  logic [ROW-1:0]     context_rp,         // Rp[k][j] for j > k, j = k+1 in the low bits
-  input  logic [23:0]        context_bits,       // log2 of the PAM size of each level
-  input  logic [7:0]         context_weight,
+  // TONE CONTEXT, BY LEVEL PAIR
+  input  logic [3:0][27:0]   context_z,        // Z of the level's stream, Q in 27:14
+  input  logic [3:0][71:0]   context_rp,       // Rp of the streams above, the one just above in 23:0
+  input  logic [3:0][23:0]   context_bits,     // log2 of the PAM size of each level
+  input  logic [3:0][7:0]    context_weight,
 
   // PARENT STREAM
   input  logic               in_live,
   input  logic               in_first,
   input  logic               in_last,
   input  logic [3:0]         in_slot,
+  input  logic [2:0]         in_level,
   input  logic               in_valid,
   input  logic [19:0]        in_metric,
   input  logic [SYMBOLS-1:0] in_symbols,
-  input  logic [11:0]        in_centre,          // centre of a Q level, from its I level
+  input  logic [11:0]        in_centre,        // Q levels: centre from the I level
 
   // PARENT RECORD
   output logic               out_live,
   output logic               out_first,
   output logic               out_last,
   output logic [3:0]         out_slot,
+  output logic [2:0]         out_level,
   output logic               out_valid,
   output logic [SYMBOLS-1:0] out_symbols,
-  output logic [PASS-1:0]    out_pass,           // centre handed to the Q level
-  output logic [4:0]         out_low_symbol,     // the first child
+  output logic [11:0]        out_pass,         // I levels: centre handed to the Q level
+  output logic [4:0]         out_low_symbol,   // the first child
   output logic [19:0]        out_low_metric,
   output logic [19:0]        out_low_step,
   output logic               out_high_valid,
-  output logic [4:0]         out_high_symbol,
   output logic [19:0]        out_high_metric,
   output logic [19:0]        out_high_step,
-  output logic [7:0]         out_weight,         // tone constants
+  output logic [7:0]         out_weight,
   output logic [4:0]         out_span
 );
 
-  localparam int STREAM = 3 - LEVEL / 2;
-  localparam bit QUADRATURE = (LEVEL % 2) == 1;
-  localparam int STAGES = QUADRATURE ? 5 : 7;
+  function automatic logic [4:0] span_of(input logic [2:0] bits);
+    return 5'((6'd1 << bits) - 6'd1);
+  endfunction
 
-  // RECORD PIPELINE
-  logic [STAGES-1:0]              live;
-  logic [STAGES-1:0]              first;
-  logic [STAGES-1:0]              last;
-  logic [STAGES-1:0][3:0]         slot;
-  logic [STAGES-1:0]              valid;
-  logic [STAGES-1:0][19:0]        metric;
-  logic [STAGES-1:0][SYMBOLS-1:0] symbols;
-
-  always_ff @(posedge clk) begin
-    if (reset) begin
-      live <= '0;
-    end else if (en) begin
-      live <= {live[STAGES-2:0], in_live};
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (en) begin
-      first   <= {first[STAGES-2:0], in_first};
-      last    <= {last[STAGES-2:0], in_last};
-      slot    <= {slot[STAGES-2:0], in_slot};
-      valid   <= {valid[STAGES-2:0], in_valid};
-      metric  <= {metric[STAGES-2:0], in_metric};
-      symbols <= {symbols[STAGES-2:0], in_symbols};
-    end
-  end
-
-  // CONTEXT LATCH
-  // The first record of a tone reads the context directly, later records the latched copy.
-  logic [27:0]    tone_z;
-  logic [ROW-1:0] tone_rp;
-  logic [23:0]    tone_bits;
-  logic [7:0]     tone_weight;
-  logic [4:0]     tone_span;
-
-  always_ff @(posedge clk) begin
-    if (en && in_live && in_first) begin
-      tone_z      <= context_z;
-      tone_rp     <= context_rp;
-      tone_bits   <= context_bits;
-      tone_weight <= context_weight;
-      tone_span   <= 5'((6'd1 << context_bits[3*LEVEL +: 3]) - 6'd1);
-    end
-  end
-
-  logic [ROW-1:0] arrival_rp;
-  logic [23:0]    arrival_bits;
-  logic [4:0]     arrival_span;
-
-  assign arrival_rp   = in_first ? context_rp : tone_rp;
-  assign arrival_bits = in_first ? context_bits : tone_bits;
-  assign arrival_span = 5'((6'd1 << arrival_bits[3*LEVEL +: 3]) - 6'd1);
-
-  // CENTRE
-  logic signed [11:0] centre;
-  logic [PASS-1:0]    pass;
-
-  function automatic logic signed [11:0] quantize(input logic signed [20:0] value);
-    logic signed [17:0] shifted;
-    shifted = 18'(value >>> 3);
-    if (shifted > 18'sd2047) begin
+  function automatic logic signed [11:0] quantize(input logic signed [22:0] value);
+    logic signed [19:0] shifted;
+    shifted = 20'(value >>> 3);
+    if (shifted > 20'sd2047) begin
       return 12'sd2047;
-    end else if (shifted < -18'sd2048) begin
+    end else if (shifted < -20'sd2048) begin
       return -12'sd2048;
     end else begin
       return shifted[11:0];
     end
   endfunction
 
-  if (QUADRATURE) begin : g_quadrature
-    assign centre = in_centre;
-    assign pass   = '0;
-  end else begin : g_in_phase
-    // Rp[k][j] x[j] for every decided stream j above this one, from the path's symbol indices.
-    logic [3:0][18:0] product_re;
-    logic [3:0][18:0] product_im;
+  // Record entering the first-child stage
+  logic               c_live;
+  logic               c_first;
+  logic               c_last;
+  logic [3:0]         c_slot;
+  logic [2:0]         c_level;
+  logic               c_valid;
+  logic [19:0]        c_metric;
+  logic [SYMBOLS-1:0] c_symbols;
+  logic [7:0]         c_weight;
+  logic [4:0]         c_span;
+  logic signed [11:0] c_centre;
+  logic [11:0]        c_pass;
 
-    for (genvar j = 0; j < 4; j++) begin : g_product
-      if (j > STREAM) begin : g_used
-        localparam int LEVEL_I = 2 * (3 - j);
-        localparam int LEVEL_Q = LEVEL_I + 1;
-        localparam int ENTRY = j - STREAM - 1;
+  if (CENTRE) begin : g_centre
+    // PRODUCTS
+    // Slot s holds stream 3 - s, whose symbol indices u stand for a = 2u - (M-1). A slot is used from
+    // level pair s + 1 on, and feeds zeros before.
+    logic [1:0]         pair;
+    logic [23:0]        bits;
+    logic [71:0]        rp;
+    logic [2:0][5:0]    symbol_i;
+    logic [2:0][5:0]    symbol_q;
 
-        logic [5:0]         span_i;
-        logic [5:0]         span_q;
-        logic signed [6:0]  symbol_i;
-        logic signed [6:0]  symbol_q;
-        logic signed [11:0] rp_re;
-        logic signed [11:0] rp_im;
+    assign pair = in_level[2:1];
+    assign bits = context_bits[pair];
+    assign rp   = context_rp[pair];
 
-        assign span_i   = (6'd1 << arrival_bits[3*LEVEL_I +: 3]) - 6'd1;
-        assign span_q   = (6'd1 << arrival_bits[3*LEVEL_Q +: 3]) - 6'd1;
-        assign symbol_i = $signed({1'b0, in_symbols[5*LEVEL_I +: 5], 1'b0}) - $signed({1'b0, span_i});
-        assign symbol_q = $signed({1'b0, in_symbols[5*LEVEL_Q +: 5], 1'b0}) - $signed({1'b0, span_q});
-        assign rp_re    = arrival_rp[24*ENTRY +: 12];
-        assign rp_im    = arrival_rp[24*ENTRY + 12 +: 12];
-
-        always_ff @(posedge clk) begin
-          if (en) begin
-            product_re[j] <= rp_re * symbol_i - rp_im * symbol_q;
-            product_im[j] <= rp_re * symbol_q + rp_im * symbol_i;
-          end
+    always_comb begin
+      for (int s = 0; s < 3; s++) begin
+        if (2'(s) < pair) begin
+          symbol_i[s] = 6'({in_symbols[10*s +: 5], 1'b0}) - 6'(span_of(bits[6*s +: 3]));
+          symbol_q[s] = 6'({in_symbols[10*s + 5 +: 5], 1'b0}) - 6'(span_of(bits[6*s + 3 +: 3]));
+        end else begin
+          symbol_i[s] = '0;
+          symbol_q[s] = '0;
         end
-      end else begin : g_unused
-        assign product_re[j] = '0;
-        assign product_im[j] = '0;
       end
     end
 
-    logic signed [20:0] sum_re;
-    logic signed [20:0] sum_im;
-    logic [11:0]        centre_q;
-    logic [11:0]        pass_q;
+    logic               a_live;
+    logic               a_first;
+    logic               a_last;
+    logic [3:0]         a_slot;
+    logic [2:0]         a_level;
+    logic               a_valid;
+    logic [19:0]        a_metric;
+    logic [SYMBOLS-1:0] a_symbols;
+    logic [7:0]         a_weight;
+    logic [4:0]         a_span;
+    logic [27:0]        a_z;
+    logic [2:0][16:0] re_re;          // Rp re times a_i
+    logic [2:0][16:0] im_im;          // Rp im times a_q
+    logic [2:0][16:0] re_im;          // Rp re times a_q
+    logic [2:0][16:0] im_re;          // Rp im times a_i
 
-    always_comb begin
-      sum_re = 21'($signed(tone_z[13:0])) <<< 1;
-      sum_im = 21'($signed(tone_z[27:14])) <<< 1;
-      for (int j = STREAM + 1; j < 4; j++) begin
-        sum_re = sum_re - 21'($signed(product_re[j]));
-        sum_im = sum_im - 21'($signed(product_im[j]));
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        a_live <= 1'b0;
+      end else if (en) begin
+        a_live <= in_live;
       end
     end
 
     always_ff @(posedge clk) begin
       if (en) begin
-        centre_q <= quantize(sum_re);
-        pass_q   <= quantize(sum_im);
+        a_first   <= in_first;
+        a_last    <= in_last;
+        a_slot    <= in_slot;
+        a_level   <= in_level;
+        a_valid   <= in_valid;
+        a_metric  <= in_metric;
+        a_symbols <= in_symbols;
+        a_weight  <= context_weight[pair];
+        a_span    <= span_of(bits[3*in_level +: 3]);
+        a_z       <= context_z[pair];
+        for (int s = 0; s < 3; s++) begin
+          re_re[s] <= $signed(rp[24*s +: 12]) * $signed(symbol_i[s]);
+          im_im[s] <= $signed(rp[24*s + 12 +: 12]) * $signed(symbol_q[s]);
+          re_im[s] <= $signed(rp[24*s +: 12]) * $signed(symbol_q[s]);
+          im_re[s] <= $signed(rp[24*s + 12 +: 12]) * $signed(symbol_i[s]);
+        end
       end
     end
 
-    assign centre = centre_q;
-    assign pass   = pass_q;
+    // CENTRE
+    logic signed [22:0] sum_re;
+    logic signed [22:0] sum_im;
+
+    always_comb begin
+      sum_re = 23'($signed(a_z[13:0])) <<< 1;
+      sum_im = 23'($signed(a_z[27:14])) <<< 1;
+      for (int s = 0; s < 3; s++) begin
+        sum_re = sum_re - 23'($signed(re_re[s])) + 23'($signed(im_im[s]));
+        sum_im = sum_im - 23'($signed(re_im[s])) - 23'($signed(im_re[s]));
+      end
+    end
+
+    logic               b_live;
+    logic               b_first;
+    logic               b_last;
+    logic [3:0]         b_slot;
+    logic [2:0]         b_level;
+    logic               b_valid;
+    logic [19:0]        b_metric;
+    logic [SYMBOLS-1:0] b_symbols;
+    logic [7:0]         b_weight;
+    logic [4:0]         b_span;
+    logic signed [11:0] b_centre;
+    logic [11:0]        b_pass;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        b_live <= 1'b0;
+      end else if (en) begin
+        b_live <= a_live;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (en) begin
+        b_first   <= a_first;
+        b_last    <= a_last;
+        b_slot    <= a_slot;
+        b_level   <= a_level;
+        b_valid   <= a_valid;
+        b_metric  <= a_metric;
+        b_symbols <= a_symbols;
+        b_weight  <= a_weight;
+        b_span    <= a_span;
+        b_centre  <= quantize(sum_re);
+        b_pass    <= quantize(sum_im);
+      end
+    end
+
+    assign c_live    = b_live;
+    assign c_first   = b_first;
+    assign c_last    = b_last;
+    assign c_slot    = b_slot;
+    assign c_level   = b_level;
+    assign c_valid   = b_valid;
+    assign c_metric  = b_metric;
+    assign c_symbols = b_symbols;
+    assign c_weight  = b_weight;
+    assign c_span    = b_span;
+    assign c_centre  = b_centre;
+    assign c_pass    = b_pass;
+  end else begin : g_passed
+    logic [23:0] bits;
+
+    assign bits      = context_bits[in_level[2:1]];
+    assign c_live    = in_live;
+    assign c_first   = in_first;
+    assign c_last    = in_last;
+    assign c_slot    = in_slot;
+    assign c_level   = in_level;
+    assign c_valid   = in_valid;
+    assign c_metric  = in_metric;
+    assign c_symbols = in_symbols;
+    assign c_weight  = context_weight[in_level[2:1]];
+    assign c_span    = span_of(bits[3*in_level +: 3]);
+    assign c_centre  = in_centre;
+    assign c_pass    = '0;
   end
 
   // FIRST CHILD
   // Symbol index u stands for a = 2u - (M-1), so the distance of u is c + 16 (M-1) - 32 u.
-  // A Q level meets its first record in the arrival cycle, before the span is latched.
-  logic [4:0]         span;
   logic signed [7:0]  nearest;
-  logic [4:0]         first_symbol;
-  logic signed [12:0] first_distance;
-  logic [PASS-1:0]    pass_c;
-  logic               high_valid_c;
+  logic               d_live;
+  logic               d_first;
+  logic               d_last;
+  logic [3:0]         d_slot;
+  logic [2:0]         d_level;
+  logic               d_valid;
+  logic [19:0]        d_metric;
+  logic [SYMBOLS-1:0] d_symbols;
+  logic [7:0]         d_weight;
+  logic [4:0]         d_span;
+  logic [11:0]        d_pass;
+  logic [4:0]         d_symbol;
+  logic signed [12:0] d_distance;
+  logic               d_high_valid;
 
-  assign span    = QUADRATURE ? arrival_span : tone_span;
-  assign nearest = 8'(centre >>> 5) + 8'((6'(span) + 6'd1) >> 1);
+  assign nearest = 8'(c_centre >>> 5) + 8'((6'(c_span) + 6'd1) >> 1);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      d_live <= 1'b0;
+    end else if (en) begin
+      d_live <= c_live;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (en) begin
-      pass_c <= pass;
-      if (span == 5'd0) begin
-        first_symbol   <= '0;
-        first_distance <= 13'(centre);
-        high_valid_c   <= 1'b0;
+      d_first   <= c_first;
+      d_last    <= c_last;
+      d_slot    <= c_slot;
+      d_level   <= c_level;
+      d_valid   <= c_valid;
+      d_metric  <= c_metric;
+      d_symbols <= c_symbols;
+      d_weight  <= c_weight;
+      d_span    <= c_span;
+      d_pass    <= c_pass;
+      if (c_span == 5'd0) begin
+        d_symbol     <= '0;
+        d_distance   <= 13'(c_centre);
+        d_high_valid <= 1'b0;
       end else if (nearest < 0) begin
-        first_symbol   <= '0;
-        first_distance <= 13'(centre) + 13'({span, 4'd0});
-        high_valid_c   <= 1'b1;
-      end else if (nearest > 8'(span)) begin
-        first_symbol   <= span;
-        first_distance <= 13'(centre) - 13'({span, 4'd0});
-        high_valid_c   <= 1'b0;
+        d_symbol     <= '0;
+        d_distance   <= 13'(c_centre) + 13'({c_span, 4'd0});
+        d_high_valid <= 1'b1;
+      end else if (nearest > 8'(c_span)) begin
+        d_symbol     <= c_span;
+        d_distance   <= 13'(c_centre) - 13'({c_span, 4'd0});
+        d_high_valid <= 1'b0;
       end else begin
-        first_symbol   <= nearest[4:0];
-        first_distance <= 13'($signed({1'b0, centre[4:0]})) - 13'sd16;
-        high_valid_c   <= nearest[4:0] != span;
+        d_symbol     <= nearest[4:0];
+        d_distance   <= 13'($signed({1'b0, c_centre[4:0]})) - 13'sd16;
+        d_high_valid <= nearest[4:0] != c_span;
       end
     end
   end
 
   // SQUARE AND WEIGHTED DISTANCE
-  logic [11:0]        magnitude;
-  logic [23:0]        square;
-  logic signed [20:0] weighted;
-  logic [4:0]         first_symbol_d;
-  logic               high_valid_d;
-  logic [PASS-1:0]    pass_d;
+  logic               e_live;
+  logic               e_first;
+  logic               e_last;
+  logic [3:0]         e_slot;
+  logic [2:0]         e_level;
+  logic               e_valid;
+  logic [19:0]        e_metric;
+  logic [SYMBOLS-1:0] e_symbols;
+  logic [7:0]         e_weight;
+  logic [4:0]         e_span;
+  logic [11:0]        e_pass;
+  logic [4:0]         e_symbol;
+  logic               e_high_valid;
+  logic [23:0]        e_square;
+  logic signed [21:0] e_weighted;
 
-  assign magnitude = (first_distance < 0) ? 12'(-first_distance) : 12'(first_distance);
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      e_live <= 1'b0;
+    end else if (en) begin
+      e_live <= d_live;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (en) begin
-      square         <= magnitude * magnitude;
-      weighted       <= $signed({1'b0, tone_weight}) * first_distance;
-      first_symbol_d <= first_symbol;
-      high_valid_d   <= high_valid_c;
-      pass_d         <= pass_c;
+      e_first      <= d_first;
+      e_last       <= d_last;
+      e_slot       <= d_slot;
+      e_level      <= d_level;
+      e_valid      <= d_valid;
+      e_metric     <= d_metric;
+      e_symbols    <= d_symbols;
+      e_weight     <= d_weight;
+      e_span       <= d_span;
+      e_pass       <= d_pass;
+      e_symbol     <= d_symbol;
+      e_high_valid <= d_high_valid;
+      e_square     <= 24'(d_distance * d_distance);
+      e_weighted   <= $signed({1'b0, d_weight}) * d_distance;
     end
   end
 
   // WEIGHT TIMES SQUARE, IN TWO HALVES
-  logic [19:0]        square_low;
-  logic [19:0]        square_high;
-  logic signed [20:0] weighted_e;
-  logic [4:0]         first_symbol_e;
-  logic               high_valid_e;
-  logic [PASS-1:0]    pass_e;
+  // g(d) = (w d^2) >> 6 moves to g(d + 32) = g(d) + w (d + 16) and to g(d - 32) = g(d) + w (16 - d),
+  // and each further step grows by 32 w. A step is never used where its value would be negative.
+  logic signed [22:0] low_step;
+  logic signed [22:0] high_offset;
+  logic signed [22:0] high_step;
+
+  assign low_step    = 23'(e_weighted) + 23'({e_weight, 4'd0});
+  assign high_offset = 23'({e_weight, 4'd0}) - 23'(e_weighted);
+  assign high_step   = 23'({e_weight, 5'd0}) + 23'({e_weight, 4'd0}) - 23'(e_weighted);
+
+  logic               f_live;
+  logic               f_first;
+  logic               f_last;
+  logic [3:0]         f_slot;
+  logic [2:0]         f_level;
+  logic               f_valid;
+  logic [19:0]        f_metric;
+  logic [SYMBOLS-1:0] f_symbols;
+  logic [7:0]         f_weight;
+  logic [4:0]         f_span;
+  logic [11:0]        f_pass;
+  logic [4:0]         f_symbol;
+  logic               f_high_valid;
+  logic [19:0]        f_square_low;
+  logic [19:0]        f_square_high;
+  logic [19:0]        f_low_step;
+  logic [19:0]        f_high_offset;
+  logic [19:0]        f_high_step;
 
   always_ff @(posedge clk) begin
-    if (en) begin
-      square_low     <= tone_weight * square[11:0];
-      square_high    <= tone_weight * square[23:12];
-      weighted_e     <= weighted;
-      first_symbol_e <= first_symbol_d;
-      high_valid_e   <= high_valid_d;
-      pass_e         <= pass_d;
+    if (reset) begin
+      f_live <= 1'b0;
+    end else if (en) begin
+      f_live <= e_live;
     end
   end
 
-  // INCREMENT AND STEPS
-  // g(d) = (w d^2) >> 6 moves to g(d + 32) = g(d) + w (d + 16) and to g(d - 32) = g(d) + w (16 - d),
-  // and each further step grows by 32 w. A step is never used where its value would be negative.
-  logic [32:0]        full;
-  logic [20:0]        increment;
-  logic signed [21:0] low_step;
-  logic signed [21:0] high_offset;
-  logic [20:0]        increment_f;
-  logic [19:0]        low_step_f;
-  logic [19:0]        high_offset_f;
-  logic [19:0]        high_step_f;
-  logic [4:0]         first_symbol_f;
-  logic               high_valid_f;
-  logic [PASS-1:0]    pass_f;
-
-  assign full        = 33'({square_high, 12'd0}) + 33'(square_low);
-  assign increment   = (full[32:6] > 27'd1048575) ? 21'd1048576 : 21'(full[32:6]);
-  assign low_step    = 22'(weighted_e) + 22'({tone_weight, 4'd0});
-  assign high_offset = 22'({tone_weight, 4'd0}) - 22'(weighted_e);
-
   always_ff @(posedge clk) begin
     if (en) begin
-      increment_f    <= increment;
-      low_step_f     <= (low_step < 0) ? 20'd0 : 20'(low_step);
-      high_offset_f  <= (high_offset < 0) ? 20'd0 : 20'(high_offset);
-      high_step_f    <= (high_offset < 0) ? 20'd0 : 20'(high_offset) + 20'({tone_weight, 5'd0});
-      first_symbol_f <= first_symbol_e;
-      high_valid_f   <= high_valid_e;
-      pass_f         <= pass_e;
+      f_first       <= e_first;
+      f_last        <= e_last;
+      f_slot        <= e_slot;
+      f_level       <= e_level;
+      f_valid       <= e_valid;
+      f_metric      <= e_metric;
+      f_symbols     <= e_symbols;
+      f_weight      <= e_weight;
+      f_span        <= e_span;
+      f_pass        <= e_pass;
+      f_symbol      <= e_symbol;
+      f_high_valid  <= e_high_valid;
+      f_square_low  <= e_weight * e_square[11:0];
+      f_square_high <= e_weight * e_square[23:12];
+      f_low_step    <= (low_step < 0) ? 20'd0 : 20'(low_step);
+      f_high_offset <= (high_offset < 0) ? 20'd0 : 20'(high_offset);
+      f_high_step   <= (high_step < 0) ? 20'd0 : 20'(high_step);
     end
   end
 
   // FRONTIER METRICS
-  logic [21:0] low_sum;
-  logic [22:0] high_sum;
+  // D + (w d^2 >> 6) is (64 D + w d^2) >> 6, so the parent metric joins the product sum.
+  logic [34:0] low_sum;
+  logic [34:0] high_sum;
 
-  assign low_sum  = 22'(metric[STAGES-2]) + 22'(increment_f);
-  assign high_sum = 23'(low_sum) + 23'(high_offset_f);
+  assign low_sum  = 35'({f_metric, 6'd0}) + 35'({f_square_high, 12'd0}) + 35'(f_square_low);
+  assign high_sum = low_sum + 35'({f_high_offset, 6'd0});
 
-  always_ff @(posedge clk) begin
-    if (en) begin
-      out_low_metric  <= (low_sum > 22'd1048575) ? 20'd1048575 : low_sum[19:0];
-      out_high_metric <= (high_sum > 23'd1048575) ? 20'd1048575 : high_sum[19:0];
-      out_low_step    <= low_step_f;
-      out_high_step   <= high_step_f;
-      out_low_symbol  <= first_symbol_f;
-      out_high_symbol <= first_symbol_f + 5'd1;
-      out_high_valid  <= high_valid_f && valid[STAGES-2];
-      out_pass        <= pass_f;
-    end
-  end
-
-  // RECORD OUT
-  assign out_live    = live[STAGES-1];
-  assign out_first   = first[STAGES-1];
-  assign out_last    = last[STAGES-1];
-  assign out_slot    = slot[STAGES-1];
-  assign out_valid   = valid[STAGES-1];
-  assign out_symbols = symbols[STAGES-1];
-  assign out_weight  = tone_weight;
-  assign out_span    = tone_span;
+  assign out_live        = f_live;
+  assign out_first       = f_first;
+  assign out_last        = f_last;
+  assign out_slot        = f_slot;
+  assign out_level       = f_level;
+  assign out_valid       = f_valid;
+  assign out_symbols     = f_symbols;
+  assign out_pass        = f_pass;
+  assign out_low_symbol  = f_symbol;
+  assign out_low_metric  = (low_sum[34:26] != '0) ? 20'hfffff : low_sum[25:6];
+  assign out_low_step    = f_low_step;
+  assign out_high_valid  = f_high_valid && f_valid;
+  assign out_high_metric = (high_sum[34:26] != '0) ? 20'hfffff : high_sum[25:6];
+  assign out_high_step   = f_high_step;
+  assign out_weight      = f_weight;
+  assign out_span        = f_span;
 
 endmodule

@@ -1,0 +1,31 @@
+// Tone context chain that moves one stage a frame, at a phase chosen for the stage that reads it.
+module lane_delay #(
+  parameter int WIDTH = 8,
+  parameter int STAGES = 1,
+  parameter int PHASE = 0
+) (
+  input  logic             clk,
+  input  logic             en,
+  input  logic [5:0]       phase,
+  input  logic [WIDTH-1:0] in,
+  output logic [WIDTH-1:0] out
+);
+
+  if (STAGES == 0) begin : g_direct
+    assign out = in;
+  end else begin : g_chain
+    logic [STAGES-1:0][WIDTH-1:0] stage;
+
+    always_ff @(posedge clk) begin
+      if (en && phase == 6'(PHASE)) begin
+        stage[0] <= in;
+        for (int j = 1; j < STAGES; j++) begin
+          stage[j] <= stage[j-1];
+        end
+      end
+    end
+
+    assign out = stage[STAGES-1];
+  end
+
+endmodule
