@@ -276,7 +276,7 @@ lane groups fail at 47.1 ns (``out_valid`` unknown after the release) and the
 script exits with 1. The script takes another RTL folder as its argument for
 such a test.
 
-Icarus 13 rejects three constructs of the lane, so the script copies the RTL
+Icarus 13 rejects two constructs of the lane, so the script copies the RTL
 to ``build/bench2/reset4`` and rewrites each with the same meaning. It stops
 if a rewrite no longer matches.
 
@@ -285,14 +285,10 @@ if a rewrite no longer matches.
   ("unpacked array parameters are not supported yet"). The copy holds it as a
   24-bit vector of 3-bit entries and reads ``ORDER`` at line 189 by a part
   select.
-- ``rtl/detector_lane/detector_lane.sv`` lines 528 and 529 select bits of a
+- ``rtl/detector_lane/detector_lane.sv`` lines 758 and 759 select bits of a
   variably indexed word of a packed array (``fifo[fifo_head][59:0]`` and
   ``fifo[fifo_head][60]``), which Icarus takes for a constant expression and
   rejects. The copy reads the whole word and casts or shifts it.
-- ``rtl/detector_lane/lane_selector.sv`` line 199 clears a member of a
-  variably indexed packed structure (``list[i].valid <= 1'b0`` in a loop),
-  which stops Icarus with an internal assertion (``netmisc.cc:382``). The
-  copy writes the whole entry with its top bit, ``valid``, masked to 0.
 
 Interpretation of the interface chapter
 ---------------------------------------

@@ -97,6 +97,29 @@ module detector_lane #(
     return 0;
   endfunction
 
+  // Tap of a chain that shifts at PHASE which covers the reads, 0 for the source itself, -1 for none
+  function automatic int tap_stage(input int start, input int low, input int high, input int phase);
+    int load;
+    if (start >= low && start + K - 1 <= high) begin
+      return 0;
+    end
+    load = -1;
+    for (int c = low; c <= high; c++) begin
+      if (c % FRAME == phase) begin
+        load = c;
+      end
+    end
+    if (load < 0) begin
+      return -1;
+    end
+    for (int j = 0; j < 16; j++) begin
+      if (load + 1 + j * FRAME <= start && start + K - 1 <= load + (j + 1) * FRAME) begin
+        return j + 1;
+      end
+    end
+    return -1;
+  endfunction
+
   function automatic int i_start(input int pair);
     return ROOT + pair * STREAM_LATENCY;
   endfunction
@@ -242,7 +265,17 @@ module detector_lane #(
   end
 
   // FACTOR COLUMNS
+  logic [127:0] fac_data_late;
+  logic [8:0]   fac_addr_late;
+
+  always_ff @(posedge clk) begin
+    fac_data_late <= fac_data_q;
+    fac_addr_late <= fac_addr_q;
+  end
+
   logic [3:0][127:0] column_word;
+  logic [3:0][3:0]   column_exponent;
+  logic [3:0][7:0]   column_weight;
   logic [3:0][27:0]  column_z;
   logic [3:0]        written;
 
@@ -256,6 +289,8 @@ module detector_lane #(
       .write_load    (fac_valid_q && fac_column_q == 2'(c)),
       .write_data    (fac_data_q),
       .write_address (fac_addr_q),
+      .late_data     (fac_data_late),
+      .late_address  (fac_addr_late),
       .written       (written[c]),
       .read          (read),
       .read_address  (head[104:96]),
@@ -263,6 +298,9 @@ module detector_lane #(
       .word          (column_word[c]),
       .z             (column_z[c])
     );
+
+    assign column_exponent[c] = column_word[c][83:80];
+    assign column_weight[c]   = column_word[c][91:84];
   end
 
   // ACKNOWLEDGE
@@ -320,13 +358,13 @@ module detector_lane #(
   always_comb begin
     exponent_max = '0;
     for (int k = 0; k < 4; k++) begin
-      if (2'(k) <= stream_last && column_word[k][83:80] > exponent_max) begin
-        exponent_max = column_word[k][83:80];
+      if (2'(k) <= stream_last && column_exponent[k] > exponent_max) begin
+        exponent_max = column_exponent[k];
       end
     end
     for (int k = 0; k < 4; k++) begin
       if (2'(k) <= stream_last) begin
-        weight[k] = column_word[k][91:84] >> {exponent_max - column_word[k][83:80], 1'b0};
+        weight[k] = column_weight[k] >> {exponent_max - column_exponent[k], 1'b0};
       end else begin
         weight[k] = '0;
       end
@@ -346,62 +384,96 @@ module detector_lane #(
   end
 
   // CONTEXT CHAINS
-  // Level pair i holds stream 3 - i. Its I level reads Z, the Rp of the streams above, the level
-  // sizes and the weight, its Q level the sizes and the weight.
+  // Level pair i holds stream 3 - i. Its I level reads Z, the Rp of the streams above, its weight
+  // and the level sizes, and hands the weight and the size of its Q level on through the I selector.
+  // The sizes and shifts run in one chain, tapped by every I level and read at its end by the soft
+  // bits. An I level whose reads do not fit that chain's phase gets a chain of its own.
+  localparam int SHARED_STAGES = chain_stages(SOFT_START, WORD_LOW, SOURCE_HIGH);
+  localparam int SHARED_PHASE = chain_phase(SOFT_START, WORD_LOW, SOURCE_HIGH);
+
+  logic [SHARED_STAGES:0][39:0] shared_taps;
+
+  lane_delay #(
+    .WIDTH  (40),
+    .STAGES (SHARED_STAGES),
+    .PHASE  (SHARED_PHASE)
+  ) u_constants (
+    .clk   (clk),
+    .en    (en),
+    .phase (phase),
+    .in    ({shifts, level_bits}),
+    .taps  (shared_taps)
+  );
+
   logic [3:0][27:0] i_z;
   logic [3:0][71:0] i_rp;
   logic [3:0][23:0] i_bits;
   logic [3:0][7:0]  i_weight;
-  logic [3:0][23:0] q_bits;
-  logic [3:0][7:0]  q_weight;
 
   for (genvar i = 0; i < 4; i++) begin : g_context
-    localparam int I_START = i_start(i);
-    localparam int Q_START = q_start(i);
+    localparam int START = i_start(i);
+    localparam int Z_STAGES = chain_stages(START, Z_LOW, Z_HIGH);
+    localparam int WORD_STAGES = chain_stages(START, WORD_LOW, SOURCE_HIGH);
+    localparam int WORD_PHASE = chain_phase(START, WORD_LOW, SOURCE_HIGH);
+    localparam int TAP = tap_stage(START, WORD_LOW, SOURCE_HIGH, SHARED_PHASE);
+
+    logic [Z_STAGES:0][27:0]   z_taps;
+    logic [WORD_STAGES:0][7:0] weight_taps;
 
     lane_delay #(
       .WIDTH  (28),
-      .STAGES (chain_stages(I_START, Z_LOW, Z_HIGH)),
-      .PHASE  (chain_phase(I_START, Z_LOW, Z_HIGH))
+      .STAGES (Z_STAGES),
+      .PHASE  (chain_phase(START, Z_LOW, Z_HIGH))
     ) u_z (
       .clk   (clk),
       .en    (en),
       .phase (phase),
       .in    (column_z[3 - i]),
-      .out   (i_z[i])
+      .taps  (z_taps)
     );
 
     lane_delay #(
-      .WIDTH  (32),
-      .STAGES (chain_stages(I_START, WORD_LOW, SOURCE_HIGH)),
-      .PHASE  (chain_phase(I_START, WORD_LOW, SOURCE_HIGH))
-    ) u_i_constants (
+      .WIDTH  (8),
+      .STAGES (WORD_STAGES),
+      .PHASE  (WORD_PHASE)
+    ) u_weight (
       .clk   (clk),
       .en    (en),
       .phase (phase),
-      .in    ({weight[3 - i], level_bits}),
-      .out   ({i_weight[i], i_bits[i]})
+      .in    (weight[3 - i]),
+      .taps  (weight_taps)
     );
 
-    lane_delay #(
-      .WIDTH  (32),
-      .STAGES (chain_stages(Q_START, WORD_LOW, SOURCE_HIGH)),
-      .PHASE  (chain_phase(Q_START, WORD_LOW, SOURCE_HIGH))
-    ) u_q_constants (
-      .clk   (clk),
-      .en    (en),
-      .phase (phase),
-      .in    ({weight[3 - i], level_bits}),
-      .out   ({q_weight[i], q_bits[i]})
-    );
+    assign i_z[i]      = z_taps[Z_STAGES];
+    assign i_weight[i] = weight_taps[WORD_STAGES];
+
+    if (TAP >= 0 && TAP <= SHARED_STAGES) begin : g_shared_bits
+      assign i_bits[i] = shared_taps[TAP][23:0];
+    end else begin : g_own_bits
+      logic [WORD_STAGES:0][23:0] bits_taps;
+
+      lane_delay #(
+        .WIDTH  (24),
+        .STAGES (WORD_STAGES),
+        .PHASE  (WORD_PHASE)
+      ) u_bits (
+        .clk   (clk),
+        .en    (en),
+        .phase (phase),
+        .in    (level_bits),
+        .taps  (bits_taps)
+      );
+
+      assign i_bits[i] = bits_taps[WORD_STAGES];
+    end
 
     // Slot s of pair i is Rp[3-i][3-s]: entries 5, then 4 and 3, then 2, 1 and 0.
     if (i == 0) begin : g_no_rp
       assign i_rp[i] = '0;
     end else begin : g_rp
       localparam int BASE = (i == 1) ? 5 : (i == 2) ? 3 : 0;
-      logic [24*i-1:0] row;
-      logic [24*i-1:0] slots;
+      logic [24*i-1:0]                row;
+      logic [WORD_STAGES:0][24*i-1:0] rp_taps;
 
       for (genvar s = 0; s < i; s++) begin : g_slot
         assign row[24*s +: 24] = rp_all[24*(BASE + i - 1 - s) +: 24];
@@ -409,47 +481,41 @@ module detector_lane #(
 
       lane_delay #(
         .WIDTH  (24 * i),
-        .STAGES (chain_stages(I_START, WORD_LOW, SOURCE_HIGH)),
-        .PHASE  (chain_phase(I_START, WORD_LOW, SOURCE_HIGH))
+        .STAGES (WORD_STAGES),
+        .PHASE  (WORD_PHASE)
       ) u_rp (
         .clk   (clk),
         .en    (en),
         .phase (phase),
         .in    (row),
-        .out   (slots)
+        .taps  (rp_taps)
       );
 
-      assign i_rp[i] = 72'(slots);
+      assign i_rp[i] = 72'(rp_taps[WORD_STAGES]);
     end
   end
 
-  logic        root_valid;
-  logic [23:0] soft_bits;
-  logic [15:0] soft_shifts;
+  localparam int ROOT_STAGES = chain_stages(ROOT, FORMAT_LOW, SOURCE_HIGH);
+
+  logic [ROOT_STAGES:0] root_taps;
+  logic                 root_valid;
+  logic [23:0]          soft_bits;
+  logic [15:0]          soft_shifts;
 
   lane_delay #(
     .WIDTH  (1),
-    .STAGES (chain_stages(ROOT, FORMAT_LOW, SOURCE_HIGH)),
+    .STAGES (ROOT_STAGES),
     .PHASE  (chain_phase(ROOT, FORMAT_LOW, SOURCE_HIGH))
   ) u_root_valid (
     .clk   (clk),
     .en    (en),
     .phase (phase),
     .in    (tone_valid),
-    .out   (root_valid)
+    .taps  (root_taps)
   );
 
-  lane_delay #(
-    .WIDTH  (40),
-    .STAGES (chain_stages(SOFT_START, WORD_LOW, SOURCE_HIGH)),
-    .PHASE  (chain_phase(SOFT_START, WORD_LOW, SOURCE_HIGH))
-  ) u_soft_constants (
-    .clk   (clk),
-    .en    (en),
-    .phase (phase),
-    .in    ({shifts, level_bits}),
-    .out   ({soft_shifts, soft_bits})
-  );
+  assign root_valid                 = root_taps[ROOT_STAGES];
+  assign {soft_shifts, soft_bits} = shared_taps[SHARED_STAGES];
 
   // ROOT STREAM
   // K records a frame, only the first holding a path (the root, metric 0).
@@ -520,6 +586,7 @@ module detector_lane #(
   logic [19:0] ia_high_step;
   logic [7:0]  ia_weight;
   logic [4:0]  ia_span;
+  logic [4:0]  ia_next_span;
 
   lane_setup #(
     .CENTRE  (1'b1),
@@ -541,6 +608,8 @@ module detector_lane #(
     .in_metric       (i_in_metric),
     .in_symbols      (i_in_symbols),
     .in_centre       (12'd0),
+    .in_weight       (8'd0),
+    .in_span         (5'd0),
     .out_live        (ia_live),
     .out_first       (ia_first),
     .out_last        (ia_last),
@@ -556,7 +625,8 @@ module detector_lane #(
     .out_high_metric (ia_high_metric),
     .out_high_step   (ia_high_step),
     .out_weight      (ia_weight),
-    .out_span        (ia_span)
+    .out_span        (ia_span),
+    .out_next_span   (ia_next_span)
   );
 
   logic        i_live;
@@ -568,6 +638,8 @@ module detector_lane #(
   logic [19:0] i_metric;
   logic [34:0] i_symbols;
   logic [11:0] i_centre;
+  logic [7:0]  i_weight_out;
+  logic [4:0]  i_span_out;
 
   lane_selector #(
     .K           (K),
@@ -594,6 +666,7 @@ module detector_lane #(
     .load_high_step   (ia_high_step),
     .load_weight      (ia_weight),
     .load_span        (ia_span),
+    .load_next_span   (ia_next_span),
     .out_live         (i_live),
     .out_first        (i_first),
     .out_last         (i_last),
@@ -602,7 +675,9 @@ module detector_lane #(
     .out_valid        (i_valid),
     .out_metric       (i_metric),
     .out_symbols      (i_symbols),
-    .out_centre       (i_centre)
+    .out_centre       (i_centre),
+    .out_weight       (i_weight_out),
+    .out_span         (i_span_out)
   );
 
   // Q levels
@@ -631,8 +706,8 @@ module detector_lane #(
     .en              (en),
     .context_z       ('0),
     .context_rp      ('0),
-    .context_bits    (q_bits),
-    .context_weight  (q_weight),
+    .context_bits    ('0),
+    .context_weight  ('0),
     .in_live         (i_live),
     .in_first        (i_first),
     .in_last         (i_last),
@@ -642,6 +717,8 @@ module detector_lane #(
     .in_metric       (i_metric),
     .in_symbols      (i_symbols),
     .in_centre       (i_centre),
+    .in_weight       (i_weight_out),
+    .in_span         (i_span_out),
     .out_live        (qa_live),
     .out_first       (qa_first),
     .out_last        (qa_last),
@@ -657,7 +734,8 @@ module detector_lane #(
     .out_high_metric (qa_high_metric),
     .out_high_step   (qa_high_step),
     .out_weight      (qa_weight),
-    .out_span        (qa_span)
+    .out_span        (qa_span),
+    .out_next_span   ()
   );
 
   lane_selector #(
@@ -685,6 +763,7 @@ module detector_lane #(
     .load_high_step   (qa_high_step),
     .load_weight      (qa_weight),
     .load_span        (qa_span),
+    .load_next_span   (5'd0),
     .out_live         (q_live),
     .out_first        (q_first),
     .out_last         (q_last),
@@ -693,7 +772,9 @@ module detector_lane #(
     .out_valid        (q_valid),
     .out_metric       (q_metric),
     .out_symbols      (q_symbols),
-    .out_centre       ()
+    .out_centre       (),
+    .out_weight       (),
+    .out_span         ()
   );
 
   // SOFT BITS

@@ -7,9 +7,11 @@ module lane_column #(
   input  logic         en,
 
   // FACTOR WRITE
-  input  logic         write_load,
+  input  logic         write_load,      // this column's beat is on the write bus
   input  logic [127:0] write_data,
   input  logic [8:0]   write_address,
+  input  logic [127:0] late_data,       // the write bus one cycle later
+  input  logic [8:0]   late_address,
   output logic         written,
 
   // FACTOR READ
@@ -36,33 +38,25 @@ module lane_column #(
     end
   end
 
-  // WRITE REGISTER
-  // Beats of one column are at least 16 cycles apart, so a write waits at most one cycle.
-  logic         pending;
-  logic [127:0] pending_data;
-  logic [8:0]   pending_address;
+  // WRITE
+  // A beat that meets the read is written one cycle later from the delayed copy of the bus. Beats
+  // of one column are at least 16 cycles apart and reads a frame apart, so it never waits longer.
+  logic         late;
   logic         write;
+  logic [127:0] data;
+  logic [8:0]   write_slot;
 
-  assign write = pending && !read;
+  assign write      = (write_load && !read) || late;
+  assign data       = late ? late_data : write_data;
+  assign write_slot = late ? late_address : write_address;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      pending <= 1'b0;
+      late    <= 1'b0;
       written <= 1'b0;
     end else begin
+      late    <= write_load && read;
       written <= write;
-      if (write_load) begin
-        pending <= 1'b1;
-      end else if (write) begin
-        pending <= 1'b0;
-      end
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (write_load) begin
-      pending_data    <= write_data;
-      pending_address <= write_address;
     end
   end
 
@@ -70,19 +64,19 @@ module lane_column #(
   logic [7:0]        address;
   logic [1:0][127:0] bank_data;
 
-  assign address = read ? read_address[7:0] : pending_address[7:0];
+  assign address = read ? read_address[7:0] : write_slot[7:0];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic select;
 
-    assign select = read ? (read_address[8] == 1'(b)) : (pending_address[8] == 1'(b));
+    assign select = read ? (read_address[8] == 1'(b)) : (write_slot[8] == 1'(b));
 
     sram_256x128 u_sram (
       .clk   (clk),
       .ce    ((read || write) && select),
       .we    (write && select),
       .addr  (address),
-      .wdata (pending_data),
+      .wdata (data),
       .rdata (bank_data[b])
     );
   end
@@ -214,9 +208,19 @@ module lane_column #(
     end
   endfunction
 
+  // The Q part is final four cycles before the I part and is rounded first, through the same
+  // shifter, and held until Z is loaded.
+  logic [13:0] z_im;
+  logic [13:0] rounded;
+
+  assign rounded = scale((phase == 6'd12) ? sum_im : sum_re, word[83:80]);
+
   always_ff @(posedge clk) begin
+    if (en && phase == 6'd12) begin
+      z_im <= rounded;
+    end
     if (en && phase == 6'(Z_PHASE)) begin
-      z <= {scale(sum_im, word[83:80]), scale(sum_re, word[83:80])};
+      z <= {z_im, rounded};
     end
   end
 

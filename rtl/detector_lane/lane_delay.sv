@@ -1,18 +1,18 @@
-// Tone context chain that moves one stage a frame, at a phase chosen for the stage that reads it.
+// Tone context chain that moves one stage a frame, at a phase chosen for the stages that read it.
 module lane_delay #(
   parameter int WIDTH = 8,
   parameter int STAGES = 1,
   parameter int PHASE = 0
 ) (
-  input  logic             clk,
-  input  logic             en,
-  input  logic [5:0]       phase,
-  input  logic [WIDTH-1:0] in,
-  output logic [WIDTH-1:0] out
+  input  logic                        clk,
+  input  logic                        en,
+  input  logic [5:0]                  phase,
+  input  logic [WIDTH-1:0]            in,
+  output logic [STAGES:0][WIDTH-1:0]  taps            // taps[0] is the input itself
 );
 
   if (STAGES == 0) begin : g_direct
-    assign out = in;
+    assign taps = in;
   end else begin : g_chain
     logic [STAGES-1:0][WIDTH-1:0] stage;
 
@@ -25,7 +25,7 @@ module lane_delay #(
       end
     end
 
-    assign out = stage[STAGES-1];
+    assign taps = {stage, in};
   end
 
 endmodule

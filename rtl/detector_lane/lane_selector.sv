@@ -27,6 +27,7 @@ module lane_selector #(
   input  logic [19:0]            load_high_step,
   input  logic [7:0]             load_weight,
   input  logic [4:0]             load_span,
+  input  logic [4:0]             load_next_span,
 
   // SURVIVOR STREAM
   output logic                   out_live,
@@ -37,7 +38,9 @@ module lane_selector #(
   output logic                   out_valid,
   output logic [19:0]            out_metric,
   output logic [OUT_SYMBOLS-1:0] out_symbols,
-  output logic [PASS_BITS-1:0]   out_centre
+  output logic [PASS_BITS-1:0]   out_centre,
+  output logic [7:0]             out_weight,       // the level's constants, handed to the Q level
+  output logic [4:0]             out_span
 );
 
   localparam int DEPTH = (K > 1) ? $clog2(K) : 1;
@@ -54,6 +57,7 @@ module lane_selector #(
   logic [K-1:0][19:0] staged_high_step;
   logic [7:0]         staged_weight;
   logic [4:0]         staged_span;
+  logic [4:0]         staged_next_span;
   logic [2:0]         staged_level;
   logic               staged_bank;
   logic               bank;
@@ -81,21 +85,28 @@ module lane_selector #(
       staged_bank                   <= bank;
     end
     if (en && load && load_first) begin
-      staged_weight <= load_weight;
-      staged_span   <= load_span;
-      staged_level  <= load_level;
+      staged_weight    <= load_weight;
+      staged_span      <= load_span;
+      staged_next_span <= load_next_span;
+      staged_level     <= load_level;
     end
   end
 
   // PAYLOAD
   // Written once per parent, in the bank that the level keeps until its last step.
-  logic [1:0][K-1:0][SYMBOLS-1:0]   payload_symbols;
-  logic [1:0][K-1:0][PASS_BITS-1:0] payload_pass;
+  logic [K-1:0][SYMBOLS-1:0]   even_symbols;
+  logic [K-1:0][SYMBOLS-1:0]   odd_symbols;
+  logic [K-1:0][PASS_BITS-1:0] even_pass;
+  logic [K-1:0][PASS_BITS-1:0] odd_pass;
 
   always_ff @(posedge clk) begin
-    if (en && load) begin
-      payload_symbols[bank][load_slot] <= load_symbols;
-      payload_pass[bank][load_slot]    <= (PASS > 0) ? load_pass : '0;
+    if (en && load && !bank) begin
+      even_symbols[load_slot] <= load_symbols;
+      even_pass[load_slot]    <= (PASS > 0) ? load_pass : '0;
+    end
+    if (en && load && bank) begin
+      odd_symbols[load_slot] <= load_symbols;
+      odd_pass[load_slot]    <= (PASS > 0) ? load_pass : '0;
     end
   end
 
@@ -111,6 +122,7 @@ module lane_selector #(
   logic [K-1:0]       low_first;        // the low frontier is on offer
   logic [7:0]         weight;
   logic [4:0]         span;
+  logic [4:0]         next_span;
   logic [2:0]         level;
   logic               active_bank;
 
@@ -238,6 +250,7 @@ module lane_selector #(
     if (en && copy) begin
       weight      <= staged_weight;
       span        <= staged_span;
+      next_span   <= staged_next_span;
       level       <= staged_level;
       active_bank <= staged_bank;
     end
@@ -250,8 +263,8 @@ module lane_selector #(
   logic [OUT_SYMBOLS-1:0] placed;
 
   assign winner_symbol  = low_first[winner] ? low_symbol[winner] : high_symbol[winner];
-  assign parent_symbols = payload_symbols[active_bank][winner];
-  assign parent_pass    = payload_pass[active_bank][winner];
+  assign parent_symbols = active_bank ? odd_symbols[winner] : even_symbols[winner];
+  assign parent_pass    = active_bank ? odd_pass[winner] : even_pass[winner];
 
   always_comb begin
     placed = OUT_SYMBOLS'(parent_symbols);
@@ -280,6 +293,8 @@ module lane_selector #(
       out_metric  <= winner_metric;
       out_symbols <= placed;
       out_centre  <= parent_pass;
+      out_weight  <= weight;
+      out_span    <= next_span;
     end
   end
 

@@ -22,7 +22,9 @@ module lane_setup #(
   input  logic               in_valid,
   input  logic [19:0]        in_metric,
   input  logic [SYMBOLS-1:0] in_symbols,
-  input  logic [11:0]        in_centre,        // Q levels: centre from the I level
+  input  logic [11:0]        in_centre,        // Q levels: centre, weight and size from the I level
+  input  logic [7:0]         in_weight,
+  input  logic [4:0]         in_span,
 
   // PARENT RECORD
   output logic               out_live,
@@ -40,7 +42,8 @@ module lane_setup #(
   output logic [19:0]        out_high_metric,
   output logic [19:0]        out_high_step,
   output logic [7:0]         out_weight,
-  output logic [4:0]         out_span
+  output logic [4:0]         out_span,
+  output logic [4:0]         out_next_span     // I levels: size of the Q level that follows
 );
 
   function automatic logic [4:0] span_of(input logic [2:0] bits);
@@ -70,6 +73,7 @@ module lane_setup #(
   logic [SYMBOLS-1:0] c_symbols;
   logic [7:0]         c_weight;
   logic [4:0]         c_span;
+  logic [4:0]         c_next_span;
   logic signed [11:0] c_centre;
   logic [11:0]        c_pass;
 
@@ -109,6 +113,7 @@ module lane_setup #(
     logic [SYMBOLS-1:0] a_symbols;
     logic [7:0]         a_weight;
     logic [4:0]         a_span;
+    logic [4:0]         a_next_span;
     logic [27:0]        a_z;
     logic [2:0][16:0] re_re;          // Rp re times a_i
     logic [2:0][16:0] im_im;          // Rp im times a_q
@@ -133,7 +138,8 @@ module lane_setup #(
         a_metric  <= in_metric;
         a_symbols <= in_symbols;
         a_weight  <= context_weight[pair];
-        a_span    <= span_of(bits[3*in_level +: 3]);
+        a_span      <= span_of(bits[3*in_level +: 3]);
+        a_next_span <= span_of(bits[3*in_level + 3 +: 3]);
         a_z       <= context_z[pair];
         for (int s = 0; s < 3; s++) begin
           re_re[s] <= $signed(rp[24*s +: 12]) * $signed(symbol_i[s]);
@@ -167,6 +173,7 @@ module lane_setup #(
     logic [SYMBOLS-1:0] b_symbols;
     logic [7:0]         b_weight;
     logic [4:0]         b_span;
+    logic [4:0]         b_next_span;
     logic signed [11:0] b_centre;
     logic [11:0]        b_pass;
 
@@ -188,7 +195,8 @@ module lane_setup #(
         b_metric  <= a_metric;
         b_symbols <= a_symbols;
         b_weight  <= a_weight;
-        b_span    <= a_span;
+        b_span      <= a_span;
+        b_next_span <= a_next_span;
         b_centre  <= quantize(sum_re);
         b_pass    <= quantize(sum_im);
       end
@@ -204,12 +212,10 @@ module lane_setup #(
     assign c_symbols = b_symbols;
     assign c_weight  = b_weight;
     assign c_span    = b_span;
+    assign c_next_span = b_next_span;
     assign c_centre  = b_centre;
     assign c_pass    = b_pass;
   end else begin : g_passed
-    logic [23:0] bits;
-
-    assign bits      = context_bits[in_level[2:1]];
     assign c_live    = in_live;
     assign c_first   = in_first;
     assign c_last    = in_last;
@@ -218,8 +224,9 @@ module lane_setup #(
     assign c_valid   = in_valid;
     assign c_metric  = in_metric;
     assign c_symbols = in_symbols;
-    assign c_weight  = context_weight[in_level[2:1]];
-    assign c_span    = span_of(bits[3*in_level +: 3]);
+    assign c_weight  = in_weight;
+    assign c_span    = in_span;
+    assign c_next_span = '0;
     assign c_centre  = in_centre;
     assign c_pass    = '0;
   end
@@ -237,6 +244,7 @@ module lane_setup #(
   logic [SYMBOLS-1:0] d_symbols;
   logic [7:0]         d_weight;
   logic [4:0]         d_span;
+  logic [4:0]         d_next_span;
   logic [11:0]        d_pass;
   logic [4:0]         d_symbol;
   logic signed [12:0] d_distance;
@@ -263,6 +271,7 @@ module lane_setup #(
       d_symbols <= c_symbols;
       d_weight  <= c_weight;
       d_span    <= c_span;
+      d_next_span <= c_next_span;
       d_pass    <= c_pass;
       if (c_span == 5'd0) begin
         d_symbol     <= '0;
@@ -295,6 +304,7 @@ module lane_setup #(
   logic [SYMBOLS-1:0] e_symbols;
   logic [7:0]         e_weight;
   logic [4:0]         e_span;
+  logic [4:0]         e_next_span;
   logic [11:0]        e_pass;
   logic [4:0]         e_symbol;
   logic               e_high_valid;
@@ -320,6 +330,7 @@ module lane_setup #(
       e_symbols    <= d_symbols;
       e_weight     <= d_weight;
       e_span       <= d_span;
+      e_next_span  <= d_next_span;
       e_pass       <= d_pass;
       e_symbol     <= d_symbol;
       e_high_valid <= d_high_valid;
@@ -349,6 +360,7 @@ module lane_setup #(
   logic [SYMBOLS-1:0] f_symbols;
   logic [7:0]         f_weight;
   logic [4:0]         f_span;
+  logic [4:0]         f_next_span;
   logic [11:0]        f_pass;
   logic [4:0]         f_symbol;
   logic               f_high_valid;
@@ -377,6 +389,7 @@ module lane_setup #(
       f_symbols     <= e_symbols;
       f_weight      <= e_weight;
       f_span        <= e_span;
+      f_next_span   <= e_next_span;
       f_pass        <= e_pass;
       f_symbol      <= e_symbol;
       f_high_valid  <= e_high_valid;
@@ -412,5 +425,6 @@ module lane_setup #(
   assign out_high_step   = f_high_step;
   assign out_weight      = f_weight;
   assign out_span        = f_span;
+  assign out_next_span   = f_next_span;
 
 endmodule

@@ -152,26 +152,28 @@ module lane_soft #(
   end
 
   // FINAL VALUES
+  // Packing ends before the next tone's scan clears the values, so it reads them in place.
   logic [39:0][5:0] final_value;
-  logic [23:0] pack_bits;
   logic [5:0]  total;
   logic        packing;
   logic [3:0]  pack_step;
 
+  always_comb begin
+    for (int n = 0; n < 40; n++) begin
+      if (found[n]) begin
+        final_value[n] = value[n];
+      end else if (held_labels[n]) begin
+        final_value[n] = 6'h21;
+      end else begin
+        final_value[n] = 6'd31;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (en && scan_done) begin
-      for (int n = 0; n < 40; n++) begin
-        if (found[n]) begin
-          final_value[n] <= value[n];
-        end else if (held_labels[n]) begin
-          final_value[n] <= 6'h21;
-        end else begin
-          final_value[n] <= 6'd31;
-        end
-      end
-      pack_bits <= held_bits;
-      total     <= 6'(held_bits[2:0]) + 6'(held_bits[5:3]) + 6'(held_bits[8:6]) + 6'(held_bits[11:9]) +
-                   6'(held_bits[14:12]) + 6'(held_bits[17:15]) + 6'(held_bits[20:18]) + 6'(held_bits[23:21]);
+      total <= 6'(held_bits[2:0]) + 6'(held_bits[5:3]) + 6'(held_bits[8:6]) + 6'(held_bits[11:9]) +
+               6'(held_bits[14:12]) + 6'(held_bits[17:15]) + 6'(held_bits[20:18]) + 6'(held_bits[23:21]);
     end
   end
 
@@ -187,7 +189,7 @@ module lane_soft #(
 
   always_comb begin
     level = ORDER[pack_step[2:0]];
-    width = pack_bits[3*level +: 3];
+    width = held_bits[3*level +: 3];
     for (int j = 0; j < 15; j++) begin
       slot_in[j] = slot[j];
       for (int i = 0; i < 5; i++) begin

@@ -7,10 +7,9 @@ rtl=${1:-rtl}
 build=build/bench2/reset4
 
 # RTL COPY
-# Icarus 13 rejects three constructs of the lane, so the copy rewrites each in place with the same meaning:
-# the unpacked array parameter ORDER in lane_soft.sv, the bit selects of the variably indexed word
-# fifo[fifo_head] in detector_lane.sv, and the member select list[i].valid in lane_selector.sv, where
-# valid is the top bit of entry_t. A rewrite that no longer matches stops the run.
+# Icarus 13 rejects two constructs of the lane, so the copy rewrites each in place with the same meaning:
+# the unpacked array parameter ORDER in lane_soft.sv and the bit selects of the variably indexed word
+# fifo[fifo_head] in detector_lane.sv. A rewrite that no longer matches stops the run.
 rm -rf "$build/rtl"
 mkdir -p "$build/rtl"
 for folder in common qr_engine detector_lane top; do
@@ -41,7 +40,6 @@ rewrite lane_soft.sv "localparam int ORDER [8] = '{6, 7, 4, 5, 2, 3, 0, 1};" \
 rewrite lane_soft.sv "level = ORDER[pack_step[2:0]];" "level = int'(ORDER[3*pack_step[2:0] +: 3]);"
 rewrite detector_lane.sv "out_data <= fifo[fifo_head][59:0];" "out_data <= 60'(fifo[fifo_head]);"
 rewrite detector_lane.sv "out_last <= fifo[fifo_head][60];" "out_last <= 1'(fifo[fifo_head] >> 60);"
-rewrite lane_selector.sv "list[i].valid <= 1'b0;" "list[i] <= list[i] & {1'b0, {(\$bits(entry_t) - 1){1'b1}}};"
 
 # BUILD
 # Packages go first so that every module sees them.
