@@ -189,12 +189,35 @@ module detector_lane #(
   logic [2:0] fifo_count;
   logic [2:0] fifo_count_next;
   logic       en;
+  logic       push;
+  logic       send;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       en <= 1'b1;
     end else begin
       en <= fifo_count_next <= 3'(FIFO_DEPTH - 2);
+    end
+  end
+
+  // Each unit takes its own copy of the hold, so that no one register drives every flop. Each copy
+  // keeps its own FIFO count, because synthesis merges registers that share their inputs.
+  logic [9:0] unit_en;
+
+  for (genvar u = 0; u < 10; u++) begin : g_hold
+    logic [2:0] count;
+    logic [2:0] count_next;
+
+    assign count_next = count + 3'(push) - 3'(send);
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        count      <= '0;
+        unit_en[u] <= 1'b1;
+      end else begin
+        count      <= count_next;
+        unit_en[u] <= count_next <= 3'(FIFO_DEPTH - 2);
+      end
     end
   end
 
@@ -265,14 +288,6 @@ module detector_lane #(
   end
 
   // FACTOR COLUMNS
-  logic [127:0] fac_data_late;
-  logic [8:0]   fac_addr_late;
-
-  always_ff @(posedge clk) begin
-    fac_data_late <= fac_data_q;
-    fac_addr_late <= fac_addr_q;
-  end
-
   logic [3:0][127:0] column_word;
   logic [3:0][3:0]   column_exponent;
   logic [3:0][7:0]   column_weight;
@@ -285,12 +300,10 @@ module detector_lane #(
     ) u_column (
       .clk           (clk),
       .reset         (reset),
-      .en            (en),
+      .en            (unit_en[c]),
       .write_load    (fac_valid_q && fac_column_q == 2'(c)),
       .write_data    (fac_data_q),
       .write_address (fac_addr_q),
-      .late_data     (fac_data_late),
-      .late_address  (fac_addr_late),
       .written       (written[c]),
       .read          (read),
       .read_address  (head[104:96]),
@@ -399,7 +412,7 @@ module detector_lane #(
     .PHASE  (SHARED_PHASE)
   ) u_constants (
     .clk   (clk),
-    .en    (en),
+    .en    (unit_en[9]),
     .phase (phase),
     .in    ({shifts, level_bits}),
     .taps  (shared_taps)
@@ -426,7 +439,7 @@ module detector_lane #(
       .PHASE  (chain_phase(START, Z_LOW, Z_HIGH))
     ) u_z (
       .clk   (clk),
-      .en    (en),
+      .en    (unit_en[9]),
       .phase (phase),
       .in    (column_z[3 - i]),
       .taps  (z_taps)
@@ -438,7 +451,7 @@ module detector_lane #(
       .PHASE  (WORD_PHASE)
     ) u_weight (
       .clk   (clk),
-      .en    (en),
+      .en    (unit_en[9]),
       .phase (phase),
       .in    (weight[3 - i]),
       .taps  (weight_taps)
@@ -458,7 +471,7 @@ module detector_lane #(
         .PHASE  (WORD_PHASE)
       ) u_bits (
         .clk   (clk),
-        .en    (en),
+        .en    (unit_en[9]),
         .phase (phase),
         .in    (level_bits),
         .taps  (bits_taps)
@@ -485,7 +498,7 @@ module detector_lane #(
         .PHASE  (WORD_PHASE)
       ) u_rp (
         .clk   (clk),
-        .en    (en),
+        .en    (unit_en[9]),
         .phase (phase),
         .in    (row),
         .taps  (rp_taps)
@@ -508,7 +521,7 @@ module detector_lane #(
     .PHASE  (chain_phase(ROOT, FORMAT_LOW, SOURCE_HIGH))
   ) u_root_valid (
     .clk   (clk),
-    .en    (en),
+    .en    (unit_en[9]),
     .phase (phase),
     .in    (tone_valid),
     .taps  (root_taps)
@@ -594,7 +607,7 @@ module detector_lane #(
   ) u_i_setup (
     .clk             (clk),
     .reset           (reset),
-    .en              (en),
+    .en              (unit_en[4]),
     .context_z       (i_z),
     .context_rp      (i_rp),
     .context_bits    (i_bits),
@@ -649,7 +662,7 @@ module detector_lane #(
   ) u_i_selector (
     .clk              (clk),
     .reset            (reset),
-    .en               (en),
+    .en               (unit_en[5]),
     .load             (ia_live),
     .load_first       (ia_first),
     .load_last        (ia_last),
@@ -703,7 +716,7 @@ module detector_lane #(
   ) u_q_setup (
     .clk             (clk),
     .reset           (reset),
-    .en              (en),
+    .en              (unit_en[6]),
     .context_z       ('0),
     .context_rp      ('0),
     .context_bits    ('0),
@@ -746,7 +759,7 @@ module detector_lane #(
   ) u_q_selector (
     .clk              (clk),
     .reset            (reset),
-    .en               (en),
+    .en               (unit_en[7]),
     .load             (qa_live),
     .load_first       (qa_first),
     .load_last        (qa_last),
@@ -778,7 +791,6 @@ module detector_lane #(
   );
 
   // SOFT BITS
-  logic        push;
   logic [59:0] push_data;
   logic        push_last;
 
@@ -787,7 +799,7 @@ module detector_lane #(
   ) u_soft (
     .clk            (clk),
     .reset          (reset),
-    .en             (en),
+    .en             (unit_en[8]),
     .context_bits   (soft_bits),
     .context_shifts (soft_shifts),
     .in_live        (q_live && q_level == 3'd0),
@@ -806,7 +818,6 @@ module detector_lane #(
   logic [1:0]  fifo_head;
   logic [1:0]  fifo_tail;
   logic [3:0]  credit;
-  logic        send;
 
   assign send            = fifo_count != 3'd0 && credit != 4'd0;
   assign fifo_count_next = fifo_count + 3'(push) - 3'(send);

@@ -7,11 +7,9 @@ module lane_column #(
   input  logic         en,
 
   // FACTOR WRITE
-  input  logic         write_load,      // this column's beat is on the write bus
+  input  logic         write_load,
   input  logic [127:0] write_data,
   input  logic [8:0]   write_address,
-  input  logic [127:0] late_data,       // the write bus one cycle later
-  input  logic [8:0]   late_address,
   output logic         written,
 
   // FACTOR READ
@@ -28,7 +26,7 @@ module lane_column #(
 
   // PHASE
   // Each column keeps its own copy of the frame phase, so that its decodes stay inside the column.
-  (* keep *) logic [5:0] phase;
+  logic [5:0] phase;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -38,25 +36,34 @@ module lane_column #(
     end
   end
 
-  // WRITE
-  // A beat that meets the read is written one cycle later from the delayed copy of the bus. Beats
-  // of one column are at least 16 cycles apart and reads a frame apart, so it never waits longer.
-  logic         late;
+  // WRITE REGISTER
+  // Beats of one column are at least 16 cycles apart, so a write waits at most one cycle. The
+  // register sits by the macros, so only one copy of the beat bus crosses the band.
+  logic         pending;
+  logic [127:0] pending_data;
+  logic [8:0]   pending_address;
   logic         write;
-  logic [127:0] data;
-  logic [8:0]   write_slot;
 
-  assign write      = (write_load && !read) || late;
-  assign data       = late ? late_data : write_data;
-  assign write_slot = late ? late_address : write_address;
+  assign write = pending && !read;
 
   always_ff @(posedge clk) begin
     if (reset) begin
-      late    <= 1'b0;
+      pending <= 1'b0;
       written <= 1'b0;
     end else begin
-      late    <= write_load && read;
       written <= write;
+      if (write_load) begin
+        pending <= 1'b1;
+      end else if (write) begin
+        pending <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (write_load) begin
+      pending_data    <= write_data;
+      pending_address <= write_address;
     end
   end
 
@@ -64,19 +71,19 @@ module lane_column #(
   logic [7:0]        address;
   logic [1:0][127:0] bank_data;
 
-  assign address = read ? read_address[7:0] : write_slot[7:0];
+  assign address = read ? read_address[7:0] : pending_address[7:0];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic select;
 
-    assign select = read ? (read_address[8] == 1'(b)) : (write_slot[8] == 1'(b));
+    assign select = read ? (read_address[8] == 1'(b)) : (pending_address[8] == 1'(b));
 
     sram_256x128 u_sram (
       .clk   (clk),
       .ce    ((read || write) && select),
       .we    (write && select),
       .addr  (address),
-      .wdata (data),
+      .wdata (pending_data),
       .rdata (bank_data[b])
     );
   end
@@ -107,10 +114,54 @@ module lane_column #(
   // OPERANDS
   // Each complex term G y takes three real products: k1 = y_re (g_re + g_im), k2 = g_re (y_im - y_re)
   // and k3 = g_im (y_re + y_im), so that re = k1 - k3 and im = k1 + k2. Phases 2 to 13 issue kind
-  // (phase - 2) / 4 of chain (phase - 2) % 4.
-  logic [3:0]         issue;
-  logic [1:0]         chain;
-  logic [1:0]         kind;
+  // (phase - 2) / 4 of chain (phase - 2) % 4. The selects are decoded a cycle ahead into one-hot
+  // registers, one set for each operand, so that no phase bit fans out to the operand muxes.
+  logic [5:0] next_phase;
+  logic [3:0] upcoming;
+  logic       issuing;
+
+  logic [3:0] g_chain;
+  logic [3:0] y_chain;
+  logic [2:0] g_kind;
+  logic [2:0] y_kind;
+  logic       first_q;
+
+  assign next_phase = (phase == 6'(FRAME - 1)) ? 6'd0 : phase + 6'd1;
+  assign upcoming   = 4'(next_phase - 6'd2);
+  assign issuing    = next_phase >= 6'd2 && next_phase <= 6'd13;
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      g_chain <= 4'b0001 << upcoming[1:0];
+      g_kind  <= issuing ? 3'b001 << upcoming[3:2] : 3'b000;
+      first_q <= next_phase == 6'd2;
+    end
+  end
+
+  // The sample operand decodes from a second copy of the phase, since synthesis would merge two
+  // decodes of one counter.
+  logic [5:0] sample_phase;
+  logic [5:0] sample_next;
+  logic [3:0] sample_issue;
+
+  assign sample_next  = (sample_phase == 6'(FRAME - 1)) ? 6'd0 : sample_phase + 6'd1;
+  assign sample_issue = 4'(sample_next - 6'd2);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sample_phase <= '0;
+    end else if (en) begin
+      sample_phase <= sample_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      y_chain <= 4'b0001 << sample_issue[1:0];
+      y_kind  <= (sample_next >= 6'd2 && sample_next <= 6'd13) ? 3'b001 << sample_issue[3:2] : 3'b000;
+    end
+  end
+
   logic signed [9:0]  g_re;
   logic signed [9:0]  g_im;
   logic signed [11:0] y_re;
@@ -119,38 +170,30 @@ module lane_column #(
   logic signed [12:0] right;
   logic signed [10:0] left_q;
   logic signed [12:0] right_q;
-  logic [1:0]         kind_q;
-
-  assign issue = 4'(phase - 6'd2);
-  assign chain = issue[1:0];
-  assign kind  = issue[3:2];
-  assign g_re  = word[20*chain +: 10];
-  assign g_im  = word[20*chain + 10 +: 10];
-  assign y_re  = vector[24*chain +: 12];
-  assign y_im  = vector[24*chain + 12 +: 12];
+  logic [2:0]         kind_q;
+  logic               first_o;
 
   always_comb begin
-    case (kind)
-      2'd0: begin
-        left  = 11'(g_re) + 11'(g_im);
-        right = 13'(y_re);
-      end
-      2'd1: begin
-        left  = 11'(g_re);
-        right = 13'(y_im) - 13'(y_re);
-      end
-      default: begin
-        left  = 11'(g_im);
-        right = 13'(y_re) + 13'(y_im);
-      end
-    endcase
+    g_re = '0;
+    g_im = '0;
+    y_re = '0;
+    y_im = '0;
+    for (int i = 0; i < 4; i++) begin
+      g_re = g_re | (word[20*i +: 10] & {10{g_chain[i]}});
+      g_im = g_im | (word[20*i + 10 +: 10] & {10{g_chain[i]}});
+      y_re = y_re | (vector[24*i +: 12] & {12{y_chain[i]}});
+      y_im = y_im | (vector[24*i + 12 +: 12] & {12{y_chain[i]}});
+    end
+    left  = (11'(g_re) & {11{!g_kind[2]}}) + (11'(g_im) & {11{!g_kind[1]}});
+    right = (y_kind[1] ? 13'(y_im) : 13'(y_re)) + ((13'(y_im) & {13{y_kind[2]}}) - (13'(y_re) & {13{y_kind[1]}}));
   end
 
   always_ff @(posedge clk) begin
     if (en) begin
       left_q  <= left;
       right_q <= right;
-      kind_q  <= kind;
+      kind_q  <= g_kind;
+      first_o <= first_q;
     end
   end
 
@@ -158,18 +201,20 @@ module lane_column #(
   // The 11x13 product is split at bit 6 of the sample operand and summed in the next stage.
   logic signed [17:0] high;
   logic signed [16:0] low;
-  logic [1:0]         kind_p;
+  logic [2:0]         kind_p;
+  logic               first_p;
 
   always_ff @(posedge clk) begin
     if (en) begin
-      high   <= left_q * $signed(right_q[12:6]);
-      low    <= left_q * $signed({1'b0, right_q[5:0]});
-      kind_p <= kind_q;
+      high    <= left_q * $signed(right_q[12:6]);
+      low     <= left_q * $signed({1'b0, right_q[5:0]});
+      kind_p  <= kind_q;
+      first_p <= first_o;
     end
   end
 
   // ACCUMULATE
-  // k1 of each chain lands in phases 4 to 7, k2 in 8 to 11 and k3 in 12 to 15.
+  // The kind travels with each product: k1 goes to both sums, k2 to the Q sum and k3 off the I sum.
   logic signed [25:0] product;
   logic signed [25:0] sum_re;
   logic signed [25:0] sum_im;
@@ -178,15 +223,15 @@ module lane_column #(
 
   always_ff @(posedge clk) begin
     if (en) begin
-      if (phase == 6'd4) begin
+      if (kind_p[0] && first_p) begin
         sum_re <= product;
         sum_im <= product;
-      end else if (phase >= 6'd5 && phase <= 6'd7) begin
+      end else if (kind_p[0]) begin
         sum_re <= sum_re + product;
         sum_im <= sum_im + product;
-      end else if (phase >= 6'd8 && phase <= 6'd11) begin
+      end else if (kind_p[1]) begin
         sum_im <= sum_im + product;
-      end else if (phase >= 6'd12 && phase <= 6'd15) begin
+      end else if (kind_p[2]) begin
         sum_re <= sum_re - product;
       end
     end
@@ -212,14 +257,26 @@ module lane_column #(
   // shifter, and held until Z is loaded.
   logic [13:0] z_im;
   logic [13:0] rounded;
-
-  assign rounded = scale((phase == 6'd12) ? sum_im : sum_re, word[83:80]);
+  logic        round_im;
+  logic        load_z;
 
   always_ff @(posedge clk) begin
-    if (en && phase == 6'd12) begin
+    if (reset) begin
+      round_im <= 1'b0;
+      load_z   <= 1'b0;
+    end else if (en) begin
+      round_im <= next_phase == 6'd12;
+      load_z   <= next_phase == 6'(Z_PHASE);
+    end
+  end
+
+  assign rounded = scale(round_im ? sum_im : sum_re, word[83:80]);
+
+  always_ff @(posedge clk) begin
+    if (en && round_im) begin
       z_im <= rounded;
     end
-    if (en && phase == 6'(Z_PHASE)) begin
+    if (en && load_z) begin
       z <= {z_im, rounded};
     end
   end

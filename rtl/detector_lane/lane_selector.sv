@@ -205,6 +205,7 @@ module lane_selector #(
     logic        high_valid_next;
     logic [19:0] low_metric_next;
     logic [19:0] high_metric_next;
+    logic        next_low_first;
 
     assign take             = busy && winner_valid && winner == 4'(p);
     assign taken_metric     = low_first[p] ? low_metric[p] : high_metric[p];
@@ -217,6 +218,7 @@ module lane_selector #(
     assign high_valid_next  = low_first[p] ? high_valid[p] : high_valid[p] && high_symbol[p] != span;
     assign low_metric_next  = low_first[p] ? moved_metric : low_metric[p];
     assign high_metric_next = low_first[p] ? high_metric[p] : moved_metric;
+    assign next_low_first   = low_valid_next && (!high_valid_next || low_metric_next <= high_metric_next);
 
     always_ff @(posedge clk) begin
       if (en && copy) begin
@@ -230,7 +232,7 @@ module lane_selector #(
         high_step[p]   <= staged_high_step[p];
         low_first[p]   <= staged_valid[p];
       end else if (en && take) begin
-        low_first[p] <= low_valid_next && (!high_valid_next || low_metric_next <= high_metric_next);
+        low_first[p]   <= next_low_first;
         if (low_first[p]) begin
           low_valid[p]  <= low_valid_next;
           low_symbol[p] <= low_symbol[p] - 5'd1;
