@@ -41,7 +41,8 @@ set setup_margin 0
 set max_fanout 24
 set repair_tns 2
 set repair_passes 3
-set repair_reach 450
+# Repair runs up to 700 ps away: the lane at -651 ps came to -363 ps in about two minutes
+set repair_reach 700
 
 # GLOBAL ROUTE
 set groute_iterations 10
