@@ -409,23 +409,28 @@ because every expected soft bit depends on ``K``, and the bench runs on the
 new cases. The chosen value and the lane's cell count at each value tried
 are recorded in this section.
 
-The lane's counts (Yosys, ASAP7 SS, buffers included, lane size script at
-commit 9a9b606) grow with ``K`` all the way, so ``K`` = 4 is the default.
-Every count is over the lane's ceiling of 46,000 cells, which stays an open
-item of the sign-off list. Three structures of the tree search were tried.
-The smallest lane at ``K`` = 4 was the second (94,891 cells at commit
-3d55079), and the present third one is smaller from ``K`` = 8 up and about
-0.45 ns faster in its worst stage.
+The first three structures of the tree search gave one parent setup and one
+selector to each of the eight levels, and their counts (Yosys, ASAP7 SS,
+buffers included, lane size script at commit 9a9b606) grew with ``K`` all the
+way, so ``K`` = 4 is the default. The present structure shares one setup unit
+and one selector among the four I levels and another pair among the four Q
+levels (Detector lane chapter). Its counts are the flow's own netlist
+(``make -f mk/flow.mk detector_lane-synth`` at ``K`` = 4, run
+``detector_lane_synth_2``). They are still over the lane's ceiling of 46,000
+cells, which stays an open item of the sign-off list.
 
-=== ======= ========== ===============
-K   cells   flip-flops cycles per tone
-=== ======= ========== ===============
-4   106,154 15,303     16
-6   119,089 17,363     16
-8   135,655 19,456     16
-12  --      --         24
-=== ======= ========== ===============
+=== ==================== ========== ================
+K   structure            cells      cycles per tone
+=== ==================== ========== ================
+4   one setup and        106,154    16
+    selector a level
+6   the same             119,089    16
+8   the same             135,655    16
+4   shared by four       58,270     16
+    levels
+=== ==================== ========== ================
 
-Above ``K`` = 8 the selection steps of a level no longer fit in one 16-cycle
-frame, and the lane's rate falls with ``K``. At the chosen value the rate
-is met.
+With the shared units a tone takes ``F`` cycles, 16 at ``K`` = 4 and
+``3K + 12`` from ``K`` = 5 to 12 (27 at 5, 36 at 8, 48 at 12), because each
+unit serves four levels of ``K`` parents in windows that must not meet. At
+the chosen value the rate is met.

@@ -214,6 +214,8 @@ bench before the changes below
 the same RTL, bench with them            28 of 30     16 of 20
 sorted-offer lane at ``K`` = 4,          30 of 30     18 of 20
 bench with them
+shared-unit lane at ``K`` = 4 (commit    30 of 30     18 of 20
+f1edaed), the same bench
 ======================================== ============ =============
 
 - The push check in the reset section catches the lost reset of
@@ -225,25 +227,31 @@ bench with them
 
 The other survivors of the first lane structure were inside its tree search
 (the ceiling constant of the next-child metric unit at levels 0 and 1, and the
-frontier and offer registers of single parents), and the sorted-offer lane no
-longer has those registers. The two survivors on the present RTL are below.
+frontier and offer registers of single parents), and the sorted-offer lane
+no longer has those registers. Its survivor in ``lane_setup.sv`` went with
+that structure too, and the draw on the present RTL no longer holds the
+dispatcher's ``head_ready`` check. The two survivors on the present RTL are
+below.
 
 =================================== =====================================================
 survivor                            why no short test reaches it
 =================================== =====================================================
-``lane_setup.sv:233``, ``pass_d``   The register moves while the lane is stalled (``en``
-of level 2 in lane 0 ignores the    low). A stall starts after a soft-bit beat enters the
-stall                               lane's output FIFO, at a fixed point of the 16-cycle
-                                    frame. Both backpressure runs stall the lanes often
-                                    without changing a beat, so the stage seems to hold
-                                    no live record at that point. We did not prove it.
-``dispatcher.sv:138``, the packet   ``head_ready`` only decides when a blocked head vector
-check of ``head_ready`` always      is read again. The vector is sent only when the word
-true                                read passes the same check with its own packet's
-                                    acknowledgements, so the beats and their order are
-                                    unchanged. The mutant gives the same cycle counts as
-                                    the design in the ``workload``, ``backtoback`` and
-                                    ``errors`` runs.
+``lane_setup.sv:132``, the hold of  The register then follows its input during a hold.
+``a_weight`` in the I unit of lane  This differs only when a hold begins in the cycle in
+0 stuck off                         which the first parent of the next level enters the
+                                    unit, and only for the last parent of the level
+                                    before, whose weight is then that of the next stream.
+                                    A hold begins one cycle after a beat enters the
+                                    output FIFO, at a few fixed phases of the frame.
+                                    Neither the top bench nor the lane bench's stall
+                                    runs (four seeds) meet that cycle. We did not prove
+                                    it.
+``lane_selector.sv:87``, the load   The register then loads the weight, size and level
+condition of ``staged_weight`` in   of every parent record and not only of the first.
+the Q selector of lane 3 stuck on   At ``K`` = 4 the windows of a unit follow each other
+                                    without a gap, and all records of a window carry the
+                                    same values, so the register holds the same value
+                                    at every copy. We did not prove it.
 =================================== =====================================================
 
 Four-state reset simulation

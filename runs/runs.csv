@@ -21,3 +21,12 @@ qr_engine_place_5,qr_engine,place,-177.2,-91975.2,12.6,,,7164,4b5f75e
 pregel_demod_place_channels,pregel_demod,place,-44.6,-675.9,-20.2,,,,119dca9
 detector_lane_place_2,detector_lane,place,-1287.4,-6858967.0,12.5,,,17206,9a9b606
 detector_lane_groute_2,detector_lane,global route,-1566.7,-7590863.8,,4979,,17206,9a9b606
+detector_lane_synth_2,detector_lane,synth,,,,,,7280,f1edaed
+detector_lane_place_3,detector_lane,place,-728.2,-1230675.4,12.5,,,8177,badc625
+detector_lane_groute_3,detector_lane,global route,-856.6,-1447454.2,,576,,8177,badc625
+detector_lane_place_4,detector_lane,place,-655.4,-993534.6,12.6,,,8428,f1edaed
+detector_lane_groute_4,detector_lane,global route,-694.8,-1173264.4,,332,,8428,f1edaed
+detector_lane_place_5,detector_lane,place,-363.2,-741729.4,12.6,,,8434,7e3f8fa
+detector_lane_groute_5,detector_lane,global route,-408.3,-910563.6,,272,,8434,7e3f8fa
+detector_lane_place_6,detector_lane,place,-707.4,-1003251.0,12.6,,,8448,-
+detector_lane_groute_6,detector_lane,global route,-741.4,-1179523.0,,364,,8448,-
