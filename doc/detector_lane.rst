@@ -200,5 +200,5 @@ selectors' step loop and the soft bits' rounding take 20 to 30. The I unit's
 the rule of the Specification chapter (Stage budgets) that splits multipliers
 wider than 8x8 over two stages. After bounded
 timing repair the placed lane misses by 363 ps, and its global route
-overflows by 272 beside the column-3 macros of the bottom row (runs
-``detector_lane_place_5`` and ``detector_lane_groute_5``).
+overflows by 272 to 337 beside the column-3 macros of the bottom row (runs
+``detector_lane_place_5`` to ``detector_lane_groute_7``).

@@ -76,10 +76,22 @@ use of free space, was tried to spread the cells beside column 3. The
 overflow rose to 364 and the worst slack left the repair reach, so the
 setting went back to 0.60.
 
+Repeat
+------
+
+place_5's settings were run again from a clean chain of stages at c9196f0
+(``detector_lane_place_7``). Placement gave -363.2 ps and -741.7 ns again, but
+the global route overflowed by 337 instead of 272, 284 of it on M2 in the
+same place. The repair's threads leave the placement a little different, and
+the overflow moves by about 60 between such runs. The pictures in
+``doc/images/detector_lane_placed.png`` and
+``doc/images/detector_lane_congestion.png`` are from this run
+(``make -f mk/flow.mk detector_lane-images``).
+
 Not met and not run
 -------------------
 
 The placed WNS of -363 ps is far from the -47 ps goal, and the global route
-overflows (review R1 not met). The route of place_5 is the best database.
+overflows (review R1 not met). The build folder holds the database of place_7.
 Hold is reported only. Detailed routing, the clock tree and sign-off timing
 were not run.

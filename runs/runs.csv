@@ -30,3 +30,5 @@ detector_lane_place_5,detector_lane,place,-363.2,-741729.4,12.6,,,8434,7e3f8fa
 detector_lane_groute_5,detector_lane,global route,-408.3,-910563.6,,272,,8434,7e3f8fa
 detector_lane_place_6,detector_lane,place,-707.4,-1003251.0,12.6,,,8448,-
 detector_lane_groute_6,detector_lane,global route,-741.4,-1179523.0,,364,,8448,-
+detector_lane_place_7,detector_lane,place,-363.2,-741729.1,12.6,,,8434,c9196f0
+detector_lane_groute_7,detector_lane,global route,-408.3,-908251.4,,337,,8434,c9196f0
