@@ -414,10 +414,11 @@ selector to each of the eight levels, and their counts (Yosys, ASAP7 SS,
 buffers included, lane size script at commit 9a9b606) grew with ``K`` all the
 way, so ``K`` = 4 is the default. The present structure shares one setup unit
 and one selector among the four I levels and another pair among the four Q
-levels (Detector lane chapter). Its counts are the flow's own netlist
-(``make -f mk/flow.mk detector_lane-synth`` at ``K`` = 4, run
-``detector_lane_synth_2``). They are still over the lane's ceiling of 46,000
-cells, which stays an open item of the sign-off list.
+levels (Detector lane chapter). All counts below come from the lane size
+script. At ``K`` = 4 the flow's own netlist of the present structure has
+58,270 cells (``make -f mk/flow.mk detector_lane-synth``, run
+``detector_lane_synth_2``), still over the lane's ceiling of 46,000 cells,
+which stays an open item of the sign-off list.
 
 === ==================== ========== ================
 K   structure            cells      cycles per tone
@@ -426,8 +427,9 @@ K   structure            cells      cycles per tone
     selector a level
 6   the same             119,089    16
 8   the same             135,655    16
-4   shared by four       58,270     16
-    levels
+4   shared by four       52,547     16
+    levels (15ff23e)
+8   the same             61,651     36
 === ==================== ========== ================
 
 With the shared units a tone takes ``F`` cycles, 16 at ``K`` = 4 and

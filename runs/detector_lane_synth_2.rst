@@ -53,3 +53,9 @@ Bit-exactness was checked on each commit with the lane bench
 (``tests/unit/detector_lane/run.sh``, 6 of 6 at ``K`` = 4, and 21 of 21 at
 ``K`` = 5, 6, 8 and 12 on b8e8792) and the top bench (12 of 12, 4.000 cycles
 per tone).
+
+The lane size script (``tests/unit/detector_lane/size.sh 4 8`` at 15ff23e,
+rows ``detector_lane_size_k4`` and ``detector_lane_size_k8``) gives 52,547
+cells and 8,128 flops at ``K`` = 4 and 61,651 cells and 9,683 flops at ``K`` =
+8, with worst unplaced slacks of -735 ps and -1,231 ps. At ``K`` = 8 the offer
+tree of the selectors is one level deeper.

@@ -32,3 +32,5 @@ detector_lane_place_6,detector_lane,place,-707.4,-1003251.0,12.6,,,8448,-
 detector_lane_groute_6,detector_lane,global route,-741.4,-1179523.0,,364,,8448,-
 detector_lane_place_7,detector_lane,place,-363.2,-741729.1,12.6,,,8434,c9196f0
 detector_lane_groute_7,detector_lane,global route,-408.3,-908251.4,,337,,8434,c9196f0
+detector_lane_size_k4,detector_lane,synth,-734.6,-836465.3,,,,,15ff23e
+detector_lane_size_k8,detector_lane,synth,-1231.3,-2336589.5,,,,,15ff23e
