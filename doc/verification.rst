@@ -166,7 +166,7 @@ and ``+case=NAME`` changes the case of ``backpressure`` and ``reset_apb``.
 Results
 -------
 
-All twelve runs pass on the sorted-offer lane at the survivor count ``K`` of 4.
+All twelve runs pass on the shared-unit lane at the survivor count ``K`` of 4.
 Times are the simulator's wall-clock seconds on one thread, as the sign-off
 bench check reports them, and the build takes about a minute more.
 
@@ -174,7 +174,7 @@ bench check reports them, and the build takes about a minute more.
 run                                seconds result
 ================================== ======= =====================================
 ``directed``                       0.16    430 beats, 28 packets
-``workload``                       0.89    15,680 beats in 39,923 cycles,
+``workload``                       0.89    15,680 beats in 39,919 cycles,
                                            ``cycles_per_tone`` 4.000
 ``n234``                           0.08    944 cycles for the second symbol
                                            (4.034 per tone, the bound)
@@ -278,7 +278,7 @@ lanes    ``rst_n``, ``fac_valid``, ``fac_ack``, ``vec_valid``,
 
 The script prints one line for each of the eight groups and then
 ``8 passed, 0 failed``, and it exits non-zero when a group fails or the build
-fails. All eight groups pass on the sorted-offer lane, in about a second. With
+fails. All eight groups pass on the shared-unit lane, in about a second. With
 a copy of the RTL in which the lane's output FIFO count has no reset, the four
 lane groups fail at 47.1 ns (``out_valid`` unknown after the release) and the
 script exits with 1. The script takes another RTL folder as its argument for
