@@ -166,7 +166,7 @@ and ``+case=NAME`` changes the case of ``backpressure`` and ``reset_apb``.
 Results
 -------
 
-All twelve runs pass on the sorted-offer lane at the survivor count ``K`` of 4.
+All twelve runs pass on the shared-unit lane at the survivor count ``K`` of 4.
 Times are the simulator's wall-clock seconds on one thread, as the sign-off
 bench check reports them, and the build takes about a minute more.
 
@@ -174,7 +174,7 @@ bench check reports them, and the build takes about a minute more.
 run                                seconds result
 ================================== ======= =====================================
 ``directed``                       0.16    430 beats, 28 packets
-``workload``                       0.89    15,680 beats in 39,923 cycles,
+``workload``                       0.89    15,680 beats in 39,919 cycles,
                                            ``cycles_per_tone`` 4.000
 ``n234``                           0.08    944 cycles for the second symbol
                                            (4.034 per tone, the bound)
@@ -216,6 +216,8 @@ sorted-offer lane at ``K`` = 4,          30 of 30     18 of 20
 bench with them
 top with one shared channel copy and     29 of 30     17 of 20
 one-hot beat buffers (commit d262415)
+shared-unit lane at ``K`` = 4 (commit    30 of 30     18 of 20
+f1edaed), the same bench
 ======================================== ============ =============
 
 - The push check in the reset section catches the lost reset of
@@ -227,30 +229,31 @@ one-hot beat buffers (commit d262415)
 
 The other survivors of the first lane structure were inside its tree search
 (the ceiling constant of the next-child metric unit at levels 0 and 1, and the
-frontier and offer registers of single parents), and the sorted-offer lane no
-longer has those registers. The reworked top changed the draw, and its four
-survivors are below.
+frontier and offer registers of single parents), and the sorted-offer lane
+no longer has those registers. Its survivor in ``lane_setup.sv`` went with
+that structure too, and the draw on the present RTL no longer holds the
+dispatcher's ``head_ready`` check. The two survivors on the present RTL are
+below.
 
 =================================== =====================================================
 survivor                            why no short test reaches it
 =================================== =====================================================
-``lane_setup.sv:233``, ``pass_d``   The register moves while the lane is stalled (``en``
-of level 2 in lane 0 ignores the    low). A stall starts after a soft-bit beat enters the
-stall                               lane's output FIFO, at a fixed point of the 16-cycle
-                                    frame. Both backpressure runs stall the lanes often
-                                    without changing a beat, so the stage seems to hold
-                                    no live record at that point. We did not prove it.
-``dispatcher.sv:139``, the packet   ``head_ready`` only decides when a blocked head vector
-check of ``head_ready`` always      is read again. The vector is sent only when the word
-true                                read passes the same check with its own packet's
-                                    acknowledgements, so the beats and their order are
-                                    unchanged. The mutant gives the same cycle counts as
-                                    the design in the ``workload``, ``backtoback`` and
-                                    ``errors`` runs.
-``lane_setup.sv:301``,              Of the same kind as ``pass_d`` above: the stage moves
-``out_high_valid`` of level 3 in    while the lane is stalled, and the stalls of both
-lane 0 ignores the stall            backpressure runs seem to meet no live record there.
-                                    We did not prove it.
+``lane_setup.sv:132``, the hold of  The register then follows its input during a hold.
+``a_weight`` in the I unit of lane  This differs only when a hold begins in the cycle in
+0 stuck off                         which the first parent of the next level enters the
+                                    unit, and only for the last parent of the level
+                                    before, whose weight is then that of the next stream.
+                                    A hold begins one cycle after a beat enters the
+                                    output FIFO, at a few fixed phases of the frame.
+                                    Neither the top bench nor the lane bench's stall
+                                    runs (four seeds) meet that cycle. We did not prove
+                                    it.
+``lane_selector.sv:87``, the load   The register then loads the weight, size and level
+condition of ``staged_weight`` in   of every parent record and not only of the first.
+the Q selector of lane 3 stuck on   At ``K`` = 4 the windows of a unit follow each other
+                                    without a gap, and all records of a window carry the
+                                    same values, so the register holds the same value
+                                    at every copy. We did not prove it.
 ``clock_gate.sv:9``, the test       The tap of lane 1 stays open. Clock gating changes no
 enable of ``u_tap_lane1`` stuck     beat, so the bench cannot see it. The top's smoke test
 at 1                                (``tests/unit/top/run.sh``) counts the edges of every
@@ -282,13 +285,13 @@ lanes    ``rst_n``, ``fac_valid``, ``fac_ack``, ``vec_valid``,
 
 The script prints one line for each of the eight groups and then
 ``8 passed, 0 failed``, and it exits non-zero when a group fails or the build
-fails. All eight groups pass on the sorted-offer lane, in about a second. With
+fails. All eight groups pass on the shared-unit lane, in about a second. With
 a copy of the RTL in which the lane's output FIFO count has no reset, the four
 lane groups fail at 47.1 ns (``out_valid`` unknown after the release) and the
 script exits with 1. The script takes another RTL folder as its argument for
 such a test.
 
-Icarus 13 rejects three constructs of the lane, so the script copies the RTL
+Icarus 13 rejects two constructs of the lane, so the script copies the RTL
 to ``build/bench2/reset4`` and rewrites each with the same meaning. It stops
 if a rewrite no longer matches.
 
@@ -297,14 +300,10 @@ if a rewrite no longer matches.
   ("unpacked array parameters are not supported yet"). The copy holds it as a
   24-bit vector of 3-bit entries and reads ``ORDER`` at line 189 by a part
   select.
-- ``rtl/detector_lane/detector_lane.sv`` lines 528 and 529 select bits of a
+- ``rtl/detector_lane/detector_lane.sv`` lines 758 and 759 select bits of a
   variably indexed word of a packed array (``fifo[fifo_head][59:0]`` and
   ``fifo[fifo_head][60]``), which Icarus takes for a constant expression and
   rejects. The copy reads the whole word and casts or shifts it.
-- ``rtl/detector_lane/lane_selector.sv`` line 199 clears a member of a
-  variably indexed packed structure (``list[i].valid <= 1'b0`` in a loop),
-  which stops Icarus with an internal assertion (``netmisc.cc:382``). The
-  copy writes the whole entry with its top bit, ``valid``, masked to 0.
 
 Interpretation of the interface chapter
 ---------------------------------------

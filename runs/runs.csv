@@ -26,3 +26,16 @@ pregel_demod_place_shared_1,pregel_demod,place,-26.7,-192.5,-20.2,,,,4bb6d5d
 pregel_demod_place_shared_2,pregel_demod,place,-37.7,-38.9,-20.2,,,,7d4ede8
 pregel_demod_place_shared_3,pregel_demod,place,-48.4,-54.4,-20.2,,,,e30a012
 pregel_demod_place_shared,pregel_demod,place,-22.4,-29.4,-20.2,,,137135,d262415
+detector_lane_synth_2,detector_lane,synth,,,,,,7280,f1edaed
+detector_lane_place_3,detector_lane,place,-728.2,-1230675.4,12.5,,,8177,badc625
+detector_lane_groute_3,detector_lane,global route,-856.6,-1447454.2,,576,,8177,badc625
+detector_lane_place_4,detector_lane,place,-655.4,-993534.6,12.6,,,8428,f1edaed
+detector_lane_groute_4,detector_lane,global route,-694.8,-1173264.4,,332,,8428,f1edaed
+detector_lane_place_5,detector_lane,place,-363.2,-741729.4,12.6,,,8434,7e3f8fa
+detector_lane_groute_5,detector_lane,global route,-408.3,-910563.6,,272,,8434,7e3f8fa
+detector_lane_place_6,detector_lane,place,-707.4,-1003251.0,12.6,,,8448,-
+detector_lane_groute_6,detector_lane,global route,-741.4,-1179523.0,,364,,8448,-
+detector_lane_place_7,detector_lane,place,-363.2,-741729.1,12.6,,,8434,c9196f0
+detector_lane_groute_7,detector_lane,global route,-408.3,-908251.4,,337,,8434,c9196f0
+detector_lane_size_k4,detector_lane,synth,-734.6,-836465.3,,,,,15ff23e
+detector_lane_size_k8,detector_lane,synth,-1231.3,-2336589.5,,,,,15ff23e

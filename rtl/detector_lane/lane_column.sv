@@ -1,5 +1,7 @@
 // One column of the factor memory with its write register and its slice of the rotation.
-module lane_column (
+module lane_column #(
+  parameter int FRAME = 16
+) (
   input  logic         clk,
   input  logic         reset,
   input  logic         en,
@@ -15,16 +17,28 @@ module lane_column (
   input  logic [8:0]   read_address,
 
   // ROTATION
-  input  logic [4:0]   phase,
   input  logic [95:0]  vector,
-  output logic [27:0]  z,               // Z[c], valid in phase 12
-  output logic [3:0]   exponent,
-  output logic [7:0]   weight,
-  output logic [35:0]  off_diagonal
+  output logic [127:0] word,            // the tone's factor word, held until the next capture
+  output logic [27:0]  z                // Z[c], loaded 16 cycles after the read
 );
 
+  localparam int Z_PHASE = 16 % FRAME;
+
+  // PHASE
+  // Each column keeps its own copy of the frame phase, so that its decodes stay inside the column.
+  logic [5:0] phase;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      phase <= '0;
+    end else if (en) begin
+      phase <= (phase == 6'(FRAME - 1)) ? 6'd0 : phase + 6'd1;
+    end
+  end
+
   // WRITE REGISTER
-  // Beats of one column are at least 16 cycles apart, so a write waits at most one cycle.
+  // Beats of one column are at least 16 cycles apart, so a write waits at most one cycle. The
+  // register sits by the macros, so only one copy of the beat bus crosses the band.
   logic         pending;
   logic [127:0] pending_data;
   logic [8:0]   pending_address;
@@ -54,7 +68,7 @@ module lane_column (
   end
 
   // MEMORY BANKS
-  logic [7:0]   address;
+  logic [7:0]        address;
   logic [1:0][127:0] bank_data;
 
   assign address = read ? read_address[7:0] : pending_address[7:0];
@@ -77,9 +91,8 @@ module lane_column (
   // READ CAPTURE
   // The macro output is only defined in the cycle after the read, so it is captured then,
   // whether or not the pipeline is held.
-  logic         capture;
-  logic         capture_bank;
-  logic [127:0] word;
+  logic capture;
+  logic capture_bank;
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -94,83 +107,132 @@ module lane_column (
       capture_bank <= read_address[8];
     end
     if (capture) begin
-      word <= bank_data[capture_bank];
+      word <= capture_bank ? bank_data[1] : bank_data[0];
     end
   end
 
-  assign exponent     = word[83:80];
-  assign weight       = word[91:84];
-  assign off_diagonal = word[127:92];
+  // OPERANDS
+  // Each complex term G y takes three real products: k1 = y_re (g_re + g_im), k2 = g_re (y_im - y_re)
+  // and k3 = g_im (y_re + y_im), so that re = k1 - k3 and im = k1 + k2. Phases 2 to 13 issue kind
+  // (phase - 2) / 4 of chain (phase - 2) % 4. The selects are decoded a cycle ahead into one-hot
+  // registers, one set for each operand, so that no phase bit fans out to the operand muxes.
+  logic [5:0] next_phase;
+  logic [3:0] upcoming;
+  logic       issuing;
 
-  // PRODUCTS
-  // Phases 2 to 9 take chain (phase-2)/2, I part first. Each 10x12 product is split at bit 6 of
-  // the sample and the halves are summed in the next stage.
-  logic [2:0]         issue;
-  logic [1:0]         chain;
+  logic [3:0] g_chain;
+  logic [3:0] y_chain;
+  logic [2:0] g_kind;
+  logic [2:0] y_kind;
+  logic       first_q;
+
+  assign next_phase = (phase == 6'(FRAME - 1)) ? 6'd0 : phase + 6'd1;
+  assign upcoming   = 4'(next_phase - 6'd2);
+  assign issuing    = next_phase >= 6'd2 && next_phase <= 6'd13;
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      g_chain <= 4'b0001 << upcoming[1:0];
+      g_kind  <= issuing ? 3'b001 << upcoming[3:2] : 3'b000;
+      first_q <= next_phase == 6'd2;
+    end
+  end
+
+  // The sample operand decodes from a second copy of the phase, since synthesis would merge two
+  // decodes of one counter.
+  logic [5:0] sample_phase;
+  logic [5:0] sample_next;
+  logic [3:0] sample_issue;
+
+  assign sample_next  = (sample_phase == 6'(FRAME - 1)) ? 6'd0 : sample_phase + 6'd1;
+  assign sample_issue = 4'(sample_next - 6'd2);
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      sample_phase <= '0;
+    end else if (en) begin
+      sample_phase <= sample_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      y_chain <= 4'b0001 << sample_issue[1:0];
+      y_kind  <= (sample_next >= 6'd2 && sample_next <= 6'd13) ? 3'b001 << sample_issue[3:2] : 3'b000;
+    end
+  end
+
   logic signed [9:0]  g_re;
   logic signed [9:0]  g_im;
   logic signed [11:0] y_re;
   logic signed [11:0] y_im;
-  logic signed [9:0]  left_a;
-  logic signed [9:0]  left_b;
-  logic signed [11:0] right_a;
-  logic signed [11:0] right_b;
+  logic signed [10:0] left;
+  logic signed [12:0] right;
+  logic signed [10:0] left_q;
+  logic signed [12:0] right_q;
+  logic [2:0]         kind_q;
+  logic               first_o;
 
-  assign issue   = 3'(phase - 5'd2);
-  assign chain   = issue[2:1];
-  assign g_re    = word[20*chain +: 10];
-  assign g_im    = word[20*chain + 10 +: 10];
-  assign y_re    = vector[24*chain +: 12];
-  assign y_im    = vector[24*chain + 12 +: 12];
-  assign left_a  = g_re;
-  assign left_b  = g_im;
-  assign right_a = issue[0] ? y_im : y_re;
-  assign right_b = issue[0] ? y_re : y_im;
-
-  logic signed [16:0] high_a;
-  logic signed [16:0] low_a;
-  logic signed [16:0] high_b;
-  logic signed [16:0] low_b;
-  logic               part_a;
-  logic signed [23:0] contribution;
+  always_comb begin
+    g_re = '0;
+    g_im = '0;
+    y_re = '0;
+    y_im = '0;
+    for (int i = 0; i < 4; i++) begin
+      g_re = g_re | (word[20*i +: 10] & {10{g_chain[i]}});
+      g_im = g_im | (word[20*i + 10 +: 10] & {10{g_chain[i]}});
+      y_re = y_re | (vector[24*i +: 12] & {12{y_chain[i]}});
+      y_im = y_im | (vector[24*i + 12 +: 12] & {12{y_chain[i]}});
+    end
+    left  = (11'(g_re) & {11{!g_kind[2]}}) + (11'(g_im) & {11{!g_kind[1]}});
+    right = (y_kind[1] ? 13'(y_im) : 13'(y_re)) + ((13'(y_im) & {13{y_kind[2]}}) - (13'(y_re) & {13{y_kind[1]}}));
+  end
 
   always_ff @(posedge clk) begin
     if (en) begin
-      high_a <= left_a * $signed(right_a[11:6]);
-      low_a  <= left_a * $signed({1'b0, right_a[5:0]});
-      high_b <= left_b * $signed(right_b[11:6]);
-      low_b  <= left_b * $signed({1'b0, right_b[5:0]});
-      part_a <= issue[0];
+      left_q  <= left;
+      right_q <= right;
+      kind_q  <= g_kind;
+      first_o <= first_q;
     end
   end
 
-  logic signed [23:0] product_a;
-  logic signed [23:0] product_b;
-
-  assign product_a = (24'(high_a) <<< 6) + 24'(low_a);
-  assign product_b = (24'(high_b) <<< 6) + 24'(low_b);
+  // PRODUCT HALVES
+  // The 11x13 product is split at bit 6 of the sample operand and summed in the next stage.
+  logic signed [17:0] high;
+  logic signed [16:0] low;
+  logic [2:0]         kind_p;
+  logic               first_p;
 
   always_ff @(posedge clk) begin
     if (en) begin
-      contribution <= part_a ? product_a + product_b : product_a - product_b;
+      high    <= left_q * $signed(right_q[12:6]);
+      low     <= left_q * $signed({1'b0, right_q[5:0]});
+      kind_p  <= kind_q;
+      first_p <= first_o;
     end
   end
 
   // ACCUMULATE
+  // The kind travels with each product: k1 goes to both sums, k2 to the Q sum and k3 off the I sum.
+  logic signed [25:0] product;
   logic signed [25:0] sum_re;
   logic signed [25:0] sum_im;
 
+  assign product = (26'(high) <<< 6) + 26'(low);
+
   always_ff @(posedge clk) begin
     if (en) begin
-      if (phase == 5'd4) begin
-        sum_re <= 26'(contribution);
-      end else if (phase == 5'd6 || phase == 5'd8 || phase == 5'd10) begin
-        sum_re <= sum_re + 26'(contribution);
-      end
-      if (phase == 5'd5) begin
-        sum_im <= 26'(contribution);
-      end else if (phase == 5'd7 || phase == 5'd9 || phase == 5'd11) begin
-        sum_im <= sum_im + 26'(contribution);
+      if (kind_p[0] && first_p) begin
+        sum_re <= product;
+        sum_im <= product;
+      end else if (kind_p[0]) begin
+        sum_re <= sum_re + product;
+        sum_im <= sum_im + product;
+      end else if (kind_p[1]) begin
+        sum_im <= sum_im + product;
+      end else if (kind_p[2]) begin
+        sum_re <= sum_re - product;
       end
     end
   end
@@ -191,6 +253,32 @@ module lane_column (
     end
   endfunction
 
-  assign z = {scale(sum_im, exponent), scale(sum_re, exponent)};
+  // The Q part is final four cycles before the I part and is rounded first, through the same
+  // shifter, and held until Z is loaded.
+  logic [13:0] z_im;
+  logic [13:0] rounded;
+  logic        round_im;
+  logic        load_z;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      round_im <= 1'b0;
+      load_z   <= 1'b0;
+    end else if (en) begin
+      round_im <= next_phase == 6'd12;
+      load_z   <= next_phase == 6'(Z_PHASE);
+    end
+  end
+
+  assign rounded = scale(round_im ? sum_im : sum_re, word[83:80]);
+
+  always_ff @(posedge clk) begin
+    if (en && round_im) begin
+      z_im <= rounded;
+    end
+    if (en && load_z) begin
+      z <= {z_im, rounded};
+    end
+  end
 
 endmodule
