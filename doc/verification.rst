@@ -218,6 +218,7 @@ top with one shared channel copy and     29 of 30     17 of 20
 one-hot beat buffers (commit d262415)
 shared-unit lane at ``K`` = 4 (commit    30 of 30     18 of 20
 f1edaed), the same bench
+both changes together (commit ab7e34d)   29 of 30     18 of 20
 ======================================== ============ =============
 
 - The push check in the reset section catches the lost reset of
@@ -232,7 +233,7 @@ The other survivors of the first lane structure were inside its tree search
 frontier and offer registers of single parents), and the sorted-offer lane
 no longer has those registers. Its survivor in ``lane_setup.sv`` went with
 that structure too, and the draw on the present RTL no longer holds the
-dispatcher's ``head_ready`` check. The two survivors on the present RTL are
+dispatcher's ``head_ready`` check. The three survivors on the present RTL are
 below.
 
 =================================== =====================================================
