@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := detector_lane qr_engine pregel_demod
 
-.PHONY: all ci test clean cases-check design-check
+.PHONY: all ci test clean cases-check design-check unit-top
 
 all: ci
 
@@ -13,7 +13,7 @@ all: ci
 include mk/signoff.mk
 
 # CI SET
-ci: model-check cases-check design-check signoff-quick signoff-mutants ci-flow early check-floorplan
+ci: model-check cases-check design-check unit-top signoff-quick signoff-mutants ci-flow early check-floorplan
 
 test: ci
 
@@ -28,3 +28,7 @@ cases-check: cases
 design-check:
 	$(PYTHON) scripts/design_json.py
 	git diff --exit-code --stat design.json designs
+
+# The top's smoke test counts the gated clocks' edges while idle, which the bench cannot see
+unit-top:
+	tests/unit/top/run.sh
