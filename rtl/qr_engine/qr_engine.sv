@@ -110,13 +110,29 @@ module qr_engine (
     end
   end
 
+  // No tone is launched for 128 cycles after reset. The delay lines and step tags are not reset,
+  // and until the stream has run through them a stale step or row tag can write a live tone's
+  // scale, projection or record.
+  logic [6:0] settle_count;
+  logic       settled;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      settle_count <= 7'd0;
+      settled      <= 1'b0;
+    end else if (!settled) begin
+      settle_count <= settle_count + 7'd1;
+      settled      <= (settle_count == 7'd127);
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int d = 0; d < 7; d++) begin
         frame_live[d] <= 1'b0;
       end
     end else if (phase == 4'd15) begin
-      frame_live[0] <= buffer_full[read_slot];
+      frame_live[0] <= buffer_full[read_slot] && settled;
       for (int d = 1; d < 7; d++) begin
         frame_live[d] <= frame_live[d-1];
       end

@@ -6,7 +6,7 @@ build=${QR_UNIT_BUILD:-$root/build/qr_unit}/sim
 mkdir -p "$build"
 cd "$root"
 
-if ! verilator --binary --timing -j 2 --timescale 1ns/1ps -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
+if ! verilator --binary --timing -j 2 --timescale 1ns/1ps --x-assign unique --x-initial unique -Wno-fatal -Wno-WIDTHEXPAND -Wno-WIDTHTRUNC \
     --top-module qr_engine_tb -Mdir "$build" -o qr_engine_tb \
     rtl/qr_engine/*.sv tests/unit/qr_engine/qr_engine_tb.sv > "$build/build.log" 2>&1; then
   tail -20 "$build/build.log"
@@ -21,7 +21,8 @@ for test in back_to_back gaps "gaps +seed=7" sparse reset; do
   name=${test// /_}
   name=${name//+/}
   log=$build/$name.log
-  "$build/qr_engine_tb" +test=$test > "$log" 2>&1
+  # Every flop starts from a random value, as after power-up
+  "$build/qr_engine_tb" +verilator+rand+reset+2 +verilator+seed+$((passed + failed + 1)) +test=$test > "$log" 2>&1
   if grep -q "^BENCH PASS$" "$log" && ! grep -q "BENCH FAIL" "$log"; then
     passed=$((passed + 1))
     echo "PASS $test: $(grep -E 'beats of|FIGURE' "$log" | tr '\n' ' ')"
