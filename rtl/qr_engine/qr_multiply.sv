@@ -15,6 +15,7 @@ module qr_multiply #(
   localparam int SLICES = (B_WIDTH + 6) / 8;
   localparam int SPAN   = 8 * SLICES + 1;
   localparam int WIDTH  = A_WIDTH + B_WIDTH + 1;
+  localparam int PART   = A_WIDTH + 11;
 
   logic signed [A_WIDTH:0] a_extended;
   logic [SPAN:0]           b_extended;
@@ -34,19 +35,38 @@ module qr_multiply #(
   end
 
   // PARTIAL PRODUCTS
-  // Only the top slice carries the sign of b, the lower slices are unsigned.
+  // Each slice is taken as five radix-4 digits, and their rows are summed with a plain adder
+  // expression. Written as a product, the slice goes through Yosys's Booth pass, whose final
+  // adder is a ripple chain that the prefix map never sees.
   for (genvar j = 0; j < SLICES; j++) begin : g_slice
-    logic signed [9:0]         b_part;
-    logic signed [A_WIDTH+10:0] partial;
+    logic [9:0]             b_part;
+    logic [10:0]            digits;
+    logic signed [PART-1:0] row [5];
+    logic signed [PART-1:0] partial;
 
+    // Only the top slice carries the sign of b, the lower slices are unsigned.
     if (j == SLICES - 1) begin : g_top
       assign b_part = b_extended[8*j+9:8*j];
     end else begin : g_low
       assign b_part = {2'b00, b_extended[8*j+7:8*j]};
     end
 
+    assign digits = {b_part, 1'b0};
+
+    for (genvar k = 0; k < 5; k++) begin : g_row
+      always_comb begin
+        case (digits[2*k +: 3])
+          3'b001, 3'b010: row[k] = PART'(a_extended) <<< (2*k);
+          3'b011:         row[k] = PART'(a_extended) <<< (2*k + 1);
+          3'b100:         row[k] = -(PART'(a_extended) <<< (2*k + 1));
+          3'b101, 3'b110: row[k] = -(PART'(a_extended) <<< (2*k));
+          default:        row[k] = '0;
+        endcase
+      end
+    end
+
     always_ff @(posedge clk) begin
-      partial <= a_extended * b_part;
+      partial <= row[0] + row[1] + row[2] + row[3] + row[4];
     end
 
     assign term[j] = WIDTH'(partial) <<< (8 * j);
