@@ -1,9 +1,10 @@
-// Two-stage multiplier that registers the products of a with 8-bit slices of b and adds them in the next cycle.
+// Two-stage multiplier that registers each 8-bit slice of b times a in carry-save form and adds the slices in the next cycle.
 module qr_multiply #(
   parameter int A_WIDTH  = 12,
   parameter int B_WIDTH  = 17,
   parameter bit A_SIGNED = 1'b1,
-  parameter bit B_SIGNED = 1'b1
+  parameter bit B_SIGNED = 1'b1,
+  parameter int ROUND    = -1     // bit of a constant 1 added to the product, none when negative
 ) (
   input  logic                              clk,
   input  logic [A_WIDTH-1:0]                a,
@@ -15,11 +16,11 @@ module qr_multiply #(
   localparam int SLICES = (B_WIDTH + 6) / 8;
   localparam int SPAN   = 8 * SLICES + 1;
   localparam int WIDTH  = A_WIDTH + B_WIDTH + 1;
-  localparam int PART   = A_WIDTH + 11;
 
   logic signed [A_WIDTH:0] a_extended;
   logic [SPAN:0]           b_extended;
-  logic signed [WIDTH-1:0] term [SLICES];
+  logic [WIDTH-1:0]        saved_sum [SLICES];
+  logic [WIDTH-1:0]        saved_carry [SLICES];
 
   // OPERAND EXTENSION
   if (A_SIGNED) begin : g_a_signed
@@ -35,14 +36,45 @@ module qr_multiply #(
   end
 
   // PARTIAL PRODUCTS
-  // Each slice is taken as five radix-4 digits, and their rows are summed with a plain adder
-  // expression. Written as a product, the slice goes through Yosys's Booth pass, whose final
-  // adder is a ripple chain that the prefix map never sees.
+  // Each slice is five radix-4 digit rows at their final weight, summed modulo 2**WIDTH, so the
+  // slices' sum and carry words add up to the exact product. A negative row is the inverted
+  // magnitude, and its +1 goes into a sixth row of single bits. Every row has its sign bit
+  // inverted and is not extended, and the constant OFFSET takes the 2**(ROW-1) of each row
+  // back off.
+  localparam int ROW = A_WIDTH + 2;
+
+  function automatic logic [WIDTH-1:0] row_offset();
+    logic [WIDTH-1:0] total;
+    total = '0;
+    for (int j = 0; j < SLICES; j++) begin
+      for (int k = 0; k < 5; k++) begin
+        total = total - (WIDTH'(1) << (ROW - 1 + 8*j + 2*k));
+      end
+    end
+    if (ROUND >= 0) begin
+      total = total + (WIDTH'(1) << ROUND);
+    end
+    return total;
+  endfunction
+
+  localparam logic [WIDTH-1:0] OFFSET = row_offset();
+
+  // OFFSET rides in the sixth row of slice 0, clear of its +1 bits.
+  if ((OFFSET & WIDTH'(9'h155)) != '0) begin : g_offset_check
+    $error("OFFSET meets a +1 bit of slice 0");
+  end
+
   for (genvar j = 0; j < SLICES; j++) begin : g_slice
-    logic [9:0]             b_part;
-    logic [10:0]            digits;
-    logic signed [PART-1:0] row [5];
-    logic signed [PART-1:0] partial;
+    logic [9:0]       b_part;
+    logic [10:0]      digits;
+    logic [WIDTH-1:0] row [6];
+    logic [WIDTH-1:0] sum_low;
+    logic [WIDTH-1:0] carry_low;
+    logic [WIDTH-1:0] sum_high;
+    logic [WIDTH-1:0] carry_high;
+    logic [WIDTH-1:0] sum_middle;
+    logic [WIDTH-1:0] carry_middle;
+    logic [4:0]       negative;
 
     // Only the top slice carries the sign of b, the lower slices are unsigned.
     if (j == SLICES - 1) begin : g_top
@@ -54,29 +86,53 @@ module qr_multiply #(
     assign digits = {b_part, 1'b0};
 
     for (genvar k = 0; k < 5; k++) begin : g_row
+      logic [2:0]     digit;
+      logic [ROW-1:0] magnitude;
+      logic           minus;
+
+      assign digit = digits[2*k +: 3];
+      assign minus = digit[2] && !(digit[1] && digit[0]);
+
       always_comb begin
-        case (digits[2*k +: 3])
-          3'b001, 3'b010: row[k] = PART'(a_extended) <<< (2*k);
-          3'b011:         row[k] = PART'(a_extended) <<< (2*k + 1);
-          3'b100:         row[k] = -(PART'(a_extended) <<< (2*k + 1));
-          3'b101, 3'b110: row[k] = -(PART'(a_extended) <<< (2*k));
-          default:        row[k] = '0;
+        case (digit)
+          3'b001, 3'b010, 3'b101, 3'b110: magnitude = ROW'(a_extended);
+          3'b011, 3'b100:                 magnitude = ROW'(a_extended) << 1;
+          default:                        magnitude = '0;
         endcase
+      end
+
+      assign row[k]      = WIDTH'(magnitude ^ {!minus, {(ROW - 1){minus}}}) << (8*j + 2*k);
+      assign negative[k] = minus;
+    end
+
+    always_comb begin
+      row[5] = (j == 0) ? OFFSET : '0;
+      for (int k = 0; k < 5; k++) begin
+        row[5][8*j + 2*k] = negative[k];
       end
     end
 
-    always_ff @(posedge clk) begin
-      partial <= row[0] + row[1] + row[2] + row[3] + row[4];
+    // CARRY-SAVE TREE
+    always_comb begin
+      sum_low      = row[0] ^ row[1] ^ row[2];
+      carry_low    = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
+      sum_high     = row[3] ^ row[4] ^ row[5];
+      carry_high   = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+      sum_middle   = sum_low ^ carry_low ^ sum_high;
+      carry_middle = ((sum_low & carry_low) | (sum_low & sum_high) | (carry_low & sum_high)) << 1;
     end
 
-    assign term[j] = WIDTH'(partial) <<< (8 * j);
+    always_ff @(posedge clk) begin
+      saved_sum[j]   <= sum_middle ^ carry_middle ^ carry_high;
+      saved_carry[j] <= ((sum_middle & carry_middle) | (sum_middle & carry_high) | (carry_middle & carry_high)) << 1;
+    end
   end
 
   // SUM
   always_comb begin
     product = '0;
-    for (int k = 0; k < SLICES; k++) begin
-      product = product + term[k];
+    for (int j = 0; j < SLICES; j++) begin
+      product = product + saved_sum[j] + saved_carry[j];
     end
   end
 

@@ -18,10 +18,32 @@ module qr_square #(
   assign low  = {1'b0, value[7:0]};
 
   always_ff @(posedge clk) begin
-    high_square <= high * high;
-    middle      <= high * low;
-    low_square  <= value[7:0] * value[7:0];
+    high_square <= (2*WIDTH-16)'(product(10'(high), 10'(high)));
+    middle      <= (WIDTH+1)'(product(10'(high), 10'(low)));
+    low_square  <= 16'(product(10'(low), 10'(low)));
   end
+
+  // The digit rows are summed as one addition. Written as a product, each square goes through
+  // Yosys's Booth pass, whose final adder is a ripple chain.
+  function automatic logic signed [19:0] product(logic signed [9:0] x, logic signed [9:0] y);
+    logic [10:0]        digits;
+    logic signed [19:0] row;
+    logic signed [19:0] total;
+
+    digits = {y, 1'b0};
+    total  = '0;
+    for (int k = 0; k < 5; k++) begin
+      case (digits[2*k +: 3])
+        3'b001, 3'b010: row = 20'(x) <<< (2*k);
+        3'b011:         row = 20'(x) <<< (2*k + 1);
+        3'b100:         row = -(20'(x) <<< (2*k + 1));
+        3'b101, 3'b110: row = -(20'(x) <<< (2*k));
+        default:        row = '0;
+      endcase
+      total = total + row;
+    end
+    return total;
+  endfunction
 
   assign square = ((2*WIDTH)'(unsigned'(high_square)) << 16) + ((2*WIDTH)'(middle) << 9) + (2*WIDTH)'(low_square);
 
