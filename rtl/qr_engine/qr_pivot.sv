@@ -198,26 +198,39 @@ module qr_pivot (
   logic [3:0]         column_shift;
   logic [3:0]         column_stated;
   logic [7:0]         column_weight;
-  logic signed [29:0] rounded_i;
-  logic signed [29:0] rounded_q;
   logic [3:0]         q_stated;
   logic [7:0]         q_weight;
 
   // The column waits for its scale, which is ready 10 cycles after its first row.
-  qr_delay #(.WIDTH(38), .DEPTH(10)) u_column_delay (
+  logic [37:0] column_waiting;
+  logic [3:0]  next_shift;
+  logic [3:0]  lift;
+
+  qr_delay #(.WIDTH(38), .DEPTH(9)) u_column_delay (
     .clk (clk),
     .in  ({in_step, in_row, in_entry}),
-    .out ({column_tags, column_entry})
+    .out (column_waiting)
   );
 
-  qr_multiply #(.A_WIDTH(12), .B_WIDTH(17), .A_SIGNED(1'b0), .B_SIGNED(1'b1)) u_column_i (
+  // The entry is raised by 15 - s before the product, so that rnd(a * Y, s + 1) becomes a fixed
+  // cut of 16 bits. Every part is below 2**(s+1) in magnitude, so the raised part fits 17 bits.
+  assign next_shift = newton_done ? (newton_zero ? 4'd0 : newton_shift) : shift;
+  assign lift       = 4'd15 - next_shift;
+
+  always_ff @(posedge clk) begin
+    column_tags         <= column_waiting[37:34];
+    column_entry[16:0]  <= column_waiting[16:0] << lift;
+    column_entry[33:17] <= column_waiting[33:17] << lift;
+  end
+
+  qr_multiply #(.A_WIDTH(12), .B_WIDTH(17), .A_SIGNED(1'b0), .B_SIGNED(1'b1), .ROUND(15)) u_column_i (
     .clk     (clk),
     .a       (scale),
     .b       (column_entry[16:0]),
     .product (column_i)
   );
 
-  qr_multiply #(.A_WIDTH(12), .B_WIDTH(17), .A_SIGNED(1'b0), .B_SIGNED(1'b1)) u_column_q (
+  qr_multiply #(.A_WIDTH(12), .B_WIDTH(17), .A_SIGNED(1'b0), .B_SIGNED(1'b1), .ROUND(15)) u_column_q (
     .clk     (clk),
     .a       (scale),
     .b       (column_entry[33:17]),
@@ -233,13 +246,9 @@ module qr_pivot (
     column_weight <= weight;
   end
 
-  // The rounding constant 2**s is added in the same cycle as the partial products.
-  assign rounded_i = column_i + (30'sd1 <<< column_shift);
-  assign rounded_q = column_q + (30'sd1 <<< column_shift);
-
   always_ff @(posedge clk) begin
-    q_entry[11:0]  <= 12'(rounded_i >>> (column_shift + 5'd1));
-    q_entry[23:12] <= 12'(rounded_q >>> (column_shift + 5'd1));
+    q_entry[11:0]  <= 12'(column_i >>> 16);
+    q_entry[23:12] <= 12'(column_q >>> 16);
     q_step         <= column_step;
     q_row          <= column_row;
     q_scale        <= column_scale;

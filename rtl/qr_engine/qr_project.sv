@@ -112,13 +112,13 @@ module qr_project #(
   end
 
   // UPDATE
-  // a' = a - rnd(q[i] * r, 10), with a and q delayed to meet r.
+  // a' = a - rnd(q[i] * r, 10), with a and q delayed to meet r. The subtraction is folded into
+  // one sum, a - floor((x + 512) / 1024) = floor((1024 a - x + 511) / 1024), so that the stage
+  // holds a single carry chain.
   logic [33:0]        late_entry;
   logic [5:0]         late_tags;
-  logic signed [35:0] removal_sum_i;
-  logic signed [35:0] removal_sum_q;
-  logic signed [16:0] removal_i;
-  logic signed [16:0] removal_q;
+  logic signed [35:0] updated_i;
+  logic signed [35:0] updated_q;
 
   qr_delay #(.WIDTH(24), .DEPTH(8)) u_pivot_delay (
     .clk (clk),
@@ -134,14 +134,12 @@ module qr_project #(
     .out ({late_tags, late_entry})
   );
 
-  assign removal_sum_i = 36'sd512 + 36'(update_ii) - 36'(update_qq);
-  assign removal_sum_q = 36'sd512 + 36'(update_iq) + 36'(update_qi);
-  assign removal_i     = 17'(removal_sum_i >>> 10);
-  assign removal_q     = 17'(removal_sum_q >>> 10);
+  assign updated_i = (36'(signed'(late_entry[16:0])) <<< 10) - 36'(update_ii) + 36'(update_qq) + 36'sd511;
+  assign updated_q = (36'(signed'(late_entry[33:17])) <<< 10) - 36'(update_iq) - 36'(update_qi) + 36'sd511;
 
   always_ff @(posedge clk) begin
-    out_entry[16:0]  <= late_entry[16:0] - removal_i;
-    out_entry[33:17] <= late_entry[33:17] - removal_q;
+    out_entry[16:0]  <= 17'(updated_i >>> 10);
+    out_entry[33:17] <= 17'(updated_q >>> 10);
     out_step         <= late_tags[5:4] + 2'd1;
     out_column       <= late_tags[3:2];
     out_row          <= late_tags[1:0];
