@@ -4,7 +4,8 @@ module qr_multiply #(
   parameter int B_WIDTH  = 17,
   parameter bit A_SIGNED = 1'b1,
   parameter bit B_SIGNED = 1'b1,
-  parameter int ROUND    = -1     // bit of a constant 1 added to the product, none when negative
+  parameter int ROUND    = -1,    // bit of a constant 1 added to the product, none when negative
+  parameter bit NEGATE   = 1'b0   // the product is -a * b
 ) (
   input  logic                              clk,
   input  logic [A_WIDTH-1:0]                a,
@@ -91,7 +92,11 @@ module qr_multiply #(
       logic           minus;
 
       assign digit = digits[2*k +: 3];
-      assign minus = digit[2] && !(digit[1] && digit[0]);
+      if (NEGATE) begin : g_negated
+        assign minus = !digit[2] && (digit[1] || digit[0]);
+      end else begin : g_plain
+        assign minus = digit[2] && !(digit[1] && digit[0]);
+      end
 
       always_comb begin
         case (digit)

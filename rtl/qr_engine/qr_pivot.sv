@@ -147,7 +147,8 @@ module qr_pivot (
 
   // NEWTON STEP, SCALE
   // Y1 = (Y0 * (3 * 2**16 - e)) >> 17 = (Y0 * 2**17 - Y0 * (e - 2**16)) >> 17, then Y = rnd(Y1, 4).
-  // Adding 2**20 before the cut rounds both shifts at once.
+  // Adding 2**20 before the cut rounds both shifts at once. The multiplier returns
+  // 2**20 - Y0 * (e - 2**16), so the stage holds one addition.
   logic signed [27:0] correction;
   logic               newton_done;
   logic               newton_zero;
@@ -160,7 +161,7 @@ module qr_pivot (
   logic [3:0]         stated;       // S = s - 3, as the factor word carries it
   logic [7:0]         weight;
 
-  qr_multiply #(.A_WIDTH(15), .B_WIDTH(12), .A_SIGNED(1'b0), .B_SIGNED(1'b1)) u_newton (
+  qr_multiply #(.A_WIDTH(15), .B_WIDTH(12), .A_SIGNED(1'b0), .B_SIGNED(1'b1), .ROUND(20), .NEGATE(1'b1)) u_newton (
     .clk     (clk),
     .a       (deviation_root),
     .b       (deviation),
@@ -175,7 +176,7 @@ module qr_pivot (
     newton_root   <= deviation_root;
   end
 
-  assign newton_value = {newton_root, 17'd0} - 33'(correction) + 33'd1048576;
+  assign newton_value = {newton_root, 17'd0} + 33'(correction);
 
   // Held for the four rows of the step, until the next step's energy is done.
   always_ff @(posedge clk) begin

@@ -64,8 +64,8 @@ module qr_project #(
   logic [1:0]         product_column;
   logic [1:0]         product_row;
   logic               product_working;
-  logic signed [35:0] sum_i;
-  logic signed [35:0] sum_q;
+  logic signed [26:0] sum_i;
+  logic signed [26:0] sum_q;
   logic [1:0]         sum_step;
   logic [1:0]         sum_column;
   logic [1:0]         sum_row;
@@ -78,15 +78,17 @@ module qr_project #(
     .out ({product_working, product_step, product_column, product_row})
   );
 
-  // The rounding constant seeds the sum at row 0.
+  // The rounding constant seeds the sum at row 0. Only bits 26:10 are read, so the sums carry
+  // no bit above 26.
+  logic signed [26:0] base_i;
+  logic signed [26:0] base_q;
+
+  assign base_i = (product_row == 2'd0) ? 27'sd512 : sum_i;
+  assign base_q = (product_row == 2'd0) ? 27'sd512 : sum_q;
+
   always_ff @(posedge clk) begin
-    if (product_row == 2'd0) begin
-      sum_i <= 36'sd512 + 36'(project_ii) + 36'(project_qq);
-      sum_q <= 36'sd512 + 36'(project_iq) - 36'(project_qi);
-    end else begin
-      sum_i <= sum_i + 36'(project_ii) + 36'(project_qq);
-      sum_q <= sum_q + 36'(project_iq) - 36'(project_qi);
-    end
+    sum_i       <= base_i + 27'(project_ii) + 27'(project_qq);
+    sum_q       <= base_q + 27'(project_iq) - 27'(project_qi);
     sum_step    <= product_step;
     sum_column  <= product_column;
     sum_row     <= product_row;
@@ -114,11 +116,11 @@ module qr_project #(
   // UPDATE
   // a' = a - rnd(q[i] * r, 10), with a and q delayed to meet r. The subtraction is folded into
   // one sum, a - floor((x + 512) / 1024) = floor((1024 a - x + 511) / 1024), so that the stage
-  // holds a single carry chain.
+  // holds a single carry chain. Bits 26:10 of the sum are the 17-bit result.
   logic [33:0]        late_entry;
   logic [5:0]         late_tags;
-  logic signed [35:0] updated_i;
-  logic signed [35:0] updated_q;
+  logic signed [26:0] updated_i;
+  logic signed [26:0] updated_q;
 
   qr_delay #(.WIDTH(24), .DEPTH(8)) u_pivot_delay (
     .clk (clk),
@@ -134,8 +136,8 @@ module qr_project #(
     .out ({late_tags, late_entry})
   );
 
-  assign updated_i = (36'(signed'(late_entry[16:0])) <<< 10) - 36'(update_ii) + 36'(update_qq) + 36'sd511;
-  assign updated_q = (36'(signed'(late_entry[33:17])) <<< 10) - 36'(update_iq) - 36'(update_qi) + 36'sd511;
+  assign updated_i = {late_entry[16:0], 10'd0} - 27'(update_ii) + 27'(update_qq) + 27'sd511;
+  assign updated_q = {late_entry[33:17], 10'd0} - 27'(update_iq) - 27'(update_qi) + 27'sd511;
 
   always_ff @(posedge clk) begin
     out_entry[16:0]  <= 17'(updated_i >>> 10);
