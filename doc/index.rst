@@ -12,6 +12,7 @@ with one QR engine partition and four detector lane partitions.
    interface
    algorithm
    top
+   qr_engine
    floorplan
    top_floorplan
    model

@@ -21,3 +21,14 @@ qr_engine_place_5,qr_engine,place,-177.2,-91975.2,12.6,,,7164,4b5f75e
 pregel_demod_place_channels,pregel_demod,place,-44.6,-675.9,-20.2,,,,119dca9
 detector_lane_place_2,detector_lane,place,-1287.4,-6858967.0,12.5,,,17206,9a9b606
 detector_lane_groute_2,detector_lane,global route,-1566.7,-7590863.8,,4979,,17206,9a9b606
+qr_unit_random_start,qr_engine,unit bench from random flop values (0 of 5 before the launch wait),,,,,,,872b23e
+qr_engine_synth_polarity,qr_engine,synth unplaced,-222.0,-46112.2,,,,6351,3a10d54
+qr_engine_synth_rows,qr_engine,synth unplaced,-148.8,-24567.6,,,,6179,6f30344
+qr_engine_place_6,qr_engine,place,-166.4,-82547.5,12.4,,,6883,6f30344
+qr_engine_synth_carry_save,qr_engine,synth unplaced,-117.5,-7111.2,,,,6433,f76cb16
+qr_engine_place_7,qr_engine,place,-159.6,-20994.2,12.6,,,7190,f76cb16
+qr_engine_synth_narrow,qr_engine,synth unplaced,-168.3,-13066.2,,,,6333,db17c50
+qr_engine_synth_abc_no_dc2,qr_engine,synth unplaced (ABC script without dc2),62.4,0.0,,,,6371,db17c50
+qr_engine_synth_abc_no_dch,qr_engine,synth unplaced (ABC script without &dch),-176.2,-17994.7,,,,6330,db17c50
+qr_engine_place_8,qr_engine,place (ABC script without dc2),-28.9,-1379.5,12.5,,,7125,db17c50
+qr_engine_place_9,qr_engine,place,-160.4,-41719.2,12.5,,,7091,db17c50
