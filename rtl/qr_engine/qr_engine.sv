@@ -170,6 +170,7 @@ module qr_engine (
   logic [383:0] read_word;
   logic [3:0]   read_index;
   logic [23:0]  read_entry;
+  logic [33:0]  stream_next;
   logic [33:0]  stream_entry;
   logic [1:0]   stream_column;
   logic [1:0]   stream_row;
@@ -177,9 +178,10 @@ module qr_engine (
   assign read_word  = {buffer_data[read_slot][2], buffer_data[read_slot][1], buffer_data[read_slot][0]};
   assign read_index = phase + 4'd1;
   assign read_entry = read_word[24*read_index +: 24];
+  assign stream_next = {{2{read_entry[23]}}, read_entry[23:12], 3'd0, {2{read_entry[11]}}, read_entry[11:0], 3'd0};
 
   always_ff @(posedge clk) begin
-    stream_entry  <= {{2{read_entry[23]}}, read_entry[23:12], 3'd0, {2{read_entry[11]}}, read_entry[11:0], 3'd0};
+    stream_entry  <= stream_next;
     stream_column <= read_index[3:2];
     stream_row    <= read_index[1:0];
   end
@@ -189,17 +191,22 @@ module qr_engine (
   // and 4-7. Unit x works on step 0 and unit y on steps 1 and 2, four cycles later than q
   // leaves qr_pivot, so that the two units never need more than three complex multipliers.
   logic [39:0] x_out;
+  logic [39:0] x_tap3;
   logic [39:0] x_tap4;
   logic [39:0] x_tap16;
   logic [39:0] y_out;
   logic [39:0] y_tap12;
   logic [39:0] stream_late;
 
-  qr_delay #(.WIDTH(40), .DEPTH(4)) u_x_pivot_delay (
+  qr_delay #(.WIDTH(40), .DEPTH(3)) u_x_pivot_delay (
     .clk (clk),
     .in  (x_out),
-    .out (x_tap4)
+    .out (x_tap3)
   );
+
+  always_ff @(posedge clk) begin
+    x_tap4 <= x_tap3;
+  end
 
   qr_delay #(.WIDTH(40), .DEPTH(12)) u_x_column_delay (
     .clk (clk),
@@ -232,28 +239,25 @@ module qr_engine (
   logic [7:0]  g_weight;
   logic [3:0]  g_shift;
 
-  // The source selects are decoded one cycle ahead, so that the operand mux in front of the
-  // squarers sees a flop and not the phase decode.
-  logic [39:0] stream_word;
-  logic        pick_stream;
-  logic        pick_y;
-  logic        pick_x;
+  // Each source loads its own copy for the pivot one cycle ahead, zero when it is not the next
+  // cycle's source, so that the squarers see an OR of three flops and no select fanout.
+  logic        take_stream;
+  logic        take_y;
+  logic        take_x;
+  logic [39:0] stream_pivot;
+  logic [39:0] x_pivot;
+  logic [39:0] y_pivot;
+
+  assign take_stream = !reset_n || (phase == 4'd15) || (phase < 4'd3);
+  assign take_y      = reset_n && (phase >= 4'd3) && (phase < 4'd11);
+  assign take_x      = reset_n && (phase >= 4'd11) && (phase < 4'd15);
 
   always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      pick_stream <= 1'b1;
-      pick_y      <= 1'b0;
-      pick_x      <= 1'b0;
-    end else begin
-      pick_stream <= (phase == 4'd15) || (phase < 4'd3);
-      pick_y      <= (phase >= 4'd3) && (phase < 4'd11);
-      pick_x      <= (phase >= 4'd11) && (phase < 4'd15);
-    end
+    stream_pivot <= {40{take_stream}} & {2'd0, read_index, stream_next};
+    x_pivot      <= {40{take_x}} & x_tap3;
   end
 
-  assign stream_word = {2'd0, stream_column, stream_row, stream_entry};
-
-  assign pivot_in = ({40{pick_stream}} & stream_word) | ({40{pick_y}} & y_out) | ({40{pick_x}} & x_tap4);
+  assign pivot_in = stream_pivot | y_pivot | x_pivot;
 
   qr_pivot u_pivot (
     .clk      (clk),
@@ -333,6 +337,8 @@ module qr_engine (
     .out_step      (x_out[39:38]),
     .out_column    (x_out[37:36]),
     .out_row       (x_out[35:34]),
+    .pivot_pass    (1'b0),
+    .pivot_entry   (),
     .ready         (x_ready),
     .ready_value   (x_ready_value),
     .ready_column  (x_ready_column),
@@ -393,6 +399,8 @@ module qr_engine (
     .out_step      (y_out[39:38]),
     .out_column    (y_out[37:36]),
     .out_row       (y_out[35:34]),
+    .pivot_pass    (take_y),
+    .pivot_entry   (y_pivot),
     .ready         (),
     .ready_value   (),
     .ready_column  (),

@@ -28,6 +28,8 @@ module qr_project #(
   output logic [1:0]         out_step,
   output logic [1:0]         out_column,
   output logic [1:0]         out_row,
+  input  logic               pivot_pass,     // out_entry is the pivot column of the next cycle
+  output logic [39:0]        pivot_entry,    // copy of out_entry with its tags, zero unless passed
   output logic               ready,          // r complete this cycle, I part on ready_value
   output logic [16:0]        ready_value,
   output logic [1:0]         ready_column,
@@ -145,6 +147,10 @@ module qr_project #(
     out_step         <= late_tags[5:4] + 2'd1;
     out_column       <= late_tags[3:2];
     out_row          <= late_tags[1:0];
+  end
+
+  always_ff @(posedge clk) begin
+    pivot_entry <= {40{pivot_pass}} & {late_tags[5:4] + 2'd1, late_tags[3:2], late_tags[1:0], 17'(updated_q >>> 10), 17'(updated_i >>> 10)};
   end
 
 endmodule
