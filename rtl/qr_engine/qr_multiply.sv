@@ -39,8 +39,8 @@ module qr_multiply #(
   // PARTIAL PRODUCTS
   // Each slice is five radix-4 digit rows at their final weight, summed modulo 2**WIDTH, so the
   // slices' sum and carry words add up to the exact product. A negative row is the inverted
-  // magnitude, and its +1 goes into a sixth row of single bits. Every row has its sign bit
-  // inverted and is not extended, and the constant OFFSET takes the 2**(ROW-1) of each row
+  // magnitude, and its +1 goes into unit_row, a sixth row of single bits. Every row has its sign
+  // bit inverted and is not extended, and the constant OFFSET takes the 2**(ROW-1) of each row
   // back off.
   localparam int ROW = A_WIDTH + 2;
 
@@ -60,7 +60,7 @@ module qr_multiply #(
 
   localparam logic [WIDTH-1:0] OFFSET = row_offset();
 
-  // OFFSET rides in the sixth row of slice 0, clear of its +1 bits.
+  // OFFSET rides in the unit row of slice 0, clear of its +1 bits.
   if ((OFFSET & WIDTH'(9'h155)) != '0) begin : g_offset_check
     $error("OFFSET meets a +1 bit of slice 0");
   end
@@ -68,7 +68,8 @@ module qr_multiply #(
   for (genvar j = 0; j < SLICES; j++) begin : g_slice
     logic [9:0]       b_part;
     logic [10:0]      digits;
-    logic [WIDTH-1:0] row [6];
+    logic [WIDTH-1:0] row [5];
+    logic [WIDTH-1:0] unit_row;
     logic [WIDTH-1:0] sum_low;
     logic [WIDTH-1:0] carry_low;
     logic [WIDTH-1:0] sum_high;
@@ -111,9 +112,9 @@ module qr_multiply #(
     end
 
     always_comb begin
-      row[5] = (j == 0) ? OFFSET : '0;
+      unit_row = (j == 0) ? OFFSET : '0;
       for (int k = 0; k < 5; k++) begin
-        row[5][8*j + 2*k] = negative[k];
+        unit_row[8*j + 2*k] = negative[k];
       end
     end
 
@@ -121,8 +122,8 @@ module qr_multiply #(
     always_comb begin
       sum_low      = row[0] ^ row[1] ^ row[2];
       carry_low    = ((row[0] & row[1]) | (row[0] & row[2]) | (row[1] & row[2])) << 1;
-      sum_high     = row[3] ^ row[4] ^ row[5];
-      carry_high   = ((row[3] & row[4]) | (row[3] & row[5]) | (row[4] & row[5])) << 1;
+      sum_high     = row[3] ^ row[4] ^ unit_row;
+      carry_high   = ((row[3] & row[4]) | (row[3] & unit_row) | (row[4] & unit_row)) << 1;
       sum_middle   = sum_low ^ carry_low ^ sum_high;
       carry_middle = ((sum_low & carry_low) | (sum_low & sum_high) | (carry_low & sum_high)) << 1;
     end
