@@ -120,6 +120,9 @@ how the sums are formed.
 - The update ``a - rnd(q * r, 10)`` is one sum,
   ``floor((1024 a - x + 511) / 1024)`` with ``x`` the exact product, and the
   projection sums keep the 27 bits that are read.
+- The three pivot sources (the stream, unit x's delay and unit y's output)
+  each load their own copy one cycle ahead, zero unless that source feeds the
+  next cycle, so that the squarers see an OR of three flops.
 - Every other stage of a delay line holds its bits inverted. The kit's flops
   have only a QN output, so a chain of true copies needs an inverter between
   every two stages.
@@ -144,6 +147,7 @@ inverted delay-line stages (3a10d54)            40,906   8,172  6,351
 digit-row slices with a prefix adder (6f30344)  38,860   8,218  6,179
 carry-save slices, raised column (f76cb16)      40,619   8,921  6,433
 27-bit sums, Newton fold (db17c50)              39,590   8,921  6,333
+pivot source copies (2df1b31)                   40,019   9,019  6,375
 =============================================== ======== ====== =========
 
 The ceiling is 42,000. At f76cb16 the flops fall into these groups:
@@ -171,18 +175,18 @@ RTL and synthesis               WNS (ps)   TNS (ns)   SLVT      run
 =============================== ========== ========== ========= ===============
 4b5f75e                         -177.2     -92.0      7.5%      ``qr_engine_
                                                                 place_5``
-db17c50                         -160.4     -41.7     5.4%   ``qr_engine_
-                                                                place_9``
-db17c50, ABC without ``dc2``    -28.9      -1.4       0.6%      ``qr_engine_
-                                                                place_8``
+2df1b31                         -118.5     -35.4      3.2%      ``qr_engine_
+                                                                place_10``
+2df1b31, ABC without ``dc2``    -26.3      -2.5       0.5%      ``qr_engine_
+                                                                place_11``
 =============================== ========== ========== ========= ===============
 
 The placed goal is -47 ps. Each stage that still fails with the flow's
 synthesis ends on one 27- to 30-bit addition, and ABC's ``dc2`` rewrites the
 prefix adders that Yosys hands it into chains of about 590 ps, against the
 stage budget of 665 ps. Without ``dc2`` the same RTL meets 941 ps unplaced
-and places within the goal. Its worst path then runs from unit y's output
-register through the pivot source select into the squarer.
+and places within the goal. Its worst path then runs through the term unit's
+operand select into its multiplier, and the next are scan-enable pins.
 
 Verification
 ------------
@@ -192,5 +196,5 @@ credit and checks every factor beat against the model's cases. It has five
 runs: back-to-back tones (16 cycles a tone), random gaps with two seeds,
 lone tones in every phase of the schedule, and a reset in mid-traffic. Every
 flop starts from a random value. The top's bench carries the engine in all
-twelve of its runs, and the sign-off mutant draw at db17c50 put 10 of its 50
+twelve of its runs, and the sign-off mutant draws at db17c50 and 2df1b31 put 10 of their 50
 mutants into ``rtl/qr_engine``, all caught.

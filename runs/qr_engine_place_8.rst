@@ -1,11 +1,12 @@
 QR engine: carry chains in the stages and the ABC script
 ========================================================
 
-Runs ``qr_engine_place_6`` to ``qr_engine_place_9`` took the QR engine RTL
-from 6f30344 to db17c50 through ``make -f mk/flow.mk qr_engine-place`` (SS,
+Runs ``qr_engine_place_6`` to ``qr_engine_place_11`` took the QR engine RTL
+from 6f30344 to 2df1b31 through ``make -f mk/flow.mk qr_engine-place`` (SS,
 5% OCV, 30 ps uncertainty, ideal clocks, placement parasitics, four
-threads). ``qr_engine_place_8`` ran the same stage scripts by hand on a
-netlist synthesized with a different ABC script, described below. The
+threads). ``qr_engine_place_8`` and ``qr_engine_place_11`` ran the same stage scripts
+by hand on netlists synthesized with a different ABC script, described
+below. The
 unplaced figures come from OpenSTA on the flow's netlist with the
 partition's SDC.
 
@@ -156,13 +157,43 @@ lines (-20 ps).
      - 7,091
      - 58.4%
      - 5.4%
+   * - ``qr_engine_place_10``
+     - 2df1b31
+     - -118.5
+     - -35.4
+     - 43,484
+     - 7,140
+     - 58.4%
+     - 3.2%
+   * - ``qr_engine_place_11``
+     - 2df1b31, ABC script A
+     - -26.3
+     - -2.5
+     - 42,586
+     - 7,180
+     - 58.3%
+     - 0.5%
 
 ``qr_engine_place_9`` is db17c50 through the flow as it stands. Its worst
 path is again ``pick_x_reg`` into ``u_pivot.u_square_q.high_square[15]_reg``,
 and its TNS is twice that of ``qr_engine_place_7``, although the RTL only
 narrowed sums between the two. With ``dc2`` the result moves by tens of
 picoseconds from one netlist to the next. Hold was +12.4 to +12.6 ps before
-the tree in every run. The repair stage of
+the tree in every run.
+
+The worst path of ``qr_engine_place_8`` led to 2df1b31, in which each pivot
+source loads its own copy one cycle ahead and the squarers see an OR of three
+flops. With the flow's synthesis that RTL placed at -118.5 ps
+(``qr_engine_place_10``), the worst path now starting at unit y's copy,
+``u_project_y.pivot_entry[28]_reg``, and ending in the squarer
+``u_pivot.u_square_q.middle[16]_reg``. With ABC script A it placed at
+-26.3 ps (``qr_engine_place_11``). There the squarers have moved off the top
+of the list, the worst path is the term unit's operand select into its
+multiplier (``u_project_x.sum_working_reg`` to
+``u_term.u_scale.saved_sum[0][9]_reg``), and the next are scan-enable pins of
+the multiplier and delay-line flops at -18 to -21 ps, which the scan-enable
+tree sets. 6d4fb9a changes only the coding of one row for Icarus and gives the
+same netlist. The repair stage of
 ``qr_engine_place_8`` took 113 s, against 332 to 443 s for the others.
 
 What follows
@@ -170,7 +201,7 @@ What follows
 
 The placed goal of -47 ps is met only with script A, which is a change to the
 common synthesis script that this record does not make. With the flow's
-script the QR engine stays near -160 ps.
+script the QR engine reads -118.5 ps at 2df1b31.
 
 Not checked: placement of script A on the detector lane and the top, hold
 after the clock tree, and routing.

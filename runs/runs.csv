@@ -32,3 +32,7 @@ qr_engine_synth_abc_no_dc2,qr_engine,synth unplaced (ABC script without dc2),62.
 qr_engine_synth_abc_no_dch,qr_engine,synth unplaced (ABC script without &dch),-176.2,-17994.7,,,,6330,db17c50
 qr_engine_place_8,qr_engine,place (ABC script without dc2),-28.9,-1379.5,12.5,,,7125,db17c50
 qr_engine_place_9,qr_engine,place,-160.4,-41719.2,12.5,,,7091,db17c50
+qr_engine_synth_copies,qr_engine,synth unplaced,-124.3,-8519.9,,,,6375,2df1b31
+qr_engine_synth_copies_abc_no_dc2,qr_engine,synth unplaced (ABC script without dc2),80.6,0.0,,,,6419,2df1b31
+qr_engine_place_10,qr_engine,place,-118.5,-35447.1,12.4,,,7140,2df1b31
+qr_engine_place_11,qr_engine,place (ABC script without dc2),-26.3,-2527.5,12.5,,,7180,2df1b31
