@@ -196,5 +196,5 @@ credit and checks every factor beat against the model's cases. It has five
 runs: back-to-back tones (16 cycles a tone), random gaps with two seeds,
 lone tones in every phase of the schedule, and a reset in mid-traffic. Every
 flop starts from a random value. The top's bench carries the engine in all
-twelve of its runs, and the sign-off mutant draws at db17c50 and 2df1b31 put 10 of their 50
+twelve of its runs, and the sign-off mutant draws at db17c50 and 2df1b31 each put 10 of their 50
 mutants into ``rtl/qr_engine``, all caught.
