@@ -13,6 +13,7 @@ with one QR engine partition and four detector lane partitions.
    algorithm
    top
    detector_lane
+   qr_engine
    floorplan
    top_floorplan
    model

@@ -39,3 +39,18 @@ detector_lane_place_7,detector_lane,place,-363.2,-741729.1,12.6,,,8434,c9196f0
 detector_lane_groute_7,detector_lane,global route,-408.3,-908251.4,,337,,8434,c9196f0
 detector_lane_size_k4,detector_lane,synth,-734.6,-836465.3,,,,,15ff23e
 detector_lane_size_k8,detector_lane,synth,-1231.3,-2336589.5,,,,,15ff23e
+qr_unit_random_start,qr_engine,unit bench from random flop values (0 of 5 before the launch wait),,,,,,,872b23e
+qr_engine_synth_polarity,qr_engine,synth unplaced,-222.0,-46112.2,,,,6351,3a10d54
+qr_engine_synth_rows,qr_engine,synth unplaced,-148.8,-24567.6,,,,6179,6f30344
+qr_engine_place_6,qr_engine,place,-166.4,-82547.5,12.4,,,6883,6f30344
+qr_engine_synth_carry_save,qr_engine,synth unplaced,-117.5,-7111.2,,,,6433,f76cb16
+qr_engine_place_7,qr_engine,place,-159.6,-20994.2,12.6,,,7190,f76cb16
+qr_engine_synth_narrow,qr_engine,synth unplaced,-168.3,-13066.2,,,,6333,db17c50
+qr_engine_synth_abc_no_dc2,qr_engine,synth unplaced (ABC script without dc2),62.4,0.0,,,,6371,db17c50
+qr_engine_synth_abc_no_dch,qr_engine,synth unplaced (ABC script without &dch),-176.2,-17994.7,,,,6330,db17c50
+qr_engine_place_8,qr_engine,place (ABC script without dc2),-28.9,-1379.5,12.5,,,7125,db17c50
+qr_engine_place_9,qr_engine,place,-160.4,-41719.2,12.5,,,7091,db17c50
+qr_engine_synth_copies,qr_engine,synth unplaced,-124.3,-8519.9,,,,6375,2df1b31
+qr_engine_synth_copies_abc_no_dc2,qr_engine,synth unplaced (ABC script without dc2),80.6,0.0,,,,6419,2df1b31
+qr_engine_place_10,qr_engine,place,-118.5,-35447.1,12.4,,,7140,2df1b31
+qr_engine_place_11,qr_engine,place (ABC script without dc2),-26.3,-2527.5,12.5,,,7180,2df1b31

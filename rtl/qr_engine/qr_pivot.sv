@@ -147,7 +147,8 @@ module qr_pivot (
 
   // NEWTON STEP, SCALE
   // Y1 = (Y0 * (3 * 2**16 - e)) >> 17 = (Y0 * 2**17 - Y0 * (e - 2**16)) >> 17, then Y = rnd(Y1, 4).
-  // Adding 2**20 before the cut rounds both shifts at once.
+  // Adding 2**20 before the cut rounds both shifts at once. The multiplier returns
+  // 2**20 - Y0 * (e - 2**16), so the stage holds one addition.
   logic signed [27:0] correction;
   logic               newton_done;
   logic               newton_zero;
@@ -160,7 +161,7 @@ module qr_pivot (
   logic [3:0]         stated;       // S = s - 3, as the factor word carries it
   logic [7:0]         weight;
 
-  qr_multiply #(.A_WIDTH(15), .B_WIDTH(12), .A_SIGNED(1'b0), .B_SIGNED(1'b1)) u_newton (
+  qr_multiply #(.A_WIDTH(15), .B_WIDTH(12), .A_SIGNED(1'b0), .B_SIGNED(1'b1), .ROUND(20), .NEGATE(1'b1)) u_newton (
     .clk     (clk),
     .a       (deviation_root),
     .b       (deviation),
@@ -175,7 +176,7 @@ module qr_pivot (
     newton_root   <= deviation_root;
   end
 
-  assign newton_value = {newton_root, 17'd0} - 33'(correction) + 33'd1048576;
+  assign newton_value = {newton_root, 17'd0} + 33'(correction);
 
   // Held for the four rows of the step, until the next step's energy is done.
   always_ff @(posedge clk) begin
@@ -198,26 +199,39 @@ module qr_pivot (
   logic [3:0]         column_shift;
   logic [3:0]         column_stated;
   logic [7:0]         column_weight;
-  logic signed [29:0] rounded_i;
-  logic signed [29:0] rounded_q;
   logic [3:0]         q_stated;
   logic [7:0]         q_weight;
 
   // The column waits for its scale, which is ready 10 cycles after its first row.
-  qr_delay #(.WIDTH(38), .DEPTH(10)) u_column_delay (
+  logic [37:0] column_waiting;
+  logic [3:0]  next_shift;
+  logic [3:0]  lift;
+
+  qr_delay #(.WIDTH(38), .DEPTH(9)) u_column_delay (
     .clk (clk),
     .in  ({in_step, in_row, in_entry}),
-    .out ({column_tags, column_entry})
+    .out (column_waiting)
   );
 
-  qr_multiply #(.A_WIDTH(12), .B_WIDTH(17), .A_SIGNED(1'b0), .B_SIGNED(1'b1)) u_column_i (
+  // The entry is raised by 15 - s before the product, so that rnd(a * Y, s + 1) becomes a fixed
+  // cut of 16 bits. Every part is below 2**(s+1) in magnitude, so the raised part fits 17 bits.
+  assign next_shift = newton_done ? (newton_zero ? 4'd0 : newton_shift) : shift;
+  assign lift       = 4'd15 - next_shift;
+
+  always_ff @(posedge clk) begin
+    column_tags         <= column_waiting[37:34];
+    column_entry[16:0]  <= column_waiting[16:0] << lift;
+    column_entry[33:17] <= column_waiting[33:17] << lift;
+  end
+
+  qr_multiply #(.A_WIDTH(12), .B_WIDTH(17), .A_SIGNED(1'b0), .B_SIGNED(1'b1), .ROUND(15)) u_column_i (
     .clk     (clk),
     .a       (scale),
     .b       (column_entry[16:0]),
     .product (column_i)
   );
 
-  qr_multiply #(.A_WIDTH(12), .B_WIDTH(17), .A_SIGNED(1'b0), .B_SIGNED(1'b1)) u_column_q (
+  qr_multiply #(.A_WIDTH(12), .B_WIDTH(17), .A_SIGNED(1'b0), .B_SIGNED(1'b1), .ROUND(15)) u_column_q (
     .clk     (clk),
     .a       (scale),
     .b       (column_entry[33:17]),
@@ -233,13 +247,9 @@ module qr_pivot (
     column_weight <= weight;
   end
 
-  // The rounding constant 2**s is added in the same cycle as the partial products.
-  assign rounded_i = column_i + (30'sd1 <<< column_shift);
-  assign rounded_q = column_q + (30'sd1 <<< column_shift);
-
   always_ff @(posedge clk) begin
-    q_entry[11:0]  <= 12'(rounded_i >>> (column_shift + 5'd1));
-    q_entry[23:12] <= 12'(rounded_q >>> (column_shift + 5'd1));
+    q_entry[11:0]  <= 12'(column_i >>> 16);
+    q_entry[23:12] <= 12'(column_q >>> 16);
     q_step         <= column_step;
     q_row          <= column_row;
     q_scale        <= column_scale;
