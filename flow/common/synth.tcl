@@ -50,7 +50,14 @@ set liberty_args {}
 foreach lib $map_libs {
   lappend liberty_args -liberty $lib
 }
-abc {*}$liberty_args {*}$dont_use_args -D $abc_delay -constr $constraints
+# ABC's default script for this mapping, without dc2. The dc2 pass rewrote the Han-Carlson adders
+# into OA21 chains: a 30-bit adder of the QR engine arrived at 659 ps with it and 332 ps without.
+set abc_script $out/abc.script
+set file [open $abc_script w]
+puts $file "strash; &get -n; &fraig -x; &put; scorr; dretime; strash; &get -n; &dch -f; &nf -D $abc_delay; &put"
+puts $file "buffer; upsize -D $abc_delay; dnsize -D $abc_delay; stime -p"
+close $file
+abc {*}$liberty_args {*}$dont_use_args -D $abc_delay -constr $constraints -script $abc_script
 
 # CLEAN-UP
 # Split nets before insbuf, which otherwise leaves bus bits tied to nothing
