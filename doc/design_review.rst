@@ -4,8 +4,12 @@ Design review
 The plan was reviewed against the customer's requirements before design work
 started, by working concrete cases through it and recomputing its budgets.
 Findings R1 to R13 came from that review and S1 to S5 from a second review of
-the revised plan. Every fix below is in the plan as it stands in the
+the revised plan. Every fix of R1 to S5 is in the plan as it stands in the
 Specification, Interface and Floorplan chapters.
+
+Findings L1 to L6 come from the same kind of review of the detector lane after
+it moved from one setup unit and one selector per level to shared units (the
+Detector lane chapter). Their fixes are not in the design yet.
 
 Severity S means that a requirement is missed or the design fails, and M
 means cost or risk. The covering tests are the bench runs and the flow runs
@@ -200,3 +204,125 @@ fix itself is not settled.
        run.
      - IR drop in the top's sign-off run
      - open until the top's IR run
+   * - L1
+     - S
+     - At the planned ``K`` = 8 each shared unit passes 4K = 32 records a
+       tone and the frame is 3K + 12 = 36 cycles, so the four lanes take a
+       tone every 9.0 cycles against 4. From ``K`` = 6 (7.5 cycles) the rate
+       is also below the FFT's one tone per 7.4 cycles. The lane bench
+       measured 16, 27, 30, 33, 36, 39, 42, 45 and 48 cycles a lane tone at
+       ``K`` = 4 to 12, bit-exact at every ``K``. No schedule can do better
+       than 4K cycles a lane tone, because each unit serves four levels of
+       ``K`` records.
+     - None within this structure. Four cycles a tone above ``K`` = 4 need
+       ``ceil(K/4)`` sets of setup units and selectors in each lane, which
+       the cell ceiling does not allow (L4). ``K`` stays at 4, where the rate
+       is met. The 16-cycle schedule of the Interface chapter holds only at
+       ``K`` = 4.
+     - lane bench rate test at ``K`` = 4 to 12, workload
+     - open
+   * - L2
+     - S
+     - The selector gives one survivor a cycle, so the offer select, the
+       compare tree over ``K`` offers, the take decode, the saturated 21-bit
+       step and the compare of the two frontiers form one register-to-register
+       loop. The selector alone, mapped to RVT cells and timed unplaced at SS,
+       misses by 514 ps over 37 cells at ``K`` = 4 (1,076 ps at 8, 1,589 ps
+       at 12). In the placed lane its frontier registers miss by 343 ps after
+       repair with faster cells (run ``detector_lane_place_5``). A pipeline
+       stage cannot be added, because the loop must close in one cycle.
+     - Each parent forms a cycle ahead the state that it will have if taken
+       (moved metric and step, validity and the side it offers next) from its
+       own registers, in parallel with the tree. The loop then holds only the
+       offer tree, the take decode and a 2:1 select. This costs about 45
+       flops a parent, 180 in each selector at ``K`` = 4, and has not been
+       tried.
+     - ``tests/unit/detector_lane/review_selector_loop.sh`` (fails while the
+       loop misses), lane placement
+     - open
+   * - L3
+     - S
+     - At ``K`` = 4 the four windows of each unit fit 16 cycles only because
+       a stream takes 2K + 12 = 20 cycles, 4 more than the frame. One more
+       stage in the I unit, the Q unit or a selector, such as the split of the
+       I unit's 12x6 products that the Specification chapter (Stage budgets)
+       asks for, makes it 21 cycles. The lane's own frame rule then gives 17
+       cycles, 4.25 cycles a tone. Streams of 22 to 26 cycles give frames of
+       18, 19, 19, 20 and 21, and only 28 and 36 give 16 again. The stages
+       that miss timing (L2, Detector lane chapter) cannot be deepened
+       without this loss.
+     - Keep every stream at 20 or 28 cycles. Stages are added in the I and
+       Q paths together with a delay line on the record from the Q selector
+       to the I unit (about 60 bits, so about 60 flops a cycle) that brings
+       the stream to 28 cycles. A column can take one more stage only, since
+       its I rounding would otherwise read the next tone's exponent after the
+       capture at phase 1.
+     - workload (cycles per tone at most 4.0) and the lane bench rate test
+       (16.00) after every change of depth
+     - open
+   * - L4
+     - S
+     - The lane synthesizes to 58,270 cells at ``K`` = 4 (run
+       ``detector_lane_synth_2``), 27% over the ceiling of 46,000, and about
+       24,000 of them are the 8,134 flops with their enables. At 54% the
+       placed core is 182.7 x 198.7 um (run ``detector_lane_place_5``), while
+       the top floorplan gives each quadrant a lane of 135 x 200 um. With the
+       placed lane the die is 2 x (10 + 182.7 + 12) + 152.0 = 561.4 um wide
+       instead of 466.0 um, 20% more area.
+     - None settled, and the ceiling is not relaxed. Each selector keeps four
+       copies of a parent's state (staging bank, frontier registers and two
+       payload banks), and a structure with less state per parent is needed.
+       Its cost must include the fixes of L2 and L3.
+     - lane size check, top floorplan check
+     - open
+   * - L5
+     - M
+     - The hold is registered and acts once the FIFO count would pass 2, so a
+       push in the cycle after the decision can take the count only from 2 to
+       3, and the fourth entry never holds a beat. In a copy of the lane
+       bench whose top buffer drained in 2% of cycles the lane was held for
+       31,632 cycles and the count never passed 3.
+     - Hold once the count would pass 3. The push after the decision then
+       fills the fourth entry at most, and under backpressure the lane is
+       held one beat later.
+     - lane bench with a hold run (L6)
+     - open
+   * - L6
+     - M
+     - The lane bench's stall test drains the top's buffer in 30% of cycles,
+       more than its cases need at 1.7 beats a tone, so the hold never acts
+       in it (0 held cycles). Copies of the bench with 10% and 2% drain held
+       the lane for 602 and 31,632 cycles, bit-exact. The hold is covered
+       only by the top bench, where backpressure seeds 1 and 2 hold each lane
+       for 241 to 348 and 35 to 49 cycles.
+     - Add a stall run at 10% drain to the lane bench.
+     - lane bench
+     - open
+
+Checked without a fault
+-----------------------
+
+We worked the lane's other hazards through at ``K`` = 4 and found them
+sound:
+
+- The windows of each unit and selector stay apart at every ``K``. The frame
+  of 3K + 12 is the shortest for the present latencies, with the four windows
+  at 0, 12, K + 12 and 2K + 12. The lane bench passes its rate, stall,
+  overlap and reset tests bit-exact at ``K`` = 4 to 12 (45 runs).
+- A factor write that meets the read slot waits one cycle. Beats of one
+  column are at least 16 cycles apart, so the waiting write never meets the
+  next beat. The overlap test deferred 91 writes and stayed bit-exact.
+- A reset in mid-tone clears every control register. The root-valid stage at
+  ``K`` = 4 has no reset, but the reset holds the phase at 0 with the hold
+  open, so the stage loads the cleared tone valid after two reset cycles. The
+  reset test, repeated with the reset at each of 221 offsets from 0 to 220
+  cycles after the sixth vector, stayed bit-exact.
+- A vector credit reaches the dispatcher 3 cycles after the read, and the
+  next vector reaches the lane's buffer about 11 cycles after the read, a
+  re-read of the held word included. Two credits cover 32 cycles, one frame
+  for the buffered vector and one for the replacement.
+- The soft-bit credit of eight beats covers at least two tones, since a tone
+  has at most four beats.
+- At ``N`` = 1960 the workload gives 4.000 cycles a tone. Where ``N`` is not
+  a multiple of 4 the rate is ``16 ceil(N/4) / N`` as stated (R11), 4.034 at
+  ``N`` = 234.
