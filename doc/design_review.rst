@@ -279,24 +279,27 @@ fix itself is not settled.
      - M
      - The hold is registered and acts once the FIFO count would pass 2, so a
        push in the cycle after the decision can take the count only from 2 to
-       3, and the fourth entry never holds a beat. In a copy of the lane
-       bench whose top buffer drained in 2% of cycles the lane was held for
-       31,632 cycles and the count never passed 3.
+       3, and the fourth entry never holds a beat. With the top's buffer
+       draining in 10% and 2% of cycles the lane was held for 602 and 31,632
+       cycles, and the count never passed 3.
      - Hold once the count would pass 3. The push after the decision then
        fills the fourth entry at most, and under backpressure the lane is
        held one beat later.
-     - lane bench with a hold run (L6)
+     - ``tests/unit/detector_lane/review_hold.sh`` (fails while the count
+       stops at 3)
      - open
    * - L6
      - M
      - The lane bench's stall test drains the top's buffer in 30% of cycles,
        more than its cases need at 1.7 beats a tone, so the hold never acts
-       in it (0 held cycles). Copies of the bench with 10% and 2% drain held
-       the lane for 602 and 31,632 cycles, bit-exact. The hold is covered
-       only by the top bench, where backpressure seeds 1 and 2 hold each lane
-       for 241 to 348 and 35 to 49 cycles.
+       in it (0 held cycles). At 10% and 2% drain the same bench held the
+       lane for 602 and 31,632 cycles and stayed bit-exact. The hold is
+       covered only by the top bench. A copy of it with a hold counter, not
+       kept, showed backpressure seeds 1 and 2 holding each lane for 241 to
+       348 and 35 to 49 cycles.
      - Add a stall run at 10% drain to the lane bench.
-     - lane bench
+     - ``tests/unit/detector_lane/review_hold.sh`` (fails while the stall
+       test holds nothing)
      - open
 
 Checked without a fault
@@ -311,12 +314,14 @@ sound:
   overlap and reset tests bit-exact at ``K`` = 4 to 12 (45 runs).
 - A factor write that meets the read slot waits one cycle. Beats of one
   column are at least 16 cycles apart, so the waiting write never meets the
-  next beat. The overlap test deferred 91 writes and stayed bit-exact.
+  next beat. The overlap test deferred 91 writes and stayed bit-exact
+  (``review_hold.sh``).
 - A reset in mid-tone clears every control register. The root-valid stage at
   ``K`` = 4 has no reset, but the reset holds the phase at 0 with the hold
   open, so the stage loads the cleared tone valid after two reset cycles. The
-  reset test, repeated with the reset at each of 221 offsets from 0 to 220
-  cycles after the sixth vector, stayed bit-exact.
+  reset test passes at every ``K``. A copy of the lane bench that moved the
+  reset over 221 offsets, 0 to 220 cycles after the sixth vector, stayed
+  bit-exact at every offset. That copy is not kept.
 - A vector credit reaches the dispatcher 3 cycles after the read, and the
   next vector reaches the lane's buffer about 11 cycles after the read, a
   re-read of the held word included. Two credits cover 32 cycles, one frame
