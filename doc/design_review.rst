@@ -297,7 +297,7 @@ fix itself is not settled.
        covered only by the top bench. A copy of it with a hold counter, not
        kept, showed backpressure seeds 1 and 2 holding each lane for 241 to
        348 and 35 to 49 cycles.
-     - Add a stall run at 10% drain to the lane bench.
+     - Lower the stall test's drain to 10%.
      - ``tests/unit/detector_lane/review_hold.sh`` (fails while the stall
        test holds nothing)
      - open
