@@ -305,18 +305,18 @@ fix itself is not settled.
 Checked without a fault
 -----------------------
 
-We worked the lane's other hazards through at ``K`` = 4 and found them
-sound:
+We worked the lane's other hazards through and found them sound:
 
-- The windows of each unit and selector stay apart at every ``K``. The frame
-  of 3K + 12 is the shortest for the present latencies, with the four windows
-  at 0, 12, K + 12 and 2K + 12. The lane bench passes its rate, stall,
+- The windows of each unit and selector stay apart at every ``K``. Above
+  ``K`` = 4 the frame of 3K + 12 is the shortest for the present latencies,
+  with the four windows at 0, 12, K + 12 and 2K + 12. The lane bench passes its rate, stall,
   overlap and reset tests bit-exact at ``K`` = 4 to 12 (45 runs).
 - A factor write that meets the read slot waits one cycle. Beats of one
   column are at least 16 cycles apart, so the waiting write never meets the
   next beat. The overlap test deferred 91 writes and stayed bit-exact
   (``review_hold.sh``).
-- A reset in mid-tone clears every control register. The root-valid stage at
+- A reset in mid-tone clears every valid bit and counter, and the registers
+  without a reset are reloaded before they are read. The root-valid stage at
   ``K`` = 4 has no reset, but the reset holds the phase at 0 with the hold
   open, so the stage loads the cleared tone valid after two reset cycles. The
   reset test passes at every ``K``. A copy of the lane bench that moved the
