@@ -54,3 +54,5 @@ qr_engine_synth_copies,qr_engine,synth unplaced,-124.3,-8519.9,,,,6375,2df1b31
 qr_engine_synth_copies_abc_no_dc2,qr_engine,synth unplaced (ABC script without dc2),80.6,0.0,,,,6419,2df1b31
 qr_engine_place_10,qr_engine,place,-118.5,-35447.1,12.4,,,7140,2df1b31
 qr_engine_place_11,qr_engine,place (ABC script without dc2),-26.3,-2527.5,12.5,,,7180,2df1b31
+detector_lane_place_8,detector_lane,place,-282.7,-451903.2,12.4,,,8492,95acb03
+detector_lane_groute_8,detector_lane,global route,-345.8,-584839.6,,70,,8492,95acb03
