@@ -77,5 +77,10 @@ set_false_path -hold -from [get_ports presetn]   ;# sampled by a two-stage synch
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
+# The receiving side takes the word only after the synchronized request, two or more of its
+# own edges after the word was launched, so a same-edge hold check on it has no meaning
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+
 # The first stage of every synchronizer samples an unrelated edge, so its hold check has no meaning
 set_false_path -hold -to [get_pins -hierarchical {*sync.meta*/D}]

@@ -1,4 +1,6 @@
-# TOP LEVEL: pregel_demod through global placement
+# TOP LEVEL: pregel_demod from synthesis to GDS
+#
+# Each stage runs through flow_stage (mk/flow.mk), which keys it on an md5 sum of its inputs.
 
 TOP_DIR := build/pregel_demod
 TOP_FLOW := flow/pregel_demod
@@ -21,53 +23,95 @@ LANE_LEF ?= $(or $(wildcard $(LANE_VIEWS).lef),$(TOP_DIR)/views/detector_lane.le
 LANE_LIB ?= $(or $(wildcard $(LANE_VIEWS)_ss.lib),$(TOP_DIR)/views/detector_lane.lib)
 QR_LEF ?= $(or $(wildcard $(QR_VIEWS).lef),$(TOP_DIR)/views/qr_engine.lef)
 QR_LIB ?= $(or $(wildcard $(QR_VIEWS)_ss.lib),$(TOP_DIR)/views/qr_engine.lib)
+# From the tree on, the interim views carry the common below-tap insertion (stand_in_views.tcl)
+LANE_TREE_LIB ?= $(or $(wildcard $(LANE_VIEWS)_ss.lib),$(TOP_DIR)/views/detector_lane_tree.lib)
+QR_TREE_LIB ?= $(or $(wildcard $(QR_VIEWS)_ss.lib),$(TOP_DIR)/views/qr_engine_tree.lib)
+LANE_FAST_LIB ?= $(or $(wildcard $(LANE_VIEWS)_ff.lib),$(TOP_DIR)/views/detector_lane_tree.lib)
+QR_FAST_LIB ?= $(or $(wildcard $(QR_VIEWS)_ff.lib),$(TOP_DIR)/views/qr_engine_tree.lib)
+TOP_VIEWS_ENV = SDC_FILE=constraints/pregel_demod.sdc PARTITION_LIBS="$(LANE_LIB) $(QR_LIB)"
+TOP_TREE_ENV = SDC_FILE=constraints/pregel_demod.sdc PARTITION_LIBS="$(LANE_TREE_LIB) $(QR_TREE_LIB)" \
+  PARTITION_FAST_LIBS="$(LANE_FAST_LIB) $(QR_FAST_LIB)"
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-ir top-early
+TOP_ENV = OUT_DIR=$(TOP_DIR) $(TOP_VIEWS_ENV)
+TOP_TREE_RUN_ENV = OUT_DIR=$(TOP_DIR) $(TOP_TREE_ENV)
+TOP_RUN = $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit
+TOP_PARTITION_VIEWS = $(LANE_LEF) $(QR_LEF) $(LANE_TREE_LIB) $(QR_TREE_LIB) $(LANE_FAST_LIB) $(QR_FAST_LIB)
+TOP_SDC = constraints/pregel_demod.sdc
+KLAYOUT ?= klayout
 
-top-synth: $(TOP_DIR)/1_synth.v
-top-views: $(TOP_DIR)/views/detector_lane.lef $(TOP_DIR)/views/qr_engine.lef
-top-floorplan: $(TOP_DIR)/2_floorplan.odb
-top-pdn: $(TOP_DIR)/2_pdn.odb
-top-place: $(TOP_DIR)/3_place.odb
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-cts top-taps top-groute top-route \
+  top-final top-final-taps top-gds top-gds-abstract top-eco top-ir top-early
 
-$(TOP_DIR)/1_synth.v: $(TOP_RTL) $(TOP_FLOW)/synth.tcl $(TOP_FLOW)/settings.tcl
-	mkdir -p $(TOP_DIR)
-	TMPDIR=/tmp OUT_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" \
-	  $(YOSYS) -c $(TOP_FLOW)/synth.tcl > $(TOP_DIR)/1_synth.log 2>&1 \
-	  || (tail -20 $(TOP_DIR)/1_synth.log; exit 1)
+top-views:
+	$(call flow_stage,$(TOP_DIR)/views/detector_lane.lef,rtl/detector_lane/detector_lane.sv $(TOP_FLOW)/stand_in_views.tcl $(TOP_FLOW)/backend_settings.tcl,tclsh $(TOP_FLOW)/stand_in_views.tcl detector_lane rtl/detector_lane/detector_lane.sv $(LANE_OUTLINE) "$(LANE_PINS)" $(TOP_DIR)/views,$(TOP_DIR)/views/detector_lane.log)
+	$(call flow_stage,$(TOP_DIR)/views/qr_engine.lef,rtl/qr_engine/qr_engine.sv $(TOP_FLOW)/stand_in_views.tcl $(TOP_FLOW)/backend_settings.tcl,tclsh $(TOP_FLOW)/stand_in_views.tcl qr_engine rtl/qr_engine/qr_engine.sv $(QR_OUTLINE) "$(QR_PINS)" $(TOP_DIR)/views,$(TOP_DIR)/views/qr_engine.log)
 
-$(TOP_DIR)/views/detector_lane.lef: rtl/detector_lane/detector_lane.sv $(TOP_FLOW)/stand_in_views.tcl
-	tclsh $(TOP_FLOW)/stand_in_views.tcl detector_lane $< $(LANE_OUTLINE) "$(LANE_PINS)" $(TOP_DIR)/views
+top-synth:
+	$(call flow_stage,$(TOP_DIR)/1_synth.v,$(TOP_RTL) $(TOP_FLOW)/synth.tcl $(TOP_FLOW)/settings.tcl,TMPDIR=/tmp OUT_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" $(YOSYS) -c $(TOP_FLOW)/synth.tcl,$(TOP_DIR)/1_synth.log)
 
-$(TOP_DIR)/views/qr_engine.lef: rtl/qr_engine/qr_engine.sv $(TOP_FLOW)/stand_in_views.tcl
-	tclsh $(TOP_FLOW)/stand_in_views.tcl qr_engine $< $(QR_OUTLINE) "$(QR_PINS)" $(TOP_DIR)/views
+top-floorplan: top-synth top-views
+	$(call flow_stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/1_synth.v $(LANE_LEF) $(QR_LEF) $(addprefix $(TOP_FLOW)/,settings.tcl floorplan.tcl geometry.tcl macros.tcl pins.tcl htree_tracks.tcl),OUT_DIR=$(TOP_DIR) SYNTH_NETLIST=$(TOP_DIR)/1_synth.v PARTITION_LEFS="$(LANE_LEF) $(QR_LEF)" $(OPENROAD) -no_init -exit $(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/2_floorplan.log)
 
-$(TOP_DIR)/views/%.lib: $(TOP_DIR)/views/%.lef
-	test -f $@
+top-pdn: top-floorplan
+	$(call flow_stage,$(TOP_DIR)/2_pdn.odb,$(TOP_DIR)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl,OUT_DIR=$(TOP_DIR) $(OPENROAD) -no_init -exit $(TOP_FLOW)/pdn.tcl,$(TOP_DIR)/2_pdn.log)
 
-$(TOP_DIR)/2_floorplan.odb: $(TOP_DIR)/1_synth.v $(LANE_LEF) $(QR_LEF) \
-  $(addprefix $(TOP_FLOW)/,floorplan.tcl geometry.tcl macros.tcl pins.tcl htree_tracks.tcl)
-	OUT_DIR=$(TOP_DIR) SYNTH_NETLIST=$< PARTITION_LEFS="$(LANE_LEF) $(QR_LEF)" \
-	  $(OPENROAD) -no_init -exit $(TOP_FLOW)/floorplan.tcl > $(TOP_DIR)/2_floorplan.log 2>&1 \
-	  || (tail -20 $(TOP_DIR)/2_floorplan.log; exit 1)
+top-place: top-pdn
+	$(call flow_stage,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SDC) $(LANE_LIB) $(QR_LIB),$(TOP_ENV) $(TOP_RUN) $(TOP_FLOW)/place.tcl,$(TOP_DIR)/3_place.log)
+	@cat $(TOP_DIR)/reports/summary.txt
 
-$(TOP_DIR)/2_pdn.odb: $(TOP_DIR)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl
-	OUT_DIR=$(TOP_DIR) $(OPENROAD) -no_init -exit $(TOP_FLOW)/pdn.tcl > $(TOP_DIR)/2_pdn.log 2>&1 \
-	  || (tail -20 $(TOP_DIR)/2_pdn.log; exit 1)
+# H-tree, the top's own tree, and repair with the built tree
+top-cts: top-place
+	$(call flow_stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl cts.tcl htree.tcl) $(TOP_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/cts.tcl,$(TOP_DIR)/4_cts.log)
+	@cat $(TOP_DIR)/reports/4_cts_summary.txt
 
-$(TOP_DIR)/3_place.odb: $(TOP_DIR)/2_pdn.odb $(TOP_FLOW)/place.tcl constraints/pregel_demod.sdc $(LANE_LIB) $(QR_LIB)
-	OUT_DIR=$(TOP_DIR) SDC_FILE=constraints/pregel_demod.sdc PARTITION_LIBS="$(LANE_LIB) $(QR_LIB)" \
-	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/place.tcl > $(TOP_DIR)/3_place.log 2>&1 \
-	  || (tail -20 $(TOP_DIR)/3_place.log; exit 1)
-	cat $(TOP_DIR)/reports/summary.txt
+# Tap report of a stage at SS, TT and FF, one session a corner
+define top_taps
+	$(foreach corner,SS TT FF,$(TOP_TREE_RUN_ENV) CORNER=$(corner) STAGE=$(1) $(2) $(TOP_RUN) $(TOP_FLOW)/tap_report.tcl \
+	  > $(TOP_DIR)/$(1)_taps_$(corner).log 2>&1 || { tail -20 $(TOP_DIR)/$(1)_taps_$(corner).log; exit 1; }; )
+	cat $(addprefix $(TOP_DIR)/reports/taps_,SS.txt TT.txt FF.txt) > $(TOP_DIR)/reports/$(1)_taps.txt
+	cat $(TOP_DIR)/reports/$(1)_taps.txt
+endef
+
+top-taps: top-cts
+	$(call top_taps,4_cts,)
+
+top-groute: top-cts
+	$(call flow_stage,$(TOP_DIR)/5_1_groute.odb,$(TOP_DIR)/4_cts.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl groute.tcl) $(TOP_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/groute.tcl,$(TOP_DIR)/5_1_groute.log)
+	@cat $(TOP_DIR)/reports/5_groute_summary.txt
+
+top-route: top-groute
+	$(call flow_stage,$(TOP_DIR)/5_2_route.odb,$(TOP_DIR)/5_1_groute.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl route.tcl),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/route.tcl,$(TOP_DIR)/5_2_route.log)
+	@cat $(TOP_DIR)/reports/5_route_summary.txt
+
+top-final: top-route
+	$(call flow_stage,$(TOP_DIR)/6_final.odb,$(TOP_DIR)/5_2_route.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl final.tcl) $(TOP_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/final.tcl,$(TOP_DIR)/6_final.log)
+	@cat $(TOP_DIR)/reports/6_final_summary.txt
+
+top-final-taps: top-final
+	$(call top_taps,6_final,SPEF=$(TOP_DIR)/6_final.spef)
+
+# GDS
+# The partitions' own GDS is merged where build/views/LEVEL/LEVEL.gds exists. Without it,
+# top-gds fails and names what is missing, and top-gds-abstract writes 6_final_abstract.gds with
+# the partitions drawn from their abstracts, a layout that cannot be signed off.
+TOP_GDS_ARGS = -rd def_file=$(TOP_DIR)/6_final.def -rd lefs="$(LANE_LEF) $(QR_LEF)" \
+  -rd partition_gds="build/views/detector_lane/detector_lane.gds build/views/qr_engine/qr_engine.gds"
+top-gds: top-final
+	$(call flow_stage,$(TOP_DIR)/6_final.gds,$(TOP_DIR)/6_final.def $(TOP_FLOW)/gds.py,$(KLAYOUT) -zz $(TOP_GDS_ARGS) -rd out=$(TOP_DIR)/6_final.gds -rd abstract=0 -r $(TOP_FLOW)/gds.py,$(TOP_DIR)/6_gds.log)
+
+top-gds-abstract: top-final
+	$(call flow_stage,$(TOP_DIR)/6_final_abstract.gds,$(TOP_DIR)/6_final.def $(TOP_FLOW)/gds.py,$(KLAYOUT) -zz $(TOP_GDS_ARGS) -rd out=$(TOP_DIR)/6_final_abstract.gds -rd abstract=1 -r $(TOP_FLOW)/gds.py,$(TOP_DIR)/6_gds_abstract.log)
+
+# ECO: a script on the final database, written to 7_eco.odb
+top-eco: top-final
+	$(call flow_stage,$(TOP_DIR)/7_eco.odb,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl eco.tcl) $(TOP_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/eco.tcl,$(TOP_DIR)/7_eco.log)
+	@cat $(TOP_DIR)/reports/7_eco_summary.txt
 
 # The sign-off command's early check of the constraints on the placed database
-top-early: $(TOP_DIR)/3_place.odb
-	signoff run signoff/pregel_demod.toml --early $< --out build/signoff/pregel_demod.early
+top-early: top-place
+	signoff run signoff/pregel_demod.toml --early $(TOP_DIR)/3_place.odb --out build/signoff/pregel_demod.early
 
 # Static drop of the placed top at the typical corner
-top-ir: $(TOP_DIR)/3_place.odb $(TOP_FLOW)/ir.tcl
-	OUT_DIR=$(TOP_DIR) SDC_FILE=constraints/pregel_demod.sdc PARTITION_LIBS="$(LANE_LIB) $(QR_LIB)" \
-	  $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/3_ir.log 2>&1 \
-	  || (tail -20 $(TOP_DIR)/3_ir.log; exit 1)
+top-ir: top-place
+	$(TOP_ENV) $(TOP_RUN) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/3_ir.log 2>&1 || (tail -20 $(TOP_DIR)/3_ir.log; exit 1)
 	grep -E "^Net|Percentage" $(TOP_DIR)/3_ir.log

@@ -125,35 +125,14 @@ puts $lef "  END\nEND $module\n\nEND LIBRARY"
 close $lef
 
 # LIBERTY
-# Budget model: inputs are due 35% of the period before the clock edge and outputs are valid
-# 35% after it. The partition's own insertion is left out, as the top's is before its tree.
+# Budget model: inputs are due 35% of the period before the port register's clock edge and
+# outputs are valid 35% after it. Two views are written. The plain one puts that edge at the
+# clock pin, for the stages before the top's tree, whose own registers sit at an ideal clock.
+# The _tree view puts it the common below-tap insertion after the pin, as the partition flow
+# builds its tree to the same target as the top, for the stages with the tree built.
+source [file dirname [info script]]/backend_settings.tcl
 set period 941.0
-set setup [format %.1f [expr {0.35 * $period}]]
-set hold 20.0
-set clock_to_output [format %.1f [expr {0.35 * $period}]]
 
-set lib [open $out_dir/$module.lib w]
-puts $lib "library (${module}_budget) {
-  delay_model : table_lookup ;
-  time_unit : \"1ps\" ;
-  voltage_unit : \"1V\" ;
-  current_unit : \"1mA\" ;
-  pulling_resistance_unit : \"1kohm\" ;
-  leakage_power_unit : \"1nW\" ;
-  capacitive_load_unit (1, ff) ;
-  nom_process : 1 ;
-  nom_voltage : 0.63 ;
-  nom_temperature : 100 ;
-  operating_conditions (SS) { process : 1 ; voltage : 0.63 ; temperature : 100 ; }
-  default_operating_conditions : SS ;
-  bus_naming_style : \"%s\[%d\]\" ;"
-dict for {bus range} $buses {
-  lassign $range msb lsb
-  puts $lib "  type (${bus}_type) \{ base_type : array ; data_type : bit ; bit_width : [expr {$msb - $lsb + 1}] ; bit_from : $msb ; bit_to : $lsb ; downto : true ; \}"
-}
-puts $lib "  cell ($module) {
-    area : [expr {$width * $height}] ;
-    interface_timing : true ;"
 proc pin_group {lib name direction} {
   global setup hold clock_to_output
   puts $lib "    pin (\"$name\") \{\n      direction : $direction ;"
@@ -178,6 +157,33 @@ proc pin_group {lib name direction} {
   puts $lib "    \}"
 }
 
+foreach {suffix insertion} [list "" 0.0 _tree $below_tap_target] {
+set setup [format %.1f [expr {0.35 * $period - $insertion}]]
+set hold [format %.1f [expr {20.0 + $insertion}]]
+set clock_to_output [format %.1f [expr {0.35 * $period + $insertion}]]
+
+set lib [open $out_dir/$module$suffix.lib w]
+puts $lib "library (${module}_budget) {
+  delay_model : table_lookup ;
+  time_unit : \"1ps\" ;
+  voltage_unit : \"1V\" ;
+  current_unit : \"1mA\" ;
+  pulling_resistance_unit : \"1kohm\" ;
+  leakage_power_unit : \"1nW\" ;
+  capacitive_load_unit (1, ff) ;
+  nom_process : 1 ;
+  nom_voltage : 0.63 ;
+  nom_temperature : 100 ;
+  operating_conditions (SS) { process : 1 ; voltage : 0.63 ; temperature : 100 ; }
+  default_operating_conditions : SS ;
+  bus_naming_style : \"%s\[%d\]\" ;"
+dict for {bus range} $buses {
+  lassign $range msb lsb
+  puts $lib "  type (${bus}_type) \{ base_type : array ; data_type : bit ; bit_width : [expr {$msb - $lsb + 1}] ; bit_from : $msb ; bit_to : $lsb ; downto : true ; \}"
+}
+puts $lib "  cell ($module) {
+    area : [expr {$width * $height}] ;
+    interface_timing : true ;"
 # Bus members go inside their bus group, as the tools write them
 set open_bus ""
 foreach port $ports {
@@ -198,3 +204,5 @@ if {$open_bus ne ""} {
 }
 puts $lib "  }\n}"
 close $lib
+}
+

@@ -1,0 +1,215 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/backend_settings.tcl
+set script_dir [file dirname [info script]]
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# DESIGN AND TIMING VIEWS
+# Slow and fast corners, so that hold is repaired where it binds. The SRAMs have a typical view
+# only and take it at both.
+source $platform_dir/liberty_suppressions.tcl
+read_db $out_dir/3_place.odb
+define_corners slow fast
+foreach file [concat [corner_libs SS] $sram_lib $::env(PARTITION_LIBS)] {
+  read_liberty -corner slow $file
+}
+foreach file [concat [corner_libs FF] $sram_lib $::env(PARTITION_FAST_LIBS)] {
+  read_liberty -corner fast $file
+}
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+set_routing_layers -signal M2-M7 -clock M6-M7
+
+# Clock nets above the leaves are routed on M6 and M7, so the tree is estimated on M6
+set_wire_rc -clock -layer M6
+
+# H-TREE
+source $script_dir/htree.tcl
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return NULL
+}
+
+proc output_net {inst} {
+  set iterm [output_iterm $inst]
+  return [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+}
+
+proc add_root {name input_net master} {
+  set inst [odb::dbInst_create [ord::get_db_block] $master $name]
+  set net [odb::dbNet_create [ord::get_db_block] clk_[string map {clock_ ""} $name]]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input_net
+  [$inst findITerm Y] connect $net
+  return $inst
+}
+
+# TOP TAP SPLIT
+# The two group gates and two buffers matched to the tap share the tap's net, one buffer for the
+# registers and one for the symbol buffer's SRAMs. Each of the top's four subtrees then starts
+# one cell below the tap and is padded to the target on its own. The tree builder would put the
+# SRAMs on a macro tree of its own, clocked well before the flops, and hanging them on the
+# register tree's leaves put them 130 to 180 um from their drivers (run pregel_demod_cts_1).
+set tap_net [[$top_tap findITerm Y] getNet]
+set gates {}
+foreach iterm [$tap_net getITerms] {
+  if {[[$iterm getInst] getMaster] eq [[ord::get_db] findMaster $gate_master]} {
+    lappend gates [$iterm getInst]
+  }
+}
+if {[llength $gates] != 2} { error "expected two group gates on [$tap_net getName], found [llength $gates]" }
+set srams [instances_of $sram_master]
+if {[llength $srams] != 6} { error "expected six $sram_master instances, found [llength $srams]" }
+set sram_pins [lmap sram $srams {$sram findITerm clk}]
+
+set regs_root [add_root clock_top_regs $tap_net [$top_tap getMaster]]
+set sram_root [add_root clock_top_sram $tap_net [$top_tap getMaster]]
+foreach iterm [$tap_net getITerms] {
+  if {![$iterm isInputSignal] || [$iterm getInst] in [concat $gates $regs_root $sram_root]} continue
+  set root [expr {$iterm in $sram_pins ? $sram_root : $regs_root}]
+  $iterm disconnect
+  $iterm connect [output_net $root]
+}
+set step [microns [expr {([[$top_tap getMaster] getWidth] + [[[lindex $gates 0] getMaster] getWidth]) / 2 + 54}]]
+place_fixed $regs_root [expr {$centre_x - $step}] [expr {$top_tap_y + $row_height}]
+place_fixed $sram_root [expr {$centre_x + $step}] [expr {$top_tap_y + $row_height}]
+place_fixed [lindex $gates 0] [expr {$centre_x - $step}] $top_tap_y
+place_fixed [lindex $gates 1] [expr {$centre_x + $step}] $top_tap_y
+set subtree_roots [list $regs_root $sram_root {*}$gates]
+
+# TOP TREE
+# pclk gets an ordinary tree of its own in the APB block
+set tree_nets [lmap root $subtree_roots {[output_net $root] getName}]
+lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
+puts "top tree nets: $tree_nets"
+clock_tree_synthesis -clk_nets $tree_nets {*}$top_tree_args
+
+# PADS TO THE TARGET
+proc is_tree_buffer {inst} {
+  return [regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]
+}
+
+# Sinks of a subtree, found through its buffers
+proc tree_sinks {net} {
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[is_tree_buffer $inst]} {
+      if {[output_net $inst] ne "NULL"} { lappend sinks {*}[tree_sinks [output_net $inst]] }
+    } else {
+      lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+  return $sinks
+}
+
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+proc mean_below_tap {root} {
+  set tap_arrival [arrival "[$::top_tap getName]/Y"]
+  set total 0.0
+  set sinks [tree_sinks [output_net $root]]
+  foreach pin $sinks {
+    set total [expr {$total + [arrival $pin] - $tap_arrival}]
+  }
+  return [list [expr {$total / [llength $sinks]}] [llength $sinks]]
+}
+
+# Each pad is one buffer between a subtree's root cell and its tree, measured at SS without
+# derates. A subtree slower than the target sets the level for the others, so that the top's
+# own sinks stay balanced. The figure is the mean over the subtree's sinks. The first pad can
+# make a subtree faster, because it takes the long root wire off the weak gate.
+detailed_placement
+estimate_parasitics -placement
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+set slowest 0.0
+foreach root $subtree_roots {
+  lassign [mean_below_tap $root] mean sinks
+  puts [format "%-22s %5d sinks, below tap %6.1f ps before pads" [$root getName] $sinks $mean]
+  set slowest [expr {max($slowest, $mean)}]
+}
+set level [expr {max($below_tap_target, $slowest)}]
+puts [format "padding to %.1f ps below the tap, target %.1f ps" $level $below_tap_target]
+
+set pad_count 0
+foreach root $subtree_roots {
+  lassign [mean_below_tap $root] mean sinks
+  set pads 0
+  while {$pads < 24 && $mean < $level} {
+    set driver [output_iterm $root]
+    set net [$driver getNet]
+    set pad_net [odb::dbNet_create $block clk_pad_$pad_count]
+    $pad_net setSigType CLOCK
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $pad_cell] clock_pad_$pad_count]
+    $driver disconnect
+    $driver connect $pad_net
+    [$pad findITerm A] connect $pad_net
+    [$pad findITerm Y] connect $net
+    lassign [$root getLocation] x y
+    $pad setLocation $x [expr {$y + round($row_height * $dbu)}]
+    $pad setPlacementStatus PLACED
+    detailed_placement
+    estimate_parasitics -placement
+    lassign [mean_below_tap $root] padded
+    if {$padded >= $level && $padded - $level > $level - $mean} {
+      # This pad overshoots the level by more than the last one fell short: take it back out
+      [$pad findITerm A] disconnect
+      [$pad findITerm Y] disconnect
+      odb::dbInst_destroy $pad
+      odb::dbNet_destroy $pad_net
+      $driver disconnect
+      $driver connect $net
+      break
+    }
+    set mean $padded
+    incr pads
+    incr pad_count
+  }
+  puts [format "%-22s %5d sinks, below tap %6.1f ps with %d pads" [$root getName] $sinks $mean $pads]
+}
+
+# LEGALIZATION
+detailed_placement
+global_connect
+check_placement -verbose
+estimate_parasitics -placement
+foreach root $subtree_roots {
+  lassign [mean_below_tap $root] mean sinks
+  puts [format "%-22s below tap %6.1f ps after legalization" [$root getName] $mean]
+}
+
+write_db $out_dir/4_1_tree.odb
+
+# REPAIR WITH THE BUILT TREE
+# The SDC is read again, with its derates, so that the port budgets count from the tree's mean arrival
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+global_connect
+check_placement -verbose
+
+write_db $out_dir/4_cts.odb
+
+# REPORTS
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+  -fields {slew cap input_pins fanout} > $report_dir/4_cts_setup.rpt
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/4_cts_hold.rpt
+report_clock_skew > $report_dir/4_cts_skew.rpt
+set summary [open $report_dir/4_cts_summary.txt w]
+puts $summary [format "wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $summary [format "tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $summary [format "hold_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+close $summary

@@ -1,0 +1,49 @@
+import os
+import sys
+
+import pya
+
+platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
+cell_gds = [os.path.join(platform, "gds", f"asap7sc7p5t_28_{tag}_220121a.gds") for tag in ("R", "L", "SL")]
+partition_gds = partition_gds.split()
+missing = [path for path in partition_gds if not os.path.exists(path)]
+abstract = abstract == "1"
+
+if missing and not abstract:
+    sys.stderr.write("no GDS for the partitions: " + " ".join(missing) + "\n")
+    sys.stderr.write("run make top-gds-abstract for a top drawn with their abstracts\n")
+    sys.exit(1)
+
+# DEF WITH THE KIT'S LEF
+technology = pya.Technology()
+technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
+options = technology.load_layout_options
+config = options.lefdef_config
+config.lef_files = [os.path.join(platform, "lef", name) for name in
+                    ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
+                     "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
+                     "fakeram7_2048x39.lef")] + lefs.split()
+config.read_lef_with_def = False
+layout = pya.Layout()
+layout.read(def_file, options)
+top = layout.top_cell()
+
+# CELL AND PARTITION LAYOUTS
+# Each GDS replaces the abstract of the cells that it holds. The kit has no layout for the
+# fakeram SRAMs, so they keep the abstract of their LEF as the kit's own flow does.
+merge = pya.LoadLayoutOptions()
+merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
+for path in cell_gds + [path for path in partition_gds if path not in missing]:
+    layout.read(path, merge)
+
+if abstract:
+    top.shapes(layout.layer(235, 1)).insert(
+        pya.Text("ABSTRACT PARTITIONS: " + " ".join(os.path.basename(path) for path in missing), 0, 0))
+    print("abstracts stand for: " + " ".join(missing))
+
+for cell in layout.each_cell():
+    if cell.is_empty() and cell.cell_index() != top.cell_index():
+        print("empty cell: " + cell.name)
+
+layout.write(out)
+print("wrote " + out)

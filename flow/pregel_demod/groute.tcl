@@ -1,0 +1,72 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/backend_settings.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+file mkdir $report_dir
+
+# DESIGN AND TIMING VIEWS
+source $platform_dir/liberty_suppressions.tcl
+read_db $out_dir/4_cts.odb
+define_corners slow fast
+foreach file [concat [corner_libs SS] $sram_lib $::env(PARTITION_LIBS)] {
+  read_liberty -corner slow $file
+}
+foreach file [concat [corner_libs FF] $sram_lib $::env(PARTITION_FAST_LIBS)] {
+  read_liberty -corner fast $file
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use
+
+# GLOBAL ROUTE
+# Clock nets without register sinks (the H-tree and the top tree's upper levels) are held to M6
+# and M7, and the router takes them before the signals.
+set_routing_layers -signal M2-M7 -clock M6-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -congestion_report_file $report_dir/5_groute_congestion.rpt \
+  -congestion_iterations 30 -verbose
+
+# H-TREE LAYERS
+# Every H-tree net must lie on M6 and M7 but for the stacks down to its pins
+set block [ord::get_db_block]
+set wrong 0
+foreach net [$block getNets] {
+  if {![string match clk_htree_* [$net getName]]} continue
+  set length {}
+  foreach guide [$net getGuides] {
+    set layer [[$guide getLayer] getName]
+    set box [$guide getBox]
+    dict incr length $layer [expr {max([$box dx], [$box dy])}]
+  }
+  set upper 0
+  set lower 0
+  dict for {layer value} $length {
+    if {$layer in {M6 M7}} { incr upper $value } else { incr lower $value }
+  }
+  puts [format "%-20s guides %s" [$net getName] $length]
+  if {$lower > $upper / 10} { incr wrong }
+}
+if {$wrong} { error "$wrong H-tree nets are guided below M6" }
+
+# REPAIR ON GLOBAL ROUTES
+estimate_parasitics -global_routing
+repair_timing -setup -repair_tns 100
+repair_timing -hold -hold_margin 10 -allow_setup_violations
+detailed_placement
+global_connect
+check_placement -verbose
+global_route -start_incremental
+global_route -end_incremental -congestion_report_file $report_dir/5_groute_congestion_final.rpt
+
+write_db $out_dir/5_1_groute.odb
+
+# REPORTS
+estimate_parasitics -global_routing
+report_checks -path_delay max -group_path_count 10 -fields {slew cap input_pins fanout} > $report_dir/5_groute_setup.rpt
+report_checks -path_delay min -group_path_count 10 > $report_dir/5_groute_hold.rpt
+set summary [open $report_dir/5_groute_summary.txt w]
+puts $summary [format "wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
+puts $summary [format "tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
+puts $summary [format "hold_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+close $summary

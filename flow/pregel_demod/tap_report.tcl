@@ -1,0 +1,74 @@
+source [file dirname [info script]]/settings.tcl
+source [file dirname [info script]]/backend_settings.tcl
+set out_dir $::env(OUT_DIR)
+set report_dir $out_dir/reports
+set corner $::env(CORNER)
+set stage $::env(STAGE)
+file mkdir $report_dir
+
+# One corner a session, so that no arrival mixes corners. The partitions' views are the slow
+# ones at every corner until their own fast and typical views exist.
+source $platform_dir/liberty_suppressions.tcl
+read_db $out_dir/$stage.odb
+set partition_libs [expr {$corner eq "FF" ? $::env(PARTITION_FAST_LIBS) : $::env(PARTITION_LIBS)}]
+foreach file [concat [corner_libs $corner] $sram_lib $partition_libs] {
+  read_liberty $file
+}
+set ::clock_tree_built 1
+read_sdc $::env(SDC_FILE)
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+if {[info exists ::env(SPEF)]} {
+  read_spef $::env(SPEF)
+} else {
+  estimate_parasitics -placement
+}
+
+# Insertion is measured without derates, since OCV enters the timing checks
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+set block [ord::get_db_block]
+proc arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# TAPS
+# The lane and QR engine taps are their clock pins, behind their gates; the top's tap is the
+# output of its matched buffer, where its own tree starts.
+set taps {}
+foreach inst [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL" ? [$inst getName] : ""}}]] {
+  if {$inst ne ""} { lappend taps $inst/clk }
+}
+lappend taps u_tap_top.u_buf/Y
+if {[llength $taps] != 6} { error "expected six taps, found [llength $taps]: $taps" }
+
+set report [open $report_dir/taps_$corner.txt w]
+puts $report "corner $corner, $stage, [expr {[info exists ::env(SPEF)] ? "extracted" : "estimated"}] parasitics, no derates"
+puts $report [format "%-22s %12s" tap "arrival (ps)"]
+set arrivals {}
+foreach tap $taps {
+  set value [arrival $tap]
+  lappend arrivals $value
+  puts $report [format "%-22s %12.1f" $tap $value]
+}
+set earliest [tcl::mathfunc::min {*}$arrivals]
+set latest [tcl::mathfunc::max {*}$arrivals]
+puts $report [format "spread %.1f ps, pin to tap %.1f to %.1f ps" [expr {$latest - $earliest}] $earliest $latest]
+
+# BELOW THE TOP'S TAP
+set tap_arrival [arrival u_tap_top.u_buf/Y]
+set below {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_lane\d|u_qr)/|\.u_icg/} $name]} continue
+  set value [arrival $name]
+  if {$value eq ""} continue
+  lappend below [expr {$value - $tap_arrival}]
+}
+set count [llength $below]
+set mean [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$below]] / $count}]
+puts $report [format "top sinks %d below tap: mean %.1f, %.1f to %.1f ps, target %.1f at SS" \
+  $count $mean [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below] $below_tap_target]
+close $report
+puts [exec cat $report_dir/taps_$corner.txt]
