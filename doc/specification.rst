@@ -138,6 +138,16 @@ ends in a buffer matched to that gate, because the activity controller sits
 behind it and a gate there could stop its own clock. ``pclk`` has an ordinary
 tree in the APB block.
 
+Every tap sits behind the same cells. A root buffer at the pin, repeated once
+half way up the trunk, drives a centre buffer at the foot of the QR engine.
+The centre buffer drives three branch buffers, one at each end of the cross
+bar and one on the trunk below it, and each branch buffer drives two taps on
+arms of equal length. The trees below the taps, the partitions' and the
+top's, are built to one insertion target, 300 ps at SS from the tap's output
+to the sinks. It is a single setting of the top's flow
+(``below_tap_target``), and a partition's tree must be built to the same
+value.
+
 Synthesis inserts no leaf clock gates, because the tree builder does not
 balance gated branches below a scripted tree. Idle gating is done at the
 partition taps and by a few group gates right below the top's tap, each built

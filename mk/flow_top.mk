@@ -26,8 +26,8 @@ QR_LIB ?= $(or $(wildcard $(QR_VIEWS)_ss.lib),$(TOP_DIR)/views/qr_engine.lib)
 # From the tree on, the interim views carry the common below-tap insertion (stand_in_views.tcl)
 LANE_TREE_LIB ?= $(or $(wildcard $(LANE_VIEWS)_ss.lib),$(TOP_DIR)/views/detector_lane_tree.lib)
 QR_TREE_LIB ?= $(or $(wildcard $(QR_VIEWS)_ss.lib),$(TOP_DIR)/views/qr_engine_tree.lib)
-LANE_FAST_LIB ?= $(or $(wildcard $(LANE_VIEWS)_ff.lib),$(TOP_DIR)/views/detector_lane_tree.lib)
-QR_FAST_LIB ?= $(or $(wildcard $(QR_VIEWS)_ff.lib),$(TOP_DIR)/views/qr_engine_tree.lib)
+LANE_FAST_LIB ?= $(or $(wildcard $(LANE_VIEWS)_ff.lib),$(TOP_DIR)/views/detector_lane_tree_fast.lib)
+QR_FAST_LIB ?= $(or $(wildcard $(QR_VIEWS)_ff.lib),$(TOP_DIR)/views/qr_engine_tree_fast.lib)
 TOP_VIEWS_ENV = SDC_FILE=constraints/pregel_demod.sdc PARTITION_LIBS="$(LANE_LIB) $(QR_LIB)"
 TOP_TREE_ENV = SDC_FILE=constraints/pregel_demod.sdc PARTITION_LIBS="$(LANE_TREE_LIB) $(QR_TREE_LIB)" \
   PARTITION_FAST_LIBS="$(LANE_FAST_LIB) $(QR_FAST_LIB)"

@@ -3,18 +3,27 @@
 # each drive two taps
 set htree_cells {BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set htree_ndr_layers M6:M7
+set centre_branch_length 58.0    ;# um, centre buffer to the middle branch buffer
 
 # Insertion below a tap at SS, from the tap cell's output to the sinks. The partitions build to
 # the same figure below their clock pins, so every sink of every tree lies near one target.
 set below_tap_target 300.0
 set pad_cell BUFx4_ASAP7_75t_R
 
-# The top's sinks spread over the whole die. Clusters of up to 30 sinks within 80 um and
-# repeaters every 150 um gave the shallowest tree below the packet gate (370 ps against 447 ps
-# with the builder's defaults, run pregel_demod_cts_1).
+# Insertion at FF over that at SS, at the top's tap in run pregel_demod_cts_1, for the interim
+# partition views at the fast corner
+set fast_insertion_ratio 0.55
+
+# The top's sinks spread over the whole die. With the builder's own clustering and buffers kept
+# off the partitions, the bulk of each subtree lies within 15 to 20 ps of its fastest sink
+# (run pregel_demod_cts_1). Clusters of 30 sinks within 80 um gave a packet tree 100 ps
+# shallower, but spread over 190 ps.
 set top_tree_args {-buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-  -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 80
-  -distance_between_buffers 150 -dont_use_dummy_load}
+  -obstruction_aware -dont_use_dummy_load}
+
+# Hold buffers stop at this share of the instances, so that a tree far off its target shows in
+# the hold figures instead of stopping the stage
+set hold_buffer_percent 10
 
 # ROUTING
 set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R

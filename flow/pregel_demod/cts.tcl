@@ -195,7 +195,9 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent $hold_buffer_percent} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 global_connect
 check_placement -verbose

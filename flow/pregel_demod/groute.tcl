@@ -28,31 +28,33 @@ global_route -congestion_report_file $report_dir/5_groute_congestion.rpt \
   -congestion_iterations 30 -verbose
 
 # H-TREE LAYERS
-# Every H-tree net must lie on M6 and M7 but for the stacks down to its pins
+# Every H-tree net must run on M6 and M7. Below M6 only the stacks down to its pins may stand,
+# so no guide there may be longer than two gcells.
 set block [ord::get_db_block]
+set gcell [expr {2 * [lindex [[$block getGCellGrid] getGridX] 1]}]
 set wrong 0
 foreach net [$block getNets] {
   if {![string match clk_htree_* [$net getName]]} continue
   set length {}
+  set runs 0
   foreach guide [$net getGuides] {
     set layer [[$guide getLayer] getName]
     set box [$guide getBox]
-    dict incr length $layer [expr {max([$box dx], [$box dy])}]
+    set extent [expr {max([$box dx], [$box dy])}]
+    dict incr length $layer $extent
+    if {$layer ni {M6 M7} && $extent > 2 * $gcell} { incr runs }
   }
-  set upper 0
-  set lower 0
-  dict for {layer value} $length {
-    if {$layer in {M6 M7}} { incr upper $value } else { incr lower $value }
-  }
-  puts [format "%-20s guides %s" [$net getName] $length]
-  if {$lower > $upper / 10} { incr wrong }
+  puts [format "%-20s guides (dbu) %s" [$net getName] $length]
+  if {$runs} { incr wrong }
 }
 if {$wrong} { error "$wrong H-tree nets are guided below M6" }
 
 # REPAIR ON GLOBAL ROUTES
 estimate_parasitics -global_routing
 repair_timing -setup -repair_tns 100
-repair_timing -hold -hold_margin 10 -allow_setup_violations
+if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent $hold_buffer_percent} message]} {
+  puts "hold repair stopped: $message"
+}
 detailed_placement
 global_connect
 check_placement -verbose

@@ -118,19 +118,25 @@ if {abs(($west_x + $east_x) / 2 - $centre_x) > 0.1} { error "riser columns are n
 lassign [clock_pin [lindex $lanes 0]] lane_pin_x lane_pin_y
 set arm [expr {abs($lane_pin_y - $cross_y)}]
 
-# ROWS BELOW THE QR ENGINE
-# The die centre lies over the QR engine, so the centre buffer stands in the second row below
-# its halo and the QR engine's gate in the first, beside its clock pin.
+# CENTRE BRANCH
+# The die centre lies over the QR engine, so the centre buffer stands in the first free row below
+# it. The branch to the QR engine's and the top's taps runs down the trunk's corridor with the
+# lanes' two arms. Its length from the centre buffer is trimmed to the lanes' arrival at SS
+# (run pregel_demod_cts_1): at the lanes' 92 um the QR engine's tap came 34 ps late, because its
+# gate then drives 58 um to the clock pin, and beside the centre buffer it came 24 ps early.
 set row_height 0.27
 lassign [clock_pin $qr] qr_pin_x qr_pin_y
-set qr_tap_y [expr {$qr_pin_y - 0.54 - $row_height}]
-set centre_buffer_y [expr {$qr_tap_y - $row_height}]
-set middle_y [expr {$qr_tap_y - $arm}]
-set top_tap_y [expr {$qr_tap_y - 2 * $arm}]
+set centre_buffer_y [expr {$qr_pin_y - 0.54 - $row_height}]
+set middle_y [expr {$centre_buffer_y - $centre_branch_length}]
+set qr_tap_y [expr {$middle_y + $arm}]
+set top_tap_y [expr {$middle_y - $arm}]
 
 # H-TREE
+# The trunk is repeated half way up, which keeps the slew at the centre buffer under 60 ps at SS
 lassign $htree_cells root_cell centre_cell branch_cell
-set trunk [add_buffer htree_root $root_cell $centre_x [expr {[microns $pin_y] + $row_height}] $clock_net]
+set root_y [expr {[microns $pin_y] + $row_height}]
+set trunk [add_buffer htree_root $root_cell $centre_x $root_y $clock_net]
+set trunk [add_buffer htree_trunk $root_cell $centre_x [expr {($root_y + $centre_buffer_y) / 2}] $trunk]
 set cross [add_buffer htree_centre $centre_cell $centre_x $centre_buffer_y $trunk]
 set branches [dict create]
 dict set branches west [add_buffer htree_west $branch_cell $west_x $cross_y $cross]
@@ -150,7 +156,7 @@ foreach inst $lanes {
 set qr_tap [tap_of $qr]
 [clock_input $qr_tap] disconnect
 [clock_input $qr_tap] connect [dict get $branches middle]
-place_fixed $qr_tap $qr_pin_x $qr_tap_y
+place_fixed $qr_tap $centre_x $qr_tap_y
 [clock_input $top_tap] disconnect
 [clock_input $top_tap] connect [dict get $branches middle]
 place_fixed $top_tap $centre_x $top_tap_y
@@ -159,7 +165,7 @@ place_fixed $top_tap $centre_x $top_tap_y
 # Double width and spacing on M6 and M7. The corridors are opened here, and the global router
 # takes these nets first, because it routes clock nets without register sinks ahead of the rest.
 create_ndr -name htree -width "$htree_ndr_layers *2" -spacing "$htree_ndr_layers *2"
-set htree_nets [concat [list $trunk $cross] [dict values $branches]]
+set htree_nets [concat [lmap name {root trunk} {$block findNet clk_htree_$name}] [list $cross] [dict values $branches]]
 foreach net $htree_nets {
   assign_ndr -ndr htree -net [$net getName]
 }
@@ -167,7 +173,7 @@ foreach corridor $corridors {
   odb::dbObstruction_destroy [lindex $corridor 3]
 }
 
-foreach inst [concat [list [$block findInst htree_root] [$block findInst htree_centre]] \
+foreach inst [concat [lmap name {root trunk centre} {$block findInst htree_$name}] \
     [lmap side {west east middle} {$block findInst htree_$side}] [lmap inst [concat $lanes $qr] {tap_of $inst}] $top_tap] {
   lassign [$inst getLocation] x y
   puts [format "htree %-22s %-22s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]

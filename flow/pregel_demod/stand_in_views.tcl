@@ -129,7 +129,8 @@ close $lef
 # outputs are valid 35% after it. Two views are written. The plain one puts that edge at the
 # clock pin, for the stages before the top's tree, whose own registers sit at an ideal clock.
 # The _tree view puts it the common below-tap insertion after the pin, as the partition flow
-# builds its tree to the same target as the top, for the stages with the tree built.
+# builds its tree to the same target as the top, for the stages with the tree built. The
+# _tree_fast view scales that insertion to the fast corner.
 source [file dirname [info script]]/backend_settings.tcl
 set period 941.0
 
@@ -157,7 +158,7 @@ proc pin_group {lib name direction} {
   puts $lib "    \}"
 }
 
-foreach {suffix insertion} [list "" 0.0 _tree $below_tap_target] {
+foreach {suffix insertion} [list "" 0.0 _tree $below_tap_target _tree_fast [expr {$fast_insertion_ratio * $below_tap_target}]] {
 set setup [format %.1f [expr {0.35 * $period - $insertion}]]
 set hold [format %.1f [expr {20.0 + $insertion}]]
 set clock_to_output [format %.1f [expr {0.35 * $period + $insertion}]]

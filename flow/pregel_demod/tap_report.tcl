@@ -17,7 +17,7 @@ foreach file [concat [corner_libs $corner] $sram_lib $partition_libs] {
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M6
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
 } else {
@@ -37,9 +37,10 @@ proc arrival {pin} {
 # The lane and QR engine taps are their clock pins, behind their gates; the top's tap is the
 # output of its matched buffer, where its own tree starts.
 set taps {}
-foreach inst [lsort [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] && [$inst findITerm clk] ne "NULL" ? [$inst getName] : ""}}]] {
-  if {$inst ne ""} { lappend taps $inst/clk }
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] in $partitions} { lappend taps [$inst getName]/clk }
 }
+set taps [lsort $taps]
 lappend taps u_tap_top.u_buf/Y
 if {[llength $taps] != 6} { error "expected six taps, found [llength $taps]: $taps" }
 
