@@ -29,7 +29,7 @@ QR_TREE_LIB ?= $(or $(wildcard $(QR_VIEWS)_ss.lib),$(TOP_DIR)/views/qr_engine_tr
 LANE_FAST_LIB ?= $(or $(wildcard $(LANE_VIEWS)_ff.lib),$(TOP_DIR)/views/detector_lane_tree_fast.lib)
 QR_FAST_LIB ?= $(or $(wildcard $(QR_VIEWS)_ff.lib),$(TOP_DIR)/views/qr_engine_tree_fast.lib)
 TOP_VIEWS_ENV = SDC_FILE=constraints/pregel_demod.sdc PARTITION_LIBS="$(LANE_LIB) $(QR_LIB)"
-TOP_TREE_ENV = SDC_FILE=constraints/pregel_demod.sdc PARTITION_LIBS="$(LANE_TREE_LIB) $(QR_TREE_LIB)" \
+TOP_TREE_ENV = SDC_FILE=constraints/pregel_demod.sdc FLOW_SDC_FILE=constraints/pregel_demod_flow.sdc PARTITION_LIBS="$(LANE_TREE_LIB) $(QR_TREE_LIB)" \
   PARTITION_FAST_LIBS="$(LANE_FAST_LIB) $(QR_FAST_LIB)"
 
 TOP_ENV = OUT_DIR=$(TOP_DIR) $(TOP_VIEWS_ENV)
@@ -37,6 +37,7 @@ TOP_TREE_RUN_ENV = OUT_DIR=$(TOP_DIR) $(TOP_TREE_ENV)
 TOP_RUN = $(OPENROAD) -no_init -threads $(TOP_THREADS) -exit
 TOP_PARTITION_VIEWS = $(LANE_LEF) $(QR_LEF) $(LANE_TREE_LIB) $(QR_TREE_LIB) $(LANE_FAST_LIB) $(QR_FAST_LIB)
 TOP_SDC = constraints/pregel_demod.sdc
+TOP_TREE_SDC = $(TOP_SDC) constraints/pregel_demod_flow.sdc
 KLAYOUT ?= klayout
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-place top-cts top-taps top-groute top-route \
@@ -61,7 +62,7 @@ top-place: top-pdn
 
 # H-tree, the top's own tree, and repair with the built tree
 top-cts: top-place
-	$(call flow_stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl cts.tcl htree.tcl) $(TOP_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/cts.tcl,$(TOP_DIR)/4_cts.log)
+	$(call flow_stage,$(TOP_DIR)/4_cts.odb,$(TOP_DIR)/3_place.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl cts.tcl htree.tcl) $(TOP_TREE_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/cts.tcl,$(TOP_DIR)/4_cts.log)
 	@cat $(TOP_DIR)/reports/4_cts_summary.txt
 
 # Tap report of a stage at SS, TT and FF, one session a corner
@@ -76,7 +77,7 @@ top-taps: top-cts
 	$(call top_taps,4_cts,)
 
 top-groute: top-cts
-	$(call flow_stage,$(TOP_DIR)/5_1_groute.odb,$(TOP_DIR)/4_cts.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl groute.tcl) $(TOP_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/groute.tcl,$(TOP_DIR)/5_1_groute.log)
+	$(call flow_stage,$(TOP_DIR)/5_1_groute.odb,$(TOP_DIR)/4_cts.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl groute.tcl) $(TOP_TREE_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/groute.tcl,$(TOP_DIR)/5_1_groute.log)
 	@cat $(TOP_DIR)/reports/5_groute_summary.txt
 
 top-route: top-groute
@@ -84,7 +85,7 @@ top-route: top-groute
 	@cat $(TOP_DIR)/reports/5_route_summary.txt
 
 top-final: top-route
-	$(call flow_stage,$(TOP_DIR)/6_final.odb,$(TOP_DIR)/5_2_route.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl final.tcl) $(TOP_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/final.tcl,$(TOP_DIR)/6_final.log)
+	$(call flow_stage,$(TOP_DIR)/6_final.odb,$(TOP_DIR)/5_2_route.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl final.tcl) $(TOP_TREE_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/final.tcl,$(TOP_DIR)/6_final.log)
 	@cat $(TOP_DIR)/reports/6_final_summary.txt
 
 top-final-taps: top-final
@@ -104,7 +105,7 @@ top-gds-abstract: top-final
 
 # ECO: a script on the final database, written to 7_eco.odb
 top-eco: top-final
-	$(call flow_stage,$(TOP_DIR)/7_eco.odb,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl eco.tcl) $(TOP_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/eco.tcl,$(TOP_DIR)/7_eco.log)
+	$(call flow_stage,$(TOP_DIR)/7_eco.odb,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl eco.tcl) $(TOP_TREE_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/eco.tcl,$(TOP_DIR)/7_eco.log)
 	@cat $(TOP_DIR)/reports/7_eco_summary.txt
 
 # The sign-off command's early check of the constraints on the placed database

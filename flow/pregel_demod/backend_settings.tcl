@@ -14,12 +14,12 @@ set pad_cell BUFx4_ASAP7_75t_R
 # partition views at the fast corner
 set fast_insertion_ratio 0.55
 
-# The top's sinks spread over the whole die. With the builder's own clustering and buffers kept
-# off the partitions, the bulk of each subtree lies within 15 to 20 ps of its fastest sink
-# (run pregel_demod_cts_1). Clusters of 30 sinks within 80 um gave a packet tree 100 ps
-# shallower, but spread over 190 ps.
+# The top's sinks spread over the whole die. The builder's own clustering with buffers kept off
+# the partitions and a repeater every 100 um gave the shallowest packet tree that kept its bulk
+# together (run pregel_demod_cts_1): 421 ps below the tap, against 468 ps with the builder's
+# spacing and 370 ps, but spread over 190 ps, with clusters of 30 sinks within 80 um.
 set top_tree_args {-buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-  -obstruction_aware -dont_use_dummy_load}
+  -obstruction_aware -distance_between_buffers 100 -dont_use_dummy_load}
 
 # Hold buffers stop at this share of the instances, so that a tree far off its target shows in
 # the hold figures instead of stopping the stage

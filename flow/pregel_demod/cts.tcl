@@ -193,6 +193,7 @@ write_db $out_dir/4_1_tree.odb
 # The SDC is read again, with its derates, so that the port budgets count from the tree's mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(FLOW_SDC_FILE)
 estimate_parasitics -placement
 repair_timing -setup -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent $hold_buffer_percent} message]} {

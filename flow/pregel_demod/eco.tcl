@@ -16,6 +16,7 @@ foreach file [concat [corner_libs FF] $sram_lib $::env(PARTITION_FAST_LIBS)] {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(FLOW_SDC_FILE)
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M6-M7

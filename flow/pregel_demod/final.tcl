@@ -12,6 +12,7 @@ foreach file [concat [corner_libs SS] $sram_lib $::env(PARTITION_LIBS)] {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(FLOW_SDC_FILE)
 source $platform_dir/setRC.tcl
 
 # HAND-OFF FILES

@@ -16,6 +16,7 @@ foreach file [concat [corner_libs $corner] $sram_lib $partition_libs] {
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
+read_sdc $::env(FLOW_SDC_FILE)
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M6
 if {[info exists ::env(SPEF)]} {

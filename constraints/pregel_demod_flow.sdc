@@ -1,0 +1,7 @@
+# Read by the flow after its mode's SDC, from the tree on. Sign-off holds the test pins by case
+# analysis, and this file is not part of its modes.
+
+# test_mode and scan_en also reach pclk registers. Their input delay counts from the mean
+# arrival of clk, which the clk to pclk bound would charge to them, so they get a bound of
+# their own, one pclk period from the pin.
+set_max_delay 10000 -from [get_ports {test_mode scan_en}] -to [get_clocks pclk]
