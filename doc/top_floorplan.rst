@@ -106,6 +106,19 @@ We keep the channel limit, because its reason (the second demodulator on the
 same die) is an area reason and the 1.3:1 ratio would cost 17% of the area
 either way. The ratio is 1.11.
 
+The die is derived from the lane's abstract (``geometry.tcl``), so a new lane
+outline changes the ratio without any change to the scripts. With the lane
+200 um tall, as its two SRAM rows require, and every channel at its present
+width, the die reaches 1.3:1 at a lane width of 175 um:
+
+- height = 2 x (4.32 + 200) + 11.6 = 420.2 um
+- width for 1.3:1 = 546.3 um = 2 x (10 + W + 11.9) + 151.98, so W = 175.3 um
+
+A lane of 175 x 200 um (35,000 um2) fills the die at 1.3:1 with no channel
+wider than 12 um. The lane placed at its present size (266 x 199 um core)
+would give about 736 x 426 um, a ratio of 1.73. A lane shrunk to its planned
+135 um keeps 1.11, and only a lane between the two lands near 1.3.
+
 Channels
 --------
 
@@ -195,11 +208,12 @@ Clock distribution and track plan
 ---------------------------------
 
 ``clk`` enters on M7 at the die's centre line on the south edge. The H-tree
-runs up the centre line on M7 to the die centre (233.01, 210.33), across on M6
+runs up the centre line on M7 to the die centre (232.90, 210.06), across on M6
 to the two lane tap columns, which stand in the spine channels 6 um from the
-lane edge, and up and down on M7 to the four lane clock pins. The QR engine's
-clock pin is on its south edge 8.5 um below the centre, and the top's own tap
-is at the centre, so both are reached by short stubs.
+lane edge, and up and down on M7 to the four lane clock pins. The die centre
+lies over the QR engine, so the tree's centre buffer stands in the first free
+row below it, and the branch to the QR engine's and the top's taps runs down
+the trunk's corridor.
 
 .. list-table::
    :header-rows: 1
@@ -210,32 +224,109 @@ is at the centre, so both are reached by short stubs.
      - to (um)
    * - trunk
      - M7
-     - 233.01, 0
-     - 233.01, 210.33
+     - 232.90, 0
+     - 232.90, 210.06
    * - cross bar
      - M6
-     - 150.90, 210.33
-     - 315.12, 210.33
+     - 150.85, 210.06
+     - 314.95, 210.06
    * - west riser
      - M7
-     - 150.90, 175.36
-     - 150.90, 245.39
+     - 150.85, 175.36
+     - 150.85, 244.81
    * - east riser
      - M7
-     - 315.12, 175.36
-     - 315.12, 245.39
-   * - QR engine stub
+     - 314.95, 175.36
+     - 314.95, 244.81
+   * - centre branch and its arms
      - M7
-     - 232.09, 210.33
-     - 232.09, 201.84
+     - 232.90, 200.3
+     - 232.90, 107.7
 
 Each segment is reserved by a routing blockage 1.28 um wide (20 M7 tracks) in
-the floorplan, ahead of any signal, so the buses cannot take these tracks.
-The power grid is cut around the reservations. The H-tree script removes the
-blockage of each segment as it routes it. The branch from the centre to each
-lane tap is 82.1 um across and 35.0 um up or down, the same for all four, so
-the lane taps need no matching. The QR engine's and the top's taps are within
-10 um of the centre and will be padded to the lane taps' arrival.
+the floorplan, ahead of any signal, so the placer's routing estimate keeps the
+buses off these tracks. The power grid is cut around the reservations. The
+H-tree script (``htree.tcl``, run in the clock tree stage) opens them again,
+and the global router takes the H-tree nets first, on M6 and M7 only, because
+it routes clock nets without register sinks ahead of the rest. The H-tree nets
+carry a rule of double width and spacing.
+
+The script finds its objects by query: the lanes and the QR engine by their
+masters, the gate in front of each from the net on its ``clk`` pin, the top's
+tap as ``u_tap_top.u_buf``, the centre from the die box, and the cross bar and
+riser columns from the floorplan's corridors. Every tap sits behind the same
+cells:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells
+     - place
+     - load
+   * - root
+     - ``htree_root``, ``htree_trunk`` (BUFx16f)
+     - at the pin and half way up the trunk
+     - 100 um of trunk each
+   * - centre
+     - ``htree_centre`` (BUFx16f)
+     - first row below the QR engine
+     - cross bar and centre branch
+   * - branch
+     - ``htree_west``, ``htree_east``, ``htree_middle`` (BUFx12f)
+     - ends of the cross bar, 58 um down the trunk
+     - two taps on arms of 34.75 um
+   * - tap
+     - ICGx2 of each ``clock_gate``, BUFx4 of ``clock_buffer``
+     - on the risers level with the lane pins, on the centre branch
+     - the partition's clock pin, the top's tree
+
+The west and east branches are mirror images of each other, so the four lane
+taps need no matching. The centre branch buffer is placed 58 um from the
+centre buffer instead of the lanes' 92 um, because the QR engine's gate must
+then drive only 24 um to its clock pin. That length was trimmed on the tap
+report (run ``pregel_demod_cts_1``).
+
+The top's tap drives the two group gates and two buffers matched to the tap,
+one for the top's registers and one for the symbol buffer's SRAMs, which the
+tree builder would otherwise put on a macro tree of their own. The builder
+then runs on these four nets and on ``pclk``, and buffers are added at each
+subtree's root until its mean insertion reaches the common target (300 ps at
+SS), or the slowest subtree's where that is higher.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps, no derates)
+     - SS
+     - TT
+     - FF
+     - limit
+   * - tap arrival spread
+     - 3.4
+     - 0.9
+     - 2.5
+     - 20
+   * - pin to tap
+     - 256.6 to 260.0
+     - 189.1 to 190.0
+     - 148.2 to 150.8
+     - 200
+   * - top's sinks below the tap, mean
+     - 413.5
+     - 298.1
+     - 233.6
+     - target 300 at SS
+   * - top's sinks below the tap, range
+     - 375.8 to 560.8
+     - 252.8 to 440.0
+     - 184.8 to 374.2
+     - target +- 25
+
+These figures are estimates from the placed tree on interim partition views
+(``make top-taps``). The pin-to-tap delay and the top's own tree miss their
+limits at SS, and both stay open in the sign-off list. The slow tail below the
+tap is the port registers at the west and east die edges.
 
 The factor bus (QR engine to the lanes) and the vector bus (symbol buffer to
 the lanes) run on M7 along the spine and on M6 across the spine channels to

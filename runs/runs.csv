@@ -21,3 +21,6 @@ qr_engine_place_5,qr_engine,place,-177.2,-91975.2,12.6,,,7164,4b5f75e
 pregel_demod_place_channels,pregel_demod,place,-44.6,-675.9,-20.2,,,,119dca9
 detector_lane_place_2,detector_lane,place,-1287.4,-6858967.0,12.5,,,17206,9a9b606
 detector_lane_groute_2,detector_lane,global route,-1566.7,-7590863.8,,4979,,17206,9a9b606
+pregel_demod_cts_first,pregel_demod,cts (hold repair stopped),-356.6,-104490.1,,,,,-
+pregel_demod_cts_crossings,pregel_demod,cts,-257.0,-39175.6,10.0,,,,d02ea01
+pregel_demod_cts_1,pregel_demod,cts,-133.7,-7369.9,8.1,,,,3ff558a

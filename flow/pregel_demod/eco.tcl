@@ -71,7 +71,7 @@ dict for {name pins} $after {
 }
 puts "eco: $touched nets touched"
 global_route -end_incremental
-detailed_route -output_drc $report_dir/7_eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+detailed_route -output_drc $report_dir/7_eco_drc.rpt \
   -droute_end_iter $droute_iterations
 filler_placement $fill_cells
 global_connect

@@ -15,6 +15,8 @@ if missing and not abstract:
     sys.exit(1)
 
 # DEF WITH THE KIT'S LEF
+# LEF paths count from the DEF's folder, so every path is made absolute. Macros are drawn from
+# their LEF first, and the GDS files below replace the cells that they hold.
 technology = pya.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
@@ -22,8 +24,9 @@ config = options.lefdef_config
 config.lef_files = [os.path.join(platform, "lef", name) for name in
                     ("asap7_tech_1x_201209.lef", "asap7sc7p5t_28_R_1x_220121a.lef",
                      "asap7sc7p5t_28_L_1x_220121a.lef", "asap7sc7p5t_28_SL_1x_220121a.lef",
-                     "fakeram7_2048x39.lef")] + lefs.split()
+                     "fakeram7_2048x39.lef")] + [os.path.abspath(path) for path in lefs.split()]
 config.read_lef_with_def = False
+config.macro_resolution_mode = 1
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.top_cell()
@@ -35,6 +38,10 @@ merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in cell_gds + [path for path in partition_gds if path not in missing]:
     layout.read(path, merge)
+
+# The libraries bring every cell that they hold. Those the design does not use are dropped.
+for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
+    layout.prune_cell(cell.cell_index(), -1)
 
 if abstract:
     top.shapes(layout.layer(235, 1)).insert(
