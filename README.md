@@ -41,7 +41,10 @@ logic in green. Figures from this picture are estimates.
 | die ratio | near 1.3:1 | 1.11 (465.8 x 420.1 um, open) | run `pregel_demod_place` at 119dca9 |
 | channels | at most 12 um | 11.91 um at most at the top; lane pin channels 10.06 um | runs `pregel_demod_place` (119dca9), `detector_lane_place_2` |
 | static IR drop, top | 1.2% | 1.34% VDD before the clock tree (estimate) | run `pregel_demod_place` |
-| setup and hold at SS/FF, skew, insertion, hold buffers, idle power, SLVT share, utilization, DRC, LVS | see the specification | not measured: no routed database yet | |
+| H-tree tap arrivals | within 20 ps at SS | 3.4 ps at SS, 0.9 at TT, 2.5 at FF (estimate, interim views) | run `pregel_demod_cts_1` |
+| pin to tap | at most 200 ps at every corner | 260 ps at SS (open), 190 at TT, 151 at FF (estimate) | run `pregel_demod_cts_1` |
+| top's tree below its tap | common target 300 ps at SS, sinks within 25 ps | mean 414 ps, 376 to 561 ps (open, estimate) | run `pregel_demod_cts_1` |
+| setup and hold at SS/FF, skew, insertion, hold buffers, idle power, SLVT share, utilization, DRC, LVS | see the specification | not measured: no signed-off routed database yet | |
 
 ## Layout of the repository
 
@@ -80,6 +83,8 @@ early sign-off runs of every level and the floorplan check.
 | `make cases` | regenerates `tests/cases` with K read from the lane's RTL |
 | `tests/bench/run.sh [test ...]` | builds and runs the testbench |
 | `make detector_lane-place`, `make qr_engine-place`, `make top-place` | flow of a level through placement |
+| `make top-cts`, `make top-taps` | the top's H-tree and own tree, and the tap report at SS, TT and FF |
+| `make top-groute`, `make top-route`, `make top-final`, `make top-gds`, `make top-eco` | the top's routing, final database, GDS and ECO stage |
 | `make early` | early sign-off runs of every level |
 
 `design.json` and `designs/*.json` are written by `scripts/design_json.py`.
