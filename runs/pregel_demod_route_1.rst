@@ -46,3 +46,56 @@ The route stage failed twice before the router started::
 Repair uses SLVT cells, whose implant needs SLVT fillers, so the stage now
 places the fillers of all three flavours (209,786 instances), and the router
 takes its layers from ``set_routing_layers``.
+
+The third attempt reached 80% of the router's first pass in 24 minutes with
+3,480 violations and was then killed by the machine's out-of-memory handler::
+
+    Completing 80% with 3480 violations.
+    elapsed time = 00:24:04, memory = 23485.31 (MB).
+  Out of memory: Killed process 27324 (openroad.bin) total-vm:24696368kB, anon-rss:24277284kB
+
+The router's memory rose from 6.1 GB at 10% to 20.4 GB at 20% and 23.5 GB at
+80%, on four threads, while other jobs shared the machine's 48 GB. A top of
+this size (28,635 nets, 20,000 cells and about 210,000 fillers) should not
+need that much, so the cause is not known yet. The candidates are the fillers
+(the kit's flow places them after routing), the interim views' obstructions
+(every lane blocks M1 to M4 and the gaps between its M5 straps) and the
+double-width rule on the H-tree's 6 nets.
+
+Not run and not checked
+-----------------------
+
+- No detailed route, final database, extraction, GDS or ECO run exists yet,
+  so ``make top-final``, ``top-final-taps``, ``top-gds`` and ``top-eco`` have
+  not run on this design. The GDS script was run on a DEF of the global-routed
+  database: it failed as meant without the partitions' GDS (``no GDS for the
+  partitions: build/views/detector_lane/detector_lane.gds ...``) and wrote a
+  top with their abstracts when asked to.
+- The H-tree guide check has not been seen to fail on an H-tree net routed
+  below M6. Its first form failed on good guides, as described above.
+- Tap figures after routing (double-width M6 and M7 and extracted parasitics)
+  are not known. The figures of run ``pregel_demod_cts_1`` stand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+   * - clock tree and repair
+     - -133.7
+     - -7,369.9
+     - +8.1
+     -
+   * - global route and repair
+     - -4.9
+     - -9.0
+     - +10.0
+     - 0
+   * - detailed route
+     - killed, out of memory
+     -
+     -
+     -

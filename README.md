@@ -41,6 +41,7 @@ logic in green. Figures from this picture are estimates.
 | die ratio | near 1.3:1 | 1.11 (465.8 x 420.1 um, open) | run `pregel_demod_place` at 119dca9 |
 | channels | at most 12 um | 11.91 um at most at the top; lane pin channels 10.06 um | runs `pregel_demod_place` (119dca9), `detector_lane_place_2` |
 | static IR drop, top | 1.2% | 1.34% VDD before the clock tree (estimate) | run `pregel_demod_place` |
+| top routing | global and detailed route clean | global route: no overflow, -4.9 ps, hold +10 ps (estimate); detailed route killed out of memory (open) | run `pregel_demod_route_1` |
 | H-tree tap arrivals | within 20 ps at SS | 3.4 ps at SS, 0.9 at TT, 2.5 at FF (estimate, interim views) | run `pregel_demod_cts_1` |
 | pin to tap | at most 200 ps at every corner | 260 ps at SS (open), 190 at TT, 151 at FF (estimate) | run `pregel_demod_cts_1` |
 | top's tree below its tap | common target 300 ps at SS, sinks within 25 ps | mean 414 ps, 376 to 561 ps (open, estimate) | run `pregel_demod_cts_1` |
