@@ -57,10 +57,16 @@ The third attempt reached 80% of the router's first pass in 24 minutes with
 The router's memory rose from 6.1 GB at 10% to 20.4 GB at 20% and 23.5 GB at
 80%, on four threads, while other jobs shared the machine's 48 GB. A top of
 this size (28,635 nets, 20,000 cells and about 210,000 fillers) should not
-need that much, so the cause is not known yet. The candidates are the fillers
-(the kit's flow places them after routing), the interim views' obstructions
-(every lane blocks M1 to M4 and the gaps between its M5 straps) and the
-double-width rule on the H-tree's 6 nets.
+need that much, so the cause is not known yet.
+
+We ran it once more with the fillers placed after the router, as the kit's
+own flow does. The router took the same path (373 violations at 10%, 1,145 at
+20%) and grew the same way, to 17.4 GB at 20%, so the fillers are not the
+cause, and we stopped it there. The candidates left are the interim views'
+obstructions (every lane blocks M1 to M4 and the gaps between its M5 straps)
+and the double-width rule on the H-tree's nets. The next attempt should route
+with two threads, whose workers hold half the memory, and look at the tiles
+that the first pass reaches between 10% and 20%.
 
 Not run and not checked
 -----------------------
