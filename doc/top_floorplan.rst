@@ -1,7 +1,7 @@
 Top-level floorplan and clock distribution
 ==========================================
 
-The top level is a rectangle of 466.02 x 420.66 um (ratio 1.108) with a
+The top level is a rectangle of 465.80 x 420.12 um (ratio 1.109) with a
 detector lane in each quadrant and a vertical spine between them. The spine
 holds the symbol buffer in the north, the QR engine below it and the top's own
 logic (dispatcher, merger, APB block, reset pipeline and activity controller)
@@ -21,11 +21,11 @@ estimate.
    * - ``u_lane0`` (north-west)
      - 135.0 x 200.0
      - R0
-     - 10.000, 216.384
+     - 10.000, 215.808
    * - ``u_lane1`` (north-east)
      - 135.0 x 200.0
      - MY
-     - 321.020, 216.384
+     - 320.804, 215.808
    * - ``u_lane2`` (south-west)
      - 135.0 x 200.0
      - MX
@@ -33,15 +33,15 @@ estimate.
    * - ``u_lane3`` (south-east)
      - 135.0 x 200.0
      - R180
-     - 321.020, 4.360
+     - 320.804, 4.360
    * - ``u_qr``
      - 152.0 x 36.0
      - R0
-     - 157.056, 201.744
+     - 156.912, 201.312
    * - six ``fakeram7_2048x39``
      - 20.33 x 166.6 each
      - MY (bank 0), R0 (bank 1)
-     - row from 157.020, 249.744
+     - row from 156.912, 249.216
 
 The mirrored copies turn their pin edge and clock pin to the spine, so the
 four lane clock pins lie symmetric about the die centre. Partitions and SRAMs
@@ -57,10 +57,13 @@ buffer: one row of six macros in three facing pairs, each pair holding slice
 drivers and its read register.
 
 - spine = 6 x 20.33 + 3 x 10 = 151.98 um
-- width = 2 x (10 edge + 135 lane + 12 spine channel) + 151.98 = 465.98 um,
-  rounded to 466.02 um on a two-site grid
-- height = 2 x (4.32 edge + 200 lane) + 12 waist = 420.64 um, rounded to
-  420.66 um on two rows
+- width = 2 x (10 edge + 135 lane + 11.9 spine channel) + 151.98 = 465.78
+  um, rounded to 465.80 um on a two-site grid
+- height = 2 x (4.32 edge + 200 lane) + 11.6 waist = 420.24 um, rounded to
+  420.12 um on two rows
+
+The spine and waist channels are set 0.1 and 0.4 um under 12 um, so that they
+stay under the limit after the grid snaps.
 
 The QR engine is planned at the spine's width, 152 x 36 um (5,472 um2, which
 holds its 21,000 cells at about 58%). It sits one 12 um channel below the
@@ -138,28 +141,28 @@ edge in the floorplan run. Each holds the top's cells that belong beside it.
      - 10.00
      - ``llr_`` output stage
    * - lanes to the symbol buffer
-     - 12.02
+     - 11.91
      - channel registers, lane pins
    * - lanes to the QR engine
-     - 12.06 (west), 11.96 (east)
+     - 11.91 (west), 11.89 (east)
      - channel registers, lane clock taps
    * - waist, north to south lanes
-     - 12.02
+     - 11.45
      - input registers and buses to the spine
    * - inside a buffer pair
      - 10.00
      - write drivers, read register
    * - symbol buffer to QR engine
-     - 12.00
+     - 11.90
      - buffer read path to the spine registers
    * - north edge to lanes and buffer
-     - 4.28 and 4.32
+     - 4.31 and 4.30
      - supply rails only
    * - south edge to the south lanes
      - 4.36
      - supply rails only
 
-Buffer pairs stand back to back without a channel. The QR engine is 0.036 um
+Buffer pairs stand back to back without a channel. The QR engine is 0.010 um
 east of the spine's centre, where ``place_macro`` put its pins on track.
 
 Pins
@@ -191,7 +194,7 @@ Pins
    * - ``clk``
      - south
      - M7
-     - at the die's centre line, x = 233.04
+     - at the die's centre line, x = 232.91
    * - ``pclk``, ``presetn``, ``apb_*``
      - south
      - M5
