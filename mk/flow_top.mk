@@ -77,7 +77,7 @@ top-taps: top-cts
 	$(call top_taps,4_cts,)
 
 top-groute: top-cts
-	$(call flow_stage,$(TOP_DIR)/5_1_groute.odb,$(TOP_DIR)/4_cts.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl groute.tcl) $(TOP_TREE_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/groute.tcl,$(TOP_DIR)/5_1_groute.log)
+	$(call flow_stage,$(TOP_DIR)/5_1_groute.odb,$(TOP_DIR)/4_cts.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl groute.tcl htree_guides.tcl) $(TOP_TREE_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/groute.tcl,$(TOP_DIR)/5_1_groute.log)
 	@cat $(TOP_DIR)/reports/5_groute_summary.txt
 
 top-route: top-groute
