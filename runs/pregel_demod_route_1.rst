@@ -77,8 +77,8 @@ Not run and not checked
   database: it failed as meant without the partitions' GDS (``no GDS for the
   partitions: build/views/detector_lane/detector_lane.gds ...``) and wrote a
   top with their abstracts when asked to.
-- The H-tree guide check has not been seen to fail on an H-tree net routed
-  below M6. Its first form failed on good guides, as described above.
+- The H-tree guide check was seen to fail on a doctored guide after this run
+  (run record Top flow checks on doctored inputs).
 - Tap figures after routing (double-width M6 and M7 and extracted parasitics)
   are not known. The figures of run ``pregel_demod_cts_1`` stand.
 
