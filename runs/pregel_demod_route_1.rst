@@ -62,11 +62,15 @@ need that much, so the cause is not known yet.
 We ran it once more with the fillers placed after the router, as the kit's
 own flow does. The router took the same path (373 violations at 10%, 1,145 at
 20%) and grew the same way, to 17.4 GB at 20%, so the fillers are not the
-cause, and we stopped it there. The candidates left are the interim views'
-obstructions (every lane blocks M1 to M4 and the gaps between its M5 straps)
-and the double-width rule on the H-tree's nets. The next attempt should route
-with two threads, whose workers hold half the memory, and look at the tiles
-that the first pass reaches between 10% and 20%.
+cause, and we stopped it there. A probe with the rule of double width and
+spacing taken off all 18 nets that carried one (the H-tree's six and the tree
+builder's roots) grew to 11.7 GB before 20% (367 violations at 10%), so the
+rule is not the cause either, and we stopped the probe at that size. The
+candidate left is the interim views' obstructions (every lane blocks M1 to M4
+and the gaps between its M5 straps) and the tiles along the lanes' pin edges.
+The next attempt should route with two threads, whose workers hold half the
+memory, and look at the tiles that the first pass reaches between 10% and
+20%.
 
 Not run and not checked
 -----------------------
