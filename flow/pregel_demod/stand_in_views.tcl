@@ -159,51 +159,51 @@ proc pin_group {lib name direction} {
 }
 
 foreach {suffix insertion} [list "" 0.0 _tree $below_tap_target _tree_fast [expr {$fast_insertion_ratio * $below_tap_target}]] {
-set setup [format %.1f [expr {0.35 * $period - $insertion}]]
-set hold [format %.1f [expr {20.0 + $insertion}]]
-set clock_to_output [format %.1f [expr {0.35 * $period + $insertion}]]
+  set setup [format %.1f [expr {0.35 * $period - $insertion}]]
+  set hold [format %.1f [expr {20.0 + $insertion}]]
+  set clock_to_output [format %.1f [expr {0.35 * $period + $insertion}]]
 
-set lib [open $out_dir/$module$suffix.lib w]
-puts $lib "library (${module}_budget) {
-  delay_model : table_lookup ;
-  time_unit : \"1ps\" ;
-  voltage_unit : \"1V\" ;
-  current_unit : \"1mA\" ;
-  pulling_resistance_unit : \"1kohm\" ;
-  leakage_power_unit : \"1nW\" ;
-  capacitive_load_unit (1, ff) ;
-  nom_process : 1 ;
-  nom_voltage : 0.63 ;
-  nom_temperature : 100 ;
-  operating_conditions (SS) { process : 1 ; voltage : 0.63 ; temperature : 100 ; }
-  default_operating_conditions : SS ;
-  bus_naming_style : \"%s\[%d\]\" ;"
-dict for {bus range} $buses {
-  lassign $range msb lsb
-  puts $lib "  type (${bus}_type) \{ base_type : array ; data_type : bit ; bit_width : [expr {$msb - $lsb + 1}] ; bit_from : $msb ; bit_to : $lsb ; downto : true ; \}"
-}
-puts $lib "  cell ($module) {
-    area : [expr {$width * $height}] ;
-    interface_timing : true ;"
-# Bus members go inside their bus group, as the tools write them
-set open_bus ""
-foreach port $ports {
-  lassign $port name direction
-  set bus [regsub {\[\d+\]$} $name ""]
-  if {$bus ne $open_bus && $open_bus ne ""} {
+  set lib [open $out_dir/$module$suffix.lib w]
+  puts $lib "library (${module}_budget) {
+    delay_model : table_lookup ;
+    time_unit : \"1ps\" ;
+    voltage_unit : \"1V\" ;
+    current_unit : \"1mA\" ;
+    pulling_resistance_unit : \"1kohm\" ;
+    leakage_power_unit : \"1nW\" ;
+    capacitive_load_unit (1, ff) ;
+    nom_process : 1 ;
+    nom_voltage : 0.63 ;
+    nom_temperature : 100 ;
+    operating_conditions (SS) { process : 1 ; voltage : 0.63 ; temperature : 100 ; }
+    default_operating_conditions : SS ;
+    bus_naming_style : \"%s\[%d\]\" ;"
+  dict for {bus range} $buses {
+    lassign $range msb lsb
+    puts $lib "  type (${bus}_type) \{ base_type : array ; data_type : bit ; bit_width : [expr {$msb - $lsb + 1}] ; bit_from : $msb ; bit_to : $lsb ; downto : true ; \}"
+  }
+  puts $lib "  cell ($module) {
+      area : [expr {$width * $height}] ;
+      interface_timing : true ;"
+  # Bus members go inside their bus group, as the tools write them
+  set open_bus ""
+  foreach port $ports {
+    lassign $port name direction
+    set bus [regsub {\[\d+\]$} $name ""]
+    if {$bus ne $open_bus && $open_bus ne ""} {
+      puts $lib "    \}"
+      set open_bus ""
+    }
+    if {[dict exists $buses $bus] && $bus ne $open_bus} {
+      puts $lib "    bus (\"$bus\") \{\n      bus_type : ${bus}_type ;\n      direction : $direction ;"
+      set open_bus $bus
+    }
+    pin_group $lib $name $direction
+  }
+  if {$open_bus ne ""} {
     puts $lib "    \}"
-    set open_bus ""
   }
-  if {[dict exists $buses $bus] && $bus ne $open_bus} {
-    puts $lib "    bus (\"$bus\") \{\n      bus_type : ${bus}_type ;\n      direction : $direction ;"
-    set open_bus $bus
-  }
-  pin_group $lib $name $direction
-}
-if {$open_bus ne ""} {
-  puts $lib "    \}"
-}
-puts $lib "  }\n}"
-close $lib
+  puts $lib "  }\n}"
+  close $lib
 }
 
