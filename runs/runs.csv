@@ -56,3 +56,10 @@ qr_engine_place_10,qr_engine,place,-118.5,-35447.1,12.4,,,7140,2df1b31
 qr_engine_place_11,qr_engine,place (ABC script without dc2),-26.3,-2527.5,12.5,,,7180,2df1b31
 detector_lane_place_8,detector_lane,place,-282.7,-451903.2,12.4,,,8492,95acb03
 detector_lane_groute_8,detector_lane,global route,-345.8,-584839.6,,70,,8492,95acb03
+pregel_demod_cts_first,pregel_demod,cts (hold repair stopped),-356.6,-104490.1,,,,,-
+pregel_demod_cts_crossings,pregel_demod,cts,-257.0,-39175.6,10.0,,,,d02ea01
+pregel_demod_cts_1,pregel_demod,cts,-133.7,-7369.9,8.1,,,,3ff558a
+pregel_demod_groute_1,pregel_demod,global route,-4.9,-9.0,10.0,0,,,3ff558a
+pregel_demod_route_1,pregel_demod,detailed route (killed out of memory at 23.5 GB),,,,,,,54009c5
+pregel_demod_route_2,pregel_demod,detailed route with fillers after routing (stopped at 17.4 GB),,,,,,,891826b
+pregel_demod_route_probe,pregel_demod,detailed route without the double-width rule (stopped at 11.7 GB),,,,,,,68299e9
