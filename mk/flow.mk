@@ -1,4 +1,4 @@
-# PARTITION FLOW: detector_lane and qr_engine through global placement
+# PARTITION FLOW: detector_lane and qr_engine
 #
 # Each stage keeps an md5 stamp of its inputs beside its output and is skipped when the inputs
 # are unchanged, whatever their dates. Threads are set in flow/LEVEL/settings.tcl.
@@ -12,6 +12,9 @@ detector_lane_RTL ?= $(sort $(wildcard rtl/detector_lane/*.sv)) $(sort $(wildcar
 qr_engine_RTL ?= $(sort $(wildcard rtl/qr_engine/*.sv)) $(sort $(wildcard rtl/common/*.sv))
 
 FLOW_COMMON := flow/common/platform.tcl flow/common/open.tcl
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 4
 
 # Runs one stage: $(call flow_stage,OUTPUT,INPUTS,COMMAND,LOG)
 define flow_stage
@@ -56,6 +59,42 @@ endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 
+# BACK END: clock tree, route, fill, ECO, final database and GDS
+# Every stage reads the previous stage's database and writes its own.
+BACK_END_COMMON := flow/common/platform.tcl flow/common/open_corners.tcl flow/common/back_end.tcl flow/common/read_sdc.tcl flow/common/clock_report.tcl
+
+define flow_back_end
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds signoff-$(1)
+
+$(1)-cts: $(1)-place
+	$$(call flow_stage,build/$(1)/5_1_cts.odb,build/$(1)/4_place.odb $(BACK_END_COMMON) flow/common/cts.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/cts.tcl,build/$(1)/5_1_cts.log)
+	@cat build/$(1)/reports/5_1_cts_summary.txt
+
+$(1)-global-route: $(1)-cts
+	$$(call flow_stage,build/$(1)/5_2_groute.odb,build/$(1)/5_1_cts.odb $(BACK_END_COMMON) flow/common/groute.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) GROUTE_FROM=5_1_cts $(OPENROAD) -no_init -exit flow/common/groute.tcl,build/$(1)/5_2_groute.log)
+	@cat build/$(1)/reports/5_2_groute_summary.txt
+
+$(1)-route: $(1)-global-route
+	$$(call flow_stage,build/$(1)/5_3_route.odb,build/$(1)/5_2_groute.odb $(BACK_END_COMMON) flow/common/droute.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/droute.tcl,build/$(1)/5_3_route.log)
+	@cat build/$(1)/reports/5_3_route_summary.txt
+
+$(1)-final: $(1)-route
+	$$(call flow_stage,build/$(1)/6_1_fill.odb,build/$(1)/5_3_route.odb $(BACK_END_COMMON) flow/common/fill.tcl flow/$(1)/settings.tcl,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/fill.tcl,build/$(1)/6_1_fill.log)
+	$$(call flow_stage,build/$(1)/6_2_eco.odb,build/$(1)/6_1_fill.odb $(BACK_END_COMMON) flow/common/eco.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=extract $(OPENROAD) -no_init -exit flow/common/eco.tcl && FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=repair $(OPENROAD) -no_init -exit flow/common/eco.tcl,build/$(1)/6_2_eco.log)
+	@cat build/$(1)/reports/6_2_eco_summary.txt
+	$$(call flow_stage,build/$(1)/6_final.odb,build/$(1)/6_2_eco.odb $(BACK_END_COMMON) flow/common/final.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/final.tcl,build/$(1)/6_final.log)
+	@cat build/$(1)/reports/6_final_summary.txt
+
+$(1)-gds: $(1)-final
+	$$(call flow_stage,build/$(1)/6_final.gds,build/$(1)/6_final.def flow/common/gds.py,$(KLAYOUT_PYTHON) flow/common/gds.py build/$(1)/6_final.def $(1) build/$(1)/6_final.gds,build/$(1)/6_gds.log)
+
+# The whole sign-off run of the level, on the final database and GDS
+signoff-$(1): $(1)-gds
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out build/signoff/$(1)
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_back_end,$(level))))
+
 # PARTITION VIEWS
 # Abstract and slow timing model of each placed partition, where the top flow picks them up
 .PHONY: views
@@ -73,7 +112,6 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))
 # The congestion picture and the placed layout are drawn into the build folder. doc/images holds
 # copies of both. The pictures are drawn from the last global route's tables, which are written
 # before the stage fails on an overflow, so that a congested route can be seen too.
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 LANE_REPORTS := build/detector_lane/reports
 .PHONY: detector_lane-groute detector_lane-images
 detector_lane-groute: detector_lane-place

@@ -1,0 +1,28 @@
+# Defaults of the stages after placement. A level's settings.tcl, sourced after this file, may
+# set any of them again.
+
+# CLOCK TREE
+# Every tree of the design, the top's included, is built to one insertion target below its tap,
+# so that the partitions and the top can be balanced at the taps alone. The target is the mean
+# sink arrival at SS without derates, counted from the level's clock pin.
+set clock_insertion_target 300.0     ;# ps
+set clock_insertion_window 25.0      ;# ps, every sink on either side of the target
+set clock_insertion_limit 330.0      ;# ps, latest sink below the clock pin
+
+# LVT, as the flops, so that the trees of every level keep their ratio across the corners
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_wire_layer M5
+
+# REPAIR AFTER THE TREE
+set repair_corners {ss ff}
+set hold_margin 10.0                 ;# ps
+
+# ROUTING
+set groute_iterations 10
+set droute_iterations 64
+
+# FILL
+# Only plain fillers after routing: decap cells carry M1 that breaks spacing to routed wires
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
