@@ -79,8 +79,8 @@ $(1)-route: $(1)-global-route
 	@cat build/$(1)/reports/5_3_route_summary.txt
 
 $(1)-final: $(1)-route
-	$$(call flow_stage,build/$(1)/6_1_fill.odb,build/$(1)/5_3_route.odb $(BACK_END_COMMON) flow/common/fill.tcl flow/$(1)/settings.tcl,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/fill.tcl,build/$(1)/6_1_fill.log)
-	$$(call flow_stage,build/$(1)/6_2_eco.odb,build/$(1)/6_1_fill.odb $(BACK_END_COMMON) flow/common/eco.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=extract $(OPENROAD) -no_init -exit flow/common/eco.tcl && FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=repair $(OPENROAD) -no_init -exit flow/common/eco.tcl,build/$(1)/6_2_eco.log)
+	$$(call flow_stage,build/$(1)/6_1_fill.odb,build/$(1)/5_3_route.odb $(BACK_END_COMMON) flow/common/fill.tcl flow/common/fill_cells.tcl flow/$(1)/settings.tcl,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/fill.tcl,build/$(1)/6_1_fill.log)
+	$$(call flow_stage,build/$(1)/6_2_eco.odb,build/$(1)/6_1_fill.odb $(BACK_END_COMMON) flow/common/eco.tcl flow/common/fill_cells.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=extract $(OPENROAD) -no_init -exit flow/common/eco.tcl && FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=repair $(OPENROAD) -no_init -exit flow/common/eco.tcl,build/$(1)/6_2_eco.log)
 	@cat build/$(1)/reports/6_2_eco_summary.txt
 	$$(call flow_stage,build/$(1)/6_final.odb,build/$(1)/6_2_eco.odb $(BACK_END_COMMON) flow/common/final.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/final.tcl,build/$(1)/6_final.log)
 	@cat build/$(1)/reports/6_final_summary.txt
@@ -96,14 +96,31 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_back_end,$(level))))
 
 # PARTITION VIEWS
-# Abstract and slow timing model of each placed partition, where the top flow picks them up
-.PHONY: views
+# Abstract, timing model of each corner, netlist, SPEF, SDC and GDS of each routed partition, in
+# build/views/LEVEL, where the top's flow and sign-off pick them up. VIEW_SOURCE=place writes
+# the abstract and the timing models from the placed database instead.
+VIEW_SOURCE ?= final
+VIEW_CORNERS := ss tt ff
+.PHONY: views handoff
 views: $(addsuffix -views,$(FLOW_LEVELS))
+handoff: views
 
 define flow_views
 .PHONY: $(1)-views
-$(1)-views: $(1)-place
-	$$(call flow_stage,build/views/$(1)/$(1).lef,build/$(1)/4_place.odb $(FLOW_COMMON) flow/common/read_sdc.tcl flow/common/views.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) VIEW_OUT=build/views/$(1) $(OPENROAD) -no_init -exit flow/common/views.tcl,build/$(1)/6_views.log)
+$(1)_view_db := $(if $(filter place,$(VIEW_SOURCE)),build/$(1)/4_place.odb,build/$(1)/6_final.odb build/$(1)/6_final.spef)
+$(1)_view_inputs = $$($(1)_view_db) flow/common/platform.tcl flow/common/open_corners.tcl flow/common/back_end.tcl flow/common/read_sdc.tcl flow/common/clock_report.tcl flow/common/views.tcl flow/$(1)/settings.tcl constraints/$(1).sdc
+$(1)_view_run = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) VIEW_OUT=build/views/$(1) VIEW_SOURCE=$(VIEW_SOURCE)
+
+$(1)-views: $(if $(filter place,$(VIEW_SOURCE)),$(1)-place,$(1)-gds)
+	$$(call flow_stage,build/views/$(1)/$(1).lef,$$($(1)_view_inputs),$$($(1)_view_run) VIEW_CORNER=abstract $(OPENROAD) -no_init -exit flow/common/views.tcl,build/$(1)/7_views_abstract.log)
+	$$(call flow_stage,build/views/$(1)/$(1)_ss.lib,$$($(1)_view_inputs),$$($(1)_view_run) VIEW_CORNER=ss $(OPENROAD) -no_init -exit flow/common/views.tcl,build/$(1)/7_views_ss.log)
+	$$(call flow_stage,build/views/$(1)/$(1)_tt.lib,$$($(1)_view_inputs),$$($(1)_view_run) VIEW_CORNER=tt $(OPENROAD) -no_init -exit flow/common/views.tcl,build/$(1)/7_views_tt.log)
+	$$(call flow_stage,build/views/$(1)/$(1)_ff.lib,$$($(1)_view_inputs),$$($(1)_view_run) VIEW_CORNER=ff $(OPENROAD) -no_init -exit flow/common/views.tcl,build/$(1)/7_views_ff.log)
+ifneq ($(VIEW_SOURCE),place)
+	cp build/$(1)/6_final.v build/views/$(1)/$(1).v
+	cp build/$(1)/6_final.gds build/views/$(1)/$(1).gds
+	for corner in $(VIEW_CORNERS); do cp build/$(1)/6_final.spef build/views/$(1)/$(1)_$$$${corner}.spef; done
+endif
 endef
 
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_views,$(level))))

@@ -5,11 +5,10 @@ source flow/common/open_corners.tcl
 set block [ord::get_db_block]
 
 # DETAILED ROUTE
-lassign [split $signal_layers -] bottom_layer top_signal_layer
 set_routing_layers -signal $signal_layers -clock $clock_layers
 detailed_route -output_drc $out/reports/5_3_route_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_signal_layer \
   -droute_end_iter $droute_iterations -verbose 1
+write_db $out/5_3_route.odb
 
 # CHECKS
 # The router writes one "violation type" entry for each marker that it leaves
@@ -31,20 +30,11 @@ foreach net [$block getNets] {
 }
 
 # REPORT
-set wire_length 0
-foreach net [$block getNets] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    incr wire_length [$wire getLength]
-  }
-}
 set summary [open $out/reports/5_3_route_summary.txt w]
 puts $summary "drc_markers $drc_markers"
 puts $summary "antenna_violations $antenna_violations"
 puts $summary "unrouted_nets [llength $unrouted]"
-puts $summary [format "wire_length_um %.0f" [ord::dbu_to_microns $wire_length]]
 close $summary
-write_db $out/5_3_route.odb
 
 if {[llength $unrouted]} {
   puts "detailed route: [llength $unrouted] nets without wires, first [lrange $unrouted 0 9]"

@@ -2,6 +2,7 @@ source flow/common/back_end.tcl
 set stage_input $::env(FLOW_OUT)/6_1_fill.odb
 set stage_corners $repair_corners
 source flow/common/open_corners.tcl
+source flow/common/fill_cells.tcl
 source flow/common/clock_report.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -63,6 +64,7 @@ foreach inst [$block getInsts] {
 }
 remove_fillers
 set_dont_use $dont_use
+set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 repair_design
 repair_timing -hold -hold_margin $hold_margin
@@ -101,9 +103,7 @@ dict for {name net} $touched {
 }
 puts $summary "eco: nets rerouted [dict size $touched]"
 global_route -end_incremental
-lassign [split $signal_layers -] bottom_layer top_signal_layer
 detailed_route -output_drc $out/reports/6_2_eco_drc.rpt \
-  -bottom_routing_layer $bottom_layer -top_routing_layer $top_signal_layer \
   -droute_end_iter $droute_iterations -verbose 1
 filler_placement $fill_cells
 global_connect

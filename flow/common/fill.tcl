@@ -2,6 +2,7 @@ source flow/common/back_end.tcl
 set stage_input $::env(FLOW_OUT)/5_3_route.odb
 set stage_corners ss
 source flow/common/open_corners.tcl
+source flow/common/fill_cells.tcl
 
 # FILL
 filler_placement $fill_cells

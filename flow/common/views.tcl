@@ -1,30 +1,59 @@
-set stage_input $::env(FLOW_OUT)/4_place.odb
-source flow/common/open.tcl
-set block [ord::get_db_block]
+# Hand-off views of a partition, one session for the abstract and one for each corner's timing
+# model. VIEW_SOURCE=place writes interim views from the placed database, with ideal clocks and
+# placement parasitics, for the top to start from while the partition is not routed.
+set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
+set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_OUT)
 file mkdir $views
-
-# CONSTRAINTS
-# The SDC is read with its driving cell taken off the clock port, because write_timing_model
-# would count that cell into every arc of the model.
-set source [open constraints/$level.sdc]
-set text [read $source]
-close $source
-set count [regsub -all {(set_driving_cell [^\n]*)\[all_inputs\]} $text {\1[all_inputs -no_clocks]} text]
-if {$count != 1} {
-  error "expected one set_driving_cell on all_inputs in constraints/$level.sdc, found $count"
+source flow/common/back_end.tcl
+if {$source eq "place"} {
+  set stage_input $::env(FLOW_OUT)/4_place.odb
+} else {
+  set stage_input $::env(FLOW_OUT)/6_final.odb
 }
-set sdc_file $out/views.sdc
-set file [open $sdc_file w]
-puts -nonewline $file $text
-close $file
-source flow/common/read_sdc.tcl
-estimate_parasitics -placement
+set stage_corners [expr {$corner eq "abstract" ? "ss" : $corner}]
+source flow/common/open_corners.tcl
+set block [ord::get_db_block]
 
 # ABSTRACT
 # Every layer that the partition uses is blocked whole, so the top routes over it on M6 and M7 only
-write_abstract_lef -bloat_occupied_layers $views/$level.lef
+if {$corner eq "abstract"} {
+  write_abstract_lef -bloat_occupied_layers $views/$level.lef
+  exit
+}
+
+# CONSTRAINTS
+# The views are written from the SDC without its driving cells, because write_timing_model counts
+# a port's driving cell into every arc of the model. The same SDC is handed off with them.
+set file [open constraints/$level.sdc]
+set text [read $file]
+close $file
+set count [regsub -all -line {^set_driving_cell .*$} $text "" text]
+if {$count != 1} {
+  error "expected one set_driving_cell in constraints/$level.sdc, found $count"
+}
+set sdc_file $views/$level.sdc
+set file [open $sdc_file w]
+puts -nonewline $file $text
+close $file
+
+if {$source eq "place"} {
+  source flow/common/read_sdc.tcl
+  estimate_parasitics -placement
+} else {
+  source flow/common/clock_report.tcl
+  set ::clock_tree_built 1
+  source flow/common/read_sdc.tcl
+  read_spef -corner $corner $::env(FLOW_OUT)/6_final.spef
+
+  # The insertion at this corner, to match the top's taps against
+  set insertion [clock_insertion]
+  set report [open $out/reports/7_views_${corner}_clock.txt w]
+  foreach figure {mean min max} {
+    puts $report [format "insertion_%s_%s_ps %.1f" $corner $figure [dict get $insertion slow_$figure]]
+  }
+  close $report
+}
 
 # TIMING MODEL
-# Only the slow corner is loaded in this session, so every arc is an SS arc
-write_timing_model -library_name ${level}_ss -cell_name $level $views/${level}_ss.lib
+write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
