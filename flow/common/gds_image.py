@@ -1,23 +1,25 @@
-import os
 import sys
 
 import klayout.lay as lay
 
 gds_file, image, width = sys.argv[1], sys.argv[2], int(sys.argv[3])
-platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7")
 
-# Routing layers only, M2 to M5, in the platform's colours
+# Signal layers M3 to M5 only, solid, because the M1 and M2 rails cover every row
+COLOURS = {(30, 0): 0xc03030, (40, 0): 0x30a050, (50, 0): 0x3060c0}
+
 view = lay.LayoutView()
 view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(gds_file, True)
-view.load_layer_props(os.path.join(platform, "KLayout", "asap7.lyp"))
-shown = {(20, 0), (30, 0), (40, 0), (50, 0), (235, 0)}
-for layer in view.each_layer():
-    layer.visible = (layer.source_layer, layer.source_datatype) in shown
-    if layer.source_layer != 235:
-        layer.dither_pattern = 0
+view.clear_layers()
+for (layer, datatype), colour in COLOURS.items():
+    properties = lay.LayerPropertiesNode()
+    properties.source = f"{layer}/{datatype}@1"
+    properties.fill_color = colour
+    properties.frame_color = colour
+    properties.dither_pattern = 0
+    view.insert_layer(view.end_layers(), properties)
 view.max_hier()
 view.zoom_fit()
 view.save_image(image, width, width)
