@@ -184,7 +184,7 @@ TNS                 -6,859 ns         -92.0 ns
 worst hold          +12.5 ps          +12.6 ps
 utilization         53.8% (54%)       57.9% (58%)
 SLVT share          0%                7.5%
-global route        4,979 overflow    not routed
+global route        4,979 overflow    0 after the tree
 run                 ``detector_lane_  ``qr_engine_
                     place_2``         place_5``
 =================== ================= =================
@@ -207,14 +207,86 @@ distance from the target. Hold is reported only. It is measured before the
 clock tree and before hold repair. Neither partition is within 5% of the
 period yet, and the paths that miss are described in the run records.
 
+Clock tree and routing
+----------------------
+
+After placement both partitions run the same stages, one script and one
+database each: clock tree (``5_1_cts``), global route (``5_2_groute``),
+detailed route (``5_3_route``), fill (``6_1_fill``), ECO (``6_2_eco``) and
+the final database (``6_final``), which is streamed to GDS with the platform's
+cell layouts. ``make LEVEL-final`` runs them up to the final database and
+``make signoff-LEVEL`` runs the whole sign-off on it.
+
+- The tree is built from LVT buffers with the clock wires estimated on M5,
+  because the platform's clock wire estimate is almost three times M5's
+  resistance. SRAM clock pins are taken off the clock net before the tree and
+  joined to the nearest leaf of the register tree after it.
+- A chain of delay buffers between the clock pin and the tree's root brings
+  the mean insertion up to the common target of the specification's clocking
+  section.
+- The SDC is read again once the tree is built, so that the port budgets
+  count from the registers' mean clock arrival. Setup is then repaired at SS
+  within the placement bounds, and hold at SS and FF with a 10 ps margin, on
+  placement parasitics and again on the global route's wires.
+- The kit has no antenna rules and no diode cell, so the antenna check after
+  global and detailed routing fails the stage on any violation instead of
+  repairing it.
+- Fill uses plain fillers of every flavour. Decap cells would bring M1 next
+  to routed wires.
+- The ECO stage extracts the filled database and repairs hold, slew and load
+  on the routed wires where they fail. It writes the database unchanged when
+  nothing fails, as on the QR engine.
+- The final stage writes the database, DEF and netlist before the extraction,
+  which drops the router's patches, and reads the SPEF once for each corner.
+
+QR engine results
+~~~~~~~~~~~~~~~~~
+
+At SS with 5% OCV and extracted parasitics (run ``qr_engine_route_1``, RTL
+4b5f75e):
+
+=========================== ==================================================
+figure                      value
+=========================== ==================================================
+setup at SS                 -163.7 ps, 430 of 16,300 endpoints (open, RTL)
+hold at SS, TT, FF          +9.2, +10.3, +6.4 ps (sign-off)
+insertion at SS             274.5 ps mean, 259.5 to 289.0 ps (target 300 ps,
+                            open)
+insertion at FF             159.1 ps mean, skew 17.9 ps
+clock buffers               479 (475 in the tree, 4 at the root)
+hold buffers                1,726, 1.7% of the cell area
+SLVT                        12.4% of the cells
+utilization                 60.2%
+router markers, DRC, LVS    0, clean, clean
+detailed route              36 minutes on four threads
+=========================== ==================================================
+
+The insertion falls 25 ps short of the target because the root chain was
+sized on estimated clock wires, which read 20 ps slower than the extracted
+ones. Setup misses by the same RTL stages as at placement.
+
+.. figure:: images/qr_engine_routed.png
+
+   The routed QR engine, M3 (red), M4 (green) and M5 (blue) with the supply
+   straps, estimate pins on the west edge and factor pins on the east edge
+   (``make -f mk/flow.mk qr_engine-image``).
+
 Partition views
 ---------------
 
-``make views`` writes the abstract and the slow timing model of each placed
-partition to ``build/views/LEVEL/LEVEL.lef`` and ``LEVEL_ss.lib``, where the
-top's flow picks them up. The abstract blocks every layer that the partition
-uses, so the top routes over it on M6 and M7 only. The model is written in a
-session that has only the SS libraries loaded, from the level's SDC with the
-driving cell taken off the clock port, because ``write_timing_model`` would
-count that cell into every arc. It rests on placement parasitics and ideal
-clocks, so its figures are estimates.
+``make views`` writes the hand-off views of each routed partition to
+``build/views/LEVEL``, where the top's flow and sign-off pick them up: the
+abstract ``LEVEL.lef``, the GDS, the final netlist, the SPEF of each corner,
+the SDC and a timing model for SS, TT and FF (``LEVEL_ss.lib`` and so on).
+The abstract blocks every layer that the partition uses, so the top routes
+over it on M6 and M7 only. Each timing model is written in a session that has
+only its own corner loaded, because with several corners loaded the fast view
+takes the slow clock-to-output. The SDC is handed off without its driving
+cells, and the models are written from it, because ``write_timing_model``
+counts a port's driving cell into every arc. The kit has one set of
+extraction rules, so the three SPEF files are the same.
+
+``make views VIEW_SOURCE=place`` writes the abstract and the three timing
+models from the placed database instead, with ideal clocks and placement
+parasitics, so that the top can start while a partition is not routed. Those
+figures are estimates.

@@ -372,6 +372,16 @@ The windows alone bound any two sinks to 20 + 50 = 70 ps. Port budgets are
 counted from each level's mean arrival, so we add 5 ps on each side of a
 boundary for the means and budget 80 ps of skew, 20 ps under the limit.
 
+The common below-tap target is 300 ps at SS, the mean sink arrival counted
+from the level's clock pin without derates. It is set once for every tree of
+the design, as ``clock_insertion_target`` in the flow's back-end settings.
+With the 25 ps window the latest sink lies at 325 ps, within the 330 ps
+limit. A tree that the tree builder makes shorter is brought up to the target
+by a chain of buffers between the clock pin and its root. The chain is common
+to every sink of the level, so its derates cancel in every check inside the
+level. The clock buffers are LVT, as the flops, so that the trees of all
+levels scale alike between the corners.
+
 IR drop
 ~~~~~~~
 

@@ -64,7 +64,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 BACK_END_COMMON := flow/common/platform.tcl flow/common/open_corners.tcl flow/common/back_end.tcl flow/common/read_sdc.tcl flow/common/clock_report.tcl
 
 define flow_back_end
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds signoff-$(1)
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-image signoff-$(1)
 
 $(1)-cts: $(1)-place
 	$$(call flow_stage,build/$(1)/5_1_cts.odb,build/$(1)/4_place.odb $(BACK_END_COMMON) flow/common/cts.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/cts.tcl,build/$(1)/5_1_cts.log)
@@ -80,13 +80,17 @@ $(1)-route: $(1)-global-route
 
 $(1)-final: $(1)-route
 	$$(call flow_stage,build/$(1)/6_1_fill.odb,build/$(1)/5_3_route.odb $(BACK_END_COMMON) flow/common/fill.tcl flow/common/fill_cells.tcl flow/$(1)/settings.tcl,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/fill.tcl,build/$(1)/6_1_fill.log)
-	$$(call flow_stage,build/$(1)/6_2_eco.odb,build/$(1)/6_1_fill.odb $(BACK_END_COMMON) flow/common/eco.tcl flow/common/fill_cells.tcl flow/common/clock_delay.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=extract $(OPENROAD) -no_init -exit flow/common/eco.tcl && FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=repair $(OPENROAD) -no_init -exit flow/common/eco.tcl,build/$(1)/6_2_eco.log)
+	$$(call flow_stage,build/$(1)/6_2_eco.odb,build/$(1)/6_1_fill.odb $(BACK_END_COMMON) flow/common/eco.tcl flow/common/fill_cells.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=extract $(OPENROAD) -no_init -exit flow/common/eco.tcl && FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=repair $(OPENROAD) -no_init -exit flow/common/eco.tcl,build/$(1)/6_2_eco.log)
 	@cat build/$(1)/reports/6_2_eco_summary.txt
 	$$(call flow_stage,build/$(1)/6_final.odb,build/$(1)/6_2_eco.odb $(BACK_END_COMMON) flow/common/final.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/final.tcl,build/$(1)/6_final.log)
 	@cat build/$(1)/reports/6_final_summary.txt
 
 $(1)-gds: $(1)-final
 	$$(call flow_stage,build/$(1)/6_final.gds,build/$(1)/6_final.def flow/common/gds.py,$(KLAYOUT_PYTHON) flow/common/gds.py build/$(1)/6_final.def $(1) build/$(1)/6_final.gds,build/$(1)/6_gds.log)
+
+# Picture of the routed layout, M3 to M5
+$(1)-image: $(1)-gds
+	$(KLAYOUT_PYTHON) flow/common/gds_image.py build/$(1)/6_final.gds build/$(1)/reports/6_final.png 360
 
 # The whole sign-off run of the level, on the final database and GDS
 signoff-$(1): $(1)-gds

@@ -21,3 +21,9 @@ qr_engine_place_5,qr_engine,place,-177.2,-91975.2,12.6,,,7164,4b5f75e
 pregel_demod_place_channels,pregel_demod,place,-44.6,-675.9,-20.2,,,,119dca9
 detector_lane_place_2,detector_lane,place,-1287.4,-6858967.0,12.5,,,17206,9a9b606
 detector_lane_groute_2,detector_lane,global route,-1566.7,-7590863.8,,4979,,17206,9a9b606
+qr_engine_cts_1,qr_engine,clock tree,-153.4,-63390.2,6.5,,,7388.9,b447d6e
+qr_engine_groute_1,qr_engine,global route,-192.9,-110264.4,8.5,0,,7405.2,b447d6e
+qr_engine_droute_1,qr_engine,detailed route (database lost to a report error),,,,,0,,b447d6e
+qr_engine_route_1,qr_engine,final (routed and extracted),-163.7,-41853.5,5.9,0,0,7405.2,b58aadd
+qr_engine_eco_1,qr_engine,ECO root delay buffer (route stopped with DRT-1231),,,,,,,c43ae15
+qr_engine_signoff_1,qr_engine,sign-off (SIGNOFF FAIL),-163.7,,6.4,,0,7405.2,b58aadd

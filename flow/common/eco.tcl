@@ -4,7 +4,6 @@ set stage_corners $repair_corners
 source flow/common/open_corners.tcl
 source flow/common/fill_cells.tcl
 source flow/common/clock_report.tcl
-source flow/common/clock_delay.tcl
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 set sdc_file constraints/$level.sdc
@@ -39,15 +38,6 @@ proc violations {} {
       lappend found "${name}_violations $count"
     }
   }
-
-  # The tree's delay buffers were sized on estimated clock wires, so the extracted insertion can
-  # fall short of the common target
-  set insertion [clock_insertion]
-  if {[dict get $insertion outside_window] &&
-      [dict get $insertion slow_mean] < $::clock_insertion_target} {
-    lappend found [format "insertion_ss_mean_ps %.1f with %d sinks outside the window" \
-      [dict get $insertion slow_mean] [dict get $insertion outside_window]]
-  }
   return $found
 }
 
@@ -58,7 +48,7 @@ foreach corner $stage_corners {
   puts $summary [format "hold_%s_ps %.1f" $corner [corner_worst_slack $corner min]]
 }
 if {![llength $before]} {
-  puts $summary "eco: no hold, slew, load or insertion violation, database unchanged"
+  puts $summary "eco: no hold, slew or load violation, database unchanged"
   close $summary
   write_db $out/6_2_eco.odb
   exit
@@ -76,7 +66,6 @@ remove_fillers
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
-puts $summary "eco: delay buffers added at the clock root [add_clock_delay 15.0]"
 repair_design
 repair_timing -hold -hold_margin $hold_margin
 
