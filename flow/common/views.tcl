@@ -2,7 +2,7 @@
 # model. VIEW_SOURCE=place writes interim views from the placed database, with ideal clocks and
 # placement parasitics, for the top to start from while the partition is not routed.
 set source [expr {[info exists ::env(VIEW_SOURCE)] ? $::env(VIEW_SOURCE) : "final"}]
-set corner $::env(VIEW_CORNER)
+set view_corner $::env(VIEW_CORNER)
 set views $::env(VIEW_OUT)
 file mkdir $views
 source flow/common/back_end.tcl
@@ -11,13 +11,13 @@ if {$source eq "place"} {
 } else {
   set stage_input $::env(FLOW_OUT)/6_final.odb
 }
-set stage_corners [expr {$corner eq "abstract" ? "ss" : $corner}]
+set stage_corners [expr {$view_corner eq "abstract" ? "ss" : $view_corner}]
 source flow/common/open_corners.tcl
 set block [ord::get_db_block]
 
 # ABSTRACT
 # Every layer that the partition uses is blocked whole, so the top routes over it on M6 and M7 only
-if {$corner eq "abstract"} {
+if {$view_corner eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $views/$level.lef
   exit
 }
@@ -44,16 +44,16 @@ if {$source eq "place"} {
   source flow/common/clock_report.tcl
   set ::clock_tree_built 1
   source flow/common/read_sdc.tcl
-  read_spef -corner $corner $::env(FLOW_OUT)/6_final.spef
+  read_spef -corner $view_corner $::env(FLOW_OUT)/6_final.spef
 
   # The insertion at this corner, to match the top's taps against
   set insertion [clock_insertion]
-  set report [open $out/reports/7_views_${corner}_clock.txt w]
+  set report [open $out/reports/7_views_${view_corner}_clock.txt w]
   foreach figure {mean min max} {
-    puts $report [format "insertion_%s_%s_ps %.1f" $corner $figure [dict get $insertion slow_$figure]]
+    puts $report [format "insertion_%s_%s_ps %.1f" $view_corner $figure [dict get $insertion slow_$figure]]
   }
   close $report
 }
 
 # TIMING MODEL
-write_timing_model -library_name ${level}_$corner -cell_name $level $views/${level}_$corner.lib
+write_timing_model -library_name ${level}_$view_corner -cell_name $level $views/${level}_$view_corner.lib
