@@ -22,7 +22,3 @@ set hold_margin 10.0                 ;# ps
 # ROUTING
 set groute_iterations 10
 set droute_iterations 64
-
-# FILL
-# Only plain fillers after routing: decap cells carry M1 that breaks spacing to routed wires
-set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
