@@ -64,7 +64,7 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 BACK_END_COMMON := flow/common/platform.tcl flow/common/open_corners.tcl flow/common/back_end.tcl flow/common/read_sdc.tcl flow/common/clock_report.tcl
 
 define flow_back_end
-.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-image signoff-$(1)
+.PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-route-checks $(1)-image signoff-$(1)
 
 $(1)-cts: $(1)-place
 	$$(call flow_stage,build/$(1)/5_1_cts.odb,build/$(1)/4_place.odb $(BACK_END_COMMON) flow/common/cts.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/cts.tcl,build/$(1)/5_1_cts.log)
@@ -75,7 +75,7 @@ $(1)-global-route: $(1)-cts
 	@cat build/$(1)/reports/5_2_groute_summary.txt
 
 $(1)-route: $(1)-global-route
-	$$(call flow_stage,build/$(1)/5_3_route.odb,build/$(1)/5_2_groute.odb $(BACK_END_COMMON) flow/common/droute.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/droute.tcl,build/$(1)/5_3_route.log)
+	$$(call flow_stage,build/$(1)/5_3_route.odb,build/$(1)/5_2_groute.odb $(BACK_END_COMMON) flow/common/droute.tcl flow/common/route_checks.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/droute.tcl,build/$(1)/5_3_route.log)
 	@cat build/$(1)/reports/5_3_route_summary.txt
 
 $(1)-final: $(1)-route
@@ -87,6 +87,11 @@ $(1)-final: $(1)-route
 
 $(1)-gds: $(1)-final
 	$$(call flow_stage,build/$(1)/6_final.gds,build/$(1)/6_final.def flow/common/gds.py,$(KLAYOUT_PYTHON) flow/common/gds.py build/$(1)/6_final.def $(1) build/$(1)/6_final.gds,build/$(1)/6_gds.log)
+
+# The route checks alone, on the routed database or on CHECK_DB
+$(1)-route-checks:
+	FLOW_LEVEL=$(1) FLOW_OUT=$$(or $$(CHECK_OUT),build/$(1)) $$(if $$(CHECK_DB),CHECK_DB=$$(CHECK_DB)) \
+	  $(OPENROAD) -no_init -exit flow/common/check_route.tcl
 
 # Picture of the routed layout, M3 to M5
 $(1)-image: $(1)-gds
