@@ -63,3 +63,9 @@ pregel_demod_groute_1,pregel_demod,global route,-4.9,-9.0,10.0,0,,,3ff558a
 pregel_demod_route_1,pregel_demod,detailed route (killed out of memory at 23.5 GB),,,,,,,54009c5
 pregel_demod_route_2,pregel_demod,detailed route with fillers after routing (stopped at 17.4 GB),,,,,,,891826b
 pregel_demod_route_probe,pregel_demod,detailed route without the double-width rule (stopped at 11.7 GB),,,,,,,68299e9
+qr_engine_cts_1,qr_engine,clock tree,-153.4,-63390.2,6.5,,,7388.9,b447d6e
+qr_engine_groute_1,qr_engine,global route,-192.9,-110264.4,8.5,0,,7405.2,b447d6e
+qr_engine_droute_1,qr_engine,detailed route (database lost to a report error),,,,,0,,b447d6e
+qr_engine_route_1,qr_engine,final (routed and extracted),-163.7,-41853.5,5.9,0,0,7405.2,b58aadd
+qr_engine_eco_1,qr_engine,ECO root delay buffer (route stopped with DRT-1231),,,,,,,c43ae15
+qr_engine_signoff_1,qr_engine,sign-off (SIGNOFF FAIL),-163.7,,6.4,,0,7405.2,b58aadd
