@@ -69,3 +69,4 @@ qr_engine_droute_1,qr_engine,detailed route (database lost to a report error),,,
 qr_engine_route_1,qr_engine,final (routed and extracted),-163.7,-41853.5,5.9,0,0,7405.2,b58aadd
 qr_engine_eco_1,qr_engine,ECO root delay buffer (route stopped with DRT-1231),,,,,,,c43ae15
 qr_engine_signoff_1,qr_engine,sign-off (SIGNOFF FAIL),-163.7,,6.4,,0,7405.2,b58aadd
+qr_engine_place_12,qr_engine,place,-26.3,-2527.5,12.5,,,7180,32af8da
