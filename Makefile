@@ -11,6 +11,7 @@ all: ci
 -include mk/flow_top.mk
 -include mk/bench.mk
 include mk/signoff.mk
+-include mk/own.mk
 
 # CI SET
 ci: model-check cases-check design-check signoff-quick signoff-mutants ci-flow early check-floorplan

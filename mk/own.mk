@@ -1,0 +1,136 @@
+# OWN SIGN-OFF SCRIPTS
+# What the sign-off command does not measure. Each target prints its figures and a PASS or FAIL
+# line, and fails when an input is missing. The inputs are the final files of every level.
+# OWN_STAGE=placed takes the placed databases instead, with netlists and placement-estimated
+# parasitics written by own-placed-inputs, and every figure from them is an estimate.
+
+own_saved_goal := $(.DEFAULT_GOAL)
+
+OWN_DIR := build/own
+OWN_STAGE ?= final
+OWN_PYTHON ?= python3
+STA ?= sta
+
+ifeq ($(OWN_STAGE),placed)
+OWN_TOP_DB ?= build/pregel_demod/3_place.odb
+OWN_LANE_DB ?= build/detector_lane/4_place.odb
+OWN_QR_DB ?= build/qr_engine/4_place.odb
+own_netlist = $(OWN_DIR)/placed/$(1).v
+own_spef = $(OWN_DIR)/placed/$(1).spef
+OWN_CLOCKS ?= ideal
+else
+OWN_TOP_DB ?= build/pregel_demod/6_final.odb
+OWN_LANE_DB ?= build/detector_lane/6_final.odb
+OWN_QR_DB ?= build/qr_engine/6_final.odb
+own_netlist = build/$(1)/6_final.v
+own_spef = $(if $(filter pregel_demod,$(1)),build/pregel_demod/6_final.spef,build/views/$(1)/$(1).spef)
+OWN_CLOCKS ?= propagated
+endif
+
+OWN_TOP_NETLIST ?= $(call own_netlist,pregel_demod)
+OWN_LANE_NETLIST ?= $(call own_netlist,detector_lane)
+OWN_QR_NETLIST ?= $(call own_netlist,qr_engine)
+OWN_TOP_SPEF ?= $(call own_spef,pregel_demod)
+OWN_LANE_SPEF ?= $(call own_spef,detector_lane)
+OWN_QR_SPEF ?= $(call own_spef,qr_engine)
+
+OWN_DBS = OWN_TOP_DB=$(OWN_TOP_DB) OWN_LANE_DB=$(OWN_LANE_DB) OWN_QR_DB=$(OWN_QR_DB)
+OWN_FLAT = FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_LANE_NETLIST=$(OWN_LANE_NETLIST) \
+  FLAT_QR_NETLIST=$(OWN_QR_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF) FLAT_LANE_SPEF=$(OWN_LANE_SPEF) \
+  FLAT_QR_SPEF=$(OWN_QR_SPEF) FLAT_CLOCKS=$(OWN_CLOCKS)
+OWN_CHECKS := own-scan-shift own-flat-timing own-clock-skew own-hold-buffers own-slvt own-power \
+  own-utilization own-coverage
+
+.PHONY: own-checks own-placed-inputs own-cell-models $(OWN_CHECKS)
+
+# Every check runs, and the target fails at the end if any of them failed
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check OWN_STAGE=$(OWN_STAGE) || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "own checks failed:$$failed"; exit 1; fi; \
+	echo "own checks passed"
+
+# PLACED INPUTS
+own-placed-inputs:
+	@mkdir -p $(OWN_DIR)/placed
+	for level in detector_lane qr_engine; do \
+	  PLACED_DB=build/$$level/4_place.odb PLACED_LIBS="" PLACED_OUT=$(OWN_DIR)/placed/$$level \
+	    $(OPENROAD) -no_init -threads 4 -exit scripts/placed_inputs.tcl > $(OWN_DIR)/placed/$$level.log 2>&1 \
+	    || { tail -5 $(OWN_DIR)/placed/$$level.log; exit 1; }; \
+	done
+	PLACED_DB=build/pregel_demod/3_place.odb PLACED_OUT=$(OWN_DIR)/placed/pregel_demod \
+	  PLACED_LIBS="build/views/detector_lane/detector_lane_ss.lib build/views/qr_engine/qr_engine_ss.lib" \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/placed_inputs.tcl > $(OWN_DIR)/placed/pregel_demod.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/placed/pregel_demod.log; exit 1; }
+
+# SCAN SHIFT
+# Icarus with the kit's cell models. Verilator was not used, because its build of the kit's
+# flop primitives lets a flop take the value that its neighbour captures on the same edge.
+OWN_CELLS := $(OWN_DIR)/asap7_cells.v
+own-cell-models:
+	@mkdir -p $(OWN_DIR)
+	$(OWN_PYTHON) scripts/cell_models.py --out $(OWN_CELLS)
+
+own-scan-shift: own-cell-models
+	@status=0; \
+	$(OWN_PYTHON) scripts/scan_shift.py --top detector_lane --netlist $(OWN_LANE_NETLIST) --chains 4 \
+	  --models $(OWN_CELLS) tests/models/fakeram_256x128.v --out $(OWN_DIR)/scan_detector_lane || status=1; \
+	$(OWN_PYTHON) scripts/scan_shift.py --top qr_engine --netlist $(OWN_QR_NETLIST) --chains 4 \
+	  --models $(OWN_CELLS) --out $(OWN_DIR)/scan_qr_engine || status=1; \
+	$(OWN_PYTHON) scripts/scan_shift.py --top pregel_demod --chains 24 \
+	  --netlist $(OWN_TOP_NETLIST) $(OWN_LANE_NETLIST) $(OWN_QR_NETLIST) \
+	  --models $(OWN_CELLS) tests/models/fakeram_256x128.v tests/models/fakeram7_2048x39.v \
+	  --out $(OWN_DIR)/scan_pregel_demod || status=1; \
+	exit $$status
+
+# FLAT TIMING
+# One corner a session: setup and hold at SS, hold at FF
+own-flat-timing:
+	@status=0; \
+	for corner in SS FF; do \
+	  $(OWN_FLAT) FLAT_CORNER=$$corner FLAT_OUT=$(OWN_DIR)/flat_$$corner \
+	    $(STA) -no_init -threads 4 -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat_$$corner.log 2>&1 || status=1; \
+	  grep -v '^Warning' $(OWN_DIR)/flat_$$corner.log | sed -n '/^flat timing at/,$$p'; \
+	done; \
+	exit $$status
+
+# CLOCK SKEW AND INSERTION
+own-clock-skew:
+	@status=0; \
+	for corner in SS TT FF; do \
+	  $(OWN_FLAT) FLAT_CLOCKS=propagated FLAT_CORNER=$$corner FLAT_OUT=$(OWN_DIR)/skew_$$corner \
+	    $(STA) -no_init -threads 4 -exit scripts/clock_skew.tcl > $(OWN_DIR)/skew_$$corner.log 2>&1 || status=1; \
+	  grep -v '^Warning' $(OWN_DIR)/skew_$$corner.log | sed -n '/^clock skew at/,$$p'; \
+	done; \
+	exit $$status
+
+# CELL SHARES
+own-hold-buffers:
+	$(OWN_DBS) $(OPENROAD) -no_init -exit scripts/hold_buffers.tcl
+
+own-slvt:
+	$(OWN_DBS) $(OPENROAD) -no_init -exit scripts/slvt_share.tcl
+
+# UTILIZATION AND CHANNELS
+# The partitions are held to their floorplan targets by the floorplan check, the top here
+own-utilization:
+	@status=0; \
+	FLOW_LEVEL=detector_lane FLOOR_DB=$(OWN_LANE_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	FLOW_LEVEL=qr_engine FLOOR_DB=$(OWN_QR_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	OWN_TOP_DB=$(OWN_TOP_DB) $(OPENROAD) -no_init -exit scripts/top_channels.tcl || status=1; \
+	exit $$status
+
+# COVERAGE
+own-coverage:
+	@status=0; \
+	for level in $(LEVELS); do \
+	  $(SIGNOFF) run signoff/$$level.toml --only coverage -j $(SIGNOFF_JOBS) \
+	    --out build/signoff_coverage_$$level > build/signoff_coverage_$$level.log 2>&1; \
+	  tail -1 build/signoff_coverage_$$level.log; \
+	  $(OWN_PYTHON) scripts/coverage_figures.py $$level build/signoff_coverage_$$level || status=1; \
+	done; \
+	exit $$status
+
+.DEFAULT_GOAL := $(own_saved_goal)

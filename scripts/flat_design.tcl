@@ -1,0 +1,74 @@
+# The assembled top in one session: every level's netlist and parasitics at one corner
+source flow/common/platform.tcl
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_OUT)
+file mkdir $out
+
+proc need {path} {
+  global check_name
+  if {![file readable $path]} {
+    puts "FAIL $check_name: missing $path"
+    exit 1
+  }
+  return $path
+}
+
+# LIBRARIES
+# Cells of the one corner, and the SRAMs from their typical views
+foreach lib [corner_libs $corner $vt_list] {
+  read_liberty $lib
+}
+read_liberty [need $lib_dir/fakeram_256x128.lib]
+read_liberty [need $lib_dir/fakeram7_2048x39.lib]
+
+# NETLISTS
+# The partitions' modules replace their abstracts, so every copy is timed through its own cells
+read_verilog [need $::env(FLAT_LANE_NETLIST)]
+read_verilog [need $::env(FLAT_QR_NETLIST)]
+read_verilog [need $::env(FLAT_TOP_NETLIST)]
+if {![link_design pregel_demod]} {
+  puts "FAIL $check_name: link_design failed"
+  exit 1
+}
+set lanes {u_lane0 u_lane1 u_lane2 u_lane3}
+set partitions [concat $lanes u_qr]
+foreach inst $partitions {
+  if {[get_cells -quiet $inst] eq ""} {
+    puts "FAIL $check_name: no instance $inst"
+    exit 1
+  }
+}
+
+# PARASITICS
+foreach inst $lanes {
+  read_spef -path $inst [need $::env(FLAT_LANE_SPEF)]
+}
+read_spef -path u_qr [need $::env(FLAT_QR_SPEF)]
+read_spef [need $::env(FLAT_TOP_SPEF)]
+
+report_parasitic_annotation > $out/annotation.rpt
+set annotation [read [open $out/annotation.rpt]]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
+  puts "FAIL $check_name: annotation report not parsed"
+  exit 1
+}
+
+# CONSTRAINTS
+# The top's functional SDC with the sign-off mode's case analysis. The lanes' SRAMs get the
+# 10% derate of the lane's own SDC, because only the top's SDC is read here.
+read_sdc [need constraints/pregel_demod.sdc]
+read_sdc [need constraints/signoff_func.sdc]
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set_propagated_clock [all_clocks]
+}
+puts "$check_name at $corner, clocks $::env(FLAT_CLOCKS), $unannotated drivers without parasitics"
+
+# The tree that holds a pin: a partition instance or the top
+proc level_of {name} {
+  if {[regexp {^(u_lane[0-3]|u_qr)/} $name -> inst]} {
+    return $inst
+  }
+  return top
+}

@@ -1,0 +1,264 @@
+#!/usr/bin/env python3
+"""Shifts a random pattern through every scan chain of a netlist in Icarus Verilog."""
+import argparse
+import os
+import random
+import re
+import subprocess
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import netlist  # noqa: E402
+
+parser = argparse.ArgumentParser()
+parser.add_argument("--top", required=True)
+parser.add_argument("--netlist", nargs="+", required=True)
+parser.add_argument("--models", nargs="*", default=[])
+parser.add_argument("--chains", type=int, required=True)
+parser.add_argument("--out", required=True)
+parser.add_argument("--simulate-traced", action="store_true",
+                    help="simulate the traced chains even where the trace found faults")
+parser.add_argument("--extra", type=int, default=200, help="pattern bits beyond the longest chain")
+args = parser.parse_args()
+
+
+def fail(message):
+    print(f"FAIL scan shift: {message}")
+    sys.exit(1)
+
+
+for path in args.netlist + args.models:
+    if not os.path.isfile(path):
+        fail(f"missing {path}")
+try:
+    modules = netlist.read(args.netlist)
+except ValueError as error:
+    fail(str(error))
+if args.top not in modules:
+    fail(f"no module {args.top} in {' '.join(args.netlist)}")
+top = modules[args.top]
+
+# CHAIN TRACE
+# A step goes from a net to the scan inputs that it reaches through buffers, inverters, assigns
+# and partition ports. A chain continues only where exactly one scan input is reached.
+BUFFERS = re.compile(r"^(BUF|HB|CKINV|INV)")
+
+
+def reach(stack, net, inverted, depth=0):
+    module = stack[-1][0]
+    found = []
+    if depth > 64:
+        return found
+    for inst, pin in module.loads.get(net, []):
+        cell, pins = module.instances[inst]
+        if cell in modules and modules[cell].ports.get(pin) == "input":
+            found += reach(stack + [(modules[cell], inst)], pin, inverted, depth + 1)
+        elif cell.startswith("SDFH") and pin == "SI":
+            found.append(("flop", stack, inst, inverted))
+        elif BUFFERS.match(cell) and pin == "A" and "Y" in pins:
+            found += reach(stack, pins["Y"], inverted ^ cell.startswith(("INV", "CKINV")), depth + 1)
+    for left, right in module.assigns:
+        if right == net:
+            found += reach(stack, left, inverted, depth + 1)
+    if module.ports.get(net) == "output":
+        if len(stack) == 1:
+            if net.startswith("scan_out"):
+                found.append(("port", stack, net, inverted))
+        else:
+            parent, inst = stack[-2][0], stack[-1][1]
+            outer = parent.instances[inst][1].get(net)
+            if outer is not None:
+                found += reach(stack[:-1], outer, inverted, depth + 1)
+    return found
+
+
+def place(stack, name):
+    return ".".join([inst for _, inst in stack[1:]] + [name])
+
+
+chains = []
+problems = []
+seen = set()
+for chain in range(args.chains):
+    start = f"scan_in[{chain}]" if args.chains > 1 or "scan_in[0]" in top.ports else "scan_in"
+    if top.ports.get(start) != "input":
+        problems.append(f"no port {start}")
+        chains.append(None)
+        continue
+    stack, net, inverted, length, first, last = [(top, None)], start, False, 0, None, None
+    while True:
+        found = reach(stack, net, inverted)
+        flops = [item for item in found if item[0] == "flop"]
+        ports = [item for item in found if item[0] == "port"]
+        if len(flops) == 1 and not ports:
+            _, stack, inst, inverted = flops[0]
+            name = place(stack, inst)
+            if name in seen:
+                problems.append(f"chain {chain} meets {name} twice")
+                break
+            seen.add(name)
+            first = first or name
+            last = name
+            length += 1
+            inverted = not inverted
+            net = stack[-1][0].instances[inst][1].get("QN")
+            if net is None:
+                problems.append(f"chain {chain}: {name} has no QN net")
+                break
+        elif not flops and len(ports) == 1:
+            end = ports[0][2]
+            inverted = ports[0][3]
+            if end != f"scan_out[{chain}]" and end != "scan_out":
+                problems.append(f"chain {chain} ends on {end}")
+            chains.append((length, inverted, first, last))
+            break
+        else:
+            problems.append(f"chain {chain} forks or ends after {length} flops "
+                            f"({len(flops)} scan inputs, {len(ports)} ports reached)")
+            break
+    if len(chains) <= chain:
+        chains.append(None)
+
+def count(module):
+    total = 0
+    for cell, _ in module.instances.values():
+        if cell.startswith("SDFH"):
+            total += 1
+        elif cell in modules:
+            total += count(modules[cell])
+    return total
+
+
+scan_flops = count(top)
+traced = sum(item[0] for item in chains if item)
+for chain, item in enumerate(chains):
+    if item:
+        print(f"chain {chain}: {item[0]} flops, {'inverting' if item[1] else 'not inverting'}, "
+              f"from {item[2]} to {item[3]}")
+print(f"traced {traced} of {scan_flops} scan flops on {sum(1 for item in chains if item)} of {args.chains} chains")
+if traced != scan_flops:
+    problems.append(f"{scan_flops - traced} scan flops on no chain")
+if problems:
+    for problem in problems[:10]:
+        print(f"  {problem}")
+if problems and not args.simulate_traced:
+    fail(f"{len(problems)} faults in the trace, no simulation")
+if not any(chains):
+    fail("no chain to simulate")
+
+# BENCH
+os.makedirs(args.out, exist_ok=True)
+longest = max(item[0] for item in chains if item)
+cycles = longest + args.extra
+generator = random.Random(1)
+pattern = [[generator.getrandbits(1) for _ in range(args.chains)] for _ in range(cycles)]
+with open(os.path.join(args.out, "pattern.mem"), "w") as mem:
+    for row in pattern:
+        mem.write("".join(str(bit) for bit in reversed(row)) + "\n")
+
+clocks = [name for name in ("clk", "pclk") if top.ports.get(name) == "input"]
+held = {"scan_en": 1, "test_mode": 1, "rst_n": 1, "presetn": 1}
+connections = []
+for bit, kind in sorted(top.ports.items()):
+    base = re.sub(r"\[\d+\]$", "", bit)
+    if base in top.buses:
+        if bit != top.buses[base][0]:
+            continue
+        width = len(top.buses[base])
+        if base in ("scan_in", "scan_out"):
+            connections.append(f".{base}({base})")
+        elif kind == "input":
+            connections.append(f".{base}({{{width}{{1'b{held.get(base, 0)}}}}})")
+        continue
+    port = f"\\{bit} " if "[" in bit else bit
+    if base in ("scan_in", "scan_out"):
+        connections.append(f".{port}({bit})")
+    elif bit in clocks:
+        connections.append(f".{port}({bit})")
+    elif kind == "input":
+        connections.append(f".{port}(1'b{held.get(bit, 0)})")
+
+bench = os.path.join(args.out, "scan_shift_tb.v")
+with open(bench, "w") as out:
+    out.write(f"""`timescale 1ns/1ps
+module scan_shift_tb;
+  reg clock = 1'b0;
+  reg [{args.chains - 1}:0] scan_in = 0;
+  wire [{args.chains - 1}:0] scan_out;
+  reg [{args.chains - 1}:0] pattern [0:{cycles - 1}];
+  integer cycle;
+  integer file;
+{''.join(f"  wire {name} = clock;{chr(10)}" for name in clocks)}
+  {args.top} dut ({', '.join(connections)});
+
+  // Shift at 100 MHz with scan_en and test_mode high
+  always #5 clock = ~clock;
+
+  initial begin
+    $readmemb("{args.out}/pattern.mem", pattern);
+    file = $fopen("{args.out}/scan_out.txt", "w");
+    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin
+      @(negedge clock);
+      scan_in = pattern[cycle];
+      #1 $fdisplay(file, "%b", scan_out);
+    end
+    $fclose(file);
+    $finish;
+  end
+endmodule
+""")
+
+# SIMULATION
+binary = os.path.join(args.out, "scan_shift.vvp")
+command = ["iverilog", "-g2012", "-o", binary, "-s", "scan_shift_tb", bench] + args.netlist + args.models
+result = subprocess.run(command, capture_output=True, text=True)
+with open(os.path.join(args.out, "build.log"), "w") as log:
+    log.write(result.stdout + result.stderr)
+if result.returncode:
+    print("\n".join((result.stdout + result.stderr).splitlines()[-10:]))
+    fail(f"iverilog exited with {result.returncode}, see {args.out}/build.log")
+result = subprocess.run(["vvp", "-n", binary], capture_output=True, text=True)
+with open(os.path.join(args.out, "sim.log"), "w") as log:
+    log.write(result.stdout + result.stderr)
+if result.returncode:
+    fail(f"vvp exited with {result.returncode}, see {args.out}/sim.log")
+try:
+    rows = [line.strip() for line in open(os.path.join(args.out, "scan_out.txt"))]
+except OSError:
+    fail("no scan_out.txt written")
+if len(rows) != cycles or any(len(row) != args.chains for row in rows):
+    fail(f"scan_out.txt has {len(rows)} rows, {cycles} expected")
+
+# COMPARISON
+# Bit s of scan_out equals bit s - length of scan_in, inverted when the chain inverts
+passed = 0
+for chain, item in enumerate(chains):
+    column = [row[args.chains - 1 - chain] for row in rows]
+    if not item:
+        print(f"FAIL chain {chain}: not traced")
+        continue
+    length, inverted = item[0], item[1]
+    wrong = [s for s in range(length, cycles)
+             if column[s] != str(pattern[s - length][chain] ^ inverted)]
+    if not wrong:
+        passed += 1
+        print(f"PASS chain {chain}: {length} flops, {cycles - length} bits out as shifted in")
+        continue
+    delay = None
+    for candidate in range(cycles - args.extra // 2):
+        for flip in (0, 1):
+            if all(column[s] == str(pattern[s - candidate][chain] ^ flip) for s in range(candidate, cycles)):
+                delay = (candidate, flip)
+                break
+        if delay:
+            break
+    unknown = sum(1 for s in range(length, cycles) if column[s] not in "01")
+    seen_as = f"shifts by {delay[0]}{' inverted' if delay[1] else ''}" if delay else "matches no shift"
+    print(f"FAIL chain {chain}: {len(wrong)} of {cycles - length} bits wrong, {unknown} unknown, "
+          f"first at cycle {wrong[0]}; the output {seen_as}, traced length {length}")
+
+total = args.chains
+verdict = "PASS" if passed == total and not problems else "FAIL"
+print(f"{verdict} scan shift: {passed} of {total} chains shift {cycles} cycles with scan_en high, "
+      f"{traced} of {scan_flops} scan flops traced")
+sys.exit(0 if verdict == "PASS" else 1)
