@@ -113,6 +113,35 @@ own-hold-buffers:
 own-slvt:
 	$(OWN_DBS) $(OPENROAD) -no_init -exit scripts/slvt_share.tcl
 
+# IDLE AND FULL-LOAD POWER
+# The bench's workload and idle runs on the RTL give the activity of every register, which is set
+# on the register outputs of the assembled netlist, and the timer propagates it through the logic.
+# A gate-level run of the whole top was not made: the kit's flop models need Icarus, too slow at
+# about 570,000 cells.
+OWN_POWER := $(OWN_DIR)/power
+OWN_BENCH_RTL := $(wildcard rtl/*/*_pkg.sv) \
+  $(filter-out %_pkg.sv,$(wildcard rtl/common/*.sv rtl/qr_engine/*.sv rtl/detector_lane/*.sv rtl/top/*.sv)) \
+  $(wildcard tests/models/*.v)
+
+$(OWN_POWER)/obj/Vpower_tb: scripts/power_tb.sv tb/pregel_demod_tb.sv $(OWN_BENCH_RTL)
+	@mkdir -p $(OWN_POWER)
+	TMPDIR=/tmp verilator --binary --timing --trace-saif --trace-max-array 65536 --trace-max-width 65536 \
+	  -Wno-fatal --timescale 1ns/1ps -j 2 --top-module power_tb --Mdir $(OWN_POWER)/obj -o Vpower_tb \
+	  scripts/power_tb.sv tb/pregel_demod_tb.sv $(OWN_BENCH_RTL) > $(OWN_POWER)/build.log 2>&1 \
+	  || { tail -20 $(OWN_POWER)/build.log; exit 1; }
+
+own-power: $(OWN_POWER)/obj/Vpower_tb
+	@for run in workload idle; do \
+	  $(OWN_POWER)/obj/Vpower_tb +test=$$run +period_ns=0.941 +activity=$(OWN_POWER)/$$run.saif \
+	    > $(OWN_POWER)/$$run.log 2>&1; \
+	  grep -q '^BENCH PASS' $(OWN_POWER)/$$run.log || { echo "FAIL power: the $$run run failed"; exit 1; }; \
+	  $(OWN_PYTHON) scripts/saif_activity.py --saif $(OWN_POWER)/$$run.saif --out $(OWN_POWER)/$$run.tcl \
+	    --netlist $(OWN_TOP_NETLIST) $(OWN_LANE_NETLIST) $(OWN_QR_NETLIST) || exit 1; \
+	done
+	@$(OWN_FLAT) FLAT_CORNER=TT FLAT_OUT=$(OWN_POWER)/tt POWER_WORKLOAD=$(OWN_POWER)/workload.tcl \
+	  POWER_IDLE=$(OWN_POWER)/idle.tcl $(STA) -no_init -threads 4 -exit scripts/power.tcl > $(OWN_POWER)/tt.log 2>&1; \
+	status=$$?; grep -v '^Warning' $(OWN_POWER)/tt.log | sed -n '/^power at/,$$p'; exit $$status
+
 # UTILIZATION AND CHANNELS
 # The partitions are held to their floorplan targets by the floorplan check, the top here
 own-utilization:

@@ -24,6 +24,7 @@ proc reaches_sram {net depth} {
 }
 
 set totals [dict create cell 0.0 hold 0.0 sram 0.0]
+set all_holds 0
 set failed 0
 foreach level $levels {
   set block [dict get $blocks $level]
@@ -59,16 +60,22 @@ foreach level $levels {
   puts [format "%s hold buffers %s: %.2f%% of %.1f um2 cell area (%d buffers, %.1f um2), limit %.0f%%" \
     $verdict $level $share $cell_area $holds $hold_area $limit]
   puts [format "     on SRAM inputs: %d buffers, %.1f um2, %.2f%% of cell area" $srams $sram_area [expr {100.0 * $sram_area / $cell_area}]]
-  if {!$holds} {
-    puts "     note: no holdN instance in [$block getName]; the database has no hold repair yet"
-  }
+  incr all_holds $holds
   set count [dict get $copies $level]
   dict set totals cell [expr {[dict get $totals cell] + $count * $cell_area}]
   dict set totals hold [expr {[dict get $totals hold] + $count * $hold_area}]
   dict set totals sram [expr {[dict get $totals sram] + $count * $sram_area}]
 }
+# With no holdN instance anywhere there is nothing to judge: no hold repair has run, or its
+# buffers carry other names.
 set share [expr {100.0 * [dict get $totals hold] / [dict get $totals cell]}]
-set verdict [expr {!$failed && $share < $limit ? "PASS" : "FAIL"}]
+set verdict [expr {$share < $limit && $all_holds ? "PASS" : "FAIL"}]
+if {!$all_holds} {
+  puts "     no holdN instance in any level: no hold repair yet"
+}
+if {$verdict eq "FAIL"} {
+  incr failed
+}
 puts [format "%s hold buffers of the design: %.2f%% of %.1f um2, %.2f%% on SRAM inputs, limit %.0f%%" \
   $verdict $share [dict get $totals cell] [expr {100.0 * [dict get $totals sram] / [dict get $totals cell]}] $limit]
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+exit [expr {$failed ? 1 : 0}]

@@ -119,17 +119,18 @@ for chain in range(args.chains):
     if len(chains) <= chain:
         chains.append(None)
 
-def count(module):
+def count(module, kind):
     total = 0
     for cell, _ in module.instances.values():
-        if cell.startswith("SDFH"):
+        if cell.startswith(kind):
             total += 1
         elif cell in modules:
-            total += count(modules[cell])
+            total += count(modules[cell], kind)
     return total
 
 
-scan_flops = count(top)
+scan_flops = count(top, "SDFH")
+plain_flops = count(top, "DFF")
 traced = sum(item[0] for item in chains if item)
 for chain, item in enumerate(chains):
     if item:
@@ -138,6 +139,8 @@ for chain, item in enumerate(chains):
 print(f"traced {traced} of {scan_flops} scan flops on {sum(1 for item in chains if item)} of {args.chains} chains")
 if traced != scan_flops:
     problems.append(f"{scan_flops - traced} scan flops on no chain")
+if plain_flops:
+    problems.append(f"{plain_flops} flops without scan")
 if problems:
     for problem in problems[:10]:
         print(f"  {problem}")

@@ -27,7 +27,10 @@ foreach level $levels {
   incr all_slvt [expr {$count * $slvt}]
 }
 set share [expr {100.0 * $all_slvt / $all_cells}]
-set verdict [expr {!$failed && $share <= $limit ? "PASS" : "FAIL"}]
+set verdict [expr {$share <= $limit ? "PASS" : "FAIL"}]
+if {$verdict eq "FAIL"} {
+  incr failed
+}
 puts [format "%s SLVT share of the design: %.1f%% (%d of %d cells, lanes counted %d times), limit %.0f%%" \
   $verdict $share $all_slvt $all_cells [dict get $copies detector_lane] $limit]
-exit [expr {$verdict eq "PASS" ? 0 : 1}]
+exit [expr {$failed ? 1 : 0}]
