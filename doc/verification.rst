@@ -329,3 +329,107 @@ Not covered
 - ``presetn`` during an APB access other than a push.
 - Survivor counts other than the default ``K`` of the cases.
 - The two survivors of the mutant check listed above.
+
+Own sign-off scripts
+--------------------
+
+The sign-off command does not trace scan chains, time the levels flat or
+measure the targets below, so each has a short script of our own under
+``make own-checks``. Every script prints its figures and a ``PASS`` or
+``FAIL`` line against the specification's target, and exits non-zero on a
+miss, on a missing input and on a report it cannot read. The inputs are the
+final files of each level (``build/LEVEL/6_final.odb`` and ``.v``,
+``build/views/LEVEL/LEVEL.spef`` for a partition and
+``build/pregel_demod/6_final.spef`` for the top), set by make variables.
+Until they exist, ``OWN_STAGE=placed`` runs the scripts on the placed
+databases, with netlists and placement-estimated parasitics written by
+``make own-placed-inputs``, and every such figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - measures
+     - target of the specification
+     - last figure (placed, estimate)
+   * - ``own-scan-shift``
+     - a random pattern shifted through every chain in Icarus with the kit's
+       cell models, against the chains traced in the netlist
+     - every chain gives out what was shifted in, after its traced length
+     - lane and QR engine pass (4 chains each, of 3,835 and 2,038 flops); the
+       top fails, its own 4 chains are not stitched (5,377 flops without
+       scan)
+   * - ``own-flat-timing``
+     - setup at SS and hold at SS and FF of the assembled top, by level and
+       partition instance
+     - no negative slack
+     - setup -1,287.4 ps (lanes), hold -20.2 ps at SS and -16.1 ps at FF
+       (top inputs)
+   * - ``own-clock-skew``
+     - insertion and skew from ``clk`` to every flop and SRAM clock pin at SS,
+       TT and FF, by tree
+     - 595 ps and 100 ps, with the budgets of the clock chapter
+     - fails, no clock tree yet
+   * - ``own-hold-buffers``
+     - area of the hold buffers of timing repair, those on SRAM inputs on a
+       line of their own
+     - under 10% of the cell area
+     - fails, no hold repair yet
+   * - ``own-slvt``
+     - SLVT cells by level and over the design
+     - at most 25% of the cells
+     - 0.8% (QR engine 7.5%)
+   * - ``own-power``
+     - idle against full-load standard-cell power at TT, SRAMs apart
+     - idle at most 15%
+     - 0.8%, registers and clock alone 9.5%
+   * - ``own-utilization``
+     - utilization of each level and the channels at the top
+     - lanes 54%, QR engine 58%, channels at most 12 um
+     - 53.8%, 57.9%, widest channel 11.91 um
+   * - ``own-coverage``
+     - line and branch coverage by the sign-off command at each level
+     - 90% each
+     - 99.1% or more at every level
+
+The placed figures come from run ``own_checks_placed``, and each script was
+seen to fail on a doctored input in run ``own_checks_bad_input``.
+
+- Scan shift holds ``scan_en`` and ``test_mode`` high, clocks both clocks at
+  10 ns and compares each chain's output with its input delayed by the
+  chain's length, inverted where the chain has an odd number of inversions
+  (every ``SDFH`` flop inverts, since it has only ``QN``). Length and
+  inversion come from a trace from ``scan_in`` through ``SI`` and ``QN``,
+  buffers and partition ports to ``scan_out``. Where the trace finds a fault,
+  the chains are not simulated.
+- Flat timing reads each partition's netlist once per instance with its
+  parasitics under the instance path, and the top's SDC with the functional
+  mode's case analysis, so the derates and uncertainty are the SDC's. The
+  lanes' SRAMs get the 10% derate of the lane's SDC. One corner is loaded in
+  each session.
+- Hold buffers are the instances named ``holdN``, the name that
+  ``repair_timing -hold`` gives every buffer it inserts. A hold buffer is on
+  an SRAM input when its output reaches an SRAM pin directly or through
+  buffers.
+- Power takes the activity of the bench's ``workload`` and ``idle`` runs on
+  the RTL and sets it on the register outputs of the assembled netlist, found
+  by the register names that synthesis keeps, with the tap gates' clocks and
+  the inputs. The timer propagates it through the logic. SRAM power is the
+  specification's 1.8 mW for each ``fakeram_256x128`` and 2.4 mW for each
+  ``fakeram7_2048x39``, 72.0 mW in both runs.
+- The partitions' utilization and channels are held by the floorplan check,
+  and the top's channels by a script of their own.
+- Coverage is the sign-off command's own check, run with ``--only coverage``
+  at each level, whose figures the script reads and judges.
+
+Weaknesses of these scripts, each also in the sign-off list:
+
+- In flat timing a net's parasitics come from the level of its driver, so the
+  wire inside a partition on each of its port nets is missing and only its
+  pin loads count.
+- The propagated combinational activity counts every input transition through
+  an XOR tree, which overstates the full load and understates the idle share.
+  The script also holds the registers and the clock, whose activity is set
+  from the run, to the limit.
+- The scan shift of the lane takes 25 minutes in Icarus, and the assembled
+  top will take several times that.

@@ -92,7 +92,7 @@ own-flat-timing:
 	for corner in SS FF; do \
 	  $(OWN_FLAT) FLAT_CORNER=$$corner FLAT_OUT=$(OWN_DIR)/flat_$$corner \
 	    $(STA) -no_init -threads 4 -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat_$$corner.log 2>&1 || status=1; \
-	  grep -v '^Warning' $(OWN_DIR)/flat_$$corner.log | sed -n '/^flat timing at/,$$p'; \
+	  awk '/^flat timing at/ { on = 1 } on || /^FAIL/' $(OWN_DIR)/flat_$$corner.log; \
 	done; \
 	exit $$status
 
@@ -102,7 +102,7 @@ own-clock-skew:
 	for corner in SS TT FF; do \
 	  $(OWN_FLAT) FLAT_CLOCKS=propagated FLAT_CORNER=$$corner FLAT_OUT=$(OWN_DIR)/skew_$$corner \
 	    $(STA) -no_init -threads 4 -exit scripts/clock_skew.tcl > $(OWN_DIR)/skew_$$corner.log 2>&1 || status=1; \
-	  grep -v '^Warning' $(OWN_DIR)/skew_$$corner.log | sed -n '/^clock skew at/,$$p'; \
+	  awk '/^clock skew at/ { on = 1 } on || /^FAIL/' $(OWN_DIR)/skew_$$corner.log; \
 	done; \
 	exit $$status
 
@@ -140,7 +140,7 @@ own-power: $(OWN_POWER)/obj/Vpower_tb
 	done
 	@$(OWN_FLAT) FLAT_CORNER=TT FLAT_OUT=$(OWN_POWER)/tt POWER_WORKLOAD=$(OWN_POWER)/workload.tcl \
 	  POWER_IDLE=$(OWN_POWER)/idle.tcl $(STA) -no_init -threads 4 -exit scripts/power.tcl > $(OWN_POWER)/tt.log 2>&1; \
-	status=$$?; grep -v '^Warning' $(OWN_POWER)/tt.log | sed -n '/^power at/,$$p'; exit $$status
+	status=$$?; awk '/^power at/ { on = 1 } on || /^FAIL/' $(OWN_POWER)/tt.log; exit $$status
 
 # UTILIZATION AND CHANNELS
 # The partitions are held to their floorplan targets by the floorplan check, the top here
