@@ -414,7 +414,9 @@ seen to fail on a doctored input in run ``own_checks_bad_input``.
 - Power takes the activity of the bench's ``workload`` and ``idle`` runs on
   the RTL and sets it on the register outputs of the assembled netlist, found
   by the register names that synthesis keeps, with the tap gates' clocks and
-  the inputs. The timer propagates it through the logic. SRAM power is the
+  the inputs. The timer propagates it through the logic. On the placed
+  netlists 71,957 of the 74,886 registers (96%) were found, and 72,299 of
+  2,069,475 pins (3.5%) were set directly. SRAM power is the
   specification's 1.8 mW for each ``fakeram_256x128`` and 2.4 mW for each
   ``fakeram7_2048x39``, 72.0 mW in both runs.
 - The partitions' utilization and channels are held by the floorplan check,
