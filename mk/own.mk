@@ -131,6 +131,9 @@ $(OWN_POWER)/obj/Vpower_tb: scripts/power_tb.sv tb/pregel_demod_tb.sv $(OWN_BENC
 	  || { tail -20 $(OWN_POWER)/build.log; exit 1; }
 
 own-power: $(OWN_POWER)/obj/Vpower_tb
+	@for file in $(OWN_TOP_NETLIST) $(OWN_LANE_NETLIST) $(OWN_QR_NETLIST); do \
+	  test -f $$file || { echo "FAIL power: missing $$file"; exit 1; }; \
+	done
 	@for run in workload idle; do \
 	  $(OWN_POWER)/obj/Vpower_tb +test=$$run +period_ns=0.941 +activity=$(OWN_POWER)/$$run.saif \
 	    > $(OWN_POWER)/$$run.log 2>&1; \
