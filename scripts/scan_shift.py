@@ -119,6 +119,7 @@ for chain in range(args.chains):
     if len(chains) <= chain:
         chains.append(None)
 
+
 def count(module, kind):
     total = 0
     for cell, _ in module.instances.values():
