@@ -348,7 +348,7 @@ databases, with netlists and placement-estimated parasitics written by
 .. list-table::
    :header-rows: 1
 
-   * - target
+   * - make target
      - measures
      - target of the specification
      - last figure (placed, estimate)
@@ -424,7 +424,7 @@ seen to fail on a doctored input in run ``own_checks_bad_input``.
 - Coverage is the sign-off command's own check, run with ``--only coverage``
   at each level, whose figures the script reads and judges.
 
-Weaknesses of these scripts, each also in the sign-off list:
+Weaknesses of these scripts, the first two also in the sign-off list:
 
 - In flat timing a net's parasitics come from the level of its driver, so the
   wire inside a partition on each of its port nets is missing and only its
