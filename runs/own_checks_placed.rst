@@ -99,6 +99,34 @@ The worst setup path is the lane's column phase decode of run
 
    -1287.4 ps  u_lane0/g_column[0].u_column.phase[2]_reg/QN -> u_lane0/g_column[3].u_column.low_b[15]_reg/D
 
+The paths between levels, which carry the partition budgets, have slack in
+both directions with ideal clocks. A second version of the script sorts each
+endpoint's worst path by the levels of its start and end:
+
+.. list-table::
+   :header-rows: 1
+
+   * - paths
+     - setup at SS (ps)
+     - hold at SS (ps)
+     - hold at FF (ps)
+   * - top into the lanes
+     - 469.2 or more
+     - 70.6 or more
+     - 27.6 or more
+   * - top into the QR engine
+     - 404.4
+     - 66.8
+     - 25.2
+   * - lanes out to the top
+     - 62.6 or more
+     - 66.7 or more
+     - 30.1 or more
+   * - QR engine out to the top
+     - 190.3
+     - 100.5
+     - 45.0
+
 The clock figures only show that no tree is built. Each tap gate drives its
 whole partition. The lane sinks all read their tap's arrival, with no wire
 delay below it, although the lane's parasitics hold 2,787 fF on its ``clk``

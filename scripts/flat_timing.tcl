@@ -18,9 +18,17 @@ foreach check $checks {
     dict set total $level 0.0
     dict set count $level 0
   }
+  set crossing [dict create]
   foreach path $paths {
     set slack [expr {[$path slack] * 1e12}]
     set level [level_of [get_full_name [$path pin]]]
+    set start [level_of [get_full_name [[[$path path] start_path] pin]]]
+    if {$start ne $level} {
+      set key "$start -> $level"
+      if {![dict exists $crossing $key] || $slack < [dict get $crossing $key]} {
+        dict set crossing $key $slack
+      }
+    }
     if {[dict get $worst $level] eq "" || $slack < [dict get $worst $level]} {
       dict set worst $level $slack
     }
@@ -39,6 +47,10 @@ foreach check $checks {
     set value [dict get $worst $level]
     puts [format "%-5s %-8s worst %9s ps  TNS %12.1f ps  %6d failing endpoints" $kind $level \
       [expr {$value eq "" ? "none" : [format %.1f $value]}] [dict get $total $level] [dict get $count $level]]
+  }
+  # Paths between levels carry the partition budgets
+  foreach key [lsort [dict keys $crossing]] {
+    puts [format "%-5s %-18s worst %9.1f ps" $kind $key [dict get $crossing $key]]
   }
   puts "worst $kind paths:"
   foreach path [lrange $paths 0 4] {
