@@ -364,7 +364,8 @@ databases, with netlists and placement-estimated parasitics written by
        partition instance
      - no negative slack
      - setup -1,287.4 ps (lanes), hold -20.2 ps at SS and -16.1 ps at FF
-       (top inputs)
+       (top inputs); paths between levels 62.6 ps of setup and 25.2 ps of
+       hold slack or more
    * - ``own-clock-skew``
      - insertion and skew from ``clk`` to every flop and SRAM clock pin at SS,
        TT and FF, by tree
@@ -403,7 +404,8 @@ seen to fail on a doctored input in run ``own_checks_bad_input``.
   buffers and partition ports to ``scan_out``. Where the trace finds a fault,
   the chains are not simulated.
 - Flat timing reads each partition's netlist once per instance with its
-  parasitics under the instance path, and the top's SDC with the functional
+  parasitics under the instance path, and reports the paths between levels
+  by direction, and the top's SDC with the functional
   mode's case analysis, so the derates and uncertainty are the SDC's. The
   lanes' SRAMs get the 10% derate of the lane's SDC. One corner is loaded in
   each session.
