@@ -21,5 +21,5 @@ qr_engine_place_5,qr_engine,place,-177.2,-91975.2,12.6,,,7164,4b5f75e
 pregel_demod_place_channels,pregel_demod,place,-44.6,-675.9,-20.2,,,,119dca9
 detector_lane_place_2,detector_lane,place,-1287.4,-6858967.0,12.5,,,17206,9a9b606
 detector_lane_groute_2,detector_lane,global route,-1566.7,-7590863.8,,4979,,17206,9a9b606
-own_checks_placed_ss,pregel_demod,place flat SS,-1287.4,-22980063.3,-20.2,,,,06e7f1f
+own_checks_placed,pregel_demod,place flat SS,-1287.4,-22980063.3,-20.2,,,,06e7f1f
 own_checks_placed_ff,pregel_demod,place flat FF,,,-16.1,,,,06e7f1f
