@@ -10,6 +10,7 @@ OWN_DIR := build/own
 OWN_STAGE ?= final
 OWN_PYTHON ?= python3
 STA ?= sta
+OPENROAD ?= openroad
 
 ifeq ($(OWN_STAGE),placed)
 OWN_TOP_DB ?= build/pregel_demod/3_place.odb
