@@ -435,5 +435,5 @@ Weaknesses of these scripts, the first two also in the sign-off list:
   an XOR tree, which overstates the full load and understates the idle share.
   The script also holds the registers and the clock, whose activity is set
   from the run, to the limit.
-- The scan shift of the lane takes 25 minutes in Icarus, and the assembled
-  top will take several times that.
+- The scan shift takes 25 minutes in Icarus for the lane and 111 minutes for
+  the assembled top.

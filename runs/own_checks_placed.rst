@@ -80,8 +80,7 @@ built with Verilator, whose build of the kit's flop primitives let the second
 of two chained flops take the value that the first captured on the same edge,
 so data could pass more than one flop in a cycle. Icarus gives the right shift,
 and the scan target uses it. It takes 25 minutes for the lane, so the
-assembled top (about 570,000 cells) is simulated only once its trace is
-whole.
+assembled top is simulated only once its trace is whole.
 
 The placed top has no scan yet. ``flow/pregel_demod/place.tcl`` swaps and
 stitches nothing, so ``scan_in[20]`` to ``scan_in[23]`` drive nothing::
@@ -90,6 +89,16 @@ stitches nothing, so ``scan_in[20]`` to ``scan_in[23]`` drive nothing::
      chain 20 forks or ends after 0 flops (0 scan inputs, 0 ports reached)
      5377 flops without scan
    FAIL scan shift: 5 faults in the trace, no simulation
+
+To try the bench at the top, the assembled netlist was also simulated with
+``--simulate-traced``, which shifts the traced chains despite the faults. All
+20 partition chains passed through the top's ports in 4,035 cycles, which
+took Icarus 111 minutes at about 570,000 cells::
+
+   PASS chain 0: 3835 flops, 200 bits out as shifted in
+   PASS chain 19: 2038 flops, 1997 bits out as shifted in
+   FAIL chain 20: not traced
+   FAIL scan shift: 20 of 24 chains shift 4035 cycles with scan_en high, 69512 of 69512 scan flops traced
 
 Flat timing and clock tree
 --------------------------
