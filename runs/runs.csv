@@ -70,3 +70,5 @@ qr_engine_route_1,qr_engine,final (routed and extracted),-163.7,-41853.5,5.9,0,0
 qr_engine_eco_1,qr_engine,ECO root delay buffer (route stopped with DRT-1231),,,,,,,c43ae15
 qr_engine_signoff_1,qr_engine,sign-off (SIGNOFF FAIL),-163.7,,6.4,,0,7405.2,b58aadd
 qr_engine_place_12,qr_engine,place,-26.3,-2527.5,12.5,,,7180,32af8da
+own_checks_placed,pregel_demod,place flat SS,-1287.4,-22980063.3,-20.2,,,,06e7f1f
+own_checks_placed_ff,pregel_demod,place flat FF,,,-16.1,,,,06e7f1f
