@@ -9,10 +9,12 @@ four streams, in tone order, at one tone every 4 cycles. It is one top level,
 copies of a hardened detector lane (`detector_lane`, `u_lane0` to `u_lane3`),
 38 SRAM macros in all.
 
-**The design is not signed off.** The lane is more than twice its size
-ceiling, neither partition closes timing at placement, and the lane's global
-route overflows. The table below and
-`signoff/pending` say what is open.
+**The design is not signed off.** The QR engine is routed to GDS with a
+clean DRC and LVS, but its routed setup was measured on the RTL before its
+last stage rework. The lane is 27% over its cell ceiling, misses placed
+setup by 283 ps and still overflows its global route. The top is taken
+through its H-tree, clock tree and global route on stand-in partition views
+only. The table below and `signoff/pending` say what is open.
 
 ![Top level placed on interim partition views](doc/images/pregel_demod_placed.png)
 
@@ -25,27 +27,41 @@ logic in green. Figures from this picture are estimates.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, cycles per output tone | at most 4.0 | 4.000 | bench `workload` at 95cfd76 |
+| throughput, cycles per output tone | at most 4.0 | 4.000 | bench `workload` on the shared-unit lane, 03389e1 |
 | lane rate, `N` = 234 | 16 ceil(N/4)/N = 4.03 | 4.034 | bench `n234` at 1dfabb3 |
-| testbench, 12 runs | BENCH PASS each | 12 of 12, 3.2 s at K = 4 | `tests/bench/run.sh` at 817aca2 |
-| four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` at c42c481 |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 | signoff `mutants` at c4edc3f |
-| survivor count K | 4 to 12, nearest the planned lane size | 4 | lane size script, see the specification |
-| lane cells | ceiling 46,000 (planned 23,000) | 106,154 at K = 4 (over; best of three structures 94,891) | `tests/unit/detector_lane/size.sh` at 9a9b606 (3d55079) |
-| QR engine cells | ceiling 42,000 (planned 21,000) | 43,482 logic cells in the flow's netlist (over; 39,847 without the prefix adders) | flow synthesis at f028cd8 |
-| top cells | ceiling 20,000 (planned 10,000) | 21,322 with buffers (open) | top synthesis, run `pregel_demod_place` |
-| placed setup, top | WNS no worse than -47 ps | -44.6 ps (estimate, interim partition views) | run `pregel_demod_place` at 119dca9 |
-| placed setup, QR engine | WNS no worse than -47 ps | -177 ps after repair (open), utilization 57.9%, SLVT 7.5% | run `qr_engine_place_3` at 4b5f75e |
-| placed setup, lane | WNS no worse than -47 ps | -1,287 ps, repair skipped (open), utilization 53.8% | run `detector_lane_place_2` at 9a9b606 |
-| lane global route (review R1) | no overflow | 4,979 overflow in the logic band and over column 3 (open) | run `detector_lane_place_2` |
+| testbench, 12 runs | BENCH PASS each | 12 of 12 | `tests/bench/run.sh` at 03389e1 |
+| four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` at 03389e1 |
+| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (three survivors, see the verification chapter) | signoff `mutants` at ab7e34d |
+| coverage, lines and branches | 90% each | lane 100 / 99.6%, QR engine 99.5 / 99.1%, top 99.9 / 99.5% | signoff `coverage`, run `own_checks_placed` |
+| survivor count K | 4 to 12, nearest the planned lane size | 4 (rate 16 cycles a tone only at K = 4, open) | lane size script, see the specification |
+| lane cells | ceiling 46,000 (planned 23,000) | 54,753 logic cells, 58,864 with buffers (open) | signoff `size` at 95acb03 |
+| QR engine cells | ceiling 42,000 (planned 21,000) | 40,019 | signoff `size` at 2df1b31 |
+| top cells | ceiling 20,000 (planned 10,000) | 16,964 | run `pregel_demod_synth_1` |
+| placed setup, lane | WNS no worse than -47 ps | -282.7 ps (open), utilization 54.2% | run `detector_lane_place_8` |
+| lane global route (review R1) | no overflow | 70 on M2 beside column 3 (open) | run `detector_lane_groute_8` |
+| placed setup, QR engine | WNS no worse than -47 ps | -26.3 ps, utilization 58.3% | run `qr_engine_place_12` |
+| placed setup, top | WNS no worse than -47 ps | -22.4 ps (estimate, interim views) | run `pregel_demod_place_shared` at d262415 |
+| routed setup at SS, QR engine | met | -163.7 ps on the RTL before its stage rework (open) | runs `qr_engine_route_1`, `qr_engine_signoff_1` |
+| routed hold at SS / TT / FF, QR engine | met | +9.2 / +10.3 / +6.4 ps | run `qr_engine_signoff_1` |
+| DRC and LVS, QR engine | clean | 0 router markers, DRC and LVS clean | run `qr_engine_route_1` |
+| H-tree tap arrivals | within 20 ps at SS | 3.4 ps at SS, 0.9 at TT, 2.5 at FF (estimate, stand-in views) | run `pregel_demod_cts_1` |
+| pin to tap | at most 200 ps | 257 to 260 ps at SS (open, estimate) | run `pregel_demod_cts_1` |
+| insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 274.5 ps mean, sinks 259.5 to 289.0 (open); top 414 ps mean (open, estimate) | runs `qr_engine_route_1`, `pregel_demod_cts_1` |
+| top global route | no overflow | 0 after repair, WNS -4.9 ps (estimate, stand-in views); detailed route ran out of memory (open) | run `pregel_demod_cts_1` and its record |
+| hold buffers | under 10% of cell area | QR engine 1.7% | run `qr_engine_route_1` |
+| SLVT share | at most 25% of cells | QR engine 12.4% routed; whole design 0.8% placed (estimate) | runs `qr_engine_route_1`, `own_checks_placed` |
+| utilization | lanes 54%, QR engine 58% | lane 54.2% placed; QR engine 58.3% placed, 60.2% routed | runs `detector_lane_place_8`, `qr_engine_place_12`, `qr_engine_route_1` |
+| idle power | at most 15% of full load | 0.8% (registers and clock 9.5%), placed estimate from RTL activity | run `own_checks_placed` |
+| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.33%; top 1.34% VDD before the clock tree (open, estimate) | runs `qr_engine_signoff_1`, `pregel_demod_place` |
 | die ratio | near 1.3:1 | 1.11 (465.8 x 420.1 um, open) | run `pregel_demod_place` at 119dca9 |
-| channels | at most 12 um | 11.91 um at most at the top; lane pin channels 10.06 um | runs `pregel_demod_place` (119dca9), `detector_lane_place_2` |
-| static IR drop, top | 1.2% | 1.34% VDD before the clock tree (estimate) | run `pregel_demod_place` |
-| top routing | global and detailed route clean | global route: no overflow, -4.9 ps, hold +10 ps (estimate); detailed route killed out of memory (open) | run `pregel_demod_route_1` |
-| H-tree tap arrivals | within 20 ps at SS | 3.4 ps at SS, 0.9 at TT, 2.5 at FF (estimate, interim views) | run `pregel_demod_cts_1` |
-| pin to tap | at most 200 ps at every corner | 260 ps at SS (open), 190 at TT, 151 at FF (estimate) | run `pregel_demod_cts_1` |
-| top's tree below its tap | common target 300 ps at SS, sinks within 25 ps | mean 414 ps, 376 to 561 ps (open, estimate) | run `pregel_demod_cts_1` |
-| setup and hold at SS/FF, skew, insertion, hold buffers, idle power, SLVT share, utilization, DRC, LVS | see the specification | not measured: no signed-off routed database yet | |
+| channels | at most 12 um | 11.91 um at most at the top; lane pin channels 10.06 um | runs `pregel_demod_place`, `detector_lane_place_8` |
+| scan shift | every chain shifts | 4 chains in each partition pass on placed netlists; the top's own 4 chains are not stitched yet (open) | run `own_checks_placed` |
+| flat timing across the levels | setup at SS, hold at SS and FF | placed estimate only (open) | run `own_checks_placed` |
+
+Figures of the top rest on stand-in or interim views of the partitions and
+on the typical-only SRAM models, so they are estimates. The own scripts'
+figures above were taken on placed databases (`OWN_STAGE=placed`), since no
+level other than the QR engine has a routed database yet.
 
 ## Layout of the repository
 
@@ -59,7 +75,7 @@ logic in green. Figures from this picture are estimates.
 | `flow/` | Yosys and OpenROAD stage scripts: `common/` for the partitions, `pregel_demod/` for the top |
 | `mk/` | make fragments by subject |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | design description generator, floorplan check, layout picture |
+| `scripts/` | design description generator, floorplan check, layout picture, and the own sign-off scripts (scan shift, flat timing, clock skew and insertion, hold-buffer and SLVT shares, power, utilization and channels, coverage) |
 | `doc/` | specification (reStructuredText) |
 | `runs/` | table of runs and a record of each run that decided something |
 
@@ -76,8 +92,9 @@ the Debian packages it needs.
 The test command is `make ci`. It runs the model's self-checks, checks that
 the committed cases are what the model writes, the function checks of every
 level (`signoff run signoff/LEVEL.toml --only lock,design,bench`), the mutant
-check at the top, the detector lane's flow through global placement, the
-early sign-off runs of every level and the floorplan check.
+check at the top, the top's smoke test (which counts the gated clocks' edges
+while idle), the detector lane's flow through global placement, the early
+sign-off runs of every level and the floorplan check.
 
 | command | what it does |
 |---|---|
@@ -86,6 +103,10 @@ early sign-off runs of every level and the floorplan check.
 | `make detector_lane-place`, `make qr_engine-place`, `make top-place` | flow of a level through placement |
 | `make top-cts`, `make top-taps` | the top's H-tree and own tree, and the tap report at SS, TT and FF |
 | `make top-groute`, `make top-route`, `make top-final`, `make top-gds`, `make top-eco` | the top's routing, final database, GDS and ECO stage |
+| `make LEVEL-cts`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` (LEVEL is `detector_lane` or `qr_engine`) | a partition's clock tree, routing, fill, ECO, final database and GDS |
+| `make signoff-LEVEL` | the whole `signoff run` of a partition on its final database and GDS |
+| `make handoff` | the partitions' hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) in `build/views` |
+| `make own-checks` | the own sign-off scripts on the final files (`OWN_STAGE=placed` for the placed ones) |
 | `make early` | early sign-off runs of every level |
 
 `design.json` and `designs/*.json` are written by `scripts/design_json.py`.
