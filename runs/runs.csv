@@ -72,3 +72,4 @@ qr_engine_signoff_1,qr_engine,sign-off (SIGNOFF FAIL),-163.7,,6.4,,0,7405.2,b58a
 qr_engine_place_12,qr_engine,place,-26.3,-2527.5,12.5,,,7180,32af8da
 own_checks_placed,pregel_demod,place flat SS,-1287.4,-22980063.3,-20.2,,,,06e7f1f
 own_checks_placed_ff,pregel_demod,place flat FF,,,-16.1,,,,06e7f1f
+qr_engine_route_2,qr_engine,final,-8.7,-22.9,6.0,0,0,7436,111cb1c
