@@ -19,10 +19,13 @@ check_placement -verbose
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M6-M7
-detailed_route -output_drc $report_dir/5_route_drc.rpt \
-  -droute_end_iter $droute_iterations -verbose 1
+# DROUTE_END_ITER caps the passes for a first look at a new floorplan. Such a run is made
+# outside make, so that no stamp marks its database as the full route.
+set passes [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : $droute_iterations}]
+detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $passes -verbose 1
 write_db $out_dir/5_2_route.odb
 
 set summary [open $report_dir/5_route_summary.txt w]
+puts $summary "passes $passes"
 puts $summary "drc_report $report_dir/5_route_drc.rpt"
 close $summary
