@@ -19,8 +19,8 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.128 -pitch 5.4 -offset 2.0
 # The rails' V1 arrays are thinned to one cut every 1.08 um. At the kit's default of one cut
-# every 36 nm the top's rails held 6.1 million cuts, and the detailed router's memory grew
-# past 23 GB on them (run pregel_demod_route_3).
+# every 36 nm the top's rails held 6.1 million cuts, which took most of the detailed router's
+# memory (runs pregel_demod_route_3 and pregel_demod_route_4).
 add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {1.08 1.08}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
