@@ -331,6 +331,19 @@ These figures are estimates from the placed tree on interim partition views
 limits at SS, and both stay open in the sign-off list. The slow tail below the
 tap is the port registers at the west and east die edges.
 
+At SS the four H-tree buffers and the tap gate take about 215 ps by
+themselves, and the wires the rest. Inverters in place of the buffers, or a
+trunk without its repeater and a BUFx24 at the pin, gave 242 to 262 ps in the
+same estimate (run record Top routing on interim partition views), so the
+tree keeps its buffers. The estimate takes every clock
+wire at the single-width M6 values, while the H-tree is routed at double
+width, so the extracted figure after routing is the one to judge. On the
+netlist that main now synthesizes, the packet gate's subtree comes out at 455
+ps below the tap and the other three subtrees are padded to it (run
+``pregel_demod_cts_2``). Its sinks
+include the port registers at both die edges, which need their own branches
+from the tap before the top's tree can meet the common target.
+
 The factor bus (QR engine to the lanes) and the vector bus (symbol buffer to
 the lanes) run on M7 along the spine and on M6 across the spine channels to
 the lane pins. M6 and M7 outside the reservations and the supply straps are

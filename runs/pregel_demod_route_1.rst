@@ -54,37 +54,173 @@ The third attempt reached 80% of the router's first pass in 24 minutes with
     elapsed time = 00:24:04, memory = 23485.31 (MB).
   Out of memory: Killed process 27324 (openroad.bin) total-vm:24696368kB, anon-rss:24277284kB
 
-The router's memory rose from 6.1 GB at 10% to 20.4 GB at 20% and 23.5 GB at
-80%, on four threads, while other jobs shared the machine's 48 GB. A top of
-this size (28,635 nets, 20,000 cells and about 210,000 fillers) should not
-need that much, so the cause is not known yet.
+Neither the fillers (placed after the router, 17.4 GB at 20%) nor the rule of
+double width and spacing (taken off all 18 nets, 11.7 GB before 20%) changed
+the growth.
 
-We ran it once more with the fillers placed after the router, as the kit's
-own flow does. The router took the same path (373 violations at 10%, 1,145 at
-20%) and grew the same way, to 17.4 GB at 20%, so the fillers are not the
-cause, and we stopped it there. A probe with the rule of double width and
-spacing taken off all 18 nets that carried one (the H-tree's six and the tree
-builder's roots) grew to 11.7 GB before 20% (367 violations at 10%), so the
-rule is not the cause either, and we stopped the probe at that size. The
-candidate left is the interim views' obstructions (every lane blocks M1 to M4
-and the gaps between its M5 straps) and the tiles along the lanes' pin edges.
-The next attempt should route with two threads, whose workers hold half the
-memory, and look at the tiles that the first pass reaches between 10% and
-20%.
+Router memory
+-------------
+
+Pin access was not the problem. The router found 7,414 access points for the
+partitions' and SRAMs' pins, every pin had one, and pin access peaked at 731
+MB. The region query held 6.1 million V1 shapes, against 0.6 million on M1
+and 0.4 million on V6::
+
+  [INFO DRT-0033] M1 shape region query size = 595123.
+  [INFO DRT-0033] V1 shape region query size = 6138787.
+  [INFO DRT-0033] V6 shape region query size = 374920.
+
+They are the grid's M1 to M2 connection. The grid follows the kit's own
+strategy, which stitches each M1 rail to the M2 rail above it with a cut every
+36 nm, so one rail across the die carries an array of 12,939 cuts
+(``via1_2_465804_18_1_12939_36_36``). The top's rows run 218,044 um, most of
+it in channels and in the spine below the QR engine, where few cells stand.
+Stack samples of the router (gdb) showed the workers in
+``initMazeCost_fixedObj`` and the DRC engine's
+``initNet_pins_polygonCorners_helper``, which load every fixed shape of a
+worker's region. The router keeps each worker's results until its whole batch
+ends, so a batch of workers over rows holds millions of these shapes at once.
+
+Two probes of the first pass on two threads, from the same global route,
+confirmed this. The second took the V1 arrays out of the database in the
+session, which no layout can keep:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - V1 shapes
+     - at 10% of pass 1
+     - later
+   * - ``pregel_demod_route_3``, grid as built
+     - 6,138,787
+     - 4.7 GB (3 min 12 s)
+     - 14.4 GB at 7 min 30 s, before 20%, stopped
+   * - ``pregel_demod_route_4``, rail V1 arrays removed
+     - 48,430
+     - 3.0 GB (3 min 8 s)
+     - 6.6 GB at 20% (7 min 47 s), stopped
+
+The violations were the same (373 and 377 at 10%), so the V1 arrays cost
+memory and no routing. The grid script now gives the M1 to M2 connection a cut
+pitch of 1.08 um (``-cut_pitch`` of ``add_pdn_connect``), which leaves 204,000
+cuts. Each rail still meets the M2 rail at least every 1.08 um, and the M2
+rails reach the M5 straps through the same stacks as before. The static drop
+has not been run again on the thinned grid.
+
+Fillers
+~~~~~~~
+
+The next run (``pregel_demod_route_5``) rebuilt the top from the grid on, on
+the netlist that main now synthesizes (16,964 cells), and placed the fillers
+ahead of the router as before. The fillers tripled the M1 shapes (1.68
+million against 0.53 million) and the router met 4,887 violations at 10% of
+its first pass, against 373 without them. At 15% it held 10.0 GB on four
+threads and rising, so we stopped it. The route stage now places the fillers
+after the router, as the kit's own flow does.
+
+Route on the thinned grid
+-------------------------
+
+ROUTE_RESULT
+
+The tree and its repair
+-----------------------
+
+The rebuilt top does not reach the timing of runs ``pregel_demod_cts_1`` and
+``pregel_demod_groute_1``, which were made on an older netlist of 21,340
+cells. The top's four subtrees came out at 311.0, 421.5, 454.6 and 307.3 ps
+below the tap before the pads (registers, SRAMs, packet gate, factor gate),
+so every subtree was padded to the packet gate's 454.6 ps. Hold repair after
+the tree stopped at the cap of 10% of the instances::
+
+  [INFO RSZ-0032] Inserted 3616 hold buffers.
+  [ERROR RSZ-0060] Max buffer count reached.
+  hold repair stopped: RSZ-0060
+
+Repair on the global routes then added 1,543 hold buffers and left setup at
+-189.8 ps. The worst paths run from ``llr_ready`` into the output stage
+(``u_llr_output.llr_data[41]``), at the east die edge.
+
+H-tree cells
+------------
+
+The pin-to-tap delay was studied on the placed database with the H-tree alone
+(estimated parasitics, clock wires at the M6 values, SS, no derates). As
+built, the lane tap's 257.6 ps are made of:
+
+.. list-table::
+   :header-rows: 1
+
+   * - segment
+     - ps
+   * - clock port to ``htree_root``
+     - 4.8
+   * - ``htree_root`` (BUFx16f)
+     - 32.5
+   * - first half of the trunk
+     - 12.5
+   * - ``htree_trunk`` (BUFx16f)
+     - 42.2
+   * - second half of the trunk
+     - 12.5
+   * - ``htree_centre`` (BUFx16f)
+     - 52.5
+   * - cross bar
+     - 15.1
+   * - ``htree_west`` (BUFx12f)
+     - 46.5
+   * - arm, tap gate (ICGx2) and wire to the lane's clock pin
+     - 39.0
+
+Four buffers and the gate take about 215 ps by themselves. We tried other
+cells in the same places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - root and trunk, centre, branch
+     - lane tap (ps)
+     - QR engine tap (ps)
+   * - BUFx16f, BUFx16f, BUFx12f (as built)
+     - 257.6
+     - 260.0
+   * - CKINVDCx20, CKINVDCx20, CKINVDCx16 (four inversions)
+     - 250.4
+     - 250.0
+   * - INVx13, CKINVDCx20, CKINVDCx12
+     - 241.9
+     - 241.9
+   * - BUFx24 with no trunk repeater, BUFx16f, BUFx12f
+     - 254.2
+     - 256.6
+   * - BUFx24 with no trunk repeater, BUFx24, BUFx16f
+     - 260.0
+     - 262.1
+
+The inverters lose most of their smaller delay to slower edges (84 to 110 ps
+at the centre and branch inputs), because their inputs load the trunk with 7
+to 11 fF. Without the trunk repeater the 200 um trunk alone takes 38 ps and
+reaches the centre buffer with a 126 ps edge. None of these reaches 200 ps in
+the estimate, so the H-tree was left as built. The estimate takes every clock
+wire at the single-width M6 values (11.9 ohm/um), while the H-tree is routed
+at double width, so the figure after extraction below is the one that counts.
 
 Not run and not checked
 -----------------------
 
-- No detailed route, final database, extraction, GDS or ECO run exists yet,
-  so ``make top-final``, ``top-final-taps``, ``top-gds`` and ``top-eco`` have
-  not run on this design. The GDS script was run on a DEF of the global-routed
-  database: it failed as meant without the partitions' GDS (``no GDS for the
-  partitions: build/views/detector_lane/detector_lane.gds ...``) and wrote a
-  top with their abstracts when asked to.
-- The H-tree guide check was seen to fail on a doctored guide after this run
-  (run record Top flow checks on doctored inputs).
-- Tap figures after routing (double-width M6 and M7 and extracted parasitics)
-  are not known. The figures of run ``pregel_demod_cts_1`` stand.
+- Every figure rests on the interim partition views and is an estimate.
+- The route of run ``pregel_demod_route_6`` made one pass of the router
+  (``DROUTE_END_ITER=1``), outside make, so its database carries no stamp and
+  ``make top-route`` will route again with the full 64 passes. Its final
+  database, extraction, abstract GDS and tap report were made by the same
+  commands as the make targets, also outside make.
+- ``make top-gds`` still fails as meant, because the partitions have no GDS.
+  The abstract GDS was not run through DRC or LVS.
+- The static drop was not run again on the thinned rail vias.
+- The ECO stage has not run.
+- The H-tree guide check was seen to fail on a doctored guide (run record Top
+  flow checks on doctored inputs).
 
 .. list-table::
    :header-rows: 1

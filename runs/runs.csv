@@ -63,3 +63,8 @@ pregel_demod_groute_1,pregel_demod,global route,-4.9,-9.0,10.0,0,,,3ff558a
 pregel_demod_route_1,pregel_demod,detailed route (killed out of memory at 23.5 GB),,,,,,,54009c5
 pregel_demod_route_2,pregel_demod,detailed route with fillers after routing (stopped at 17.4 GB),,,,,,,891826b
 pregel_demod_route_probe,pregel_demod,detailed route without the double-width rule (stopped at 11.7 GB),,,,,,,68299e9
+pregel_demod_route_3,pregel_demod,detailed route pass 1 on the kit's rail V1 arrays (probe; stopped at 14.4 GB before 20%),,,,,,,4ced46b
+pregel_demod_route_4,pregel_demod,detailed route pass 1 with the rail V1 arrays removed (probe; 6.6 GB at 20%; stopped),,,,,,,4ced46b
+pregel_demod_cts_2,pregel_demod,cts (hold repair stopped at the buffer cap),-258.2,-12000.0,-97.1,,,,6a7e56f
+pregel_demod_groute_2,pregel_demod,global route,-189.8,-15381.0,10.1,0,,,6a7e56f
+pregel_demod_route_5,pregel_demod,detailed route pass 1 with fillers placed first (stopped at 10.0 GB at 15%),,,,,,,6a7e56f
