@@ -382,9 +382,9 @@ them and are joined by V5 arrays, and the SRAMs' M4 rails are joined to the
 top's M5 straps above them. Each M1 rail is joined to the M2 rail above it by
 one V1 cut every 1.08 um. The kit's default of a cut every 36 nm put 6.1
 million cuts on the top's rails, and they held most of the detailed router's
-memory (run record Top routing on interim partition views). The V6 arrays between M6 and M7 are given a 78 nm
-cut pitch, because the default arrays leave 34 nm between cuts where the rule
-asks for 45 nm.
+memory (run record Top routing on interim partition views). The V6 arrays
+between M6 and M7 are given a 78 nm cut pitch, because the default arrays
+leave 34 nm between cuts where the rule asks for 45 nm.
 
 IR share
 ~~~~~~~~
