@@ -122,7 +122,48 @@ after the router, as the kit's own flow does.
 Route on the thinned grid
 -------------------------
 
-ROUTE_RESULT
+Run ``pregel_demod_route_6`` routed the same global route with the fillers
+after the router, with ``DROUTE_END_ITER=1`` on four threads. Pin
+access took 1 min 12 s, and the region query held 0.25 million V1 shapes::
+
+  [INFO DRT-0033] M1 shape region query size = 529060.
+  [INFO DRT-0033] V1 shape region query size = 247064.
+      Completing 20% with 5894 violations.
+      elapsed time = 00:04:53, memory = 6923.96 (MB).
+      Completing 90% with 12981 violations.
+      elapsed time = 00:22:58, memory = 9081.87 (MB).
+
+The memory stayed under 9.5 GB through the band between 10% and 20% where
+the earlier runs grew past 14 GB. The violations are about three times those
+of run ``pregel_demod_route_1`` at the same point (12,644 against 3,480 at
+80%). That run had an older netlist and 3,330 hold buffers, this one has
+5,159, and where the violations lie was not read before the time ran out.
+The first pass ended with 15,473 violations, most of them end-of-line
+keep-outs on M2 and M4, shorts on M2 and M3 and cut spacing on V3, at a peak
+of 9.7 GB::
+
+  [INFO DRT-0199]   Number of violations = 15473.
+  [INFO DRT-0267] cpu time = 01:36:49, elapsed time = 00:24:45, memory = 8750.81 (MB), peak = 9723.71 (MB)
+
+A cap of 1 runs the router's iterations 0 and 1, not one pass. We stopped the
+run in its second pass for lack of time, so no routed database, final
+database, extraction, abstract GDS or tap report after routing exists.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - stage
+     - peak memory
+     - violations
+   * - ``pregel_demod_route_1``
+     - pass 1, 80%, fillers first
+     - 23.5 GB, killed
+     - 3,480 at 80%
+   * - ``pregel_demod_route_6``
+     - pass 1 complete, fillers after, thinned V1
+     - 9.7 GB
+     - 15,473
 
 The tree and its repair
 -----------------------
@@ -210,13 +251,11 @@ Not run and not checked
 -----------------------
 
 - Every figure rests on the interim partition views and is an estimate.
-- The route of run ``pregel_demod_route_6`` made one pass of the router
-  (``DROUTE_END_ITER=1``), outside make, so its database carries no stamp and
-  ``make top-route`` will route again with the full 64 passes. Its final
-  database, extraction, abstract GDS and tap report were made by the same
-  commands as the make targets, also outside make.
-- ``make top-gds`` still fails as meant, because the partitions have no GDS.
-  The abstract GDS was not run through DRC or LVS.
+- Run ``pregel_demod_route_6`` was made outside make and stopped in the
+  router's second pass. No routed or final database, extraction, abstract GDS
+  (``make top-gds-abstract``), DRC count of a GDS or tap report after routing
+  exists, so the tap figures of the placed tree stand (estimates).
+- The location of the first pass's 15,473 violations was not read.
 - The static drop was not run again on the thinned rail vias.
 - The ECO stage has not run.
 - The H-tree guide check was seen to fail on a doctored guide (run record Top

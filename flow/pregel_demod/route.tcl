@@ -8,7 +8,7 @@ read_db $out_dir/5_1_groute.odb
 
 # DETAILED ROUTE
 set_routing_layers -signal M2-M7 -clock M6-M7
-# DROUTE_END_ITER caps the passes for a first look at a new floorplan. Such a run is made
+# DROUTE_END_ITER caps the last iteration for a first look (1 still runs two). Such a run is made
 # outside make, so that no stamp marks its database as the full route.
 set passes [expr {[info exists ::env(DROUTE_END_ITER)] ? $::env(DROUTE_END_ITER) : $droute_iterations}]
 detailed_route -output_drc $report_dir/5_route_drc.rpt -droute_end_iter $passes -verbose 1
