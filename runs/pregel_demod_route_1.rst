@@ -114,9 +114,9 @@ Fillers
 The next run (``pregel_demod_route_5``) rebuilt the top from the grid on, on
 the netlist that main now synthesizes (16,964 cells), and placed the fillers
 ahead of the router as before. The fillers tripled the M1 shapes (1.68
-million against 0.53 million) and the router met 4,887 violations at 10% of
-its first pass, against 373 without them. At 15% it held 10.0 GB on four
-threads and rising, so we stopped it. The route stage now places the fillers
+million against 0.53 million). At 15% of its first pass it held 10.0 GB on
+four threads and rising, so we stopped it. Its 4,887 violations at 10% were
+not the fillers' doing, because the next run met 4,881 without them. The route stage now places the fillers
 after the router, as the kit's own flow does.
 
 Route on the thinned grid
