@@ -73,3 +73,9 @@ qr_engine_place_12,qr_engine,place,-26.3,-2527.5,12.5,,,7180,32af8da
 own_checks_placed,pregel_demod,place flat SS,-1287.4,-22980063.3,-20.2,,,,06e7f1f
 own_checks_placed_ff,pregel_demod,place flat FF,,,-16.1,,,,06e7f1f
 qr_engine_route_2,qr_engine,final,-8.7,-22.9,6.0,0,0,7436,111cb1c
+pregel_demod_route_3,pregel_demod,detailed route pass 1 on the kit's rail V1 arrays (probe; stopped at 14.4 GB before 20%),,,,,,,4ced46b
+pregel_demod_route_4,pregel_demod,detailed route pass 1 with the rail V1 arrays removed (probe; 6.6 GB at 20%; stopped),,,,,,,4ced46b
+pregel_demod_cts_2,pregel_demod,cts (hold repair stopped at the buffer cap),-258.2,-12000.0,-97.1,,,,6a7e56f
+pregel_demod_groute_2,pregel_demod,global route,-189.8,-15381.0,10.1,0,,,6a7e56f
+pregel_demod_route_5,pregel_demod,detailed route pass 1 with fillers placed first (stopped at 10.0 GB at 15%),,,,,,,6a7e56f
+pregel_demod_route_6,pregel_demod,detailed route pass 1 with thinned rail V1 and fillers after (15473 violations; peak 9.7 GB; stopped in pass 2),,,,,15473,,f2070c7
