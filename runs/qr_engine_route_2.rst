@@ -40,3 +40,22 @@ The root delay chain is still sized on the estimated wires, so 6,420 of the
 stage found no hold, slew or load violation and left the database as it
 was. The setup miss of -8.7 ps is within the ECO stage's reach but the stage
 repairs only hold, slew and load, so it stays open.
+
+Sign-off run
+------------
+
+``make -f mk/flow.mk signoff-qr_engine`` on this database (run
+``qr_engine_signoff_2``) ended::
+
+   SIGNOFF FAIL qr_engine (not signed off): 22 passed; failed: record;
+   open: gatesim, rtl, structure, slack
+
+DRC, LVS, routing, grid, IR drop, power, electrical, corners, clocks,
+coverage, equivalence and mutants passed. The record check failed because
+``runs/signoff.csv`` held the first routed run's figures (setup -163.7 ps,
+28.6 mW); those figures were recorded again from this run with
+``--record``. The open items are in ``signoff/pending``: setup (-8.7 ps on
+6 endpoints), the gate-level runs from the second random start (a soft-bit
+beat at the top's port before the reset has acted), the register
+correspondence with the RTL (1,499 of 9,218 registers) and the unread
+``test_mode``.

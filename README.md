@@ -9,9 +9,9 @@ four streams, in tone order, at one tone every 4 cycles. It is one top level,
 copies of a hardened detector lane (`detector_lane`, `u_lane0` to `u_lane3`),
 38 SRAM macros in all.
 
-**The design is not signed off.** The QR engine is routed to GDS with a
-clean DRC and LVS, but its routed setup was measured on the RTL before its
-last stage rework. The lane is 27% over its cell ceiling, misses placed
+**The design is not signed off.** The QR engine is routed to GDS and its
+sign-off run passes DRC, LVS, IR drop, power and hold, but misses setup by
+8.7 ps and fails its gate-level simulation at power-up. The lane is 27% over its cell ceiling, misses placed
 setup by 283 ps and still overflows its global route. The top is taken
 through its H-tree, clock tree and global route on stand-in partition views
 only. The table below and `signoff/pending` say what is open.
@@ -41,18 +41,18 @@ logic in green. Figures from this picture are estimates.
 | lane global route (review R1) | no overflow | 70 on M2 beside column 3 (open) | run `detector_lane_groute_8` |
 | placed setup, QR engine | WNS no worse than -47 ps | -26.3 ps, utilization 58.3% | run `qr_engine_place_12` |
 | placed setup, top | WNS no worse than -47 ps | -22.4 ps (estimate, interim views) | run `pregel_demod_place_shared` at d262415 |
-| routed setup at SS, QR engine | met | -163.7 ps on the RTL before its stage rework (open) | runs `qr_engine_route_1`, `qr_engine_signoff_1` |
-| routed hold at SS / TT / FF, QR engine | met | +9.2 / +10.3 / +6.4 ps | run `qr_engine_signoff_1` |
-| DRC and LVS, QR engine | clean | 0 router markers, DRC and LVS clean | run `qr_engine_route_1` |
+| routed setup at SS, QR engine | met | -8.7 ps, 6 of 18,001 endpoints (open) | runs `qr_engine_route_2`, `qr_engine_signoff_2` |
+| routed hold at SS and FF, QR engine | met | +27.9 ps at SS, +6.0 ps at FF | run `qr_engine_route_2` |
+| DRC and LVS, QR engine | clean | 0 router markers; signoff DRC and LVS pass | runs `qr_engine_route_2`, `qr_engine_signoff_2` |
 | H-tree tap arrivals | within 20 ps at SS | 3.4 ps at SS, 0.9 at TT, 2.5 at FF (estimate, stand-in views) | run `pregel_demod_cts_1` |
-| pin to tap | at most 200 ps | 257 to 260 ps at SS (open, estimate) | run `pregel_demod_cts_1` |
-| insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 274.5 ps mean, sinks 259.5 to 289.0 (open); top 414 ps mean (open, estimate) | runs `qr_engine_route_1`, `pregel_demod_cts_1` |
-| top global route | no overflow | 0 after repair, WNS -4.9 ps (estimate, stand-in views); detailed route ran out of memory (open) | run `pregel_demod_cts_1` and its record |
-| hold buffers | under 10% of cell area | QR engine 1.7% | run `qr_engine_route_1` |
-| SLVT share | at most 25% of cells | QR engine 12.4% routed; whole design 0.8% placed (estimate) | runs `qr_engine_route_1`, `own_checks_placed` |
-| utilization | lanes 54%, QR engine 58% | lane 54.2% placed; QR engine 58.3% placed, 60.2% routed | runs `detector_lane_place_8`, `qr_engine_place_12`, `qr_engine_route_1` |
+| pin to tap | at most 200 ps | 242 to 262 ps at SS over the H-tree cell choices tried (open, estimate) | runs `pregel_demod_cts_1`, `pregel_demod_cts_2` |
+| insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 272.8 ps mean, sinks 260.9 to 283.1, skew 22.3 ps (open); top 455 ps (open, estimate) | runs `qr_engine_route_2`, `pregel_demod_cts_2` |
+| top global route | no overflow | 0 overflow, WNS -189.8 ps, hold +10.1 ps (estimate, stand-in views); detailed route's first pass fits in 9.7 GB after thinning the rails' V1 arrays, not finished (open) | runs `pregel_demod_groute_2`, `pregel_demod_route_6` |
+| hold buffers | under 10% of cell area | QR engine 1.73% | run `qr_engine_route_2` |
+| SLVT share | at most 25% of cells | QR engine 1.7% routed; whole design 0.8% placed (estimate) | runs `qr_engine_route_2`, `own_checks_placed` |
+| utilization | lanes 54%, QR engine 58% | lane 54.2% placed; QR engine 58.3% placed, 60.7% routed | runs `detector_lane_place_8`, `qr_engine_place_12`, `qr_engine_route_2` |
 | idle power | at most 15% of full load | 0.8% (registers and clock 9.5%), placed estimate from RTL activity | run `own_checks_placed` |
-| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.33%; top 1.34% VDD before the clock tree (open, estimate) | runs `qr_engine_signoff_1`, `pregel_demod_place` |
+| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine passes its 0.8%; top 1.34% VDD before the clock tree (open, estimate) | runs `qr_engine_signoff_2`, `pregel_demod_place` |
 | die ratio | near 1.3:1 | 1.11 (465.8 x 420.1 um, open) | run `pregel_demod_place` at 119dca9 |
 | channels | at most 12 um | 11.91 um at most at the top; lane pin channels 10.06 um | runs `pregel_demod_place`, `detector_lane_place_8` |
 | scan shift | every chain shifts | 4 chains in each partition pass on placed netlists; the top's own 4 chains are not stitched yet (open) | run `own_checks_placed` |
