@@ -37,7 +37,8 @@ fix itself is not settled.
        top and bottom edges facing a central logic band, and the factor word
        stored by column so that only rotated values and ``R`` cross the band.
      - lane global route (R1), no overflow, before RTL freeze
-     - planned
+     - open: 70 overflow on M2 beside the column-3 macro of the bottom row
+       (run ``detector_lane_groute_8``)
    * - R2
      - S
      - At power-up the activity controller closed the partition gates before
@@ -111,7 +112,9 @@ fix itself is not settled.
        target and level means within 5 ps, 80 ps in all. Insertion of 200 +
        330 ps. No leaf gates from synthesis.
      - clock tap/skew report at every corner, flat timing
-     - planned
+     - partly: tap spread 3.4 ps at SS and QR engine sinks within 22.3 ps
+       (runs ``pregel_demod_cts_1``, ``qr_engine_route_2``); pin to tap
+       258 ps and the QR engine 27 ps below the common target are open
    * - R9
      - M
      - A partition input due by 35% of the period left the top 214 ps after

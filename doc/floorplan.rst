@@ -78,24 +78,25 @@ reaches the lane.
 Size
 ~~~~
 
-The lane is far above its plan, so its outline does not fit the top's
-quadrant yet:
+The lane is above its plan, so its outline is wider than the top's
+quadrant allows:
 
 ======================== ========== ======================= ====================
-figure                   plan       RTL 27e5550 (``K`` = 8) RTL 9a9b606 (``K`` = 4)
+figure                   plan       RTL 9a9b606 (``K`` = 4) RTL 95acb03 (``K`` = 4)
 ======================== ========== ======================= ====================
-cells after synthesis    23,000     248,775                 122,649
-cell area after                     32,452 um2              15,592 um2
-synthesis
-core                     135 x 200  498.1 x 198.7 um        266.1 x 198.7 um
+structure                           one setup and one       shared setup units
+                                    selector a level        and selectors
+cells after synthesis    23,000     122,649                 58,864
+core                     135 x 200  266.1 x 198.7 um        182.7 x 198.7 um
 run                                 ``detector_lane_        ``detector_lane_
-                                    synth_1``               place_2``
+                                    place_2``               place_8``
 ======================== ========== ======================= ====================
 
 The height is fixed by the macro rows, so the excess goes into width. The
-placement of 9a9b606 reads -1,287 ps, all of it on the operand selects that
-column 0's phase register drives across the four columns
-(``detector_lane_place_2``). That is an RTL matter.
+placement of 95acb03 reads -282.7 ps, spread over the I unit's products, the
+columns' rounding, the selectors' step loop and the soft bits' rounding,
+each a stage of 20 to 30 gates (``detector_lane_place_8`` and the record
+``detector_lane_place_3``). That is an RTL matter.
 
 QR engine
 ---------
@@ -115,9 +116,8 @@ pins                      edge   reason
 ========================= ====== =============================================
 
 Pins are on M4 on the east and west edges and on M5 on the south edge, at
-0.192 um. The RTL at 4b5f75e synthesizes to 46,541 cells and 6,465 um2
-against 21,000 planned cells, so the core is 110.2 x 112.3 um (die 114.5 x
-116.6 um) instead of the planned 70 x 70 (run ``qr_engine_place_5``).
+0.192 um. The reworked RTL at 95acb03 synthesizes to 41,839 cells, placed at
+58.3% (run ``qr_engine_place_12``).
 
 Power grid
 ----------
@@ -177,16 +177,16 @@ At SS with 5% OCV, 30 ps uncertainty, ideal clocks and placement parasitics:
 =================== ================= =================
 figure              detector lane     QR engine
 =================== ================= =================
-RTL                 9a9b606           4b5f75e
-cells               125,528           46,962
-WNS                 -1,287 ps         -177 ps
-TNS                 -6,859 ns         -92.0 ns
-worst hold          +12.5 ps          +12.6 ps
-utilization         53.8% (54%)       57.9% (58%)
-SLVT share          0%                7.5%
-global route        4,979 overflow    0 after the tree
+RTL                 95acb03           95acb03
+cells               60,906            42,586
+WNS                 -282.7 ps         -26.3 ps
+TNS                 -451.9 ns         -2.5 ns
+worst hold          +12.4 ps          +12.5 ps
+utilization         54.2% (54%)       58.3% (58%)
+SLVT share          2.7%              0.5%
+global route        70 overflow       0 after the tree
 run                 ``detector_lane_  ``qr_engine_
-                    place_2``         place_5``
+                    place_8``         place_12``
 =================== ================= =================
 
 .. figure:: images/detector_lane_placed.png
@@ -199,13 +199,11 @@ run                 ``detector_lane_  ``qr_engine_
    Global-route usage of the lane, blue under 20% to red at 100% and above,
    summed over M2 to M5 in each gcell.
 
-The lane's global route overflows in the band and over the column-3 macros,
-because the nets of columns 0 to 2 can reach the logic only through the band
-(``detector_lane_place_2``). This is open. The lane's figures are without
-timing repair, which is skipped at this
-distance from the target. Hold is reported only. It is measured before the
-clock tree and before hold repair. Neither partition is within 5% of the
-period yet, and the paths that miss are described in the run records.
+The lane's global route still overflows by 70, on M2 beside the column-3
+macro of the bottom row, where the nets of that row enter the logic
+(``detector_lane_groute_8``). This is open. Hold is reported only. It is
+measured before the clock tree and before hold repair. The QR engine is
+within 5% of the period, and the lane is not.
 
 Clock tree and routing
 ----------------------
