@@ -30,3 +30,17 @@ early-qr_engine: qr_engine-synth
 early-pregel_demod: top-synth
 	$(SIGNOFF) run signoff/pregel_demod.toml --early build/pregel_demod/1_synth.v -j $(SIGNOFF_JOBS) \
 	  --out build/signoff/pregel_demod.early
+
+# WHOLE SIGN-OFF
+# Every level from its sources: the partitions to GDS and their views first, since the top's flow
+# takes a partition's real views only where they exist when its make starts, then the top, the
+# sign-off command at each level, and the own scripts on the final data.
+.PHONY: signoff signoff-pregel_demod
+signoff:
+	$(MAKE) detector_lane-gds qr_engine-gds
+	$(MAKE) views
+	$(MAKE) top-gds
+	$(MAKE) -k signoff-detector_lane signoff-qr_engine signoff-pregel_demod own-checks
+
+signoff-pregel_demod: top-gds
+	$(SIGNOFF) run signoff/pregel_demod.toml -j $(SIGNOFF_JOBS) --out build/signoff/pregel_demod
