@@ -104,7 +104,8 @@ sign-off runs of every level and the floorplan check.
 | `make top-cts`, `make top-taps` | the top's H-tree and own tree, and the tap report at SS, TT and FF |
 | `make top-groute`, `make top-route`, `make top-final`, `make top-gds`, `make top-eco` | the top's routing, final database, GDS and ECO stage |
 | `make LEVEL-cts`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` (LEVEL is `detector_lane` or `qr_engine`) | a partition's clock tree, routing, fill, ECO, final database and GDS |
-| `make signoff-LEVEL` | the whole `signoff run` of a partition on its final database and GDS |
+| `make signoff` | every level to GDS from its sources, the partition views, then `signoff run` at every level and the own scripts |
+| `make signoff-LEVEL` | the whole `signoff run` of one level on its final database and GDS |
 | `make handoff` | the partitions' hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) in `build/views` |
 | `make own-checks` | the own sign-off scripts on the final files (`OWN_STAGE=placed` for the placed ones) |
 | `make early` | early sign-off runs of every level |
