@@ -53,7 +53,7 @@ foreach iterm $sram_clock_pins {
     if {$output_net eq "NULL"} continue
     set leaf 0
     foreach load [$output_net getITerms] {
-      if {[string match SDFH* [[$load getInst] getMaster] getName]]} {
+      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
         set leaf 1
         break
       }
