@@ -13,6 +13,10 @@ set clock_insertion_limit 330.0      ;# ps, latest sink below the clock pin
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
+set clock_sram_buffer BUFx12f_ASAP7_75t_L
+set sram_clock_lead 40.0            ;# ps, SRAM clock pins ahead of the registers' mean
+set sram_clock_stage 35.0           ;# ps, first guess of an SRAM driver and its wire
+set sram_tap_reach 30.0             ;# um, from the driver to the tree net that feeds it
 set clock_wire_layer M5
 
 # REPAIR AFTER THE TREE

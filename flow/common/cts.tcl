@@ -36,41 +36,144 @@ foreach iterm $sram_clock_pins {
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-foreach iterm $sram_clock_pins {
-  set pin_box [$iterm getBBox]
-  set pin_x [$pin_box xMin]
-  set pin_y [$pin_box yMin]
-  set best_net NULL
-  set best_distance inf
-  foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set output_net NULL
-    foreach buffer_pin [$inst getITerms] {
-      if {[$buffer_pin isOutputSignal]} {
-        set output_net [$buffer_pin getNet]
-      }
+# SRAM CLOCK DRIVERS
+# Each SRAM clock pin gets a buffer of its own, fed from the tree net whose arrival brings the pin
+# to the registers' mean less a lead. The top row's pins lie up to 84 um from the nearest leaf,
+# and three of them on one leaf clocked those SRAMs 428 ps after the pin, against 238 to 270 ps
+# for the flops, which took thousands of hold buffers at the SRAM inputs. The lead gives those
+# inputs part of their 50 ps hold and the read paths the same time.
+proc pin_arrival {pin} {
+  return [get_property $pin arrival_max_rise]
+}
+
+proc output_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
     }
-    if {$output_net eq "NULL"} continue
+  }
+  return NULL
+}
+
+proc output_pin_of_net {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc sta_pin {iterm} {
+  return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set sram_pin_names {}
+foreach iterm $sram_clock_pins {
+  lappend sram_pin_names [get_full_name [sta_pin $iterm]]
+}
+set register_arrivals {}
+foreach pin [all_registers -clock_pins] {
+  if {[lsearch -exact $sram_pin_names [get_full_name $pin]] < 0} {
+    lappend register_arrivals [pin_arrival $pin]
+  }
+}
+set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
+set sram_clock_target [expr {$register_mean - $sram_clock_lead}]
+set tree_taps {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf* [$inst getName]]} {
+    set tap [output_pin $inst]
     set leaf 0
-    foreach load [$output_net getITerms] {
+    foreach load [[$tap getNet] getITerms] {
       if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
         set leaf 1
-        break
       }
     }
-    if {!$leaf} continue
-    lassign [$inst getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best_net $output_net
+    lappend tree_taps [list [$tap getNet] [pin_arrival [sta_pin $tap]] [$inst getLocation] $leaf]
+  }
+}
+
+# Taps within reach of a point, so that the tree's nets are not drawn across the level
+proc near_taps {x y} {
+  set reach [ord::microns_to_dbu $::sram_tap_reach]
+  set taps {}
+  foreach tap $::tree_taps {
+    lassign [lindex $tap 2] tap_x tap_y
+    if {abs($tap_x - $x) + abs($tap_y - $y) <= $reach} {
+      lappend taps $tap
     }
   }
-  if {$best_net eq "NULL"} {
-    error "no leaf of the register tree for [[$iterm getInst] getName]"
+  return $taps
+}
+
+proc closest_tap {taps arrival} {
+  set best {}
+  set best_error inf
+  foreach tap $taps {
+    set error [expr {abs([lindex $tap 1] - $arrival)}]
+    if {$error < $best_error} {
+      set best_error $error
+      set best $tap
+    }
   }
-  $iterm connect $best_net
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best_net getName]"
+  return $best
+}
+
+# Each driver stands at the leaf buffer nearest its pin
+set sram_taps {}
+set sram_anchors {}
+foreach iterm $sram_clock_pins {
+  set pin_box [$iterm getBBox]
+  set anchor {}
+  set best_distance inf
+  foreach tap $tree_taps {
+    if {![lindex $tap 3]} continue
+    lassign [lindex $tap 2] x y
+    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set anchor [lindex $tap 2]
+    }
+  }
+  set tap [closest_tap [near_taps {*}$anchor] [expr {$sram_clock_target - $sram_clock_stage}]]
+  $iterm connect [lindex $tap 0]
+  lappend sram_taps $tap
+  lappend sram_anchors $anchor
+}
+estimate_parasitics -placement
+
+set sram_drivers {}
+set index 0
+foreach iterm $sram_clock_pins anchor $sram_anchors {
+  lassign $anchor x y
+  insert_buffer -buffer_cell $clock_sram_buffer -load_pins [list [sta_pin $iterm]] \
+    -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+    -buffer_name sram_clock_$index -net_name sram_clock_net_$index
+  set driver [[output_pin_of_net [$iterm getNet]] getInst]
+  [$iterm getNet] setSigType CLOCK
+  lappend sram_drivers [list $iterm $driver $anchor]
+  incr index
+}
+
+# The first choice counts a fixed stage delay, so each driver is moved once to the tap that its
+# measured arrival calls for
+estimate_parasitics -placement
+foreach pair $sram_drivers {
+  lassign $pair iterm driver anchor
+  set input [$driver findITerm A]
+  set error [expr {[pin_arrival [sta_pin $iterm]] - $sram_clock_target}]
+  set tap [closest_tap [near_taps {*}$anchor] [expr {[pin_arrival [sta_pin $input]] - $error}]]
+  $input disconnect
+  $input connect [lindex $tap 0]
+}
+estimate_parasitics -placement
+foreach pair $sram_drivers {
+  lassign $pair iterm driver
+  puts [format "%s on %s: %.1f ps, target %.1f ps" [get_full_name [sta_pin $iterm]] \
+    [[[$driver findITerm A] getNet] getName] [pin_arrival [sta_pin $iterm]] $sram_clock_target]
 }
 
 # INSERTION TARGET

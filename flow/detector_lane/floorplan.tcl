@@ -1,15 +1,22 @@
 # MACROS
 # Column c's two banks stand in column c from the west, bank 0 in the bottom row and bank 1 in the
-# top row, both flipped to face their pins east into their own channel. MY keeps the M4 pins on
-# track in both rows. Positions are kept on a 0.432 um grid of sites and vertical tracks.
+# top row, both turned to face their pins east into their own channel. The macro's clock, enable
+# and address pins lie at the top of its pin edge, so the bottom row is mirrored (MY) and the top
+# row turned (R180) to bring them to the band. The top row's clock pin was 84 um from the nearest
+# clock buffer under MY. Positions are kept on a 0.432 um grid of sites and vertical tracks. R180
+# puts the pins half an M4 track off, so the top row stands 0.024 um lower.
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} continue
   if {![regexp {g_column\\?\[(\d)\\?\].*g_bank\\?\[(\d)\\?\]} [$inst getName] -> column bank]} {
     error "macro [$inst getName] has no column and bank in its name"
   }
   set x [expr {$core_x0 + 0.432 * round($column * ($macro_width + $pin_channel) / 0.432)}]
-  set y [expr {$bank == 0 ? $core_y0 : $core_y1 - $macro_height}]
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+  if {$bank == 0} {
+    place_macro -macro_name [$inst getName] -location [list $x $core_y0] -orientation MY
+  } else {
+    set y [expr {$core_y1 - $macro_height - 0.024}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R180
+  }
 }
 
 # PINS

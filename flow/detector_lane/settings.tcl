@@ -50,5 +50,5 @@ set groute_iterations 10
 # FLOORPLAN TARGETS
 # Held by scripts/check_floorplan.tcl against the placed database
 set utilization_tolerance 0.02
-set macro_orientation MY
+set macro_orientation {MY R180}
 set pin_sides {* east}
