@@ -167,7 +167,8 @@ and both synchronizers are bypassed under ``test_mode``.
   in the partitions. ``hest_ready`` and ``rx_ready`` are low after
   the third rising ``clk`` edge that follows the fall of ``rst_n`` (two edges
   for the synchronizer, one for the ready registers), one cycle before any
-  register behind them is reset. They rise again 16 cycles after the
+  register behind them is reset. ``llr_valid`` is low after the fourth edge.
+  The readies rise again 16 cycles after the
   synchronized reset releases, when every partition has left reset. The APB
   registers keep their values, ``STATUS[1]`` is set, a push in progress
   completes with ``apb_pslverr``, and pushes fail until ``STATUS[0]`` is
@@ -175,6 +176,10 @@ and both synchronizers are bypassed under ``test_mode``.
 - ``presetn`` alone returns the APB registers to their reset values and
   leaves the core running. A push interrupted by it is either taken whole or
   not at all.
+
+At power-up every register starts at an unknown value. With ``rst_n`` low
+from power-up, the edges above count from the first rising ``clk`` edge, and
+``hest_ready``, ``rx_ready`` and ``llr_valid`` are undefined before them.
 
 Partition ports
 ---------------

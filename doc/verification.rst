@@ -119,8 +119,14 @@ where a longer reset is needed to make an access during it.
   follows the fall of ``rst_n``, and ``hest_ready`` and ``rx_ready`` fall at
   the third. No beat may therefore be taken from the fourth edge on. The
   readies stay low after the release until a push succeeds, because ``rst_n``
-  empties both slots. ``llr_valid`` must be low from the 24th edge, and the
-  beats before that are not compared.
+  empties both slots. ``llr_valid`` falls at the fourth edge and must be low
+  from the fifth, and the beats before that are not compared.
+- The power-up reset is judged in the same way, with ``rst_n`` low from time
+  zero and the edges counted from the first. Before those edges an output
+  may show its random start value, as in the gate-level runs. The hold check
+  of ``llr_`` therefore starts at the release, and a beat taken during the
+  reset does not count as output of the ``idle`` run. After the release the
+  readies must stay low until the first push.
 - During ``rst_n``, ``TONES``, ``SYMBOLS`` and ``FORMAT`` keep their values,
   ``PACKETS`` reads 0 with ``apb_pslverr`` and a push fails. After it,
   ``STATUS[1]`` is set and clears when 1 is written to it, and ``PACKETS``

@@ -33,6 +33,8 @@ module pregel_demod_tb;
   localparam real PCLK_PERIOD = 10.0;
   localparam real PCLK_PHASE = 3.3;                 // first pclk rising edge, ns
   localparam real RESET_LENGTH = 40.0;              // the specification's minimum, four pclk periods
+  localparam int READY_LOW_EDGE = 4;                // readies fall at the third clk edge after rst_n falls
+  localparam int LLR_LOW_EDGE = 5;                  // llr_valid falls at the fourth
 
   logic clk = 1'b0;
   logic pclk = 1'b0;
@@ -144,7 +146,7 @@ module pregel_demod_tb;
   longint figure_first_cycle;
   longint figure_last_cycle;
 
-  bit core_reset_watch;                             // rst_n is low
+  bit core_reset_watch;                             // rst_n is low, from time zero at power-up
   real core_reset_fall;
   int core_reset_edges;                             // clk rising edges since rst_n fell
   real core_reset_clear;                            // fourth of those edges, where the slots are cleared
@@ -259,9 +261,10 @@ module pregel_demod_tb;
     end
 
     // soft-bit scoreboard
+    // Beats taken before llr_valid is defined in a reset are not counted.
     if (llr_valid && llr_ready) begin
       if (!llr_check) begin
-        llr_ignored++;
+        if (!core_reset_watch) llr_ignored++;
       end else if (llr_next >= llr_end) begin
         fail($sformatf("soft-bit beat %0d beyond the %0d expected: got %016h", llr_next, llr_end, llr_data));
         llr_next++;
@@ -298,16 +301,16 @@ module pregel_demod_tb;
     end
 
     // port state during a core reset and with no descriptor pending
-    // Two edges pass through the synchronizer and the readies fall at the third, so from the fourth edge on no
-    // beat may be taken.
+    // The outputs are sampled before each edge, so a port that falls at edge n is judged from edge n+1 on.
+    // Before that the outputs are not defined, which matters at power-up where every register starts at random.
     if (core_reset_watch && $realtime > core_reset_fall) begin
       core_reset_edges++;
-      if (core_reset_edges == 4) core_reset_clear = $realtime;
-      if (core_reset_edges >= 4 && (hest_ready || rx_ready)) begin
+      if (core_reset_edges == READY_LOW_EDGE) core_reset_clear = $realtime;
+      if (core_reset_edges >= READY_LOW_EDGE && (hest_ready || rx_ready)) begin
         fail($sformatf("hest_ready %0b rx_ready %0b at clk edge %0d after rst_n fell", hest_ready, rx_ready,
                        core_reset_edges));
       end
-      if (core_reset_edges >= 24 && llr_valid) begin
+      if (core_reset_edges >= LLR_LOW_EDGE && llr_valid) begin
         fail($sformatf("llr_valid high at clk edge %0d after rst_n fell", core_reset_edges));
       end
     end
@@ -609,12 +612,13 @@ module pregel_demod_tb;
   endtask
 
   // RESETS
+  // rst_n is low from time zero, so the power-up reset is judged like any other core reset from its first clk edge.
   task automatic power_on_reset();
-    rst_n = 1'b0;
+    assert_core_reset();
     presetn = 1'b0;
     wait_ns(50.0);
     @(negedge clk);
-    rst_n = 1'b1;
+    release_core_reset();
     presetn = 1'b1;
     wait_core_ready();
     x_check = 1'b1;
