@@ -816,11 +816,15 @@ module pregel_demod_tb;
     push_packet(2, 1'b1);
 
     // third push once the first packet has left
+    // From here llr_ready is high in one cycle of ten, so the lanes run out of credit and stop after nearly
+    // every beat they send.
     llr_block = 1'b0;
+    llr_stall_percent = 90;
     wait (packets_done >= 1);
     wait_slot_free();
     push_packet(2, 1'b0);
     wait_stream_done();
+    llr_stall_percent = 0;
     wait_register(ADDRESS_PACKETS, packet_count, 32'hFFFF);
     $display("backtoback: %0d packets, %0d soft-bit beats checked", packet_count, llr_next);
   endtask
