@@ -68,7 +68,10 @@ plusargs               case        checks
 ``+seed=1``                        settings redrawn every 300 cycles, stalls up to 99%
 ``+test=backtoback``   backtoback  three packets with different descriptors; the third
                                    push fails while ``llr_ready`` holds the first packet
-                                   inside, then succeeds once a slot is free
+                                   inside, then succeeds once a slot is free. From the
+                                   release on, ``llr_ready`` is high in one cycle of ten
+                                   at random, so every lane stops after nearly every
+                                   beat
 ``+test=errors``       errors      no beat taken for 300 cycles before the first push;
                                    error tones, ``INDEX_ERRORS``, ``EOP_ERRORS``,
                                    ``PACKETS``
@@ -174,37 +177,39 @@ Results
 
 All twelve runs pass on the shared-unit lane at the survivor count ``K`` of 4.
 Times are the simulator's wall-clock seconds on one thread, as the sign-off
-bench check reports them, and the build takes about a minute more.
+bench check of run ``pregel_demod_mutants_drip`` reports them, and the build
+takes about a minute more.
 
 ================================== ======= =====================================
 run                                seconds result
 ================================== ======= =====================================
-``directed``                       0.16    430 beats, 28 packets
-``workload``                       0.89    15,680 beats in 39,919 cycles,
+``directed``                       0.11    430 beats, 28 packets
+``workload``                       0.57    15,680 beats in 40,015 cycles,
                                            ``cycles_per_tone`` 4.000
-``n234``                           0.08    944 cycles for the second symbol
+``n234``                           0.06    944 cycles for the second symbol
                                            (4.034 per tone, the bound)
-``idle``                           0.02    no output change in 4,000 cycles
-``backpressure +seed=1``           0.24    430 beats
-``backtoback``                     0.13    936 beats, third push refused once
-``errors``                         0.06    288 beats, 6 error tones, 3 packets
+``idle``                           0.03    no output change in 4,000 cycles
+``backpressure +seed=1``           0.17    430 beats
+``backtoback``                     0.11    936 beats, third push refused once
+``errors``                         0.03    288 beats, 6 error tones, 3 packets
                                            with a wrong end-of-packet flag
-``reset_core``                     0.53    102 reset positions over a push,
+``reset_core``                     0.23    102 reset positions over a push,
                                            46 completed and 56 refused
-``reset_apb``                      0.47    20 reset positions over a push
-``reset_both``                     0.48    102 reset positions over a push
-``apb``                            0.07    register map, two packets
+``reset_apb``                      0.27    20 reset positions over a push
+``reset_both``                     0.31    102 reset positions over a push
+``apb``                            0.03    register map, two packets
 ``backpressure +seed=2``           0.10    400 beats, 10 packets
 ``+case=extremes``
 ================================== ======= =====================================
 
-The twelve runs take about 3.2 s together. Every check was first seen to fail
+The twelve runs take about 1.9 s together. Every check was first seen to fail
 on a faulty design: a wrong soft bit, a ready held high in reset or with no
 descriptor, a beat changed under backpressure, an APB transfer without a
 wait state, a push accepted with a tone count of 2,049, an address alias, a
 ``STATUS`` bit set in reset, an output toggling while idle, a missing case
-folder, and a push that reports success after the core reset has cleared
-its slot.
+folder, a push that reports success after the core reset has cleared
+its slot, and ``llr_valid`` reset to 1 (every run fails at the fifth edge of
+the power-up reset, run ``bench_power_up``).
 
 Mutants
 -------
@@ -225,6 +230,11 @@ one-hot beat buffers (commit d262415)
 shared-unit lane at ``K`` = 4 (commit    30 of 30     18 of 20
 f1edaed), the same bench
 both changes together (commit ab7e34d)   29 of 30     18 of 20
+RTL and bench at commit 8e05bc7 (run     29 of 30     18 of 20
+``pregel_demod_mutants_before_drip``)
+the same RTL, bench with the credit      29 of 30     19 of 20
+drip in ``backtoback`` (commit 53b2637,
+run ``pregel_demod_mutants_drip``)
 ======================================== ============ =============
 
 - The push check in the reset section catches the lost reset of
@@ -233,40 +243,67 @@ both changes together (commit ab7e34d)   29 of 30     18 of 20
   its descriptor is lost without an error.
 - The extremes case replaced the second ``directed`` backpressure run, which
   repeated the first one with another seed.
+- The credit drip in ``backtoback`` catches the hold of ``a_weight`` in the I
+  unit of lane 0 (``lane_setup.sv`` line 132, stuck off). Without the hold
+  the register follows the unit's input, so when a hold begins in the cycle
+  in which the first parent of the next level enters the unit, the last
+  parent of the level before takes the next stream's weight. A hold begins
+  one cycle after a beat enters the lane's output FIFO, and the 16-QAM and
+  256-QAM packets of the case push beats at phases 12 and 0, one cycle
+  before the I levels 6 and 0 take their first parent. The drip makes nearly
+  every push start a hold.
 
 The other survivors of the first lane structure were inside its tree search
 (the ceiling constant of the next-child metric unit at levels 0 and 1, and the
 frontier and offer registers of single parents), and the sorted-offer lane
 no longer has those registers. Its survivor in ``lane_setup.sv`` went with
 that structure too, and the draw on the present RTL no longer holds the
-dispatcher's ``head_ready`` check. The three survivors on the present RTL are
+dispatcher's ``head_ready`` check. The two survivors on the present RTL are
 below.
 
 =================================== =====================================================
-survivor                            why no short test reaches it
+survivor                            why the top bench does not reach it
 =================================== =====================================================
-``lane_setup.sv:132``, the hold of  The register then follows its input during a hold.
-``a_weight`` in the I unit of lane  This differs only when a hold begins in the cycle in
-0 stuck off                         which the first parent of the next level enters the
-                                    unit, and only for the last parent of the level
-                                    before, whose weight is then that of the next stream.
-                                    A hold begins one cycle after a beat enters the
-                                    output FIFO, at a few fixed phases of the frame.
-                                    Neither the top bench nor the lane bench's stall
-                                    runs (four seeds) meet that cycle. We did not prove
-                                    it.
-``lane_selector.sv:87``, the load   The register then loads the weight, size and level
-condition of ``staged_weight`` in   of every parent record and not only of the first.
-the Q selector of lane 3 stuck on   At ``K`` = 4 the windows of a unit follow each other
-                                    without a gap, and all records of a window carry the
-                                    same values, so the register holds the same value
-                                    at every copy. We did not prove it.
+``lane_selector.sv:87``, the load   The register then loads in every cycle, during a
+condition of ``staged_weight`` in   hold too. This differs only when a hold begins in the
+the Q selector of lane 3 stuck on   cycle in which a Q level's frontiers are copied from
+                                    the staging bank. The register then takes the weight
+                                    of the next level's first record, which waits at the
+                                    selector's input, and the level steps its frontiers
+                                    with that weight. The weight changes only the third
+                                    point of a side of one parent, which survives only
+                                    where one parent holds most of the level, as with a
+                                    far-off centre. Beats are pushed at phases 9 to 15
+                                    and 0 only, so only the copies of levels 5 and 7
+                                    can meet a hold, after a beat pushed at phase 10 or
+                                    14 (for example 256-QAM on two or more streams, or
+                                    64-QAM on four). No top case has far-off tones in
+                                    such a format. The lane hold test below catches it.
 ``clock_gate.sv:9``, the test       The tap of lane 1 stays open. Clock gating changes no
 enable of ``u_tap_lane1`` stuck     beat, so the bench cannot see it. The top's smoke test
 at 1                                (``tests/unit/top/run.sh``) counts the edges of every
                                     gated clock while the core is idle and fails on this
                                     mutant (199 edges of lane 1's clock in 200 cycles).
 =================================== =====================================================
+
+Lane hold test
+~~~~~~~~~~~~~~
+
+``tests/unit/detector_lane/hold.sh`` runs the lane's unit bench on the 440
+tones of ``tests/cases/unit`` with the soft-bit credits returned in 2 or 3%
+of the cycles, twice in the bench's ``stall`` mode and twice in its
+``overlap`` mode, and compares every beat with the model's. At that rate a
+tone takes 53 to 88 cycles to leave against the 16-cycle frame, so the lane
+must stop around nearly every beat, at every phase at which a beat can be
+pushed. A run that takes less than 32 cycles a tone has not held the lane
+and fails. The script takes another RTL folder as its first argument and
+runs to replace its own after it.
+
+All four runs pass on the present RTL. On copies of the RTL with either lane
+survivor of the mutant check put into the lane, all four runs fail, and a run
+at a drain of 100% fails at 16 cycles a tone (run ``lane_hold_unit``). The
+sign-off check counts only benches of the top, so the ``staged_weight``
+mutant stays a survivor in its count.
 
 Four-state reset simulation
 ---------------------------
@@ -346,8 +383,9 @@ Not covered
   flight, which the chapter does not define.
 - ``presetn`` during an APB access other than a push.
 - Survivor counts other than the default ``K`` of the cases.
-- The three survivors of the mutant check listed above. The clock-gate one
-  is caught by the top's smoke test, the other two by no test.
+- The two survivors of the mutant check listed above. The clock-gate one
+  is caught by the top's smoke test and the ``staged_weight`` one by the
+  lane hold test, neither by the top bench.
 
 Own sign-off scripts
 --------------------

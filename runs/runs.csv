@@ -80,3 +80,12 @@ pregel_demod_groute_2,pregel_demod,global route,-189.8,-15381.0,10.1,0,,,6a7e56f
 pregel_demod_route_5,pregel_demod,detailed route pass 1 with fillers placed first (stopped at 10.0 GB at 15%),,,,,,,6a7e56f
 pregel_demod_route_6,pregel_demod,detailed route pass 1 with thinned rail V1 and fillers after (15473 violations; peak 9.7 GB; stopped in pass 2),,,,,15473,,f2070c7
 qr_engine_signoff_2,qr_engine,sign-off (SIGNOFF FAIL),-8.7,-22.9,6.0,,0,7435.7,a113d1f
+bench_power_up,pregel_demod,bench on RTL from random starts 1 to 3 and all ones (48 of 48 runs pass; 34 of 48 at 8e05bc7),,,,,,,53b2637
+bench_bad_llr_reset,pregel_demod,bench on RTL with llr_valid reset to 1 (every run fails at clk edge 5 of the power-up reset),,,,,,,53b2637
+bench_tb_fix,pregel_demod,tests/bench/run.sh (12 of 12 BENCH PASS in 2.9 s and cycles_per_tone 4.000),,,,,,,53b2637
+qr_engine_gatesim_pending_row,qr_engine,signoff gatesim with the pending row still in (24 of 25 items; the row itself fails as nothing fails under it),,,,,,,53b2637
+qr_engine_gatesim_power_up,qr_engine,signoff gatesim on the synthesized and final netlists (24 of 24 items pass in 142 s),,,,,,,53b2637
+pregel_demod_mutants_before_drip,pregel_demod,signoff mutants (29 of 30 and 18 of 20 caught in 898 s),,,,,,,8e05bc7
+pregel_demod_mutants_drip,pregel_demod,signoff mutants (29 of 30 and 19 of 20 caught in 815 s),,,,,,,53b2637
+lane_hold_unit,detector_lane,tests/unit/detector_lane/hold.sh (4 of 4 pass; 0 of 4 with either lane survivor put in; drain of 100% fails),,,,,,,53b2637
+ci_parts_tb_fix,pregel_demod,make model-check cases-check design-check unit-top signoff-quick (all pass at every level),,,,,,,53b2637
