@@ -2,7 +2,7 @@ PYTHON ?= python3
 SIGNOFF ?= signoff
 LEVELS := detector_lane qr_engine pregel_demod
 
-.PHONY: all ci test clean cases-check design-check unit-top
+.PHONY: all ci test clean cases-check design-check unit-top unit-lane-hold
 
 all: ci
 
@@ -14,7 +14,7 @@ include mk/signoff.mk
 -include mk/own.mk
 
 # CI SET
-ci: model-check cases-check design-check unit-top signoff-quick signoff-mutants ci-flow early check-floorplan
+ci: model-check cases-check design-check unit-top unit-lane-hold signoff-quick signoff-mutants ci-flow early check-floorplan
 
 test: ci
 
@@ -33,3 +33,8 @@ design-check:
 # The top's smoke test counts the gated clocks' edges while idle, which the bench cannot see
 unit-top:
 	tests/unit/top/run.sh
+
+# The lane held at almost every beat by a slow credit return, which the bench's cases reach only in
+# part
+unit-lane-hold:
+	tests/unit/detector_lane/hold.sh

@@ -113,26 +113,26 @@ APB transfers take at least one wait state. Reads of unmapped addresses
 return 0 with ``apb_pslverr``, and so do writes to read-only registers and to
 unmapped addresses.
 
-======= ============== ==== ===============================================
-address name           type fields
-======= ============== ==== ===============================================
-0x000   ``ID``         RO   0x5047_4D44
-0x004   ``STATUS``     RW1C [0] core ready, [1] core reset seen (sticky,
-                            write 1 to clear), [2] slot 0 in use, [3] slot 1
-                            in use, [4] core idle
-0x008   ``TONES``      RW   [11:0] tone count ``N``, 1 to 2048
-0x00C   ``SYMBOLS``    RW   [15:0] symbol count, 1 or more
-0x010   ``FORMAT``     RW   [1:0] stream count less one; stream ``k`` has its
-                            modulation in ``[7k+4:7k+2]`` and its soft-bit
-                            shift in ``[7k+8:7k+5]``
-0x014   ``PUSH``       WO   any write pushes ``TONES``, ``SYMBOLS`` and
-                            ``FORMAT`` as the next packet's descriptor
-0x018   ``INDEX_ERRORS`` RO [15:0] vectors with index ``N`` or more,
-                            saturating
-0x01C   ``EOP_ERRORS`` RO   [15:0] packets with a wrong end-of-packet flag,
-                            saturating
-0x020   ``PACKETS``    RO   [15:0] packets whose last beat has left, wrapping
-======= ============== ==== ===============================================
+======= ================ ==== ===============================================
+address name             type fields
+======= ================ ==== ===============================================
+0x000   ``ID``           RO   0x5047_4D44
+0x004   ``STATUS``       RW1C [0] core ready, [1] core reset seen (sticky,
+                              write 1 to clear), [2] slot 0 in use, [3] slot 1
+                              in use, [4] core idle
+0x008   ``TONES``        RW   [11:0] tone count ``N``, 1 to 2048
+0x00C   ``SYMBOLS``      RW   [15:0] symbol count, 1 or more
+0x010   ``FORMAT``       RW   [1:0] stream count less one; stream ``k`` has its
+                              modulation in ``[7k+4:7k+2]`` and its soft-bit
+                              shift in ``[7k+8:7k+5]``
+0x014   ``PUSH``         WO   any write pushes ``TONES``, ``SYMBOLS`` and
+                              ``FORMAT`` as the next packet's descriptor
+0x018   ``INDEX_ERRORS`` RO   [15:0] vectors with index ``N`` or more,
+                              saturating
+0x01C   ``EOP_ERRORS``   RO   [15:0] packets with a wrong end-of-packet flag,
+                              saturating
+0x020   ``PACKETS``      RO   [15:0] packets whose last beat has left, wrapping
+======= ================ ==== ===============================================
 
 Modulation codes are 0 BPSK, 1 QPSK, 2 16-QAM, 3 64-QAM, 4 256-QAM and
 5 1024-QAM. The register reset values are 0, except ``TONES`` = 1 and
