@@ -33,8 +33,47 @@ foreach iterm $sram_clock_pins {
 # TREE
 # Dummy loads are left out: the tree builder picks an SLVT inverter for them and then finds no
 # master for it (CTS-0118).
+# With clock gates in the netlist the builder is asked to keep the same number of levels on the
+# gated branches as on the free ones, which it otherwise balances only coarsely.
+set tree_args {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set tree_args -balance_levels
+    break
+  }
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$tree_args
+
+# A leaf below a clock gate would stop the SRAM with that gate's enable, so only leaves whose
+# input traces back to the clock pin through buffers alone are taken
+proc ungated_leaf {inst clock_net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input_net NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        set input_net [$pin getNet]
+      }
+    }
+    if {$input_net eq "NULL"} {
+      return 0
+    }
+    if {$input_net eq $clock_net} {
+      return 1
+    }
+    set driver NULL
+    foreach pin [$input_net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL" || [string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
 
 foreach iterm $sram_clock_pins {
   set pin_box [$iterm getBBox]
@@ -58,7 +97,7 @@ foreach iterm $sram_clock_pins {
         break
       }
     }
-    if {!$leaf} continue
+    if {!$leaf || ![ungated_leaf $inst [$clock_port getNet]]} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {

@@ -8,11 +8,60 @@ source flow/common/read_sdc.tcl
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_dont_use $dont_use
 
+# SCAN ENABLE TREE
+# scan_en reaches every scan flop and clock gate. Left to the fanout repair below it became a
+# chain of buffers in series, eight deep and 1.1 ns long at SS, so it is built first as a tree by
+# location: loads are grouped by tile, a buffer drives each group of up to max_fanout loads, and
+# the tiles grow fourfold a level until the port buffer drives few enough.
+proc buffer_by_tile {net tile cell level} {
+  set groups [dict create]
+  foreach pin [get_pins -of_objects $net -filter "direction == input"] {
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    set key [list [expr {int($x / $tile)}] [expr {int($y / $tile)}]]
+    dict lappend groups $key [list $pin $x $y]
+  }
+  set count 0
+  dict for {key members} $groups {
+    set members [lsort -real -index 1 $members]
+    for {set first 0} {$first < [llength $members]} {incr first $::max_fanout} {
+      set group [lrange $members $first [expr {$first + $::max_fanout - 1}]]
+      set sum_x 0
+      set sum_y 0
+      set pins {}
+      foreach member $group {
+        lassign $member pin x y
+        lappend pins $pin
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+      }
+      set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
+        [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
+      insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+        -buffer_name scan_enable_${level}_$count -net_name scan_enable_${level}_$count
+      incr count
+    }
+  }
+  return $count
+}
+
+if {[info exists scan_enable_tree] && $scan_enable_tree} {
+  set scan_enable_net [get_nets [[[$block findBTerm scan_en] getNet] getName]]
+  set tile [ord::microns_to_dbu 12.0]
+  set level 0
+  while {[llength [get_pins -of_objects $scan_enable_net -filter "direction == input"]] > $max_fanout} {
+    set buffers [buffer_by_tile $scan_enable_net $tile BUFx4_ASAP7_75t_L $level]
+    puts "scan enable tree level $level: $buffers buffers on tiles of [ord::dbu_to_microns $tile] um"
+    set tile [expr {$tile * 2}]
+    incr level
+  }
+}
+
 # PORT BUFFERS AND REPAIR
 # SLVT is kept out of the slew and load repair and left to timing repair, which takes it only
 # where a path needs it.
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
+
 set_dont_use *_ASAP7_75t_SL
 # scan_en reaches every flop. Without a fanout limit the slew repair strings its buffers in
 # series, which put 1.4 ns on the scan enable. Gain buffering is left out, because it buffers

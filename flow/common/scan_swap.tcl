@@ -35,3 +35,27 @@ foreach inst $flops {
   incr swapped
 }
 puts "scan flops swapped: $swapped"
+
+# CLOCK GATES
+# Gates inferred by synthesis come with SE tied low. They are put on scan_en, so that every
+# register behind a gate takes the shift clock. A gate with SE on any other net is left alone.
+set scan_gates 0
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} continue
+  set test_pin [$inst findITerm SE]
+  set test_net [$test_pin getNet]
+  if {$test_net ne "NULL"} {
+    set tied 0
+    foreach driver [$test_net getITerms] {
+      if {[$driver isOutputSignal] && [string match TIELO* [[[$driver getInst] getMaster] getName]]} {
+        set tied 1
+      }
+    }
+    if {!$tied} continue
+    $test_pin disconnect
+  }
+  $test_pin connect $scan_enable
+  incr scan_gates
+}
+puts "clock gates on scan_en: $scan_gates"
+

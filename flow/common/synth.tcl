@@ -33,6 +33,30 @@ opt_clean -purge
 # MAPPING
 # Flops take the name of the register they hold, so that reports, scan rules and equivalence see it
 yosys rename -wire -suffix _reg {t:$_DFF*} {t:$_SDFF*}
+
+# CLOCK GATING
+# Registers that share an enable get one gate in place of a hold mux each. clockgate drops the
+# priority of a synchronous reset over the enable, so those registers first take the reset into
+# their enable (dfflegalize to the SDFFCE form), and opt_merge lets them share one OR gate.
+# The gate is instantiated by name, so the dont_use list, which keeps ABC off it, does not apply.
+if {![info exists clock_gating]} {
+  set clock_gating 0
+}
+if {$clock_gating} {
+  set legal_flops {$_DFF_P_ $_DFFE_PP_ $_DFFE_PN_}
+  foreach polarity {PP0 PP1 PN0 PN1} {
+    lappend legal_flops "\$_SDFF_${polarity}_"
+    lappend legal_flops "\$_SDFFCE_${polarity}P_" "\$_SDFFCE_${polarity}N_"
+  }
+  set legal_args {}
+  foreach cell $legal_flops {
+    lappend legal_args -cell $cell x
+  }
+  dfflegalize {*}$legal_args
+  opt_merge
+  clockgate -pos $clock_gate_cell ENA:CLK:GCLK -tie_lo SE -min_net_size $clock_gate_min_flops
+}
+
 set dont_use_args {}
 foreach pattern $dont_use {
   lappend dont_use_args -dont_use $pattern

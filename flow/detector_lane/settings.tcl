@@ -5,7 +5,12 @@ set threads 4
 
 # SYNTHESIS
 set abc_delay 700
-
+# Registers sharing an enable are clock gated. A gate is about the area of a flop and of three
+# hold muxes, so groups under 8 registers keep their muxes. That leaves 98 gates over 96% of
+# the enabled registers, and the tree builder fewer gated branches to balance.
+set clock_gating 1
+set clock_gate_cell ICGx1_ASAP7_75t_L
+set clock_gate_min_flops 8
 # FLOORPLAN
 # Placed cell area over the synthesized area, 17,325 over 15,568 um2 in run detector_lane_place_1
 set area_growth 1.11
@@ -41,8 +46,11 @@ set setup_margin 0
 set max_fanout 24
 set repair_tns 2
 set repair_passes 3
-# Repair runs up to 700 ps away: the lane at -651 ps came to -363 ps in about two minutes
-set repair_reach 700
+# Repair runs up to 900 ps away: the lane at -651 ps came to -363 ps in about two minutes, and
+# the gated netlist starts at -783 ps
+set repair_reach 900
+# scan_en is built as a tree by location before the fanout repair
+set scan_enable_tree 1
 
 # GLOBAL ROUTE
 set groute_iterations 10
