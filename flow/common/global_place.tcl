@@ -11,10 +11,16 @@ set_dont_use $dont_use
 # GLOBAL PLACEMENT
 # Where the level asks for timing-driven placement, the placer's own repair is kept virtual, so
 # that buffers are made once, after the chains are stitched.
+# A level may also ask for routability-driven placement, which inflates the cells of congested
+# tiles and spreads them before the route.
+set place_args {}
+if {[info exists place_routability_driven] && $place_routability_driven} {
+  lappend place_args -routability_driven
+}
 if {$place_timing_driven} {
-  global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density
+  global_placement -timing_driven -keep_resize_below_overflow 0 -density $place_density {*}$place_args
 } else {
-  global_placement -density $place_density
+  global_placement -density $place_density {*}$place_args
 }
 source flow/common/scan_stitch.tcl
 

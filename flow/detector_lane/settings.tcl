@@ -5,12 +5,14 @@ set threads 4
 
 # SYNTHESIS
 set abc_delay 700
-# Registers sharing an enable are clock gated. A gate is about the area of a flop and of three
-# hold muxes, so groups under 8 registers keep their muxes. That leaves 98 gates over 96% of
-# the enabled registers, and the tree builder fewer gated branches to balance.
+# Registers that share an enable are clock gated. A gate takes about the area of a flop or of
+# three hold muxes, so an enable of fewer than 8 registers keeps its muxes. 94 gates then serve
+# 7,393 of the 7,793 enabled registers, and the tree builder has few gated branches to balance.
+# The gate is LVT, as are the flops and the clock buffers.
 set clock_gating 1
 set clock_gate_cell ICGx1_ASAP7_75t_L
 set clock_gate_min_flops 8
+
 # FLOORPLAN
 # Placed cell area over the synthesized area, 17,325 over 15,568 um2 in run detector_lane_place_1
 set area_growth 1.11
@@ -42,6 +44,10 @@ set sync_first_stage {(^|[./])meta(\[[0-9]+\])?_reg$}
 # 13 minutes, which CI cannot spend
 set place_timing_driven 0
 set place_density 0.60
+# The column logic gathers at each column's pin edge in the band, where both banks' nets turn
+# and the band's traffic passes east, and the route overflowed there on M2 and M4. Routability-
+# driven placement spreads those cells and takes about 50 s more.
+set place_routability_driven 1
 set setup_margin 0
 set max_fanout 24
 set repair_tns 2
