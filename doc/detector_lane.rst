@@ -175,7 +175,8 @@ Size and timing
 At ``K`` = 4 the flow's netlist has 58,270 cells and 8,134 flops
 (``make -f mk/flow.mk detector_lane-synth``, run ``detector_lane_synth_2``)
 against 106,154 cells for the structure with one setup and one selector a
-level. The ceiling of 46,000 is not met. By module, each synthesized alone
+level. Without clock gating the ceiling of 46,000 is not met (see Clock
+gating below). By module, each synthesized alone
 with the flow's mapping:
 
 ================ ====== ======
@@ -202,3 +203,19 @@ wider than 8x8 over two stages. After bounded
 timing repair the placed lane misses by 363 ps, and its global route
 overflows by 272 to 337 beside the column-3 macros of the bottom row (runs
 ``detector_lane_place_5`` to ``detector_lane_groute_7``).
+
+Clock gating
+------------
+
+The lane's synthesis gates its clock by enable. Every enable that loads at
+least 8 registers gets one ``ICGx1_ASAP7_75t_L`` in place of a mux on each
+register. 94 gates serve 7,393 of the 7,793 enabled registers, the largest
+of them 969, 853, 512 and 405 registers. Registers that reset with priority
+over their enable take the reset into the gate's enable, so that a closed
+gate never blocks a reset. The gates' ``SE`` is on ``scan_en``, so every
+register shifts. The netlist then has 43,422 logic cells in signoff's count,
+which meets the ceiling of 46,000 (run ``detector_lane_synth_3``).
+
+A gate needs its enable before its own clock edge, which comes ahead of its
+registers' clock by the depth of the tree below it. The selectors' gates take
+their enables from the step loop and are among the latest paths of the lane.

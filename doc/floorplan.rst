@@ -81,22 +81,26 @@ Size
 The lane is above its plan, so its outline is wider than the top's
 quadrant allows:
 
-======================== ========== ======================= ====================
-figure                   plan       RTL 9a9b606 (``K`` = 4) RTL 95acb03 (``K`` = 4)
-======================== ========== ======================= ====================
-structure                           one setup and one       shared setup units
-                                    selector a level        and selectors
-cells after synthesis    23,000     122,649                 58,864
-core                     135 x 200  266.1 x 198.7 um        182.7 x 198.7 um
-run                                 ``detector_lane_        ``detector_lane_
-                                    place_2``               place_8``
-======================== ========== ======================= ====================
+======================== ========== ================ ================ ================
+figure                   plan       RTL 9a9b606      RTL 95acb03      RTL 95acb03,
+                                    (``K`` = 4)      (``K`` = 4)      clock gating
+======================== ========== ================ ================ ================
+structure                           one setup and    shared setup     shared setup
+                                    one selector a   units and        units and
+                                    level            selectors        selectors
+cells after synthesis    23,000     122,649          58,864           45,763
+core                     135 x 200  266.1 x 198.7 um 183.2 x 198.7 um 169.8 x 198.7 um
+run                                 ``detector_      ``detector_      ``detector_
+                                    lane_place_2``   lane_place_8``   lane_place_17``
+======================== ========== ================ ================ ================
 
 The height is fixed by the macro rows, so the excess goes into width. The
 placement of 95acb03 reads -282.7 ps, spread over the I unit's products, the
 columns' rounding, the selectors' step loop and the soft bits' rounding,
 each a stage of 20 to 30 gates (``detector_lane_place_8`` and the record
-``detector_lane_place_3``). That is an RTL matter.
+``detector_lane_place_3``). That is an RTL matter. With clock gating the
+worst path is the selectors' step loop, 28 gates long
+(``detector_lane_place_17``).
 
 QR engine
 ---------
@@ -158,12 +162,24 @@ setting                       detector lane      QR engine
 ============================= ================== ==================
 timing-driven global          no (runtime in CI) yes
 placement
+routability-driven global     yes                no
+placement
 placement density             0.60               0.65
+scan-enable tree by location  yes                no
 timing repair                 2% of failing      5% of failing
                               endpoints, 3       endpoints, 5
                               passes             passes
-timing repair skipped beyond  -450 ps            -450 ps
+timing repair skipped beyond  -900 ps            -450 ps
 ============================= ================== ==================
+
+The lane's scan enable is built as a tree by location before the fanout
+repair: one ``BUFx4`` for each group of at most 24 loads in a 12 um tile,
+then tiles of 24 and 48 um (397, 40 and 13 buffers). The fanout repair alone
+made a chain of buffers in series, on which 3,280 ``SE`` pins missed at
+placement (run record ``detector_lane_place_16``). Routability-driven
+placement keeps the column logic from piling up at the columns' pin edges
+in the band, where the global route overflowed (run record
+``detector_lane_place_17``).
 
 The timing repair bound keeps the stage's runtime known when the RTL still
 has long paths. On the QR engine a step of the repair takes about 0.6 s,
@@ -177,16 +193,17 @@ At SS with 5% OCV, 30 ps uncertainty, ideal clocks and placement parasitics:
 =================== ================= =================
 figure              detector lane     QR engine
 =================== ================= =================
-RTL                 95acb03           95acb03
-cells               60,906            42,586
-WNS                 -282.7 ps         -26.3 ps
-TNS                 -451.9 ns         -2.5 ns
+RTL                 95acb03, clock    95acb03
+                    gating
+cells               47,993            42,586
+WNS                 -357.8 ps         -26.3 ps
+TNS                 -318.9 ns         -2.5 ns
 worst hold          +12.4 ps          +12.5 ps
-utilization         54.2% (54%)       58.3% (58%)
-SLVT share          2.7%              0.5%
-global route        70 overflow       0 after the tree
+utilization         54.8% (54%)       58.3% (58%)
+SLVT share          4.2%              0.5%
+global route        0 overflow        0 after the tree
 run                 ``detector_lane_  ``qr_engine_
-                    place_8``         place_12``
+                    place_17``        place_12``
 =================== ================= =================
 
 .. figure:: images/detector_lane_placed.png
@@ -199,9 +216,10 @@ run                 ``detector_lane_  ``qr_engine_
    Global-route usage of the lane, blue under 20% to red at 100% and above,
    summed over M2 to M5 in each gcell.
 
-The lane's global route still overflows by 70, on M2 beside the column-3
-macro of the bottom row, where the nets of that row enter the logic
-(``detector_lane_groute_8``). This is open. Hold is reported only. It is
+The lane's global route has no overflow (``detector_lane_groute_17``), which
+review R1 asks for. Before routability-driven placement it overflowed by 70
+on main and by 263 with clock gating, on M2 and M4 in the band at column 3's
+pin edge. Hold is reported only. It is
 measured before the clock tree and before hold repair. The QR engine is
 within 5% of the period, and the lane is not.
 

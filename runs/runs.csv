@@ -80,3 +80,12 @@ pregel_demod_groute_2,pregel_demod,global route,-189.8,-15381.0,10.1,0,,,6a7e56f
 pregel_demod_route_5,pregel_demod,detailed route pass 1 with fillers placed first (stopped at 10.0 GB at 15%),,,,,,,6a7e56f
 pregel_demod_route_6,pregel_demod,detailed route pass 1 with thinned rail V1 and fillers after (15473 violations; peak 9.7 GB; stopped in pass 2),,,,,15473,,f2070c7
 qr_engine_signoff_2,qr_engine,sign-off (SIGNOFF FAIL),-8.7,-22.9,6.0,,0,7435.7,a113d1f
+detector_lane_synth_3,detector_lane,synth (clock gating),,,,,,6281,2472bc0
+detector_lane_place_16,detector_lane,place (clock gating),-272.0,-555069.0,12.4,,,7219,-
+detector_lane_groute_16,detector_lane,global route (clock gating),,,,299,,7219,-
+detector_lane_place_16_muxes,detector_lane,place (selectors and FIFO keep their muxes; scan_en tree; repair reach 900),-409.1,-456026.6,12.5,,,7340,-
+detector_lane_groute_16_muxes,detector_lane,global route,-430.9,-537736.9,,167,,7340,-
+detector_lane_place_16_scan_tree,detector_lane,place (scan_en tree; repair reach 900),-324.6,-322995.3,12.4,,,7233,2472bc0
+detector_lane_groute_16_scan_tree,detector_lane,global route,-366.4,-398933.7,,263,,7233,2472bc0
+detector_lane_place_17,detector_lane,place (routability-driven global placement),-357.8,-318905.2,12.4,,,7246,f94f542
+detector_lane_groute_17,detector_lane,global route,-382.5,-384086.3,,0,,7246,f94f542
