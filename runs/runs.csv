@@ -89,3 +89,12 @@ pregel_demod_mutants_before_drip,pregel_demod,signoff mutants (29 of 30 and 18 o
 pregel_demod_mutants_drip,pregel_demod,signoff mutants (29 of 30 and 19 of 20 caught in 815 s),,,,,,,53b2637
 lane_hold_unit,detector_lane,tests/unit/detector_lane/hold.sh (4 of 4 pass; 0 of 4 with either lane survivor put in; drain of 100% fails),,,,,,,53b2637
 ci_parts_tb_fix,pregel_demod,make model-check cases-check design-check unit-top signoff-quick (all pass at every level),,,,,,,53b2637
+detector_lane_synth_3,detector_lane,synth (clock gating),,,,,,6281,2472bc0
+detector_lane_place_16,detector_lane,place (clock gating),-272.0,-555069.0,12.4,,,7219,-
+detector_lane_groute_16,detector_lane,global route (clock gating),,,,299,,7219,-
+detector_lane_place_16_muxes,detector_lane,place (selectors and FIFO keep their muxes; scan_en tree; repair reach 900),-409.1,-456026.6,12.5,,,7340,-
+detector_lane_groute_16_muxes,detector_lane,global route,-430.9,-537736.9,,167,,7340,-
+detector_lane_place_16_scan_tree,detector_lane,place (scan_en tree; repair reach 900),-324.6,-322995.3,12.4,,,7233,2472bc0
+detector_lane_groute_16_scan_tree,detector_lane,global route,-366.4,-398933.7,,263,,7233,2472bc0
+detector_lane_place_17,detector_lane,place (routability-driven global placement),-357.8,-318905.2,12.4,,,7246,f94f542
+detector_lane_groute_17,detector_lane,global route,-382.5,-384086.3,,0,,7246,f94f542

@@ -33,8 +33,47 @@ foreach iterm $sram_clock_pins {
 # TREE
 # Dummy loads are left out: the tree builder picks an SLVT inverter for them and then finds no
 # master for it (CTS-0118).
+# With clock gates in the netlist the builder is asked to keep the same number of levels on the
+# gated branches as on the free ones, which it otherwise balances only coarsely.
+set tree_args {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set tree_args -balance_levels
+    break
+  }
+}
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$tree_args
+
+# A tree net below a clock gate would stop an SRAM with that gate's enable, so only buffers whose
+# input traces back to the clock pin through buffers alone feed an SRAM driver
+proc ungated_leaf {inst clock_net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input_net NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal]} {
+        set input_net [$pin getNet]
+      }
+    }
+    if {$input_net eq "NULL"} {
+      return 0
+    }
+    if {$input_net eq $clock_net} {
+      return 1
+    }
+    set driver NULL
+    foreach pin [$input_net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "NULL" || [string match ICG* [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set inst $driver
+  }
+  return 0
+}
 
 # SRAM CLOCK DRIVERS
 # Each SRAM clock pin gets a buffer of its own, fed from the tree net whose arrival brings the pin
@@ -92,6 +131,7 @@ foreach inst [$block getInsts] {
         set leaf 1
       }
     }
+    if {![ungated_leaf $inst [$clock_port getNet]]} continue
     lappend tree_taps [list [$tap getNet] [pin_arrival [sta_pin $tap]] [$inst getLocation] $leaf]
   }
 }
