@@ -98,3 +98,7 @@ detector_lane_place_16_scan_tree,detector_lane,place (scan_en tree; repair reach
 detector_lane_groute_16_scan_tree,detector_lane,global route,-366.4,-398933.7,,263,,7233,2472bc0
 detector_lane_place_17,detector_lane,place (routability-driven global placement),-357.8,-318905.2,12.4,,,7246,f94f542
 detector_lane_groute_17,detector_lane,global route,-382.5,-384086.3,,0,,7246,f94f542
+detector_lane_cts_1,detector_lane,clock tree (SRAM pins on the nearest leaf),-224.3,-389748.7,3.1,,,9036,afcd8fc
+detector_lane_cts_2,detector_lane,clock tree (top row R180; SRAM clock drivers),-247.1,-446599.9,5.4,,,8681,cf2f770
+detector_lane_groute_cts_2,detector_lane,global route after the tree,-370.2,-598365.1,8.9,0,,8696,cf2f770
+detector_lane_cts_3,detector_lane,clock tree (gated netlist),-310.2,-263968.6,-8.2,,,8175,7143ec4
