@@ -39,19 +39,19 @@ Fix
 Results
 -------
 
-==================================== ================= ================= =================
-after the tree, SS                   detector_lane_cts_1 detector_lane_cts_2 detector_lane_cts_3
-==================================== ================= ================= =================
-netlist                              ungated           ungated           gated (94 gates)
-commit                               afcd8fc           cf2f770           7143ec4
-SRAM clock pins                      286 to 428 ps     231 to 295 ps     257 to 375 ps
-sinks                                251.5 to 404.2 ps 235.0 to 305.7 ps 204.7 to 337.1 ps
-skew at SS / FF                      152.7 / 136.4 ps  70.8 / 52.9 ps    132.3 / 82.8 ps
-hold buffers (share of area)         6,045 (4.88%)     1,475 (1.24%)     9,521 (8.49%)
-hold at SS / FF after repair         18.6 / 3.1 ps     23.0 / 5.4 ps     -5.7 / -8.2 ps
-WNS / TNS                            -224.3 / -389.7 ns -247.1 / -446.6 ns -310.2 / -264.0 ns
-cells                                67,556            62,871            58,503
-==================================== ================= ================= =================
+============================ ===================== ===================== =====================
+after the tree, SS           detector_lane_cts_1   detector_lane_cts_2   detector_lane_cts_3
+============================ ===================== ===================== =====================
+netlist                      ungated               ungated               gated (94 gates)
+commit                       afcd8fc               cf2f770               7143ec4
+SRAM clock pins              286 to 428 ps         231 to 295 ps         257 to 375 ps
+sinks                        251.5 to 404.2 ps     235.0 to 305.7 ps     204.7 to 337.1 ps
+skew at SS / FF              152.7 / 136.4 ps      70.8 / 52.9 ps        132.3 / 82.8 ps
+hold buffers (share of area) 6,045 (4.88%)         1,475 (1.24%)         9,521 (8.49%)
+hold at SS / FF after repair 18.6 / 3.1 ps         23.0 / 5.4 ps         -5.7 / -8.2 ps
+WNS / TNS                    -224.3 ps / -389.7 ns -247.1 ps / -446.6 ns -310.2 ps / -264.0 ns
+cells                        67,556                62,871                58,503
+============================ ===================== ===================== =====================
 
 The WNS of run ``detector_lane_cts_2`` starts from a placement of -336.7 ps
 (against -282.7 ps), since the turned row changes the placement. Its global
