@@ -16,7 +16,8 @@ set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_sram_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_lead 40.0            ;# ps, SRAM clock pins ahead of the registers' mean
 set sram_clock_stage 35.0           ;# ps, first guess of an SRAM driver and its wire
-set sram_tap_reach 30.0             ;# um, from the driver to the tree net that feeds it
+set tap_reach 30.0                  ;# um, from a gate or SRAM driver to the tree net that feeds it
+set gate_tolerance 10.0             ;# ps, a gated branch's mean left alone within it
 set clock_wire_layer M5
 
 # REPAIR AFTER THE TREE

@@ -75,12 +75,9 @@ proc ungated_leaf {inst clock_net} {
   return 0
 }
 
-# SRAM CLOCK DRIVERS
-# Each SRAM clock pin gets a buffer of its own, fed from the tree net whose arrival brings the pin
-# to the registers' mean less a lead. The top row's pins lie up to 84 um from the nearest leaf,
-# and three of them on one leaf clocked those SRAMs 428 ps after the pin, against 238 to 270 ps
-# for the flops, which took thousands of hold buffers at the SRAM inputs. The lead gives those
-# inputs part of their 50 ps hold and the read paths the same time.
+# TREE NETS
+# The clock gates and the SRAM clock pins are fed from nets of the ungated tree, chosen by their
+# arrival at SS without derates.
 proc pin_arrival {pin} {
   return [get_property $pin arrival_max_rise]
 }
@@ -107,23 +104,51 @@ proc sta_pin {iterm} {
   return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
 }
 
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-set sram_pin_names {}
-foreach iterm $sram_clock_pins {
-  lappend sram_pin_names [get_full_name [sta_pin $iterm]]
+proc mean {values} {
+  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
 }
-set register_arrivals {}
-foreach pin [all_registers -clock_pins] {
-  if {[lsearch -exact $sram_pin_names [get_full_name $pin]] < 0} {
-    lappend register_arrivals [pin_arrival $pin]
+
+# The clock gate above a flop, or "" where buffers alone lead to the clock pin
+proc clock_gate_of {inst clock_net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set input_net NULL
+    foreach pin [$inst getITerms] {
+      if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK}} {
+        set input_net [$pin getNet]
+      }
+    }
+    if {$input_net eq "NULL" || $input_net eq $clock_net} {
+      return ""
+    }
+    set driver [output_pin_of_net $input_net]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return $inst
+    }
   }
+  return ""
 }
-set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set sram_clock_target [expr {$register_mean - $sram_clock_lead}]
-set tree_taps {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf* [$inst getName]]} {
+
+# Arrivals of the flops' clock pins by the gate above them
+proc register_groups {} {
+  set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set groups [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    set gate [clock_gate_of $inst $clock_net]
+    dict lappend groups $gate [pin_arrival [sta_pin [$inst findITerm CLK]]]
+  }
+  return $groups
+}
+
+proc tree_taps {} {
+  set clock_net [[[ord::get_db_block] findBTerm clk] getNet]
+  set taps {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match clkbuf* [$inst getName]] || ![ungated_leaf $inst $clock_net]} continue
     set tap [output_pin $inst]
     set leaf 0
     foreach load [[$tap getNet] getITerms] {
@@ -131,22 +156,22 @@ foreach inst [$block getInsts] {
         set leaf 1
       }
     }
-    if {![ungated_leaf $inst [$clock_port getNet]]} continue
-    lappend tree_taps [list [$tap getNet] [pin_arrival [sta_pin $tap]] [$inst getLocation] $leaf]
+    lappend taps [list [$tap getNet] [pin_arrival [sta_pin $tap]] [$inst getLocation] $leaf]
   }
+  return $taps
 }
 
 # Taps within reach of a point, so that the tree's nets are not drawn across the level
-proc near_taps {x y} {
-  set reach [ord::microns_to_dbu $::sram_tap_reach]
-  set taps {}
-  foreach tap $::tree_taps {
+proc near_taps {taps x y} {
+  set reach [ord::microns_to_dbu $::tap_reach]
+  set near {}
+  foreach tap $taps {
     lassign [lindex $tap 2] tap_x tap_y
     if {abs($tap_x - $x) + abs($tap_y - $y) <= $reach} {
-      lappend taps $tap
+      lappend near $tap
     }
   }
-  return $taps
+  return $near
 }
 
 proc closest_tap {taps arrival} {
@@ -161,6 +186,75 @@ proc closest_tap {taps arrival} {
   }
   return $best
 }
+
+set_propagated_clock [all_clocks]
+unset_timing_derate
+estimate_parasitics -placement
+
+# GATED BRANCHES
+# The builder balances gated branches coarsely: the mean arrival of a gate's registers ranged
+# from 257 to 353 ps in run detector_lane_cts_3, against 343 ps for the ungated registers, which
+# took 9,521 hold buffers. Delay buffers go in front of each early gate's clock pin, first one to
+# measure its step, then as many as the rest of the gap calls for. Moving the gates to later tree
+# nets instead overloaded those nets and overshot by up to 90 ps.
+proc gate_means {groups} {
+  set means [dict create]
+  dict for {gate arrivals} $groups {
+    dict set means $gate [mean $arrivals]
+  }
+  return $means
+}
+
+proc delay_gate {gate count} {
+  global block clock_delay_buffer gate_delay_buffers
+  set location [list [ord::dbu_to_microns [lindex [$gate getLocation] 0]] \
+    [ord::dbu_to_microns [lindex [$gate getLocation] 1]]]
+  for {set index 0} {$index < $count} {incr index} {
+    set clock_pin [$gate findITerm CLK]
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [list [sta_pin $clock_pin]] \
+      -location $location -buffer_name gate_delay_$gate_delay_buffers \
+      -net_name gate_delay_net_$gate_delay_buffers
+    [$clock_pin getNet] setSigType CLOCK
+    incr gate_delay_buffers
+  }
+}
+
+set gate_delay_buffers 0
+set groups [register_groups]
+if {[dict size $groups] > 1} {
+  set means [gate_means $groups]
+  set gate_target [expr {[dict exists $means ""] ? [dict get $means ""] : [tcl::mathfunc::max {*}[dict values $means]]}]
+  set early {}
+  dict for {gate value} $means {
+    if {$gate ne "" && $gate_target - $value > $gate_tolerance} {
+      lappend early $gate
+      delay_gate $gate 1
+    }
+  }
+  estimate_parasitics -placement
+  set after [gate_means [register_groups]]
+  foreach gate $early {
+    set step [expr {[dict get $after $gate] - [dict get $means $gate]}]
+    set gap [expr {$gate_target - [dict get $after $gate]}]
+    if {$step > 0 && $gap > $gate_tolerance} {
+      delay_gate $gate [expr {min(round($gap / $step), 8)}]
+    }
+  }
+  estimate_parasitics -placement
+  set groups [register_groups]
+  set values [dict values [gate_means $groups]]
+  puts [format "gated branches: %d gates delayed by %d buffers, group means %.1f to %.1f ps, target %.1f ps" \
+    [llength $early] $gate_delay_buffers [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $gate_target]
+}
+
+# SRAM CLOCK DRIVERS
+# Each SRAM clock pin gets a buffer of its own, fed from the tree net whose arrival brings the pin
+# to the registers' mean less a lead. The top row's pins lie up to 84 um from the nearest leaf,
+# and three of them on one leaf clocked those SRAMs 428 ps after the pin, against 238 to 270 ps
+# for the flops, which took thousands of hold buffers at the SRAM inputs. The lead gives those
+# inputs part of their 50 ps hold and the read paths the same time.
+set sram_clock_target [expr {[mean [concat {*}[dict values $groups]]] - $sram_clock_lead}]
+set tree_taps [tree_taps]
 
 # Each driver stands at the leaf buffer nearest its pin
 set sram_taps {}
@@ -178,7 +272,7 @@ foreach iterm $sram_clock_pins {
       set anchor [lindex $tap 2]
     }
   }
-  set tap [closest_tap [near_taps {*}$anchor] [expr {$sram_clock_target - $sram_clock_stage}]]
+  set tap [closest_tap [near_taps $tree_taps {*}$anchor] [expr {$sram_clock_target - $sram_clock_stage}]]
   $iterm connect [lindex $tap 0]
   lappend sram_taps $tap
   lappend sram_anchors $anchor
@@ -205,7 +299,7 @@ foreach pair $sram_drivers {
   lassign $pair iterm driver anchor
   set input [$driver findITerm A]
   set error [expr {[pin_arrival [sta_pin $iterm]] - $sram_clock_target}]
-  set tap [closest_tap [near_taps {*}$anchor] [expr {[pin_arrival [sta_pin $input]] - $error}]]
+  set tap [closest_tap [near_taps $tree_taps {*}$anchor] [expr {[pin_arrival [sta_pin $input]] - $error}]]
   $input disconnect
   $input connect [lindex $tap 0]
 }
