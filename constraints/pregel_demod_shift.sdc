@@ -47,11 +47,18 @@ set_output_delay {*}$core -max [expr {0.50 * $core_period}] $llr_outputs
 set_output_delay {*}$core -min 0 $llr_outputs
 
 # clk: test pins, 50%
-set test_inputs [get_ports {scan_en test_mode scan_in*}]
+# Chain 23 runs through the pclk flops, so its two ports are left to the pclk entry below.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 23} {incr chain} {
+  lappend core_scan_in "scan_in\[$chain\]"
+  lappend core_scan_out "scan_out\[$chain\]"
+}
+set test_inputs [get_ports [concat scan_en test_mode $core_scan_in]]
 set_input_delay {*}$core -max [expr {0.50 * $core_period}] $test_inputs
 set_input_delay {*}$core -min 0 $test_inputs
-set_output_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports {scan_out*}]
-set_output_delay {*}$core -min 0 [get_ports {scan_out*}]
+set_output_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports $core_scan_out]
+set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 
 # pclk: registers, 50%
 set apb_inputs [get_ports {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
@@ -60,6 +67,12 @@ set_input_delay {*}$apb -max [expr {0.50 * $apb_period}] $apb_inputs
 set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max [expr {0.50 * $apb_period}] $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
+
+# pclk: scan chain 23, 50%
+set_input_delay {*}$apb -max [expr {0.50 * $apb_period}] [get_ports {scan_in[23]}]
+set_input_delay {*}$apb -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$apb -max [expr {0.50 * $apb_period}] [get_ports {scan_out[23]}]
+set_output_delay {*}$apb -min 0 [get_ports {scan_out[23]}]
 
 # RESETS
 # rst_n and presetn are asynchronous. Each must reach its synchronizer, and under

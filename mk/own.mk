@@ -42,7 +42,7 @@ OWN_FLAT = FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_LANE_NETLIST=$(OWN_LANE_NETL
 OWN_CHECKS := own-scan-shift own-flat-timing own-clock-skew own-hold-buffers own-slvt own-power \
   own-utilization own-coverage
 
-.PHONY: own-checks own-placed-inputs own-cell-models $(OWN_CHECKS)
+.PHONY: own-checks own-placed-inputs own-placed-top own-scan-shift-top own-cell-models $(OWN_CHECKS)
 
 # Every check runs, and the target fails at the end if any of them failed
 own-checks:
@@ -85,6 +85,21 @@ own-scan-shift: own-cell-models
 	  --models $(OWN_CELLS) tests/models/fakeram_256x128.v tests/models/fakeram7_2048x39.v \
 	  --out $(OWN_DIR)/scan_pregel_demod || status=1; \
 	exit $$status
+
+# The top's own chains 20 to 23 alone, with the partitions as empty shells, which no top chain
+# enters. The assembled top takes about two hours in Icarus, these four chains minutes.
+own-scan-shift-top: own-cell-models
+	$(OWN_PYTHON) scripts/scan_shift.py --top pregel_demod --chains 24 --only 20 21 22 23 \
+	  --stub detector_lane qr_engine --netlist $(OWN_TOP_NETLIST) \
+	  --models $(OWN_CELLS) tests/models/fakeram7_2048x39.v --out $(OWN_DIR)/scan_pregel_demod_top
+
+# The top's placed netlist alone, on whatever partition views the top's flow used
+own-placed-top:
+	@mkdir -p $(OWN_DIR)/placed
+	PLACED_DB=build/pregel_demod/3_place.odb PLACED_OUT=$(OWN_DIR)/placed/pregel_demod \
+	  PLACED_LIBS="$(LANE_LIB) $(QR_LIB)" \
+	  $(OPENROAD) -no_init -threads 4 -exit scripts/placed_inputs.tcl > $(OWN_DIR)/placed/pregel_demod.log 2>&1 \
+	  || { tail -5 $(OWN_DIR)/placed/pregel_demod.log; exit 1; }
 
 # FLAT TIMING
 # One corner a session: setup and hold at SS, hold at FF

@@ -19,7 +19,11 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--simulate-traced", action="store_true",
                     help="simulate the traced chains even where the trace found faults")
 parser.add_argument("--extra", type=int, default=200, help="pattern bits beyond the longest chain")
+parser.add_argument("--only", type=int, nargs="+", help="trace and judge only these chains")
+parser.add_argument("--stub", nargs="*", default=[],
+                    help="modules without a netlist, simulated as empty shells; chains through them fail")
 args = parser.parse_args()
+judged = args.only if args.only else list(range(args.chains))
 
 
 def fail(message):
@@ -38,6 +42,28 @@ if args.top not in modules:
     fail(f"no module {args.top} in {' '.join(args.netlist)}")
 top = modules[args.top]
 
+# SHELLS
+# A stubbed module gets the ports that its instances connect, all of them inputs, so that its
+# outputs float in the simulation. Only chains that never enter it can be judged.
+shells = []
+for name in args.stub:
+    if name in modules:
+        fail(f"{name} has a netlist and is also stubbed")
+    ports = {}
+    for cell, pins in top.instances.values():
+        if cell != name:
+            continue
+        for pin in pins:
+            bus = re.match(r"^(.+)\[(\d+)\]$", pin)
+            if bus:
+                ports[bus.group(1)] = max(ports.get(bus.group(1), 0), int(bus.group(2)) + 1)
+            else:
+                ports.setdefault(pin, 0)
+    if not ports:
+        fail(f"no instance of the stubbed module {name}")
+    declarations = "".join(f"  input {f'[{width - 1}:0] ' if width else ''}{port};\n" for port, width in sorted(ports.items()))
+    shells.append(f"module {name} ({', '.join(sorted(ports))});\n{declarations}endmodule\n")
+
 # CHAIN TRACE
 # A step goes from a net to the scan inputs that it reaches through buffers, inverters, assigns
 # and partition ports. A chain continues only where exactly one scan input is reached.
@@ -53,6 +79,8 @@ def reach(stack, net, inverted, depth=0):
         cell, pins = module.instances[inst]
         if cell in modules and modules[cell].ports.get(pin) == "input":
             found += reach(stack + [(modules[cell], inst)], pin, inverted, depth + 1)
+        elif cell in args.stub:
+            found.append(("shell", stack, inst, inverted))
         elif cell.startswith("SDFH") and pin == "SI":
             found.append(("flop", stack, inst, inverted))
         elif BUFFERS.match(cell) and pin == "A" and "Y" in pins:
@@ -80,6 +108,9 @@ chains = []
 problems = []
 seen = set()
 for chain in range(args.chains):
+    if chain not in judged:
+        chains.append(None)
+        continue
     start = f"scan_in[{chain}]" if args.chains > 1 or "scan_in[0]" in top.ports else "scan_in"
     if top.ports.get(start) != "input":
         problems.append(f"no port {start}")
@@ -112,6 +143,9 @@ for chain in range(args.chains):
                 problems.append(f"chain {chain} ends on {end}")
             chains.append((length, inverted, first, last))
             break
+        elif any(item[0] == "shell" for item in found):
+            problems.append(f"chain {chain} enters a stubbed module after {length} flops")
+            break
         else:
             problems.append(f"chain {chain} forks or ends after {length} flops "
                             f"({len(flops)} scan inputs, {len(ports)} ports reached)")
@@ -137,7 +171,7 @@ for chain, item in enumerate(chains):
     if item:
         print(f"chain {chain}: {item[0]} flops, {'inverting' if item[1] else 'not inverting'}, "
               f"from {item[2]} to {item[3]}")
-print(f"traced {traced} of {scan_flops} scan flops on {sum(1 for item in chains if item)} of {args.chains} chains")
+print(f"traced {traced} of {scan_flops} scan flops on {sum(1 for item in chains if item)} of {len(judged)} chains")
 if traced != scan_flops:
     problems.append(f"{scan_flops - traced} scan flops on no chain")
 if plain_flops:
@@ -181,6 +215,11 @@ for bit, kind in sorted(top.ports.items()):
         connections.append(f".{port}({bit})")
     elif kind == "input":
         connections.append(f".{port}(1'b{held.get(bit, 0)})")
+
+if shells:
+    with open(os.path.join(args.out, "shells.v"), "w") as out:
+        out.write("".join(shells))
+    args.models.append(os.path.join(args.out, "shells.v"))
 
 bench = os.path.join(args.out, "scan_shift_tb.v")
 with open(bench, "w") as out:
@@ -237,6 +276,8 @@ if len(rows) != cycles or any(len(row) != args.chains for row in rows):
 # Bit s of scan_out equals bit s - length of scan_in, inverted when the chain inverts
 passed = 0
 for chain, item in enumerate(chains):
+    if chain not in judged:
+        continue
     column = [row[args.chains - 1 - chain] for row in rows]
     if not item:
         print(f"FAIL chain {chain}: not traced")
@@ -261,7 +302,7 @@ for chain, item in enumerate(chains):
     print(f"FAIL chain {chain}: {len(wrong)} of {cycles - length} bits wrong, {unknown} unknown, "
           f"first at cycle {wrong[0]}; the output {seen_as}, traced length {length}")
 
-total = args.chains
+total = len(judged)
 verdict = "PASS" if passed == total and not problems else "FAIL"
 print(f"{verdict} scan shift: {passed} of {total} chains shift {cycles} cycles with scan_en high, "
       f"{traced} of {scan_flops} scan flops traced")

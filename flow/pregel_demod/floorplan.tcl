@@ -11,6 +11,10 @@ read_verilog $::env(SYNTH_NETLIST)
 link_design pregel_demod
 source $script_dir/geometry.tcl
 
+# SCAN FLOPS
+set block [ord::get_db_block]
+source flow/common/scan_swap.tcl
+
 puts [format "die %.3f x %.3f um, ratio %.3f, spine %.3f um" \
   $die_width $die_height [expr {$die_width / $die_height}] $spine_width]
 

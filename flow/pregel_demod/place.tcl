@@ -74,6 +74,10 @@ global_placement -skip_io -density 0.60 -timing_driven -pad_left 1 -pad_right 1
 foreach inst $held {
   $inst setPlacementStatus PLACED
 }
+
+# SCAN CHAINS
+set out $out_dir
+source flow/common/scan_stitch.tcl
 detailed_placement
 estimate_parasitics -placement
 report_design_area

@@ -34,6 +34,20 @@ set partitions {qr_engine detector_lane}
 # DFFHQx4, which has no scan twin.
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*}
 
+# SCAN
+# Every flop is swapped for the SDFH of the same drive and flavour after the floorplan, and
+# stitched by location after global placement. Chains 0 to 19 run through the partitions, 20 to
+# 22 through the top's clk flops and 23 through its pclk flops.
+set scan_twins [dict create]
+foreach drive {1 2 3} {
+  foreach vt $vt_list {
+    set tag [string map {VT ""} $vt]
+    dict set scan_twins DFFHQNx${drive}_ASAP7_75t_$tag SDFHx${drive}_ASAP7_75t_$tag
+  }
+}
+set scan_groups {{clk 20 3} {pclk 23 1}}
+set sync_first_stage {(^|[./])meta(\[[0-9]+\])?(_reg|\$_[A-Z0-9_]+)?$}
+
 # LAYERS
 set signal_layers {M2 M7}
 set clock_layers {M4 M7}
