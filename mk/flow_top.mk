@@ -40,7 +40,7 @@ TOP_SDC = constraints/pregel_demod.sdc
 TOP_TREE_SDC = $(TOP_SDC) constraints/pregel_demod_flow.sdc
 KLAYOUT ?= klayout
 
-.PHONY: top-synth top-views top-floorplan top-pdn top-place top-cts top-taps top-groute top-route \
+.PHONY: top-synth top-views top-floorplan top-pdn top-place top-cts top-taps top-groute top-detail-route top-route \
   top-final top-final-taps top-gds top-gds-abstract top-eco top-ir top-early
 
 top-views:
@@ -51,13 +51,13 @@ top-synth:
 	$(call flow_stage,$(TOP_DIR)/1_synth.v,$(TOP_RTL) $(TOP_FLOW)/synth.tcl $(TOP_FLOW)/settings.tcl,TMPDIR=/tmp OUT_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" $(YOSYS) -c $(TOP_FLOW)/synth.tcl,$(TOP_DIR)/1_synth.log)
 
 top-floorplan: top-synth top-views
-	$(call flow_stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/1_synth.v $(LANE_LEF) $(QR_LEF) $(addprefix $(TOP_FLOW)/,settings.tcl floorplan.tcl geometry.tcl macros.tcl pins.tcl htree_tracks.tcl),OUT_DIR=$(TOP_DIR) SYNTH_NETLIST=$(TOP_DIR)/1_synth.v PARTITION_LEFS="$(LANE_LEF) $(QR_LEF)" $(OPENROAD) -no_init -exit $(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/2_floorplan.log)
+	$(call flow_stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/1_synth.v $(LANE_LEF) $(QR_LEF) $(addprefix $(TOP_FLOW)/,settings.tcl floorplan.tcl geometry.tcl macros.tcl pins.tcl htree_tracks.tcl) flow/common/scan_swap.tcl,OUT_DIR=$(TOP_DIR) SYNTH_NETLIST=$(TOP_DIR)/1_synth.v PARTITION_LEFS="$(LANE_LEF) $(QR_LEF)" $(OPENROAD) -no_init -exit $(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/2_floorplan.log)
 
 top-pdn: top-floorplan
 	$(call flow_stage,$(TOP_DIR)/2_pdn.odb,$(TOP_DIR)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl,OUT_DIR=$(TOP_DIR) $(OPENROAD) -no_init -exit $(TOP_FLOW)/pdn.tcl,$(TOP_DIR)/2_pdn.log)
 
 top-place: top-pdn
-	$(call flow_stage,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_SDC) $(LANE_LIB) $(QR_LIB),$(TOP_ENV) $(TOP_RUN) $(TOP_FLOW)/place.tcl,$(TOP_DIR)/3_place.log)
+	$(call flow_stage,$(TOP_DIR)/3_place.odb,$(TOP_DIR)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/settings.tcl flow/common/scan_stitch.tcl $(TOP_SDC) $(LANE_LIB) $(QR_LIB),$(TOP_ENV) $(TOP_RUN) $(TOP_FLOW)/place.tcl,$(TOP_DIR)/3_place.log)
 	@cat $(TOP_DIR)/reports/summary.txt
 
 # H-tree, the top's own tree, and repair with the built tree
@@ -80,12 +80,17 @@ top-groute: top-cts
 	$(call flow_stage,$(TOP_DIR)/5_1_groute.odb,$(TOP_DIR)/4_cts.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl groute.tcl htree_guides.tcl) $(TOP_TREE_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/groute.tcl,$(TOP_DIR)/5_1_groute.log)
 	@cat $(TOP_DIR)/reports/5_groute_summary.txt
 
-top-route: top-groute
-	$(call flow_stage,$(TOP_DIR)/5_2_route.odb,$(TOP_DIR)/5_1_groute.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl route.tcl),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/route.tcl,$(TOP_DIR)/5_2_route.log)
-	@cat $(TOP_DIR)/reports/5_route_summary.txt
+# The routed database is stamped on its own, so that a failed check does not route again
+top-detail-route: top-groute
+	$(call flow_stage,$(TOP_DIR)/5_3_route.odb,$(TOP_DIR)/5_1_groute.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl route.tcl),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/route.tcl,$(TOP_DIR)/5_3_route.log)
 
-top-final: top-route
-	$(call flow_stage,$(TOP_DIR)/6_final.odb,$(TOP_DIR)/5_2_route.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl final.tcl) $(TOP_TREE_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/final.tcl,$(TOP_DIR)/6_final.log)
+top-route: top-detail-route
+	FLOW_LEVEL=pregel_demod FLOW_OUT=$(TOP_DIR) $(TOP_TREE_RUN_ENV) $(OPENROAD) -no_init -exit $(TOP_FLOW)/route_checks.tcl
+	@cat $(TOP_DIR)/reports/5_3_route_summary.txt
+
+top-final: top-detail-route
+	$(call flow_stage,$(TOP_DIR)/6_1_fill.odb,$(TOP_DIR)/5_3_route.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl fill.tcl),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/fill.tcl,$(TOP_DIR)/6_1_fill.log)
+	$(call flow_stage,$(TOP_DIR)/6_final.odb,$(TOP_DIR)/6_1_fill.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl final.tcl) $(TOP_TREE_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/final.tcl,$(TOP_DIR)/6_final.log)
 	@cat $(TOP_DIR)/reports/6_final_summary.txt
 
 top-final-taps: top-final

@@ -26,6 +26,7 @@ set top_tree_args {-buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP
 set hold_buffer_percent 10
 
 # ROUTING
-set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R DECAPx1_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-  DECAPx4_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx10_ASAP7_75t_R}
+# Plain fillers only, because a decap cell's M1 breaks spacing to the wires that the router
+# has already drawn beside it
+set fill_cells {FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
 set droute_iterations 64

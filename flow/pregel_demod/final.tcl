@@ -4,11 +4,15 @@ set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# DESIGN AT SS
+# DESIGN AT SS AND FF
 source $platform_dir/liberty_suppressions.tcl
-read_db $out_dir/5_2_route.odb
+read_db $out_dir/6_1_fill.odb
+define_corners slow fast
 foreach file [concat [corner_libs SS] $sram_lib $::env(PARTITION_LIBS)] {
-  read_liberty $file
+  read_liberty -corner slow $file
+}
+foreach file [concat [corner_libs FF] $sram_lib $::env(PARTITION_FAST_LIBS)] {
+  read_liberty -corner fast $file
 }
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -22,20 +26,31 @@ write_def $out_dir/6_final.def
 write_verilog $out_dir/6_final.v
 
 # EXTRACTION
-# The platform leaves M8 and M9 without resistance
+# The platform leaves M8 and M9 without resistance. The kit has one set of extraction rules, so
+# the same SPEF is read for each corner, one read a corner, which keeps hold at FF on its own wires.
 set_layer_rc -layer M8 -resistance 8.4e-3
 set_layer_rc -layer M9 -resistance 8.9e-3
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 write_spef $out_dir/6_final.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $out_dir/6_final.spef
+}
 
 # REPORTS
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
-  -fields {slew cap input_pins fanout} > $report_dir/6_final_setup.rpt
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded > $report_dir/6_final_hold.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow \
+  -fields {slew cap input_pins fanout} > $report_dir/6_final_setup_ss.rpt
+foreach corner {slow fast} {
+  set tag [dict get {slow ss fast ff} $corner]
+  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner $corner \
+    > $report_dir/6_final_hold_$tag.rpt
+}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt
 report_design_area > $report_dir/6_final_area.rpt
 set summary [open $report_dir/6_final_summary.txt w]
-puts $summary [format "wns_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd max]}]]
-puts $summary [format "tns_ps %.1f" [expr {1e12 * [sta::total_negative_slack_cmd max]}]]
-puts $summary [format "hold_ps %.1f" [expr {1e12 * [sta::worst_slack_cmd min]}]]
+foreach corner {slow fast} {
+  set tag [dict get {slow ss fast ff} $corner]
+  puts $summary [format "wns_%s_ps %.1f" $tag [expr {1e12 * [sta::time_ui_sta [sta::worst_slack -corner $corner -max]]}]]
+  puts $summary [format "tns_%s_ps %.1f" $tag [expr {1e12 * [sta::time_ui_sta [sta::total_negative_slack -corner $corner -max]]}]]
+  puts $summary [format "hold_%s_ps %.1f" $tag [expr {1e12 * [sta::time_ui_sta [sta::worst_slack -corner $corner -min]]}]]
+}
 close $summary
