@@ -80,3 +80,8 @@ pregel_demod_groute_2,pregel_demod,global route,-189.8,-15381.0,10.1,0,,,6a7e56f
 pregel_demod_route_5,pregel_demod,detailed route pass 1 with fillers placed first (stopped at 10.0 GB at 15%),,,,,,,6a7e56f
 pregel_demod_route_6,pregel_demod,detailed route pass 1 with thinned rail V1 and fillers after (15473 violations; peak 9.7 GB; stopped in pass 2),,,,,15473,,f2070c7
 qr_engine_signoff_2,qr_engine,sign-off (SIGNOFF FAIL),-8.7,-22.9,6.0,,0,7435.7,a113d1f
+pregel_demod_place_qr_views,pregel_demod,place (routed QR engine views; lanes interim),-50.5,-77.2,-7.0,,,,ac73994
+pregel_demod_cts_3,pregel_demod,cts on the routed QR engine views (tap spread 79.6 ps; hold repair stopped at the buffer cap),-276.0,-6999.9,-279.5,,,,ac73994
+pregel_demod_place_scan,pregel_demod,place with the top's four scan chains (interim views),-16.5,-167.9,-7.0,,,,ac73994
+pregel_demod_cts_4,pregel_demod,cts with the top's scan chains (tap spread 32.5 ps; hold repair stopped at the buffer cap),-93.6,-9036.9,-142.9,,,,ac73994
+pregel_demod_scan_1,pregel_demod,own scan shift of chains 20 to 23 on the placed netlist (4 of 4 pass; fails on two doctored copies),,,,,,,ac73994
