@@ -102,3 +102,8 @@ detector_lane_cts_1,detector_lane,clock tree (SRAM pins on the nearest leaf),-22
 detector_lane_cts_2,detector_lane,clock tree (top row R180; SRAM clock drivers),-247.1,-446599.9,5.4,,,8681,cf2f770
 detector_lane_groute_cts_2,detector_lane,global route after the tree,-370.2,-598365.1,8.9,0,,8696,cf2f770
 detector_lane_cts_3,detector_lane,clock tree (gated netlist),-310.2,-263968.6,-8.2,,,8175,7143ec4
+pregel_demod_place_qr_views,pregel_demod,place (routed QR engine views; lanes interim),-50.5,-77.2,-7.0,,,,ac73994
+pregel_demod_cts_3,pregel_demod,cts on the routed QR engine views (tap spread 79.6 ps; hold repair stopped at the buffer cap),-276.0,-6999.9,-279.5,,,,ac73994
+pregel_demod_place_scan,pregel_demod,place with the top's four scan chains (interim views),-16.5,-167.9,-7.0,,,,ac73994
+pregel_demod_cts_4,pregel_demod,cts with the top's scan chains (tap spread 32.5 ps; hold repair stopped at the buffer cap),-93.6,-9036.9,-142.9,,,,ac73994
+pregel_demod_scan_1,pregel_demod,own scan shift of chains 20 to 23 on the placed netlist (4 of 4 pass; fails on two doctored copies),,,,,,,ac73994
