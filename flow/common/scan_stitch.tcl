@@ -1,6 +1,6 @@
 # Chains are stitched by location once the flops are placed. The flops are taken in a serpentine
-# through horizontal stripes and cut into chains of equal length, so that each chain covers one
-# band of the core. SDFH has only QN, so every link inverts.
+# through horizontal stripes and cut into chains of equal length. SDFH has only QN, so every link
+# inverts.
 set stripe_height 5.4
 
 # A level with two clocks lists its chain groups as {clock port, first chain, chain count}, so
@@ -43,15 +43,28 @@ proc bus_bit {block base index} {
   return $bterm
 }
 
+# Flops are taken clock net by clock net, each net's flops in a serpentine and the nets in the order
+# of their first flop, so that a chain changes clock gate once per gate. Stitched by location
+# alone, the lane's links crossed between its 94 gates everywhere, and the skew between gated
+# branches took 3,555 hold buffers on SI pins.
 proc serpentine {flops stripe_height} {
-  set ordered {}
+  set by_net [dict create]
   foreach inst $flops {
     lassign [$inst getLocation] x y
     set stripe [expr {int([ord::dbu_to_microns $y] / $stripe_height)}]
     set along [expr {$stripe % 2 ? -$x : $x}]
-    lappend ordered [list $stripe $along $inst]
+    dict lappend by_net [[$inst findITerm CLK] getNet] [list $stripe $along $inst]
   }
-  return [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+  set groups {}
+  dict for {net entries} $by_net {
+    set entries [lsort -integer -index 0 [lsort -integer -index 1 $entries]]
+    lappend groups [list [lindex $entries 0 0] [lindex $entries 0 1] $entries]
+  }
+  set ordered {}
+  foreach group [lsort -integer -index 0 [lsort -integer -index 1 $groups]] {
+    lappend ordered {*}[lindex $group 2]
+  }
+  return $ordered
 }
 
 set all_flops {}
