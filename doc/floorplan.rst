@@ -34,9 +34,13 @@ Macros and channels
 The eight ``fakeram_256x128`` (16.72 x 84 um, 267 signal pins on one edge on
 M4, M1 to M4 blocked) stand in two rows of four at the south and north core
 edges. Column ``c`` of the factor memory is the ``c``-th macro from the west,
-bank 0 in the south row and bank 1 in the north row. All eight are placed in
-``MY``, so their pins face east into their own pin channel, and the pins of
-both rows stay on the M4 tracks. A partition has no M6, so the nets leave the
+bank 0 in the south row and bank 1 in the north row. The macro's clock,
+enable and address pins lie at the top of its pin edge. The south row is
+placed in ``MY`` and the north row in ``R180``, so that every pin edge faces
+east into its own pin channel and the control pins of both rows lie next to
+the band. The north row stands 0.024 um lower, which keeps its turned pins on
+the M4 tracks. With both rows in ``MY``, the north row's clock pins were
+84 um from the nearest clock buffer (run ``detector_lane_cts_1``). A partition has no M6, so the nets leave the
 pin edge on M4 for a few micrometres and run vertically on M3 and M5 inside
 the channel to the central band.
 
@@ -235,9 +239,17 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
 
 - The tree is built from LVT buffers with the clock wires estimated on M5,
   because the platform's clock wire estimate is almost three times M5's
-  resistance. SRAM clock pins are taken off the clock net before the tree and
-  joined to the nearest leaf of the register tree after it. The lane has not
-  been through these stages yet, so this step has not been run.
+  resistance. Where synthesis has gated the registers, the builder keeps the
+  same number of levels on gated and free branches, and a delay buffer chain
+  in front of each early gate then brings the mean of its registers to that
+  of the ungated ones.
+- SRAM clock pins are taken off the clock net before the tree. Each gets its
+  own BUFx12f after it, fed from the ungated tree net within 30 um whose
+  arrival brings the pin 40 ps ahead of the registers' mean, which gives the
+  SRAM inputs part of their 50 ps hold (run ``detector_lane_cts_1``).
+- Scan chains are stitched clock net by clock net, so that a chain changes
+  clock gate only once per gate and the gates' skew does not fall on the scan
+  links.
 - A chain of delay buffers between the clock pin and the tree's root brings
   the mean insertion up to the common target of the specification's clocking
   section.
