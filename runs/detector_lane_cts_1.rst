@@ -68,4 +68,35 @@ The tree builder balances the 94 gated branches only coarsely: the mean
 arrival of a gate's registers ranges from 257.3 to 352.7 ps, while the 741
 ungated registers sit at 343.1 ps. That spread, and the SRAM pins fed from
 the few ungated nets, took 9,521 hold buffers, and hold repair did not meet
-its target. Not run: a balancing of the gated branches at their gate inputs.
+its target.
+
+Of those buffers, 3,555 sat on SI pins and 3,128 in chains behind them: the
+chains were stitched by location alone, so nearly every scan link crossed
+between two gated branches. Two changes followed, both in run
+``detector_lane_cts_4`` (commit 9ef34e9):
+
+- The tree stage puts delay buffers in front of each gate whose registers are
+  early against the ungated ones, one first to measure the step and then as
+  many as the rest of the gap calls for. Moving the gates' clock inputs to
+  later tree nets was tried first, on the database of run
+  ``detector_lane_cts_3``, and overshot by up to 90 ps because the chosen
+  nets took many gates each.
+- Scan chains are stitched clock net by clock net.
+
+================================ ===================== =====================
+after the tree, SS               detector_lane_cts_3   detector_lane_cts_4
+================================ ===================== =====================
+gates delayed (buffers)          0                     41 (49)
+gate branch means                257.3 to 352.7 ps     334.5 to 368.2 ps
+skew at SS / FF                  132.3 / 82.8 ps       112.2 / 70.0 ps
+hold buffers (share of area)     9,521 (8.49%)         4,779 (4.45%)
+hold buffers on SI pins          3,555                 540
+hold at SS / FF after repair     -5.7 / -8.2 ps        12.7 / -12.4 ps
+WNS                              -310.2 ps             -306.2 ps
+cells                            58,503                53,839
+================================ ===================== =====================
+
+The SRAM clock pins came out at 267.9 to 359.1 ps against 306.7 ps, since
+only four ungated leaf nets lie within 30 um of the drivers. The latest of
+them gave the worst hold before repair (-65.9 ps at an SRAM write-data pin),
+and 441 of the hold buffers drive SRAM inputs.

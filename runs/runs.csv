@@ -107,3 +107,4 @@ pregel_demod_cts_3,pregel_demod,cts on the routed QR engine views (tap spread 79
 pregel_demod_place_scan,pregel_demod,place with the top's four scan chains (interim views),-16.5,-167.9,-7.0,,,,ac73994
 pregel_demod_cts_4,pregel_demod,cts with the top's scan chains (tap spread 32.5 ps; hold repair stopped at the buffer cap),-93.6,-9036.9,-142.9,,,,ac73994
 pregel_demod_scan_1,pregel_demod,own scan shift of chains 20 to 23 on the placed netlist (4 of 4 pass; fails on two doctored copies),,,,,,,ac73994
+detector_lane_cts_4,detector_lane,clock tree (gated branches balanced; scan by clock net),-306.2,-282478.8,-12.4,,,7837,9ef34e9
