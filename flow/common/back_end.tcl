@@ -15,8 +15,10 @@ set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_delay_buffer BUFx4_ASAP7_75t_L
 set clock_sram_buffer BUFx12f_ASAP7_75t_L
 set sram_clock_lead 40.0            ;# ps, SRAM clock pins ahead of the registers' mean
-set sram_clock_stage 35.0           ;# ps, first guess of an SRAM driver and its wire
-set tap_reach 30.0                  ;# um, from a gate or SRAM driver to the tree net that feeds it
+set sram_clock_stage 30.0           ;# ps, SRAM driver delay, first guess
+set sram_wire_delay 0.6             ;# ps/um, SRAM clock wire delay, first guess
+set sram_tap_trials 4               ;# taps tried for each SRAM driver
+set sram_tap_reach 90.0             ;# um, from an SRAM clock pin to the tree net that feeds it
 set gate_tolerance 10.0             ;# ps, a gated branch's mean left alone within it
 set clock_wire_layer M5
 

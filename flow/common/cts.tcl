@@ -162,8 +162,8 @@ proc tree_taps {} {
 }
 
 # Taps within reach of a point, so that the tree's nets are not drawn across the level
-proc near_taps {taps x y} {
-  set reach [ord::microns_to_dbu $::tap_reach]
+proc near_taps {taps x y reach} {
+  set reach [ord::microns_to_dbu $reach]
   set near {}
   foreach tap $taps {
     lassign [lindex $tap 2] tap_x tap_y
@@ -172,19 +172,6 @@ proc near_taps {taps x y} {
     }
   }
   return $near
-}
-
-proc closest_tap {taps arrival} {
-  set best {}
-  set best_error inf
-  foreach tap $taps {
-    set error [expr {abs([lindex $tap 1] - $arrival)}]
-    if {$error < $best_error} {
-      set best_error $error
-      set best $tap
-    }
-  }
-  return $best
 }
 
 set_propagated_clock [all_clocks]
@@ -254,54 +241,85 @@ if {[dict size $groups] > 1} {
 # for the flops, which took thousands of hold buffers at the SRAM inputs. The lead gives those
 # inputs part of their 50 ps hold and the read paths the same time.
 set sram_clock_target [expr {[mean [concat {*}[dict values $groups]]] - $sram_clock_lead}]
-set tree_taps [tree_taps]
 
-# Each driver stands at the leaf buffer nearest its pin
-set sram_taps {}
-set sram_anchors {}
-foreach iterm $sram_clock_pins {
-  set pin_box [$iterm getBBox]
-  set anchor {}
-  set best_distance inf
-  foreach tap $tree_taps {
-    if {![lindex $tap 3]} continue
-    lassign [lindex $tap 2] x y
-    set distance [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set anchor [lindex $tap 2]
-    }
+# Every input pin on an ungated tree net is a place where an SRAM driver can join that net. The
+# nets' drivers lie east with the ungated registers, but the gates they feed stand beside the
+# columns.
+set tree_points {}
+foreach tap [tree_taps] {
+  foreach iterm [[lindex $tap 0] getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lappend tree_points [list [lindex $tap 0] [pin_arrival [sta_pin $iterm]] [[$iterm getInst] getLocation]]
   }
-  set tap [closest_tap [near_taps $tree_taps {*}$anchor] [expr {$sram_clock_target - $sram_clock_stage}]]
-  $iterm connect [lindex $tap 0]
-  lappend sram_taps $tap
-  lappend sram_anchors $anchor
 }
-estimate_parasitics -placement
+
+# A driver stands at the pin where it joins the tree net, so that the net is not drawn out, and
+# drives the wire to the SRAM. The points within reach are ranked by a guess of the driver and
+# wire delay, and the best few are tried on the estimated wires. Taken from the nearest leaf alone, the SRAM pins
+# came 268 to 359 ps against a target of 307 ps (run detector_lane_cts_4).
+proc sram_candidates {iterm} {
+  set pin_box [$iterm getBBox]
+  set ranked {}
+  foreach tap [near_taps $::tree_points [$pin_box xMin] [$pin_box yMin] $::sram_tap_reach] {
+    lassign [lindex $tap 2] x y
+    set distance [ord::dbu_to_microns [expr {abs($x - [$pin_box xMin]) + abs($y - [$pin_box yMin])}]]
+    set guess [expr {[lindex $tap 1] + $::sram_clock_stage + $::sram_wire_delay * $distance}]
+    lappend ranked [list [expr {abs($guess - $::sram_clock_target)}] $tap]
+  }
+  set candidates {}
+  foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$::sram_tap_trials - 1}]] {
+    lappend candidates [lindex $entry 1]
+  }
+  if {![llength $candidates]} {
+    error "no ungated tree net within reach of [[$iterm getInst] getName]"
+  }
+  return $candidates
+}
+
+proc move_driver {driver tap} {
+  set input [$driver findITerm A]
+  $input disconnect
+  $input connect [lindex $tap 0]
+  $driver setLocation {*}[lindex $tap 2]
+}
 
 set sram_drivers {}
+foreach iterm $sram_clock_pins {
+  $iterm connect [lindex [lindex [sram_candidates $iterm] 0] 0]
+}
+estimate_parasitics -placement
 set index 0
-foreach iterm $sram_clock_pins anchor $sram_anchors {
-  lassign $anchor x y
+foreach iterm $sram_clock_pins {
+  lassign [lindex [lindex [sram_candidates $iterm] 0] 2] x y
   insert_buffer -buffer_cell $clock_sram_buffer -load_pins [list [sta_pin $iterm]] \
     -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
     -buffer_name sram_clock_$index -net_name sram_clock_net_$index
   set driver [[output_pin_of_net [$iterm getNet]] getInst]
   [$iterm getNet] setSigType CLOCK
-  lappend sram_drivers [list $iterm $driver $anchor]
+  lappend sram_drivers [list $iterm $driver]
   incr index
 }
 
-# The first choice counts a fixed stage delay, so each driver is moved once to the tap that its
-# measured arrival calls for
-estimate_parasitics -placement
-foreach pair $sram_drivers {
-  lassign $pair iterm driver anchor
-  set input [$driver findITerm A]
-  set error [expr {[pin_arrival [sta_pin $iterm]] - $sram_clock_target}]
-  set tap [closest_tap [near_taps $tree_taps {*}$anchor] [expr {[pin_arrival [sta_pin $input]] - $error}]]
-  $input disconnect
-  $input connect [lindex $tap 0]
+# A late SRAM clock costs hold buffers at every SRAM input, an early one only write setup, which
+# has time to spare, so lateness counts three times. The drivers share tree nets, so the choice
+# is made twice.
+for {set round 0} {$round < 2} {incr round} {
+  foreach pair $sram_drivers {
+    lassign $pair iterm driver
+    set best {}
+    set best_cost inf
+    foreach tap [sram_candidates $iterm] {
+      move_driver $driver $tap
+      estimate_parasitics -placement
+      set error [expr {[pin_arrival [sta_pin $iterm]] - $sram_clock_target}]
+      set cost [expr {$error > 0 ? 3 * $error : -$error}]
+      if {$cost < $best_cost} {
+        set best_cost $cost
+        set best $tap
+      }
+    }
+    move_driver $driver $best
+  }
 }
 estimate_parasitics -placement
 foreach pair $sram_drivers {
