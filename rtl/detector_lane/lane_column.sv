@@ -215,41 +215,43 @@ module lane_column #(
 
   // ACCUMULATE
   // The kind travels with each product: k1 goes to both sums, k2 to the Q sum and k3 off the I sum.
-  logic signed [25:0] product;
+  // Both sums start from the rounding half of the word's shift, 2^(S+2), so that the rounding
+  // stage only shifts and saturates. Each update adds the two product halves in one sum.
+  logic signed [25:0] start;
+  logic signed [25:0] high_part;
+  logic signed [25:0] low_part;
   logic signed [25:0] sum_re;
   logic signed [25:0] sum_im;
 
-  assign product = (26'(high) <<< 6) + 26'(low);
+  assign start     = 26'sd4 <<< word[83:80];
+  assign high_part = 26'(high) <<< 6;
+  assign low_part  = 26'(low);
 
   always_ff @(posedge clk) begin
     if (en) begin
       if (kind_p[0] && first_p) begin
-        sum_re <= product;
-        sum_im <= product;
+        sum_re <= start + high_part + low_part;
+        sum_im <= start + high_part + low_part;
       end else if (kind_p[0]) begin
-        sum_re <= sum_re + product;
-        sum_im <= sum_im + product;
+        sum_re <= sum_re + high_part + low_part;
+        sum_im <= sum_im + high_part + low_part;
       end else if (kind_p[1]) begin
-        sum_im <= sum_im + product;
+        sum_im <= sum_im + high_part + low_part;
       end else if (kind_p[2]) begin
-        sum_re <= sum_re - product;
+        sum_re <= sum_re - high_part - low_part;
       end
     end
   end
 
-  // ROUND AND SATURATE
-  // The shift is S + 3, so it is never 0.
+  // SHIFT AND SATURATE
+  // The shift is S + 3, taken as 3 and then S.
   function automatic logic [13:0] scale(input logic signed [25:0] sum, input logic [3:0] exponent);
-    logic signed [26:0] rounded;
-    logic [4:0]         shift;
-    shift   = 5'(exponent) + 5'd3;
-    rounded = (27'(sum) + (27'sd1 <<< (shift - 5'd1))) >>> shift;
-    if (rounded > 27'sd8191) begin
-      return 14'sd8191;
-    end else if (rounded < -27'sd8192) begin
-      return -14'sd8192;
+    logic signed [25:0] shifted;
+    shifted = (sum >>> 3) >>> exponent;
+    if (shifted[25:13] == '0 || shifted[25:13] == '1) begin
+      return shifted[13:0];
     end else begin
-      return rounded[13:0];
+      return shifted[25] ? 14'h2000 : 14'h1fff;
     end
   endfunction
 

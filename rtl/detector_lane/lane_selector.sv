@@ -43,8 +43,6 @@ module lane_selector #(
   output logic [4:0]             out_span
 );
 
-  localparam int DEPTH = (K > 1) ? $clog2(K) : 1;
-
   // STAGING
   // A level's parents are written here while the previous level steps, and all move to the
   // frontier registers in the cycle after the last one.
@@ -111,15 +109,18 @@ module lane_selector #(
   end
 
   // FRONTIERS
-  logic [K-1:0]       low_valid;
-  logic [K-1:0][4:0]  low_symbol;
-  logic [K-1:0][19:0] low_metric;
-  logic [K-1:0][19:0] low_step;
-  logic [K-1:0]       high_valid;
-  logic [K-1:0][4:0]  high_symbol;
-  logic [K-1:0][19:0] high_metric;
-  logic [K-1:0][19:0] high_step;
-  logic [K-1:0]       low_first;        // the low frontier is on offer
+  // Each parent keeps the side on offer and the other side, so that the offer compares read
+  // registers without a side select. A parent's low side is on offer after the copy when it is valid.
+  logic [K-1:0]       offer_low;        // the low side is on offer
+  logic [K-1:0]       offer_valid;
+  logic [K-1:0][4:0]  offer_symbol;
+  logic [K-1:0][19:0] offer_metric;
+  logic [K-1:0][19:0] offer_step;
+  logic [K-1:0][19:0] offer_moved;      // metric of the offered side one point further out
+  logic [K-1:0]       other_valid;
+  logic [K-1:0][4:0]  other_symbol;
+  logic [K-1:0][19:0] other_metric;
+  logic [K-1:0][19:0] other_step;
   logic [7:0]         weight;
   logic [4:0]         span;
   logic [4:0]         next_span;
@@ -147,103 +148,100 @@ module lane_selector #(
     end
   end
 
-  // OFFER TREE
-  // Invalid offers lose, and the lower parent number wins a tie.
-  logic [DEPTH:0][K-1:0]       tree_valid;
-  logic [DEPTH:0][K-1:0][19:0] tree_metric;
-  logic [DEPTH:0][K-1:0][3:0]  tree_parent;
+  function automatic logic [19:0] add_saturated(input logic [19:0] left, input logic [19:0] right);
+    logic [20:0] sum;
+    sum = 21'(left) + 21'(right);
+    return sum[20] ? 20'hfffff : sum[19:0];
+  endfunction
 
-  for (genvar p = 0; p < K; p++) begin : g_offer
-    assign tree_valid[0][p]  = low_first[p] || high_valid[p];
-    assign tree_metric[0][p] = low_first[p] ? low_metric[p] : high_metric[p];
-    assign tree_parent[0][p] = 4'(p);
-  end
+  // OFFERS
+  // Every pair of offers is compared at once, so that the winner is one compare deep. An invalid
+  // offer loses and the lower parent wins a tie. With no valid offer parent 0 is picked, as a tree
+  // of such compares would.
+  logic [K-1:0][K-1:0] beats;           // beats[p][q]: offer p goes before offer q
+  logic [K-1:0]        best;
+  logic [K-1:0]        pick;
 
-  for (genvar n = 0; n < DEPTH; n++) begin : g_tree
-    localparam int WIDTH = (K + (1 << n) - 1) >> n;
-
-    for (genvar j = 0; j < K; j++) begin : g_node
-      if (2 * j + 1 < WIDTH) begin : g_pair
-        logic right;
-
-        assign right = tree_valid[n][2*j+1] &&
-                       (!tree_valid[n][2*j] || tree_metric[n][2*j+1] < tree_metric[n][2*j]);
-        assign tree_valid[n+1][j]  = tree_valid[n][2*j] || tree_valid[n][2*j+1];
-        assign tree_metric[n+1][j] = right ? tree_metric[n][2*j+1] : tree_metric[n][2*j];
-        assign tree_parent[n+1][j] = right ? tree_parent[n][2*j+1] : tree_parent[n][2*j];
-      end else if (2 * j < WIDTH) begin : g_single
-        assign tree_valid[n+1][j]  = tree_valid[n][2*j];
-        assign tree_metric[n+1][j] = tree_metric[n][2*j];
-        assign tree_parent[n+1][j] = tree_parent[n][2*j];
-      end else begin : g_empty
-        assign tree_valid[n+1][j]  = 1'b0;
-        assign tree_metric[n+1][j] = '0;
-        assign tree_parent[n+1][j] = '0;
+  for (genvar p = 0; p < K; p++) begin : g_row
+    for (genvar q = 0; q < K; q++) begin : g_pair
+      if (q == p) begin : g_self
+        assign beats[p][q] = offer_valid[p];
+      end else if (q > p) begin : g_above
+        assign beats[p][q] = offer_valid[p] && !(offer_valid[q] && offer_metric[q] < offer_metric[p]);
+      end else begin : g_below
+        assign beats[p][q] = offer_valid[p] && (!offer_valid[q] || offer_metric[p] < offer_metric[q]);
       end
     end
+    assign best[p] = &beats[p];
   end
 
   logic        winner_valid;
   logic [19:0] winner_metric;
-  logic [3:0]  winner;
 
-  assign winner_valid  = tree_valid[DEPTH][0];
-  assign winner_metric = tree_metric[DEPTH][0];
-  assign winner        = tree_parent[DEPTH][0];
+  assign winner_valid = |best;
+  assign pick         = winner_valid ? best : K'(1);
+
+  always_comb begin
+    winner_metric = '0;
+    for (int p = 0; p < K; p++) begin
+      winner_metric = winner_metric | (offer_metric[p] & {20{pick[p]}});
+    end
+  end
 
   // ADVANCE
-  // Each parent steps its offered side one point outwards from its own registers, beside the tree.
+  // A take moves the offered side one point outwards. The sides swap when the other one is now
+  // nearer, the low side winning a tie. Staying adds the step and 32 w in one sum, which saturates
+  // as the two saturated sums would, because every term is unsigned.
   for (genvar p = 0; p < K; p++) begin : g_parent
     logic        take;
-    logic [19:0] taken_metric;
-    logic [19:0] taken_step;
-    logic [20:0] moved_sum;
-    logic [20:0] step_sum;
-    logic [19:0] moved_metric;
+    logic        moved_valid;
+    logic [4:0]  moved_symbol;
     logic [19:0] moved_step;
-    logic        low_valid_next;
-    logic        high_valid_next;
-    logic [19:0] low_metric_next;
-    logic [19:0] high_metric_next;
-    logic        next_low_first;
+    logic [21:0] further_sum;
+    logic [19:0] further;
+    logic [19:0] switched;
+    logic        swap;
 
-    assign take             = busy && winner_valid && winner == 4'(p);
-    assign taken_metric     = low_first[p] ? low_metric[p] : high_metric[p];
-    assign taken_step       = low_first[p] ? low_step[p] : high_step[p];
-    assign moved_sum        = 21'(taken_metric) + 21'(taken_step);
-    assign step_sum         = 21'(taken_step) + 21'({weight, 5'd0});
-    assign moved_metric     = moved_sum[20] ? 20'hfffff : moved_sum[19:0];
-    assign moved_step       = step_sum[20] ? 20'hfffff : step_sum[19:0];
-    assign low_valid_next   = low_first[p] ? low_valid[p] && low_symbol[p] != 5'd0 : low_valid[p];
-    assign high_valid_next  = low_first[p] ? high_valid[p] : high_valid[p] && high_symbol[p] != span;
-    assign low_metric_next  = low_first[p] ? moved_metric : low_metric[p];
-    assign high_metric_next = low_first[p] ? high_metric[p] : moved_metric;
-    assign next_low_first   = low_valid_next && (!high_valid_next || low_metric_next <= high_metric_next);
+    assign take         = busy && best[p];
+    assign moved_valid  = offer_valid[p] && offer_symbol[p] != (offer_low[p] ? 5'd0 : span);
+    assign moved_symbol = offer_low[p] ? offer_symbol[p] - 5'd1 : offer_symbol[p] + 5'd1;
+    assign moved_step   = add_saturated(offer_step[p], {weight, 5'd0});
+    assign further_sum  = 22'(offer_moved[p]) + 22'(offer_step[p]) + 22'({weight, 5'd0});
+    assign further      = (further_sum[21:20] != 2'd0) ? 20'hfffff : further_sum[19:0];
+    assign switched     = copy ? add_saturated(staged_low_metric[p], staged_low_step[p])
+                               : add_saturated(other_metric[p], other_step[p]);
+    assign swap         = offer_low[p] ? !(moved_valid && (!other_valid[p] || offer_moved[p] <= other_metric[p]))
+                                       : other_valid[p] && (!moved_valid || other_metric[p] <= offer_moved[p]);
 
     always_ff @(posedge clk) begin
       if (en && copy) begin
-        low_valid[p]   <= staged_valid[p];
-        low_symbol[p]  <= staged_symbol[p];
-        low_metric[p]  <= staged_low_metric[p];
-        low_step[p]    <= staged_low_step[p];
-        high_valid[p]  <= staged_high_valid[p];
-        high_symbol[p] <= staged_symbol[p] + 5'd1;
-        high_metric[p] <= staged_high_metric[p];
-        high_step[p]   <= staged_high_step[p];
-        low_first[p]   <= staged_valid[p];
+        offer_low[p]    <= staged_valid[p];
+        offer_valid[p]  <= staged_valid[p];
+        offer_symbol[p] <= staged_symbol[p];
+        offer_metric[p] <= staged_low_metric[p];
+        offer_step[p]   <= staged_low_step[p];
+        offer_moved[p]  <= switched;
+        other_valid[p]  <= staged_high_valid[p];
+        other_symbol[p] <= staged_symbol[p] + 5'd1;
+        other_metric[p] <= staged_high_metric[p];
+        other_step[p]   <= staged_high_step[p];
+      end else if (en && take && swap) begin
+        offer_low[p]    <= !offer_low[p];
+        offer_valid[p]  <= other_valid[p];
+        offer_symbol[p] <= other_symbol[p];
+        offer_metric[p] <= other_metric[p];
+        offer_step[p]   <= other_step[p];
+        offer_moved[p]  <= switched;
+        other_valid[p]  <= moved_valid;
+        other_symbol[p] <= moved_symbol;
+        other_metric[p] <= offer_moved[p];
+        other_step[p]   <= moved_step;
       end else if (en && take) begin
-        low_first[p]   <= next_low_first;
-        if (low_first[p]) begin
-          low_valid[p]  <= low_valid_next;
-          low_symbol[p] <= low_symbol[p] - 5'd1;
-          low_metric[p] <= moved_metric;
-          low_step[p]   <= moved_step;
-        end else begin
-          high_valid[p]  <= high_valid_next;
-          high_symbol[p] <= high_symbol[p] + 5'd1;
-          high_metric[p] <= moved_metric;
-          high_step[p]   <= moved_step;
-        end
+        offer_valid[p]  <= moved_valid;
+        offer_symbol[p] <= moved_symbol;
+        offer_metric[p] <= offer_moved[p];
+        offer_step[p]   <= moved_step;
+        offer_moved[p]  <= further;
       end
     end
   end
@@ -264,9 +262,18 @@ module lane_selector #(
   logic [PASS_BITS-1:0]   parent_pass;
   logic [OUT_SYMBOLS-1:0] placed;
 
-  assign winner_symbol  = low_first[winner] ? low_symbol[winner] : high_symbol[winner];
-  assign parent_symbols = active_bank ? odd_symbols[winner] : even_symbols[winner];
-  assign parent_pass    = active_bank ? odd_pass[winner] : even_pass[winner];
+  always_comb begin
+    winner_symbol  = '0;
+    parent_symbols = '0;
+    parent_pass    = '0;
+    for (int p = 0; p < K; p++) begin
+      if (pick[p]) begin
+        winner_symbol  = winner_symbol | offer_symbol[p];
+        parent_symbols = parent_symbols | (active_bank ? odd_symbols[p] : even_symbols[p]);
+        parent_pass    = parent_pass | (active_bank ? odd_pass[p] : even_pass[p]);
+      end
+    end
+  end
 
   always_comb begin
     placed = OUT_SYMBOLS'(parent_symbols);

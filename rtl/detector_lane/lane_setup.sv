@@ -356,7 +356,6 @@ module lane_setup #(
   logic [3:0]         f_slot;
   logic [2:0]         f_level;
   logic               f_valid;
-  logic [19:0]        f_metric;
   logic [SYMBOLS-1:0] f_symbols;
   logic [7:0]         f_weight;
   logic [4:0]         f_span;
@@ -364,8 +363,8 @@ module lane_setup #(
   logic [11:0]        f_pass;
   logic [4:0]         f_symbol;
   logic               f_high_valid;
-  logic [19:0]        f_square_low;
-  logic [19:0]        f_square_high;
+  logic [20:0]        f_square_low;     // with the parent metric's low bits
+  logic [20:0]        f_square_high;    // with its high bits
   logic [19:0]        f_low_step;
   logic [19:0]        f_high_offset;
   logic [19:0]        f_high_step;
@@ -385,7 +384,6 @@ module lane_setup #(
       f_slot        <= e_slot;
       f_level       <= e_level;
       f_valid       <= e_valid;
-      f_metric      <= e_metric;
       f_symbols     <= e_symbols;
       f_weight      <= e_weight;
       f_span        <= e_span;
@@ -393,8 +391,8 @@ module lane_setup #(
       f_pass        <= e_pass;
       f_symbol      <= e_symbol;
       f_high_valid  <= e_high_valid;
-      f_square_low  <= e_weight * e_square[11:0];
-      f_square_high <= e_weight * e_square[23:12];
+      f_square_low  <= 21'(e_weight * e_square[11:0]) + 21'({e_metric[5:0], 6'd0});
+      f_square_high <= 21'(e_weight * e_square[23:12]) + 21'(e_metric[19:6]);
       f_low_step    <= (low_step < 0) ? 20'd0 : 20'(low_step);
       f_high_offset <= (high_offset < 0) ? 20'd0 : 20'(high_offset);
       f_high_step   <= (high_step < 0) ? 20'd0 : 20'(high_step);
@@ -402,12 +400,13 @@ module lane_setup #(
   end
 
   // FRONTIER METRICS
-  // D + (w d^2 >> 6) is (64 D + w d^2) >> 6, so the parent metric joins the product sum.
+  // D + (w d^2 >> 6) is (64 D + w d^2) >> 6, so the parent metric joins the products in the stage
+  // before, and each frontier is one sum of the halves and its offset.
   logic [34:0] low_sum;
   logic [34:0] high_sum;
 
-  assign low_sum  = 35'({f_metric, 6'd0}) + 35'({f_square_high, 12'd0}) + 35'(f_square_low);
-  assign high_sum = low_sum + 35'({f_high_offset, 6'd0});
+  assign low_sum  = 35'({f_square_high, 12'd0}) + 35'(f_square_low);
+  assign high_sum = 35'({f_square_high, 12'd0}) + 35'(f_square_low) + 35'({f_high_offset, 6'd0});
 
   assign out_live        = f_live;
   assign out_first       = f_first;
