@@ -36,9 +36,9 @@ module detector_lane #(
   // Cycles are counted from the factor read of a tone. Its root enters the I setup unit at ROOT, each
   // I level takes I_LATENCY cycles to its first survivor and each Q level Q_LATENCY. The frame is the
   // shortest at which the four windows of K cycles of every shared unit never overlap.
-  localparam int ROOT = 17;
-  localparam int I_LATENCY = K + 7;
-  localparam int Q_LATENCY = K + 5;
+  localparam int ROOT = 14;
+  localparam int I_LATENCY = K + 12;
+  localparam int Q_LATENCY = K + 8;
   localparam int STREAM_LATENCY = I_LATENCY + Q_LATENCY;
 
   function automatic int frame_length();
@@ -131,9 +131,10 @@ module detector_lane #(
   localparam int SOFT_START = ROOT + 4 * STREAM_LATENCY;
 
   // Sources: the vector and format from the read to the next one, the factor word from its capture,
-  // and Z from the cycle after its rounding.
+  // the scaled weights two cycles after, and Z from the cycle after its rounding.
   localparam int FORMAT_LOW = 1;
   localparam int WORD_LOW = 2;
+  localparam int WEIGHT_LOW = 4;
   localparam int SOURCE_HIGH = FRAME;
   localparam int Z_LOW = 17;
   localparam int Z_HIGH = FRAME + 16;
@@ -347,7 +348,11 @@ module detector_lane #(
   // TONE CONSTANTS
   logic [1:0]      stream_last;
   logic [3:0]      exponent_max;
+  logic [3:0][3:0] scale;
+  logic [3:0][3:0] scale_q;
+  logic [3:0]      used_q;
   logic [3:0][7:0] weight;
+  logic [3:0][7:0] weight_q;
   logic [23:0]     level_bits;
   logic [15:0]     shifts;
   logic [143:0]    rp_all;
@@ -376,11 +381,8 @@ module detector_lane #(
       end
     end
     for (int k = 0; k < 4; k++) begin
-      if (2'(k) <= stream_last) begin
-        weight[k] = column_weight[k] >> {exponent_max - column_exponent[k], 1'b0};
-      end else begin
-        weight[k] = '0;
-      end
+      scale[k] = exponent_max - column_exponent[k];
+      weight[k] = used_q[k] ? column_weight[k] >> {scale_q[k], 1'b0} : 8'd0;
     end
     for (int e = 0; e < 8; e++) begin
       if (2'(3 - e / 2) > stream_last) begin
@@ -394,6 +396,16 @@ module detector_lane #(
     for (int k = 0; k < 4; k++) begin
       shifts[4*k +: 4] = tone_format[7*k + 5 +: 4];
     end
+  end
+
+  // The weights are scaled in two cycles ahead of their chains, the exponent compare and then the
+  // variable shift, since both in one cycle missed timing by about 115 ps once placed.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      used_q[k] <= 2'(k) <= stream_last;
+    end
+    scale_q  <= scale;
+    weight_q <= weight;
   end
 
   // CONTEXT CHAINS
@@ -424,19 +436,25 @@ module detector_lane #(
   logic [3:0][7:0]  i_weight;
 
   for (genvar i = 0; i < 4; i++) begin : g_context
-    localparam int START = i_start(i);
-    localparam int Z_STAGES = chain_stages(START, Z_LOW, Z_HIGH);
+    localparam int START = i_start(i) + 1;
+    localparam int RP_START = i_start(i) + 2;
+    localparam int Z_START = i_start(i) + 3;
+    localparam int Z_STAGES = chain_stages(Z_START, Z_LOW, Z_HIGH);
     localparam int WORD_STAGES = chain_stages(START, WORD_LOW, SOURCE_HIGH);
     localparam int WORD_PHASE = chain_phase(START, WORD_LOW, SOURCE_HIGH);
+    localparam int RP_STAGES = chain_stages(RP_START, WORD_LOW, SOURCE_HIGH);
+    localparam int RP_PHASE = chain_phase(RP_START, WORD_LOW, SOURCE_HIGH);
+    localparam int WEIGHT_STAGES = chain_stages(START, WEIGHT_LOW, SOURCE_HIGH);
+    localparam int WEIGHT_PHASE = chain_phase(START, WEIGHT_LOW, SOURCE_HIGH);
     localparam int TAP = tap_stage(START, WORD_LOW, SOURCE_HIGH, SHARED_PHASE);
 
     logic [Z_STAGES:0][27:0]   z_taps;
-    logic [WORD_STAGES:0][7:0] weight_taps;
+    logic [WEIGHT_STAGES:0][7:0] weight_taps;
 
     lane_delay #(
       .WIDTH  (28),
       .STAGES (Z_STAGES),
-      .PHASE  (chain_phase(START, Z_LOW, Z_HIGH))
+      .PHASE  (chain_phase(Z_START, Z_LOW, Z_HIGH))
     ) u_z (
       .clk   (clk),
       .en    (unit_en[9]),
@@ -447,18 +465,18 @@ module detector_lane #(
 
     lane_delay #(
       .WIDTH  (8),
-      .STAGES (WORD_STAGES),
-      .PHASE  (WORD_PHASE)
+      .STAGES (WEIGHT_STAGES),
+      .PHASE  (WEIGHT_PHASE)
     ) u_weight (
       .clk   (clk),
       .en    (unit_en[9]),
       .phase (phase),
-      .in    (weight[3 - i]),
+      .in    (weight_q[3 - i]),
       .taps  (weight_taps)
     );
 
     assign i_z[i]      = z_taps[Z_STAGES];
-    assign i_weight[i] = weight_taps[WORD_STAGES];
+    assign i_weight[i] = weight_taps[WEIGHT_STAGES];
 
     if (TAP >= 0 && TAP <= SHARED_STAGES) begin : g_shared_bits
       assign i_bits[i] = shared_taps[TAP][23:0];
@@ -486,7 +504,7 @@ module detector_lane #(
     end else begin : g_rp
       localparam int BASE = (i == 1) ? 5 : (i == 2) ? 3 : 0;
       logic [24*i-1:0]                row;
-      logic [WORD_STAGES:0][24*i-1:0] rp_taps;
+      logic [RP_STAGES:0][24*i-1:0] rp_taps;
 
       for (genvar s = 0; s < i; s++) begin : g_slot
         assign row[24*s +: 24] = rp_all[24*(BASE + i - 1 - s) +: 24];
@@ -494,8 +512,8 @@ module detector_lane #(
 
       lane_delay #(
         .WIDTH  (24 * i),
-        .STAGES (WORD_STAGES),
-        .PHASE  (WORD_PHASE)
+        .STAGES (RP_STAGES),
+        .PHASE  (RP_PHASE)
       ) u_rp (
         .clk   (clk),
         .en    (unit_en[9]),
@@ -504,7 +522,7 @@ module detector_lane #(
         .taps  (rp_taps)
       );
 
-      assign i_rp[i] = 72'(rp_taps[WORD_STAGES]);
+      assign i_rp[i] = 72'(rp_taps[RP_STAGES]);
     end
   end
 

@@ -90,16 +90,13 @@ module lane_column #(
 
   // READ CAPTURE
   // The macro output is only defined in the cycle after the read, so it is captured then,
-  // whether or not the pipeline is held.
+  // whether or not the pipeline is held. The capture flag has no reset, so that synthesis does not
+  // merge it with the vector credit, which has the same input and drives a port.
   logic capture;
   logic capture_bank;
 
   always_ff @(posedge clk) begin
-    if (reset) begin
-      capture <= 1'b0;
-    end else begin
-      capture <= read;
-    end
+    capture <= read;
   end
 
   always_ff @(posedge clk) begin

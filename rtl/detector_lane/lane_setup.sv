@@ -8,6 +8,7 @@ module lane_setup #(
   input  logic               en,
 
   // TONE CONTEXT, BY LEVEL PAIR
+  // The level sizes and weight are read one cycle after a parent enters, Rp two and Z three.
   input  logic [3:0][27:0]   context_z,        // Z of the level's stream, Q in 27:14
   input  logic [3:0][71:0]   context_rp,       // Rp of the streams above, the one just above in 23:0
   input  logic [3:0][23:0]   context_bits,     // log2 of the PAM size of each level
@@ -46,6 +47,20 @@ module lane_setup #(
   output logic [4:0]         out_next_span     // I levels: size of the Q level that follows
 );
 
+  // The part of a parent record that every stage hands on unchanged
+  typedef struct packed {
+    logic               first;
+    logic               last;
+    logic [3:0]         slot;
+    logic [2:0]         level;
+    logic               valid;
+    logic [19:0]        metric;
+    logic [SYMBOLS-1:0] symbols;
+    logic [7:0]         weight;
+    logic [4:0]         span;
+    logic [4:0]         next_span;
+  } record_t;
+
   function automatic logic [4:0] span_of(input logic [2:0] bits);
     return 5'((6'd1 << bits) - 6'd1);
   endfunction
@@ -62,40 +77,60 @@ module lane_setup #(
     end
   endfunction
 
+  // INPUT REGISTER
+  logic               r_live;
+  record_t            r;
+  logic [11:0]        r_centre;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      r_live <= 1'b0;
+    end else if (en) begin
+      r_live <= in_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      r.first     <= in_first;
+      r.last      <= in_last;
+      r.slot      <= in_slot;
+      r.level     <= in_level;
+      r.valid     <= in_valid;
+      r.metric    <= in_metric;
+      r.symbols   <= in_symbols;
+      r.weight    <= in_weight;
+      r.span      <= in_span;
+      r.next_span <= '0;
+      r_centre    <= in_centre;
+    end
+  end
+
   // Record entering the first-child stage
   logic               c_live;
-  logic               c_first;
-  logic               c_last;
-  logic [3:0]         c_slot;
-  logic [2:0]         c_level;
-  logic               c_valid;
-  logic [19:0]        c_metric;
-  logic [SYMBOLS-1:0] c_symbols;
-  logic [7:0]         c_weight;
-  logic [4:0]         c_span;
-  logic [4:0]         c_next_span;
+  record_t            c;
   logic signed [11:0] c_centre;
   logic [11:0]        c_pass;
 
   if (CENTRE) begin : g_centre
-    // PRODUCTS
+    // SYMBOLS
     // Slot s holds stream 3 - s, whose symbol indices u stand for a = 2u - (M-1). A slot is used from
     // level pair s + 1 on, and feeds zeros before.
     logic [1:0]         pair;
     logic [23:0]        bits;
-    logic [71:0]        rp;
+    logic [SYMBOLS-1:0] decided;
     logic [2:0][5:0]    symbol_i;
     logic [2:0][5:0]    symbol_q;
 
-    assign pair = in_level[2:1];
-    assign bits = context_bits[pair];
-    assign rp   = context_rp[pair];
+    assign pair    = r.level[2:1];
+    assign bits    = context_bits[pair];
+    assign decided = r.symbols;
 
     always_comb begin
       for (int s = 0; s < 3; s++) begin
         if (2'(s) < pair) begin
-          symbol_i[s] = 6'({in_symbols[10*s +: 5], 1'b0}) - 6'(span_of(bits[6*s +: 3]));
-          symbol_q[s] = 6'({in_symbols[10*s + 5 +: 5], 1'b0}) - 6'(span_of(bits[6*s + 3 +: 3]));
+          symbol_i[s] = 6'({decided[10*s +: 5], 1'b0}) - 6'(span_of(bits[6*s +: 3]));
+          symbol_q[s] = 6'({decided[10*s + 5 +: 5], 1'b0}) - 6'(span_of(bits[6*s + 3 +: 3]));
         end else begin
           symbol_i[s] = '0;
           symbol_q[s] = '0;
@@ -104,76 +139,104 @@ module lane_setup #(
     end
 
     logic               a_live;
-    logic               a_first;
-    logic               a_last;
-    logic [3:0]         a_slot;
-    logic [2:0]         a_level;
-    logic               a_valid;
-    logic [19:0]        a_metric;
-    logic [SYMBOLS-1:0] a_symbols;
-    logic [7:0]         a_weight;
-    logic [4:0]         a_span;
-    logic [4:0]         a_next_span;
-    logic [27:0]        a_z;
-    logic [2:0][16:0] re_re;          // Rp re times a_i
-    logic [2:0][16:0] im_im;          // Rp im times a_q
-    logic [2:0][16:0] re_im;          // Rp re times a_q
-    logic [2:0][16:0] im_re;          // Rp im times a_i
+    record_t            a;
+    logic [1:0]         a_pair;
+    logic [2:0][5:0]    a_symbol_i;
+    logic [2:0][5:0]    a_symbol_q;
 
     always_ff @(posedge clk) begin
       if (reset) begin
         a_live <= 1'b0;
       end else if (en) begin
-        a_live <= in_live;
+        a_live <= r_live;
       end
     end
 
     always_ff @(posedge clk) begin
       if (en) begin
-        a_first   <= in_first;
-        a_last    <= in_last;
-        a_slot    <= in_slot;
-        a_level   <= in_level;
-        a_valid   <= in_valid;
-        a_metric  <= in_metric;
-        a_symbols <= in_symbols;
-        a_weight  <= context_weight[pair];
-        a_span      <= span_of(bits[3*in_level +: 3]);
-        a_next_span <= span_of(bits[3*in_level + 3 +: 3]);
-        a_z       <= context_z[pair];
+        a           <= r;
+        a.weight    <= context_weight[pair];
+        a.span      <= span_of(bits[3*r.level +: 3]);
+        a.next_span <= span_of(bits[3*r.level + 3 +: 3]);
+        a_pair      <= pair;
+        a_symbol_i  <= symbol_i;
+        a_symbol_q  <= symbol_q;
+      end
+    end
+
+    // PRODUCTS
+    logic [71:0]      rp;
+    logic             p_live;
+    record_t          p;
+    logic [1:0]       p_pair;
+    logic [2:0][16:0] re_re;          // Rp re times a_i
+    logic [2:0][16:0] im_im;          // Rp im times a_q
+    logic [2:0][16:0] re_im;          // Rp re times a_q
+    logic [2:0][16:0] im_re;          // Rp im times a_i
+
+    assign rp = context_rp[a_pair];
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        p_live <= 1'b0;
+      end else if (en) begin
+        p_live <= a_live;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (en) begin
+        p      <= a;
+        p_pair <= a_pair;
         for (int s = 0; s < 3; s++) begin
-          re_re[s] <= $signed(rp[24*s +: 12]) * $signed(symbol_i[s]);
-          im_im[s] <= $signed(rp[24*s + 12 +: 12]) * $signed(symbol_q[s]);
-          re_im[s] <= $signed(rp[24*s +: 12]) * $signed(symbol_q[s]);
-          im_re[s] <= $signed(rp[24*s + 12 +: 12]) * $signed(symbol_i[s]);
+          re_re[s] <= $signed(rp[24*s +: 12]) * $signed(a_symbol_i[s]);
+          im_im[s] <= $signed(rp[24*s + 12 +: 12]) * $signed(a_symbol_q[s]);
+          re_im[s] <= $signed(rp[24*s +: 12]) * $signed(a_symbol_q[s]);
+          im_re[s] <= $signed(rp[24*s + 12 +: 12]) * $signed(a_symbol_i[s]);
         end
       end
     end
 
-    // CENTRE
+    // CENTRE SUM
+    logic [27:0]        z;
     logic signed [22:0] sum_re;
     logic signed [22:0] sum_im;
 
+    assign z = context_z[p_pair];
+
     always_comb begin
-      sum_re = 23'($signed(a_z[13:0])) <<< 1;
-      sum_im = 23'($signed(a_z[27:14])) <<< 1;
+      sum_re = 23'($signed(z[13:0])) <<< 1;
+      sum_im = 23'($signed(z[27:14])) <<< 1;
       for (int s = 0; s < 3; s++) begin
         sum_re = sum_re - 23'($signed(re_re[s])) + 23'($signed(im_im[s]));
         sum_im = sum_im - 23'($signed(re_im[s])) - 23'($signed(im_re[s]));
       end
     end
 
+    logic               s_live;
+    record_t            s_record;
+    logic signed [22:0] s_re;
+    logic signed [22:0] s_im;
+
+    always_ff @(posedge clk) begin
+      if (reset) begin
+        s_live <= 1'b0;
+      end else if (en) begin
+        s_live <= p_live;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (en) begin
+        s_record <= p;
+        s_re     <= sum_re;
+        s_im     <= sum_im;
+      end
+    end
+
+    // QUANTIZED CENTRE
     logic               b_live;
-    logic               b_first;
-    logic               b_last;
-    logic [3:0]         b_slot;
-    logic [2:0]         b_level;
-    logic               b_valid;
-    logic [19:0]        b_metric;
-    logic [SYMBOLS-1:0] b_symbols;
-    logic [7:0]         b_weight;
-    logic [4:0]         b_span;
-    logic [4:0]         b_next_span;
+    record_t            b;
     logic signed [11:0] b_centre;
     logic [11:0]        b_pass;
 
@@ -181,76 +244,40 @@ module lane_setup #(
       if (reset) begin
         b_live <= 1'b0;
       end else if (en) begin
-        b_live <= a_live;
+        b_live <= s_live;
       end
     end
 
     always_ff @(posedge clk) begin
       if (en) begin
-        b_first   <= a_first;
-        b_last    <= a_last;
-        b_slot    <= a_slot;
-        b_level   <= a_level;
-        b_valid   <= a_valid;
-        b_metric  <= a_metric;
-        b_symbols <= a_symbols;
-        b_weight  <= a_weight;
-        b_span      <= a_span;
-        b_next_span <= a_next_span;
-        b_centre  <= quantize(sum_re);
-        b_pass    <= quantize(sum_im);
+        b        <= s_record;
+        b_centre <= quantize(s_re);
+        b_pass   <= quantize(s_im);
       end
     end
 
-    assign c_live    = b_live;
-    assign c_first   = b_first;
-    assign c_last    = b_last;
-    assign c_slot    = b_slot;
-    assign c_level   = b_level;
-    assign c_valid   = b_valid;
-    assign c_metric  = b_metric;
-    assign c_symbols = b_symbols;
-    assign c_weight  = b_weight;
-    assign c_span    = b_span;
-    assign c_next_span = b_next_span;
-    assign c_centre  = b_centre;
-    assign c_pass    = b_pass;
+    assign c_live   = b_live;
+    assign c        = b;
+    assign c_centre = b_centre;
+    assign c_pass   = b_pass;
   end else begin : g_passed
-    assign c_live    = in_live;
-    assign c_first   = in_first;
-    assign c_last    = in_last;
-    assign c_slot    = in_slot;
-    assign c_level   = in_level;
-    assign c_valid   = in_valid;
-    assign c_metric  = in_metric;
-    assign c_symbols = in_symbols;
-    assign c_weight  = in_weight;
-    assign c_span    = in_span;
-    assign c_next_span = '0;
-    assign c_centre  = in_centre;
-    assign c_pass    = '0;
+    assign c_live   = r_live;
+    assign c        = r;
+    assign c_centre = r_centre;
+    assign c_pass   = '0;
   end
 
   // FIRST CHILD
   // Symbol index u stands for a = 2u - (M-1), so the distance of u is c + 16 (M-1) - 32 u.
   logic signed [7:0]  nearest;
   logic               d_live;
-  logic               d_first;
-  logic               d_last;
-  logic [3:0]         d_slot;
-  logic [2:0]         d_level;
-  logic               d_valid;
-  logic [19:0]        d_metric;
-  logic [SYMBOLS-1:0] d_symbols;
-  logic [7:0]         d_weight;
-  logic [4:0]         d_span;
-  logic [4:0]         d_next_span;
+  record_t            d;
   logic [11:0]        d_pass;
   logic [4:0]         d_symbol;
   logic signed [12:0] d_distance;
   logic               d_high_valid;
 
-  assign nearest = 8'(c_centre >>> 5) + 8'((6'(c_span) + 6'd1) >> 1);
+  assign nearest = 8'(c_centre >>> 5) + 8'((6'(c.span) + 6'd1) >> 1);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -262,49 +289,68 @@ module lane_setup #(
 
   always_ff @(posedge clk) begin
     if (en) begin
-      d_first   <= c_first;
-      d_last    <= c_last;
-      d_slot    <= c_slot;
-      d_level   <= c_level;
-      d_valid   <= c_valid;
-      d_metric  <= c_metric;
-      d_symbols <= c_symbols;
-      d_weight  <= c_weight;
-      d_span    <= c_span;
-      d_next_span <= c_next_span;
-      d_pass    <= c_pass;
-      if (c_span == 5'd0) begin
+      d      <= c;
+      d_pass <= c_pass;
+      if (c.span == 5'd0) begin
         d_symbol     <= '0;
         d_distance   <= 13'(c_centre);
         d_high_valid <= 1'b0;
       end else if (nearest < 0) begin
         d_symbol     <= '0;
-        d_distance   <= 13'(c_centre) + 13'({c_span, 4'd0});
+        d_distance   <= 13'(c_centre) + 13'({c.span, 4'd0});
         d_high_valid <= 1'b1;
-      end else if (nearest > 8'(c_span)) begin
-        d_symbol     <= c_span;
-        d_distance   <= 13'(c_centre) - 13'({c_span, 4'd0});
+      end else if (nearest > 8'(c.span)) begin
+        d_symbol     <= c.span;
+        d_distance   <= 13'(c_centre) - 13'({c.span, 4'd0});
         d_high_valid <= 1'b0;
       end else begin
         d_symbol     <= nearest[4:0];
         d_distance   <= 13'($signed({1'b0, c_centre[4:0]})) - 13'sd16;
-        d_high_valid <= nearest[4:0] != c_span;
+        d_high_valid <= nearest[4:0] != c.span;
       end
     end
   end
 
-  // SQUARE AND WEIGHTED DISTANCE
+  // SQUARE AND WEIGHTED DISTANCE, BY HALVES OF THE DISTANCE
+  // d = 64 dh + dl with dl the six low bits, so d^2 = 64 d dh + d dl and w d = 64 w dh + w dl.
+  logic signed [6:0]  distance_low;
+  logic signed [6:0]  distance_high;
+  logic               h_live;
+  record_t            h;
+  logic [11:0]        h_pass;
+  logic [4:0]         h_symbol;
+  logic               h_high_valid;
+  logic signed [19:0] h_square_low;
+  logic signed [19:0] h_square_high;
+  logic signed [15:0] h_weighted_low;
+  logic signed [15:0] h_weighted_high;
+
+  assign distance_low  = $signed({1'b0, d_distance[5:0]});
+  assign distance_high = d_distance[12:6];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      h_live <= 1'b0;
+    end else if (en) begin
+      h_live <= d_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      h               <= d;
+      h_pass          <= d_pass;
+      h_symbol        <= d_symbol;
+      h_high_valid    <= d_high_valid;
+      h_square_low    <= d_distance * distance_low;
+      h_square_high   <= d_distance * distance_high;
+      h_weighted_low  <= $signed({1'b0, d.weight}) * distance_low;
+      h_weighted_high <= $signed({1'b0, d.weight}) * distance_high;
+    end
+  end
+
   logic               e_live;
-  logic               e_first;
-  logic               e_last;
-  logic [3:0]         e_slot;
-  logic [2:0]         e_level;
-  logic               e_valid;
-  logic [19:0]        e_metric;
-  logic [SYMBOLS-1:0] e_symbols;
-  logic [7:0]         e_weight;
-  logic [4:0]         e_span;
-  logic [4:0]         e_next_span;
+  record_t            e;
   logic [11:0]        e_pass;
   logic [4:0]         e_symbol;
   logic               e_high_valid;
@@ -315,56 +361,56 @@ module lane_setup #(
     if (reset) begin
       e_live <= 1'b0;
     end else if (en) begin
-      e_live <= d_live;
+      e_live <= h_live;
     end
   end
 
   always_ff @(posedge clk) begin
     if (en) begin
-      e_first      <= d_first;
-      e_last       <= d_last;
-      e_slot       <= d_slot;
-      e_level      <= d_level;
-      e_valid      <= d_valid;
-      e_metric     <= d_metric;
-      e_symbols    <= d_symbols;
-      e_weight     <= d_weight;
-      e_span       <= d_span;
-      e_next_span  <= d_next_span;
-      e_pass       <= d_pass;
-      e_symbol     <= d_symbol;
-      e_high_valid <= d_high_valid;
-      e_square     <= 24'(d_distance * d_distance);
-      e_weighted   <= $signed({1'b0, d_weight}) * d_distance;
+      e            <= h;
+      e_pass       <= h_pass;
+      e_symbol     <= h_symbol;
+      e_high_valid <= h_high_valid;
+      e_square     <= 24'((26'(h_square_high) <<< 6) + 26'(h_square_low));
+      e_weighted   <= (22'(h_weighted_high) <<< 6) + 22'(h_weighted_low);
     end
   end
 
-  // WEIGHT TIMES SQUARE, IN TWO HALVES
+  // WEIGHT TIMES SQUARE, BY HALVES OF THE WEIGHT
   // g(d) = (w d^2) >> 6 moves to g(d + 32) = g(d) + w (d + 16) and to g(d - 32) = g(d) + w (16 - d),
   // and each further step grows by 32 w. A step is never used where its value would be negative.
   logic signed [22:0] low_step;
   logic signed [22:0] high_offset;
   logic signed [22:0] high_step;
 
-  assign low_step    = 23'(e_weighted) + 23'({e_weight, 4'd0});
-  assign high_offset = 23'({e_weight, 4'd0}) - 23'(e_weighted);
-  assign high_step   = 23'({e_weight, 5'd0}) + 23'({e_weight, 4'd0}) - 23'(e_weighted);
+  // Each half of the weight takes d^2 as four shifted rows, which map to two carry-save levels and
+  // one adder. The kit's Booth mapping of the same product was 90 ps slower unplaced.
+  logic [7:0]  row_weight;
+  logic [27:0] product_high;
+  logic [27:0] product_low;
+
+  assign row_weight = e.weight;
+
+  always_comb begin
+    product_high = '0;
+    product_low  = '0;
+    for (int b = 0; b < 4; b++) begin
+      product_high = product_high + ((28'(e_square) << b) & {28{row_weight[4 + b]}});
+      product_low  = product_low + ((28'(e_square) << b) & {28{row_weight[b]}});
+    end
+  end
+
+  assign low_step    = 23'(e_weighted) + 23'({e.weight, 4'd0});
+  assign high_offset = 23'({e.weight, 4'd0}) - 23'(e_weighted);
+  assign high_step   = 23'({e.weight, 5'd0}) + 23'({e.weight, 4'd0}) - 23'(e_weighted);
 
   logic               f_live;
-  logic               f_first;
-  logic               f_last;
-  logic [3:0]         f_slot;
-  logic [2:0]         f_level;
-  logic               f_valid;
-  logic [SYMBOLS-1:0] f_symbols;
-  logic [7:0]         f_weight;
-  logic [4:0]         f_span;
-  logic [4:0]         f_next_span;
+  record_t            f;
   logic [11:0]        f_pass;
   logic [4:0]         f_symbol;
   logic               f_high_valid;
-  logic [20:0]        f_square_low;     // with the parent metric's low bits
-  logic [20:0]        f_square_high;    // with its high bits
+  logic [27:0]        f_product_high;   // weight bits 7:4 times d^2
+  logic [27:0]        f_product_low;    // weight bits 3:0 times d^2
   logic [19:0]        f_low_step;
   logic [19:0]        f_high_offset;
   logic [19:0]        f_high_step;
@@ -379,51 +425,74 @@ module lane_setup #(
 
   always_ff @(posedge clk) begin
     if (en) begin
-      f_first       <= e_first;
-      f_last        <= e_last;
-      f_slot        <= e_slot;
-      f_level       <= e_level;
-      f_valid       <= e_valid;
-      f_symbols     <= e_symbols;
-      f_weight      <= e_weight;
-      f_span        <= e_span;
-      f_next_span   <= e_next_span;
-      f_pass        <= e_pass;
-      f_symbol      <= e_symbol;
-      f_high_valid  <= e_high_valid;
-      f_square_low  <= 21'(e_weight * e_square[11:0]) + 21'({e_metric[5:0], 6'd0});
-      f_square_high <= 21'(e_weight * e_square[23:12]) + 21'(e_metric[19:6]);
-      f_low_step    <= (low_step < 0) ? 20'd0 : 20'(low_step);
-      f_high_offset <= (high_offset < 0) ? 20'd0 : 20'(high_offset);
-      f_high_step   <= (high_step < 0) ? 20'd0 : 20'(high_step);
+      f              <= e;
+      f_pass         <= e_pass;
+      f_symbol       <= e_symbol;
+      f_high_valid   <= e_high_valid;
+      f_product_high <= product_high;
+      f_product_low  <= product_low;
+      f_low_step     <= (low_step < 0) ? 20'd0 : 20'(low_step);
+      f_high_offset  <= (high_offset < 0) ? 20'd0 : 20'(high_offset);
+      f_high_step    <= (high_step < 0) ? 20'd0 : 20'(high_step);
     end
   end
 
   // FRONTIER METRICS
-  // D + (w d^2 >> 6) is (64 D + w d^2) >> 6, so the parent metric joins the products in the stage
-  // before, and each frontier is one sum of the halves and its offset.
+  // D + (w d^2 >> 6) is (64 D + w d^2) >> 6, so the parent metric joins the product sum.
   logic [34:0] low_sum;
   logic [34:0] high_sum;
 
-  assign low_sum  = 35'({f_square_high, 12'd0}) + 35'(f_square_low);
-  assign high_sum = 35'({f_square_high, 12'd0}) + 35'(f_square_low) + 35'({f_high_offset, 6'd0});
+  assign low_sum  = 35'({f.metric, 6'd0}) + 35'({f_product_high, 4'd0}) + 35'(f_product_low);
+  assign high_sum = 35'({f.metric, 6'd0}) + 35'({f_product_high, 4'd0}) + 35'(f_product_low) +
+                    35'({f_high_offset, 6'd0});
 
-  assign out_live        = f_live;
-  assign out_first       = f_first;
-  assign out_last        = f_last;
-  assign out_slot        = f_slot;
-  assign out_level       = f_level;
-  assign out_valid       = f_valid;
-  assign out_symbols     = f_symbols;
-  assign out_pass        = f_pass;
-  assign out_low_symbol  = f_symbol;
-  assign out_low_metric  = (low_sum[34:26] != '0) ? 20'hfffff : low_sum[25:6];
-  assign out_low_step    = f_low_step;
-  assign out_high_valid  = f_high_valid && f_valid;
-  assign out_high_metric = (high_sum[34:26] != '0) ? 20'hfffff : high_sum[25:6];
-  assign out_high_step   = f_high_step;
-  assign out_weight      = f_weight;
-  assign out_span        = f_span;
-  assign out_next_span   = f_next_span;
+  logic               g_live;
+  record_t            g;
+  logic [11:0]        g_pass;
+  logic [4:0]         g_symbol;
+  logic               g_high_valid;
+  logic [19:0]        g_low_metric;
+  logic [19:0]        g_high_metric;
+  logic [19:0]        g_low_step;
+  logic [19:0]        g_high_step;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      g_live <= 1'b0;
+    end else if (en) begin
+      g_live <= f_live;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      g             <= f;
+      g_pass        <= f_pass;
+      g_symbol      <= f_symbol;
+      g_high_valid  <= f_high_valid && f.valid;
+      g_low_metric  <= (low_sum[34:26] != '0) ? 20'hfffff : low_sum[25:6];
+      g_high_metric <= (high_sum[34:26] != '0) ? 20'hfffff : high_sum[25:6];
+      g_low_step    <= f_low_step;
+      g_high_step   <= f_high_step;
+    end
+  end
+
+  assign out_live        = g_live;
+  assign out_first       = g.first;
+  assign out_last        = g.last;
+  assign out_slot        = g.slot;
+  assign out_level       = g.level;
+  assign out_valid       = g.valid;
+  assign out_symbols     = g.symbols;
+  assign out_pass        = g_pass;
+  assign out_low_symbol  = g_symbol;
+  assign out_low_metric  = g_low_metric;
+  assign out_low_step    = g_low_step;
+  assign out_high_valid  = g_high_valid;
+  assign out_high_metric = g_high_metric;
+  assign out_high_step   = g_high_step;
+  assign out_weight      = g.weight;
+  assign out_span        = g.span;
+  assign out_next_span   = g.next_span;
 
 endmodule
