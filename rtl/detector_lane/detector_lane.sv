@@ -131,10 +131,10 @@ module detector_lane #(
   localparam int SOFT_START = ROOT + 4 * STREAM_LATENCY;
 
   // Sources: the vector and format from the read to the next one, the factor word from its capture,
-  // the scaled weights two cycles after, and Z from the cycle after its rounding.
+  // the scaled weights three cycles after, and Z from the cycle after its rounding.
   localparam int FORMAT_LOW = 1;
   localparam int WORD_LOW = 2;
-  localparam int WEIGHT_LOW = 4;
+  localparam int WEIGHT_LOW = 5;
   localparam int SOURCE_HIGH = FRAME;
   localparam int Z_LOW = 17;
   localparam int Z_HIGH = FRAME + 16;
@@ -191,6 +191,7 @@ module detector_lane #(
   logic [2:0] fifo_count_next;
   logic       en;
   logic       push;
+  logic       push_q;
   logic       send;
 
   always_ff @(posedge clk) begin
@@ -209,7 +210,7 @@ module detector_lane #(
     logic [2:0] count;
     logic [2:0] count_next;
 
-    assign count_next = count + 3'(push) - 3'(send);
+    assign count_next = count + 3'(push_q) - 3'(send);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -224,12 +225,15 @@ module detector_lane #(
 
   // FRAME PHASE
   logic [5:0] phase;
+  logic [5:0] phase_next;
+
+  assign phase_next = !en ? phase : (phase == 6'(FRAME - 1)) ? 6'd0 : phase + 6'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= '0;
-    end else if (en) begin
-      phase <= (phase == 6'(FRAME - 1)) ? 6'd0 : phase + 6'd1;
+    end else begin
+      phase <= phase_next;
     end
   end
 
@@ -240,9 +244,21 @@ module detector_lane #(
   logic         buffer_tail;
   logic         read;
   logic [134:0] head;
+  logic [1:0]   buffer_count_next;
 
-  assign read = en && phase == 6'd0 && buffer_count != 2'd0;
-  assign head = buffer[buffer_head];
+  // A tone is read at phase 0 of a running frame while a vector waits. The read is decided a cycle
+  // ahead into a register from the next hold, phase and count, because it drives the enables and
+  // addresses of all eight macros across the band.
+  assign buffer_count_next = buffer_count + 2'(vec_valid_q) - 2'(read);
+  assign head              = buffer[buffer_head];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read <= 1'b0;
+    end else begin
+      read <= (fifo_count_next <= 3'(FIFO_DEPTH - 2)) && phase_next == 6'd0 && buffer_count_next != 2'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -251,7 +267,7 @@ module detector_lane #(
       buffer_tail  <= 1'b0;
       vec_credit   <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + 2'(vec_valid_q) - 2'(read);
+      buffer_count <= buffer_count_next;
       vec_credit   <= read;
       if (vec_valid_q) begin
         buffer_tail <= ~buffer_tail;
@@ -348,9 +364,11 @@ module detector_lane #(
   // TONE CONSTANTS
   logic [1:0]      stream_last;
   logic [3:0]      exponent_max;
+  logic [3:0][3:0] exponent_used;
+  logic [3:0]      used_q;
   logic [3:0][3:0] scale;
   logic [3:0][3:0] scale_q;
-  logic [3:0]      used_q;
+  logic [3:0]      scaled_q;
   logic [3:0][7:0] weight;
   logic [3:0][7:0] weight_q;
   logic [23:0]     level_bits;
@@ -376,13 +394,13 @@ module detector_lane #(
   always_comb begin
     exponent_max = '0;
     for (int k = 0; k < 4; k++) begin
-      if (2'(k) <= stream_last && column_exponent[k] > exponent_max) begin
-        exponent_max = column_exponent[k];
+      if (exponent_used[k] > exponent_max) begin
+        exponent_max = exponent_used[k];
       end
     end
     for (int k = 0; k < 4; k++) begin
-      scale[k] = exponent_max - column_exponent[k];
-      weight[k] = used_q[k] ? column_weight[k] >> {scale_q[k], 1'b0} : 8'd0;
+      scale[k] = exponent_max - exponent_used[k];
+      weight[k] = scaled_q[k] ? column_weight[k] >> {scale_q[k], 1'b0} : 8'd0;
     end
     for (int e = 0; e < 8; e++) begin
       if (2'(3 - e / 2) > stream_last) begin
@@ -398,13 +416,16 @@ module detector_lane #(
     end
   end
 
-  // The weights are scaled in two cycles ahead of their chains, the exponent compare and then the
-  // variable shift, since both in one cycle missed timing by about 115 ps once placed.
+  // The weights are scaled in three cycles ahead of their chains: the exponents of the streams in
+  // use, their differences to the largest, and the variable shift. The format and the exponents
+  // sit at opposite ends of the band, and two of these steps in one cycle missed timing once placed.
   always_ff @(posedge clk) begin
     for (int k = 0; k < 4; k++) begin
-      used_q[k] <= 2'(k) <= stream_last;
+      used_q[k]        <= 2'(k) <= stream_last;
+      exponent_used[k] <= (2'(k) <= stream_last) ? column_exponent[k] : 4'd0;
     end
     scale_q  <= scale;
+    scaled_q <= used_q;
     weight_q <= weight;
   end
 
@@ -811,6 +832,8 @@ module detector_lane #(
   // SOFT BITS
   logic [59:0] push_data;
   logic        push_last;
+  logic [59:0] push_data_q;
+  logic        push_last_q;
 
   lane_soft #(
     .K (K)
@@ -837,8 +860,23 @@ module detector_lane #(
   logic [1:0]  fifo_tail;
   logic [3:0]  credit;
 
+  // The soft-bit beat is registered before the FIFO. The hold still acts in time, because a beat
+  // pushed in the cycle of the hold decision then takes the fourth entry.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      push_q <= 1'b0;
+    end else begin
+      push_q <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_data_q <= push_data;
+    push_last_q <= push_last;
+  end
+
   assign send            = fifo_count != 3'd0 && credit != 4'd0;
-  assign fifo_count_next = fifo_count + 3'(push) - 3'(send);
+  assign fifo_count_next = fifo_count + 3'(push_q) - 3'(send);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -851,7 +889,7 @@ module detector_lane #(
       fifo_count <= fifo_count_next;
       credit     <= credit + 4'(out_credit_q) - 4'(send);
       out_valid  <= send;
-      if (push) begin
+      if (push_q) begin
         fifo_tail <= fifo_tail + 2'd1;
       end
       if (send) begin
@@ -861,8 +899,8 @@ module detector_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      fifo[fifo_tail] <= {push_last, push_data};
+    if (push_q) begin
+      fifo[fifo_tail] <= {push_last_q, push_data_q};
     end
     if (send) begin
       out_data <= fifo[fifo_head][59:0];

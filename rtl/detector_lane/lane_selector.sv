@@ -191,8 +191,11 @@ module lane_selector #(
   // ADVANCE
   // A take moves the offered side one point outwards. The sides swap when the other one is now
   // nearer, the low side winning a tie. Staying adds the step and 32 w in one sum, which saturates
-  // as the two saturated sums would, because every term is unsigned.
+  // as the two saturated sums would, because every term is unsigned. Each parent keeps its own copy
+  // of the weight beside its adders. An invalid parent's copy is 0, which it never uses, so that
+  // synthesis does not merge the copies into one register that drives every parent.
   for (genvar p = 0; p < K; p++) begin : g_parent
+    logic [7:0]  increment;             // the level's weight, or 0 for an invalid parent
     logic        take;
     logic        moved_valid;
     logic [4:0]  moved_symbol;
@@ -205,8 +208,8 @@ module lane_selector #(
     assign take         = busy && best[p];
     assign moved_valid  = offer_valid[p] && offer_symbol[p] != (offer_low[p] ? 5'd0 : span);
     assign moved_symbol = offer_low[p] ? offer_symbol[p] - 5'd1 : offer_symbol[p] + 5'd1;
-    assign moved_step   = add_saturated(offer_step[p], {weight, 5'd0});
-    assign further_sum  = 22'(offer_moved[p]) + 22'(offer_step[p]) + 22'({weight, 5'd0});
+    assign moved_step   = add_saturated(offer_step[p], {increment, 5'd0});
+    assign further_sum  = 22'(offer_moved[p]) + 22'(offer_step[p]) + 22'({increment, 5'd0});
     assign further      = (further_sum[21:20] != 2'd0) ? 20'hfffff : further_sum[19:0];
     assign switched     = copy ? add_saturated(staged_low_metric[p], staged_low_step[p])
                                : add_saturated(other_metric[p], other_step[p]);
@@ -215,6 +218,7 @@ module lane_selector #(
 
     always_ff @(posedge clk) begin
       if (en && copy) begin
+        increment       <= staged_valid[p] ? staged_weight : 8'd0;
         offer_low[p]    <= staged_valid[p];
         offer_valid[p]  <= staged_valid[p];
         offer_symbol[p] <= staged_symbol[p];

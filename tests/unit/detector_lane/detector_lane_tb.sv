@@ -180,7 +180,7 @@ module detector_lane_tb;
 
     overlap       = test == "overlap";
     reset_test    = test == "reset";
-    drain_percent = (test == "stall") ? 30 : 100;
+    drain_percent = (test == "stall") ? 10 : 100;
     cycle         = 0;
     acks          = 0;
     ack_errors    = 0;
