@@ -216,36 +216,74 @@ module lane_selector #(
     assign swap         = offer_low[p] ? !(moved_valid && (!other_valid[p] || offer_moved[p] <= other_metric[p]))
                                        : other_valid[p] && (!moved_valid || other_metric[p] <= offer_moved[p]);
 
+    // The next contents of each side are chosen beside the offer compares, so that a take only
+    // enables the registers, one mux from their inputs.
+    logic        offer_load;
+    logic        other_load;
+    logic        next_offer_valid;
+    logic [4:0]  next_offer_symbol;
+    logic [19:0] next_offer_metric;
+    logic [19:0] next_offer_step;
+    logic [19:0] next_offer_moved;
+    logic        next_other_valid;
+    logic [4:0]  next_other_symbol;
+    logic [19:0] next_other_metric;
+    logic [19:0] next_other_step;
+
+    assign offer_load = en && (copy || take);
+    assign other_load = en && (copy || (take && swap));
+
+    always_comb begin
+      if (copy) begin
+        next_offer_valid  = staged_valid[p];
+        next_offer_symbol = staged_symbol[p];
+        next_offer_metric = staged_low_metric[p];
+        next_offer_step   = staged_low_step[p];
+        next_offer_moved  = switched;
+        next_other_valid  = staged_high_valid[p];
+        next_other_symbol = staged_symbol[p] + 5'd1;
+        next_other_metric = staged_high_metric[p];
+        next_other_step   = staged_high_step[p];
+      end else if (swap) begin
+        next_offer_valid  = other_valid[p];
+        next_offer_symbol = other_symbol[p];
+        next_offer_metric = other_metric[p];
+        next_offer_step   = other_step[p];
+        next_offer_moved  = switched;
+        next_other_valid  = moved_valid;
+        next_other_symbol = moved_symbol;
+        next_other_metric = offer_moved[p];
+        next_other_step   = moved_step;
+      end else begin
+        next_offer_valid  = moved_valid;
+        next_offer_symbol = moved_symbol;
+        next_offer_metric = offer_moved[p];
+        next_offer_step   = moved_step;
+        next_offer_moved  = further;
+        next_other_valid  = other_valid[p];
+        next_other_symbol = other_symbol[p];
+        next_other_metric = other_metric[p];
+        next_other_step   = other_step[p];
+      end
+    end
+
     always_ff @(posedge clk) begin
       if (en && copy) begin
-        increment       <= staged_valid[p] ? staged_weight : 8'd0;
-        offer_low[p]    <= staged_valid[p];
-        offer_valid[p]  <= staged_valid[p];
-        offer_symbol[p] <= staged_symbol[p];
-        offer_metric[p] <= staged_low_metric[p];
-        offer_step[p]   <= staged_low_step[p];
-        offer_moved[p]  <= switched;
-        other_valid[p]  <= staged_high_valid[p];
-        other_symbol[p] <= staged_symbol[p] + 5'd1;
-        other_metric[p] <= staged_high_metric[p];
-        other_step[p]   <= staged_high_step[p];
-      end else if (en && take && swap) begin
-        offer_low[p]    <= !offer_low[p];
-        offer_valid[p]  <= other_valid[p];
-        offer_symbol[p] <= other_symbol[p];
-        offer_metric[p] <= other_metric[p];
-        offer_step[p]   <= other_step[p];
-        offer_moved[p]  <= switched;
-        other_valid[p]  <= moved_valid;
-        other_symbol[p] <= moved_symbol;
-        other_metric[p] <= offer_moved[p];
-        other_step[p]   <= moved_step;
-      end else if (en && take) begin
-        offer_valid[p]  <= moved_valid;
-        offer_symbol[p] <= moved_symbol;
-        offer_metric[p] <= offer_moved[p];
-        offer_step[p]   <= moved_step;
-        offer_moved[p]  <= further;
+        increment <= staged_valid[p] ? staged_weight : 8'd0;
+      end
+      if (offer_load) begin
+        offer_valid[p]  <= next_offer_valid;
+        offer_symbol[p] <= next_offer_symbol;
+        offer_metric[p] <= next_offer_metric;
+        offer_step[p]   <= next_offer_step;
+        offer_moved[p]  <= next_offer_moved;
+      end
+      if (other_load) begin
+        offer_low[p]    <= copy ? staged_valid[p] : !offer_low[p];
+        other_valid[p]  <= next_other_valid;
+        other_symbol[p] <= next_other_symbol;
+        other_metric[p] <= next_other_metric;
+        other_step[p]   <= next_other_step;
       end
     end
   end

@@ -41,22 +41,30 @@ module lane_soft #(
     return result;
   endfunction
 
-  // rnd(d, s) and rnd(-d, s) share one shift. For s >= 1, rnd(-d, s) = -((d + h - 1) >> s) with
-  // h = 2**(s-1), which is one less than (d + h) >> s exactly when the bits shifted out are all 0.
-  function automatic logic [11:0] round_both(input logic [19:0] delta, input logic [3:0] shift);
-    logic [20:0] biased;
-    logic [20:0] rounded;
-    logic [20:0] lower;
-    logic        exact;
+  // rnd(d, s) and rnd(-d, s) share one shift, taken in two steps. The first keeps d >> (s - 1),
+  // or 2d for s = 0, held at 127, and whether the bits below it are all 0. With h = 2**(s-1),
+  // rnd(d, s) = (d + h) >> s is then half of that value plus one, and rnd(-d, s) is one less
+  // exactly when the value is odd and the bits below it are 0. A held value rounds to at least
+  // 64, so both results saturate as they would from the whole difference.
+  function automatic logic [7:0] shift_part(input logic [19:0] delta, input logic [3:0] shift);
+    logic [20:0] shifted;
+    logic        below;
     if (shift == 4'd0) begin
-      biased = {1'b0, delta};
+      shifted = {delta, 1'b0};
+      below   = 1'b1;
     end else begin
-      biased = {1'b0, delta} + (21'd1 << (shift - 4'd1));
+      shifted = 21'(delta >> (shift - 4'd1));
+      below   = (delta & ((20'd1 << (shift - 4'd1)) - 20'd1)) == 20'd0;
     end
-    rounded = biased >> shift;
-    exact   = (biased & ((21'd1 << shift) - 21'd1)) == 21'd0;
-    lower   = (shift != 4'd0 && exact) ? rounded - 21'd1 : rounded;
-    return {(lower > 21'd31) ? 6'h21 : 6'(-lower[5:0]), (rounded > 21'd31) ? 6'd31 : rounded[5:0]};
+    return {below, (shifted > 21'd127) ? 7'd127 : shifted[6:0]};
+  endfunction
+
+  function automatic logic [11:0] round_both(input logic [7:0] part);
+    logic [6:0] rounded;
+    logic [6:0] lower;
+    rounded = 7'((8'(part[6:0]) + 8'd1) >> 1);
+    lower   = (part[0] && part[7]) ? rounded - 7'd1 : rounded;
+    return {(lower > 7'd31) ? 6'h21 : 6'(-lower[5:0]), (rounded > 7'd31) ? 6'd31 : rounded[5:0]};
   endfunction
 
   // SCAN
@@ -73,6 +81,12 @@ module lane_soft #(
   logic        scan_last;
   logic [19:0] scan_delta;
   logic [39:0] scan_differs;
+
+  logic        part_update;
+  logic        part_clear;
+  logic        part_last;
+  logic [39:0] part_differs;
+  logic [3:0][7:0] part;
 
   logic        round_update;
   logic        round_clear;
@@ -107,6 +121,9 @@ module lane_soft #(
       scan_update  <= 1'b0;
       scan_clear   <= 1'b0;
       scan_last    <= 1'b0;
+      part_update  <= 1'b0;
+      part_clear   <= 1'b0;
+      part_last    <= 1'b0;
       round_update <= 1'b0;
       round_clear  <= 1'b0;
       round_last   <= 1'b0;
@@ -115,9 +132,12 @@ module lane_soft #(
       scan_update  <= in_live && in_valid && !in_first;
       scan_clear   <= in_live && in_first;
       scan_last    <= in_live && in_last;
-      round_update <= scan_update;
-      round_clear  <= scan_clear;
-      round_last   <= scan_last;
+      part_update  <= scan_update;
+      part_clear   <= scan_clear;
+      part_last    <= scan_last;
+      round_update <= part_update;
+      round_clear  <= part_clear;
+      round_last   <= part_last;
       scan_done    <= round_last;
     end
   end
@@ -126,9 +146,11 @@ module lane_soft #(
     if (en) begin
       scan_delta    <= in_metric - best_metric;
       scan_differs  <= path_labels ^ best_labels;
-      round_differs <= scan_differs;
+      part_differs  <= scan_differs;
+      round_differs <= part_differs;
       for (int k = 0; k < 4; k++) begin
-        {round_down[k], round_up[k]} <= round_both(scan_delta, tone_shifts[4*k +: 4]);
+        part[k]                      <= shift_part(scan_delta, tone_shifts[4*k +: 4]);
+        {round_down[k], round_up[k]} <= round_both(part[k]);
       end
     end
   end
@@ -178,23 +200,44 @@ module lane_soft #(
   end
 
   // BEAT BUILDER
-  // One dimension a cycle, at most five soft bits, into a fifteen-slot accumulator.
+  // One dimension a cycle, at most five soft bits, into a fifteen-slot accumulator. The width and
+  // values of each dimension are picked a cycle ahead into registers, since the values hold still
+  // from the end of the scan to the end of the packing.
   logic [14:0][5:0] slot;
   logic [14:0][5:0] slot_in;
   logic [3:0] count;
   logic [4:0] count_in;
   logic [1:0] beat;
   logic [2:0] width;
+  logic [4:0][5:0] values;
+  logic [2:0] pick_step;
+  logic [2:0] pick_width;
+  logic [4:0][5:0] pick_values;
   int         level;
 
+  assign pick_step = scan_done ? 3'd0 : pack_step[2:0] + 3'd1;
+
   always_comb begin
-    level = ORDER[pack_step[2:0]];
-    width = held_bits[3*level +: 3];
+    level = ORDER[pick_step];
+    pick_width = held_bits[3*level +: 3];
+    for (int i = 0; i < 5; i++) begin
+      pick_values[i] = final_value[5*level + i];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en && (scan_done || packing)) begin
+      width  <= pick_width;
+      values <= pick_values;
+    end
+  end
+
+  always_comb begin
     for (int j = 0; j < 15; j++) begin
       slot_in[j] = slot[j];
       for (int i = 0; i < 5; i++) begin
         if (i < int'(width) && j == int'(count) + i) begin
-          slot_in[j] = final_value[5*level + i];
+          slot_in[j] = values[i];
         end
       end
     end
