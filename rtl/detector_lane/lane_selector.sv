@@ -156,11 +156,10 @@ module lane_selector #(
 
   // OFFERS
   // Every pair of offers is compared at once, so that the winner is one compare deep. An invalid
-  // offer loses and the lower parent wins a tie. With no valid offer parent 0 is picked, as a tree
-  // of such compares would.
+  // offer loses and the lower parent wins a tie. With no valid offer no parent is picked, and the
+  // survivor record is invalid with metric and symbols of 0.
   logic [K-1:0][K-1:0] beats;           // beats[p][q]: offer p goes before offer q
   logic [K-1:0]        best;
-  logic [K-1:0]        pick;
 
   for (genvar p = 0; p < K; p++) begin : g_row
     for (genvar q = 0; q < K; q++) begin : g_pair
@@ -179,12 +178,11 @@ module lane_selector #(
   logic [19:0] winner_metric;
 
   assign winner_valid = |best;
-  assign pick         = winner_valid ? best : K'(1);
 
   always_comb begin
     winner_metric = '0;
     for (int p = 0; p < K; p++) begin
-      winner_metric = winner_metric | (offer_metric[p] & {20{pick[p]}});
+      winner_metric = winner_metric | (offer_metric[p] & {20{best[p]}});
     end
   end
 
@@ -309,7 +307,7 @@ module lane_selector #(
     parent_symbols = '0;
     parent_pass    = '0;
     for (int p = 0; p < K; p++) begin
-      if (pick[p]) begin
+      if (best[p]) begin
         winner_symbol  = winner_symbol | offer_symbol[p];
         parent_symbols = parent_symbols | (active_bank ? odd_symbols[p] : even_symbols[p]);
         parent_pass    = parent_pass | (active_bank ? odd_pass[p] : even_pass[p]);

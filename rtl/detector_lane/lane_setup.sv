@@ -141,6 +141,8 @@ module lane_setup #(
     logic               a_live;
     record_t            a;
     logic [1:0]         a_pair;
+    logic [3:1]         a_slot0_pair;   // one-hot pair whose Rp feeds slot 0
+    logic               a_slot1_high;   // slot 1 takes pair 3's Rp (pairs 2 and 3 use it)
     logic [2:0][5:0]    a_symbol_i;
     logic [2:0][5:0]    a_symbol_q;
 
@@ -158,13 +160,19 @@ module lane_setup #(
         a.weight    <= context_weight[pair];
         a.span      <= span_of(bits[3*r.level +: 3]);
         a.next_span <= span_of(bits[3*r.level + 3 +: 3]);
-        a_pair      <= pair;
+        a_pair       <= pair;
+        a_slot0_pair <= 3'b001 << (pair - 2'd1);
+        a_slot1_high <= pair[0];
         a_symbol_i  <= symbol_i;
         a_symbol_q  <= symbol_q;
       end
     end
 
     // PRODUCTS
+    // Slot s is read only from pair s + 1 on, so slot 2 takes pair 3's Rp without a select and
+    // slot 1 chooses between pairs 2 and 3. A slot that is not used has a = 0. The selects are
+    // registers of their own, since the pair bits that synthesis merges with the record drove
+    // 48 select inputs through a chain of buffers.
     logic [71:0]      rp;
     logic             p_live;
     record_t          p;
@@ -174,7 +182,11 @@ module lane_setup #(
     logic [2:0][16:0] re_im;          // Rp re times a_q
     logic [2:0][16:0] im_re;          // Rp im times a_i
 
-    assign rp = context_rp[a_pair];
+    assign rp[23:0]  = (context_rp[1][23:0] & {24{a_slot0_pair[1]}}) |
+                       (context_rp[2][23:0] & {24{a_slot0_pair[2]}}) |
+                       (context_rp[3][23:0] & {24{a_slot0_pair[3]}});
+    assign rp[47:24] = a_slot1_high ? context_rp[3][47:24] : context_rp[2][47:24];
+    assign rp[71:48] = context_rp[3][71:48];
 
     always_ff @(posedge clk) begin
       if (reset) begin

@@ -50,7 +50,7 @@ create_clock -name clk -period 941 [get_ports clk]
 set_clock_uncertainty 30 [get_clocks clk]
 set_max_fanout 24 [current_design]
 repair_design -buffer_gain 4
-set frontier [get_cells -filter "ref_name =~ DFF*" {*low_metric* *high_metric* *low_first* *offer_moved*}]
+set frontier [get_cells -filter "ref_name =~ DFF*" {*offer_* *other_*}]
 puts "frontier registers [llength \$frontier]"
 report_checks -path_delay max -from \$frontier -to \$frontier -fields {fanout} -digits 0
 EOS
