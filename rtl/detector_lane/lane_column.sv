@@ -213,14 +213,21 @@ module lane_column #(
   // ACCUMULATE
   // The kind travels with each product: k1 goes to both sums, k2 to the Q sum and k3 off the I sum.
   // Both sums start from the rounding half of the word's shift, 2^(S+2), so that the rounding
-  // stage only shifts and saturates. Each update adds the two product halves in one sum.
+  // stage only shifts and saturates. Each update adds the two product halves in one sum. The
+  // half is decoded into a register, which follows the word from the cycle after its capture,
+  // well before the first sum at phase 4.
+  logic [15:0]        start_bit;
   logic signed [25:0] start;
   logic signed [25:0] high_part;
   logic signed [25:0] low_part;
   logic signed [25:0] sum_re;
   logic signed [25:0] sum_im;
 
-  assign start     = 26'sd4 <<< word[83:80];
+  always_ff @(posedge clk) begin
+    start_bit <= 16'd1 << word[83:80];
+  end
+
+  assign start     = 26'({start_bit, 2'b00});
   assign high_part = 26'(high) <<< 6;
   assign low_part  = 26'(low);
 
