@@ -9,7 +9,8 @@ Specification, Interface and Floorplan chapters.
 
 Findings L1 to L6 come from the same kind of review of the detector lane after
 it moved from one setup unit and one selector per level to shared units (the
-Detector lane chapter). Their fixes are not in the design yet.
+Detector lane chapter). The fixes of L2, L3, L5 and L6 are in the design, and
+L1 and L4 are open.
 
 Severity S means that a requirement is missed or the design fails, and M
 means cost or risk. The covering tests are the bench runs and the flow runs
@@ -221,7 +222,9 @@ fix itself is not settled.
        ``ceil(K/4)`` sets of setup units and selectors in each lane, which
        the cell ceiling does not allow (L4). ``K`` stays at 4, where the rate
        is met. The 16-cycle schedule of the Interface chapter holds only at
-       ``K`` = 4.
+       ``K`` = 4. Since the stream of L3 takes 28 cycles, the lane bench
+       measures 16, 24, 26, 41, 44, 47, 50, 53 and 56 cycles a lane tone at
+       ``K`` = 4 to 12, bit-exact at every ``K``.
      - lane bench rate test at ``K`` = 4 to 12, workload
      - open
    * - L2
@@ -237,12 +240,18 @@ fix itself is not settled.
      - Each parent forms a cycle ahead the state that it will have if taken
        (moved metric and step, validity and the side it offers next) from its
        own registers, in parallel with the tree. The loop then holds only the
-       offer tree, the take decode and a 2:1 select. This costs about 45
-       flops a parent, 180 in each selector at ``K`` = 4, and has not been
-       tried.
+       offer tree, the take decode and a 2:1 select. As built, each parent
+       keeps its offered side and its other side in registers, with the
+       offered side's metric one point further out and its own copy of the
+       weight, every pair of offers is compared at once, and both outcomes
+       of a take are formed beside the compares (28 flops a parent, 112 in
+       each selector at ``K`` = 4).
      - ``tests/unit/detector_lane/review_selector_loop.sh`` (fails while the
        loop misses), lane placement
-     - open
+     - partly: the script, now with the flow's adder mapping, reads -3 ps at
+       ``K`` = 4 against -433 ps on the RTL before; placed, the selectors'
+       paths read -37 to -125 ps (runs ``detector_lane_place_20`` to
+       ``detector_lane_place_24``)
    * - L3
      - S
      - At ``K`` = 4 the four windows of each unit fit 16 cycles only because
@@ -259,10 +268,13 @@ fix itself is not settled.
        to the I unit (about 60 bits, so about 60 flops a cycle) that brings
        the stream to 28 cycles. A column can take one more stage only, since
        its I rounding would otherwise read the next tone's exponent after the
-       capture at phase 1.
+       capture at phase 1. As built, the stream takes 28 cycles with five
+       stages added to the I unit and three to the Q unit, each of them a
+       split of a stage that missed timing (Detector lane chapter), and no
+       delay line.
      - workload (cycles per tone at most 4.0) and the lane bench rate test
        (16.00) after every change of depth
-     - open
+     - passed: workload (4.000), lane bench rate test (16.00)
    * - L4
      - S
      - The lane synthesizes to 58,270 cells at ``K`` = 4 (run
@@ -275,7 +287,9 @@ fix itself is not settled.
      - None settled, and the ceiling is not relaxed. Each selector keeps four
        copies of a parent's state (staging bank, frontier registers and two
        payload banks), and a structure with less state per parent is needed.
-       Its cost must include the fixes of L2 and L3.
+       Its cost must include the fixes of L2 and L3. With those fixes the
+       lane synthesizes to 67,523 cells and 10,101 flops (run
+       ``detector_lane_place_24``).
      - lane size check, top floorplan check
      - open
    * - L5
@@ -287,10 +301,12 @@ fix itself is not settled.
        cycles, and the count never passed 3.
      - Hold once the count would pass 3. The push after the decision then
        fills the fourth entry at most, and under backpressure the lane is
-       held one beat later.
+       held one beat later. As built, the soft-bit beat is registered before
+       the FIFO, so the beat pushed in the cycle of the decision fills the
+       fourth entry, and the hold still acts at a count of 2.
      - ``tests/unit/detector_lane/review_hold.sh`` (fails while the count
        stops at 3)
-     - open
+     - passed: review_hold.sh, 4 of 4 entries at 10% and 2% drain
    * - L6
      - M
      - The lane bench's stall test drains the top's buffer in 30% of cycles,
@@ -303,7 +319,7 @@ fix itself is not settled.
      - Lower the stall test's drain to 10%.
      - ``tests/unit/detector_lane/review_hold.sh`` (fails while the stall
        test holds nothing)
-     - open
+     - passed: review_hold.sh, the stall test holds the lane for 602 cycles
 
 Checked without a fault
 -----------------------

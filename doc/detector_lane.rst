@@ -33,14 +33,21 @@ The lane works in frames of ``F`` cycles and reads one tone's factors at phase
 0 of a frame, when a vector is waiting. ``F`` is 16 at ``K`` = 4, so the lane
 takes one tone every 16 cycles. Every unit below is shared by four levels, and
 each level passes ``K`` parents through it, so a unit is busy ``4K`` cycles a
-tone. Above ``K`` = 4 the frame is ``3K + 12`` cycles (27 at ``K`` = 5, 36 at
-``K`` = 8, 48 at ``K`` = 12), the shortest frame in which the four windows of
-every unit stay apart (see below).
+tone. Above ``K`` = 4 the frame is the shortest in which the four windows of
+every unit stay apart (24 cycles at ``K`` = 5, 44 at ``K`` = 8, 56 at ``K`` =
+12, see below).
 
 The whole lane stops while its output FIFO could overflow. Each unit has its
 own copy of this hold, with its own copy of the FIFO count, so that no one
 register drives every flop. The port registers, the factor writes and the read
-capture keep running.
+capture keep running. The soft-bit beat is registered before the FIFO, so a
+beat pushed in the cycle in which the hold is decided lands one cycle later
+and can take the fourth entry. The hold acts once the count would pass 2, and
+the FIFO then holds at most four beats.
+
+The read of a tone is decided a cycle ahead into a register, from the next
+values of the hold, the phase and the vector count, because it drives the
+enables and addresses of all eight macros.
 
 Rotation
 --------
@@ -63,9 +70,14 @@ phase column
 2-13  operands: ``k1`` of chains 0 to 3, then ``k2``, then ``k3``
 3-14  product halves
 4-15  accumulation: ``k1`` into both sums, ``k2`` into Q, ``k3`` off I
-12    rounding of the Q sum, held for Z
-16    rounding of the I sum and load of Z (phase 0 of the next frame)
+12    shift of the Q sum, held for Z
+16    shift of the I sum and load of Z (phase 0 of the next frame)
 ===== ====================================================================
+
+Both sums start from ``2^(S+2)``, half of the rounding step ``2^(S+3)``, so
+the Z stage only shifts by ``S + 3`` and saturates. The half is decoded from
+the captured word into a register of the column, which is ready from phase 3.
+Each update adds the two product halves in one sum.
 
 The operand and rounding selects are decoded a cycle ahead into registers of
 the column, the sample operand from a second copy of the phase, so that no
@@ -79,91 +91,117 @@ unit and the Q selector its Q level. A parent is a record of its metric, its
 symbols so far (symbol indices ``u``, five bits a level) and its slot, and a
 level passes ``K`` records, one a cycle, the first holding the best path.
 
-I setup unit (6 stages)
+I setup unit (10 stages)
 
-- A: the symbol of each decided stream becomes ``a = 2u - (M-1)``, six bits,
-  and the twelve real products ``Rp a`` are formed, one complex term a stream
-  above (slot ``s`` holds stream ``3 - s``; an unused slot gets ``a`` = 0).
-- B: ``C = 2Z - sum Rp x`` and ``c = sat12(C >> 3)``, I and Q part. The Q part
-  is handed on with the parent.
-- C to F: as the Q unit.
+- R: the parent record as it arrives.
+- A: the level sizes and weight of the level pair, and the symbol of each
+  decided stream as ``a = 2u - (M-1)``, six bits (slot ``s`` holds stream
+  ``3 - s``, an unused slot gets ``a`` = 0).
+- P: the twelve real products ``Rp a``, one complex term a stream above.
+- S: ``C = 2Z - sum Rp x``, I and Q part.
+- B: ``c = sat12(C >> 3)``. The Q part is handed on with the parent.
+- D to G: as the Q unit.
 
-Q setup unit (4 stages), from the centre of the I level
+Q setup unit (6 stages), from the centre of the I level
 
-- C: the first child and its distance ``d0``.
-- D: ``d0 * d0`` and ``w * d0``.
-- E: ``w * d0^2`` in two halves, and the steps of both frontiers.
-- F: both frontier metrics, ``(64 D + w d0^2) >> 6`` saturated, and the metric
+- R: the parent record as it arrives.
+- D: the first child and its distance ``d0``.
+- H: ``d0 * d0`` and ``w * d0`` by halves of ``d0``
+  (``d0 = 64 dh + dl``, ``dl`` the six low bits).
+- E: the sums of the halves.
+- F: ``w * d0^2`` by halves of ``w``, each as four shifted rows, and the steps
+  of both frontiers.
+- G: both frontier metrics, ``(64 D + w d0^2) >> 6`` saturated, and the metric
   of the high frontier.
+
+Every multiplier is then at most 13 by 7 bits, or four rows.
 
 Selector
 
-Each parent's two frontiers (valid, symbol, metric, step to the next point)
-are held in registers. The first child is the low frontier on offer. In each
-step a tree over the ``K`` offers takes the smallest metric, the lower slot on
-a tie, and the winning parent moves its offered side one point outwards from
-its own registers and puts the nearer side on offer, the low one on a tie. A
-level's records are written to a staging bank while the previous level
+Each parent keeps the side on offer and the other side in registers: valid,
+symbol, metric and step to the next point, and for the offered side also its
+metric one point further out. The first child is the low side on offer. In
+each step every pair of the ``K`` offers is compared at once, and the
+smallest metric wins, the lower slot on a tie. The winning parent moves its
+offered side one point outwards, which only shifts registers: the further
+metric becomes the metric, and the next one is the further metric plus the
+step and ``32 w`` in one saturated sum. If the other side is now nearer, the
+low one winning a tie, the two sides swap, and the new offer's further metric
+is its metric plus its step. Both outcomes are formed beside the compares, so
+the step loop holds one compare, the take decode and one register enable.
+Each parent keeps its own copy of the weight beside its adders.
+
+A level's records are written to a staging bank while the previous level
 steps, and move to the frontier registers in the cycle after the last one.
 Each parent's symbols and centre are written once, into the one of two
 payload banks that the level keeps until its last step.
 
 The soft-bit unit scans the final list in metric order and packs one
-dimension a cycle into ten soft bits a beat.
+dimension a cycle into ten soft bits a beat. Each soft bit is rounded in two
+steps: the difference is shifted to one bit above the rounding point, with a
+flag for the bits below, and then halved, rounded and saturated. The width
+and values of the next dimension are picked a cycle ahead, because the values
+hold still from the end of the scan to the end of the packing.
 
 Schedule
 --------
 
 Cycles are counted from the tone's read. The I level of pair ``i`` (stream
-``3 - i``) takes its first parent at ``17 + 20i`` and the Q level at
-``28 + 20i``. A level of the I unit takes ``K + 7`` cycles from its first
-parent to its first survivor and a level of the Q unit ``K + 5``, so a stream
-takes ``2K + 12`` = 20 cycles.
+``3 - i``) takes its first parent at ``14 + 28i`` and the Q level at
+``30 + 28i``. A level of the I unit takes ``K + 12`` cycles from its first
+parent to its first survivor and a level of the Q unit ``K + 8``, so a stream
+takes ``2K + 20`` = 28 cycles.
 
 ===== ====== ========= ========== ========== ========== =========
 level unit   parents   staged     copied     steps      phase of
              enter                                      parents
 ===== ====== ========= ========== ========== ========== =========
-0     I      17-20     22-25      26         27-30      1
-1     Q      28-31     31-34      35         36-39      12
-2     I      37-40     42-45      46         47-50      5
-3     Q      48-51     51-54      55         56-59      0
-4     I      57-60     62-65      66         67-70      9
-5     Q      68-71     71-74      75         76-79      4
-6     I      77-80     82-85      86         87-90      13
-7     Q      88-91     91-94      95         96-99      8
-soft         97-100
+0     I      14-17     24-27      28         29-32      14
+1     Q      30-33     36-39      40         41-44      14
+2     I      42-45     52-55      56         57-60      10
+3     Q      58-61     64-67      68         69-72      10
+4     I      70-73     80-83      84         85-88      6
+5     Q      86-89     92-95      96         97-100     6
+6     I      98-101    108-111    112        113-116    2
+7     Q      114-117   120-123    124        125-128    2
+soft         126-129
 ===== ====== ========= ========== ========== ========== =========
 
-The I levels of one tone start at phases 1, 5, 9 and 13, the Q levels at 12,
-0, 4 and 8, so the four windows of each unit and each selector fill the frame
+The I levels of one tone start at phases 14, 10, 6 and 2, and so do the Q
+levels, so the four windows of each unit and each selector fill the frame
 without meeting, whichever tones they belong to. The survivors of level 7 go
 to the soft-bit unit in the window in which the next root enters the I unit.
-The soft bits of a tone leave about 115 cycles after its read.
 
-In general the four windows of a unit start ``2K + 12`` cycles apart modulo
+In general the four windows of a unit start ``2K + 20`` cycles apart modulo
 ``F``, and they stay apart exactly when every two of them are at least ``K``
 cycles apart on the circle of ``F`` cycles. ``F`` is the shortest length of
-at least ``max(16, 4K)`` with that property, which gives 16 at ``K`` = 4 and
-``3K + 12`` above.
+at least ``max(16, 4K)`` with that property. At ``K`` = 4 a stream of 20 or 28
+cycles gives 16. Any length in between gives a longer frame, so the stages
+were added eight at a time, five in the I unit and three in the Q unit.
 
 Tone constants
 --------------
 
 The level that reads a constant reads it from the last stage of a chain that
 moves one stage a frame, at the latest phase that still lets that stage cover
-the level's ``K`` reads. Z comes from the column's Z register (cycles 17 to
-32), the Rp, weights and level sizes from the captured word and the format
-(cycles 2 to 16). At ``K`` = 4:
+the level's ``K`` reads. The I unit reads the level sizes and weight one cycle
+after a parent enters, Rp two cycles after and Z three. Z comes from the
+column's Z register (cycles 17 to 32), Rp and the level sizes from the
+captured word and the format (cycles 2 to 16), and the weights from their
+scaled copies (cycles 5 to 16). The weights are scaled in three steps after
+the capture: the exponents of the streams in use, their differences to the
+largest, and the shift. At ``K`` = 4:
 
 ============================ ======= =========================================
 constant                     width   stages
 ============================ ======= =========================================
-Z of streams 3, 2, 1, 0      28      0, 1, 2, 3
-Rp of the streams above      24i     2, 3, 4 for pairs 1, 2, 3
-weight of streams 3 to 0     8       1, 2, 3, 4
-level sizes and shifts       40      6, tapped at 1 to 4 by the I levels and
-                                     read at the end by the soft bits
+Z of streams 3, 2, 1, 0      28      0, 1, 3, 5
+Rp of the streams above      24i     2, 4, 6 for pairs 1, 2, 3
+weight of streams 3 to 0     8       1, 2, 4, 6
+level sizes and shifts       40      8, tapped at 1, 4 and 6 by pairs 0, 2
+                                     and 3 and read at the end by the soft
+                                     bits
+level sizes of pair 1        24      2
 root valid                   1       1
 ============================ ======= =========================================
 
@@ -172,33 +210,36 @@ The Q level takes its weight and size from the I selector with its parents.
 Size and timing
 ---------------
 
-At ``K`` = 4 the flow's netlist has 58,270 cells and 8,134 flops
-(``make -f mk/flow.mk detector_lane-synth``, run ``detector_lane_synth_2``)
-against 106,154 cells for the structure with one setup and one selector a
-level. The ceiling of 46,000 is not met. By module, each synthesized alone
-with the flow's mapping:
+At ``K`` = 4 the flow's netlist has 67,523 cells and 10,101 flops (run
+``detector_lane_place_24``), against 58,864 cells and 8,134 flops before the
+stream went to 28 cycles (run ``detector_lane_place_8``). The ceiling of
+46,000 is not met (review L4). By module, each synthesized alone with the
+flow's synthesis script:
 
 ================ ====== ======
 module           cells  flops
 ================ ====== ======
-I setup unit     10,992 858
-I selector       7,077  1,197
-soft bits        7,231  708
-Q selector       6,907  1,143
-Q setup unit     4,097  408
-column (each)    4,109  458
+I setup unit     13,024 1,465
+I selector       8,663  1,309
+Q selector       8,371  1,255
+soft bits        7,244  816
+Q setup unit     5,650  815
+column (each)    4,134  474
 ================ ====== ======
 
-A flop with an enable maps to a flop and a mux, so the flops account for
-about 24,000 of the cells. Each selector holds its frontier registers, the
-staging bank and two payload banks.
+A flop with an enable maps to a flop and a mux. The context chains hold 1,397
+flops, against 969 with the 20-cycle stream, because the later levels read
+their constants more frames after the read. Each selector holds its frontier
+registers, the staging bank and two payload banks.
 
-The stages are too deep for the period. A stage holds about 14 gates at SS,
-and the I unit's products, the columns' rounding and product halves, the
-selectors' step loop and the soft bits' rounding take 20 to 30. The I unit's
-12x6 products, the square and ``w d0`` are each formed in one stage, against
-the rule of the Specification chapter (Stage budgets) that splits multipliers
-wider than 8x8 over two stages. After bounded
-timing repair the placed lane misses by 363 ps, and its global route
-overflows by 272 to 337 beside the column-3 macros of the bottom row (runs
-``detector_lane_place_5`` to ``detector_lane_groute_7``).
+A stage now holds at most one multiplier of 13 by 7 bits or four shifted
+rows, one adder with its saturation, or one 20-bit compare with the register
+enables behind it. Placed with bounded timing repair, the lane misses by 53
+to 125 ps in runs ``detector_lane_place_20`` to ``detector_lane_place_24``,
+with 467 to 1,300 failing endpoints. The worst group changes from run to run
+between netlists that differ in a few hundred cells: the Q selector's take,
+the I unit's products, the columns' operand sums, the frontier sums and the
+scan-enable tree. Synthesis maps to a delay target of 700 ps, so a 20-bit
+compare or an 11-bit adder that meets it unplaced is mapped as a chain, and
+the wires and fanout of the placed lane add 100 to 300 ps to it. The run record ``detector_lane_place_17`` gives the
+paths and the changes that removed the longer ones.

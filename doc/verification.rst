@@ -219,6 +219,8 @@ one-hot beat buffers (commit d262415)
 shared-unit lane at ``K`` = 4 (commit    30 of 30     18 of 20
 f1edaed), the same bench
 both changes together (commit ab7e34d)   29 of 30     18 of 20
+lane with the 28-cycle stream (commit    28 of 30     19 of 20
+84f9247), the same bench
 ======================================== ============ =============
 
 - The push check in the reset section catches the lost reset of
@@ -233,23 +235,19 @@ The other survivors of the first lane structure were inside its tree search
 frontier and offer registers of single parents), and the sorted-offer lane
 no longer has those registers. Its survivor in ``lane_setup.sv`` went with
 that structure too, and the draw on the present RTL no longer holds the
-dispatcher's ``head_ready`` check. The three survivors on the present RTL are
-below.
+dispatcher's ``head_ready`` check. The draw on the lane with the 28-cycle
+stream no longer holds the hold of ``a_weight`` either (one mutant of the
+draw and two of the control draw were proved equivalent). The three
+survivors on the present RTL are below.
 
 =================================== =====================================================
 survivor                            why no short test reaches it
 =================================== =====================================================
-``lane_setup.sv:132``, the hold of  The register then follows its input during a hold.
-``a_weight`` in the I unit of lane  This differs only when a hold begins in the cycle in
-0 stuck off                         which the first parent of the next level enters the
-                                    unit, and only for the last parent of the level
-                                    before, whose weight is then that of the next stream.
-                                    A hold begins one cycle after a beat enters the
-                                    output FIFO, at a few fixed phases of the frame.
-                                    Neither the top bench nor the lane bench's stall
-                                    runs (four seeds) meet that cycle. We did not prove
-                                    it.
-``lane_selector.sv:87``, the load   The register then loads the weight, size and level
+``lane_soft.sv:57``, bit 16 of the  The mask is ``2^(s-1) - 1`` with ``s - 1`` taken in
+mask of the rounding flag stuck at  four bits, so it never reaches bit 15, and bit 16 is
+0 in the soft bits of lane 1        0 for every shift. The mutant is equivalent, but the
+                                    check did not prove it. No test can catch it.
+``lane_selector.sv:85``, the load   The register then loads the weight, size and level
 condition of ``staged_weight`` in   of every parent record and not only of the first.
 the Q selector of lane 3 stuck on   At ``K`` = 4 the windows of a unit follow each other
                                     without a gap, and all records of a window carry the

@@ -1,5 +1,5 @@
 #!/bin/bash
-# Times the selector's step loop alone on the ASAP7 SS libraries at each K given (default 4 8 12): frontier registers back to themselves through the offer tree.
+# Times the selector's step loop alone on the ASAP7 SS libraries at each K given (default 4 8 12): frontier registers back to themselves through the offer compares, with the flow's adder mapping.
 set -eu
 root=$(cd "$(dirname "$0")/../../.." && pwd)
 build=${LANE_BUILD:-$root/build/lane_unit/selector_loop}
@@ -26,7 +26,9 @@ for k in ${@:-4 8 12}; do
   # SYNTHESIS
   cat > "$out/synth.ys" <<EOS
 read_slang -G K=$k -G PASS=12 -G SYMBOLS=30 -G OUT_SYMBOLS=35 rtl/detector_lane/lane_selector.sv
-synth -top lane_selector -flatten
+synth -top lane_selector -flatten -noabc -booth -run begin:fine
+techmap -map +/techmap.v -map +/choices/han-carlson.v
+synth -top lane_selector -noabc -run fine:
 splitnets
 rename -wire t:\$_*DFF*
 dfflibmap -liberty $build/lib/SEQ_RVT.lib
@@ -50,7 +52,13 @@ create_clock -name clk -period 941 [get_ports clk]
 set_clock_uncertainty 30 [get_clocks clk]
 set_max_fanout 24 [current_design]
 repair_design -buffer_gain 4
-set frontier [get_cells -filter "ref_name =~ DFF*" {*offer_* *other_*}]
+# The staging bank is loaded once a level and is not part of the loop
+set frontier {}
+foreach cell [get_cells -filter "ref_name =~ DFF*" {*offer_* *other_* *low_metric* *high_metric* *low_first*}] {
+  if {![string match staged_* [get_full_name \$cell]]} {
+    lappend frontier \$cell
+  }
+}
 puts "frontier registers [llength \$frontier]"
 report_checks -path_delay max -from \$frontier -to \$frontier -fields {fanout} -digits 0
 EOS
