@@ -67,17 +67,19 @@ phase column
 ===== ====================================================================
 0     read (one tone's four words in one cycle)
 1     capture of the macro output
-2-13  operands: ``k1`` of chains 0 to 3, then ``k2``, then ``k3``
+2-13  operands: ``k2`` of chains 0 to 3, then ``k1``, then ``k3``
 3-14  product halves
-4-15  accumulation: ``k1`` into both sums, ``k2`` into Q, ``k3`` off I
+4-15  accumulation: ``k2`` into Q, ``k1`` into both sums, ``k3`` off I
 12    shift of the Q sum, held for Z
 16    shift of the I sum and load of Z (phase 0 of the next frame)
 ===== ====================================================================
 
-Both sums start from ``2^(S+2)``, half of the rounding step ``2^(S+3)``, so
-the Z stage only shifts by ``S + 3`` and saturates. The half is decoded from
-the captured word into a register of the column, which is ready from phase 3.
-Each update adds the two product halves in one sum.
+The first ``k2`` starts the Q sum and the first ``k1`` the I sum, each from
+``2^(S+2)``, half of the rounding step ``2^(S+3)``, so the Z stage only
+shifts by ``S + 3`` and saturates. The half and the four sums
+``g_re + g_im`` of ``k1`` are formed from the captured word into registers of
+the column, which are ready from phase 3. This is why ``k1`` is not issued
+first. Each update adds the two product halves in one sum.
 
 The operand and rounding selects are decoded a cycle ahead into registers of
 the column, the sample operand from a second copy of the phase, so that no
@@ -94,7 +96,7 @@ level passes ``K`` records, one a cycle, the first holding the best path.
 I setup unit (10 stages)
 
 - R: the parent record as it arrives.
-- A: the level sizes and weight of the level pair, and the symbol of each
+- A: the level sizes, weight and Rp of the level pair, and the symbol of each
   decided stream as ``a = 2u - (M-1)``, six bits (slot ``s`` holds stream
   ``3 - s``, an unused slot gets ``a`` = 0).
 - P: the twelve real products ``Rp a``, one complex term a stream above.
@@ -184,8 +186,8 @@ Tone constants
 
 The level that reads a constant reads it from the last stage of a chain that
 moves one stage a frame, at the latest phase that still lets that stage cover
-the level's ``K`` reads. The I unit reads the level sizes and weight one cycle
-after a parent enters, Rp two cycles after and Z three. Z comes from the
+the level's ``K`` reads. The I unit reads the level sizes, weight and Rp one
+cycle after a parent enters and Z three cycles after. Z comes from the
 column's Z register (cycles 17 to 32), Rp and the level sizes from the
 captured word and the format (cycles 2 to 16), and the weights from their
 scaled copies (cycles 5 to 16). The weights are scaled in three steps after

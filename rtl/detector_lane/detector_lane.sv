@@ -458,13 +458,10 @@ module detector_lane #(
 
   for (genvar i = 0; i < 4; i++) begin : g_context
     localparam int START = i_start(i) + 1;
-    localparam int RP_START = i_start(i) + 2;
     localparam int Z_START = i_start(i) + 3;
     localparam int Z_STAGES = chain_stages(Z_START, Z_LOW, Z_HIGH);
     localparam int WORD_STAGES = chain_stages(START, WORD_LOW, SOURCE_HIGH);
     localparam int WORD_PHASE = chain_phase(START, WORD_LOW, SOURCE_HIGH);
-    localparam int RP_STAGES = chain_stages(RP_START, WORD_LOW, SOURCE_HIGH);
-    localparam int RP_PHASE = chain_phase(RP_START, WORD_LOW, SOURCE_HIGH);
     localparam int WEIGHT_STAGES = chain_stages(START, WEIGHT_LOW, SOURCE_HIGH);
     localparam int WEIGHT_PHASE = chain_phase(START, WEIGHT_LOW, SOURCE_HIGH);
     localparam int TAP = tap_stage(START, WORD_LOW, SOURCE_HIGH, SHARED_PHASE);
@@ -525,7 +522,7 @@ module detector_lane #(
     end else begin : g_rp
       localparam int BASE = (i == 1) ? 5 : (i == 2) ? 3 : 0;
       logic [24*i-1:0]                row;
-      logic [RP_STAGES:0][24*i-1:0] rp_taps;
+      logic [WORD_STAGES:0][24*i-1:0] rp_taps;
 
       for (genvar s = 0; s < i; s++) begin : g_slot
         assign row[24*s +: 24] = rp_all[24*(BASE + i - 1 - s) +: 24];
@@ -533,8 +530,8 @@ module detector_lane #(
 
       lane_delay #(
         .WIDTH  (24 * i),
-        .STAGES (RP_STAGES),
-        .PHASE  (RP_PHASE)
+        .STAGES (WORD_STAGES),
+        .PHASE  (WORD_PHASE)
       ) u_rp (
         .clk   (clk),
         .en    (unit_en[9]),
@@ -543,7 +540,7 @@ module detector_lane #(
         .taps  (rp_taps)
       );
 
-      assign i_rp[i] = 72'(rp_taps[RP_STAGES]);
+      assign i_rp[i] = 72'(rp_taps[WORD_STAGES]);
     end
   end
 

@@ -110,18 +110,30 @@ module lane_column #(
 
   // OPERANDS
   // Each complex term G y takes three real products: k1 = y_re (g_re + g_im), k2 = g_re (y_im - y_re)
-  // and k3 = g_im (y_re + y_im), so that re = k1 - k3 and im = k1 + k2. Phases 2 to 13 issue kind
-  // (phase - 2) / 4 of chain (phase - 2) % 4. The selects are decoded a cycle ahead into one-hot
-  // registers, one set for each operand, so that no phase bit fans out to the operand muxes.
+  // and k3 = g_im (y_re + y_im), so that re = k1 - k3 and im = k1 + k2. Phases 2 to 5 issue k2 of
+  // chains 0 to 3, phases 6 to 9 k1 and phases 10 to 13 k3. The sums g_re + g_im of k1 are formed
+  // from the word into registers, which are ready from phase 3, so that no operand needs an adder
+  // on the word's side. The selects are decoded a cycle ahead into one-hot registers, one set for
+  // each operand, so that no phase bit fans out to the operand muxes.
+  function automatic logic [2:0] kind_of(input logic [1:0] group);
+    case (group)
+      2'd0: return 3'b010;
+      2'd1: return 3'b001;
+      2'd2: return 3'b100;
+      default: return 3'b000;
+    endcase
+  endfunction
+
   logic [5:0] next_phase;
   logic [3:0] upcoming;
   logic       issuing;
 
   logic [3:0] g_chain;
   logic [3:0] y_chain;
-  logic [2:0] g_kind;
+  logic [2:0] g_kind;                   // one-hot k3, k2, k1
   logic [2:0] y_kind;
-  logic       first_q;
+  logic       first_q;                  // the first k2, which starts the Q sum
+  logic       first_k1_q;               // the first k1, which starts the I sum
 
   assign next_phase = (phase == 6'(FRAME - 1)) ? 6'd0 : phase + 6'd1;
   assign upcoming   = 4'(next_phase - 6'd2);
@@ -129,9 +141,18 @@ module lane_column #(
 
   always_ff @(posedge clk) begin
     if (en) begin
-      g_chain <= 4'b0001 << upcoming[1:0];
-      g_kind  <= issuing ? 3'b001 << upcoming[3:2] : 3'b000;
-      first_q <= next_phase == 6'd2;
+      g_chain    <= 4'b0001 << upcoming[1:0];
+      g_kind     <= issuing ? kind_of(upcoming[3:2]) : 3'b000;
+      first_q    <= next_phase == 6'd2;
+      first_k1_q <= next_phase == 6'd6;
+    end
+  end
+
+  logic [3:0][10:0] pair_sum;
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 4; i++) begin
+      pair_sum[i] <= 11'($signed(word[20*i +: 10])) + 11'($signed(word[20*i + 10 +: 10]));
     end
   end
 
@@ -155,12 +176,13 @@ module lane_column #(
   always_ff @(posedge clk) begin
     if (en) begin
       y_chain <= 4'b0001 << sample_issue[1:0];
-      y_kind  <= (sample_next >= 6'd2 && sample_next <= 6'd13) ? 3'b001 << sample_issue[3:2] : 3'b000;
+      y_kind  <= (sample_next >= 6'd2 && sample_next <= 6'd13) ? kind_of(sample_issue[3:2]) : 3'b000;
     end
   end
 
   logic signed [9:0]  g_re;
   logic signed [9:0]  g_im;
+  logic signed [10:0] g_sum;
   logic signed [11:0] y_re;
   logic signed [11:0] y_im;
   logic signed [10:0] left;
@@ -169,19 +191,22 @@ module lane_column #(
   logic signed [12:0] right_q;
   logic [2:0]         kind_q;
   logic               first_o;
+  logic               first_k1_o;
 
   always_comb begin
-    g_re = '0;
-    g_im = '0;
-    y_re = '0;
-    y_im = '0;
+    g_re  = '0;
+    g_im  = '0;
+    g_sum = '0;
+    y_re  = '0;
+    y_im  = '0;
     for (int i = 0; i < 4; i++) begin
-      g_re = g_re | (word[20*i +: 10] & {10{g_chain[i]}});
-      g_im = g_im | (word[20*i + 10 +: 10] & {10{g_chain[i]}});
+      g_re  = g_re | (word[20*i +: 10] & {10{g_chain[i]}});
+      g_im  = g_im | (word[20*i + 10 +: 10] & {10{g_chain[i]}});
+      g_sum = g_sum | (pair_sum[i] & {11{g_chain[i]}});
       y_re = y_re | (vector[24*i +: 12] & {12{y_chain[i]}});
       y_im = y_im | (vector[24*i + 12 +: 12] & {12{y_chain[i]}});
     end
-    left  = (11'(g_re) & {11{!g_kind[2]}}) + (11'(g_im) & {11{!g_kind[1]}});
+    left  = (g_sum & {11{g_kind[0]}}) | (11'(g_re) & {11{g_kind[1]}}) | (11'(g_im) & {11{g_kind[2]}});
     right = (y_kind[1] ? 13'(y_im) : 13'(y_re)) + ((13'(y_im) & {13{y_kind[2]}}) - (13'(y_re) & {13{y_kind[1]}}));
   end
 
@@ -189,8 +214,9 @@ module lane_column #(
     if (en) begin
       left_q  <= left;
       right_q <= right;
-      kind_q  <= g_kind;
-      first_o <= first_q;
+      kind_q     <= g_kind;
+      first_o    <= first_q;
+      first_k1_o <= first_k1_q;
     end
   end
 
@@ -200,22 +226,24 @@ module lane_column #(
   logic signed [16:0] low;
   logic [2:0]         kind_p;
   logic               first_p;
+  logic               first_k1_p;
 
   always_ff @(posedge clk) begin
     if (en) begin
-      high    <= left_q * $signed(right_q[12:6]);
-      low     <= left_q * $signed({1'b0, right_q[5:0]});
-      kind_p  <= kind_q;
-      first_p <= first_o;
+      high       <= left_q * $signed(right_q[12:6]);
+      low        <= left_q * $signed({1'b0, right_q[5:0]});
+      kind_p     <= kind_q;
+      first_p    <= first_o;
+      first_k1_p <= first_k1_o;
     end
   end
 
   // ACCUMULATE
-  // The kind travels with each product: k1 goes to both sums, k2 to the Q sum and k3 off the I sum.
-  // Both sums start from the rounding half of the word's shift, 2^(S+2), so that the rounding
-  // stage only shifts and saturates. Each update adds the two product halves in one sum. The
-  // half is decoded into a register, which follows the word from the cycle after its capture,
-  // well before the first sum at phase 4.
+  // The kind travels with each product: k2 goes to the Q sum, k1 to both sums and k3 off the I sum.
+  // The first k2 starts the Q sum and the first k1 the I sum, each from the rounding half of the
+  // word's shift, 2^(S+2), so that the rounding stage only shifts and saturates. Each update adds
+  // the two product halves in one sum. The half is decoded into a register, which follows the word
+  // from the cycle after its capture, well before the first sum at phase 4.
   logic [15:0]        start_bit;
   logic signed [25:0] start;
   logic signed [25:0] high_part;
@@ -233,13 +261,15 @@ module lane_column #(
 
   always_ff @(posedge clk) begin
     if (en) begin
-      if (kind_p[0] && first_p) begin
-        sum_re <= start + high_part + low_part;
+      if (kind_p[1] && first_p) begin
         sum_im <= start + high_part + low_part;
+      end else if (kind_p[1]) begin
+        sum_im <= sum_im + high_part + low_part;
+      end else if (kind_p[0] && first_k1_p) begin
+        sum_re <= start + high_part + low_part;
+        sum_im <= sum_im + high_part + low_part;
       end else if (kind_p[0]) begin
         sum_re <= sum_re + high_part + low_part;
-        sum_im <= sum_im + high_part + low_part;
-      end else if (kind_p[1]) begin
         sum_im <= sum_im + high_part + low_part;
       end else if (kind_p[2]) begin
         sum_re <= sum_re - high_part - low_part;

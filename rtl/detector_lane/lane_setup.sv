@@ -8,7 +8,7 @@ module lane_setup #(
   input  logic               en,
 
   // TONE CONTEXT, BY LEVEL PAIR
-  // The level sizes and weight are read one cycle after a parent enters, Rp two and Z three.
+  // The level sizes, weight and Rp are read one cycle after a parent enters, and Z three.
   input  logic [3:0][27:0]   context_z,        // Z of the level's stream, Q in 27:14
   input  logic [3:0][71:0]   context_rp,       // Rp of the streams above, the one just above in 23:0
   input  logic [3:0][23:0]   context_bits,     // log2 of the PAM size of each level
@@ -118,6 +118,7 @@ module lane_setup #(
     // level pair s + 1 on, and feeds zeros before.
     logic [1:0]         pair;
     logic [23:0]        bits;
+    logic [71:0]        rp;
     logic [SYMBOLS-1:0] decided;
     logic [2:0][5:0]    symbol_i;
     logic [2:0][5:0]    symbol_q;
@@ -125,6 +126,15 @@ module lane_setup #(
     assign pair    = r.level[2:1];
     assign bits    = context_bits[pair];
     assign decided = r.symbols;
+
+    // Slot s is read only from pair s + 1 on, so slot 2 takes pair 3's Rp without a select and
+    // slot 1 chooses between pairs 2 and 3. A slot that is not used has a = 0. Rp is selected
+    // here and registered, because the select in front of the products missed timing once
+    // placed.
+    assign rp[23:0]  = (pair == 2'd1) ? context_rp[1][23:0] :
+                       (pair == 2'd2) ? context_rp[2][23:0] : context_rp[3][23:0];
+    assign rp[47:24] = pair[0] ? context_rp[3][47:24] : context_rp[2][47:24];
+    assign rp[71:48] = context_rp[3][71:48];
 
     always_comb begin
       for (int s = 0; s < 3; s++) begin
@@ -141,8 +151,7 @@ module lane_setup #(
     logic               a_live;
     record_t            a;
     logic [1:0]         a_pair;
-    logic [3:1]         a_slot0_pair;   // one-hot pair whose Rp feeds slot 0
-    logic               a_slot1_high;   // slot 1 takes pair 3's Rp (pairs 2 and 3 use it)
+    logic [71:0]        a_rp;
     logic [2:0][5:0]    a_symbol_i;
     logic [2:0][5:0]    a_symbol_q;
 
@@ -160,20 +169,14 @@ module lane_setup #(
         a.weight    <= context_weight[pair];
         a.span      <= span_of(bits[3*r.level +: 3]);
         a.next_span <= span_of(bits[3*r.level + 3 +: 3]);
-        a_pair       <= pair;
-        a_slot0_pair <= 3'b001 << (pair - 2'd1);
-        a_slot1_high <= pair[0];
+        a_pair      <= pair;
+        a_rp        <= rp;
         a_symbol_i  <= symbol_i;
         a_symbol_q  <= symbol_q;
       end
     end
 
     // PRODUCTS
-    // Slot s is read only from pair s + 1 on, so slot 2 takes pair 3's Rp without a select and
-    // slot 1 chooses between pairs 2 and 3. A slot that is not used has a = 0. The selects are
-    // registers of their own, since the pair bits that synthesis merges with the record drove
-    // 48 select inputs through a chain of buffers.
-    logic [71:0]      rp;
     logic             p_live;
     record_t          p;
     logic [1:0]       p_pair;
@@ -181,12 +184,6 @@ module lane_setup #(
     logic [2:0][16:0] im_im;          // Rp im times a_q
     logic [2:0][16:0] re_im;          // Rp re times a_q
     logic [2:0][16:0] im_re;          // Rp im times a_i
-
-    assign rp[23:0]  = (context_rp[1][23:0] & {24{a_slot0_pair[1]}}) |
-                       (context_rp[2][23:0] & {24{a_slot0_pair[2]}}) |
-                       (context_rp[3][23:0] & {24{a_slot0_pair[3]}});
-    assign rp[47:24] = a_slot1_high ? context_rp[3][47:24] : context_rp[2][47:24];
-    assign rp[71:48] = context_rp[3][71:48];
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -201,10 +198,10 @@ module lane_setup #(
         p      <= a;
         p_pair <= a_pair;
         for (int s = 0; s < 3; s++) begin
-          re_re[s] <= $signed(rp[24*s +: 12]) * $signed(a_symbol_i[s]);
-          im_im[s] <= $signed(rp[24*s + 12 +: 12]) * $signed(a_symbol_q[s]);
-          re_im[s] <= $signed(rp[24*s +: 12]) * $signed(a_symbol_q[s]);
-          im_re[s] <= $signed(rp[24*s + 12 +: 12]) * $signed(a_symbol_i[s]);
+          re_re[s] <= $signed(a_rp[24*s +: 12]) * $signed(a_symbol_i[s]);
+          im_im[s] <= $signed(a_rp[24*s + 12 +: 12]) * $signed(a_symbol_q[s]);
+          re_im[s] <= $signed(a_rp[24*s +: 12]) * $signed(a_symbol_q[s]);
+          im_re[s] <= $signed(a_rp[24*s + 12 +: 12]) * $signed(a_symbol_i[s]);
         end
       end
     end
