@@ -251,7 +251,7 @@ fix itself is not settled.
      - partly: the script, now with the flow's adder mapping, reads -3 ps at
        ``K`` = 4 against -433 ps on the RTL before; placed, the selectors'
        paths read -37 to -125 ps (runs ``detector_lane_place_20`` to
-       ``detector_lane_place_24``)
+       ``detector_lane_place_26``)
    * - L3
      - S
      - At ``K`` = 4 the four windows of each unit fit 16 cycles only because
@@ -288,8 +288,8 @@ fix itself is not settled.
        copies of a parent's state (staging bank, frontier registers and two
        payload banks), and a structure with less state per parent is needed.
        Its cost must include the fixes of L2 and L3. With those fixes the
-       lane synthesizes to 67,523 cells and 10,101 flops (run
-       ``detector_lane_place_24``).
+       lane synthesizes to 68,455 cells and 10,358 flops (run
+       ``detector_lane_place_26``).
      - lane size check, top floorplan check
      - open
    * - L5

@@ -212,8 +212,8 @@ The Q level takes its weight and size from the I selector with its parents.
 Size and timing
 ---------------
 
-At ``K`` = 4 the flow's netlist has 67,523 cells and 10,101 flops (run
-``detector_lane_place_24``), against 58,864 cells and 8,134 flops before the
+At ``K`` = 4 the flow's netlist has 68,455 cells and 10,358 flops (run
+``detector_lane_place_26``), against 58,864 cells and 8,134 flops before the
 stream went to 28 cycles (run ``detector_lane_place_8``). The ceiling of
 46,000 is not met (review L4). By module, each synthesized alone with the
 flow's synthesis script:
@@ -221,12 +221,12 @@ flow's synthesis script:
 ================ ====== ======
 module           cells  flops
 ================ ====== ======
-I setup unit     13,024 1,465
+I setup unit     13,271 1,537
 I selector       8,663  1,309
 Q selector       8,371  1,255
 soft bits        7,244  816
 Q setup unit     5,650  815
-column (each)    4,134  474
+column (each)    4,284  521
 ================ ====== ======
 
 A flop with an enable maps to a flop and a mux. The context chains hold 1,397
@@ -237,11 +237,13 @@ registers, the staging bank and two payload banks.
 A stage now holds at most one multiplier of 13 by 7 bits or four shifted
 rows, one adder with its saturation, or one 20-bit compare with the register
 enables behind it. Placed with bounded timing repair, the lane misses by 53
-to 125 ps in runs ``detector_lane_place_20`` to ``detector_lane_place_24``,
+to 125 ps in runs ``detector_lane_place_20`` to ``detector_lane_place_26``,
 with 467 to 1,300 failing endpoints. The worst group changes from run to run
-between netlists that differ in a few hundred cells: the Q selector's take,
+between netlists that differ in a few hundred cells: the selectors' take,
 the I unit's products, the columns' operand sums, the frontier sums and the
-scan-enable tree. Synthesis maps to a delay target of 700 ps, so a 20-bit
+scan-enable tree. In the last run (``detector_lane_place_26``, -96.4 ps) the
+paths from ``scan_en`` are worst, and the worst path of the RTL itself is the
+Q selector's take at -67.5 ps. Synthesis maps to a delay target of 700 ps, so a 20-bit
 compare or an 11-bit adder that meets it unplaced is mapped as a chain, and
 the wires and fanout of the placed lane add 100 to 300 ps to it. The run record ``detector_lane_place_17`` gives the
 paths and the changes that removed the longer ones.

@@ -220,7 +220,7 @@ shared-unit lane at ``K`` = 4 (commit    30 of 30     18 of 20
 f1edaed), the same bench
 both changes together (commit ab7e34d)   29 of 30     18 of 20
 lane with the 28-cycle stream (commit    28 of 30     19 of 20
-84f9247), the same bench
+bc8b1a8), the same bench
 ======================================== ============ =============
 
 - The push check in the reset section catches the lost reset of
@@ -236,9 +236,9 @@ frontier and offer registers of single parents), and the sorted-offer lane
 no longer has those registers. Its survivor in ``lane_setup.sv`` went with
 that structure too, and the draw on the present RTL no longer holds the
 dispatcher's ``head_ready`` check. The draw on the lane with the 28-cycle
-stream no longer holds the hold of ``a_weight`` either (one mutant of the
-draw and two of the control draw were proved equivalent). The three
-survivors on the present RTL are below.
+stream no longer holds the hold of ``a_weight`` either (one mutant of each
+draw was proved equivalent). The three survivors on the present RTL are
+below.
 
 =================================== =====================================================
 survivor                            why no short test reaches it

@@ -26,20 +26,20 @@ failing endpoints                  5,490      2,861      1,661      467
 worst hold              +12.4 ps   +12.4 ps   +12.4 ps   +12.4 ps   +12.4 ps
 ======================= ========== ========== ========== ========== ==========
 
-======================= ========== ========== ========== ==========
-run                     place_21   place_22   place_23   place_24
-======================= ========== ========== ========== ==========
-RTL                     03d1eac    Rp by      2ce836d    84f9247
+======================= ========== ========== ========== ========== ==========
+run                     place_21   place_22   place_23   place_24   place_26
+======================= ========== ========== ========== ========== ==========
+RTL                     03d1eac    Rp by      2ce836d    84f9247    bc8b1a8
                                    slot
-synthesized cells       67,677     67,766     67,607     67,523
-flops                   10,034     10,034     10,037     10,101
-placed cells            69,709     69,791     69,645     69,583
-WNS before repair       -585.8 ps  -600.3 ps  -354.9 ps  -370.6 ps
-placed WNS              -86.5 ps   -78.0 ps   -75.8 ps   -125.3 ps
-placed TNS              -14.7 ns   -34.3 ns   -10.3 ns   -60.4 ns
-failing endpoints       580        1,196      475        1,300
-worst hold              +12.5 ps   +12.4 ps   +12.5 ps   +12.4 ps
-======================= ========== ========== ========== ==========
+synthesized cells       67,677     67,766     67,607     67,523     68,455
+flops                   10,034     10,034     10,037     10,101     10,358
+placed cells            69,709     69,791     69,645     69,583     70,503
+WNS before repair       -585.8 ps  -600.3 ps  -354.9 ps  -370.6 ps  -338.8 ps
+placed WNS              -86.5 ps   -78.0 ps   -75.8 ps   -125.3 ps  -96.4 ps
+placed TNS              -14.7 ns   -34.3 ns   -10.3 ns   -60.4 ns   -42.7 ns
+failing endpoints       580        1,196      475        1,300      1,274
+worst hold              +12.5 ps   +12.4 ps   +12.5 ps   +12.4 ps   +12.4 ps
+======================= ========== ========== ========== ========== ==========
 
 The failing endpoints are those of the last line of ``repair_timing``. The
 WNS before repair often sits on scan-enable pins of flops, before the repair
@@ -197,6 +197,31 @@ through the chain select into the 11-bit sum ``g_re + g_im`` of ``k1``, which
 is needed from phase 2, the first cycle after the capture, so it cannot be
 formed a cycle ahead without moving the column's schedule.
 
+place_26
+--------
+
+The columns now issue ``k2`` first, so that the four sums ``g_re + g_im`` of
+``k1`` come from registers of the captured word, and the I unit selects and
+registers Rp in its symbol stage. The columns' operand sums came to -36.6 ps
+and the I unit's products to -43.5 ps. The worst paths are now those from
+``scan_en``, at -94 to -96 ps into the I unit, the columns and the weight
+scaling, and the worst path of the RTL is the Q selector's take at -67.5 ps::
+
+    final | ... |  -97.411 |    -1633.4 |   -42758.3 |   1274 | u_i_setup.g_centre.a_rp\[49\]_reg/SE
+
+``scan_en`` arrives at a quarter of the period and reaches every one of the
+10,358 flops through the tree that ``repair_design`` builds, so it grows with
+every flop that the pipelines add.
+
+The global route of place_26 (``make -f mk/flow.mk detector_lane-groute``, run
+``detector_lane_groute_26``) overflows by 51, against 70 in
+``detector_lane_groute_8``, and the stage fails on it as it did there. WNS on
+the route's parasitics is -135.2 ps::
+
+    M2              786711        244169           31.04%             4 /  1 / 27
+    M4              785541        118846           15.13%             2 /  0 / 17
+    Total          3361070        901695           26.83%             6 /  4 / 51
+
 Selector loop script
 --------------------
 
@@ -219,29 +244,31 @@ Result
 ------
 
 ======================= ============== ============== ==============
-figure                  place_8        place_20       place_24
+figure                  place_8        place_20       place_26
 ======================= ============== ============== ==============
-synthesized cells       58,864         67,031         67,523
-flops                   8,134          9,926          10,101
-placed WNS              -282.7 ps      -53.1 ps       -125.3 ps
-placed TNS              -451.9 ns      -8.2 ns        -60.4 ns
-cells per ps of WNS                    35             43
+synthesized cells       58,864         67,031         68,455
+flops                   8,134          9,926          10,358
+placed WNS              -282.7 ps      -53.1 ps       -96.4 ps
+worst path of the RTL   -282.7 ps      -53.1 ps       -67.5 ps
+placed TNS              -451.9 ns      -8.2 ns        -42.7 ns
+cells per ps of WNS                    35             51
 ======================= ============== ============== ==============
 
-The branch ends at the RTL of place_24. The stream now takes 28 cycles, the
+The branch ends at the RTL of place_26. The stream now takes 28 cycles, the
 frame stays at 16 cycles at ``K`` = 4,
 and the lane bench stays bit-exact at ``K`` = 4 to 12 (16, 24, 26, 41, 44,
-47, 50, 53 and 56 cycles a tone). The cost is about 8,200 cells, of which about
+47, 50, 53 and 56 cycles a tone). The cost is 9,591 cells, of which about
 2,000 are the selectors' offer registers and sums, about 1,000 the longer
-context chains and the rest the setup stages.
+context chains, about 600 the columns' and the I unit's operand registers
+and the rest the setup stages.
 
 Not run
 -------
 
 place_25 ran on a scratch copy of the flow settings and is not a setting of
 this branch. The clock tree, detailed route and sign-off timing were not run on these
-netlists. Hold is reported only. The paths from ``scan_en`` (-52 to -73 ps in
-place_21 and place_22) are set by the flow's scan-enable tree and input
+netlists. Hold is reported only. The paths from ``scan_en`` (-52 to -96 ps in
+place_21 to place_26) are set by the flow's scan-enable tree and input
 budget, not by the RTL. The synthesis delay target was not changed on this
 branch. The SRAM timing is the typical view with a 10% derate,
 so the paths into the macros are estimates.

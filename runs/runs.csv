@@ -89,3 +89,5 @@ detector_lane_place_22,detector_lane,place,-78.0,-34256.4,12.4,,,9894,-
 detector_lane_place_23,detector_lane,place,-75.8,-10320.3,12.5,,,9875,2ce836d
 detector_lane_place_24,detector_lane,place,-125.3,-60372.4,12.4,,,9889,84f9247
 detector_lane_place_25,detector_lane,place (synthesis target 550 ps in a scratch copy of the flow settings),-89.9,-8947.2,12.4,,,9890,84f9247
+detector_lane_place_26,detector_lane,place,-96.4,-42666.6,12.4,,,10081,bc8b1a8
+detector_lane_groute_26,detector_lane,global route,-135.2,-90150.0,,51,,10081,bc8b1a8
