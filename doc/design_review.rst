@@ -250,8 +250,8 @@ fix itself is not settled.
        loop misses), lane placement
      - partly: the script, now with the flow's adder mapping, reads -3 ps at
        ``K`` = 4 against -433 ps on the RTL before; placed, the selectors'
-       paths read -37 to -125 ps (runs ``detector_lane_place_20`` to
-       ``detector_lane_place_26``)
+       paths read -37 to -125 ps (runs ``detector_lane_rtl_place_4`` to
+       ``detector_lane_rtl_place_10``)
    * - L3
      - S
      - At ``K`` = 4 the four windows of each unit fit 16 cycles only because
@@ -289,7 +289,7 @@ fix itself is not settled.
        payload banks), and a structure with less state per parent is needed.
        Its cost must include the fixes of L2 and L3. With those fixes the
        lane synthesizes to 68,455 cells and 10,358 flops (run
-       ``detector_lane_place_26``).
+       ``detector_lane_rtl_place_10``).
      - lane size check, top floorplan check
      - open
    * - L5

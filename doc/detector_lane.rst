@@ -213,7 +213,7 @@ Size and timing
 ---------------
 
 At ``K`` = 4 the flow's netlist has 68,455 cells and 10,358 flops (run
-``detector_lane_place_26``), against 58,864 cells and 8,134 flops before the
+``detector_lane_rtl_place_10``), against 58,864 cells and 8,134 flops before the
 stream went to 28 cycles (run ``detector_lane_place_8``). The ceiling of
 46,000 is not met (review L4). By module, each synthesized alone with the
 flow's synthesis script:
@@ -237,13 +237,15 @@ registers, the staging bank and two payload banks.
 A stage now holds at most one multiplier of 13 by 7 bits or four shifted
 rows, one adder with its saturation, or one 20-bit compare with the register
 enables behind it. Placed with bounded timing repair, the lane misses by 53
-to 125 ps in runs ``detector_lane_place_20`` to ``detector_lane_place_26``,
-with 467 to 1,300 failing endpoints. The worst group changes from run to run
+to 125 ps in runs ``detector_lane_rtl_place_4`` to
+``detector_lane_rtl_place_10``, with 467 to 1,300 failing endpoints. The worst group changes from run to run
 between netlists that differ in a few hundred cells: the selectors' take,
 the I unit's products, the columns' operand sums, the frontier sums and the
-scan-enable tree. In the last run (``detector_lane_place_26``, -96.4 ps) the
-paths from ``scan_en`` are worst, and the worst path of the RTL itself is the
-Q selector's take at -67.5 ps. Synthesis maps to a delay target of 700 ps, so a 20-bit
-compare or an 11-bit adder that meets it unplaced is mapped as a chain, and
-the wires and fanout of the placed lane add 100 to 300 ps to it. The run record ``detector_lane_place_17`` gives the
-paths and the changes that removed the longer ones.
+scan-enable tree. In the last run (``detector_lane_rtl_place_10``, -96.4 ps)
+the paths from ``scan_en`` are worst, and the worst path of the RTL itself is
+the Q selector's take at -67.5 ps. Synthesis maps to a delay target of 700
+ps, so a 20-bit compare or an 11-bit adder that meets it unplaced is mapped as
+a chain, and the wires and fanout of the placed lane add 100 to 300 ps to it.
+The record of runs ``detector_lane_rtl_place_1`` to
+``detector_lane_rtl_place_10`` gives the paths and the changes that removed
+the longer ones.

@@ -80,14 +80,14 @@ pregel_demod_groute_2,pregel_demod,global route,-189.8,-15381.0,10.1,0,,,6a7e56f
 pregel_demod_route_5,pregel_demod,detailed route pass 1 with fillers placed first (stopped at 10.0 GB at 15%),,,,,,,6a7e56f
 pregel_demod_route_6,pregel_demod,detailed route pass 1 with thinned rail V1 and fillers after (15473 violations; peak 9.7 GB; stopped in pass 2),,,,,15473,,f2070c7
 qr_engine_signoff_2,qr_engine,sign-off (SIGNOFF FAIL),-8.7,-22.9,6.0,,0,7435.7,a113d1f
-detector_lane_place_17,detector_lane,place,-399.3,-774812.8,12.4,,,8905,-
-detector_lane_place_18,detector_lane,place,-119.8,-127165.0,12.4,,,9881,-
-detector_lane_place_19,detector_lane,place,-113.3,-45472.9,12.4,,,9787,6b90b9a
-detector_lane_place_20,detector_lane,place,-53.1,-8203.3,12.4,,,9838,326f7dc
-detector_lane_place_21,detector_lane,place,-86.5,-14656.0,12.5,,,9890,03d1eac
-detector_lane_place_22,detector_lane,place,-78.0,-34256.4,12.4,,,9894,-
-detector_lane_place_23,detector_lane,place,-75.8,-10320.3,12.5,,,9875,2ce836d
-detector_lane_place_24,detector_lane,place,-125.3,-60372.4,12.4,,,9889,84f9247
-detector_lane_place_25,detector_lane,place (synthesis target 550 ps in a scratch copy of the flow settings),-89.9,-8947.2,12.4,,,9890,84f9247
-detector_lane_place_26,detector_lane,place,-96.4,-42666.6,12.4,,,10081,bc8b1a8
-detector_lane_groute_26,detector_lane,global route,-135.2,-90150.0,,51,,10081,bc8b1a8
+detector_lane_rtl_place_1,detector_lane,place,-399.3,-774812.8,12.4,,,8905,-
+detector_lane_rtl_place_2,detector_lane,place,-119.8,-127165.0,12.4,,,9881,-
+detector_lane_rtl_place_3,detector_lane,place,-113.3,-45472.9,12.4,,,9787,6b90b9a
+detector_lane_rtl_place_4,detector_lane,place,-53.1,-8203.3,12.4,,,9838,326f7dc
+detector_lane_rtl_place_5,detector_lane,place,-86.5,-14656.0,12.5,,,9890,03d1eac
+detector_lane_rtl_place_6,detector_lane,place,-78.0,-34256.4,12.4,,,9894,-
+detector_lane_rtl_place_7,detector_lane,place,-75.8,-10320.3,12.5,,,9875,2ce836d
+detector_lane_rtl_place_8,detector_lane,place,-125.3,-60372.4,12.4,,,9889,84f9247
+detector_lane_rtl_place_9,detector_lane,place (synthesis target 550 ps in a scratch copy of the flow settings),-89.9,-8947.2,12.4,,,9890,84f9247
+detector_lane_rtl_place_10,detector_lane,place,-96.4,-42666.6,12.4,,,10081,bc8b1a8
+detector_lane_rtl_groute_10,detector_lane,global route,-135.2,-90150.0,,51,,10081,bc8b1a8

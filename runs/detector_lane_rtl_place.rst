@@ -11,42 +11,42 @@ the selectors' step loop, the I unit's products and centre, the square and
 minutes: synthesis 63 to 73 s, power grid 45 to 54 s, global placement 29 to
 53 s, repair and checks 146 to 316 s.
 
-======================= ========== ========== ========== ========== ==========
-run                     place_8    place_17   place_18   place_19   place_20
-======================= ========== ========== ========== ========== ==========
-RTL                     95acb03    selector   stream 28  6b90b9a    326f7dc
-                                   (first)
-synthesized cells       58,864     62,371     67,725     67,108     67,031
-flops                   8,134      8,258      9,769      9,788      9,926
-placed cells            60,906     64,375     69,775     69,165     69,062
-WNS before repair                  -685.6 ps  -419.7 ps  -415.2 ps  -369.3 ps
-placed WNS              -282.7 ps  -399.3 ps  -119.8 ps  -113.3 ps  -53.1 ps
-placed TNS              -451.9 ns  -774.8 ns  -127.2 ns  -45.5 ns   -8.2 ns
-failing endpoints                  5,490      2,861      1,661      467
-worst hold              +12.4 ps   +12.4 ps   +12.4 ps   +12.4 ps   +12.4 ps
-======================= ========== ========== ========== ========== ==========
+================= ========= =========== =========== =========== ===========
+run               place_8   rtl_place_1 rtl_place_2 rtl_place_3 rtl_place_4
+================= ========= =========== =========== =========== ===========
+RTL               95acb03   selector    stream 28   6b90b9a     326f7dc
+                            (first)
+synthesized cells 58,864    62,371      67,725      67,108      67,031
+flops             8,134     8,258       9,769       9,788       9,926
+placed cells      60,906    64,375      69,775      69,165      69,062
+WNS before repair           -685.6 ps   -419.7 ps   -415.2 ps   -369.3 ps
+placed WNS        -282.7 ps -399.3 ps   -119.8 ps   -113.3 ps   -53.1 ps
+placed TNS        -451.9 ns -774.8 ns   -127.2 ns   -45.5 ns    -8.2 ns
+failing endpoints           5,490       2,861       1,661       467
+worst hold        +12.4 ps  +12.4 ps    +12.4 ps    +12.4 ps    +12.4 ps
+================= ========= =========== =========== =========== ===========
 
-======================= ========== ========== ========== ========== ==========
-run                     place_21   place_22   place_23   place_24   place_26
-======================= ========== ========== ========== ========== ==========
-RTL                     03d1eac    Rp by      2ce836d    84f9247    bc8b1a8
-                                   slot
-synthesized cells       67,677     67,766     67,607     67,523     68,455
-flops                   10,034     10,034     10,037     10,101     10,358
-placed cells            69,709     69,791     69,645     69,583     70,503
-WNS before repair       -585.8 ps  -600.3 ps  -354.9 ps  -370.6 ps  -338.8 ps
-placed WNS              -86.5 ps   -78.0 ps   -75.8 ps   -125.3 ps  -96.4 ps
-placed TNS              -14.7 ns   -34.3 ns   -10.3 ns   -60.4 ns   -42.7 ns
-failing endpoints       580        1,196      475        1,300      1,274
-worst hold              +12.5 ps   +12.4 ps   +12.5 ps   +12.4 ps   +12.4 ps
-======================= ========== ========== ========== ========== ==========
+================= =========== =========== =========== =========== ============
+run               rtl_place_5 rtl_place_6 rtl_place_7 rtl_place_8 rtl_place_10
+================= =========== =========== =========== =========== ============
+RTL               03d1eac     Rp by       2ce836d     84f9247     bc8b1a8
+                              slot
+synthesized cells 67,677      67,766      67,607      67,523      68,455
+flops             10,034      10,034      10,037      10,101      10,358
+placed cells      69,709      69,791      69,645      69,583      70,503
+WNS before repair -585.8 ps   -600.3 ps   -354.9 ps   -370.6 ps   -338.8 ps
+placed WNS        -86.5 ps    -78.0 ps    -75.8 ps    -125.3 ps   -96.4 ps
+placed TNS        -14.7 ns    -34.3 ns    -10.3 ns    -60.4 ns    -42.7 ns
+failing endpoints 580         1,196       475         1,300       1,274
+worst hold        +12.5 ps    +12.4 ps    +12.5 ps    +12.4 ps    +12.4 ps
+================= =========== =========== =========== =========== ============
 
 The failing endpoints are those of the last line of ``repair_timing``. The
 WNS before repair often sits on scan-enable pins of flops, before the repair
 has sized the ``scan_en`` tree, so it does not follow the RTL.
 
-place_17
---------
+rtl_place_1
+-----------
 
 The selector kept each parent's offered side one point further out in a
 register, so that a take no longer adds before the next compare, and compared
@@ -65,8 +65,8 @@ loads. The selector was rewritten so that each parent keeps the offered side
 and the other side in registers of their own, which the compares read
 without a select (commit 0dc77c7, 60,815 cells).
 
-place_18
---------
+rtl_place_2
+-----------
 
 At ``K`` = 4 the frame stays at 16 cycles only for a stream of 20 or 28
 cycles (review L3), so the setup units were deepened by eight stages at
@@ -85,8 +85,8 @@ The worst groups were now the Booth products of ``w d0^2`` (-120 ps), the
 weight scaling (-115 ps), the I unit's products and centre sum (-106 ps) and
 the Q selector's take (-104 ps).
 
-place_19
---------
+rtl_place_3
+-----------
 
 The products by halves of ``w`` became four shifted rows each, which mapped
 to two carry-save levels and one adder, and the weights were scaled over two
@@ -104,8 +104,8 @@ followed by the weight scaling (-111 ps) and the factor read into the macro
 enables (-109 ps), where the read decode drove all eight macros through
 ``OR3x1`` and ``INVx1`` cells of 257 and 263 ps on long wires.
 
-place_20
---------
+rtl_place_4
+-----------
 
 The read is decided a cycle ahead into a register, the soft-bit beat is
 registered before the output FIFO (which takes the push off the hold and lets
@@ -120,8 +120,8 @@ The worst path was the I selector's take: the offer compare (330 ps), the
 winner and the take decode, then nine levels of enables and side selects.
 The soft bits' rounding (-46 ps) and packing (-45 ps) came next.
 
-place_21 and place_22
----------------------
+rtl_place_5 and rtl_place_6
+---------------------------
 
 Each side's next contents are now chosen beside the compares, so that a take
 only enables the registers, the soft bits round in two steps, and the packed
@@ -140,17 +140,17 @@ record's level, drove the Rp selects through a chain of buffers::
      ...
                -78   slack (VIOLATED)
 
-place_22 selected Rp by slot (slot 2 needs no select) and read -78.0 ps on the
+rtl_place_6 selected Rp by slot (slot 2 needs no select) and read -78.0 ps on the
 same path, with the I selector's payload read at -77.6 ps.
 
-place_23 and place_24
----------------------
+rtl_place_7 and rtl_place_8
+---------------------------
 
 The slot selects became one-hot registers of their own, and the selector
 picks no parent when no offer is valid, which removes a select from the
-survivor's payload read (place_23, -75.8 ps, worst on the columns' operand
+survivor's payload read (rtl_place_7, -75.8 ps, worst on the columns' operand
 sum and on the decode of the rounding half). The rounding half was then
-decoded into a register (place_24). That netlist placed at -125.3 ps, with
+decoded into a register (rtl_place_8). That netlist placed at -125.3 ps, with
 the Q selector's take and payload read worst. Its offer compare was mapped
 as a chain of ten cells::
 
@@ -166,15 +166,16 @@ as a chain of ten cells::
 
 ABC maps to the flow's delay target of 700 ps, so a compare or an adder that
 meets it unplaced is mapped as a chain, and what the placed lane adds in wire
-and fanout then decides the slack. The spread between place_20 and place_24,
--53 to -125 ps, is larger than what the changes between them could move:
+and fanout then decides the slack. The spread between rtl_place_4 and
+rtl_place_8, -53 to -125 ps, is larger than what the changes between them
+could move:
 paths of -50 to -125 ps come and go between netlists that differ in a few
 hundred cells.
 
-place_25, a lower synthesis target
-----------------------------------
+rtl_place_9, a lower synthesis target
+-------------------------------------
 
-The RTL of place_24 was run once more in a scratch copy of the flow with the
+The RTL of rtl_place_8 was run once more in a scratch copy of the flow with the
 synthesis delay target at 550 ps instead of 700 ps, to see how much of the
 spread is mapping. The branch keeps the flow's settings as they are. The
 netlist came out with the same cell count, and the paths of the selectors
@@ -182,23 +183,22 @@ left the list::
 
     final | ... |  -84.452 |    -1331.6 |    -8491.7 |    385 | g_column\[0\].u_column.left_q\[9\]_reg/D
 
-======================= ============== ==============
-figure                  place_24       place_25
-======================= ============== ==============
-synthesis target        700 ps         550 ps
-synthesized cells       67,523         67,523
-placed WNS              -125.3 ps      -89.9 ps
-placed TNS              -60.4 ns       -8.9 ns
-failing endpoints       1,300          385
-======================= ============== ==============
+================= =========== ===========
+figure            rtl_place_8 rtl_place_9
+================= =========== ===========
+synthesis target  700 ps      550 ps
+synthesized cells 67,523      67,523
+placed WNS        -125.3 ps   -89.9 ps
+placed TNS        -60.4 ns    -8.9 ns
+failing endpoints 1,300       385
+================= =========== ===========
 
 The worst path left is the columns' operand sum (-89.9 ps): the captured word
 through the chain select into the 11-bit sum ``g_re + g_im`` of ``k1``, which
-is needed from phase 2, the first cycle after the capture, so it cannot be
-formed a cycle ahead without moving the column's schedule.
+was issued from phase 2, the first cycle after the capture.
 
-place_26
---------
+rtl_place_10
+------------
 
 The columns now issue ``k2`` first, so that the four sums ``g_re + g_im`` of
 ``k1`` come from registers of the captured word, and the I unit selects and
@@ -213,8 +213,8 @@ scaling, and the worst path of the RTL is the Q selector's take at -67.5 ps::
 10,358 flops through the tree that ``repair_design`` builds, so it grows with
 every flop that the pipelines add.
 
-The global route of place_26 (``make -f mk/flow.mk detector_lane-groute``, run
-``detector_lane_groute_26``) overflows by 51, against 70 in
+The global route of rtl_place_10 (``make -f mk/flow.mk detector_lane-groute``,
+run ``detector_lane_rtl_groute_10``) overflows by 51, against 70 in
 ``detector_lane_groute_8``, and the stage fails on it as it did there. WNS on
 the route's parasitics is -135.2 ps::
 
@@ -243,18 +243,18 @@ target of 941 ps, the take and the enable buffers into ``other_symbol``.
 Result
 ------
 
-======================= ============== ============== ==============
-figure                  place_8        place_20       place_26
-======================= ============== ============== ==============
-synthesized cells       58,864         67,031         68,455
-flops                   8,134          9,926          10,358
-placed WNS              -282.7 ps      -53.1 ps       -96.4 ps
-worst path of the RTL   -282.7 ps      -53.1 ps       -67.5 ps
-placed TNS              -451.9 ns      -8.2 ns        -42.7 ns
-cells per ps of WNS                    35             51
-======================= ============== ============== ==============
+===================== ========= =========== ============
+figure                place_8   rtl_place_4 rtl_place_10
+===================== ========= =========== ============
+synthesized cells     58,864    67,031      68,455
+flops                 8,134     9,926       10,358
+placed WNS            -282.7 ps -53.1 ps    -96.4 ps
+worst path of the RTL -282.7 ps -53.1 ps    -67.5 ps
+placed TNS            -451.9 ns -8.2 ns     -42.7 ns
+cells per ps of WNS             35          51
+===================== ========= =========== ============
 
-The branch ends at the RTL of place_26. The stream now takes 28 cycles, the
+The branch ends at the RTL of rtl_place_10. The stream now takes 28 cycles, the
 frame stays at 16 cycles at ``K`` = 4,
 and the lane bench stays bit-exact at ``K`` = 4 to 12 (16, 24, 26, 41, 44,
 47, 50, 53 and 56 cycles a tone). The cost is 9,591 cells, of which about
@@ -265,10 +265,10 @@ and the rest the setup stages.
 Not run
 -------
 
-place_25 ran on a scratch copy of the flow settings and is not a setting of
+rtl_place_9 ran on a scratch copy of the flow settings and is not a setting of
 this branch. The clock tree, detailed route and sign-off timing were not run on these
 netlists. Hold is reported only. The paths from ``scan_en`` (-52 to -96 ps in
-place_21 to place_26) are set by the flow's scan-enable tree and input
+rtl_place_5 to rtl_place_10) are set by the flow's scan-enable tree and input
 budget, not by the RTL. The synthesis delay target was not changed on this
 branch. The SRAM timing is the typical view with a 10% derate,
 so the paths into the macros are estimates.
