@@ -91,20 +91,44 @@ module lane_selector #(
   end
 
   // PAYLOAD
-  // Written once per parent, in the bank that the level keeps until its last step.
+  // Written once per parent, in the bank that the level keeps until the cycle after its last
+  // step, where the survivor's payload is read. Each write waits a cycle in a register, because the
+  // level two ahead starts to load the same bank in the cycle of that last step.
   logic [K-1:0][SYMBOLS-1:0]   even_symbols;
   logic [K-1:0][SYMBOLS-1:0]   odd_symbols;
   logic [K-1:0][PASS_BITS-1:0] even_pass;
   logic [K-1:0][PASS_BITS-1:0] odd_pass;
+  logic                        write;
+  logic                        write_bank;
+  logic [3:0]                  write_slot;
+  logic [SYMBOLS-1:0]          write_symbols;
+  logic [PASS_BITS-1:0]        write_pass;
 
   always_ff @(posedge clk) begin
-    if (en && load && !bank) begin
-      even_symbols[load_slot] <= load_symbols;
-      even_pass[load_slot]    <= (PASS > 0) ? load_pass : '0;
+    if (reset) begin
+      write <= 1'b0;
+    end else if (en) begin
+      write <= load;
     end
-    if (en && load && bank) begin
-      odd_symbols[load_slot] <= load_symbols;
-      odd_pass[load_slot]    <= (PASS > 0) ? load_pass : '0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (en) begin
+      write_bank    <= bank;
+      write_slot    <= load_slot;
+      write_symbols <= load_symbols;
+      write_pass    <= (PASS > 0) ? load_pass : '0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (en && write && !write_bank) begin
+      even_symbols[write_slot] <= write_symbols;
+      even_pass[write_slot]    <= write_pass;
+    end
+    if (en && write && write_bank) begin
+      odd_symbols[write_slot] <= write_symbols;
+      odd_pass[write_slot]    <= write_pass;
     end
   end
 
@@ -297,30 +321,21 @@ module lane_selector #(
   end
 
   // SURVIVOR OUT
+  // The winner is registered with its symbol, and its payload is read from the bank in the next
+  // cycle, so that the offer compares do not also drive the payload select. The survivor's symbols
+  // and centre reach the next unit's input register without a register of their own.
+  logic [K-1:0]           out_parent;
+  logic [4:0]             out_symbol;
+  logic [2:0]             out_place;        // the level whose symbol the survivor adds
+  logic                   out_bank;
   logic [4:0]             winner_symbol;
   logic [SYMBOLS-1:0]     parent_symbols;
   logic [PASS_BITS-1:0]   parent_pass;
-  logic [OUT_SYMBOLS-1:0] placed;
 
   always_comb begin
-    winner_symbol  = '0;
-    parent_symbols = '0;
-    parent_pass    = '0;
+    winner_symbol = '0;
     for (int p = 0; p < K; p++) begin
-      if (best[p]) begin
-        winner_symbol  = winner_symbol | offer_symbol[p];
-        parent_symbols = parent_symbols | (active_bank ? odd_symbols[p] : even_symbols[p]);
-        parent_pass    = parent_pass | (active_bank ? odd_pass[p] : even_pass[p]);
-      end
-    end
-  end
-
-  always_comb begin
-    placed = OUT_SYMBOLS'(parent_symbols);
-    for (int e = 0; 5 * e + 5 <= OUT_SYMBOLS; e++) begin
-      if (level == 3'(e)) begin
-        placed[5*e +: 5] = winner_symbol;
-      end
+      winner_symbol = winner_symbol | (offer_symbol[p] & {5{best[p]}});
     end
   end
 
@@ -334,17 +349,41 @@ module lane_selector #(
 
   always_ff @(posedge clk) begin
     if (en && busy) begin
-      out_first   <= step == 4'd0;
-      out_last    <= step == 4'(K - 1);
-      out_slot    <= step;
-      out_level   <= level + 3'd1;
-      out_valid   <= winner_valid;
-      out_metric  <= winner_metric;
-      out_symbols <= placed;
-      out_centre  <= parent_pass;
-      out_weight  <= weight;
-      out_span    <= next_span;
+      out_first  <= step == 4'd0;
+      out_last   <= step == 4'(K - 1);
+      out_slot   <= step;
+      out_level  <= level + 3'd1;
+      out_valid  <= winner_valid;
+      out_metric <= winner_metric;
+      out_parent <= best;
+      out_symbol <= winner_symbol;
+      out_place  <= level;
+      out_bank   <= active_bank;
+      out_weight <= weight;
+      out_span   <= next_span;
     end
   end
+
+  always_comb begin
+    parent_symbols = '0;
+    parent_pass    = '0;
+    for (int p = 0; p < K; p++) begin
+      if (out_parent[p]) begin
+        parent_symbols = parent_symbols | (out_bank ? odd_symbols[p] : even_symbols[p]);
+        parent_pass    = parent_pass | (out_bank ? odd_pass[p] : even_pass[p]);
+      end
+    end
+  end
+
+  always_comb begin
+    out_symbols = OUT_SYMBOLS'(parent_symbols);
+    for (int e = 0; 5 * e + 5 <= OUT_SYMBOLS; e++) begin
+      if (out_place == 3'(e)) begin
+        out_symbols[5*e +: 5] = out_symbol;
+      end
+    end
+  end
+
+  assign out_centre = parent_pass;
 
 endmodule
