@@ -248,10 +248,11 @@ fix itself is not settled.
        each selector at ``K`` = 4).
      - ``tests/unit/detector_lane/review_selector_loop.sh`` (fails while the
        loop misses), lane placement
-     - partly: the script, now with the flow's adder mapping, reads -3 ps at
-       ``K`` = 4 against -433 ps on the RTL before; placed, the selectors'
-       paths read -37 to -125 ps (runs ``detector_lane_rtl_place_4`` to
-       ``detector_lane_rtl_place_10``)
+     - partly: the script, now with the flow's adder mapping, reads -3 to
+       -10 ps at ``K`` = 4 against -433 ps on the RTL before; placed, the
+       selectors' paths read -21 ps at most (run
+       ``detector_lane_rtl_place_12``) and meet timing with clock gating
+       (run ``detector_lane_rtl_place_13``)
    * - L3
      - S
      - At ``K`` = 4 the four windows of each unit fit 16 cycles only because
@@ -288,8 +289,9 @@ fix itself is not settled.
        copies of a parent's state (staging bank, frontier registers and two
        payload banks), and a structure with less state per parent is needed.
        Its cost must include the fixes of L2 and L3. With those fixes the
-       lane synthesizes to 68,455 cells and 10,358 flops (run
-       ``detector_lane_rtl_place_10``).
+       lane synthesizes to 68,064 cells and 10,386 flops (run
+       ``detector_lane_rtl_place_12``), and with clock gating at synthesis
+       to 49,878 logic cells (run ``detector_lane_rtl_place_13``).
      - lane size check, top floorplan check
      - open
    * - L5

@@ -136,7 +136,12 @@ Each parent keeps its own copy of the weight beside its adders.
 A level's records are written to a staging bank while the previous level
 steps, and move to the frontier registers in the cycle after the last one.
 Each parent's symbols and centre are written once, into the one of two
-payload banks that the level keeps until its last step.
+payload banks. The winner of a step is registered with its symbol, and its
+payload is read from the bank in the next cycle, straight into the next
+unit's input register, so that the offer compares do not also drive the
+payload select. Every payload write waits a cycle in a register, so that a
+level keeps its bank until the cycle after its last step, when the level two
+ahead has begun to load the same bank.
 
 The soft-bit unit scans the final list in metric order and packs one
 dimension a cycle into ten soft bits a beat. Each soft bit is rounded in two
@@ -212,40 +217,45 @@ The Q level takes its weight and size from the I selector with its parents.
 Size and timing
 ---------------
 
-At ``K`` = 4 the flow's netlist has 68,455 cells and 10,358 flops (run
-``detector_lane_rtl_place_10``), against 58,864 cells and 8,134 flops before the
-stream went to 28 cycles (run ``detector_lane_place_8``). The ceiling of
-46,000 is not met (review L4). By module, each synthesized alone with the
-flow's synthesis script:
+At ``K`` = 4 the flow's netlist has 68,064 cells and 10,386 flops (run
+``detector_lane_rtl_place_12``), against 58,864 cells and 8,134 flops before
+the stream went to 28 cycles (run ``detector_lane_place_8``). With the clock
+gating of main's lane flow the same RTL counts 49,878 logic cells in
+signoff's count, against 43,422 for the 20-cycle stream (run
+``detector_lane_rtl_place_13``), so the ceiling of 46,000 is not met (review
+L4). By module, each synthesized alone with the flow's synthesis script:
 
 ================ ====== ======
 module           cells  flops
 ================ ====== ======
 I setup unit     13,271 1,537
-I selector       8,663  1,309
-Q selector       8,371  1,255
+I selector       8,560  1,323
+Q selector       8,388  1,268
 soft bits        7,244  816
 Q setup unit     5,650  815
 column (each)    4,284  521
 ================ ====== ======
 
-A flop with an enable maps to a flop and a mux. The context chains hold 1,397
-flops, against 969 with the 20-cycle stream, because the later levels read
-their constants more frames after the read. Each selector holds its frontier
-registers, the staging bank and two payload banks.
+A flop with an enable maps to a flop and a mux, or to a flop behind a clock
+gate. The context chains hold 1,397 flops, against 969 with the 20-cycle
+stream, because the later levels read their constants more frames after the
+read. Each selector holds its frontier registers, the staging bank and two
+payload banks.
 
 A stage now holds at most one multiplier of 13 by 7 bits or four shifted
 rows, one adder with its saturation, or one 20-bit compare with the register
-enables behind it. Placed with bounded timing repair, the lane misses by 53
-to 125 ps in runs ``detector_lane_rtl_place_4`` to
-``detector_lane_rtl_place_10``, with 467 to 1,300 failing endpoints. The worst group changes from run to run
-between netlists that differ in a few hundred cells: the selectors' take,
-the I unit's products, the columns' operand sums, the frontier sums and the
-scan-enable tree. In the last run (``detector_lane_rtl_place_10``, -96.4 ps)
-the paths from ``scan_en`` are worst, and the worst path of the RTL itself is
-the Q selector's take at -67.5 ps. Synthesis maps to a delay target of 700
-ps, so a 20-bit compare or an 11-bit adder that meets it unplaced is mapped as
-a chain, and the wires and fanout of the placed lane add 100 to 300 ps to it.
-The record of runs ``detector_lane_rtl_place_1`` to
-``detector_lane_rtl_place_10`` gives the paths and the changes that removed
+enables behind it. Placed with bounded timing repair and this flow, the lane
+misses by 57.8 ps (run ``detector_lane_rtl_place_12``), on the I unit's
+centre sum and on ``scan_en``. Between runs whose netlists differ in a few
+hundred cells the worst group changes and the WNS moves by up to 70 ps (53 to
+125 ps in runs ``detector_lane_rtl_place_4`` to
+``detector_lane_rtl_place_10``), because synthesis maps to a delay target of
+700 ps: a 20-bit compare or an 11-bit adder that meets it unplaced is mapped
+as a chain, and the wires and fanout of the placed lane add 100 to 300 ps to
+it. With main's lane flow (clock gating, ``scan_en`` tree by location,
+routability-driven placement) the same RTL places at -44.4 ps with 14 failing
+endpoints, the worst the capture of a macro's read data into a column's word
+register (run ``detector_lane_rtl_place_13``, an estimate because of the
+typical-only SRAM view). The record of runs ``detector_lane_rtl_place_1`` to
+``detector_lane_rtl_place_13`` gives the paths and the changes that removed
 the longer ones.

@@ -222,6 +222,51 @@ the route's parasitics is -135.2 ps::
     M4              785541        118846           15.13%             2 /  0 / 17
     Total          3361070        901695           26.83%             6 /  4 / 51
 
+rtl_place_11 to rtl_place_13
+----------------------------
+
+Main has since taken clock gating at synthesis, a ``scan_en`` tree built by
+location and routability-driven placement into its lane flow (74b510b). The
+RTL of this branch was also placed with that flow, in a scratch copy of main
+with only ``rtl/detector_lane`` taken from the branch (rtl_place_11 and
+rtl_place_13). The flow of this branch was not changed.
+
+On bc8b1a8 that flow gave -95.6 ps, worst on the Q selector's survivor
+symbols, where the offer compares drove the payload select of all four
+parents. Each selector now registers its winner and reads the payload from
+the bank in the next cycle, straight into the next unit's input register,
+and holds every payload write for a cycle so that the bank stays until that
+read (4117b68):
+
+======================= ============== ============== ==============
+figure                  rtl_place_11   rtl_place_12   rtl_place_13
+======================= ============== ============== ==============
+RTL                     bc8b1a8        4117b68        4117b68
+flow                    main 74b510b   this branch    main 74b510b
+synthesized cells       52,407         68,064         52,301
+logic cells (signoff)   49,996                        49,878
+flops                   10,358         10,386         10,386
+placed WNS              -95.6 ps       -57.8 ps       -44.4 ps
+placed TNS              -4.8 ns        -13.3 ns       -0.08 ns
+failing endpoints       190            777            14
+======================= ============== ============== ==============
+
+The logic cells are signoff's own count on the synthesized netlist
+(``signoff run signoff/detector_lane.toml --only size``), which fails at
+49,878 against the ceiling of 46,000. Main's RTL counts 43,422 with the same
+flow, so this branch adds 6,456 logic cells with clock gating.
+
+rtl_place_13 misses only on 14 endpoints. The worst is the capture of a
+column's macro output into its word register, through the bank select::
+
+    final | ... |    0.021 |     -235.2 |        0.0 |      0 | g_column\[0\].u_column.low\[16\]_reg/D
+    -44.4  g_column[0].u_column.capture_bank_reg/QN  column_word[220]_reg/D
+
+That path starts at an SRAM with a typical view only, so its figure is an
+estimate. In rtl_place_12, with this branch's flow, the I unit's centre sum
+(-57.8 ps) and ``scan_en`` (-46 ps) are worst, and the selectors' paths read
+-21 ps at most.
+
 Selector loop script
 --------------------
 
@@ -239,36 +284,47 @@ the staging bank out of the loop. It was run on the RTL of main and on
 The path left at ``K`` = 4 runs from an offer metric through the compare,
 mapped as a chain of nine ``AO221`` and ``AO21`` cells at the script's
 target of 941 ps, the take and the enable buffers into ``other_symbol``.
+On 4117b68, whose frontier logic is the same, the script read::
+
+    K=4 step loop slack -10 ps through 18 cells after the launching flop, 452 frontier registers
+    K=8 step loop slack -105 ps through 22 cells after the launching flop, 904 frontier registers
+    K=12 step loop slack -72 ps through 21 cells after the launching flop, 1356 frontier registers
+
+The path at ``K`` = 8 is the other side's metric through its step sum into
+``offer_moved``, which ABC maps slower or faster from one netlist to the
+next at a target this far above the path.
 
 Result
 ------
 
-===================== ========= =========== ============
-figure                place_8   rtl_place_4 rtl_place_10
-===================== ========= =========== ============
-synthesized cells     58,864    67,031      68,455
-flops                 8,134     9,926       10,358
-placed WNS            -282.7 ps -53.1 ps    -96.4 ps
-worst path of the RTL -282.7 ps -53.1 ps    -67.5 ps
-placed TNS            -451.9 ns -8.2 ns     -42.7 ns
-cells per ps of WNS             35          51
-===================== ========= =========== ============
+======================= ============== ============== ==============
+figure                  place_8        rtl_place_12   rtl_place_13
+======================= ============== ============== ==============
+flow                    8e05bc7        this branch    main 74b510b
+synthesized cells       58,864         68,064         52,301
+flops                   8,134          10,386         10,386
+placed WNS              -282.7 ps      -57.8 ps       -44.4 ps
+placed TNS              -451.9 ns      -13.3 ns       -0.08 ns
+cells per ps of WNS                    41
+======================= ============== ============== ==============
 
-The branch ends at the RTL of rtl_place_10. The stream now takes 28 cycles, the
-frame stays at 16 cycles at ``K`` = 4,
-and the lane bench stays bit-exact at ``K`` = 4 to 12 (16, 24, 26, 41, 44,
-47, 50, 53 and 56 cycles a tone). The cost is 9,591 cells, of which about
-2,000 are the selectors' offer registers and sums, about 1,000 the longer
-context chains, about 600 the columns' and the I unit's operand registers
-and the rest the setup stages.
+The branch ends at the RTL of rtl_place_12 and rtl_place_13 (4117b68). The
+stream now takes 28 cycles, the frame stays at 16 cycles at ``K`` = 4, and
+the lane bench stays bit-exact at ``K`` = 4 to 12 (16, 24, 26, 41, 44, 47,
+50, 53 and 56 cycles a tone). The cost is 9,200 cells in this branch's flow,
+of which about 2,000 are the selectors' offer registers and sums, about
+1,000 the longer context chains, about 600 the columns' and the I unit's
+operand registers and the rest the setup stages. With clock gating it is
+6,456 logic cells, which puts the lane 3,878 over its ceiling.
 
 Not run
 -------
 
-rtl_place_9 ran on a scratch copy of the flow settings and is not a setting of
-this branch. The clock tree, detailed route and sign-off timing were not run on these
-netlists. Hold is reported only. The paths from ``scan_en`` (-52 to -96 ps in
-rtl_place_5 to rtl_place_10) are set by the flow's scan-enable tree and input
-budget, not by the RTL. The synthesis delay target was not changed on this
-branch. The SRAM timing is the typical view with a 10% derate,
-so the paths into the macros are estimates.
+rtl_place_9, rtl_place_11 and rtl_place_13 ran on scratch copies, of the flow
+settings and of main, and none of their settings is on this branch. The clock
+tree, detailed route and sign-off timing were not run on these netlists. Hold
+is reported only. The paths from ``scan_en`` (-46 to -96 ps in rtl_place_5 to
+rtl_place_12) are set by this branch's scan-enable tree and input budget, not
+by the RTL, and are gone with main's tree. The SRAM timing is the typical
+view with a 10% derate, so the paths into and out of the macros are
+estimates.

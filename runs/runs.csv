@@ -91,3 +91,6 @@ detector_lane_rtl_place_8,detector_lane,place,-125.3,-60372.4,12.4,,,9889,84f924
 detector_lane_rtl_place_9,detector_lane,place (synthesis target 550 ps in a scratch copy of the flow settings),-89.9,-8947.2,12.4,,,9890,84f9247
 detector_lane_rtl_place_10,detector_lane,place,-96.4,-42666.6,12.4,,,10081,bc8b1a8
 detector_lane_rtl_groute_10,detector_lane,global route,-135.2,-90150.0,,51,,10081,bc8b1a8
+detector_lane_rtl_place_11,detector_lane,place (main's flow at 74b510b in a scratch copy: clock gating and routability-driven placement),-95.6,-4774.7,12.5,,,8509,bc8b1a8
+detector_lane_rtl_place_12,detector_lane,place,-57.8,-13267.9,12.4,,,10073,4117b68
+detector_lane_rtl_place_13,detector_lane,place (main's flow at 74b510b in a scratch copy: clock gating and routability-driven placement),-44.4,-76.1,12.4,,,8509,4117b68
