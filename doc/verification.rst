@@ -220,7 +220,7 @@ shared-unit lane at ``K`` = 4 (commit    30 of 30     18 of 20
 f1edaed), the same bench
 both changes together (commit ab7e34d)   29 of 30     18 of 20
 lane with the 28-cycle stream (commit    28 of 30     19 of 20
-bc8b1a8), the same bench
+4117b68), the same bench
 ======================================== ============ =============
 
 - The push check in the reset section catches the lost reset of
