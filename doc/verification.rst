@@ -235,6 +235,8 @@ RTL and bench at commit 8e05bc7 (run     29 of 30     18 of 20
 the same RTL, bench with the credit      29 of 30     19 of 20
 drip in ``backtoback`` (commit 53b2637,
 run ``pregel_demod_mutants_drip``)
+lane with the 28-cycle stream (commit    28 of 30     19 of 20
+4117b68), bench before the drip
 ======================================== ============ =============
 
 - The push check in the reset section catches the lost reset of
@@ -258,27 +260,24 @@ The other survivors of the first lane structure were inside its tree search
 frontier and offer registers of single parents), and the sorted-offer lane
 no longer has those registers. Its survivor in ``lane_setup.sv`` went with
 that structure too, and the draw on the present RTL no longer holds the
-dispatcher's ``head_ready`` check. The two survivors on the present RTL are
+dispatcher's ``head_ready`` check. The draw on the lane with the 28-cycle
+stream no longer holds the hold of ``a_weight`` either (one mutant of each
+draw was proved equivalent). The three survivors on the present RTL are
 below.
 
 =================================== =====================================================
 survivor                            why the top bench does not reach it
 =================================== =====================================================
-``lane_selector.sv:87``, the load   The register then loads in every cycle, during a
-condition of ``staged_weight`` in   hold too. This differs only when a hold begins in the
-the Q selector of lane 3 stuck on   cycle in which a Q level's frontiers are copied from
-                                    the staging bank. The register then takes the weight
-                                    of the next level's first record, which waits at the
-                                    selector's input, and the level steps its frontiers
-                                    with that weight. The weight changes only the third
-                                    point of a side of one parent, which survives only
-                                    where one parent holds most of the level, as with a
-                                    far-off centre. Beats are pushed at phases 9 to 15
-                                    and 0 only, so only the copies of levels 5 and 7
-                                    can meet a hold, after a beat pushed at phase 10 or
-                                    14 (for example 256-QAM on two or more streams, or
-                                    64-QAM on four). No top case has far-off tones in
-                                    such a format. The lane hold test below catches it.
+``lane_soft.sv:57``, bit 16 of the  The mask is ``2^(s-1) - 1`` with ``s - 1`` taken in
+mask of the rounding flag stuck at  four bits, so it never reaches bit 15, and bit 16 is
+0 in the soft bits of lane 1        0 for every shift. The mutant is equivalent, but the
+                                    check did not prove it. No test can catch it.
+``lane_selector.sv:85``, the load   The register then loads the weight, size and level
+condition of ``staged_weight`` in   of every parent record and not only of the first.
+the Q selector of lane 3 stuck on   At ``K`` = 4 the windows of a unit follow each other
+                                    without a gap, and all records of a window carry the
+                                    same values, so the register holds the same value
+                                    at every copy. We did not prove it.
 ``clock_gate.sv:9``, the test       The tap of lane 1 stays open. Clock gating changes no
 enable of ``u_tap_lane1`` stuck     beat, so the bench cannot see it. The top's smoke test
 at 1                                (``tests/unit/top/run.sh``) counts the edges of every

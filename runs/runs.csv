@@ -108,3 +108,17 @@ pregel_demod_place_scan,pregel_demod,place with the top's four scan chains (inte
 pregel_demod_cts_4,pregel_demod,cts with the top's scan chains (tap spread 32.5 ps; hold repair stopped at the buffer cap),-93.6,-9036.9,-142.9,,,,ac73994
 pregel_demod_scan_1,pregel_demod,own scan shift of chains 20 to 23 on the placed netlist (4 of 4 pass; fails on two doctored copies),,,,,,,ac73994
 detector_lane_cts_4,detector_lane,clock tree (gated branches balanced; scan by clock net),-306.2,-282478.8,-12.4,,,7837,9ef34e9
+detector_lane_rtl_place_1,detector_lane,place,-399.3,-774812.8,12.4,,,8905,-
+detector_lane_rtl_place_2,detector_lane,place,-119.8,-127165.0,12.4,,,9881,-
+detector_lane_rtl_place_3,detector_lane,place,-113.3,-45472.9,12.4,,,9787,6b90b9a
+detector_lane_rtl_place_4,detector_lane,place,-53.1,-8203.3,12.4,,,9838,326f7dc
+detector_lane_rtl_place_5,detector_lane,place,-86.5,-14656.0,12.5,,,9890,03d1eac
+detector_lane_rtl_place_6,detector_lane,place,-78.0,-34256.4,12.4,,,9894,-
+detector_lane_rtl_place_7,detector_lane,place,-75.8,-10320.3,12.5,,,9875,2ce836d
+detector_lane_rtl_place_8,detector_lane,place,-125.3,-60372.4,12.4,,,9889,84f9247
+detector_lane_rtl_place_9,detector_lane,place (synthesis target 550 ps in a scratch copy of the flow settings),-89.9,-8947.2,12.4,,,9890,84f9247
+detector_lane_rtl_place_10,detector_lane,place,-96.4,-42666.6,12.4,,,10081,bc8b1a8
+detector_lane_rtl_groute_10,detector_lane,global route,-135.2,-90150.0,,51,,10081,bc8b1a8
+detector_lane_rtl_place_11,detector_lane,place (main's flow at 74b510b in a scratch copy: clock gating and routability-driven placement),-95.6,-4774.7,12.5,,,8509,bc8b1a8
+detector_lane_rtl_place_12,detector_lane,place,-57.8,-13267.9,12.4,,,10073,4117b68
+detector_lane_rtl_place_13,detector_lane,place (main's flow at 74b510b in a scratch copy: clock gating and routability-driven placement),-44.4,-76.1,12.4,,,8509,4117b68

@@ -36,9 +36,9 @@ module detector_lane #(
   // Cycles are counted from the factor read of a tone. Its root enters the I setup unit at ROOT, each
   // I level takes I_LATENCY cycles to its first survivor and each Q level Q_LATENCY. The frame is the
   // shortest at which the four windows of K cycles of every shared unit never overlap.
-  localparam int ROOT = 17;
-  localparam int I_LATENCY = K + 7;
-  localparam int Q_LATENCY = K + 5;
+  localparam int ROOT = 14;
+  localparam int I_LATENCY = K + 12;
+  localparam int Q_LATENCY = K + 8;
   localparam int STREAM_LATENCY = I_LATENCY + Q_LATENCY;
 
   function automatic int frame_length();
@@ -131,9 +131,10 @@ module detector_lane #(
   localparam int SOFT_START = ROOT + 4 * STREAM_LATENCY;
 
   // Sources: the vector and format from the read to the next one, the factor word from its capture,
-  // and Z from the cycle after its rounding.
+  // the scaled weights three cycles after, and Z from the cycle after its rounding.
   localparam int FORMAT_LOW = 1;
   localparam int WORD_LOW = 2;
+  localparam int WEIGHT_LOW = 5;
   localparam int SOURCE_HIGH = FRAME;
   localparam int Z_LOW = 17;
   localparam int Z_HIGH = FRAME + 16;
@@ -190,6 +191,7 @@ module detector_lane #(
   logic [2:0] fifo_count_next;
   logic       en;
   logic       push;
+  logic       push_q;
   logic       send;
 
   always_ff @(posedge clk) begin
@@ -208,7 +210,7 @@ module detector_lane #(
     logic [2:0] count;
     logic [2:0] count_next;
 
-    assign count_next = count + 3'(push) - 3'(send);
+    assign count_next = count + 3'(push_q) - 3'(send);
 
     always_ff @(posedge clk) begin
       if (reset) begin
@@ -223,12 +225,15 @@ module detector_lane #(
 
   // FRAME PHASE
   logic [5:0] phase;
+  logic [5:0] phase_next;
+
+  assign phase_next = !en ? phase : (phase == 6'(FRAME - 1)) ? 6'd0 : phase + 6'd1;
 
   always_ff @(posedge clk) begin
     if (reset) begin
       phase <= '0;
-    end else if (en) begin
-      phase <= (phase == 6'(FRAME - 1)) ? 6'd0 : phase + 6'd1;
+    end else begin
+      phase <= phase_next;
     end
   end
 
@@ -239,9 +244,21 @@ module detector_lane #(
   logic         buffer_tail;
   logic         read;
   logic [134:0] head;
+  logic [1:0]   buffer_count_next;
 
-  assign read = en && phase == 6'd0 && buffer_count != 2'd0;
-  assign head = buffer[buffer_head];
+  // A tone is read at phase 0 of a running frame while a vector waits. The read is decided a cycle
+  // ahead into a register from the next hold, phase and count, because it drives the enables and
+  // addresses of all eight macros across the band.
+  assign buffer_count_next = buffer_count + 2'(vec_valid_q) - 2'(read);
+  assign head              = buffer[buffer_head];
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      read <= 1'b0;
+    end else begin
+      read <= (fifo_count_next <= 3'(FIFO_DEPTH - 2)) && phase_next == 6'd0 && buffer_count_next != 2'd0;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -250,7 +267,7 @@ module detector_lane #(
       buffer_tail  <= 1'b0;
       vec_credit   <= 1'b0;
     end else begin
-      buffer_count <= buffer_count + 2'(vec_valid_q) - 2'(read);
+      buffer_count <= buffer_count_next;
       vec_credit   <= read;
       if (vec_valid_q) begin
         buffer_tail <= ~buffer_tail;
@@ -347,7 +364,13 @@ module detector_lane #(
   // TONE CONSTANTS
   logic [1:0]      stream_last;
   logic [3:0]      exponent_max;
+  logic [3:0][3:0] exponent_used;
+  logic [3:0]      used_q;
+  logic [3:0][3:0] scale;
+  logic [3:0][3:0] scale_q;
+  logic [3:0]      scaled_q;
   logic [3:0][7:0] weight;
+  logic [3:0][7:0] weight_q;
   logic [23:0]     level_bits;
   logic [15:0]     shifts;
   logic [143:0]    rp_all;
@@ -371,16 +394,13 @@ module detector_lane #(
   always_comb begin
     exponent_max = '0;
     for (int k = 0; k < 4; k++) begin
-      if (2'(k) <= stream_last && column_exponent[k] > exponent_max) begin
-        exponent_max = column_exponent[k];
+      if (exponent_used[k] > exponent_max) begin
+        exponent_max = exponent_used[k];
       end
     end
     for (int k = 0; k < 4; k++) begin
-      if (2'(k) <= stream_last) begin
-        weight[k] = column_weight[k] >> {exponent_max - column_exponent[k], 1'b0};
-      end else begin
-        weight[k] = '0;
-      end
+      scale[k] = exponent_max - exponent_used[k];
+      weight[k] = scaled_q[k] ? column_weight[k] >> {scale_q[k], 1'b0} : 8'd0;
     end
     for (int e = 0; e < 8; e++) begin
       if (2'(3 - e / 2) > stream_last) begin
@@ -394,6 +414,19 @@ module detector_lane #(
     for (int k = 0; k < 4; k++) begin
       shifts[4*k +: 4] = tone_format[7*k + 5 +: 4];
     end
+  end
+
+  // The weights are scaled in three cycles ahead of their chains: the exponents of the streams in
+  // use, their differences to the largest, and the variable shift. The format and the exponents
+  // sit at opposite ends of the band, and two of these steps in one cycle missed timing once placed.
+  always_ff @(posedge clk) begin
+    for (int k = 0; k < 4; k++) begin
+      used_q[k]        <= 2'(k) <= stream_last;
+      exponent_used[k] <= (2'(k) <= stream_last) ? column_exponent[k] : 4'd0;
+    end
+    scale_q  <= scale;
+    scaled_q <= used_q;
+    weight_q <= weight;
   end
 
   // CONTEXT CHAINS
@@ -424,19 +457,22 @@ module detector_lane #(
   logic [3:0][7:0]  i_weight;
 
   for (genvar i = 0; i < 4; i++) begin : g_context
-    localparam int START = i_start(i);
-    localparam int Z_STAGES = chain_stages(START, Z_LOW, Z_HIGH);
+    localparam int START = i_start(i) + 1;
+    localparam int Z_START = i_start(i) + 3;
+    localparam int Z_STAGES = chain_stages(Z_START, Z_LOW, Z_HIGH);
     localparam int WORD_STAGES = chain_stages(START, WORD_LOW, SOURCE_HIGH);
     localparam int WORD_PHASE = chain_phase(START, WORD_LOW, SOURCE_HIGH);
+    localparam int WEIGHT_STAGES = chain_stages(START, WEIGHT_LOW, SOURCE_HIGH);
+    localparam int WEIGHT_PHASE = chain_phase(START, WEIGHT_LOW, SOURCE_HIGH);
     localparam int TAP = tap_stage(START, WORD_LOW, SOURCE_HIGH, SHARED_PHASE);
 
     logic [Z_STAGES:0][27:0]   z_taps;
-    logic [WORD_STAGES:0][7:0] weight_taps;
+    logic [WEIGHT_STAGES:0][7:0] weight_taps;
 
     lane_delay #(
       .WIDTH  (28),
       .STAGES (Z_STAGES),
-      .PHASE  (chain_phase(START, Z_LOW, Z_HIGH))
+      .PHASE  (chain_phase(Z_START, Z_LOW, Z_HIGH))
     ) u_z (
       .clk   (clk),
       .en    (unit_en[9]),
@@ -447,18 +483,18 @@ module detector_lane #(
 
     lane_delay #(
       .WIDTH  (8),
-      .STAGES (WORD_STAGES),
-      .PHASE  (WORD_PHASE)
+      .STAGES (WEIGHT_STAGES),
+      .PHASE  (WEIGHT_PHASE)
     ) u_weight (
       .clk   (clk),
       .en    (unit_en[9]),
       .phase (phase),
-      .in    (weight[3 - i]),
+      .in    (weight_q[3 - i]),
       .taps  (weight_taps)
     );
 
     assign i_z[i]      = z_taps[Z_STAGES];
-    assign i_weight[i] = weight_taps[WORD_STAGES];
+    assign i_weight[i] = weight_taps[WEIGHT_STAGES];
 
     if (TAP >= 0 && TAP <= SHARED_STAGES) begin : g_shared_bits
       assign i_bits[i] = shared_taps[TAP][23:0];
@@ -793,6 +829,8 @@ module detector_lane #(
   // SOFT BITS
   logic [59:0] push_data;
   logic        push_last;
+  logic [59:0] push_data_q;
+  logic        push_last_q;
 
   lane_soft #(
     .K (K)
@@ -819,8 +857,23 @@ module detector_lane #(
   logic [1:0]  fifo_tail;
   logic [3:0]  credit;
 
+  // The soft-bit beat is registered before the FIFO. The hold still acts in time, because a beat
+  // pushed in the cycle of the hold decision then takes the fourth entry.
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      push_q <= 1'b0;
+    end else begin
+      push_q <= push;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    push_data_q <= push_data;
+    push_last_q <= push_last;
+  end
+
   assign send            = fifo_count != 3'd0 && credit != 4'd0;
-  assign fifo_count_next = fifo_count + 3'(push) - 3'(send);
+  assign fifo_count_next = fifo_count + 3'(push_q) - 3'(send);
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -833,7 +886,7 @@ module detector_lane #(
       fifo_count <= fifo_count_next;
       credit     <= credit + 4'(out_credit_q) - 4'(send);
       out_valid  <= send;
-      if (push) begin
+      if (push_q) begin
         fifo_tail <= fifo_tail + 2'd1;
       end
       if (send) begin
@@ -843,8 +896,8 @@ module detector_lane #(
   end
 
   always_ff @(posedge clk) begin
-    if (push) begin
-      fifo[fifo_tail] <= {push_last, push_data};
+    if (push_q) begin
+      fifo[fifo_tail] <= {push_last_q, push_data_q};
     end
     if (send) begin
       out_data <= fifo[fifo_head][59:0];
