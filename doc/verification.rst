@@ -237,6 +237,8 @@ drip in ``backtoback`` (commit 53b2637,
 run ``pregel_demod_mutants_drip``)
 lane with the 28-cycle stream (commit    28 of 30     19 of 20
 4117b68), bench before the drip
+the same lane with the drip (commit      28 of 30     19 of 20
+0e2ac93, run ``pregel_demod_mutants_3``)
 ======================================== ============ =============
 
 - The push check in the reset section catches the lost reset of

@@ -122,3 +122,4 @@ detector_lane_rtl_groute_10,detector_lane,global route,-135.2,-90150.0,,51,,1008
 detector_lane_rtl_place_11,detector_lane,place (main's flow at 74b510b in a scratch copy: clock gating and routability-driven placement),-95.6,-4774.7,12.5,,,8509,bc8b1a8
 detector_lane_rtl_place_12,detector_lane,place,-57.8,-13267.9,12.4,,,10073,4117b68
 detector_lane_rtl_place_13,detector_lane,place (main's flow at 74b510b in a scratch copy: clock gating and routability-driven placement),-44.4,-76.1,12.4,,,8509,4117b68
+pregel_demod_mutants_3,pregel_demod,mutants 28 of 30 and 19 of 20 (lane with the 28-cycle stream; bench with the drip),,,,,,,0e2ac93
