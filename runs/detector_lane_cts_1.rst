@@ -100,3 +100,32 @@ The SRAM clock pins came out at 267.9 to 359.1 ps against 306.7 ps, since
 only four ungated leaf nets lie within 30 um of the drivers. The latest of
 them gave the worst hold before repair (-65.9 ps at an SRAM write-data pin),
 and 441 of the hold buffers drive SRAM inputs.
+
+The 28-cycle stream
+-------------------
+
+With the deeper lane (commit 0e2ac93, 10,394 clock sinks) the same stages
+give, at SS:
+
+================================ =====================================
+run                              result
+================================ =====================================
+``detector_lane_place_20``       WNS -44.4 ps, TNS -76.1 ps, 54,595 cells
+``detector_lane_groute_20``      overflow 151 (150 on M2), review R1 not met
+``detector_lane_cts_5``          WNS -3.8 ps, TNS -27.5 ps, hold +16.2 ps
+                                 at SS and -2.0 ps at FF, 5,561 hold
+                                 buffers (4.41%), skew 137.7 ps at SS
+``detector_lane_groute_cts_5``   overflow 129 before hold repair; the
+                                 incremental route after it stopped
+================================ =====================================
+
+The incremental global route after hold repair stopped::
+
+   [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+so the lane has no routed database at this commit. The SRAM clock pins came
+out at 249.6 to 387.2 ps against their target of 301.7 ps. Column 0's two
+SRAMs are the late ones (384.5 and 387.2 ps): the tree nets within reach of
+the west edge are all late, so their write-data inputs again took hold
+buffers. Both the congestion and the SRAM clocks of the west column are
+open.

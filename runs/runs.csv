@@ -123,3 +123,7 @@ detector_lane_rtl_place_11,detector_lane,place (main's flow at 74b510b in a scra
 detector_lane_rtl_place_12,detector_lane,place,-57.8,-13267.9,12.4,,,10073,4117b68
 detector_lane_rtl_place_13,detector_lane,place (main's flow at 74b510b in a scratch copy: clock gating and routability-driven placement),-44.4,-76.1,12.4,,,8509,4117b68
 pregel_demod_mutants_3,pregel_demod,mutants 28 of 30 and 19 of 20 (lane with the 28-cycle stream; bench with the drip),,,,,,,0e2ac93
+detector_lane_place_20,detector_lane,place (28-cycle stream; clock gating; routability-driven),-44.4,-76.1,12.4,,,8509,0e2ac93
+detector_lane_groute_20,detector_lane,global route of the placed lane (review R1),,,,151,,8509,0e2ac93
+detector_lane_cts_5,detector_lane,clock tree (28-cycle stream),-3.8,-27.5,-2.0,,,9203,0e2ac93
+detector_lane_groute_cts_5,detector_lane,global route after the tree (129 overflow before hold repair; GRT-0232 after it),,,,129,,9203,0e2ac93
