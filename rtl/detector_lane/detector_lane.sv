@@ -238,7 +238,7 @@ module detector_lane #(
   end
 
   // VECTOR BUFFER
-  logic [1:0][134:0] buffer;
+  logic [1:0][134:0] buffer;            // held inverted
   logic [1:0]   buffer_count;
   logic         buffer_head;
   logic         buffer_tail;
@@ -250,7 +250,7 @@ module detector_lane #(
   // ahead into a register from the next hold, phase and count, because it drives the enables and
   // addresses of all eight macros across the band.
   assign buffer_count_next = buffer_count + 2'(vec_valid_q) - 2'(read);
-  assign head              = buffer[buffer_head];
+  assign head              = ~buffer[buffer_head];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -280,7 +280,7 @@ module detector_lane #(
 
   always_ff @(posedge clk) begin
     if (vec_valid_q) begin
-      buffer[buffer_tail] <= {vec_format_q, vec_addr_q, vec_data_q};
+      buffer[buffer_tail] <= ~{vec_format_q, vec_addr_q, vec_data_q};
     end
   end
 
@@ -852,7 +852,7 @@ module detector_lane #(
   );
 
   // OUTPUT FIFO AND CREDIT
-  logic [FIFO_DEPTH-1:0][60:0] fifo;
+  logic [FIFO_DEPTH-1:0][60:0] fifo;   // held inverted
   logic [1:0]  fifo_head;
   logic [1:0]  fifo_tail;
   logic [3:0]  credit;
@@ -897,11 +897,11 @@ module detector_lane #(
 
   always_ff @(posedge clk) begin
     if (push_q) begin
-      fifo[fifo_tail] <= {push_last_q, push_data_q};
+      fifo[fifo_tail] <= ~{push_last_q, push_data_q};
     end
     if (send) begin
-      out_data <= fifo[fifo_head][59:0];
-      out_last <= fifo[fifo_head][60];
+      out_data <= ~fifo[fifo_head][59:0];
+      out_last <= ~fifo[fifo_head][60];
     end
   end
 

@@ -40,7 +40,7 @@ module lane_column #(
   // Beats of one column are at least 16 cycles apart, so a write waits at most one cycle. The
   // register sits by the macros, so only one copy of the beat bus crosses the band.
   logic         pending;
-  logic [127:0] pending_data;
+  logic [127:0] pending_data_n;        // the beat inverted, so that no inverter sits on either side
   logic [8:0]   pending_address;
   logic         write;
 
@@ -62,7 +62,7 @@ module lane_column #(
 
   always_ff @(posedge clk) begin
     if (write_load) begin
-      pending_data    <= write_data;
+      pending_data_n  <= ~write_data;
       pending_address <= write_address;
     end
   end
@@ -83,7 +83,7 @@ module lane_column #(
       .ce    ((read || write) && select),
       .we    (write && select),
       .addr  (address),
-      .wdata (pending_data),
+      .wdata (~pending_data_n),
       .rdata (bank_data[b])
     );
   end
