@@ -77,6 +77,10 @@ module lane_setup #(
     end
   endfunction
 
+  // Stages a, s, d, e and g hold their records and the fields they hand on inverted, and every
+  // reader inverts them back. The kit's flops have only a QN output, so a link between two true
+  // registers needs an inverter, and a link between a true and an inverted one needs none.
+
   // INPUT REGISTER
   logic               r_live;
   record_t            r;
@@ -149,7 +153,7 @@ module lane_setup #(
     end
 
     logic               a_live;
-    record_t            a;
+    record_t            a;              // held inverted
     logic [1:0]         a_pair;
     logic [71:0]        a_rp;
     logic [2:0][5:0]    a_symbol_i;
@@ -165,10 +169,10 @@ module lane_setup #(
 
     always_ff @(posedge clk) begin
       if (en) begin
-        a           <= r;
-        a.weight    <= context_weight[pair];
-        a.span      <= span_of(bits[3*r.level +: 3]);
-        a.next_span <= span_of(bits[3*r.level + 3 +: 3]);
+        a           <= ~r;
+        a.weight    <= ~context_weight[pair];
+        a.span      <= ~span_of(bits[3*r.level +: 3]);
+        a.next_span <= ~span_of(bits[3*r.level + 3 +: 3]);
         a_pair      <= pair;
         a_rp        <= rp;
         a_symbol_i  <= symbol_i;
@@ -195,7 +199,7 @@ module lane_setup #(
 
     always_ff @(posedge clk) begin
       if (en) begin
-        p      <= a;
+        p      <= ~a;
         p_pair <= a_pair;
         for (int s = 0; s < 3; s++) begin
           re_re[s] <= $signed(a_rp[24*s +: 12]) * $signed(a_symbol_i[s]);
@@ -223,7 +227,7 @@ module lane_setup #(
     end
 
     logic               s_live;
-    record_t            s_record;
+    record_t            s_record;       // held inverted
     logic signed [22:0] s_re;
     logic signed [22:0] s_im;
 
@@ -237,7 +241,7 @@ module lane_setup #(
 
     always_ff @(posedge clk) begin
       if (en) begin
-        s_record <= p;
+        s_record <= ~p;
         s_re     <= sum_re;
         s_im     <= sum_im;
       end
@@ -259,7 +263,7 @@ module lane_setup #(
 
     always_ff @(posedge clk) begin
       if (en) begin
-        b        <= s_record;
+        b        <= ~s_record;
         b_centre <= quantize(s_re);
         b_pass   <= quantize(s_im);
       end
@@ -280,11 +284,11 @@ module lane_setup #(
   // Symbol index u stands for a = 2u - (M-1), so the distance of u is c + 16 (M-1) - 32 u.
   logic signed [7:0]  nearest;
   logic               d_live;
-  record_t            d;
-  logic [11:0]        d_pass;
-  logic [4:0]         d_symbol;
+  record_t            d;                // held inverted
+  logic [11:0]        d_pass;           // held inverted
+  logic [4:0]         d_symbol;         // held inverted
   logic signed [12:0] d_distance;
-  logic               d_high_valid;
+  logic               d_high_valid;     // held inverted
 
   assign nearest = 8'(c_centre >>> 5) + 8'((6'(c.span) + 6'd1) >> 1);
 
@@ -298,24 +302,24 @@ module lane_setup #(
 
   always_ff @(posedge clk) begin
     if (en) begin
-      d      <= c;
-      d_pass <= c_pass;
+      d      <= ~c;
+      d_pass <= ~c_pass;
       if (c.span == 5'd0) begin
-        d_symbol     <= '0;
+        d_symbol     <= '1;
         d_distance   <= 13'(c_centre);
-        d_high_valid <= 1'b0;
-      end else if (nearest < 0) begin
-        d_symbol     <= '0;
-        d_distance   <= 13'(c_centre) + 13'({c.span, 4'd0});
         d_high_valid <= 1'b1;
-      end else if (nearest > 8'(c.span)) begin
-        d_symbol     <= c.span;
-        d_distance   <= 13'(c_centre) - 13'({c.span, 4'd0});
+      end else if (nearest < 0) begin
+        d_symbol     <= '1;
+        d_distance   <= 13'(c_centre) + 13'({c.span, 4'd0});
         d_high_valid <= 1'b0;
+      end else if (nearest > 8'(c.span)) begin
+        d_symbol     <= ~c.span;
+        d_distance   <= 13'(c_centre) - 13'({c.span, 4'd0});
+        d_high_valid <= 1'b1;
       end else begin
-        d_symbol     <= nearest[4:0];
+        d_symbol     <= ~nearest[4:0];
         d_distance   <= 13'($signed({1'b0, c_centre[4:0]})) - 13'sd16;
-        d_high_valid <= nearest[4:0] != c.span;
+        d_high_valid <= nearest[4:0] == c.span;
       end
     end
   end
@@ -347,22 +351,22 @@ module lane_setup #(
 
   always_ff @(posedge clk) begin
     if (en) begin
-      h               <= d;
-      h_pass          <= d_pass;
-      h_symbol        <= d_symbol;
-      h_high_valid    <= d_high_valid;
+      h               <= ~d;
+      h_pass          <= ~d_pass;
+      h_symbol        <= ~d_symbol;
+      h_high_valid    <= ~d_high_valid;
       h_square_low    <= d_distance * distance_low;
       h_square_high   <= d_distance * distance_high;
-      h_weighted_low  <= $signed({1'b0, d.weight}) * distance_low;
-      h_weighted_high <= $signed({1'b0, d.weight}) * distance_high;
+      h_weighted_low  <= $signed({1'b0, ~d.weight}) * distance_low;
+      h_weighted_high <= $signed({1'b0, ~d.weight}) * distance_high;
     end
   end
 
   logic               e_live;
-  record_t            e;
-  logic [11:0]        e_pass;
-  logic [4:0]         e_symbol;
-  logic               e_high_valid;
+  record_t            e;                // held inverted
+  logic [11:0]        e_pass;           // held inverted
+  logic [4:0]         e_symbol;         // held inverted
+  logic               e_high_valid;     // held inverted
   logic [23:0]        e_square;
   logic signed [21:0] e_weighted;
 
@@ -376,10 +380,10 @@ module lane_setup #(
 
   always_ff @(posedge clk) begin
     if (en) begin
-      e            <= h;
-      e_pass       <= h_pass;
-      e_symbol     <= h_symbol;
-      e_high_valid <= h_high_valid;
+      e            <= ~h;
+      e_pass       <= ~h_pass;
+      e_symbol     <= ~h_symbol;
+      e_high_valid <= ~h_high_valid;
       e_square     <= 24'((26'(h_square_high) <<< 6) + 26'(h_square_low));
       e_weighted   <= (22'(h_weighted_high) <<< 6) + 22'(h_weighted_low);
     end
@@ -398,7 +402,7 @@ module lane_setup #(
   logic [27:0] product_high;
   logic [27:0] product_low;
 
-  assign row_weight = e.weight;
+  assign row_weight = ~e.weight;
 
   always_comb begin
     product_high = '0;
@@ -409,9 +413,9 @@ module lane_setup #(
     end
   end
 
-  assign low_step    = 23'(e_weighted) + 23'({e.weight, 4'd0});
-  assign high_offset = 23'({e.weight, 4'd0}) - 23'(e_weighted);
-  assign high_step   = 23'({e.weight, 5'd0}) + 23'({e.weight, 4'd0}) - 23'(e_weighted);
+  assign low_step    = 23'(e_weighted) + 23'({row_weight, 4'd0});
+  assign high_offset = 23'({row_weight, 4'd0}) - 23'(e_weighted);
+  assign high_step   = 23'({row_weight, 5'd0}) + 23'({row_weight, 4'd0}) - 23'(e_weighted);
 
   logic               f_live;
   record_t            f;
@@ -434,10 +438,10 @@ module lane_setup #(
 
   always_ff @(posedge clk) begin
     if (en) begin
-      f              <= e;
-      f_pass         <= e_pass;
-      f_symbol       <= e_symbol;
-      f_high_valid   <= e_high_valid;
+      f              <= ~e;
+      f_pass         <= ~e_pass;
+      f_symbol       <= ~e_symbol;
+      f_high_valid   <= ~e_high_valid;
       f_product_high <= product_high;
       f_product_low  <= product_low;
       f_low_step     <= (low_step < 0) ? 20'd0 : 20'(low_step);
@@ -456,8 +460,8 @@ module lane_setup #(
                     35'({f_high_offset, 6'd0});
 
   logic               g_live;
-  record_t            g;
-  logic [11:0]        g_pass;
+  record_t            g;                // held inverted
+  logic [11:0]        g_pass;           // the g stage is held inverted
   logic [4:0]         g_symbol;
   logic               g_high_valid;
   logic [19:0]        g_low_metric;
@@ -475,33 +479,33 @@ module lane_setup #(
 
   always_ff @(posedge clk) begin
     if (en) begin
-      g             <= f;
-      g_pass        <= f_pass;
-      g_symbol      <= f_symbol;
-      g_high_valid  <= f_high_valid && f.valid;
-      g_low_metric  <= (low_sum[34:26] != '0) ? 20'hfffff : low_sum[25:6];
-      g_high_metric <= (high_sum[34:26] != '0) ? 20'hfffff : high_sum[25:6];
-      g_low_step    <= f_low_step;
-      g_high_step   <= f_high_step;
+      g             <= ~f;
+      g_pass        <= ~f_pass;
+      g_symbol      <= ~f_symbol;
+      g_high_valid  <= !(f_high_valid && f.valid);
+      g_low_metric  <= (low_sum[34:26] != '0) ? 20'h00000 : ~low_sum[25:6];
+      g_high_metric <= (high_sum[34:26] != '0) ? 20'h00000 : ~high_sum[25:6];
+      g_low_step    <= ~f_low_step;
+      g_high_step   <= ~f_high_step;
     end
   end
 
   assign out_live        = g_live;
-  assign out_first       = g.first;
-  assign out_last        = g.last;
-  assign out_slot        = g.slot;
-  assign out_level       = g.level;
-  assign out_valid       = g.valid;
-  assign out_symbols     = g.symbols;
-  assign out_pass        = g_pass;
-  assign out_low_symbol  = g_symbol;
-  assign out_low_metric  = g_low_metric;
-  assign out_low_step    = g_low_step;
-  assign out_high_valid  = g_high_valid;
-  assign out_high_metric = g_high_metric;
-  assign out_high_step   = g_high_step;
-  assign out_weight      = g.weight;
-  assign out_span        = g.span;
-  assign out_next_span   = g.next_span;
+  assign out_first       = ~g.first;
+  assign out_last        = ~g.last;
+  assign out_slot        = ~g.slot;
+  assign out_level       = ~g.level;
+  assign out_valid       = ~g.valid;
+  assign out_symbols     = ~g.symbols;
+  assign out_pass        = ~g_pass;
+  assign out_low_symbol  = ~g_symbol;
+  assign out_low_metric  = ~g_low_metric;
+  assign out_low_step    = ~g_low_step;
+  assign out_high_valid  = ~g_high_valid;
+  assign out_high_metric = ~g_high_metric;
+  assign out_high_step   = ~g_high_step;
+  assign out_weight      = ~g.weight;
+  assign out_span        = ~g.span;
+  assign out_next_span   = ~g.next_span;
 
 endmodule
