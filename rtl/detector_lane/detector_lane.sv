@@ -829,8 +829,8 @@ module detector_lane #(
   // SOFT BITS
   logic [59:0] push_data;
   logic        push_last;
-  logic [59:0] push_data_q;
-  logic        push_last_q;
+  logic [59:0] push_data_q;             // held inverted
+  logic        push_last_q;             // held inverted
 
   lane_soft #(
     .K (K)
@@ -852,13 +852,16 @@ module detector_lane #(
   );
 
   // OUTPUT FIFO AND CREDIT
-  logic [FIFO_DEPTH-1:0][60:0] fifo;   // held inverted
+  logic [FIFO_DEPTH-1:0][60:0] fifo;
   logic [1:0]  fifo_head;
   logic [1:0]  fifo_tail;
   logic [3:0]  credit;
+  logic [59:0] out_data_n;
+  logic        out_last_n;
 
   // The soft-bit beat is registered before the FIFO. The hold still acts in time, because a beat
-  // pushed in the cycle of the hold decision then takes the fourth entry.
+  // pushed in the cycle of the hold decision then takes the fourth entry. The beat register and the
+  // output register hold their bits inverted, so that the FIFO and the port take a flop's QN.
   always_ff @(posedge clk) begin
     if (reset) begin
       push_q <= 1'b0;
@@ -868,8 +871,8 @@ module detector_lane #(
   end
 
   always_ff @(posedge clk) begin
-    push_data_q <= push_data;
-    push_last_q <= push_last;
+    push_data_q <= ~push_data;
+    push_last_q <= ~push_last;
   end
 
   assign send            = fifo_count != 3'd0 && credit != 4'd0;
@@ -900,9 +903,12 @@ module detector_lane #(
       fifo[fifo_tail] <= ~{push_last_q, push_data_q};
     end
     if (send) begin
-      out_data <= ~fifo[fifo_head][59:0];
-      out_last <= ~fifo[fifo_head][60];
+      out_data_n <= ~fifo[fifo_head][59:0];
+      out_last_n <= ~fifo[fifo_head][60];
     end
   end
+
+  assign out_data = ~out_data_n;
+  assign out_last = ~out_last_n;
 
 endmodule

@@ -38,10 +38,12 @@ module lane_column #(
 
   // WRITE REGISTER
   // Beats of one column are at least 16 cycles apart, so a write waits at most one cycle. The
-  // register sits by the macros, so only one copy of the beat bus crosses the band.
+  // register sits by the macros, so only one copy of the beat bus crosses the band. The beat and
+  // its address are held inverted, because the kit's flops have only a QN output and a true copy
+  // would need an inverter after the port register and another at the macro pins.
   logic         pending;
-  logic [127:0] pending_data_n;        // the beat inverted, so that no inverter sits on either side
-  logic [8:0]   pending_address;
+  logic [127:0] pending_data_n;
+  logic [8:0]   pending_address_n;
   logic         write;
 
   assign write = pending && !read;
@@ -62,8 +64,8 @@ module lane_column #(
 
   always_ff @(posedge clk) begin
     if (write_load) begin
-      pending_data_n  <= ~write_data;
-      pending_address <= write_address;
+      pending_data_n    <= ~write_data;
+      pending_address_n <= ~write_address;
     end
   end
 
@@ -71,12 +73,12 @@ module lane_column #(
   logic [7:0]        address;
   logic [1:0][127:0] bank_data;
 
-  assign address = read ? read_address[7:0] : pending_address[7:0];
+  assign address = read ? read_address[7:0] : ~pending_address_n[7:0];
 
   for (genvar b = 0; b < 2; b++) begin : g_bank
     logic select;
 
-    assign select = read ? (read_address[8] == 1'(b)) : (pending_address[8] == 1'(b));
+    assign select = read ? (read_address[8] == 1'(b)) : (!pending_address_n[8] == 1'(b));
 
     sram_256x128 u_sram (
       .clk   (clk),
@@ -291,7 +293,7 @@ module lane_column #(
 
   // The Q part is final four cycles before the I part and is rounded first, through the same
   // shifter, and held until Z is loaded.
-  logic [13:0] z_im;
+  logic [13:0] z_im;                    // held inverted
   logic [13:0] rounded;
   logic        round_im;
   logic        load_z;
@@ -310,10 +312,10 @@ module lane_column #(
 
   always_ff @(posedge clk) begin
     if (en && round_im) begin
-      z_im <= rounded;
+      z_im <= ~rounded;
     end
     if (en && load_z) begin
-      z <= {z_im, rounded};
+      z <= {~z_im, rounded};
     end
   end
 

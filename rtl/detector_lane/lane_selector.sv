@@ -94,7 +94,7 @@ module lane_selector #(
   // Written once per parent, in the bank that the level keeps until the cycle after its last
   // step, where the survivor's payload is read. Each write waits a cycle in a register, because the
   // level two ahead starts to load the same bank in the cycle of that last step.
-  logic [K-1:0][SYMBOLS-1:0]   even_symbols;
+  logic [K-1:0][SYMBOLS-1:0]   even_symbols;   // banks held inverted
   logic [K-1:0][SYMBOLS-1:0]   odd_symbols;
   logic [K-1:0][PASS_BITS-1:0] even_pass;
   logic [K-1:0][PASS_BITS-1:0] odd_pass;
@@ -123,12 +123,12 @@ module lane_selector #(
 
   always_ff @(posedge clk) begin
     if (en && write && !write_bank) begin
-      even_symbols[write_slot] <= write_symbols;
-      even_pass[write_slot]    <= write_pass;
+      even_symbols[write_slot] <= ~write_symbols;
+      even_pass[write_slot]    <= ~write_pass;
     end
     if (en && write && write_bank) begin
-      odd_symbols[write_slot] <= write_symbols;
-      odd_pass[write_slot]    <= write_pass;
+      odd_symbols[write_slot] <= ~write_symbols;
+      odd_pass[write_slot]    <= ~write_pass;
     end
   end
 
@@ -332,6 +332,17 @@ module lane_selector #(
   logic [SYMBOLS-1:0]     parent_symbols;
   logic [PASS_BITS-1:0]   parent_pass;
 
+  // The survivor's fields are held inverted, so that both their sources and the next unit's input
+  // register take a flop's QN without an inverter.
+  logic                   out_first_n;
+  logic                   out_last_n;
+  logic [3:0]             out_slot_n;
+  logic [2:0]             out_level_n;
+  logic                   out_valid_n;
+  logic [19:0]            out_metric_n;
+  logic [7:0]             out_weight_n;
+  logic [4:0]             out_span_n;
+
   always_comb begin
     winner_symbol = '0;
     for (int p = 0; p < K; p++) begin
@@ -349,28 +360,37 @@ module lane_selector #(
 
   always_ff @(posedge clk) begin
     if (en && busy) begin
-      out_first  <= step == 4'd0;
-      out_last   <= step == 4'(K - 1);
-      out_slot   <= step;
-      out_level  <= level + 3'd1;
-      out_valid  <= winner_valid;
-      out_metric <= winner_metric;
-      out_parent <= best;
-      out_symbol <= winner_symbol;
-      out_place  <= level;
-      out_bank   <= active_bank;
-      out_weight <= weight;
-      out_span   <= next_span;
+      out_first_n  <= step != 4'd0;
+      out_last_n   <= step != 4'(K - 1);
+      out_slot_n   <= ~step;
+      out_level_n  <= ~(level + 3'd1);
+      out_valid_n  <= !winner_valid;
+      out_metric_n <= ~winner_metric;
+      out_parent   <= best;
+      out_symbol   <= winner_symbol;
+      out_place    <= level;
+      out_bank     <= active_bank;
+      out_weight_n <= ~weight;
+      out_span_n   <= ~next_span;
     end
   end
+
+  assign out_first  = !out_first_n;
+  assign out_last   = !out_last_n;
+  assign out_slot   = ~out_slot_n;
+  assign out_level  = ~out_level_n;
+  assign out_valid  = !out_valid_n;
+  assign out_metric = ~out_metric_n;
+  assign out_weight = ~out_weight_n;
+  assign out_span   = ~out_span_n;
 
   always_comb begin
     parent_symbols = '0;
     parent_pass    = '0;
     for (int p = 0; p < K; p++) begin
       if (out_parent[p]) begin
-        parent_symbols = parent_symbols | (out_bank ? odd_symbols[p] : even_symbols[p]);
-        parent_pass    = parent_pass | (out_bank ? odd_pass[p] : even_pass[p]);
+        parent_symbols = parent_symbols | ~(out_bank ? odd_symbols[p] : even_symbols[p]);
+        parent_pass    = parent_pass | ~(out_bank ? odd_pass[p] : even_pass[p]);
       end
     end
   end

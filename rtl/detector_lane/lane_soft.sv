@@ -70,8 +70,8 @@ module lane_soft #(
   // SCAN
   // The list arrives in metric order, so for each bit the first path that differs from the best
   // one gives the other minimum, and the best path gives its own.
-  logic [23:0] tone_bits;
-  logic [15:0] tone_shifts;
+  logic [23:0] tone_bits;               // held inverted
+  logic [15:0] tone_shifts;             // held inverted
   logic [19:0] best_metric;
   logic [39:0] best_labels;
   logic        best_valid;
@@ -85,7 +85,7 @@ module lane_soft #(
   logic        part_update;
   logic        part_clear;
   logic        part_last;
-  logic [39:0] part_differs;
+  logic [39:0] part_differs;            // held inverted
   logic [3:0][7:0] part;
 
   logic        round_update;
@@ -97,19 +97,19 @@ module lane_soft #(
 
   logic [39:0] found;
   logic [39:0][5:0] value;
-  logic [39:0] held_labels;
+  logic [39:0] held_labels;             // held inverted
   logic [23:0] held_bits;
   logic        held_valid;
   logic        scan_done;
 
   logic [39:0] path_labels;
 
-  assign path_labels = labels(in_symbols, in_first ? context_bits : tone_bits);
+  assign path_labels = labels(in_symbols, in_first ? context_bits : ~tone_bits);
 
   always_ff @(posedge clk) begin
     if (en && in_live && in_first) begin
-      tone_bits   <= context_bits;
-      tone_shifts <= context_shifts;
+      tone_bits   <= ~context_bits;
+      tone_shifts <= ~context_shifts;
       best_metric <= in_metric;
       best_labels <= path_labels;
       best_valid  <= in_valid;
@@ -146,10 +146,10 @@ module lane_soft #(
     if (en) begin
       scan_delta    <= in_metric - best_metric;
       scan_differs  <= path_labels ^ best_labels;
-      part_differs  <= scan_differs;
-      round_differs <= part_differs;
+      part_differs  <= ~scan_differs;
+      round_differs <= ~part_differs;
       for (int k = 0; k < 4; k++) begin
-        part[k]                      <= shift_part(scan_delta, tone_shifts[4*k +: 4]);
+        part[k]                      <= shift_part(scan_delta, ~tone_shifts[4*k +: 4]);
         {round_down[k], round_up[k]} <= round_both(part[k]);
       end
     end
@@ -159,14 +159,14 @@ module lane_soft #(
     if (en) begin
       if (round_clear) begin
         found       <= '0;
-        held_labels <= best_labels;
-        held_bits   <= tone_bits;
+        held_labels <= ~best_labels;
+        held_bits   <= ~tone_bits;
         held_valid  <= best_valid;
       end else if (round_update) begin
         for (int n = 0; n < 40; n++) begin
           if (round_differs[n] && !found[n]) begin
             found[n] <= 1'b1;
-            value[n] <= held_labels[n] ? round_down[3 - n / 10] : round_up[3 - n / 10];
+            value[n] <= !held_labels[n] ? round_down[3 - n / 10] : round_up[3 - n / 10];
           end
         end
       end
@@ -184,7 +184,7 @@ module lane_soft #(
     for (int n = 0; n < 40; n++) begin
       if (found[n]) begin
         final_value[n] = value[n];
-      end else if (held_labels[n]) begin
+      end else if (!held_labels[n]) begin
         final_value[n] = 6'h21;
       end else begin
         final_value[n] = 6'd31;
