@@ -220,10 +220,11 @@ Size and timing
 At ``K`` = 4 the flow's netlist has 68,064 cells and 10,386 flops (run
 ``detector_lane_rtl_place_12``), against 58,864 cells and 8,134 flops before
 the stream went to 28 cycles (run ``detector_lane_place_8``). With clock gating
-at synthesis the same RTL counts 49,878 logic cells in
-signoff's count, against 43,422 for the 20-cycle stream (run
-``detector_lane_rtl_place_13``), so the ceiling of 46,000 is not met (review
-L4). By module, each synthesized alone with the flow's synthesis script:
+at synthesis the same RTL counted 49,878 logic cells in signoff's count,
+against 43,422 for the 20-cycle stream (run ``detector_lane_rtl_place_13``),
+over the ceiling of 46,000 (review L4). With the inverted registers below
+it counts 45,222 (run ``detector_lane_polarity_synth_6``). By module, each
+synthesized alone with the flow's synthesis script before that change:
 
 ================ ====== ======
 module           cells  flops
@@ -242,6 +243,28 @@ stream, because the later levels read their constants more frames after the
 read. Each selector holds its frontier registers, the staging bank and two
 payload banks.
 
+The kit's scan flops have only a QN output, so a flop that drives another
+flop's D pin, a macro pin or a port directly needs an inverter, which
+synthesis cannot absorb into logic. The lane had 4,263 of them. We hold one
+register of each such link inverted, so that the link maps to a plain
+QN-to-D connection:
+
+- every other stage of each context chain, starting with the first
+- the column write register (``pending_data_n``, ``pending_address_n``)
+  and the Q part of Z
+- the vector buffer, the soft-bit beat register and the output register
+  (``out_data_n``)
+- stages a, s, d, e and g of each setup unit, with the fields they hand on
+- the selectors' payload banks and survivor fields (``out_*_n``)
+- the soft unit's tone constants, held labels and first differ flags
+
+A register holding its bits inverted has the suffix ``_n`` or is marked
+at its declaration, and every reader inverts it back. This took the
+netlist from 52,301 to 47,633 cells and the inverters from 6,399 to 2,410
+(run ``detector_lane_polarity_synth_6``). The margin of 778 cells is in
+the range by which ABC's mapping moves between netlists of the same
+function.
+
 A stage now holds at most one multiplier of 13 by 7 bits or four shifted
 rows, one adder with its saturation, or one 20-bit compare with the register
 enables behind it. Placed with bounded timing repair and without clock gating, the lane
@@ -259,6 +282,13 @@ register (run ``detector_lane_rtl_place_13``, an estimate because of the
 typical-only SRAM view). The record of runs ``detector_lane_rtl_place_1`` to
 ``detector_lane_rtl_place_13`` gives the paths and the changes that removed
 the longer ones.
+
+With the inverted registers the lane places at -4.2 ps and -16.6 ps TNS,
+worst on the I unit's Rp products (run ``detector_lane_polarity_place_1``).
+Its global route overflows by 690, against 150 for the RTL before, all on
+the read data of the lower macros of columns 2 and 1, whose capture logic
+the placer puts east of column 3's macro. The read-data nets then cross a
+macro that blocks M1 to M4 (run ``detector_lane_polarity_groute_1``).
 
 Clock gating
 ------------

@@ -237,6 +237,9 @@ drip in ``backtoback`` (commit 53b2637,
 run ``pregel_demod_mutants_drip``)
 lane with the 28-cycle stream (commit    28 of 30     19 of 20
 4117b68), bench before the drip
+lane with registers held inverted        28 of 30     18 of 20
+(commit 0ae4306, run
+``pregel_demod_mutants_polarity``)
 ======================================== ============ =============
 
 - The push check in the reset section catches the lost reset of
@@ -262,8 +265,9 @@ no longer has those registers. Its survivor in ``lane_setup.sv`` went with
 that structure too, and the draw on the present RTL no longer holds the
 dispatcher's ``head_ready`` check. The draw on the lane with the 28-cycle
 stream no longer holds the hold of ``a_weight`` either (one mutant of each
-draw was proved equivalent). The three survivors on the present RTL are
-below.
+draw was proved equivalent). The draw on the lane with registers held
+inverted keeps those three and adds the load condition of a column's write
+address. The four survivors on the present RTL are below.
 
 =================================== =====================================================
 survivor                            why the top bench does not reach it
@@ -278,6 +282,13 @@ the Q selector of lane 3 stuck on   At ``K`` = 4 the windows of a unit follow ea
                                     without a gap, and all records of a window carry the
                                     same values, so the register holds the same value
                                     at every copy. We did not prove it.
+``lane_column.sv:66``, the load     The register then loads in every cycle but the
+condition of ``pending_address_n``  beat's. The QR engine holds a tone's index on its
+in column 2 of lane 2 inverted      factor port for the whole frame, and the top
+                                    registers it every cycle, so the address of the
+                                    cycle before a beat is the beat's own. The lane
+                                    hold test, whose beats change address, fails on
+                                    it (4 of 4 runs).
 ``clock_gate.sv:9``, the test       The tap of lane 1 stays open. Clock gating changes no
 enable of ``u_tap_lane1`` stuck     beat, so the bench cannot see it. The top's smoke test
 at 1                                (``tests/unit/top/run.sh``) counts the edges of every
@@ -298,11 +309,12 @@ pushed. A run that takes less than 32 cycles a tone has not held the lane
 and fails. The script takes another RTL folder as its first argument and
 runs to replace its own after it.
 
-All four runs pass on the present RTL. On copies of the RTL with either lane
-survivor of the mutant check put into the lane, all four runs fail, and a run
+All four runs pass on the present RTL. On copies of the RTL with any of the
+three lane survivors of the mutant check put into the lane (the write
+address one in every column), all four runs fail, and a run
 at a drain of 100% fails at 16 cycles a tone (run ``lane_hold_unit``). The
 sign-off check counts only benches of the top, so the ``staged_weight``
-mutant stays a survivor in its count.
+and write address mutants stay survivors in its count.
 
 Four-state reset simulation
 ---------------------------

@@ -122,3 +122,15 @@ detector_lane_rtl_groute_10,detector_lane,global route,-135.2,-90150.0,,51,,1008
 detector_lane_rtl_place_11,detector_lane,place (main's flow at 74b510b in a scratch copy: clock gating and routability-driven placement),-95.6,-4774.7,12.5,,,8509,bc8b1a8
 detector_lane_rtl_place_12,detector_lane,place,-57.8,-13267.9,12.4,,,10073,4117b68
 detector_lane_rtl_place_13,detector_lane,place (main's flow at 74b510b in a scratch copy: clock gating and routability-driven placement),-44.4,-76.1,12.4,,,8509,4117b68
+detector_lane_polarity_synth_0,detector_lane,synth (main's RTL at 0e2ac93: 52301 cells; 6399 inverters; 49878 logic cells),,,,,,7385,0e2ac93
+detector_lane_polarity_synth_1,detector_lane,synth (context chains alternate: 50274 cells; 5189 inverters; 47878 logic cells),,,,,,7269,8ea31a4
+detector_lane_polarity_synth_2,detector_lane,synth (column write registers; vector buffer; FIFO: 49353 cells; 4281 inverters; 46942 logic cells by signoff's rule from the cell report),,,,,,7226,687a4eb
+detector_lane_polarity_synth_3,detector_lane,synth (setup records: 49092 cells; 3196 inverters; 46682 logic cells),,,,,,7243,0e4baff
+detector_lane_polarity_synth_4,detector_lane,synth (setup hand-on fields and g stage: 48626 cells; 2796 inverters; 46221 logic cells),,,,,,7225,0e4baff
+detector_lane_polarity_synth_5,detector_lane,synth (selector banks; soft unit; column Q part: 48592 cells; 2592 inverters; 46184 logic cells),,,,,,7227,-
+detector_lane_polarity_synth_6,detector_lane,synth (selector survivor fields; write address; beat and output registers: 47633 cells; 2410 inverters; 45222 logic cells),,,,,,7147,0ae4306
+detector_lane_polarity_place_0,detector_lane,place (main's RTL at 0e2ac93 with this flow in an exported copy),-44.4,-76.1,12.4,,,8509,0e2ac93
+detector_lane_polarity_groute_0,detector_lane,global route (main's RTL at 0e2ac93),-39.0,-2441.0,,150,,8509,0e2ac93
+detector_lane_polarity_place_1,detector_lane,place,-4.2,-16.6,10.1,,,8309,0ae4306
+detector_lane_polarity_groute_1,detector_lane,global route,-33.5,-2332.6,,690,,8309,0ae4306
+pregel_demod_mutants_polarity,pregel_demod,signoff mutants (28 of 30 and 18 of 20 caught in 988 s),,,,,,,0ae4306

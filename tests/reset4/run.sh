@@ -38,8 +38,8 @@ EOF
 rewrite lane_soft.sv "localparam int ORDER [8] = '{6, 7, 4, 5, 2, 3, 0, 1};" \
   "localparam logic [23:0] ORDER = {3'd1, 3'd0, 3'd3, 3'd2, 3'd5, 3'd4, 3'd7, 3'd6};"
 rewrite lane_soft.sv "level = ORDER[pick_step];" "level = int'(ORDER[3*pick_step +: 3]);"
-rewrite detector_lane.sv "out_data <= fifo[fifo_head][59:0];" "out_data <= 60'(fifo[fifo_head]);"
-rewrite detector_lane.sv "out_last <= fifo[fifo_head][60];" "out_last <= 1'(fifo[fifo_head] >> 60);"
+rewrite detector_lane.sv "out_data_n <= ~fifo[fifo_head][59:0];" "out_data_n <= ~60'(fifo[fifo_head]);"
+rewrite detector_lane.sv "out_last_n <= ~fifo[fifo_head][60];" "out_last_n <= ~1'(fifo[fifo_head] >> 60);"
 
 # BUILD
 # Packages go first so that every module sees them.
