@@ -238,7 +238,7 @@ module detector_lane #(
   end
 
   // VECTOR BUFFER
-  logic [1:0][134:0] buffer;
+  logic [1:0][134:0] buffer;            // held inverted
   logic [1:0]   buffer_count;
   logic         buffer_head;
   logic         buffer_tail;
@@ -250,7 +250,7 @@ module detector_lane #(
   // ahead into a register from the next hold, phase and count, because it drives the enables and
   // addresses of all eight macros across the band.
   assign buffer_count_next = buffer_count + 2'(vec_valid_q) - 2'(read);
-  assign head              = buffer[buffer_head];
+  assign head              = ~buffer[buffer_head];
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -280,7 +280,7 @@ module detector_lane #(
 
   always_ff @(posedge clk) begin
     if (vec_valid_q) begin
-      buffer[buffer_tail] <= {vec_format_q, vec_addr_q, vec_data_q};
+      buffer[buffer_tail] <= ~{vec_format_q, vec_addr_q, vec_data_q};
     end
   end
 
@@ -829,8 +829,8 @@ module detector_lane #(
   // SOFT BITS
   logic [59:0] push_data;
   logic        push_last;
-  logic [59:0] push_data_q;
-  logic        push_last_q;
+  logic [59:0] push_data_q;             // held inverted
+  logic        push_last_q;             // held inverted
 
   lane_soft #(
     .K (K)
@@ -856,9 +856,12 @@ module detector_lane #(
   logic [1:0]  fifo_head;
   logic [1:0]  fifo_tail;
   logic [3:0]  credit;
+  logic [59:0] out_data_n;
+  logic        out_last_n;
 
   // The soft-bit beat is registered before the FIFO. The hold still acts in time, because a beat
-  // pushed in the cycle of the hold decision then takes the fourth entry.
+  // pushed in the cycle of the hold decision then takes the fourth entry. The beat register and the
+  // output register hold their bits inverted, so that the FIFO and the port take a flop's QN.
   always_ff @(posedge clk) begin
     if (reset) begin
       push_q <= 1'b0;
@@ -868,8 +871,8 @@ module detector_lane #(
   end
 
   always_ff @(posedge clk) begin
-    push_data_q <= push_data;
-    push_last_q <= push_last;
+    push_data_q <= ~push_data;
+    push_last_q <= ~push_last;
   end
 
   assign send            = fifo_count != 3'd0 && credit != 4'd0;
@@ -897,12 +900,15 @@ module detector_lane #(
 
   always_ff @(posedge clk) begin
     if (push_q) begin
-      fifo[fifo_tail] <= {push_last_q, push_data_q};
+      fifo[fifo_tail] <= ~{push_last_q, push_data_q};
     end
     if (send) begin
-      out_data <= fifo[fifo_head][59:0];
-      out_last <= fifo[fifo_head][60];
+      out_data_n <= ~fifo[fifo_head][59:0];
+      out_last_n <= ~fifo[fifo_head][60];
     end
   end
+
+  assign out_data = ~out_data_n;
+  assign out_last = ~out_last_n;
 
 endmodule
