@@ -207,6 +207,33 @@ any gate between it and its pin, is placed beside its pin and held there
 through global placement (``place.tcl``). ``llr_ready`` is the exception: it
 drives the two-entry output stage (11 cells), which is left to the placer.
 
+Scan
+----
+
+The top's flops are swapped for ``SDFH`` after the floorplan and stitched by
+location after global placement, with the partitions' scripts. Each flop goes
+to the group of the clock port that reaches it through buffers and clock
+gates, and each group is cut into chains of equal length along a serpentine
+through 5.4 um stripes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - clock
+     - flops
+   * - 20, 21, 22
+     - ``clk``
+     - 1,444, 1,443, 1,444
+   * - 23
+     - ``pclk``
+     - 265
+
+Chains 0 to 19 run through the partitions. No chain ends on a synchronizer's
+first stage. ``scan_in[23]`` and ``scan_out[23]`` are timed against ``pclk``
+in both modes, the other test pins against ``clk``. The four chains shift on
+the placed netlist (run record Top scan chains).
+
 Clock distribution and track plan
 ---------------------------------
 

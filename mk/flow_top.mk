@@ -41,7 +41,7 @@ TOP_TREE_SDC = $(TOP_SDC) constraints/pregel_demod_flow.sdc
 KLAYOUT ?= klayout
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-place top-cts top-taps top-groute top-detail-route top-route \
-  top-final top-final-taps top-gds top-gds-abstract top-eco top-ir top-early
+  top-final top-final-taps top-gds top-gds-abstract top-image top-eco top-ir top-early
 
 top-views:
 	$(call flow_stage,$(TOP_DIR)/views/detector_lane.lef,rtl/detector_lane/detector_lane.sv $(TOP_FLOW)/stand_in_views.tcl $(TOP_FLOW)/backend_settings.tcl,tclsh $(TOP_FLOW)/stand_in_views.tcl detector_lane rtl/detector_lane/detector_lane.sv $(LANE_OUTLINE) "$(LANE_PINS)" $(TOP_DIR)/views,$(TOP_DIR)/views/detector_lane.log)
@@ -121,3 +121,7 @@ top-early: top-place
 top-ir: top-place
 	$(TOP_ENV) $(TOP_RUN) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/3_ir.log 2>&1 || (tail -20 $(TOP_DIR)/3_ir.log; exit 1)
 	grep -E "^Net|Percentage" $(TOP_DIR)/3_ir.log
+
+# Picture of the routed top from the abstract GDS: M4 to M7 and the partitions' outlines
+top-image: top-gds-abstract
+	$(KLAYOUT_PYTHON) $(TOP_FLOW)/image.py $(TOP_DIR)/6_final_abstract.gds $(TOP_DIR)/reports/6_final.png 480

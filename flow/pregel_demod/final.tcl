@@ -37,20 +37,32 @@ foreach corner {slow fast} {
 }
 
 # REPORTS
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow \
-  -fields {slew cap input_pins fanout} > $report_dir/6_final_setup_ss.rpt
-foreach corner {slow fast} {
-  set tag [dict get {slow ss fast ff} $corner]
-  report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner $corner \
-    > $report_dir/6_final_hold_$tag.rpt
+# First as the flow times the design, with scan_en and test_mode free, then in the functional
+# mode of sign-off, which holds both at 0. Only the second has meaning for scan_en paths, which
+# the flow times at the core period.
+proc final_reports {mode} {
+  global report_dir
+  report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -corner slow \
+    -fields {slew cap input_pins fanout} > $report_dir/6_final_${mode}_setup_ss.rpt
+  foreach corner {slow fast} {
+    set tag [dict get {slow ss fast ff} $corner]
+    report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -corner $corner \
+      > $report_dir/6_final_${mode}_hold_$tag.rpt
+  }
+  set summary [open $report_dir/6_final_summary.txt a]
+  foreach corner {slow fast} {
+    set tag [dict get {slow ss fast ff} $corner]
+    puts $summary [format "%s_wns_%s_ps %.1f" $mode $tag [expr {1e12 * [sta::time_ui_sta [sta::worst_slack -corner $corner -max]]}]]
+    puts $summary [format "%s_tns_%s_ps %.1f" $mode $tag [expr {1e12 * [sta::time_ui_sta [sta::total_negative_slack -corner $corner -max]]}]]
+    puts $summary [format "%s_hold_%s_ps %.1f" $mode $tag [expr {1e12 * [sta::time_ui_sta [sta::worst_slack -corner $corner -min]]}]]
+  }
+  close $summary
 }
+
+close [open $report_dir/6_final_summary.txt w]
+final_reports flow
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/6_final_electrical.rpt
 report_design_area > $report_dir/6_final_area.rpt
-set summary [open $report_dir/6_final_summary.txt w]
-foreach corner {slow fast} {
-  set tag [dict get {slow ss fast ff} $corner]
-  puts $summary [format "wns_%s_ps %.1f" $tag [expr {1e12 * [sta::time_ui_sta [sta::worst_slack -corner $corner -max]]}]]
-  puts $summary [format "tns_%s_ps %.1f" $tag [expr {1e12 * [sta::time_ui_sta [sta::total_negative_slack -corner $corner -max]]}]]
-  puts $summary [format "hold_%s_ps %.1f" $tag [expr {1e12 * [sta::time_ui_sta [sta::worst_slack -corner $corner -min]]}]]
-}
-close $summary
+
+source constraints/signoff_func.sdc
+final_reports func

@@ -72,5 +72,52 @@ set count [llength $below]
 set mean [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$below]] / $count}]
 puts $report [format "top sinks %d below tap: mean %.1f, %.1f to %.1f ps, target %.1f at SS" \
   $count $mean [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below] $below_tap_target]
+
+# BY SUBTREE AND PLACE
+# Each sink is traced up its clock net to the subtree root below the tap, and counted at the
+# west die edge, the east die edge or inside, to show where the slow tail of a subtree sits.
+set roots {clock_top_regs clock_top_sram u_gate_packet.u_icg u_gate_factor.u_icg}
+set edge_width 12.0
+set die_width [expr {[[$block getDieArea] xMax] / double([$block getDefUnits])}]
+
+proc subtree_of {iterm roots} {
+  for {set depth 0} {$depth < 40} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} { return "" }
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq ""} { return "" }
+    if {[$driver getName] in $roots} { return [$driver getName] }
+    set iterm ""
+    foreach other [$driver getITerms] {
+      if {[$other isInputSignal] && [[$other getMTerm] getName] in {A CLK}} { set iterm $other }
+    }
+    if {$iterm eq ""} { return "" }
+  }
+  return ""
+}
+
+set groups {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set name [get_full_name $pin]
+  if {[regexp {^(u_lane\d|u_qr)/|\.u_icg/} $name]} continue
+  set value [arrival $name]
+  if {$value eq ""} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  set inst [$iterm getInst]
+  set root [subtree_of $iterm $roots]
+  if {$root eq ""} { set root other }
+  set x [expr {[lindex [$inst getLocation] 0] / double([$block getDefUnits])}]
+  set place [expr {$x < $edge_width ? "west edge" : ($x > $die_width - $edge_width ? "east edge" : "inside")}]
+  dict lappend groups [list $root $place] [expr {$value - $tap_arrival}]
+}
+puts $report [format "%-22s %-10s %6s %8s %8s %8s" subtree place sinks mean min max]
+foreach key [lsort [dict keys $groups]] {
+  set values [dict get $groups $key]
+  puts $report [format "%-22s %-10s %6d %8.1f %8.1f %8.1f" {*}$key [llength $values] \
+    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
+}
 close $report
 puts [exec cat $report_dir/taps_$corner.txt]
