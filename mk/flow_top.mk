@@ -122,6 +122,6 @@ top-ir: top-place
 	$(TOP_ENV) $(TOP_RUN) $(TOP_FLOW)/ir.tcl > $(TOP_DIR)/3_ir.log 2>&1 || (tail -20 $(TOP_DIR)/3_ir.log; exit 1)
 	grep -E "^Net|Percentage" $(TOP_DIR)/3_ir.log
 
-# Picture of the routed top from the abstract GDS: M4 to M7 and the partitions' outlines
-top-image: top-gds-abstract
-	$(KLAYOUT_PYTHON) $(TOP_FLOW)/image.py $(TOP_DIR)/6_final_abstract.gds $(TOP_DIR)/reports/6_final.png 480
+# Picture of the routed top: signal wires on M2 to M7 over the blocks' outlines
+top-image: top-final
+	$(KLAYOUT_PYTHON) $(TOP_FLOW)/image.py $(TOP_DIR)/6_final.def "$(LANE_LEF) $(QR_LEF)" $(TOP_DIR)/reports/6_final.png 480
