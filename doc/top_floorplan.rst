@@ -7,9 +7,10 @@ holds the symbol buffer in the north, the QR engine below it and the top's own
 logic (dispatcher, merger, APB block, reset pipeline and activity controller)
 in the south. Every figure below comes from the scripts in
 ``flow/pregel_demod`` and the runs recorded in ``runs/``. The lane and QR
-engine outlines are the planned ones, read from interim abstracts until the
-partition flow hands over its own, so every figure that depends on them is an
-estimate.
+engine outlines are the planned ones, read from interim abstracts, so every
+figure that depends on them is an estimate. The lanes have no views of their
+own yet. The QR engine's routed views exist, but the H-tree's centre branch
+does not yet fit its outline, so the top still uses the interim one.
 
 .. list-table::
    :header-rows: 1
@@ -333,49 +334,114 @@ SS), or the slowest subtree's where that is higher.
      - FF
      - limit
    * - tap arrival spread
-     - 3.4
-     - 0.9
-     - 2.5
+     - 29.9
+     - 19.7
+     - 12.6
      - 20
    * - pin to tap
-     - 256.6 to 260.0
-     - 189.1 to 190.0
-     - 148.2 to 150.8
+     - 147.8 to 177.7
+     - 116.8 to 136.5
+     - 100.8 to 113.4
      - 200
    * - top's sinks below the tap, mean
-     - 413.5
-     - 298.1
-     - 233.6
+     - 393.9
+     - 289.5
+     - 232.0
      - target 300 at SS
    * - top's sinks below the tap, range
-     - 375.8 to 560.8
-     - 252.8 to 440.0
-     - 184.8 to 374.2
+     - 316.2 to 515.1
+     - 225.5 to 408.6
+     - 170.1 to 352.0
      - target +- 25
 
-These figures are estimates from the placed tree on interim partition views
-(``make top-taps``). The pin-to-tap delay and the top's own tree miss their
-limits at SS, and both stay open in the sign-off list. The slow tail below the
-tap is the port registers at the west and east die edges.
+These figures come from the extracted wires of the routed top on interim
+partition views (``make top-final-taps``, run ``pregel_demod_route_7``), so
+they are estimates. The routed H-tree meets the pin-to-tap limit at every
+corner. The placed estimate of the same tree read 205.5 ps at SS, because it
+takes every clock wire at the single-width M6 values while the H-tree is
+routed at double width. The QR engine's tap and the top's tap now arrive 21
+and 30 ps before the lanes' at SS, so the centre branch must be lengthened or
+slowed before the spread meets 20 ps. The extracted wires are faster than the
+estimate on which its 58 um were trimmed.
 
-At SS the four H-tree buffers and the tap gate take about 215 ps by
-themselves, and the wires the rest. Inverters in place of the buffers, or a
-trunk without its repeater and a BUFx24 at the pin, gave 242 to 262 ps in the
-same estimate (run record Top routing on interim partition views), so the
-tree keeps its buffers. The estimate takes every clock
-wire at the single-width M6 values, while the H-tree is routed at double
-width, so the extracted figure after routing is the one to judge. On the
-netlist that main now synthesizes, the packet gate's subtree comes out at 455
-ps below the tap and the other three subtrees are padded to it (run
-``pregel_demod_cts_2``). Its sinks
-include the port registers at both die edges, which need their own branches
-from the tap before the top's tree can meet the common target.
+The top's own tree misses the common target. Its four subtrees are padded to
+the slowest, the packet gate's, and the packet gate's sinks at the die edges
+come 55 to 60 ps after those inside:
+
+.. list-table::
+   :header-rows: 1
+
+   * - packet gate's sinks at SS
+     - count
+     - mean below the tap (ps)
+   * - inside the die
+     - 3,138
+     - 380.4
+   * - west edge (``hest_``, ``rx_`` registers)
+     - 281
+     - 442.2
+   * - east edge (``llr_`` output stage)
+     - 88
+     - 434.3
+
+The tree builder keeps its buffers off the partitions and clusters the edge
+registers with sinks in the spine channels, so their leaf nets run up to 230
+um and 76 of their clock pins break the 320 ps slew limit. Those late port
+registers are also why the hold repair puts up to seven buffers in front of
+each input register and 19 on ``llr_ready``. A branch of its own from the
+packet gate for each die edge, with its leaf buffers in the edge channel,
+would serve the tree, the hold buffers and the output stage's setup together.
+
+The routed QR engine (114.05 x 116.64 um) covers the die centre, which moves
+the centre buffer 80 um south and the top's tap to 27 um from the south edge.
+On its views the taps spread by 79.6 ps and the top's subtrees reach 538.6
+ps before pads (run record Top clock tree on the QR engine's routed views),
+so the top still routes on the interim QR view until the centre branch is
+laid out again.
 
 The factor bus (QR engine to the lanes) and the vector bus (symbol buffer to
 the lanes) run on M7 along the spine and on M6 across the spine channels to
 the lane pins. M6 and M7 outside the reservations and the supply straps are
 left to these buses and to the ports' wires over the lanes, which the top may
 cross because it owns M6 and M7 over the partitions.
+
+Routing
+-------
+
+The top's back end follows the partitions' stages: detailed route
+(``5_3_route``), fill with plain fillers of every flavour (``6_1_fill``) and
+the final database, DEF, netlist and SPEF (``6_final``), reported at SS and
+FF with the SPEF read once for each corner. The router writes its marker
+report after every iteration.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - value
+   * - router markers, antenna violations, unrouted nets
+     - 0, 0, 0
+   * - detailed route
+     - 7 iterations, 1 h 13 min on four threads, 10.9 GB
+   * - setup at SS
+     - -218.1 ps (TNS -16.3 ns), all from ``llr_ready``
+   * - hold at SS, FF
+     - +7.9 ps, -37.4 ps (west port registers)
+   * - design area
+     - 138,206 um2, 71% of the core
+
+These are estimates from run ``pregel_demod_route_7``, on interim views of
+both partitions. The router's first pass ends with about 15,700 markers, and
+half of those left after the second pass lie in the west edge channel beside
+the ``hest_`` and ``rx_`` pins, among the input registers and their hold
+buffers. The partitions' pins and the H-tree's wires are not among them.
+
+.. figure:: images/pregel_demod_routed.png
+
+   The routed top on interim partition views: signal wires on M2 to M7 over
+   the blocks' outlines, without the supply mesh (``make top-image``). M7
+   (violet) carries the buses along the spine and M6 (orange) across it to
+   the lanes.
 
 Power grid
 ----------
