@@ -43,8 +43,10 @@ of the stitch stopped on it::
   Error: place.tcl, 80 invalid command name "NULL"
 
 The stitch now finds a port bit by either name. Its chain groups are a
-setting, and a level that gives none gets the partitions' single group, so
-their chains are unchanged.
+setting, and a level that gives none gets the partitions' single group. The
+lane's global placement with the extended script wrote the same chain report,
+line for line, as main's build of the same synthesized netlist (chains of
+2,034, 2,033, 2,034 and 2,033 flops).
 
 Scan shift
 ----------
