@@ -357,12 +357,12 @@ SS), or the slowest subtree's where that is higher.
 These figures come from the extracted wires of the routed top on interim
 partition views (``make top-final-taps``, run ``pregel_demod_route_7``), so
 they are estimates. The routed H-tree meets the pin-to-tap limit at every
-corner. The placed estimate of the same tree read 205.5 ps at SS, because it
-takes every clock wire at the single-width M6 values while the H-tree is
-routed at double width. The QR engine's tap and the top's tap now arrive 21
+corner. Placed estimates of the same H-tree read 205.5 to 257.6 ps at SS
+in different runs, with its cells, places and rule unchanged, so only the
+extracted figure is judged. The QR engine's tap and the top's tap now arrive 21
 and 30 ps before the lanes' at SS, so the centre branch must be lengthened or
-slowed before the spread meets 20 ps. The extracted wires are faster than the
-estimate on which its 58 um were trimmed.
+slowed before the spread meets 20 ps. Its 58 um were trimmed on a placed
+estimate.
 
 The top's own tree misses the common target. Its four subtrees are padded to
 the slowest, the packet gate's, and the packet gate's sinks at the die edges
@@ -391,6 +391,10 @@ registers are also why the hold repair puts up to seven buffers in front of
 each input register and 19 on ``llr_ready``. A branch of its own from the
 packet gate for each die edge, with its leaf buffers in the edge channel,
 would serve the tree, the hold buffers and the output stage's setup together.
+Repeaters on the tree's long wires, now run after the tree builder, clear the
+clock-pin slew in the placed estimate and bring the hold left after the tree
+from -142.9 to -48.9 ps (run record Top clock tree with repeated leaf wires),
+but the edge sinks stay about 40 to 65 ps behind the inside ones.
 
 The routed QR engine (114.05 x 116.64 um) covers the die centre, which moves
 the centre buffer 80 um south and the top's tap to 27 um from the south edge.

@@ -189,17 +189,22 @@ shows where the tree stands:
      -
 
 The routed H-tree meets the pin-to-tap limit at every corner. The placed
-estimate read 205.5 ps at SS for the same tree, because it takes the clock
-wires at single-width M6 values while the H-tree is routed at double width.
+estimate of the same H-tree read 205.5 ps at SS in this run's tree stage and
+257.6 ps in run ``pregel_demod_cts_5`` (as in run ``pregel_demod_cts_1``),
+with the H-tree's cells, places and rule unchanged. We have not found why the
+estimate moves, so only the extracted figure is judged.
 The QR engine's tap (156.8 ps) and the top's tap (147.8 ps) now come 21 and
 30 ps before the lanes' at SS, so the centre branch must be lengthened or
 slowed for the taps to meet 20 ps. The packet gate's sinks at the die edges
 are 55 to 60 ps later than those inside. These are the late port registers
 of the first two findings, so a branch of their own from the packet gate,
 with its leaf buffers in the edge channels, would serve the timing and the
-tree together. Repair of the clock nets' long wires after the tree
-(``repair_clock_nets``) and the partitions' fanout limit on ``scan_en`` are
-the next steps in the scripts. None needs a change of the RTL.
+tree together. Repeaters on the tree's long wires now follow the tree builder
+(run ``pregel_demod_cts_5``), which clears the clock-pin slew in the placed
+estimate but has not been routed. None of this needs a change of the RTL. The
+output stage takes ``llr_valid`` on ``clk`` and its data on the packet gate's
+clock, so its registers sit in two subtrees, and one clock for the whole stage
+would make the balance easier, though it is not needed.
 
 Not run and not checked
 -----------------------

@@ -89,6 +89,11 @@ lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 puts "top tree nets: $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets {*}$top_tree_args
 
+# The builder keeps its buffers off the partitions, so the leaf nets of the port registers at the
+# die edges reach back to the spine (up to 230 um and 504 ps of slew in run pregel_demod_route_7).
+# Their long wires get repeaters here, ahead of the pads.
+repair_clock_nets
+
 # PADS TO THE TARGET
 proc is_tree_buffer {inst} {
   return [regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]
