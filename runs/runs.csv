@@ -87,5 +87,5 @@ pregel_demod_cts_4,pregel_demod,cts with the top's scan chains (tap spread 32.5 
 pregel_demod_scan_1,pregel_demod,own scan shift of chains 20 to 23 on the placed netlist (4 of 4 pass; fails on two doctored copies),,,,,,,ac73994
 pregel_demod_groute_3,pregel_demod,global route with the top's scan chains (hold repair left -98.8 ps at the west port registers),-227.6,-16578.9,-98.8,0,,,58b258e
 pregel_demod_route_7,pregel_demod,detailed route to the end (7 iterations; 1 h 13 min; peak 10.9 GB) and final database; SS setup and FF hold extracted,-218.1,-16312.5,-37.4,0,0,,6e97c9b
-pregel_demod_cts_5a,pregel_demod,cts with repeaters on long clock wires and a fanout limit in placement (placed estimate; not routed),-124.6,-4849.0,-53.0,,,,f73dea8
-pregel_demod_cts_5b,pregel_demod,cts with repeaters on long clock wires (placed estimate; 0 clock pins above the slew limit; not routed),-88.2,-9756.2,-48.9,,,,f73dea8
+pregel_demod_cts_5a,pregel_demod,cts with repeaters on long clock wires and a fanout limit in placement (placed estimate; not routed),-124.6,-4849.0,-53.0,,,,-
+pregel_demod_cts_5b,pregel_demod,cts with repeaters on long clock wires (placed estimate; 0 clock pins above the slew limit; not routed),-88.2,-9756.2,-48.9,,,,7e841a3
