@@ -78,13 +78,19 @@ it, exit status 1::
   FAIL chain 21: 201 of 201 bits wrong, 201 unknown, first at cycle 1443; the output matches no shift, traced length 1443
   FAIL scan shift: 3 of 4 chains shift 1644 cycles with scan_en high, 4596 of 4596 scan flops traced
 
+The partitions' use of the script is unchanged. On the QR engine's final
+netlist (main's routed database) it traced and shifted all four chains::
+
+  traced 9019 of 9019 scan flops on 4 of 4 chains
+  PASS scan shift: 4 of 4 chains shift 2455 cycles with scan_en high, 9019 of 9019 scan flops traced
+
 Not run
 -------
 
 - The partitions' 20 chains were not shifted through the top here. Their
   placed netlists are not in this build, and the assembled top takes about
   two hours in Icarus.
-- The chains were shifted on the placed netlist only. The final netlist of
-  the top has not been simulated.
+- The top's chains were shifted on the placed netlist only. The final
+  netlist of the top has not been simulated.
 - Shift timing at the top (the ``shift`` mode) has not been run by the
   sign-off command.
