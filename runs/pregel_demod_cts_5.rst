@@ -60,6 +60,45 @@ and changed nothing that the tree stage can show, since the ``SE`` pins break
 the slew limit only on extracted wires. We kept the repeaters in the tree
 stage (``cts.tcl``) and left the fanout limit out. The ``SE`` slew stays open.
 
-Not run: the route, extraction and tap report after routing with these
-changes. The figures are placed estimates on interim views of both
+Global route of run B
+---------------------
+
+Run B's tree went on through the global route and its repair
+(``pregel_demod_groute_4``, 27 minutes, no overflow). The hold repair now
+ends clean, where run ``pregel_demod_groute_3`` left -98.8 ps::
+
+  [INFO RSZ-0032] Inserted 1102 hold buffers.
+      final |       0 |    1102 |            0 |    +0.1% |  10.020 |   0.000 | u_merger.g_lane[1].u_fifo.beats[9]$_DFFE_PP_/SI
+
+Setup in the flow's own mode ends at -159.2 ps (TNS -70.9 ns, 1,411
+endpoints), all of it from ``scan_en``, which the flow leaves free and times
+at the core period into every ``SE`` pin and into the clock gates' test
+enables. The repeaters bring the edge registers' clocks earlier, so these
+paths lose the margin that they had. In sign-off's functional mode
+(``scan_en`` and ``test_mode`` at 0), read in a session of its own on the same
+database with global-route parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at global route
+     - ``pregel_demod_groute_3``
+     - ``pregel_demod_groute_4`` (run B)
+   * - setup WNS at SS
+     - -227.6 ps (``llr_ready``)
+     - -106.7 ps (``u_dispatch.read_pointer[8]``, ``u_lane0/fac_data[86]``)
+   * - setup TNS at SS
+     - -16.6 ns
+     - -23.4 ns
+   * - hold at SS, FF
+     - -98.8 ps (flow's mode)
+     - +33.1, -20.1 ps
+
+``llr_ready`` is no longer among the worst paths. The repair spends itself on
+the ``scan_en`` paths, which have no meaning in functional operation, so the
+next step is a bound of their own in the flow's SDC, at the shift period, to
+let the repair reach the functional paths. It was not made here.
+
+Not run: the detailed route, extraction and tap report after routing with
+these changes. The figures are estimates on interim views of both
 partitions.

@@ -89,3 +89,4 @@ pregel_demod_groute_3,pregel_demod,global route with the top's scan chains (hold
 pregel_demod_route_7,pregel_demod,detailed route to the end (7 iterations; 1 h 13 min; peak 10.9 GB) and final database; SS setup and FF hold extracted,-218.1,-16312.5,-37.4,0,0,,6e97c9b
 pregel_demod_cts_5a,pregel_demod,cts with repeaters on long clock wires and a fanout limit in placement (placed estimate; not routed),-124.6,-4849.0,-53.0,,,,-
 pregel_demod_cts_5b,pregel_demod,cts with repeaters on long clock wires (placed estimate; 0 clock pins above the slew limit; not routed),-88.2,-9756.2,-48.9,,,,7e841a3
+pregel_demod_groute_4,pregel_demod,global route after run pregel_demod_cts_5b (flow mode -159.2 ps from scan_en; sign-off functional mode -106.7 ps at SS and -20.1 ps hold at FF),-159.2,-70936.7,10.0,0,,,7e841a3
