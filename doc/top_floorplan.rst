@@ -394,7 +394,10 @@ would serve the tree, the hold buffers and the output stage's setup together.
 Repeaters on the tree's long wires, now run after the tree builder, clear the
 clock-pin slew in the placed estimate and bring the hold left after the tree
 from -142.9 to -48.9 ps (run record Top clock tree with repeated leaf wires),
-but the edge sinks stay about 40 to 65 ps behind the inside ones.
+but the edge sinks stay about 40 to 65 ps behind the inside ones. At global
+route the functional mode then reads -106.7 ps of setup at SS, with
+``llr_ready`` no longer among the worst paths, and -20.1 ps of hold at FF
+(run ``pregel_demod_groute_4``). That tree has not been routed yet.
 
 The routed QR engine (114.05 x 116.64 um) covers the die centre, which moves
 the centre buffer 80 um south and the top's tap to 27 um from the south edge.
