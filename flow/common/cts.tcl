@@ -31,8 +31,6 @@ foreach iterm $sram_clock_pins {
 }
 
 # TREE
-# Dummy loads are left out: the tree builder picks an SLVT inverter for them and then finds no
-# master for it (CTS-0118).
 # With clock gates in the netlist the builder is asked to keep the same number of levels on the
 # gated branches as on the free ones, which it otherwise balances only coarsely.
 set tree_args {}
@@ -42,6 +40,9 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# Dummy loads are left out: the tree builder picks an SLVT inverter for them and then finds no
+# master for it (CTS-0118).
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load {*}$tree_args
 

@@ -50,10 +50,11 @@ set place_density 0.60
 set place_routability_driven 1
 set setup_margin 0
 set max_fanout 24
-set repair_tns 2
-set repair_passes 3
-# Repair runs up to 900 ps away: the lane at -651 ps came to -363 ps in about two minutes, and
-# the gated netlist starts at -783 ps
+# Repair takes 10% of the failing endpoints in up to 10 passes, which took the gated lane from
+# -358 to -244 ps for about a minute more than 2% in 3 passes
+set repair_tns 10
+set repair_passes 10
+# Repair runs up to 900 ps away, because the gated netlist starts at -783 ps
 set repair_reach 900
 # scan_en is built as a tree by location before the fanout repair
 set scan_enable_tree 1
