@@ -99,8 +99,8 @@ placement of 95acb03 reads -282.7 ps, spread over the I unit's products, the
 columns' rounding, the selectors' step loop and the soft bits' rounding,
 each a stage of 20 to 30 gates (``detector_lane_place_8`` and the record
 ``detector_lane_place_3``). That is an RTL matter. With clock gating the
-worst path is the selectors' step loop, 28 gates long
-(``detector_lane_place_17``).
+worst paths are the I unit's centre product and the selectors' step loop, 28
+gates long (``detector_lane_place_18``).
 
 QR engine
 ---------
@@ -166,8 +166,8 @@ routability-driven global     yes                no
 placement
 placement density             0.60               0.65
 scan-enable tree by location  yes                no
-timing repair                 2% of failing      5% of failing
-                              endpoints, 3       endpoints, 5
+timing repair                 10% of failing     5% of failing
+                              endpoints, 10      endpoints, 5
                               passes             passes
 timing repair skipped beyond  -900 ps            -450 ps
 ============================= ================== ==================
@@ -179,7 +179,8 @@ made a chain of buffers in series, on which 3,280 ``SE`` pins missed at
 placement (run record ``detector_lane_place_16``). Routability-driven
 placement keeps the column logic from piling up at the columns' pin edges
 in the band, where the global route overflowed (run record
-``detector_lane_place_17``).
+``detector_lane_place_17``). The lane's repair takes a minute more than the
+QR engine's bound, which gained 114 ps (run record ``detector_lane_place_18``).
 
 The timing repair bound keeps the stage's runtime known when the RTL still
 has long paths. On the QR engine a step of the repair takes about 0.6 s,
@@ -195,15 +196,15 @@ figure              detector lane     QR engine
 =================== ================= =================
 RTL                 95acb03, clock    95acb03
                     gating
-cells               47,993            42,586
-WNS                 -357.8 ps         -26.3 ps
-TNS                 -318.9 ns         -2.5 ns
+cells               48,173            42,586
+WNS                 -243.5 ps         -26.3 ps
+TNS                 -203.1 ns         -2.5 ns
 worst hold          +12.4 ps          +12.5 ps
-utilization         54.8% (54%)       58.3% (58%)
-SLVT share          4.2%              0.5%
+utilization         54.9% (54%)       58.3% (58%)
+SLVT share          5.5%              0.5%
 global route        0 overflow        0 after the tree
 run                 ``detector_lane_  ``qr_engine_
-                    place_17``        place_12``
+                    place_18``        place_12``
 =================== ================= =================
 
 .. figure:: images/detector_lane_placed.png
@@ -216,7 +217,7 @@ run                 ``detector_lane_  ``qr_engine_
    Global-route usage of the lane, blue under 20% to red at 100% and above,
    summed over M2 to M5 in each gcell.
 
-The lane's global route has no overflow (``detector_lane_groute_17``), which
+The lane's global route has no overflow (``detector_lane_groute_18``), which
 review R1 asks for. Before routability-driven placement it overflowed by 70
 on main and by 263 with clock gating, on M2 and M4 in the band at column 3's
 pin edge. Hold is reported only. It is

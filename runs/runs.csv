@@ -89,3 +89,5 @@ detector_lane_place_16_scan_tree,detector_lane,place (scan_en tree; repair reach
 detector_lane_groute_16_scan_tree,detector_lane,global route,-366.4,-398933.7,,263,,7233,2472bc0
 detector_lane_place_17,detector_lane,place (routability-driven global placement),-357.8,-318905.2,12.4,,,7246,f94f542
 detector_lane_groute_17,detector_lane,global route,-382.5,-384086.3,,0,,7246,f94f542
+detector_lane_place_18,detector_lane,place (repair over 10% of failing endpoints in 10 passes),-243.5,-203124.7,12.4,,,7273,2106358
+detector_lane_groute_18,detector_lane,global route,-283.3,-260946.8,,0,,7273,2106358

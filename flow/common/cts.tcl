@@ -76,11 +76,16 @@ proc ungated_leaf {inst clock_net} {
   return 0
 }
 
+# Each SRAM clock pin gets a buffer of its own beside it, a copy of the nearest ungated leaf
+# buffer on that leaf's input net. Most registers sit behind clock gates, so the ungated leaves
+# are few and far from the macros, and SRAMs hung on them directly were clocked up to 711 ps
+# late, against 276 to 400 ps for the registers.
+set sram_buffers 0
 foreach iterm $sram_clock_pins {
   set pin_box [$iterm getBBox]
   set pin_x [$pin_box xMin]
   set pin_y [$pin_box yMin]
-  set best_net NULL
+  set best_leaf NULL
   set best_distance inf
   foreach inst [$block getInsts] {
     if {![string match clkbuf* [$inst getName]]} continue
@@ -93,7 +98,7 @@ foreach iterm $sram_clock_pins {
     if {$output_net eq "NULL"} continue
     set leaf 0
     foreach load [$output_net getITerms] {
-      if {[string match SDFH* [[$load getInst] getMaster] getName]]} {
+      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
         set leaf 1
         break
       }
@@ -103,15 +108,30 @@ foreach iterm $sram_clock_pins {
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best_net $output_net
+      set best_leaf $inst
     }
   }
-  if {$best_net eq "NULL"} {
-    error "no leaf of the register tree for [[$iterm getInst] getName]"
+  if {$best_leaf eq "NULL"} {
+    error "no ungated leaf of the register tree for [[$iterm getInst] getName]"
   }
-  $iterm connect $best_net
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$best_net getName]"
+
+  set buffer [odb::dbInst_create $block [$best_leaf getMaster] sram_clock_buffer_$sram_buffers]
+  set buffer_net [odb::dbNet_create $block sram_clock_net_$sram_buffers]
+  $buffer_net setSigType CLOCK
+  foreach leaf_pin [$best_leaf getITerms] {
+    if {[$leaf_pin isInputSignal]} {
+      [$buffer findITerm [[$leaf_pin getMTerm] getName]] connect [$leaf_pin getNet]
+    } elseif {[$leaf_pin isOutputSignal]} {
+      [$buffer findITerm [[$leaf_pin getMTerm] getName]] connect $buffer_net
+    }
+  }
+  $iterm connect $buffer_net
+  $buffer setLocation $pin_x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], beside [$best_leaf getName]"
+  incr sram_buffers
 }
+global_connect
 
 # INSERTION TARGET
 # The tree is brought up to the common target by a chain of buffers between the clock pin and the

@@ -13,6 +13,8 @@ set_dont_use $dont_use
 # chain of buffers in series, eight deep and 1.1 ns long at SS, so it is built first as a tree by
 # location: loads are grouped by tile, a buffer drives each group of up to max_fanout loads, and
 # the tiles grow fourfold a level until the port buffer drives few enough.
+# insert_buffer appends a number to the names it is given, so the buffer and its net get
+# different stems: a cell and a net of one name stop Yosys from reading the netlist.
 proc buffer_by_tile {net tile cell level} {
   set groups [dict create]
   foreach pin [get_pins -of_objects $net -filter "direction == input"] {
@@ -37,7 +39,7 @@ proc buffer_by_tile {net tile cell level} {
       set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $group]}]] \
         [ord::dbu_to_microns [expr {$sum_y / [llength $group]}]]]
       insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-        -buffer_name scan_enable_${level}_$count -net_name scan_enable_${level}_$count
+        -buffer_name scan_enable_buffer_${level}_${count}_ -net_name scan_enable_${level}_${count}_
       incr count
     }
   }
