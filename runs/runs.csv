@@ -91,3 +91,5 @@ detector_lane_place_17,detector_lane,place (routability-driven global placement)
 detector_lane_groute_17,detector_lane,global route,-382.5,-384086.3,,0,,7246,f94f542
 detector_lane_place_18,detector_lane,place (repair over 10% of failing endpoints in 10 passes),-243.5,-203124.7,12.4,,,7273,2106358
 detector_lane_groute_18,detector_lane,global route,-283.3,-260946.8,,0,,7273,2106358
+scan_shift_lane_gated,detector_lane,own scan shift on the placed netlist of detector_lane_place_18 with 94 clock gates (PASS 4 of 4 chains),,,,,,,176559d
+scan_shift_lane_gates_tied,detector_lane,own scan shift on a copy of detector_lane_place_16 with every gate's SE tied low (FAIL 0 of 4 chains as intended),,,,,,,-

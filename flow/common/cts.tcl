@@ -76,62 +76,153 @@ proc ungated_leaf {inst clock_net} {
   return 0
 }
 
-# Each SRAM clock pin gets a buffer of its own beside it, a copy of the nearest ungated leaf
-# buffer on that leaf's input net. Most registers sit behind clock gates, so the ungated leaves
-# are few and far from the macros, and SRAMs hung on them directly were clocked up to 711 ps
-# late, against 276 to 400 ps for the registers.
+# Each SRAM clock pin gets a buffer of its own, placed at the nearest tap and on its clock input
+# net: a clock gate, or a leaf buffer that no gate feeds. The tap stands in a row, while the pin
+# can lie where no row is near, and a buffer legalized away from the pin after hold repair left
+# 67 ps of hold misses at FF. Most registers sit behind clock gates,
+# so the free leaves are few and far from the macros. SRAMs hung on them directly were clocked
+# up to 711 ps at SS, and a copy of such a leaf beside the SRAM still put its clock 150 ps after
+# its write registers' at FF, which hold repair could not cover.
 set sram_buffers 0
 foreach iterm $sram_clock_pins {
   set pin_box [$iterm getBBox]
   set pin_x [$pin_box xMin]
   set pin_y [$pin_box yMin]
-  set best_leaf NULL
+  set best_net NULL
   set best_distance inf
   foreach inst [$block getInsts] {
-    if {![string match clkbuf* [$inst getName]]} continue
-    set output_net NULL
-    foreach buffer_pin [$inst getITerms] {
-      if {[$buffer_pin isOutputSignal]} {
-        set output_net [$buffer_pin getNet]
+    set master_name [[$inst getMaster] getName]
+    set input_net NULL
+    if {[string match ICG* $master_name]} {
+      set input_net [[$inst findITerm CLK] getNet]
+    } elseif {[string match clkbuf* [$inst getName]]} {
+      set output_net NULL
+      foreach buffer_pin [$inst getITerms] {
+        if {[$buffer_pin isOutputSignal]} {
+          set output_net [$buffer_pin getNet]
+        }
+      }
+      if {$output_net eq "NULL"} continue
+      set leaf 0
+      foreach load [$output_net getITerms] {
+        if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+          set leaf 1
+          break
+        }
+      }
+      if {!$leaf || ![ungated_leaf $inst [$clock_port getNet]]} continue
+      foreach buffer_pin [$inst getITerms] {
+        if {[$buffer_pin isInputSignal]} {
+          set input_net [$buffer_pin getNet]
+        }
       }
     }
-    if {$output_net eq "NULL"} continue
-    set leaf 0
-    foreach load [$output_net getITerms] {
-      if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
-        set leaf 1
-        break
-      }
-    }
-    if {!$leaf || ![ungated_leaf $inst [$clock_port getNet]]} continue
+    if {$input_net eq "NULL"} continue
     lassign [$inst getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best_leaf $inst
+      set best_net $input_net
+      set best_tap $inst
     }
   }
-  if {$best_leaf eq "NULL"} {
-    error "no ungated leaf of the register tree for [[$iterm getInst] getName]"
+  if {$best_net eq "NULL"} {
+    error "no clock tap for [[$iterm getInst] getName]"
   }
 
-  set buffer [odb::dbInst_create $block [$best_leaf getMaster] sram_clock_buffer_$sram_buffers]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [lindex $clock_buffers 0]] \
+    sram_clock_buffer_$sram_buffers]
   set buffer_net [odb::dbNet_create $block sram_clock_net_$sram_buffers]
   $buffer_net setSigType CLOCK
-  foreach leaf_pin [$best_leaf getITerms] {
-    if {[$leaf_pin isInputSignal]} {
-      [$buffer findITerm [[$leaf_pin getMTerm] getName]] connect [$leaf_pin getNet]
-    } elseif {[$leaf_pin isOutputSignal]} {
-      [$buffer findITerm [[$leaf_pin getMTerm] getName]] connect $buffer_net
-    }
-  }
+  [$buffer findITerm A] connect $best_net
+  [$buffer findITerm Y] connect $buffer_net
   $iterm connect $buffer_net
-  $buffer setLocation $pin_x $pin_y
+  $buffer setLocation {*}[$best_tap getLocation]
   $buffer setPlacementStatus PLACED
-  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], beside [$best_leaf getName]"
+  puts "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] on [$buffer getName], beside [$best_tap getName]"
   incr sram_buffers
 }
 global_connect
+
+# GATED BRANCHES
+# The builder left the branches below the clock gates up to 115 ps apart, which put hold misses
+# on thousands of scan links and register pairs between them. A gate whose registers are clocked
+# early on average gets a delay buffer ahead of its clock pin, one a round, until every gate's
+# mean lies within half a buffer of the latest mean, the free registers' included.
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    set driver NULL
+    foreach net_pin [$net getITerms] {
+      if {[$net_pin isOutputSignal]} {
+        set driver [$net_pin getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return free
+    }
+    if {[string match ICG* [[$driver getMaster] getName]]} {
+      return [$driver getName]
+    }
+    set net NULL
+    foreach driver_pin [$driver getITerms] {
+      if {[$driver_pin isInputSignal]} {
+        set net [$driver_pin getNet]
+      }
+    }
+  }
+  return free
+}
+
+set_propagated_clock [all_clocks]
+set gate_pins [dict create]
+foreach pin [all_registers -clock_pins] {
+  dict lappend gate_pins [clock_gate_of [sta::sta_to_db_pin $pin]] $pin
+}
+
+# The target is the latest mean of the tree as built. A buffer goes in where a gate's mean lies
+# more than half a step below it, and the step is measured on the gates of the round before.
+set gate_target {}
+set gate_step 20.0                   ;# ps, until measured
+set gate_buffers 0
+set delayed {}
+for {set round 0} {$round < 6 && [dict size $gate_pins] > 1} {incr round} {
+  estimate_parasitics -placement
+  set means [dict create]
+  dict for {gate pins} $gate_pins {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    dict set means $gate [expr {$sum / [llength $pins]}]
+  }
+  if {$gate_target eq ""} {
+    set gate_target [tcl::mathfunc::max {*}[dict values $means]]
+  }
+  if {[llength $delayed]} {
+    set rise 0.0
+    foreach {gate before} $delayed {
+      set rise [expr {$rise + [dict get $means $gate] - $before}]
+    }
+    set gate_step [expr {$rise / ([llength $delayed] / 2)}]
+  }
+  set delayed {}
+  dict for {gate mean} $means {
+    if {$gate eq "free" || $gate_target - $mean <= $gate_step / 2} continue
+    lassign [[$block findInst $gate] getLocation] x y
+    insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins $gate/CLK] \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name gate_delay_${gate_buffers}_ -net_name gate_delay_net_${gate_buffers}_
+    [[[$block findInst $gate] findITerm CLK] getNet] setSigType CLOCK
+    incr gate_buffers
+    lappend delayed $gate $mean
+  }
+  puts [format "gate delay round %d: target %.1f ps, step %.1f ps, %d buffers" \
+    $round $gate_target $gate_step [expr {[llength $delayed] / 2}]]
+  if {![llength $delayed]} break
+}
+puts "gate delay buffers: $gate_buffers"
+detailed_placement
 
 # INSERTION TARGET
 # The tree is brought up to the common target by a chain of buffers between the clock pin and the
