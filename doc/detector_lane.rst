@@ -218,4 +218,8 @@ which meets the ceiling of 46,000 (run ``detector_lane_synth_3``).
 
 A gate needs its enable before its own clock edge, which comes ahead of its
 registers' clock by the depth of the tree below it. The selectors' gates take
-their enables from the step loop and are among the latest paths of the lane.
+their enables from the step loop and are the latest paths of the lane after
+the clock tree (-217.8 ps at SS, run ``detector_lane_cts_3``). The tree
+builder balances the gated branches only coarsely, so the clock-tree stage
+delays early gates to bring the branches together. The sinks then lie within
+160 ps at SS, and hold repair takes 7,971 buffers, 7.2% of the cell area.

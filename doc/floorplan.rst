@@ -237,12 +237,16 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
 - The tree is built from LVT buffers with the clock wires estimated on M5,
   because the platform's clock wire estimate is almost three times M5's
   resistance. SRAM clock pins are taken off the clock net before the tree.
-  After it each gets a buffer of its own beside it, a copy of the nearest
-  leaf buffer that no clock gate feeds, on that leaf's input net. The lane's
+  After it each gets a buffer of its own, placed at the nearest clock gate or
+  free leaf buffer and driven from that tap's clock input net. The lane's
   registers sit mostly behind clock gates, whose few free leaves lie far from
   the macros.
 - Where the netlist holds clock gates, the tree builder is asked to keep the
-  same number of levels on the gated branches (``-balance_levels``).
+  same number of levels on the gated branches (``-balance_levels``). It still
+  left the lane's branches up to 115 ps apart, so each gate whose registers
+  are clocked early on average then gets delay buffers ahead of its clock
+  pin, until its mean lies within half a buffer of the latest (run record
+  ``detector_lane_cts_3``).
 - A chain of delay buffers between the clock pin and the tree's root brings
   the mean insertion up to the common target of the specification's clocking
   section.

@@ -151,8 +151,9 @@ value.
 Synthesis inserts no leaf clock gates in the top and the QR engine, because
 the tree builder does not balance gated branches below a scripted tree. The
 detector lane is the exception: its synthesis gates every enable of at least
-8 registers (Detector lane chapter, Clock gating), and its tree is built with
-the same number of levels on the gated branches. Idle gating is done at the
+8 registers (Detector lane chapter, Clock gating). Its tree is built with the
+same number of levels on the gated branches, and early gates get delay
+buffers ahead of their clock pins. Idle gating is done at the
 partition taps and by a few group gates right below the top's tap, each built
 to the common insertion delay. The activity controller opens a partition's
 gate at least 8 cycles before its first transfer and closes it once the

@@ -93,3 +93,6 @@ detector_lane_place_18,detector_lane,place (repair over 10% of failing endpoints
 detector_lane_groute_18,detector_lane,global route,-283.3,-260946.8,,0,,7273,2106358
 scan_shift_lane_gated,detector_lane,own scan shift on the placed netlist of detector_lane_place_18 with 94 clock gates (PASS 4 of 4 chains),,,,,,,176559d
 scan_shift_lane_gates_tied,detector_lane,own scan shift on a copy of detector_lane_place_16 with every gate's SE tied low (FAIL 0 of 4 chains as intended),,,,,,,-
+detector_lane_cts_1,detector_lane,clock tree (hold repair stopped at its buffer cap after 10362 buffers),-248.7,,-41.0,,,,176559d
+detector_lane_cts_2,detector_lane,clock tree (gate delay buffers; SRAM buffers legalized after hold repair),-203.0,-151363.4,-66.6,,,8087,-
+detector_lane_cts_3,detector_lane,clock tree,-217.8,-166550.3,9.6,,,8126,8e7385e
