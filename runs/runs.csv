@@ -96,3 +96,4 @@ scan_shift_lane_gates_tied,detector_lane,own scan shift on a copy of detector_la
 detector_lane_cts_1,detector_lane,clock tree (hold repair stopped at its buffer cap after 10362 buffers),-248.7,,-41.0,,,,176559d
 detector_lane_cts_2,detector_lane,clock tree (gate delay buffers; SRAM buffers legalized after hold repair),-203.0,-151363.4,-66.6,,,8087,-
 detector_lane_cts_3,detector_lane,clock tree,-217.8,-166550.3,9.6,,,8126,8e7385e
+detector_lane_groute_19,detector_lane,global route after the clock tree (hold repair on the routed wires),-249.2,-221166.6,2.0,0,,8189,8e7385e

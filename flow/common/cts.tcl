@@ -76,13 +76,12 @@ proc ungated_leaf {inst clock_net} {
   return 0
 }
 
-# Each SRAM clock pin gets a buffer of its own, placed at the nearest tap and on its clock input
-# net: a clock gate, or a leaf buffer that no gate feeds. The tap stands in a row, while the pin
-# can lie where no row is near, and a buffer legalized away from the pin after hold repair left
-# 67 ps of hold misses at FF. Most registers sit behind clock gates,
-# so the free leaves are few and far from the macros. SRAMs hung on them directly were clocked
-# up to 711 ps at SS, and a copy of such a leaf beside the SRAM still put its clock 150 ps after
-# its write registers' at FF, which hold repair could not cover.
+# Each SRAM clock pin gets a buffer of its own, placed at the nearest tap and driven from the
+# tap's clock input net. A tap is a clock gate, or a leaf buffer that no gate feeds. Most
+# registers sit behind gates, so the free leaves are few and far from the macros, and an SRAM
+# hung on one was clocked 150 ps after its write registers at FF. The buffer stands at the tap
+# and not at the pin, because the north row's pins lie where no row is near, and a buffer
+# legalized away from its pin after hold repair left 67 ps of hold misses.
 set sram_buffers 0
 foreach iterm $sram_clock_pins {
   set pin_box [$iterm getBBox]

@@ -58,4 +58,3 @@ foreach inst [$block getInsts] {
   incr scan_gates
 }
 puts "clock gates on scan_en: $scan_gates"
-
