@@ -179,8 +179,9 @@ made a chain of buffers in series, on which 3,280 ``SE`` pins missed at
 placement (run record ``detector_lane_place_16``). Routability-driven
 placement keeps the column logic from piling up at the columns' pin edges
 in the band, where the global route overflowed (run record
-``detector_lane_place_17``). The lane's repair takes a minute more than the
-QR engine's bound, which gained 114 ps (run record ``detector_lane_place_18``).
+``detector_lane_place_17``). The lane repairs 10% of its failing endpoints in
+up to 10 passes. That takes a minute more than the former bound of 2% in 3
+passes and gained 114 ps (run record ``detector_lane_place_18``).
 
 The timing repair bound keeps the stage's runtime known when the RTL still
 has long paths. On the QR engine a step of the repair takes about 0.6 s,
@@ -220,8 +221,8 @@ run                 ``detector_lane_  ``qr_engine_
 The lane's global route has no overflow (``detector_lane_groute_18``), which
 review R1 asks for. Before routability-driven placement it overflowed by 70
 on main and by 263 with clock gating, on M2 and M4 in the band at column 3's
-pin edge. Hold is reported only. It is
-measured before the clock tree and before hold repair. The QR engine is
+pin edge. Hold is reported only. It is measured before the clock tree and
+before hold repair. The QR engine is
 within 5% of the period, and the lane is not.
 
 Clock tree and routing

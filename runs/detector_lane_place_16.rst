@@ -149,7 +149,16 @@ names the placed database as the final one (the lane has no final database)::
 
 The ``rtl`` check proves the gated registers against the RTL, resets
 included. ``test_mode`` has no load in the lane with or without the gates.
-The bench was not run on the gated netlist (``gatesim``).
+
+On the placed database of run ``detector_lane_place_18`` the first attempt
+stopped, because ``insert_buffer`` had given a scan-enable buffer and its net
+the same name::
+
+   ERROR: Cannot add cell `\scan_enable_0_01' because a signal with the same name was already created
+
+The buffers and nets now have different stems, and ``size`` and ``equiv``
+pass there too, with ``structure`` failing on ``test_mode`` alone. The bench
+was not run on the gated netlist (``gatesim``).
 
 Not run
 -------
