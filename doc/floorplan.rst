@@ -298,6 +298,28 @@ ones. Setup misses by the same RTL stages as at placement.
    straps, estimate pins on the west edge and factor pins on the east edge
    (``make -f mk/flow.mk qr_engine-image``).
 
+Detector lane results
+~~~~~~~~~~~~~~~~~~~~~
+
+At SS with 5% OCV, on placement and global-route parasitics (runs
+``detector_lane_cts_3`` and ``detector_lane_groute_19``, record
+``detector_lane_route_1``). These figures are estimates.
+
+=========================== ==================================================
+figure                      value
+=========================== ==================================================
+setup after the tree        -217.8 ps, -166.6 ns, the selectors' gate enables
+setup at global route       -249.2 ps, -221.2 ns
+hold at SS, FF              +22.3, +2.0 ps at global route
+insertion at SS             320.1 ps mean, 203.8 to 364.2 ps (target 300 ps,
+                            2,757 of 8,142 sinks outside 25 ps, open)
+hold buffers                8,840, 7.9% of the cell area
+SLVT                        9.3% of the cells after the tree
+global-route overflow       0 after the tree
+detailed route              1,016 violations after its third pass, stopped
+                            after 77 minutes on four threads, 18.7 GB
+=========================== ==================================================
+
 Partition views
 ---------------
 

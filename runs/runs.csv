@@ -97,3 +97,4 @@ detector_lane_cts_1,detector_lane,clock tree (hold repair stopped at its buffer 
 detector_lane_cts_2,detector_lane,clock tree (gate delay buffers; SRAM buffers legalized after hold repair),-203.0,-151363.4,-66.6,,,8087,-
 detector_lane_cts_3,detector_lane,clock tree,-217.8,-166550.3,9.6,,,8126,8e7385e
 detector_lane_groute_19,detector_lane,global route after the clock tree (hold repair on the routed wires),-249.2,-221166.6,2.0,0,,8189,8e7385e
+detector_lane_route_1,detector_lane,detailed route (stopped in pass 3 after 77 min; 12173 violations after pass 0; 1650 after pass 1; peak 18.7 GB),,,,,1016,,8e7385e
