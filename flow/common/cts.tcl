@@ -221,7 +221,9 @@ for {set round 0} {$round < 6 && [dict size $gate_pins] > 1} {incr round} {
   if {![llength $delayed]} break
 }
 puts "gate delay buffers: $gate_buffers"
-detailed_placement
+if {$gate_buffers || $sram_buffers} {
+  detailed_placement
+}
 
 # INSERTION TARGET
 # The tree is brought up to the common target by a chain of buffers between the clock pin and the
