@@ -306,3 +306,8 @@ stream it has 49,878 (run ``detector_lane_rtl_place_13``).
 A gate needs its enable before its own clock edge, which comes ahead of its
 registers' clock by the depth of the tree below it. The selectors' gates take
 their enables from the step loop.
+The tree builder balances the gated branches only coarsely, so the clock-tree
+stage delays early gates to bring the branches together (Floorplan chapter,
+back end). On the 28-cycle stream, before the registers were held inverted,
+the branch means then lay within 327 to 354 ps at SS and hold repair took
+5,561 buffers, 4.4% of the cell area (run ``detector_lane_cts_5``).

@@ -103,8 +103,8 @@ placement of 95acb03 reads -282.7 ps, spread over the I unit's products, the
 columns' rounding, the selectors' step loop and the soft bits' rounding,
 each a stage of 20 to 30 gates (``detector_lane_place_8`` and the record
 ``detector_lane_place_3``). That is an RTL matter. With clock gating the
-worst path is the selectors' step loop, 28 gates long
-(``detector_lane_place_17``).
+worst paths are the I unit's centre product and the selectors' step loop, 28
+gates long (``detector_lane_place_18``).
 
 QR engine
 ---------
@@ -170,8 +170,8 @@ routability-driven global     yes                no
 placement
 placement density             0.60               0.65
 scan-enable tree by location  yes                no
-timing repair                 2% of failing      5% of failing
-                              endpoints, 3       endpoints, 5
+timing repair                 10% of failing     5% of failing
+                              endpoints, 10      endpoints, 5
                               passes             passes
 timing repair skipped beyond  -900 ps            -450 ps
 ============================= ================== ==================
@@ -183,7 +183,9 @@ made a chain of buffers in series, on which 3,280 ``SE`` pins missed at
 placement (run record ``detector_lane_place_16``). Routability-driven
 placement keeps the column logic from piling up at the columns' pin edges
 in the band, where the global route overflowed (run record
-``detector_lane_place_17``).
+``detector_lane_place_17``). The lane repairs 10% of its failing endpoints in
+up to 10 passes. That takes a minute more than the former bound of 2% in 3
+passes and gained 114 ps (run record ``detector_lane_place_18``).
 
 The timing repair bound keeps the stage's runtime known when the RTL still
 has long paths. On the QR engine a step of the repair takes about 0.6 s,
@@ -199,15 +201,15 @@ figure              detector lane     QR engine
 =================== ================= =================
 RTL                 95acb03, clock    95acb03
                     gating
-cells               47,993            42,586
-WNS                 -357.8 ps         -26.3 ps
-TNS                 -318.9 ns         -2.5 ns
+cells               48,173            42,586
+WNS                 -243.5 ps         -26.3 ps
+TNS                 -203.1 ns         -2.5 ns
 worst hold          +12.4 ps          +12.5 ps
-utilization         54.8% (54%)       58.3% (58%)
-SLVT share          4.2%              0.5%
+utilization         54.9% (54%)       58.3% (58%)
+SLVT share          5.5%              0.5%
 global route        0 overflow        0 after the tree
 run                 ``detector_lane_  ``qr_engine_
-                    place_17``        place_12``
+                    place_18``        place_12``
 =================== ================= =================
 
 .. figure:: images/detector_lane_placed.png
@@ -220,11 +222,11 @@ run                 ``detector_lane_  ``qr_engine_
    Global-route usage of the lane, blue under 20% to red at 100% and above,
    summed over M2 to M5 in each gcell.
 
-The lane's global route has no overflow (``detector_lane_groute_17``), which
+The lane's global route has no overflow (``detector_lane_groute_18``), which
 review R1 asks for. Before routability-driven placement it overflowed by 70
 on main and by 263 with clock gating, on M2 and M4 in the band at column 3's
-pin edge. Hold is reported only. It is
-measured before the clock tree and before hold repair. The QR engine is
+pin edge. Hold is reported only. It is measured before the clock tree and
+before hold repair. The QR engine is
 within 5% of the period, and the lane is not.
 
 Clock tree and routing
@@ -244,7 +246,7 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
   in front of each early gate then brings the mean of its registers to that
   of the ungated ones.
 - SRAM clock pins are taken off the clock net before the tree. Each gets its
-  own BUFx12f after it, fed from the ungated tree net within 30 um whose
+  own BUFx12f after it, fed from a pin of the ungated tree within 90 um whose
   arrival brings the pin 40 ps ahead of the registers' mean, which gives the
   SRAM inputs part of their 50 ps hold (run ``detector_lane_cts_1``).
 - Scan chains are stitched clock net by clock net, so that a chain changes
@@ -299,6 +301,28 @@ ones. Setup misses by the same RTL stages as at placement.
    The routed QR engine, M3 (red), M4 (green) and M5 (blue) with the supply
    straps, estimate pins on the west edge and factor pins on the east edge
    (``make -f mk/flow.mk qr_engine-image``).
+
+Detector lane results
+~~~~~~~~~~~~~~~~~~~~~
+
+At SS with 5% OCV, on placement and global-route parasitics (runs
+``detector_lane_gated_cts_3`` and ``detector_lane_groute_19``, record
+``detector_lane_route_1``, on the 20-cycle stream). These figures are estimates.
+
+=========================== ==================================================
+figure                      value
+=========================== ==================================================
+setup after the tree        -217.8 ps, -166.6 ns, the selectors' gate enables
+setup at global route       -249.2 ps, -221.2 ns
+hold at SS, FF              +22.3, +2.0 ps at global route
+insertion at SS             320.1 ps mean, 203.8 to 364.2 ps (target 300 ps,
+                            2,757 of 8,142 sinks outside 25 ps, open)
+hold buffers                8,840, 7.9% of the cell area
+SLVT                        9.3% of the cells after the tree
+global-route overflow       0 after the tree
+detailed route              1,016 violations after its third pass, stopped
+                            after 77 minutes on four threads, 18.7 GB
+=========================== ==================================================
 
 Partition views
 ---------------

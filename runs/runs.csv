@@ -144,3 +144,12 @@ pregel_demod_route_7,pregel_demod,detailed route to the end (7 iterations; 1 h 1
 pregel_demod_cts_5a,pregel_demod,cts with repeaters on long clock wires and a fanout limit in placement (placed estimate; not routed),-124.6,-4849.0,-53.0,,,,-
 pregel_demod_cts_5b,pregel_demod,cts with repeaters on long clock wires (placed estimate; 0 clock pins above the slew limit; not routed),-88.2,-9756.2,-48.9,,,,7e841a3
 pregel_demod_groute_4,pregel_demod,global route after run pregel_demod_cts_5b (flow mode -159.2 ps from scan_en; sign-off functional mode -106.7 ps at SS and -20.1 ps hold at FF),-159.2,-70936.7,10.0,0,,,7e841a3
+detector_lane_place_18,detector_lane,place (repair over 10% of failing endpoints in 10 passes),-243.5,-203124.7,12.4,,,7273,2106358
+detector_lane_groute_18,detector_lane,global route,-283.3,-260946.8,,0,,7273,2106358
+scan_shift_lane_gated,detector_lane,own scan shift on the placed netlist of detector_lane_place_18 with 94 clock gates (PASS 4 of 4 chains),,,,,,,176559d
+scan_shift_lane_gates_tied,detector_lane,own scan shift on a copy of detector_lane_place_16 with every gate's SE tied low (FAIL 0 of 4 chains as intended),,,,,,,-
+detector_lane_gated_cts_1,detector_lane,clock tree (hold repair stopped at its buffer cap after 10362 buffers),-248.7,,-41.0,,,,176559d
+detector_lane_gated_cts_2,detector_lane,clock tree (gate delay buffers; SRAM buffers legalized after hold repair),-203.0,-151363.4,-66.6,,,8087,-
+detector_lane_gated_cts_3,detector_lane,clock tree,-217.8,-166550.3,9.6,,,8126,8e7385e
+detector_lane_groute_19,detector_lane,global route after the clock tree (hold repair on the routed wires),-249.2,-221166.6,2.0,0,,8189,8e7385e
+detector_lane_route_1,detector_lane,detailed route (stopped in pass 3 after 77 min; 12173 violations after pass 0; 1650 after pass 1; peak 18.7 GB),,,,,1016,,8e7385e
