@@ -153,3 +153,5 @@ detector_lane_gated_cts_2,detector_lane,clock tree (gate delay buffers; SRAM buf
 detector_lane_gated_cts_3,detector_lane,clock tree,-217.8,-166550.3,9.6,,,8126,8e7385e
 detector_lane_groute_19,detector_lane,global route after the clock tree (hold repair on the routed wires),-249.2,-221166.6,2.0,0,,8189,8e7385e
 detector_lane_route_1,detector_lane,detailed route (stopped in pass 3 after 77 min; 12173 violations after pass 0; 1650 after pass 1; peak 18.7 GB),,,,,1016,,8e7385e
+detector_lane_groute_21,detector_lane,global route with a 43.2 um band (trial; settings not kept),,,,660,,8318,078524a
+detector_lane_place_21,detector_lane,place with inclusive regions for each column's registers (trial; DPL-0034 on 1523 repair buffers; not kept),,,,,,,078524a
