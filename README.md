@@ -9,59 +9,63 @@ four streams, in tone order, at one tone every 4 cycles. It is one top level,
 copies of a hardened detector lane (`detector_lane`, `u_lane0` to `u_lane3`),
 38 SRAM macros in all.
 
-**The design is not signed off.** The QR engine is routed to GDS and its
-sign-off run passes DRC, LVS, IR drop, power and hold, but misses setup by
-8.7 ps and fails its gate-level simulation at power-up. The lane is 27% over its cell ceiling, misses placed
-setup by 283 ps and still overflows its global route. The top is taken
-through its H-tree, clock tree and global route on stand-in partition views
-only. The table below and `signoff/pending` say what is open.
+**The design is not signed off.** The QR engine is routed to GDS and, after
+a scripted setup ECO, meets setup and hold at sign-off's corners; its
+remaining sign-off miss is the RTL correspondence of its merged registers.
+The detector lane meets its cell ceiling and placed timing, but its global
+route still overflows (review R1), so it has no routed database or GDS. The
+top is detail-routed without violations on stand-in partition views, with
+setup and hold still missed. RTL freeze is not declared. The table below and
+`signoff/pending` say what is open.
 
-![Top level placed on interim partition views](doc/images/pregel_demod_placed.png)
+![Top level routed on interim partition views](doc/images/pregel_demod_routed.png)
 
-The top level placed at SS on interim views of the partitions (run
-`pregel_demod_place`): lanes in the quadrants (blue), the symbol buffer's six
-SRAMs in the north of the spine (orange), the QR engine in its centre, top
-logic in green. Figures from this picture are estimates.
+The top level routed on interim views of the partitions (run
+`pregel_demod_route_7`): the lanes in the quadrants and the QR engine in the
+centre are drawn as their abstracts, the symbol buffer's SRAMs in the north
+of the spine, and the top's own logic in the spine. Figures from this run are
+estimates.
 
 ## Targets and results
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| throughput, cycles per output tone | at most 4.0 | 4.000 | bench `workload` on the shared-unit lane, 03389e1 |
-| lane rate, `N` = 234 | 16 ceil(N/4)/N = 4.03 | 4.034 | bench `n234` at 1dfabb3 |
-| testbench, 12 runs | BENCH PASS each | 12 of 12 | `tests/bench/run.sh` at 03389e1 |
-| four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` at 03389e1 |
-| mutants | 26 of 30, 14 of 20 in control | 29 of 30, 18 of 20 (three survivors, see the verification chapter) | signoff `mutants` at ab7e34d |
-| coverage, lines and branches | 90% each | lane 100 / 99.6%, QR engine 99.5 / 99.1%, top 99.9 / 99.5% | signoff `coverage`, run `own_checks_placed` |
-| survivor count K | 4 to 12, nearest the planned lane size | 4 (rate 16 cycles a tone only at K = 4, open) | lane size script, see the specification |
-| lane cells | ceiling 46,000 (planned 23,000) | 54,753 logic cells, 58,864 with buffers (open) | signoff `size` at 95acb03 |
+| throughput, cycles per output tone | at most 4.0 | 4.000 | bench `workload`, 078524a |
+| testbench, 12 runs | BENCH PASS each | 12 of 12 | `tests/bench/run.sh` at 078524a |
+| four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` at 0ae4306 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (four survivors, see the verification chapter) | run `pregel_demod_mutants_polarity` at 0ae4306 |
+| gate-level runs from random power-up state | pass | QR engine 24 of 24 (synthesized and final netlists) | run `qr_engine_gatesim_power_up` |
+| coverage, lines and branches | 90% each | lane 100 / 99.6%, QR engine 99.5 / 99.1%, top 99.9 / 99.5% (before this session's lane changes) | signoff `coverage`, run `own_checks_placed` |
+| survivor count K | 4 to 12, nearest the planned lane size | 4 (16 cycles a tone only at K = 4, open) | lane size script, see the specification |
+| lane cells | ceiling 46,000 (planned 23,000) | 45,222 logic cells, with leaf clock gates that the architecture rules out (open) | run `detector_lane_polarity_synth_6` at 0ae4306 |
 | QR engine cells | ceiling 42,000 (planned 21,000) | 40,019 | signoff `size` at 2df1b31 |
 | top cells | ceiling 20,000 (planned 10,000) | 16,964 | run `pregel_demod_synth_1` |
-| placed setup, lane | WNS no worse than -47 ps | -282.7 ps (open), utilization 54.2% | run `detector_lane_place_8` |
-| lane global route (review R1) | no overflow | 70 on M2 beside column 3 (open) | run `detector_lane_groute_8` |
+| placed setup, lane | WNS no worse than -47 ps | -4.2 ps, TNS -16.6 ps, utilization 55.0% | run `detector_lane_polarity_place_1` at 0ae4306 |
+| lane global route (review R1) | no overflow | 690 on M2 and M4 at the read data of columns 1 and 2 (open) | run `detector_lane_polarity_groute_1` |
 | placed setup, QR engine | WNS no worse than -47 ps | -26.3 ps, utilization 58.3% | run `qr_engine_place_12` |
 | placed setup, top | WNS no worse than -47 ps | -22.4 ps (estimate, interim views) | run `pregel_demod_place_shared` at d262415 |
-| routed setup at SS, QR engine | met | -8.7 ps, 6 of 18,001 endpoints (open) | runs `qr_engine_route_2`, `qr_engine_signoff_2` |
-| routed hold at SS and FF, QR engine | met | +27.9 ps at SS, +6.0 ps at FF | run `qr_engine_route_2` |
-| DRC and LVS, QR engine | clean | 0 router markers; signoff DRC and LVS pass | runs `qr_engine_route_2`, `qr_engine_signoff_2` |
-| H-tree tap arrivals | within 20 ps at SS | 3.4 ps at SS, 0.9 at TT, 2.5 at FF (estimate, stand-in views) | run `pregel_demod_cts_1` |
-| pin to tap | at most 200 ps | 242 to 262 ps at SS over the H-tree cell choices tried (open, estimate) | runs `pregel_demod_cts_1`, `pregel_demod_cts_2` |
-| insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 272.8 ps mean, sinks 260.9 to 283.1, skew 22.3 ps (open); top 455 ps (open, estimate) | runs `qr_engine_route_2`, `pregel_demod_cts_2` |
-| top global route | no overflow | 0 overflow, WNS -189.8 ps, hold +10.1 ps (estimate, stand-in views); detailed route's first pass fits in 9.7 GB after thinning the rails' V1 arrays, not finished (open) | runs `pregel_demod_groute_2`, `pregel_demod_route_6` |
-| hold buffers | under 10% of cell area | QR engine 1.73% | run `qr_engine_route_2` |
+| routed setup and hold, QR engine | met | setup +10.4 ps at SS after the ECO; hold +27.9 ps at SS, +6.0 ps at FF | run `qr_engine_route_3` |
+| routed setup and hold, top | met | setup -218.1 ps at SS, hold -37.4 ps at FF (open, estimate, interim views) | run `pregel_demod_route_7` |
+| lane after its clock tree | met | setup -3.8 ps, hold -2.0 ps at FF, 4.4% hold buffers (28-cycle stream before the inverted registers; estimate) | run `detector_lane_cts_5` at 0e2ac93 |
+| DRC and LVS | clean | QR engine passes; lane and top have no GDS (open) | runs `qr_engine_signoff_2`, `qr_engine_route_3` |
+| H-tree tap arrivals | within 20 ps at SS | 29.9 ps at SS, extracted, interim views (open) | run `pregel_demod_route_7` |
+| pin to tap | at most 200 ps | 147.8 to 177.7 ps at SS, extracted, interim views | run `pregel_demod_route_7` |
+| insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 272.8 ps mean (open); top 393.9 ps (open, estimate); lane 313.5 ps with 1,063 of 10,394 sinks outside (open) | runs `qr_engine_route_2`, `pregel_demod_route_7`, `detector_lane_cts_5` |
+| top detailed route | no violations | 0 after 7 iterations, 10.9 GB peak (interim views) | run `pregel_demod_route_7` |
+| hold buffers | under 10% of cell area | QR engine 1.73%; lane 4.4% after its tree | runs `qr_engine_route_2`, `detector_lane_cts_5` |
 | SLVT share | at most 25% of cells | QR engine 1.7% routed; whole design 0.8% placed (estimate) | runs `qr_engine_route_2`, `own_checks_placed` |
-| utilization | lanes 54%, QR engine 58% | lane 54.2% placed; QR engine 58.3% placed, 60.7% routed | runs `detector_lane_place_8`, `qr_engine_place_12`, `qr_engine_route_2` |
+| utilization | lanes 54%, QR engine 58% | lane 55.0% placed; QR engine 58.3% placed, 60.7% routed | runs `detector_lane_polarity_place_1`, `qr_engine_place_12`, `qr_engine_route_2` |
 | idle power | at most 15% of full load | 0.8% (registers and clock 9.5%), placed estimate from RTL activity | run `own_checks_placed` |
 | static IR drop | 0.8% in a partition, 1.2% at the top | QR engine passes its 0.8%; top 1.34% VDD before the clock tree (open, estimate) | runs `qr_engine_signoff_2`, `pregel_demod_place` |
-| die ratio | near 1.3:1 | 1.11 (465.8 x 420.1 um, open) | run `pregel_demod_place` at 119dca9 |
+| die ratio | near 1.3:1 | 1.11 (465.8 x 420.1 um, open); the lane now places at 185.8 x 203.0 um against the 135 x 200 um of the top's stand-in | runs `pregel_demod_place`, `detector_lane_cts_5` |
 | channels | at most 12 um | 11.91 um at most at the top; lane pin channels 10.06 um | runs `pregel_demod_place`, `detector_lane_place_8` |
-| scan shift | every chain shifts | 4 chains in each partition pass on placed netlists; the top's own 4 chains are not stitched yet (open) | run `own_checks_placed` |
+| scan shift | every chain shifts | the top's 4 chains on its placed netlist, the QR engine's 4 on its final netlist, the lane's 4 on its placed netlist; the assembled 24 not together (open) | runs `pregel_demod_scan_1`, `own_checks_placed` |
 | flat timing across the levels | setup at SS, hold at SS and FF | placed estimate only (open) | run `own_checks_placed` |
 
-Figures of the top rest on stand-in or interim views of the partitions and
-on the typical-only SRAM models, so they are estimates. The own scripts'
-figures above were taken on placed databases (`OWN_STAGE=placed`), since no
-level other than the QR engine has a routed database yet.
+Figures of the top rest on stand-in views of the partitions and on the
+typical-only SRAM models, so they are estimates. The own scripts' figures
+above were taken on placed databases (`OWN_STAGE=placed`), since only the QR
+engine has a routed database.
 
 ## Layout of the repository
 
