@@ -38,8 +38,10 @@ fix itself is not settled.
        top and bottom edges facing a central logic band, and the factor word
        stored by column so that only rotated values and ``R`` cross the band.
      - lane global route (R1), no overflow, before RTL freeze
-     - open: 70 overflow on M2 beside the column-3 macro of the bottom row
-       (run ``detector_lane_groute_8``)
+     - open: 690 overflow on M2 and M4 at the read data of columns 1 and 2
+       (run ``detector_lane_polarity_groute_1``); the 20-cycle stream routed
+       without overflow with routability-driven placement (run
+       ``detector_lane_groute_18``)
    * - R2
      - S
      - At power-up the activity controller closed the partition gates before
@@ -113,9 +115,11 @@ fix itself is not settled.
        target and level means within 5 ps, 80 ps in all. Insertion of 200 +
        330 ps. No leaf gates from synthesis.
      - clock tap/skew report at every corner, flat timing
-     - partly: tap spread 3.4 ps at SS and QR engine sinks within 22.3 ps
-       (runs ``pregel_demod_cts_1``, ``qr_engine_route_2``); pin to tap
-       258 ps and the QR engine 27 ps below the common target are open
+     - partly: pin to tap 147.8 to 177.7 ps at SS extracted on interim
+       views (run ``pregel_demod_route_7``); open: tap spread 29.9 ps, the
+       QR engine 27 ps below the common target, and the lane's synthesis leaf
+       gates, which this fix rules out; the lane's tree stage balances their
+       branch means to 327 to 354 ps at SS (run ``detector_lane_cts_5``)
    * - R9
      - M
      - A partition input due by 35% of the period left the top 214 ps after

@@ -427,8 +427,9 @@ databases, with netlists and placement-estimated parasitics written by
        cell models, against the chains traced in the netlist
      - every chain gives out what was shifted in, after its traced length
      - lane and QR engine pass (4 chains each, of 3,835 and 2,038 flops); the
-       top fails, its own 4 chains are not stitched (5,377 flops without
-       scan)
+       top's own 4 chains (4,596 flops) pass on its placed netlist with the
+       partitions as shells (run ``pregel_demod_scan_1``); the assembled 24
+       chains have not been run together since
    * - ``own-flat-timing``
      - setup at SS and hold at SS and FF of the assembled top, by level and
        partition instance
