@@ -1,5 +1,5 @@
-Detector lane: two trials on the read-data overflow
-===================================================
+Detector lane: three trials on the read-data overflow
+=====================================================
 
 With the registers held inverted (commit 078524a) the lane's global route
 overflows by 690, on M2 and M4, on the read data of the bottom macros of
@@ -22,8 +22,14 @@ The placer's message for the second trial::
 
    [INFO DPL-0034] Detailed placement failed on the following 1523 instances:
 
+A third trial gave each column's region only the middle half of the band,
+so that other cells kept the rest (run ``detector_lane_groute_22``). The
+lane then placed at -302.5 ps, and its global route overflowed by 52,809
+(37,759 on M2), since the registers pulled their logic into a band that
+could no longer hold it.
+
 A taller band gives the horizontal layers more tracks but does not move the
 capture registers, and the regions held them but left no legal sites for the
-buffers that the repair put on their nets. Neither change was kept. Not
+buffers that the repair put on their nets. None of the three was kept. Not
 tried: regions with the buffers of those nets added to them, and the pin
 channel widened towards 12 um.

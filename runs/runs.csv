@@ -155,3 +155,4 @@ detector_lane_groute_19,detector_lane,global route after the clock tree (hold re
 detector_lane_route_1,detector_lane,detailed route (stopped in pass 3 after 77 min; 12173 violations after pass 0; 1650 after pass 1; peak 18.7 GB),,,,,1016,,8e7385e
 detector_lane_groute_21,detector_lane,global route with a 43.2 um band (trial; settings not kept),,,,660,,8318,078524a
 detector_lane_place_21,detector_lane,place with inclusive regions for each column's registers (trial; DPL-0034 on 1523 repair buffers; not kept),,,,,,,078524a
+detector_lane_groute_22,detector_lane,global route with inclusive regions for each column's registers over the middle half of the band (trial; placed -302.5 ps; not kept),-302.5,-5578.6,,52809,,8391,067e9cf
