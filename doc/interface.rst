@@ -212,6 +212,10 @@ port            width dir meaning
 The top holds two tones of credit. The engine takes a tone every 16 cycles at
 most and sends its four factor beats in consecutive cycles, in tone order.
 
+The engine has no reset synchronizer or clock gate, so ``test_mode`` has no
+load in it. The port is kept so that both partitions have the same test ports
+as the top.
+
 ``detector_lane``
 ~~~~~~~~~~~~~~~~~
 

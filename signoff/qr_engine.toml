@@ -1,9 +1,13 @@
 include = "signoff/qr_engine.limits.toml"
 design = "designs/qr_engine.json"
 
+# The ECO stage has the filled database extracted by setting this to it
+[vars]
+database = "build/qr_engine/6_final.odb"
+
 [files]
 synth = "build/qr_engine/1_synth.v"
-odb = "build/qr_engine/6_final.odb"
+odb = "$database"
 gds = "build/qr_engine/6_final.gds"
 
 
@@ -15,6 +19,12 @@ model = ["tests/models/fakeram_256x128.v"]
 [[macro]]
 name = "fakeram7_2048x39"
 model = ["tests/models/fakeram7_2048x39.v"]
+
+# UNREAD PORTS
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition keeps the top's test ports (interface chapter, partition ports); the engine has no reset synchronizer or clock gate for test_mode to bypass"
 
 # MODES
 [[mode]]

@@ -1,5 +1,20 @@
 source flow/common/back_end.tcl
+set level $::env(FLOW_LEVEL)
+source flow/$level/settings.tcl
 set stage_input $::env(FLOW_OUT)/6_1_fill.odb
+
+# SIGN-OFF PARASITICS
+# The stage runs in two sessions. The first has signoff extract the filled database, so that the
+# repair sees the same parasitics as the slack check. The level's configuration must take the
+# database from its [vars] entry "database". The second session reads the SPEF of each corner and
+# repairs setup, hold, slew and load on the routed database where they fail.
+set parasitics [file dirname $::env(FLOW_OUT)]/signoff/$level.eco
+if {$::env(ECO_STEP) eq "extract"} {
+  exec signoff run signoff/$level.toml --only parasitics -D database=$stage_input \
+    -j $threads --out $parasitics >@ stdout 2>@ stderr
+  exit
+}
+
 set stage_corners $repair_corners
 source flow/common/open_corners.tcl
 source flow/common/fill_cells.tcl
@@ -8,24 +23,25 @@ set block [ord::get_db_block]
 set ::clock_tree_built 1
 set sdc_file constraints/$level.sdc
 source flow/common/read_sdc.tcl
-set spef $out/6_2_eco_before.spef
-
-# The stage runs in two sessions. The first extracts the filled database and writes nothing but
-# the SPEF, because extraction drops the router's patches from the database. The second reads
-# that SPEF, and repairs hold, slew and load on the routed database where they fail.
-if {$::env(ECO_STEP) eq "extract"} {
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-  write_spef $spef
-  exit
-}
 foreach corner $stage_corners {
+  set spef $parasitics/parasitics/[string toupper $corner].spef
+  if {![file exists $spef]} {
+    error "no sign-off parasitics for $corner: $spef"
+  }
   read_spef -corner $corner $spef
 }
+
+# ECO SETTINGS
+set eco_setup_margin 10.0            ;# ps, over sign-off's slack at SS
+set eco_route_retries 3
 
 proc violations {} {
   global stage_corners
   set found {}
+  set setup [corner_worst_slack ss max]
+  if {$setup < 0} {
+    lappend found [format "setup_ss_ps %.1f" $setup]
+  }
   foreach corner $stage_corners {
     set slack [corner_worst_slack $corner min]
     if {$slack < 0} {
@@ -41,23 +57,33 @@ proc violations {} {
   return $found
 }
 
-set summary [open $out/reports/6_2_eco_summary.txt w]
-set before [violations]
-puts $summary [format "wns_ps %.1f" [corner_worst_slack ss max]]
-foreach corner $stage_corners {
-  puts $summary [format "hold_%s_ps %.1f" $corner [corner_worst_slack $corner min]]
+proc write_slack {file tag} {
+  global stage_corners
+  puts $file [format "%s_wns_ps %.1f" $tag [corner_worst_slack ss max]]
+  puts $file [format "%s_tns_ps %.1f" $tag \
+    [expr {1e12 * [sta::total_negative_slack_scene_cmd [sta::find_scene ss] max]}]]
+  foreach corner $stage_corners {
+    puts $file [format "%s_hold_%s_ps %.1f" $tag $corner [corner_worst_slack $corner min]]
+  }
 }
+
+set summary [open $out/reports/6_2_eco_summary.txt w]
+write_slack $summary before
+set before [violations]
 if {![llength $before]} {
-  puts $summary "eco: no hold, slew or load violation, database unchanged"
+  puts $summary "eco: no setup, hold, slew or load violation, database unchanged"
   close $summary
   write_db $out/6_2_eco.odb
   exit
 }
 puts $summary "eco: before [join $before {, }]"
+report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 \
+  > $out/reports/6_2_eco_setup_before.txt
 
 # ECO ROUND
 # Unchanged cells are locked around legalization, so that only new and resized cells move, and
-# every net whose pins changed or moved is routed again.
+# every net whose pins changed or moved is routed again. The repaired nets are estimated by the
+# incremental global route, the others keep sign-off's parasitics.
 set placed {}
 foreach inst [$block getInsts] {
   dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
@@ -67,6 +93,9 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 repair_design
+# Buffer removal is left out: on the routed database it crashed in the slew estimate (signal 11
+# in Resizer::stitchTrees).
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin
 
 foreach inst [$block getInsts] {
@@ -79,6 +108,8 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 set touched {}
+set added 0
+set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name]} {
@@ -87,6 +118,11 @@ foreach inst [$block getInsts] {
       $inst setPlacementStatus PLACED
     }
     if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  } else {
+    incr added
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -101,16 +137,61 @@ dict for {name net} $touched {
     odb::dbWire_destroy $wire
   }
 }
-puts $summary "eco: nets rerouted [dict size $touched]"
+puts $summary "eco: cells added $added, resized $resized, nets rerouted [dict size $touched]"
 global_route -end_incremental
-detailed_route -output_drc $out/reports/6_2_eco_drc.rpt \
-  -droute_end_iter $droute_iterations -verbose 1
+
+# DETAILED ROUTE
+# The router can stop on a pin without an access point (DRT-1231) on a net that the round did not
+# touch. That net's wires are destroyed too and the route runs again, as for the touched nets.
+set attempt 0
+while {[catch {detailed_route -output_drc $out/reports/6_2_eco_drc.rpt \
+    -droute_end_iter $droute_iterations -verbose 1} message]} {
+  incr attempt
+  if {$attempt > $eco_route_retries || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+    error $message
+  }
+  set iterm [$block findITerm [string map {\\ ""} $pin]]
+  if {$iterm eq "NULL"} {
+    set iterm [$block findITerm $pin]
+  }
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    error "DRT-1231 on $pin, which is not found in the database"
+  }
+  set net [$iterm getNet]
+  puts $summary "eco: DRT-1231 on $pin, net [$net getName] routed again"
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
+
+# ROUTE CHECKS
+set unrouted {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+  if {[$net getWire] eq "NULL"} {
+    lappend unrouted [$net getName]
+  }
+}
+set antenna_violations [check_antennas -report_file $out/reports/6_2_eco_antennas.txt]
+set drc_markers 0
+if {[file exists $out/reports/6_2_eco_drc.rpt]} {
+  set report [open $out/reports/6_2_eco_drc.rpt]
+  set drc_markers [regexp -all {violation type} [read $report]]
+  close $report
+}
+puts $summary "eco: drc_markers $drc_markers, antenna_violations $antenna_violations, unrouted_nets [llength $unrouted]"
+if {[llength $unrouted] || $antenna_violations} {
+  close $summary
+  error "eco route: [llength $unrouted] nets without wires, $antenna_violations antenna violations"
+}
 write_db $out/6_2_eco.odb
 
 # The figures after the round rest on estimates for the rerouted nets, and 6_final extracts again
 estimate_parasitics -global_routing
+write_slack $summary after
 puts $summary "eco: after [join [violations] {, }]"
 close $summary
