@@ -96,7 +96,18 @@ repair_design
 # Buffer removal is left out: on the routed database it crashed in the slew estimate (signal 11
 # in Resizer::stitchTrees).
 repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
-repair_timing -hold -hold_margin $hold_margin
+
+# Hold is repaired only where it fails. Repair up to the margin put 148 buffers on scan paths at
+# FF, and their nets stopped the route with DRT-1231 after 45 minutes.
+set hold_failing 0
+foreach corner $stage_corners {
+  if {[corner_worst_slack $corner min] < 0} {
+    set hold_failing 1
+  }
+}
+if {$hold_failing} {
+  repair_timing -hold -hold_margin $hold_margin
+}
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -142,25 +153,33 @@ global_route -end_incremental
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that the round did not
-# touch. That net's wires are destroyed too and the route runs again, as for the touched nets.
+# touch. The router's messages are kept in a file, the wires of every net named there are
+# destroyed too, and the route runs again.
+set route_log $out/reports/6_2_eco_route.log
 set attempt 0
-while {[catch {detailed_route -output_drc $out/reports/6_2_eco_drc.rpt \
-    -droute_end_iter $droute_iterations -verbose 1} message]} {
+while 1 {
+  utl::teeFileBegin $route_log
+  set failed [catch {detailed_route -output_drc $out/reports/6_2_eco_drc.rpt \
+    -droute_end_iter $droute_iterations -verbose 1} message]
+  utl::teeFileEnd
+  if {!$failed} break
+  set file [open $route_log]
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+  close $file
   incr attempt
-  if {$attempt > $eco_route_retries || ![regexp {Pin (\S+) does not have access point} $message -> pin]} {
+  if {$attempt > $eco_route_retries || ![llength $pins]} {
     error $message
   }
-  set iterm [$block findITerm [string map {\\ ""} $pin]]
-  if {$iterm eq "NULL"} {
+  foreach {line pin} $pins {
     set iterm [$block findITerm $pin]
-  }
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-    error "DRT-1231 on $pin, which is not found in the database"
-  }
-  set net [$iterm getNet]
-  puts $summary "eco: DRT-1231 on $pin, net [$net getName] routed again"
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "DRT-1231 on $pin, which is not found in the database"
+    }
+    set net [$iterm getNet]
+    puts $summary "eco: DRT-1231 on $pin, net [$net getName] routed again"
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
   }
 }
 filler_placement $fill_cells
