@@ -82,11 +82,21 @@ report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 \
 
 # ECO ROUND
 # Unchanged cells are locked around legalization, so that only new and resized cells move, and
-# every net whose pins changed or moved is routed again. The repaired nets are estimated by the
+# every net of a cell that was added, resized, moved or rewired is routed again. The repaired nets are estimated by the
 # incremental global route, the others keep sign-off's parasitics.
+proc connections {inst} {
+  set pairs {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    lappend pairs [[$iterm getMTerm] getName] [expr {$net eq "NULL" ? "" : [$net getName]}]
+  }
+  return $pairs
+}
+
 set placed {}
 foreach inst [$block getInsts] {
-  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+  dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
+    [$inst getPlacementStatus] [connections $inst]]
 }
 remove_fillers
 set_dont_use $dont_use
@@ -119,18 +129,24 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 set touched {}
+set old_nets {}
 set added 0
 set resized 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $placed $name]} {
-    lassign [dict get $placed $name] master location status
+    lassign [dict get $placed $name] master location status pairs
     if {[$inst getPlacementStatus] eq "LOCKED" && $status eq "PLACED"} {
       $inst setPlacementStatus PLACED
     }
-    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    # Pin swaps change the connections alone
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation] &&
+        $pairs eq [connections $inst]} continue
     if {$master ne [[$inst getMaster] getName]} {
       incr resized
+    }
+    foreach {pin net_name} $pairs {
+      lappend old_nets $net_name
     }
   } else {
     incr added
@@ -140,6 +156,21 @@ foreach inst [$block getInsts] {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+
+# Nets that a changed or removed cell was on before the round, whose loads may have moved
+dict for {name record} $placed {
+  if {[$block findInst $name] eq "NULL"} {
+    foreach {pin net_name} [lindex $record 3] {
+      lappend old_nets $net_name
+    }
+  }
+}
+foreach net_name $old_nets {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL" && ![$net isSpecial]} {
+    dict set touched $net_name $net
   }
 }
 dict for {name net} $touched {
