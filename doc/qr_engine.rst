@@ -188,6 +188,37 @@ stage budget of 665 ps. Without ``dc2`` the same RTL meets 941 ps unplaced
 and places within the goal. Its worst path then runs through the term unit's
 operand select into its multiplier, and the next are scan-enable pins.
 
+Routed
+------
+
+Routed at SS and FF with extracted parasitics, 5% OCV and the propagated
+tree:
+
+=============================== ========== ========== ========== ===============
+database                        setup WNS  setup TNS  hold WNS   run
+                                at SS (ps) at SS (ps) at FF (ps)
+=============================== ========== ========== ========== ===============
+final, 2df1b31 without ``dc2``  -8.7       -22.9      +6.0       ``qr_engine_
+                                                                 route_2``
+ECO round on sign-off's         +10.3      0          not routed ``qr_engine_
+parasitics (estimate)                                            route_3``
+=============================== ========== ========== ========== ===============
+
+The six failing endpoints all start at ``u_project_x.product_row[0]``. The
+ECO stage's setup repair clears them with 25 resized cells and one pin swap,
+but its detailed route has not finished yet. It stops on scan inputs that
+the round did not touch (``DRT-1231``), so the second row is the repair's
+own estimate.
+
+The tree's mean insertion at SS is 272.8 ps after extraction, with sinks
+from 260.9 to 283.1 ps, against the common target of 300 ps. The root delay
+chain is sized on the estimated clock wires, which read about 19 ps slower
+than the extracted ones. We leave it until the tree is built again, because
+the top's taps are matched and the offset stays within the skew limit: with
+the taps within 20 ps and every other sink within 300 +- 25 ps, the widest
+spread from the clock pin is 84 ps against 100 ps. The engine's port paths
+see the 27 ps through its timing views.
+
 Verification
 ------------
 

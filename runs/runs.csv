@@ -80,3 +80,10 @@ pregel_demod_groute_2,pregel_demod,global route,-189.8,-15381.0,10.1,0,,,6a7e56f
 pregel_demod_route_5,pregel_demod,detailed route pass 1 with fillers placed first (stopped at 10.0 GB at 15%),,,,,,,6a7e56f
 pregel_demod_route_6,pregel_demod,detailed route pass 1 with thinned rail V1 and fillers after (15473 violations; peak 9.7 GB; stopped in pass 2),,,,,15473,,f2070c7
 qr_engine_signoff_2,qr_engine,sign-off (SIGNOFF FAIL),-8.7,-22.9,6.0,,0,7435.7,a113d1f
+qr_engine_slack_base,qr_engine,sign-off parasitics and slack on the route_2 database (same as the flow's final report),-8.7,-22.9,6.0,,,,8e05bc7
+qr_engine_rtl_1,qr_engine,sign-off rtl and structure on the route_2 database (1499 registers; test_mode unread),,,,,,,8e05bc7
+qr_engine_rtl_2,qr_engine,sign-off rtl with the 902 partnerless RTL registers under [[retimed]] (987 still failing; listing not kept),,,,,,,e7e96b9
+qr_engine_eco_2,qr_engine,ECO setup repair on sign-off parasitics (crashed in buffer removal; signal 11),-8.7,-22.9,6.0,,,,-
+qr_engine_eco_3,qr_engine,ECO setup repair +10.3 ps estimate and 148 margin hold buffers (route stopped with DRT-1231 in pass 3),10.3,,,,,,e7e96b9
+qr_engine_eco_4,qr_engine,ECO setup repair (stopped by hand before the route: pin swap not rerouted),10.3,,,,,,52def94
+qr_engine_route_3,qr_engine,ECO setup repair +10.3 ps estimate (route stopped with DRT-1231 in pass 3 twice on untouched scan inputs),10.3,,,,,,d6f6b5e
