@@ -200,15 +200,16 @@ database                        setup WNS  setup TNS  hold WNS   run
 =============================== ========== ========== ========== ===============
 final, 2df1b31 without ``dc2``  -8.7       -22.9      +6.0       ``qr_engine_
                                                                  route_2``
-ECO round on sign-off's         +10.3      0          not routed ``qr_engine_
-parasitics (estimate)                                            route_3``
+after the setup ECO             +10.4      0          +6.0       ``qr_engine_
+                                                                 eco_check``
 =============================== ========== ========== ========== ===============
 
-The six failing endpoints all start at ``u_project_x.product_row[0]``. The
-ECO stage's setup repair clears them with 25 resized cells and one pin swap,
-but its detailed route has not finished yet. It stops on scan inputs that
-the round did not touch (``DRT-1231``), so the second row is the repair's
-own estimate.
+The six failing endpoints all started at ``u_project_x.product_row[0]``.
+The ECO stage repairs setup on sign-off's own parasitics of the filled
+database, and cleared them with 24 resized cells and one pin swap (run
+``qr_engine_route_3``). Hold at SS stays at +27.9 ps. The router stopped
+twice on scan inputs that the round had not touched (``DRT-1231``) before its
+third attempt finished.
 
 The tree's mean insertion at SS is 272.8 ps after extraction, with sinks
 from 260.9 to 283.1 ps, against the common target of 300 ps. The root delay

@@ -83,7 +83,20 @@ Attempts
       [INFO DRT-0199]   Number of violations = 54.
       [ERROR DRT-1231] Pin u_project_x.sum_row\[1\]_reg/SI does not have access point
 
-   The third route started at 05:52 with both nets destroyed.
+   The third route met no such pin. It ended after 64 passes with 52
+   markers, all between the clock root nets (``clk``,
+   ``clock_delay_net_*``, ``clknet_0_clk``, ``clknet_2_*``) and the rails on
+   M1 and M2::
+
+      [INFO DRT-0199]   Number of violations = 52.
+
+   The root nets carry the tree's double-spacing rule. Sign-off's routing check, which holds such nets to the LEF's
+   spacing, passes (run ``qr_engine_eco_check``)::
+
+      PASS  routing      6 of 6 items passed, 499 s
+              note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+
+   The stage then wrote the final database, its extraction and the GDS.
 
 Register correspondence
 -----------------------
@@ -116,27 +129,77 @@ The listing was not kept: it takes many registers out of the proof and
 still fails. Names that pair need a netlist whose register arrays are not
 widened, and a new run to GDS with it.
 
+Unread test input and gate-level runs
+-------------------------------------
+
+``test_mode`` has no load in the engine, which has no reset synchronizer or
+clock gate. The interface chapter keeps it so that both partitions have the
+top's test ports, so it is listed under ``[[allow]]``, and the structure
+check passes on the database of ``qr_engine_route_2`` (run
+``qr_engine_structure_2``)::
+
+   PASS  structure    7 of 7 items passed, 26 s
+           note: unread inputs that are listed: 1
+
+The bench's power-up fix (d075a85, which judges ``llr_valid`` only after the
+reset has acted) was applied to a scratch copy of this branch, outside the
+repository. Sign-off's gate-level check then passed on the synthesized and
+the final netlist of ``qr_engine_route_2`` (run
+``qr_engine_gatesim_scratch``)::
+
+   PASS  gatesim      24 of 24 items passed, 245 s
+
 Results
 -------
+
+Sign-off's checks on the final database after the ECO (run
+``qr_engine_eco_check``, parasitics, slack, routing, electrical and
+clocks)::
+
+   PASS  parasitics   3 of 3 items passed, 431 s
+   FAIL  slack        30 of 31 items passed, 432 s
+           fail pending/*: nothing fails under the pending row qr_engine:slack: remove the row
+   PASS  routing      6 of 6 items passed, 499 s
+   PASS  electrical   13 of 13 items passed, 430 s
+
+The only failure is the pending row that the run answers, which is removed.
 
 ========================================= ================== ==================
 figure                                    ``qr_engine_       ``qr_engine_
                                           route_2``          route_3``
 ========================================= ================== ==================
-setup WNS at SS (sign-off parasitics)     -8.7 ps            +10.3 ps (repair
-                                                             estimate)
-endpoints failing setup at SS             6                  0 (estimate)
-hold WNS at FF                            +6.0 ps            not routed
-cells changed by the ECO                                     25 resized, 1 pin
+setup WNS at SS (sign-off)                -8.7 ps            +10.4 ps
+setup TNS at SS                           -22.9 ps           0
+hold WNS at SS / FF (sign-off)            +27.9 / +6.0 ps    +27.9 / +6.0 ps
+shift setup at SS                                            +3,231.5 ps
+cells changed by the ECO                                     24 resized, 1 pin
                                                              swap
+nets rerouted                                                82 and 2 after
+                                                             ``DRT-1231``
+router markers                            0                  52 (double-spacing
+                                                             rule only)
+clock insertion at SS, mean               272.8 ps           272.8 ps
+utilization                               60.7%              60.7%
 ========================================= ================== ==================
 
-The after figures rest on the global route's estimate of the rerouted nets
-and are not signed off, because no attempt has finished its detailed route.
+Views
+-----
+
+``make -f mk/flow.mk qr_engine-views`` wrote the abstract, the netlist, the
+SPEF, the SDC without its driving cell, and one timing model a corner, each
+corner in its own session. The clock-to-output of ``fq_valid`` at the
+smallest load is 476.9 ps in the slow view, 340.9 ps in the typical one and
+265.3 ps in the fast one, against insertions of 268.8, 202.3 and 164.7 ps
+measured in the same sessions, so the fast view carries the fast corner's
+figure.
 
 Not done
 --------
 
-- Sign-off was not run on an ECO database, so ``signoff/pending`` keeps the
-  slack row at the figures of ``qr_engine_route_2``.
-- Views, gate-level runs and ``--record`` wait for a finished ECO.
+- The whole sign-off run was not made on the ECO database. DRC, LVS, IR
+  drop, power, the gate-level runs, equivalence and mutants were not run on
+  it, and ``--record`` was not run, so ``runs/signoff.csv`` still holds the
+  figures of ``qr_engine_route_2``.
+- The ECO's route took three attempts of about 47 minutes each on two cores.
+  The stage will meet ``DRT-1231`` again on another database, and each
+  attempt repeats the router's pin access and first passes.
