@@ -89,5 +89,6 @@ qr_engine_eco_4,qr_engine,ECO setup repair (stopped by hand before the route: pi
 qr_engine_route_3,qr_engine,final after the ECO (setup repair; route stopped twice by DRT-1231 and finished on the third attempt with 52 double-spacing markers on clock root nets),10.4,0.0,6.0,,52,7435.8,d6f6b5e
 qr_engine_structure_2,qr_engine,sign-off structure on the route_2 database with test_mode listed (PASS),,,,,,,1196a91
 qr_engine_gatesim_scratch,qr_engine,sign-off gatesim on the route_2 netlists in a scratch copy with the bench's power-up fix d075a85 (PASS 24 of 24),,,,,,,1196a91
-qr_engine_eco_check,qr_engine,sign-off parasitics slack routing electrical clocks on the ECO database (slack and routing pass),10.4,0.0,6.0,,0,,d6f6b5e
+qr_engine_eco_check,qr_engine,sign-off parasitics slack routing electrical clocks on the ECO database (all pass but the answered slack row),10.4,0.0,6.0,,0,,d6f6b5e
 qr_engine_views_3,qr_engine,views of the ECO database (fq_valid clock-to-output 476.9 / 340.9 / 265.3 ps at SS / TT / FF),,,,,,,d6f6b5e
+qr_engine_eco_layout,qr_engine,sign-off equiv lvs drc on the ECO database (all pass),,,,,,,246dfc0
