@@ -1,9 +1,13 @@
 include = "signoff/detector_lane.limits.toml"
 design = "designs/detector_lane.json"
 
+# The ECO stage has the filled database extracted by setting this to it
+[vars]
+database = "build/detector_lane/6_final.odb"
+
 [files]
 synth = "build/detector_lane/1_synth.v"
-odb = "build/detector_lane/6_final.odb"
+odb = "$database"
 gds = "build/detector_lane/6_final.gds"
 
 [[macro]]
