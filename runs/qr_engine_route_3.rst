@@ -213,3 +213,19 @@ Not done
 - The ECO's route took three attempts of about 47 minutes each on two cores.
   The stage will meet ``DRT-1231`` again on another database, and each
   attempt repeats the router's pin access and first passes.
+
+Sign-off in full
+----------------
+
+The whole sign-off run on the ECO database (run ``qr_engine_signoff_3``,
+commit 7a1a44c) passed 25 checks, gate-level runs (24 of 24), slack, DRC,
+LVS, IR drop and power among them::
+
+   SIGNOFF OPEN qr_engine (not signed off): 25 passed; open: rtl, record; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+The record check was open only because ``runs/signoff.csv`` still held the
+figures of run ``qr_engine_route_2``. They were renewed with ``--record``::
+
+   figures: synth_cells=41839 power_mw=27.807 period_ns=0.941 setup_slack_ns=0.010431 hold_slack_ns=0.005958 timed_endpoints=36298
+
+The register correspondence of the rtl check is the one open item.

@@ -10,8 +10,9 @@ copies of a hardened detector lane (`detector_lane`, `u_lane0` to `u_lane3`),
 38 SRAM macros in all.
 
 **The design is not signed off.** The QR engine is routed to GDS and, after
-a scripted setup ECO, meets setup and hold at sign-off's corners; its
-remaining sign-off miss is the RTL correspondence of its merged registers.
+a scripted setup ECO, its whole sign-off run passes 25 checks and is open on
+one: the RTL correspondence of its merged registers (run
+`qr_engine_signoff_3`).
 The detector lane meets its cell ceiling and placed timing, but its global
 route still overflows (review R1), so it has no routed database or GDS. The
 top is detail-routed without violations on stand-in partition views, with
@@ -34,7 +35,7 @@ estimates.
 | testbench, 12 runs | BENCH PASS each | 12 of 12 | `tests/bench/run.sh` at 078524a |
 | four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` at 0ae4306 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (four survivors, see the verification chapter) | run `pregel_demod_mutants_polarity` at 0ae4306 |
-| gate-level runs from random power-up state | pass | QR engine 24 of 24 (synthesized and final netlists) | run `qr_engine_gatesim_power_up` |
+| gate-level runs from random power-up state | pass | QR engine 24 of 24 (synthesized and final netlists) | run `qr_engine_signoff_3` |
 | coverage, lines and branches | 90% each | lane 100 / 99.6%, QR engine 99.5 / 99.1%, top 99.9 / 99.5% (before this session's lane changes) | signoff `coverage`, run `own_checks_placed` |
 | survivor count K | 4 to 12, nearest the planned lane size | 4 (16 cycles a tone only at K = 4, open) | lane size script, see the specification |
 | lane cells | ceiling 46,000 (planned 23,000) | 45,222 logic cells, with leaf clock gates that the architecture rules out (open) | run `detector_lane_polarity_synth_6` at 0ae4306 |
@@ -47,7 +48,7 @@ estimates.
 | routed setup and hold, QR engine | met | setup +10.4 ps at SS after the ECO; hold +27.9 ps at SS, +6.0 ps at FF | run `qr_engine_route_3` |
 | routed setup and hold, top | met | setup -218.1 ps at SS, hold -37.4 ps at FF (open, estimate, interim views) | run `pregel_demod_route_7` |
 | lane after its clock tree | met | setup -3.8 ps, hold -2.0 ps at FF, 4.4% hold buffers (28-cycle stream before the inverted registers; estimate) | run `detector_lane_cts_5` at 0e2ac93 |
-| DRC and LVS | clean | QR engine passes; lane and top have no GDS (open) | runs `qr_engine_signoff_2`, `qr_engine_route_3` |
+| DRC and LVS | clean | QR engine passes; lane and top have no GDS (open) | run `qr_engine_signoff_3` |
 | H-tree tap arrivals | within 20 ps at SS | 29.9 ps at SS, extracted, interim views (open) | run `pregel_demod_route_7` |
 | pin to tap | at most 200 ps | 147.8 to 177.7 ps at SS, extracted, interim views | run `pregel_demod_route_7` |
 | insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 272.8 ps mean (open); top 393.9 ps (open, estimate); lane 313.5 ps with 1,063 of 10,394 sinks outside (open) | runs `qr_engine_route_2`, `pregel_demod_route_7`, `detector_lane_cts_5` |
@@ -56,7 +57,7 @@ estimates.
 | SLVT share | at most 25% of cells | QR engine 1.7% routed; whole design 0.8% placed (estimate) | runs `qr_engine_route_2`, `own_checks_placed` |
 | utilization | lanes 54%, QR engine 58% | lane 55.0% placed; QR engine 58.3% placed, 60.7% routed | runs `detector_lane_polarity_place_1`, `qr_engine_place_12`, `qr_engine_route_2` |
 | idle power | at most 15% of full load | 0.8% (registers and clock 9.5%), placed estimate from RTL activity | run `own_checks_placed` |
-| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine passes its 0.8%; top 1.34% VDD before the clock tree (open, estimate) | runs `qr_engine_signoff_2`, `pregel_demod_place` |
+| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine passes its 0.8% (run `qr_engine_signoff_3`); top 1.34% VDD before the clock tree (open, estimate) | runs `qr_engine_signoff_2`, `pregel_demod_place` |
 | die ratio | near 1.3:1 | 1.11 (465.8 x 420.1 um, open); the lane now places at 185.8 x 203.0 um against the 135 x 200 um of the top's stand-in | runs `pregel_demod_place`, `detector_lane_cts_5` |
 | channels | at most 12 um | 11.91 um at most at the top; lane pin channels 10.06 um | runs `pregel_demod_place`, `detector_lane_place_8` |
 | scan shift | every chain shifts | the top's 4 chains on its placed netlist, the QR engine's 4 on its final netlist, the lane's 4 on its placed netlist; the assembled 24 not together (open) | runs `pregel_demod_scan_1`, `own_checks_placed` |
