@@ -1,5 +1,5 @@
-Detector lane: three trials on the read-data overflow
-=====================================================
+Detector lane: four trials on the read-data overflow
+====================================================
 
 With the registers held inverted (commit 078524a) the lane's global route
 overflows by 690, on M2 and M4, on the read data of the bottom macros of
@@ -28,8 +28,14 @@ lane then placed at -302.5 ps, and its global route overflowed by 52,809
 (37,759 on M2), since the registers pulled their logic into a band that
 could no longer hold it.
 
+A fourth trial placed the lane timing-driven, which weighs the SRAM read
+paths (run ``detector_lane_groute_23``). Overflow fell to 360 (330 on M2)
+at a placed WNS of -4.6 ps, but global placement took 474 s instead of about
+150 s, which the CI flow through placement would carry, and R1 is still not
+met, so the setting was not kept either.
+
 A taller band gives the horizontal layers more tracks but does not move the
 capture registers, and the regions held them but left no legal sites for the
-buffers that the repair put on their nets. None of the three was kept. Not
+buffers that the repair put on their nets. None of them was kept. Not
 tried: regions with the buffers of those nets added to them, and the pin
 channel widened towards 12 um.

@@ -169,3 +169,4 @@ qr_engine_eco_check,qr_engine,sign-off parasitics slack routing electrical clock
 qr_engine_views_3,qr_engine,views of the ECO database (fq_valid clock-to-output 476.9 / 340.9 / 265.3 ps at SS / TT / FF),,,,,,,d6f6b5e
 qr_engine_eco_layout,qr_engine,sign-off equiv lvs drc on the ECO database (all pass),,,,,,,246dfc0
 qr_engine_signoff_3,qr_engine,sign-off in full on the ECO database (SIGNOFF OPEN: 25 passed; rtl and record open; record renewed after it),10.4,0.0,6.0,,0,,7a1a44c
+detector_lane_groute_23,detector_lane,global route after timing-driven global placement (trial; 474 s global placement; not kept),-4.6,-22.1,,360,,,68170f1
