@@ -45,7 +45,7 @@ $(1)-pdn: $(1)-floorplan
 	$$(call flow_stage,build/$(1)/3_pdn.odb,build/$(1)/2_floorplan.odb $(FLOW_COMMON) flow/common/pdn.tcl flow/$(1)/settings.tcl,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/pdn.tcl,build/$(1)/3_pdn.log)
 
 $(1)-global-place: $(1)-pdn
-	$$(call flow_stage,build/$(1)/4_1_global.odb,build/$(1)/3_pdn.odb $(FLOW_COMMON) flow/common/read_sdc.tcl flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/global_place.tcl,build/$(1)/4_1_global.log)
+	$$(call flow_stage,build/$(1)/4_1_global.odb,build/$(1)/3_pdn.odb $(FLOW_COMMON) flow/common/read_sdc.tcl flow/common/global_place.tcl flow/common/scan_stitch.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/global_place_hook.tcl) constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/global_place.tcl,build/$(1)/4_1_global.log)
 
 $(1)-place: $(1)-global-place
 	$$(call flow_stage,build/$(1)/4_place.odb,build/$(1)/4_1_global.odb $(FLOW_COMMON) flow/common/read_sdc.tcl flow/common/place.tcl flow/common/checks.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/place.tcl,build/$(1)/4_place.log)

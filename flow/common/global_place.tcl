@@ -22,6 +22,10 @@ if {$place_timing_driven} {
 } else {
   global_placement -density $place_density {*}$place_args
 }
+# A level may move cells after the first placement in a hook of its own, which places again
+if {[file exists flow/$level/global_place_hook.tcl]} {
+  source flow/$level/global_place_hook.tcl
+}
 source flow/common/scan_stitch.tcl
 
 write_db $out/4_1_global.odb

@@ -56,6 +56,20 @@ if {[info exists scan_enable_tree] && $scan_enable_tree} {
     set tile [expr {$tile * 2}]
     incr level
   }
+  # insert_buffer gives the buffer the net's name as well, and a netlist cannot hold an instance
+  # and a wire of one name (Yosys stops on it), so the tree's nets are renamed
+  set renamed 0
+  foreach inst [$block getInsts] {
+    if {![string match scan_enable_* [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getName] eq [$inst getName]} {
+        $net rename [$inst getName]_net
+        incr renamed
+      }
+    }
+  }
+  puts "scan enable tree: $renamed nets renamed apart from their buffers"
 }
 
 # PORT BUFFERS AND REPAIR
