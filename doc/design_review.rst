@@ -38,10 +38,8 @@ fix itself is not settled.
        top and bottom edges facing a central logic band, and the factor word
        stored by column so that only rotated values and ``R`` cross the band.
      - lane global route (R1), no overflow, before RTL freeze
-     - open: 690 overflow on M2 and M4 at the read data of columns 1 and 2
-       (run ``detector_lane_polarity_groute_1``); the 20-cycle stream routed
-       without overflow with routability-driven placement (run
-       ``detector_lane_groute_18``)
+     - met: no overflow, with every cell on the banks' signal pins placed at
+       its own channel mouth (run ``detector_lane_groute_27``)
    * - R2
      - S
      - At power-up the activity controller closed the partition gates before

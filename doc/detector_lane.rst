@@ -285,10 +285,13 @@ the longer ones.
 
 With the inverted registers the lane places at -4.2 ps and -16.6 ps TNS,
 worst on the I unit's Rp products (run ``detector_lane_polarity_place_1``).
-Its global route overflows by 690, against 150 for the RTL before, all on
-the read data of the lower macros of columns 2 and 1, whose capture logic
-the placer puts east of column 3's macro. The read-data nets then cross a
-macro that blocks M1 to M4 (run ``detector_lane_polarity_groute_1``).
+Its global route overflowed by 690 on the read data of the lower macros of
+columns 2 and 1, whose capture logic the placer put east of column 3's
+macro, so that the read-data nets crossed a macro that blocks M1 to M4 (run
+``detector_lane_polarity_groute_1``). The cells on the banks' signal pins
+are now placed at each column's channel mouth before a second global
+placement, and the global route has no overflow at a placed WNS of -7.8 ps
+(run ``detector_lane_groute_27``, record ``detector_lane_groute_24``).
 
 Clock gating
 ------------

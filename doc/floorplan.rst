@@ -199,17 +199,17 @@ At SS with 5% OCV, 30 ps uncertainty, ideal clocks and placement parasitics:
 =================== ================= =================
 figure              detector lane     QR engine
 =================== ================= =================
-RTL                 95acb03, clock    95acb03
+RTL                 0ae4306, clock    95acb03
                     gating
-cells               48,173            42,586
-WNS                 -243.5 ps         -26.3 ps
-TNS                 -203.1 ns         -2.5 ns
+cells               50,356            42,586
+WNS                 -7.8 ps           -26.3 ps
+TNS                 -0.07 ns          -2.5 ns
 worst hold          +12.4 ps          +12.5 ps
 utilization         54.9% (54%)       58.3% (58%)
-SLVT share          5.5%              0.5%
+SLVT share          0.3%              0.5%
 global route        0 overflow        0 after the tree
 run                 ``detector_lane_  ``qr_engine_
-                    place_18``        place_12``
+                    groute_27``       place_12``
 =================== ================= =================
 
 .. figure:: images/detector_lane_placed.png
@@ -222,12 +222,13 @@ run                 ``detector_lane_  ``qr_engine_
    Global-route usage of the lane, blue under 20% to red at 100% and above,
    summed over M2 to M5 in each gcell.
 
-The lane's global route has no overflow (``detector_lane_groute_18``), which
-review R1 asks for. Before routability-driven placement it overflowed by 70
-on main and by 263 with clock gating, on M2 and M4 in the band at column 3's
-pin edge. Hold is reported only. It is measured before the clock tree and
-before hold repair. The QR engine is
-within 5% of the period, and the lane is not.
+The lane's global route has no overflow (``detector_lane_groute_27``), which
+review R1 asks for. The router crosses a macro with any net whose box lies
+over it, so every cell on a bank's data, address and enable pins, and the word
+register that it feeds, is placed in the band at the bank's own channel
+mouth before a second global placement (record ``detector_lane_groute_24``).
+Hold is reported only. It is measured before the clock tree and before hold
+repair. Both partitions are within 5% of the period.
 
 Clock tree and routing
 ----------------------

@@ -170,3 +170,7 @@ qr_engine_views_3,qr_engine,views of the ECO database (fq_valid clock-to-output 
 qr_engine_eco_layout,qr_engine,sign-off equiv lvs drc on the ECO database (all pass),,,,,,,246dfc0
 qr_engine_signoff_3,qr_engine,sign-off in full on the ECO database (SIGNOFF OPEN: 25 passed; rtl and record open; record renewed after it),10.4,0.0,6.0,,0,,7a1a44c
 detector_lane_groute_23,detector_lane,global route after timing-driven global placement (trial; 474 s global placement; not kept),-4.6,-22.1,,360,,,68170f1
+detector_lane_groute_24,detector_lane,global route with the banks turned to face their read data to the band (trial; not kept),-5.0,-39.0,,1082,,8402,fa8b20f
+detector_lane_groute_25,detector_lane,global route with each column's whole logic moved into the band (trial; merged registers pulled to column 0; not kept),-85.4,-4625.1,,88201,,8584,fa8b20f
+detector_lane_groute_26,detector_lane,global route with word registers and selects moved into the band from 8 um over the pin edge (trial; not kept),-5.0,-44.8,,3293,,8375,fa8b20f
+detector_lane_groute_27,detector_lane,global route with every bank pin cell at its channel mouth (review R1 met),-7.8,-68.5,12.4,0,,8261,fa8b20f

@@ -1,0 +1,75 @@
+Detector lane: macro pin logic at the channel mouths
+=====================================================
+
+The lane's global route overflowed by 690 on M2 and M4 (run
+``detector_lane_polarity_groute_1``). The router's congestion report puts
+every overflowed gcell over a macro, with capacity 0, on the read data of the
+bottom bank of column 2::
+
+   violation type: Horizontal congestion
+     srcs: net:g_column\[2\].u_column.g_bank\[0\].u_sram.rdata\[64\]
+     comment: capacity:0 usage:1 overflow:1
+     bbox = (83.7900, 63.2700) - (84.3600, 63.8400) on Layer -
+
+That gcell lies over column 3's bottom macro (x 82.5 to 99.2 um). The read
+pins of column 2 sit at its channel, and the placer had put their capture
+logic east of column 3. A net whose box lies over a macro is routed straight
+across it, and the router's later passes did not move it off.
+
+Four trials
+-----------
+
+========================== ================================================
+trial                      global route
+========================== ================================================
+banks turned so that their overflow 1,082 (M2 883): column 2's capture
+read data faces the band    logic stays east of column 3 (run
+(bottom R180, top MY)       ``detector_lane_groute_24``)
+each column's whole logic  overflow 88,201: synthesis merges the columns'
+moved into the band beside equal registers (vector, phase, bank select)
+its column                 into column 0's copy, which then pulled all four
+                           columns' nets to column 0 (run
+                           ``detector_lane_groute_25``, placed -85.4 ps)
+word registers and their   overflow 3,293, now on column 3's own read data:
+selects moved into the     the box reached 8 um over the macro, and nets
+band from 8 um west of the from the pins to cells under the macro crossed it
+pin edge                   (run ``detector_lane_groute_26``)
+every cell on a bank's     **overflow 0**, placed WNS -7.8 ps, TNS -68.5 ps,
+signal pins, and the word  utilization 54.9% (run
+registers they feed, moved ``detector_lane_groute_27``)
+into the band between the
+pin edge and the next
+column, then placed again
+========================== ================================================
+
+The kept fix is ``flow/detector_lane/global_place_hook.tcl``. After the first
+global placement it takes, for each column, the cells on the data, address
+and enable pins of both banks (not the clock pins, which the tree stage
+drives) and the word registers that they feed: 512 cells and 112 um2 per
+column. It spreads them in their order over the band between the pin edge and
+the next column (9 um by 29 um), holds them, places the rest again, and then
+releases them to detailed placement and repair. The banks keep their
+orientation, with the clock and address pins next to the band.
+
+====================== ======================== ==========================
+figure                 before (``polarity_      after (``groute_27``)
+                       groute_1``)
+====================== ======================== ==========================
+overflow               690 (M2 450, M4 240)     0
+placed WNS / TNS       -4.2 ps / -16.6 ps       -7.8 ps / -68.5 ps
+global route WNS       not read                 -45.9 ps (before the tree)
+global placement       about 110 s              188 s (two passes)
+cells                  50,720                   50,356
+====================== ======================== ==========================
+
+The same run showed that the scan enable tree gave each buffer the name of
+the net that it drives (insert_buffer takes the net name for both), so that
+the netlist held an instance and a wire of one name, and the sign-off
+command's Yosys stopped on it::
+
+   ERROR: Cannot add cell `\scan_enable_0_01' because a signal with the same
+   name was already created
+
+The placement stage now renames those nets. With it, the sign-off command's
+``rtl`` check passes on the placed lane (612 of 32,433 points on random
+cycles).

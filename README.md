@@ -41,8 +41,8 @@ estimates.
 | lane cells | ceiling 46,000 (planned 23,000) | 45,222 logic cells, with leaf clock gates that the architecture rules out (open) | run `detector_lane_polarity_synth_6` at 0ae4306 |
 | QR engine cells | ceiling 42,000 (planned 21,000) | 40,019 | signoff `size` at 2df1b31 |
 | top cells | ceiling 20,000 (planned 10,000) | 16,964 | run `pregel_demod_synth_1` |
-| placed setup, lane | WNS no worse than -47 ps | -4.2 ps, TNS -16.6 ps, utilization 55.0% | run `detector_lane_polarity_place_1` at 0ae4306 |
-| lane global route (review R1) | no overflow | 690 on M2 and M4 at the read data of columns 1 and 2 (open) | run `detector_lane_polarity_groute_1` |
+| placed setup, lane | WNS no worse than -47 ps | -7.8 ps, TNS -68.5 ps, utilization 54.9% | run `detector_lane_groute_27` at fa8b20f |
+| lane global route (review R1) | no overflow | 0 (bank pin cells at their channel mouths) | run `detector_lane_groute_27` at fa8b20f |
 | placed setup, QR engine | WNS no worse than -47 ps | -26.3 ps, utilization 58.3% | run `qr_engine_place_12` |
 | placed setup, top | WNS no worse than -47 ps | -22.4 ps (estimate, interim views) | run `pregel_demod_place_shared` at d262415 |
 | routed setup and hold, QR engine | met | setup +10.4 ps at SS after the ECO; hold +27.9 ps at SS, +6.0 ps at FF | run `qr_engine_route_3` |
