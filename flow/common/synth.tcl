@@ -20,6 +20,13 @@ if {$macros_used} {
 read_slang --top $top {*}$rtl
 hierarchy -check -top $top
 
+# Register arrays are mapped to flops here, one per element, before the memory passes of synth
+# can widen them into words, so that the flops keep the RTL's element names (stage[10][0]) and
+# pair with the RTL's registers. With --no-implicit-memories instead, slang stores element 0 in
+# the top bits, and a one-bit array's flops pair with their mirror elements.
+memory_collect
+memory_map
+
 # GENERIC SYNTHESIS
 # Carry chains become Han-Carlson prefix trees instead of the default lookahead map. No kit adder
 # map and no generic ABC: the adders and multipliers go to ABC as plain gates, which maps them
