@@ -170,3 +170,12 @@ qr_engine_views_3,qr_engine,views of the ECO database (fq_valid clock-to-output 
 qr_engine_eco_layout,qr_engine,sign-off equiv lvs drc on the ECO database (all pass),,,,,,,246dfc0
 qr_engine_signoff_3,qr_engine,sign-off in full on the ECO database (SIGNOFF OPEN: 25 passed; rtl and record open; record renewed after it),10.4,0.0,6.0,,0,,7a1a44c
 detector_lane_groute_23,detector_lane,global route after timing-driven global placement (trial; 474 s global placement; not kept),-4.6,-22.1,,360,,,68170f1
+qr_engine_nomem_place_1,qr_engine,place with read_slang --no-implicit-memories (41794 cells; rtl check 56 of 10087 registers failing; not kept),-54.4,-6030.9,12.5,,,7170.0,94ad6d6
+qr_engine_nomem_place_2,qr_engine,place with register arrays mapped by element before synthesis (41964 cells; rtl check passes on the placed database),-16.1,-111.2,12.3,,,7183.7,49af755
+qr_engine_nomem_cts_2,qr_engine,clock tree (insertion 293.0 ps mean estimated; hold buffers 1.58%),-2.5,-9.2,7.9,,,7428.8,49af755
+qr_engine_nomem_groute_2,qr_engine,global route with hold repair,-37.5,-9296.1,10.0,0,,7442.6,49af755
+qr_engine_nomem_route_2,qr_engine,detailed route (2523 s; peak 14.4 GB),,,,,0,,49af755
+qr_engine_nomem_eco_2,qr_engine,ECO on sign-off parasitics of the filled database (74 endpoints fail setup at SS; repair_timing stopped with RSZ-0074; no final database),-10.7,-80.8,3.6,,,,49af755
+qr_engine_nomem_eco_trial,qr_engine,ECO setup repair alone with rebuffering left out (61 resized and 2 pin swaps; +10.0 ps on estimated repaired nets; not routed),10.0,,,,,,49af755
+qr_engine_nomem_fill_check,qr_engine,sign-off rtl and slack on the filled routed database (rtl passes; setup misses on 18 of 17999 endpoints),-10.7,,2.9,,,,49af755
+qr_engine_nomem_fill_signoff,qr_engine,sign-off in full on the filled routed database (SIGNOFF FAIL: 21 passed; slack -10.7 ps; no GDS for drc and lvs; record not renewed),-10.7,,2.9,,,7442.6,49af755

@@ -39,16 +39,16 @@ estimates.
 | coverage, lines and branches | 90% each | lane 100 / 99.6%, QR engine 99.5 / 99.1%, top 99.9 / 99.5% (before this session's lane changes) | signoff `coverage`, run `own_checks_placed` |
 | survivor count K | 4 to 12, nearest the planned lane size | 4 (16 cycles a tone only at K = 4, open) | lane size script, see the specification |
 | lane cells | ceiling 46,000 (planned 23,000) | 45,222 logic cells, with leaf clock gates that the architecture rules out (open) | run `detector_lane_polarity_synth_6` at 0ae4306 |
-| QR engine cells | ceiling 42,000 (planned 21,000) | 40,019 | signoff `size` at 2df1b31 |
+| QR engine cells | ceiling 42,000 (planned 21,000) | 41,964 | signoff `size`, run `qr_engine_nomem_place_2` |
 | top cells | ceiling 20,000 (planned 10,000) | 16,964 | run `pregel_demod_synth_1` |
 | placed setup, lane | WNS no worse than -47 ps | -4.2 ps, TNS -16.6 ps, utilization 55.0% | run `detector_lane_polarity_place_1` at 0ae4306 |
 | lane global route (review R1) | no overflow | 690 on M2 and M4 at the read data of columns 1 and 2 (open) | run `detector_lane_polarity_groute_1` |
-| placed setup, QR engine | WNS no worse than -47 ps | -26.3 ps, utilization 58.3% | run `qr_engine_place_12` |
+| placed setup, QR engine | WNS no worse than -47 ps | -16.1 ps, utilization 58.3% | run `qr_engine_nomem_place_2` |
 | placed setup, top | WNS no worse than -47 ps | -22.4 ps (estimate, interim views) | run `pregel_demod_place_shared` at d262415 |
-| routed setup and hold, QR engine | met | setup +10.4 ps at SS after the ECO; hold +27.9 ps at SS, +6.0 ps at FF | run `qr_engine_route_3` |
+| routed setup and hold, QR engine | met | setup -10.7 ps at SS on 18 endpoints, hold +2.9 ps, before the ECO, whose repair stopped (open); the previous netlist reached +10.4 ps after its ECO (run `qr_engine_route_3`) | run `qr_engine_nomem_fill_signoff` |
 | routed setup and hold, top | met | setup -218.1 ps at SS, hold -37.4 ps at FF (open, estimate, interim views) | run `pregel_demod_route_7` |
 | lane after its clock tree | met | setup -3.8 ps, hold -2.0 ps at FF, 4.4% hold buffers (28-cycle stream before the inverted registers; estimate) | run `detector_lane_cts_5` at 0e2ac93 |
-| DRC and LVS | clean | QR engine passes; lane and top have no GDS (open) | run `qr_engine_signoff_3` |
+| DRC and LVS | clean | QR engine passed on the previous netlist; no GDS of its current netlist, lane or top (open) | run `qr_engine_signoff_3` |
 | H-tree tap arrivals | within 20 ps at SS | 29.9 ps at SS, extracted, interim views (open) | run `pregel_demod_route_7` |
 | pin to tap | at most 200 ps | 147.8 to 177.7 ps at SS, extracted, interim views | run `pregel_demod_route_7` |
 | insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 272.8 ps mean (open); top 393.9 ps (open, estimate); lane 313.5 ps with 1,063 of 10,394 sinks outside (open) | runs `qr_engine_route_2`, `pregel_demod_route_7`, `detector_lane_cts_5` |
