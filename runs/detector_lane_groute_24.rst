@@ -73,3 +73,28 @@ command's Yosys stopped on it::
 The placement stage now renames those nets. With it, the sign-off command's
 ``rtl`` check passes on the placed lane (612 of 32,433 points on random
 cycles).
+
+After the tree
+--------------
+
+The tree stage on this placement reads -3.3 ps of setup and +27.0 and
++4.6 ps of hold at SS and FF after its repair, with 4,481 hold buffers
+(3.69% of the area), sinks at 253.4 to 349.5 ps at SS and the SRAM clock pins
+at 284.7 to 303.5 ps against their 296.3 ps target (run
+``detector_lane_cts_6``, placement parasitics). The global route after the
+tree overflowed by 62 at column 2's channel mouth (x 70 to 80 um, y 80 to
+110 um), on that column's write data and the new hold buffers' nets. On the
+routed wires the SRAM clock net of column 2's bank 1 took a detour of about
+215 um on M4 and M5, and its pin came 78 ps later at FF than on the
+estimate::
+
+   46.3    7.9   23.4  175.4 ^ sram_clock_22763/Y (BUFx12f_ASAP7_75t_L)
+          334.1  147.8  323.3 ^ g_column[2].u_column.g_bank[1].u_sram.u_ram/clk
+                                 -98.3   slack (VIOLATED)
+
+The hold repair then put buffers into the same crowded mouth, and the
+incremental route stopped with GRT-0232 (run ``detector_lane_groute_cts_6``).
+Two trials were started and had not finished when this record was written:
+the SRAM clock nets allowed on M2 to M5, and only the read-data cells moved
+to the mouths, which leaves the write data, address and enable cells to the
+placer and the mouths half as full.

@@ -183,3 +183,5 @@ qr_engine_nomem_eco_2,qr_engine,ECO on sign-off parasitics of the filled databas
 qr_engine_nomem_eco_trial,qr_engine,ECO setup repair alone with rebuffering left out (61 resized and 2 pin swaps; +10.0 ps on estimated repaired nets; not routed),10.0,,,,,,49af755
 qr_engine_nomem_fill_check,qr_engine,sign-off rtl and slack on the filled routed database (rtl passes; setup misses on 18 of 17999 endpoints),-10.7,,2.9,,,,49af755
 qr_engine_nomem_fill_signoff,qr_engine,sign-off in full on the filled routed database (SIGNOFF FAIL: 21 passed; slack -10.7 ps; no GDS for drc and lvs; record not renewed),-10.7,,2.9,,,7442.6,49af755
+detector_lane_cts_6,detector_lane,clock tree with hold repair on the channel-mouth placement,-3.3,-13.3,4.6,,,8857,36a7c5f
+detector_lane_groute_cts_6,detector_lane,global route after the tree (GRT-0232 after hold repair; not routed),,,-98.3,62,,,36a7c5f

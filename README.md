@@ -9,15 +9,16 @@ four streams, in tone order, at one tone every 4 cycles. It is one top level,
 copies of a hardened detector lane (`detector_lane`, `u_lane0` to `u_lane3`),
 38 SRAM macros in all.
 
-**The design is not signed off.** The QR engine is routed to GDS and, after
-a scripted setup ECO, its whole sign-off run passes 25 checks and is open on
-one: the RTL correspondence of its merged registers (run
-`qr_engine_signoff_3`).
-The detector lane meets its cell ceiling and placed timing, but its global
-route still overflows (review R1), so it has no routed database or GDS. The
-top is detail-routed without violations on stand-in partition views, with
-setup and hold still missed. RTL freeze is not declared. The table below and
-`signoff/pending` say what is open.
+**The design is not signed off.** The detector lane's global route has no
+overflow (review R1, run `detector_lane_groute_27`) and its clock tree reads
+-3.3 ps with hold met (run `detector_lane_cts_6`), but the global route after
+the tree still stops on congestion at one channel mouth, so the lane has no
+routed database or GDS. The QR engine's synthesis now maps register arrays by
+element, so that its flops pair with the RTL (rtl passes on its routed
+database), but the ECO of that netlist stopped, so it has no final database or
+GDS (run `qr_engine_nomem_eco_2`). The top is detail-routed without violations
+on stand-in partition views, with setup and hold still missed. RTL freeze is
+not declared. The table below and `signoff/pending` say what is open.
 
 ![Top level routed on interim partition views](doc/images/pregel_demod_routed.png)
 
@@ -47,7 +48,7 @@ estimates.
 | placed setup, top | WNS no worse than -47 ps | -22.4 ps (estimate, interim views) | run `pregel_demod_place_shared` at d262415 |
 | routed setup and hold, QR engine | met | setup -10.7 ps at SS on 18 endpoints, hold +2.9 ps, before the ECO, whose repair stopped (open); the previous netlist reached +10.4 ps after its ECO (run `qr_engine_route_3`) | run `qr_engine_nomem_fill_signoff` |
 | routed setup and hold, top | met | setup -218.1 ps at SS, hold -37.4 ps at FF (open, estimate, interim views) | run `pregel_demod_route_7` |
-| lane after its clock tree | met | setup -3.8 ps, hold -2.0 ps at FF, 4.4% hold buffers (28-cycle stream before the inverted registers; estimate) | run `detector_lane_cts_5` at 0e2ac93 |
+| lane after its clock tree | met | setup -3.3 ps, hold +27.0 ps at SS and +4.6 ps at FF, 3.69% hold buffers (estimate, placement parasitics) | run `detector_lane_cts_6` at 36a7c5f |
 | DRC and LVS | clean | QR engine passed on the previous netlist; no GDS of its current netlist, lane or top (open) | run `qr_engine_signoff_3` |
 | H-tree tap arrivals | within 20 ps at SS | 29.9 ps at SS, extracted, interim views (open) | run `pregel_demod_route_7` |
 | pin to tap | at most 200 ps | 147.8 to 177.7 ps at SS, extracted, interim views | run `pregel_demod_route_7` |
