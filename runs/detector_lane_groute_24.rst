@@ -94,7 +94,18 @@ estimate::
 
 The hold repair then put buffers into the same crowded mouth, and the
 incremental route stopped with GRT-0232 (run ``detector_lane_groute_cts_6``).
-Two trials were started and had not finished when this record was written:
-the SRAM clock nets allowed on M2 to M5, and only the read-data cells moved
-to the mouths, which leaves the write data, address and enable cells to the
-placer and the mouths half as full.
+Two trials followed, neither kept:
+
+- With the SRAM clock nets allowed on M2 to M5 (clock layers M4 to M5 in
+  the flow), the same tree's global route still detoured that net (166 um)
+  and read -60.4 ps of hold at FF on the bank's write data (probe on the
+  database of run ``detector_lane_cts_6``, no repair).
+- With only the read-data cells moved to the mouths, the placed lane's global
+  route overflowed by 121 (run ``detector_lane_groute_28``), so the write
+  data, address and enable cells belong at the mouths too.
+
+The mouths must take the tree's SRAM drivers and the hold buffers as well.
+Not tried yet: a soft blockage over the rest of each mouth's band for the
+tree's repairs, SRAM clock drivers placed beside their pins, and the hold
+buffers of the write data put on the shared net before the bank split, as
+review R10 asks.

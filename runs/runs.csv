@@ -185,3 +185,4 @@ qr_engine_nomem_fill_check,qr_engine,sign-off rtl and slack on the filled routed
 qr_engine_nomem_fill_signoff,qr_engine,sign-off in full on the filled routed database (SIGNOFF FAIL: 21 passed; slack -10.7 ps; no GDS for drc and lvs; record not renewed),-10.7,,2.9,,,7442.6,49af755
 detector_lane_cts_6,detector_lane,clock tree with hold repair on the channel-mouth placement,-3.3,-13.3,4.6,,,8857,36a7c5f
 detector_lane_groute_cts_6,detector_lane,global route after the tree (GRT-0232 after hold repair; not routed),,,-98.3,62,,,36a7c5f
+detector_lane_groute_28,detector_lane,global route with only the read-data cells at the channel mouths (trial; not kept),,,,121,,,085b937
