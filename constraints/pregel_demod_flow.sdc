@@ -5,3 +5,9 @@
 # arrival of clk, which the clk to pclk bound would charge to them, so they get a bound of
 # their own, one pclk period from the pin.
 set_max_delay 10000 -from [get_ports {test_mode scan_en}] -to [get_clocks pclk]
+
+# scan_en is held at 0 in func and changes only between shift cycles, which sign-off times in
+# its shift mode at the 10 ns shift period. It stays free here so that the registers behind the
+# tap gates are timed, and gets that period as its bound, so that the repair after the tree
+# does not spend itself on it (all of the flow's worst paths in run pregel_demod_groute_4).
+set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks clk]

@@ -23,11 +23,16 @@ LANE_LEF ?= $(or $(wildcard $(LANE_VIEWS).lef),$(TOP_DIR)/views/detector_lane.le
 LANE_LIB ?= $(or $(wildcard $(LANE_VIEWS)_ss.lib),$(TOP_DIR)/views/detector_lane.lib)
 QR_LEF ?= $(or $(wildcard $(QR_VIEWS).lef),$(TOP_DIR)/views/qr_engine.lef)
 QR_LIB ?= $(or $(wildcard $(QR_VIEWS)_ss.lib),$(TOP_DIR)/views/qr_engine.lib)
-# From the tree on, the interim views carry the common below-tap insertion (stand_in_views.tcl)
-LANE_TREE_LIB ?= $(or $(wildcard $(LANE_VIEWS)_ss.lib),$(TOP_DIR)/views/detector_lane_tree.lib)
-QR_TREE_LIB ?= $(or $(wildcard $(QR_VIEWS)_ss.lib),$(TOP_DIR)/views/qr_engine_tree.lib)
-LANE_FAST_LIB ?= $(or $(wildcard $(LANE_VIEWS)_ff.lib),$(TOP_DIR)/views/detector_lane_tree_fast.lib)
-QR_FAST_LIB ?= $(or $(wildcard $(QR_VIEWS)_ff.lib),$(TOP_DIR)/views/qr_engine_tree_fast.lib)
+# From the tree on, the interim views carry the common below-tap insertion (stand_in_views.tcl).
+# Views written from a partition's placement (no netlist beside them) have ideal clocks, and
+# tree_view.tcl moves their clk arcs by the same insertion. Views of a routed partition carry
+# its own tree.
+placed_views = $(and $(wildcard $(1)_ss.lib),$(if $(wildcard $(1).v),,placed))
+tree_lib = $(if $(call placed_views,$(2)),$(TOP_DIR)/views/$(1)_$(3)_tree.lib,$(or $(wildcard $(2)_$(3).lib),$(4)))
+LANE_TREE_LIB ?= $(call tree_lib,detector_lane,$(LANE_VIEWS),ss,$(TOP_DIR)/views/detector_lane_tree.lib)
+QR_TREE_LIB ?= $(call tree_lib,qr_engine,$(QR_VIEWS),ss,$(TOP_DIR)/views/qr_engine_tree.lib)
+LANE_FAST_LIB ?= $(call tree_lib,detector_lane,$(LANE_VIEWS),ff,$(TOP_DIR)/views/detector_lane_tree_fast.lib)
+QR_FAST_LIB ?= $(call tree_lib,qr_engine,$(QR_VIEWS),ff,$(TOP_DIR)/views/qr_engine_tree_fast.lib)
 TOP_VIEWS_ENV = SDC_FILE=constraints/pregel_demod.sdc PARTITION_LIBS="$(LANE_LIB) $(QR_LIB)"
 TOP_TREE_ENV = SDC_FILE=constraints/pregel_demod.sdc FLOW_SDC_FILE=constraints/pregel_demod_flow.sdc PARTITION_LIBS="$(LANE_TREE_LIB) $(QR_TREE_LIB)" \
   PARTITION_FAST_LIBS="$(LANE_FAST_LIB) $(QR_FAST_LIB)"
@@ -40,18 +45,30 @@ TOP_SDC = constraints/pregel_demod.sdc
 TOP_TREE_SDC = $(TOP_SDC) constraints/pregel_demod_flow.sdc
 KLAYOUT ?= klayout
 
+# The common insertion at SS, and scaled to FF, as the stand-in views take it, and a tree root's load
+define placed_tree_views
+	$(call flow_stage,$(TOP_DIR)/views/$(1)_ss_tree.lib,build/views/$(1)/$(1)_ss.lib $(TOP_FLOW)/tree_view.tcl $(TOP_FLOW)/backend_settings.tcl,\
+	  tclsh $(TOP_FLOW)/tree_view.tcl build/views/$(1)/$(1)_ss.lib \
+	  $$(echo 'source $(TOP_FLOW)/backend_settings.tcl; puts "$$below_tap_target $$placed_view_clock_load"' | tclsh) $(TOP_DIR)/views/$(1)_ss_tree.lib,$(TOP_DIR)/views/$(1)_ss_tree.log)
+	$(call flow_stage,$(TOP_DIR)/views/$(1)_ff_tree.lib,build/views/$(1)/$(1)_ff.lib $(TOP_FLOW)/tree_view.tcl $(TOP_FLOW)/backend_settings.tcl,\
+	  tclsh $(TOP_FLOW)/tree_view.tcl build/views/$(1)/$(1)_ff.lib \
+	  $$(echo 'source $(TOP_FLOW)/backend_settings.tcl; puts "[expr {$$fast_insertion_ratio * $$below_tap_target}] $$placed_view_clock_load"' | tclsh) $(TOP_DIR)/views/$(1)_ff_tree.lib,$(TOP_DIR)/views/$(1)_ff_tree.log)
+endef
+
 .PHONY: top-synth top-views top-floorplan top-pdn top-place top-cts top-taps top-groute top-detail-route top-route \
   top-final top-final-taps top-gds top-gds-abstract top-image top-eco top-ir top-early
 
 top-views:
 	$(call flow_stage,$(TOP_DIR)/views/detector_lane.lef,rtl/detector_lane/detector_lane.sv $(TOP_FLOW)/stand_in_views.tcl $(TOP_FLOW)/backend_settings.tcl,tclsh $(TOP_FLOW)/stand_in_views.tcl detector_lane rtl/detector_lane/detector_lane.sv $(LANE_OUTLINE) "$(LANE_PINS)" $(TOP_DIR)/views,$(TOP_DIR)/views/detector_lane.log)
 	$(call flow_stage,$(TOP_DIR)/views/qr_engine.lef,rtl/qr_engine/qr_engine.sv $(TOP_FLOW)/stand_in_views.tcl $(TOP_FLOW)/backend_settings.tcl,tclsh $(TOP_FLOW)/stand_in_views.tcl qr_engine rtl/qr_engine/qr_engine.sv $(QR_OUTLINE) "$(QR_PINS)" $(TOP_DIR)/views,$(TOP_DIR)/views/qr_engine.log)
+	$(foreach level,detector_lane qr_engine,$(if $(call placed_views,build/views/$(level)/$(level)),\
+	  $(call placed_tree_views,$(level))))
 
 top-synth:
 	$(call flow_stage,$(TOP_DIR)/1_synth.v,$(TOP_RTL) $(TOP_FLOW)/synth.tcl $(TOP_FLOW)/settings.tcl,TMPDIR=/tmp OUT_DIR=$(TOP_DIR) RTL_FILES="$(TOP_RTL)" $(YOSYS) -c $(TOP_FLOW)/synth.tcl,$(TOP_DIR)/1_synth.log)
 
 top-floorplan: top-synth top-views
-	$(call flow_stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/1_synth.v $(LANE_LEF) $(QR_LEF) $(addprefix $(TOP_FLOW)/,settings.tcl floorplan.tcl geometry.tcl macros.tcl pins.tcl htree_tracks.tcl) flow/common/scan_swap.tcl,OUT_DIR=$(TOP_DIR) SYNTH_NETLIST=$(TOP_DIR)/1_synth.v PARTITION_LEFS="$(LANE_LEF) $(QR_LEF)" $(OPENROAD) -no_init -exit $(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/2_floorplan.log)
+	$(call flow_stage,$(TOP_DIR)/2_floorplan.odb,$(TOP_DIR)/1_synth.v $(LANE_LEF) $(QR_LEF) $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl floorplan.tcl geometry.tcl macros.tcl pins.tcl htree_tracks.tcl) flow/common/scan_swap.tcl,OUT_DIR=$(TOP_DIR) SYNTH_NETLIST=$(TOP_DIR)/1_synth.v PARTITION_LEFS="$(LANE_LEF) $(QR_LEF)" $(OPENROAD) -no_init -exit $(TOP_FLOW)/floorplan.tcl,$(TOP_DIR)/2_floorplan.log)
 
 top-pdn: top-floorplan
 	$(call flow_stage,$(TOP_DIR)/2_pdn.odb,$(TOP_DIR)/2_floorplan.odb $(TOP_FLOW)/pdn.tcl,OUT_DIR=$(TOP_DIR) $(OPENROAD) -no_init -exit $(TOP_FLOW)/pdn.tcl,$(TOP_DIR)/2_pdn.log)

@@ -1,14 +1,22 @@
 # CLOCK TREE
-# H-tree cells by level: the root at the clk pin, the centre buffer, and the branch buffers that
-# each drive two taps
-set htree_cells {BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+# H-tree cells by level: the root at the clk pin, the centre buffer, the lanes' branch buffers
+# that each drive two taps, and the middle branch buffer. The middle branch has 50 um less wire
+# and half the load of a lane branch, so a weaker buffer holds its two taps back to the lanes'
+# (52 ps early with BUFx12f, 30 ps with BUFx8 in the placed estimate of run pregel_demod_real_cts_1).
+set htree_cells {BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
 set htree_ndr_layers M6:M7
-set centre_branch_length 58.0    ;# um, centre buffer to the middle branch buffer
+set trunk_repeat_length 150.0    ;# um, a longer trunk gets a repeater half way
+set centre_branch_length 112.0   ;# um, centre buffer down to the middle branch buffer
+set centre_branch_offset 8.0     ;# um east of the trunk, so that the two columns do not share tracks
 
 # Insertion below a tap at SS, from the tap cell's output to the sinks. The partitions build to
 # the same figure below their clock pins, so every sink of every tree lies near one target.
 set below_tap_target 300.0
 set pad_cell BUFx4_ASAP7_75t_R
+
+# Load of a partition's clk pin once its tree is built, for views written from its placement:
+# the routed QR engine's clk pin, a tree root's input (fF)
+set placed_view_clock_load 0.8849
 
 # Insertion at FF over that at SS, at the top's tap in run pregel_demod_cts_1, for the interim
 # partition views at the fast corner

@@ -76,10 +76,10 @@ foreach iterm [$tap_net getITerms] {
   $iterm connect [output_net $root]
 }
 set step [microns [expr {([[$top_tap getMaster] getWidth] + [[[lindex $gates 0] getMaster] getWidth]) / 2 + 54}]]
-place_fixed $regs_root [expr {$centre_x - $step}] [expr {$top_tap_y + $row_height}]
-place_fixed $sram_root [expr {$centre_x + $step}] [expr {$top_tap_y + $row_height}]
-place_fixed [lindex $gates 0] [expr {$centre_x - $step}] $top_tap_y
-place_fixed [lindex $gates 1] [expr {$centre_x + $step}] $top_tap_y
+place_fixed $regs_root [expr {$top_tap_x - $step}] [expr {$top_tap_y + $row_height}]
+place_fixed $sram_root [expr {$top_tap_x + $step}] [expr {$top_tap_y + $row_height}]
+place_fixed [lindex $gates 0] [expr {$top_tap_x - $step}] $top_tap_y
+place_fixed [lindex $gates 1] [expr {$top_tap_x + $step}] $top_tap_y
 set subtree_roots [list $regs_root $sram_root {*}$gates]
 
 # TOP TREE
@@ -91,8 +91,10 @@ clock_tree_synthesis -clk_nets $tree_nets {*}$top_tree_args
 
 # The builder keeps its buffers off the partitions, so the leaf nets of the port registers at the
 # die edges reach back to the spine (up to 230 um and 504 ps of slew in run pregel_demod_route_7).
-# Their long wires get repeaters here, ahead of the pads.
-repair_clock_nets
+# Their long wires get repeaters here, ahead of the pads. The H-tree's nets are dont_touch, and
+# the repair stops at the first one that it finds too long, so the length limit is set just
+# above the H-tree's longest driver-to-load distance.
+repair_clock_nets -max_wire_length [expr {ceil($htree_reach) + 5}]
 
 # PADS TO THE TARGET
 proc is_tree_buffer {inst} {

@@ -32,7 +32,10 @@ global_route -congestion_report_file $report_dir/5_groute_congestion.rpt \
 source [file dirname [info script]]/htree_guides.tcl
 
 # REPAIR ON GLOBAL ROUTES
+# Slew and load are repaired again on the routes, because the placement estimate misses the
+# long scan_en wires (85 SE pins above the limit once extracted, run pregel_demod_route_7)
 estimate_parasitics -global_routing
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -repair_tns 100
 if {[catch {repair_timing -hold -hold_margin 10 -allow_setup_violations -max_buffer_percent $hold_buffer_percent} message]} {
   puts "hold repair stopped: $message"

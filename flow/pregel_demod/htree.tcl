@@ -114,34 +114,37 @@ set west_x [lindex $columns 0]
 set east_x [lindex $columns end]
 if {abs(($west_x + $east_x) / 2 - $centre_x) > 0.1} { error "riser columns are not symmetric about the centre" }
 
-# Every branch buffer drives two taps at the end of two arms of this length
-lassign [clock_pin [lindex $lanes 0]] lane_pin_x lane_pin_y
-set arm [expr {abs($lane_pin_y - $cross_y)}]
-
 # CENTRE BRANCH
 # The die centre lies over the QR engine, so the centre buffer stands in the first free row below
-# it. The branch to the QR engine's and the top's taps runs down the trunk's corridor with the
-# lanes' two arms. Its length from the centre buffer is trimmed to the lanes' arrival at SS
-# (run pregel_demod_cts_1): at the lanes' 92 um the QR engine's tap came 34 ps late, because its
-# gate then drives 58 um to the clock pin, and beside the centre buffer it came 24 ps early.
+# the engine's clock pin, and its wire to the cross bar runs up the trunk's corridor over the
+# engine. The middle branch buffer stands near the south edge in a column of its own, and one
+# wire of about the lanes' arm length goes back up to the QR engine's gate and the top's tap
+# beside the centre buffer. The two branches then match the lanes' wire to about 60 um, and the
+# top's tap lies between the south logic, the edge registers and the symbol buffer.
 set row_height 0.27
 lassign [clock_pin $qr] qr_pin_x qr_pin_y
 set centre_buffer_y [expr {$qr_pin_y - 0.54 - $row_height}]
+set middle_x [expr {$centre_x + $centre_branch_offset}]
 set middle_y [expr {$centre_buffer_y - $centre_branch_length}]
-set qr_tap_y [expr {$middle_y + $arm}]
-set top_tap_y [expr {$middle_y - $arm}]
+set qr_tap_y $centre_buffer_y
+set top_tap_y [expr {$centre_buffer_y - 4 * $row_height}]
+if {$middle_y < 2.0} { error [format "middle branch buffer at y = %.3f is off the rows" $middle_y] }
 
 # H-TREE
-# The trunk is repeated half way up, which keeps the slew at the centre buffer under 60 ps at SS
-lassign $htree_cells root_cell centre_cell branch_cell
+lassign $htree_cells root_cell centre_cell branch_cell middle_cell
 set root_y [expr {[microns $pin_y] + $row_height}]
 set trunk [add_buffer htree_root $root_cell $centre_x $root_y $clock_net]
-set trunk [add_buffer htree_trunk $root_cell $centre_x [expr {($root_y + $centre_buffer_y) / 2}] $trunk]
+set trunk_buffers {root}
+if {$centre_buffer_y - $root_y > $trunk_repeat_length} {
+  # A long trunk is repeated half way up, which keeps the slew at the centre buffer under 60 ps at SS
+  set trunk [add_buffer htree_trunk $root_cell $centre_x [expr {($root_y + $centre_buffer_y) / 2}] $trunk]
+  lappend trunk_buffers trunk
+}
 set cross [add_buffer htree_centre $centre_cell $centre_x $centre_buffer_y $trunk]
 set branches [dict create]
 dict set branches west [add_buffer htree_west $branch_cell $west_x $cross_y $cross]
 dict set branches east [add_buffer htree_east $branch_cell $east_x $cross_y $cross]
-dict set branches middle [add_buffer htree_middle $branch_cell $centre_x $middle_y $cross]
+dict set branches middle [add_buffer htree_middle $middle_cell $middle_x $middle_y $cross]
 
 # TAPS
 # Each lane's gate stands on its riser level with the lane's clock pin
@@ -156,24 +159,40 @@ foreach inst $lanes {
 set qr_tap [tap_of $qr]
 [clock_input $qr_tap] disconnect
 [clock_input $qr_tap] connect [dict get $branches middle]
-place_fixed $qr_tap $centre_x $qr_tap_y
+place_fixed $qr_tap $middle_x $qr_tap_y
+set top_tap_x $middle_x
 [clock_input $top_tap] disconnect
 [clock_input $top_tap] connect [dict get $branches middle]
-place_fixed $top_tap $centre_x $top_tap_y
+place_fixed $top_tap $top_tap_x $top_tap_y
 
 # WIRES
 # Double width and spacing on M6 and M7. The corridors are opened here, and the global router
 # takes these nets first, because it routes clock nets without register sinks ahead of the rest.
 create_ndr -name htree -width "$htree_ndr_layers *2" -spacing "$htree_ndr_layers *2"
-set htree_nets [concat [lmap name {root trunk} {$block findNet clk_htree_$name}] [list $cross] [dict values $branches]]
+set htree_nets [concat [lmap name $trunk_buffers {$block findNet clk_htree_$name}] [list $cross] [dict values $branches]]
+# The H-tree's nets and cells are kept from the repairs that follow, which would otherwise put
+# repeaters on its long wires and unbalance the taps
+set htree_reach 0.0
 foreach net $htree_nets {
   assign_ndr -ndr htree -net [$net getName]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      [$iterm getInst] setDoNotTouch 1
+      lassign [$iterm getAvgXY] found driver_x driver_y
+    }
+  }
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    set htree_reach [expr {max($htree_reach, [microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]])}]
+  }
 }
+puts [format "htree longest driver to load %.1f um" $htree_reach]
 foreach corridor $corridors {
   odb::dbObstruction_destroy [lindex $corridor 3]
 }
 
-foreach inst [concat [lmap name {root trunk centre} {$block findInst htree_$name}] \
+foreach inst [concat [lmap name [concat $trunk_buffers centre] {$block findInst htree_$name}] \
     [lmap side {west east middle} {$block findInst htree_$side}] [lmap inst [concat $lanes $qr] {tap_of $inst}] $top_tap] {
   lassign [$inst getLocation] x y
   puts [format "htree %-22s %-22s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]

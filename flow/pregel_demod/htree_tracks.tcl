@@ -1,7 +1,10 @@
+source [file dirname [info script]]/backend_settings.tcl
+
 # The H-tree runs on M7 from the clk pin up the centre line to the die centre, on M6 across
-# to the two lane tap columns, and on M7 up and down to the four lane clock pins. The QR
-# engine's tap and the top's own tap sit at the centre. Each corridor is blocked for signal
-# routing here, ahead of the buses, and handed to the clock by the H-tree script.
+# to the two lane tap columns, and on M7 up and down to the four lane clock pins. The middle
+# branch runs on M7 in a column beside the trunk, down from the centre buffer under the QR
+# engine and back up to its gate and the top's tap. Each corridor is blocked for signal routing
+# here, ahead of the buses, and handed to the clock by the H-tree script.
 set corridor 1.28             ;# 20 M7 tracks: a double-width trunk, its spacing and margin
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
@@ -38,6 +41,9 @@ foreach x [list $west_tap_x $east_tap_x] {
   reserve M7 [expr {$x - $half}] [expr {$lane2_y - $half}] [expr {$x + $half}] [expr {$lane0_y + $half}]
 }
 
-# QR ENGINE TAP
+# MIDDLE BRANCH
+# Twice as wide, because the wires down to the branch buffer and back up share the column
 lassign [clock_pin_location u_qr] qr_x qr_y
-reserve M7 [expr {$qr_x - $half}] [expr {$centre_y - $half}] [expr {$qr_x + $half}] $qr_y
+set middle_x [expr {$centre_x + $centre_branch_offset}]
+set middle_bottom [expr {$qr_y - 0.81 - $centre_branch_length - $corridor}]
+reserve M7 [expr {$middle_x - $corridor}] $middle_bottom [expr {$middle_x + $corridor}] $qr_y
