@@ -170,3 +170,7 @@ qr_engine_views_3,qr_engine,views of the ECO database (fq_valid clock-to-output 
 qr_engine_eco_layout,qr_engine,sign-off equiv lvs drc on the ECO database (all pass),,,,,,,246dfc0
 qr_engine_signoff_3,qr_engine,sign-off in full on the ECO database (SIGNOFF OPEN: 25 passed; rtl and record open; record renewed after it),10.4,0.0,6.0,,0,,7a1a44c
 detector_lane_groute_23,detector_lane,global route after timing-driven global placement (trial; 474 s global placement; not kept),-4.6,-22.1,,360,,,68170f1
+pregel_demod_real_place,pregel_demod,place on the lane's placement abstract (183.168 x 203.04 um) and the routed QR engine's views; die 562.14 x 426.06 um,-50.5,-127.7,-7.0,,,186382,ae0a68b
+pregel_demod_real_cts_1,pregel_demod,cts with the new centre branch (middle buffer BUFx12f); placed estimate tap spread 52.2 ps at SS; hold repair stopped at its cap (3821 buffers),-122.0,-1461.8,-100.2,,,,ae0a68b
+pregel_demod_real_cts_2,pregel_demod,cts with the middle buffer BUFx8; placed estimate tap spread 30.0 / 29.6 / 28.2 ps at SS / TT / FF; pin to tap 262.7 to 292.7 ps at SS; hold repair stopped at its cap (3822 buffers),-123.3,-1574.8,-101.0,,,,ae0a68b
+pregel_demod_real_tree_view_bad,pregel_demod,tree_view.tcl on an empty Liberty file (fails: no clk arc found),,,,,,,ae0a68b
