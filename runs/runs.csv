@@ -186,3 +186,7 @@ qr_engine_nomem_fill_signoff,qr_engine,sign-off in full on the filled routed dat
 detector_lane_cts_6,detector_lane,clock tree with hold repair on the channel-mouth placement,-3.3,-13.3,4.6,,,8857,36a7c5f
 detector_lane_groute_cts_6,detector_lane,global route after the tree (GRT-0232 after hold repair; not routed),,,-98.3,62,,,36a7c5f
 detector_lane_groute_28,detector_lane,global route with only the read-data cells at the channel mouths (trial; not kept),,,,121,,,085b937
+pregel_demod_real_place,pregel_demod,place on the lane's placement abstract (183.168 x 203.04 um) and the routed QR engine's views; die 562.14 x 426.06 um,-50.5,-127.7,-7.0,,,186382,ae0a68b
+pregel_demod_real_cts_1,pregel_demod,cts with the new centre branch (middle buffer BUFx12f); placed estimate tap spread 52.2 ps at SS; hold repair stopped at its cap (3821 buffers),-122.0,-1461.8,-100.2,,,,ae0a68b
+pregel_demod_real_cts_2,pregel_demod,cts with the middle buffer BUFx8; placed estimate tap spread 30.0 / 29.6 / 28.2 ps at SS / TT / FF; pin to tap 262.7 to 292.7 ps at SS; hold repair stopped at its cap (3822 buffers),-123.3,-1574.8,-101.0,,,,ae0a68b
+pregel_demod_real_tree_view_bad,pregel_demod,tree_view.tcl on an empty Liberty file (fails: no clk arc found),,,,,,,ae0a68b
