@@ -17,7 +17,11 @@ routed database or GDS. The QR engine's synthesis now maps register arrays by
 element, so that its flops pair with the RTL (rtl passes on its routed
 database), but the ECO of that netlist stopped, so it has no final database or
 GDS (run `qr_engine_nomem_eco_2`). The top is detail-routed without violations
-on stand-in partition views, with setup and hold still missed. RTL freeze is
+on stand-in partition views, with setup and hold still missed. Its die and
+H-tree are now derived from the lane's placement abstract and the routed QR
+engine (562.1 x 426.1 um, ratio 1.32), and on them it is placed at -50.5 ps
+and through its tree, but not routed (run `pregel_demod_real_cts_2`,
+estimates). RTL freeze is
 not declared. The table below and `signoff/pending` say what is open.
 
 ![Top level routed on interim partition views](doc/images/pregel_demod_routed.png)
@@ -45,7 +49,7 @@ estimates.
 | placed setup, lane | WNS no worse than -47 ps | -7.8 ps, TNS -68.5 ps, utilization 54.9% | run `detector_lane_groute_27` at fa8b20f |
 | lane global route (review R1) | no overflow | 0 (bank pin cells at their channel mouths) | run `detector_lane_groute_27` at fa8b20f |
 | placed setup, QR engine | WNS no worse than -47 ps | -16.1 ps, utilization 58.3% | run `qr_engine_nomem_place_2` |
-| placed setup, top | WNS no worse than -47 ps | -22.4 ps (estimate, interim views) | run `pregel_demod_place_shared` at d262415 |
+| placed setup, top | WNS no worse than -47 ps | -50.5 ps on the lane's placement abstract and the routed QR engine (open, estimate); -22.4 ps on the earlier stand-in views | run `pregel_demod_real_place` |
 | routed setup and hold, QR engine | met | setup -10.7 ps at SS on 18 endpoints, hold +2.9 ps, before the ECO, whose repair stopped (open); the previous netlist reached +10.4 ps after its ECO (run `qr_engine_route_3`) | run `qr_engine_nomem_fill_signoff` |
 | routed setup and hold, top | met | setup -218.1 ps at SS, hold -37.4 ps at FF (open, estimate, interim views) | run `pregel_demod_route_7` |
 | lane after its clock tree | met | setup -3.3 ps, hold +27.0 ps at SS and +4.6 ps at FF, 3.69% hold buffers (estimate, placement parasitics) | run `detector_lane_cts_6` at 36a7c5f |
