@@ -104,8 +104,8 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -start_incremental
 repair_design
 # Buffer removal is left out: on the routed database it crashed in the slew estimate (signal 11
-# in Resizer::stitchTrees).
-repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal
+# in Resizer::stitchTrees). Rebuffering stopped with RSZ-0074 on nets the incremental route missed.
+repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_buffering
 
 # Hold is repaired only where it fails. Repair up to the margin put 148 buffers on scan paths at
 # FF, and their nets stopped the route with DRT-1231 after 45 minutes.
