@@ -190,3 +190,6 @@ pregel_demod_real_place,pregel_demod,place on the lane's placement abstract (183
 pregel_demod_real_cts_1,pregel_demod,cts with the new centre branch (middle buffer BUFx12f); placed estimate tap spread 52.2 ps at SS; hold repair stopped at its cap (3821 buffers),-122.0,-1461.8,-100.2,,,,ae0a68b
 pregel_demod_real_cts_2,pregel_demod,cts with the middle buffer BUFx8; placed estimate tap spread 30.0 / 29.6 / 28.2 ps at SS / TT / FF; pin to tap 262.7 to 292.7 ps at SS; hold repair stopped at its cap (3822 buffers),-123.3,-1574.8,-101.0,,,,ae0a68b
 pregel_demod_real_tree_view_bad,pregel_demod,tree_view.tcl on an empty Liberty file (fails: no clk arc found),,,,,,,ae0a68b
+qr_engine_final_1,qr_engine,ECO without rebuffering and final database (60 resized and 2 pin swaps; 186 nets rerouted; DRT-1231 once; 15 router markers on the tree's double-spacing root nets; 3025 s; peak 16.9 GB),7.0,0.0,3.6,,15,7443.0,73edcd1
+qr_engine_final_1_signoff,qr_engine,sign-off in full on the final database and GDS (SIGNOFF FAIL: 21 passed; failed only on the pending rows rtl slack drc lvs that it answers; record open on wire length),7.0,0,3.1,,0,7443.0,73edcd1
+qr_engine_final_1_record,qr_engine,sign-off in full with --record after the answered rows were removed (SIGNOFF PASS: 25 passed; power 27.81 mW; IR drop 0.35%),7.0,0,3.1,,0,7443.0,a594b3b
