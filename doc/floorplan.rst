@@ -265,43 +265,51 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
   repairing it.
 - Fill uses plain fillers of every flavour. Decap cells would bring M1 next
   to routed wires.
-- The ECO stage extracts the filled database and repairs hold, slew and load
-  on the routed wires where they fail. It writes the database unchanged when
-  nothing fails, as on the QR engine.
+- The ECO stage extracts the filled database with sign-off and repairs
+  setup with a 10 ps margin at SS, by sizing and pin swaps alone, and hold,
+  slew and load where they fail, on the routed wires. It writes the database
+  unchanged when nothing fails.
 - The final stage writes the database, DEF and netlist before the extraction,
   which drops the router's patches, and reads the SPEF once for each corner.
 
 QR engine results
 ~~~~~~~~~~~~~~~~~
 
-At SS with 5% OCV and extracted parasitics (run ``qr_engine_route_1``, RTL
-4b5f75e):
+At SS, TT and FF with 5% OCV and sign-off's extracted parasitics, on the
+final database after the ECO (runs ``qr_engine_final_1`` and
+``qr_engine_final_1_record``, netlist with register arrays mapped by
+element):
 
 =========================== ==================================================
 figure                      value
 =========================== ==================================================
-setup at SS                 -163.7 ps, 430 of 16,300 endpoints (open, RTL)
-hold at SS, TT, FF          +9.2, +10.3, +6.4 ps (sign-off)
-insertion at SS             274.5 ps mean, 259.5 to 289.0 ps (target 300 ps,
+setup at SS                 +7.0 ps (-10.7 ps on 18 endpoints before the ECO)
+hold at SS, TT, FF          +26.3, +13.3, +3.1 ps
+insertion at SS             272.4 ps mean, 261.6 to 285.7 ps (target 300 ps,
                             open)
-insertion at FF             159.1 ps mean, skew 17.9 ps
-clock buffers               479 (475 in the tree, 4 at the root)
-hold buffers                1,726, 1.7% of the cell area
-SLVT                        12.4% of the cells
-utilization                 60.2%
-router markers, DRC, LVS    0, clean, clean
-detailed route              36 minutes on four threads
+insertion at FF             158.4 ps mean, skew 15.8 ps
+clock buffers               551
+hold buffers                1,795, 1.76% of the cell area
+SLVT                        0.8% of the cells
+utilization                 60.8%
+static IR drop              0.26% on VDD, 0.35% on VSS (0.8% allowed)
+power at TT                 27.81 mW on the workload run
+router markers              15, spacing of the tree's double-spacing root
+                            nets only
+DRC, LVS                    clean
+detailed route              42 minutes on four threads, 14.4 GB; the ECO
+                            stage 50 minutes, 16.9 GB
 =========================== ==================================================
 
-The insertion falls 25 ps short of the target because the root chain was
-sized on estimated clock wires, which read 20 ps slower than the extracted
-ones. Setup misses by the same RTL stages as at placement.
+The insertion falls 28 ps short of the target because the root chain was
+sized on estimated clock wires, which read about 20 ps slower than the
+extracted ones.
 
 .. figure:: images/qr_engine_routed.png
 
    The routed QR engine, M3 (red), M4 (green) and M5 (blue) with the supply
    straps, estimate pins on the west edge and factor pins on the east edge
-   (``make -f mk/flow.mk qr_engine-image``).
+   (run ``qr_engine_final_1``, drawn by ``make qr_engine-image``).
 
 Detector lane results
 ~~~~~~~~~~~~~~~~~~~~~

@@ -202,17 +202,28 @@ final, 2df1b31 without ``dc2``  -8.7       -22.9      +6.0       ``qr_engine_
                                                                  route_2``
 after the setup ECO             +10.4      0          +6.0       ``qr_engine_
                                                                  eco_check``
+filled, arrays mapped by        -10.7      -80.8      +2.9       ``qr_engine_
+element                                                          nomem_fill_
+                                                                 signoff``
+after the setup ECO             +7.0       0          +3.1       ``qr_engine_
+                                                                 final_1_
+                                                                 record``
 =============================== ========== ========== ========== ===============
 
-The six failing endpoints all started at ``u_project_x.product_row[0]``.
-The ECO stage repairs setup on sign-off's own parasitics of the filled
-database, and cleared them with 24 resized cells and one pin swap (run
-``qr_engine_route_3``). Hold at SS stays at +27.9 ps. The router stopped
-twice on scan inputs that the round had not touched (``DRT-1231``) before its
-third attempt finished.
+The current netlist maps register arrays by element, so that its flops keep
+the RTL's names. Its routed database missed setup at SS on 18 endpoints, the
+worst from ``u_pivot.energy[31]``. The ECO stage repairs setup on sign-off's
+own parasitics of the filled database by sizing, threshold swaps and pin
+swaps alone, because the rebuffering move stopped on a net that the
+incremental global route had not reached (``RSZ-0074``). It resized 60 cells
+and swapped the pins of 2, and the router stopped once on a scan input that
+the round had not touched (``DRT-1231``) before its second attempt finished
+(run ``qr_engine_final_1``). The final database passes the whole sign-off
+run in the functional and the shift mode (``SIGNOFF PASS``), with hold at SS
+at +26.3 ps.
 
-The tree's mean insertion at SS is 272.8 ps after extraction, with sinks
-from 260.9 to 283.1 ps, against the common target of 300 ps. The root delay
+The tree's mean insertion at SS is 272.4 ps after extraction, with sinks
+from 261.6 to 285.7 ps (run ``qr_engine_final_1``), against the common target of 300 ps. The root delay
 chain is sized on the estimated clock wires, which read about 19 ps slower
 than the extracted ones. We leave it until the tree is built again, because
 the top's taps are matched and the offset stays within the skew limit: with
