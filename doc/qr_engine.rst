@@ -202,8 +202,8 @@ final, 2df1b31 without ``dc2``  -8.7       -22.9      +6.0       ``qr_engine_
                                                                  route_2``
 after the setup ECO             +10.4      0          +6.0       ``qr_engine_
                                                                  eco_check``
-filled, arrays mapped by        -10.7      -80.8      +2.9       ``qr_engine_
-element                                                          nomem_fill_
+filled, arrays by element       -10.7      -80.8      +2.9       ``qr_engine_
+                                                                 nomem_fill_
                                                                  signoff``
 after the setup ECO             +7.0       0          +3.1       ``qr_engine_
                                                                  final_1_
