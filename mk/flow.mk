@@ -67,7 +67,7 @@ define flow_back_end
 .PHONY: $(1)-cts $(1)-global-route $(1)-route $(1)-final $(1)-gds $(1)-route-checks $(1)-image signoff-$(1)
 
 $(1)-cts: $(1)-place
-	$$(call flow_stage,build/$(1)/5_1_cts.odb,build/$(1)/4_place.odb $(BACK_END_COMMON) flow/common/cts.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/cts.tcl,build/$(1)/5_1_cts.log)
+	$$(call flow_stage,build/$(1)/5_1_cts.odb,build/$(1)/4_place.odb $(BACK_END_COMMON) flow/common/cts.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/cts_settings.tcl) constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/cts.tcl,build/$(1)/5_1_cts.log)
 	@cat build/$(1)/reports/5_1_cts_summary.txt
 
 $(1)-global-route: $(1)-cts

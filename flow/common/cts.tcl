@@ -342,7 +342,16 @@ set root_x [ord::dbu_to_microns [$pin_box xMin]]
 set root_y [expr {[ord::dbu_to_microns [$pin_box yMin]] + 3.0}]
 set delay_buffers 0
 set step 15.0
-while {$clock_insertion_target - [dict get $insertion slow_mean] > $step / 2} {
+
+# The chain is sized on placement-estimated wires. A level whose extracted tree reads faster than
+# that estimate gives the difference in flow/LEVEL/cts_settings.tcl, and the chain aims that much
+# above the target.
+set clock_extraction_offset 0.0      ;# ps
+if {[file exists flow/$level/cts_settings.tcl]} {
+  source flow/$level/cts_settings.tcl
+}
+set chain_target [expr {$clock_insertion_target + $clock_extraction_offset}]
+while {$chain_target - [dict get $insertion slow_mean] > $step / 2} {
   set before [dict get $insertion slow_mean]
   insert_buffer -buffer_cell $clock_delay_buffer -net [[$clock_port getNet] getName] \
     -location [list $root_x $root_y] -buffer_name clock_delay_$delay_buffers \
@@ -368,7 +377,7 @@ while {$clock_insertion_target - [dict get $insertion slow_mean] > $step / 2} {
     error "the clock tree does not reach the insertion target"
   }
 }
-puts "delay buffers at the root: $delay_buffers"
+puts [format "delay buffers at the root: %d, chain target %.1f ps" $delay_buffers $chain_target]
 
 # CONSTRAINTS AFTER THE TREE
 # The port budgets now count from the registers' mean clock arrival, so the SDC is read again
