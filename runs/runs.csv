@@ -193,3 +193,4 @@ pregel_demod_real_tree_view_bad,pregel_demod,tree_view.tcl on an empty Liberty f
 qr_engine_final_1,qr_engine,ECO without rebuffering and final database (60 resized and 2 pin swaps; 186 nets rerouted; DRT-1231 once; 15 router markers on the tree's double-spacing root nets; 3025 s; peak 16.9 GB),7.0,0.0,3.6,,15,7443.0,73edcd1
 qr_engine_final_1_signoff,qr_engine,sign-off in full on the final database and GDS (SIGNOFF FAIL: 21 passed; failed only on the pending rows rtl slack drc lvs that it answers; record open on wire length),7.0,0,3.1,,0,7443.0,73edcd1
 qr_engine_final_1_record,qr_engine,sign-off in full with --record after the answered rows were removed (SIGNOFF PASS: 25 passed; power 27.81 mW; IR drop 0.35%),7.0,0,3.1,,0,7443.0,a594b3b
+qr_engine_tree_1,qr_engine,tree to GDS with the root chain aimed 20 ps above the target (5 delay buffers; extracted insertion 296.9 ps mean at SS; 0 of 9018 sinks outside 300 +- 25 ps); ECO 55 resized and 1 pin swap; sign-off in full SIGNOFF PASS (26 passed; record within 2%),5.6,0.0,2.9,0,0,7445.3,7a673cc
