@@ -14,10 +14,9 @@ overflow (review R1, run `detector_lane_groute_27`) and its clock tree reads
 -3.3 ps with hold met (run `detector_lane_cts_6`), but the global route after
 the tree still stops on congestion at one channel mouth, so the lane has no
 routed database or GDS. The QR engine passes its whole sign-off run on its
-final database and GDS (SIGNOFF PASS, run `qr_engine_final_1_record`), with
-its clock insertion still under the common target. The top is detail-routed
-without violations on stand-in partition views, with setup and hold still missed. Its die and
-H-tree are now derived from the lane's placement abstract and the routed QR
+final database and GDS (SIGNOFF PASS, run `qr_engine_tree_1`). The top is
+detail-routed without violations on stand-in partition views, with setup and
+hold still missed. Its die and H-tree are now derived from the lane's placement abstract and the routed QR
 engine (562.1 x 426.1 um, ratio 1.32), and on them it is placed at -50.5 ps
 and through its tree, but not routed (run `pregel_demod_real_cts_2`,
 estimates). RTL freeze is
@@ -39,29 +38,29 @@ estimates.
 | testbench, 12 runs | BENCH PASS each | 12 of 12 | `tests/bench/run.sh` at 078524a |
 | four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` at 0ae4306 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (four survivors, see the verification chapter) | run `pregel_demod_mutants_polarity` at 0ae4306 |
-| gate-level runs from random power-up state | pass | QR engine 24 of 24 (synthesized and final netlists) | run `qr_engine_final_1_record` |
-| coverage, lines and branches | 90% each | lane 100 / 99.6%, top 99.9 / 99.5% (before this session's lane changes); QR engine 99.6 / 99.2% | signoff `coverage`, runs `own_checks_placed`, `qr_engine_final_1_record` |
+| gate-level runs from random power-up state | pass | QR engine 24 of 24 (synthesized and final netlists) | run `qr_engine_tree_1` |
+| coverage, lines and branches | 90% each | lane 100 / 99.6%, top 99.9 / 99.5% (before this session's lane changes); QR engine 99.6 / 99.2% | signoff `coverage`, runs `own_checks_placed`, `qr_engine_tree_1` |
 | survivor count K | 4 to 12, nearest the planned lane size | 4 (16 cycles a tone only at K = 4, open) | lane size script, see the specification |
 | lane cells | ceiling 46,000 (planned 23,000) | 45,222 logic cells, with leaf clock gates that the architecture rules out (open) | run `detector_lane_polarity_synth_6` at 0ae4306 |
-| QR engine cells | ceiling 42,000 (planned 21,000) | 41,964 | signoff `size`, run `qr_engine_final_1_record` |
+| QR engine cells | ceiling 42,000 (planned 21,000) | 41,964 | signoff `size`, run `qr_engine_tree_1` |
 | top cells | ceiling 20,000 (planned 10,000) | 16,964 | run `pregel_demod_synth_1` |
 | placed setup, lane | WNS no worse than -47 ps | -7.8 ps, TNS -68.5 ps, utilization 54.9% | run `detector_lane_groute_27` at fa8b20f |
 | lane global route (review R1) | no overflow | 0 (bank pin cells at their channel mouths) | run `detector_lane_groute_27` at fa8b20f |
 | placed setup, QR engine | WNS no worse than -47 ps | -16.1 ps, utilization 58.3% | run `qr_engine_nomem_place_2` |
 | placed setup, top | WNS no worse than -47 ps | -50.5 ps on the lane's placement abstract and the routed QR engine (open, estimate); -22.4 ps on the earlier stand-in views | run `pregel_demod_real_place` |
-| routed setup and hold, QR engine | met | setup +7.0 ps at SS, hold +26.3 ps at SS and +3.1 ps at FF, functional and shift modes (-10.7 ps before the ECO) | run `qr_engine_final_1_record` |
+| routed setup and hold, QR engine | met | setup +5.6 ps at SS, hold +19.8 ps at SS and +2.9 ps at FF, functional and shift modes (-12.7 ps before the ECO) | run `qr_engine_tree_1` |
 | routed setup and hold, top | met | setup -218.1 ps at SS, hold -37.4 ps at FF (open, estimate, interim views) | run `pregel_demod_route_7` |
 | lane after its clock tree | met | setup -3.3 ps, hold +27.0 ps at SS and +4.6 ps at FF, 3.69% hold buffers (estimate, placement parasitics) | run `detector_lane_cts_6` at 36a7c5f |
-| DRC and LVS | clean | QR engine clean on its final GDS; no GDS of the lane or the top (open) | run `qr_engine_final_1_record` |
+| DRC and LVS | clean | QR engine clean on its final GDS; no GDS of the lane or the top (open) | run `qr_engine_tree_1` |
 | H-tree tap arrivals | within 20 ps at SS | 29.9 ps at SS, extracted, interim views (open) | run `pregel_demod_route_7` |
 | pin to tap | at most 200 ps | 147.8 to 177.7 ps at SS, extracted, interim views | run `pregel_demod_route_7` |
-| insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 272.4 ps mean, extracted (open); top 393.9 ps (open, estimate); lane 313.5 ps with 1,063 of 10,394 sinks outside (open) | runs `qr_engine_final_1`, `pregel_demod_route_7`, `detector_lane_cts_5` |
+| insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 296.9 ps mean, 286.2 to 312.2 ps, extracted; top 393.9 ps (open, estimate); lane 313.5 ps with 1,063 of 10,394 sinks outside (open) | runs `qr_engine_tree_1`, `pregel_demod_route_7`, `detector_lane_cts_5` |
 | top detailed route | no violations | 0 after 7 iterations, 10.9 GB peak (interim views) | run `pregel_demod_route_7` |
-| hold buffers | under 10% of cell area | QR engine 1.76%; lane 4.4% after its tree | runs `qr_engine_final_1`, `detector_lane_cts_5` |
-| SLVT share | at most 25% of cells | QR engine 0.8% routed; whole design 0.8% placed (estimate) | runs `qr_engine_final_1`, `own_checks_placed` |
-| utilization | lanes 54%, QR engine 58% | lane 55.0% placed; QR engine 58.3% placed, 60.8% routed | runs `detector_lane_polarity_place_1`, `qr_engine_nomem_place_2`, `qr_engine_final_1` |
+| hold buffers | under 10% of cell area | QR engine 1.78%; lane 4.4% after its tree | runs `qr_engine_tree_1`, `detector_lane_cts_5` |
+| SLVT share | at most 25% of cells | QR engine 0.8% routed; whole design 0.8% placed (estimate) | runs `qr_engine_tree_1`, `own_checks_placed` |
+| utilization | lanes 54%, QR engine 58% | lane 55.0% placed; QR engine 58.3% placed, 60.8% routed | runs `detector_lane_polarity_place_1`, `qr_engine_nomem_place_2`, `qr_engine_tree_1` |
 | idle power | at most 15% of full load | 0.8% (registers and clock 9.5%), placed estimate from RTL activity | run `own_checks_placed` |
-| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.35% against its 0.8%; top 1.34% VDD before the clock tree (open, estimate) | runs `qr_engine_final_1_record`, `pregel_demod_place` |
+| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.35% against its 0.8%; top 1.34% VDD before the clock tree (open, estimate) | runs `qr_engine_tree_1`, `pregel_demod_place` |
 | die ratio | near 1.3:1 | 1.11 (465.8 x 420.1 um, open); the lane now places at 185.8 x 203.0 um against the 135 x 200 um of the top's stand-in | runs `pregel_demod_place`, `detector_lane_cts_5` |
 | channels | at most 12 um | 11.91 um at most at the top; lane pin channels 10.06 um | runs `pregel_demod_place`, `detector_lane_place_8` |
 | scan shift | every chain shifts | the top's 4 chains on its placed netlist, the QR engine's 4 on its final netlist, the lane's 4 on its placed netlist; the assembled 24 not together (open) | runs `pregel_demod_scan_1`, `own_checks_placed` |
