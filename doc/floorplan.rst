@@ -276,40 +276,35 @@ QR engine results
 ~~~~~~~~~~~~~~~~~
 
 At SS, TT and FF with 5% OCV and sign-off's extracted parasitics, on the
-final database after the ECO (runs ``qr_engine_final_1`` and
-``qr_engine_final_1_record``, netlist with register arrays mapped by
-element):
+final database after the ECO (run ``qr_engine_tree_1``, netlist with
+register arrays mapped by element):
 
 =========================== ==================================================
 figure                      value
 =========================== ==================================================
-setup at SS                 +7.0 ps (-10.7 ps on 18 endpoints before the ECO)
-hold at SS, TT, FF          +26.3, +13.3, +3.1 ps
-insertion at SS             272.4 ps mean, 261.6 to 285.7 ps (target 300 ps,
-                            open)
-insertion at FF             158.4 ps mean, skew 15.8 ps
-clock buffers               551
-hold buffers                1,795, 1.76% of the cell area
+setup at SS                 +5.6 ps (-12.7 ps before the ECO)
+hold at SS, TT, FF          +19.8, +10.1, +2.9 ps
+insertion at SS             296.9 ps mean, 286.2 to 312.2 ps (target 300 ps)
+insertion at FF             172.5 ps mean, skew 17.2 ps
+clock buffers               552, five of them in the root delay chain
+hold buffers                1,823, 1.78% of the cell area
 SLVT                        0.8% of the cells
 utilization                 60.8%
 static IR drop              0.26% on VDD, 0.35% on VSS (0.8% allowed)
 power at TT                 27.81 mW on the workload run
-router markers              15, spacing of the tree's double-spacing root
-                            nets only
-DRC, LVS                    clean
-detailed route              42 minutes on four threads, 14.4 GB; the ECO
-                            stage 50 minutes, 16.9 GB
+router markers, DRC, LVS    0, clean, clean
+detailed route              43 minutes on four threads; the ECO stage
+                            28 minutes, 17.4 GB
 =========================== ==================================================
 
-The insertion falls 28 ps short of the target because the root chain was
-sized on estimated clock wires, which read about 20 ps slower than the
-extracted ones.
+The first final database of this netlist (run ``qr_engine_final_1``) had the
+root chain sized on estimated wires alone and a mean insertion of 272.4 ps.
 
 .. figure:: images/qr_engine_routed.png
 
    The routed QR engine, M3 (red), M4 (green) and M5 (blue) with the supply
    straps, estimate pins on the west edge and factor pins on the east edge
-   (run ``qr_engine_final_1``, drawn by ``make qr_engine-image``).
+   (run ``qr_engine_tree_1``, drawn by ``make qr_engine-image``).
 
 Detector lane results
 ~~~~~~~~~~~~~~~~~~~~~

@@ -208,6 +208,8 @@ filled, arrays by element       -10.7      -80.8      +2.9       ``qr_engine_
 after the setup ECO             +7.0       0          +3.1       ``qr_engine_
                                                                  final_1_
                                                                  record``
+tree rebuilt for extraction     +5.6       0          +2.9       ``qr_engine_
+                                                                 tree_1``
 =============================== ========== ========== ========== ===============
 
 The current netlist maps register arrays by element, so that its flops keep
@@ -222,14 +224,14 @@ the round had not touched (``DRT-1231``) before its second attempt finished
 run in the functional and the shift mode (``SIGNOFF PASS``), with hold at SS
 at +26.3 ps.
 
-The tree's mean insertion at SS is 272.4 ps after extraction, with sinks
-from 261.6 to 285.7 ps (run ``qr_engine_final_1``), against the common target of 300 ps. The root delay
-chain is sized on the estimated clock wires, which read about 19 ps slower
-than the extracted ones. We leave it until the tree is built again, because
-the top's taps are matched and the offset stays within the skew limit: with
-the taps within 20 ps and every other sink within 300 +- 25 ps, the widest
-spread from the clock pin is 84 ps against 100 ps. The engine's port paths
-see the 27 ps through its timing views.
+The root delay chain is sized on placement-estimated clock wires, which read
+about 20 ps slower than the extracted ones, so the first final database had a
+mean insertion of 272.4 ps at SS against the common target of 300 ps. The
+chain now aims 20 ps above the target (``flow/qr_engine/cts_settings.tcl``).
+Rebuilt from the tree with five delay buffers, the extracted mean is 296.9 ps,
+with sinks from 286.2 to 312.2 ps, and that database passes the whole
+sign-off run at +5.6 ps of setup at SS and +2.9 ps of hold at FF (run
+``qr_engine_tree_1``).
 
 Verification
 ------------
