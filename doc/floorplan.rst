@@ -255,7 +255,9 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
   links.
 - A chain of delay buffers between the clock pin and the tree's root brings
   the mean insertion up to the common target of the specification's clocking
-  section.
+  section. The chain is sized on estimated wires, so a level whose extracted
+  tree reads faster aims it higher by that amount (20 ps on the QR engine,
+  none on the lane).
 - The SDC is read again once the tree is built, so that the port budgets
   count from the registers' mean clock arrival. Setup is then repaired at SS
   within the placement bounds, and hold at SS and FF with a 10 ps margin, on
