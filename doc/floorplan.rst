@@ -255,7 +255,9 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
   links.
 - A chain of delay buffers between the clock pin and the tree's root brings
   the mean insertion up to the common target of the specification's clocking
-  section.
+  section. The chain is sized on estimated wires, so a level whose extracted
+  tree reads faster aims it higher by that amount (20 ps on the QR engine,
+  none on the lane).
 - The SDC is read again once the tree is built, so that the port budgets
   count from the registers' mean clock arrival. Setup is then repaired at SS
   within the placement bounds, and hold at SS and FF with a 10 ps margin, on
@@ -265,43 +267,46 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
   repairing it.
 - Fill uses plain fillers of every flavour. Decap cells would bring M1 next
   to routed wires.
-- The ECO stage extracts the filled database and repairs hold, slew and load
-  on the routed wires where they fail. It writes the database unchanged when
-  nothing fails, as on the QR engine.
+- The ECO stage extracts the filled database with sign-off and repairs
+  setup with a 10 ps margin at SS, by sizing and pin swaps alone, and hold,
+  slew and load where they fail, on the routed wires. It writes the database
+  unchanged when nothing fails.
 - The final stage writes the database, DEF and netlist before the extraction,
   which drops the router's patches, and reads the SPEF once for each corner.
 
 QR engine results
 ~~~~~~~~~~~~~~~~~
 
-At SS with 5% OCV and extracted parasitics (run ``qr_engine_route_1``, RTL
-4b5f75e):
+At SS, TT and FF with 5% OCV and sign-off's extracted parasitics, on the
+final database after the ECO (run ``qr_engine_tree_1``, netlist with
+register arrays mapped by element):
 
 =========================== ==================================================
 figure                      value
 =========================== ==================================================
-setup at SS                 -163.7 ps, 430 of 16,300 endpoints (open, RTL)
-hold at SS, TT, FF          +9.2, +10.3, +6.4 ps (sign-off)
-insertion at SS             274.5 ps mean, 259.5 to 289.0 ps (target 300 ps,
-                            open)
-insertion at FF             159.1 ps mean, skew 17.9 ps
-clock buffers               479 (475 in the tree, 4 at the root)
-hold buffers                1,726, 1.7% of the cell area
-SLVT                        12.4% of the cells
-utilization                 60.2%
+setup at SS                 +5.6 ps (-12.7 ps before the ECO)
+hold at SS, TT, FF          +19.8, +10.1, +2.9 ps
+insertion at SS             296.9 ps mean, 286.2 to 312.2 ps (target 300 ps)
+insertion at FF             172.5 ps mean, skew 17.2 ps
+clock buffers               552, five of them in the root delay chain
+hold buffers                1,823, 1.78% of the cell area
+SLVT                        0.8% of the cells
+utilization                 60.8%
+static IR drop              0.26% on VDD, 0.35% on VSS (0.8% allowed)
+power at TT                 27.81 mW on the workload run
 router markers, DRC, LVS    0, clean, clean
-detailed route              36 minutes on four threads
+detailed route              43 minutes on four threads; the ECO stage
+                            28 minutes, 17.4 GB
 =========================== ==================================================
 
-The insertion falls 25 ps short of the target because the root chain was
-sized on estimated clock wires, which read 20 ps slower than the extracted
-ones. Setup misses by the same RTL stages as at placement.
+The first final database of this netlist (run ``qr_engine_final_1``) had the
+root chain sized on estimated wires alone and a mean insertion of 272.4 ps.
 
 .. figure:: images/qr_engine_routed.png
 
    The routed QR engine, M3 (red), M4 (green) and M5 (blue) with the supply
    straps, estimate pins on the west edge and factor pins on the east edge
-   (``make -f mk/flow.mk qr_engine-image``).
+   (run ``qr_engine_tree_1``, drawn by ``make qr_engine-image``).
 
 Detector lane results
 ~~~~~~~~~~~~~~~~~~~~~
