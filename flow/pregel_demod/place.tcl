@@ -48,6 +48,38 @@ proc cells_to_register {net direction} {
   return $cells
 }
 
+# Gates in front of an output register's D pin that depend on nothing but registers, the
+# port's own beat and the nets kept in synthesis for this select. Shared inputs stop the walk.
+set select_nets {u_buffer.ready_taken u_buffer.ready_kept}
+
+proc select_cone {register} {
+  set cone {}
+  set frontier [list [$register findITerm D]]
+  set reached 0
+  while {[llength $frontier]} {
+    set iterm [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getName] in $::select_nets} {
+      set reached 1
+      continue
+    }
+    set loads 0
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} { incr loads }
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "NULL" || $loads > 1 || [is_register $driver] || [[$driver getMaster] isBlock]} continue
+    lappend cone $driver
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} { lappend frontier $input }
+    }
+  }
+  return [expr {$reached && [llength $cone] <= 6 ? $cone : {}}]
+}
+
 set held {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^(hest|rx|llr)_} [$bterm getName]]} continue
@@ -56,6 +88,9 @@ foreach bterm [$block getBTerms] {
   if {[llength $cells] > 4} {
     puts "[$bterm getName]: [llength $cells] cells behind the pin, left to the placer"
     continue
+  }
+  if {$direction eq "output" && [llength $cells] == 1 && [is_register [lindex $cells 0]]} {
+    lappend cells {*}[select_cone [lindex $cells 0]]
   }
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
   set inward [expr {$pin_x == 0 ? 1 : -1}]
@@ -68,6 +103,7 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port registers and their gates held at their pins: [llength $held]"
+puts "rx_ready select held at its pin: [llength [select_cone [$block findInst {u_buffer.rx_ready$_SDFF_PN0_}]]] cells"
 
 # GLOBAL PLACEMENT
 global_placement -skip_io -density 0.60 -timing_driven -pad_left 1 -pad_right 1

@@ -23,6 +23,13 @@ foreach partition $partitions {
 read_slang --top pregel_demod {*}$blackboxes {*}$rtl_files
 hierarchy -check -top pregel_demod
 
+# KEPT NETS
+# rx_ready is prepared in the spine for both outcomes of the beat in the port register, and the
+# beat selects between them at the west pin. Without a boundary, ABC folds the select into the
+# occupancy and slot terms and puts the port register's copy at the head of that chain, so the
+# path leaves the pin and comes back (-50.5 ps at placement, run pregel_demod_real_place).
+setattr -set keep 1 pregel_demod/w:u_buffer.ready_taken pregel_demod/w:u_buffer.ready_kept
+
 # GENERIC SYNTHESIS
 # As in the partitions: no adder map and no generic ABC, so the adders reach ABC as plain gates
 synth -top pregel_demod -flatten -noabc -booth
