@@ -103,7 +103,9 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port registers and their gates held at their pins: [llength $held]"
-puts "rx_ready select held at its pin: [llength [select_cone [$block findInst {u_buffer.rx_ready$_SDFF_PN0_}]]] cells"
+set ready_select [select_cone [$block findInst {u_buffer.rx_ready$_SDFF_PN0_}]]
+if {![llength $ready_select]} { error "no select found in front of u_buffer.rx_ready between $select_nets" }
+puts "rx_ready select held at its pin: [llength $ready_select] cells"
 
 # GLOBAL PLACEMENT
 global_placement -skip_io -density 0.60 -timing_driven -pad_left 1 -pad_right 1
