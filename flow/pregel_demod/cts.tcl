@@ -82,9 +82,56 @@ place_fixed [lindex $gates 0] [expr {$top_tap_x - $step}] $top_tap_y
 place_fixed [lindex $gates 1] [expr {$top_tap_x + $step}] $top_tap_y
 set subtree_roots [list $regs_root $sram_root {*}$gates]
 
+# EDGE SPLIT
+# The tree builder balances a net over its whole bounding box, so the port registers at the west
+# and east die edges put every sink of their subtree at their depth, and the weak root cell
+# drove the long wire to the builder's first buffer (packet gate's sinks 424.4 ps inside and
+# 507.5 ps at the west edge, 119 ps of it between the gate and that buffer, in run
+# pregel_demod_real_cts_2). Each root therefore drives one strong buffer beside it for the
+# sinks inside and one for each die edge that holds some of its sinks, and each of these nets
+# gets a tree of its own.
+set edge_width 12.0
+set die_width [microns [$die xMax]]
+set split_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set tree_roots {}
+set split_count 0
+foreach root $subtree_roots {
+  set net [output_net $root]
+  set sides [dict create]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    set x [microns $x]
+    set side [expr {$x < $edge_width ? "west" : ($x > $die_width - $edge_width ? "east" : "inside")}]
+    dict lappend sides $side $iterm
+  }
+  lassign [$root getLocation] root_x root_y
+  foreach side [lsort [dict keys $sides]] {
+    set split [odb::dbInst_create $block $split_master clock_split_$split_count]
+    set split_net [odb::dbNet_create $block clk_split_$split_count]
+    $split_net setSigType CLOCK
+    [$split findITerm A] connect $net
+    [$split findITerm Y] connect $split_net
+    foreach iterm [dict get $sides $side] {
+      $iterm disconnect
+      $iterm connect $split_net
+    }
+    $split setLocation $root_x [expr {$root_y + round((2 + $split_count % 4) * $row_height * $dbu)}]
+    $split setPlacementStatus PLACED
+    puts [format "%-22s %-6s %5d sinks on clock_split_%d" [$root getName] $side [llength [dict get $sides $side]] $split_count]
+    lappend tree_roots $split
+    incr split_count
+  }
+}
+# The builder moves a tree's driver to the middle of its sinks unless the driver is fixed
+detailed_placement
+foreach split $tree_roots {
+  $split setPlacementStatus FIRM
+}
+
 # TOP TREE
 # pclk gets an ordinary tree of its own in the APB block
-set tree_nets [lmap root $subtree_roots {[output_net $root] getName}]
+set tree_nets [lmap root $tree_roots {[output_net $root] getName}]
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 puts "top tree nets: $tree_nets"
 clock_tree_synthesis -clk_nets $tree_nets {*}$top_tree_args
@@ -139,7 +186,7 @@ estimate_parasitics -placement
 set_timing_derate -early 1.0
 set_timing_derate -late 1.0
 set slowest 0.0
-foreach root $subtree_roots {
+foreach root $tree_roots {
   lassign [mean_below_tap $root] mean sinks
   puts [format "%-22s %5d sinks, below tap %6.1f ps before pads" [$root getName] $sinks $mean]
   set slowest [expr {max($slowest, $mean)}]
@@ -148,7 +195,7 @@ set level [expr {max($below_tap_target, $slowest)}]
 puts [format "padding to %.1f ps below the tap, target %.1f ps" $level $below_tap_target]
 
 set pad_count 0
-foreach root $subtree_roots {
+foreach root $tree_roots {
   lassign [mean_below_tap $root] mean sinks
   set pads 0
   while {$pads < 24 && $mean < $level} {
@@ -189,7 +236,7 @@ detailed_placement
 global_connect
 check_placement -verbose
 estimate_parasitics -placement
-foreach root $subtree_roots {
+foreach root $tree_roots {
   lassign [mean_below_tap $root] mean sinks
   puts [format "%-22s below tap %6.1f ps after legalization" [$root getName] $mean]
 }
