@@ -89,11 +89,11 @@ foreach bterm [$block getBTerms] {
     puts "[$bterm getName]: [llength $cells] cells behind the pin, left to the placer"
     continue
   }
-  if {$direction eq "output" && [llength $cells] == 1 && [is_register [lindex $cells 0]]} {
-    lappend cells {*}[select_cone [lindex $cells 0]]
+  if {$direction eq "output" && [is_register [lindex $cells end]]} {
+    lappend cells {*}[select_cone [lindex $cells end]]
   }
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  set inward [expr {$pin_x == 0 ? 1 : -1}]
+  set inward [expr {2 * $pin_x < [[$block getDieArea] xMax] ? 1 : -1}]
   set step 0
   foreach inst $cells {
     $inst setLocation [expr {$pin_x + $inward * round((1.0 + 1.2 * $step) * $dbu)}] $pin_y
@@ -104,7 +104,10 @@ foreach bterm [$block getBTerms] {
 }
 puts "port registers and their gates held at their pins: [llength $held]"
 set ready_select [select_cone [$block findInst {u_buffer.rx_ready$_SDFF_PN0_}]]
-if {![llength $ready_select]} { error "no select found in front of u_buffer.rx_ready between $select_nets" }
+if {![llength $ready_select]} { error "no select found in front of u_buffer.rx_ready" }
+foreach inst $ready_select {
+  if {$inst ni $held} { error "[$inst getName] of the rx_ready select is not held at its pin" }
+}
 puts "rx_ready select held at its pin: [llength $ready_select] cells"
 
 # GLOBAL PLACEMENT
