@@ -1,9 +1,13 @@
 # CLOCK TREE
 # H-tree cells by level: the root at the clk pin, the centre buffer, the lanes' branch buffers
 # that each drive two taps, and the middle branch buffer. The middle branch has 50 um less wire
-# and half the load of a lane branch, so a weaker buffer holds its two taps back to the lanes'
-# (52 ps early with BUFx12f, 30 ps with BUFx8 in the placed estimate of run pregel_demod_real_cts_1).
-set htree_cells {BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
+# and half the load of a lane branch, so a weaker buffer holds its two taps back to the lanes'.
+# The top's tap drives four subtree roots where the QR engine's gate drives one pin, so the tap
+# buffer is one size up from the wrapper's BUFx4. With BUFx8 in the middle and BUFx4 at the tap
+# the QR engine and the top arrived 30.0 and 8.2 ps before the lanes at SS, and with BUFx4 and
+# BUFx6f 4.2 and 0 ps (placed estimate on the tree of run pregel_demod_close_cts_2).
+set htree_cells {BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
+set top_tap_cell BUFx6f_ASAP7_75t_R
 set htree_ndr_layers M6:M7
 set trunk_repeat_length 150.0    ;# um, a longer trunk gets a repeater half way
 set centre_branch_length 112.0   ;# um, centre buffer down to the middle branch buffer

@@ -67,8 +67,8 @@ set srams [instances_of $sram_master]
 if {[llength $srams] != 6} { error "expected six $sram_master instances, found [llength $srams]" }
 set sram_pins [lmap sram $srams {$sram findITerm clk}]
 
-set regs_root [add_root clock_top_regs $tap_net [$top_tap getMaster]]
-set sram_root [add_root clock_top_sram $tap_net [$top_tap getMaster]]
+set regs_root [add_root clock_top_regs $tap_net $tap_wrapper_master]
+set sram_root [add_root clock_top_sram $tap_net $tap_wrapper_master]
 foreach iterm [$tap_net getITerms] {
   if {![$iterm isInputSignal] || [$iterm getInst] in [concat $gates $regs_root $sram_root]} continue
   set root [expr {$iterm in $sram_pins ? $sram_root : $regs_root}]

@@ -91,6 +91,8 @@ set qr [instances_of qr_engine]
 if {[llength $lanes] != 4 || [llength $qr] != 1} { error "expected four lanes and one QR engine" }
 set top_tap [$block findInst u_tap_top.u_buf]
 if {$top_tap eq "NULL"} { error "no top tap u_tap_top.u_buf" }
+set tap_wrapper_master [$top_tap getMaster]
+$top_tap swapMaster [[ord::get_db] findMaster $top_tap_cell]
 set gate_master [[[tap_of [lindex $lanes 0]] getMaster] getName]
 foreach inst [concat $lanes $qr] {
   set tap [tap_of $inst]
