@@ -190,3 +190,12 @@ pregel_demod_real_place,pregel_demod,place on the lane's placement abstract (183
 pregel_demod_real_cts_1,pregel_demod,cts with the new centre branch (middle buffer BUFx12f); placed estimate tap spread 52.2 ps at SS; hold repair stopped at its cap (3821 buffers),-122.0,-1461.8,-100.2,,,,ae0a68b
 pregel_demod_real_cts_2,pregel_demod,cts with the middle buffer BUFx8; placed estimate tap spread 30.0 / 29.6 / 28.2 ps at SS / TT / FF; pin to tap 262.7 to 292.7 ps at SS; hold repair stopped at its cap (3822 buffers),-123.3,-1574.8,-101.0,,,,ae0a68b
 pregel_demod_real_tree_view_bad,pregel_demod,tree_view.tcl on an empty Liberty file (fails: no clk arc found),,,,,,,ae0a68b
+pregel_demod_close_place_1,pregel_demod,place with u_buffer.ready_taken and ready_kept kept in synthesis (the select hold found nothing: rx_ready is driven through an inverter); rx_ready +7.3 ps,-35.2,-49.4,-7.0,,,186383,123fcf1
+pregel_demod_close_cts_1,pregel_demod,cts of run pregel_demod_real_cts_2's scripts on pregel_demod_close_place_1; slowest subtree 440.7 ps before pads; hold repair stopped at its cap (3825 buffers),-102.0,-1086.9,-96.0,,,,1665fdb
+pregel_demod_close_tree_try_1,pregel_demod,tree only: subtree roots split into inside and edge buffers left unfixed; the builder moved them to their sinks and the west subtree reached 455.1 ps (rejected),,,,,,,1665fdb
+pregel_demod_close_cts_2,pregel_demod,cts with fixed split buffers at the subtree roots; top sinks 363.5 ps below the tap at SS; tap spread 30.0 ps; hold repair stopped at its cap (3824 buffers),-53.7,-561.7,-25.7,,,,f4b1e79
+pregel_demod_close_tree_try_2,pregel_demod,tree only: -branching_point_buffers_distance 40; packet gate's inside subtree 439.1 ps against 365.0 (rejected),,,,,,,f4b1e79
+pregel_demod_close_taps_table,pregel_demod,middle buffer against top tap cell on the tree of pregel_demod_close_cts_2 (placement parasitics); BUFx4 and BUFx6f give 4.6 / 14.1 / 18.6 ps spread at SS / TT / FF,,,,,,,f4b1e79
+pregel_demod_close_place,pregel_demod,place with the rx_ready select held at its pin; rx_ready +112.2 ps; worst rx_valid_q into u_buffer.symbol[9],-16.5,-25.6,-6.7,,,186383,2b93e26
+pregel_demod_close_tree_try_3,pregel_demod,tree only: inside sinks split again west / east of / over the QR engine; the 1924 sinks east of it got two buffer levels and reached 659.5 ps (rejected),,,,,,,2b93e26
+pregel_demod_close_cts,pregel_demod,cts with split roots and the balanced middle branch; tap spread 4.7 / 13.9 / 18.5 ps at SS / TT / FF; top sinks 360.7 ps below the tap at SS; hold repair stopped at its cap (3820 buffers),-25.1,-105.8,-27.5,,,,3d7f0a6
