@@ -1,16 +1,16 @@
 Top-level floorplan and clock distribution
 ==========================================
 
-The top level is a rectangle of 465.80 x 420.12 um (ratio 1.109) with a
+The top level is a rectangle of 562.14 x 426.06 um (ratio 1.32) with a
 detector lane in each quadrant and a vertical spine between them. The spine
-holds the symbol buffer in the north, the QR engine below it and the top's own
-logic (dispatcher, merger, APB block, reset pipeline and activity controller)
-in the south. Every figure below comes from the scripts in
-``flow/pregel_demod`` and the runs recorded in ``runs/``. The lane and QR
-engine outlines are the planned ones, read from interim abstracts, so every
-figure that depends on them is an estimate. The lanes have no views of their
-own yet. The QR engine's routed views exist, but the H-tree's centre branch
-does not yet fit its outline, so the top still uses the interim one.
+holds the symbol buffer in the north and the QR engine below it, and the
+top's own logic (dispatcher, merger, APB block, reset pipeline and activity
+controller) fills the spine around the engine and the channels beside it.
+Every figure below comes from the scripts in ``flow/pregel_demod`` and the
+runs recorded in ``runs/``. The lane outline is read from the abstract
+written from the lane's placement, and the QR engine's from its routed views.
+The lane's timing views come from its placement with ideal clocks, so every
+timing figure of the top is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -20,29 +20,29 @@ does not yet fit its outline, so the top still uses the interim one.
      - orientation
      - lower left (um)
    * - ``u_lane0`` (north-west)
-     - 135.0 x 200.0
+     - 183.168 x 203.040
      - R0
-     - 10.000, 215.808
+     - 10.000, 218.736
    * - ``u_lane1`` (north-east)
-     - 135.0 x 200.0
+     - 183.168 x 203.040
      - MY
-     - 320.804, 215.808
+     - 368.972, 218.736
    * - ``u_lane2`` (south-west)
-     - 135.0 x 200.0
+     - 183.168 x 203.040
      - MX
-     - 10.000, 4.360
+     - 10.000, 4.344
    * - ``u_lane3`` (south-east)
-     - 135.0 x 200.0
+     - 183.168 x 203.040
      - R180
-     - 320.804, 4.360
+     - 368.972, 4.344
    * - ``u_qr``
-     - 152.0 x 36.0
+     - 114.048 x 116.640
      - R0
-     - 156.912, 201.312
+     - 224.064, 126.624
    * - six ``fakeram7_2048x39``
      - 20.33 x 166.6 each
      - MY (bank 0), R0 (bank 1)
-     - row from 156.912, 249.216
+     - row from 205.080, 255.168
 
 The mirrored copies turn their pin edge and clock pin to the spine, so the
 four lane clock pins lie symmetric about the die centre. Partitions and SRAMs
@@ -52,82 +52,44 @@ and are then fixed.
 Die and spine
 -------------
 
-The spine is sized from what it holds. Its widest content is the symbol
-buffer: one row of six macros in three facing pairs, each pair holding slice
-``s`` of both banks around a 10 um pin channel that takes the slice's write
-drivers and its read register.
+The die is derived from the abstracts (``geometry.tcl``), so no size is typed
+in. The spine is sized from its widest content, the symbol buffer: one row of
+six macros in three facing pairs, each pair holding slice ``s`` of both banks
+around a 10 um pin channel that takes the slice's write drivers and its read
+register.
 
 - spine = 6 x 20.33 + 3 x 10 = 151.98 um
-- width = 2 x (10 edge + 135 lane + 11.9 spine channel) + 151.98 = 465.78
-  um, rounded to 465.80 um on a two-site grid
-- height = 2 x (4.32 edge + 200 lane) + 11.6 waist = 420.24 um, rounded to
-  420.12 um on two rows
+- width = 2 x (10 edge + 183.168 lane + 11.9 spine channel) + 151.98 =
+  562.12 um, rounded to 562.14 um on a two-site grid
+- height = 2 x (4.32 edge + 203.04 lane) + 11.6 waist = 426.32 um, rounded
+  down to 426.06 um on the row grid
 
 The spine and waist channels are set 0.1 and 0.4 um under 12 um, so that they
-stay under the limit after the grid snaps.
+stay under the limit after the grid snaps. The waist comes to 11.35 um.
 
-The QR engine is planned at the spine's width, 152 x 36 um (5,472 um2, which
-holds its 21,000 cells at about 58%). It sits one 12 um channel below the
-buffer, so its channels to the lanes are the same 12 um as the buffer's. The
-south part of the spine, 152 x 197 um below the QR engine, is the top's logic
-region and holds no hard object.
+The symbol buffer stands at the north edge, and the QR engine one 11.9 um
+channel below the buffer, centred on the spine. The
+engine is 37.9 um narrower than the spine, so 30.9 um remain on each side
+between it and the lanes. Those two strips and the spine south of the engine
+(151.98 x 122 um) are the top's logic region and hold no hard object.
 
-Ratio against channel width
-~~~~~~~~~~~~~~~~~~~~~~~~~~~
+Ratio
+~~~~~
 
 The specification asks for a die near 1.3:1 and for channels of at most 12
-um. Both cannot hold with the planned lane. A lane cannot be lower than about
-200 um, because its two rows of ``fakeram_256x128`` (84 um tall) and the
-logic band between them take 198 um, and its width follows from its 54%
-utilization. The die height is therefore fixed at about 421 um, and 1.3:1
-asks for 547 um of width.
-
-.. list-table::
-   :header-rows: 1
-
-   * - option
-     - die (um)
-     - ratio
-     - area (um2)
-     - cost
-   * - spine sized from its contents (chosen)
-     - 466.0 x 420.7
-     - 1.11
-     - 196,040
-     - none
-   * - spine widened to reach 1.3:1
-     - 546.9 x 420.7
-     - 1.30
-     - 230,060
-     - 52 um channels beside the buffer, 17% more area
-   * - lanes widened to reach 1.3:1
-     - 546.9 x 420.7
-     - 1.30
-     - 230,060
-     - lanes 175.5 um wide at 41.5% utilization, 17% more area
-
-We keep the channel limit, because its reason (the second demodulator on the
-same die) is an area reason and the 1.3:1 ratio would cost 17% of the area
-either way. The ratio is 1.11.
-
-The die is derived from the lane's abstract (``geometry.tcl``), so a new lane
-outline changes the ratio without any change to the scripts. With the lane
-200 um tall, as its two SRAM rows require, and every channel at its present
-width, the die reaches 1.3:1 at a lane width of 175 um:
-
-- height = 2 x (4.32 + 200) + 11.6 = 420.2 um
-- width for 1.3:1 = 546.3 um = 2 x (10 + W + 11.9) + 151.98, so W = 175.3 um
-
-A lane of 175 x 200 um (35,000 um2) fills the die at 1.3:1 with no channel
-wider than 12 um. The lane placed at its present size (266 x 199 um core)
-would give about 736 x 426 um, a ratio of 1.73. A lane shrunk to its planned
-135 um keeps 1.11, and only a lane between the two lands near 1.3.
+um. The lane's two rows of ``fakeram_256x128`` fix its height near 203 um,
+and its placement sets its width at 183 um, so the die follows at 1.32 with
+every channel at its planned width. The strips beside the QR engine are wider
+than 12 um, but they are the top's own logic region and not a channel between
+two objects. A narrower spine would not help, because its width is set by the
+buffer row.
 
 Channels
 --------
 
 Channels are measured between the outlines of partitions, SRAMs and the die
-edge in the floorplan run. Each holds the top's cells that belong beside it.
+edge in the floorplan run (run ``pregel_demod_real_place``). Each holds the
+top's cells that belong beside it.
 
 .. list-table::
    :header-rows: 1
@@ -144,11 +106,8 @@ edge in the floorplan run. Each holds the top's cells that belong beside it.
    * - lanes to the symbol buffer
      - 11.91
      - channel registers, lane pins
-   * - lanes to the QR engine
-     - 11.91 (west), 11.89 (east)
-     - channel registers, lane clock taps
    * - waist, north to south lanes
-     - 11.45
+     - 11.35
      - input registers and buses to the spine
    * - inside a buffer pair
      - 10.00
@@ -157,14 +116,16 @@ edge in the floorplan run. Each holds the top's cells that belong beside it.
      - 11.90
      - buffer read path to the spine registers
    * - north edge to lanes and buffer
-     - 4.31 and 4.30
+     - 4.28
      - supply rails only
    * - south edge to the south lanes
-     - 4.36
+     - 4.34
      - supply rails only
+   * - lanes to the QR engine
+     - 30.90
+     - the top's logic region, lane clock taps
 
-Buffer pairs stand back to back without a channel. The QR engine is 0.010 um
-east of the spine's centre, where ``place_macro`` put its pins on track.
+Buffer pairs stand back to back without a channel.
 
 Pins
 ----
@@ -195,7 +156,7 @@ Pins
    * - ``clk``
      - south
      - M7
-     - at the die's centre line, x = 232.91
+     - at the die's centre line, x = 281.04
    * - ``pclk``, ``presetn``, ``apb_*``
      - south
      - M5
@@ -206,7 +167,15 @@ vectors take the upper half because they go on to the symbol buffer. Neighbour
 pins are six tracks apart. Each ``hest_``, ``rx_`` and ``llr_`` register, with
 any gate between it and its pin, is placed beside its pin and held there
 through global placement (``place.tcl``). ``llr_ready`` is the exception: it
-drives the two-entry output stage (11 cells), which is left to the placer.
+drives the two-entry output stage (10 cells), which is left to the placer.
+
+``rx_ready`` is prepared in the spine for both outcomes of the beat in the
+port register, and that beat selects between the two at the pin. Synthesis
+keeps the two prepared nets (``u_buffer.ready_taken`` and
+``u_buffer.ready_kept``), so that the select stays a cone of four gates, and
+placement holds that cone beside the ``rx_ready`` register. Without both, the
+path ran from the pin to the spine and back (-50.5 ps placed, +112.2 ps with
+both, run record Top placement with the rx_ready select at the west pin).
 
 Scan
 ----
@@ -238,13 +207,15 @@ the placed netlist (run record Top scan chains).
 Clock distribution and track plan
 ---------------------------------
 
-``clk`` enters on M7 at the die's centre line on the south edge. The H-tree
-runs up the centre line on M7 to the die centre (232.90, 210.06), across on M6
-to the two lane tap columns, which stand in the spine channels 6 um from the
-lane edge, and up and down on M7 to the four lane clock pins. The die centre
-lies over the QR engine, so the tree's centre buffer stands in the first free
-row below it, and the branch to the QR engine's and the top's taps runs down
-the trunk's corridor.
+``clk`` enters on M7 at the die's centre line on the south edge. The die
+centre lies over the QR engine, so the H-tree's centre buffer stands in the
+first free row below the engine's clock pin. From there one wire runs up the
+trunk's corridor over the engine on M7 to the cross bar, across on M6 to the
+two lane tap columns in the spine channels, and up and down on M7 to the four
+lane gates, each level with its lane's clock pin. A middle branch goes down
+its own column to a buffer near the south edge and back up to the QR
+engine's gate and the top's tap beside the centre buffer, which gives it
+about the lanes' length of wire.
 
 .. list-table::
    :header-rows: 1
@@ -255,24 +226,24 @@ the trunk's corridor.
      - to (um)
    * - trunk
      - M7
-     - 232.90, 0
-     - 232.90, 210.06
+     - 281.07, 0
+     - 281.07, 213.03
    * - cross bar
      - M6
-     - 150.85, 210.06
-     - 314.95, 210.06
+     - 199.00, 213.03
+     - 363.14, 213.03
    * - west riser
      - M7
-     - 150.85, 175.36
-     - 150.85, 244.81
+     - 199.00, 98.64
+     - 199.00, 327.48
    * - east riser
      - M7
-     - 314.95, 175.36
-     - 314.95, 244.81
-   * - centre branch and its arms
+     - 363.14, 98.64
+     - 363.14, 327.48
+   * - middle branch
      - M7
-     - 232.90, 200.3
-     - 232.90, 107.7
+     - 289.07, 12.65
+     - 289.07, 126.74
 
 Each segment is reserved by a routing blockage 1.28 um wide (20 M7 tracks) in
 the floorplan, ahead of any signal, so the placer's routing estimate keeps the
@@ -280,50 +251,49 @@ buses off these tracks. The power grid is cut around the reservations. The
 H-tree script (``htree.tcl``, run in the clock tree stage) opens them again,
 and the global router takes the H-tree nets first, on M6 and M7 only, because
 it routes clock nets without register sinks ahead of the rest. The H-tree nets
-carry a rule of double width and spacing.
+carry a rule of double width and spacing, and they and their cells are kept
+from the repairs that follow.
 
 The script finds its objects by query: the lanes and the QR engine by their
 masters, the gate in front of each from the net on its ``clk`` pin, the top's
 tap as ``u_tap_top.u_buf``, the centre from the die box, and the cross bar and
-riser columns from the floorplan's corridors. Every tap sits behind the same
-cells:
+riser columns from the floorplan's corridors.
 
 .. list-table::
    :header-rows: 1
 
    * - level
      - cells
-     - place
+     - place (um)
      - load
    * - root
-     - ``htree_root``, ``htree_trunk`` (BUFx16f)
-     - at the pin and half way up the trunk
-     - 100 um of trunk each
+     - ``htree_root`` (BUFx16f)
+     - 280.48, 0.27
+     - trunk to the centre buffer
    * - centre
      - ``htree_centre`` (BUFx16f)
-     - first row below the QR engine
-     - cross bar and centre branch
-   * - branch
-     - ``htree_west``, ``htree_east``, ``htree_middle`` (BUFx12f)
-     - ends of the cross bar, 58 um down the trunk
-     - two taps on arms of 34.75 um
-   * - tap
-     - ICGx2 of each ``clock_gate``, BUFx4 of ``clock_buffer``
-     - on the risers level with the lane pins, on the centre branch
-     - the partition's clock pin, the top's tree
+     - 280.48, 125.55
+     - cross bar and middle branch
+   * - lane branches
+     - ``htree_west``, ``htree_east`` (BUFx12f)
+     - 198.50 and 362.66, 212.76
+     - two lane gates on arms of 114 um
+   * - middle branch
+     - ``htree_middle`` (BUFx4)
+     - 288.90, 13.77
+     - QR engine's gate and the top's tap, 111 um up
+   * - taps
+     - ICGx2 of each ``clock_gate``, BUFx6f in place of the wrapper's BUFx4
+       for the top
+     - on the risers at y = 326.70 and 99.09, beside the centre buffer
+     - the partition's clock pin, the top's four subtree roots
 
 The west and east branches are mirror images of each other, so the four lane
-taps need no matching. The centre branch buffer is placed 58 um from the
-centre buffer instead of the lanes' 92 um, because the QR engine's gate must
-then drive only 24 um to its clock pin. That length was trimmed on the tap
-report (run ``pregel_demod_cts_1``).
-
-The top's tap drives the two group gates and two buffers matched to the tap,
-one for the top's registers and one for the symbol buffer's SRAMs, which the
-tree builder would otherwise put on a macro tree of their own. The builder
-then runs on these four nets and on ``pclk``, and buffers are added at each
-subtree's root until its mean insertion reaches the common target (300 ps at
-SS), or the slowest subtree's where that is higher.
+taps need no matching. The middle branch has 50 um less wire and half the
+load of a lane branch, so a BUFx4 holds its taps back to the lanes'. The
+top's tap drives four subtree roots where the QR engine's gate drives one
+pin, so the tap buffer is one size up from the wrapper's (run record Top
+clock tree split at the subtree roots).
 
 .. list-table::
    :header-rows: 1
@@ -334,77 +304,89 @@ SS), or the slowest subtree's where that is higher.
      - FF
      - limit
    * - tap arrival spread
-     - 29.9
-     - 19.7
-     - 12.6
+     - 4.7
+     - 13.9
+     - 18.5
      - 20
    * - pin to tap
-     - 147.8 to 177.7
-     - 116.8 to 136.5
-     - 100.8 to 113.4
+     - 288.7 to 293.4
+     - 208.9 to 222.8
+     - 162.8 to 181.3
      - 200
    * - top's sinks below the tap, mean
-     - 393.9
-     - 289.5
-     - 232.0
+     - 360.7
+     - 267.3
+     - 215.4
      - target 300 at SS
    * - top's sinks below the tap, range
-     - 316.2 to 515.1
-     - 225.5 to 408.6
-     - 170.1 to 352.0
+     - 291.2 to 451.6
+     - 216.1 to 357.5
+     - 166.5 to 304.9
      - target +- 25
 
-These figures come from the extracted wires of the routed top on interim
-partition views (``make top-final-taps``, run ``pregel_demod_route_7``), so
-they are estimates. The routed H-tree meets the pin-to-tap limit at every
-corner. Placed estimates of the same H-tree read 205.5 to 257.6 ps at SS
-in different runs, with its cells, places and rule unchanged, so only the
-extracted figure is judged. The QR engine's tap and the top's tap now arrive 21
-and 30 ps before the lanes' at SS, so the centre branch must be lengthened or
-slowed before the spread meets 20 ps. Its 58 um were trimmed on a placed
-estimate.
+These are placed estimates (``make top-taps``, run ``pregel_demod_close_cts``).
+Placed H-tree estimates read 20 to 30% above the extracted figures in earlier
+runs, so the pin-to-tap figure is judged after extraction (see Routing).
 
-The top's own tree misses the common target. Its four subtrees are padded to
-the slowest, the packet gate's, and the packet gate's sinks at the die edges
-come 55 to 60 ps after those inside:
+Top's own tree
+~~~~~~~~~~~~~~
+
+The top's tap drives two group gates (``u_gate_packet``, ``u_gate_factor``)
+and two buffers of the wrapper's cell, one for the registers and one for the
+symbol buffer's SRAMs, whose clock pins lie at the buffer's north end. Each
+of these four roots drives one fixed BUFx16f beside it for its sinks inside
+the die and one for each die edge that holds some of its sinks. Each of these
+nets gets a tree of its own (``clock_tree_synthesis``), repeaters go on its
+long wires, and BUFx4 pads are added at each tree's root until its mean
+reaches the common target or the slowest tree's mean where that is higher.
 
 .. list-table::
    :header-rows: 1
 
-   * - packet gate's sinks at SS
-     - count
-     - mean below the tap (ps)
-   * - inside the die
-     - 3,138
-     - 380.4
-   * - west edge (``hest_``, ``rx_`` registers)
-     - 281
-     - 442.2
-   * - east edge (``llr_`` output stage)
-     - 88
-     - 434.3
+   * - tree at SS
+     - sinks
+     - mean below the tap before pads (ps)
+     - after pads (ps)
+   * - packet gate, inside
+     - 3,139
+     - 362.6
+     - 362.6
+   * - packet gate, west edge
+     - 303
+     - 336.8
+     - 336.8
+   * - packet gate, east edge
+     - 65
+     - 277.3
+     - 370.3
+   * - registers, inside
+     - 679
+     - 283.6
+     - 358.1
+   * - registers, west and east edges
+     - 4 and 1
+     - 274.2 and 213.9
+     - 369.4 and 372.3
+   * - SRAMs
+     - 6
+     - 331.9
+     - 331.9
+   * - factor gate
+     - 140
+     - 179.3
+     - 376.5
 
-The tree builder keeps its buffers off the partitions and clusters the edge
-registers with sinks in the spine channels, so their leaf nets run up to 230
-um and 76 of their clock pins break the 320 ps slew limit. Those late port
-registers are also why the hold repair puts up to seven buffers in front of
-each input register and 19 on ``llr_ready``. A branch of its own from the
-packet gate for each die edge, with its leaf buffers in the edge channel,
-would serve the tree, the hold buffers and the output stage's setup together.
-Repeaters on the tree's long wires, now run after the tree builder, clear the
-clock-pin slew in the placed estimate and bring the hold left after the tree
-from -142.9 to -48.9 ps (run record Top clock tree with repeated leaf wires),
-but the edge sinks stay about 40 to 65 ps behind the inside ones. At global
-route the functional mode then reads -106.7 ps of setup at SS, with
-``llr_ready`` no longer among the worst paths, and -20.1 ps of hold at FF
-(run ``pregel_demod_groute_4``). That tree has not been routed yet.
-
-The routed QR engine (114.05 x 116.64 um) covers the die centre, which moves
-the centre buffer 80 um south and the top's tap to 27 um from the south edge.
-On its views the taps spread by 79.6 ps and the top's subtrees reach 538.6
-ps before pads (run record Top clock tree on the QR engine's routed views),
-so the top still routes on the interim QR view until the centre branch is
-laid out again.
+The builder balances a net over the bounding box of its sinks, so before the
+split the port registers at the edges set the depth of every sink of their
+subtree, and the weak gate drove the wire to the builder's first buffer alone.
+The split took the slowest subtree from 440.7 to 362.6 ps and the west edge
+registers from 507.5 to 336.8 ps. The top's trees still miss the common
+target by about 60 ps. In the packet gate's inside tree the builder put no
+buffer on levels 4 to 7 of its topology, so one BUFx16f drives the wire to
+32 leaf buffers (166 ps at FF), which sets both the mean and the spread of
+that tree. A buffer every 50 um on the builder's segments instead of every
+100 um brings that tree to 337.2 ps and the top's mean to 340.6 ps (run
+``pregel_demod_close_tree_try_4``, not routed).
 
 The factor bus (QR engine to the lanes) and the vector bus (symbol buffer to
 the lanes) run on M7 along the spine and on M6 across the spine channels to

@@ -174,7 +174,12 @@ one stage of the packet gate's inside subtree takes 165.9 ps at FF::
 The builder put no buffer on levels 4 to 7 of its topology there, so one
 BUFx16f drives the wire to 32 leaf buffers. That stage also makes the spread
 of the subtree (306.3 to 451.6 ps at SS) and keeps its mean 60 ps above the
-common target. A buffer on each of those long branches, which the builder's
-options did not give (second try above), is the next step for the top's tree.
+common target. The builder places a buffer on its segments every
+``-distance_between_buffers`` (100 um here), so the short segments of those
+levels got none. With 50 um on the same placement (run
+``pregel_demod_close_tree_try_4``, tree only) the packet gate's inside tree
+came to 337.2 ps before pads and the top's mean to 340.6 ps (291.2 to 441.5
+ps) at SS. That tree came after the global route of this one had started, so
+it was not taken into the route, and it is the next step for the top's tree.
 Nothing here was routed or extracted, and the placed H-tree estimates read
 20 to 30% above extraction in earlier runs.

@@ -199,3 +199,4 @@ pregel_demod_close_taps_table,pregel_demod,middle buffer against top tap cell on
 pregel_demod_close_place,pregel_demod,place with the rx_ready select held at its pin; rx_ready +112.2 ps; worst rx_valid_q into u_buffer.symbol[9],-16.5,-25.6,-6.7,,,186383,2b93e26
 pregel_demod_close_tree_try_3,pregel_demod,tree only: inside sinks split again west / east of / over the QR engine; the 1924 sinks east of it got two buffer levels and reached 659.5 ps (rejected),,,,,,,2b93e26
 pregel_demod_close_cts,pregel_demod,cts with split roots and the balanced middle branch; tap spread 4.7 / 13.9 / 18.5 ps at SS / TT / FF; top sinks 360.7 ps below the tap at SS; hold repair stopped at its cap (3820 buffers),-25.1,-105.8,-27.5,,,,3d7f0a6
+pregel_demod_close_tree_try_4,pregel_demod,tree only: -distance_between_buffers 50 on pregel_demod_close_place; packet gate's inside tree 337.2 ps before pads against 362.6; top sinks 340.6 ps below the tap at SS (not routed),,,,,,,3d7f0a6
