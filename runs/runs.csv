@@ -200,3 +200,5 @@ pregel_demod_close_place,pregel_demod,place with the rx_ready select held at its
 pregel_demod_close_tree_try_3,pregel_demod,tree only: inside sinks split again west / east of / over the QR engine; the 1924 sinks east of it got two buffer levels and reached 659.5 ps (rejected),,,,,,,2b93e26
 pregel_demod_close_cts,pregel_demod,cts with split roots and the balanced middle branch; tap spread 4.7 / 13.9 / 18.5 ps at SS / TT / FF; top sinks 360.7 ps below the tap at SS; hold repair stopped at its cap (3820 buffers),-25.1,-105.8,-27.5,,,,3d7f0a6
 pregel_demod_close_tree_try_4,pregel_demod,tree only: -distance_between_buffers 50 on pregel_demod_close_place; packet gate's inside tree 337.2 ps before pads against 362.6; top sinks 340.6 ps below the tap at SS (not routed),,,,,,,3d7f0a6
+pregel_demod_close_groute,pregel_demod,global route of pregel_demod_close_cts (no overflow after 24 extra iterations; 992 hold buffers; flow WNS from test_mode into the tap gates' gating check; functional -60.6 ps),-116.3,-471.5,10.0,0,,,3d7f0a6
+pregel_demod_close_route,pregel_demod,detailed route (5 iterations; 1 h 04 min; peak 8.1 GB) and final database; functional mode at SS / hold at FF from extracted wires; taps 14.5 / 21.1 / 22.4 ps spread; pin to tap 228.4 to 242.9 ps at SS; top sinks 344.7 ps below the tap; abstract GDS,-30.1,-258.4,-29.4,0,0,186903,e815b36
