@@ -408,29 +408,40 @@ report after every iteration.
 
    * - figure
      - value
-   * - router markers, antenna violations, unrouted nets
-     - 0, 0, 0
+   * - global route overflow
+     - 0, after 24 extra iterations
+   * - router markers, unrouted nets
+     - 0, 0
    * - detailed route
-     - 7 iterations, 1 h 13 min on four threads, 10.9 GB
-   * - setup at SS
-     - -218.1 ps (TNS -16.3 ns), all from ``llr_ready``
+     - 5 iterations, 1 h 04 min on four threads, 8.1 GB
+   * - functional setup at SS
+     - -30.1 ps (TNS -258.4 ps), ``est_data`` into the QR engine and
+       ``llr_ready`` into the output stage
    * - hold at SS, FF
-     - +7.9 ps, -37.4 ps (west port registers)
+     - +13.0 ps, -29.4 ps (inside the packet gate's inside tree)
+   * - tap spread at SS, TT, FF
+     - 14.5, 21.1, 22.4 ps
+   * - pin to tap at SS
+     - 228.4 to 242.9 ps
+   * - top's sinks below the tap at SS
+     - mean 344.7 ps, 252.8 to 454.3 ps
    * - design area
-     - 138,206 um2, 71% of the core
+     - 186,903 um2, 78% of the core
 
-These are estimates from run ``pregel_demod_route_7``, on interim views of
-both partitions. The router's first pass ends with about 15,700 markers, and
-half of those left after the second pass lie in the west edge channel beside
-the ``hest_`` and ``rx_`` pins, among the input registers and their hold
-buffers. The partitions' pins and the H-tree's wires are not among them.
+These are estimates from run ``pregel_demod_close_route``, on the lane's
+placement views and the routed QR engine, with the SPEF of the routed top.
+Extraction puts the taps 50 to 60 ps earlier than the placed estimate, so the
+pin-to-tap limit of 200 ps is missed by 43 ps while the spread still meets 20
+ps at SS. The hold misses at FF and 38 clock pins above the slew limit lie
+behind the packet gate's weak stage (see Top's own tree). The GDS is the
+abstract form (``make top-gds-abstract``), because the lane has no GDS.
 
 .. figure:: images/pregel_demod_routed.png
 
-   The routed top on interim partition views: signal wires on M2 to M7 over
-   the blocks' outlines, without the supply mesh (``make top-image``). M7
-   (violet) carries the buses along the spine and M6 (orange) across it to
-   the lanes.
+   The routed top on the lane's placement abstract and the QR engine's routed
+   views: signal wires on M2 to M7 over the blocks' outlines, without the
+   supply mesh (``make top-image``). M7 (violet) carries the buses along the
+   spine and M6 (orange) across it to the lanes.
 
 Power grid
 ----------

@@ -144,3 +144,39 @@ the final database took the remaining time. Its targets would be the
 ``est_data`` hold buffers and the hold paths across the weak stage, and the
 tree with 50 um buffer spacing (run ``pregel_demod_close_tree_try_4``) removes
 the cause of the second. The full GDS needs the lane's GDS.
+
+Sign-off checks on the final database
+-------------------------------------
+
+After the route the QR engine's final views (same abstract, new Liberty and
+SPEF) replaced the earlier ones under ``build/views/qr_engine``, and the
+top's checks that need neither a full GDS nor a simulation ran on
+``6_final.odb`` (``signoff run signoff/pregel_demod.toml --only
+placement,macros,grid,routing,antenna,corners,parasitics,slack,clocks,electrical,sdc,constrained,exceptions,size,structure
+--out build/signoff/pregel_demod.close -j 4``, 24 min)::
+
+  PASS  constrained  19 of 19 items passed, 1461 s
+  PASS  exceptions   3 of 3 items passed, 1461 s
+  PASS  sdc          21 of 21 items passed, 1461 s
+  fail setup/func/SS: -2.5746 ns (at least 0), u_lane2/out_data[1] to u_channel_lane2.return_data[1]$_DFF_P_/D
+  fail slew/func/SS: 40 pins over; worst u_tap_lane2.u_icg/GCLK 7.262 ns (at most 0.32)
+  fail port_skew/func/SS/clk: 0.097716 ns (at most 0.04705), u_channel_lane2.return_data[32]$_DFF_P_/CLK
+
+- size, placement, macros, grid, routing, antenna, corners and parasitics
+  passed, so their rows left the pending list (the grid passes because the
+  fill stage now joins the H-tree buffers' supply pins).
+- slack and electrical are dominated by the lane's placement views. Their
+  clk pin carries the load of the lane's unbuilt tree (917 fF) and their arcs
+  have ideal clocks, so each lane gate sees a 7 ns edge. The flow reads the
+  same views through ``tree_view.tcl``, which sign-off does not, so these
+  figures say nothing about the top until the lane has routed views.
+- clocks fails on the packet gate's inside tree: one channel register 97.7 ps
+  from the mean arrival of the port registers (47.1 ps allowed) and clock
+  slew up to 215.7 ps at TT.
+- structure lists a constant output (``apb_prdata[31]``) and 22 unread inputs
+  (among them ``rx_data[127:108]``, which the interface ignores) that have no
+  ``[[allow]]`` entry with a reason yet.
+
+Not run: the function group, equiv, rtl, crossings, power, ir, drc, lvs and
+the project checks. drc and lvs need the lane's GDS, power and ir a workload
+simulation of the final netlist.

@@ -202,3 +202,4 @@ pregel_demod_close_cts,pregel_demod,cts with split roots and the balanced middle
 pregel_demod_close_tree_try_4,pregel_demod,tree only: -distance_between_buffers 50 on pregel_demod_close_place; packet gate's inside tree 337.2 ps before pads against 362.6; top sinks 340.6 ps below the tap at SS (not routed),,,,,,,3d7f0a6
 pregel_demod_close_groute,pregel_demod,global route of pregel_demod_close_cts (no overflow after 24 extra iterations; 992 hold buffers; flow WNS from test_mode into the tap gates' gating check; functional -60.6 ps),-116.3,-471.5,10.0,0,,,3d7f0a6
 pregel_demod_close_route,pregel_demod,detailed route (5 iterations; 1 h 04 min; peak 8.1 GB) and final database; functional mode at SS / hold at FF from extracted wires; taps 14.5 / 21.1 / 22.4 ps spread; pin to tap 228.4 to 242.9 ps at SS; top sinks 344.7 ps below the tap; abstract GDS,-30.1,-258.4,-29.4,0,0,186903,e815b36
+pregel_demod_close_signoff,pregel_demod,sign-off groups on the final database of pregel_demod_close_route with the QR engine's final views (24 min): constrained / exceptions / sdc pass; size / placement / macros / grid / routing / antenna / corners / parasitics without fault; slack and electrical set by the lane's placement views (7.26 ns slew at the lane gates),-2574.6,,-2972.2,,,,09536e2

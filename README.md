@@ -17,18 +17,17 @@ routed database or GDS. The QR engine's synthesis now maps register arrays by
 element, so that its flops pair with the RTL (rtl passes on its routed
 database), but the ECO of that netlist stopped, so it has no final database or
 GDS (run `qr_engine_nomem_eco_2`). The top is detail-routed without violations
-on stand-in partition views, with setup and hold still missed. Its die and
-H-tree are now derived from the lane's placement abstract and the routed QR
-engine (562.1 x 426.1 um, ratio 1.32), and on them it is placed at -50.5 ps
-and through its tree, but not routed (run `pregel_demod_real_cts_2`,
-estimates). RTL freeze is
+on the lane's placement abstract and the routed QR engine (562.1 x 426.1 um,
+ratio 1.32), with functional setup -30.1 ps at SS and hold -29.4 ps at FF
+(run `pregel_demod_close_route`, estimates), and its GDS exists only in the
+abstract form. RTL freeze is
 not declared. The table below and `signoff/pending` say what is open.
 
-![Top level routed on interim partition views](doc/images/pregel_demod_routed.png)
+![Top level routed on the partitions' outlines](doc/images/pregel_demod_routed.png)
 
-The top level routed on interim views of the partitions (run
-`pregel_demod_route_7`): the lanes in the quadrants and the QR engine in the
-centre are drawn as their abstracts, the symbol buffer's SRAMs in the north
+The top level routed on the lane's placement abstract and the QR engine's
+routed views (run `pregel_demod_close_route`): the lanes in the quadrants and
+the QR engine in the centre are drawn as their abstracts, the symbol buffer's SRAMs in the north
 of the spine, and the top's own logic in the spine. Figures from this run are
 estimates.
 
@@ -49,26 +48,26 @@ estimates.
 | placed setup, lane | WNS no worse than -47 ps | -7.8 ps, TNS -68.5 ps, utilization 54.9% | run `detector_lane_groute_27` at fa8b20f |
 | lane global route (review R1) | no overflow | 0 (bank pin cells at their channel mouths) | run `detector_lane_groute_27` at fa8b20f |
 | placed setup, QR engine | WNS no worse than -47 ps | -16.1 ps, utilization 58.3% | run `qr_engine_nomem_place_2` |
-| placed setup, top | WNS no worse than -47 ps | -50.5 ps on the lane's placement abstract and the routed QR engine (open, estimate); -22.4 ps on the earlier stand-in views | run `pregel_demod_real_place` |
+| placed setup, top | WNS no worse than -47 ps | -16.5 ps on the lane's placement abstract and the routed QR engine (estimate) | run `pregel_demod_close_place` at 2b93e26 |
 | routed setup and hold, QR engine | met | setup -10.7 ps at SS on 18 endpoints, hold +2.9 ps, before the ECO, whose repair stopped (open); the previous netlist reached +10.4 ps after its ECO (run `qr_engine_route_3`) | run `qr_engine_nomem_fill_signoff` |
-| routed setup and hold, top | met | setup -218.1 ps at SS, hold -37.4 ps at FF (open, estimate, interim views) | run `pregel_demod_route_7` |
+| routed setup and hold, top | met | functional setup -30.1 ps at SS, hold -29.4 ps at FF on the flow's views (open, estimate); sign-off reads -2.57 ns at the lane ports on the lane's placement views | runs `pregel_demod_close_route`, `pregel_demod_close_signoff` |
 | lane after its clock tree | met | setup -3.3 ps, hold +27.0 ps at SS and +4.6 ps at FF, 3.69% hold buffers (estimate, placement parasitics) | run `detector_lane_cts_6` at 36a7c5f |
 | DRC and LVS | clean | QR engine passed on the previous netlist; no GDS of its current netlist, lane or top (open) | run `qr_engine_signoff_3` |
-| H-tree tap arrivals | within 20 ps at SS | 29.9 ps at SS, extracted, interim views (open) | run `pregel_demod_route_7` |
-| pin to tap | at most 200 ps | 147.8 to 177.7 ps at SS, extracted, interim views | run `pregel_demod_route_7` |
-| insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 272.8 ps mean (open); top 393.9 ps (open, estimate); lane 313.5 ps with 1,063 of 10,394 sinks outside (open) | runs `qr_engine_route_2`, `pregel_demod_route_7`, `detector_lane_cts_5` |
-| top detailed route | no violations | 0 after 7 iterations, 10.9 GB peak (interim views) | run `pregel_demod_route_7` |
+| H-tree tap arrivals | within 20 ps at SS | 14.5 ps at SS, 21.1 at TT, 22.4 at FF, extracted (estimate) | run `pregel_demod_close_route` |
+| pin to tap | at most 200 ps | 228.4 to 242.9 ps at SS, extracted (open, estimate) | run `pregel_demod_close_route` |
+| insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 272.8 ps mean (open); top 344.7 ps, 252.8 to 454.3 ps (open, estimate); lane 313.5 ps with 1,063 of 10,394 sinks outside (open) | runs `qr_engine_route_2`, `pregel_demod_close_route`, `detector_lane_cts_5` |
+| top detailed route | no violations | 0 after 5 iterations, 1 h 04 min, 8.1 GB peak (lane placement abstract) | run `pregel_demod_close_route` |
 | hold buffers | under 10% of cell area | QR engine 1.73%; lane 4.4% after its tree | runs `qr_engine_route_2`, `detector_lane_cts_5` |
 | SLVT share | at most 25% of cells | QR engine 1.7% routed; whole design 0.8% placed (estimate) | runs `qr_engine_route_2`, `own_checks_placed` |
 | utilization | lanes 54%, QR engine 58% | lane 55.0% placed; QR engine 58.3% placed, 60.7% routed | runs `detector_lane_polarity_place_1`, `qr_engine_place_12`, `qr_engine_route_2` |
 | idle power | at most 15% of full load | 0.8% (registers and clock 9.5%), placed estimate from RTL activity | run `own_checks_placed` |
 | static IR drop | 0.8% in a partition, 1.2% at the top | QR engine passes its 0.8% (run `qr_engine_signoff_3`); top 1.34% VDD before the clock tree (open, estimate) | runs `qr_engine_signoff_2`, `pregel_demod_place` |
-| die ratio | near 1.3:1 | 1.11 (465.8 x 420.1 um, open); the lane now places at 185.8 x 203.0 um against the 135 x 200 um of the top's stand-in | runs `pregel_demod_place`, `detector_lane_cts_5` |
-| channels | at most 12 um | 11.91 um at most at the top; lane pin channels 10.06 um | runs `pregel_demod_place`, `detector_lane_place_8` |
+| die ratio | near 1.3:1 | 1.32 (562.1 x 426.1 um) on the lane's placement abstract (183.2 x 203.0 um) | runs `pregel_demod_real_place`, `pregel_demod_close_route` |
+| channels | at most 12 um | 11.91 um at most between the top's objects, but 30.9 um beside the QR engine, the top's logic region (open); lane pin channels 10.06 um | runs `pregel_demod_real_place`, `detector_lane_place_8` |
 | scan shift | every chain shifts | the top's 4 chains on its placed netlist, the QR engine's 4 on its final netlist, the lane's 4 on its placed netlist; the assembled 24 not together (open) | runs `pregel_demod_scan_1`, `own_checks_placed` |
 | flat timing across the levels | setup at SS, hold at SS and FF | placed estimate only (open) | run `own_checks_placed` |
 
-Figures of the top rest on stand-in views of the partitions and on the
+Figures of the top rest on the lane's placement views and on the
 typical-only SRAM models, so they are estimates. The own scripts' figures
 above were taken on placed databases (`OWN_STAGE=placed`), since only the QR
 engine has a routed database.
