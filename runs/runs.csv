@@ -194,3 +194,16 @@ qr_engine_final_1,qr_engine,ECO without rebuffering and final database (60 resiz
 qr_engine_final_1_signoff,qr_engine,sign-off in full on the final database and GDS (SIGNOFF FAIL: 21 passed; failed only on the pending rows rtl slack drc lvs that it answers; record open on wire length),7.0,0,3.1,,0,7443.0,73edcd1
 qr_engine_final_1_record,qr_engine,sign-off in full with --record after the answered rows were removed (SIGNOFF PASS: 25 passed; power 27.81 mW; IR drop 0.35%),7.0,0,3.1,,0,7443.0,a594b3b
 qr_engine_tree_1,qr_engine,tree to GDS with the root chain aimed 20 ps above the target (5 delay buffers; extracted insertion 296.9 ps mean at SS; 0 of 9018 sinks outside 300 +- 25 ps); ECO 55 resized and 1 pin swap; sign-off in full SIGNOFF PASS (26 passed; record within 2%),5.6,0.0,2.9,0,0,7445.3,7a673cc
+pregel_demod_close_place_1,pregel_demod,place with u_buffer.ready_taken and ready_kept kept in synthesis (the select hold found nothing: rx_ready is driven through an inverter); rx_ready +7.3 ps,-35.2,-49.4,-7.0,,,186383,123fcf1
+pregel_demod_close_cts_1,pregel_demod,cts of run pregel_demod_real_cts_2's scripts on pregel_demod_close_place_1; slowest subtree 440.7 ps before pads; hold repair stopped at its cap (3825 buffers),-102.0,-1086.9,-96.0,,,,1665fdb
+pregel_demod_close_tree_try_1,pregel_demod,tree only: subtree roots split into inside and edge buffers left unfixed; the builder moved them to their sinks and the west subtree reached 455.1 ps (rejected),,,,,,,1665fdb
+pregel_demod_close_cts_2,pregel_demod,cts with fixed split buffers at the subtree roots; top sinks 363.5 ps below the tap at SS; tap spread 30.0 ps; hold repair stopped at its cap (3824 buffers),-53.7,-561.7,-25.7,,,,f4b1e79
+pregel_demod_close_tree_try_2,pregel_demod,tree only: -branching_point_buffers_distance 40; packet gate's inside subtree 439.1 ps against 365.0 (rejected),,,,,,,f4b1e79
+pregel_demod_close_taps_table,pregel_demod,middle buffer against top tap cell on the tree of pregel_demod_close_cts_2 (placement parasitics); BUFx4 and BUFx6f give 4.6 / 14.1 / 18.6 ps spread at SS / TT / FF,,,,,,,f4b1e79
+pregel_demod_close_place,pregel_demod,place with the rx_ready select held at its pin; rx_ready +112.2 ps; worst rx_valid_q into u_buffer.symbol[9],-16.5,-25.6,-6.7,,,186383,2b93e26
+pregel_demod_close_tree_try_3,pregel_demod,tree only: inside sinks split again west / east of / over the QR engine; the 1924 sinks east of it got two buffer levels and reached 659.5 ps (rejected),,,,,,,2b93e26
+pregel_demod_close_cts,pregel_demod,cts with split roots and the balanced middle branch; tap spread 4.7 / 13.9 / 18.5 ps at SS / TT / FF; top sinks 360.7 ps below the tap at SS; hold repair stopped at its cap (3820 buffers),-25.1,-105.8,-27.5,,,,3d7f0a6
+pregel_demod_close_tree_try_4,pregel_demod,tree only: -distance_between_buffers 50 on pregel_demod_close_place; packet gate's inside tree 337.2 ps before pads against 362.6; top sinks 340.6 ps below the tap at SS (not routed),,,,,,,3d7f0a6
+pregel_demod_close_groute,pregel_demod,global route of pregel_demod_close_cts (no overflow after 24 extra iterations; 992 hold buffers; flow WNS from test_mode into the tap gates' gating check; functional -60.6 ps),-116.3,-471.5,10.0,0,,,3d7f0a6
+pregel_demod_close_route,pregel_demod,detailed route (5 iterations; 1 h 04 min; peak 8.1 GB) and final database; functional mode at SS / hold at FF from extracted wires; taps 14.5 / 21.1 / 22.4 ps spread; pin to tap 228.4 to 242.9 ps at SS; top sinks 344.7 ps below the tap; abstract GDS,-30.1,-258.4,-29.4,0,0,186903,e815b36
+pregel_demod_close_signoff,pregel_demod,sign-off groups on the final database of pregel_demod_close_route with the QR engine's final views (24 min): constrained / exceptions / sdc pass; size / placement / macros / grid / routing / antenna / corners / parasitics without fault; slack and electrical set by the lane's placement views (7.26 ns slew at the lane gates),-2574.6,,-2972.2,,,,09536e2

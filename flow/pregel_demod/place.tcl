@@ -48,6 +48,38 @@ proc cells_to_register {net direction} {
   return $cells
 }
 
+# Gates in front of an output register's D pin that depend on nothing but registers, the
+# port's own beat and the nets kept in synthesis for this select. Shared inputs stop the walk.
+set select_nets {u_buffer.ready_taken u_buffer.ready_kept}
+
+proc select_cone {register} {
+  set cone {}
+  set frontier [list [$register findITerm D]]
+  set reached 0
+  while {[llength $frontier]} {
+    set iterm [lindex $frontier 0]
+    set frontier [lrange $frontier 1 end]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$net getName] in $::select_nets} {
+      set reached 1
+      continue
+    }
+    set loads 0
+    set driver NULL
+    foreach other [$net getITerms] {
+      if {[$other isInputSignal]} { incr loads }
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver eq "NULL" || $loads > 1 || [is_register $driver] || [[$driver getMaster] isBlock]} continue
+    lappend cone $driver
+    foreach input [$driver getITerms] {
+      if {[$input isInputSignal]} { lappend frontier $input }
+    }
+  }
+  return [expr {$reached && [llength $cone] <= 6 ? $cone : {}}]
+}
+
 set held {}
 foreach bterm [$block getBTerms] {
   if {![regexp {^(hest|rx|llr)_} [$bterm getName]]} continue
@@ -57,8 +89,11 @@ foreach bterm [$block getBTerms] {
     puts "[$bterm getName]: [llength $cells] cells behind the pin, left to the placer"
     continue
   }
+  if {$direction eq "output" && [is_register [lindex $cells end]]} {
+    lappend cells {*}[select_cone [lindex $cells end]]
+  }
   lassign [$bterm getFirstPinLocation] found pin_x pin_y
-  set inward [expr {$pin_x == 0 ? 1 : -1}]
+  set inward [expr {2 * $pin_x < [[$block getDieArea] xMax] ? 1 : -1}]
   set step 0
   foreach inst $cells {
     $inst setLocation [expr {$pin_x + $inward * round((1.0 + 1.2 * $step) * $dbu)}] $pin_y
@@ -68,6 +103,12 @@ foreach bterm [$block getBTerms] {
   }
 }
 puts "port registers and their gates held at their pins: [llength $held]"
+set ready_select [select_cone [$block findInst {u_buffer.rx_ready$_SDFF_PN0_}]]
+if {![llength $ready_select]} { error "no select found in front of u_buffer.rx_ready" }
+foreach inst $ready_select {
+  if {$inst ni $held} { error "[$inst getName] of the rx_ready select is not held at its pin" }
+}
+puts "rx_ready select held at its pin: [llength $ready_select] cells"
 
 # GLOBAL PLACEMENT
 global_placement -skip_io -density 0.60 -timing_driven -pad_left 1 -pad_right 1
