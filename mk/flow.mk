@@ -71,7 +71,7 @@ $(1)-cts: $(1)-place
 	@cat build/$(1)/reports/5_1_cts_summary.txt
 
 $(1)-global-route: $(1)-cts
-	$$(call flow_stage,build/$(1)/5_2_groute.odb,build/$(1)/5_1_cts.odb $(BACK_END_COMMON) flow/common/groute.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) GROUTE_FROM=5_1_cts $(OPENROAD) -no_init -exit flow/common/groute.tcl,build/$(1)/5_2_groute.log)
+	$$(call flow_stage,build/$(1)/5_2_groute.odb,build/$(1)/5_1_cts.odb $(BACK_END_COMMON) flow/common/groute.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/groute_hook.tcl) constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) GROUTE_FROM=5_1_cts $(OPENROAD) -no_init -exit flow/common/groute.tcl,build/$(1)/5_2_groute.log)
 	@cat build/$(1)/reports/5_2_groute_summary.txt
 
 $(1)-route: $(1)-global-route

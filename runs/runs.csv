@@ -190,3 +190,7 @@ pregel_demod_real_place,pregel_demod,place on the lane's placement abstract (183
 pregel_demod_real_cts_1,pregel_demod,cts with the new centre branch (middle buffer BUFx12f); placed estimate tap spread 52.2 ps at SS; hold repair stopped at its cap (3821 buffers),-122.0,-1461.8,-100.2,,,,ae0a68b
 pregel_demod_real_cts_2,pregel_demod,cts with the middle buffer BUFx8; placed estimate tap spread 30.0 / 29.6 / 28.2 ps at SS / TT / FF; pin to tap 262.7 to 292.7 ps at SS; hold repair stopped at its cap (3822 buffers),-123.3,-1574.8,-101.0,,,,ae0a68b
 pregel_demod_real_tree_view_bad,pregel_demod,tree_view.tcl on an empty Liberty file (fails: no clk arc found),,,,,,,ae0a68b
+detector_lane_groute_cts_7_probe10,detector_lane,global route probe of the detector_lane_cts_6 tree with 10 extra iterations,,,,52,,,-
+detector_lane_groute_cts_7_probe50,detector_lane,global route probe of the same tree with 50 extra iterations (0 after 19),,,,0,,,-
+detector_lane_groute_cts_7_incremental,detector_lane,hold repair in the incremental route (stopped after 57 min: under 50 buffers and the incremental route not converged),,,-54.2,,,,-
+detector_lane_groute_cts_7,detector_lane,global route after the tree with 50 extra iterations; hold left to the ECO stage,-49.6,-6266.4,-54.2,0,,8857,-

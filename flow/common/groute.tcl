@@ -25,8 +25,13 @@ set reports $out/reports/$stage
 # stage fails at the end on any overflow. Its extra iterations to remove overflow are bounded.
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set_global_routing_layer_adjustment $signal_layers 0.25
+set iterations $groute_iterations
+set repair_hold 1
+if {$after_tree && [file exists flow/$level/groute_hook.tcl]} {
+  source flow/$level/groute_hook.tcl
+}
 global_route -congestion_report_file ${reports}_congestion.rpt \
-  -congestion_iterations $groute_iterations -allow_congestion -verbose
+  -congestion_iterations $iterations -allow_congestion -verbose
 estimate_parasitics -global_routing
 
 # HOLD REPAIR
@@ -36,12 +41,14 @@ if {$after_tree} {
   foreach corner $stage_corners {
     lappend hold_before $corner [corner_worst_slack $corner min]
   }
-  global_route -start_incremental
-  repair_timing -hold -hold_margin $hold_margin
-  detailed_placement
-  global_connect
-  global_route -end_incremental -congestion_report_file ${reports}_congestion_repair.rpt
-  estimate_parasitics -global_routing
+  if {$repair_hold} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $hold_margin
+    detailed_placement
+    global_connect
+    global_route -end_incremental -congestion_report_file ${reports}_congestion_repair.rpt
+    estimate_parasitics -global_routing
+  }
 }
 
 # ANTENNAS
