@@ -306,24 +306,38 @@ ones. Setup misses by the same RTL stages as at placement.
 Detector lane results
 ~~~~~~~~~~~~~~~~~~~~~
 
-At SS with 5% OCV, on placement and global-route parasitics (runs
-``detector_lane_gated_cts_3`` and ``detector_lane_groute_19``, record
-``detector_lane_route_1``, on the 20-cycle stream). These figures are estimates.
+At SS with 5% OCV, on the placement with every bank's pin logic at its
+channel mouth (run ``detector_lane_groute_27``), after the tree (run
+``detector_lane_cts_6``, placement parasitics) and after the global route
+(run ``detector_lane_groute_cts_7``, global-route parasitics). These figures
+are estimates.
 
 =========================== ==================================================
 figure                      value
 =========================== ==================================================
-setup after the tree        -217.8 ps, -166.6 ns, the selectors' gate enables
-setup at global route       -249.2 ps, -221.2 ns
-hold at SS, FF              +22.3, +2.0 ps at global route
-insertion at SS             320.1 ps mean, 203.8 to 364.2 ps (target 300 ps,
-                            2,757 of 8,142 sinks outside 25 ps, open)
-hold buffers                8,840, 7.9% of the cell area
-SLVT                        9.3% of the cells after the tree
-global-route overflow       0 after the tree
-detailed route              1,016 violations after its third pass, stopped
-                            after 77 minutes on four threads, 18.7 GB
+setup after the tree        -3.3 ps, -13.3 ps TNS
+setup at global route       -49.6 ps, -6,266.4 ps TNS (open)
+hold at SS, FF              +27.0, +4.6 ps after the tree; -3.0, -54.2 ps at
+                            global route, left to the ECO stage (open)
+insertion at SS             307.2 ps mean, 253.4 to 349.5 ps after the tree;
+                            260.6 to 367.4 ps at global route, skew 106.8 ps
+                            (open)
+hold buffers                4,481, 3.69% of the cell area
+global-route overflow       0 after the tree, with 50 extra iterations
 =========================== ==================================================
+
+The global route after the tree needs more than its usual 10 extra iterations,
+because the hold buffers and write-data repeaters crowd the corners where the
+channels open into the band. The stage for the lane therefore allows 50 and
+leaves the hold repair to the ECO stage, whose repair on the global routes
+had not converged after an hour (``flow/detector_lane/groute_hook.tcl``).
+
+Almost all failing hold sits on one macro. Column 2 bank 1's SRAM clock
+driver stands 40 um west of its pin, and its net detours through the band, so
+its clock arrives 86 ps later than planned at SS and 101 of its write-data
+inputs fail hold at FF. The setup misses have a late launch clock (for
+example ``g_column[0].u_column.round_im_reg``, 79 ps after its capture
+register), which the tree's skew explains.
 
 Partition views
 ---------------

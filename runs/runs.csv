@@ -193,4 +193,4 @@ pregel_demod_real_tree_view_bad,pregel_demod,tree_view.tcl on an empty Liberty f
 detector_lane_groute_cts_7_probe10,detector_lane,global route probe of the detector_lane_cts_6 tree with 10 extra iterations,,,,52,,,-
 detector_lane_groute_cts_7_probe50,detector_lane,global route probe of the same tree with 50 extra iterations (0 after 19),,,,0,,,-
 detector_lane_groute_cts_7_incremental,detector_lane,hold repair in the incremental route (stopped after 57 min: under 50 buffers and the incremental route not converged),,,-54.2,,,,-
-detector_lane_groute_cts_7,detector_lane,global route after the tree with 50 extra iterations; hold left to the ECO stage,-49.6,-6266.4,-54.2,0,,8857,-
+detector_lane_groute_cts_7,detector_lane,global route after the tree with 50 extra iterations; hold left to the ECO stage,-49.6,-6266.4,-54.2,0,,8857,654b8eb
