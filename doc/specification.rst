@@ -460,3 +460,32 @@ With the shared units a tone takes ``F`` cycles, 16 at ``K`` = 4 and
 ``3K + 12`` from ``K`` = 5 to 12 (27 at 5, 36 at 8, 48 at 12), because each
 unit serves four levels of ``K`` parents in windows that must not meet. At
 the chosen value the rate is met.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 0ae4306, the last change to ``rtl/``. Every level
+has been routed on it: the QR engine to its final database and a passing
+sign-off run, the lane to a detailed route without router markers, and the
+top to a detailed route on the lane's placement abstract. From here on an RTL
+change needs a reason from a report, a review finding or a failing test, and
+the commit that makes it names that reason. The lane's leaf clock gates are
+the first such candidate, because the tree's skew report and the clocking
+rule of the architecture both speak against them (sign-off list rows
+``lane_leaf_clock_gates`` and ``detector_lane:clocks``).
+
+The floorplan scripts derive the outlines from the netlists. The freeze fixes
+them as follows, with the utilization they give.
+
+================== ==================== ==================== ====================
+level              die (um)             core (um)            utilization
+================== ==================== ==================== ====================
+``detector_lane``  183.168 x 203.040    178.848 x 198.720    54.9% placed
+``qr_engine``      114.048 x 116.640    109.728 x 112.320    58.3% placed
+``pregel_demod``   562.140 x 426.060    562.140 x 425.520    78% with the
+                                                             partitions counted
+================== ==================== ==================== ====================
+
+The lane's figure comes from run ``detector_lane_groute_27``, the QR engine's
+from ``qr_engine_nomem_place_2`` and the top's from
+``pregel_demod_close_route``.
