@@ -9,17 +9,19 @@ four streams, in tone order, at one tone every 4 cycles. It is one top level,
 copies of a hardened detector lane (`detector_lane`, `u_lane0` to `u_lane3`),
 38 SRAM macros in all.
 
-**The design is not signed off.** The detector lane's global route has no
-overflow (review R1, run `detector_lane_groute_27`) and its clock tree reads
--3.3 ps with hold met (run `detector_lane_cts_6`), but the global route after
-the tree still stops on congestion at one channel mouth, so the lane has no
-routed database or GDS. The QR engine passes its whole sign-off run on its
-final database and GDS (SIGNOFF PASS, run `qr_engine_tree_1`). The top is
+**The design is not signed off.** The QR engine passes its whole sign-off
+run on its final database and GDS (SIGNOFF PASS, run `qr_engine_tree_1`).
+The detector lane is detail-routed with no router marker (run
+`detector_lane_route_2`) after a global route without overflow (review R1,
+runs `detector_lane_groute_27` and `detector_lane_groute_cts_7`), but its
+ECO, final database, GDS and sign-off run are still to come, and its tree's
+skew of 106.8 ps and the hold at one macro's write data are open. The top is
 detail-routed without violations on the lane's placement abstract and the
 QR engine's views (562.1 x 426.1 um, ratio 1.32), with functional setup
 -30.1 ps at SS and hold -29.4 ps at FF (run `pregel_demod_close_route`,
 estimates), and its GDS exists only in the abstract form. RTL freeze is
-not declared. The table below and `signoff/pending` say what is open.
+declared at commit 0ae4306, with the outlines in the specification's RTL
+freeze section. The table below and `signoff/pending` say what is open.
 
 ![Top level routed on the partitions' outlines](doc/images/pregel_demod_routed.png)
 
@@ -50,6 +52,7 @@ estimates.
 | routed setup and hold, QR engine | met | setup +5.6 ps at SS, hold +19.8 ps at SS and +2.9 ps at FF, functional and shift modes (-12.7 ps before the ECO) | run `qr_engine_tree_1` |
 | routed setup and hold, top | met | functional setup -30.1 ps at SS, hold -29.4 ps at FF on the flow's views (open, estimate); sign-off reads -2.57 ns at the lane ports on the lane's placement views | runs `pregel_demod_close_route`, `pregel_demod_close_signoff` |
 | lane after its clock tree | met | setup -3.3 ps, hold +27.0 ps at SS and +4.6 ps at FF, 3.69% hold buffers (estimate, placement parasitics) | run `detector_lane_cts_6` at 36a7c5f |
+| lane global and detailed route after the tree | no overflow, no router marker | overflow 0 with 50 extra iterations, setup -49.6 ps and hold -54.2 ps at FF on the global routes (open, left to the ECO); detailed route 0 markers after 22 passes, 1 h 50 min, 20.1 GB | runs `detector_lane_groute_cts_7`, `detector_lane_route_2` |
 | DRC and LVS | clean | QR engine clean on its final GDS; no GDS of the lane or the top (open) | run `qr_engine_tree_1` |
 | H-tree tap arrivals | within 20 ps at SS | 14.5 ps at SS, 21.1 at TT, 22.4 at FF, extracted (estimate) | run `pregel_demod_close_route` |
 | pin to tap | at most 200 ps | 228.4 to 242.9 ps at SS, extracted (open, estimate) | run `pregel_demod_close_route` |
