@@ -329,6 +329,8 @@ insertion at SS             307.2 ps mean, 253.4 to 349.5 ps after the tree;
                             (open)
 hold buffers                4,481, 3.69% of the cell area
 global-route overflow       0 after the tree, with 50 extra iterations
+detailed route              0 markers after 22 passes, 1 h 50 min on four
+                            threads, 20.1 GB (run ``detector_lane_route_2``)
 =========================== ==================================================
 
 The global route after the tree needs more than its usual 10 extra iterations,
