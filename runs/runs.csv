@@ -213,3 +213,4 @@ detector_lane_groute_cts_7_incremental,detector_lane,hold repair in the incremen
 detector_lane_groute_cts_7,detector_lane,global route after the tree with 50 extra iterations; hold left to the ECO stage,-49.6,-6266.4,-54.2,0,,8857,654b8eb
 detector_lane_route_2,detector_lane,detailed route after the tree (0 markers after 22 passes; 1 h 50 min; 20.1 GB),,,,,0,,bc9cd1a
 detector_lane_eco_1,detector_lane,ECO on the routed database: setup and hold repaired on sign-off parasitics (191 resized, 1037 hold buffers); incremental global route still running after an hour (no result),,,,,,,6736577
+pregel_demod_structure_1,pregel_demod,sign-off structure check on the routed top's final netlist with the constant bit and unread inputs listed under [[allow]] (8 of 8 items),,,,,,,0e9c8d6

@@ -28,6 +28,22 @@ lef = "build/views/qr_engine/qr_engine.lef"
 gds = "build/views/qr_engine/qr_engine.gds"
 lib = { slow = "build/views/qr_engine/qr_engine_ss.lib", typical = "build/views/qr_engine/qr_engine_tt.lib", fast = "build/views/qr_engine/qr_engine_ff.lib" }
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["apb_prdata[31]"]
+reason = "no register field reaches bit 31 and the ID value 0x5047_4D44 has it clear (interface chapter, register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[31]", "apb_pwdata[30]"]
+reason = "the widest writable field, FORMAT's fourth soft-bit shift, ends at bit 29 (interface chapter, register map)"
+
+[[allow]]
+what = "unread_input"
+names = ["rx_data[108]", "rx_data[109]", "rx_data[110]", "rx_data[111]", "rx_data[112]", "rx_data[113]", "rx_data[114]", "rx_data[115]", "rx_data[116]", "rx_data[117]", "rx_data[118]", "rx_data[119]", "rx_data[120]", "rx_data[121]", "rx_data[122]", "rx_data[123]", "rx_data[124]", "rx_data[125]", "rx_data[126]", "rx_data[127]"]
+reason = "the tone vector's bits above the end-of-packet flag (bit 107) carry nothing and are ignored (top-level microarchitecture chapter, symbol buffer word)"
+
 # MODES
 [[mode]]
 name = "func"
