@@ -134,7 +134,9 @@ foreach split $tree_roots {
 set tree_nets [lmap root $tree_roots {[output_net $root] getName}]
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 puts "top tree nets: $tree_nets"
-clock_tree_synthesis -clk_nets $tree_nets {*}$top_tree_args
+# A buffer every 50 um instead of the settings' 100, which left levels 4 to 7 of the packet
+# gate's inside tree without a buffer (one stage of 110 to 200 ps into 32 leaf buffers)
+clock_tree_synthesis -clk_nets $tree_nets {*}$top_tree_args -distance_between_buffers 50
 
 # The builder keeps its buffers off the partitions, so the leaf nets of the port registers at the
 # die edges reach back to the spine (up to 230 um and 504 ps of slew in run pregel_demod_route_7).
@@ -142,6 +144,95 @@ clock_tree_synthesis -clk_nets $tree_nets {*}$top_tree_args
 # the repair stops at the first one that it finds too long, so the length limit is set just
 # above the H-tree's longest driver-to-load distance.
 repair_clock_nets -max_wire_length [expr {ceil($htree_reach) + 5}]
+
+# HEAVY STAGES
+# Some nets of the built trees still drive too much: the SRAM leaves (25 fF a clk pin), roots
+# of 32 leaf buffers, and leaves whose sinks the placer spread around the QR engine and the
+# symbol buffer. Such a net is cut at the median of its longer side until each part holds at
+# most the pin load below, and a leaf net also until each part spans at most the length below.
+# Each part then gets a buffer at its centre.
+set part_load 30.0    ;# fF of pin capacitance
+set part_span 60.0    ;# um, width plus height of a leaf part's pins
+set part_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+
+proc pin_load {iterm} {
+  set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]
+  if {$cell eq "NULL"} { return 0.0 }
+  set port [$cell find_liberty_port [[$iterm getMTerm] getName]]
+  if {$port eq "NULL"} { return 0.0 }
+  return [expr {1e15 * [$port capacitance NULL max]}]
+}
+
+proc cut_loads {loads span_limit} {
+  set xs [lmap load $loads {lindex $load 1}]
+  set ys [lmap load $loads {lindex $load 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set total [tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 3}]]
+  if {[llength $loads] == 1 || ($total <= $::part_load && $width + $height <= $span_limit)} {
+    return [list $loads]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $loads]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [cut_loads [lrange $sorted 0 [expr {$half - 1}]] $span_limit] \
+    [cut_loads [lrange $sorted $half end] $span_limit]]
+}
+
+set part_count 0
+set below_roots {}
+foreach root $tree_roots {
+  lappend below_roots [output_net $root]
+}
+while {[llength $below_roots] > 0} {
+  set net [lindex $below_roots 0]
+  set below_roots [lrange $below_roots 1 end]
+  set loads {}
+  set span_limit $part_span
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    lassign [$iterm getAvgXY] found x y
+    lappend loads [list $iterm [microns $x] [microns $y] [pin_load $iterm]]
+    set inst [$iterm getInst]
+    if {[regexp {^BUF} [[$inst getMaster] getName]] && [output_net $inst] ne "NULL"} {
+      lappend below_roots [output_net $inst]
+      set span_limit 1e9
+    }
+  }
+  if {[llength $loads] < 2} continue
+
+  # A leaf buffer that the legalizer put away from its sinks moves to their centre, so that the
+  # long wire carries one buffer input instead of the sinks
+  set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+  if {$span_limit < 1e9 && [regexp {^clkbuf_} [$driver getName]]} {
+    set x [expr {[tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
+    set y [expr {[tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
+    $driver setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $driver setPlacementStatus PLACED
+  }
+
+  set parts [cut_loads $loads $span_limit]
+  if {[llength $parts] < 2} continue
+  foreach part $parts {
+    # A buffer alone in its part stays on the net, where a new one would only add a stage
+    if {[llength $part] == 1 && [regexp {^BUF} [[[[lindex $part 0 0] getInst] getMaster] getName]]} continue
+    set part_net [odb::dbNet_create $block clk_part_$part_count]
+    $part_net setSigType CLOCK
+    set buffer [odb::dbInst_create $block $part_master clock_part_$part_count]
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $part_net
+    foreach load $part {
+      [lindex $load 0] disconnect
+      [lindex $load 0] connect $part_net
+    }
+    set x [expr {[tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 1}]] / [llength $part]}]
+    set y [expr {[tcl::mathop::+ 0.0 {*}[lmap load $part {lindex $load 2}]] / [llength $part]}]
+    $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+    $buffer setPlacementStatus PLACED
+    incr part_count
+  }
+}
+puts "$part_count part buffers below the subtree roots"
+detailed_placement
 
 # PADS TO THE TARGET
 proc is_tree_buffer {inst} {
@@ -197,6 +288,13 @@ puts [format "padding to %.1f ps below the tap, target %.1f ps" $level $below_ta
 set pad_count 0
 foreach root $tree_roots {
   lassign [mean_below_tap $root] mean sinks
+  # Pads stand beside the tree's first buffer where the root drives only that one, so that the
+  # strong root keeps the long wire and each pad adds a short stage
+  set pad_spot [$root getLocation]
+  set loads [lsearch -all -inline -not [lmap iterm [[output_net $root] getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+  if {[llength $loads] == 1} {
+    set pad_spot [[[lindex $loads 0] getInst] getLocation]
+  }
   set pads 0
   while {$pads < 24 && $mean < $level} {
     set driver [output_iterm $root]
@@ -208,7 +306,7 @@ foreach root $tree_roots {
     $driver connect $pad_net
     [$pad findITerm A] connect $pad_net
     [$pad findITerm Y] connect $net
-    lassign [$root getLocation] x y
+    lassign $pad_spot x y
     $pad setLocation $x [expr {$y + round($row_height * $dbu)}]
     $pad setPlacementStatus PLACED
     detailed_placement

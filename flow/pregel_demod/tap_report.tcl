@@ -72,6 +72,36 @@ set count [llength $below]
 set mean [expr {[tcl::mathfunc::double [tcl::mathop::+ {*}$below]] / $count}]
 puts $report [format "top sinks %d below tap: mean %.1f, %.1f to %.1f ps, target %.1f at SS" \
   $count $mean [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below] $below_tap_target]
+set near_mean [llength [lmap value $below {expr {abs($value - $mean) <= 25.0 ? 1 : [continue]}}]]
+set near_target [llength [lmap value $below {expr {abs($value - $below_tap_target) <= 25.0 ? 1 : [continue]}}]]
+puts $report [format "top sinks within 25 ps: %d of the mean, %d of the target" $near_mean $near_target]
+
+# CLOCK SLEW
+# Every input pin on the top's clk nets below the taps, the partitions' own pins aside. The
+# sign-off clock check holds register clock pins to 60 ps at TT.
+set sink_slews {}
+set worst_slew 0.0
+set worst_pin ""
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] in $partitions} continue
+    set name "[$inst getName]/[[$iterm getMTerm] getName]"
+    set pin [get_pins $name]
+    set value [get_property $pin slew_max_rise]
+    if {$value eq ""} continue
+    if {[get_property $pin is_register_clock]} { lappend sink_slews $value }
+    if {$value > $worst_slew} {
+      set worst_slew $value
+      set worst_pin $name
+    }
+  }
+}
+set over [llength [lmap value $sink_slews {expr {$value > 60.0 ? 1 : [continue]}}]]
+puts $report [format "clock slew: register clock pins up to %.1f ps, %d over 60 ps; any clock input up to %.1f ps (%s)" \
+  [tcl::mathfunc::max {*}$sink_slews] $over $worst_slew $worst_pin]
 
 # BY SUBTREE AND PLACE
 # Each sink is traced up its clock net to the subtree root below the tap, and counted at the
