@@ -117,9 +117,9 @@ set east_x [lindex $columns end]
 if {abs(($west_x + $east_x) / 2 - $centre_x) > 0.1} { error "riser columns are not symmetric about the centre" }
 
 # CENTRE BRANCH
-# The die centre lies over the QR engine, so the centre buffer stands in the first free row below
-# the engine's clock pin, and its wire to the cross bar runs up the trunk's corridor over the
-# engine. The middle branch buffer stands near the south edge in a column of its own, and one
+# The die centre lies over the QR engine, so the centre buffers stand in the first free rows below
+# the engine's clock pin, and the wires of the two arms run up the trunk's corridor over the
+# engine to the cross bar. The middle branch buffer stands near the south edge in a column of its own, and one
 # wire of about the lanes' arm length goes back up to the QR engine's gate and the top's tap
 # beside the centre buffer. The two branches then match the lanes' wire to about 60 um, and the
 # top's tap lies between the south logic, the edge registers and the symbol buffer.
@@ -142,11 +142,19 @@ if {$centre_buffer_y - $root_y > $trunk_repeat_length} {
   set trunk [add_buffer htree_trunk $root_cell $centre_x [expr {($root_y + $centre_buffer_y) / 2}] $trunk]
   lappend trunk_buffers trunk
 }
-set cross [add_buffer htree_centre $centre_cell $centre_x $centre_buffer_y $trunk]
+
+# One centre buffer for each branch, every second row below the engine's clock pin. A single
+# BUFx16f drove both arms of the cross bar and the middle branch (57 ps), and its arms reached
+# the branch buffers with 165 ps of slew, which cost the BUFx12f there 73 ps at SS.
+set centre_nets [dict create]
+foreach side {west east middle} row {0 2 4} {
+  set name [expr {$side eq "west" ? "htree_centre" : "htree_centre_$side"}]
+  dict set centre_nets $side [add_buffer $name $centre_cell $centre_x [expr {$centre_buffer_y - $row * $row_height}] $trunk]
+}
 set branches [dict create]
-dict set branches west [add_buffer htree_west $branch_cell $west_x $cross_y $cross]
-dict set branches east [add_buffer htree_east $branch_cell $east_x $cross_y $cross]
-dict set branches middle [add_buffer htree_middle $middle_cell $middle_x $middle_y $cross]
+dict set branches west [add_buffer htree_west $branch_cell $west_x $cross_y [dict get $centre_nets west]]
+dict set branches east [add_buffer htree_east $branch_cell $east_x $cross_y [dict get $centre_nets east]]
+dict set branches middle [add_buffer htree_middle $middle_cell $middle_x $middle_y [dict get $centre_nets middle]]
 
 # TAPS
 # Each lane's gate stands on its riser level with the lane's clock pin
@@ -171,7 +179,7 @@ place_fixed $top_tap $top_tap_x $top_tap_y
 # Double width and spacing on M6 and M7. The corridors are opened here, and the global router
 # takes these nets first, because it routes clock nets without register sinks ahead of the rest.
 create_ndr -name htree -width "$htree_ndr_layers *2" -spacing "$htree_ndr_layers *2"
-set htree_nets [concat [lmap name $trunk_buffers {$block findNet clk_htree_$name}] [list $cross] [dict values $branches]]
+set htree_nets [concat [lmap name $trunk_buffers {$block findNet clk_htree_$name}] [dict values $centre_nets] [dict values $branches]]
 # The H-tree's nets and cells are kept from the repairs that follow, which would otherwise put
 # repeaters on its long wires and unbalance the taps
 set htree_reach 0.0
@@ -194,7 +202,7 @@ foreach corridor $corridors {
   odb::dbObstruction_destroy [lindex $corridor 3]
 }
 
-foreach inst [concat [lmap name [concat $trunk_buffers centre] {$block findInst htree_$name}] \
+foreach inst [concat [lmap name [concat $trunk_buffers centre centre_east centre_middle] {$block findInst htree_$name}] \
     [lmap side {west east middle} {$block findInst htree_$side}] [lmap inst [concat $lanes $qr] {tap_of $inst}] $top_tap] {
   lassign [$inst getLocation] x y
   puts [format "htree %-22s %-22s %9.3f %9.3f" [$inst getName] [[$inst getMaster] getName] [microns $x] [microns $y]]
