@@ -213,3 +213,17 @@ detector_lane_groute_cts_7_incremental,detector_lane,hold repair in the incremen
 detector_lane_groute_cts_7,detector_lane,global route after the tree with 50 extra iterations; hold left to the ECO stage,-49.6,-6266.4,-54.2,0,,8857,654b8eb
 detector_lane_route_2,detector_lane,detailed route after the tree (0 markers after 22 passes; 1 h 50 min; 20.1 GB),,,,,0,,bc9cd1a
 detector_lane_eco_1,detector_lane,ECO on the routed database: setup and hold repaired on sign-off parasitics (191 resized, 1037 hold buffers); incremental global route still running after an hour (no result),,,,,,,6736577
+pregel_demod_clock_base,pregel_demod,cts of run pregel_demod_close_cts's scripts again on pregel_demod_close_place; top sinks 360.6 ps below the tap at SS (291.2 to 451.6); 477 register clock pins over 60 ps at TT; tap spread 4.8 / 14.0 / 18.5 ps,-25.1,-105.8,-27.5,,,,0e9c8d6
+pregel_demod_clock_try_1,pregel_demod,tree only: -sink_clustering_buffer BUFx8; no change (leaf buffers stayed BUFx16f),,,,,,,0e9c8d6
+pregel_demod_clock_try_2,pregel_demod,tree only: -distance_between_buffers 50; packet gate's inside tree 337.2 ps before pads against 362.6,,,,,,,0e9c8d6
+pregel_demod_clock_try_3,pregel_demod,tree only: sink clustering of 30 sinks within 60 um; packet gate's inside tree 403.9 ps (rejected),,,,,,,0e9c8d6
+pregel_demod_clock_try_4,pregel_demod,tree only: every net below the roots cut into parts of 20 fF and 40 um; 136 part buffers; inside tree 355.2 ps (rejected),,,,,,,0e9c8d6
+pregel_demod_clock_try_5,pregel_demod,tree only: 50 um buffer distance with parts of 20 fF and leaf parts of 60 um; inside tree 353.3 ps (rejected),,,,,,,0e9c8d6
+pregel_demod_clock_try_6,pregel_demod,tree only: 50 um with parts of 30 fF and leaf parts of 60 um; inside tree 337.2 ps; SRAM subtree 290.7 ps; register clock slew up to 205.1 ps at SS,,,,,,,0e9c8d6
+pregel_demod_clock_try_7,pregel_demod,tree only: try 6 with leaf buffers moved to their sinks; register clock slew up to 136.7 ps at SS,,,,,,,a9999bd
+pregel_demod_clock_1,pregel_demod,cts with the 50 um buffer distance / parts / leaf moves / pads beside the first buffer; top sinks 337.8 ps below the tap at SS (310.7 to 449.9); 5 register clock pins over 60 ps at TT; 2295 hold buffers,-1.8,-2.7,10.0,,,,a9999bd
+pregel_demod_clock_htree_try_1,pregel_demod,H-tree only: middle branch fed by its own BUFx16f; taps 266.1 to 283.8 ps at SS (rejected),,,,,,,a9999bd
+pregel_demod_clock_htree_try_2,pregel_demod,H-tree only: middle branch fed by its own BUFx8; taps 280.0 to 284.8 ps at SS,,,,,,,a9999bd
+pregel_demod_clock_htree_try_3,pregel_demod,H-tree only: one centre buffer for each branch; taps 264.2 to 276.1 ps at SS / spread 3.7 at TT / 6.1 at FF,,,,,,,a9999bd
+pregel_demod_clock_htree_try_4,pregel_demod,H-tree only: try 3 with a BUFx5 middle buffer; spread 8.7 / 11.6 / 12.3 ps at SS / TT / FF (needs a settings change; not taken),,,,,,,a9999bd
+pregel_demod_clock_2,pregel_demod,cts with one centre buffer for each H-tree branch; pin to tap 264.3 to 275.8 ps at SS; tap spread 11.4 / 3.7 / 6.4 ps; flow WNS is test_mode into the tap gates (functional -1.7); 2477 hold buffers,-11.4,-21.0,10.0,,,,a5518c0
