@@ -107,6 +107,12 @@ Tree-only tries on the same placement, judged at SS before the pads:
      - 289.4
      - 322.3
      - kept (run ``pregel_demod_clock_1``), 136.7 ps
+   * - ``pregel_demod_clock_try_8``
+     - try 7 with every tree buffer moved to the centre of its loads, leaves first
+     - 357.6
+     - 289.4
+     - 322.1
+     - rejected, the upper wires grew longer than the leaf wires shrank
 
 H-tree
 ------

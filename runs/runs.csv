@@ -227,3 +227,4 @@ pregel_demod_clock_htree_try_2,pregel_demod,H-tree only: middle branch fed by it
 pregel_demod_clock_htree_try_3,pregel_demod,H-tree only: one centre buffer for each branch; taps 264.2 to 276.1 ps at SS / spread 3.7 at TT / 6.1 at FF,,,,,,,a9999bd
 pregel_demod_clock_htree_try_4,pregel_demod,H-tree only: try 3 with a BUFx5 middle buffer; spread 8.7 / 11.6 / 12.3 ps at SS / TT / FF (needs a settings change; not taken),,,,,,,a9999bd
 pregel_demod_clock_2,pregel_demod,cts with one centre buffer for each H-tree branch; pin to tap 264.3 to 275.8 ps at SS; tap spread 11.4 / 3.7 / 6.4 ps; flow WNS is test_mode into the tap gates (functional -1.7); 2477 hold buffers,-11.4,-21.0,10.0,,,,a5518c0
+pregel_demod_clock_try_8,pregel_demod,tree only: try 7 with every builder buffer moved to the centre of its loads from the leaves up; inside tree 357.6 ps (rejected),,,,,,,a5518c0
