@@ -235,6 +235,23 @@ path is ``llr_ready`` into ``u_llr_output.llr_valid`` (-1.7 ps).
 ``u_channel_lane2.return_data[32]`` went from 446.6 to 380.8 ps below the tap,
 43 ps above the mean of the top's sinks instead of 86 ps.
 
+Global route of the new H-tree
+------------------------------
+
+The H-tree of run ``pregel_demod_clock_2`` puts two wires instead of one in
+the trunk's corridor above the centre buffers. A global route of that tree
+(``make top-groute``, run ``pregel_demod_clock_groute``) ended without
+overflow, and the guide check found every H-tree net on M6 and M7::
+
+  clk_htree_centre       guides (dbu) M1 1140 ... M5 1140 M6 84930 M7 87780
+  clk_htree_centre_east  guides (dbu) M1 1140 ... M5 1140 M6 83220 M7 88350
+  clk_htree_centre_middle guides (dbu) M1 1140 ... M5 1140 M6 9120 M7 111150
+  Total         13236810        872058            6.59%             0 /  0 /  0
+
+Its four worst setup paths (-74.6 to -16.1 ps) run from ``test_mode`` into the
+tap gates' clock gating checks, which exist only in the flow. The repair added
+one hold buffer, and hold at FF read +7.3 ps. The detailed route was not run.
+
 Open
 ----
 

@@ -228,3 +228,4 @@ pregel_demod_clock_htree_try_3,pregel_demod,H-tree only: one centre buffer for e
 pregel_demod_clock_htree_try_4,pregel_demod,H-tree only: try 3 with a BUFx5 middle buffer; spread 8.7 / 11.6 / 12.3 ps at SS / TT / FF (needs a settings change; not taken),,,,,,,a9999bd
 pregel_demod_clock_2,pregel_demod,cts with one centre buffer for each H-tree branch; pin to tap 264.3 to 275.8 ps at SS; tap spread 11.4 / 3.7 / 6.4 ps; flow WNS is test_mode into the tap gates (functional -1.7); 2477 hold buffers,-11.4,-21.0,10.0,,,,a5518c0
 pregel_demod_clock_try_8,pregel_demod,tree only: try 7 with every builder buffer moved to the centre of its loads from the leaves up; inside tree 357.6 ps (rejected),,,,,,,a5518c0
+pregel_demod_clock_groute,pregel_demod,global route of pregel_demod_clock_2 (no overflow; every H-tree net guided on M6 and M7; worst setup is test_mode into the tap gates' gating checks; 1 hold buffer),-74.6,-143.0,7.3,0,,,a5518c0
