@@ -270,8 +270,7 @@ proc mean_below_tap {root} {
 
 # Each pad is one buffer between a subtree's root cell and its tree, measured at SS without
 # derates. A subtree slower than the target sets the level for the others, so that the top's
-# own sinks stay balanced. The figure is the mean over the subtree's sinks. The first pad can
-# make a subtree faster, because it takes the long root wire off the weak gate.
+# own sinks stay balanced. The figure is the mean over the subtree's sinks.
 detailed_placement
 estimate_parasitics -placement
 set_timing_derate -early 1.0
