@@ -24,7 +24,7 @@ OWN_TOP_DB ?= build/pregel_demod/6_final.odb
 OWN_LANE_DB ?= build/detector_lane/6_final.odb
 OWN_QR_DB ?= build/qr_engine/6_final.odb
 own_netlist = build/$(1)/6_final.v
-own_spef = $(if $(filter pregel_demod,$(1)),build/pregel_demod/6_final.spef,build/views/$(1)/$(1).spef)
+own_spef = build/$(1)/6_final.spef
 OWN_CLOCKS ?= propagated
 endif
 
