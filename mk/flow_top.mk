@@ -56,7 +56,7 @@ define placed_tree_views
 endef
 
 .PHONY: top-synth top-views top-floorplan top-pdn top-place top-cts top-taps top-groute top-detail-route top-route \
-  top-final top-final-taps top-gds top-gds-abstract top-image top-eco top-ir top-early
+  top-eco top-final top-final-taps top-gds top-gds-abstract top-image top-ir top-early
 
 top-views:
 	$(call flow_stage,$(TOP_DIR)/views/detector_lane.lef,rtl/detector_lane/detector_lane.sv $(TOP_FLOW)/stand_in_views.tcl $(TOP_FLOW)/backend_settings.tcl,tclsh $(TOP_FLOW)/stand_in_views.tcl detector_lane rtl/detector_lane/detector_lane.sv $(LANE_OUTLINE) "$(LANE_PINS)" $(TOP_DIR)/views,$(TOP_DIR)/views/detector_lane.log)
@@ -105,9 +105,16 @@ top-route: top-detail-route
 	FLOW_LEVEL=pregel_demod FLOW_OUT=$(TOP_DIR) $(TOP_TREE_RUN_ENV) $(OPENROAD) -no_init -exit $(TOP_FLOW)/route_checks.tcl
 	@cat $(TOP_DIR)/reports/5_3_route_summary.txt
 
-top-final: top-detail-route
+# Fill, then the ECO on the filled database. The final stage writes the DEF, netlist and SPEF of
+# the ECO's database, which the GDS and sign-off take.
+TOP_ECO_RUN = $(TOP_TREE_RUN_ENV) ECO_STEP=extract $(TOP_RUN) $(TOP_FLOW)/eco.tcl && $(TOP_TREE_RUN_ENV) ECO_STEP=repair $(TOP_RUN) $(TOP_FLOW)/eco.tcl
+top-eco: top-detail-route
 	$(call flow_stage,$(TOP_DIR)/6_1_fill.odb,$(TOP_DIR)/5_3_route.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl fill.tcl),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/fill.tcl,$(TOP_DIR)/6_1_fill.log)
-	$(call flow_stage,$(TOP_DIR)/6_final.odb,$(TOP_DIR)/6_1_fill.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl final.tcl) $(TOP_TREE_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/final.tcl,$(TOP_DIR)/6_final.log)
+	$(call flow_stage,$(TOP_DIR)/6_2_eco.odb,$(TOP_DIR)/6_1_fill.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl eco.tcl) $(TOP_TREE_SDC) constraints/signoff_func.sdc $(TOP_PARTITION_VIEWS),$(TOP_ECO_RUN),$(TOP_DIR)/6_2_eco.log)
+	@cat $(TOP_DIR)/reports/6_2_eco_summary.txt
+
+top-final: top-eco
+	$(call flow_stage,$(TOP_DIR)/6_final.odb,$(TOP_DIR)/6_2_eco.odb $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl final.tcl) $(TOP_TREE_SDC) constraints/signoff_func.sdc $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/final.tcl,$(TOP_DIR)/6_final.log)
 	@cat $(TOP_DIR)/reports/6_final_summary.txt
 
 top-final-taps: top-final
@@ -124,11 +131,6 @@ top-gds: top-final
 
 top-gds-abstract: top-final
 	$(call flow_stage,$(TOP_DIR)/6_final_abstract.gds,$(TOP_DIR)/6_final.def $(TOP_FLOW)/gds.py,$(KLAYOUT) -zz $(TOP_GDS_ARGS) -rd out=$(TOP_DIR)/6_final_abstract.gds -rd abstract=1 -r $(TOP_FLOW)/gds.py,$(TOP_DIR)/6_gds_abstract.log)
-
-# ECO: a script on the final database, written to 7_eco.odb
-top-eco: top-final
-	$(call flow_stage,$(TOP_DIR)/7_eco.odb,$(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(addprefix $(TOP_FLOW)/,settings.tcl backend_settings.tcl eco.tcl) $(TOP_TREE_SDC) $(TOP_PARTITION_VIEWS),$(TOP_TREE_RUN_ENV) $(TOP_RUN) $(TOP_FLOW)/eco.tcl,$(TOP_DIR)/7_eco.log)
-	@cat $(TOP_DIR)/reports/7_eco_summary.txt
 
 # The sign-off command's early check of the constraints on the placed database
 top-early: top-place

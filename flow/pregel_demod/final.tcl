@@ -4,9 +4,9 @@ set out_dir $::env(OUT_DIR)
 set report_dir $out_dir/reports
 file mkdir $report_dir
 
-# DESIGN AT SS AND FF
+# ECO DATABASE AT SS AND FF
 source $platform_dir/liberty_suppressions.tcl
-read_db $out_dir/6_1_fill.odb
+read_db $out_dir/6_2_eco.odb
 define_corners slow fast
 foreach file [concat [corner_libs SS] $sram_lib $::env(PARTITION_LIBS)] {
   read_liberty -corner slow $file
