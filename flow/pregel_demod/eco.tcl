@@ -63,6 +63,7 @@ proc write_figures {file tag figures} {
   dict for {name value} $figures {
     puts $file [format "%s_%s_ps %.1f" $tag $name $value]
   }
+  flush $file
 }
 
 proc write_paths {tag} {
@@ -183,6 +184,7 @@ dict for {name net} $touched {
 puts $summary "cells_added $added"
 puts $summary "cells_resized $resized"
 puts $summary "nets_rerouted [dict size $touched]"
+flush $summary
 
 # INCREMENTAL ROUTE
 # The global route's extra iterations are bounded, because an unbounded incremental route ran
@@ -192,7 +194,8 @@ global_route -end_incremental -congestion_iterations $eco_groute_iterations -all
   -congestion_report_file $report_dir/6_2_eco_congestion.rpt
 
 # A pin without an access point (DRT-1231) can stop the router on a net that the repairs did not
-# touch. That net loses its wires too and the route runs again.
+# touch. That net loses its wires too and the route runs again. Note that every pass of the
+# router covers the whole die, so each attempt costs about as much as the full route.
 set route_log $report_dir/6_2_eco_route.log
 set attempt 0
 while 1 {
@@ -217,6 +220,7 @@ while 1 {
     }
     set net [$iterm getNet]
     puts $summary "drt_1231 $pin [$net getName]"
+    flush $summary
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
