@@ -213,3 +213,6 @@ detector_lane_groute_cts_7_incremental,detector_lane,hold repair in the incremen
 detector_lane_groute_cts_7,detector_lane,global route after the tree with 50 extra iterations; hold left to the ECO stage,-49.6,-6266.4,-54.2,0,,8857,654b8eb
 detector_lane_route_2,detector_lane,detailed route after the tree (0 markers after 22 passes; 1 h 50 min; 20.1 GB),,,,,0,,bc9cd1a
 detector_lane_eco_1,detector_lane,ECO on the routed database: setup and hold repaired on sign-off parasitics (191 resized, 1037 hold buffers); incremental global route still running after an hour (no result),,,,,,,6736577
+pregel_demod_eco_1,pregel_demod,ECO on the filled database before final (83 resized; 530 hold buffers; setup +5.2 ps and hold +5.0 ps on estimates; detailed route stopped by DRT-1231 in pass 2 and its second attempt ended by SIGTERM in pass 1; no ECO database; figures before the repair),-34.5,,-29.4,0,,,bca38b6
+pregel_demod_eco_make,pregel_demod,make top-final on a copy of the routed database: fill and both ECO sessions from the recipe (same repair as pregel_demod_eco_1; stopped by hand in the router's pin access),,,,,,,bca38b6
+pregel_demod_eco_nospef,pregel_demod,ECO repair session without the filled database's SPEF (fails: no parasitics of the filled database; no database written),,,,,,,bca38b6
