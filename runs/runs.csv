@@ -230,3 +230,6 @@ pregel_demod_clock_htree_try_4,pregel_demod,H-tree only: try 3 with a BUFx5 midd
 pregel_demod_clock_2,pregel_demod,cts with one centre buffer for each H-tree branch; pin to tap 264.3 to 275.8 ps at SS; tap spread 11.4 / 3.7 / 6.4 ps; flow WNS is test_mode into the tap gates (functional -1.7); 2477 hold buffers,-11.4,-21.0,10.0,,,,a5518c0
 pregel_demod_clock_try_8,pregel_demod,tree only: try 7 with every builder buffer moved to the centre of its loads from the leaves up; inside tree 357.6 ps (rejected),,,,,,,a5518c0
 pregel_demod_clock_groute,pregel_demod,global route of pregel_demod_clock_2 (no overflow; every H-tree net guided on M6 and M7; worst setup is test_mode into the tap gates' gating checks; 1 hold buffer),-74.6,-143.0,7.3,0,,,a5518c0
+pregel_demod_eco_1,pregel_demod,ECO on the filled database before final (83 resized; 530 hold buffers; setup +5.2 ps and hold +5.0 ps on estimates; detailed route stopped by DRT-1231 in pass 2 and its second attempt ended by SIGTERM in pass 1; no ECO database; figures before the repair),-34.5,,-29.4,0,,,bca38b6
+pregel_demod_eco_make,pregel_demod,make top-final on a copy of the routed database: fill and both ECO sessions from the recipe (same repair as pregel_demod_eco_1; stopped by hand in the router's pin access),,,,,,,bca38b6
+pregel_demod_eco_nospef,pregel_demod,ECO repair session without the filled database's SPEF (fails: no parasitics of the filled database; no database written),,,,,,,bca38b6
