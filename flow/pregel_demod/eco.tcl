@@ -49,6 +49,7 @@ set eco_setup_margin 5.0     ;# ps
 set eco_hold_margin 5.0      ;# ps
 set eco_groute_iterations 10
 set eco_route_retries 3
+set eco_route_clean 1          ;# every signal net routed again from its guides
 
 proc slack_figures {} {
   set figures {}
@@ -192,6 +193,21 @@ flush $summary
 # the detailed router, which works on the touched nets alone.
 global_route -end_incremental -congestion_iterations $eco_groute_iterations -allow_congestion \
   -congestion_report_file $report_dir/6_2_eco_congestion.rpt
+
+# CLEAN DETAILED ROUTE
+# The router stopped with DRT-1231 in its second pass on pins of untouched cells, whose nets it
+# had just ripped up (runs pregel_demod_eco_1, detector_lane_eco_2). Pin access is computed with
+# the wires in place, and a pin hemmed in by them gets no access point. Every signal net
+# therefore loses its wires and is routed from its guides, as in the full route, which never
+# stopped so. The cost is the same, since each pass covers the whole die anyway.
+if {$eco_route_clean} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 # A pin without an access point (DRT-1231) can stop the router on a net that the repairs did not
 # touch. That net loses its wires too and the route runs again. Note that every pass of the
