@@ -67,9 +67,11 @@ own-placed-inputs:
 	  || { tail -5 $(OWN_DIR)/placed/pregel_demod.log; exit 1; }
 
 # SCAN SHIFT
-# Icarus with the kit's cell models. Verilator was not used, because its build of the kit's
+# Icarus with the kit's cell functions. Verilator was not used, because its build of the kit's
 # flop primitives lets a flop take the value that its neighbour captures on the same edge.
+# Each level runs two simulations at once, each on the whole netlist with half of the chains.
 OWN_CELLS := $(OWN_DIR)/asap7_cells.v
+OWN_SCAN_JOBS := 2
 own-cell-models:
 	@mkdir -p $(OWN_DIR)
 	$(OWN_PYTHON) scripts/cell_models.py --out $(OWN_CELLS)
@@ -77,21 +79,23 @@ own-cell-models:
 own-scan-shift: own-cell-models
 	@status=0; \
 	$(OWN_PYTHON) scripts/scan_shift.py --top detector_lane --netlist $(OWN_LANE_NETLIST) --chains 4 \
-	  --models $(OWN_CELLS) tests/models/fakeram_256x128.v --out $(OWN_DIR)/scan_detector_lane || status=1; \
+	  --models $(OWN_CELLS) tests/models/fakeram_256x128.v --jobs $(OWN_SCAN_JOBS) \
+	  --out $(OWN_DIR)/scan_detector_lane || status=1; \
 	$(OWN_PYTHON) scripts/scan_shift.py --top qr_engine --netlist $(OWN_QR_NETLIST) --chains 4 \
-	  --models $(OWN_CELLS) --out $(OWN_DIR)/scan_qr_engine || status=1; \
+	  --models $(OWN_CELLS) --jobs $(OWN_SCAN_JOBS) --out $(OWN_DIR)/scan_qr_engine || status=1; \
 	$(OWN_PYTHON) scripts/scan_shift.py --top pregel_demod --chains 24 \
 	  --netlist $(OWN_TOP_NETLIST) $(OWN_LANE_NETLIST) $(OWN_QR_NETLIST) \
 	  --models $(OWN_CELLS) tests/models/fakeram_256x128.v tests/models/fakeram7_2048x39.v \
-	  --out $(OWN_DIR)/scan_pregel_demod || status=1; \
+	  --jobs $(OWN_SCAN_JOBS) --out $(OWN_DIR)/scan_pregel_demod || status=1; \
 	exit $$status
 
 # The top's own chains 20 to 23 alone, with the partitions as empty shells, which no top chain
-# enters. The assembled top takes about two hours in Icarus, these four chains minutes.
+# enters
 own-scan-shift-top: own-cell-models
 	$(OWN_PYTHON) scripts/scan_shift.py --top pregel_demod --chains 24 --only 20 21 22 23 \
 	  --stub detector_lane qr_engine --netlist $(OWN_TOP_NETLIST) \
-	  --models $(OWN_CELLS) tests/models/fakeram7_2048x39.v --out $(OWN_DIR)/scan_pregel_demod_top
+	  --models $(OWN_CELLS) tests/models/fakeram7_2048x39.v --jobs $(OWN_SCAN_JOBS) \
+	  --out $(OWN_DIR)/scan_pregel_demod_top
 
 # The top's placed netlist alone, on whatever partition views the top's flow used
 own-placed-top:
