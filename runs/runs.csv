@@ -213,3 +213,6 @@ detector_lane_groute_cts_7_incremental,detector_lane,hold repair in the incremen
 detector_lane_groute_cts_7,detector_lane,global route after the tree with 50 extra iterations; hold left to the ECO stage,-49.6,-6266.4,-54.2,0,,8857,654b8eb
 detector_lane_route_2,detector_lane,detailed route after the tree (0 markers after 22 passes; 1 h 50 min; 20.1 GB),,,,,0,,bc9cd1a
 detector_lane_eco_1,detector_lane,ECO on the routed database: setup and hold repaired on sign-off parasitics (191 resized, 1037 hold buffers); incremental global route still running after an hour (no result),,,,,,,6736577
+pregel_demod_scan_2_before,pregel_demod,own scan shift of the assembled 24 chains on the final netlists with the script as it stood (24 of 24 pass; one simulation; 40.3 min; 8.1 GB),,,,,,,0e9c8d6
+pregel_demod_scan_2,pregel_demod,own scan shift of the assembled 24 chains on the final netlists (lanes from their filled database): 24 of 24 pass in two simulations; 17.1 min; 3.3 GB,,,,,,,73b7733
+pregel_demod_scan_2_bad,pregel_demod,own scan shift on three doctored QR engine netlists (chain 17): SI cut and SI swap fail the trace; SE tied low fails chain 17 in simulation (28.6 min in one simulation),,,,,,,73b7733
