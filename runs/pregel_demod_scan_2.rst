@@ -161,6 +161,14 @@ after power-up, and the simulation fails chain 17 alone::
    PASS chain 18: 2255 flops, 2255 inversions, 542 bits out as shifted in
    FAIL scan shift: 23 of 24 chains shift up to 2797 cycles with scan_en high, 55166 of 55166 scan flops traced, 1 simulations, 28.6 min in all
 
+The same copy, run on the QR engine alone in two simulations, fails its
+chain 1 in the first of them::
+
+   simulation 0: chains 0 1, 2455 cycles, 1.4 min, exit status 0
+   simulation 1: chains 2 3, 2455 cycles, 1.4 min, exit status 0
+   FAIL chain 1: 201 of 201 bits wrong, 201 unknown, first at cycle 2254; the output matches no shift, traced length 2254
+   FAIL scan shift: 3 of 4 chains shift up to 2455 cycles with scan_en high, 9018 of 9018 scan flops traced, 2 simulations, 1.5 min in all
+
 Not run
 -------
 
