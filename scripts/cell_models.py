@@ -20,8 +20,8 @@ files.append(os.path.join(model_dir, "empty.v"))
 # TIMING SECTIONS
 # Each cell's timing part is dropped: its specify block and the gates that only feed the
 # timing checks' conditions. The checks' delayed copies of the inputs become the inputs
-# themselves. Every delay in the kit's specify blocks is zero, and the dropped gates toggle
-# with every data input, so this nearly halves the scan shift's run time.
+# themselves. Every delay in the kit's specify blocks is zero, and the dropped gates switch
+# with every data input, which took a third or more of the scan shift's run time.
 def function_only(text):
     text = re.sub(r"\n\t// Timing\n.*?\bendspecify\n", "\n", text, flags=re.S)
     text = re.sub(r"\twire delayed_\w+(, delayed_\w+)*;\n", "", text)
