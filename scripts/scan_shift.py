@@ -109,8 +109,8 @@ def place(stack, name):
     return ".".join([inst for _, inst in stack[1:]] + [name])
 
 
-# A traced chain is (flops, inverters between flops, first flop, last flop). Every SDFH flop
-# inverts, since it has only QN.
+# A traced chain is (flops, inverters between flops, first flop, last flop, partition instance
+# of the first flop). Every SDFH flop inverts, since it has only QN.
 chains = []
 problems = []
 seen = set()
@@ -123,7 +123,7 @@ for chain in range(args.chains):
         problems.append(f"no port {start}")
         chains.append(None)
         continue
-    stack, net, inverters, length, first, last = [(top, None)], start, 0, 0, None, None
+    stack, net, inverters, length, first, last, instance = [(top, None)], start, 0, 0, None, None, ""
     while True:
         found = reach(stack, net, inverters)
         flops = [item for item in found if item[0] == "flop"]
@@ -135,7 +135,9 @@ for chain in range(args.chains):
                 problems.append(f"chain {chain} meets {name} twice")
                 break
             seen.add(name)
-            first = first or name
+            if not first:
+                first = name
+                instance = stack[1][1] if len(stack) > 1 else ""
             last = name
             length += 1
             net = stack[-1][0].instances[inst][1].get("QN")
@@ -147,7 +149,7 @@ for chain in range(args.chains):
             inverters = ports[0][3]
             if end != f"scan_out[{chain}]" and end != "scan_out":
                 problems.append(f"chain {chain} ends on {end}")
-            chains.append((length, inverters, first, last))
+            chains.append((length, inverters, first, last, instance))
             break
         elif any(item[0] == "shell" for item in found):
             problems.append(f"chain {chain} enters a stubbed module after {length} flops")
@@ -218,13 +220,18 @@ print(f"{dropped} filler, tap and decap instances left out of the simulation")
 
 # GROUPS
 # Each simulation shifts random bits into its own chains and holds the others' scan_in low.
-# The chains are dealt longest first to the group with the fewest flops.
+# The chains of one partition differ in simulation cost, so the chains of each partition
+# instance are dealt in turn, each instance starting at the next simulation.
 traced_chains = [chain for chain in judged if chains[chain]]
 jobs = max(1, min(args.jobs, len(traced_chains)))
 groups = [[] for _ in range(jobs)]
-for chain in sorted(traced_chains, key=lambda chain: -chains[chain][0]):
-    min(groups, key=lambda group: sum(chains[member][0] for member in group)).append(chain)
-groups = [sorted(group) for group in groups]
+instances = {}
+for chain in traced_chains:
+    instances.setdefault(chains[chain][4], []).append(chain)
+for offset, members in enumerate(instances.values()):
+    for position, chain in enumerate(members):
+        groups[(offset + position) % jobs].append(chain)
+groups = [sorted(group) for group in groups if group]
 
 generator = random.Random(1)
 patterns = []
