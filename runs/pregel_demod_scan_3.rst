@@ -40,10 +40,11 @@ simulation of the top 1.4 GB::
      - 17.0 min
 
 Each chain's inversions equal its flops, since no chain holds an inverter.
-The chains are dealt to the two simulations by length and flop count, which
-puts the lanes' even chains together. Those cost more to simulate than the
+The chains were dealt to the two simulations by length and flop count, which
+put the lanes' even chains together. Those cost more to simulate than the
 odd ones (1.8 against 1.5 minutes in the lane alone), so one simulation of
-the top ends 3.6 minutes after the other.
+the top ended 3.6 minutes after the other. The split was changed after this
+run (run ``pregel_demod_scan_4``).
 
 The lane's netlist must be replaced by the one of its final database when its
 ECO stage has written it, and the target run again.

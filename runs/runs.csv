@@ -217,3 +217,4 @@ pregel_demod_scan_2_before,pregel_demod,own scan shift of the assembled 24 chain
 pregel_demod_scan_2,pregel_demod,own scan shift of the assembled 24 chains on the final netlists (lanes from their filled database): 24 of 24 pass in two simulations; 17.1 min; 3.3 GB,,,,,,,73b7733
 pregel_demod_scan_2_bad,pregel_demod,own scan shift on three doctored QR engine netlists (chain 17): SI cut and SI swap fail the trace; SE tied low fails chain 17 in simulation (28.6 min in one simulation) and the QR engine's chain 1 alone in two simulations,,,,,,,73b7733
 pregel_demod_scan_3,pregel_demod,make own-scan-shift at the final stage (lane from its filled database): lane 1.9 min; QR engine 1.8 min; assembled 24 chains 17.0 min; all pass in 20.8 min,,,,,,,73b7733
+pregel_demod_scan_4,pregel_demod,make own-scan-shift at the final stage with the chains split by partition instance: assembled 24 chains in 15.1 and 15.2 min (15.9 min in all); all pass in 20.5 min,,,,,,,5d475cc
