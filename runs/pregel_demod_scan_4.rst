@@ -40,3 +40,11 @@ on the same netlists, with the machine under heavier load from other jobs
 The partitions alone took longer in the second run, where the split did not
 change, so part of the figures is the machine's load. The chain lengths and
 inversions are those of run ``pregel_demod_scan_2``.
+
+With the new split, the QR engine copy of run ``pregel_demod_scan_2`` whose
+``beat_slice[35]_reg`` has ``SE`` tied low still fails its chain 1, now in the
+second simulation, exit status 1::
+
+   simulation 1: chains 1 3, 2454 cycles, 1.6 min, exit status 0
+   FAIL chain 1: 200 of 200 bits wrong, 200 unknown, first at cycle 2254; the output matches no shift, traced length 2254
+   FAIL scan shift: 3 of 4 chains shift up to 2455 cycles with scan_en high, 9018 of 9018 scan flops traced, 2 simulations, 1.9 min in all
