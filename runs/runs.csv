@@ -233,3 +233,8 @@ pregel_demod_clock_groute,pregel_demod,global route of pregel_demod_clock_2 (no 
 pregel_demod_eco_1,pregel_demod,ECO on the filled database before final (83 resized; 530 hold buffers; setup +5.2 ps and hold +5.0 ps on estimates; detailed route stopped by DRT-1231 in pass 2 and its second attempt ended by SIGTERM in pass 1; no ECO database; figures before the repair),-34.5,,-29.4,0,,,bca38b6
 pregel_demod_eco_make,pregel_demod,make top-final on a copy of the routed database: fill and both ECO sessions from the recipe (same repair as pregel_demod_eco_1; stopped by hand in the router's pin access),,,,,,,bca38b6
 pregel_demod_eco_nospef,pregel_demod,ECO repair session without the filled database's SPEF (fails: no parasitics of the filled database; no database written),,,,,,,bca38b6
+pregel_demod_scan_2_before,pregel_demod,own scan shift of the assembled 24 chains on the final netlists with the script as it stood (24 of 24 pass; one simulation; 40.3 min; 8.1 GB),,,,,,,0e9c8d6
+pregel_demod_scan_2,pregel_demod,own scan shift of the assembled 24 chains on the final netlists (lanes from their filled database): 24 of 24 pass in two simulations; 17.1 min; 3.3 GB,,,,,,,73b7733
+pregel_demod_scan_2_bad,pregel_demod,own scan shift on three doctored QR engine netlists (chain 17): SI cut and SI swap fail the trace; SE tied low fails chain 17 in simulation (28.6 min in one simulation) and the QR engine's chain 1 alone in two simulations,,,,,,,73b7733
+pregel_demod_scan_3,pregel_demod,make own-scan-shift at the final stage (lane from its filled database): lane 1.9 min; QR engine 1.8 min; assembled 24 chains 17.0 min; all pass in 20.8 min,,,,,,,73b7733
+pregel_demod_scan_4,pregel_demod,make own-scan-shift at the final stage with the chains split by partition instance: assembled 24 chains in 15.1 and 15.2 min (15.9 min in all); all pass in 20.5 min,,,,,,,5d475cc
