@@ -212,7 +212,7 @@ detector_lane_groute_cts_7_probe50,detector_lane,global route probe of the same 
 detector_lane_groute_cts_7_incremental,detector_lane,hold repair in the incremental route (stopped after 57 min: under 50 buffers and the incremental route not converged),,,-54.2,,,,-
 detector_lane_groute_cts_7,detector_lane,global route after the tree with 50 extra iterations; hold left to the ECO stage,-49.6,-6266.4,-54.2,0,,8857,654b8eb
 detector_lane_route_2,detector_lane,detailed route after the tree (0 markers after 22 passes; 1 h 50 min; 20.1 GB),,,,,0,,bc9cd1a
-detector_lane_eco_1,detector_lane,ECO on the routed database: setup and hold repaired on sign-off parasitics (191 resized, 1037 hold buffers); incremental global route still running after an hour (no result),,,,,,,6736577
+detector_lane_eco_1,detector_lane,ECO on the routed database: setup and hold repaired on sign-off parasitics (191 resized; 1037 hold buffers); incremental global route still running after an hour (no result),,,,,,,6736577
 pregel_demod_structure_1,pregel_demod,sign-off structure check on the routed top's final netlist with the constant bit and unread inputs listed under [[allow]] (8 of 8 items),,,,,,,0e9c8d6
 pregel_demod_clock_base,pregel_demod,cts of run pregel_demod_close_cts's scripts again on pregel_demod_close_place; top sinks 360.6 ps below the tap at SS (291.2 to 451.6); 477 register clock pins over 60 ps at TT; tap spread 4.8 / 14.0 / 18.5 ps,-25.1,-105.8,-27.5,,,,0e9c8d6
 pregel_demod_clock_try_1,pregel_demod,tree only: -sink_clustering_buffer BUFx8; no change (leaf buffers stayed BUFx16f),,,,,,,0e9c8d6
