@@ -426,10 +426,11 @@ databases, with netlists and placement-estimated parasitics written by
      - a random pattern shifted through every chain in Icarus with the kit's
        cell models, against the chains traced in the netlist
      - every chain gives out what was shifted in, after its traced length
-     - lane and QR engine pass (4 chains each, of 3,835 and 2,038 flops); the
-       top's own 4 chains (4,596 flops) pass on its placed netlist with the
-       partitions as shells (run ``pregel_demod_scan_1``); the assembled 24
-       chains have not been run together since
+     - the assembled top's 24 chains pass, 55,166 flops, on the final
+       netlists of the top and the QR engine and a lane netlist written from
+       its filled database (runs ``pregel_demod_scan_2``,
+       ``pregel_demod_scan_4``); lane chains 2,597 flops, QR engine 2,254 and
+       2,255, the top's 1,443, 1,444 and 265
    * - ``own-flat-timing``
      - setup at SS and hold at SS and FF of the assembled top, by level and
        partition instance
@@ -506,5 +507,8 @@ Weaknesses of these scripts, the first two also in the sign-off list:
   an XOR tree, which overstates the full load and understates the idle share.
   The script also holds the registers and the clock, whose activity is set
   from the run, to the limit.
-- The scan shift takes 25 minutes in Icarus for the lane and 111 minutes for
-  the assembled top.
+- The scan shift has no delays, so it checks the chains' order and the scan
+  controls, not shift timing. It takes 2 to 3 minutes for a partition and
+  about 16 minutes for the assembled top, in two simulations that each shift
+  half of the chains (cell functions without their timing sections, filler
+  cells left out).

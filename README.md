@@ -65,7 +65,7 @@ estimates.
 | static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.35% against its 0.8%; top 1.34% VDD before the clock tree (open, estimate) | runs `qr_engine_tree_1`, `pregel_demod_place` |
 | die ratio | near 1.3:1 | 1.32 (562.1 x 426.1 um) on the lane's placement abstract (183.2 x 203.0 um) | runs `pregel_demod_real_place`, `pregel_demod_close_route` |
 | channels | at most 12 um | 11.91 um at most between the top's objects, but 30.9 um beside the QR engine, the top's logic region (open); lane pin channels 10.06 um | runs `pregel_demod_real_place`, `detector_lane_place_8` |
-| scan shift | every chain shifts | the top's 4 chains on its placed netlist, the QR engine's 4 on its final netlist, the lane's 4 on its placed netlist; the assembled 24 not together (open) | runs `pregel_demod_scan_1`, `own_checks_placed` |
+| scan shift | every chain shifts | the assembled top's 24 chains, 55,166 flops, on the final netlists of the top and QR engine and the lane's filled database (to be repeated on the lane's final netlist) | runs `pregel_demod_scan_2`, `pregel_demod_scan_4` |
 | flat timing across the levels | setup at SS, hold at SS and FF | placed estimate only (open) | run `own_checks_placed` |
 
 Figures of the top rest on the lane's placement views and on the
