@@ -238,3 +238,4 @@ pregel_demod_scan_2,pregel_demod,own scan shift of the assembled 24 chains on th
 pregel_demod_scan_2_bad,pregel_demod,own scan shift on three doctored QR engine netlists (chain 17): SI cut and SI swap fail the trace; SE tied low fails chain 17 in simulation (28.6 min in one simulation) and the QR engine's chain 1 alone in two simulations,,,,,,,73b7733
 pregel_demod_scan_3,pregel_demod,make own-scan-shift at the final stage (lane from its filled database): lane 1.9 min; QR engine 1.8 min; assembled 24 chains 17.0 min; all pass in 20.8 min,,,,,,,73b7733
 pregel_demod_scan_4,pregel_demod,make own-scan-shift at the final stage with the chains split by partition instance: assembled 24 chains in 15.1 and 15.2 min (15.9 min in all); all pass in 20.5 min,,,,,,,5d475cc
+coverage_frozen_rtl,detector_lane and pregel_demod,sign-off coverage on the frozen RTL: lane lines 100% (753 of 753) and branches 100% (324 of 324); top lines 99.9% (1819 of 1821) and branches 99.7% (856 of 859),,,,,,,11faf39

@@ -40,7 +40,7 @@ estimates.
 | four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` at 0ae4306 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (four survivors, see the verification chapter) | run `pregel_demod_mutants_polarity` at 0ae4306 |
 | gate-level runs from random power-up state | pass | QR engine 24 of 24 (synthesized and final netlists) | run `qr_engine_tree_1` |
-| coverage, lines and branches | 90% each | lane 100 / 99.6%, top 99.9 / 99.5% (before this session's lane changes); QR engine 99.6 / 99.2% | signoff `coverage`, runs `own_checks_placed`, `qr_engine_tree_1` |
+| coverage, lines and branches | 90% each | lane 100 / 100%, top 99.9 / 99.7%; QR engine 99.6 / 99.2% | signoff `coverage`, runs `coverage_frozen_rtl`, `qr_engine_tree_1` |
 | survivor count K | 4 to 12, nearest the planned lane size | 4 (16 cycles a tone only at K = 4, open) | lane size script, see the specification |
 | lane cells | ceiling 46,000 (planned 23,000) | 45,222 logic cells, with leaf clock gates that the architecture rules out (open) | run `detector_lane_polarity_synth_6` at 0ae4306 |
 | QR engine cells | ceiling 42,000 (planned 21,000) | 41,964 | signoff `size`, run `qr_engine_tree_1` |
