@@ -34,6 +34,13 @@ foreach corner $stage_corners {
 # ECO SETTINGS
 set eco_setup_margin 10.0            ;# ps, over sign-off's slack at SS
 set eco_route_retries 3
+# The incremental global route after the round: its extra iterations for overflow, and whether
+# it may leave overflow to the detailed route. A level's eco_hook.tcl can change both.
+set eco_groute_iterations 50
+set eco_groute_allow_congestion 0
+if {[file exists flow/$level/eco_hook.tcl]} {
+  source flow/$level/eco_hook.tcl
+}
 
 proc violations {} {
   global stage_corners
@@ -180,7 +187,11 @@ dict for {name net} $touched {
   }
 }
 puts $summary "eco: cells added $added, resized $resized, nets rerouted [dict size $touched]"
-global_route -end_incremental
+set groute_args [list -end_incremental -congestion_iterations $eco_groute_iterations]
+if {$eco_groute_allow_congestion} {
+  lappend groute_args -allow_congestion
+}
+global_route {*}$groute_args
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that the round did not
