@@ -239,3 +239,4 @@ pregel_demod_scan_2_bad,pregel_demod,own scan shift on three doctored QR engine 
 pregel_demod_scan_3,pregel_demod,make own-scan-shift at the final stage (lane from its filled database): lane 1.9 min; QR engine 1.8 min; assembled 24 chains 17.0 min; all pass in 20.8 min,,,,,,,73b7733
 pregel_demod_scan_4,pregel_demod,make own-scan-shift at the final stage with the chains split by partition instance: assembled 24 chains in 15.1 and 15.2 min (15.9 min in all); all pass in 20.5 min,,,,,,,5d475cc
 coverage_frozen_rtl,detector_lane and pregel_demod,sign-off coverage on the frozen RTL: lane lines 100% (753 of 753) and branches 100% (324 of 324); top lines 99.9% (1819 of 1821) and branches 99.7% (856 of 859),,,,,,,11faf39
+detector_lane_eco_2,detector_lane,"ECO with the incremental route bounded to 10 iterations: repairs as before; detailed route stopped by DRT-1231 in pass 2 and its retry stopped by hand in pass 2 (33,507 and 10,765 markers after passes 0 and 1)",,,,,,,53a4f0c

@@ -38,6 +38,7 @@ set eco_route_retries 3
 # it may leave overflow to the detailed route. A level's eco_hook.tcl can change both.
 set eco_groute_iterations 50
 set eco_groute_allow_congestion 0
+set eco_route_clean 0
 if {[file exists flow/$level/eco_hook.tcl]} {
   source flow/$level/eco_hook.tcl
 }
@@ -192,6 +193,20 @@ if {$eco_groute_allow_congestion} {
   lappend groute_args -allow_congestion
 }
 global_route {*}$groute_args
+
+# CLEAN DETAILED ROUTE
+# The router can stop with DRT-1231 in a later pass on a pin of an untouched cell, once it rips up
+# that pin's net (run detector_lane_eco_2). Pin access is computed with the wires in place, and a
+# pin hemmed in by them gets no access point. A level can have every signal net lose its wires,
+# so that the route starts from the guides, as the full route did.
+if {$eco_route_clean} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
 
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that the round did not
