@@ -6,3 +6,7 @@
 # stage fails on any unrouted net or antenna violation.
 set eco_groute_iterations 10
 set eco_groute_allow_congestion 1
+
+# With the wires in place the detailed route stopped on DRT-1231 in pass 2 and converged more
+# slowly than the full route (run detector_lane_eco_2), so it starts from the guides alone.
+set eco_route_clean 1
