@@ -18,6 +18,12 @@ model = ["tests/models/fakeram_256x128.v"]
 name = "fakeram7_2048x39"
 model = ["tests/models/fakeram7_2048x39.v"]
 
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "every partition keeps the top's test ports (interface chapter, partition ports); the lane has no reset synchronizer, and its leaf clock gates are opened in shift by the scan enable tree"
+
 # MODES
 [[mode]]
 name = "func"

@@ -44,6 +44,45 @@ what = "unread_input"
 names = ["rx_data[108]", "rx_data[109]", "rx_data[110]", "rx_data[111]", "rx_data[112]", "rx_data[113]", "rx_data[114]", "rx_data[115]", "rx_data[116]", "rx_data[117]", "rx_data[118]", "rx_data[119]", "rx_data[120]", "rx_data[121]", "rx_data[122]", "rx_data[123]", "rx_data[124]", "rx_data[125]", "rx_data[126]", "rx_data[127]"]
 reason = "the tone vector's bits above the end-of-packet flag (bit 107) carry nothing and are ignored (top-level microarchitecture chapter, symbol buffer word)"
 
+# CLOCK DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.push_req", "u_apb.status_req", "u_core_control.push_ack", "u_core_control.status_ack", "u_core_reset.core_ready"]
+reason = "levels of the push and status handshakes and the core's ready flag, each taken through a two-stage synchronizer (top-level microarchitecture chapter, registers and handshakes)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.u_sync.meta"]
+reason = "asynchronous core reset, released through its synchronizer in clk (top-level microarchitecture chapter, resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["presetn"]
+to = ["u_apb.u_reset_sync.meta"]
+reason = "asynchronous APB reset, released through its synchronizer in pclk (top-level microarchitecture chapter, resets)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.push_data"]
+to = ["u_core_control.slot_beats_last", "u_core_control.slot_format", "u_core_control.slot_symbols_last", "u_core_control.slot_tones_last"]
+gated_by = ["u_apb.push_req"]
+reason = "the push snapshot is loaded before push_req rises and held until push_ack is seen, and clk loads it only after its synchronizer on push_req (top-level microarchitecture chapter, push)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_control.status_data"]
+to = ["u_apb.eop_errors_copy", "u_apb.idle_copy", "u_apb.index_errors_copy", "u_apb.packets_copy", "u_apb.slots_copy"]
+gated_by = ["u_core_control.status_ack"]
+reason = "the status snapshot is held while status_ack is high, and pclk takes it when its synchronizer sees the acknowledge (top-level microarchitecture chapter, status)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core_control.push_accepted"]
+to = ["u_apb.apb_pslverr"]
+gated_by = ["u_core_control.push_ack"]
+reason = "push_accepted is set with push_ack and stable while it is high, and the APB response reads it only after its synchronizer on push_ack (top-level microarchitecture chapter, push)"
+
 # MODES
 [[mode]]
 name = "func"
