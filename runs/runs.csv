@@ -240,3 +240,6 @@ pregel_demod_scan_3,pregel_demod,make own-scan-shift at the final stage (lane fr
 pregel_demod_scan_4,pregel_demod,make own-scan-shift at the final stage with the chains split by partition instance: assembled 24 chains in 15.1 and 15.2 min (15.9 min in all); all pass in 20.5 min,,,,,,,5d475cc
 coverage_frozen_rtl,detector_lane and pregel_demod,sign-off coverage on the frozen RTL: lane lines 100% (753 of 753) and branches 100% (324 of 324); top lines 99.9% (1819 of 1821) and branches 99.7% (856 of 859),,,,,,,11faf39
 detector_lane_eco_2,detector_lane,"ECO with the incremental route bounded to 10 iterations: repairs as before; detailed route stopped by DRT-1231 in pass 2 and its retry stopped by hand in pass 2 (33,507 and 10,765 markers after passes 0 and 1)",,,,,,,53a4f0c
+detector_lane_final_noeco,detector_lane,"final database from the filled database without the ECO; full sign-off run both modes: setup -49.0 ps SS, hold -34.8 ps FF, 104 slew pins; every check but structure, slack, clocks, electrical and record passes",-49.0,-1660.3,-34.8,,0,8857,53a4f0c
+detector_lane_structure_1,detector_lane,sign-off structure check with test_mode under [[allow]] (7 of 8 items; the eighth the stale pending row),,,,,,,53a4f0c
+pregel_demod_crossings_1,pregel_demod,sign-off crossings check with the six clock domain crossings listed (8 of 9 items; the ninth the stale pending row),,,,,,,53a4f0c
