@@ -33,10 +33,12 @@ foreach inst [$block getInsts] {
 }
 
 # UTILIZATION
-# Cells, taps and macros over the core, as OpenROAD reports it
+# Cells, taps and macros over the core, as OpenROAD reports it. Filler and decap cells of a
+# filled database are left out, since they only take the space that the others leave.
 set used 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  if {[$master isFiller] || [string match DECAP* [$master getName]]} continue
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / ([um [$core dx]] * [um [$core dy]])}]
