@@ -9,27 +9,29 @@ four streams, in tone order, at one tone every 4 cycles. It is one top level,
 copies of a hardened detector lane (`detector_lane`, `u_lane0` to `u_lane3`),
 38 SRAM macros in all.
 
-**The design is not signed off.** The QR engine passes its whole sign-off
-run on its final database and GDS (SIGNOFF PASS, run `qr_engine_tree_1`).
-The detector lane is detail-routed with no router marker (run
-`detector_lane_route_2`) after a global route without overflow (review R1,
-runs `detector_lane_groute_27` and `detector_lane_groute_cts_7`), but its
-ECO, final database, GDS and sign-off run are still to come, and its tree's
-skew of 106.8 ps and the hold at one macro's write data are open. The top is
-detail-routed without violations on the lane's placement abstract and the
-QR engine's views (562.1 x 426.1 um, ratio 1.32), with functional setup
--30.1 ps at SS and hold -29.4 ps at FF (run `pregel_demod_close_route`,
-estimates), and its GDS exists only in the abstract form. RTL freeze is
-declared at commit 0ae4306, with the outlines in the specification's RTL
-freeze section. The table below and `signoff/pending` say what is open.
+**The design is not signed off.** Every level now has a routed final
+database, GDS and a full sign-off run in both modes. The QR engine passes
+its whole run (SIGNOFF PASS, run `qr_engine_tree_1`). The detector lane's
+final database was written from its routed and filled database without its
+ECO's repairs, whose detailed route did not finish (runs
+`detector_lane_eco_2`, `detector_lane_final_noeco`). Its sign-off run passes
+every check but slack (setup -49.0 ps at SS, hold -34.8 ps at FF), clock
+slew on 6 pins, data slew on 104 pins and the record. The top was routed again
+with its rebuilt clock tree, 0 router markers, and signed off on the
+partitions' final views without its ECO (run `pregel_demod_final_2`): setup
+-35.2 ps at SS, one hold miss of 11.4 ps, three shorts and untapped wells in
+LVS, one port register's clock skew, and gate-level simulation and power
+blocked by the top netlist's split bus ports. RTL freeze is declared at
+commit 0ae4306, with the outlines in the specification's RTL freeze section.
+The table below and `signoff/pending` say what is open.
 
-![Top level routed on the partitions' outlines](doc/images/pregel_demod_routed.png)
+![Top level routed with the partitions drawn as their abstracts](doc/images/pregel_demod_routed.png)
 
-The top level routed on the lane's placement abstract and the QR engine's
-routed views (run `pregel_demod_close_route`): the lanes in the quadrants and
-the QR engine in the centre are drawn as their abstracts, the symbol buffer's SRAMs in the north
-of the spine, and the top's own logic in the spine. Figures from this run are
-estimates.
+The top level routed with its rebuilt clock tree (run `pregel_demod_final_2`):
+the lanes in the quadrants and the QR engine in the centre are drawn as their
+abstracts, the symbol buffer's SRAMs in the north of the spine, and the top's
+own logic in the spine. M7 (violet) carries the buses along the spine and M6
+(orange) across it to the lanes.
 
 ## Targets and results
 
@@ -50,28 +52,27 @@ estimates.
 | placed setup, QR engine | WNS no worse than -47 ps | -16.1 ps, utilization 58.3% | run `qr_engine_nomem_place_2` |
 | placed setup, top | WNS no worse than -47 ps | -16.5 ps on the lane's placement abstract and the routed QR engine (estimate) | run `pregel_demod_close_place` at 2b93e26 |
 | routed setup and hold, QR engine | met | setup +5.6 ps at SS, hold +19.8 ps at SS and +2.9 ps at FF, functional and shift modes (-12.7 ps before the ECO) | run `qr_engine_tree_1` |
-| routed setup and hold, top | met | functional setup -30.1 ps at SS, hold -29.4 ps at FF on the flow's views (open, estimate); sign-off reads -2.57 ns at the lane ports on the lane's placement views | runs `pregel_demod_close_route`, `pregel_demod_close_signoff` |
+| routed setup and hold, top | met | sign-off: setup -35.2 ps at SS (merger to output stage, 29 endpoints), hold -11.4 ps at SS on one scan input, on the partitions' final views; the ECO's repairs not in this database (open) | run `pregel_demod_final_2` |
 | lane after its clock tree | met | setup -3.3 ps, hold +27.0 ps at SS and +4.6 ps at FF, 3.69% hold buffers (estimate, placement parasitics) | run `detector_lane_cts_6` at 36a7c5f |
-| lane global and detailed route after the tree | no overflow, no router marker | overflow 0 with 50 extra iterations, setup -49.6 ps and hold -54.2 ps at FF on the global routes (open, left to the ECO); detailed route 0 markers after 22 passes, 1 h 50 min, 20.1 GB | runs `detector_lane_groute_cts_7`, `detector_lane_route_2` |
-| DRC and LVS | clean | QR engine clean on its final GDS; no GDS of the lane or the top (open) | run `qr_engine_tree_1` |
-| H-tree tap arrivals | within 20 ps at SS | 14.5 ps at SS, 21.1 at TT, 22.4 at FF, extracted (estimate) | run `pregel_demod_close_route` |
-| pin to tap | at most 200 ps | 228.4 to 242.9 ps at SS, extracted (open, estimate) | run `pregel_demod_close_route` |
-| insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 296.9 ps mean, 286.2 to 312.2 ps, extracted; top 344.7 ps, 252.8 to 454.3 ps (open, estimate); lane 313.5 ps with 1,063 of 10,394 sinks outside (open) | runs `qr_engine_tree_1`, `pregel_demod_close_route`, `detector_lane_cts_5` |
-| top detailed route | no violations | 0 after 5 iterations, 1 h 04 min, 8.1 GB peak (lane placement abstract) | run `pregel_demod_close_route` |
-| hold buffers | under 10% of cell area | QR engine 1.78%; lane 4.4% after its tree | runs `qr_engine_tree_1`, `detector_lane_cts_5` |
-| SLVT share | at most 25% of cells | QR engine 0.8% routed; whole design 0.8% placed (estimate) | runs `qr_engine_tree_1`, `own_checks_placed` |
-| utilization | lanes 54%, QR engine 58% | lane 55.0% placed; QR engine 58.3% placed, 60.8% routed | runs `detector_lane_polarity_place_1`, `qr_engine_nomem_place_2`, `qr_engine_tree_1` |
-| idle power | at most 15% of full load | 0.8% (registers and clock 9.5%), placed estimate from RTL activity | run `own_checks_placed` |
+| lane global and detailed route after the tree | no overflow, no router marker | overflow 0 with 50 extra iterations; detailed route 0 markers after 22 passes, 1 h 50 min, 20.1 GB; sign-off routing passes | runs `detector_lane_groute_cts_7`, `detector_lane_route_2`, `detector_lane_final_noeco` |
+| DRC and LVS | clean | QR engine and lane clean on their final GDS; top DRC_TOP, LVS 3 shorts and 1,624 untapped n-well islands (open) | runs `qr_engine_tree_1`, `detector_lane_final_noeco`, `pregel_demod_final_2` |
+| H-tree tap arrivals | within 20 ps at SS | 7.4 ps at SS, 5.5 at TT, 7.2 at FF, extracted | run `pregel_demod_final_2` |
+| pin to tap | at most 200 ps | 230.8 to 238.1 ps at SS (open), 178.1 to 183.6 at TT, extracted | run `pregel_demod_final_2` |
+| insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 296.9 ps mean, 286.2 to 312.2 ps; top 320.0 ps, 288.9 to 415.9 ps (open); lane 294.5 ps, 238.8 to 344.2 ps, 1,107 sinks outside (open); whole design 654.0 ps from the pin at SS against 595, skew 184.0 ps (open) | runs `qr_engine_tree_1`, `pregel_demod_final_2`, `detector_lane_final_noeco`, `own_checks_final` |
+| top detailed route | no violations | 0 markers after 46 passes, 1 h 18 min, 9.8 GB peak | run `pregel_demod_final_2` |
+| hold buffers | under 10% of cell area | 3.49% of the design, 0.77% on SRAM inputs; QR engine 1.78%, lane 3.69%, top 4.91% | run `own_checks_final` |
+| SLVT share | at most 25% of cells | 0.9% of the design's cells | run `own_checks_final` |
+| utilization | lanes 54%, QR engine 58% | placed 54.9% and 58.3%; final 56.7% and 60.8% with the trees and hold buffers (open) | runs `detector_lane_polarity_place_1`, `qr_engine_nomem_place_2`, `own_checks_final` |
+| idle power | at most 15% of full load | 1.7% (4.74 mW against 281.5 mW of standard cells; SRAMs 72.0 mW in both, typical-only models, estimate) | run `own_checks_final` |
 | static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.35% against its 0.8%; top 1.34% VDD before the clock tree (open, estimate) | runs `qr_engine_tree_1`, `pregel_demod_place` |
 | die ratio | near 1.3:1 | 1.32 (562.1 x 426.1 um) on the lane's placement abstract (183.2 x 203.0 um) | runs `pregel_demod_real_place`, `pregel_demod_close_route` |
 | channels | at most 12 um | 11.91 um at most between the top's objects, but 30.9 um beside the QR engine, the top's logic region (open); lane pin channels 10.06 um | runs `pregel_demod_real_place`, `detector_lane_place_8` |
-| scan shift | every chain shifts | the assembled top's 24 chains, 55,166 flops, on the final netlists of the top and QR engine and the lane's filled database (to be repeated on the lane's final netlist) | runs `pregel_demod_scan_2`, `pregel_demod_scan_4` |
-| flat timing across the levels | setup at SS, hold at SS and FF | placed estimate only (open) | run `own_checks_placed` |
+| scan shift | every chain shifts | 24 of 24 chains of the assembled final netlists, 55,166 flops | runs `pregel_demod_scan_2`, `own_checks_final` |
+| flat timing across the levels | setup at SS, hold at SS and FF | register to register: lanes into the top -50.7 ps setup, -41.8 ps hold at SS, -16.1 ps at FF; ports -307.7 ps setup, timed against an ideal edge (open) | run `own_checks_final` |
 
-Figures of the top rest on the lane's placement views and on the
-typical-only SRAM models, so they are estimates. The own scripts' figures
-above were taken on placed databases (`OWN_STAGE=placed`), since only the QR
-engine has a routed database.
+The top was placed and routed on the lane's placement views and signed off
+on the lane's final views. Figures that rest on the typical-only SRAM models
+are estimates.
 
 ## Layout of the repository
 
