@@ -346,6 +346,39 @@ inputs fail hold at FF. The setup misses have a late launch clock (for
 example ``g_column[0].u_column.round_im_reg``, 79 ps after its capture
 register), which the tree's skew explains.
 
+The ECO stage repairs both on the sign-off parasitics (191 cells resized,
+1,037 hold buffers, 106 buffers on slew), but its detailed route over the
+existing wires did not finish. It stopped in its second pass with DRT-1231 on
+an untouched pin and converged more slowly than the full route (run
+``detector_lane_eco_2``). The lane's hook now has every signal net lose its
+wires before that route.
+
+The final database of this session was written from the filled database
+without the ECO (run ``detector_lane_final_noeco``), and its full sign-off run
+passes every check but these, at SS with 5% OCV on the sign-off extraction:
+
+=========================== ==================================================
+figure                      value
+=========================== ==================================================
+setup                       -49.0 ps, 109 endpoints (open)
+hold at SS, FF              -1.5 ps, -34.8 ps, 133 endpoints at FF on column 2
+                            bank 1's SRAM inputs (open)
+clock slew at TT            81.0 ps on 6 of 10,388 clock pins (open)
+data slew at SS             104 pins over 320 ps, the worst 597.6 ps (open)
+clock skew (sign-off)       78.9 ps, port skew 21.3 ps
+insertion at SS             294.5 ps mean, 238.8 to 344.2 ps
+utilization                 56.7% with the tree and hold buffers
+power at TT                 62.2 mW on the workload, 38.2 mW of it the SRAMs
+                            (typical-only models, estimate)
+static IR drop              0.34%
+router markers, DRC, LVS    0, clean, clean
+=========================== ==================================================
+
+.. figure:: images/detector_lane_routed.png
+
+   The routed lane, M3 (red), M4 (green) and M5 (blue), with the SRAM rows in
+   the west and the logic in the east (run ``detector_lane_final_noeco``).
+
 Partition views
 ---------------
 

@@ -398,10 +398,19 @@ Routing
 -------
 
 The top's back end follows the partitions' stages: detailed route
-(``5_3_route``), fill with plain fillers of every flavour (``6_1_fill``) and
-the final database, DEF, netlist and SPEF (``6_final``), reported at SS and
-FF with the SPEF read once for each corner. The router writes its marker
-report after every iteration.
+(``5_3_route``), fill with plain fillers of every flavour (``6_1_fill``), the
+ECO stage (``6_2_eco``) and the final database, DEF, netlist and SPEF
+(``6_final``), reported at SS and FF with the SPEF read once for each corner.
+The ECO repairs setup at SS and hold at SS and FF on the extracted filled
+database, in the functional mode of sign-off, locks every cell that kept its
+master, and routes again. Its first run stopped in the detailed route with
+DRT-1231 on an untouched pin (run ``pregel_demod_eco_1``), so every signal net
+now loses its wires before that route, as in the full route.
+
+The figures below are from the route with the rebuilt tree (run
+``pregel_demod_final_2``), on the lane's placement views and the QR engine's
+final views, with the SPEF of the routed top. Its final stage was run on the
+filled database without the ECO, whose route had not finished.
 
 .. list-table::
    :header-rows: 1
@@ -409,39 +418,39 @@ report after every iteration.
    * - figure
      - value
    * - global route overflow
-     - 0, after 24 extra iterations
+     - 0
    * - router markers, unrouted nets
      - 0, 0
    * - detailed route
-     - 5 iterations, 1 h 04 min on four threads, 8.1 GB
+     - 46 passes (3 markers left from pass 5 to 45), 1 h 18 min on four
+       threads, 9.8 GB
    * - functional setup at SS
-     - -30.1 ps (TNS -258.4 ps), ``est_data`` into the QR engine and
-       ``llr_ready`` into the output stage
+     - -35.2 ps (TNS -366.1 ps), the merger's FIFO select into the output
+       stage
    * - hold at SS, FF
-     - +13.0 ps, -29.4 ps (inside the packet gate's inside tree)
+     - +19.5 ps, +0.8 ps
    * - tap spread at SS, TT, FF
-     - 14.5, 21.1, 22.4 ps
+     - 7.4, 5.5, 7.2 ps
    * - pin to tap at SS
-     - 228.4 to 242.9 ps
+     - 230.8 to 238.1 ps
    * - top's sinks below the tap at SS
-     - mean 344.7 ps, 252.8 to 454.3 ps
-   * - design area
-     - 186,903 um2, 78% of the core
+     - mean 320.0 ps, 288.9 to 415.9 ps
+   * - clock pins over 60 ps of slew
+     - 5, at most 87.3 ps at SS
 
-These are estimates from run ``pregel_demod_close_route``, on the lane's
-placement views and the routed QR engine, with the SPEF of the routed top.
-Extraction puts the taps 50 to 60 ps earlier than the placed estimate, so the
-pin-to-tap limit of 200 ps is missed by 43 ps while the spread still meets 20
-ps at SS. The hold misses at FF and 38 clock pins above the slew limit lie
-behind the packet gate's weak stage (see Top's own tree). The GDS is the
-abstract form (``make top-gds-abstract``), because the lane has no GDS.
+Extraction puts the taps 30 to 40 ps earlier than the placed estimate, but
+the pin-to-tap limit of 200 ps is still missed by 38 ps at SS. The GDS merges
+the partitions' own GDS (``make top-gds``). In the sign-off run on it the LVS
+check found three shorts, one between the inside of u_lane2 and
+``u_estimate.hest_data_q[56]``, and 1,624 n-well islands with no tap along
+the spine's centre line.
 
 .. figure:: images/pregel_demod_routed.png
 
-   The routed top on the lane's placement abstract and the QR engine's routed
-   views: signal wires on M2 to M7 over the blocks' outlines, without the
-   supply mesh (``make top-image``). M7 (violet) carries the buses along the
-   spine and M6 (orange) across it to the lanes.
+   The routed top with the partitions drawn as their abstracts: signal wires
+   on M2 to M7 over the blocks' outlines, without the supply mesh
+   (``make top-image``). M7 (violet) carries the buses along the spine and M6
+   (orange) across it to the lanes.
 
 Power grid
 ----------
