@@ -244,3 +244,4 @@ detector_lane_final_noeco,detector_lane,"final database from the filled database
 detector_lane_structure_1,detector_lane,sign-off structure check with test_mode under [[allow]] (7 of 8 items; the eighth the stale pending row),,,,,,,53a4f0c
 pregel_demod_crossings_1,pregel_demod,sign-off crossings check with the six clock domain crossings listed (8 of 9 items; the ninth the stale pending row),,,,,,,53a4f0c
 own_checks_final,all,"own scripts on the final databases (top and lane without their ECOs): scan 24 of 24; flat setup -307.7 ps at ports, -51.0 ps in lanes; insertion 654 ps and skew 184 ps at SS; hold buffers 3.49%; SLVT 0.9%; idle power 1.7%; utilization lane 56.7% QR 60.8%",-307.7,,-507.4,,,,53a4f0c
+pregel_demod_final_2,pregel_demod,routed with the rebuilt tree (0 markers after 46 passes; 1 h 18 min); final without the ECO; full sign-off run both modes on the partitions' final views: 15 checks pass,-35.2,-366.1,-11.4,0,0,3865,53a4f0c

@@ -55,7 +55,7 @@ own logic in the spine. M7 (violet) carries the buses along the spine and M6
 | routed setup and hold, top | met | sign-off: setup -35.2 ps at SS (merger to output stage, 29 endpoints), hold -11.4 ps at SS on one scan input, on the partitions' final views; the ECO's repairs not in this database (open) | run `pregel_demod_final_2` |
 | lane after its clock tree | met | setup -3.3 ps, hold +27.0 ps at SS and +4.6 ps at FF, 3.69% hold buffers (estimate, placement parasitics) | run `detector_lane_cts_6` at 36a7c5f |
 | lane global and detailed route after the tree | no overflow, no router marker | overflow 0 with 50 extra iterations; detailed route 0 markers after 22 passes, 1 h 50 min, 20.1 GB; sign-off routing passes | runs `detector_lane_groute_cts_7`, `detector_lane_route_2`, `detector_lane_final_noeco` |
-| DRC and LVS | clean | QR engine and lane clean on their final GDS; top DRC_TOP, LVS 3 shorts and 1,624 untapped n-well islands (open) | runs `qr_engine_tree_1`, `detector_lane_final_noeco`, `pregel_demod_final_2` |
+| DRC and LVS | clean | QR engine and lane clean on their final GDS; top DRC 96 M4 spacing and 4 M6 width markers, LVS 3 shorts and 1,624 untapped n-well islands (open) | runs `qr_engine_tree_1`, `detector_lane_final_noeco`, `pregel_demod_final_2` |
 | H-tree tap arrivals | within 20 ps at SS | 7.4 ps at SS, 5.5 at TT, 7.2 at FF, extracted | run `pregel_demod_final_2` |
 | pin to tap | at most 200 ps | 230.8 to 238.1 ps at SS (open), 178.1 to 183.6 at TT, extracted | run `pregel_demod_final_2` |
 | insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 296.9 ps mean, 286.2 to 312.2 ps; top 320.0 ps, 288.9 to 415.9 ps (open); lane 294.5 ps, 238.8 to 344.2 ps, 1,107 sinks outside (open); whole design 654.0 ps from the pin at SS against 595, skew 184.0 ps (open) | runs `qr_engine_tree_1`, `pregel_demod_final_2`, `detector_lane_final_noeco`, `own_checks_final` |
