@@ -421,7 +421,7 @@ databases, with netlists and placement-estimated parasitics written by
    * - make target
      - measures
      - target of the specification
-     - last figure (placed, estimate)
+     - last figure, final databases (run ``own_checks_final``)
    * - ``own-scan-shift``
      - a random pattern shifted through every chain in Icarus with the kit's
        cell models, against the chains traced in the netlist
@@ -435,37 +435,39 @@ databases, with netlists and placement-estimated parasitics written by
      - setup at SS and hold at SS and FF of the assembled top, by level and
        partition instance
      - no negative slack
-     - setup -1,287.4 ps (lanes), hold -20.2 ps at SS and -16.1 ps at FF
-       (top inputs); paths between levels 62.6 ps of setup and 25.2 ps of
-       hold slack or more
+     - setup -307.7 ps and hold -507.4 ps at SS, -304.6 ps at FF, at the
+       top's ports; lanes into the top -50.7 ps of setup and -41.8 ps of
+       hold at SS
    * - ``own-clock-skew``
      - insertion and skew from ``clk`` to every flop and SRAM clock pin at SS,
        TT and FF, by tree
      - 595 ps and 100 ps, with the budgets of the clock chapter
-     - fails, no clock tree yet
+     - insertion 654.0 ps and skew 184.0 ps at SS (95.3 ps at FF)
    * - ``own-hold-buffers``
      - area of the hold buffers of timing repair, those on SRAM inputs on a
        line of their own
      - under 10% of the cell area
-     - fails, no hold repair yet
+     - 3.49%, 0.77% on SRAM inputs
    * - ``own-slvt``
      - SLVT cells by level and over the design
      - at most 25% of the cells
-     - 0.8% (QR engine 7.5%)
+     - 0.9%
    * - ``own-power``
      - idle against full-load standard-cell power at TT, SRAMs apart
      - idle at most 15%
-     - 0.8%, registers and clock alone 9.5%
+     - 1.7%, registers and clock alone 3.8%
    * - ``own-utilization``
      - utilization of each level and the channels at the top
      - lanes 54%, QR engine 58%, channels at most 12 um
-     - 53.8%, 57.9%, widest channel 11.91 um
+     - 56.7%, 60.8% with the trees and hold buffers, widest channel
+       11.91 um
    * - ``own-coverage``
      - line and branch coverage by the sign-off command at each level
      - 90% each
-     - 99.1% or more at every level
+     - 99.2% or more at every level (run ``coverage_frozen_rtl``)
 
-The placed figures come from run ``own_checks_placed``, and each script was
+The final figures rest on the top and the lane without their ECOs' repairs.
+The placed figures came from run ``own_checks_placed``, and each script was
 seen to fail on a doctored input in run ``own_checks_bad_input``.
 
 - Scan shift holds ``scan_en`` and ``test_mode`` high, clocks both clocks at
@@ -480,7 +482,10 @@ seen to fail on a doctored input in run ``own_checks_bad_input``.
   by direction, and the top's SDC with the functional
   mode's case analysis, so the derates and uncertainty are the SDC's. The
   lanes' SRAMs get the 10% derate of the lane's SDC. One corner is loaded in
-  each session.
+  each session. A port is timed against the ideal clock edge, while sign-off
+  counts its budget from the registers' mean clock arrival, so the port
+  paths fail by about the insertion. The wire inside a partition on its port
+  nets is missing.
 - Hold buffers are the instances named ``holdN``, the name that
   ``repair_timing -hold`` gives every buffer it inserts. A hold buffer is on
   an SRAM input when its output reaches an SRAM pin directly or through
