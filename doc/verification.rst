@@ -408,9 +408,8 @@ measure the targets below, so each has a short script of our own under
 ``make own-checks``. Every script prints its figures and a ``PASS`` or
 ``FAIL`` line against the specification's target, and exits non-zero on a
 miss, on a missing input and on a report it cannot read. The inputs are the
-final files of each level (``build/LEVEL/6_final.odb`` and ``.v``,
-``build/views/LEVEL/LEVEL.spef`` for a partition and
-``build/pregel_demod/6_final.spef`` for the top), set by make variables.
+final files of each level (``build/LEVEL/6_final.odb``, ``.v`` and
+``.spef``), set by make variables.
 Until they exist, ``OWN_STAGE=placed`` runs the scripts on the placed
 databases, with netlists and placement-estimated parasitics written by
 ``make own-placed-inputs``, and every such figure is an estimate.
