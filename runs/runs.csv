@@ -245,3 +245,5 @@ detector_lane_structure_1,detector_lane,sign-off structure check with test_mode 
 pregel_demod_crossings_1,pregel_demod,sign-off crossings check with the six clock domain crossings listed (8 of 9 items; the ninth the stale pending row),,,,,,,53a4f0c
 own_checks_final,all,"own scripts on the final databases (top and lane without their ECOs): scan 24 of 24; flat setup -307.7 ps at ports, -51.0 ps in lanes; insertion 654 ps and skew 184 ps at SS; hold buffers 3.49%; SLVT 0.9%; idle power 1.7%; utilization lane 56.7% QR 60.8%",-307.7,,-507.4,,,,53a4f0c
 pregel_demod_final_2,pregel_demod,routed with the rebuilt tree (0 markers after 46 passes; 1 h 18 min); final without the ECO; full sign-off run both modes on the partitions' final views: 15 checks pass,-35.2,-366.1,-11.4,0,0,3865,53a4f0c
+pregel_demod_eco_2,pregel_demod,make top-final: ECO with a clean detailed route (82 resized; 0 markers after 46 passes; 1 h 28 min) and final stage; flow estimate on the lane placement views,1.7,0.0,1.0,,0,,9687d14
+pregel_demod_eco_2_signoff,pregel_demod,"sign-off slack, clocks, electrical and routing on the ECO'd final database with the partitions' final views: setup +1.7 ps SS; hold -17.2 ps SS on one scan input",1.7,,-17.2,,,,9687d14

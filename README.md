@@ -21,7 +21,10 @@ with its rebuilt clock tree, 0 router markers, and signed off on the
 partitions' final views without its ECO (run `pregel_demod_final_2`): setup
 -35.2 ps at SS, one hold miss of 11.4 ps, three shorts and untapped wells in
 LVS, one port register's clock skew, and gate-level simulation and power
-blocked by the top netlist's split bus ports. RTL freeze is declared at
+blocked by the top netlist's split bus ports. Its ECO, built by
+`make top-final` afterwards, meets setup at sign-off on the final views
+(+1.7 ps at SS) and leaves one hold miss of 17.2 ps on a scan input (run
+`pregel_demod_eco_2`). RTL freeze is declared at
 commit 0ae4306, with the outlines in the specification's RTL freeze section.
 The table below and `signoff/pending` say what is open.
 
@@ -52,7 +55,7 @@ own logic in the spine. M7 (violet) carries the buses along the spine and M6
 | placed setup, QR engine | WNS no worse than -47 ps | -16.1 ps, utilization 58.3% | run `qr_engine_nomem_place_2` |
 | placed setup, top | WNS no worse than -47 ps | -16.5 ps on the lane's placement abstract and the routed QR engine (estimate) | run `pregel_demod_close_place` at 2b93e26 |
 | routed setup and hold, QR engine | met | setup +5.6 ps at SS, hold +19.8 ps at SS and +2.9 ps at FF, functional and shift modes (-12.7 ps before the ECO) | run `qr_engine_tree_1` |
-| routed setup and hold, top | met | sign-off: setup -35.2 ps at SS (merger to output stage, 29 endpoints), hold -11.4 ps at SS on one scan input, on the partitions' final views; the ECO's repairs not in this database (open) | run `pregel_demod_final_2` |
+| routed setup and hold, top | met | sign-off on the partitions' final views: setup -35.2 ps at SS before the ECO, +1.7 ps after it; hold -17.2 ps at SS on one scan input (open) | runs `pregel_demod_final_2`, `pregel_demod_eco_2` |
 | lane after its clock tree | met | setup -3.3 ps, hold +27.0 ps at SS and +4.6 ps at FF, 3.69% hold buffers (estimate, placement parasitics) | run `detector_lane_cts_6` at 36a7c5f |
 | lane global and detailed route after the tree | no overflow, no router marker | overflow 0 with 50 extra iterations; detailed route 0 markers after 22 passes, 1 h 50 min, 20.1 GB; sign-off routing passes | runs `detector_lane_groute_cts_7`, `detector_lane_route_2`, `detector_lane_final_noeco` |
 | DRC and LVS | clean | QR engine and lane clean on their final GDS; top DRC 96 M4 spacing and 4 M6 width markers, LVS 3 shorts and 1,624 untapped n-well islands (open) | runs `qr_engine_tree_1`, `detector_lane_final_noeco`, `pregel_demod_final_2` |
