@@ -410,7 +410,10 @@ now loses its wires before that route, as in the full route.
 The figures below are from the route with the rebuilt tree (run
 ``pregel_demod_final_2``), on the lane's placement views and the QR engine's
 final views, with the SPEF of the routed top. Its final stage was run on the
-filled database without the ECO, whose route had not finished.
+filled database without the ECO, whose route had not finished. The ECO,
+built by ``make top-final`` afterwards, resized 82 cells and routed again with
+0 markers, and brought setup at SS to +1.7 ps, in the flow's figures and in
+sign-off's on the partitions' final views (run ``pregel_demod_eco_2``).
 
 .. list-table::
    :header-rows: 1
