@@ -4,7 +4,7 @@
 
 TOP_DIR := build/pregel_demod
 TOP_FLOW := flow/pregel_demod
-TOP_THREADS ?= 4
+TOP_THREADS ?= 8
 TOP_RTL = $(wildcard rtl/common/*.sv) $(wildcard rtl/top/*.sv) \
   $(wildcard rtl/qr_engine/*.sv) $(wildcard rtl/detector_lane/*.sv)
 OPENROAD ?= openroad

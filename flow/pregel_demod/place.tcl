@@ -15,6 +15,10 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M4-M7
 
+# PORT BUFFERS
+# Every port that switches meets one buffer at its pin. The clock ports are left to the tree.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
+
 # PORT REGISTERS
 # Every core port is registered at the die edge. Each register, and a gate or two between it
 # and its pin, is placed beside the pin and held there through global placement.
@@ -28,7 +32,7 @@ proc is_register {inst} {
 proc cells_to_register {net direction} {
   set cells {}
   set frontier [list $net]
-  for {set depth 0} {$depth < 3 && [llength $frontier]} {incr depth} {
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
     set next {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {

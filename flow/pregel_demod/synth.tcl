@@ -61,7 +61,7 @@ opt_clean -purge
 
 # CLEAN-UP
 hilomap -singleton -hicell TIEHIx1_ASAP7_75t_R H -locell TIELOx1_ASAP7_75t_R L
-splitnets -ports
+splitnets
 setundef -zero
 insbuf -buf BUFx2_ASAP7_75t_R A Y
 opt_clean -purge
