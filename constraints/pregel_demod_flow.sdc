@@ -11,3 +11,9 @@ set_max_delay 10000 -from [get_ports {test_mode scan_en}] -to [get_clocks pclk]
 # tap gates are timed, and gets that period as its bound, so that the repair after the tree
 # does not spend itself on it (all of the flow's worst paths in run pregel_demod_groute_4).
 set_max_delay 10000 -from [get_ports scan_en] -to [get_clocks clk]
+
+# test_mode is 0 in func and 1 in shift, held by case analysis in both sign-off modes, and
+# changes only while the tester sets up. Its paths to the tap gates' enables start from the
+# top's mean register arrival and end at the tap, which costs them the whole tree (-239 ps at
+# the tree on the lanes' final views), so it gets the same bound as scan_en.
+set_max_delay 10000 -from [get_ports test_mode] -to [get_clocks clk]
