@@ -247,5 +247,5 @@ own_checks_final,all,"own scripts on the final databases (top and lane without t
 pregel_demod_final_2,pregel_demod,routed with the rebuilt tree (0 markers after 46 passes; 1 h 18 min); final without the ECO; full sign-off run both modes on the partitions' final views: 15 checks pass,-35.2,-366.1,-11.4,0,0,3865,53a4f0c
 pregel_demod_eco_2,pregel_demod,make top-final: ECO with a clean detailed route (82 resized; 0 markers after 46 passes; 1 h 28 min) and final stage; flow estimate on the lane placement views,1.7,0.0,1.0,,0,,9687d14
 pregel_demod_eco_2_signoff,pregel_demod,"sign-off slack, clocks, electrical and routing on the ECO'd final database with the partitions' final views: setup +1.7 ps SS; hold -17.2 ps SS on one scan input",1.7,,-17.2,,,,9687d14
-pregel_demod_final_3,pregel_demod,"make top-gds on the lane's final views (no lane ECO) with whole bus ports, port buffers and test_mode bounded in the flow SDC; route 0 markers in 33 min on 8 threads; ECO 2 resized; flow setup -45.0 ps SS on llr_ready",-45.0,-45.0,12.4,0,0,3867,04a790b
-pregel_demod_final_3_signoff,pregel_demod,"full sign-off, both modes: 19 pass, gatesim power ir macros pass their items; open: hold -21.2 ps SS on scan_in[20], clock slew 218.9 ps TT on 10 pins, data slew 5 pins, LVS wells 1624, DRC 96 M4.S.2 and 2 M6.W.3, levels, record",7.2,,-21.2,,98,3867,04a790b
+pregel_demod_final_3,pregel_demod,"make top-gds on the lane's final views (no lane ECO) with whole bus ports, port buffers and test_mode bounded in the flow SDC; route 0 markers in 33 min on 8 threads; ECO 2 resized; flow setup -45.0 ps SS on llr_ready",-45.0,-45.0,12.4,0,0,3867,4dbc577
+pregel_demod_final_3_signoff,pregel_demod,"full sign-off, both modes: 19 pass, gatesim power ir macros pass their items; open: hold -21.2 ps SS on scan_in[20], clock slew 218.9 ps TT on 10 pins, data slew 5 pins, LVS wells 1624, DRC 96 M4.S.2 and 2 M6.W.3, levels, record",7.2,,-21.2,,98,3867,4dbc577
