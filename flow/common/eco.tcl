@@ -109,7 +109,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -start_incremental
+if {!$eco_route_clean} {
+  global_route -start_incremental
+}
 repair_design
 # Buffer removal is left out: on the routed database it crashed in the slew estimate (signal 11
 # in Resizer::stitchTrees). Rebuffering stopped with RSZ-0074 on nets the incremental route missed.
@@ -188,17 +190,15 @@ dict for {name net} $touched {
   }
 }
 puts $summary "eco: cells added $added, resized $resized, nets rerouted [dict size $touched]"
-set groute_args [list -end_incremental -congestion_iterations $eco_groute_iterations]
-if {$eco_groute_allow_congestion} {
-  lappend groute_args -allow_congestion
-}
-global_route {*}$groute_args
 
-# CLEAN DETAILED ROUTE
+# CLEAN ROUTE
 # The router can stop with DRT-1231 in a later pass on a pin of an untouched cell, once it rips up
 # that pin's net (run detector_lane_eco_2). Pin access is computed with the wires in place, and a
-# pin hemmed in by them gets no access point. A level can have every signal net lose its wires,
-# so that the route starts from the guides, as the full route did.
+# pin hemmed in by them gets no access point. A level can have every signal net lose its wires
+# and be routed again as in the route stages, global route included. The incremental global route
+# left congestion after 10 iterations, and without the layer adjustment of the global route stage,
+# which the database does not keep, the detailed route from its guides started at 30,494
+# violations and still had 1,586 after nine passes (run detector_lane_eco_3).
 if {$eco_route_clean} {
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
@@ -206,6 +206,15 @@ if {$eco_route_clean} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  set_global_routing_layer_adjustment $signal_layers 0.25
+  global_route -congestion_report_file $out/reports/6_2_eco_congestion.rpt \
+    -congestion_iterations $eco_groute_iterations -allow_congestion -verbose
+} else {
+  set groute_args [list -end_incremental -congestion_iterations $eco_groute_iterations]
+  if {$eco_groute_allow_congestion} {
+    lappend groute_args -allow_congestion
+  }
+  global_route {*}$groute_args
 }
 
 # DETAILED ROUTE
