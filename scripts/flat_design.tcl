@@ -56,6 +56,11 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 # CONSTRAINTS
 # The top's functional SDC with the sign-off mode's case analysis. The lanes' SRAMs get the
 # 10% derate of the lane's own SDC, because only the top's SDC is read here.
+# With the trees built, the port budgets count from the registers' mean clock arrival, as in
+# the flow and sign-off, and not from the ideal edge.
+if {$::env(FLAT_CLOCKS) eq "propagated"} {
+  set ::clock_tree_built 1
+}
 read_sdc [need constraints/pregel_demod.sdc]
 read_sdc [need constraints/signoff_func.sdc]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
