@@ -250,3 +250,4 @@ pregel_demod_eco_2_signoff,pregel_demod,"sign-off slack, clocks, electrical and 
 pregel_demod_final_3,pregel_demod,"make top-gds on the lane's final views (no lane ECO) with whole bus ports, port buffers and test_mode bounded in the flow SDC; route 0 markers in 33 min on 8 threads; ECO 2 resized; flow setup -45.0 ps SS on llr_ready",-45.0,-45.0,12.4,0,0,3867,4dbc577
 pregel_demod_final_3_signoff,pregel_demod,"full sign-off, both modes: 19 pass, gatesim power ir macros pass their items; open: hold -21.2 ps SS on scan_in[20], clock slew 218.9 ps TT on 10 pins, data slew 5 pins, LVS wells 1624, DRC 96 M4.S.2 and 2 M6.W.3, levels, record",7.2,,-21.2,,98,3867,4dbc577
 detector_lane_eco_3,detector_lane,"make detector_lane-final: ECO round as before (191 resized, 1037 hold buffers), clean detailed route on the incremental global route's guides; stopped after pass 8 at 1586 violations (full route 15 there); clock tree stamp re-keyed after a byte-identical rerun",,,,,1586,,c92f900
+own_checks_top_final_3,all,"flat timing and clock skew on the top of run pregel_demod_final_3 with the lane's final netlist without ECO: setup top +7.2, lanes -51.0 ps SS; hold -80.4 ps SS lanes into the top; insertion 650.6 ps, skew 178.6 ps at SS",-51.0,,-80.4,,,,469add5
