@@ -434,14 +434,15 @@ databases, with netlists and placement-estimated parasitics written by
      - setup at SS and hold at SS and FF of the assembled top, by level and
        partition instance
      - no negative slack
-     - setup -307.7 ps and hold -507.4 ps at SS, -304.6 ps at FF, at the
-       top's ports; lanes into the top -50.7 ps of setup and -41.8 ps of
-       hold at SS
+     - setup +7.2 ps at the top and -51.0 ps inside each lane at SS; hold
+       -80.4 ps at SS and -37.1 ps at FF from the lanes' output registers
+       into the top (run ``own_checks_top_final_3``)
    * - ``own-clock-skew``
      - insertion and skew from ``clk`` to every flop and SRAM clock pin at SS,
        TT and FF, by tree
      - 595 ps and 100 ps, with the budgets of the clock chapter
-     - insertion 654.0 ps and skew 184.0 ps at SS (95.3 ps at FF)
+     - insertion 650.6 ps and skew 178.6 ps at SS (114.7 ps at FF, run
+       ``own_checks_top_final_3``)
    * - ``own-hold-buffers``
      - area of the hold buffers of timing repair, those on SRAM inputs on a
        line of their own
@@ -465,7 +466,9 @@ databases, with netlists and placement-estimated parasitics written by
      - 90% each
      - 99.2% or more at every level (run ``coverage_frozen_rtl``)
 
-The final figures rest on the top and the lane without their ECOs' repairs.
+The final figures rest on the lane without its ECO's repairs. Flat timing and
+clock skew were run again on the top of run ``pregel_demod_final_3``, the
+others on the top of run ``pregel_demod_final_2``.
 The placed figures came from run ``own_checks_placed``, and each script was
 seen to fail on a doctored input in run ``own_checks_bad_input``.
 
@@ -481,10 +484,9 @@ seen to fail on a doctored input in run ``own_checks_bad_input``.
   by direction, and the top's SDC with the functional
   mode's case analysis, so the derates and uncertainty are the SDC's. The
   lanes' SRAMs get the 10% derate of the lane's SDC. One corner is loaded in
-  each session. A port is timed against the ideal clock edge, while sign-off
-  counts its budget from the registers' mean clock arrival, so the port
-  paths fail by about the insertion. The wire inside a partition on its port
-  nets is missing.
+  each session. With the trees built the SDC is read as after the tree, so a
+  port's budget counts from the registers' mean clock arrival as in
+  sign-off. The wire inside a partition on its port nets is missing.
 - Hold buffers are the instances named ``holdN``, the name that
   ``repair_timing -hold`` gives every buffer it inserts. A hold buffer is on
   an SRAM input when its output reaches an SRAM pin directly or through
@@ -503,6 +505,12 @@ seen to fail on a doctored input in run ``own_checks_bad_input``.
   at each level, whose figures the script reads and judges.
 
 Weaknesses of these scripts, the first two also in the sign-off list:
+
+- Flat timing finds hold misses of up to 80.4 ps at SS from the lanes'
+  output registers into the top's return channel, which the top's sign-off
+  run on the lane's Liberty model does not see. Either the model is
+  optimistic for hold at these outputs or the flat run is pessimistic, and
+  the cause is not yet found.
 
 - In flat timing a net's parasitics come from the level of its driver, so the
   wire inside a partition on each of its port nets is missing and only its
