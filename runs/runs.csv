@@ -247,3 +247,4 @@ own_checks_final,all,"own scripts on the final databases (top and lane without t
 pregel_demod_final_2,pregel_demod,routed with the rebuilt tree (0 markers after 46 passes; 1 h 18 min); final without the ECO; full sign-off run both modes on the partitions' final views: 15 checks pass,-35.2,-366.1,-11.4,0,0,3865,53a4f0c
 pregel_demod_eco_2,pregel_demod,make top-final: ECO with a clean detailed route (82 resized; 0 markers after 46 passes; 1 h 28 min) and final stage; flow estimate on the lane placement views,1.7,0.0,1.0,,0,,9687d14
 pregel_demod_eco_2_signoff,pregel_demod,"sign-off slack, clocks, electrical and routing on the ECO'd final database with the partitions' final views: setup +1.7 ps SS; hold -17.2 ps SS on one scan input",1.7,,-17.2,,,,9687d14
+pregel_demod_lvs_1,pregel_demod,"sign-off lvs on the database of run pregel_demod_final_2 with its 17,572 taps swapped to TAPCELL_ASAP7_75t_L and the GDS streamed again: wells pass (1,624 untapped rows before), 3 shorts left, all on M2 in the lanes' lower band that the final LEF obstructs",,,,,,,04a790b

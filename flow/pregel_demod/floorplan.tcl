@@ -33,11 +33,15 @@ source $script_dir/macros.tcl
 source $script_dir/pins.tcl
 
 # ROWS AND TAPS
+# The top taps with the partitions' LVT tap cell. Sign-off's well check takes as taps only the
+# tap masters that the top itself places, so with another master here the partitions' taps go
+# unseen and each of their n-well rows is reported as untied.
 # One site of halo beside the blocks keeps the end caps off their edges
-cut_rows -endcap_master TAPCELL_ASAP7_75t_R -halo_width_x 0.54 -halo_width_y 0.54
+set tap_cell TAPCELL_ASAP7_75t_L
+cut_rows -endcap_master $tap_cell -halo_width_x 0.54 -halo_width_y 0.54
 tapcell -distance 25 \
-  -tapcell_master TAPCELL_ASAP7_75t_R \
-  -endcap_master TAPCELL_ASAP7_75t_R \
+  -tapcell_master $tap_cell \
+  -endcap_master $tap_cell \
   -halo_width_x 0.54 -halo_width_y 0.54
 
 # CLOCK TRACKS
