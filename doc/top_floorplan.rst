@@ -444,9 +444,12 @@ sign-off's on the partitions' final views (run ``pregel_demod_eco_2``).
 Extraction puts the taps 30 to 40 ps earlier than the placed estimate, but
 the pin-to-tap limit of 200 ps is still missed by 38 ps at SS. The GDS merges
 the partitions' own GDS (``make top-gds``). In the sign-off run on it the LVS
-check found three shorts, one between the inside of u_lane2 and
-``u_estimate.hest_data_q[56]``, and 1,624 n-well islands with no tap along
-the spine's centre line.
+check found three shorts and 1,624 n-well rows with no tap (run
+``pregel_demod_lvs_1``). The shorts are top wires on M2 over the lanes' lower
+edge, where the placement abstract had no obstruction and the final LEF has
+one. The rows are the partitions' own, whose taps the check did not see
+because the top placed a different tap cell. The top now taps its rows with
+the partitions' ``TAPCELL_ASAP7_75t_L``.
 
 .. figure:: images/pregel_demod_routed.png
 
