@@ -248,3 +248,4 @@ pregel_demod_final_2,pregel_demod,routed with the rebuilt tree (0 markers after 
 pregel_demod_eco_2,pregel_demod,make top-final: ECO with a clean detailed route (82 resized; 0 markers after 46 passes; 1 h 28 min) and final stage; flow estimate on the lane placement views,1.7,0.0,1.0,,0,,9687d14
 pregel_demod_eco_2_signoff,pregel_demod,"sign-off slack, clocks, electrical and routing on the ECO'd final database with the partitions' final views: setup +1.7 ps SS; hold -17.2 ps SS on one scan input",1.7,,-17.2,,,,9687d14
 pregel_demod_lvs_1,pregel_demod,"sign-off lvs on the database of run pregel_demod_final_2 with its 17,572 taps swapped to TAPCELL_ASAP7_75t_L and the GDS streamed again: wells pass (1,624 untapped rows before), 3 shorts left, all on M2 in the lanes' lower band that the final LEF obstructs",,,,,,,04a790b
+pregel_demod_lvs_2,pregel_demod,"probe of the top run routed on the lane's final LEF (route and ECO route 0 markers): top M1 to M5 on partition metal off their pins 0 (17 in run pregel_demod_final_2), 8 short H-tree M6 pieces at 64 nm (10 before); sign-off lvs not run",,,,,0,,-
