@@ -42,7 +42,7 @@ next top run places 17,572 of them, as many as before.
 
 To see the check pass before a new route, we swapped the 17,572 taps of the
 ``pregel_demod_final_2`` database to ``TAPCELL_ASAP7_75t_L`` in OpenROAD
-(``swapMaster``, same size and no pins), wrote its DEF, streamed the GDS again
+(``swapMaster``, same size and supply pins), wrote its DEF, streamed the GDS again
 with the top's ``gds.py`` and the same partition views, and ran
 ``signoff run signoff/pregel_demod.toml --only lvs -j 3`` on it (9 min 41 s,
 7.3 GB peak)::
