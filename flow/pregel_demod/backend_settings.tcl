@@ -1,13 +1,16 @@
 # CLOCK TREE
-# H-tree cells by level: the root at the clk pin, the centre buffer, the lanes' branch buffers
-# that each drive two taps, and the middle branch buffer. The middle branch has 50 um less wire
-# and half the load of a lane branch, so a weaker buffer holds its two taps back to the lanes'.
-# The top's tap drives four subtree roots where the QR engine's gate drives one pin, so the tap
-# buffer is one size up from the wrapper's BUFx4. With BUFx8 in the middle and BUFx4 at the tap
-# the QR engine and the top arrived 30.0 and 8.2 ps before the lanes at SS, and with BUFx4 and
-# BUFx6f 4.2 and 0 ps (placed estimate on the tree of run pregel_demod_close_cts_2).
-set htree_cells {BUFx16f_ASAP7_75t_R BUFx16f_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx4_ASAP7_75t_R}
-set top_tap_cell BUFx6f_ASAP7_75t_R
+# H-tree cells by level: the root at the clk pin, the three centre buffers (one for each lane arm
+# and one for the middle branch), the lanes' branch buffers that each drive two taps, and the
+# middle branch buffer, which drives the QR engine's gate and the top's tap over about 60 um less
+# wire than a lane branch. The top's tap drives four subtree roots where the QR engine's gate
+# drives one pin, so its buffer is one size up from the wrapper's BUFx4.
+# Every cell on the pin-to-tap path is LVT, the five tap gates too. In RVT the path took 230.8 to
+# 238.1 ps at SS on the routed top (run pregel_demod_final_2), and 168 ps of it were in these
+# cells, each slowed by 70 to 80 ps of slew off the long M5 and M7 wires. Larger cells did not
+# help, because their input load slows the wire ahead of them (run pregel_demod_clock_3).
+set htree_cells {BUFx16f_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx4_ASAP7_75t_L}
+set top_tap_cell BUFx6f_ASAP7_75t_L
+set tap_gate_cell ICGx4_ASAP7_75t_L
 set htree_ndr_layers M6:M7
 set trunk_repeat_length 150.0    ;# um, a longer trunk gets a repeater half way
 set centre_branch_length 112.0   ;# um, centre buffer down to the middle branch buffer
@@ -17,6 +20,8 @@ set centre_branch_offset 8.0     ;# um east of the trunk, so that the two column
 # the same figure below their clock pins, so every sink of every tree lies near one target.
 set below_tap_target 300.0
 set pad_cell BUFx4_ASAP7_75t_R
+set split_cell BUFx16f_ASAP7_75t_L
+set part_cell BUFx16f_ASAP7_75t_L
 
 # Load of a partition's clk pin once its tree is built, for views written from its placement:
 # the routed QR engine's clk pin, a tree root's input (fF)
@@ -26,12 +31,11 @@ set placed_view_clock_load 0.8849
 # partition views at the fast corner
 set fast_insertion_ratio 0.55
 
-# The top's sinks spread over the whole die. The builder's own clustering with buffers kept off
-# the partitions and a repeater every 100 um gave the shallowest packet tree that kept its bulk
-# together (run pregel_demod_cts_1): 421 ps below the tap, against 468 ps with the builder's
-# spacing and 370 ps, but spread over 190 ps, with clusters of 30 sinks within 80 um.
-set top_tree_args {-buf_list {BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
-  -obstruction_aware -distance_between_buffers 100 -dont_use_dummy_load}
+# The top's sinks spread over the whole die. The builder keeps its buffers off the partitions and
+# places one every 50 um, because at 100 um levels 4 to 7 of the packet gate's inside tree had no
+# buffer (one stage of 110 to 200 ps into 32 leaf buffers, run pregel_demod_clock_1).
+set top_tree_args {-buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  -distance_between_buffers 50 -dont_use_dummy_load}
 
 # Hold buffers stop at this share of the instances, so that a tree far off its target shows in
 # the hold figures instead of stopping the stage

@@ -63,6 +63,10 @@ foreach iterm [$tap_net getITerms] {
   }
 }
 if {[llength $gates] != 2} { error "expected two group gates on [$tap_net getName], found [llength $gates]" }
+# The group gates take the tap gates' cell
+foreach gate $gates {
+  $gate swapMaster [[ord::get_db] findMaster $tap_gate_cell]
+}
 set srams [instances_of $sram_master]
 if {[llength $srams] != 6} { error "expected six $sram_master instances, found [llength $srams]" }
 set sram_pins [lmap sram $srams {$sram findITerm clk}]
@@ -82,43 +86,63 @@ place_fixed [lindex $gates 0] [expr {$top_tap_x - $step}] $top_tap_y
 place_fixed [lindex $gates 1] [expr {$top_tap_x + $step}] $top_tap_y
 set subtree_roots [list $regs_root $sram_root {*}$gates]
 
-# EDGE SPLIT
-# The tree builder balances a net over its whole bounding box, so the port registers at the west
-# and east die edges put every sink of their subtree at their depth, and the weak root cell
-# drove the long wire to the builder's first buffer (packet gate's sinks 424.4 ps inside and
-# 507.5 ps at the west edge, 119 ps of it between the gate and that buffer, in run
-# pregel_demod_real_cts_2). Each root therefore drives one strong buffer beside it for the
-# sinks inside and one for each die edge that holds some of its sinks, and each of these nets
-# gets a tree of its own.
-set edge_width 12.0
+# REGION SPLIT
+# The builder balances a net over its whole bounding box from a root at the middle of its sinks.
+# The packet gate's inside tree was rooted over the QR engine's north edge, 123 um from the tap,
+# so that the registers east of the engine, 100 um from the tap, were reached over 330 um of tree,
+# and the waist registers near the west die edge took 95 ps more than the bulk (run
+# pregel_demod_final_2). Each root therefore drives one strong buffer beside it for each region
+# that holds some of its sinks, and each of these nets gets a tree of its own. The regions follow
+# the macros. Sinks in the outer half of a lane's width (the die edge and the far end of a waist
+# channel) go west or east, and the rest lie north, south, west or east of the QR engine.
 set die_width [microns [$die xMax]]
-set split_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set spine_west 0.0
+set spine_east $die_width
+foreach lane $lanes {
+  set box [$lane getBBox]
+  if {[microns [$box xMax]] < $centre_x} {
+    set spine_west [expr {max($spine_west, [microns [$box xMax]])}]
+  } else {
+    set spine_east [expr {min($spine_east, [microns [$box xMin]])}]
+  }
+}
+set engine_box [$qr getBBox]
+lassign [lmap value [list [$engine_box xMin] [$engine_box yMin] [$engine_box xMax] [$engine_box yMax]] {microns $value}] \
+  engine_west engine_south engine_east engine_north
+
+proc region_of {x y} {
+  if {$x < $::spine_west / 2} { return west }
+  if {$x > ($::spine_east + $::die_width) / 2} { return east }
+  if {$y >= $::engine_north} { return north }
+  if {$y < $::engine_south} { return south }
+  return [expr {$x < ($::engine_west + $::engine_east) / 2 ? "beside_west" : "beside_east"}]
+}
+
+set split_master [[ord::get_db] findMaster $split_cell]
 set tree_roots {}
 set split_count 0
 foreach root $subtree_roots {
   set net [output_net $root]
-  set sides [dict create]
+  set regions [dict create]
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     lassign [$iterm getAvgXY] found x y
-    set x [microns $x]
-    set side [expr {$x < $edge_width ? "west" : ($x > $die_width - $edge_width ? "east" : "inside")}]
-    dict lappend sides $side $iterm
+    dict lappend regions [region_of [microns $x] [microns $y]] $iterm
   }
   lassign [$root getLocation] root_x root_y
-  foreach side [lsort [dict keys $sides]] {
+  foreach region [lsort [dict keys $regions]] {
     set split [odb::dbInst_create $block $split_master clock_split_$split_count]
     set split_net [odb::dbNet_create $block clk_split_$split_count]
     $split_net setSigType CLOCK
     [$split findITerm A] connect $net
     [$split findITerm Y] connect $split_net
-    foreach iterm [dict get $sides $side] {
+    foreach iterm [dict get $regions $region] {
       $iterm disconnect
       $iterm connect $split_net
     }
-    $split setLocation $root_x [expr {$root_y + round((2 + $split_count % 4) * $row_height * $dbu)}]
+    $split setLocation $root_x [expr {$root_y + round((2 + $split_count % 6) * $row_height * $dbu)}]
     $split setPlacementStatus PLACED
-    puts [format "%-22s %-6s %5d sinks on clock_split_%d" [$root getName] $side [llength [dict get $sides $side]] $split_count]
+    puts [format "%-22s %-12s %5d sinks on clock_split_%d" [$root getName] $region [llength [dict get $regions $region]] $split_count]
     lappend tree_roots $split
     incr split_count
   }
@@ -134,9 +158,7 @@ foreach split $tree_roots {
 set tree_nets [lmap root $tree_roots {[output_net $root] getName}]
 lappend tree_nets [[[$block findBTerm pclk] getNet] getName]
 puts "top tree nets: $tree_nets"
-# A buffer every 50 um instead of the settings' 100, which left levels 4 to 7 of the packet
-# gate's inside tree without a buffer (one stage of 110 to 200 ps into 32 leaf buffers)
-clock_tree_synthesis -clk_nets $tree_nets {*}$top_tree_args -distance_between_buffers 50
+clock_tree_synthesis -clk_nets $tree_nets {*}$top_tree_args
 
 # The builder keeps its buffers off the partitions, so the leaf nets of the port registers at the
 # die edges reach back to the spine (up to 230 um and 504 ps of slew in run pregel_demod_route_7).
@@ -153,7 +175,7 @@ repair_clock_nets -max_wire_length [expr {ceil($htree_reach) + 5}]
 # Each part then gets a buffer at its centre.
 set part_load 30.0    ;# fF of pin capacitance
 set part_span 60.0    ;# um, width plus height of a leaf part's pins
-set part_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set part_master [[ord::get_db] findMaster $part_cell]
 
 proc pin_load {iterm} {
   set cell [sta::find_liberty_cell [[[$iterm getInst] getMaster] getName]]

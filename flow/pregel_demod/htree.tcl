@@ -99,6 +99,9 @@ foreach inst [concat $lanes $qr] {
   if {[[$tap getMaster] getName] ne $gate_master} { error "[$tap getName] is not a $gate_master" }
   if {[[clock_input $tap] getNet] ne $clock_net} { error "[$tap getName] is not on the clk net" }
 }
+foreach inst [concat $lanes $qr] {
+  [tap_of $inst] swapMaster [[ord::get_db] findMaster $tap_gate_cell]
+}
 
 # RESERVED TRACKS
 # The floorplan's corridors give the cross bar's height and the two riser columns

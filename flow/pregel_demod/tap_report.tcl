@@ -21,8 +21,18 @@ source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M6
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
+  set parasitics extracted
+} elseif {[info exists ::env(GLOBAL_ROUTE)]} {
+  # The same layers and adjustment as the flow's global route, so that the H-tree and the upper
+  # tree nets are estimated on the layers that they will be routed on
+  set_routing_layers -signal M2-M7 -clock M6-M7
+  set_global_routing_layer_adjustment M2-M7 0.25
+  global_route -congestion_iterations 30
+  estimate_parasitics -global_routing
+  set parasitics "global route"
 } else {
   estimate_parasitics -placement
+  set parasitics estimated
 }
 
 # Insertion is measured without derates, since OCV enters the timing checks
@@ -45,8 +55,9 @@ set taps [lsort $taps]
 lappend taps u_tap_top.u_buf/Y
 if {[llength $taps] != 6} { error "expected six taps, found [llength $taps]: $taps" }
 
-set report [open $report_dir/taps_$corner.txt w]
-puts $report "corner $corner, $stage, [expr {[info exists ::env(SPEF)] ? "extracted" : "estimated"}] parasitics, no derates"
+set report_file $report_dir/taps[expr {[info exists ::env(GLOBAL_ROUTE)] ? "_groute" : ""}]_$corner.txt
+set report [open $report_file w]
+puts $report "corner $corner, $stage, $parasitics parasitics, no derates"
 puts $report [format "%-22s %12s" tap "arrival (ps)"]
 set arrivals {}
 foreach tap $taps {
@@ -103,12 +114,40 @@ set over [llength [lmap value $sink_slews {expr {$value > 60.0 ? 1 : [continue]}
 puts $report [format "clock slew: register clock pins up to %.1f ps, %d over 60 ps; any clock input up to %.1f ps (%s)" \
   [tcl::mathfunc::max {*}$sink_slews] $over $worst_slew $worst_pin]
 
-# BY SUBTREE AND PLACE
-# Each sink is traced up its clock net to the subtree root below the tap, and counted at the
-# west die edge, the east die edge or inside, to show where the slow tail of a subtree sits.
+# BY SUBTREE AND REGION
+# Each sink is traced up its clock net to the subtree root below the tap, and counted in the
+# region of the tree stage's split: beyond the spine to the west or east, or north, south, west
+# or east of the QR engine inside it.
 set roots {clock_top_regs clock_top_sram u_gate_packet.u_icg u_gate_factor.u_icg}
-set edge_width 12.0
-set die_width [expr {[[$block getDieArea] xMax] / double([$block getDefUnits])}]
+set dbu [$block getDefUnits]
+set centre_x [expr {[[$block getDieArea] xMax] / 2.0 / $dbu}]
+set spine_west 0.0
+set die_width [expr {2 * $centre_x}]
+set spine_east $die_width
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  switch [[$inst getMaster] getName] {
+    detector_lane {
+      if {[$box xMax] / $dbu < $centre_x} {
+        set spine_west [expr {max($spine_west, [$box xMax] / double($dbu))}]
+      } else {
+        set spine_east [expr {min($spine_east, [$box xMin] / double($dbu))}]
+      }
+    }
+    qr_engine {
+      lassign [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}] \
+        engine_west engine_south engine_east engine_north
+    }
+  }
+}
+
+proc region_of {x y} {
+  if {$x < $::spine_west / 2} { return west }
+  if {$x > ($::spine_east + $::die_width) / 2} { return east }
+  if {$y >= $::engine_north} { return north }
+  if {$y < $::engine_south} { return south }
+  return [expr {$x < ($::engine_west + $::engine_east) / 2 ? "beside_west" : "beside_east"}]
+}
 
 proc subtree_of {iterm roots} {
   for {set depth 0} {$depth < 40} {incr depth} {
@@ -136,18 +175,17 @@ foreach pin [all_registers -clock clk -clock_pins] {
   set value [arrival $name]
   if {$value eq ""} continue
   set iterm [sta::sta_to_db_pin $pin]
-  set inst [$iterm getInst]
   set root [subtree_of $iterm $roots]
   if {$root eq ""} { set root other }
-  set x [expr {[lindex [$inst getLocation] 0] / double([$block getDefUnits])}]
-  set place [expr {$x < $edge_width ? "west edge" : ($x > $die_width - $edge_width ? "east edge" : "inside")}]
-  dict lappend groups [list $root $place] [expr {$value - $tap_arrival}]
+  lassign [$iterm getAvgXY] found x y
+  set region [region_of [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+  dict lappend groups [list $root $region] [expr {$value - $tap_arrival}]
 }
-puts $report [format "%-22s %-10s %6s %8s %8s %8s" subtree place sinks mean min max]
+puts $report [format "%-22s %-12s %6s %8s %8s %8s" subtree region sinks mean min max]
 foreach key [lsort [dict keys $groups]] {
   set values [dict get $groups $key]
-  puts $report [format "%-22s %-10s %6d %8.1f %8.1f %8.1f" {*}$key [llength $values] \
+  puts $report [format "%-22s %-12s %6d %8.1f %8.1f %8.1f" {*}$key [llength $values] \
     [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
 }
 close $report
-puts [exec cat $report_dir/taps_$corner.txt]
+puts [exec cat $report_file]
