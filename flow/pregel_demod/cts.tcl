@@ -22,8 +22,7 @@ source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Clock nets above the leaves are routed on M6 and M7, so the tree is estimated on M6
-set_wire_rc -clock -layer M6
+set_wire_rc -clock {*}$clock_wire_rc
 
 # H-TREE
 source $script_dir/htree.tcl
@@ -63,16 +62,16 @@ foreach iterm [$tap_net getITerms] {
   }
 }
 if {[llength $gates] != 2} { error "expected two group gates on [$tap_net getName], found [llength $gates]" }
-# The group gates take the tap gates' cell
 foreach gate $gates {
-  $gate swapMaster [[ord::get_db] findMaster $tap_gate_cell]
+  $gate swapMaster [[ord::get_db] findMaster $group_gate_cell]
 }
 set srams [instances_of $sram_master]
 if {[llength $srams] != 6} { error "expected six $sram_master instances, found [llength $srams]" }
 set sram_pins [lmap sram $srams {$sram findITerm clk}]
 
-set regs_root [add_root clock_top_regs $tap_net $tap_wrapper_master]
-set sram_root [add_root clock_top_sram $tap_net $tap_wrapper_master]
+set root_master [[ord::get_db] findMaster $pad_cell]
+set regs_root [add_root clock_top_regs $tap_net $root_master]
+set sram_root [add_root clock_top_sram $tap_net $root_master]
 foreach iterm [$tap_net getITerms] {
   if {![$iterm isInputSignal] || [$iterm getInst] in [concat $gates $regs_root $sram_root]} continue
   set root [expr {$iterm in $sram_pins ? $sram_root : $regs_root}]
@@ -220,11 +219,32 @@ while {[llength $below_roots] > 0} {
       set span_limit 1e9
     }
   }
+  set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
+
+  # A lone register far from its driver gets a buffer beside it. The builder skips a net of one
+  # sink, and the repeaters of the repair left 142 um of wire and 136 ps of slew on the east
+  # edge's llr_valid register (run pregel_demod_clock_3).
+  if {[llength $loads] == 1} {
+    lassign [lindex $loads 0] iterm x y
+    lassign [[output_iterm $driver] getAvgXY] found driver_x driver_y
+    if {![regexp {^BUF} [[[$iterm getInst] getMaster] getName]] &&
+        abs($x - [microns $driver_x]) + abs($y - [microns $driver_y]) > $part_span} {
+      set part_net [odb::dbNet_create $block clk_part_$part_count]
+      $part_net setSigType CLOCK
+      set buffer [odb::dbInst_create $block $part_master clock_part_$part_count]
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $part_net
+      $iterm disconnect
+      $iterm connect $part_net
+      $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+      $buffer setPlacementStatus PLACED
+      incr part_count
+    }
+  }
   if {[llength $loads] < 2} continue
 
   # A leaf buffer that the legalizer put away from its sinks moves to their centre, so that the
   # long wire carries one buffer input instead of the sinks
-  set driver [[lindex [lmap iterm [$net getITerms] {expr {[$iterm isOutputSignal] ? $iterm : [continue]}}] 0] getInst]
   if {$span_limit < 1e9 && [regexp {^clkbuf_} [$driver getName]]} {
     set x [expr {[tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 1}]] / [llength $loads]}]
     set y [expr {[tcl::mathop::+ 0.0 {*}[lmap load $loads {lindex $load 2}]] / [llength $loads]}]
@@ -257,6 +277,11 @@ puts "$part_count part buffers below the subtree roots"
 detailed_placement
 
 # PADS TO THE TARGET
+# The trees are built, so the roots may move again in legalization, which a wider trim cell needs
+foreach root $tree_roots {
+  $root setPlacementStatus PLACED
+}
+
 proc is_tree_buffer {inst} {
   return [regexp {^(BUF|CKINV|INV|HB)} [[$inst getMaster] getName]]
 }
@@ -306,6 +331,26 @@ foreach root $tree_roots {
 set level [expr {max($below_tap_target, $slowest)}]
 puts [format "padding to %.1f ps below the tap, target %.1f ps" $level $below_tap_target]
 
+# TRIM
+# A pad moves a subtree by about 30 ps. The rest is trimmed by the size of the split buffer, which
+# drives the long wire: of the candidates, the cell that brings the mean nearest the level.
+proc trim {root candidates level} {
+  set best [[$root getMaster] getName]
+  lassign [mean_below_tap $root] best_mean
+  foreach cell $candidates {
+    $root swapMaster [[ord::get_db] findMaster $cell]
+    estimate_parasitics -placement
+    lassign [mean_below_tap $root] trimmed
+    if {abs($trimmed - $level) < abs($best_mean - $level)} {
+      set best $cell
+      set best_mean $trimmed
+    }
+  }
+  $root swapMaster [[ord::get_db] findMaster $best]
+  estimate_parasitics -placement
+  return $best_mean
+}
+
 set pad_count 0
 foreach root $tree_roots {
   lassign [mean_below_tap $root] mean sinks
@@ -333,8 +378,8 @@ foreach root $tree_roots {
     detailed_placement
     estimate_parasitics -placement
     lassign [mean_below_tap $root] padded
-    if {$padded >= $level && $padded - $level > $level - $mean} {
-      # This pad overshoots the level by more than the last one fell short: take it back out
+    if {$padded > $level} {
+      # This pad overshoots the level: take it back out, the trim below fills the rest
       [$pad findITerm A] disconnect
       [$pad findITerm Y] disconnect
       odb::dbInst_destroy $pad
@@ -347,7 +392,17 @@ foreach root $tree_roots {
     incr pads
     incr pad_count
   }
-  puts [format "%-22s %5d sinks, below tap %6.1f ps with %d pads" [$root getName] $sinks $mean $pads]
+  set mean [trim $root $trim_cells $level]
+  puts [format "%-22s %5d sinks, below tap %6.1f ps with %d pads and a %s" [$root getName] $sinks $mean $pads \
+    [[$root getMaster] getName]]
+}
+
+# A trimmed root loads its gate or root buffer less, which moves its siblings, so each root is
+# trimmed once more between its own cell's neighbours in the list
+foreach root $tree_roots {
+  set index [lsearch $trim_cells [[$root getMaster] getName]]
+  set mean [trim $root [lrange $trim_cells [expr {max(0, $index - 1)}] [expr {$index + 1}]] $level]
+  puts [format "%-22s below tap %6.1f ps after the second trim, %s" [$root getName] $mean [[$root getMaster] getName]]
 }
 
 # LEGALIZATION

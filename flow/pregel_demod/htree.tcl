@@ -91,7 +91,6 @@ set qr [instances_of qr_engine]
 if {[llength $lanes] != 4 || [llength $qr] != 1} { error "expected four lanes and one QR engine" }
 set top_tap [$block findInst u_tap_top.u_buf]
 if {$top_tap eq "NULL"} { error "no top tap u_tap_top.u_buf" }
-set tap_wrapper_master [$top_tap getMaster]
 $top_tap swapMaster [[ord::get_db] findMaster $top_tap_cell]
 set gate_master [[[tap_of [lindex $lanes 0]] getMaster] getName]
 foreach inst [concat $lanes $qr] {
@@ -136,7 +135,7 @@ set top_tap_y [expr {$centre_buffer_y - 4 * $row_height}]
 if {$middle_y < 2.0} { error [format "middle branch buffer at y = %.3f is off the rows" $middle_y] }
 
 # H-TREE
-lassign $htree_cells root_cell centre_cell branch_cell middle_cell
+lassign $htree_cells root_cell centre_cell branch_cell middle_centre_cell middle_cell
 set root_y [expr {[microns $pin_y] + $row_height}]
 set trunk [add_buffer htree_root $root_cell $centre_x $root_y $clock_net]
 set trunk_buffers {root}
@@ -152,7 +151,8 @@ if {$centre_buffer_y - $root_y > $trunk_repeat_length} {
 set centre_nets [dict create]
 foreach side {west east middle} row {0 2 4} {
   set name [expr {$side eq "west" ? "htree_centre" : "htree_centre_$side"}]
-  dict set centre_nets $side [add_buffer $name $centre_cell $centre_x [expr {$centre_buffer_y - $row * $row_height}] $trunk]
+  set cell [expr {$side eq "middle" ? $middle_centre_cell : $centre_cell}]
+  dict set centre_nets $side [add_buffer $name $cell $centre_x [expr {$centre_buffer_y - $row * $row_height}] $trunk]
 }
 set branches [dict create]
 dict set branches west [add_buffer htree_west $branch_cell $west_x $cross_y [dict get $centre_nets west]]

@@ -18,7 +18,7 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
 read_sdc $::env(FLOW_SDC_FILE)
 source $platform_dir/setRC.tcl
-set_wire_rc -clock -layer M6
+set_wire_rc -clock {*}$clock_wire_rc
 if {[info exists ::env(SPEF)]} {
   read_spef $::env(SPEF)
   set parasitics extracted
