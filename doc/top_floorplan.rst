@@ -208,13 +208,13 @@ Clock distribution and track plan
 ---------------------------------
 
 ``clk`` enters on M7 at the die's centre line on the south edge. The die
-centre lies over the QR engine, so the H-tree's centre buffer stands in the
-first free row below the engine's clock pin. From there one wire runs up the
+centre lies over the QR engine, so the H-tree's three centre buffers stand in
+the first free rows below the engine's clock pin. From there one wire runs up the
 trunk's corridor over the engine on M7 to the cross bar, across on M6 to the
 two lane tap columns in the spine channels, and up and down on M7 to the four
 lane gates, each level with its lane's clock pin. A middle branch goes down
 its own column to a buffer near the south edge and back up to the QR
-engine's gate and the top's tap beside the centre buffer, which gives it
+engine's gate and the top's tap beside the centre buffers, which gives it
 about the lanes' length of wire.
 
 .. list-table::
@@ -267,33 +267,41 @@ riser columns from the floorplan's corridors.
      - place (um)
      - load
    * - root
-     - ``htree_root`` (BUFx16f)
+     - ``htree_root`` (BUFx16f, SLVT)
      - 280.48, 0.27
-     - trunk to the centre buffer
+     - trunk to the centre buffers
    * - centre
-     - ``htree_centre`` (BUFx16f)
-     - 280.48, 125.55
-     - cross bar and middle branch
+     - ``htree_centre``, ``htree_centre_east`` (BUFx16f, SLVT),
+       ``htree_centre_middle`` (BUFx16f, LVT)
+     - 280.48, 125.55 to 124.74, every second row
+     - one branch each
    * - lane branches
-     - ``htree_west``, ``htree_east`` (BUFx12f)
+     - ``htree_west``, ``htree_east`` (BUFx12f, SLVT)
      - 198.50 and 362.66, 212.76
      - two lane gates on arms of 114 um
    * - middle branch
-     - ``htree_middle`` (BUFx4)
+     - ``htree_middle`` (BUFx4, LVT)
      - 288.90, 13.77
      - QR engine's gate and the top's tap, 111 um up
    * - taps
-     - ICGx2 of each ``clock_gate``, BUFx6f in place of the wrapper's BUFx4
-       for the top
-     - on the risers at y = 326.70 and 99.09, beside the centre buffer
+     - ICGx4 (SLVT) in place of each ``clock_gate``'s ICGx2, BUFx6f (SLVT) in
+       place of the wrapper's BUFx4 for the top
+     - on the risers at y = 326.70 and 99.09, beside the centre buffers
      - the partition's clock pin, the top's four subtree roots
 
 The west and east branches are mirror images of each other, so the four lane
-taps need no matching. The middle branch has 50 um less wire and half the
-load of a lane branch, so a BUFx4 holds its taps back to the lanes'. The
-top's tap drives four subtree roots where the QR engine's gate drives one
-pin, so the tap buffer is one size up from the wrapper's (run record Top
-clock tree split at the subtree roots).
+taps need no matching. The middle branch has 50 um less wire and drives two
+small pins, where a lane branch drives two lane clock pins of 13.6 fF each in
+the lane's final view. Its two cells are LVT, and that holds the QR engine
+and the top to the lanes' arrival. The top's tap drives four subtree roots
+where the QR engine's gate drives one pin, so the tap buffer is one size up
+from the wrapper's.
+
+The path from the pin to a lane tap is 408 um long, its Manhattan distance.
+On the routed top of run ``pregel_demod_final_2`` in RVT, 168 of its 236 ps
+at SS were in the four cells, each slowed by 70 to 80 ps of slew off its
+long wire, so the path and the five tap gates are SLVT (eleven cells).
+Larger cells only load the wire ahead of them more.
 
 .. list-table::
    :header-rows: 1
@@ -304,89 +312,124 @@ clock tree split at the subtree roots).
      - FF
      - limit
    * - tap arrival spread
-     - 4.7
-     - 13.9
-     - 18.5
+     - 4.2
+     - 2.8
+     - 7.6
      - 20
    * - pin to tap
-     - 288.7 to 293.4
-     - 208.9 to 222.8
-     - 162.8 to 181.3
+     - 175.6 to 179.8
+     - 139.9 to 142.7
+     - 118.4 to 126.0
+     - 200
+   * - pin to tap on global routes
+     - 165.7 to 171.7
+     -
+     -
      - 200
    * - top's sinks below the tap, mean
-     - 360.7
-     - 267.3
-     - 215.4
+     - 296.5
+     - 222.8
+     - 180.8
      - target 300 at SS
    * - top's sinks below the tap, range
-     - 291.2 to 451.6
-     - 216.1 to 357.5
-     - 166.5 to 304.9
+     - 280.0 to 343.6
+     - 207.5 to 265.6
+     - 165.2 to 221.1
      - target +- 25
+   * - top's sinks within 25 ps of 300 at SS
+     - 4,319 of 4,337
+     -
+     -
+     -
+   * - register clock-pin slew, worst
+     - 27.9
+     - 24.4
+     - 23.0
+     - 60 at TT
 
-These are placed estimates (``make top-taps``, run ``pregel_demod_close_cts``).
-Placed H-tree estimates read 20 to 30% above the extracted figures in earlier
-runs, so the pin-to-tap figure is judged after extraction (see Routing).
+These are estimates at the tree stage (``make top-taps``, run
+``pregel_demod_clock_3``), on the partitions' final views. The tree stage and
+the tap report estimate clock wires with M6's resistance and the 0.132 fF/um
+that extraction gave on the top's upper clock nets. On the routed top of run
+``pregel_demod_final_2`` this estimate read pin to tap 228.3 to 240.6 ps and
+the top's sinks 311.6 ps at SS, against 230.8 to 238.1 and 320.0 ps
+extracted. The global-route estimate (``GLOBAL_ROUTE=1`` for the tap report)
+reads the top's sinks 327.4 ps, and it read them 22 ps above extraction on
+that top. Neither figure has been checked on a routed top with this tree.
 
 Top's own tree
 ~~~~~~~~~~~~~~
 
-The top's tap drives two group gates (``u_gate_packet``, ``u_gate_factor``)
-and two buffers of the wrapper's cell, one for the registers and one for the
-symbol buffer's SRAMs, whose clock pins lie at the buffer's north end. Each
-of these four roots drives one fixed BUFx16f beside it for its sinks inside
-the die and one for each die edge that holds some of its sinks. Each of these
-nets gets a tree of its own (``clock_tree_synthesis``), repeaters go on its
-long wires, and BUFx4 pads are added at each tree's root until its mean
-reaches the common target or the slowest tree's mean where that is higher.
+The top's tap drives two group gates (``u_gate_packet``, ``u_gate_factor``,
+ICGx4 in LVT) and two BUFx4 roots, one for the registers and one for the
+symbol buffer's SRAMs, whose clock pins lie at the buffer's north end. Each of
+these four roots drives one split buffer for each region that holds some of
+its sinks. The regions follow the macros:
+
+- west and east, the outer half of each lane's width (the die edge and the
+  far end of each waist channel)
+- north, south, west and east of the QR engine, for the rest
+
+Each split net gets a tree of its own (``clock_tree_synthesis``, LVT buffers,
+one every 50 um). The builder roots a tree at the middle of its sinks, so a
+single tree over the spine put its root over the QR engine's north edge, and
+the registers east of the engine and in the west waist channel were reached
+over 330 um of tree, up to 96 ps after the bulk (run ``pregel_demod_final_2``).
+Repeaters then go on long wires, heavy nets are cut into parts, and a register
+alone on a net far from its driver gets a buffer beside it. LVT BUFx4 pads are
+added at each tree's root while they stay below the common target, or the
+slowest tree's mean where that is higher, and the split buffer's size (BUFx16f
+down to BUFx5) trims the rest, twice over.
 
 .. list-table::
    :header-rows: 1
 
    * - tree at SS
      - sinks
-     - mean below the tap before pads (ps)
-     - after pads (ps)
-   * - packet gate, inside
-     - 3,139
-     - 362.6
-     - 362.6
-   * - packet gate, west edge
-     - 303
-     - 336.8
-     - 336.8
-   * - packet gate, east edge
-     - 65
-     - 277.3
-     - 370.3
-   * - registers, inside
-     - 679
-     - 283.6
-     - 358.1
-   * - registers, west and east edges
+     - before pads (ps)
+     - after pads and trim (ps)
+   * - packet gate, east of the engine
+     - 1,620
+     - 205.7
+     - 295.4
+   * - packet gate, north
+     - 1,406
+     - 230.4
+     - 297.3
+   * - packet gate, west and east sides
+     - 311 and 65
+     - 251.1 and 217.0
+     - 299.9 and 297.0
+   * - packet gate, west of the engine
+     - 105
+     - 177.9
+     - 294.1
+   * - registers, north
+     - 537
+     - 230.2
+     - 298.5
+   * - registers, east and west of the engine
+     - 71 and 71
+     - 162.5 and 177.3
+     - 285.2 and 283.1
+   * - registers, west and east sides
      - 4 and 1
-     - 274.2 and 213.9
-     - 369.4 and 372.3
+     - 223.1 and 189.0
+     - 297.9 and 294.5
    * - SRAMs
      - 6
-     - 331.9
-     - 331.9
+     - 211.3
+     - 301.0
    * - factor gate
      - 140
-     - 179.3
-     - 376.5
+     - 137.2
+     - 300.1
 
-The builder balances a net over the bounding box of its sinks, so before the
-split the port registers at the edges set the depth of every sink of their
-subtree, and the weak gate drove the wire to the builder's first buffer alone.
-The split took the slowest subtree from 440.7 to 362.6 ps and the west edge
-registers from 507.5 to 336.8 ps. The top's trees still miss the common
-target by about 60 ps. In the packet gate's inside tree the builder put no
-buffer on levels 4 to 7 of its topology, so one BUFx16f drives the wire to
-32 leaf buffers (166 ps at FF), which sets both the mean and the spread of
-that tree. A buffer every 50 um on the builder's segments instead of every
-100 um brings that tree to 337.2 ps and the top's mean to 340.6 ps (run
-``pregel_demod_close_tree_try_4``, not routed).
+Every tree now lies below the target before pads. The tail of the north tree
+(up to 343.6 ps) is behind leaf nets that the builder spread across the
+symbol buffer's macro gaps and that were cut into parts, which adds one stage
+for their sinks. The two register trees beside the engine lost 15 ps after
+their trim, when their siblings' trims lightened the root's load.
 
 The factor bus (QR engine to the lanes) and the vector bus (symbol buffer to
 the lanes) run on M7 along the spine and on M6 across the spine channels to

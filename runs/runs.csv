@@ -247,3 +247,11 @@ own_checks_final,all,"own scripts on the final databases (top and lane without t
 pregel_demod_final_2,pregel_demod,routed with the rebuilt tree (0 markers after 46 passes; 1 h 18 min); final without the ECO; full sign-off run both modes on the partitions' final views: 15 checks pass,-35.2,-366.1,-11.4,0,0,3865,53a4f0c
 pregel_demod_eco_2,pregel_demod,make top-final: ECO with a clean detailed route (82 resized; 0 markers after 46 passes; 1 h 28 min) and final stage; flow estimate on the lane placement views,1.7,0.0,1.0,,0,,9687d14
 pregel_demod_eco_2_signoff,pregel_demod,"sign-off slack, clocks, electrical and routing on the ECO'd final database with the partitions' final views: setup +1.7 ps SS; hold -17.2 ps SS on one scan input",1.7,,-17.2,,,,9687d14
+pregel_demod_clock_3_base,pregel_demod,cts of commit 04a790b's scripts on the new top placement (partitions' final views); calibrated estimate: pin to tap 237.0 to 272.7 ps at SS; tap spread 35.6 / 27.2 / 23.3 ps; top sinks 315.6 ps below the tap (290.3 to 401.4); 10 register clock pins over 60 ps at TT,-57.8,-112.9,10.0,,,,04a790b
+pregel_demod_clock_3_calibration,pregel_demod,tap report on the routed top of pregel_demod_final_2 with placement estimates: M6 resistance and 0.132 fF/um read pin to tap 228.3 to 240.6 ps and top sinks 311.6 ps at SS against 230.8 to 238.1 and 320.0 extracted; global route read 219.0 to 233.7 and 342.1,,,,,,,f6b904a
+pregel_demod_clock_3_try_1,pregel_demod,tree only: LVT pin-to-tap path with ICGx2 gates and the top's sinks split by region with every sink beyond the spine at the edges; pin to tap 213.6 to 245.9 ps (M6 estimate); top sinks 382.3 ps (west region 381.3; rejected),-239.5,-1651.0,10.1,,,,-
+pregel_demod_clock_3_try_2,pregel_demod,tree only: ICGx4 LVT tap gates / waist channels split by halves / LVT tree buffers; pin to tap 217.3 to 235.1 ps (M6 estimate); top sinks 300.8 ps (282.5 to 351.8); global route 182.3 to 196.0 and 302.2 ps,-158.5,-962.8,10.0,,,,f6b904a
+pregel_demod_clock_3_try_3,pregel_demod,tree only: pads never overshoot and the split buffer's size trims the rest / buffer beside a lone far sink / LVT pads; top sinks 294.4 ps (275.8 to 352.5); register clock slew 28.0 ps at SS,-152.7,-918.0,9.7,,,,-
+pregel_demod_clock_3_try_4,pregel_demod,tree only: clock wires at 0.132 fF/um and a second trim; pin to tap 190.3 to 205.6 ps (lanes over 200); top sinks 296.8 ps (280.3 to 343.9),-150.8,-892.9,10.0,,,,-
+pregel_demod_clock_3,pregel_demod,cts with SLVT pin-to-tap path and LVT middle branch; pin to tap 175.6 to 179.8 ps at SS; tap spread 4.2 / 2.8 / 7.6 ps; top sinks 296.5 ps below the tap (280.0 to 343.6) with 4319 of 4337 within 25 ps of 300; register clock slew 24.4 ps at TT; worst paths test_mode into the tap gates (functional -0.1); 1392 hold buffers,-149.6,-872.7,10.1,,,,e294c09
+pregel_demod_clock_3_groute,pregel_demod,tap report on global routes of pregel_demod_clock_3 at SS: pin to tap 165.7 to 171.7 ps (spread 6.0); top sinks 327.4 ps (298.1 to 385.8); register clock slew 30.4 ps,,,,,,,e294c09
