@@ -254,13 +254,20 @@ while {[llength $below_roots] > 0} {
 
   set parts [cut_loads $loads $span_limit]
   if {[llength $parts] < 2} continue
+
+  # A builder's leaf is copied once for each part, each copy fed from the leaf's own input, so
+  # that its sinks keep the depth of the other leaves. A buffer below the leaf put them one stage
+  # late, up to 45 ps over the bulk in the north tree (run pregel_demod_clock_3).
+  set copy_leaf [expr {$span_limit < 1e9 && [regexp {^clkbuf_} [$driver getName]]}]
+  set feed [expr {$copy_leaf ? [[$driver findITerm A] getNet] : $net}]
+  set master [expr {$copy_leaf ? [$driver getMaster] : $part_master}]
   foreach part $parts {
     # A buffer alone in its part stays on the net, where a new one would only add a stage
     if {[llength $part] == 1 && [regexp {^BUF} [[[[lindex $part 0 0] getInst] getMaster] getName]]} continue
     set part_net [odb::dbNet_create $block clk_part_$part_count]
     $part_net setSigType CLOCK
-    set buffer [odb::dbInst_create $block $part_master clock_part_$part_count]
-    [$buffer findITerm A] connect $net
+    set buffer [odb::dbInst_create $block $master clock_part_$part_count]
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $part_net
     foreach load $part {
       [lindex $load 0] disconnect
@@ -271,6 +278,12 @@ while {[llength $below_roots] > 0} {
     $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $buffer setPlacementStatus PLACED
     incr part_count
+  }
+  if {$copy_leaf} {
+    [$driver findITerm A] disconnect
+    [$driver findITerm Y] disconnect
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
   }
 }
 puts "$part_count part buffers below the subtree roots"
