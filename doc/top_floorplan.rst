@@ -322,22 +322,22 @@ Larger cells only load the wire ahead of them more.
      - 118.4 to 126.0
      - 200
    * - pin to tap on global routes
-     - 165.7 to 171.7
+     - 165.6 to 171.8
      -
      -
      - 200
    * - top's sinks below the tap, mean
-     - 296.5
-     - 222.8
-     - 180.8
+     - 293.6
+     - 220.5
+     - 178.8
      - target 300 at SS
    * - top's sinks below the tap, range
-     - 280.0 to 343.6
-     - 207.5 to 265.6
-     - 165.2 to 221.1
+     - 279.9 to 324.7
+     - 207.4 to 251.2
+     - 164.4 to 209.3
      - target +- 25
    * - top's sinks within 25 ps of 300 at SS
-     - 4,319 of 4,337
+     - 4,337 of 4,337
      -
      -
      -
@@ -354,8 +354,8 @@ that extraction gave on the top's upper clock nets. On the routed top of run
 ``pregel_demod_final_2`` this estimate read pin to tap 228.3 to 240.6 ps and
 the top's sinks 311.6 ps at SS, against 230.8 to 238.1 and 320.0 ps
 extracted. The global-route estimate (``GLOBAL_ROUTE=1`` for the tap report)
-reads the top's sinks 327.4 ps, and it read them 22 ps above extraction on
-that top. Neither figure has been checked on a routed top with this tree.
+reads the top's sinks 318.8 ps (297.7 to 367.5), and it read them 22 ps above
+extraction on that top. Neither figure has been checked on a routed top with this tree.
 
 Top's own tree
 ~~~~~~~~~~~~~~
@@ -375,11 +375,15 @@ one every 50 um). The builder roots a tree at the middle of its sinks, so a
 single tree over the spine put its root over the QR engine's north edge, and
 the registers east of the engine and in the west waist channel were reached
 over 330 um of tree, up to 96 ps after the bulk (run ``pregel_demod_final_2``).
-Repeaters then go on long wires, heavy nets are cut into parts, and a register
-alone on a net far from its driver gets a buffer beside it. LVT BUFx4 pads are
+Repeaters then go on long wires, and heavy nets are cut into parts. A builder's
+leaf that is cut is replaced by copies of its buffer, one at each part's
+centre and fed from the leaf's input, so that its sinks keep the leaves'
+depth. A register alone on a net far from its driver gets a buffer beside it. LVT BUFx4 pads are
 added at each tree's root while they stay below the common target, or the
 slowest tree's mean where that is higher, and the split buffer's size (BUFx16f
-down to BUFx5) trims the rest, twice over.
+down to BUFx5) trims the rest. Each root is trimmed once more after all
+pads are in, because a weaker split buffer lightens its gate's load and moves
+its siblings.
 
 .. list-table::
    :header-rows: 1
@@ -391,45 +395,46 @@ down to BUFx5) trims the rest, twice over.
    * - packet gate, east of the engine
      - 1,620
      - 205.7
-     - 295.4
+     - 287.8
    * - packet gate, north
      - 1,406
-     - 230.4
-     - 297.3
+     - 230.8
+     - 298.3
    * - packet gate, west and east sides
      - 311 and 65
      - 251.1 and 217.0
-     - 299.9 and 297.0
+     - 297.9 and 295.5
    * - packet gate, west of the engine
      - 105
-     - 177.9
-     - 294.1
+     - 184.3
+     - 287.9
    * - registers, north
      - 537
      - 230.2
-     - 298.5
+     - 298.4
    * - registers, east and west of the engine
      - 71 and 71
      - 162.5 and 177.3
-     - 285.2 and 283.1
+     - 285.1 and 283.0
    * - registers, west and east sides
      - 4 and 1
      - 223.1 and 189.0
-     - 297.9 and 294.5
+     - 297.9 and 294.4
    * - SRAMs
      - 6
-     - 211.3
-     - 301.0
+     - 192.7
+     - 297.9
    * - factor gate
      - 140
      - 137.2
      - 300.1
 
-Every tree now lies below the target before pads. The tail of the north tree
-(up to 343.6 ps) is behind leaf nets that the builder spread across the
-symbol buffer's macro gaps and that were cut into parts, which adds one stage
-for their sinks. The two register trees beside the engine lost 15 ps after
-their trim, when their siblings' trims lightened the root's load.
+Every tree now lies below the target before pads. The latest sinks (324.7 ps)
+sit in the north tree, on leaves that the builder spread across the symbol
+buffer's macro gaps. The two register trees beside the engine and the packet
+gate's trees beside it end 12 to 17 ps below the target, because their split
+buffers reached the weakest trim cell while their siblings' trims lightened
+the shared root.
 
 The factor bus (QR engine to the lanes) and the vector bus (symbol buffer to
 the lanes) run on M7 along the spine and on M6 across the spine channels to

@@ -127,6 +127,10 @@ Fix below the tap:
 - A register alone on a net far from its driver gets a buffer beside it. The
   east edge's ``llr_valid`` had 142 um of wire after two repeaters (136.4 ps of
   slew at SS, 197.0 ps on global routes).
+- A builder's leaf net that is cut into parts is replaced by copies of its
+  leaf buffer, one at each part's centre and fed from the leaf's input. A
+  buffer below the leaf had put those sinks one stage late, and they formed
+  the north tree's tail (up to 343.6 ps, try 5).
 
 Tries
 -----
@@ -179,13 +183,32 @@ estimate, tries 4 and 5 the calibrated one.
      - 296.8, 280.3 to 343.9
      - 4,319
      - 24.4, 0
-   * - ``pregel_demod_clock_3``
+   * - ``pregel_demod_clock_3_try_5``
      - SLVT path, LVT middle branch
      - 175.6 to 179.8
      - 4.2, 2.8, 7.6
      - 296.5, 280.0 to 343.6
      - 4,319
      - 24.4, 0
+   * - ``pregel_demod_clock_3_try_6``
+     - leaf copies, trims repeated while off by 2 ps
+     - 175.6 to 179.8
+     - 4.2, 2.8, 7.6
+     - 294.1, 280.5 to 324.7
+     - 4,337
+     - 24.4, 0
+   * - ``pregel_demod_clock_3``
+     - leaf copies, one second trim as in try 5
+     - 175.6 to 179.8
+     - 4.2, 2.8, 7.6
+     - 293.6, 279.9 to 324.7
+     - 4,337
+     - 24.4, 0
+
+Try 6 repeated the trim, but each weaker split buffer lightened its gate's
+load and sped its siblings, so five roots ran down to BUFx5 and still fell 6
+to 17 ps short. It was rejected for the stage time (1,420 s) with no gain
+over the single second trim.
 
 Results
 -------
@@ -204,46 +227,46 @@ without derates unless marked:
      - 175.6 to 179.8
    * - pin to tap on global routes (ps)
      - not run
-     - 165.7 to 171.7
+     - 165.6 to 171.8
    * - tap spread SS, TT, FF (ps)
      - 35.6, 27.2, 23.3
      - 4.2, 2.8, 7.6
    * - top sinks below the tap, mean and range (ps)
      - 315.6, 290.3 to 401.4
-     - 296.5, 280.0 to 343.6
+     - 293.6, 279.9 to 324.7
    * - the same on global routes (ps)
      - not run
-     - 327.4, 298.1 to 385.8
+     - 318.8, 297.7 to 367.5
    * - top sinks within 25 ps of 300
      - 3,158 of 4,337
-     - 4,319
+     - 4,337
    * - register clock-pin slew at TT, pins over 60 ps
      - 213.5 ps, 10
      - 24.4 ps, 0
    * - flow setup after repair, WNS and TNS (ps)
      - -57.8, -112.9
-     - -149.6, -872.7
+     - -146.2, -845.1
    * - worst functional path (ps)
      - -57.8 (``llr_ready`` to ``llr_valid``)
      - -0.1 (the same)
    * - hold at FF after repair, hold buffers
      - +10.0 ps, 2,144
-     - +10.1 ps, 1,392
+     - +10.0 ps, 1,406
 
 The kept tree's worst flow paths run from ``test_mode`` into the clock gating
-checks of the tap gates (-149.6 to -104.9 ps) and group gates (-87.9 ps).
-These checks exist only in the flow, which leaves ``test_mode`` free, and they
-grew because the gates now see the clock about 100 ps earlier than before
+checks of the tap gates (down to -146.2 ps) and group gates. These checks
+exist only in the flow, which leaves ``test_mode`` free, and they grew because the gates now see the clock about 100 ps earlier than before
 while the port's delay counts from the registers' mean arrival. The tree
-stage took 1,038 s against 312 s without the trims (try 2), because every
-trim step estimates the parasitics of the whole design again.
+stage took 820 s against 312 s without the trims (try 2), because every trim
+step estimates the parasitics of the whole design again.
 
-The global route reads the top's sinks 31 ps later than the tree stage's
-estimate. On the routed top of run ``pregel_demod_final_2`` it read them 22 ps
-above extraction, and the calibrated estimate 8 ps below, so both place the
-extracted mean near 305 ps. The global-route figures also spread the trees
-more (302.3 to 336.8 ps by subtree). Which estimate holds for each subtree is
-open until the top is routed with this tree.
+The global route reads the top's sinks 25 ps later than the tree stage's
+estimate, and 3,121 of them within 25 ps of 300. On the routed top of run
+``pregel_demod_final_2`` it read them 22 ps above extraction, and the
+calibrated estimate 8 ps below, so both place the extracted mean near 300 ps.
+The global-route figures also spread the trees more (302.8 to 332.6 ps by
+subtree). Which estimate holds for each subtree is open until the top is
+routed with this tree.
 
 Not run or open
 ---------------
@@ -252,8 +275,9 @@ Not run or open
   estimate on the typical-only SRAM model.
 - The trunk's drift onto M5 in the detailed route was not addressed, because
   it happens in the router. It costs roughly 8 ps of wire and some slew.
-- The north tree's tail (25 sinks beyond 325 ps) is behind builder leaf nets
-  that span the symbol buffer's macro gaps and were cut into parts.
+- The two register trees beside the QR engine (71 sinks each) stay at 283 to
+  285 ps, because their split buffers reached the weakest trim cell. One more
+  pad would bring them to the level.
 - The lane's clk pin of 13.6 fF belongs to the lane's own view. A smaller
   pin load would let the lane gates and branches go back to LVT.
 - Sign-off's port-skew check was not run on this tree.
