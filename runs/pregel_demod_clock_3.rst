@@ -5,7 +5,9 @@ We rebuilt the top's tree stage on the placement of the top build at commit
 04a790b (the lane's and the QR engine's final views, whole bus ports and port
 buffers), by hand with ``OUT_DIR`` set to one folder for each try and three
 threads. Run ``pregel_demod_clock_3_base`` is the tree of that build made by
-the scripts of the same commit. The stage delays of the routed top come from
+the scripts of the same commit. The kept tree was built again by ``make
+top-cts top-taps`` (three threads, 867 s) with the same figures. The stage
+delays of the routed top come from
 the detailed route and SPEF of run ``pregel_demod_final_2``. Every tree-stage
 figure rests on placement or global-route parasitics and the typical-only
 SRAM model, so it is an estimate. Nothing here was detail-routed or
@@ -42,7 +44,7 @@ Two further findings:
 
 On the new placement the lane's final view loads its clk pin with 13.6 fF
 (the QR engine's 0.9 fF), and the ICGx2 lane gates took 59 ps there against
-30 ps at the QR engine. The lane taps read 309.1 ps and the QR engine's 271.0
+30 ps at the QR engine (LVT, try 1). The lane taps read 309.1 ps and the QR engine's 271.0
 ps in the placement estimate, a spread of 38.1 ps.
 
 Fix on the path:
@@ -51,6 +53,10 @@ Fix on the path:
   ICGx4 (SLVT) and the top's tap a BUFx6f (SLVT). The middle branch (its
   centre buffer and BUFx4) stays LVT to hold the QR engine and the top to the
   lanes. Eleven cells are SLVT.
+- Cell swaps on the routed top's SPEF at SS: every H-tree cell and gate in
+  LVT gave 184.6 to 189.5 ps (from 230.8 to 238.1). BUFx16f lane branches added
+  0.4 ps, BUFx24 branches 4.9 ps, a BUFx24 root 4.0 ps and BUFx24 centre
+  buffers 6.0 ps, because a larger input loads the wire ahead of it.
 - Tap gate sizes on the tree of try 1 at SS (placement, LVT): lanes 245.9 ps
   with ICGx2, 237.8 with ICGx3, 235.1 with ICGx4. A larger middle buffer
   (BUFx6f, BUFx8) put the QR engine and the top 40 ps ahead of the lanes.

@@ -256,5 +256,5 @@ pregel_demod_clock_3_try_4,pregel_demod,tree only: clock wires at 0.132 fF/um an
 pregel_demod_clock_3_try_5,pregel_demod,tree only: SLVT pin-to-tap path and LVT middle branch; pin to tap 175.6 to 179.8 ps at SS; tap spread 4.2 / 2.8 / 7.6 ps; top sinks 296.5 ps below the tap (280.0 to 343.6) with 4319 of 4337 within 25 ps of 300; register clock slew 24.4 ps at TT; worst paths test_mode into the tap gates (functional -0.1); 1392 hold buffers,-149.6,-872.7,10.1,,,,e294c09
 pregel_demod_clock_3_try_5_groute,pregel_demod,tap report on global routes of pregel_demod_clock_3_try_5 at SS: pin to tap 165.7 to 171.7 ps (spread 6.0); top sinks 327.4 ps (298.1 to 385.8); register clock slew 30.4 ps,,,,,,,e294c09
 pregel_demod_clock_3_try_6,pregel_demod,tree only: builder leaves cut into parts replaced by copies of their buffer / trims repeated while off by 2 ps; top sinks 294.1 ps (280.5 to 324.7); five roots ran down to BUFx5; 1420 s (rejected),-148.2,-862.5,10.0,,,,-
-pregel_demod_clock_3,pregel_demod,cts with SLVT pin-to-tap path / LVT middle branch / regions / trims / leaf copies (cts.tcl and tap_report.tcl by hand with OUT_DIR of its own); pin to tap 175.6 to 179.8 ps at SS; tap spread 4.2 / 2.8 / 7.6 ps; top sinks 293.6 ps below the tap (279.9 to 324.7) with all 4337 within 25 ps of 300; register clock slew 24.4 ps at TT; worst paths test_mode into the tap gates (flow only); 1406 hold buffers,-146.2,-845.1,10.0,,,,6c3cb9a
+pregel_demod_clock_3,pregel_demod,cts with SLVT pin-to-tap path / LVT middle branch / regions / trims / leaf copies (by hand with OUT_DIR of its own and again by make top-cts top-taps in 867 s with the same figures); pin to tap 175.6 to 179.8 ps at SS; tap spread 4.2 / 2.8 / 7.6 ps; top sinks 293.6 ps below the tap (279.9 to 324.7) with all 4337 within 25 ps of 300; register clock slew 24.4 ps at TT; worst paths test_mode into the tap gates (flow only); 1406 hold buffers,-146.2,-845.1,10.0,,,,6c3cb9a
 pregel_demod_clock_3_groute,pregel_demod,tap report on global routes of pregel_demod_clock_3 at SS: pin to tap 165.6 to 171.8 ps (spread 6.1); top sinks 318.8 ps (297.7 to 367.5) with 3121 within 25 ps of 300; register clock slew 31.2 ps,,,,,,,6c3cb9a
