@@ -253,3 +253,14 @@ detector_lane_eco_3,detector_lane,"make detector_lane-final: ECO round as before
 own_checks_top_final_3,all,"flat timing and clock skew on the top of run pregel_demod_final_3 with the lane's final netlist without ECO: setup top +7.2, lanes -51.0 ps SS; hold -80.4 ps SS lanes into the top; insertion 650.6 ps, skew 178.6 ps at SS",-51.0,,-80.4,,,,469add5
 pregel_demod_lvs_1,pregel_demod,"sign-off lvs on the database of run pregel_demod_final_2 with its 17,572 taps swapped to TAPCELL_ASAP7_75t_L and the GDS streamed again: wells pass (1,624 untapped rows before), 3 shorts left, all on M2 in the lanes' lower band that the final LEF obstructs",,,,,,,04a790b
 pregel_demod_lvs_2,pregel_demod,"probe of the top run routed on the lane's final LEF (route and ECO route 0 markers): top M1 to M5 on partition metal off their pins 0 (17 in run pregel_demod_final_2), 8 short H-tree M6 pieces at 64 nm (10 before); sign-off lvs not run",,,,,0,,-
+pregel_demod_clock_3_base,pregel_demod,cts of commit 04a790b's scripts on the new top placement (partitions' final views); calibrated estimate: pin to tap 237.0 to 272.7 ps at SS; tap spread 35.6 / 27.2 / 23.3 ps; top sinks 315.6 ps below the tap (290.3 to 401.4); 10 register clock pins over 60 ps at TT,-57.8,-112.9,10.0,,,,04a790b
+pregel_demod_clock_3_calibration,pregel_demod,tap report on the routed top of pregel_demod_final_2 with placement estimates: M6 resistance and 0.132 fF/um read pin to tap 228.3 to 240.6 ps and top sinks 311.6 ps at SS against 230.8 to 238.1 and 320.0 extracted; global route read 219.0 to 233.7 and 342.1,,,,,,,f6b904a
+pregel_demod_clock_3_try_1,pregel_demod,tree only: LVT pin-to-tap path with ICGx2 gates and the top's sinks split by region with every sink beyond the spine at the edges; pin to tap 213.6 to 245.9 ps (M6 estimate); top sinks 382.3 ps (west region 381.3; rejected),-239.5,-1651.0,10.1,,,,-
+pregel_demod_clock_3_try_2,pregel_demod,tree only: ICGx4 LVT tap gates / waist channels split by halves / LVT tree buffers; pin to tap 217.3 to 235.1 ps (M6 estimate); top sinks 300.8 ps (282.5 to 351.8); global route 182.3 to 196.0 and 302.2 ps,-158.5,-962.8,10.0,,,,f6b904a
+pregel_demod_clock_3_try_3,pregel_demod,tree only: pads never overshoot and the split buffer's size trims the rest / buffer beside a lone far sink / LVT pads; top sinks 294.4 ps (275.8 to 352.5); register clock slew 28.0 ps at SS,-152.7,-918.0,9.7,,,,-
+pregel_demod_clock_3_try_4,pregel_demod,tree only: clock wires at 0.132 fF/um and a second trim; pin to tap 190.3 to 205.6 ps (lanes over 200); top sinks 296.8 ps (280.3 to 343.9),-150.8,-892.9,10.0,,,,-
+pregel_demod_clock_3_try_5,pregel_demod,tree only: SLVT pin-to-tap path and LVT middle branch; pin to tap 175.6 to 179.8 ps at SS; tap spread 4.2 / 2.8 / 7.6 ps; top sinks 296.5 ps below the tap (280.0 to 343.6) with 4319 of 4337 within 25 ps of 300; register clock slew 24.4 ps at TT; worst paths test_mode into the tap gates (functional -0.1); 1392 hold buffers,-149.6,-872.7,10.1,,,,e294c09
+pregel_demod_clock_3_try_5_groute,pregel_demod,tap report on global routes of pregel_demod_clock_3_try_5 at SS: pin to tap 165.7 to 171.7 ps (spread 6.0); top sinks 327.4 ps (298.1 to 385.8); register clock slew 30.4 ps,,,,,,,e294c09
+pregel_demod_clock_3_try_6,pregel_demod,tree only: builder leaves cut into parts replaced by copies of their buffer / trims repeated while off by 2 ps; top sinks 294.1 ps (280.5 to 324.7); five roots ran down to BUFx5; 1420 s (rejected),-148.2,-862.5,10.0,,,,-
+pregel_demod_clock_3,pregel_demod,cts with SLVT pin-to-tap path / LVT middle branch / regions / trims / leaf copies (by hand with OUT_DIR of its own and again by make top-cts top-taps in 867 s with the same figures); pin to tap 175.6 to 179.8 ps at SS; tap spread 4.2 / 2.8 / 7.6 ps; top sinks 293.6 ps below the tap (279.9 to 324.7) with all 4337 within 25 ps of 300; register clock slew 24.4 ps at TT; worst paths test_mode into the tap gates (flow only); 1406 hold buffers,-146.2,-845.1,10.0,,,,6c3cb9a
+pregel_demod_clock_3_groute,pregel_demod,tap report on global routes of pregel_demod_clock_3 at SS: pin to tap 165.6 to 171.8 ps (spread 6.1); top sinks 318.8 ps (297.7 to 367.5) with 3121 within 25 ps of 300; register clock slew 31.2 ps,,,,,,,6c3cb9a
