@@ -164,10 +164,16 @@ Pins
 
 The inputs enter at the waist. The estimates go to the QR engine, and the
 vectors take the upper half because they go on to the symbol buffer. Neighbour
-pins are six tracks apart. Each ``hest_``, ``rx_`` and ``llr_`` register, with
-any gate between it and its pin, is placed beside its pin and held there
-through global placement (``place.tcl``). ``llr_ready`` is the exception: it
-drives the two-entry output stage (10 cells), which is left to the placer.
+pins are six tracks apart. Every switching port meets one ``BUFx2`` at its pin
+(308 inputs and 120 outputs), which sign-off asks for. Each ``hest_``, ``rx_``
+and ``llr_`` register, with its port buffer and any gate between it and its
+pin, is placed beside its pin and held there through global placement
+(``place.tcl``). ``llr_ready`` is the exception: it drives the two-entry
+output stage (11 cells), which is left to the placer. Its gates into
+``llr_valid`` then land by the merger, 200 um from the pin, which was the
+flow's worst path on the lane's final views (-45.0 ps at SS after the ECO,
+run ``pregel_demod_final_3``) while sign-off, which counts the port's budget
+from another mean-arrival register, passed it.
 
 ``rx_ready`` is prepared in the spine for both outcomes of the beat in the
 port register, and that beat selects between the two at the pin. Synthesis
