@@ -264,3 +264,5 @@ pregel_demod_clock_3_try_5_groute,pregel_demod,tap report on global routes of pr
 pregel_demod_clock_3_try_6,pregel_demod,tree only: builder leaves cut into parts replaced by copies of their buffer / trims repeated while off by 2 ps; top sinks 294.1 ps (280.5 to 324.7); five roots ran down to BUFx5; 1420 s (rejected),-148.2,-862.5,10.0,,,,-
 pregel_demod_clock_3,pregel_demod,cts with SLVT pin-to-tap path / LVT middle branch / regions / trims / leaf copies (by hand with OUT_DIR of its own and again by make top-cts top-taps in 867 s with the same figures); pin to tap 175.6 to 179.8 ps at SS; tap spread 4.2 / 2.8 / 7.6 ps; top sinks 293.6 ps below the tap (279.9 to 324.7) with all 4337 within 25 ps of 300; register clock slew 24.4 ps at TT; worst paths test_mode into the tap gates (flow only); 1406 hold buffers,-146.2,-845.1,10.0,,,,6c3cb9a
 pregel_demod_clock_3_groute,pregel_demod,tap report on global routes of pregel_demod_clock_3 at SS: pin to tap 165.6 to 171.8 ps (spread 6.1); top sinks 318.8 ps (297.7 to 367.5) with 3121 within 25 ps of 300; register clock slew 31.2 ps,,,,,,,6c3cb9a
+pregel_demod_final_4,pregel_demod,"make top-gds with the partitions' tap cell and the first clock rework step on the lane's final views (no lane ECO); route 0 markers in 50 min; ECO 42 resized 4 added; pin to tap 185.0-213.2 ps SS extracted, spread 28.1 ps",2.5,0.0,36.4,0,0,,0cbec7f
+pregel_demod_final_4_signoff,pregel_demod,"full sign-off, both modes: LVS and slack pass (+2.5 ps setup SS, +5.4 ps hold FF); open: IR 1.33% on VSS, DRC 96 M4.S.2 and 4 M6.W.3, clock slew 90.5 ps TT on 1 pin, data slew 2 pins, levels, record",2.5,,5.4,,100,,0cbec7f
