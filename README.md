@@ -63,7 +63,7 @@ own logic in the spine. M7 (violet) carries the buses along the spine and M6
 | DRC and LVS | clean | QR engine and lane clean on their final GDS; top LVS clean; top DRC 96 M4 spacing markers at the symbol buffer SRAMs' edges and 4 M6 width markers on H-tree stubs (open) | runs `qr_engine_tree_1`, `detector_lane_final_noeco`, `pregel_demod_final_4` |
 | H-tree tap arrivals | within 20 ps at SS | 28.1 ps at SS, 25.8 at TT, 24.9 at FF, extracted (open); 4.2 ps at the tree stage after the full rework (estimate) | runs `pregel_demod_final_4`, `pregel_demod_clock_3` |
 | pin to tap | at most 200 ps | 185.0 to 213.2 ps at SS (open), 145.1 to 170.9 at TT, extracted; 175.6 to 179.8 ps at the tree stage after the full rework (estimate) | runs `pregel_demod_final_4`, `pregel_demod_clock_3` |
-| insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 296.9 ps mean, 286.2 to 312.2 ps; top 327.7 ps, 289.7 to 411.8 ps (open); lane 294.5 ps, 238.8 to 344.2 ps, 1,107 sinks outside (open); whole design 650.6 ps from the pin at SS against 595, skew 178.6 ps (open) | runs `qr_engine_tree_1`, `pregel_demod_final_3`, `detector_lane_final_noeco`, `own_checks_top_final_3` |
+| insertion below a tap | 300 ps target at SS, sinks within 25 ps | QR engine 296.9 ps mean, 286.2 to 312.2 ps; top 285.6 ps, 252.0 to 326.7 ps (open, run `pregel_demod_final_4`); lane 294.5 ps, 238.8 to 344.2 ps, 1,107 sinks outside (open); whole design 650.6 ps from the pin at SS against 595, skew 178.6 ps (open) | runs `qr_engine_tree_1`, `pregel_demod_final_3`, `detector_lane_final_noeco`, `own_checks_top_final_3` |
 | top detailed route | no violations | 0 markers in 50 min on 8 threads | run `pregel_demod_final_4` |
 | hold buffers | under 10% of cell area | 3.49% of the design, 0.77% on SRAM inputs; QR engine 1.78%, lane 3.69%, top 4.91% | run `own_checks_final` |
 | SLVT share | at most 25% of cells | 0.9% of the design's cells | run `own_checks_final` |
