@@ -5,10 +5,11 @@ SIGNOFF_JOBS ?= 4
 
 .PHONY: signoff-quick signoff-mutants early early-detector_lane early-qr_engine early-pregel_demod
 
-# Function checks of every level: the partitions are tested where they stand, by the top's bench
+# Function checks of every level, coverage included: the partitions are tested where they stand, by
+# the top's bench
 signoff-quick:
 	@for level in $(LEVELS); do \
-	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench -j $(SIGNOFF_JOBS) \
+	  $(SIGNOFF) run signoff/$$level.toml --only lock,design,bench,coverage -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/$$level.quick || exit 1; \
 	done
 

@@ -26,3 +26,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                    # scan shift
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 37200                        # 183.168 x 203.04 um frozen outline, 54.9% placed, 37,190 um2

@@ -62,3 +62,8 @@ output_pct = [0, 50]
 [[goal]]
 figure = "bench_cycles_per_tone"
 max = 4.0
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 239600                       # 562.14 x 426.06 um frozen outline, 239,505 um2

@@ -23,3 +23,8 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0                    # scan shift
 uncertainty_ns = [0.008, 0.030]
+
+# OUTLINE
+[[goal]]
+figure = "die_area_um2"
+max = 13310                        # 114.048 x 116.64 um frozen outline, 58.3% placed, 13,303 um2
