@@ -1,23 +1,142 @@
 Integration notes
 =================
 
-Pregel-DEMOD is delivered as one hard block, ``pregel_demod``, for the
-analyzer's capture ASIC. It takes channel estimates and tone vectors from the
-FFT side, returns soft bits in tone order for the deinterleaver, and is
-configured over APB. The QR engine and the four detector lanes are hardened
-inside it. The die carries two demodulators, one for each radio.
+Pregel-DEMOD is delivered to the analyzer's capture ASIC as one hard block,
+``pregel_demod``. It takes channel estimates and tone vectors from the FFT
+on its west edge, returns soft bits in tone order to the deinterleaver on its
+east edge, and is configured over APB on its south edge. The QR engine and
+the four detector lanes are hardened inside it. The ASIC carries two of these
+blocks, one for each radio.
 
-Ports
------
+The block is not signed off. The items that still touch integration are
+listed under Open items at the end, and every figure below names the run
+that produced it.
 
-Every port is registered at the block edge with no logic between the port
-buffer and its register, except ``llr_ready``, which drives the load enable of
-a two-entry output stage so that ``llr_`` can send a beat in every cycle. The
-beat layouts, registers and reset behaviour are in the Interface chapter.
+Outline
+-------
+
+The die is 562.14 x 426.06 um (ratio 1.32), derived from the partitions'
+abstracts in the Top-level floorplan and clock distribution chapter. The
+standard-cell rows stop one row (0.27 um) short of the north and south edges.
+The block is drawn in R0 with the FFT to the west, and the positions below
+are read from the final database of run ``signoff_clean_build_1``, which
+rebuilt the top of run ``pregel_demod_final_6`` unchanged.
 
 .. list-table::
    :header-rows: 1
-   :widths: 18 46 8 8 20
+
+   * - instance
+     - master
+     - orientation
+     - lower left (um)
+     - upper right (um)
+   * - ``u_lane0`` (north-west)
+     - ``detector_lane``
+     - R0
+     - 10.000, 218.736
+     - 193.168, 421.776
+   * - ``u_lane1`` (north-east)
+     - ``detector_lane``
+     - MY
+     - 368.972, 218.736
+     - 552.140, 421.776
+   * - ``u_lane2`` (south-west)
+     - ``detector_lane``
+     - MX
+     - 10.000, 4.344
+     - 193.168, 207.384
+   * - ``u_lane3`` (south-east)
+     - ``detector_lane``
+     - R180
+     - 368.972, 4.344
+     - 552.140, 207.384
+   * - ``u_qr``
+     - ``qr_engine``
+     - R0
+     - 224.064, 126.624
+     - 338.112, 243.264
+   * - symbol buffer, six macros
+     - ``fakeram7_2048x39``
+     - MY (bank 0), R0 (bank 1)
+     - 205.080, 255.168
+     - 357.060, 421.768
+
+The lanes sit in the quadrants and are mirrored so that every copy turns its
+pins and clock pin to the vertical spine. The spine holds the symbol buffer
+at the north edge, the QR engine below it, and the top's own logic around and
+south of the engine.
+
+Pins
+----
+
+Every signal pin is on the west, east or south edge, and the north edge has
+none. Neighbouring pins are six tracks apart (0.288 um). The figures are read
+from the final database of run ``signoff_clean_build_1``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - interface
+     - pins
+     - layer
+     - span (um)
+   * - west
+     - channel estimates (``hest_*``)
+     - 130
+     - M4
+     - y = 174.684 to 211.836
+   * - west
+     - tone vectors (``rx_*``)
+     - 130
+     - M4
+     - y = 215.868 to 253.020
+   * - east
+     - soft bits (``llr_*``)
+     - 66
+     - M4
+     - y = 212.124 to 230.844
+   * - south
+     - ``rst_n``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - 51
+     - M5
+     - x = 236.604 to 251.004
+   * - south
+     - ``clk``
+     - 1
+     - M7
+     - x = 281.040 (0.064 x 0.4 um)
+   * - south
+     - ``pclk``, ``presetn``, ``apb_*``
+     - 83
+     - M5
+     - x = 285.276 to 308.892
+   * - north
+     - none
+     - 0
+     -
+     -
+
+The inputs enter at the waist between the north and south lanes, level with
+the die's centre line (y = 213.03 um), and the soft bits leave there on the
+east side. ``clk`` enters on the die's centre line (x = 281.04 um), where the
+H-tree's trunk starts. The 461 signal pins are complemented by the supply
+pins described under Power.
+
+Port budgets
+------------
+
+The external budget is the share of the clock period that the chip may use
+outside the block. Inputs may arrive up to that share after the clock edge,
+and outputs are valid early enough to leave that share before the next edge.
+The ready of an input interface and the valid and data of an output interface
+carry the share of the interface's other ports. The block counts its side of
+every budget from the mean arrival of ``clk`` (or ``pclk``) at its port
+registers, and the sign-off constraints take a ``BUFx4_ASAP7_75t_R`` driving
+every input and 4 fF on every output.
+
+.. list-table::
+   :header-rows: 1
 
    * - interface
      - ports
@@ -46,114 +165,401 @@ beat layouts, registers and reset behaviour are in the Interface chapter.
      - south
      - ``pclk``
      - 50%, 5 ns
-   * - clocks and resets
-     - ``clk``, ``rst_n``, ``pclk``, ``presetn``
-     - south
-     -
-     - resets asynchronous
    * - test
-     - ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
+     - ``scan_en``, ``test_mode``, ``scan_in[22:0]``, ``scan_out[22:0]``
      - south
+     - ``clk``
+     - 5%, 47 ps in ``func``, where the pins are static, and 50% of 10 ns
+       in ``shift``
+   * - test, chain 23
+     - ``scan_in[23]``, ``scan_out[23]``
+     - south
+     - ``pclk``
+     - 5%, 500 ps in ``func`` and 50% of 10 ns in ``shift``
+   * - resets
+     - ``rst_n``, ``presetn``
+     - south
+     - none
+     - asynchronous, at the synchronizer within one period of its own clock
+
+Every port is registered at the block edge, with no logic between the port
+buffer and its register, except ``llr_ready``. It drives the load enable of a
+two-entry output stage, so that ``llr_`` can send a beat in every cycle.
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Inside the block, each boundary stage between the top and a partition is
+split at the partition pin and counted from each level's own mean clock
+arrival. The partitions' constraints set the budgets below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - outside the partition
+     - inside
+     - reason
+   * - lane ``fac_*``, ``vec_*``, ``out_*``, QR engine ``est_*``, ``fq_*``,
+       both directions
+     - 65%, 612 ps
+     - 35%, 329 ps
+     - the partition side holds only a port register within 15 um of its
+       pin, and the top side carries the channel wire
+   * - ``rst_n``
+     - 65%, 612 ps
+     - 35%, 329 ps
+     - it comes from the top's reset pipeline and is synchronous inside
+   * - ``scan_en``
+     - 25%, 235 ps
+     - 75%
+     - static in ``func``, and the buffer tree to every scan flop needs most
+       of the period at SS
+   * - ``test_mode``, ``scan_in``, ``scan_out``
+     - 25%, 235 ps
+     - 75%
+     - held for a whole test session, or changing only at the 100 MHz shift
+       clock
+   * - every input and output, minimum delay
+     - 0
      -
-     - static in ``func``
+     - see the hold note below
 
-The external budget is the share of the clock period that the chip may use
-outside the block. Inputs may arrive up to that share after the clock edge,
-and outputs are valid early enough to leave the chip that share before the
-next edge. The ready of an input interface and the valid and data of an
-output interface carry the same share as the interface's other ports. The
-block meets its side of every budget counted from the mean arrival of ``clk``
-at its port registers. The Liberty views include the block's insertion delay,
-so chip timing is done at the ``clk`` pin.
+We budget hold across the boundary instead of repairing it on both sides:
 
-Clocks and resets
------------------
+- The port registers on both sides (the top's channel registers and the
+  partitions' port registers) hang on leaves at their tree's mean.
+- The top guarantees a minimum delay at each partition input by its own hold
+  repair in the channel.
+- The partition takes that figure as its minimum input delay and puts no
+  hold buffers in front of its port registers.
 
-=========== ================================================================
-pin         what the chip provides
-=========== ================================================================
-``clk``     1.0625 GHz in ``func`` and 100 MHz in ``shift``, with at most
-            30 ps of setup and 8 ps of hold uncertainty
-``pclk``    100 MHz, asynchronous to ``clk``
-``rst_n``   core reset, active low, asynchronous, at least four ``pclk``
-            periods (40 ns)
-``presetn`` APB reset, active low, asynchronous, at least four ``pclk``
-            periods (40 ns)
-=========== ================================================================
+This is not yet in the constraints. Both partitions still set a minimum
+delay of 0, and the guaranteed figure has not been derived. In run
+``detector_lane_eco_6`` the lane's ungated port registers hang on late leaves
+(``vec_format_q[12]`` at 229.3 ps at FF against the mean's 169.9 ps) and
+carry up to seven hold buffers. In the lane's own sign-off they leave setup
+at -121.8 ps at SS, on 58 endpoints from input ports. In the flat run over both levels
+every boundary meets hold, the worst being the QR engine into the top at
++6.2 ps at FF, and only the paths from the top into lane 2 miss setup across
+a boundary (-15.1 ps at SS, run ``own_checks_final_2``).
 
-Both resets may be asserted and released at any time, alone or together.
-Both clocks must run while a reset is low, because every flop in the block
-has a synchronous reset. The block synchronizes each reset in its own domain.
-After ``rst_n`` is released, ``STATUS[0]`` shows when the core is ready again,
-and ``hest_ready`` and ``rx_ready`` stay low until then. The Liberty views are written without a driving cell on ``clk``, so the
-chip's clock driver is counted once, in chip timing.
+Clocks
+------
+
+``clk`` runs at 1.0625 GHz (941 ps) in ``func`` and at 100 MHz in ``shift``.
+``pclk`` runs at 100 MHz in both modes and is asynchronous to ``clk``. The
+constraints assume 30 ps of setup and 8 ps of hold uncertainty on both, and
+the chip's own clock jitter must fit within them.
+
+A scripted H-tree on M6 and M7 takes ``clk`` from the pin to six taps (four
+lanes, the QR engine and the top's own tree), and every tree below a tap is
+built to one common insertion. The figures are measured from the ``clk`` pin
+without derates, on extracted parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (ps)
+     - SS
+     - TT
+     - FF
+     - limit
+     - run
+   * - insertion, pin to any flop or SRAM
+     - 516.2
+     - 407.6
+     - 350.9
+     - 595
+     - ``own_checks_final_2``
+   * - skew over the whole design
+     - 107.6 (not met)
+     - 85.1
+     - 81.1
+     - 100
+     - ``own_checks_final_2``
+   * - pin to tap
+     - 162.3 to 174.9
+     -
+     -
+     - 200
+     - ``pregel_demod_final_6``
+   * - tap spread
+     - 12.6
+     - 15.2
+     - 18.4
+     - 20
+     - ``pregel_demod_final_6``
+   * - mean arrival at the top's registers
+     - 460.7
+     - 354.8
+     - 295.5
+     -
+     - ``own_checks_final_2``
+
+The skew misses at SS because the lanes' sinks spread from 245.9 to 348.0 ps
+below their tap, against the top's 264.7 to 335.5 ps. The chip sees only the
+insertion. Its own launch and capture registers at the block's ports must be
+balanced against the mean arrival in the last row, because that is where the
+block counts its port budgets from.
+
+``pclk`` has an ordinary tree in the APB block in the south of the spine.
+
+Resets
+------
+
+Both resets are asynchronous and active low, and each is synchronized in its
+own domain. Every flop in the block has a synchronous reset, so both clocks
+must run while either reset is low.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin
+     - resets
+     - minimum length
+   * - ``rst_n``
+     - the core, both descriptor slots and every partition
+     - four ``pclk`` periods, 40 ns
+   * - ``presetn``
+     - the APB registers and the handshake requesters only
+     - four ``pclk`` periods, 40 ns
+
+The resets may be asserted and released at any time, alone or together.
+After ``rst_n`` falls, ``hest_ready`` and ``rx_ready`` are low from the third
+``clk`` edge and stay low until every partition has left reset and a
+descriptor has been pushed. ``STATUS[0]`` shows when the core is ready again.
+The exact edges, and what a reset of one domain alone does, are in the
+Interface chapter, section Resets.
 
 Scan
 ----
 
 The block is full scan with 24 chains on ``scan_in[23:0]`` and
-``scan_out[23:0]``. Chains 0 to 15 run through the lanes, 16 to 19 through
-the QR engine, 20 to 22 through the top's ``clk`` registers and 23 through its
-``pclk`` registers. Shift runs at 100 MHz on both clocks with ``scan_en`` and
-``test_mode`` high. ``test_mode`` bypasses both reset synchronizers and holds
-every clock gate open. In functional operation both pins must be held at 0.
-The chain lengths come with the netlist.
+``scan_out[23:0]``, 55,166 flops in all.
 
-Placement
----------
+.. list-table::
+   :header-rows: 1
 
-The pins are on the west, east and south edges, and the north edge has none.
-The clock enters on the south edge at the block's centre line. Every channel
-inside the block, between partitions, macros and the block edge, is at most
-12 um, because the second demodulator shares the die. The block routes M1 to
-M7, so chip routing may cross it on M8 and M9 only. The outline is given in
-the Floorplan chapter and in the LEF.
+   * - chains
+     - level
+     - clock
+     - flops per chain
+   * - 0 to 15
+     - ``u_lane0`` to ``u_lane3``, four chains each, ``u_lane0`` first
+     - ``clk``
+     - 2,597
+   * - 16 to 19
+     - ``u_qr``
+     - ``clk``
+     - 2,255, 2,254, 2,255, 2,254
+   * - 20 to 22
+     - top
+     - ``clk``
+     - 1,444, 1,443, 1,444
+   * - 23
+     - top
+     - ``pclk``
+     - 265
+
+In ``shift`` both clocks run at 100 MHz with ``scan_en`` and ``test_mode``
+high. ``test_mode`` bypasses both reset synchronizers and holds every clock
+gate open. A load of the longest chain takes 2,597 shift cycles. The kit's
+scan flop has only an inverting output, so every link inverts and a chain of
+odd length returns its input inverted.
+
+In ``func`` the chip must hold ``scan_en`` and ``test_mode`` at 0. All 24
+chains shift on the final netlists of every level (run
+``own_checks_final_2``). Shift was simulated without delays, and no capture
+pattern has been run.
 
 Power
 -----
 
-The block has one supply and one ground. Its grid meets the chip's at the
-block's M7 straps. The block's IR analysis feeds the grid only at the points
-where the chip's grid reaches those straps, not over whole straps, and those
-points are handed over with the views. The static IR drop allowed inside the
-block is 2% of the supply per rail, 1.2% in the top's grid and 0.8% inside
-each partition, counted from those feed points. The chip's own drop to the feed
-points comes on top of this.
+The block has one supply, ``VDD``, and one ground, ``VSS``, at 0.7 V. Its
+supply pins are the M7 straps of the top's grid, which run north to south
+over the whole die, partitions included.
 
-Idle standard-cell power, with the clocks running and no packet, is at most
-15% of full load. The idle and full-load figures come from the
-same netlist and parasitics and are handed over with the views.
+.. list-table::
+   :header-rows: 1
 
-Hand-off views
+   * - net
+     - layer
+     - straps
+     - width (um)
+     - pitch (um)
+     - first strap at
+   * - ``VSS``
+     - M7
+     - 104
+     - 0.544
+     - 5.4
+     - x = 2.000 um
+   * - ``VDD``
+     - M7
+     - 104
+     - 0.544
+     - 5.4
+     - x = 2.672 um
+
+Each ``VDD`` strap stands 0.128 um east of its ``VSS`` strap. Three straps
+are cut where the H-tree's reserved tracks cross them: ``VSS`` at x = 288.2
+and 363.8 um and ``VDD`` at x = 288.872 um.
+
+The sign-off power of the whole block is 329.1 mW, with every partition at
+its own sign-off power (run ``pregel_demod_final_6``). At 0.7 V the same
+current flows in each rail:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - power (mW)
+     - current per rail (mA)
+   * - each lane
+     - 62.4
+     - 89
+   * - QR engine
+     - 27.8
+     - 40
+   * - top's own cells and SRAMs
+     - 51.7
+     - 74
+   * - whole block
+     - 329.1
+     - 470
+
+The top's share is the whole less the partitions. These figures are
+estimates, because the SRAMs are counted at the specification's planning
+figures (1.8 mW per ``fakeram_256x128`` and 2.4 mW per
+``fakeram7_2048x39``).
+
+The specification allows a static IR drop of 2% per rail, 14 mV at 0.7 V,
+counted from the points where the chip's grid reaches the block's M7 straps.
+It is shared between the levels, because their drops add:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share
+     - at 0.7 V
+   * - top, contact points to every partition supply pin
+     - 1.2%
+     - 8.4 mV
+   * - each partition, from its M5 supply pins
+     - 0.8%
+     - 5.6 mV
+
+Nothing of the 2% is left to the chip. The chip's own drop from its supply
+down to the contact points comes on top of it and must be held within the
+chip's own budget.
+
+The top's figure assumes that the chip's grid reaches every M7 strap of both
+nets at contact points FIXME_IR um apart, and the top's sign-off run feeds
+each net only at those points. With contacts at that pitch and every partition
+at its own sign-off power, the top drops FIXME_IR % on ``VDD`` and
+FIXME_IR % on ``VSS`` against 1.2% (run ``FIXME_IR``). Both partitions pass
+their 0.8% in their own sign-off runs (runs ``qr_engine_final_2`` and
+``detector_lane_eco_6``), and the QR engine read 0.26% on ``VDD`` and 0.35%
+on ``VSS`` in run ``qr_engine_final_1``. The IR figures are estimates, as the
+power behind them is.
+
+Keep-outs and the second demodulator
+------------------------------------
+
+The block routes M1 to M7 over its whole outline, and its grid fills M6 and
+M7 over the partitions, so chip routing may cross it on M8 and M9 only. The
+port registers stand in the block's own edge channels, 10 um wide on the west
+and east.
+
+Every channel inside the block, between partitions, macros and the die edge,
+is at most 12 um, because the second demodulator shares the die. The widest
+is 11.91 um (run ``own_checks_final_2``). The two strips beside the QR
+engine, 30.9 um each, are the top's logic region and remain open against
+this rule, because the spine's width is set by the symbol buffer's row.
+
+We place the second demodulator directly north of this one, mirrored top to
+bottom (MX), so that the two north edges abut with no gap:
+
+- The north edge has no pins, and only supply rails run in its 4.28 um edge
+  channel, so the abutting edges need no room for routing.
+- The lanes and symbol buffers of the two copies then stand 2 x 4.28 =
+  8.57 um apart, within the 12 um channel rule.
+- Each copy keeps its inputs on the west and its soft bits on the east, and
+  turns its south edge, with ``clk``, the resets, APB and the test pins,
+  away from the other copy.
+- The M7 straps of both copies line up when they share the same x origin, so
+  one pattern of chip contacts feeds both.
+
+The pair then takes 562.14 x 852.12 um. This arrangement follows from the
+pin sides and edge channels. It has not been assembled or checked.
+
+Hand-off files
 --------------
 
-``make views`` builds every level to GDS and writes its views to
-``build/views/LEVEL/``, with ``LEVEL`` one of ``pregel_demod``,
-``qr_engine`` and ``detector_lane``.
+The top's files are written by its final and GDS stages (``make
+top-gds``) and its constraints are kept by mode:
 
-=============== ============================================ ================
-view            file                                         note
-=============== ============================================ ================
-layout          ``LEVEL.gds``                                SRAMs by name
-abstract        ``LEVEL.lef``                                pins, blockages,
-                                                             supply pins
-timing          ``LEVEL_ss.lib``, ``LEVEL_tt.lib``,          one corner each
-                ``LEVEL_ff.lib``
-netlist         ``LEVEL.v``                                  scan stitched
-parasitics      ``LEVEL.spef``                               the kit's one RC
-                                                             set
-constraints     ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``      one mode each
-=============== ============================================ ================
+.. list-table::
+   :header-rows: 1
 
-The chip needs only the top's views. The partitions' views are there for flat
-timing across the levels and for ECOs. The kit ships no layout for its SRAM
-macros, so the GDS refers to them by name and the chip must supply their
+   * - view
+     - file
+   * - layout
+     - ``build/pregel_demod/6_final.gds``, with the partitions' GDS merged
+   * - placement and routing
+     - ``build/pregel_demod/6_final.def``
+   * - netlist
+     - ``build/pregel_demod/6_final.v``, scan stitched
+   * - parasitics
+     - ``build/pregel_demod/6_final.spef``, the kit's one RC set
+   * - constraints
+     - ``constraints/pregel_demod.sdc`` (``func``),
+       ``constraints/pregel_demod_shift.sdc`` (``shift``)
+
+``make views`` writes the partitions' abstracts, timing models, netlists,
+SPEF, SDC and GDS to ``build/views/LEVEL``, for flat timing across the levels
+and for ECOs. No abstract or timing model of the top itself is written yet,
+so chip timing must read the top's netlist and SPEF with those of the
+partitions, as the flat run does.
+
+The kit ships no layout for its SRAM macros. Every level streams them as
+empty cells by name, as the platform does, and the chip must supply their
 layout.
 
 Estimates
 ---------
 
-The kit gives the SRAMs a typical view only. Their timing at SS and FF is
-taken from that view with a 10% derate, and their power is the stated 1.8 mW
-per ``fakeram_256x128`` and 2.4 mW per ``fakeram7_2048x39``. Every SRAM timing
-and power figure in the views and reports is therefore an estimate.
+- The kit gives the SRAMs a typical view only. Their timing at SS and FF is
+  taken from that view with a 10% derate instead of 5%, so every timing
+  figure through an SRAM is an estimate.
+- SRAM power is the specification's planning figure, so the block's power,
+  the idle and full-load figures and every IR figure are estimates.
+- The top's sign-off times the partitions through their Liberty models and
+  routes over their LEF abstracts. The flat run reads the partitions'
+  netlists and SPEF instead, and finds the -15.1 ps from the top into lane 2
+  that the models do not show. The wire inside a partition on its port nets
+  is missing from the flat run.
+
+Open items
+----------
+
+The items below stand in the sign-off list with their figures.
+
+- Setup at SS misses by 4.8 ps on one path at the top, from the merger to
+  ``llr_data[36]`` at the east edge (run ``pregel_demod_final_6``), and by
+  15.1 ps from the top into lane 2 in the flat run (run
+  ``own_checks_final_2``).
+- Hold at FF misses by 9.1 ps inside each lane (run ``own_checks_final_2``).
+- Skew is 107.6 ps at SS against 100 ps (run ``own_checks_final_2``).
+- The top's IR drop read 2.28% on ``VDD`` and 2.40% on ``VSS`` against 1.2%
+  in run ``pregel_demod_final_6``, before the chip's contact points were set
+  as its sources. The figure with the contact points is given under Power.
+- DRC finds 96 M4.S.2 markers, every one inside a ``fakeram7_2048x39``
+  abstract, between the kit's own pins and supply straps (run
+  ``pregel_demod_final_6``).
+- Two repeaters at the spine's west edge exceed the 320 ps slew limit (run
+  ``pregel_demod_final_6``).
+- The lane's own sign-off is open on setup, hold and slew (run
+  ``detector_lane_eco_6``).
