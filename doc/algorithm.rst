@@ -124,7 +124,7 @@ Rotation
 For each stream ``k < Ns``::
 
   acc[k] = sum_i G[k][i] * y[i]                (exact complex sum)
-  Z[k]   = sat14(rnd(acc[k], S[k] + 3))         (each part; 6 fraction bits)
+  Z[k]   = sat14(rnd(acc[k], S[k] + 3))         (each part, 6 fraction bits)
 
 Weights
 ~~~~~~~
@@ -180,8 +180,8 @@ without a multiplier, because ``(w (d + 32)**2) >> 6`` is exactly
 ``((w d**2) >> 6) + w (d + 16)`` and the step itself grows by ``32 w`` on
 each move.
 
-K-best selection at each level: the parents are the previous level's survivor
-list, numbered from 0 in their order. Each parent offers its next child in
+In the K-best selection at each level, the parents are the previous level's
+survivor list, numbered from 0 in their order. Each parent offers its next child in
 the order above. ``K`` times, the offered child with the smallest ``D'`` is
 taken (ties go to the lowest parent number) and appended to the new survivor
 list, and its parent then offers its following child. A parent whose list has

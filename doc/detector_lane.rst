@@ -125,7 +125,7 @@ symbol, metric and step to the next point, and for the offered side also its
 metric one point further out. The first child is the low side on offer. In
 each step every pair of the ``K`` offers is compared at once, and the
 smallest metric wins, the lower slot on a tie. The winning parent moves its
-offered side one point outwards, which only shifts registers: the further
+offered side one point outwards, which only shifts registers. The further
 metric becomes the metric, and the next one is the further metric plus the
 step and ``32 w`` in one saturated sum. If the other side is now nearer, the
 low one winning a tie, the two sides swap, and the new offer's further metric
@@ -273,7 +273,7 @@ centre sum and on ``scan_en``. Between runs whose netlists differ in a few
 hundred cells the worst group changes and the WNS moves by up to 70 ps (53 to
 125 ps in runs ``detector_lane_rtl_place_4`` to
 ``detector_lane_rtl_place_10``), because synthesis maps to a delay target of
-700 ps: a 20-bit compare or an 11-bit adder that meets it unplaced is mapped
+700 ps. A 20-bit compare or an 11-bit adder that meets it unplaced is mapped
 as a chain, and the wires and fanout of the placed lane add 100 to 300 ps to
 it. With clock gating, the ``scan_en`` tree by location and routability-driven
 placement, the same RTL places at -44.4 ps with 14 failing
@@ -310,7 +310,7 @@ A gate needs its enable before its own clock edge, which comes ahead of its
 registers' clock by the depth of the tree below it. The selectors' gates take
 their enables from the step loop.
 The tree builder balances the gated branches only coarsely, so the clock-tree
-stage delays early gates to bring the branches together (Floorplan chapter,
-back end). On the 28-cycle stream, before the registers were held inverted,
+stage delays early gates to bring the branches together (Partition
+floorplans chapter, Clock tree and routing). On the 28-cycle stream, before the registers were held inverted,
 the branch means then lay within 327 to 354 ps at SS and hold repair took
 5,561 buffers, 4.4% of the cell area (run ``detector_lane_cts_5``).

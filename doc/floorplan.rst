@@ -262,8 +262,8 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
   clock gate only once per gate and the gates' skew does not fall on the scan
   links.
 - A chain of delay buffers between the clock pin and the tree's root brings
-  the mean insertion up to the common target of the specification's clocking
-  section. The chain is sized on estimated wires, so a level whose extracted
+  the mean insertion up to the common target of the specification's section
+  Clock insertion and skew. The chain is sized on estimated wires, so a level whose extracted
   tree reads faster aims it higher by that amount (20 ps on the QR engine,
   none on the lane).
 - The SDC is read again once the tree is built, so that the port budgets
@@ -303,8 +303,8 @@ utilization                 60.8%
 static IR drop              0.26% on VDD, 0.35% on VSS (0.8% allowed)
 power at TT                 27.81 mW on the workload run
 router markers, DRC, LVS    0, clean, clean
-detailed route              43 minutes on four threads; the ECO stage
-                            28 minutes, 17.4 GB
+detailed route              43 minutes on four threads
+ECO stage                   28 minutes, 17.4 GB
 =========================== ==================================================
 
 The first final database of this netlist (run ``qr_engine_final_1``) had the
@@ -330,11 +330,14 @@ figure                      value
 =========================== ==================================================
 setup after the tree        -3.3 ps, -13.3 ps TNS
 setup at global route       -49.6 ps, -6,266.4 ps TNS (open)
-hold at SS, FF              +27.0, +4.6 ps after the tree; -3.0, -54.2 ps at
-                            global route, left to the ECO stage (open)
-insertion at SS             307.2 ps mean, 253.4 to 349.5 ps after the tree;
-                            260.6 to 367.4 ps at global route, skew 106.8 ps
-                            (open)
+hold at SS, FF after the    +27.0, +4.6 ps
+tree
+hold at SS, FF at global    -3.0, -54.2 ps, left to the ECO stage (open)
+route
+insertion at SS after the   307.2 ps mean, 253.4 to 349.5 ps
+tree
+insertion at SS at global   260.6 to 367.4 ps, skew 106.8 ps (open)
+route
 hold buffers                4,481, 3.69% of the cell area
 global-route overflow       0 after the tree, with 50 extra iterations
 detailed route              0 markers after 22 passes, 1 h 50 min on four
@@ -372,7 +375,7 @@ with 5% OCV on the sign-off extraction (run ``detector_lane_eco_6``):
 figure                      value
 =========================== ==================================================
 setup                       -121.8 ps, 67 endpoints, 58 of them from input
-                            ports; -6.1 ps inside the lane (open)
+                            ports, and -6.1 ps inside the lane (open)
 hold at TT, FF              -0.4 ps, -9.1 ps, 15 endpoints at FF (open)
 clock slew                  passes
 data slew at SS             17 pins over 320 ps, the worst 477.5 ps (open)

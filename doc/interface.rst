@@ -1,10 +1,13 @@
 Interface
 =========
 
-This is what is seen at the ports and registers of ``pregel_demod`` and of
-its two partitions, ``qr_engine`` and ``detector_lane``. The arithmetic behind
-the soft bits is in the algorithm chapter. Every valid/ready port transfers a
-beat in each cycle in which both are high at the rising edge of ``clk``.
+``pregel_demod`` takes channel estimates and tone vectors on two 128-bit
+valid/ready ports, sends soft bits on a 64-bit valid/ready port and is
+configured over APB. The QR engine (``qr_engine``) and the four detector
+lanes (``detector_lane``) inside it have ports of their own. Every
+valid/ready port transfers a beat in each cycle in which both are high
+at the rising edge of ``clk``. The arithmetic behind the soft bits is in the
+Arithmetic chapter.
 
 Top-level ports
 ---------------
@@ -122,8 +125,8 @@ address name             type fields
                               in use, [4] core idle
 0x008   ``TONES``        RW   [11:0] tone count ``N``, 1 to 2048
 0x00C   ``SYMBOLS``      RW   [15:0] symbol count, 1 or more
-0x010   ``FORMAT``       RW   [1:0] stream count less one; stream ``k`` has its
-                              modulation in ``[7k+4:7k+2]`` and its soft-bit
+0x010   ``FORMAT``       RW   [1:0] stream count less one, and stream ``k`` has
+                              its modulation in ``[7k+4:7k+2]`` and its soft-bit
                               shift in ``[7k+8:7k+5]``
 0x014   ``PUSH``         WO   any write pushes ``TONES``, ``SYMBOLS`` and
                               ``FORMAT`` as the next packet's descriptor
@@ -267,12 +270,12 @@ Where requests meet
 -------------------
 
 - A factor write and a factor read of one lane never meet on one SRAM in one
-  cycle: the read has its own slot. The top sends no factors for a packet
+  cycle, because the read has its own slot. The top sends no factors for a packet
   until every vector of the previous one has had its factors read, so a read
   never sees a newer packet's factors.
-- A symbol-buffer write and read never meet: writes take even cycles and
-  reads odd ones.
-- Two pushes cannot meet: the second APB transfer waits until the first has
-  completed.
-- A push and the release of the slot it needs in the same cycle: the push
-  sees the slot in use and fails. The order is otherwise free.
+- A symbol-buffer write and read never meet, because writes take even cycles
+  and reads odd ones.
+- Two pushes cannot meet, because the second APB transfer waits until the
+  first has completed.
+- When a push and the release of the slot it needs fall in the same cycle,
+  the push sees the slot in use and fails. The order is otherwise free.

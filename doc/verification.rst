@@ -2,11 +2,11 @@ Verification
 ============
 
 The top-level testbench ``tb/pregel_demod_tb.sv`` drives ``pregel_demod`` at
-its ports only. It was written from the interface and algorithm chapters, and
+its ports only. It was written from the Interface and Arithmetic chapters, and
 it takes its stimulus and expected soft bits from the cases that the model
 writes into ``tests/cases``. Every soft-bit beat is compared with the model's
 bit for bit, and the handshakes, registers and resets are checked against the
-interface chapter. The bench runs on Verilator (``--binary --timing``), from
+Interface chapter. The bench runs on Verilator (``--binary --timing``), from
 the project's root, once for each run below.
 
 Testbench
@@ -59,21 +59,21 @@ plusargs               case        checks
                                    by beat, with all ports at full rate
 ``+test=workload``     workload    ``N`` = 1960, two symbols of four 1024-QAM streams,
                                    ``hest_valid`` and ``rx_valid`` offered in every
-                                   cycle and ``llr_ready`` high; prints the figure
-``+test=n234``         n234        ``N`` = 234, two symbols; the second symbol must take
+                                   cycle and ``llr_ready`` high, prints the figure
+``+test=n234``         n234        ``N`` = 234, two symbols. The second symbol must take
                                    at most ``16 ceil(N/4)`` cycles, plus 8
 ``+test=idle``         none        4,000 cycles with no packet: no ready, no soft bits,
                                    no change on any output, ``STATUS`` ready and idle
 ``+test=backpressure`` directed    random gaps on both sources and random ``llr_ready``,
 ``+seed=1``                        settings redrawn every 300 cycles, stalls up to 99%
-``+test=backtoback``   backtoback  three packets with different descriptors; the third
+``+test=backtoback``   backtoback  three packets with different descriptors. The third
                                    push fails while ``llr_ready`` holds the first packet
                                    inside, then succeeds once a slot is free. From the
                                    release on, ``llr_ready`` is high in one cycle of ten
                                    at random, so every lane stops after nearly every
                                    beat
-``+test=errors``       errors      no beat taken for 300 cycles before the first push;
-                                   error tones, ``INDEX_ERRORS``, ``EOP_ERRORS``,
+``+test=errors``       errors      no beat taken for 300 cycles before the first push,
+                                   then error tones, ``INDEX_ERRORS``, ``EOP_ERRORS``,
                                    ``PACKETS``
 ``+test=reset_core``   workload,   ``rst_n`` alone in mid-traffic, APB during it, then
                        small       ``rst_n`` across a push, then a clean packet
@@ -232,13 +232,16 @@ f1edaed), the same bench
 both changes together (commit ab7e34d)   29 of 30     18 of 20
 RTL and bench at commit 8e05bc7 (run     29 of 30     18 of 20
 ``pregel_demod_mutants_before_drip``)
-the same RTL, bench with the credit      29 of 30     19 of 20
-drip in ``backtoback`` (commit 53b2637,
-run ``pregel_demod_mutants_drip``)
+the same RTL, bench with the slow        29 of 30     19 of 20
+``llr_ready`` in ``backtoback``
+(commit 53b2637, run
+``pregel_demod_mutants_drip``)
 lane with the 28-cycle stream (commit    28 of 30     19 of 20
-4117b68), bench before the drip
-the same lane with the drip (commit      28 of 30     19 of 20
-0e2ac93, run ``pregel_demod_mutants_3``)
+4117b68), bench before the slow
+``llr_ready``
+the same lane with the slow              28 of 30     19 of 20
+``llr_ready`` (commit 0e2ac93, run
+``pregel_demod_mutants_3``)
 lane with registers held inverted        28 of 30     18 of 20
 (commit 0ae4306, run
 ``pregel_demod_mutants_polarity``)
@@ -250,15 +253,15 @@ lane with registers held inverted        28 of 30     18 of 20
   its descriptor is lost without an error.
 - The extremes case replaced the second ``directed`` backpressure run, which
   repeated the first one with another seed.
-- The credit drip in ``backtoback`` catches the hold of ``a_weight`` in the I
+- The slow ``llr_ready`` of ``backtoback`` (high in one cycle of ten) catches the hold of ``a_weight`` in the I
   unit of lane 0 (``lane_setup.sv`` line 132, stuck off). Without the hold
   the register follows the unit's input, so when a hold begins in the cycle
   in which the first parent of the next level enters the unit, the last
   parent of the level before takes the next stream's weight. A hold begins
   one cycle after a beat enters the lane's output FIFO, and the 16-QAM and
   256-QAM packets of the case push beats at phases 12 and 0, one cycle
-  before the I levels 6 and 0 take their first parent. The drip makes nearly
-  every push start a hold.
+  before the I levels 6 and 0 take their first parent. The slow ``llr_ready``
+  makes nearly every push start a hold.
 
 The other survivors of the first lane structure were inside its tree search
 (the ceiling constant of the next-child metric unit at levels 0 and 1, and the
@@ -362,7 +365,7 @@ if a rewrite no longer matches.
   ``fifo[fifo_head][60]``), which Icarus takes for a constant expression and
   rejects. The copy reads the whole word and casts or shifts it.
 
-Interpretation of the interface chapter
+Interpretation of the Interface chapter
 ---------------------------------------
 
 Where the chapter leaves a choice open, the bench takes the reading below.
@@ -426,19 +429,20 @@ databases, with netlists and placement-estimated parasitics written by
        cell models, against the chains traced in the netlist
      - every chain gives out what was shifted in, after its traced length
      - the assembled top's 24 chains pass, 55,166 flops, on the final
-       netlists of all three levels, 12.1 min; lane chains 2,597 flops, QR
+       netlists of all three levels, 12.1 min. Lane chains 2,597 flops, QR
        engine 2,254 and 2,255, the top's 1,443, 1,444 and 265
    * - ``own-flat-timing``
      - setup at SS and hold at SS and FF of the assembled top, by level and
        partition instance
      - no negative slack
      - setup -15.1 ps from the top into lane 2, -5.1 ps inside lanes 0, 1
-       and 3 and -4.8 ps at the top at SS; hold met at SS, -9.1 ps inside
+       and 3 and -4.8 ps at the top at SS. Hold met at SS, -9.1 ps inside
        each lane at FF, the lanes into the top +19.8 ps at FF
    * - ``own-clock-skew``
      - insertion and skew from ``clk`` to every flop and SRAM clock pin at SS,
        TT and FF, by tree
-     - 595 ps and 100 ps, with the budgets of the clock chapter
+     - 595 ps and 100 ps, with the budgets of the specification's section
+       Clock insertion and skew
      - insertion 516.2 ps and skew 107.6 ps at SS (81.1 ps at FF)
    * - ``own-hold-buffers``
      - area of the hold buffers of timing repair, those on SRAM inputs on a
@@ -452,7 +456,7 @@ databases, with netlists and placement-estimated parasitics written by
    * - ``own-power``
      - idle against full-load standard-cell power at TT, SRAMs apart
      - idle at most 15%
-     - 1.8% (5.12 mW against 284.84 mW, run ``signoff_clean_build_1``;
+     - 1.8%, 5.12 mW against 284.84 mW (run ``signoff_clean_build_1``,
        1.9% before with the bus ports' activity left at its default)
    * - ``own-utilization``
      - utilization of each level and the channels at the top
@@ -509,8 +513,8 @@ Notes and weaknesses of these scripts, the first also in the sign-off list:
   on the lane's Liberty model does not see, since there the lane's capture
   register has no clock arrival or OCV of its own. The other way round, the
   lane's own sign-off fails its input ports by up to 121.8 ps against the
-  budget of 65% outside, which the flat run does not see: the top delivers
-  earlier than the budget.
+  budget of 65% outside, which the flat run does not see, because the top
+  delivers earlier than the budget.
 - Flat timing reads the top's SPEF first and then each partition's with
   ``-path``, so that the nets across a partition's edge are stitched. Read the
   other way, 1,165 of them kept only their partition part, and the lanes

@@ -18,7 +18,7 @@ Figures that rest on the typical-only SRAM models are estimates.
 | throughput, cycles per output tone | at most 4.0 | 4.000 | bench `workload` | 078524a |
 | testbench, 12 runs | BENCH PASS each | 12 of 12 | `tests/bench/run.sh` | 078524a |
 | four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` | 0ae4306 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in the verification chapter) | `pregel_demod_mutants_polarity` | 0ae4306 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in the Verification chapter) | `pregel_demod_mutants_polarity` | 0ae4306 |
 | gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist, and on the QR engine's synthesized one | `qr_engine_final_2`, `detector_lane_eco_6`, `pregel_demod_final_6` | 1938864, c80bfa7, b16c015 |
 | coverage, lines and branches | 90% each | lane 100 / 100%, QR engine 99.6 / 99.2%, top 99.9 / 99.7% | `own_checks_final_2`, again in `signoff_clean_build_1` | 11cb4fe |
 | survivor count K | 4 to 12, nearest the planned lane size | 4, the only value at 16 cycles a tone (open) | lane size script (specification, Survivor count) | |
