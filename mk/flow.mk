@@ -105,22 +105,25 @@ endef
 $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_back_end,$(level))))
 
 # PARTITION VIEWS
-# Abstract, timing model of each corner, netlist, SPEF, SDC and GDS of each routed partition, in
-# build/views/LEVEL, where the top's flow and sign-off pick them up. VIEW_SOURCE=place writes
-# the abstract and the timing models from the placed database instead.
+# Abstract, timing model of each corner, netlist, SPEF, SDC of each mode and GDS of each routed
+# partition, in build/views/LEVEL, where the top's flow and sign-off pick them up. VIEW_SOURCE=place
+# writes the abstract and the timing models from the placed database instead. The top's views are
+# in mk/flow_top.mk.
 VIEW_SOURCE ?= final
 VIEW_CORNERS := ss tt ff
-.PHONY: views handoff
+.PHONY: views
 views: $(addsuffix -views,$(FLOW_LEVELS))
-handoff: views
 
 define flow_views
 .PHONY: $(1)-views
 $(1)_view_db := $(if $(filter place,$(VIEW_SOURCE)),build/$(1)/4_place.odb,build/$(1)/6_final.odb build/$(1)/6_final.spef)
-$(1)_view_inputs = $$($(1)_view_db) flow/common/platform.tcl flow/common/open_corners.tcl flow/common/back_end.tcl flow/common/read_sdc.tcl flow/common/clock_report.tcl flow/common/views.tcl flow/$(1)/settings.tcl constraints/$(1).sdc
-$(1)_view_run = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) VIEW_OUT=build/views/$(1) VIEW_SOURCE=$(VIEW_SOURCE)
+$(1)_view_inputs = $$($(1)_view_db) flow/common/platform.tcl flow/common/open_corners.tcl flow/common/back_end.tcl flow/common/read_sdc.tcl flow/common/clock_report.tcl flow/common/views.tcl flow/$(1)/settings.tcl build/$(1)/7_views.sdc
+$(1)_view_run = FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) VIEW_OUT=build/views/$(1) VIEW_SOURCE=$(VIEW_SOURCE) VIEW_SDC=build/$(1)/7_views.sdc
 
 $(1)-views: $(if $(filter place,$(VIEW_SOURCE)),$(1)-place,$(1)-gds)
+	tclsh flow/common/view_sdc.tcl build/$(1)/7_views.sdc constraints/$(1).sdc
+	tclsh flow/common/view_sdc.tcl build/views/$(1)/$(1)_func.sdc constraints/$(1).sdc constraints/signoff_func.sdc
+	tclsh flow/common/view_sdc.tcl build/views/$(1)/$(1)_shift.sdc constraints/$(1)_shift.sdc constraints/signoff_shift.sdc
 	$$(call flow_stage,build/views/$(1)/$(1).lef,$$($(1)_view_inputs),$$($(1)_view_run) VIEW_CORNER=abstract $(OPENROAD) -no_init -exit flow/common/views.tcl,build/$(1)/7_views_abstract.log)
 	$$(call flow_stage,build/views/$(1)/$(1)_ss.lib,$$($(1)_view_inputs),$$($(1)_view_run) VIEW_CORNER=ss $(OPENROAD) -no_init -exit flow/common/views.tcl,build/$(1)/7_views_ss.log)
 	$$(call flow_stage,build/views/$(1)/$(1)_tt.lib,$$($(1)_view_inputs),$$($(1)_view_run) VIEW_CORNER=tt $(OPENROAD) -no_init -exit flow/common/views.tcl,build/$(1)/7_views_tt.log)

@@ -132,6 +132,47 @@ top-gds: top-final
 top-gds-abstract: top-final
 	$(call flow_stage,$(TOP_DIR)/6_final_abstract.gds,$(TOP_DIR)/6_final.def $(TOP_FLOW)/gds.py,$(KLAYOUT) -zz $(TOP_GDS_ARGS) -rd out=$(TOP_DIR)/6_final_abstract.gds -rd abstract=1 -r $(TOP_FLOW)/gds.py,$(TOP_DIR)/6_gds_abstract.log)
 
+# HAND-OFF VIEWS
+# As the partitions' views (mk/flow.mk), from the top's final database. Each corner's model reads
+# the partitions' models of the same corner.
+TOP_VIEW_OUT := build/views/pregel_demod
+TOP_VIEW_SDC := $(TOP_DIR)/7_views.sdc
+TOP_VIEW_INPUTS = $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_FLOW)/settings.tcl $(TOP_FLOW)/views.tcl $(TOP_VIEW_SDC)
+TOP_VIEW_RUN = OUT_DIR=$(TOP_DIR) VIEW_OUT=$(TOP_VIEW_OUT) VIEW_SDC=$(TOP_VIEW_SDC) $(TOP_RUN) $(TOP_FLOW)/views.tcl
+top_corner_views = build/views/detector_lane/detector_lane_$(1).lib build/views/qr_engine/qr_engine_$(1).lib
+
+.PHONY: pregel_demod-views handoff handoff-check
+pregel_demod-views: top-gds
+	tclsh flow/common/view_sdc.tcl $(TOP_VIEW_SDC) $(TOP_SDC)
+	tclsh flow/common/view_sdc.tcl $(TOP_VIEW_OUT)/pregel_demod_func.sdc $(TOP_SDC) constraints/signoff_func.sdc
+	tclsh flow/common/view_sdc.tcl $(TOP_VIEW_OUT)/pregel_demod_shift.sdc constraints/pregel_demod_shift.sdc constraints/signoff_shift.sdc
+	$(call flow_stage,$(TOP_VIEW_OUT)/pregel_demod.lef,$(TOP_VIEW_INPUTS),VIEW_CORNER=abstract $(TOP_VIEW_RUN),$(TOP_DIR)/7_views_abstract.log)
+	$(call flow_stage,$(TOP_VIEW_OUT)/pregel_demod_ss.lib,$(TOP_VIEW_INPUTS) $(call top_corner_views,ss),VIEW_CORNER=ss $(TOP_VIEW_RUN),$(TOP_DIR)/7_views_ss.log)
+	$(call flow_stage,$(TOP_VIEW_OUT)/pregel_demod_tt.lib,$(TOP_VIEW_INPUTS) $(call top_corner_views,tt),VIEW_CORNER=tt $(TOP_VIEW_RUN),$(TOP_DIR)/7_views_tt.log)
+	$(call flow_stage,$(TOP_VIEW_OUT)/pregel_demod_ff.lib,$(TOP_VIEW_INPUTS) $(call top_corner_views,ff),VIEW_CORNER=ff $(TOP_VIEW_RUN),$(TOP_DIR)/7_views_ff.log)
+	cp $(TOP_DIR)/6_final.v $(TOP_VIEW_OUT)/pregel_demod.v
+	cp $(TOP_DIR)/6_final.gds $(TOP_VIEW_OUT)/pregel_demod.gds
+	for corner in $(VIEW_CORNERS); do cp $(TOP_DIR)/6_final.spef $(TOP_VIEW_OUT)/pregel_demod_$${corner}.spef; done
+
+# Every level's views, then the check. The top runs in a make of its own, because its flow takes
+# the partitions' real views only where they exist when its make starts.
+handoff:
+	$(MAKE) views
+	$(MAKE) pregel_demod-views
+	$(MAKE) handoff-check
+
+# Each level's views read back, one session a corner (scripts/check_views.tcl)
+handoff-check:
+	@for level in $(LEVELS); do \
+	  for corner in $(VIEW_CORNERS); do \
+	    log=build/$$level/7_views_check_$$corner.log; \
+	    VIEW_LEVEL=$$level VIEW_CORNER=$$corner $(OPENROAD) -no_init -exit scripts/check_views.tcl > $$log 2>&1; \
+	    status=$$?; \
+	    grep -E "^(PASS|FAIL) |^Error|ERROR" $$log; \
+	    if [ $$status -ne 0 ]; then echo "handoff-check: $$level $$corner failed, see $$log"; exit 1; fi; \
+	  done; \
+	done
+
 # The sign-off command's early check of the constraints on the placed database
 top-early: top-place
 	signoff run signoff/pregel_demod.toml --early $(TOP_DIR)/3_place.odb --out build/signoff/pregel_demod.early

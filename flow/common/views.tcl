@@ -23,19 +23,8 @@ if {$view_corner eq "abstract"} {
 }
 
 # CONSTRAINTS
-# The views are written from the SDC without its driving cells, because write_timing_model counts
-# a port's driving cell into every arc of the model. The same SDC is handed off with them.
-set file [open constraints/$level.sdc]
-set text [read $file]
-close $file
-set count [regsub -all -line {^set_driving_cell .*$} $text "" text]
-if {$count != 1} {
-  error "expected one set_driving_cell in constraints/$level.sdc, found $count"
-}
-set sdc_file $views/$level.sdc
-set file [open $sdc_file w]
-puts -nonewline $file $text
-close $file
+# The models are written from the level's SDC without its driving cell (view_sdc.tcl)
+set sdc_file $::env(VIEW_SDC)
 
 if {$source eq "place"} {
   source flow/common/read_sdc.tcl

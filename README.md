@@ -123,7 +123,7 @@ sign-off runs of every level and the floorplan check.
 | `make LEVEL-cts`, `LEVEL-route`, `LEVEL-final`, `LEVEL-gds` (LEVEL is `detector_lane` or `qr_engine`) | a partition's clock tree, routing, fill, ECO, final database and GDS |
 | `make signoff` | every level to GDS from its sources, the partition views, then `signoff run` at every level and the own scripts |
 | `make signoff-LEVEL` | the whole `signoff run` of one level on its final database and GDS |
-| `make handoff` | the partitions' hand-off views (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC, GDS) in `build/views` |
+| `make handoff` | the hand-off views of every level, the top included (LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC of each mode, GDS), in `build/views/LEVEL`, read back by `make handoff-check` |
 | `make own-checks` | the own sign-off scripts on the final files (`OWN_STAGE=placed` for the placed ones) |
 | `make early` | early sign-off runs of every level |
 
