@@ -1,5 +1,6 @@
 import glob
 import os
+import re
 import sys
 
 import klayout.db as db
@@ -19,8 +20,7 @@ config.lef_files = [os.path.join(platform, "lef", "asap7_tech_1x_201209.lef")] +
 ) + sorted(glob.glob(os.path.join(platform, "lef", "fakeram*.lef")))
 
 # CELL LAYOUTS
-# Cells are taken from the platform's GDS. The SRAMs have no layout in the kit and stay as their
-# LEF outline and pins.
+# Cells are taken from the platform's GDS
 cell_layouts = []
 for path in sorted(glob.glob(os.path.join(platform, "gds", "*.gds"))):
     cell_layout = db.Layout()
@@ -34,11 +34,19 @@ top_cell = layout.cell(top)
 if top_cell is None:
     sys.exit(f"no cell {top} in {def_file}")
 
+# SRAMS
+# The kit has no layout for the SRAMs. They are left as empty cells, as the platform's own stream
+# leaves every cell that matches its GDS_ALLOW_EMPTY pattern (fakeram.*).
+empty = re.compile(r"fakeram.*")
+for cell in layout.each_cell():
+    if empty.match(cell.name):
+        cell.clear()
+
 missing = []
 for cell in layout.each_cell():
     if cell.cell_index() == top_cell.cell_index():
         continue
-    if cell.name.startswith("fakeram"):
+    if empty.match(cell.name):
         continue
     if cell.is_empty() or cell.bbox().empty():
         missing.append(cell.name)

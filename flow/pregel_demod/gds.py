@@ -1,4 +1,5 @@
 import os
+import re
 import sys
 
 import pya
@@ -32,8 +33,7 @@ layout.read(def_file, options)
 top = layout.top_cell()
 
 # CELL AND PARTITION LAYOUTS
-# Each GDS replaces the abstract of the cells that it holds. The kit has no layout for the
-# fakeram SRAMs, so they keep the abstract of their LEF as the kit's own flow does.
+# Each GDS replaces the abstract of the cells that it holds
 merge = pya.LoadLayoutOptions()
 merge.cell_conflict_resolution = pya.LoadLayoutOptions.CellConflictResolution.OverwriteCell
 for path in cell_gds + [path for path in partition_gds if path not in missing]:
@@ -43,6 +43,14 @@ for path in cell_gds + [path for path in partition_gds if path not in missing]:
 for cell in [cell for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]:
     layout.prune_cell(cell.cell_index(), -1)
 
+# SRAMS
+# The kit has no layout for the SRAMs. They are left as empty cells, as the platform's own stream
+# leaves every cell that matches its GDS_ALLOW_EMPTY pattern (fakeram.*).
+empty = re.compile(r"fakeram.*")
+for cell in layout.each_cell():
+    if empty.match(cell.name):
+        cell.clear()
+
 if abstract:
     top.shapes(layout.layer(235, 1)).insert(
         pya.Text("ABSTRACT PARTITIONS: " + " ".join(os.path.basename(path) for path in missing), 0, 0))
@@ -51,6 +59,8 @@ if abstract:
 for cell in layout.each_cell():
     if cell.is_empty() and cell.cell_index() != top.cell_index():
         print("empty cell: " + cell.name)
+        if not empty.match(cell.name) and not abstract:
+            sys.exit("cell without layout: " + cell.name)
 
 layout.write(out)
 print("wrote " + out)
