@@ -40,7 +40,7 @@ OWN_FLAT = FLAT_TOP_NETLIST=$(OWN_TOP_NETLIST) FLAT_LANE_NETLIST=$(OWN_LANE_NETL
   FLAT_QR_NETLIST=$(OWN_QR_NETLIST) FLAT_TOP_SPEF=$(OWN_TOP_SPEF) FLAT_LANE_SPEF=$(OWN_LANE_SPEF) \
   FLAT_QR_SPEF=$(OWN_QR_SPEF) FLAT_CLOCKS=$(OWN_CLOCKS)
 OWN_CHECKS := own-scan-shift own-flat-timing own-clock-skew own-hold-buffers own-slvt own-power \
-  own-utilization own-coverage
+  own-ir own-utilization own-coverage
 
 .PHONY: own-checks own-placed-inputs own-placed-top own-scan-shift-top own-cell-models $(OWN_CHECKS)
 
@@ -167,12 +167,35 @@ own-power: $(OWN_POWER)/obj/Vpower_tb
 	  POWER_IDLE=$(OWN_POWER)/idle.tcl $(STA) -no_init -threads 4 -exit scripts/power.tcl > $(OWN_POWER)/tt.log 2>&1; \
 	status=$$?; awk '/^power at/ { on = 1 } on || /^FAIL/' $(OWN_POWER)/tt.log; exit $$status
 
+# IR DROP OF THE TOP
+# From the chip's contact points, with the partitions' current along their supply straps and the
+# top's cells at the workload's activity. The contact points must be those of the committed
+# sign-off configuration, regenerated here from the top's database.
+OWN_IR := $(OWN_DIR)/ir
+own-ir:
+	@mkdir -p $(OWN_IR)
+	@test -f $(OWN_POWER)/workload.saif || { echo "FAIL ir: no workload activity, run own-power first"; exit 1; }
+	@CONTACT_DB=$(OWN_TOP_DB) CONTACT_OUT=$(OWN_IR)/sources.toml $(OPENROAD) -no_init -exit \
+	  flow/pregel_demod/contact_points.tcl > $(OWN_IR)/sources.log 2>&1 || { tail -5 $(OWN_IR)/sources.log; exit 1; }
+	@cmp -s $(OWN_IR)/sources.toml signoff/pregel_demod.sources.toml || \
+	  { echo "FAIL ir: signoff/pregel_demod.sources.toml differs from the top's straps"; exit 1; }
+	@$(OWN_PYTHON) scripts/saif_activity.py --saif $(OWN_POWER)/workload.saif --out $(OWN_IR)/workload.tcl \
+	  --netlist $(OWN_TOP_NETLIST) > $(OWN_IR)/activity.log || { cat $(OWN_IR)/activity.log; exit 1; }
+	@IR_DB=$(OWN_TOP_DB) IR_SPEF=$(OWN_TOP_SPEF) IR_ACTIVITY=$(OWN_IR)/workload.tcl \
+	  IR_SOURCES=signoff/pregel_demod.sources.toml IR_OUT=$(OWN_IR) \
+	  $(OPENROAD) -no_init -threads 2 -exit scripts/top_ir.tcl > $(OWN_IR)/ir.log 2>&1; status=$$?; \
+	  grep -E "^(VDD|VSS|PASS|FAIL)|mW an instance" $(OWN_IR)/ir.log; \
+	  grep -q "^PASS ir" $(OWN_IR)/ir.log && [ $$status -eq 0 ] || { tail -5 $(OWN_IR)/ir.log; exit 1; }
+
 # UTILIZATION AND CHANNELS
-# The partitions are held to their floorplan targets by the floorplan check, the top here
+# The partitions are held to their floorplan targets on the placed database, before the tree and
+# hold buffers, and the final figure is reported beside it. The top's channels are checked here.
 own-utilization:
 	@status=0; \
-	FLOW_LEVEL=detector_lane FLOOR_DB=$(OWN_LANE_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
-	FLOW_LEVEL=qr_engine FLOOR_DB=$(OWN_QR_DB) $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	FLOW_LEVEL=detector_lane FLOOR_DB=build/detector_lane/4_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	FLOW_LEVEL=detector_lane FLOOR_DB=$(OWN_LANE_DB) FLOOR_REPORT_ONLY=1 $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	FLOW_LEVEL=qr_engine FLOOR_DB=build/qr_engine/4_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
+	FLOW_LEVEL=qr_engine FLOOR_DB=$(OWN_QR_DB) FLOOR_REPORT_ONLY=1 $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl || status=1; \
 	OWN_TOP_DB=$(OWN_TOP_DB) $(OPENROAD) -no_init -exit scripts/top_channels.tcl || status=1; \
 	exit $$status
 

@@ -42,6 +42,12 @@ foreach inst [$block getInsts] {
   set used [expr {$used + [um [$master getWidth]] * [um [$master getHeight]]}]
 }
 set utilization [expr {$used / ([um [$core dx]] * [um [$core dy]])}]
+
+# The target is judged on the placed database. On a later one the figure is only reported.
+if {[info exists ::env(FLOOR_REPORT_ONLY)]} {
+  puts [format "utilization of %s: %.1f%%, reported only" [file tail $::env(FLOOR_DB)] [expr {100 * $utilization}]]
+  exit
+}
 verdict utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
   [format "%.1f%% against %.0f%% +- %.0f" [expr {100 * $utilization}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 

@@ -32,6 +32,7 @@ puts [format "utilization pregel_demod: %.1f%% of a %.1f x %.1f um core" \
 # The gap from each side of a partition or SRAM to the next block or the die edge facing it. It
 # is a channel up to max_channel and a logic area from min_logic_gap on, and nothing between.
 set channels {}
+set logic_gaps {}
 set problems {}
 foreach inst $blocks {
   set box [$inst getBBox]
@@ -64,14 +65,50 @@ foreach inst $blocks {
       lappend channels [list $width [$inst getName] $side $facing]
     } elseif {$width < $min_logic_gap} {
       lappend problems [format "%s %s to %s: %.2f um" [$inst getName] $side $facing $width]
+    } elseif {$facing ne "die edge"} {
+      lappend logic_gaps [format "%.2f um  %s %s to %s" $width [$inst getName] $side $facing]
     }
   }
 }
 set channels [lsort -real -decreasing -index 0 $channels]
-foreach channel [lrange $channels 0 4] {
+foreach channel $channels {
   lassign $channel width name side facing
-  puts [format "  %6.2f um  %s %s to %s" $width $name $side $facing]
+  puts [format "  channel %6.2f um  %s %s to %s" $width $name $side $facing]
 }
+foreach gap $logic_gaps {
+  puts "  logic area $gap"
+}
+
+# LOGIC REGION
+# The spine between the west and east lanes, less its SRAMs and the QR engine, holds the top's
+# cells
+set west_edge [um [$die xMin]]
+set east_edge [um [$die xMax]]
+foreach inst $blocks {
+  if {[[$inst getMaster] getName] ne "detector_lane"} continue
+  set box [$inst getBBox]
+  if {[um [$box xMax]] < 0.5 * [um [$die xMax]]} {
+    set west_edge [expr {max($west_edge, [um [$box xMax]])}]
+  } else {
+    set east_edge [expr {min($east_edge, [um [$box xMin]])}]
+  }
+}
+set spine_area [expr {($east_edge - $west_edge) * [um [$die dy]]}]
+set block_area 0.0
+foreach inst $blocks {
+  set box [$inst getBBox]
+  if {[um [$box xMin]] >= $west_edge && [um [$box xMax]] <= $east_edge} {
+    set block_area [expr {$block_area + [um [$box getDX]] * [um [$box getDY]]}]
+  }
+}
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master isFiller] || [string match DECAP* [$master getName]]} continue
+  set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+puts [format "logic region: spine %.1f to %.1f um, %.0f um2 less %.0f um2 of SRAMs and QR engine; top cells %.0f um2, %.1f%% of what is left" \
+  $west_edge $east_edge $spine_area $block_area $cell_area [expr {100 * $cell_area / ($spine_area - $block_area)}]]
 if {![llength $blocks]} {
   puts "FAIL $check_name: no partition or SRAM in [$block getName]"
   exit 1

@@ -1,4 +1,4 @@
-include = "signoff/pregel_demod.limits.toml"
+include = ["signoff/pregel_demod.limits.toml", "signoff/pregel_demod.sources.toml"]
 design = "design.json"
 patience = 4
 
