@@ -82,7 +82,9 @@ $(1)-final: $(1)-route
 	$$(call flow_stage,build/$(1)/6_1_fill.odb,build/$(1)/5_3_route.odb $(BACK_END_COMMON) flow/common/fill.tcl flow/common/fill_cells.tcl flow/$(1)/settings.tcl,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/fill.tcl,build/$(1)/6_1_fill.log)
 	$$(call flow_stage,build/$(1)/6_2_eco.odb,build/$(1)/6_1_fill.odb $(BACK_END_COMMON) flow/common/eco.tcl flow/common/fill_cells.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/eco_hook.tcl) constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=extract $(OPENROAD) -no_init -exit flow/common/eco.tcl && FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=repair $(OPENROAD) -no_init -exit flow/common/eco.tcl,build/$(1)/6_2_eco.log)
 	@cat build/$(1)/reports/6_2_eco_summary.txt
-	$$(call flow_stage,build/$(1)/6_final.odb,build/$(1)/6_2_eco.odb $(BACK_END_COMMON) flow/common/final.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/final.tcl,build/$(1)/6_final.log)
+	$$(call flow_stage,build/$(1)/6_3_eco.odb,build/$(1)/6_2_eco.odb $(BACK_END_COMMON) flow/common/eco.tcl flow/common/fill_cells.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/eco_hook.tcl) constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_ROUND=2 ECO_STEP=extract $(OPENROAD) -no_init -exit flow/common/eco.tcl && FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_ROUND=2 ECO_STEP=repair $(OPENROAD) -no_init -exit flow/common/eco.tcl,build/$(1)/6_3_eco.log)
+	@cat build/$(1)/reports/6_3_eco_summary.txt
+	$$(call flow_stage,build/$(1)/6_final.odb,build/$(1)/6_3_eco.odb $(BACK_END_COMMON) flow/common/final.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/final.tcl,build/$(1)/6_final.log)
 	@cat build/$(1)/reports/6_final_summary.txt
 
 $(1)-gds: $(1)-final

@@ -43,9 +43,20 @@ output_pct = [0, 25]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 2.0
 
-# Partition inputs arrive by 65% of the period and outputs are due by 35%
+# Partition inputs arrive by 65% of the period and outputs are due by 35%. The top delivers
+# every data input at least 50 ps after the lane's mean clock arrival, so no hold buffer stands
+# in front of a port register (Specification chapter, partition budgets).
 [[timing.port]]
 name = ["*"]
+modes = ["func"]
+input_pct = [5.4, 65]
+output_pct = [0, 65]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+# The reset comes from the top's reset pipeline with no hold budget
+[[timing.port]]
+name = ["rst_n"]
 modes = ["func"]
 input_pct = [0, 65]
 output_pct = [0, 65]

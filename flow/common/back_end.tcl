@@ -20,6 +20,11 @@ set sram_wire_delay 0.6             ;# ps/um, SRAM clock wire delay, first guess
 set sram_tap_trials 4               ;# taps tried for each SRAM driver
 set sram_tap_reach 90.0             ;# um, from an SRAM clock pin to the tree net that feeds it
 set gate_tolerance 10.0             ;# ps, a gated branch's mean left alone within it
+set port_register_leaves 0          ;# input port registers moved to leaves at the mean
+set port_leaf_reach 30.0            ;# um, from a port register to its leaf's driver
+set port_leaf_loads 6               ;# port registers added to one leaf at most
+set port_leaf_tolerance 5.0         ;# ps, a port register left alone within it of the mean
+set port_register_skip {clk rst_n scan_en test_mode}
 set clock_wire_layer M5
 
 # REPAIR AFTER THE TREE

@@ -349,6 +349,97 @@ foreach pair $sram_drivers {
     [[[$driver findITerm A] getNet] getName] [pin_arrival [sta_pin $iterm]] $sram_clock_target]
 }
 
+# PORT REGISTERS
+# Registers that an input port reaches through buffers alone hang on the leaf net within reach
+# whose registers arrive nearest the mean of every register. Hold across the partition boundary
+# is then met by the minimum input delay that the top guarantees, and no hold buffer is needed in
+# front of them. In run detector_lane_eco_6 they sat on leaves up to 35 ps late at FF and carried
+# up to seven hold buffers each, which failed setup at the ports.
+proc port_registers {} {
+  set block [ord::get_db_block]
+  set found {}
+  foreach port [$block getBTerms] {
+    if {[$port getIoType] ne "INPUT" || [$port getName] in $::port_register_skip} continue
+    set nets [list [$port getNet]]
+    for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
+      set next {}
+      foreach net $nets {
+        foreach iterm [$net getITerms] {
+          if {![$iterm isInputSignal]} continue
+          set inst [$iterm getInst]
+          set master [[$inst getMaster] getName]
+          if {[string match SDFH* $master] && [[$iterm getMTerm] getName] eq "D"} {
+            lappend found $inst
+          } elseif {[regexp {^(BUF|HB)} $master]} {
+            lappend next [[output_pin $inst] getNet]
+          }
+        }
+      }
+      set nets $next
+    }
+  }
+  return [lsort -unique $found]
+}
+
+proc leaf_arrival {net} {
+  set arrivals {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [string match SDFH* [[[$iterm getInst] getMaster] getName]]} {
+      lappend arrivals [pin_arrival [sta_pin $iterm]]
+    }
+  }
+  return [expr {[llength $arrivals] ? [mean $arrivals] : ""}]
+}
+
+if {$port_register_leaves} {
+  estimate_parasitics -placement
+  set register_mean [mean [concat {*}[dict values [register_groups]]]]
+  set leaves {}
+  foreach tap [tree_taps] {
+    if {![lindex $tap 3]} continue
+    set arrival [leaf_arrival [lindex $tap 0]]
+    if {$arrival ne ""} {
+      lappend leaves [list [lindex $tap 0] $arrival [lindex $tap 2]]
+    }
+  }
+  set registers [port_registers]
+  set before {}
+  foreach inst $registers {
+    lappend before [pin_arrival [sta_pin [$inst findITerm CLK]]]
+  }
+  set added [dict create]
+  set moved 0
+  foreach inst $registers {
+    if {abs([pin_arrival [sta_pin [$inst findITerm CLK]]] - $register_mean) <= $port_leaf_tolerance} continue
+    lassign [$inst getLocation] x y
+    set best {}
+    set best_error inf
+    foreach leaf [near_taps $leaves $x $y $port_leaf_reach] {
+      set net [lindex $leaf 0]
+      if {[dict exists $added [$net getName]] && [dict get $added [$net getName]] >= $port_leaf_loads} continue
+      set error [expr {abs([lindex $leaf 1] - $register_mean)}]
+      if {$error < $best_error} {
+        set best_error $error
+        set best $net
+      }
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$best eq "" || $best eq [$clock_pin getNet]} continue
+    $clock_pin disconnect
+    $clock_pin connect $best
+    dict incr added [$best getName]
+    incr moved
+  }
+  estimate_parasitics -placement
+  set after {}
+  foreach inst $registers {
+    lappend after [pin_arrival [sta_pin [$inst findITerm CLK]]]
+  }
+  puts [format "port registers: %d, %d moved, arrival %.1f to %.1f ps before, %.1f to %.1f ps after, register mean %.1f ps" \
+    [llength $registers] $moved [tcl::mathfunc::min {*}$before] [tcl::mathfunc::max {*}$before] \
+    [tcl::mathfunc::min {*}$after] [tcl::mathfunc::max {*}$after] $register_mean]
+}
+
 # INSERTION TARGET
 # The tree is brought up to the common target by a chain of buffers between the clock pin and the
 # tree's root. The chain is shared by every sink, so the derates on it cancel in every check

@@ -1,14 +1,26 @@
 source flow/common/back_end.tcl
 set level $::env(FLOW_LEVEL)
 source flow/$level/settings.tcl
-set stage_input $::env(FLOW_OUT)/6_1_fill.odb
+# ROUNDS
+# The first round repairs the filled database. The second repairs what still fails on the routes
+# that the first round left, which are the routes that are signed off, and reroutes only the nets
+# that it touched. The first round's clean route lays every signal net again, so its repair of
+# slew and hold rested on routes that were then replaced (run detector_lane_eco_6).
+set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$round == 1} {
+  set stage_input $::env(FLOW_OUT)/6_1_fill.odb
+  set stage_name 6_2_eco
+} else {
+  set stage_input $::env(FLOW_OUT)/6_2_eco.odb
+  set stage_name 6_3_eco
+}
 
 # SIGN-OFF PARASITICS
 # The stage runs in two sessions. The first has signoff extract the filled database, so that the
 # repair sees the same parasitics as the slack check. The level's configuration must take the
 # database from its [vars] entry "database". The second session reads the SPEF of each corner and
 # repairs setup, hold, slew and load on the routed database where they fail.
-set parasitics [file dirname $::env(FLOW_OUT)]/signoff/$level.eco
+set parasitics [file dirname $::env(FLOW_OUT)]/signoff/$level.eco[expr {$round == 1 ? "" : $round}]
 if {$::env(ECO_STEP) eq "extract"} {
   exec signoff run signoff/$level.toml --only parasitics -D database=$stage_input \
     -j $threads --out $parasitics >@ stdout 2>@ stderr
@@ -41,6 +53,9 @@ set eco_groute_allow_congestion 0
 set eco_route_clean 0
 if {[file exists flow/$level/eco_hook.tcl]} {
   source flow/$level/eco_hook.tcl
+}
+if {$round > 1} {
+  set eco_route_clean 0
 }
 
 proc violations {} {
@@ -75,18 +90,18 @@ proc write_slack {file tag} {
   }
 }
 
-set summary [open $out/reports/6_2_eco_summary.txt w]
+set summary [open $out/reports/${stage_name}_summary.txt w]
 write_slack $summary before
 set before [violations]
 if {![llength $before]} {
   puts $summary "eco: no setup, hold, slew or load violation, database unchanged"
   close $summary
-  write_db $out/6_2_eco.odb
+  write_db $out/$stage_name.odb
   exit
 }
 puts $summary "eco: before [join $before {, }]"
 report_checks -path_delay max -scenes ss -group_path_count 10 -digits 1 \
-  > $out/reports/6_2_eco_setup_before.txt
+  > $out/reports/${stage_name}_setup_before.txt
 
 # ECO ROUND
 # Unchanged cells are locked around legalization, so that only new and resized cells move, and
@@ -207,7 +222,7 @@ if {$eco_route_clean} {
     }
   }
   set_global_routing_layer_adjustment $signal_layers 0.25
-  global_route -congestion_report_file $out/reports/6_2_eco_congestion.rpt \
+  global_route -congestion_report_file $out/reports/${stage_name}_congestion.rpt \
     -congestion_iterations $eco_groute_iterations -allow_congestion -verbose
 } else {
   set groute_args [list -end_incremental -congestion_iterations $eco_groute_iterations]
@@ -221,11 +236,11 @@ if {$eco_route_clean} {
 # The router can stop on a pin without an access point (DRT-1231) on a net that the round did not
 # touch. The router's messages are kept in a file, the wires of every net named there are
 # destroyed too, and the route runs again.
-set route_log $out/reports/6_2_eco_route.log
+set route_log $out/reports/${stage_name}_route.log
 set attempt 0
 while 1 {
   utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $out/reports/6_2_eco_drc.rpt \
+  set failed [catch {detailed_route -output_drc $out/reports/${stage_name}_drc.rpt \
     -droute_end_iter $droute_iterations -verbose 1} message]
   utl::teeFileEnd
   if {!$failed} break
@@ -261,10 +276,10 @@ foreach net [$block getNets] {
     lappend unrouted [$net getName]
   }
 }
-set antenna_violations [check_antennas -report_file $out/reports/6_2_eco_antennas.txt]
+set antenna_violations [check_antennas -report_file $out/reports/${stage_name}_antennas.txt]
 set drc_markers 0
-if {[file exists $out/reports/6_2_eco_drc.rpt]} {
-  set report [open $out/reports/6_2_eco_drc.rpt]
+if {[file exists $out/reports/${stage_name}_drc.rpt]} {
+  set report [open $out/reports/${stage_name}_drc.rpt]
   set drc_markers [regexp -all {violation type} [read $report]]
   close $report
 }
@@ -273,7 +288,7 @@ if {[llength $unrouted] || $antenna_violations} {
   close $summary
   error "eco route: [llength $unrouted] nets without wires, $antenna_violations antenna violations"
 }
-write_db $out/6_2_eco.odb
+write_db $out/$stage_name.odb
 
 # The figures after the round rest on estimates for the rerouted nets, and 6_final extracts again
 estimate_parasitics -global_routing
