@@ -196,9 +196,10 @@ estimate_parasitics -placement
 report_design_area
 
 # DESIGN REPAIR
-# Wires longer than 150 um get a repeater more: a BUFx16f read 368 ps of slew at SS at the end of
-# a 196 um hop along the waist, which the estimate had passed (sign-off run pregel_demod_final_5)
-repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 150
+# Wires longer than 120 um get a repeater more. At 150 um, legalization moved repeaters out of the
+# full waist rows and left hops of 186 and 170 um, whose BUFx16f read 356 ps of slew at SS (run
+# pregel_demod_final_6), as a 196 um hop had read 368 ps (run pregel_demod_final_5).
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 120
 repair_timing -setup -repair_tns 100
 detailed_placement
 check_placement -verbose
