@@ -368,6 +368,35 @@ long part. The two shares add to the period, and the flat timing over both
 levels with extracted parasitics checks the whole stage against the 575 ps
 above.
 
+Hold across the boundary is budgeted as well. The top delivers every data
+input of a lane at least 50 ps after the lane's mean clock arrival, at every
+corner, and the lane's SDC takes that figure as its minimum input delay
+(``boundary_hold``), so the lane puts no hold buffer in front of a port
+register. The lane's port registers hang on leaves at its tree's mean. At FF
+the lane needs:
+
+================================================ ========
+term                                             at FF
+================================================ ========
+5% OCV on 175 ps of lane insertion               9 ps
+port register off the mean, after routing        at most 35 ps
+SDFH hold time                                   about 8 ps
+hold uncertainty                                 8 ps
+pin to port register, less                       about 12 ps
+minimum delay at the pin                         48 ps
+================================================ ========
+
+The 35 ps is the latest port register of run ``detector_lane_eco_6``
+(229.3 ps against the mean's 194.0 ps at FF with derates), which the
+leaves at the mean are meant to remove. On the top's side, a channel register
+can be clocked up to 50 ps ahead of the lane's mean (25 ps in its window,
+20 ps of tap spread, 5 ps between the levels' means), and its data reaches the
+lane pin about 52 ps after its own clock (SDFH clock-to-output about 40 ps,
+port buffer and wire). The top's hold repair therefore adds up to about 50 ps
+in the channel, which its 612 ps of setup share carries. The flat run checks
+both sides at SS and FF. The QR engine keeps a minimum input delay of 0, since
+it passes hold alone and its port registers carry no hold buffer.
+
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -416,6 +445,38 @@ over whole straps, so its analysis uses those points as sources. It carries
 each hardened partition's full-load power, SRAMs included, drawn at the
 partition's M5 supply pins. A partition's own analysis is fed over its M5
 pins.
+
+The chip's grid meets the top where its M8 straps cross the top's M7 straps.
+We take each net's M8 straps 43.2 um apart, VDD and VSS interleaved, with a
+via stack onto every M7 strap that they cross, so each M7 strap is fed every
+43.2 um. The integration notes require this pitch of the chip. The contact
+points are generated from the top's straps into the sign-off configuration.
+
+A lane draws 62.4 mW at full load (run ``detector_lane_eco_6``), 89 mA at
+0.7 V, or 2.4 uA/um2 over its 37,190 um2. The current reaches the lane's
+cells through these segments:
+
+- M7: each 0.544 um strap serves a column 5.4 um wide, 13 uA per um of
+  length, and is fed from both ends of each 43.2 um span. At 0.74 ohm/um
+  the span drops 2.2 mV in the middle, less where the M6 mesh shares it.
+- V6 and M6: the 0.288 um M6 straps cross every M7 strap of their net, and
+  carry current sideways only between neighbouring M7 straps.
+- V5: each lane has 35 M5 straps a net, crossed by 37 M6 straps of the same
+  net, so 1,295 via arrays share 89 mA, 69 uA each, well under 0.1 mV.
+- The lane's M5 straps: with a feed every 5.4 um, a 0.12 um strap (3.9
+  ohm/um) drops about 0.2 mV between feeds.
+- Inside the lane, from its M5 pins to its cells, the lane's own 0.8%.
+
+The own IR script (``make own-ir``, run ``pregel_demod_ir_contacts_1``)
+measures 1.2 to 1.7 mV at the lanes' and the QR engine's pins and 5.0 mV (0.71%) at the worst top cell, in the
+clock buffers of the spine, on both nets. The grid, its via arrays and the
+partitions' supply pins are therefore kept as they are. The sign-off command
+ties a partition's whole current to the middle of each of its supply pin
+shapes. On a lane's 198.7 um straps, the 2.5 mA of each strap then runs
+through the last 2.1 um of 0.12 um M5 between the nearest M6 crossing and
+that point, about 12 mV that no cell sees, since the lane draws its current
+along the whole strap. The own script cuts each strap into pieces at the
+M6 pitch, so that the current enters where it is drawn.
 
 Survivor count
 ~~~~~~~~~~~~~~
