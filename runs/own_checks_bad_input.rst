@@ -114,3 +114,18 @@ A copy of the QR engine's coverage report with its branch figure set to
 
 With the default inputs, the final files, every target fails on its first
 missing file.
+
+IR drop of the top
+------------------
+
+``scripts/top_ir.tcl`` on the final top of run ``pregel_demod_final_6`` with a
+copy of the contact points cut after 17 points and one point missing its
+comma, exit status 1::
+
+   qr_engine: 27.8 mW an instance
+   detector_lane: 62.4 mW an instance
+   FAIL ir: unparsed line in /tmp/irbad/bad.toml:   ["M7", 2.672 21.600],
+
+``make own-ir`` also fails when the committed contact points differ from the
+ones regenerated from the top's straps, and when the workload's activity is
+missing.
