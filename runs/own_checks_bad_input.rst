@@ -126,6 +126,8 @@ comma, exit status 1::
    detector_lane: 62.4 mW an instance
    FAIL ir: unparsed line in /tmp/irbad/bad.toml:   ["M7", 2.672 21.600],
 
-``make own-ir`` also fails when the committed contact points differ from the
-ones regenerated from the top's straps, and when the workload's activity is
-missing.
+``make own-ir`` with a blank line added to the committed contact points, and
+with no workload activity, exit status 2 each::
+
+   FAIL ir: signoff/pregel_demod.sources.toml differs from the top's straps
+   FAIL ir: no workload activity, run own-power first
