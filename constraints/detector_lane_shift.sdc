@@ -24,24 +24,29 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set outside [expr {0.65 * $core_period}]
 
+# Hold across the boundary is budgeted. The top delivers every data input at least 50 ps after
+# the mean clock arrival, by its own repair in the channel, so no hold buffer stands in front of
+# a port register (Specification chapter, partition port budgets).
+set boundary_hold 50
+
 # clk: factor beats in, acknowledge out
 set factor_inputs [get_ports {fac_valid fac_data* fac_column* fac_addr* fac_tag}]
 set_input_delay {*}$core -max $outside $factor_inputs
-set_input_delay {*}$core -min 0 $factor_inputs
+set_input_delay {*}$core -min $boundary_hold $factor_inputs
 set_output_delay {*}$core -max $outside [get_ports {fac_ack fac_ack_tag}]
 set_output_delay {*}$core -min 0 [get_ports {fac_ack fac_ack_tag}]
 
 # clk: vectors in, credit out
 set vector_inputs [get_ports {vec_valid vec_data* vec_addr* vec_format*}]
 set_input_delay {*}$core -max $outside $vector_inputs
-set_input_delay {*}$core -min 0 $vector_inputs
+set_input_delay {*}$core -min $boundary_hold $vector_inputs
 set_output_delay {*}$core -max $outside [get_ports vec_credit]
 set_output_delay {*}$core -min 0 [get_ports vec_credit]
 
 # clk: soft-bit beats out, credit in
 set soft_outputs [get_ports {out_valid out_data* out_last}]
 set_input_delay {*}$core -max $outside [get_ports out_credit]
-set_input_delay {*}$core -min 0 [get_ports out_credit]
+set_input_delay {*}$core -min $boundary_hold [get_ports out_credit]
 set_output_delay {*}$core -max $outside $soft_outputs
 set_output_delay {*}$core -min 0 $soft_outputs
 

@@ -21,10 +21,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set outside [expr {0.65 * $core_period}]
 
+# Hold across the boundary is budgeted. The top delivers every data input at least 50 ps after
+# the mean clock arrival, by its own repair in the channel, so no hold buffer stands in front of
+# a port register (Specification chapter, partition port budgets).
+set boundary_hold 50
+
 # clk: estimate beats in, credit out
 set estimate_inputs [get_ports {est_valid est_data* est_tone* est_tag}]
 set_input_delay {*}$core -max $outside $estimate_inputs
-set_input_delay {*}$core -min 0 $estimate_inputs
+set_input_delay {*}$core -min $boundary_hold $estimate_inputs
 set_output_delay {*}$core -max $outside [get_ports est_credit]
 set_output_delay {*}$core -min 0 [get_ports est_credit]
 

@@ -394,8 +394,11 @@ can be clocked up to 50 ps ahead of the lane's mean (25 ps in its window,
 lane pin about 52 ps after its own clock (SDFH clock-to-output about 40 ps,
 port buffer and wire). The top's hold repair therefore adds up to about 50 ps
 in the channel, which its 612 ps of setup share carries. The flat run checks
-both sides at SS and FF. The QR engine keeps a minimum input delay of 0, since
-it passes hold alone and its port registers carry no hold buffer.
+both sides at SS and FF. The QR engine takes the same 50 ps on its estimate
+inputs. In run ``qr_engine_final_2`` 145 of its input ports still had hold
+buffers in front of their registers (598 in all), and the lanes 281 (1,590).
+Both modes carry the budget, since the channel's delay does not change with
+the mode. Scan and reset pins carry none.
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -45,7 +45,7 @@ load_ff = 2.0
 
 # Partition inputs arrive by 65% of the period and outputs are due by 35%. The top delivers
 # every data input at least 50 ps after the lane's mean clock arrival, so no hold buffer stands
-# in front of a port register (Specification chapter, partition budgets).
+# in front of a port register (Specification chapter, partition port budgets).
 [[timing.port]]
 name = ["*"]
 modes = ["func"]
@@ -71,6 +71,15 @@ reason = "scan chains are stitched after global placement; the RTL ties scan_out
 
 [[timing.port]]
 name = ["*"]
+modes = ["shift"]
+input_pct = [0.6, 50]
+output_pct = [0, 50]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 2.0
+
+# Scan and reset pins carry no hold budget
+[[timing.port]]
+name = ["scan_en", "test_mode", "scan_in*", "scan_out*", "rst_n"]
 modes = ["shift"]
 input_pct = [0, 50]
 output_pct = [0, 50]
