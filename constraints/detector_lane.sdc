@@ -27,7 +27,7 @@ set outside [expr {0.65 * $core_period}]
 
 # Hold across the boundary is budgeted. The top delivers every data input at least 50 ps after
 # the lane's mean clock arrival at FF, by its own repair in the channel, so the lane puts no hold
-# buffer in front of its port registers (Specification chapter, partition port budgets).
+# buffer in front of its port registers (Specification chapter, partition budgets).
 set boundary_hold 50
 
 # clk: factor beats in, acknowledge out
