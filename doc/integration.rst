@@ -220,10 +220,16 @@ arrival. The partitions' constraints set the budgets below.
      - 75%
      - held for a whole test session, or changing only at the 100 MHz shift
        clock
-   * - every input and output, minimum delay
+   * - lane ``fac_*``, ``vec_*``, ``out_credit``, QR engine ``est_*``,
+       minimum input delay
+     - at least 50 ps, both modes
+     -
+     - delivered by the top's hold repair in the channel, see the hold note
+       below
+   * - every other input and output, minimum delay
      - 0
      -
-     - see the hold note below
+     - scan, reset and outputs carry no hold budget
 
 We budget hold across the boundary instead of repairing it on both sides:
 
@@ -234,15 +240,16 @@ We budget hold across the boundary instead of repairing it on both sides:
 - The partition takes that figure as its minimum input delay and puts no
   hold buffers in front of its port registers.
 
-This is not yet in the constraints. Both partitions still set a minimum
-delay of 0, and the guaranteed figure has not been derived. In run
-``detector_lane_eco_6`` the lane's ungated port registers hang on late leaves
-(``vec_format_q[12]`` at 229.3 ps at FF against the mean's 169.9 ps) and
-carry up to seven hold buffers. In the lane's own sign-off they leave setup
-at -121.8 ps at SS, on 58 endpoints from input ports. In the flat run over both levels
-every boundary meets hold, the worst being the QR engine into the top at
-+6.2 ps at FF, and only the paths from the top into lane 2 miss setup across
-a boundary (-15.1 ps at SS, run ``own_checks_final_2``).
+The guaranteed figure is 50 ps after the partition's mean clock arrival, in
+both modes (``boundary_hold`` in the partitions' SDCs), derived in the
+Specification chapter under partition port budgets. Before it, in run
+``detector_lane_eco_6``, the lane's port registers carried up to seven hold
+buffers each and left setup at -121.8 ps at SS on 58 endpoints from input
+ports, and 145 of the QR engine's input ports had hold buffers in front of
+their registers (run ``qr_engine_final_2``). In the flat run over both levels
+of that data every boundary met hold, the worst being the QR engine into the
+top at +6.2 ps at FF, and only the paths from the top into lane 2 missed setup
+across a boundary (-15.1 ps at SS, run ``own_checks_final_2``).
 
 Clocks
 ------
@@ -455,11 +462,17 @@ Nothing of the 2% is left to the chip. The chip's own drop from its supply
 down to the contact points comes on top of it and must be held within the
 chip's own budget.
 
-The top's figure assumes that the chip's grid reaches every M7 strap of both
-nets at contact points FIXME_IR um apart, and the top's sign-off run feeds
-each net only at those points. With contacts at that pitch and every partition
-at its own sign-off power, the top drops FIXME_IR % on ``VDD`` and
-FIXME_IR % on ``VSS`` against 1.2% (run ``FIXME_IR``). Both partitions pass
+The top's figure assumes that the chip's M8 straps of each net cross the
+top at most 43.2 um apart, ``VDD`` and ``VSS`` interleaved, with a via stack
+onto every M7 strap of the same net that they cross. Each M7 strap is then fed
+every 43.2 um, at the points listed in ``signoff/pregel_demod.sources.toml``,
+and the top's sign-off run feeds each net only there. With the partitions
+drawing their own sign-off power along their supply straps, the top drops
+0.71% on ``VDD`` and on ``VSS`` against 1.2%, the worst in the spine's clock
+buffers, and 0.2% at the partitions' pins (own IR script, run
+``pregel_demod_ir_contacts_1``). The sign-off command reads more, because it
+ties a partition's whole current to the middle of each supply strap (the IR
+drop section of the Specification chapter), and that item stays open. Both partitions pass
 their 0.8% in their own sign-off runs (runs ``qr_engine_final_2`` and
 ``detector_lane_eco_6``), and the QR engine read 0.26% on ``VDD`` and 0.35%
 on ``VSS`` in run ``qr_engine_final_1``. The IR figures are estimates, as the
