@@ -7,6 +7,9 @@ Findings R1 to R13 came from that review and S1 to S5 from a second review of
 the revised plan. Every fix of R1 to S5 is in the plan as it stands in the
 Specification, Interface and Floorplan chapters.
 
+Findings C1 to C6 come from a review of the closure decisions after the first
+full pass, with every level routed.
+
 Findings L1 to L6 come from the same kind of review of the detector lane after
 it moved from one setup unit and one selector per level to shared units (the
 Detector lane chapter). The fixes of L2, L3, L5 and L6 are in the design, and
@@ -328,6 +331,72 @@ fix itself is not settled.
      - ``tests/unit/detector_lane/review_hold.sh`` (fails while the stall
        test holds nothing)
      - passed: review_hold.sh, the stall test holds the lane for 602 cycles
+   * - C1
+     - S
+     - With the plan's windows a channel register can launch 50 ps ahead of
+       a lane port register on its mean leaf, so hold at FF needs about 75 ps
+       with 5% OCV and 8 ps of uncertainty, while the fastest data arrives at
+       about 52 ps. The lane met it with up to seven hold buffers a port and
+       then missed setup by 121.8 ps (run ``detector_lane_eco_6``).
+     - Port registers on leaves at the mean. The top delivers every data
+       input of a partition at least 50 ps after the partition's mean clock,
+       by its own repair in the channel, and the partitions take 50 ps as
+       their minimum input delay in both modes (Specification chapter,
+       partition port budgets).
+     - flat hold at SS and FF on the final data, with no hold buffer in front
+       of a partition port register
+     - planned
+   * - C2
+     - S
+     - The lane's gated branches balance to 327 to 354 ps at SS and delay
+       buffers can only add, so sinks within 25 ps of 354 ps reach 379 ps
+       while the top's start near 275 ps, 124 ps of skew with the tap spread.
+     - One common below-tap target set by the latest branch that cannot be
+       shortened, every level balanced to it, or the gates moved up towards
+       the tap.
+     - own skew and insertion script from the ``clk`` pin at every corner
+     - open: every tree still aims at 300 ps, skew 107.6 ps at SS (run
+       ``own_checks_final_2``)
+   * - C3
+     - S
+     - At the spine's 152 um width the QR engine would be 87.5 um tall, and
+       the region south of it 23,010 um2, as large as today's south region
+       and side gaps together. The top's cells fill at most 18% of it.
+     - The QR engine keeps its signed-off outline, and the 30.9 um gaps
+       beside it stay listed against the 12 um rule with their cause.
+     - own channel script, which lists every gap and the logic region's
+       density (10.7% placed, 11.5% final, run ``pregel_demod_final_6``)
+     - open, listed as ``floorplan_aspect_ratio``
+   * - C4
+     - S
+     - The top's run fed each net along whole M7 straps held ideal. Between
+       chip contacts about 40 um apart the M6 and M7 mesh would drop most of
+       the top's 8.4 mV sideways.
+     - The chip's M8 straps cross every M7 strap at most 43.2 um apart, and
+       the top's sign-off run feeds each net at those points
+       (``power.sources``). The own IR script, with the partitions' current
+       along their straps, reads 0.71% on both nets, the lanes' pins 0.2%.
+     - own IR script (run ``pregel_demod_ir_contacts_1``) and the top's
+       sign-off ``ir`` check
+     - own script passed; the sign-off figure stays open, since the command
+       ties a partition's current to the middle of each strap
+   * - C5
+     - S
+     - M4.S.2 inside the ``fakeram7_2048x39`` copies is no class that stock
+       blocks break, and the project's stream drew the SRAMs from their LEF,
+       where the platform's stream leaves them empty.
+     - Every level streams the SRAMs as empty cells, as the platform does.
+     - sign-off ``drc`` and ``lvs`` on the restreamed GDS of every level
+     - LVS passed at the top (625 s) and in the lane (99 s) with the SRAMs
+       as black boxes
+   * - C6
+     - M
+     - Judged on the final databases the lane reads 56.7% and the QR engine
+       60.8%, against 54.9% and 58.3% before the tree.
+     - None: the target sets the outline. The floorplan check judges the
+       placed database and reports the final figure beside it.
+     - own utilization script
+     - passed on the placed databases
 
 Checked without a fault
 -----------------------
