@@ -8,10 +8,6 @@ vector of that tone, searches the real-valued tree with a K-best search and
 sends max-log soft bits for BPSK to 1024-QAM and one to four streams, in tone
 order, to the deinterleaver. It sustains one tone every 4 cycles.
 
-What is seen at the ports and registers is specified in the Interface chapter,
-and the arithmetic in the chapter Arithmetic of the demodulator. This chapter
-is the plan behind them.
-
 Design
 ------
 
@@ -19,17 +15,20 @@ The block is one top level with two hardened partitions. The QR engine is
 hardened once and placed once. The detector lane is hardened once and placed
 four times.
 
-============= ================= ============================ ============= ================================
-level         module            instances                    planned cells macros
-============= ================= ============================ ============= ================================
-top           ``pregel_demod``  1                            10,000        6 x ``fakeram7_2048x39``
-QR engine     ``qr_engine``     ``u_qr``                     21,000        none
-detector lane ``detector_lane`` ``u_lane0`` to ``u_lane3``   23,000 each   8 x ``fakeram_256x128`` each
-============= ================= ============================ ============= ================================
+============= ================= ========================== ============= ================== ==============================
+level         module            instances                  planned cells synthesized cells  macros
+============= ================= ========================== ============= ================== ==============================
+top           ``pregel_demod``  1                          10,000        17,017             6 x ``fakeram7_2048x39``
+QR engine     ``qr_engine``     ``u_qr``                   21,000        41,964             none
+detector lane ``detector_lane`` ``u_lane0`` to ``u_lane3`` 23,000 each   45,222 logic cells 8 x ``fakeram_256x128`` each
+                                                                         each
+============= ================= ========================== ============= ================== ==============================
 
-The whole is about 123,000 placed cells and 38 macros. The module names are
-also the sign-off names of the three levels. The cell counts are estimates
-until the first synthesis.
+The plan came to about 123,000 placed cells and 38 macros. The synthesized
+counts are sign-off's, from runs ``pregel_demod_final_6``,
+``qr_engine_final_2`` and ``detector_lane_polarity_synth_6``, and each level
+stays under its ceiling of twice the planned count. The module names are also
+the sign-off names of the three levels.
 
 - The top holds the symbol buffer, the dispatcher, the merger with its order
   queue, the APB registers, the reset pipeline, the activity controller and
@@ -50,8 +49,8 @@ so that the pins and clock pin of every copy face a vertical spine between
 them. The spine holds the symbol buffer in the north, the QR engine in the
 centre, and the dispatcher, merger and APB block in the south. Inputs enter on
 the west edge, soft bits leave on the east edge, and APB, clocks, resets and
-test pins are on the south edge. The sizes are derived in the Floorplan
-chapter.
+test pins are on the south edge. The sizes are derived in the chapters
+Partition floorplans and Top-level floorplan and clock distribution.
 
 Data flow
 ---------
@@ -131,27 +130,28 @@ status comes back the same way, and a third synchronizer carries the core's
 reset state to ``pclk``. There is no other crossing.
 
 ``clk`` enters on the south edge at the die's centre line. A scripted H-tree
-on M6 and M7 runs from the pin to the die centre and on to six taps: the four
+on M6 and M7 runs from the pin up the centre line to six taps: the four
 lane clock pins, the QR engine's clock pin and the root of the top's own
 tree. The five partition taps end in the same clock-gate cell. The top's tap
 ends in a buffer matched to that gate, because the activity controller sits
 behind it and a gate there could stop its own clock. ``pclk`` has an ordinary
 tree in the APB block.
 
-Every tap sits behind the same cells. A root buffer at the pin, repeated once
-half way up the trunk, drives a centre buffer at the foot of the QR engine.
-The centre buffer drives three branch buffers, one at each end of the cross
-bar and one on the trunk below it, and each branch buffer drives two taps on
-arms of equal length. The trees below the taps, the partitions' and the
-top's, are built to one insertion target, 300 ps at SS from the tap's output
-to the sinks. It is a single setting of the top's flow
-(``below_tap_target``), and a partition's tree must be built to the same
-value.
+A root buffer at the pin drives the trunk up to three centre buffers, which
+stand in the first free rows below the QR engine's clock pin, one for each
+branch. The west and east centre buffers each drive a branch buffer at one
+end of the cross bar, and each of these drives two lane taps on arms of equal
+length. The middle centre buffer drives a branch buffer in a column of its
+own near the south edge. It drives the QR engine's tap and the top's tap,
+both beside the centre buffers, over a wire of about a lane arm's length. A trunk
+longer than 150 um would get a repeater half way, and the present one is
+shorter. The trees below the taps, the partitions' and the top's, are built
+to one insertion target, given in section Clock insertion and skew.
 
 Synthesis inserts no leaf clock gates in the top and the QR engine, because
-the tree builder does not balance gated branches below a scripted tree. The
-detector lane is the exception: its synthesis gates every enable of at least
-8 registers (Detector lane chapter, Clock gating). Its tree is built with the
+the tree builder does not balance gated branches below a scripted tree. Only
+the detector lane's synthesis gates registers, every enable of at least 8 of
+them (Detector lane chapter, Clock gating). Its tree is built with the
 same number of levels on the gated branches, and early gates get delay
 buffers ahead of their clock pins. Idle gating is done at the
 partition taps and by a few group gates right below the top's tap, each built
@@ -237,8 +237,9 @@ QR engine                        one tone per 16 cycles      16 per tone, once
 
 The lanes run 1.84 times faster than the FFT and the ``rx_`` port 3.7 times.
 A tone with four 1024-QAM streams has 40 soft bits, four beats, so at one tone
-every 4 cycles the merger and ``llr_`` must send a beat in every cycle. The
-survivor count ``K`` does not change any of these rates.
+every 4 cycles the merger and ``llr_`` must send a beat in every cycle. These
+rates hold at the survivor count ``K`` = 4, which is set (section Survivor
+count). Above it the lanes are slower.
 
 Symbol-buffer depth
 ~~~~~~~~~~~~~~~~~~~
@@ -416,14 +417,26 @@ counted from each level's mean arrival, so we add 5 ps on each side of a
 boundary for the means and budget 80 ps of skew, 20 ps under the limit.
 
 The common below-tap target is 300 ps at SS, the mean sink arrival counted
-from the level's clock pin without derates. It is set once for every tree of
-the design, as ``clock_insertion_target`` in the flow's back-end settings.
-With the 25 ps window the latest sink lies at 325 ps, within the 330 ps
-limit. A tree that the tree builder makes shorter is brought up to the target
-by a chain of buffers between the clock pin and its root. The chain is common
-to every sink of the level, so its derates cancel in every check inside the
-level. The clock buffers are LVT, as the flops, so that the trees of all
+from the level's clock pin without derates. The partitions' flow sets it as
+``clock_insertion_target`` in ``flow/common/back_end.tcl`` and the top's flow
+as ``below_tap_target`` in ``flow/pregel_demod/backend_settings.tcl``, and
+the two must hold the same value. With the 25 ps window the latest sink lies
+at 325 ps, within the 330 ps limit. A tree that the tree builder makes
+shorter is brought up to the target by a chain of buffers between the clock
+pin and its root. The chain is common to every sink of the level, so its
+derates cancel in every check inside the level. The clock buffers are LVT, as the flops, so that the trees of all
 levels scale alike between the corners.
+
+Delay can only be added to a tree, so the common target would have to be set
+by the latest branch that cannot be shortened. In the lane these are the
+gated branches, whose means lay at 327 to 354 ps at SS (run
+``detector_lane_cts_5``). Every level would then be balanced to that target,
+with every sink within 25 ps of it and insertion within 595 ps. At SS that is
+about 175 ps to the tap (run ``pregel_demod_final_6``), 350 ps below it and
+25 ps of window, 550 ps in all. The other way is to move the gates up
+towards the tap. Neither is built. Every tree today aims at 300 ps, and the whole
+design's skew is 107.6 ps at SS against 100 ps (run ``own_checks_final_2``),
+which the sign-off list holds open (row ``skew_insertion``).
 
 IR drop
 ~~~~~~~
@@ -482,8 +495,8 @@ Survivor count
 ~~~~~~~~~~~~~~
 
 ``K`` is a parameter of ``detector_lane`` and of the model, with a default
-value and an allowed range of 4 to 12. The top never overrides it. The
-throughput does not depend on it, but the lane's size and the soft bits do.
+value and an allowed range of 4 to 12. The top never overrides it. The lane's
+rate, its size and the soft bits depend on it.
 
 We set the default once, after the first synthesis. The lane is synthesized
 at the planned value of 8 and then at neighbouring values towards 23,000
@@ -499,11 +512,11 @@ selector to each of the eight levels, and their counts (Yosys, ASAP7 SS,
 buffers included, lane size script at commit 9a9b606) grew with ``K`` all the
 way, so ``K`` = 4 is the default. The present structure shares one setup unit
 and one selector among the four I levels and another pair among the four Q
-levels (Detector lane chapter). All counts below come from the lane size
-script. At ``K`` = 4 the flow's own netlist of the present structure has
-58,270 cells (``make -f mk/flow.mk detector_lane-synth``, run
-``detector_lane_synth_2``), still over the lane's ceiling of 46,000 cells,
-which stays an open item of the sign-off list.
+levels (Detector lane chapter). The counts in the table come from the lane
+size script. At ``K`` = 4 the flow's netlist of the present RTL counts 45,222
+logic cells in sign-off's count, under the lane's ceiling of 46,000 (run
+``detector_lane_polarity_synth_6``). It gets there with leaf clock gates,
+which the sign-off list holds open (row ``lane_leaf_clock_gates``).
 
 === ==================== ========== ================
 K   structure            cells      cycles per tone
@@ -517,23 +530,28 @@ K   structure            cells      cycles per tone
 8   the same             61,651     36
 === ==================== ========== ================
 
-With the shared units a tone takes ``F`` cycles, 16 at ``K`` = 4 and
-``3K + 12`` from ``K`` = 5 to 12 (27 at 5, 36 at 8, 48 at 12), because each
-unit serves four levels of ``K`` parents in windows that must not meet. At
-the chosen value the rate is met.
+With the shared units a tone takes ``F`` cycles, 16 at ``K`` = 4. Above it
+``F`` is the shortest frame of at least ``4K`` cycles in which the four
+windows of each unit stay apart, 24 at ``K`` = 5, 44 at 8 and 56 at 12 (lane
+bench, run ``detector_lane_rtl_place_12``), because each unit serves four
+levels of ``K`` parents. The sign-off list holds this open (row
+``lane_rate_above_k4``). The 36 cycles in the table are those of commit
+15ff23e, before the stream went to 28 cycles. ``K`` = 4 is the only value
+that meets the rate, so it is set.
 
 RTL freeze
 ----------
 
 The RTL is frozen at commit 0ae4306, the last change to ``rtl/``. Every level
-has been routed on it: the QR engine to its final database and a passing
-sign-off run, the lane to a detailed route without router markers, and the
-top to a detailed route on the lane's placement abstract. From here on an RTL
-change needs a reason from a report, a review finding or a failing test, and
-the commit that makes it names that reason. The lane's leaf clock gates are
-the first such candidate, because the tree's skew report and the clocking
-rule of the architecture both speak against them (sign-off list rows
-``lane_leaf_clock_gates`` and ``detector_lane:clocks``).
+has been routed on it to GDS with its final views. The QR engine passes
+sign-off (run ``qr_engine_final_2``). The lane (run ``detector_lane_eco_6``)
+and the top on the lane's final views (run ``pregel_demod_final_6``) are
+routed with no router markers, and their open items are on the sign-off list.
+From here on an RTL change needs a reason from a report, a review finding or
+a failing test, and the commit that makes it names that reason. The lane's
+leaf clock gates are the first such candidate, because their branches set
+the lane's sinks apart from the common target (sign-off list row
+``lane_leaf_clock_gates``).
 
 The floorplan scripts derive the outlines from the netlists. The freeze fixes
 them as follows, with the utilization they give.
@@ -550,3 +568,7 @@ level              die (um)             core (um)            utilization
 The lane's figure comes from run ``detector_lane_groute_27``, the QR engine's
 from ``qr_engine_nomem_place_2`` and the top's from
 ``pregel_demod_close_route``.
+On the final databases the lane reads 56.7% and the QR engine 60.8%, over the
+2% tolerance by their clock trees and hold buffers (run
+``own_checks_final_2``), and the sign-off list holds both open (row
+``utilization_channels``).
