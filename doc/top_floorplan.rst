@@ -6,11 +6,11 @@ detector lane in each quadrant and a vertical spine between them. The spine
 holds the symbol buffer in the north and the QR engine below it, and the
 top's own logic (dispatcher, merger, APB block, reset pipeline and activity
 controller) fills the spine around the engine and the channels beside it.
-Every figure below comes from the scripts in ``flow/pregel_demod`` and the
-runs recorded in ``runs/``. The lane outline is read from the abstract
-written from the lane's placement, and the QR engine's from its routed views.
-The lane's timing views come from its placement with ideal clocks, so every
-timing figure of the top is an estimate.
+The placement comes from the scripts in ``flow/pregel_demod``. The top runs
+on the final views of both partitions, the lane's after its ECO (run
+``detector_lane_eco_6``) and the QR engine's (run ``qr_engine_final_2``), in
+run ``pregel_demod_final_6``. Timing through the SRAMs rests on their
+typical-only views and is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -79,10 +79,11 @@ Ratio
 The specification asks for a die near 1.3:1 and for channels of at most 12
 um. The lane's two rows of ``fakeram_256x128`` fix its height near 203 um,
 and its placement sets its width at 183 um, so the die follows at 1.32 with
-every channel at its planned width. The strips beside the QR engine are wider
-than 12 um, but they are the top's own logic region and not a channel between
-two objects. A narrower spine would not help, because its width is set by the
-buffer row.
+every channel at its planned width. The strips beside the QR engine are 30.9
+um wide, over the 12 um rule, and the sign-off list holds them open (row
+``floorplan_aspect_ratio``). They hold the top's own logic and lane clock
+taps. A narrower spine would not help, because its width is set by the buffer
+row.
 
 Channels
 --------
@@ -168,12 +169,14 @@ pins are six tracks apart. Every switching port meets one ``BUFx2`` at its pin
 (308 inputs and 120 outputs), which sign-off asks for. Each ``hest_``, ``rx_``
 and ``llr_`` register, with its port buffer and any gate between it and its
 pin, is placed beside its pin and held there through global placement
-(``place.tcl``). ``llr_ready`` is the exception: it drives the two-entry
-output stage (11 cells), which is left to the placer. Its gates into
-``llr_valid`` then land by the merger, 200 um from the pin, which was the
-flow's worst path on the lane's final views (-45.0 ps at SS after the ECO,
-run ``pregel_demod_final_3``) while sign-off, which counts the port's budget
-from another mean-arrival register, passed it.
+(``place.tcl``). The rest of the ``llr_ready`` stage, the two-entry output
+stage of 11 cells, is left to the placer, because a pin is held only with at
+most four cells behind it. The gates that take ``llr_ready`` into
+``llr_valid``, and the register that takes it through its first gate
+(``llr_finished``), are held at the llr pins as well, because the placer had
+put those gates by the merger, 200 um from the pin, and the path read
+-30.3 ps at SS in sign-off (runs ``pregel_demod_final_5`` and
+``pregel_demod_llr_place``).
 
 ``rx_ready`` is prepared in the spine for both outcomes of the beat in the
 port register, and that beat selects between the two at the pin. Synthesis
@@ -181,7 +184,7 @@ keeps the two prepared nets (``u_buffer.ready_taken`` and
 ``u_buffer.ready_kept``), so that the select stays a cone of four gates, and
 placement holds that cone beside the ``rx_ready`` register. Without both, the
 path ran from the pin to the spine and back (-50.5 ps placed, +112.2 ps with
-both, run record Top placement with the rx_ready select at the west pin).
+both, run ``pregel_demod_close_place``).
 
 Scan
 ----
@@ -208,7 +211,7 @@ through 5.4 um stripes:
 Chains 0 to 19 run through the partitions. No chain ends on a synchronizer's
 first stage. ``scan_in[23]`` and ``scan_out[23]`` are timed against ``pclk``
 in both modes, the other test pins against ``clk``. The four chains shift on
-the placed netlist (run record Top scan chains).
+the placed netlist (run ``pregel_demod_scan_1``).
 
 Clock distribution and track plan
 ---------------------------------
@@ -259,9 +262,9 @@ and the global router takes the H-tree nets first, on M6 and M7 only, because
 it routes clock nets without register sinks ahead of the rest. The H-tree nets
 carry a rule of double spacing on M6 and M7 and double width on M7, and they
 and their cells are kept from the repairs that follow. M6 keeps its default
-width: the kit's rule M6.W.3 bars an M6 width that is an even multiple of
-32 nm, and the doubled width broke it on short M6 pieces where the tree drops
-from M7 to M5 (runs ``pregel_demod_final_3`` and ``pregel_demod_final_4``).
+width, because the kit's rule M6.W.3 bars an M6 width that is an even
+multiple of 32 nm, and the doubled width broke it on short M6 pieces where the
+tree drops from M7 to M5 (runs ``pregel_demod_final_3`` and ``pregel_demod_final_4``).
 
 The script finds its objects by query: the lanes and the QR engine by their
 masters, the gate in front of each from the net on its ``clk`` pin, the top's
@@ -321,50 +324,38 @@ Larger cells only load the wire ahead of them more.
      - FF
      - limit
    * - tap arrival spread
-     - 4.2
-     - 2.8
-     - 7.6
+     - 12.6
+     - 15.2
+     - 18.4
      - 20
    * - pin to tap
-     - 175.6 to 179.8
-     - 139.9 to 142.7
-     - 118.4 to 126.0
-     - 200
-   * - pin to tap on global routes
-     - 165.6 to 171.8
+     - 162.3 to 174.9
      -
      -
      - 200
    * - top's sinks below the tap, mean
-     - 293.6
-     - 220.5
-     - 178.8
+     - 298.3
+     -
+     -
      - target 300 at SS
    * - top's sinks below the tap, range
-     - 279.9 to 324.7
-     - 207.4 to 251.2
-     - 164.4 to 209.3
+     - 264.7 to 335.5
+     -
+     -
      - target +- 25
-   * - top's sinks within 25 ps of 300 at SS
-     - 4,337 of 4,337
+   * - top's sinks outside 300 +- 25 at SS
+     - 236 of 4,337
      -
      -
-     -
-   * - register clock-pin slew, worst
-     - 27.9
-     - 24.4
-     - 23.0
-     - 60 at TT
+     - none
 
-These are estimates at the tree stage (``make top-taps``, run
-``pregel_demod_clock_3``), on the partitions' final views. The tree stage and
-the tap report estimate clock wires with M6's resistance and the 0.132 fF/um
-that extraction gave on the top's upper clock nets. On the routed top of run
-``pregel_demod_final_2`` this estimate read pin to tap 228.3 to 240.6 ps and
-the top's sinks 311.6 ps at SS, against 230.8 to 238.1 and 320.0 ps
-extracted. The global-route estimate (``GLOBAL_ROUTE=1`` for the tap report)
-reads the top's sinks 318.8 ps (297.7 to 367.5), and it read them 22 ps above
-extraction on that top. Neither figure has been checked on a routed top with this tree.
+These are extracted on the routed top of run ``pregel_demod_final_6``
+(``make top-final-taps``). Pin to tap and the tap spread meet their limits.
+The top's sinks that lie outside the window (55 in run
+``pregel_demod_final_5``) are held open on the sign-off list (row
+``pregel_demod_clock_insertion``). The tree stage and the tap report estimate
+clock wires with M6's resistance and the 0.132 fF/um that extraction gave on
+the top's upper clock nets (run ``pregel_demod_clock_3``).
 
 Top's own tree
 ~~~~~~~~~~~~~~
@@ -392,7 +383,8 @@ added at each tree's root while they stay below the common target, or the
 slowest tree's mean where that is higher, and the split buffer's size (BUFx16f
 down to BUFx5) trims the rest. Each root is trimmed once more after all
 pads are in, because a weaker split buffer lightens its gate's load and moves
-its siblings.
+its siblings. The tree stage of run ``pregel_demod_clock_3`` gave these
+figures on the placement estimate:
 
 .. list-table::
    :header-rows: 1
@@ -464,13 +456,10 @@ master, and routes again. Its first run stopped in the detailed route with
 DRT-1231 on an untouched pin (run ``pregel_demod_eco_1``), so every signal net
 now loses its wires before that route, as in the full route.
 
-The figures below are from the route with the rebuilt tree (run
-``pregel_demod_final_2``), on the lane's placement views and the QR engine's
-final views, with the SPEF of the routed top. Its final stage was run on the
-filled database without the ECO, whose route had not finished. The ECO,
-built by ``make top-final`` afterwards, resized 82 cells and routed again with
-0 markers, and brought setup at SS to +1.7 ps, in the flow's figures and in
-sign-off's on the partitions' final views (run ``pregel_demod_eco_2``).
+The figures below are from run ``pregel_demod_final_6``, on the views of the
+lane after its ECO and the QR engine's final views, with the SPEF of the
+routed top. The GDS merges the partitions' own GDS (``make top-gds``), and
+the run's sign-off passes LVS on it.
 
 .. list-table::
    :header-rows: 1
@@ -479,34 +468,31 @@ sign-off's on the partitions' final views (run ``pregel_demod_eco_2``).
      - value
    * - global route overflow
      - 0
-   * - router markers, unrouted nets
+   * - router markers after the detailed route and the ECO
      - 0, 0
-   * - detailed route
-     - 46 passes (3 markers left from pass 5 to 45), 1 h 18 min on four
-       threads, 9.8 GB
-   * - functional setup at SS
-     - -35.2 ps (TNS -366.1 ps), the merger's FIFO select into the output
-       stage
+   * - detailed route, ECO
+     - 1,483 s, 1,683 s on 10 threads
+   * - ECO
+     - 31 cells resized, 4 added, 110 nets routed again
+   * - setup at SS, sign-off
+     - -4.8 ps on one endpoint, the merger's lane-0 FIFO select to
+       ``llr_data[36]``
    * - hold at SS, FF
-     - +19.5 ps, +0.8 ps
-   * - tap spread at SS, TT, FF
-     - 7.4, 5.5, 7.2 ps
-   * - pin to tap at SS
-     - 230.8 to 238.1 ps
-   * - top's sinks below the tap at SS
-     - mean 320.0 ps, 288.9 to 415.9 ps
-   * - clock pins over 60 ps of slew
-     - 5, at most 87.3 ps at SS
+     - +35.8 ps, +6.5 ps
+   * - data pins over 320 ps of slew
+     - 2, at most 356.4 ps at SS
+   * - DRC
+     - 96 markers of M4.S.2, all inside the six ``fakeram7_2048x39`` copies
 
-Extraction puts the taps 30 to 40 ps earlier than the placed estimate, but
-the pin-to-tap limit of 200 ps is still missed by 38 ps at SS. The GDS merges
-the partitions' own GDS (``make top-gds``). In the sign-off run on it the LVS
-check found three shorts and 1,624 n-well rows with no tap (run
-``pregel_demod_lvs_1``). The shorts are top wires on M2 over the lanes' lower
-edge, where the placement abstract had no obstruction and the final LEF has
-one. The rows are the partitions' own, whose taps the check did not see
-because the top placed a different tap cell. The top now taps its rows with
-the partitions' ``TAPCELL_ASAP7_75t_L``.
+The setup miss, the two slew pins and the DRC markers are held open on the
+sign-off list (rows ``pregel_demod:slack``, ``pregel_demod:electrical`` and
+``pregel_demod:drc``). The two slew pins are BUFx16f repeaters at the spine's
+west edge, at the end of hops of 186 and 170 um from the west waist. The DRC
+markers lie between the kit abstract's own pins and supply straps, and the
+top's wires take no part. The top taps its rows with the partitions'
+``TAPCELL_ASAP7_75t_L``, because with another tap cell the LVS check did not
+see the partitions' own taps and found 1,624 n-well rows with no tap (run
+``pregel_demod_lvs_1``).
 
 .. figure:: images/pregel_demod_routed.png
 
@@ -547,9 +533,9 @@ them and are joined by V5 arrays, and the SRAMs' M4 rails are joined to the
 top's M5 straps above them. Each M1 rail is joined to the M2 rail above it by
 one V1 cut every 1.08 um. The kit's default of a cut every 36 nm put 6.1
 million cuts on the top's rails, and they held most of the detailed router's
-memory (run record Top routing on interim partition views). The V6 arrays
-between M6 and M7 are given a 78 nm cut pitch, because the default arrays
-leave 34 nm between cuts where the rule asks for 45 nm.
+memory (run ``pregel_demod_route_1``). The V6 arrays between M6 and M7 are
+given a 78 nm cut pitch, because the default arrays leave 34 nm between cuts
+where the rule asks for 45 nm.
 
 The M5 straps stand 2.7 um apart, twice as dense as the M6 and M7 mesh. The
 rows in the symbol buffer's pin channels and beside its SRAMs are short, and
@@ -563,18 +549,22 @@ The straps take about 5% more of M5, where the global route used 6.7%.
 IR share
 ~~~~~~~~
 
-The limit of 2% per rail is divided into 1.2% (8.4 mV at 0.7 V) in the top and
-0.8% in each partition. The top's analysis (``ir.tcl``) feeds the grid from
-bumps on a 40 um pitch on the M7 straps and draws 2.4 mW for each buffer SRAM,
-a planning figure of 40 mW for each lane and 25 mW for the QR engine, and the
-top's own cells at the default activity. The solver puts a partition's whole
-current on one node at its centre, so the partition figures are pessimistic.
-The result is given in ``runs/pregel_demod_place.rst``.
+The levels' shares of the IR limit are derived in the Specification chapter,
+section IR drop. The chip's contact points are 43.2 um apart on every M7
+strap, as derived there, and the sign-off configuration and the own IR script
+(``make own-ir``) feed the top's grid at those points. The placement-stage
+analysis (``ir.tcl``, run ``pregel_demod_place``) draws 2.4 mW for each buffer
+SRAM, planning figures of 40 mW for each lane and 25 mW for the QR engine,
+and the top's own cells at the default activity. Its solver puts a
+partition's whole current on one node at its centre, so the partition figures
+are pessimistic.
 
-The sign-off command's own IR check drew each partition's power from that
-partition's own sign-off run of the same GDS in the build folder, and 0 W
-where no such run stood there. With both partitions' runs beside it, the top reads 2.28% on VDD and
-2.40% on VSS, the worst inside ``u_lane3``, where the lane's current enters
-the top's grid through its M5 pins (run ``pregel_demod_final_6``, open). The
-0.54% of run ``pregel_demod_final_5`` had no partition run of its GDS beside
-it.
+The sign-off run of ``pregel_demod_final_6`` came before the contact points
+and held every M7 strap ideal. It drew each partition's power from that
+partition's own sign-off run in the same build folder and read 2.28% on VDD
+and 2.40% on VSS, the worst inside ``u_lane3``, where the lane's current
+enters the top's grid through its M5 pins. The sign-off list holds it open
+(row ``pregel_demod:ir``). The 0.54% of run ``pregel_demod_final_5`` had no
+partition run of its GDS beside it. The own IR script, with the contact
+points and the partitions' current drawn along their straps, reads 0.71% on
+both nets (run ``pregel_demod_ir_contacts_1``).
