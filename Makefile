@@ -12,6 +12,7 @@ all: ci
 -include mk/bench.mk
 include mk/signoff.mk
 -include mk/own.mk
+-include mk/handoff.mk
 
 # CI SET
 ci: model-check cases-check design-check unit-top unit-lane-hold signoff-quick signoff-mutants ci-flow early check-floorplan

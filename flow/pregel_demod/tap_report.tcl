@@ -7,10 +7,13 @@ set stage $::env(STAGE)
 file mkdir $report_dir
 
 # One corner a session, so that no arrival mixes corners. The partitions' views are the slow
-# ones at every corner until their own fast and typical views exist.
+# ones at TT too unless their typical views are given.
 source $platform_dir/liberty_suppressions.tcl
 read_db $out_dir/$stage.odb
 set partition_libs [expr {$corner eq "FF" ? $::env(PARTITION_FAST_LIBS) : $::env(PARTITION_LIBS)}]
+if {$corner eq "TT" && [info exists ::env(PARTITION_TYPICAL_LIBS)]} {
+  set partition_libs $::env(PARTITION_TYPICAL_LIBS)
+}
 foreach file [concat [corner_libs $corner] $sram_lib $partition_libs] {
   read_liberty $file
 }
@@ -86,6 +89,34 @@ puts $report [format "top sinks %d below tap: mean %.1f, %.1f to %.1f ps, target
 set near_mean [llength [lmap value $below {expr {abs($value - $mean) <= 25.0 ? 1 : [continue]}}]]
 set near_target [llength [lmap value $below {expr {abs($value - $below_tap_target) <= 25.0 ? 1 : [continue]}}]]
 puts $report [format "top sinks within 25 ps: %d of the mean, %d of the target" $near_mean $near_target]
+
+# BELOW EVERY TAP
+# A partition's sinks come from its own final views at this corner, counted from its clock pin
+# without derates (build/LEVEL/reports/7_views_CORNER_clock.txt)
+if {[info exists ::env(PARTITION_BUILD)]} {
+  puts $report [format "%-22s %8s %8s %8s %8s %10s" tap "to tap" "mean" "min" "max" "to sink"]
+  foreach tap $taps value $arrivals {
+    if {$tap eq "u_tap_top.u_buf/Y"} {
+      set figures [list $mean [tcl::mathfunc::min {*}$below] [tcl::mathfunc::max {*}$below]]
+    } else {
+      set level [[[$block findInst [file dirname $tap]] getMaster] getName]
+      set name [string tolower $corner]
+      set file $::env(PARTITION_BUILD)/$level/reports/7_views_${name}_clock.txt
+      if {![file readable $file]} { error "missing $file" }
+      set text [read [open $file]]
+      set figures {}
+      foreach figure {mean min max} {
+        if {![regexp -line "^insertion_${name}_${figure}_ps (\\S+)$" $text -> number]} {
+          error "no insertion_${name}_${figure}_ps in $file"
+        }
+        lappend figures $number
+      }
+    }
+    lassign $figures level_mean level_min level_max
+    puts $report [format "%-22s %8.1f %8.1f %8.1f %8.1f %10.1f" $tap $value $level_mean $level_min $level_max \
+      [expr {$value + $level_max}]]
+  }
+}
 
 # CLOCK SLEW
 # Every input pin on the top's clk nets below the taps, the partitions' own pins aside. The
