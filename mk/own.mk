@@ -9,6 +9,7 @@ own_saved_goal := $(.DEFAULT_GOAL)
 OWN_DIR := build/own
 OWN_STAGE ?= final
 OWN_PYTHON ?= python3
+OWN_THREADS ?= 4
 STA ?= sta
 OPENROAD ?= openroad
 
@@ -112,7 +113,7 @@ own-flat-timing:
 	@status=0; \
 	for corner in SS FF; do \
 	  $(OWN_FLAT) FLAT_CORNER=$$corner FLAT_OUT=$(OWN_DIR)/flat_$$corner \
-	    $(STA) -no_init -threads 4 -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat_$$corner.log 2>&1 || status=1; \
+	    $(STA) -no_init -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat_$$corner.log 2>&1 || status=1; \
 	  awk '/^flat timing at/ { on = 1 } on || /^FAIL/' $(OWN_DIR)/flat_$$corner.log; \
 	done; \
 	exit $$status
@@ -123,7 +124,7 @@ own-clock-skew:
 	@status=0; \
 	for corner in SS TT FF; do \
 	  $(OWN_FLAT) FLAT_CLOCKS=propagated FLAT_CORNER=$$corner FLAT_OUT=$(OWN_DIR)/skew_$$corner \
-	    $(STA) -no_init -threads 4 -exit scripts/clock_skew.tcl > $(OWN_DIR)/skew_$$corner.log 2>&1 || status=1; \
+	    $(STA) -no_init -threads $(OWN_THREADS) -exit scripts/clock_skew.tcl > $(OWN_DIR)/skew_$$corner.log 2>&1 || status=1; \
 	  awk '/^clock skew at/ { on = 1 } on || /^FAIL/' $(OWN_DIR)/skew_$$corner.log; \
 	done; \
 	exit $$status
@@ -164,7 +165,7 @@ own-power: $(OWN_POWER)/obj/Vpower_tb
 	    --netlist $(OWN_TOP_NETLIST) $(OWN_LANE_NETLIST) $(OWN_QR_NETLIST) || exit 1; \
 	done
 	@$(OWN_FLAT) FLAT_CORNER=TT FLAT_OUT=$(OWN_POWER)/tt POWER_WORKLOAD=$(OWN_POWER)/workload.tcl \
-	  POWER_IDLE=$(OWN_POWER)/idle.tcl $(STA) -no_init -threads 4 -exit scripts/power.tcl > $(OWN_POWER)/tt.log 2>&1; \
+	  POWER_IDLE=$(OWN_POWER)/idle.tcl $(STA) -no_init -threads $(OWN_THREADS) -exit scripts/power.tcl > $(OWN_POWER)/tt.log 2>&1; \
 	status=$$?; awk '/^power at/ { on = 1 } on || /^FAIL/' $(OWN_POWER)/tt.log; exit $$status
 
 # UTILIZATION AND CHANNELS
