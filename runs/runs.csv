@@ -280,3 +280,4 @@ own_checks_final_2,pregel_demod,"make own-checks on the final data of pregel_dem
 pregel_demod_final_6,pregel_demod,"make top-gds on the lane views of detector_lane_eco_6 with the llr placement fixes, 10 threads: route 0 in 1483 s, ECO 31 resized 4 added 0 markers; taps SS spread 12.6 ps, pin to tap 162.3-174.9 ps; 236 top sinks outside 300 +- 25",-4.8,-4.8,6.5,0,0,4214.8,b16c015
 pregel_demod_final_6_signoff,pregel_demod,"full sign-off, both modes, with the partitions' runs in the same folder: 24 pass; setup -4.8 ps SS (one endpoint); IR 2.28% VDD / 2.40% VSS at u_lane3 with the partitions' power (0.54% before counted them at 0 W); DRC 96 M4.S.2 inside the SRAM abstracts; 2 slew pins; levels (lane fails), record",-4.8,,6.5,,96,4214.8,b16c015
 signoff_clean_build_1,pregel_demod,"make -j2 signoff TOP_THREADS=10 from an empty build folder on a new machine, 4 h 27 min: every level, view, sign-off run and own script gave the figures of qr_engine_final_2, detector_lane_eco_6, pregel_demod_final_6 and own_checks_final_2; QR engine SIGNOFF PASS; idle power 1.8% once every input port is annotated",-4.8,-4.8,6.5,0,96,4214.8,11cb4fe
+port_hold_final_1,pregel_demod,"make handoff-port-hold on the final data of pregel_demod_final_6, detector_lane_eco_6 and qr_engine_final_2 (flat, SS and FF, 5% OCV): boundary hold +6.2 ps FF as built (u_qr fq_data to the factor bus), -12.8 ps with the QR tap 20 ps early; 1.05 ps of hold per ps of tap move into a partition, 0.95 out; setup -15.1 ps into lane 2",-15.1,,6.2,,,,da37934
