@@ -287,16 +287,16 @@ without derates, on extracted parasitics.
      - ``own_checks_final_2``
    * - pin to tap
      - 162.3 to 174.9
-     -
-     -
+     - 127.9 to 143.4
+     - 109.2 to 127.6
      - 200
-     - ``pregel_demod_final_6``
+     - ``taps_final_1``
    * - tap spread
      - 12.6
-     - 15.2
+     - 15.5
      - 18.4
      - 20
-     - ``pregel_demod_final_6``
+     - ``taps_final_1``
    * - mean arrival at the top's registers
      - 460.7
      - 354.8
@@ -309,6 +309,43 @@ below their tap, against the top's 264.7 to 335.5 ps. The chip sees only the
 insertion. Its own launch and capture registers at the block's ports must be
 balanced against the mean arrival in the last row, because that is where the
 block counts its port budgets from.
+
+Below the taps at SS the lanes' sinks average 277.8 ps (233.3 to 334.7),
+the QR engine's 293.0 ps (282.2 to 308.2) and the top's 298.3 ps (264.7 to
+335.5), run ``taps_final_1``.
+
+A tap that moves shifts hold across the partition boundaries. In the flat run
+with 5% OCV (run ``port_hold_final_1``), each picosecond that a partition's
+tap arrives later costs 1.05 ps of hold on the paths into it and gives 0.95 ps
+on the paths out of it, and setup moves the other way. The boundaries hold
+these margins at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - SS as built
+     - FF as built
+     - FF, tap 20 ps early
+   * - QR engine ``fq_data`` to the top's factor bus
+     - +15.6 ps
+     - +6.2 ps
+     - -12.8 ps on 123 paths
+   * - lanes' soft bits to the top's return registers
+     - at least +32.3 ps
+     - at least +19.8 ps
+     - +0.8 ps
+   * - top to any partition input
+     -
+     - at least +59.7 ps
+     - at least +38.7 ps with the tap 20 ps late
+
+The QR engine's factor outputs therefore tolerate only about 6 ps of earlier
+tap, and no change to the tree may move that tap earlier without more delay
+in the top's channel on the factor bus. The partitions' timing models carry a
+single clock-to-output table, so the top's own analysis reads these paths
+about 45 ps more optimistic than the flat run, and only the flat run judges
+them.
 
 ``pclk`` has an ordinary tree in the APB block in the south of the spine.
 
@@ -440,6 +477,45 @@ The top's share is the whole less the partitions. These figures are
 estimates, because the SRAMs are counted at the specification's planning
 figures (1.8 mW per ``fakeram_256x128`` and 2.4 mW per
 ``fakeram7_2048x39``).
+
+The own power script splits the same design by level at TT, from the
+testbench's sustained workload and its idle run (no packet, clocks on), with
+each SRAM at its stated figure (run ``power_final_1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells, full load (mW)
+     - cells, idle (mW)
+     - SRAMs (mW)
+     - current, full load and idle (mA)
+   * - one detector lane
+     - 51.3
+     - 0.34
+     - 14.4
+     - 93.9 and 21.1
+   * - QR engine
+     - 60.7
+     - 0.59
+     - none
+     - 86.6 and 0.8
+   * - top's own logic
+     - 18.9
+     - 3.17
+     - 14.4
+     - 47.6 and 25.1
+   * - whole design
+     - 284.8
+     - 5.12
+     - 72.0
+     - 509.8 and 110.2
+
+Idle standard-cell power is 1.8% of full load, against 15%. The script
+propagates activity by probability, which overstates full load, so its
+figures are upper bounds. It and the sign-off run differ most on the QR
+engine (60.7 against 27.8 mW), whose activity the sign-off run takes from a
+gate-level simulation.
 
 The specification allows a static IR drop of 2% per rail, 14 mV at 0.7 V,
 counted from the points where the chip's grid reaches the block's M7 straps.
