@@ -370,36 +370,44 @@ levels with extracted parasitics checks the whole stage against the 575 ps
 above.
 
 Hold across the boundary is budgeted as well. The top delivers every data
-input of a lane at least 50 ps after the lane's mean clock arrival, at every
-corner, and the lane's SDC takes that figure as its minimum input delay
-(``boundary_hold``), so the lane puts no hold buffer in front of a port
-register. The lane's port registers hang on leaves at its tree's mean. At FF
-the lane needs:
+input of a partition at least a fixed delay after the partition's mean clock
+arrival, at every corner, and the partition's SDC takes that figure as its
+minimum input delay (``boundary_hold``), so the partition needs no hold
+buffer in front of a port register. The port registers hang on leaves at
+their tree's mean. At FF a partition needs:
 
-================================================ ========
+================================================ ==============
 term                                             at FF
-================================================ ========
-5% OCV on 175 ps of lane insertion               9 ps
-port register off the mean, after routing        at most 35 ps
+================================================ ==============
+5% OCV on the reference and capture clock paths  about 18 ps
+(about 175 ps each)
+port register off the mean, after routing        up to 25 ps
 SDFH hold time                                   about 8 ps
 hold uncertainty                                 8 ps
+the flow's hold margin                           10 ps
 pin to port register, less                       about 12 ps
-minimum delay at the pin                         48 ps
-================================================ ========
+minimum delay at the pin                         about 57 ps
+================================================ ==============
 
-The 35 ps is the latest port register of run ``detector_lane_eco_6``
-(229.3 ps against the mean's 194.0 ps at FF with derates), which the
-leaves at the mean are meant to remove. On the top's side, a channel register
-can be clocked up to 50 ps ahead of the lane's mean (25 ps in its window,
-20 ps of tap spread, 5 ps between the levels' means), and its data reaches the
-lane pin about 52 ps after its own clock (SDFH clock-to-output about 40 ps,
-port buffer and wire). The top's hold repair therefore adds up to about 50 ps
-in the channel, which its 612 ps of setup share carries. The flat run checks
-both sides at SS and FF. The QR engine takes the same 50 ps on its estimate
-inputs. In run ``qr_engine_final_2`` 145 of its input ports still had hold
-buffers in front of their registers (598 in all), and the lanes 281 (1,590).
+The built design takes 50 ps, which the first derivation gave without the
+OCV on the reference path and the flow's margin. It removed most of the hold
+buffers in front of the port registers but not all (runs
+``qr_engine_final_3`` and ``detector_lane_eco_7``), and the budget is to be
+raised to 75 ps, the closure review's figure, which leaves room for the
+35 ps that a port register stood off the mean in run ``detector_lane_eco_6``
+(229.3 ps against the mean's 194.0 ps at FF with derates).
+
+On the top's side, a channel register can be clocked up to 50 ps ahead of a
+partition's mean (25 ps in its window, 20 ps of tap spread, 5 ps between the
+levels' means), and its data reaches the partition's pin about 52 ps after
+its own clock (SDFH clock-to-output about 40 ps, port buffer and wire). The
+top's hold repair therefore adds up to about 75 ps in the channel, which its
+612 ps of setup share carries. The flat run checks both sides at SS and FF.
 Both modes carry the budget, since the channel's delay does not change with
-the mode. Scan and reset pins carry none.
+the mode. Scan and reset pins carry none. Before the budget, in runs
+``qr_engine_final_2`` and ``detector_lane_eco_6``, 145 of the QR engine's
+input ports had hold buffers in front of their registers (598 in all) and
+281 of the lane's (1,590).
 
 Clock insertion and skew
 ~~~~~~~~~~~~~~~~~~~~~~~~

@@ -52,5 +52,5 @@ The 50 ps budget falls short of removing every hold buffer in front of the
 port registers. The estimate inputs' registers still take one buffer each
 on 80 ports, because the budget did not count 5% OCV on both the reference
 and the capture clock paths (about 18 ps at FF) and the flow's 10 ps hold
-margin. The Specification chapter's derivation is corrected to 75 ps, which
-the next build takes.
+margin. The Specification chapter's derivation now counts both and gives
+about 57 ps. The budget is to be raised to 75 ps, which is not built yet.
