@@ -12,6 +12,11 @@ view.set_config("background-color", "#ffffff")
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
 view.load_layout(gds_file, True)
+
+# The SRAMs are empty cells, which the viewer would draw as named boxes
+layout = view.cellview(0).layout()
+for cell in [cell for cell in layout.each_cell() if cell.is_empty()]:
+    layout.delete_cell(cell.cell_index())
 view.clear_layers()
 for (layer, datatype), colour in COLOURS.items():
     properties = lay.LayerPropertiesNode()
