@@ -282,3 +282,5 @@ pregel_demod_final_6_signoff,pregel_demod,"full sign-off, both modes, with the p
 signoff_clean_build_1,pregel_demod,"make -j2 signoff TOP_THREADS=10 from an empty build folder on a new machine, 4 h 27 min: every level, view, sign-off run and own script gave the figures of qr_engine_final_2, detector_lane_eco_6, pregel_demod_final_6 and own_checks_final_2; QR engine SIGNOFF PASS; idle power 1.8% once every input port is annotated",-4.8,-4.8,6.5,0,96,4214.8,11cb4fe
 handoff_views_1,pregel_demod,"views: make handoff TOP_THREADS=2 on 2 cores, 5 min 32 s, every level's views from the final databases of signoff_clean_build_1; handoff-check 9 of 9 PASS; top 461 signal pins on the outline and VDD/VSS on M7, clk to hest_ready 726.7 / 537.6 / 430.6 ps at SS / TT / FF; the top model's clock tree path arcs cover pin to tap only (open)",,,,,,,1abbee0
 port_hold_final_1,pregel_demod,"make handoff-port-hold on the final data of pregel_demod_final_6, detector_lane_eco_6 and qr_engine_final_2 (flat, SS and FF, 5% OCV): boundary hold +6.2 ps FF as built (u_qr fq_data to the factor bus), -12.8 ps with the QR tap 20 ps early; 1.05 ps of hold per ps of tap move into a partition, 0.95 out; setup -15.1 ps into lane 2",-15.1,,6.2,,,,da37934
+detector_lane_eco_7,detector_lane,"signoff: 50 ps boundary hold budget, port registers at the mean, one ECO round (the second stayed at 987 router violations); SIGNOFF OPEN, 26 passed, open slack, electrical, record; 25 slew pins",-6.7,-9.3,-6.9,0,0,8767.8,8b14636
+qr_engine_final_3,qr_engine,"signoff --record and --release: 50 ps boundary hold budget, port registers at the mean, two ECO rounds (the second found nothing); SIGNOFF PASS, 27 passed, release 28 passed",10.2,0.0,7.3,0,0,7407.4,8b14636
