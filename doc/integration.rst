@@ -220,10 +220,16 @@ arrival. The partitions' constraints set the budgets below.
      - 75%
      - held for a whole test session, or changing only at the 100 MHz shift
        clock
-   * - every input and output, minimum delay
+   * - lane ``fac_*``, ``vec_*``, ``out_credit``, QR engine ``est_*``,
+       minimum input delay
+     - at least 50 ps, both modes
+     -
+     - delivered by the top's hold repair in the channel, see the hold note
+       below
+   * - every other input and output, minimum delay
      - 0
      -
-     - see the hold note below
+     - scan, reset and outputs carry no hold budget
 
 We budget hold across the boundary instead of repairing it on both sides:
 
@@ -234,15 +240,16 @@ We budget hold across the boundary instead of repairing it on both sides:
 - The partition takes that figure as its minimum input delay and puts no
   hold buffers in front of its port registers.
 
-This is not yet in the constraints. Both partitions still set a minimum
-delay of 0, and the guaranteed figure has not been derived. In run
-``detector_lane_eco_6`` the lane's ungated port registers hang on late leaves
-(``vec_format_q[12]`` at 229.3 ps at FF against the mean's 169.9 ps) and
-carry up to seven hold buffers. In the lane's own sign-off they leave setup
-at -121.8 ps at SS, on 58 endpoints from input ports. In the flat run over both levels
-every boundary meets hold, the worst being the QR engine into the top at
-+6.2 ps at FF, and only the paths from the top into lane 2 miss setup across
-a boundary (-15.1 ps at SS, run ``own_checks_final_2``).
+The guaranteed figure is 50 ps after the partition's mean clock arrival, in
+both modes (``boundary_hold`` in the partitions' SDCs), derived in the
+Specification chapter under partition port budgets. Before it, in run
+``detector_lane_eco_6``, the lane's port registers carried up to seven hold
+buffers each and left setup at -121.8 ps at SS on 58 endpoints from input
+ports, and 145 of the QR engine's input ports had hold buffers in front of
+their registers (run ``qr_engine_final_2``). In the flat run over both levels
+of that data every boundary met hold, the worst being the QR engine into the
+top at +6.2 ps at FF, and only the paths from the top into lane 2 missed setup
+across a boundary (-15.1 ps at SS, run ``own_checks_final_2``).
 
 Clocks
 ------
@@ -280,16 +287,16 @@ without derates, on extracted parasitics.
      - ``own_checks_final_2``
    * - pin to tap
      - 162.3 to 174.9
-     -
-     -
+     - 127.9 to 143.4
+     - 109.2 to 127.6
      - 200
-     - ``pregel_demod_final_6``
+     - ``taps_final_1``
    * - tap spread
      - 12.6
-     - 15.2
+     - 15.5
      - 18.4
      - 20
-     - ``pregel_demod_final_6``
+     - ``taps_final_1``
    * - mean arrival at the top's registers
      - 460.7
      - 354.8
@@ -302,6 +309,43 @@ below their tap, against the top's 264.7 to 335.5 ps. The chip sees only the
 insertion. Its own launch and capture registers at the block's ports must be
 balanced against the mean arrival in the last row, because that is where the
 block counts its port budgets from.
+
+Below the taps at SS the lanes' sinks average 277.8 ps (233.3 to 334.7),
+the QR engine's 293.0 ps (282.2 to 308.2) and the top's 298.3 ps (264.7 to
+335.5), run ``taps_final_1``.
+
+A tap that moves shifts hold across the partition boundaries. In the flat run
+with 5% OCV (run ``port_hold_final_1``), each picosecond that a partition's
+tap arrives later costs 1.05 ps of hold on the paths into it and gives 0.95 ps
+on the paths out of it, and setup moves the other way. The boundaries hold
+these margins at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - SS as built
+     - FF as built
+     - FF, tap 20 ps early
+   * - QR engine ``fq_data`` to the top's factor bus
+     - +15.6 ps
+     - +6.2 ps
+     - -12.8 ps on 123 paths
+   * - lanes' soft bits to the top's return registers
+     - at least +32.3 ps
+     - at least +19.8 ps
+     - +0.8 ps
+   * - top to any partition input
+     -
+     - at least +59.7 ps
+     - at least +38.7 ps with the tap 20 ps late
+
+The QR engine's factor outputs therefore tolerate only about 6 ps of earlier
+tap, and no change to the tree may move that tap earlier without more delay
+in the top's channel on the factor bus. The partitions' timing models carry a
+single clock-to-output table, so the top's own analysis reads these paths
+about 45 ps more optimistic than the flat run, and only the flat run judges
+them.
 
 ``pclk`` has an ordinary tree in the APB block in the south of the spine.
 
@@ -434,6 +478,45 @@ estimates, because the SRAMs are counted at the specification's planning
 figures (1.8 mW per ``fakeram_256x128`` and 2.4 mW per
 ``fakeram7_2048x39``).
 
+The own power script splits the same design by level at TT, from the
+testbench's sustained workload and its idle run (no packet, clocks on), with
+each SRAM at its stated figure (run ``power_final_1``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - cells, full load (mW)
+     - cells, idle (mW)
+     - SRAMs (mW)
+     - current, full load and idle (mA)
+   * - one detector lane
+     - 51.3
+     - 0.34
+     - 14.4
+     - 93.9 and 21.1
+   * - QR engine
+     - 60.7
+     - 0.59
+     - none
+     - 86.6 and 0.8
+   * - top's own logic
+     - 18.9
+     - 3.17
+     - 14.4
+     - 47.6 and 25.1
+   * - whole design
+     - 284.8
+     - 5.12
+     - 72.0
+     - 509.8 and 110.2
+
+Idle standard-cell power is 1.8% of full load, against 15%. The script
+propagates activity by probability, which overstates full load, so its
+figures are upper bounds. It and the sign-off run differ most on the QR
+engine (60.7 against 27.8 mW), whose activity the sign-off run takes from a
+gate-level simulation.
+
 The specification allows a static IR drop of 2% per rail, 14 mV at 0.7 V,
 counted from the points where the chip's grid reaches the block's M7 straps.
 It is shared between the levels, because their drops add:
@@ -455,11 +538,17 @@ Nothing of the 2% is left to the chip. The chip's own drop from its supply
 down to the contact points comes on top of it and must be held within the
 chip's own budget.
 
-The top's figure assumes that the chip's grid reaches every M7 strap of both
-nets at contact points FIXME_IR um apart, and the top's sign-off run feeds
-each net only at those points. With contacts at that pitch and every partition
-at its own sign-off power, the top drops FIXME_IR % on ``VDD`` and
-FIXME_IR % on ``VSS`` against 1.2% (run ``FIXME_IR``). Both partitions pass
+The top's figure assumes that the chip's M8 straps of each net cross the
+top at most 43.2 um apart, ``VDD`` and ``VSS`` interleaved, with a via stack
+onto every M7 strap of the same net that they cross. Each M7 strap is then fed
+every 43.2 um, at the points listed in ``signoff/pregel_demod.sources.toml``,
+and the top's sign-off run feeds each net only there. With the partitions
+drawing their own sign-off power along their supply straps, the top drops
+0.71% on ``VDD`` and on ``VSS`` against 1.2%, the worst in the spine's clock
+buffers, and 0.2% at the partitions' pins (own IR script, run
+``pregel_demod_ir_contacts_1``). The sign-off command reads more, because it
+ties a partition's whole current to the middle of each supply strap (the IR
+drop section of the Specification chapter), and that item stays open. Both partitions pass
 their 0.8% in their own sign-off runs (runs ``qr_engine_final_2`` and
 ``detector_lane_eco_6``), and the QR engine read 0.26% on ``VDD`` and 0.35%
 on ``VSS`` in run ``qr_engine_final_1``. The IR figures are estimates, as the
