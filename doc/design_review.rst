@@ -345,7 +345,11 @@ fix itself is not settled.
        partition port budgets).
      - flat hold at SS and FF on the final data, with no hold buffer in front
        of a partition port register
-     - planned
+     - open: hold buffers in front of port registers fell from 1,590 to 506
+       in the lane and from 598 to 83 in the QR engine (runs
+       ``detector_lane_eco_7``, ``qr_engine_final_3``), since 50 ps falls
+       short of the 57 ps that the corrected derivation gives; the lane's
+       setup misses at its ports are gone
    * - C2
      - S
      - The lane's gated branches balance to 327 to 354 ps at SS and delay
@@ -387,8 +391,9 @@ fix itself is not settled.
        where the platform's stream leaves them empty.
      - Every level streams the SRAMs as empty cells, as the platform does.
      - sign-off ``drc`` and ``lvs`` on the restreamed GDS of every level
-     - LVS passed at the top (625 s) and in the lane (99 s) with the SRAMs
-       as black boxes
+     - lane: DRC and LVS passed on the restreamed GDS (run
+       ``detector_lane_eco_7``); top: LVS passed with the SRAMs as black
+       boxes, DRC with the next top run
    * - C6
      - M
      - Judged on the final databases the lane reads 56.7% and the QR engine
