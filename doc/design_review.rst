@@ -382,8 +382,10 @@ fix itself is not settled.
        along their straps, reads 0.71% on both nets, the lanes' pins 0.2%.
      - own IR script (run ``pregel_demod_ir_contacts_1``) and the top's
        sign-off ``ir`` check
-     - own script passed; the sign-off figure stays open, since the command
-       ties a partition's current to the middle of each strap
+     - own script passed (0.67% and 0.71%, run ``own_checks_final_3``); the
+       sign-off check reads 2.65% and 4.32% (run ``pregel_demod_final_7``),
+       since it ties a partition's current to the middle of each strap, and
+       stays open as a ``tool:`` row
    * - C5
      - S
      - M4.S.2 inside the ``fakeram7_2048x39`` copies is no class that stock
@@ -391,9 +393,9 @@ fix itself is not settled.
        where the platform's stream leaves them empty.
      - Every level streams the SRAMs as empty cells, as the platform does.
      - sign-off ``drc`` and ``lvs`` on the restreamed GDS of every level
-     - lane: DRC and LVS passed on the restreamed GDS (run
-       ``detector_lane_eco_7``); top: LVS passed with the SRAMs as black
-       boxes, DRC with the next top run
+     - passed: DRC and LVS pass at every level on the restreamed GDS (runs
+       ``detector_lane_eco_7``, ``qr_engine_final_3``,
+       ``pregel_demod_final_7``)
    * - C6
      - M
      - Judged on the final databases the lane reads 56.7% and the QR engine

@@ -544,11 +544,12 @@ onto every M7 strap of the same net that they cross. Each M7 strap is then fed
 every 43.2 um, at the points listed in ``signoff/pregel_demod.sources.toml``,
 and the top's sign-off run feeds each net only there. With the partitions
 drawing their own sign-off power along their supply straps, the top drops
-0.71% on ``VDD`` and on ``VSS`` against 1.2%, the worst in the spine's clock
-buffers, and 0.2% at the partitions' pins (own IR script, run
-``pregel_demod_ir_contacts_1``). The sign-off command reads more, because it
-ties a partition's whole current to the middle of each supply strap (the IR
-drop section of the Specification chapter), and that item stays open. Both partitions pass
+0.67% on ``VDD`` and 0.71% on ``VSS`` against 1.2%, the worst in the spine's
+clock buffers, and 0.2% at the partitions' pins (own IR script, run
+``own_checks_final_3``). The sign-off command reads 2.65% and 4.32% (run
+``pregel_demod_final_7``), because it ties a partition's whole current to the
+middle of each supply strap (the IR drop section of the Specification
+chapter), and that item stays open. Both partitions pass
 their 0.8% in their own sign-off runs (runs ``qr_engine_final_2`` and
 ``detector_lane_eco_6``), and the QR engine read 0.26% on ``VDD`` and 0.35%
 on ``VSS`` in run ``qr_engine_final_1``. The IR figures are estimates, as the

@@ -284,3 +284,5 @@ handoff_views_1,pregel_demod,"views: make handoff TOP_THREADS=2 on 2 cores, 5 mi
 port_hold_final_1,pregel_demod,"make handoff-port-hold on the final data of pregel_demod_final_6, detector_lane_eco_6 and qr_engine_final_2 (flat, SS and FF, 5% OCV): boundary hold +6.2 ps FF as built (u_qr fq_data to the factor bus), -12.8 ps with the QR tap 20 ps early; 1.05 ps of hold per ps of tap move into a partition, 0.95 out; setup -15.1 ps into lane 2",-15.1,,6.2,,,,da37934
 detector_lane_eco_7,detector_lane,"signoff: 50 ps boundary hold budget, port registers at the mean, one ECO round (the second stayed at 987 router violations); SIGNOFF OPEN, 26 passed, open slack, electrical, record; 25 slew pins",-6.7,-9.3,-6.9,0,0,8767.8,8b14636
 qr_engine_final_3,qr_engine,"signoff --record and --release: 50 ps boundary hold budget, port registers at the mean, two ECO rounds (the second found nothing); SIGNOFF PASS, 27 passed, release 28 passed",10.2,0.0,7.3,0,0,7407.4,8b14636
+pregel_demod_final_7,pregel_demod,"signoff --release on the views of detector_lane_eco_7 and qr_engine_final_3: setup and hold met, DRC and LVS pass with empty SRAM cells; open ir (tool: partition current at strap middles, 2.65% / 4.32%), 2 slew pins, levels, record",1.3,0.0,4.9,0,0,4224.4,8b14636
+own_checks_final_3,pregel_demod,"make own-checks on the final data of pregel_demod_final_7, detector_lane_eco_7 and qr_engine_final_3: boundaries met in flat timing, lanes -6.7 ps setup and -6.9 ps hold at FF inside, skew 106.8 ps, own IR 0.67% / 0.71%, idle 1.8%",-6.7,-37.3,-6.9,,,,8b14636

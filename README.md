@@ -19,49 +19,53 @@ Figures that rest on the typical-only SRAM models are estimates.
 | testbench, 12 runs | BENCH PASS each | 12 of 12 | `tests/bench/run.sh` | 078524a |
 | four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` | 0ae4306 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in the Verification chapter) | `pregel_demod_mutants_polarity` | 0ae4306 |
-| gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist, and on the QR engine's synthesized one | `qr_engine_final_2`, `detector_lane_eco_6`, `pregel_demod_final_6` | 1938864, c80bfa7, b16c015 |
+| gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist | `qr_engine_final_3`, `detector_lane_eco_7`, `pregel_demod_final_7` | 8b14636 |
 | coverage, lines and branches | 90% each | lane 100 / 100%, QR engine 99.6 / 99.2%, top 99.9 / 99.7% | `own_checks_final_2`, again in `signoff_clean_build_1` | 11cb4fe |
 | survivor count K | 4 to 12, nearest the planned lane size | 4, the only value at 16 cycles a tone (open) | lane size script (specification, Survivor count) | |
 | lane cells | ceiling 46,000 (planned 23,000) | 45,222 logic cells, with leaf clock gates (open) | `detector_lane_polarity_synth_6` | 0ae4306 |
-| QR engine cells | ceiling 42,000 (planned 21,000) | 41,964 | `qr_engine_final_2` | 1938864 |
+| QR engine cells | ceiling 42,000 (planned 21,000) | 41,964 | `qr_engine_final_3` | 8b14636 |
 | top cells | ceiling 20,000 (planned 10,000) | 17,017 with whole bus ports | `pregel_demod_final_6` | b16c015 |
 | placed setup, lane | WNS no worse than -47 ps | -7.8 ps, TNS -68.5 ps | `detector_lane_groute_27` | fa8b20f |
 | lane global route (review R1) | no overflow | 0 | `detector_lane_groute_27` | fa8b20f |
 | placed setup, QR engine | WNS no worse than -47 ps | -16.1 ps | `qr_engine_nomem_place_2` | 49af755 |
 | placed setup, top | WNS no worse than -47 ps | -16.5 ps on the lane's placement abstract and the routed QR engine (estimate) | `pregel_demod_close_place` | 2b93e26 |
-| routed setup and hold, QR engine | met | setup +5.6 ps at SS, hold +19.8 ps at SS and +2.9 ps at FF, both modes | `qr_engine_final_2` | 1938864 |
-| routed setup and hold, lane | met | setup -121.8 ps at SS, 58 of 67 misses at input ports; hold -9.1 ps at FF (open) | `detector_lane_eco_6` | c80bfa7 |
-| routed setup and hold, top | met | setup -4.8 ps at SS on one endpoint, merger to `llr_data[36]` (open); hold +35.8 ps at SS, +6.5 ps at FF | `pregel_demod_final_6` | b16c015 |
-| lane route after the tree and ECO | no overflow, no router marker | overflow 0, 0 markers after 15 passes (692 hold buffers) | `detector_lane_eco_6` | c80bfa7 |
-| top detailed route | no violations | 0 markers, 0 after the ECO | `pregel_demod_final_6` | b16c015 |
-| DRC and LVS | clean | QR engine and lane clean; top LVS clean, top DRC 96 M4.S.2 markers, all inside the kit's `fakeram7_2048x39` abstracts, between their own pins and supply straps (open) | `qr_engine_final_2`, `detector_lane_eco_6`, `pregel_demod_final_6` | 1938864, c80bfa7, b16c015 |
-| H-tree tap arrivals | within 20 ps at SS | 12.6 ps at SS, 15.2 at TT, 18.4 at FF, extracted | `pregel_demod_final_6` | b16c015 |
-| pin to tap | at most 200 ps | 162.3 to 174.9 ps at SS, 127.9 to 143.1 at TT, extracted | `pregel_demod_final_6` | b16c015 |
-| insertion below a tap | 300 ps at SS, sinks within 25 ps | QR engine 296.9 ps mean (286.2 to 312.2); top 298.3 ps (264.7 to 335.5), 236 of 4,337 sinks outside (open); lane 286.6 ps (241.7 to 343.1, open) | `qr_engine_final_2`, `pregel_demod_final_6`, `detector_lane_eco_6` | 1938864, b16c015, c80bfa7 |
-| insertion and skew from the `clk` pin | 595 ps, 100 ps | 516.2 ps, skew 107.6 ps at SS (open) | `own_checks_final_2` | 11cb4fe |
-| hold buffers | under 10% of cell area | 3.15%, 0.13% on SRAM inputs; QR engine 1.78%, lane 3.46%, top 2.90% | `own_checks_final_2` | 11cb4fe |
-| SLVT share | at most 25% of cells | 1.1% | `own_checks_final_2` | 11cb4fe |
-| utilization | lanes 54%, QR engine 58% | placed 54.9% and 58.3%; final 56.7% and 60.8% with the trees and hold buffers (open) | `detector_lane_polarity_place_1`, `qr_engine_nomem_place_2`, `own_checks_final_2` | 0ae4306, 49af755, 11cb4fe |
-| idle power | at most 15% of full load | 1.8%, 5.12 mW against 284.84 mW (estimate) | `signoff_clean_build_1` | 11cb4fe |
-| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.35%, lane passes; top 2.28% on VDD and 2.40% on VSS, the worst inside `u_lane3` (open, estimate) | `qr_engine_final_1`, `detector_lane_eco_6`, `pregel_demod_final_6` | 73edcd1, c80bfa7, b16c015 |
+| routed setup and hold, QR engine | met | setup +10.2 ps at SS, hold +7.3 ps at FF, both modes; SIGNOFF PASS, figures recorded and released | `qr_engine_final_3` | 8b14636 |
+| routed setup and hold, lane | met | setup -6.7 ps at SS on 3 endpoints inside the lane, none at its ports; hold -6.9 ps at FF on 2 (open) | `detector_lane_eco_7` | 8b14636 |
+| routed setup and hold, top | met | met at SS and FF in both modes | `pregel_demod_final_7` | 8b14636 |
+| lane route after the tree and ECO | no overflow, no router marker | overflow 0, 0 markers (620 cells added in one ECO round) | `detector_lane_eco_7` | 8b14636 |
+| top detailed route | no violations | 0 markers, 0 after the ECO | `pregel_demod_final_7` | 8b14636 |
+| DRC and LVS | clean | clean at every level, the SRAMs streamed as empty cells as the platform does | `qr_engine_final_3`, `detector_lane_eco_7`, `pregel_demod_final_7` | 8b14636 |
+| H-tree tap arrivals | within 20 ps at SS | 12.7 ps at SS, 15.7 at TT, 18.6 at FF, extracted | `taps_final_2` | 8b14636 |
+| pin to tap | at most 200 ps | 162.5 to 175.2 ps at SS, 128.0 to 143.7 at TT, extracted | `taps_final_2` | 8b14636 |
+| insertion below a tap | 300 ps at SS, sinks within 25 ps | QR engine 293.0 ps mean (282.7 to 305.0); top 306.3 ps (265.7 to 343.8), 299 of 4,337 sinks outside (open); lanes 274.7 ps (227.3 to 326.8, open) | `taps_final_2` | 8b14636 |
+| insertion and skew from the `clk` pin | 595 ps, 100 ps | 508.6 ps, skew 106.8 ps at SS (open), 84.9 ps at TT | `own_checks_final_3` | 8b14636 |
+| hold buffers | under 10% of cell area | 2.44%, 0.16% on SRAM inputs; QR engine 1.28%, lane 2.61%, top 3.03% | `own_checks_final_3` | 8b14636 |
+| SLVT share | at most 25% of cells | 1.1% | `own_checks_final_3` | 8b14636 |
+| utilization | lanes 54%, QR engine 58%, judged placed | placed 54.9% and 58.3%; final 56.5% and 60.5% with the trees and hold buffers, reported | `own_checks_final_3` | 8b14636 |
+| idle power | at most 15% of full load | 1.8%, 5.12 mW against 283.54 mW (estimate) | `own_checks_final_3` | 8b14636 |
+| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.35%, lane 0.30%; top 0.67% on VDD and 0.71% on VSS from the chip's contact points (own script, estimate); the sign-off check reads 2.65% and 4.32% with each partition's current at the middle of its straps (`tool:` row) | `qr_engine_final_3`, `detector_lane_eco_7`, `own_checks_final_3`, `pregel_demod_final_7` | 8b14636 |
 | die ratio | near 1.3:1 | 1.32, 562.14 x 426.06 um, on the lane's placement abstract (183.2 x 203.0 um) | `pregel_demod_real_place`, `pregel_demod_close_route` | ae0a68b, e815b36 |
-| channels | at most 12 um | 11.91 um between the top's objects, but 30.9 um beside the QR engine (open); lane pin channels 10.06 um | `pregel_demod_real_place`, `detector_lane_place_8` | ae0a68b, 95acb03 |
-| scan shift | every chain shifts | 24 of 24 chains, 55,166 flops, on the final netlists | `own_checks_final_2` | 11cb4fe |
-| flat timing across the levels | setup at SS, hold at SS and FF | setup -15.1 ps from the top into lane 2, -5.1 ps inside the lanes, -4.8 ps at the top; hold met at SS, -9.1 ps at FF inside each lane (open) | `own_checks_final_2` | 11cb4fe |
+| channels | at most 12 um | 11.91 um between the top's objects, but 30.9 um beside the QR engine (open, listed as the die ratio); lane pin channels 10.06 um | `own_checks_final_3` | 8b14636 |
+| scan shift | every chain shifts | 24 of 24 chains, 55,166 flops, on the final netlists | `own_checks_final_3` | 8b14636 |
+| flat timing across the levels | setup at SS, hold at SS and FF | every boundary met (setup at least +103.2 ps, hold at FF at least +7.6 ps); inside each lane setup -6.7 ps at SS and hold -6.9 ps at FF (open) | `own_checks_final_3` | 8b14636 |
 
-The figures of runs `pregel_demod_final_6` and `own_checks_final_2` were
-reproduced by `make signoff` from an empty build folder at commit 11cb4fe (run
-`signoff_clean_build_1`).
+Release 1.0 is the design at commit 8b14636 (RTL, constraints and flow), with
+the records and documents of its runs added after it. Its figures come from runs
+`qr_engine_final_3`, `detector_lane_eco_7`, `pregel_demod_final_7`,
+`taps_final_2` and `own_checks_final_3`, built by `make` stage by stage in one
+build folder, with every stage keyed on its inputs' content. A `make signoff` of that commit from a clean checkout
+has not been run; the last one (run `signoff_clean_build_1`, commit 11cb4fe)
+reproduced the earlier runs to the digit. `signoff run --release` was run at
+every level on the final data (`runs/*_release_1.txt`).
 
-**The design is not signed off.** Every level is built by `make` through its
-ECO to GDS and views, and `signoff run` completes at every level in both
-modes. The QR engine passes its whole sign-off (SIGNOFF PASS). The lane is
-open on setup at its input ports, hold at FF and 17 slew pins. The top is
-open on one setup path, IR drop, the DRC markers inside the SRAM abstracts,
-two slew pins and the lane's level. Whole-design skew, flat timing and the
-partitions' final utilization are open in our own scripts. The RTL is frozen
-at commit 0ae4306. `signoff/pending`
-lists each item with its figure, and `runs/history.rst` keeps the earlier
+**The design is not signed off.** The QR engine passes its whole sign-off and
+its release run (SIGNOFF PASS). The lane is open on 3 setup endpoints
+(-6.7 ps), 2 hold endpoints at FF (-6.9 ps) and 25 slew pins. The top meets
+setup and hold and passes DRC and LVS; it is open on 2 slew pins, its IR check
+(a `tool:` row, see `signoff/pending`), the lane's level and the record. Whole-design
+skew (106.8 ps against 100) and the lanes' internal flat timing are open in
+our own scripts. The RTL is frozen at commit 0ae4306. `signoff/pending` lists
+each item with its figure and cause, and `runs/history.rst` keeps the earlier
 status.
 
 ## Layout of the repository
