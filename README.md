@@ -96,7 +96,7 @@ the Debian packages it needs.
 
 The test command is `make ci`. It runs the model's self-checks, checks that
 the committed cases are what the model writes, the function checks of every
-level (`signoff run signoff/LEVEL.toml --only lock,design,bench`), the mutant
+level with coverage (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage`), the mutant
 check at the top, the top's smoke test (which counts the gated clocks' edges
 while idle), the detector lane's flow through global placement, the early
 sign-off runs of every level and the floorplan check.
