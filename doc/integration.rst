@@ -251,8 +251,8 @@ of that data every boundary met hold, the worst being the QR engine into the
 top at +6.2 ps at FF, and only the paths from the top into lane 2 missed setup
 across a boundary (-15.1 ps at SS, run ``own_checks_final_2``). With the
 budget, the flat run meets setup and hold everywhere: the worst setup across a
-boundary is +124.8 ps (top into lane 2) and the worst hold at FF +7.8 ps (QR
-engine into the top), run ``own_checks_final_4``.
+boundary is +101.6 ps (top into lane 2) and the worst hold at FF +7.5 ps (QR
+engine into the top), run ``own_checks_final_5``.
 
 Clocks
 ------
@@ -277,50 +277,51 @@ without derates, on extracted parasitics.
      - limit
      - run
    * - insertion, pin to any flop or SRAM
-     - 503.3
-     - 397.6
-     - 342.4
+     - 508.3
+     - 402.2
+     - 344.7
      - 595
-     - ``own_checks_final_4``
+     - ``own_checks_final_5``
    * - skew over the whole design
-     - 104.8 (not met)
-     - 83.6
-     - 72.7
+     - 109.4 (not met)
+     - 87.8
+     - 74.8
      - 100
-     - ``own_checks_final_4``
+     - ``own_checks_final_5``
    * - pin to tap
-     - 162.2 to 175.2
-     - 127.7 to 144.1
-     - 109.1 to 128.5
+     - 164.4 to 178.3
+     - 129.6 to 146.8
+     - 110.7 to 130.9
      - 200
-     - ``taps_final_3``
+     - ``taps_final_4``
    * - tap spread
-     - 13.1
-     - 16.4
-     - 19.5
-     - 20
-     - ``taps_final_3``
+     - 14.0
+     - 17.1
+     - 20.2
+     - 20 at SS
+     - ``taps_final_4``
    * - mean arrival at the top's registers
-     - 464.8
-     - 358.0
-     - 298.4
+     - 464.2
+     - 357.7
+     - 298.1
      -
-     - ``own_checks_final_4``
+     - ``own_checks_final_5``
 
-The skew misses at SS because the lanes' sinks spread from 236.1 to 334.7 ps
-below their tap, against the top's 266.2 to 336.2 ps (run
-``own_checks_final_4``, on the top of run ``pregel_demod_final_8`` and the
-lane of run ``detector_lane_eco_10``). The chip sees only the
-insertion. Its own launch and capture registers at the block's ports must be
+The skew misses at SS because the lanes' sinks spread from 236.3 to 334.7 ps
+below their tap, against the top's 263.6 to 343.9 ps (run
+``own_checks_final_5``, on the top of run ``pregel_demod_final_9`` and the
+lane of run ``detector_lane_eco_10``). The best figure so far is 104.8 ps, on
+the top of run ``pregel_demod_final_8`` (run ``own_checks_final_4``). The
+chip sees only the insertion. Its own launch and capture registers at the block's ports must be
 balanced against the mean arrival in the last row, because that is where the
 block counts its port budgets from.
 
-Below the taps at SS the lanes' sinks average 275.0 ps (229.0 to 326.5),
-the QR engine's 293.0 ps (282.7 to 305.0) and the top's 302.6 ps (266.2 to
-336.2), run ``taps_final_3``.
+Below the taps at SS the lanes' sinks average 271.6 ps (224.1 to 321.6),
+the QR engine's 293.0 ps (282.7 to 305.0) and the top's 299.8 ps (263.6 to
+343.9), run ``taps_final_4``.
 
 A tap that moves shifts hold across the partition boundaries. In the flat run
-with 5% OCV (run ``port_hold_final_2``), each picosecond that a partition's
+with 5% OCV (run ``port_hold_final_3``), each picosecond that a partition's
 tap arrives later costs 1.05 ps of hold on the paths into it and gives 0.95 ps
 on the paths out of it, and setup moves the other way. The boundaries hold
 these margins:
@@ -333,22 +334,22 @@ these margins:
      - FF as built
      - FF, tap 20 ps early
    * - QR engine ``fq_data`` to the top's factor bus
-     - +18.9 ps
-     - +7.8 ps
-     - -11.2 ps
+     - +18.4 ps
+     - +7.5 ps
+     - -11.5 ps
    * - lanes' soft bits to the top's return registers
-     - at least +7.3 ps (lane 2)
-     - at least +10.1 ps
-     - -8.9 ps (lane 2)
+     - at least +22.9 ps (lane 3)
+     - at least +17.3 ps (lane 3)
+     - -1.7 ps (lane 3)
    * - top to any partition input
      -
-     - at least +20.1 ps (QR engine estimates)
-     - at least +10.7 ps into the lanes with the tap 20 ps late, -0.9 ps into
+     - at least +18.9 ps (QR engine estimates)
+     - at least +10.7 ps into the lanes with the tap 20 ps late, -2.1 ps into
        the QR engine
 
-The QR engine's tap may therefore come about 8 ps earlier than built and lane
-2's about 8 ps (at SS), before their outputs miss hold; the QR engine's tap
-may come 19 ps later before its inputs do. No change to the tree may move
+The QR engine's tap may therefore come about 8 ps earlier than built before
+its outputs miss hold, and a lane's tap at least 18 ps earlier; the QR
+engine's tap may come 18 ps later before its inputs do. No change to the tree may move
 those taps further without more delay in the top's channel. The partitions'
 timing models carry a single clock-to-output table, so the top's own analysis
 reads these paths about 45 ps more optimistic than the flat run, and only the
@@ -457,8 +458,8 @@ Each ``VDD`` strap stands 0.128 um east of its ``VSS`` strap. Three straps
 are cut where the H-tree's reserved tracks cross them: ``VSS`` at x = 288.2
 and 363.8 um and ``VDD`` at x = 288.872 um.
 
-The sign-off power of the whole block is 329.1 mW, with every partition at
-its own sign-off power (run ``pregel_demod_final_6``). At 0.7 V the same
+The sign-off power of the whole block is 327.6 mW, with every partition at
+its own sign-off power (run ``pregel_demod_final_9``). At 0.7 V the same
 current flows in each rail:
 
 .. list-table::
@@ -468,7 +469,7 @@ current flows in each rail:
      - power (mW)
      - current per rail (mA)
    * - each lane
-     - 62.4
+     - 62.0
      - 89
    * - QR engine
      - 27.8
@@ -477,8 +478,8 @@ current flows in each rail:
      - 51.7
      - 74
    * - whole block
-     - 329.1
-     - 470
+     - 327.6
+     - 468
 
 The top's share is the whole less the partitions. These figures are
 estimates, because the SRAMs are counted at the specification's planning
@@ -487,8 +488,8 @@ figures (1.8 mW per ``fakeram_256x128`` and 2.4 mW per
 
 The own power script splits the same design by level at TT, from the
 testbench's sustained workload and its idle run (no packet, clocks on), with
-each SRAM at its stated figure (run ``power_final_2``, on the final data of
-runs ``pregel_demod_final_8``, ``detector_lane_eco_10`` and
+each SRAM at its stated figure (run ``power_final_3``, on the final data of
+runs ``pregel_demod_final_9``, ``detector_lane_eco_10`` and
 ``qr_engine_final_3``):
 
 .. list-table::
@@ -510,15 +511,15 @@ runs ``pregel_demod_final_8``, ``detector_lane_eco_10`` and
      - none
      - 86.6 and 0.8
    * - top's own logic
-     - 18.8
-     - 3.16
+     - 18.9
+     - 3.18
      - 14.4
      - 47.5 and 25.1
    * - whole design
      - 283.7
-     - 5.12
+     - 5.14
      - 72.0
-     - 508.1 and 110.2
+     - 508.2 and 110.2
 
 Idle standard-cell power is 1.8% of full load, against 15%. The script
 propagates activity by probability, which overstates full load, so its
@@ -553,15 +554,15 @@ onto every M7 strap of the same net that they cross. Each M7 strap is then fed
 every 43.2 um, at the points listed in ``signoff/pregel_demod.sources.toml``,
 and the top's sign-off run feeds each net only there. With the partitions
 drawing their own sign-off power along their supply straps, the top drops
-0.67% on ``VDD`` and 0.71% on ``VSS`` against 1.2%, the worst in the spine's
-clock buffers, and 0.2% at the partitions' pins (own IR script, run
-``own_checks_final_3``). The sign-off command reads 2.65% and 4.32% (run
-``pregel_demod_final_7``), because it ties a partition's whole current to the
-middle of each supply strap (the IR drop section of the Specification
-chapter), and that item stays open. Both partitions pass
-their 0.8% in their own sign-off runs (runs ``qr_engine_final_2`` and
-``detector_lane_eco_6``), and the QR engine read 0.26% on ``VDD`` and 0.35%
-on ``VSS`` in run ``qr_engine_final_1``. The IR figures are estimates, as the
+0.67% on ``VDD`` and 0.73% on ``VSS`` against 1.2%, the worst in the spine's
+clock buffers and beside the SRAMs, and at most 0.24% at the partitions' pins
+(own IR script, run ``own_checks_final_5``). The sign-off command reads 2.65%
+and 4.32% (runs ``pregel_demod_final_7`` and ``pregel_demod_final_9``),
+because it ties a partition's whole current to the middle of each supply
+strap (the IR drop section of the Specification chapter), and that item stays
+open. Both partitions pass their 0.8% in their own sign-off runs, the QR
+engine at 0.35% (run ``qr_engine_final_3``) and the lane at 0.29% (run
+``detector_lane_eco_10``). The IR figures are estimates, as the
 power behind them is.
 
 Keep-outs and the second demodulator
@@ -574,7 +575,7 @@ and east.
 
 Every channel inside the block, between partitions, macros and the die edge,
 is at most 12 um, because the second demodulator shares the die. The widest
-is 11.91 um (run ``own_checks_final_2``). The two strips beside the QR
+is 11.91 um (run ``own_checks_final_5``). The two strips beside the QR
 engine, 30.9 um each, are the top's logic region and remain open against
 this rule, because the spine's width is set by the symbol buffer's row.
 
@@ -639,7 +640,7 @@ Estimates
   routes over their LEF abstracts. The flat run reads the partitions'
   netlists and SPEF instead. On earlier data it found -15.1 ps from the top
   into lane 2 that the models did not show (run ``own_checks_final_2``); on
-  the final data it meets setup and hold (run ``own_checks_final_4``). The
+  the final data it meets setup and hold (run ``own_checks_final_5``). The
   wire inside a partition on its port nets is missing from the flat run.
 
 Open items
@@ -649,10 +650,9 @@ The items below stand in the sign-off list or in the README with their
 figures.
 
 - The top built on the partitions' final views (run ``pregel_demod_final_9``)
-  passes LVS, the partition views, slack (+1.0 ps setup at SS, +5.5 ps hold),
-  electrical and levels in a partial sign-off run. DRC and the rest of the
-  full run were not run on it.
-- Skew is 104.8 ps at SS against 100 ps (run ``own_checks_final_4``), set by
+  passes every check of its full sign-off run but IR, with DRC and LVS clean,
+  setup +1.0 ps at SS and hold +5.5 ps.
+- Skew is 109.4 ps at SS against 100 ps (run ``own_checks_final_5``), set by
   the lanes' own trees, 236 to 335 ps below their tap.
 - The sign-off IR check of the top is a ``tool:`` row: it reads 2.65% on
   ``VDD`` and 4.32% on ``VSS``, with each partition's current tied to the

@@ -464,10 +464,11 @@ left hops of 170 to 190 um from the west waist to the spine's west edge, and
 two of their BUFx16f broke the 320 ps slew limit. The 41 corner repeaters
 stand at the waist's east mouth (run ``pregel_demod_final_8``).
 
-The figures below are from run ``pregel_demod_final_8``, placed on the views
-of run ``detector_lane_eco_8`` and timed in sign-off on those of run
-``detector_lane_eco_9``, with the QR engine's final views and the SPEF of the
-routed top.
+The figures below are from run ``pregel_demod_final_9``, placed and timed on
+the lane's final views (run ``detector_lane_eco_10``) and the QR engine's
+(run ``qr_engine_final_3``), with the SPEF of the routed top. Its full
+sign-off run passes every check but IR (see Power grid) and, at first, the
+record.
 
 .. list-table::
    :header-rows: 1
@@ -479,20 +480,20 @@ routed top.
    * - router markers after the detailed route and the ECO
      - 0, 0
    * - detailed route, ECO
-     - 2,121 s, 2,220 s on 8 threads
+     - 2,283 s, 2,018 s on 8 threads
    * - ECO
-     - 18 cells resized, 43 added, 188 nets routed again
+     - 36 cells resized, 60 added, 292 nets routed again
    * - setup at SS, sign-off
-     - +0.7 ps, the merger's lane-0 FIFO select to ``llr_data[20]``
+     - +1.0 ps, the merger's lane-2 FIFO select to ``llr_data[19]``
    * - hold at SS, FF, sign-off
-     - +33.9 ps, +7.4 ps
+     - +38.7 ps, +5.5 ps
    * - data pins over 320 ps of slew
-     - 0, at most 269.1 ps at SS
+     - 0, at most 268.3 ps at SS
+   * - DRC (258 rules), LVS
+     - 0 markers, clean
 
-That run's LVS and its check of the partition views failed, because the lane
-had changed under the top (see the README). DRC was not run on it. In run
-``pregel_demod_final_7`` the top's GDS passed DRC and LVS with every SRAM
-streamed as an empty cell. The top taps its rows with the partitions'
+The top's GDS streams every SRAM as an empty cell, as the platform does, and
+DRC and LVS run on that GDS. The top taps its rows with the partitions'
 ``TAPCELL_ASAP7_75t_L``, because with another tap cell the LVS check did not
 see the partitions' own taps and found 1,624 n-well rows with no tap (run
 ``pregel_demod_lvs_1``).

@@ -34,5 +34,28 @@ build/signoff/pregel_demod.final9``, gave::
 LVS and the check of the partition views pass on the lane's final views. Setup
 is +1.0 ps at SS and hold +5.5 ps, and no pin breaks the slew limit. Both
 partitions' own runs pass, so the ``pregel_demod:levels`` row was removed.
-DRC, IR, the function checks and the rest of the full run were not run on
-this database.
+
+Full sign-off run
+-----------------
+
+``signoff run signoff/pregel_demod.toml -j 8`` on the same database, in a
+later session (summary lines in ``pregel_demod_final_9_signoff.txt``)::
+
+   PASS  drc          3 of 3 items passed, 3305 s
+   OPEN  ir           0 of 2 items passed, 1551 s
+           fail drop/VDD: 2.6469 % (at most 1.2), 18.5 mV at u_lane3 (460.388, 105.864)
+           fail drop/VSS: 4.3187 % (at most 1.2), 30.2 mV at u_lane3 (460.58, 105.864)
+   OPEN  record       0 of 1 items passed, 0 s
+   SIGNOFF OPEN pregel_demod (not signed off): 28 passed; open: ir, record; not applicable: frozen, antenna, rebuilt, faults
+
+Every check but IR and the record passes. DRC runs 258 rules on the GDS with
+the SRAMs streamed as empty cells and finds no marker. The worst slew is
+268.3 ps at SS (``wire1157/A``), the worst hold at SS is +38.7 ps
+(``u_qr/fq_data[91]`` into the factor bus) and the port registers' skew is
+30.4 ps at SS against 47.1 ps.
+
+The IR check reads what it read on run ``pregel_demod_final_7`` (2.65% and
+4.32%), with each lane's whole current at the middle of its M5 pins. The
+``signoff/pending`` row stays a ``tool:`` row. The record was written in the
+next run, ``signoff run signoff/pregel_demod.toml --record``, after the
+``pregel_demod:record`` row was removed.
