@@ -286,3 +286,15 @@ detector_lane_eco_7,detector_lane,"signoff: 50 ps boundary hold budget, port reg
 qr_engine_final_3,qr_engine,"signoff --record and --release: 50 ps boundary hold budget, port registers at the mean, two ECO rounds (the second found nothing); SIGNOFF PASS, 27 passed, release 28 passed",10.2,0.0,7.3,0,0,7407.4,8b14636
 pregel_demod_final_7,pregel_demod,"signoff --release on the views of detector_lane_eco_7 and qr_engine_final_3: setup and hold met, DRC and LVS pass with empty SRAM cells; open ir (tool: partition current at strap middles, 2.65% / 4.32%), 2 slew pins, levels, record",1.3,0.0,4.9,0,0,4224.4,8b14636
 own_checks_final_3,pregel_demod,"make own-checks on the final data of pregel_demod_final_7, detector_lane_eco_7 and qr_engine_final_3: boundaries met in flat timing, lanes -6.7 ps setup and -6.9 ps hold at FF inside, skew 106.8 ps, own IR 0.67% / 0.71%, idle 1.8%",-6.7,-37.3,-6.9,,,,8b14636
+detector_lane_eco_8,detector_lane,"second ECO round on sign-off's extraction of the first round's routes, signal nets routed again from the guides (10 passes to 0 markers); slew pins cleared, hold at FF -0.8 ps on 1 end; no sign-off run",9.2,,-0.8,0,0,,7fe1807
+detector_lane_eco_9,detector_lane,"repeaters on routed detours in round 2, a hold-only third round; slew and hold met, setup -13.9 ps on 2 ends; no sign-off run",-13.9,,7.5,0,0,,4441756
+detector_lane_eco_10,detector_lane,"third round swaps failing setup paths to SLVT (38 cells) before its hold repair; signoff --record SIGNOFF PASS, 28 passed, release 29 passed",9.2,0.0,7.0,0,0,8782.5,6ea92dc
+pregel_demod_final_8,pregel_demod,"make top-gds with repeaters at the channel corners of two-pin hops over 150 um (41 cells); 0 slew pins, router 0 markers; LVS and view checks failed on the older lane views",0.7,0.0,7.4,0,,,7fb7100
+own_checks_final_4,pregel_demod,"make own-checks on pregel_demod_final_8, detector_lane_eco_10 and qr_engine_final_3: flat timing met at SS and FF, skew 104.8 ps at SS (open), hold buffers 2.54%, SLVT 1.3%, idle 1.8%, own IR 0.67% / 0.71%",0.7,0.0,7.3,,,,6ea92dc
+taps_final_3,pregel_demod,"make handoff-taps on pregel_demod_final_8: spread 13.1 / 16.4 / 19.5 ps at SS / TT / FF, 179 of 4337 top sinks outside 300 +- 25 ps",,,,,,,7fb7100
+port_hold_final_2,pregel_demod,"make handoff-port-hold on pregel_demod_final_8: worst boundary hold 7.3 ps at SS and 7.8 ps at FF as built, -11.7 / -11.2 ps with a tap moved by 20 ps",,,7.3,,,,7fb7100
+pregel_demod_final_9,pregel_demod,"make top-gds on the lane's final views (every stage again from the floorplan); signoff: 28 passed, DRC 0 markers and LVS clean, open ir (tool: row) and record",1.0,0.0,5.5,0,0,4239.4,6ea92dc
+taps_final_4,pregel_demod,"make handoff-taps on pregel_demod_final_9: spread 14.0 / 17.1 / 20.2 ps at SS / TT / FF, 243 of 4337 top sinks outside 300 +- 25 ps",,,,,,,6ea92dc
+port_hold_final_3,pregel_demod,"make handoff-port-hold on pregel_demod_final_9: worst boundary hold 18.4 ps at SS and 7.5 ps at FF as built, -0.6 / -11.5 ps with a tap moved by 20 ps",,,7.5,,,,6ea92dc
+own_checks_final_5,pregel_demod,"make own-checks on pregel_demod_final_9, detector_lane_eco_10 and qr_engine_final_3: every script passes but skew (109.4 ps at SS); flat setup +1.0 ps, hold +5.5 ps at FF, own IR 0.67% / 0.73%",1.0,0.0,5.5,,,,6ea92dc
+power_final_3,pregel_demod,"make own-power on pregel_demod_final_9: 283.73 mW of cells at full load, 5.14 mW idle (1.8%), SRAMs 72.0 mW stated (estimate)",,,,,,,6ea92dc

@@ -19,8 +19,8 @@ Figures that rest on the typical-only SRAM models are estimates.
 | testbench, 12 runs | BENCH PASS each | 12 of 12 | `tests/bench/run.sh` | 078524a |
 | four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` | 0ae4306 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in the Verification chapter) | `pregel_demod_mutants_polarity` | 0ae4306 |
-| gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist | `qr_engine_final_3`, `detector_lane_eco_10`, `pregel_demod_final_8` | 8b14636, 6ea92dc, 7fb7100 |
-| coverage, lines and branches | 90% each | lane 100 / 100%, QR engine 99.6 / 99.2%, top 99.9 / 99.7% | `own_checks_final_4` | 0ae4306 |
+| gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist | `qr_engine_final_3`, `detector_lane_eco_10`, `pregel_demod_final_9` | 8b14636, 6ea92dc |
+| coverage, lines and branches | 90% each | lane 100 / 100%, QR engine 99.6 / 99.2%, top 99.9 / 99.7% | `own_checks_final_5` | 0ae4306 |
 | survivor count K | 4 to 12, nearest the planned lane size | 4, the only value at 16 cycles a tone (open) | lane size script (specification, Survivor count) | |
 | lane cells | ceiling 46,000 (planned 23,000) | 45,222 logic cells, with leaf clock gates (open) | `detector_lane_polarity_synth_6` | 0ae4306 |
 | QR engine cells | ceiling 42,000 (planned 21,000) | 41,964 | `qr_engine_final_3` | 8b14636 |
@@ -31,23 +31,23 @@ Figures that rest on the typical-only SRAM models are estimates.
 | placed setup, top | WNS no worse than -47 ps | -16.5 ps on the lane's placement abstract and the routed QR engine (estimate) | `pregel_demod_close_place` | 2b93e26 |
 | routed setup and hold, QR engine | met | setup +10.2 ps at SS, hold +7.3 ps at FF, both modes; SIGNOFF PASS, figures recorded and released | `qr_engine_final_3` | 8b14636 |
 | routed setup and hold, lane | met | setup +9.2 ps at SS, hold +7.0 ps at FF, both modes; SIGNOFF PASS, figures recorded and released | `detector_lane_eco_10` | 6ea92dc |
-| routed setup and hold, top | met | setup +1.0 ps at SS, hold +5.5 ps, 0 slew pins, on the partitions' final views (partial sign-off run) | `pregel_demod_final_9` | 6ea92dc |
+| routed setup and hold, top | met | setup +1.0 ps at SS, hold +5.5 ps at FF, 0 slew pins (worst 268.3 ps), on the partitions' final views | `pregel_demod_final_9` | 6ea92dc |
 | lane route after the tree and ECO | no overflow, no router marker | overflow 0, 0 markers after three ECO rounds | `detector_lane_eco_10` | 6ea92dc |
-| top detailed route | no violations | 0 markers, 0 after the ECO | `pregel_demod_final_8` | 7fb7100 |
-| DRC and LVS | clean | clean at the QR engine and the lane; top LVS clean on the final views, top DRC clean on the lane of run `detector_lane_eco_7` and not run on the final top (open) | `qr_engine_final_3`, `detector_lane_eco_10`, `pregel_demod_final_9`, `pregel_demod_final_7` | 8b14636, 6ea92dc |
-| H-tree tap arrivals | within 20 ps at SS | 13.1 ps at SS, 16.4 at TT, 19.5 at FF, extracted | `taps_final_3` | 7fb7100 |
-| pin to tap | at most 200 ps | 162.2 to 175.2 ps at SS, 127.7 to 144.1 at TT, extracted | `taps_final_3` | 7fb7100 |
-| insertion below a tap | 300 ps at SS, sinks within 25 ps | QR engine 293.0 ps mean (282.7 to 305.0); top 302.6 ps (266.2 to 336.2), 179 of 4,337 sinks outside (open); lanes 275.0 ps (229.0 to 326.5, open) | `taps_final_3` | 7fb7100 |
-| insertion and skew from the `clk` pin | 595 ps, 100 ps | 503.3 ps, skew 104.8 ps at SS (open), 83.6 ps at TT | `own_checks_final_4` | 6ea92dc, 7fb7100 |
-| hold buffers | under 10% of cell area | 2.54%, 0.16% on SRAM inputs; QR engine 1.28%, lane 2.74%, top 3.06% | `own_checks_final_4` | 6ea92dc, 7fb7100 |
-| SLVT share | at most 25% of cells | 1.3% | `own_checks_final_4` | 6ea92dc, 7fb7100 |
-| utilization | lanes 54%, QR engine 58%, judged placed | placed 54.9% and 58.3%; final 56.5% and 60.5% with the trees and hold buffers, reported | `own_checks_final_4` | 6ea92dc |
-| idle power | at most 15% of full load | 1.8%, 5.12 mW against 283.70 mW (estimate) | `own_checks_final_4` | 6ea92dc, 7fb7100 |
-| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.35%, lane 0.29%; top 0.67% on VDD and 0.71% on VSS from the chip's contact points (own script, estimate); the sign-off check reads 2.65% and 4.32% with each partition's current at the middle of its straps (`tool:` row) | `qr_engine_final_3`, `detector_lane_eco_10`, `own_checks_final_4`, `pregel_demod_final_7` | 8b14636, 6ea92dc |
+| top detailed route | no violations | 0 markers, 0 after the ECO | `pregel_demod_final_9` | 6ea92dc |
+| DRC and LVS | clean | clean at every level, the SRAMs streamed as empty cells | `qr_engine_final_3`, `detector_lane_eco_10`, `pregel_demod_final_9` | 8b14636, 6ea92dc |
+| H-tree tap arrivals | within 20 ps at SS | 14.0 ps at SS, 17.1 at TT, 20.2 at FF, extracted | `taps_final_4` | 6ea92dc |
+| pin to tap | at most 200 ps | 164.4 to 178.3 ps at SS, 129.6 to 146.8 at TT, extracted | `taps_final_4` | 6ea92dc |
+| insertion below a tap | 300 ps at SS, sinks within 25 ps | QR engine 293.0 ps mean (282.7 to 305.0); top 299.8 ps (263.6 to 343.9), 243 of 4,337 sinks outside (open); lanes 271.6 ps (224.1 to 321.6, open) | `taps_final_4` | 6ea92dc |
+| insertion and skew from the `clk` pin | 595 ps, 100 ps | 508.3 ps, skew 109.4 ps at SS (open; best 104.8 ps in run `own_checks_final_4`), 87.8 ps at TT | `own_checks_final_5` | 6ea92dc |
+| hold buffers | under 10% of cell area | 2.54%, 0.16% on SRAM inputs; QR engine 1.28%, lane 2.74%, top 3.16% | `own_checks_final_5` | 6ea92dc |
+| SLVT share | at most 25% of cells | 1.3% | `own_checks_final_5` | 6ea92dc |
+| utilization | lanes 54%, QR engine 58%, judged placed | placed 54.9% and 58.3%; final 56.5% and 60.5% with the trees and hold buffers, reported | `own_checks_final_5` | 6ea92dc |
+| idle power | at most 15% of full load | 1.8%, 5.14 mW against 283.73 mW (estimate) | `own_checks_final_5` | 6ea92dc |
+| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.35%, lane 0.29%; top 0.67% on VDD and 0.73% on VSS from the chip's contact points (own script, estimate); the sign-off check reads 2.65% and 4.32% with each partition's current at the middle of its straps (`tool:` row) | `qr_engine_final_3`, `detector_lane_eco_10`, `own_checks_final_5`, `pregel_demod_final_9` | 8b14636, 6ea92dc |
 | die ratio | near 1.3:1 | 1.32, 562.14 x 426.06 um, on the lane's placement abstract (183.2 x 203.0 um) | `pregel_demod_real_place`, `pregel_demod_close_route` | ae0a68b, e815b36 |
-| channels | at most 12 um | 11.91 um between the top's objects, but 30.9 um beside the QR engine (open, listed as the die ratio); lane pin channels 10.06 um | `own_checks_final_4` | 7fb7100 |
-| scan shift | every chain shifts | 24 of 24 chains, 55,166 flops, on the final netlists | `own_checks_final_4` | 6ea92dc, 7fb7100 |
-| flat timing across the levels | setup at SS, hold at SS and FF | met: setup +0.7 ps at SS, hold +7.3 ps at FF; across the boundaries setup at least +124.8 ps and hold at FF at least +7.8 ps | `own_checks_final_4` | 6ea92dc, 7fb7100 |
+| channels | at most 12 um | 11.91 um between the top's objects, but 30.9 um beside the QR engine (open, listed as the die ratio); lane pin channels 10.06 um | `own_checks_final_5` | 6ea92dc |
+| scan shift | every chain shifts | 24 of 24 chains, 55,166 flops, on the final netlists | `own_checks_final_5` | 6ea92dc |
+| flat timing across the levels | setup at SS, hold at SS and FF | met: setup +1.0 ps at SS, hold +5.5 ps at FF; across the boundaries setup at least +101.6 ps and hold at FF at least +7.5 ps | `own_checks_final_5` | 6ea92dc |
 
 Release 1.0 is the design at commit 6ea92dc (RTL, constraints and flow),
 with the records and documents of its runs added after it. The QR engine's
