@@ -56,6 +56,17 @@ the SRAMs streamed as empty cells and finds no marker. The worst slew is
 
 The IR check reads what it read on run ``pregel_demod_final_7`` (2.65% and
 4.32%), with each lane's whole current at the middle of its M5 pins. The
-``signoff/pending`` row stays a ``tool:`` row. The record was written in the
-next run, ``signoff run signoff/pregel_demod.toml --record``, after the
-``pregel_demod:record`` row was removed.
+``signoff/pending`` row stays a ``tool:`` row.
+
+Record
+------
+
+``signoff run signoff/pregel_demod.toml --record -j 4``, after the
+``pregel_demod:record`` row was removed (summary lines in
+``pregel_demod_final_9_record.txt``)::
+
+   N/A   record       14 figures were written to runs/signoff.csv, not compared
+   SIGNOFF OPEN pregel_demod (not signed off): 28 passed; open: ir; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check gave the figures of the run before. The top's verdict is now
+SIGNOFF OPEN on the IR check alone.

@@ -12,6 +12,20 @@ detector_lane,setup_slack_ns,0.00917
 detector_lane,synth_cells,47625
 detector_lane,timed_endpoints,44066
 detector_lane,wire_length_um,458834
+pregel_demod,bench_cycles_per_tone,4
+pregel_demod,cell_area_um2,4239.35
+pregel_demod,core_area_um2,239202
+pregel_demod,die_area_um2,239505
+pregel_demod,excepted_endpoints,1026
+pregel_demod,exceptions,22
+pregel_demod,hold_slack_ns,0.005542
+pregel_demod,max_delays_ns,10.941
+pregel_demod,period_ns,0.941
+pregel_demod,power_mw,327.585
+pregel_demod,setup_slack_ns,0.001041
+pregel_demod,synth_cells,17017
+pregel_demod,timed_endpoints,21801
+pregel_demod,wire_length_um,495297
 qr_engine,bench_cycles_per_tone,4
 qr_engine,cell_area_um2,7407.38
 qr_engine,core_area_um2,12324.6

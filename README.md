@@ -64,14 +64,16 @@ is from the earlier top.
 `qr_engine_final_3`) and the lane (run `detector_lane_eco_10`) each pass their
 whole sign-off (SIGNOFF PASS, figures recorded).
 
-- The top was built again by `make` on the lane's final views (run
-  `pregel_demod_final_9`). A partial sign-off run passes LVS, the partition
-  views, slack (setup +1.0 ps at SS, hold +5.5 ps), electrical and levels.
-  DRC and the rest of the full run were not run on it, and its record is
-  open.
-- The top's IR check stays a `tool:` row (see `signoff/pending`).
-- Whole-design skew (104.8 ps against 100) is open in our own scripts.
-- Flat timing over all three levels now passes.
+- The top (run `pregel_demod_final_9`, built again by `make` on the lane's
+  final views) passes 28 checks of its full sign-off run, DRC and LVS among
+  them, and its figures are recorded. Its verdict is SIGNOFF OPEN on the IR
+  check alone, which stays a `tool:` row (see `signoff/pending`). Our own IR
+  script stands in and reads 0.67% and 0.73% against 1.2%.
+- Whole-design skew (109.4 ps against 100, best 104.8 ps) is open in our own
+  scripts, set by the lanes' gated trees, and 243 of the top's 4,337 sinks
+  lie outside the 25 ps window below the tap.
+- Flat timing over all three levels passes, and every other own script
+  passes.
 
 The RTL is frozen at commit 0ae4306. `signoff/pending` lists each open item
 with its figure and cause, and `runs/history.rst` keeps the earlier status.
