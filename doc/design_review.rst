@@ -350,8 +350,8 @@ fix itself is not settled.
        ``detector_lane_eco_7``, ``qr_engine_final_3``), since 50 ps falls
        short of the 57 ps that the corrected derivation gives; the lane's
        setup misses at its ports are gone; flat hold passes at SS and FF on
-       the final data, the worst boundary +7.8 ps at FF (run
-       ``own_checks_final_4``)
+       the final data, the worst boundary +7.5 ps at FF (run
+       ``own_checks_final_5``)
    * - C2
      - S
      - The lane's gated branches balance to 327 to 354 ps at SS and delay
@@ -361,8 +361,8 @@ fix itself is not settled.
        shortened, every level balanced to it, or the gates moved up towards
        the tap.
      - own skew and insertion script from the ``clk`` pin at every corner
-     - open: every tree still aims at 300 ps, skew 104.8 ps at SS (run
-       ``own_checks_final_4``)
+     - open: every tree still aims at 300 ps, skew 109.4 ps at SS (run
+       ``own_checks_final_5``), best 104.8 ps (run ``own_checks_final_4``)
    * - C3
      - S
      - At the spine's 152 um width the QR engine would be 87.5 um tall, and
@@ -384,9 +384,9 @@ fix itself is not settled.
        along their straps, reads 0.71% on both nets, the lanes' pins 0.2%.
      - own IR script (run ``pregel_demod_ir_contacts_1``) and the top's
        sign-off ``ir`` check
-     - own script passed (0.67% and 0.71%, runs ``own_checks_final_3`` and
-       ``own_checks_final_4``); the
-       sign-off check reads 2.65% and 4.32% (run ``pregel_demod_final_7``),
+     - own script passed (0.67% and 0.73%, run ``own_checks_final_5``); the
+       sign-off check reads 2.65% and 4.32% (runs ``pregel_demod_final_7``
+       and ``pregel_demod_final_9``),
        since it ties a partition's current to the middle of each strap, and
        stays open as a ``tool:`` row
    * - C5
@@ -397,8 +397,8 @@ fix itself is not settled.
      - Every level streams the SRAMs as empty cells, as the platform does.
      - sign-off ``drc`` and ``lvs`` on the restreamed GDS of every level
      - passed: DRC and LVS pass at every level on the restreamed GDS (runs
-       ``detector_lane_eco_7``, ``qr_engine_final_3``,
-       ``pregel_demod_final_7``)
+       ``detector_lane_eco_10``, ``qr_engine_final_3``,
+       ``pregel_demod_final_9``)
    * - C6
      - M
      - Judged on the final databases the lane reads 56.7% and the QR engine
