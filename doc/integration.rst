@@ -654,6 +654,9 @@ figures.
   setup +1.0 ps at SS and hold +5.5 ps.
 - Skew is 109.4 ps at SS against 100 ps (run ``own_checks_final_5``), set by
   the lanes' own trees, 236 to 335 ps below their tap.
+- A build from a clean checkout does not repeat the cited databases bit for
+  bit (run ``signoff_clean_build_2``): the lane's detailed placement and the
+  QR engine's tree stage wrote different databases from the same inputs.
 - The sign-off IR check of the top is a ``tool:`` row: it reads 2.65% on
   ``VDD`` and 4.32% on ``VSS``, with each partition's current tied to the
   middle of its straps. The own figure with the contact points is given under

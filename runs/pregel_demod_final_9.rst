@@ -70,3 +70,17 @@ Record
 
 Every check gave the figures of the run before. The top's verdict is now
 SIGNOFF OPEN on the IR check alone.
+
+Release run
+-----------
+
+``signoff run signoff/pregel_demod.toml --release -j 4`` on the same
+database, after the record (summary lines in ``pregel_demod_release_2.txt``)::
+
+   FAIL  ir           0 of 2 items passed, 2363 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF FAIL pregel_demod (not signed off): 29 passed; failed: ir; not applicable: frozen, antenna, rebuilt, faults
+
+The release bars let no pending row stand, so the IR check fails here and the
+top is not released as signed off. Every other check passes, and the record
+matches the figures written in the run before.

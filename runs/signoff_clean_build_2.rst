@@ -1,0 +1,74 @@
+Whole sign-off from a clean checkout of the release design
+==========================================================
+
+``make -j2 signoff TOP_THREADS=8`` in a fresh clone of commit 4fd6a96 (the
+design of 6ea92dc) with an empty build folder, started at 14:57. The lane
+runs on 12 threads, the QR engine on 4 and the top on 8, as in the runs that
+the README cites. The machine also carried the full sign-off, record and
+release runs of the top of run ``pregel_demod_final_9``, the own scripts and
+a CI dry run.
+
+Interruptions
+-------------
+
+The lane's detailed route was killed twice by the kernel for want of memory,
+at 20 and 40 minutes into the stage, while the QR engine's route and ECO
+(16.6 GB) and the top's sign-off run (up to 15 GB) held the rest of the
+48 GB. Each time ``make`` was started again in the same build folder. Every
+stage is keyed on its inputs' content, so the stages that had finished were
+kept and the killed stage ran again from its start. The third run of the
+lane's route finished with 0 markers in 2,299 s.
+
+Stage times so far (wall clock, shared machine):
+
+============================ ============== ==============
+stage                        lane           QR engine
+============================ ============== ==============
+synthesis                    60 s           90 s
+global placement, placement  286 s, 95 s    297 s, 76 s
+tree                         637 s          182 s
+global route                 188 s          87 s
+detailed route               2,299 s        2,361 s
+ECO rounds 1, 2, 3           2,469 s, ...   1,715 s, 220 s, 1 s
+final                        running        77 s
+============================ ============== ==============
+
+The build does not repeat the earlier runs bit for bit
+------------------------------------------------------
+
+The stages take the same inputs as in the build folder of the cited runs
+(equal stamps), but two of them wrote different databases:
+
+- The lane's placement mirrored 16,106 cells against 16,108 (DPL-0020), and
+  HPWL after detailed placement reads 375,039.6 um against 375,039.7 um. The
+  global placement before it is byte-identical. The mirroring step is
+  known to be order-dependent in this OpenROAD release (OpenROAD pull request
+  "dpl: make optimize_mirroring deterministic").
+- The QR engine's placement is byte-identical, and its tree stage wrote a
+  different database with the same log. Its global route reports the same
+  297,077 um, and its detailed route 217,177 um against 217,163 um.
+
+From there on each level is a new implementation of the same design. The QR
+engine's final stage reads setup +9.8 ps at SS and hold +7.3 ps at FF,
+against +10.2 ps and +7.3 ps in run ``qr_engine_final_3``. The lane's ECO
+rounds read::
+
+   eco: before setup_ss_ps -42.8, hold_ff_ps -5.8, max_slew_violations 130
+   eco: after setup_ss_ps -26.1, hold_ff_ps -11.1, max_slew_violations 11
+   eco: before hold_ff_ps -8.6, max_slew_violations 6
+   eco: detour repeaters 1
+   eco: after hold_ss_ps -5.9, hold_ff_ps -14.3, max_slew_violations 6
+
+In the build of run ``detector_lane_eco_10`` the second round left no pin
+over the slew limit and -17.1 ps of hold at FF. Here 6 pins stay over the
+limit after the second round, and the third round repairs hold and setup
+only, so the lane's sign-off in this build is likely to fail on slew. The run
+``signoff_clean_build_1`` had matched its earlier figures to the digit, so
+the order dependence was not seen before.
+
+Not done when this record was written
+-------------------------------------
+
+The lane's third ECO round, its final stage and views, the top's build on
+those views, the sign-off runs of the three levels and the own scripts were
+still to run. No figure of this build stands in the README.

@@ -53,12 +53,17 @@ Release 1.0 is the design at commit 6ea92dc (RTL, constraints and flow),
 with the records and documents of its runs added after it. The QR engine's
 flow and data are as at 8b14636. Its figures come from the runs in the table,
 built by `make` stage by stage in one build folder, with every stage keyed on
-its inputs' content. A `make signoff` of this commit from a clean
-checkout has not been run. The last one (run `signoff_clean_build_1`, commit
-11cb4fe) reproduced the earlier runs to the digit. The QR engine's release
-run is `runs/qr_engine_release_1.txt` and the lane's
-`runs/detector_lane_release_2.txt`. The top's (`runs/pregel_demod_release_1.txt`)
-is from the earlier top.
+its inputs' content. The release runs are `runs/qr_engine_release_1.txt`
+(SIGNOFF PASS), `runs/detector_lane_release_2.txt` (SIGNOFF PASS) and
+`runs/pregel_demod_release_2.txt` (SIGNOFF FAIL on the IR check alone, which
+the release bars do not let stand open).
+
+A `make signoff` of this design from a clean checkout (commit 4fd6a96) has
+not completed (run `signoff_clean_build_2`). It showed that the flow does not
+repeat a build bit for bit. The lane's detailed placement mirrored two cells
+fewer from the same inputs, and the QR engine's tree stage wrote a different
+database, so that build is a new implementation of the same design, and
+none of its figures stands in the table.
 
 **The design is not signed off at the top.** The QR engine (run
 `qr_engine_final_3`) and the lane (run `detector_lane_eco_10`) each pass their
