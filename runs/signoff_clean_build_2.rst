@@ -41,12 +41,18 @@ The stages take the same inputs as in the build folder of the cited runs
 
 - The lane's placement mirrored 16,106 cells against 16,108 (DPL-0020), and
   HPWL after detailed placement reads 375,039.6 um against 375,039.7 um. The
-  global placement before it is byte-identical. The mirroring step is
-  known to be order-dependent in this OpenROAD release (OpenROAD pull request
-  "dpl: make optimize_mirroring deterministic").
+  global placement before it is byte-identical. Two more runs of the stage,
+  one after the other on the same input, wrote the clean build's database
+  byte for byte, so the stage repeats itself today. What made the cited
+  database differ was not found; it may be a condition outside the stage's
+  key.
 - The QR engine's placement is byte-identical, and its tree stage wrote a
-  different database with the same log. Its global route reports the same
-  297,077 um, and its detailed route 217,177 um against 217,163 um.
+  different database with the same log. A dump of both (every cell with its
+  master, place and orientation, every net with its pins) is the same once
+  sorted, so the two databases hold the same tree in a different order. Its
+  global route reports the same 297,077 um, and its detailed route then reads
+  217,177 um against 217,163 um. Two more runs of the tree stage, one after
+  the other, wrote a third database, equal to each other.
 
 From there on each level is a new implementation of the same design. The QR
 engine's final stage reads setup +9.8 ps at SS and hold +7.3 ps at FF,

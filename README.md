@@ -61,9 +61,10 @@ the release bars do not let stand open).
 A `make signoff` of this design from a clean checkout (commit 4fd6a96) has
 not completed (run `signoff_clean_build_2`). It showed that the flow does not
 repeat a build bit for bit. The lane's detailed placement mirrored two cells
-fewer from the same inputs, and the QR engine's tree stage wrote a different
-database, so that build is a new implementation of the same design, and
-none of its figures stands in the table.
+fewer from the same inputs, and the QR engine's tree stage wrote the same
+tree in a different order, after which its detailed route differed. That
+build is therefore a new implementation of the same design, and none of its
+figures stands in the table.
 
 **The design is not signed off at the top.** The QR engine (run
 `qr_engine_final_3`) and the lane (run `detector_lane_eco_10`) each pass their
