@@ -656,7 +656,9 @@ figures.
   the lanes' own trees, 236 to 335 ps below their tap.
 - A build from a clean checkout does not repeat the cited databases bit for
   bit (run ``signoff_clean_build_2``): the lane's detailed placement and the
-  QR engine's tree stage wrote different databases from the same inputs.
+  QR engine's tree stage wrote different databases from the same inputs, and
+  that build's lane ended its ECO with 343 router markers and -26.1 ps of
+  setup.
 - The sign-off IR check of the top is a ``tool:`` row: it reads 2.65% on
   ``VDD`` and 4.32% on ``VSS``, with each partition's current tied to the
   middle of its straps. The own figure with the contact points is given under

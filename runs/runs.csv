@@ -300,4 +300,4 @@ own_checks_final_5,pregel_demod,"make own-checks on pregel_demod_final_9, detect
 power_final_3,pregel_demod,"make own-power on pregel_demod_final_9: 283.73 mW of cells at full load, 5.14 mW idle (1.8%), SRAMs 72.0 mW stated (estimate)",,,,,,,6ea92dc
 pregel_demod_final_9_record,pregel_demod,"signoff --record on pregel_demod_final_9: 14 figures written; SIGNOFF OPEN, 28 passed, open ir (tool: row)",1.0,0.0,5.5,0,0,4239.4,6ea92dc
 pregel_demod_release_2,pregel_demod,"signoff --release on pregel_demod_final_9: SIGNOFF FAIL, 29 passed, failed ir (tool: row; the release bars allow no open item), record 16 of 16",1.0,0.0,5.5,0,0,4239.4,6ea92dc
-signoff_clean_build_2,all,"make -j2 signoff TOP_THREADS=8 from a clean clone of 4fd6a96: lane route OOM-killed twice and resumed; lane placement mirrored 16106 cells against 16108 from the same inputs, QR tree database differs, so the build is not bit-identical; not completed at this record",,,,,,,4fd6a96
+signoff_clean_build_2,all,"make -j2 signoff TOP_THREADS=8 from a clean clone of 4fd6a96: lane route OOM-killed twice and resumed; lane placement mirrored 16106 cells against 16108 from the same inputs, QR tree database differs, so the build is not bit-identical; lane ECO round 3 ended with 343 router markers and setup -26.1 ps; not completed at this record",,,,,,,4fd6a96

@@ -21,17 +21,17 @@ lane's route finished with 0 markers in 2,299 s.
 
 Stage times so far (wall clock, shared machine):
 
-============================ ============== ==============
-stage                        lane           QR engine
-============================ ============== ==============
-synthesis                    60 s           90 s
-global placement, placement  286 s, 95 s    297 s, 76 s
-tree                         637 s          182 s
-global route                 188 s          87 s
-detailed route               2,299 s        2,361 s
-ECO rounds 1, 2, 3           2,469 s, ...   1,715 s, 220 s, 1 s
-final                        running        77 s
-============================ ============== ==============
+============================ ========================== ======================
+stage                        lane                       QR engine
+============================ ========================== ======================
+synthesis                    60 s                       90 s
+global placement, placement  286 s, 95 s                297 s, 76 s
+tree                         637 s                      182 s
+global route                 188 s                      87 s
+detailed route               2,299 s                    2,361 s
+ECO rounds 1, 2, 3           2,469 s, 3,631 s, 2,545 s  1,715 s, 220 s, 1 s
+final                        69 s                       77 s
+============================ ========================== ======================
 
 The build does not repeat the earlier runs bit for bit
 ------------------------------------------------------
@@ -67,14 +67,34 @@ rounds read::
 
 In the build of run ``detector_lane_eco_10`` the second round left no pin
 over the slew limit and -17.1 ps of hold at FF. Here 6 pins stay over the
-limit after the second round, and the third round repairs hold and setup
-only, so the lane's sign-off in this build is likely to fail on slew. The run
+limit after the second round.
+
+The third round (2,545 s) then went wrong::
+
+   before_wns_ps 5.8
+   before_hold_ff_ps 0.2
+   eco: before max_slew_violations 6
+   eco: cells swapped to SLVT on setup paths 0
+   eco: cells added 0, resized 0, nets rerouted 0
+   eco: DRT-1231 on g_column\[0\].u_column.pending_data_n\[66\]_reg/SE, net scan_enable_0_453_454 routed again
+   eco: DRT-1231 on u_i_selector.out_weight_n\[3\]_reg/SE, net scan_enable_0_268_269 routed again
+   eco: drc_markers 343, antenna_violations 0, unrouted_nets 0
+   eco: after setup_ss_ps -26.1, hold_ff_ps -3.5, max_slew_violations 11
+
+On sign-off's extraction of the second round's routes, setup and hold were
+met and the round changed no cell. The router's pin check then failed on two
+scan-enable pins, whose nets the round routes again, and the route ended with
+343 markers. The final measure reads setup -26.1 ps at SS (TNS -1,964 ps),
+hold -3.5 ps at FF and 11 slew pins. The lane of this build cannot pass its
+sign-off, and the cause of the jump from +5.8 ps is not yet known. The cited
+lane (run ``detector_lane_eco_10``) kept 0 markers through the same round, so
+the ECO flow holds only on the implementation that it was tuned on. The run
 ``signoff_clean_build_1`` had matched its earlier figures to the digit, so
 the order dependence was not seen before.
 
 Not done when this record was written
 -------------------------------------
 
-The lane's third ECO round, its final stage and views, the top's build on
-those views, the sign-off runs of the three levels and the own scripts were
-still to run. No figure of this build stands in the README.
+The lane's views were written at 19:15 and ``make`` went on to build the top
+on them. The top's build, the sign-off runs of the three levels and the own
+scripts were still to run. No figure of this build stands in the README.

@@ -64,7 +64,9 @@ repeat a build bit for bit. The lane's detailed placement mirrored two cells
 fewer from the same inputs, and the QR engine's tree stage wrote the same
 tree in a different order, after which its detailed route differed. That
 build is therefore a new implementation of the same design, and none of its
-figures stands in the table.
+figures stands in the table. In it the lane's third ECO round ended with 343
+router markers and setup at -26.1 ps, so the ECO rounds hold only on the
+implementation that they were tuned on.
 
 **The design is not signed off at the top.** The QR engine (run
 `qr_engine_final_3`) and the lane (run `detector_lane_eco_10`) each pass their
