@@ -86,7 +86,11 @@ met and the round changed no cell. The router's pin check then failed on two
 scan-enable pins, whose nets the round routes again, and the route ended with
 343 markers. The final measure reads setup -26.1 ps at SS (TNS -1,964 ps),
 hold -3.5 ps at FF and 11 slew pins. The lane of this build cannot pass its
-sign-off, and the cause of the jump from +5.8 ps is not yet known. The cited
+sign-off, and the cause of the jump from +5.8 ps is not yet known. The
+round's detailed route began at 703 violations and stopped at 343 after ten
+passes. Of the 343, 337 are metal spacing (287 on M2, 52 on M1, 4 on M3), and
+236 involve a clock net (``clknet_0_*``) beside a signal or supply wire, so
+the clock wires that the rounds keep are where to look first. The cited
 lane (run ``detector_lane_eco_10``) kept 0 markers through the same round, so
 the ECO flow holds only on the implementation that it was tuned on. The run
 ``signoff_clean_build_1`` had matched its earlier figures to the digit, so
