@@ -287,11 +287,20 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
   still breaks the slew limit after the design repair, at the centre of its
   route guide farthest from its pins. Its third round repairs setup by
   swapping the cells of each failing path to SLVT, which keeps their
-  outlines, pins and wires, and then hold alone, with a 3 ps margin, and
-  routes the few nets it touches with every other wire in place. The design
-  and setup repairs change nets whose sign-off parasitics the timer keeps, so
-  hold after them is judged on the next round's extraction (run
+  outlines, pins and wires, slew and load where they still fail (with the
+  same repeaters on detours), and hold where it is under 3 ps, up to 3 ps.
+  It routes the few nets it touches with every other wire in place. The
+  design and setup repairs change nets whose sign-off parasitics the timer
+  keeps, so hold after them is judged on the next round's extraction (run
   ``detector_lane_eco_8``).
+- In the lane's second and third rounds the router holds the clock nets to
+  the LEF's spacing, as sign-off does, not to the double spacing that the
+  tree stage gives their root nets. Kept on, that rule left 353 markers
+  beside the root nets that the router could not clear, and that sign-off's
+  DRC passed (run ``eco_round3_replay_1``).
+- A round that changes no net keeps every route and runs no detailed route.
+  A round whose route ends with markers routes the nets they name again, up
+  to two times.
 - The final stage writes the database, DEF and netlist before the extraction,
   which drops the router's patches, and reads the SPEF once for each corner.
 

@@ -36,14 +36,14 @@ early-pregel_demod: top-synth
 # Every level from its sources: the partitions to GDS and their views first, since the top's flow
 # takes a partition's real views only where they exist when its make starts, then the top, the
 # sign-off command at each level, and the own scripts on the final data. The partitions' sign-off
-# runs end before the top's starts, since the top's levels and IR checks read the partitions' runs
-# of the same GDS. A failing level does not stop the others; the target fails at the end.
+# runs go alongside the top's build, which reads only their views, and end before the top's
+# sign-off starts, since the top's levels and IR checks read the partitions' runs of the same GDS.
+# A failing level does not stop the others; the target fails at the end.
 .PHONY: signoff signoff-pregel_demod
 signoff:
 	$(MAKE) detector_lane-gds qr_engine-gds
 	$(MAKE) views
-	$(MAKE) top-gds
-	@$(MAKE) -k signoff-detector_lane signoff-qr_engine; parts=$$?; \
+	@$(MAKE) -k top-gds signoff-detector_lane signoff-qr_engine; parts=$$?; \
 	$(MAKE) -k signoff-pregel_demod own-checks; top=$$?; \
 	if [ $$parts -ne 0 ] || [ $$top -ne 0 ]; then echo "signoff: a level or an own check failed"; exit 1; fi
 

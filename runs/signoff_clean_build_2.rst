@@ -84,17 +84,28 @@ The third round (2,545 s) then went wrong::
 On sign-off's extraction of the second round's routes, setup and hold were
 met and the round changed no cell. The router's pin check then failed on two
 scan-enable pins, whose nets the round routes again, and the route ended with
-343 markers. The final measure reads setup -26.1 ps at SS (TNS -1,964 ps),
-hold -3.5 ps at FF and 11 slew pins. The lane of this build cannot pass its
-sign-off, and the cause of the jump from +5.8 ps is not yet known. The
-round's detailed route began at 703 violations and stopped at 343 after ten
-passes. Of the 343, 337 are metal spacing (287 on M2, 52 on M1, 4 on M3), and
-236 involve a clock net (``clknet_0_*``) beside a signal or supply wire, so
-the clock wires that the rounds keep are where to look first. The cited
-lane (run ``detector_lane_eco_10``) kept 0 markers through the same round, so
-the ECO flow holds only on the implementation that it was tuned on. The run
-``signoff_clean_build_1`` had matched its earlier figures to the digit, so
-the order dependence was not seen before.
+343 markers. The round's "after" figures (setup -26.1 ps, TNS -1,964 ps, hold
+-3.5 ps at FF, 11 slew pins) rest on the global route's estimate for every
+net, not on an extraction. The final stage, which extracts the routed
+database, reads (``reports/6_final_summary.txt``)::
+
+   wns_ps 5.8
+   hold_ss_ps 11.2
+   hold_ff_ps 0.1
+   max_slew_violations 6
+
+The six slew pins are those that the second round left (up to 718.4 ps at SS
+on ``g_column[1].u_column.pending_data_n[57]_reg/D``, against 320 ps). The
+third round repairs hold alone and passed on them. So the lane of this build
+fails its sign-off on the 343 markers and on the six slew pins. The round's
+detailed route began at 703 violations and stopped at 343 after ten passes,
+with no net changed. Of the 343, 337 are metal spacing (287 on M2, 52 on M1,
+4 on M3), and 236 involve a clock net (``clknet_0_*``) beside a signal or
+supply wire, so the clock wires that the rounds keep are where to look first.
+The cited lane (run ``detector_lane_eco_10``) kept 0 markers through the same
+round, so the ECO flow holds only on the implementation that it was tuned
+on. The run ``signoff_clean_build_1`` had matched its earlier figures to the
+digit, so the order dependence was not seen before.
 
 Not done when this record was written
 -------------------------------------

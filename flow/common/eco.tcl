@@ -64,6 +64,23 @@ set eco_hold_only 0
 # In a round that repairs hold alone, setup is repaired by swapping the cells of each failing path
 # to SLVT, which keeps every cell's outline and pins, so that no net is routed again
 set eco_setup_flavour 0
+# Whether a round that repairs hold alone repairs slew and load too, where they fail on sign-off's
+# parasitics. The second round lays every signal net again, and in run signoff_clean_build_2 its
+# routes left six pins over the slew limit (up to 718 ps at SS) that a hold-only round passed on.
+set eco_slew_repair 0
+# After the detailed route, the nets that its markers name lose their wires and are routed again,
+# up to this many times. In run signoff_clean_build_2 the third round ended with 343 markers, 236
+# of them between a gated branch's root net, which the round had kept, and its neighbours.
+set eco_marker_retries 2
+# Whether the nets' non-default rules are taken off before the detailed route. The tree stage
+# gives each tree's root nets double spacing; sign-off holds them to the LEF's spacing. With the
+# clock wires kept, the lane's third round found 353 markers of that double spacing beside the
+# root nets, mostly by their pins and the supply rails on M1 and M2, which 64 passes and a second
+# route of those nets left as they were (run eco_round3_replay_1); sign-off's DRC passed them.
+# Taken off, the route cleared its 638 first markers in three passes (run eco_round3_replay_2).
+set eco_clock_ndr_off 0
+# Hold slack in ps under which a round repairs hold, up to hold_margin
+set eco_hold_trigger 0.0
 if {[file exists flow/$level/eco_hook.tcl]} {
   source flow/$level/eco_hook.tcl
 }
@@ -235,7 +252,7 @@ proc detour_repeaters {nets_before min_detour} {
 if {$eco_detour_repeaters} {
   set detour_nets [net_pins [slew_violator_pins]]
 }
-if {!$eco_hold_only} {
+if {!$eco_hold_only || ($eco_slew_repair && [llength [lsearch -all -inline -regexp $before {^max_(slew|capacitance)_}]])} {
   if {$eco_slew_margin > 0} {
     repair_design -slew_margin $eco_slew_margin
   } else {
@@ -300,11 +317,12 @@ if {$eco_hold_only && $eco_setup_flavour} {
   puts $summary "eco: cells swapped to SLVT on setup paths [flavour_swaps $eco_setup_margin]"
 }
 
-# Hold is repaired only where it fails. Repair up to the margin put 148 buffers on scan paths at
-# FF, and their nets stopped the route with DRT-1231 after 45 minutes.
+# Hold is repaired only where it fails, or in a round with a hold trigger, where it is under that
+# slack. Repair up to the margin put 148 buffers on scan paths at FF, and their nets stopped the
+# route with DRT-1231 after 45 minutes.
 set hold_failing 0
 foreach corner $stage_corners {
-  if {[corner_worst_slack $corner min] < 0} {
+  if {[corner_worst_slack $corner min] < $eco_hold_trigger} {
     set hold_failing 1
   }
 }
@@ -374,6 +392,22 @@ dict for {name net} $touched {
 }
 puts $summary "eco: cells added $added, resized $resized, nets rerouted [dict size $touched]"
 
+# NOTHING TO ROUTE
+# A round that changed no cell and no net keeps every route as it was. Called on such a database,
+# the detailed route found 703 markers in its first pass, stopped twice on DRT-1231 at pins of
+# untouched nets and ended with 343 markers (run signoff_clean_build_2).
+if {![dict size $touched] && !$eco_route_clean} {
+  global_route -end_incremental
+  filler_placement $fill_cells
+  global_connect
+  puts $summary "eco: no net changed, routes kept, no detailed route"
+  write_db $out/$stage_name.odb
+  write_slack $summary after
+  puts $summary "eco: after [join [violations] {, }]"
+  close $summary
+  exit
+}
+
 # CLEAN ROUTE
 # The router can stop with DRT-1231 in a later pass on a pin of an untouched cell, once it rips up
 # that pin's net (run detector_lane_eco_2). Pin access is computed with the wires in place, and a
@@ -411,36 +445,87 @@ if {$eco_route_clean} {
   }
 }
 
+if {$eco_clock_ndr_off} {
+  set ndr_nets 0
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL"} {
+      $net setNonDefaultRule NULL
+      incr ndr_nets
+    }
+  }
+  puts $summary "eco: non-default rule taken off $ndr_nets nets"
+}
+
 # DETAILED ROUTE
 # The router can stop on a pin without an access point (DRT-1231) on a net that the round did not
 # touch. The router's messages are kept in a file, the wires of every net named there are
 # destroyed too, and the route runs again.
-set route_log $out/reports/${stage_name}_route.log
-set attempt 0
-while 1 {
-  utl::teeFileBegin $route_log
-  set failed [catch {detailed_route -output_drc $out/reports/${stage_name}_drc.rpt \
-    -droute_end_iter $droute_iterations -verbose 1} message]
-  utl::teeFileEnd
-  if {!$failed} break
-  set file [open $route_log]
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
-  close $file
-  incr attempt
-  if {$attempt > $eco_route_retries || ![llength $pins]} {
-    error $message
-  }
-  foreach {line pin} $pins {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error "DRT-1231 on $pin, which is not found in the database"
+proc route_round {route_log} {
+  global block summary out stage_name droute_iterations eco_route_retries
+  set attempt 0
+  while 1 {
+    utl::teeFileBegin $route_log
+    set failed [catch {detailed_route -output_drc $out/reports/${stage_name}_drc.rpt \
+      -droute_end_iter $droute_iterations -verbose 1} message]
+    utl::teeFileEnd
+    if {!$failed} break
+    set file [open $route_log]
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} [read $file]]
+    close $file
+    incr attempt
+    if {$attempt > $eco_route_retries || ![llength $pins]} {
+      error $message
     }
-    set net [$iterm getNet]
-    puts $summary "eco: DRT-1231 on $pin, net [$net getName] routed again"
+    foreach {line pin} $pins {
+      set iterm [$block findITerm $pin]
+      if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+        error "DRT-1231 on $pin, which is not found in the database"
+      }
+      set net [$iterm getNet]
+      puts $summary "eco: DRT-1231 on $pin, net [$net getName] routed again"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+set route_log $out/reports/${stage_name}_route.log
+route_round $route_log
+
+# MARKERS LEFT
+# The signal and clock nets that the router's markers name lose their wires and are routed again
+proc marker_nets {file} {
+  global block
+  set nets {}
+  if {![file exists $file]} {
+    return $nets
+  }
+  set report [open $file]
+  foreach line [split [read $report] "\n"] {
+    if {![regexp {^\s*srcs:} $line]} continue
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        close $report
+        error "marker on net $name, which is not found in the database"
+      }
+      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      dict set nets $name $net
+    }
+  }
+  close $report
+  return $nets
+}
+for {set retry 1} {$retry <= $eco_marker_retries} {incr retry} {
+  set nets [marker_nets $out/reports/${stage_name}_drc.rpt]
+  if {![dict size $nets]} break
+  puts $summary "eco: markers left, wires of [dict size $nets] nets destroyed and routed again ($retry)"
+  dict for {name net} $nets {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
+  route_round $route_log.$retry
 }
 filler_placement $fill_cells
 global_connect

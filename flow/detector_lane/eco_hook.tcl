@@ -15,11 +15,14 @@ set eco_groute_iterations 50
 # keep their wires: the route then converged to 0 violations in ten passes (run
 # detector_lane_eco_8). The slew margin covers the change of each net's route. Nets that the
 # router sent round the SRAMs get a repeater on their detour: eight load pins of four such nets
-# read up to 505 ps of slew at SS after the second round of run detector_lane_eco_8.
+# read up to 505 ps of slew at SS after the second round of run detector_lane_eco_8. The clock
+# nets' double spacing is taken off in this round and the next, as sign-off judges them: kept
+# on, the third round's route could not clear 353 markers of it (run eco_round3_replay_1).
 if {$round == 2} {
   set eco_route_rewire 1
   set eco_slew_margin 10
   set eco_detour_repeaters 1
+  set eco_clock_ndr_off 1
 }
 
 # THIRD ROUND
@@ -28,8 +31,17 @@ if {$round == 2} {
 # those of the final routes, so the hold margin is small, and the few nets touched are routed
 # with every other wire in place. The second round of run detector_lane_eco_9 left setup at
 # -13.9 ps at SS on two endpoints, whose launch register is clocked 40 ps after the capture.
+# Slew and load are repaired where they still fail, since the second round's new routes can leave
+# a net over the limit: six pins, up to 718 ps at SS, in run signoff_clean_build_2. Hold is
+# repaired where it is under the margin, not only where it fails: in that build the second round
+# left +0.2 ps at FF, which the round passed on.
 if {$round == 3} {
   set eco_hold_only 1
   set eco_setup_flavour 1
   set hold_margin 3.0
+  set eco_hold_trigger 3.0
+  set eco_slew_repair 1
+  set eco_slew_margin 10
+  set eco_detour_repeaters 1
+  set eco_clock_ndr_off 1
 }
