@@ -454,7 +454,10 @@ The ECO repairs setup at SS and hold at SS and FF on the extracted filled
 database, in the functional mode of sign-off, locks every cell that kept its
 master, and routes again. Its first run stopped in the detailed route with
 DRT-1231 on an untouched pin (run ``pregel_demod_eco_1``), so every signal net
-now loses its wires before that route, as in the full route.
+now loses its wires before that route, as in the full route. Setup is
+repaired with a 15 ps margin, because that route changes every net: in run
+``pregel_demod_final_9`` a 5 ps margin reached +5.4 ps on the filled
+database's parasitics, and sign-off read +1.0 ps on the new routes.
 
 Placement puts a repeater at the channel corner of each two-pin hop over
 150 um whose straight route would cross a partition. ``repair_design``

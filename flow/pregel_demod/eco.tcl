@@ -45,7 +45,10 @@ foreach corner {slow fast} {
 set block [ord::get_db_block]
 
 # ECO SETTINGS
-set eco_setup_margin 5.0     ;# ps
+# The setup margin covers the change of the routes: every signal net is routed again after the
+# repair. In run pregel_demod_final_9 the repair reached +5.4 ps at SS with a 5 ps margin on the
+# filled database's parasitics, and sign-off read +1.0 ps on the new routes.
+set eco_setup_margin 15.0    ;# ps
 set eco_hold_margin 5.0      ;# ps
 set eco_groute_iterations 10
 set eco_route_retries 3
