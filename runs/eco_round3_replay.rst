@@ -84,5 +84,28 @@ Changes to the flow
   two times.
 - ``make signoff`` runs the partitions' sign-off alongside the top's build.
 
-``eco_round3_replay_3`` runs the round with all of these. Its figures are
-added below when it ends.
+``eco_round3_replay_3`` ran the round with the lane's settings as committed
+(all of the above)::
+
+   eco: before max_slew_violations 6
+   eco: detour repeaters 4
+   eco: cells swapped to SLVT on setup paths 0
+   eco: cells added 8, resized 0, nets rerouted 46
+   eco: non-default rule taken off 197 nets
+   eco: DRT-1231 on g_column\[0\].u_column.pending_data_n\[66\]_reg/SE, net scan_enable_0_453_454 routed again
+   eco: drc_markers 0, antenna_violations 0, unrouted_nets 0
+
+The hold repair found two endpoints under 3 ps and added two buffers. The
+final stage on it reads::
+
+   wns_ps 5.8
+   hold_ss_ps 11.2
+   hold_ff_ps 6.5
+   max_slew_violations 0
+   max_capacitance_violations 0
+
+The round's own "after" lines (hold -14.3 ps at FF) rest on the global
+route's estimate for every net and are not a measure; the final stage's
+extraction is. Sign-off was not run on the replays, whose databases lie in a
+scratch folder: the next clean build (``signoff_clean_build_3``) runs these
+rounds from the start.
