@@ -656,9 +656,11 @@ figures.
   the lanes' own trees, 236 to 335 ps below their tap.
 - A build from a clean checkout does not repeat the cited databases bit for
   bit (run ``signoff_clean_build_2``): the lane's detailed placement and the
-  QR engine's tree stage wrote different databases from the same inputs, and
-  that build's lane ended its ECO with 343 router markers and -26.1 ps of
-  setup.
+  QR engine's tree stage wrote different databases from the same inputs.
+  That build's lane ended its ECO with six pins over the slew limit and 343
+  router markers of the clock root nets' double spacing, which sign-off's DRC
+  passed. The ECO rounds were changed for both (run
+  ``eco_round3_replay_3``), and no clean-checkout build has completed since.
 - The sign-off IR check of the top is a ``tool:`` row: it reads 2.65% on
   ``VDD`` and 4.32% on ``VSS``, with each partition's current tied to the
   middle of its straps. The own figure with the contact points is given under

@@ -58,15 +58,22 @@ its inputs' content. The release runs are `runs/qr_engine_release_1.txt`
 `runs/pregel_demod_release_2.txt` (SIGNOFF FAIL on the IR check alone, which
 the release bars do not let stand open).
 
-A `make signoff` of this design from a clean checkout (commit 4fd6a96) has
-not completed (run `signoff_clean_build_2`). It showed that the flow does not
-repeat a build bit for bit. The lane's detailed placement mirrored two cells
-fewer from the same inputs, and the QR engine's tree stage wrote the same
-tree in a different order, after which its detailed route differed. That
-build is therefore a new implementation of the same design, and none of its
-figures stands in the table. In it the lane's third ECO round ended with 343
-router markers and setup at -26.1 ps, so the ECO rounds hold only on the
-implementation that they were tuned on.
+No `make signoff` from a clean checkout has completed yet. The one of run
+`signoff_clean_build_2` (commit 4fd6a96) showed that the flow does not repeat
+a build bit for bit: the lane's detailed placement mirrored two cells fewer
+from the same inputs, and the QR engine's tree stage wrote the same tree in a
+different order, after which its detailed route differed. That build is a new
+implementation of the same design, and none of its figures stands in the
+table. Its lane would have failed sign-off: the second ECO round left six pins
+over the slew limit, which the hold-only third round passed on, and the
+third round's route ended with 343 router markers of the clock root nets'
+double spacing (sign-off's DRC and routing checks passed them). The ECO
+rounds were changed for this (run `eco_round3_replay_3`: 0 markers, 0 slew
+pins, setup +5.8 ps, hold +6.5 ps at FF on that build's second round), the
+top's ECO now repairs setup with a 15 ps margin, and a new clean-checkout
+build of commit 12ca763 (run `signoff_clean_build_3`) was started; it had
+not ended when this was written. The flow of the cited runs is that of
+commit 6ea92dc.
 
 **The design is not signed off at the top.** The QR engine (run
 `qr_engine_final_3`) and the lane (run `detector_lane_eco_10`) each pass their
