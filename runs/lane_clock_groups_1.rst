@@ -1,0 +1,43 @@
+Lane clock arrivals by clock gate
+=================================
+
+Run ``lane_clock_groups_1``: ``scripts/clock_groups.tcl`` on the final lane of
+run ``detector_lane_eco_10`` (its database and the flow's SPEF, SS, no
+derates, arrivals from the lane's ``clk`` pin), summed by
+``scripts/clock_groups.py``::
+
+   registers 10388: 277.1 to 355.2 ps, mean 305.8 ps, spread 78.2 ps
+   ungated 1136: 310.0 to 343.9 ps, mean 322.9 ps
+   gated groups 90: means 280.8 to 350.4 ps
+     0 delay buffers: 69 groups, means 280.8 to 344.1 ps
+     1 delay buffers: 17 groups, means 291.0 to 350.4 ps
+     2 delay buffers: 4 groups, means 298.7 to 307.4 ps
+     spread inside a group: median 4.0 ps, at most 30.2 ps
+     earliest _81942_: mean 280.8 ps, 46 registers, 0 delay buffers
+     earliest _81916_: mean 281.0 ps, 66 registers, 0 delay buffers
+     earliest _81918_: mean 281.5 ps, 66 registers, 0 delay buffers
+     latest _81989_: mean 343.9 ps, 28 registers, 0 delay buffers
+     latest _81971_: mean 344.1 ps, 26 registers, 0 delay buffers
+     latest _81986_: mean 350.4 ps, 137 registers, 1 delay buffers
+
+What it shows
+-------------
+
+The lane's own spread of 78 ps comes from the gated branches' means, which
+lie anywhere from 281 to 350 ps, while the registers under one gate lie within
+4 ps of each other (median). The tree stage balances those means on placement
+parasitics, to the ungated registers' mean within 10 ps, by delay buffers in
+front of early gates. After routing, the ECO rounds and extraction they have
+moved apart again by 70 ps, and the latest group still has the delay buffer
+that the tree stage gave it.
+
+This is the lever for the whole design's skew (109.4 ps at SS in run
+``own_checks_final_5``, where the lanes' sinks lie 236 to 335 ps below their
+tap): the means need balancing again on extracted parasitics, early gates
+delayed and late ones freed of their delay buffer or driven harder, before
+the last timing repair. The top's own sinks (264 to 344 ps below the tap)
+need the same. Neither is built; it is a change of the tree and ECO stages
+of every level and needs a full build.
+
+The check that the script stops on a file that is not in its form was run
+on a two-field line (``/tmp/bad.tsv:1: 2 fields, expected 7``, exit 1).
