@@ -41,3 +41,31 @@ of every level and needs a full build.
 
 The check that the script stops on a file that is not in its form was run
 on a two-field line (``/tmp/bad.tsv:1: 2 fields, expected 7``, exit 1).
+
+A trial of that balancing, timing alone
+---------------------------------------
+
+Run ``lane_clock_balance_trial_1``: an OpenROAD session on the same database
+and SPEF (not a flow stage, and nothing written back) that took each gated
+group more than 4 ps from the ungated registers' mean (322.9 ps) in turn:
+
+- a late group lost the delay buffer in front of its gate (one had one);
+- the gate got the size among ICGx1 to ICGx5 (LVT) that brought its group's
+  mean nearest the target;
+- while the group was still early, a buffer went in front of the gate's
+  clock pin, with the master among BUFx2 (RVT, LVT, SLVT), BUFx3, BUFx4
+  (LVT, SLVT), BUFx4f and BUFx6f that came nearest, and the gate size was
+  chosen again, up to four buffers.
+
+The timer had the SPEF for every old net and no wire for the new ones, which
+stand at the gate's place, so these figures are an estimate::
+
+   before: registers 277.1 to 355.2 (spread 78.2), ungated mean 322.9, group means 280.8 to 350.4
+   after balancing (79 delay cells, 1 removed): registers 305.1 to 343.9 (spread 38.8), ungated mean 322.9, group means 316.2 to 335.4
+   groups more than 10 ps off: 5
+
+The five groups left late (333 to 335 ps) are already at ICGx5, and the
+latest register, 343.9 ps, is an ungated one. Built into the flow after the
+route, with the new cells placed, routed and extracted and the timing
+repaired after it, this would halve the lane's share of the whole design's
+skew. It is the plan for the next build; it was not run in the flow.
