@@ -45,8 +45,9 @@ on a two-field line (``/tmp/bad.tsv:1: 2 fields, expected 7``, exit 1).
 A trial of that balancing, timing alone
 ---------------------------------------
 
-Run ``lane_clock_balance_trial_1``: an OpenROAD session on the same database
-and SPEF (not a flow stage, and nothing written back) that took each gated
+Run ``lane_clock_balance_trial_1``: ``scripts/clock_balance_trial.tcl``, an
+OpenROAD session on the same database and SPEF (not a flow stage, and nothing
+written back), that took each gated
 group more than 4 ps from the ungated registers' mean (322.9 ps) in turn:
 
 - a late group lost the delay buffer in front of its gate (one had one);
@@ -60,8 +61,8 @@ group more than 4 ps from the ungated registers' mean (322.9 ps) in turn:
 The timer had the SPEF for every old net and no wire for the new ones, which
 stand at the gate's place, so these figures are an estimate::
 
-   before: registers 277.1 to 355.2 (spread 78.2), ungated mean 322.9, group means 280.8 to 350.4
-   after balancing (79 delay cells, 1 removed): registers 305.1 to 343.9 (spread 38.8), ungated mean 322.9, group means 316.2 to 335.4
+   before: registers 277.1 to 355.2 ps (spread 78.2), ungated mean 322.9, group means 280.8 to 350.4
+   after balancing (80 delay cells, 1 removed): registers 305.1 to 343.9 ps (spread 38.8), ungated mean 322.9, group means 317.2 to 335.4
    groups more than 10 ps off: 5
 
 The five groups left late (333 to 335 ps) are already at ICGx5, and the
