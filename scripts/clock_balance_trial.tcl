@@ -1,12 +1,3 @@
-# Timing-only trial of balancing a partition's gated clock groups on its final database and SPEF
-# at SS (run lane_clock_balance_trial_1). Nothing is written back: the new cells are neither
-# legalized nor routed, and the timer sees no wire on their nets, so the figures are an estimate.
-# Each gated group more than balance_tolerance from the ungated registers' mean in turn: a late
-# group loses a delay buffer in front of its gate, the gate takes the size that brings its group's
-# mean nearest the target, and while the group is early a buffer goes in front of the gate's clock
-# pin, with the master that comes nearest, and the gate size is chosen again.
-# Run from the project's root: FLOW_LEVEL=detector_lane FLOW_OUT=build/detector_lane
-# openroad -no_init -exit scripts/clock_balance_trial.tcl
 source flow/common/back_end.tcl
 set level $::env(FLOW_LEVEL)
 source flow/$level/settings.tcl
@@ -116,6 +107,9 @@ proc nearest_master {inst_name choices gate target} {
   replace_cell $inst_name $best
 }
 
+# BALANCING
+# Nothing is written back. The new cells are neither legalized nor routed and their nets have no
+# wire, so the figures are an estimate (run lane_clock_balance_trial_1).
 summary before
 set target [group_mean ""]
 set added 0

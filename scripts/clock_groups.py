@@ -1,11 +1,5 @@
-"""Sums the clock arrivals that scripts/clock_groups.tcl wrote, by the clock gate above each register.
-
-Prints the spread of all registers, the ungated registers' figures, the range of the gated
-groups' means by the number of delay buffers in front of their gate, and the earliest and latest
-groups. A file without registers, or a line that is not in the script's form, stops it.
-
-    python3 scripts/clock_groups.py FILE
-"""
+#!/usr/bin/env python3
+"""Sums the clock arrivals that clock_groups.tcl wrote, by the clock gate above each register."""
 import collections
 import statistics
 import sys
@@ -33,7 +27,7 @@ def read(path):
 
 def main():
     if len(sys.argv) != 2:
-        sys.exit(__doc__)
+        sys.exit("usage: clock_groups.py ARRIVALS")
     groups, delays = read(sys.argv[1])
     every = [value for values in groups.values() for value in values]
     print(f"registers {len(every)}: {min(every):.1f} to {max(every):.1f} ps, "

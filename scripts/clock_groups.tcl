@@ -1,9 +1,3 @@
-# Clock arrival at SS of every register of a partition, with the clock gate above it and the cells
-# between it and the clock pin, on the level's final database and SPEF, without derates. Writes
-# one line a register to CLOCK_GROUPS_OUT: name, arrival (ps), gate ("" where none), cells to the
-# clock pin, x and y (um), and those cells. scripts/clock_groups.py sums the file by gate.
-# Run from the project's root: FLOW_LEVEL=detector_lane FLOW_OUT=build/detector_lane
-# CLOCK_GROUPS_OUT=FILE openroad -no_init -exit scripts/clock_groups.tcl
 source flow/common/back_end.tcl
 set level $::env(FLOW_LEVEL)
 source flow/$level/settings.tcl
@@ -48,6 +42,8 @@ proc clock_cells {inst} {
   return $cells
 }
 
+# OUTPUT
+# One line a register: name, arrival (ps), gate or "", cells to the clock pin, x and y (um), cells
 set out [open $::env(CLOCK_GROUPS_OUT) w]
 set registers 0
 foreach inst [$block getInsts] {

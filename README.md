@@ -105,7 +105,7 @@ with its figure and cause, and `runs/history.rst` keeps the earlier status.
 | `flow/` | Yosys and OpenROAD stage scripts: `common/` for the partitions, `pregel_demod/` for the top |
 | `mk/` | make fragments by subject |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | design description generator, floorplan check, layout picture, and the own sign-off scripts (scan shift, flat timing, clock skew and insertion, hold-buffer and SLVT shares, power, utilization and channels, coverage) |
+| `scripts/` | design description generator, floorplan check, layout picture, and the own sign-off scripts (scan shift, flat timing, clock skew and insertion, hold-buffer and SLVT shares, power, utilization and channels, coverage), and the clock arrivals of a partition by clock gate |
 | `doc/` | specification, interface, floorplan and integration chapters (reStructuredText) |
 | `runs/` | table of runs, a record of each run that decided something, and the status history |
 
