@@ -70,3 +70,22 @@ latest register, 343.9 ps, is an ungated one. Built into the flow after the
 route, with the new cells placed, routed and extracted and the timing
 repaired after it, this would halve the lane's share of the whole design's
 skew. It is the plan for the next build; it was not run in the flow.
+
+The balance as an ECO step
+--------------------------
+
+``flow/common/clock_balance.tcl`` holds the same steps as procedures, and an
+ECO round calls them before its repairs when its level sets
+``eco_clock_balance`` (no level does yet). Run
+``lane_clock_balance_place_1`` loaded the lane's first-round database of run
+``detector_lane_eco_10`` with sign-off's parasitics at SS and FF, as the
+second round does, called the balance, and legalized::
+
+   BALANCE target 338.8 ps, spread 86.4 to 42.0 ps, gated means 332.6 to 356.9 ps, 70 delay cells added, 1 removed, 36 gates resized
+
+   total displacement        214.5 u
+   max displacement            2.4 u
+
+Figures are estimates, as above. The route, the extraction and the timing
+repairs after it were not run, so its effect on the lane's slack and on the
+whole design's skew is not known yet.

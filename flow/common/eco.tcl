@@ -81,6 +81,10 @@ set eco_marker_retries 2
 set eco_clock_ndr_off 0
 # Hold slack in ps under which a round repairs hold, up to hold_margin
 set eco_hold_trigger 0.0
+# Whether the round balances the gated clock groups again before its repairs (clock_balance.tcl)
+set eco_clock_balance 0
+set eco_clock_balance_tolerance 4.0  ;# ps
+set eco_clock_balance_buffers 4
 if {[file exists flow/$level/eco_hook.tcl]} {
   source flow/$level/eco_hook.tcl
 }
@@ -123,7 +127,7 @@ proc write_slack {file tag} {
 set summary [open $out/reports/${stage_name}_summary.txt w]
 write_slack $summary before
 set before [violations]
-if {![llength $before]} {
+if {![llength $before] && !$eco_clock_balance} {
   puts $summary "eco: no setup, hold, slew or load violation, database unchanged"
   close $summary
   write_db $out/$stage_name.odb
@@ -156,6 +160,10 @@ set_dont_use $dont_use
 set_routing_layers -signal $signal_layers -clock $clock_layers
 if {!$eco_route_clean} {
   global_route -start_incremental
+}
+if {$eco_clock_balance} {
+  source flow/common/clock_balance.tcl
+  puts $summary "eco: clock groups balanced, [balance_clock_groups $eco_clock_balance_tolerance $eco_clock_balance_buffers]"
 }
 
 # REPEATERS ON DETOURS
