@@ -293,14 +293,18 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
   design and setup repairs change nets whose sign-off parasitics the timer
   keeps, so hold after them is judged on the next round's extraction (run
   ``detector_lane_eco_8``).
-- In the lane's second and third rounds the router holds the clock nets to
-  the LEF's spacing, as sign-off does, not to the double spacing that the
-  tree stage gives their root nets. Kept on, that rule left 353 markers
+- In every round that keeps the clock wires (the QR engine's, and the
+  lane's second and third) the router holds the clock nets to the LEF's
+  spacing, as sign-off does, not to the double spacing that the tree stage
+  gives their root nets. Kept on, that rule left 353 markers
   beside the root nets that the router could not clear, and that sign-off's
   DRC passed (run ``eco_round3_replay_1``).
 - A round that changes no net keeps every route and runs no detailed route.
-  A round whose route ends with markers routes the nets they name again, up
-  to two times.
+  A round whose route ends with markers routes again the nets they name and
+  the signal nets of the cells within 1 um of them, and within 2 um the
+  second time. Routed again alone from the same guides, the nets of the QR
+  engine's 20 first-round markers came back to the same 20 (run
+  ``signoff_clean_build_3``).
 - The final stage writes the database, DEF and netlist before the extraction,
   which drops the router's patches, and reads the SPEF once for each corner.
 

@@ -68,17 +68,21 @@ set eco_setup_flavour 0
 # parasitics. The second round lays every signal net again, and in run signoff_clean_build_2 its
 # routes left six pins over the slew limit (up to 718 ps at SS) that a hold-only round passed on.
 set eco_slew_repair 0
-# After the detailed route, the nets that its markers name lose their wires and are routed again,
-# up to this many times. In run signoff_clean_build_2 the third round ended with 343 markers, 236
-# of them between a gated branch's root net, which the round had kept, and its neighbours.
+# After the detailed route, the nets that its markers name, and the signal nets of every cell
+# within reach of a marker, lose their wires and are routed again, up to this many times, the
+# reach growing each time. Routed again alone from the same guides, the nets of the QR engine's 20 first-
+# round markers came back to the same 20 (run signoff_clean_build_3).
 set eco_marker_retries 2
+set eco_marker_reach 1.0             ;# um
 # Whether the nets' non-default rules are taken off before the detailed route. The tree stage
 # gives each tree's root nets double spacing; sign-off holds them to the LEF's spacing. With the
 # clock wires kept, the lane's third round found 353 markers of that double spacing beside the
 # root nets, mostly by their pins and the supply rails on M1 and M2, which 64 passes and a second
 # route of those nets left as they were (run eco_round3_replay_1); sign-off's DRC passed them.
 # Taken off, the route cleared its 638 first markers in three passes (run eco_round3_replay_2).
-set eco_clock_ndr_off 0
+# By default they are taken off in every round that keeps the clock wires: the QR engine's first
+# round kept 16 markers of that spacing in run signoff_clean_build_3.
+set eco_clock_ndr_off ""
 # Hold slack in ps under which a round repairs hold, up to hold_margin
 set eco_hold_trigger 0.0
 # Whether the round balances the gated clock groups again before its repairs (clock_balance.tcl)
@@ -90,6 +94,9 @@ if {[file exists flow/$level/eco_hook.tcl]} {
 }
 if {$round > 1} {
   set eco_route_clean 0
+}
+if {$eco_clock_ndr_off eq ""} {
+  set eco_clock_ndr_off [expr {!$eco_route_clean}]
 }
 
 proc violations {} {
@@ -501,15 +508,23 @@ set route_log $out/reports/${stage_name}_route.log
 route_round $route_log
 
 # MARKERS LEFT
-# The signal and clock nets that the router's markers name lose their wires and are routed again
-proc marker_nets {file} {
+proc routable {net} {
+  return [expr {![$net isSpecial] && [$net getSigType] ni {POWER GROUND}}]
+}
+# The signal and clock nets that the router's markers name, and the signal nets of every cell
+# within reach of a marker's box
+proc marker_nets {file reach} {
   global block
   set nets {}
+  set boxes {}
   if {![file exists $file]} {
     return $nets
   }
   set report [open $file]
   foreach line [split [read $report] "\n"] {
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $line match x0 y0 x1 y1]} {
+      lappend boxes [lmap value [list $x0 $y0 $x1 $y1] {ord::microns_to_dbu $value}]
+    }
     if {![regexp {^\s*srcs:} $line]} continue
     foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
       set net [$block findNet $name]
@@ -517,15 +532,32 @@ proc marker_nets {file} {
         close $report
         error "marker on net $name, which is not found in the database"
       }
-      if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-      dict set nets $name $net
+      if {[routable $net]} {
+        dict set nets $name $net
+      }
     }
   }
   close $report
+  set margin [ord::microns_to_dbu $reach]
+  foreach inst [$block getInsts] {
+    set cell [$inst getBBox]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {[$cell xMax] < $x0 - $margin || [$cell xMin] > $x1 + $margin ||
+          [$cell yMax] < $y0 - $margin || [$cell yMin] > $y1 + $margin} continue
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [routable $net] && [$net getSigType] ne "CLOCK"} {
+          dict set nets [$net getName] $net
+        }
+      }
+      break
+    }
+  }
   return $nets
 }
 for {set retry 1} {$retry <= $eco_marker_retries} {incr retry} {
-  set nets [marker_nets $out/reports/${stage_name}_drc.rpt]
+  set nets [marker_nets $out/reports/${stage_name}_drc.rpt [expr {$eco_marker_reach * $retry}]]
   if {![dict size $nets]} break
   puts $summary "eco: markers left, wires of [dict size $nets] nets destroyed and routed again ($retry)"
   dict for {name net} $nets {
