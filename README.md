@@ -58,22 +58,15 @@ its inputs' content. The release runs are `runs/qr_engine_release_1.txt`
 `runs/pregel_demod_release_2.txt` (SIGNOFF FAIL on the IR check alone, which
 the release bars do not let stand open).
 
-No `make signoff` from a clean checkout has completed yet. The one of run
-`signoff_clean_build_2` (commit 4fd6a96) showed that the flow does not repeat
-a build bit for bit: the lane's detailed placement mirrored two cells fewer
-from the same inputs, and the QR engine's tree stage wrote the same tree in a
-different order, after which its detailed route differed. That build is a new
-implementation of the same design, and none of its figures stands in the
-table. Its lane would have failed sign-off: the second ECO round left six pins
-over the slew limit, which the hold-only third round passed on, and the
-third round's route ended with 343 router markers of the clock root nets'
-double spacing (sign-off's DRC and routing checks passed them). The ECO
-rounds were changed for this (run `eco_round3_replay_3`: 0 markers, 0 slew
-pins, setup +5.8 ps, hold +6.5 ps at FF on that build's second round), the
-top's ECO now repairs setup with a 15 ps margin, and a new clean-checkout
-build of commit 12ca763 (run `signoff_clean_build_3`) was started; it had
-not ended when this was written. The flow of the cited runs is that of
-commit 6ea92dc.
+No `make signoff` from a clean checkout has completed yet. Such a build does
+not repeat the cited runs bit for bit, because the lane's detailed placement
+and the tree stages depend on object order, so it is a new implementation of
+the same design. Two of them stopped in the ECO rounds, on slew pins and on
+router markers at the clock nets' double spacing, which the rounds now
+handle (runs `signoff_clean_build_2`, `eco_round3_replay_3`,
+`signoff_clean_build_3`). A build of commit f0aa6a1 (run
+`signoff_clean_build_4`) was running when this was written. The flow of the
+cited runs is that of commit 6ea92dc.
 
 **The design is not signed off at the top.** The QR engine (run
 `qr_engine_final_3`) and the lane (run `detector_lane_eco_10`) each pass their
@@ -84,9 +77,15 @@ whole sign-off (SIGNOFF PASS, figures recorded).
   them, and its figures are recorded. Its verdict is SIGNOFF OPEN on the IR
   check alone, which stays a `tool:` row (see `signoff/pending`). Our own IR
   script stands in and reads 0.67% and 0.73% against 1.2%.
-- Whole-design skew (109.4 ps against 100, best 104.8 ps) is open in our own
-  scripts, set by the lanes' gated trees, and 243 of the top's 4,337 sinks
-  lie outside the 25 ps window below the tap.
+- Our clock script fails at SS on whole-design skew (109.4 ps against 100,
+  best 104.8 ps), the latest sink below its tap (343.9 ps against 330), the
+  window below the taps (107.7 ps against 50) and the spread of the trees'
+  means (17.3 ps against 5), set mostly by the lanes' gated trees; 243 of the
+  top's 4,337 sinks lie outside the 25 ps window. Inside the lane the spread
+  comes from the gated groups' means, and balancing them again on sign-off's
+  parasitics took it from 78 to 39 ps in a timing-only trial (run
+  `lane_clock_balance_trial_1`); the ECO step for it is written but not yet
+  run in a build.
 - Flat timing over all three levels passes, and every other own script
   passes.
 
