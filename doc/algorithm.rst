@@ -49,7 +49,9 @@ the odd-integer grid.
 For ``k = 0, 1, 2, 3`` in order:
 
 1. Column energy ``n = sum_i (re(a[k][i])**2 + im(a[k][i])**2)``, at most
-   31 bits unsigned. A nonzero ``n`` is at least 64.
+   31 bits unsigned. A nonzero ``n`` of column 0 is at least 64. A later
+   column that the projections of step 4 leave nearly dependent on the
+   earlier ones can keep an energy of 1 to 63.
 2. If ``n = 0``: ``Y = 0`` and ``s = 0``, ``m = 0``. Otherwise
    ``s = (bitlen(n) - 1) >> 1``, and ``m = n << (14 - 2s)`` when
    ``2s <= 14``, else ``m = n >> (2s - 14)``, so that ``m`` lies in
@@ -76,8 +78,8 @@ For ``k = 0, 1, 2, 3`` in order:
    approximates ``conj(q[k][i]) / Rkk`` in units of ``a``.
 6. The metric weight mantissa ``W[k] = m >> 8`` (0, or 64 to 255), standing
    for ``Rkk**2`` up to the common factor ``2**(2s-6)``, and the exponent
-   ``S[k] = s - 3`` (0 to 12), or 0 when ``n = 0``. With ``a`` eight times
-   ``h``, ``G[k][i] * 2**-(S[k]+3+9)`` approximates ``conj(q[k][i]) / Rkk`` in
+   ``S[k] = s - 3`` (-3 to 12), or 0 when ``n = 0``. With ``a`` eight times
+   ``h``, ``G[k][i] * 2**-(S[k]+9)`` approximates ``conj(q[k][i]) / Rkk`` in
    units of the estimates.
 
 The 48 entries of ``LUT[t]`` for ``t = 16 ... 63``::
@@ -101,7 +103,7 @@ bits       width  field
 39:20      20     ``G[c][1]``
 59:40      20     ``G[c][2]``
 79:60      20     ``G[c][3]``
-83:80      4      ``S[c]``
+83:80      4      ``S[c] + 3`` (0 to 15)
 91:84      8      ``W[c]``
 127:92     36     slice ``c`` of the off-diagonal field ``P``
 ========== ====== =====================================================

@@ -75,8 +75,9 @@ phase column
 ===== ====================================================================
 
 The first ``k2`` starts the Q sum and the first ``k1`` the I sum, each from
-``2^(S+2)``, half of the rounding step ``2^(S+3)``, so the Z stage only
-shifts by ``S + 3`` and saturates. The half and the four sums
+half of the rounding step ``2^(S+3)`` (nothing when ``S = -3``), so the Z
+stage only shifts by ``S + 3``, which the factor word carries, and
+saturates. The half and the four sums
 ``g_re + g_im`` of ``k1`` are formed from the captured word into registers of
 the column, which are ready from phase 3. This is why ``k1`` is not issued
 first. Each update adds the two product halves in one sum.

@@ -236,7 +236,7 @@ port              width dir meaning
 ``clk``           1     in  gated core clock
 ``rst_n``         1     in  synchronous reset from the top's reset pipeline
 ``fac_valid``     1     in  factor beat valid, always taken
-``fac_data``      128   in  factor beat
+``fac_data``      128   in  factor beat, with ``S + 3`` in bits 83:80
 ``fac_column``    2     in  column
 ``fac_addr``      9     in  factor address, tone index divided by 4
 ``fac_tag``       1     in  packet tag

@@ -125,9 +125,9 @@ noise only), a scaled identity with zero input or input halfway between grid
 points (ties in the child order and in the selection), and energy in columns
 beyond the stream count. Formats, shifts and noise (none to -5 dB) are
 random. The lane gets the same tones plus 40 whose factor words have random
-fields within the documented ranges (``G`` to +-511, ``S`` to 12, ``W`` of 0
-or 64 to 255, ``Rp`` over the full 12 bits). Over the unit tones, every
-``S`` from 0 to 12 occurs, ``G`` reaches the clamp at 512, ``Rp`` saturates,
+fields within the documented ranges (``G`` to +-511, ``S`` from -3 to 12,
+``W`` of 0 or 64 to 255, ``Rp`` over the full 12 bits). Over the unit tones, every
+``S`` from -3 to 12 occurs, ``G`` reaches the clamp at 512, ``Rp`` saturates,
 ``Z`` saturates in 4 tones, the search centre reaches its 12-bit clamp in 30
 tones, and 255 tones end with equal metrics among their survivors (figures
 for ``K`` = 8).

@@ -112,7 +112,7 @@ def synthetic_factors(rng):
     factors = Factors()
     for c in range(4):
         factors.G[c] = [(rng.randint(-511, 511), rng.randint(-511, 511)) for _ in range(4)]
-        factors.S[c] = rng.randint(0, 12)
+        factors.S[c] = rng.randint(-3, 12)
         factors.W[c] = rng.choice([0, 64, 255, rng.randint(64, 255)])
     for pair in P_ENTRIES:
         factors.Rp[pair] = (rng.choice([-2048, 2047, rng.randint(-2048, 2047)]),

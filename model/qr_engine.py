@@ -72,7 +72,7 @@ def factor(h, stats=None):
             for re, im in q
         ]
         result.W[k] = m >> 8
-        # a nonzero energy is at least 64, so s is at least 3
+        # a column left nearly dependent by the projections keeps an energy under 64, so S can be -3
         result.S[k] = s - 3 if energy else 0
         if stats is not None:
             for value in q:
@@ -94,7 +94,7 @@ def pack(factors):
         for i in range(CHAINS):
             re, im = factors.G[c][i]
             beat |= (to_field(re, 10) | to_field(im, 10) << 10) << (20 * i)
-        beat |= to_field(factors.S[c], 4) << 80
+        beat |= to_field(factors.S[c] + 3, 4) << 80
         beat |= to_field(factors.W[c], 8) << 84
         beat |= field(p_field, 36 * c, 36) << 92
         beats.append(beat)
@@ -108,7 +108,7 @@ def unpack(beats):
         factors.G[c] = [
             (from_field(beat, 20 * i, 10), from_field(beat, 20 * i + 10, 10)) for i in range(CHAINS)
         ]
-        factors.S[c] = field(beat, 80, 4)
+        factors.S[c] = field(beat, 80, 4) - 3
         factors.W[c] = field(beat, 84, 8)
         p_field |= field(beat, 92, 36) << (36 * c)
     for entry, pair in enumerate(P_ENTRIES):

@@ -243,7 +243,7 @@ module lane_column #(
   // ACCUMULATE
   // The kind travels with each product: k2 goes to the Q sum, k1 to both sums and k3 off the I sum.
   // The first k2 starts the Q sum and the first k1 the I sum, each from the rounding half of the
-  // word's shift, 2^(S+2), so that the rounding stage only shifts and saturates. Each update adds
+  // word's shift S + 3, so that the rounding stage only shifts and saturates. Each update adds
   // the two product halves in one sum. The half is decoded into a register, which follows the word
   // from the cycle after its capture, well before the first sum at phase 4.
   logic [15:0]        start_bit;
@@ -257,7 +257,7 @@ module lane_column #(
     start_bit <= 16'd1 << word[83:80];
   end
 
-  assign start     = 26'({start_bit, 2'b00});
+  assign start     = 26'(start_bit[15:1]);
   assign high_part = 26'(high) <<< 6;
   assign low_part  = 26'(low);
 
@@ -280,10 +280,10 @@ module lane_column #(
   end
 
   // SHIFT AND SATURATE
-  // The shift is S + 3, taken as 3 and then S.
+  // The word carries the shift S + 3 itself.
   function automatic logic [13:0] scale(input logic signed [25:0] sum, input logic [3:0] exponent);
     logic signed [25:0] shifted;
-    shifted = (sum >>> 3) >>> exponent;
+    shifted = sum >>> exponent;
     if (shifted[25:13] == '0 || shifted[25:13] == '1) begin
       return shifted[13:0];
     end else begin

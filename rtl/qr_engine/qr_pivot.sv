@@ -13,7 +13,7 @@ module qr_pivot (
   output logic [1:0]  g_step,
   output logic [1:0]  g_row,
   output logic [7:0]  g_weight,     // W of the step
-  output logic [3:0]  g_shift       // S of the step, s - 3
+  output logic [3:0]  g_shift       // S + 3 of the step
 );
 
   // COLUMN ENERGY
@@ -158,7 +158,7 @@ module qr_pivot (
   logic [32:0]        newton_value;
   logic [11:0]        scale;
   logic [3:0]         shift;
-  logic [3:0]         stated;       // S = s - 3, as the factor word carries it
+  logic [3:0]         stated;       // S + 3, as the factor word carries it
   logic [7:0]         weight;
 
   qr_multiply #(.A_WIDTH(15), .B_WIDTH(12), .A_SIGNED(1'b0), .B_SIGNED(1'b1), .ROUND(20), .NEGATE(1'b1)) u_newton (
@@ -183,7 +183,7 @@ module qr_pivot (
     if (newton_done) begin
       scale  <= newton_zero ? 12'd0 : newton_value[32:21];
       shift  <= newton_zero ? 4'd0 : newton_shift;
-      stated <= newton_zero ? 4'd0 : newton_shift - 4'd3;
+      stated <= newton_zero ? 4'd3 : newton_shift;
       weight <= newton_zero ? 8'd0 : newton_weight;
     end
   end

@@ -92,7 +92,7 @@ def check_factor_word():
         factors = Factors()
         for c in range(4):
             factors.G[c] = [(rng.randint(-512, 511), rng.randint(-512, 511)) for _ in range(4)]
-            factors.S[c] = rng.randrange(16)
+            factors.S[c] = rng.randint(-3, 12)
             factors.W[c] = rng.randrange(256)
         for pair in P_ENTRIES:
             factors.Rp[pair] = (rng.randint(-2048, 2047), rng.randint(-2048, 2047))
@@ -106,10 +106,11 @@ def check_factor_word():
     probe.S[1] = 0x9
     probe.G[3][2] = (0, -1)
     beats = pack(probe)
-    expect(beats[0] == 1 << 92, "Rp[0][1] I at P bit 0")
-    expect(beats[1] == 0x9 << 80, "S at bits 83:80")
-    expect(beats[2] == 0xFF << 84, "W at bits 91:84")
-    expect(beats[3] == (0xFFF << 116) | (0x3FF << 50), "Rp[2][3] Q at P bits 143:132, G Q at 19:10")
+    zero_exponent = 3 << 80
+    expect(beats[0] == (1 << 92) | zero_exponent, "Rp[0][1] I at P bit 0")
+    expect(beats[1] == (0x9 + 3) << 80, "S + 3 at bits 83:80")
+    expect(beats[2] == (0xFF << 84) | zero_exponent, "W at bits 91:84")
+    expect(beats[3] == (0xFFF << 116) | (0x3FF << 50) | zero_exponent, "Rp[2][3] Q at P bits 143:132, G Q at 19:10")
 
 
 def check_port_layouts():
