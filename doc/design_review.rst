@@ -181,14 +181,15 @@ fix itself is not settled.
      - The release of a descriptor slot was not defined, so a third push
        could reformat tones of the first packet that were still in flight.
      - A slot stays in use until its packet's last soft-bit beat is accepted
-       on ``llr_``. A push into a slot in use fails with ``apb_pslverr``.
+       on ``llr_`` and the estimates of all its tones have been taken. A push
+       into a slot in use fails with ``apb_pslverr``.
      - backtoback
      - passed: backtoback
    * - S3
      - S
      - ``hest_ready`` and ``rx_ready`` stayed high for several cycles after
        the logic behind them had entered reset.
-     - Both are low from the third edge after ``rst_n`` falls,
+     - Both are low after the third edge that follows the fall of ``rst_n``,
        one cycle before any register behind them is reset, and rise only
        after the last partition has left reset.
      - reset_core

@@ -378,11 +378,11 @@ must run while either reset is low.
      - four ``pclk`` periods, 40 ns
 
 The resets may be asserted and released at any time, alone or together.
-After ``rst_n`` falls, ``hest_ready`` and ``rx_ready`` are low from the third
-``clk`` edge and stay low until every partition has left reset and a
-descriptor has been pushed. ``STATUS[0]`` shows when the core is ready again.
-The exact edges, and what a reset of one domain alone does, are in the
-Interface chapter, section Resets.
+After ``rst_n`` falls, ``hest_ready`` and ``rx_ready`` are low after the third
+``clk`` edge, so a beat can still be taken at that edge. They stay low until
+every partition has left reset and a descriptor has been pushed. ``STATUS[0]``
+shows when the core is ready again. The exact edges, and what a reset of one
+domain alone does, are in the Interface chapter, section Resets.
 
 Scan
 ----

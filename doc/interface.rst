@@ -6,7 +6,8 @@ valid/ready ports, sends soft bits on a 64-bit valid/ready port and is
 configured over APB. The QR engine (``qr_engine``) and the four detector
 lanes (``detector_lane``) inside it have ports of their own. Every
 valid/ready port transfers a beat in each cycle in which both are high
-at the rising edge of ``clk``. The arithmetic behind the soft bits is in the
+at the rising edge of ``clk``. A source may lower valid or change the data of
+a beat that has not been taken. The arithmetic behind the soft bits is in the
 Arithmetic chapter.
 
 Top-level ports
@@ -114,7 +115,8 @@ Registers
 
 APB transfers take at least one wait state. Reads of unmapped addresses
 return 0 with ``apb_pslverr``, and so do writes to read-only registers and to
-unmapped addresses.
+unmapped addresses. Bits outside a register's fields read as 0, and writes to
+them are ignored.
 
 ======= ================ ==== ===============================================
 address name             type fields
@@ -144,20 +146,27 @@ Modulation codes are 0 BPSK, 1 QPSK, 2 16-QAM, 3 64-QAM, 4 256-QAM and
 Descriptor slots
 ~~~~~~~~~~~~~~~~
 
-The core holds two descriptor slots, used in turn. Slot ``g`` is the packet
-tag ``g`` of every estimate, vector and soft-bit beat of its packet. A push
-completes with ``apb_pslverr`` and changes nothing when the next slot is still
-in use, when a field is out of range (``N`` of 0 or above 2048, a symbol count
-of 0, a modulation code above 5), or while the core is in reset. A slot stays
+The core holds two descriptor slots, used in turn. The first accepted push
+after a core reset uses slot 0. Slot ``g`` is the packet tag ``g`` of every
+estimate, vector and soft-bit beat of its packet. A push completes with
+``apb_pslverr`` and changes nothing when the next slot is still in use, when a
+field is out of range (``N`` of 0 or above 2048, a symbol count of 0, a
+modulation code above 5), or while the core is in reset. A slot stays
 in use from its push until the packet's last soft-bit beat has been accepted
-on ``llr_``. The estimates and vectors of a packet wait at their ports until
-its descriptor is pushed.
+on ``llr_`` and the estimates of all its tones have been taken. The estimates
+and vectors of a packet wait at their ports until its descriptor is pushed.
 
 ``INDEX_ERRORS``, ``EOP_ERRORS``, ``PACKETS`` and bits 2 to 4 of ``STATUS``
-are copies of core state that are refreshed every few hundred nanoseconds.
-While the core is in reset, reads of the three counters complete with
-``apb_pslverr`` and data 0, and ``STATUS`` reads complete without error with
-bits 2 to 4 at 0.
+are copies of core state. The copy that a read returns is at most 250 ns old
+when the read completes, except around the resets:
+
+- Reads that complete less than seven ``pclk`` periods after ``presetn``
+  rises can return 0, the reset value.
+- Reads that complete less than four ``pclk`` periods after ``rst_n`` falls
+  can still return the copies from before the reset, without error.
+- From four ``pclk`` periods after ``rst_n`` falls until ``STATUS[0]`` is set,
+  reads of the three counters complete with ``apb_pslverr`` and data 0, and
+  ``STATUS`` reads complete without error with bits 2 to 4 at 0.
 
 Resets
 ------
@@ -171,11 +180,15 @@ and both synchronizers are bypassed under ``test_mode``.
   the third rising ``clk`` edge that follows the fall of ``rst_n`` (two edges
   for the synchronizer, one for the ready registers), one cycle before any
   register behind them is reset. ``llr_valid`` is low after the fourth edge.
-  The readies rise again 16 cycles after the
-  synchronized reset releases, when every partition has left reset. The APB
-  registers keep their values, ``STATUS[1]`` is set, a push in progress
-  completes with ``apb_pslverr``, and pushes fail until ``STATUS[0]`` is
-  set again.
+  The beats taken up to that edge are the next beats of the packets in
+  flight, in order, and the reset ends those packets without their remaining
+  beats. The readies rise again 16 cycles after the synchronized reset
+  releases, when every partition has left reset. The APB registers keep
+  their values and ``STATUS[1]`` is set. A push can complete without error up
+  to one ``pclk`` period after the fourth edge, because the core took it
+  before the reset reached it. The reset then clears it with any estimates
+  and vectors taken for it. Later pushes complete with ``apb_pslverr`` until
+  ``STATUS[0]`` is set again.
 - ``presetn`` alone returns the APB registers to their reset values and
   leaves the core running. A push interrupted by it is either taken whole or
   not at all.

@@ -129,8 +129,9 @@ fields within the documented ranges (``G`` to +-511, ``S`` from -3 to 12,
 ``W`` of 0 or 64 to 255, ``Rp`` over the full 12 bits). Over the unit tones, every
 ``S`` from -3 to 12 occurs, ``G`` reaches the clamp at 512, ``Rp`` saturates,
 ``Z`` saturates in 4 tones, the search centre reaches its 12-bit clamp in 30
-tones, and 255 tones end with equal metrics among their survivors (figures
-for ``K`` = 8).
+tones, and 255 tones end with equal metrics among their survivors. The last
+two figures were counted at ``K`` = 8, not at the built ``K`` = 4, and the
+others do not depend on ``K``.
 
 Self-checks
 -----------
@@ -169,21 +170,22 @@ Precision limits
 
 The figures below come from::
 
-  python3 tests/model/precision.py
+  make precision
 
-It runs in about 8 s. The inverse square root, rounded to 12 bits, is
+It runs ``tests/model/precision.py`` with ``K`` read from the lane's RTL, as
+for the cases, in about 8 s. The inverse square root, rounded to 12 bits, is
 within 5.7e-4 of ``1/sqrt(n)`` over every mantissa. Over 20,000 random
 channels from full scale down to a few LSBs, the working columns reach
 25,021, ``r`` 35,725 and ``q`` 1,024, inside their 17-bit and 12-bit
 formats, while ``G`` reaches 512 before its clamp to 511 and the off-diagonal
 terms reach 3,315 before their 12-bit clamp (on nearly dependent columns).
 
-The table gives the noiseless bit error rate with ``K`` = 8 over 200 tones
-per entry, and the largest rotation error (``Z`` against a floating-point
-``Q^H y / R_kk`` of the same integer estimates) in symbol units. "Unitary"
-is a random unitary channel with the received samples 12 dB below full
-scale, as in the packet cases. "Orthogonal" is a phase-rotated Hadamard
-channel scaled to full scale.
+The table gives the noiseless bit error rate with ``K`` = 4, the built value,
+over 200 tones per entry, and the largest rotation error (``Z`` against a
+floating-point ``Q^H y / R_kk`` of the same integer estimates) in symbol
+units. "Unitary" is a random unitary channel with the received samples 12 dB
+below full scale, as in the packet cases. "Orthogonal" is a phase-rotated
+Hadamard channel scaled to full scale. The table is the same at ``K`` = 8.
 
 ========== ========== ============== ============== ============== ==============
 modulation channel    1 stream       2 streams      3 streams      4 streams

@@ -77,8 +77,8 @@ belongs to lane ``t mod 4`` at factor address ``t div 4``.
 6. The lane reads the tone's factors, rotates the vector, runs the K-best
    search and returns ``ceil(T/10)`` soft-bit beats.
 7. The merger takes the lanes' beats in the order of the order queue and sends
-   them on ``llr_``. A slot is released when its packet's last beat is
-   accepted.
+   them on ``llr_``. A slot is released once its packet's last beat has been
+   accepted and the estimates of all its tones have been taken.
 
 A vector whose index is ``N`` or more cannot be sent to a lane, because no
 factors will come for it. The dispatcher writes it into the order queue as an

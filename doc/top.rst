@@ -285,11 +285,11 @@ seen it low, so a request left high from before the reset is never taken.
 Status
 ~~~~~~
 
-The second handshake runs by itself. ``status_req`` rises 16 ``pclk`` periods
+The second handshake runs by itself. ``status_req`` rises 18 ``pclk`` periods
 after the previous copy arrived. The core answers with a snapshot of
 ``INDEX_ERRORS``, ``EOP_ERRORS``, ``PACKETS``, the two slot bits and the idle
 bit, which ``pclk`` takes when it sees the acknowledge. A copy is refreshed
-about every 220 ns.
+every 21 ``pclk`` periods (210 ns).
 
 The third synchronizer carries ``core_ready`` to ``pclk``. While it reads 0,
 ``STATUS[1]`` is set, the counter copies read as 0 with ``apb_pslverr``, and

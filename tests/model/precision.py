@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import argparse
 import math
 import os
 import random
@@ -30,7 +31,7 @@ def float_rotation(h, y, streams):
     return [sum(columns[k][i].conjugate() * received[i] for i in range(4)) / diagonal[k] for k in range(streams)]
 
 
-def bit_errors(rng, code, streams, build):
+def bit_errors(rng, code, streams, build, survivors):
     errors = 0
     total = 0
     worst = 0.0
@@ -43,7 +44,7 @@ def bit_errors(rng, code, streams, build):
         ideal = float_rotation(h, y, streams)
         for k, z in enumerate(rotate(y, factors, streams)):
             worst = max(worst, abs(complex(*z) / 64 - ideal[k]))
-        for bit, value in zip(sent_bits(symbols, fmt), detect(y, factors, fmt, 8)):
+        for bit, value in zip(sent_bits(symbols, fmt), detect(y, factors, fmt, survivors)):
             total += 1
             errors += value == 0 or (value < 0) != (bit == 1)
     return errors / total, worst
@@ -56,6 +57,10 @@ def backed_off(rng, fmt):
 
 
 def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--k", type=int, required=True, help="survivor count of the K-best search")
+    arguments = parser.parse_args()
+
     worst = 0.0
     for energy in range(2**14, 2**16):
         y, s, _ = inverse_sqrt(energy)
@@ -71,13 +76,13 @@ def main():
     print("QR internal peaks over 20000 random channels: " + ", ".join(f"{k} {v}" for k, v in sorted(stats.peak.items())))
 
     print()
-    print(f"noiseless bit error rate, K = 8, {TONES} tones per entry, largest rotation error in symbol units")
+    print(f"noiseless bit error rate, K = {arguments.k}, {TONES} tones per entry, largest rotation error in symbol units")
     print(f"{'modulation':<10} {'channel':<12}" + "".join(f"{f'{s} stream' + ('s' if s > 1 else ''):>18}" for s in range(1, 5)))
     for code, (name, _, _) in MODULATIONS.items():
         for label, build in (("unitary", backed_off), ("orthogonal", orthogonal_channel)):
             cells = []
             for streams in range(1, 5):
-                rate, error = bit_errors(rng, code, streams, build)
+                rate, error = bit_errors(rng, code, streams, build, arguments.k)
                 cells.append(f"{rate:9.4f} {error:7.3f}")
             print(f"{name:<10} {label:<12}" + "".join(f"{cell:>18}" for cell in cells))
 

@@ -128,6 +128,7 @@ sign-off runs of every level and the floorplan check.
 | command | what it does |
 |---|---|
 | `make cases` | regenerates `tests/cases` with K read from the lane's RTL |
+| `make precision` | prints the Model chapter's precision figures, with K read from the lane's RTL |
 | `tests/bench/run.sh [test ...]` | builds and runs the testbench |
 | `make detector_lane-place`, `make qr_engine-place`, `make top-place` | flow of a level through placement |
 | `make top-cts`, `make top-taps` | the top's H-tree and own tree, and the tap report at SS, TT and FF |
