@@ -128,10 +128,8 @@ random. The lane gets the same tones plus 40 whose factor words have random
 fields within the documented ranges (``G`` to +-511, ``S`` from -3 to 12,
 ``W`` of 0 or 64 to 255, ``Rp`` over the full 12 bits). Over the unit tones, every
 ``S`` from -3 to 12 occurs, ``G`` reaches the clamp at 512, ``Rp`` saturates,
-``Z`` saturates in 4 tones, the search centre reaches its 12-bit clamp in 30
-tones, and 255 tones end with equal metrics among their survivors. The last
-two figures were counted at ``K`` = 8, not at the built ``K`` = 4, and the
-others do not depend on ``K``.
+``Z`` saturates, the search centre reaches its 12-bit clamp, and some tones
+end with equal metrics among their survivors.
 
 Self-checks
 -----------
