@@ -157,10 +157,11 @@ does not wait for anything in between, so the depth is always five.
   buffer order, one every 2 cycles. The next read is issued before the
   current word is decided.
 - A word with the error mark goes to the order queue and nowhere else.
-- A normal word goes when the owner packet is its own, its lane has
-  acknowledged factor address ``index div 4``, the lane has a vector credit
-  and the order queue has room. Its lane, tag, error mark and packet-end flag
-  are written into the order queue one cycle later.
+- A normal word goes when its tag is the owner's and the owner still holds
+  its slot, its lane has acknowledged factor address ``index div 4``, the
+  lane has a vector credit and the order queue has room. Its lane, tag,
+  error mark and packet-end flag are written into the order queue one cycle
+  later.
 - Otherwise the word is rejected. The read behind it is cancelled, the read
   pointer returns to the rejected word and its fields are held. It is read
   again as soon as the held fields show that it can go.
@@ -169,6 +170,11 @@ A word whose conditions hold at the read register therefore goes without a
 second read. Each lane acknowledges its tones in order, so one counter per
 lane, compared with the word's factor address, tells whether its factors are
 written. Acknowledges whose tag is not the owner's are not counted.
+
+A slot can be released while its packet still owns the factor memories, with
+tones in the QR engine or not yet acknowledged. The next packet pushed into
+that slot carries the same tag, so the owner's tag matches only until its slot
+is released. The new packet's vectors then wait until it becomes the owner.
 
 A vector taken at ``A`` whose factors are already acknowledged is read in the
 next read cycle and reaches the lane's input register at ``A+7``. A vector

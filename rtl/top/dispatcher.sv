@@ -13,7 +13,7 @@ module dispatcher (
   output logic         word_freed,
 
   // factor memories
-  input  logic         owner_valid,
+  input  logic         owner_in_slot,
   input  logic         owner_tag,
   input  logic         owner_switch,
 
@@ -118,7 +118,7 @@ module dispatcher (
   assign word_end     = read_data[107];
   assign word_tag     = read_data[108];
   assign word_error   = read_data[109];
-  assign lane_ready   = owner_valid && (owner_tag == word_tag) && (acknowledged[word_lane] > {1'b0, word_address}) && (credit[word_lane] != 2'd0);
+  assign lane_ready   = owner_in_slot && (owner_tag == word_tag) && (acknowledged[word_lane] > {1'b0, word_address}) && (credit[word_lane] != 2'd0);
   assign send         = word_valid && queue_space && (word_error || lane_ready);
   assign reject       = word_valid && !send;
   assign word_freed   = send;
@@ -136,7 +136,7 @@ module dispatcher (
   logic       head_tag;
   logic       head_error;
 
-  assign head_ready = queue_space && (head_error || (owner_valid && (owner_tag == head_tag) && (acknowledged[head_lane] > {1'b0, head_address}) && (credit[head_lane] != 2'd0)));
+  assign head_ready = queue_space && (head_error || (owner_in_slot && (owner_tag == head_tag) && (acknowledged[head_lane] > {1'b0, head_address}) && (credit[head_lane] != 2'd0)));
 
   always_ff @(posedge clk) begin
     if (!reset_core_n) begin

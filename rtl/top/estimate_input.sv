@@ -29,7 +29,7 @@ module estimate_input (
   // factor memories
   input  logic             credits_home,
   input  logic             factors_drained,
-  output logic             owner_valid,
+  output logic             owner_in_slot,
   output logic             owner_tag,
   output logic             owner_switch,
 
@@ -152,6 +152,7 @@ module estimate_input (
   // FACTOR MEMORY OWNER
   // The next packet takes the factor memories once every vector of the owner has been sent,
   // its credits are home and no factor of it is still on the way.
+  logic owner_valid;
   logic owner_dispatched;
   logic memory_free;
 
@@ -172,6 +173,19 @@ module estimate_input (
       owner_dispatched <= dispatch_done[est_slot];
     end else if (dispatch_done[owner_tag]) begin
       owner_dispatched <= 1'b1;
+    end
+  end
+
+  // Vectors are matched to the owner by tag only while the owner still holds its slot. The slot
+  // can be released while the owner keeps the factor memories, and the packet pushed into it
+  // next carries the same tag.
+  always_ff @(posedge clk) begin
+    if (!reset_core_n) begin
+      owner_in_slot <= 1'b0;
+    end else if (owner_switch) begin
+      owner_in_slot <= 1'b1;
+    end else if (!slot_valid[owner_tag]) begin
+      owner_in_slot <= 1'b0;
     end
   end
 

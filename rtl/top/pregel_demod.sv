@@ -213,7 +213,7 @@ module pregel_demod (
   logic         est_credit;
   logic         credits_home;
   logic         factors_drained;
-  logic         owner_valid;
+  logic         owner_in_slot;
   logic         owner_tag;
   logic         owner_switch;
   logic         qr_warm;
@@ -245,7 +245,7 @@ module pregel_demod (
     .est_finished_tag (est_finished_tag),
     .credits_home     (credits_home),
     .factors_drained  (factors_drained),
-    .owner_valid      (owner_valid),
+    .owner_in_slot    (owner_in_slot),
     .owner_tag        (owner_tag),
     .owner_switch     (owner_switch),
     .qr_warm          (qr_warm),
@@ -340,7 +340,7 @@ module pregel_demod (
     .read_address          (read_address),
     .read_data             (read_data),
     .word_freed            (word_freed),
-    .owner_valid           (owner_valid),
+    .owner_in_slot         (owner_in_slot),
     .owner_tag             (owner_tag),
     .owner_switch          (owner_switch),
     .vec_credit_return     (credit_return),
