@@ -245,8 +245,8 @@ tones in 1,600 cycles.
 
 A packet ends when its last beat is accepted on ``llr_``. That edge is
 registered, ``PACKETS`` counts it, and the slot is released once the packet's
-estimates are also complete. The second condition matters only for a packet
-whose vectors are all error tones. The register of that edge has no reset.
+estimates are also complete. The second condition matters for a packet
+whose vectors are all error tones or use only some of its tones. The register of that edge has no reset.
 A pulse left in it at the first reset edge falls at the next one, because
 ``llr_valid`` is reset, and every register that counts it is still in reset
 then.

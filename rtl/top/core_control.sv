@@ -105,7 +105,8 @@ module core_control (
 
   // SLOT PROGRESS
   // A slot is released once its last soft-bit beat has been accepted and its estimates are
-  // all in. The second condition matters only for a packet made of error tones alone.
+  // all in. The second condition matters for a packet whose vectors are all error tones or use
+  // only some of its tones.
   logic [1:0] llr_done;
 
   always_ff @(posedge clk) begin
