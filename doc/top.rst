@@ -270,7 +270,8 @@ step                      domain action
 2                         clk    two-stage synchronizer, then the slot check
                                  and ``push_ack`` with ``push_accepted``
 3                         pclk   two-stage synchronizer on ``push_ack``, APB
-                                 response with ``apb_pslverr`` if rejected,
+                                 response with ``apb_pslverr`` if rejected
+                                 or if the core is seen not ready,
                                  ``push_req`` falls
 4                         clk    ``push_ack`` falls
 5                         pclk   the next push may start once ``push_ack`` is
@@ -282,6 +283,12 @@ a push waits, the request is dropped and the transfer completes with
 ``apb_pslverr``. After a core reset the core takes a request only once it has
 seen it low, so a request left high from before the reset is never taken.
 
+``push_ack`` and ``push_accepted`` have no reset. They hold through a core
+reset until ``push_req`` falls, because ``pclk`` reads ``push_accepted`` at
+any edge at which its synchronizer shows the acknowledge. A push that the core
+accepted just before a core reset can therefore be answered without error,
+although the reset clears its slot.
+
 Status
 ~~~~~~
 
@@ -289,7 +296,9 @@ The second handshake runs by itself. ``status_req`` rises 16 ``pclk`` periods
 after the previous copy arrived. The core answers with a snapshot of
 ``INDEX_ERRORS``, ``EOP_ERRORS``, ``PACKETS``, the two slot bits and the idle
 bit, which ``pclk`` takes when it sees the acknowledge. A copy is refreshed
-about every 220 ns.
+about every 220 ns. The snapshot is loaded only as ``status_ack`` rises.
+Neither the acknowledge nor the snapshot has a reset, and both hold through a
+core reset until ``status_req`` falls.
 
 The third synchronizer carries ``core_ready`` to ``pclk``. While it reads 0,
 ``STATUS[1]`` is set, the counter copies read as 0 with ``apb_pslverr``, and

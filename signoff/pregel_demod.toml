@@ -74,14 +74,14 @@ scheme = "qualified"
 from = ["u_core_control.status_data"]
 to = ["u_apb.eop_errors_copy", "u_apb.idle_copy", "u_apb.index_errors_copy", "u_apb.packets_copy", "u_apb.slots_copy"]
 gated_by = ["u_core_control.status_ack"]
-reason = "the status snapshot is held while status_ack is high, and pclk takes it when its synchronizer sees the acknowledge (top-level microarchitecture chapter, status)"
+reason = "the status snapshot is loaded only as status_ack rises, and both have no reset and hold through a core reset until status_req falls. pclk takes the snapshot after its synchronizer on status_ack and lowers status_req at that edge (top-level microarchitecture chapter, status)"
 
 [[crossing]]
 scheme = "qualified"
 from = ["u_core_control.push_accepted"]
 to = ["u_apb.apb_pslverr"]
 gated_by = ["u_core_control.push_ack"]
-reason = "push_accepted is set with push_ack and stable while it is high, and the APB response reads it only after its synchronizer on push_ack (top-level microarchitecture chapter, push)"
+reason = "push_accepted is loaded only as push_ack rises, and both have no reset and hold through a core reset until push_req falls. The APB response reads push_accepted after its synchronizer on push_ack and lowers push_req at that edge (top-level microarchitecture chapter, push)"
 
 # MODES
 [[mode]]

@@ -18,12 +18,12 @@ module apb_registers (
   output logic        push_req,
   output logic [58:0] push_data,     // {beats less one, format, symbols less one, tones less one}
   input  logic        push_ack,      // clk domain
-  input  logic        push_accepted, // clk domain, stable while push_ack is high
+  input  logic        push_accepted, // clk domain, stable from push_ack's rise until push_req falls
 
   // status handshake
   output logic        status_req,
   input  logic        status_ack,    // clk domain
-  input  logic [50:0] status_data,   // clk domain, stable while status_ack is high
+  input  logic [50:0] status_data,   // clk domain, stable from status_ack's rise until status_req falls
 
   input  logic        core_ready     // clk domain
 );
@@ -225,9 +225,11 @@ module apb_registers (
         respond_error = !mapped || read_only;
       end
     end
+    // The core holds push_accepted through its own reset, which clears the slot all the same.
+    // A push answered once the core is seen not ready therefore fails.
     if (push_done) begin
       respond       = 1'b1;
-      respond_error = !push_accepted;
+      respond_error = !push_accepted || !ready_sync;
     end
     if (push_dropped) begin
       respond       = 1'b1;

@@ -71,23 +71,26 @@ module core_control (
 
   always_ff @(posedge clk) begin
     if (!reset_core_n) begin
-      armed         <= 1'b0;
-      push_ack      <= 1'b0;
-      push_accepted <= 1'b0;
-      push_slot     <= 1'b0;
+      armed     <= 1'b0;
+      push_slot <= 1'b0;
     end else begin
       if (!push_req_sync) begin
         armed <= 1'b1;
       end
-      if (push_take) begin
-        push_ack      <= 1'b1;
-        push_accepted <= push_accept;
-      end else if (!push_req_sync) begin
-        push_ack <= 1'b0;
-      end
       if (push_accept) begin
         push_slot <= !push_slot;
       end
+    end
+  end
+
+  // The acknowledge and its result have no reset. pclk may read push_accepted for as long as its
+  // synchronizer shows push_ack, so both hold through a core reset until the request falls.
+  always_ff @(posedge clk) begin
+    if (push_take) begin
+      push_ack      <= 1'b1;
+      push_accepted <= push_accept;
+    end else if (!push_req_sync) begin
+      push_ack <= 1'b0;
     end
   end
 
@@ -143,12 +146,10 @@ module core_control (
   end
 
   // STATUS RESPONDER
+  // No reset, as for the push acknowledge. The snapshot is loaded only as the acknowledge
+  // rises, and both hold through a core reset until the request falls.
   always_ff @(posedge clk) begin
-    if (!reset_core_n) begin
-      status_ack <= 1'b0;
-    end else begin
-      status_ack <= status_req_sync;
-    end
+    status_ack <= status_req_sync;
   end
 
   always_ff @(posedge clk) begin
