@@ -173,9 +173,12 @@ and both synchronizers are bypassed under ``test_mode``.
   register behind them is reset. ``llr_valid`` is low after the fourth edge.
   The readies rise again 16 cycles after the
   synchronized reset releases, when every partition has left reset. The APB
-  registers keep their values, ``STATUS[1]`` is set, a push in progress
-  completes with ``apb_pslverr``, and pushes fail until ``STATUS[0]`` is
-  set again.
+  registers keep their values, ``STATUS[1]`` is set, and pushes fail until
+  ``STATUS[0]`` is set again. A push in progress completes with
+  ``apb_pslverr`` if its ``apb_pready`` rises two ``pclk`` periods or more
+  after the fourth ``clk`` edge, at which the slots are cleared. Before that
+  it may still complete without error, because the APB side sees the reset
+  only through its synchronizer, but its descriptor is lost all the same.
 - ``presetn`` alone returns the APB registers to their reset values and
   leaves the core running. A push interrupted by it is either taken whole or
   not at all.

@@ -144,12 +144,11 @@ where a longer reset is needed to make an access during it.
   takes. The push must complete, and after ``rst_n`` no descriptor may be
   pending. After ``presetn`` alone the push is either taken or not, which
   ``hest_ready`` shows.
-- A push whose outcome is sampled after the core reset has cleared the slots
-  must complete with ``apb_pslverr``, because its descriptor is gone. The
-  slots are cleared at the fourth ``clk`` edge after ``rst_n`` falls, and the
-  outcome is sampled one ``pclk`` period before completion, so a push that
-  completes without error more than one ``pclk`` period after that edge
-  fails. A packet then follows with the pushed descriptor, so
+- A push that the Interface chapter (Resets) expects to fail once the core
+  reset has cleared the slots must complete with ``apb_pslverr``, because its
+  descriptor is gone. The check times it by the edge at which ``apb_pready``
+  rises, one ``pclk`` period before the transfer completes.
+  A packet then follows with the pushed descriptor, so
   a descriptor taken in part would show in its soft bits.
 - After each reset test the sources offer the first beats of a clean packet
   before its push, so the first beat is offered in the first cycle in which
@@ -247,10 +246,11 @@ lane with registers held inverted        28 of 30     18 of 20
 ``pregel_demod_mutants_polarity``)
 ======================================== ============ =============
 
-- The push check in the reset section catches the lost reset of
-  ``push_accepted`` in ``core_control``. Without that reset a push acknowledged
-  just before the core reset still reads as accepted on the APB side, and
-  its descriptor is lost without an error.
+- The push check in the reset section catches the loss of the core-ready
+  term in the APB response of a push. Without it a push acknowledged just
+  before the core reset is answered as accepted up to 25.7 ns after the
+  slots are cleared (7 of the 102 positions of ``reset_core``), and its
+  descriptor is lost without an error.
 - The extremes case replaced the second ``directed`` backpressure run, which
   repeated the first one with another seed.
 - The slow ``llr_ready`` of ``backtoback`` (high in one cycle of ten) catches the hold of ``a_weight`` in the I

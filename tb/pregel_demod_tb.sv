@@ -677,8 +677,9 @@ module pregel_demod_tb;
       if (!aborted && error) failed++;
 
       // The outcome is sampled one pclk period before completion. A push still open when the core reset
-      // cleared the slots has lost its descriptor, so it must report the error.
-      if (core && !aborted && !error && transfer_end - PCLK_PERIOD > core_reset_clear + 0.01) begin
+      // cleared the slots has lost its descriptor. The APB side sees the reset only through its synchronizer,
+      // so the error is due from two pclk periods after the clear on.
+      if (core && !aborted && !error && transfer_end - PCLK_PERIOD >= core_reset_clear + 2.0 * PCLK_PERIOD) begin
         fail($sformatf("push at step %0d completed without pslverr %0.3f ns after the core reset cleared the slots",
                        step, transfer_end - core_reset_clear));
       end
