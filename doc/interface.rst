@@ -184,11 +184,13 @@ and both synchronizers are bypassed under ``test_mode``.
   flight, in order, and the reset ends those packets without their remaining
   beats. The readies rise again 16 cycles after the synchronized reset
   releases, when every partition has left reset. The APB registers keep
-  their values and ``STATUS[1]`` is set. A push can complete without error up
-  to one ``pclk`` period after the fourth edge, because the core took it
-  before the reset reached it. The reset then clears it with any estimates
-  and vectors taken for it. Later pushes complete with ``apb_pslverr`` until
-  ``STATUS[0]`` is set again.
+  their values and ``STATUS[1]`` is set. A push completes with
+  ``apb_pslverr`` if its ``apb_pready`` rises two ``pclk`` periods or more
+  after the fourth ``clk`` edge, at which the slots are cleared. Before that
+  it can still complete without error, because the APB side sees the reset
+  only through its synchronizer, and the reset then clears it with any
+  estimates and vectors taken for it. Later pushes complete with
+  ``apb_pslverr`` until ``STATUS[0]`` is set again.
 - ``presetn`` alone returns the APB registers to their reset values and
   leaves the core running. A push interrupted by it is either taken whole or
   not at all.
