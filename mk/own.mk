@@ -107,14 +107,17 @@ own-placed-top:
 	  || { tail -5 $(OWN_DIR)/placed/pregel_demod.log; exit 1; }
 
 # FLAT TIMING
-# One corner a session: setup and hold at SS, hold at FF
+# One corner and mode a session: functional setup and hold at SS and hold at FF, shift setup and
+# hold at both
 own-flat-timing:
 	@mkdir -p $(OWN_DIR)
 	@status=0; \
-	for corner in SS FF; do \
-	  $(OWN_FLAT) FLAT_CORNER=$$corner FLAT_OUT=$(OWN_DIR)/flat_$$corner \
-	    $(STA) -no_init -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat_$$corner.log 2>&1 || status=1; \
-	  awk '/^flat timing at/ { on = 1 } on || /^FAIL/' $(OWN_DIR)/flat_$$corner.log; \
+	for mode in func shift; do \
+	  for corner in SS FF; do \
+	    $(OWN_FLAT) FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_OUT=$(OWN_DIR)/flat_$${mode}_$$corner \
+	      $(STA) -no_init -threads $(OWN_THREADS) -exit scripts/flat_timing.tcl > $(OWN_DIR)/flat_$${mode}_$$corner.log 2>&1 || status=1; \
+	    awk '/^flat timing at/ { on = 1 } on || /^FAIL/' $(OWN_DIR)/flat_$${mode}_$$corner.log; \
+	  done; \
 	done; \
 	exit $$status
 

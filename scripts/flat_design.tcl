@@ -2,6 +2,7 @@
 source flow/common/platform.tcl
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
+set mode [expr {[info exists ::env(FLAT_MODE)] ? $::env(FLAT_MODE) : "func"}]
 file mkdir $out
 
 proc need {path} {
@@ -11,6 +12,11 @@ proc need {path} {
     exit 1
   }
   return $path
+}
+
+if {$mode ni {func shift}} {
+  puts "FAIL $check_name: no mode $mode"
+  exit 1
 }
 
 # LIBRARIES
@@ -62,21 +68,21 @@ if {$partial > 0} {
 }
 
 # CONSTRAINTS
-# The top's functional SDC with the sign-off mode's case analysis. The lanes' SRAMs get the
+# The top's SDC of the mode with the sign-off mode's case analysis. The lanes' SRAMs get the
 # 10% derate of the lane's own SDC, because only the top's SDC is read here.
 # With the trees built, the port budgets count from the registers' mean clock arrival, as in
 # the flow and sign-off, and not from the ideal edge.
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc [need constraints/pregel_demod.sdc]
-read_sdc [need constraints/signoff_func.sdc]
+read_sdc [need [dict get {func constraints/pregel_demod.sdc shift constraints/pregel_demod_shift.sdc} $mode]]
+read_sdc [need constraints/signoff_$mode.sdc]
 set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x128]
 if {$::env(FLAT_CLOCKS) eq "propagated"} {
   set_propagated_clock [all_clocks]
 }
-puts "$check_name at $corner, clocks $::env(FLAT_CLOCKS), $unannotated drivers without parasitics"
+puts "$check_name at $corner in $mode, clocks $::env(FLAT_CLOCKS), $unannotated drivers without parasitics"
 
 # The tree that holds a pin: a partition instance or the top
 proc level_of {name} {

@@ -4,11 +4,12 @@ source scripts/flat_design.tcl
 # SLACK BY LEVEL
 # Each endpoint's worst path, sorted into the instance that holds its endpoint
 set failed 0
-set checks [expr {$corner eq "SS" ? {max min} : {min}}]
+# Shift setup and hold at both corners
+set checks [expr {$corner eq "SS" || $mode eq "shift" ? {max min} : {min}}]
 foreach check $checks {
   set kind [expr {$check eq "max" ? "setup" : "hold"}]
   report_checks -path_delay $check -group_path_count 20 -format full_clock_expanded \
-    -fields {slew cap input_pins fanout} > $out/${kind}_$corner.rpt
+    -fields {slew cap input_pins fanout} > $out/${kind}_${mode}_$corner.rpt
   set paths [find_timing_paths -path_delay $check -group_path_count 1000000 -endpoint_path_count 1 -sort_by_slack]
   set worst [dict create]
   set total [dict create]
@@ -61,7 +62,7 @@ foreach check $checks {
   if {$verdict eq "FAIL"} {
     incr failed
   }
-  puts [format "%s flat %s at %s: WNS %.1f ps, TNS %.1f ps over %d endpoints, target WNS >= 0" \
-    $verdict $kind $corner $wns $tns [llength $paths]]
+  puts [format "%s flat %s at %s in %s: WNS %.1f ps, TNS %.1f ps over %d endpoints, target WNS >= 0" \
+    $verdict $kind $corner $mode $wns $tns [llength $paths]]
 }
 exit [expr {$failed ? 1 : 0}]
