@@ -93,6 +93,12 @@ errors       5       240     160   288    6     3     N = 16, 2 symbols: indices
                                                       flag, early flags, both
 small        1       48      16    16     0     0     N = 16, 1 symbol, two
                                                       16-QAM streams
+weak         6       87      29    45     0     0     1 to 6 tones with columns of
+                                                      ``S`` -3 to -1, 2 to 4
+                                                      streams
+stale        6       2460    820   820    220   0     two sequences of N = 200,
+                                                      10 and 200, one 16-QAM
+                                                      stream, error tones first
 ============ ======= ======= ===== ====== ===== ===== =============================
 
 The columns ``hest`` to ``EOP`` are the six lines of ``meta.hex`` after the

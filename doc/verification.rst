@@ -55,8 +55,9 @@ Runs
 ====================== =========== =====================================================
 plusargs               case        checks
 ====================== =========== =====================================================
-``+test=directed``     directed    every modulation and stream count (28 packets), beat
-                                   by beat, with all ports at full rate
+``+test=directed``     directed,   every modulation and stream count (28 packets), beat
+                       weak        by beat, with all ports at full rate, then the weak
+                                   case below in the same way
 ``+test=workload``     workload    ``N`` = 1960, two symbols of four 1024-QAM streams,
                                    ``hest_valid`` and ``rx_valid`` offered in every
                                    cycle and ``llr_ready`` high, prints the figure
@@ -72,9 +73,9 @@ plusargs               case        checks
                                    release on, ``llr_ready`` is high in one cycle of ten
                                    at random, so every lane stops after nearly every
                                    beat
-``+test=errors``       errors      no beat taken for 300 cycles before the first push,
-                                   then error tones, ``INDEX_ERRORS``, ``EOP_ERRORS``,
-                                   ``PACKETS``
+``+test=errors``       errors,     no beat taken for 300 cycles before the first push,
+                       stale       then error tones, ``INDEX_ERRORS``, ``EOP_ERRORS``,
+                                   ``PACKETS``, then the stale case below
 ``+test=reset_core``   workload,   ``rst_n`` alone in mid-traffic, APB during it, then
                        small       ``rst_n`` across a push, then a clean packet
 ``+test=reset_apb``    n234, small ``presetn`` alone in mid-traffic, an access in the first
@@ -102,6 +103,49 @@ The extremes case holds ten packets that reach the corners of the search:
 - Three packets of zero-noise ties with four BPSK, QPSK or 16-QAM streams,
   on scaled identity channels with received values on or between grid
   points, so that most selections are decided by the parent number.
+
+The weak case holds six packets whose tones have columns that the
+projections of the QR engine leave nearly dependent on the earlier ones, with
+a residual energy of 1 to 63 and so an ``S`` of -3 to -1 (Arithmetic chapter,
+QR engine, step 6).
+
+- The first packet is one tone of two BPSK streams (``FORMAT`` 0x00000001).
+  Column 0 is 60 on all four chains, and column 1 is 61 on chain 0 and 60 on
+  the others, so column 1 keeps an energy of 48 and ``S[1]`` is -1. The one
+  vector, 121, 120, 120 and 120 with Q parts of 0, is ``H x`` for
+  ``x = (+1, +1)``, and its soft bits are -31 and -31.
+- Five packets of two, three and four streams have weak columns at positions
+  1, 2 and 3, alone or two in a tone, and each position has every ``S`` from
+  -3 to -1. Three tones have no weak column. A weak column is an earlier
+  column turned by a multiple of 90 degrees and moved by one LSB in one or two
+  chains.
+
+The generator checks the first packet's soft bits on the model's factors
+directly and checks that every tone of the case gives the same soft bits
+through the factor word, so the expected values do not rest on the word's
+coding of ``S``.
+
+The stale case holds two sequences of three packets, each of one 16-QAM
+stream. In each sequence the first two packets are pushed one after the
+other, and the push of the third is repeated for as long as it is refused
+with both slots full, so that it is taken within one push (about 70 ns) of
+the release of the first packet's slot. A refused push must leave the third packet's beats untaken. Both
+sources offer a beat in every cycle and ``llr_ready`` is high.
+
+- In the first sequence the first packet (slot 0, ``N`` = 200, ``FORMAT``
+  0x48) has vectors with indices of 200 to 399, the second (slot 1, ``N`` =
+  10, ``FORMAT`` 0x08) has only error tones too, and the third (slot 0,
+  ``N`` = 200, ``FORMAT`` 0x48) has vectors on tones 0 to 199 in order.
+- The second sequence is the same in slots 1, 0 and 1, except that the first
+  packet's vectors use tones 0 to 149 (0 to 149, then 0 to 49), so that its
+  last beat leaves before the QR engine has finished tones 150 to 199.
+
+The first packet's slot can be released while the QR engine and the lanes
+are still working on its factors. The third packet's vectors must still wait
+until their lanes have acknowledged the third packet's own factors
+(Specification chapter, Data flow, step 5). The run
+then checks ``INDEX_ERRORS`` and ``PACKETS`` against their values before the
+case.
 
 The workload run prints ``FIGURE cycles_per_tone``, the steady-state cycles
 per output tone. It is the time from the last beat of the second symbol's
@@ -171,6 +215,8 @@ runs that passed and failed. Each run's log is in ``build/bench/logs``. A run
 passes when its last line is ``BENCH PASS``. The build fails when a folder has
 no RTL. The plusarg ``+cases=DIR`` points the bench at another case folder
 and ``+case=NAME`` changes the case of ``backpressure`` and ``reset_apb``.
+``BENCH_RTL=DIR`` builds the bench with another RTL folder of the same
+layout, and ``BENCH_BUILD=DIR`` moves the build and the logs.
 
 Results
 -------
@@ -208,8 +254,19 @@ descriptor, a beat changed under backpressure, an APB transfer without a
 wait state, a push accepted with a tone count of 2,049, an address alias, a
 ``STATUS`` bit set in reset, an output toggling while idle, a missing case
 folder, a push that reports success after the core reset has cleared
-its slot, and ``llr_valid`` reset to 1 (every run fails at the fifth edge of
-the power-up reset, run ``bench_power_up``).
+its slot, ``llr_valid`` reset to 1 (every run fails at the fifth edge of
+the power-up reset, run ``bench_power_up``), and an ``S`` of -3 to -1 taken
+in the four bits of the factor word without its offset of 3 (39 of the weak
+case's 45 beats are wrong on the QR engine and lane of commit a945c0b, among
+them the first packet's, 0 and 0 for -31 and -31).
+
+The run above had neither the weak nor the stale case. On the present RTL
+``directed`` passes with 475 beats of 34 packets, and ``errors`` fails in the
+stale case. There the third packet of each sequence takes vectors with the
+first packet's factors, so 144 of the 200 tones of the first sequence and 197
+of the second have wrong soft bits, and the second sequence ends before the
+third packet's estimates are taken. The run stops at 40 failures, and these
+counts come from a copy of the bench without that limit.
 
 Mutants
 -------

@@ -6,7 +6,7 @@ import random
 import sys
 
 import channel
-from fixed import sat
+from fixed import cmul, sat
 import demod
 from demod import Packet, Vector
 from detector_lane import METRIC_MAX, MODULATIONS, Format, detect, rotate, search, symbol_bits, weights
@@ -198,6 +198,8 @@ def make_packet(rng, tones, symbols, fmt, snr, order="natural", spare=False, sca
             sequence.reverse()
         elif order == "shuffled":
             rng.shuffle(sequence)
+        elif not isinstance(order, str):
+            sequence = list(order)
         for tone in sequence:
             y = channel.receive(estimates[tone], channel.random_symbols(rng, fmt), sigma, rng)
             packet.vectors.append(Vector(tone, y, spare=rng.getrandbits(20) if spare else 0))
@@ -334,6 +336,102 @@ def extremes_packets(rng, survivors):
     return packets
 
 
+# WEAK COLUMNS
+
+TURNS = [(1, 0), (0, 1), (-1, 0), (0, -1)]
+WEAK_DRAWS = 20000
+
+
+def dependent_column_packet():
+    # column 1 differs from column 0 in chain 0 alone, so its projection keeps an energy of 48 and S[1] is -1
+    h = [[(60, 0), (61 if i == 0 else 60, 0), (0, 0), (0, 0)] for i in range(4)]
+    packet = Packet(1, 1, Format(2, [0, 0], [0, 0]), [h])
+    packet.vectors.append(Vector(0, [(121, 0), (120, 0), (120, 0), (120, 0)], end_of_packet=True))
+    return packet
+
+
+def weak_channel(rng, fmt, exponents):
+    # Each weak column is an earlier column turned by a multiple of 90 degrees and moved by one LSB in a chain
+    # or two, drawn again until the projections leave it the wanted exponent.
+    for _ in range(WEAK_DRAWS):
+        limit = rng.choice([30, 60, 120, 240])
+        h = [[(rng.randint(-limit, limit), rng.randint(-limit, limit)) if j < fmt.streams else (0, 0)
+              for j in range(4)] for _ in range(4)]
+        for position in sorted(exponents):
+            source = rng.randrange(position)
+            turn = rng.choice(TURNS)
+            for i in range(4):
+                h[i][position] = cmul(h[i][source], turn)
+            for _ in range(rng.choice([0, 1, 1, 2])):
+                i = rng.randrange(4)
+                step = rng.choice(TURNS)
+                h[i][position] = (h[i][position][0] + step[0], h[i][position][1] + step[1])
+        if channel.peak(h, fmt) > 2047:
+            continue
+        found = factor(h).S
+        if all(found[position] == value for position, value in exponents.items()):
+            return h
+    sys.exit(f"gen_cases: no channel in {WEAK_DRAWS} draws has the exponents {exponents}")
+
+
+def weak_packet(rng, fmt, plan, sigma):
+    packet = Packet(len(plan), 1, fmt, [weak_channel(rng, fmt, exponents) for exponents in plan])
+    for tone, h in enumerate(packet.channel):
+        packet.vectors.append(Vector(tone, channel.receive(h, channel.random_symbols(rng, fmt), sigma, rng)))
+    packet.vectors[-1].end_of_packet = True
+    return packet
+
+
+def weak_packets(rng, survivors):
+    packets = [dependent_column_packet()]
+    plans = [
+        (Format(2, [1, 1], [3, 4]), [{1: -3}, {1: -2}, {1: -1}, {}, {1: -1}, {1: -2}], 1.0),
+        (Format(3, [2, 1, 0], [5, 4, 3]), [{2: -1}, {1: -2}, {2: -3}, {1: -1, 2: -2}, {}, {1: -3}], 2.0),
+        (Format(4, [1, 2, 1, 0], [4, 6, 4, 2]), [{3: -1}, {3: -2}, {3: -3}, {1: -1}, {2: -2, 3: -1}, {2: -3}], 2.0),
+        (Format(4, [3, 3, 3, 3], [8, 8, 8, 8]), [{1: -1}, {2: -1}, {3: -2}, {1: -3, 3: -3}, {}, {3: -1}], 0.0),
+        (Format(3, [5, 4, 1], [9, 8, 5]), [{1: -2}, {2: -1}, {1: -1}, {2: -3}], 4.0),
+    ]
+    for fmt, plan, sigma in plans:
+        packets.append(weak_packet(rng, fmt, plan, sigma))
+
+    # The first packet's soft bits are checked on the model's own factors, and every tone's are checked to be the
+    # same through the factor word, so that a wrong word in the model cannot set the expected values.
+    first = packets[0]
+    soft = detect(first.vectors[0].y, factor(first.channel[0]), first.format, survivors)
+    if soft != [-31, -31]:
+        sys.exit(f"gen_cases: the dependent-column packet gives soft bits {soft}, not -31 -31")
+    for packet in packets:
+        for vector in packet.vectors:
+            factors = factor(packet.channel[vector.index])
+            direct = detect(vector.y, factors, packet.format, survivors)
+            if detect(vector.y, unpack(pack(factors)), packet.format, survivors) != direct:
+                sys.exit(f"gen_cases: the factor word changes the soft bits of a tone with S = {factors.S}")
+    return packets
+
+
+# STALE FACTORS
+
+def stale_packets(rng):
+    # Two sequences of three packets, the third pushed into the first one's slot once it is released. The first
+    # packet's vectors leave before the QR engine has finished its tones: error tones in the first sequence,
+    # tones 0 to 149 of 200 in the second. The second packet is error tones only, and the third uses all its tones.
+    packets = []
+    for partial in (False, True):
+        fmt = Format(1, [2], [2])
+        if partial:
+            first = make_packet(rng, 200, 1, fmt, 20, order=[position % 150 for position in range(200)])
+        else:
+            first = make_packet(rng, 200, 1, fmt, 20)
+            for vector in first.vectors:
+                vector.index += 200
+        second = make_packet(rng, 10, 1, Format(1, [2], [0]), 20)
+        for vector in second.vectors:
+            vector.index += 10
+        third = make_packet(rng, 200, 1, fmt, 20)
+        packets += [first, second, third]
+    return packets
+
+
 def top_cases():
     return {
         "directed": (0x5047_0010, lambda rng, survivors: directed_packets(rng)),
@@ -347,6 +445,8 @@ def top_cases():
         "errors": (0x5047_0050, lambda rng, survivors: errors_packets(rng)),
         "small": (0x5047_0060, lambda rng, survivors: [make_packet(rng, 16, 1, Format(2, [2] * 2, [6] * 2), 20)]),
         "extremes": (0x5047_0070, extremes_packets),
+        "weak": (0x5047_0080, weak_packets),
+        "stale": (0x5047_0090, lambda rng, survivors: stale_packets(rng)),
     }
 
 

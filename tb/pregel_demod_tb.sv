@@ -101,6 +101,7 @@ module pregel_demod_tb;
   logic [63:0]  llr_mem [0:MAX_LLR_BEATS-1];
 
   string case_directory;
+  string case_name;
   int packet_count;
   int hest_total;
   int rx_total;
@@ -270,8 +271,8 @@ module pregel_demod_tb;
         llr_next++;
       end else begin
         if (llr_data !== llr_mem[llr_next]) begin
-          fail($sformatf("soft-bit beat %0d (packet %0d, tone %0d of the packet): expected %016h got %016h",
-                         llr_next, packets_done, packet_tones_done, llr_mem[llr_next], llr_data));
+          fail($sformatf("soft-bit beat %0d of %s (packet %0d, tone %0d of the packet): expected %016h got %016h",
+                         llr_next, case_name, packets_done, packet_tones_done, llr_mem[llr_next], llr_data));
         end
         if (llr_data[61]) begin
           tones_done++;
@@ -350,6 +351,7 @@ module pregel_demod_tb;
     int packet;
 
     path = {case_directory, "/", name};
+    case_name = name;
     foreach (meta_mem[i]) meta_mem[i] = 'x;
     if (!file_exists({path, "/meta.hex"}) || !file_exists({path, "/desc.hex"}) || !file_exists({path, "/hest.hex"})
         || !file_exists({path, "/rx.hex"}) || !file_exists({path, "/llr.hex"})) begin
@@ -533,6 +535,41 @@ module pregel_demod_tb;
     end
     apb_write(ADDRESS_PUSH, 32'h1, expect_error);
     if (!expect_error) push_time = transfer_time;
+  endtask
+
+  // The push is repeated while both slots are full, so that it is taken within one push time of the release.
+  // A refused push must leave the packet's beats untaken.
+  task automatic push_when_free(input int packet);
+    logic [31:0] read_data;
+    bit error;
+    bit aborted;
+    int refused;
+    int hest_before;
+    int rx_before;
+    hest_before = packet > 0 ? packet_hest_end[packet - 1] : 0;
+    rx_before = packet > 0 ? packet_rx_end[packet - 1] : 0;
+    write_descriptor(packet);
+    ports_closed = 1'b0;
+    refused = 0;
+    forever begin
+      hest_allowed = packet_hest_end[packet];
+      rx_allowed = packet_rx_end[packet];
+      apb_transfer(1'b1, ADDRESS_PUSH, 32'h1, 1'b0, read_data, error, aborted);
+      if (!error) break;
+      hest_allowed = hest_before;
+      rx_allowed = rx_before;
+      if (hest_next > hest_allowed || rx_next > rx_allowed) begin
+        fail($sformatf("beats of packet %0d accepted while its push was refused", packet));
+      end
+      refused++;
+      if (refused == 1000) begin
+        fail($sformatf("push of packet %0d refused 1000 times", packet));
+        report_state();
+        stop_run();
+      end
+    end
+    push_time = transfer_time;
+    $display("packet %0d pushed at %0.3f ns after %0d refused pushes", packet, $realtime, refused);
   endtask
 
   task automatic read_status(output logic [31:0] status, output bit error);
@@ -852,6 +889,37 @@ module pregel_demod_tb;
              packet_count, error_tones, llr_next, index_errors_expected, eop_errors_expected);
   endtask
 
+  // Each sequence pushes its first two packets at once and its third as soon as the first one's slot is free,
+  // with both sources offering a beat in every cycle and llr_ready high.
+  task automatic test_stale();
+    logic [31:0] index_errors_before;
+    logic [31:0] packets_before;
+    bit error;
+    bit packets_error;
+    apb_read(ADDRESS_INDEX_ERRORS, index_errors_before, error);
+    apb_read(ADDRESS_PACKETS, packets_before, packets_error);
+    if (error || packets_error) fail("INDEX_ERRORS or PACKETS read with pslverr");
+    load_case("stale");
+    if (packet_count != 6) begin
+      fail("the stale case needs two sequences of three packets");
+      stop_run();
+    end
+    start_streams(0, 0, 1'b1);
+    for (int first = 0; first < packet_count; first += 3) begin
+      if (first > 0) begin
+        wait (packets_done >= first);
+        wait_register(ADDRESS_STATUS, STATUS_READY, STATUS_READY | STATUS_SLOTS);
+      end
+      push_packet(first, 1'b0);
+      push_packet(first + 1, 1'b0);
+      push_when_free(first + 2);
+    end
+    wait_stream_done();
+    wait_register(ADDRESS_INDEX_ERRORS, index_errors_before + index_errors_expected, 32'hFFFF);
+    wait_register(ADDRESS_PACKETS, packets_before + packet_count, 32'hFFFF);
+    $display("stale: %0d packets, %0d soft-bit beats checked", packet_count, llr_next);
+  endtask
+
   task automatic test_reset_core();
     logic [31:0] data;
     bit error;
@@ -1160,13 +1228,19 @@ module pregel_demod_tb;
 
     power_on_reset();
     case (test_name)
-      "directed": run_case("directed", 0, 0);
+      "directed": begin
+        run_case("directed", 0, 0);
+        run_case("weak", 0, 0);
+      end
       "workload": test_workload();
       "n234": test_n234();
       "idle": test_idle();
       "backpressure": test_backpressure();
       "backtoback": test_backtoback();
-      "errors": test_errors();
+      "errors": begin
+        test_errors();
+        test_stale();
+      end
       "reset_core": test_reset_core();
       "reset_apb": test_reset_apb();
       "reset_both": test_reset_both();

@@ -4,6 +4,7 @@ set -u
 cd "$(dirname "$0")/../.."
 
 build=${BENCH_BUILD:-build/bench}
+rtl=${BENCH_RTL:-rtl}
 period_ns=0.941
 runs=(
   "+test=directed"
@@ -23,7 +24,7 @@ runs=(
 # BUILD
 # Packages go first so that every module sees them.
 sources=()
-for folder in rtl/common rtl/qr_engine rtl/detector_lane rtl/top; do
+for folder in "$rtl"/common "$rtl"/qr_engine "$rtl"/detector_lane "$rtl"/top; do
   files=("$folder"/*.sv)
   if [ ! -e "${files[0]}" ]; then
     echo "no RTL in $folder"
