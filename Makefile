@@ -31,7 +31,8 @@ design-check:
 	$(PYTHON) scripts/design_json.py
 	git diff --exit-code --stat design.json designs
 
-# The top's smoke test counts the gated clocks' edges while idle, which the bench cannot see
+# The top's smoke test counts the gated clocks' edges while idle, which the bench cannot see, and
+# the handshake test checks the crossing words across core resets through the hierarchy
 unit-top:
 	tests/unit/top/run.sh
 

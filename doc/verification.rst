@@ -422,6 +422,37 @@ if a rewrite no longer matches.
   ``fifo[fifo_head][60]``), which Icarus takes for a constant expression and
   rejects. The copy reads the whole word and casts or shifts it.
 
+Handshakes across a core reset
+------------------------------
+
+``tests/unit/top/run.sh`` also builds ``tests/unit/top/handshake_tb.sv``, which
+drives ``pregel_demod`` with ``clk`` at 0.941 ns and ``pclk`` at 10 ns and
+reads the handshakes of ``u_core_control`` and ``u_apb`` through the
+hierarchy. Its rule is that ``push_accepted`` and ``status_data`` change only
+at the ``clk`` edge at which ``push_ack`` or ``status_ack`` rises, and then
+not until ``push_req`` or ``status_req`` has fallen, since until then the
+``pclk`` side can still sample them. A change in the time step of the
+request's fall is not sampled and does not count.
+
+Each of two sweeps takes ``rst_n`` alone low for 40 ns at 300 positions,
+0.0 to 29.9 ns after the acknowledge rises in steps of 0.1 ns.
+
+- In the push sweep each position has its own push.
+- In the status sweep a descriptor is pushed first, so that the snapshot
+  holds a slot bit that the core reset clears, and ``rst_n`` then follows the
+  next rise of ``status_ack``.
+
+After each reset ``STATUS[0]`` must be set again and the status handshake
+must complete. For each sweep the bench prints the positions in which the
+core's own reset fell inside an open window and the positions that failed,
+and it fails when any position fails or when no reset fell inside a window.
+The two sweeps take about 1.5 s, and the build about a minute.
+
+On the present RTL the push sweep fails in 242 of 300 positions and the
+status sweep in 235, with the reset inside the window in 252 of each. A core
+reset clears ``push_ack`` and ``push_accepted`` while ``push_req`` is high,
+and it reloads ``status_data`` in every cycle while ``status_req`` is high.
+
 Interpretation of the Interface chapter
 ---------------------------------------
 

@@ -1,5 +1,6 @@
 #!/bin/bash
-# Smoke test of the top level: builds the top with the partitions' RTL and runs top_tb.
+# Smoke test and handshake test of the top level: builds the top with the partitions' RTL and runs top_tb and
+# handshake_tb.
 # STANDINS=folder replaces the partitions by behavioural models of the same names and adds data checks.
 set -u
 cd "$(dirname "$0")/../../.."
@@ -24,23 +25,27 @@ else
   done
 fi
 
-if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --top-module top_tb \
-    -Mdir "$out/obj" -o top_tb \
-    rtl/common/*.sv rtl/top/*.sv "${partitions[@]}" tests/models/*.v tests/unit/top/top_tb.sv \
-    >"$out/build.log" 2>&1; then
-  tail -20 "$out/build.log"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
+status=0
+for bench in top_tb handshake_tb; do
+  if ! verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 2 --top-module "$bench" \
+      -Mdir "$out/$bench" -o "$bench" \
+      rtl/common/*.sv rtl/top/*.sv "${partitions[@]}" tests/models/*.v tests/unit/top/"$bench".sv \
+      >"$out/$bench.build.log" 2>&1; then
+    tail -20 "$out/$bench.build.log"
+    echo "$bench: 0 passed, 1 failed"
+    status=1
+    continue
+  fi
 
-"$out/obj/top_tb" "${plusargs[@]}" | tee "$out/run.log"
-result=$(grep -v "^- " "$out/run.log" | tail -1)
-if grep -q "^%Error" "$out/run.log"; then
-  echo "simulation reported errors"
-  echo "0 passed, 1 failed"
-  exit 1
-fi
-case "$result" in
-  *" passed, 0 failed") exit 0 ;;
-  *) exit 1 ;;
-esac
+  "$out/$bench/$bench" "${plusargs[@]}" | tee "$out/$bench.log"
+  result=$(grep -v "^- " "$out/$bench.log" | tail -1)
+  if grep -q "^%Error" "$out/$bench.log"; then
+    echo "$bench: simulation reported errors"
+    status=1
+  fi
+  case "$result" in
+    *" passed, 0 failed") ;;
+    *) status=1 ;;
+  esac
+done
+exit $status
