@@ -220,34 +220,38 @@ layout, and ``BENCH_BUILD=DIR`` moves the build and the logs.
 Results
 -------
 
-All twelve runs pass on the shared-unit lane at the survivor count ``K`` of 4.
-Times are the simulator's wall-clock seconds on one thread, as the sign-off
-bench check of run ``pregel_demod_mutants_drip`` reports them, and the build
-takes about a minute more.
+All twelve runs pass on the shared-unit lane at the survivor count ``K`` of 4
+(run ``bench_weak_stale_1``). Times are the simulator's wall-clock seconds on
+one thread, as ``tests/bench/run.sh`` reports them on a loaded machine, and
+the build takes about a minute more.
 
 ================================== ======= =====================================
 run                                seconds result
 ================================== ======= =====================================
-``directed``                       0.11    430 beats, 28 packets
-``workload``                       0.57    15,680 beats in 40,015 cycles,
+``directed``                       0.3     430 beats of 28 packets, then 45
+                                           beats of the 6 weak packets
+``workload``                       0.9     15,680 beats in 40,046 cycles,
                                            ``cycles_per_tone`` 4.000
-``n234``                           0.06    944 cycles for the second symbol
+``n234``                           0.1     944 cycles for the second symbol
                                            (4.034 per tone, the bound)
-``idle``                           0.03    no output change in 4,000 cycles
-``backpressure +seed=1``           0.17    430 beats
-``backtoback``                     0.11    936 beats, third push refused once
-``errors``                         0.03    288 beats, 6 error tones, 3 packets
-                                           with a wrong end-of-packet flag
-``reset_core``                     0.23    102 reset positions over a push,
-                                           46 completed and 56 refused
-``reset_apb``                      0.27    20 reset positions over a push
-``reset_both``                     0.31    102 reset positions over a push
-``apb``                            0.03    register map, two packets
-``backpressure +seed=2``           0.10    400 beats, 10 packets
+``idle``                           0.0     no output change in 4,000 cycles
+``backpressure +seed=1``           0.2     430 beats
+``backtoback``                     0.1     936 beats, third push refused once
+``errors``                         0.3     288 beats, 6 error tones, 3 packets
+                                           with a wrong end-of-packet flag,
+                                           then 820 beats of the 6 stale
+                                           packets, each third push taken
+                                           after 32 refused ones
+``reset_core``                     0.5     102 reset positions over a push,
+                                           67 completed and 35 refused
+``reset_apb``                      0.5     20 reset positions over a push
+``reset_both``                     0.3     102 reset positions over a push
+``apb``                            0.1     register map, two packets
+``backpressure +seed=2``           0.1     400 beats, 10 packets
 ``+case=extremes``
 ================================== ======= =====================================
 
-The twelve runs take about 1.9 s together. Every check was first seen to fail
+The twelve runs take about 3.6 s together. Every check was first seen to fail
 on a faulty design: a wrong soft bit, a ready held high in reset or with no
 descriptor, a beat changed under backpressure, an APB transfer without a
 wait state, a push accepted with a tone count of 2,049, an address alias, a
@@ -259,13 +263,13 @@ in the four bits of the factor word without its offset of 3 (39 of the weak
 case's 45 beats are wrong on the QR engine and lane of commit a945c0b, among
 them the first packet's, 0 and 0 for -31 and -31).
 
-The run above had neither the weak nor the stale case. On the present RTL
-``directed`` passes with 475 beats of 34 packets, and ``errors`` fails in the
-stale case. There the third packet of each sequence takes vectors with the
-first packet's factors, so 144 of the 200 tones of the first sequence and 197
-of the second have wrong soft bits, and the second sequence ends before the
-third packet's estimates are taken. The run stops at 40 failures, and these
-counts come from a copy of the bench without that limit.
+The stale case fails on the dispatcher of commit a945c0b, which matched a
+vector to the owner of the factor memories by tag alone. There the third
+packet of each sequence takes vectors with the first packet's factors, so 144
+of the 200 tones of the first sequence and 197 of the second have wrong soft
+bits, and the second sequence ends before the third packet's estimates are
+taken. The run stops at 40 failures, and these counts come from a copy of the
+bench without that limit.
 
 Mutants
 -------
@@ -448,10 +452,12 @@ core's own reset fell inside an open window and the positions that failed,
 and it fails when any position fails or when no reset fell inside a window.
 The two sweeps take about 1.5 s, and the build about a minute.
 
-On the present RTL the push sweep fails in 242 of 300 positions and the
-status sweep in 235, with the reset inside the window in 252 of each. A core
-reset clears ``push_ack`` and ``push_accepted`` while ``push_req`` is high,
-and it reloads ``status_data`` in every cycle while ``status_req`` is high.
+Both sweeps pass on the present RTL, with the reset inside the window in 252
+of the 300 positions of each (run ``bench_weak_stale_1``). On the core
+control of commit a945c0b the push sweep fails in 242 positions and the
+status sweep in 235, because a core reset cleared ``push_ack`` and
+``push_accepted`` while ``push_req`` was high and reloaded ``status_data`` in
+every cycle while ``status_req`` was high.
 
 Interpretation of the Interface chapter
 ---------------------------------------
