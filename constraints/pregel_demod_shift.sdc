@@ -68,21 +68,23 @@ set_input_delay {*}$apb -min 0 $apb_inputs
 set_output_delay {*}$apb -max [expr {0.50 * $apb_period}] $apb_outputs
 set_output_delay {*}$apb -min 0 $apb_outputs
 
-# pclk: scan chain 23, 50%
+# pclk: scan chain 23 and the test controls, 50%
+# scan_en and test_mode also reach the pclk registers, so the tester delivers them against pclk
+# as well as against clk.
 set_input_delay {*}$apb -max [expr {0.50 * $apb_period}] [get_ports {scan_in[23]}]
 set_input_delay {*}$apb -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$apb -max [expr {0.50 * $apb_period}] [get_ports {scan_out[23]}]
 set_output_delay {*}$apb -min 0 [get_ports {scan_out[23]}]
+set_input_delay {*}$apb -max [expr {0.50 * $apb_period}] -add_delay [get_ports {scan_en test_mode}]
+set_input_delay {*}$apb -min 0 -add_delay [get_ports {scan_en test_mode}]
 
-# RESETS
-# rst_n and presetn are asynchronous. Each must reach its synchronizer, and under
-# test_mode every register behind the bypass, within one shift period.
-set_input_delay -clock clk 0 [get_ports rst_n]
-set_input_delay -clock pclk 0 [get_ports presetn]
-set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]   ;# sampled by a two-stage synchronizer
-set_max_delay $apb_period -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]   ;# sampled by a two-stage synchronizer
+# RESETS, 50%
+# In test mode both reset synchronizers are bypassed, and the tester drives rst_n and presetn
+# as inputs of their own clocks. Their paths are timed like those of the other test pins.
+set_input_delay {*}$core -max [expr {0.50 * $core_period}] [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]
+set_input_delay {*}$apb -max [expr {0.50 * $apb_period}] [get_ports presetn]
+set_input_delay {*}$apb -min 0 [get_ports presetn]
 
 # CROSSINGS BETWEEN clk AND pclk
 # Both clocks run at the shift period but stay unrelated, so the crossings keep their
@@ -91,9 +93,8 @@ set_max_delay $core_period -ignore_clock_latency -from [get_clocks pclk] -to [ge
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
 
 # The receiving side takes the word only after the synchronized request, two or more of its
-# own edges after the word was launched, so a same-edge hold check on it has no meaning
+# own edges after the word was launched, so a same-edge hold check on it has no meaning. The
+# test controls keep their hold check from their delay against the capturing clock. The first
+# stages of the reset synchronizers sample the tester's resets in this mode and keep theirs.
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
-
-# The first stage of every synchronizer samples an unrelated edge, so its hold check has no meaning
-set_false_path -hold -to [get_pins -hierarchical {*sync.meta*/D}]

@@ -152,9 +152,12 @@ fix itself is not settled.
      - OpenSTA passes no edge through an ASAP7 clock gate whose enable or test
        enable is held at 1, so a constant enable or a case-set ``scan_en``
        left registers untimed in the flow.
-     - The top's tap is a buffer. The flow's SDC leaves ``scan_en`` and
-       ``test_mode`` free, and only the sign-off modes set them.
-     - placed timing per level (no unclocked register in ``check_setup``)
+     - The top's tap is a buffer. The flow's SDC and the shift sign-off
+       mode leave ``scan_en`` and ``test_mode`` free, and only the
+       functional mode sets them.
+     - placed timing per level in both modes (no unconstrained endpoint in
+       ``check_setup``, which still sees a clock at a register behind such a
+       gate)
      - planned
    * - R13
      - M

@@ -168,7 +168,8 @@ every input and 4 fF on every output.
    * - test
      - ``scan_en``, ``test_mode``, ``scan_in[22:0]``, ``scan_out[22:0]``
      - south
-     - ``clk``
+     - ``clk``, and in ``shift`` ``pclk`` too for ``scan_en`` and
+       ``test_mode``
      - 5%, 47 ps in ``func``, where the pins are static, and 50% of 10 ns
        in ``shift``
    * - test, chain 23
@@ -179,8 +180,10 @@ every input and 4 fF on every output.
    * - resets
      - ``rst_n``, ``presetn``
      - south
-     - none
-     - asynchronous, at the synchronizer within one period of its own clock
+     - none in ``func``, and in ``shift`` their own (``clk``, ``pclk``)
+     - asynchronous in ``func``, at the synchronizer within one period of
+       its own clock, and 50% of 10 ns in ``shift``, where the synchronizers
+       are bypassed
 
 Every port is registered at the block edge, with no logic between the port
 buffer and its register, except ``llr_ready``. It drives the load enable of a
@@ -419,6 +422,13 @@ high. ``test_mode`` bypasses both reset synchronizers and holds every clock
 gate open. A load of the longest chain takes 2,597 shift cycles. The kit's
 scan flop has only an inverting output, so every link inverts and a chain of
 odd length returns its input inverted.
+
+The shift constraints leave ``scan_en`` and ``test_mode`` free with the
+tester's input delays of the port budget table, because a constant 1 on a
+clock gate's ``SE`` pin makes OpenSTA pass no rising edge through the gate.
+The resets are timed there as inputs of their own clocks. The shift mode thus
+covers the chains through every gate, the capture paths at 10 ns and the
+``scan_en`` tree to every ``SE`` pin.
 
 In ``func`` the chip must hold ``scan_en`` and ``test_mode`` at 0. All 24
 chains shift on the final netlists of every level (run

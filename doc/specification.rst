@@ -162,9 +162,11 @@ partition's pipeline and credits have drained. It holds every gate open in
 partition has left reset plus 2 cycles.
 
 The flow's SDC leaves ``scan_en`` and ``test_mode`` free. OpenSTA passes no
-edge through an ASAP7 clock gate whose enable is held at 1, so a constant
-there would leave the registers behind the gate untimed. Only the sign-off
-modes set them by case analysis.
+rising edge through an ASAP7 clock gate whose enable or test enable is held
+at 1, so a constant there would leave the registers behind the gate untimed.
+Only the functional sign-off mode sets them, to 0 by case analysis. The shift
+mode leaves them free with the tester's input delays, so that it times the
+chains through every gate and the ``scan_en`` tree to every ``SE`` pin.
 
 The design is full scan. Flops are swapped for ``SDFH`` cells after the floorplan and
 stitched by location after global placement into 24 chains: four in each

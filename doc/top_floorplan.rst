@@ -210,7 +210,8 @@ through 5.4 um stripes:
 
 Chains 0 to 19 run through the partitions. No chain ends on a synchronizer's
 first stage. ``scan_in[23]`` and ``scan_out[23]`` are timed against ``pclk``
-in both modes, the other test pins against ``clk``. The four chains shift on
+in both modes, the other test pins against ``clk``, and in ``shift``
+``scan_en`` and ``test_mode`` against ``pclk`` as well. The four chains shift on
 the placed netlist (run ``pregel_demod_scan_1``).
 
 Clock distribution and track plan

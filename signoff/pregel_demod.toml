@@ -50,16 +50,20 @@ scheme = "synchroniser"
 from = ["u_apb.push_req", "u_apb.status_req", "u_core_control.push_ack", "u_core_control.status_ack", "u_core_reset.core_ready"]
 reason = "levels of the push and status handshakes and the core's ready flag, each taken through a two-stage synchronizer (top-level microarchitecture chapter, registers and handshakes)"
 
+# In shift, test_mode bypasses both reset synchronizers, and the shift SDC times rst_n and presetn
+# as inputs of their own clocks, so the two resets are asynchronous in func alone
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
 to = ["u_core_reset.u_sync.meta"]
+modes = ["func"]
 reason = "asynchronous core reset, released through its synchronizer in clk (top-level microarchitecture chapter, resets)"
 
 [[crossing]]
 scheme = "reset"
 from = ["presetn"]
 to = ["u_apb.u_reset_sync.meta"]
+modes = ["func"]
 reason = "asynchronous APB reset, released through its synchronizer in pclk (top-level microarchitecture chapter, resets)"
 
 [[crossing]]
