@@ -15,12 +15,12 @@ Figures that rest on the typical-only SRAM models are estimates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
-| throughput, cycles per output tone | at most 4.0 | 4.000 | bench `workload` | 078524a |
-| testbench, 12 runs | BENCH PASS each | 12 of 12 | `tests/bench/run.sh` | 078524a |
-| four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` | 0ae4306 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in the Verification chapter) | `pregel_demod_mutants_polarity` | 0ae4306 |
+| throughput, cycles per output tone | at most 4.0 | 4.000 | bench `workload` (`bench_weak_stale_1`) | 7313c15 |
+| testbench, 12 runs | BENCH PASS each | 12 of 12, with the weak-column and stale-factor cases; handshake sweeps across a core reset 0 of 600 positions failed | `bench_weak_stale_1` | 7313c15 |
+| four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` (`ci_mended_1`) | aae0339 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in the Verification chapter) | `ci_mended_1` | aae0339 |
 | gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist | `qr_engine_final_3`, `detector_lane_eco_10`, `pregel_demod_final_9` | 8b14636, 6ea92dc |
-| coverage, lines and branches | 90% each | lane 100 / 100%, QR engine 99.6 / 99.2%, top 99.9 / 99.7% | `own_checks_final_5` | 0ae4306 |
+| coverage, lines and branches | 90% each | lane 100 / 100%, QR engine 99.6 / 99.2%, top 99.9 / 99.7% | `ci_mended_1` | aae0339 |
 | survivor count K | 4 to 12, nearest the planned lane size | 4, the only value at 16 cycles a tone (open) | lane size script (specification, Survivor count) | |
 | lane cells | ceiling 46,000 (planned 23,000) | 45,222 logic cells, with leaf clock gates (open) | `detector_lane_polarity_synth_6` | 0ae4306 |
 | QR engine cells | ceiling 42,000 (planned 21,000) | 41,964 | `qr_engine_final_3` | 8b14636 |
