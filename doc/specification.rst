@@ -555,13 +555,13 @@ that meets the rate, so it is set.
 RTL freeze
 ----------
 
-The RTL is frozen at commit 0ae4306, the last change to ``rtl/``. Every level
-has been routed on it to GDS with its final views. The QR engine passes
-sign-off (run ``qr_engine_final_2``). The lane (run ``detector_lane_eco_6``)
-and the top on the lane's final views (run ``pregel_demod_final_6``) are
-routed with no router markers, and their open items are on the sign-off list.
-From here on an RTL change needs a reason from a report, a review finding or
-a failing test, and the commit that makes it names that reason. The lane's
+The RTL was frozen at commit 0ae4306. Every later change to ``rtl/`` mends a
+defect shown by a failing test, and the commit that makes it names that
+test: the factor word's coding of ``S`` (commit 607d98a), the dispatcher's
+owner check once a slot is released (e8d5a4d) and the push and status
+handshakes across a core reset (403a7e3). The RTL of commit a690f86 is laid
+out at every level in run ``signoff_clean_build_5``. An RTL change needs a
+reason from a report, a review finding or a failing test. The lane's
 leaf clock gates are the first such candidate, because their branches set
 the lane's sinks apart from the common target (sign-off list row
 ``lane_leaf_clock_gates``).
