@@ -45,7 +45,8 @@ set_input_delay {*}$core -min 0 [get_ports rst_n]
 # clk: test pins
 # The test pins are static in func, so they take a quarter of the period, as at the top, and not
 # the 65% of the data ports. They stay free of case analysis, so that shift paths get hold repair
-# and the flow times every register. Only the sign-off modes hold scan_en and test_mode.
+# and the flow times every register. Only the functional sign-off mode holds scan_en and
+# test_mode, at 0.
 set test_share [expr {0.25 * $core_period}]
 
 # scan_en reaches every scan flop through a buffer tree, which needs most of the period at SS

@@ -19,7 +19,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area * $area_growth + $macro_area) / $target_utilization}]
 
 # OUTLINE
+# A level whose outline was fixed at RTL freeze keeps it, and the size derived from the netlist is
+# only reported beside it
 source flow/$level/outline.tcl
+if {[info exists frozen_core]} {
+  puts [format "floorplan: core %.3f x %.3f um derived, %.3f x %.3f um frozen" $core_width $core_height \
+    {*}$frozen_core]
+  lassign $frozen_core core_width core_height
+}
 set core_x0 $die_margin
 set core_y0 $die_margin
 set core_x1 [expr {$die_margin + $core_width}]

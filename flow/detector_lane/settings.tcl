@@ -6,8 +6,8 @@ set threads 12
 # SYNTHESIS
 set abc_delay 700
 # Registers that share an enable are clock gated. A gate takes about the area of a flop or of
-# three hold muxes, so an enable of fewer than 8 registers keeps its muxes. 94 gates then serve
-# 7,393 of the 7,793 enabled registers, and the tree builder has few gated branches to balance.
+# three hold muxes, so an enable of fewer than 8 registers keeps its muxes. The lane then has 90
+# gates (run signoff_clean_build_5), and the tree builder has few gated branches to balance.
 # The gate is LVT, as are the flops and the clock buffers.
 set clock_gating 1
 set clock_gate_cell ICGx1_ASAP7_75t_L
@@ -17,6 +17,9 @@ set clock_gate_min_flops 8
 # Placed cell area over the synthesized area, 17,325 over 15,568 um2 in run detector_lane_place_1
 set area_growth 1.11
 set target_utilization 0.54
+# Core of the frozen outline (Specification chapter, RTL freeze). The mended RTL derives a core
+# 0.864 um wider, which broke the outline's goal in run signoff_clean_build_5.
+set frozen_core {178.848 198.720}
 set die_margin 2.16
 set macro_columns 4
 set pin_channel 10.0

@@ -10,6 +10,8 @@ set abc_delay 700
 # Placed cell area over the synthesized area, 7,168 over 6,465 um2 in run qr_engine_place_3
 set area_growth 1.11
 set target_utilization 0.58
+# Core of the frozen outline (Specification chapter, RTL freeze)
+set frozen_core {109.728 112.320}
 set die_margin 2.16
 set aspect_ratio 1.0
 set max_channel 12.0
