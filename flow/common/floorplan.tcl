@@ -49,15 +49,6 @@ tapcell -distance 25 -tapcell_master $tap_cell -endcap_master $tap_cell \
 # SCAN FLOPS
 source flow/common/scan_swap.tcl
 
-# TIE CELLS
-# Synthesis maps every constant to one tie cell. In the QR engine of run signoff_clean_build_5 its
-# net reached 23 registers across the block, and 15 of them read up to 453 ps of slew at FF
-# against 320 after both ECO rounds, so every load gets a tie cell of its own beside it.
-foreach tie [list $tie_low $tie_high] {
-  lassign $tie tie_cell tie_port
-  repair_tie_fanout -separation 0.5 [get_lib_pins */$tie_cell/$tie_port]
-}
-
 # REPORT
 set report [open $out/reports/2_floorplan.txt w]
 puts $report [format "synthesized cell area %.1f um2, macros %.1f um2" $cell_area $macro_area]

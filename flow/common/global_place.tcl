@@ -28,4 +28,15 @@ if {[file exists flow/$level/global_place_hook.tcl]} {
 }
 source flow/common/scan_stitch.tcl
 
+# TIE CELLS
+# Synthesis maps every constant to one tie cell. In the QR engine of run signoff_clean_build_5 its
+# net reached 23 registers across the block, and 15 of them read up to 453 ps of slew at FF
+# against 320 after both ECO rounds. Every load gets a tie cell of its own beside it, which the
+# detailed placement then legalizes. At the floorplan the loads are not placed yet, and the ties
+# left at the core's corner failed the grid's connectivity check.
+foreach tie [list $tie_low $tie_high] {
+  lassign $tie tie_cell tie_port
+  repair_tie_fanout -separation 0.5 [get_lib_pins */$tie_cell/$tie_port]
+}
+
 write_db $out/4_1_global.odb
