@@ -103,6 +103,30 @@ again from its start, the round took 1,549 s and reads::
    eco: non-default rule taken off 11 nets
    eco: drc_markers 0, antenna_violations 0, unrouted_nets 0
 
+The second round read setup +8.0 ps at SS and hold +6.6 ps at FF with 15
+pins over the slew limit, resized one cell and routed two nets, and left the
+15 pins. The final stage reads setup +10.7 ps at SS, hold +6.6 ps at FF and
+those 15 pins. ``make signoff-qr_engine`` (SIGNOFF FAIL, 25 passed)::
+
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/FF: 15 pins over; worst u_pivot.u_newton.saved_carry[0][24]_reg/D 0.4528 ns (at most 0.32), u_pivot.u_rotation_q.saved_carry[1][24]_reg/D 0.443 ns (at most 0.32)
+   FAIL  record       13 of 15 items passed
+           fail exceptions: 2, recorded as 4 (within 0.02)
+           fail timed_endpoints: 45312, recorded as 36294 (within 726)
+
+Every other check passes, the outline's goal, DRC, LVS, equivalence, the
+gate-level runs and the slack in both modes among them. Setup reads +10.7
+ps at SS and hold +6.6 ps at FF in func, and setup +2,813.4 ps at SS and
+hold +6.6 ps at FF in shift. Every pin over the limit is an input of a
+register that holds a constant, and all 23 such inputs hang on the net of
+the one TIELO cell that synthesis maps every constant 0 to, which runs from
+(14, 3) to (92, 103) um with 42 fF of wire. Neither ECO round's design
+repair buffered it. The flow now gives each constant load a tie cell of its
+own after global placement (commit 57c0c86). A first try at the floorplan
+left the new ties unplaced at the core's corner, where the grid check of the
+next stage failed on them (PSM-0069), so that start of run
+``signoff_clean_build_6`` was stopped.
+
 Not done when this record was written
 -------------------------------------
 

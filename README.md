@@ -11,7 +11,10 @@ lanes (`u_lane0` to `u_lane3`) and 38 SRAM macros in all.
 
 ## Targets and results
 
-Figures that rest on the typical-only SRAM models are estimates.
+Figures that rest on the typical-only SRAM models are estimates. The
+function rows are of the present RTL. The layout rows, with commits up to
+6ea92dc, are of the RTL before the three mends described below and of the
+shift mode before it timed the registers behind the clock gates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -22,7 +25,7 @@ Figures that rest on the typical-only SRAM models are estimates.
 | gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist | `qr_engine_final_3`, `detector_lane_eco_10`, `pregel_demod_final_9` | 8b14636, 6ea92dc |
 | coverage, lines and branches | 90% each | lane 100 / 100%, QR engine 99.6 / 99.2%, top 99.9 / 99.7% | `ci_mended_1` | aae0339 |
 | survivor count K | 4 to 12, nearest the planned lane size | 4, the only value at 16 cycles a tone (open) | lane size script (specification, Survivor count) | |
-| lane cells | ceiling 46,000 (planned 23,000) | 45,222 logic cells, with leaf clock gates (open) | `detector_lane_polarity_synth_6` | 0ae4306 |
+| lane cells | ceiling 46,000 (planned 23,000) | 45,935, buffers and ties aside, with leaf clock gates (open) | `signoff_clean_build_5` | 607d98a |
 | QR engine cells | ceiling 42,000 (planned 21,000) | 41,964 | `qr_engine_final_3` | 8b14636 |
 | top cells | ceiling 20,000 (planned 10,000) | 17,017 with whole bus ports | `pregel_demod_final_6` | b16c015 |
 | placed setup, lane | WNS no worse than -47 ps | -7.8 ps, TNS -68.5 ps | `detector_lane_groute_27` | fa8b20f |
@@ -49,48 +52,52 @@ Figures that rest on the typical-only SRAM models are estimates.
 | scan shift | every chain shifts | 24 of 24 chains, 55,166 flops, on the final netlists | `own_checks_final_5` | 6ea92dc |
 | flat timing across the levels | setup at SS, hold at SS and FF | met: setup +1.0 ps at SS, hold +5.5 ps at FF; across the boundaries setup at least +101.6 ps and hold at FF at least +7.5 ps | `own_checks_final_5` | 6ea92dc |
 
-Release 1.0 is the design at commit 6ea92dc (RTL, constraints and flow),
-with the records and documents of its runs added after it. The QR engine's
-flow and data are as at 8b14636. Its figures come from the runs in the table,
-built by `make` stage by stage in one build folder, with every stage keyed on
-its inputs' content. The release runs are `runs/qr_engine_release_1.txt`
-(SIGNOFF PASS), `runs/detector_lane_release_2.txt` (SIGNOFF PASS) and
+**The mended RTL is not signed off at any level yet.** After the layout in
+the table, three defects were mended in the RTL, each shown by a failing
+test: the factor word's coding of an `S` of -3 to -1 (commit 607d98a), the
+dispatcher's owner check once a slot is released (e8d5a4d), and the push and
+status handshakes across a core reset (403a7e3). The shift mode of every
+level now times the registers behind the clock gates and the `scan_en` tree
+(run `shift_gated_timing_1`), and the flat timing script reports shift too.
+
+- Run `signoff_clean_build_5` laid out the partitions of the mended RTL.
+  The lane meets setup and hold in both modes (setup +3.9 ps at SS and hold
+  +1.4 ps at FF in func, setup +2,829.7 ps at SS and hold +1.4 ps at FF in
+  shift), and DRC, LVS, equivalence and the gate-level runs pass. Its
+  sign-off fails on 22 clock pins over the slew limit at TT (124.2 ps
+  against 60, on leaf nets routed on M2 and M3), on the outline's goal
+  (37,366 um2 against 37,200) and on the recorded figures. The floorplan had
+  derived a core 0.864 um wider, and it now keeps the frozen core. The QR engine meets setup (+10.7 ps at SS) and hold (+6.6 ps at
+  FF) in both modes and passes every check but two. It fails on 15
+  register inputs over the slew limit (452.8 ps at FF against 320), all on
+  the net of the one tie cell of its constant registers, and on the
+  recorded figures. The flow now gives each constant load a tie cell of its
+  own.
+- The top has not been built on the mended RTL.
+- Run `signoff_clean_build_6`, a `make signoff` of every level from a clean
+  checkout of commit 57c0c86 with the frozen outlines and a tie cell for
+  each constant load, was running when this was written. The lane's clock
+  slew is not mended in it.
+
+Of the layout before the mends, the QR engine (run `qr_engine_final_3`) and
+the lane (run `detector_lane_eco_10`) each passed their whole sign-off. The
+top (run `pregel_demod_final_9`) passed 28 checks, DRC and LVS among them,
+and stayed SIGNOFF OPEN on the IR check alone, a `tool:` row in
+`signoff/pending`. Our own IR script stands in and reads 0.67% and 0.73%
+against 1.2%. Our clock script failed at SS on whole-design skew (109.4 ps
+against 100), the latest sink below its tap (343.9 ps against 330), the
+window below the taps (107.7 ps against 50) and the spread of the trees'
+means (17.3 ps against 5), set mostly by the lanes' gated trees. Every other
+own script passed. Release 1.0 is that design at commit 6ea92dc, and its
+release runs are `runs/qr_engine_release_1.txt` (SIGNOFF PASS),
+`runs/detector_lane_release_2.txt` (SIGNOFF PASS) and
 `runs/pregel_demod_release_2.txt` (SIGNOFF FAIL on the IR check alone, which
-the release bars do not let stand open).
+the release bars do not let stand open). No `make signoff` from a clean
+checkout has completed yet (runs `signoff_clean_build_2` to
+`signoff_clean_build_5`).
 
-No `make signoff` from a clean checkout has completed yet. Such a build does
-not repeat the cited runs bit for bit, because the lane's detailed placement
-and the tree stages depend on object order, so it is a new implementation of
-the same design. Two of them stopped in the ECO rounds, on slew pins and on
-router markers at the clock nets' double spacing, which the rounds now
-handle (runs `signoff_clean_build_2`, `eco_round3_replay_3`,
-`signoff_clean_build_3`). A build of commit f0aa6a1 (run
-`signoff_clean_build_4`) was running when this was written. The flow of the
-cited runs is that of commit 6ea92dc.
-
-**The design is not signed off at the top.** The QR engine (run
-`qr_engine_final_3`) and the lane (run `detector_lane_eco_10`) each pass their
-whole sign-off (SIGNOFF PASS, figures recorded).
-
-- The top (run `pregel_demod_final_9`, built again by `make` on the lane's
-  final views) passes 28 checks of its full sign-off run, DRC and LVS among
-  them, and its figures are recorded. Its verdict is SIGNOFF OPEN on the IR
-  check alone, which stays a `tool:` row (see `signoff/pending`). Our own IR
-  script stands in and reads 0.67% and 0.73% against 1.2%.
-- Our clock script fails at SS on whole-design skew (109.4 ps against 100,
-  best 104.8 ps), the latest sink below its tap (343.9 ps against 330), the
-  window below the taps (107.7 ps against 50) and the spread of the trees'
-  means (17.3 ps against 5), set mostly by the lanes' gated trees; 243 of the
-  top's 4,337 sinks lie outside the 25 ps window. Inside the lane the spread
-  comes from the gated groups' means, and balancing them again on sign-off's
-  parasitics took it from 78 to 39 ps in a timing-only trial (run
-  `lane_clock_balance_trial_1`); the ECO step for it is written but not yet
-  run in a build.
-- Flat timing over all three levels passes, and every other own script
-  passes.
-
-The RTL is frozen at commit 0ae4306. `signoff/pending` lists each open item
-with its figure and cause, and `runs/history.rst` keeps the earlier status.
+`signoff/pending` lists each open item with its figure and cause, and
+`runs/history.rst` keeps the earlier status.
 
 ## Layout of the repository
 
@@ -122,8 +129,9 @@ The test command is `make ci`. It runs the model's self-checks, checks that
 the committed cases are what the model writes, the function checks of every
 level with coverage (`signoff run signoff/LEVEL.toml --only lock,design,bench,coverage`), the mutant
 check at the top, the top's smoke test (which counts the gated clocks' edges
-while idle), the detector lane's flow through global placement, the early
-sign-off runs of every level and the floorplan check.
+while idle) and its handshake sweeps across a core reset, the lane's hold
+test, the detector lane's flow through global placement, the early sign-off
+runs of every level and the floorplan check.
 
 | command | what it does |
 |---|---|
