@@ -305,6 +305,9 @@ the same lane with the slow              28 of 30     19 of 20
 lane with registers held inverted        28 of 30     18 of 20
 (commit 0ae4306, run
 ``pregel_demod_mutants_polarity``)
+the mended RTL with the weak and stale   28 of 30     18 of 20
+cases (commit aae0339, run
+``ci_mended_1``)
 ======================================== ============ =============
 
 - The push check in the reset section catches the loss of the core-ready
@@ -333,7 +336,8 @@ dispatcher's ``head_ready`` check. The draw on the lane with the 28-cycle
 stream no longer holds the hold of ``a_weight`` either (one mutant of each
 draw was proved equivalent). The draw on the lane with registers held
 inverted keeps those three and adds the load condition of a column's write
-address. The four survivors on the present RTL are below.
+address. The draw on the mended RTL keeps the same four survivors, which
+are below.
 
 =================================== =====================================================
 survivor                            why the top bench does not reach it
