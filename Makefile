@@ -15,7 +15,7 @@ include mk/signoff.mk
 -include mk/handoff.mk
 
 # CI SET
-ci: model-check cases-check design-check unit-top unit-lane-hold signoff-quick signoff-mutants ci-flow early check-floorplan
+ci: model-check cases-check design-check unit-top unit-lane-hold signoff-quick signoff-mutants ci-flow early check-floorplan mode-timing
 
 test: ci
 

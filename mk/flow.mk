@@ -164,10 +164,20 @@ detector_lane-images: detector_lane-place
 	  --out $(LANE_REPORTS)/4_place.png --width 360
 
 # CONTINUOUS INTEGRATION
-.PHONY: ci-flow check-floorplan
+.PHONY: ci-flow check-floorplan mode-timing
 ci-flow: detector_lane-place
 
 check-floorplan: detector_lane-place
 	FLOW_LEVEL=detector_lane FLOOR_DB=build/detector_lane/4_place.odb $(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+# The shift mode must time every register that func times, those behind the clock gates included
+mode-timing: detector_lane-place
+	@for mode in func shift; do \
+	  FLOW_LEVEL=detector_lane MODE=$$mode MODE_DB=build/detector_lane/4_place.odb \
+	    MODE_OUT=build/detector_lane/reports/untimed_$$mode.txt FUNC_LIST=build/detector_lane/reports/untimed_func.txt \
+	    $(OPENROAD) -no_init -exit scripts/mode_timed.tcl > build/detector_lane/mode_$$mode.log 2>&1; status=$$?; \
+	  grep -E '^(PASS|FAIL)|registers without' build/detector_lane/mode_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
 
 .DEFAULT_GOAL := $(flow_saved_goal)

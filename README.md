@@ -131,7 +131,8 @@ level with coverage (`signoff run signoff/LEVEL.toml --only lock,design,bench,co
 check at the top, the top's smoke test (which counts the gated clocks' edges
 while idle) and its handshake sweeps across a core reset, the lane's hold
 test, the detector lane's flow through global placement, the early sign-off
-runs of every level and the floorplan check.
+runs of every level, the floorplan check and the check that the lane's shift
+mode times every register that its functional mode times.
 
 | command | what it does |
 |---|---|
