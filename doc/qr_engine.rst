@@ -220,9 +220,10 @@ swaps alone, because the rebuffering move stopped on a net that the
 incremental global route had not reached (``RSZ-0074``). It resized 60 cells
 and swapped the pins of 2, and the router stopped once on a scan input that
 the round had not touched (``DRT-1231``) before its second attempt finished
-(run ``qr_engine_final_1``). The final database passes the whole sign-off
-run in the functional and the shift mode (``SIGNOFF PASS``), with hold at SS
-at +26.3 ps.
+(run ``qr_engine_final_1``). The final database passed the whole sign-off
+run of that time in the functional and the shift mode (``SIGNOFF PASS``),
+with hold at SS at +26.3 ps. That shift mode held ``scan_en`` and
+``test_mode`` at 1 and left the ``scan_en`` tree untimed.
 
 The root delay chain is sized on placement-estimated clock wires, which read
 about 20 ps slower than the extracted ones, so the first final database had a
