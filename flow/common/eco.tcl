@@ -23,22 +23,6 @@ if {$::env(ECO_STEP) eq "extract"} {
   exit
 }
 
-set stage_corners $repair_corners
-source flow/common/open_corners.tcl
-source flow/common/fill_cells.tcl
-source flow/common/clock_report.tcl
-set block [ord::get_db_block]
-set ::clock_tree_built 1
-set sdc_file constraints/$level.sdc
-source flow/common/read_sdc.tcl
-foreach corner $stage_corners {
-  set spef $parasitics/parasitics/[string toupper $corner].spef
-  if {![file exists $spef]} {
-    error "no sign-off parasitics for $corner: $spef"
-  }
-  read_spef -corner $corner $spef
-}
-
 # ECO SETTINGS
 set eco_setup_margin 10.0            ;# ps, over sign-off's slack at SS
 set eco_route_retries 3
@@ -89,6 +73,11 @@ set eco_hold_trigger 0.0
 set eco_clock_balance 0
 set eco_clock_balance_tolerance 4.0  ;# ps
 set eco_clock_balance_buffers 4
+# Slew in ps at TT over which a leaf net of the clock tree is split in two (clock_split.tcl); 0
+# leaves the tree as it is
+set eco_clock_leaf_slew 0
+# Threads of the round
+set eco_threads $threads
 if {[file exists flow/$level/eco_hook.tcl]} {
   source flow/$level/eco_hook.tcl
 }
@@ -97,6 +86,27 @@ if {$round > 1} {
 }
 if {$eco_clock_ndr_off eq ""} {
   set eco_clock_ndr_off [expr {!$eco_route_clean}]
+}
+
+# The repair corners, and TT where the round splits clock leaves, whose limit sign-off checks there
+set stage_corners $repair_corners
+if {$eco_clock_leaf_slew > 0} {
+  lappend stage_corners tt
+}
+source flow/common/open_corners.tcl
+set_thread_count $eco_threads
+source flow/common/fill_cells.tcl
+source flow/common/clock_report.tcl
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+set sdc_file constraints/$level.sdc
+source flow/common/read_sdc.tcl
+foreach corner $stage_corners {
+  set spef $parasitics/parasitics/[string toupper $corner].spef
+  if {![file exists $spef]} {
+    error "no sign-off parasitics for $corner: $spef"
+  }
+  read_spef -corner $corner $spef
 }
 
 proc violations {} {
@@ -134,7 +144,12 @@ proc write_slack {file tag} {
 set summary [open $out/reports/${stage_name}_summary.txt w]
 write_slack $summary before
 set before [violations]
-if {![llength $before] && !$eco_clock_balance} {
+if {$eco_clock_leaf_slew > 0} {
+  source flow/common/clock_split.tcl
+  set leaves [clock_leaves_over tt $eco_clock_leaf_slew]
+  puts $summary "eco: clock leaves over $eco_clock_leaf_slew ps at TT [llength $leaves]"
+}
+if {![llength $before] && !$eco_clock_balance && !($eco_clock_leaf_slew > 0 && [llength $leaves])} {
   puts $summary "eco: no setup, hold, slew or load violation, database unchanged"
   close $summary
   write_db $out/$stage_name.odb
@@ -171,6 +186,12 @@ if {!$eco_route_clean} {
 if {$eco_clock_balance} {
   source flow/common/clock_balance.tcl
   puts $summary "eco: clock groups balanced, [balance_clock_groups $eco_clock_balance_tolerance $eco_clock_balance_buffers]"
+}
+if {$eco_clock_leaf_slew > 0 && [llength $leaves]} {
+  puts $summary "eco: clock leaves split [split_clock_leaves $leaves]"
+  # Times the split at once, its new nets without wires
+  puts $summary "eco: clock leaves over $eco_clock_leaf_slew ps at TT after the split, the new nets\
+    without wires, [llength [clock_leaves_over tt $eco_clock_leaf_slew]]"
 }
 
 # REPEATERS ON DETOURS
@@ -598,4 +619,8 @@ write_db $out/$stage_name.odb
 estimate_parasitics -global_routing
 write_slack $summary after
 puts $summary "eco: after [join [violations] {, }]"
+if {$eco_clock_leaf_slew > 0} {
+  puts $summary "eco: clock leaves over $eco_clock_leaf_slew ps at TT after, on the global route's estimate,\
+    [llength [clock_leaves_over tt $eco_clock_leaf_slew]]"
+}
 close $summary

@@ -34,7 +34,9 @@ if {$round == 2} {
 # Slew and load are repaired where they still fail, since the second round's new routes can leave
 # a net over the limit: six pins, up to 718 ps at SS, in run signoff_clean_build_2. Hold is
 # repaired where it is under the margin, not only where it fails: in that build the second round
-# left +0.2 ps at FF, which the round passed on.
+# left +0.2 ps at FF, which the round passed on. A clock leaf whose registers read over 55 ps of
+# slew at TT, 5 ps under sign-off's limit, is cut in two (clock_split.tcl): in run
+# signoff_clean_build_5 a few long leaves of the gated trees brought 22 pins up to 124.2 ps.
 if {$round == 3} {
   set eco_hold_only 1
   set eco_setup_flavour 1
@@ -44,4 +46,5 @@ if {$round == 3} {
   set eco_slew_margin 10
   set eco_detour_repeaters 1
   set eco_clock_ndr_off 1
+  set eco_clock_leaf_slew 55.0
 }

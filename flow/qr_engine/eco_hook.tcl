@@ -7,5 +7,5 @@
 # whole detailed route, so it runs on 12 threads.
 if {$round == 1} {
   set eco_route_rewire 1
-  set_thread_count 12
+  set eco_threads 12
 }
