@@ -293,6 +293,22 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
   design and setup repairs change nets whose sign-off parasitics the timer
   keeps, so hold after them is judged on the next round's extraction (run
   ``detector_lane_eco_8``).
+- The lane's third round also splits each leaf net of the clock tree whose
+  registers read over 55 ps of slew at TT, 5 ps under sign-off's clock
+  limit. The global route lays the leaf nets, those that reach registers, on
+  the signal layers M2 and M3, and only the nets above them on M4 and M5, so a
+  leaf that spans tens of microns loses its slew on resistive wire: 22 pins
+  up to 124.2 ps in run ``signoff_clean_build_5``, the worst 12 registers
+  over 64 x 32 um from one BUFx16f. The registers are cut in two across the
+  longer side of their box, and the half farther from the leaf buffer moves
+  to a copy of that buffer, fed from the same net and placed at the half's
+  centre. The copy keeps the stage count of every register, so the split
+  moves the arrivals by the wire alone. Smaller clusters in the tree stage
+  gave more such pins (run ``lane_cts_cluster_trial_1``). In a trial on the
+  routed QR engine with the limit set to 28 ps, the round split five leaves
+  and routed them without a marker, and sign-off then read 27.9 ps of clock
+  slew at worst against 30.6 ps before, with setup and hold still met (run
+  ``qr_leaf_split_trial_1``).
 - In every round that keeps the clock wires (the QR engine's, and the
   lane's second and third) the router holds the clock nets to the LEF's
   spacing, as sign-off does, not to the double spacing that the tree stage
