@@ -234,6 +234,29 @@ with sinks from 286.2 to 312.2 ps, and that database passes the whole
 sign-off run at +5.6 ps of setup at SS and +2.9 ps of hold at FF (run
 ``qr_engine_tree_1``).
 
+The mended RTL, whose factor word carries ``S + 3``, was laid out again from
+its sources in run ``signoff_clean_build_7`` (flow of commit aef2657). Its
+first ECO round routes every signal net again from the guides; the second
+found nothing to repair on sign-off's extraction. That database passes the
+whole sign-off run (``SIGNOFF PASS``, figures recorded), now with a shift
+mode that leaves ``scan_en`` and ``test_mode`` free and so times the
+registers behind the clock gates and the ``scan_en`` tree:
+
+======================================= ======================================
+figure                                  value
+======================================= ======================================
+setup at SS, func                       +7.8 ps
+hold at FF, func                        +6.6 ps (+9.8 ps at SS)
+setup at SS, shift                      +2,805.8 ps, ``scan_en`` to an ``SE``
+                                        pin
+hold at FF, shift                       +6.6 ps
+clock slew at TT                        30.6 ps at worst, against 60
+logic cells, buffers and ties aside     39,422 (ceiling 42,000)
+die                                     13,303 um2 (goal 13,310)
+static IR drop                          0.30% on VDD, 0.26% on VSS
+power at TT, workload run               27.82 mW
+======================================= ======================================
+
 Verification
 ------------
 

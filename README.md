@@ -12,9 +12,10 @@ lanes (`u_lane0` to `u_lane3`) and 38 SRAM macros in all.
 ## Targets and results
 
 Figures that rest on the typical-only SRAM models are estimates. The
-function rows are of the present RTL. The layout rows, with commits up to
-6ea92dc, are of the RTL before the three mends described below and of the
-shift mode before it timed the registers behind the clock gates.
+function rows are of the present RTL. The QR engine's layout rows are of the
+present RTL (run `signoff_clean_build_7`). The other layout rows, with
+commits up to 6ea92dc, are of the RTL before the three mends described below
+and of the shift mode before it timed the registers behind the clock gates.
 
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
@@ -22,22 +23,22 @@ shift mode before it timed the registers behind the clock gates.
 | testbench, 12 runs | BENCH PASS each | 12 of 12, with the weak-column and stale-factor cases; handshake sweeps across a core reset 0 of 600 positions failed | `bench_weak_stale_1` | 7313c15 |
 | four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` (`ci_mended_1`) | aae0339 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in the Verification chapter) | `ci_mended_1` | aae0339 |
-| gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist | `qr_engine_final_3`, `detector_lane_eco_10`, `pregel_demod_final_9` | 8b14636, 6ea92dc |
+| gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist | `signoff_clean_build_7` (QR engine), `detector_lane_eco_10`, `pregel_demod_final_9` | aef2657, 6ea92dc |
 | coverage, lines and branches | 90% each | lane 100 / 100%, QR engine 99.6 / 99.2%, top 99.9 / 99.7% | `ci_mended_1` | aae0339 |
 | survivor count K | 4 to 12, nearest the planned lane size | 4, the only value at 16 cycles a tone (open) | lane size script (specification, Survivor count) | |
 | lane cells | ceiling 46,000 (planned 23,000) | 45,935, buffers and ties aside, with leaf clock gates (open) | `signoff_clean_build_5` | 607d98a |
-| QR engine cells | ceiling 42,000 (planned 21,000) | 41,964 | `qr_engine_final_3` | 8b14636 |
+| QR engine cells | ceiling 42,000 (planned 21,000) | 39,422, buffers and ties aside | `signoff_clean_build_7` | aef2657 |
 | top cells | ceiling 20,000 (planned 10,000) | 17,017 with whole bus ports | `pregel_demod_final_6` | b16c015 |
 | placed setup, lane | WNS no worse than -47 ps | -7.8 ps, TNS -68.5 ps | `detector_lane_groute_27` | fa8b20f |
 | lane global route (review R1) | no overflow | 0 | `detector_lane_groute_27` | fa8b20f |
 | placed setup, QR engine | WNS no worse than -47 ps | -16.1 ps | `qr_engine_nomem_place_2` | 49af755 |
 | placed setup, top | WNS no worse than -47 ps | -16.5 ps on the lane's placement abstract and the routed QR engine (estimate) | `pregel_demod_close_place` | 2b93e26 |
-| routed setup and hold, QR engine | met | setup +10.2 ps at SS, hold +7.3 ps at FF, both modes; SIGNOFF PASS, figures recorded and released | `qr_engine_final_3` | 8b14636 |
+| routed setup and hold, QR engine | met | setup +7.8 ps at SS, hold +6.6 ps at FF, both modes, the shift mode timing the gated registers; SIGNOFF PASS, figures recorded | `signoff_clean_build_7` | aef2657 |
 | routed setup and hold, lane | met | setup +9.2 ps at SS, hold +7.0 ps at FF, both modes; SIGNOFF PASS, figures recorded and released | `detector_lane_eco_10` | 6ea92dc |
 | routed setup and hold, top | met | setup +1.0 ps at SS, hold +5.5 ps at FF, 0 slew pins (worst 268.3 ps), on the partitions' final views | `pregel_demod_final_9` | 6ea92dc |
 | lane route after the tree and ECO | no overflow, no router marker | overflow 0, 0 markers after three ECO rounds | `detector_lane_eco_10` | 6ea92dc |
 | top detailed route | no violations | 0 markers, 0 after the ECO | `pregel_demod_final_9` | 6ea92dc |
-| DRC and LVS | clean | clean at every level, the SRAMs streamed as empty cells | `qr_engine_final_3`, `detector_lane_eco_10`, `pregel_demod_final_9` | 8b14636, 6ea92dc |
+| DRC and LVS | clean | clean at every level, the SRAMs streamed as empty cells | `signoff_clean_build_7` (QR engine), `detector_lane_eco_10`, `pregel_demod_final_9` | aef2657, 6ea92dc |
 | H-tree tap arrivals | within 20 ps at SS | 14.0 ps at SS, 17.1 at TT, 20.2 at FF, extracted | `taps_final_4` | 6ea92dc |
 | pin to tap | at most 200 ps | 164.4 to 178.3 ps at SS, 129.6 to 146.8 at TT, extracted | `taps_final_4` | 6ea92dc |
 | insertion below a tap | 300 ps at SS, sinks within 25 ps | QR engine 293.0 ps mean (282.7 to 305.0); top 299.8 ps (263.6 to 343.9), 243 of 4,337 sinks outside (open); lanes 271.6 ps (224.1 to 321.6, open) | `taps_final_4` | 6ea92dc |
@@ -46,38 +47,43 @@ shift mode before it timed the registers behind the clock gates.
 | SLVT share | at most 25% of cells | 1.3% | `own_checks_final_5` | 6ea92dc |
 | utilization | lanes 54%, QR engine 58%, judged placed | placed 54.9% and 58.3%; final 56.5% and 60.5% with the trees and hold buffers, reported | `own_checks_final_5` | 6ea92dc |
 | idle power | at most 15% of full load | 1.8%, 5.14 mW against 283.73 mW (estimate) | `own_checks_final_5` | 6ea92dc |
-| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.35%, lane 0.29%; top 0.67% on VDD and 0.73% on VSS from the chip's contact points (own script, estimate); the sign-off check reads 2.65% and 4.32% with each partition's current at the middle of its straps (`tool:` row) | `qr_engine_final_3`, `detector_lane_eco_10`, `own_checks_final_5`, `pregel_demod_final_9` | 8b14636, 6ea92dc |
+| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.30% (`signoff_clean_build_7`), lane 0.29%; top 0.67% on VDD and 0.73% on VSS from the chip's contact points (own script, estimate); the sign-off check reads 2.65% and 4.32% with each partition's current at the middle of its straps (`tool:` row) | `signoff_clean_build_7`, `detector_lane_eco_10`, `own_checks_final_5`, `pregel_demod_final_9` | aef2657, 6ea92dc |
 | die ratio | near 1.3:1 | 1.32, 562.14 x 426.06 um, on the lane's placement abstract (183.2 x 203.0 um) | `pregel_demod_real_place`, `pregel_demod_close_route` | ae0a68b, e815b36 |
 | channels | at most 12 um | 11.91 um between the top's objects, but 30.9 um beside the QR engine (open, listed as the die ratio); lane pin channels 10.06 um | `own_checks_final_5` | 6ea92dc |
 | scan shift | every chain shifts | 24 of 24 chains, 55,166 flops, on the final netlists | `own_checks_final_5` | 6ea92dc |
 | flat timing across the levels | setup at SS, hold at SS and FF | met: setup +1.0 ps at SS, hold +5.5 ps at FF; across the boundaries setup at least +101.6 ps and hold at FF at least +7.5 ps | `own_checks_final_5` | 6ea92dc |
 
-**The mended RTL is not signed off at any level yet.** After the layout in
-the table, three defects were mended in the RTL, each shown by a failing
-test: the factor word's coding of an `S` of -3 to -1 (commit 607d98a), the
-dispatcher's owner check once a slot is released (e8d5a4d), and the push and
-status handshakes across a core reset (403a7e3). The shift mode of every
-level now times the registers behind the clock gates and the `scan_en` tree
-(run `shift_gated_timing_1`), and the flat timing script reports shift too.
+**Of the mended RTL, only the QR engine is signed off.** After the layout
+in the table's older rows, three defects were mended in the RTL, each shown
+by a failing test: the factor word's coding of an `S` of -3 to -1 (commit
+607d98a), the dispatcher's owner check once a slot is released (e8d5a4d),
+and the push and status handshakes across a core reset (403a7e3). The shift
+mode of every level now times the registers behind the clock gates and the
+`scan_en` tree (run `shift_gated_timing_1`), and the flat timing script
+reports shift too.
 
-- Run `signoff_clean_build_5` laid out the partitions of the mended RTL.
-  The lane meets setup and hold in both modes (setup +3.9 ps at SS and hold
-  +1.4 ps at FF in func, setup +2,829.7 ps at SS and hold +1.4 ps at FF in
-  shift), and DRC, LVS, equivalence and the gate-level runs pass. Its
-  sign-off fails on 22 clock pins over the slew limit at TT (124.2 ps
-  against 60, on leaf nets routed on M2 and M3), on the outline's goal
-  (37,366 um2 against 37,200) and on the recorded figures. The floorplan had
-  derived a core 0.864 um wider, and it now keeps the frozen core. The QR engine meets setup (+10.7 ps at SS) and hold (+6.6 ps at
-  FF) in both modes and passes every check but two. It fails on 15
-  register inputs over the slew limit (452.8 ps at FF against 320), all on
-  the net of the one tie cell of its constant registers, and on the
-  recorded figures. The flow now gives each constant load a tie cell of its
-  own.
-- The top has not been built on the mended RTL.
-- Run `signoff_clean_build_6`, a `make signoff` of every level from a clean
-  checkout of commit 57c0c86 with the frozen outlines and a tie cell for
-  each constant load, was running when this was written. The lane's clock
-  slew is not mended in it.
+- Run `signoff_clean_build_7` is a `make signoff` of every level from a
+  clean checkout, its ECO rounds on the flow of commit aef2657.
+  - The QR engine passes its whole sign-off (SIGNOFF PASS, figures
+    recorded again for the new shift mode): setup +7.8 ps at SS and hold
+    +6.6 ps at FF in func, setup +2,805.8 ps and hold +6.6 ps in shift,
+    clock slew 30.6 ps at TT against 60, no pin over the slew limit.
+  - The lane is not signed off yet. Its first ECO round left setup at
+    -114.0 ps at SS on sign-off's extraction; when this was written, the
+    second round's detailed route had held 3 markers from its 41st pass
+    to its 60th, with single passes of up to 50 minutes, and the round with
+    the clock leaf split had not run.
+  - The top has not been laid out on the mended RTL: its flow starts from
+    the lane's final views.
+- The lane's third ECO round now splits each clock leaf whose registers read
+  over 55 ps of slew at TT (`flow/common/clock_split.tcl`). In run
+  `signoff_clean_build_5` the lane failed sign-off on 22 clock pins up to
+  124.2 ps against 60, on long leaves routed on M2 and M3. A trial of the
+  split on the routed QR engine (run `qr_leaf_split_trial_1`) routed clean
+  and lowered the worst clock slew from 30.6 to 27.9 ps with timing met. The
+  floorplan now keeps each partition's frozen core: the lane's die in run
+  `signoff_clean_build_7` is 183.168 x 203.040 um (37,190 um2 against the
+  goal of 37,200), where run `signoff_clean_build_5` failed that goal.
 
 Of the layout before the mends, the QR engine (run `qr_engine_final_3`) and
 the lane (run `detector_lane_eco_10`) each passed their whole sign-off. The
@@ -94,7 +100,7 @@ release runs are `runs/qr_engine_release_1.txt` (SIGNOFF PASS),
 `runs/pregel_demod_release_2.txt` (SIGNOFF FAIL on the IR check alone, which
 the release bars do not let stand open). No `make signoff` from a clean
 checkout has completed yet (runs `signoff_clean_build_2` to
-`signoff_clean_build_5`).
+`signoff_clean_build_7`).
 
 `signoff/pending` lists each open item with its figure and cause, and
 `runs/history.rst` keeps the earlier status.
