@@ -309,6 +309,11 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
   and routed them without a marker, and sign-off then read 27.9 ps of clock
   slew at worst against 30.6 ps before, with setup and hold still met (run
   ``qr_leaf_split_trial_1``).
+- The round's own hold repair runs after the split and sees the split
+  leaves' new nets without wires, and the old nets with sign-off's
+  parasitics less the moved pins, so the moved registers' arrivals are
+  judged there on an estimate. The extraction of the final stage and
+  sign-off judge them on the routed wires.
 - In every round that keeps the clock wires (the QR engine's, and the
   lane's second and third) the router holds the clock nets to the LEF's
   spacing, as sign-off does, not to the double spacing that the tree stage
