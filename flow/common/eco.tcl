@@ -58,6 +58,12 @@ set eco_slew_repair 0
 # round markers came back to the same 20 (run signoff_clean_build_3).
 set eco_marker_retries 2
 set eco_marker_reach 1.0             ;# um
+# Passes of each detailed route of the round, the marker retries' included. With few markers
+# left, the router's passes work on the boxes round the markers with many costs, and each can
+# take long: in run signoff_clean_build_7 the lane's second round held 3 markers from pass 41
+# on, and its passes took 15 to 50 minutes each. A level's hook can stop the route earlier and
+# leave the last markers to the retries, which free the wires round them.
+set eco_droute_iterations $droute_iterations
 # Whether the nets' non-default rules are taken off before the detailed route. The tree stage
 # gives each tree's root nets double spacing; sign-off holds them to the LEF's spacing. With the
 # clock wires kept, the lane's third round found 353 markers of that double spacing beside the
@@ -497,12 +503,12 @@ if {$eco_clock_ndr_off} {
 # touch. The router's messages are kept in a file, the wires of every net named there are
 # destroyed too, and the route runs again.
 proc route_round {route_log} {
-  global block summary out stage_name droute_iterations eco_route_retries
+  global block summary out stage_name eco_droute_iterations eco_route_retries
   set attempt 0
   while 1 {
     utl::teeFileBegin $route_log
     set failed [catch {detailed_route -output_drc $out/reports/${stage_name}_drc.rpt \
-      -droute_end_iter $droute_iterations -verbose 1} message]
+      -droute_end_iter $eco_droute_iterations -verbose 1} message]
     utl::teeFileEnd
     if {!$failed} break
     set file [open $route_log]

@@ -18,8 +18,14 @@ set eco_groute_iterations 50
 # read up to 505 ps of slew at SS after the second round of run detector_lane_eco_8. The clock
 # nets' double spacing is taken off in this round and the next, as sign-off judges them: kept
 # on, the third round's route could not clear 353 markers of it (run eco_round3_replay_1).
+# In run signoff_clean_build_7 the route went from 17,986 violations to 737 in three passes and
+# to 3 by pass 41, where it stayed, each later pass taking 15 to 50 minutes. The route therefore
+# stops after 24 passes, and the markers left are routed again with the wires round them freed,
+# up to three times with the reach growing by 1 um each time.
 if {$round == 2} {
   set eco_route_rewire 1
+  set eco_droute_iterations 24
+  set eco_marker_retries 3
   set eco_slew_margin 10
   set eco_detour_repeaters 1
   set eco_clock_ndr_off 1
