@@ -285,8 +285,16 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
   incremental global route's guides, with the clock nets' wires kept, and
   puts a repeater on each net that the router sent round the SRAMs and that
   still breaks the slew limit after the design repair, at the centre of its
-  route guide farthest from its pins. Its third round repairs setup by
-  swapping the cells of each failing path to SLVT, which keeps their
+  route guide farthest from its pins. That route stops after 24 passes,
+  and the nets at and round its markers lose their wires and are routed
+  again, up to three times, with the signal nets of every cell within 1, 2
+  and then 3 um of a marker. Run to 64 passes in run
+  ``signoff_clean_build_7``, it held 3 markers from its 41st pass, and each
+  later pass took 15 to 50 minutes. In run ``signoff_clean_build_8`` it
+  reached 0 markers in its seventh pass, so neither the bound nor the
+  retries have yet been seen at work in this round.
+- The lane's third round repairs setup by swapping the cells of each
+  failing path to SLVT, which keeps their
   outlines, pins and wires, slew and load where they still fail (with the
   same repeaters on detours), and hold where it is under 3 ps, up to 3 ps.
   It routes the few nets it touches with every other wire in place. The

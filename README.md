@@ -13,7 +13,8 @@ lanes (`u_lane0` to `u_lane3`) and 38 SRAM macros in all.
 
 Figures that rest on the typical-only SRAM models are estimates. The
 function rows are of the present RTL. The QR engine's layout rows are of the
-present RTL (run `signoff_clean_build_7`). The other layout rows, with
+present RTL (run `signoff_clean_build_7`, repeated exactly by run
+`signoff_clean_build_8`). The other layout rows, with
 commits up to 6ea92dc, are of the RTL before the three mends described below
 and of the shift mode before it timed the registers behind the clock gates.
 
@@ -68,13 +69,26 @@ reports shift too.
     recorded again for the new shift mode): setup +7.8 ps at SS and hold
     +6.6 ps at FF in func, setup +2,805.8 ps and hold +6.6 ps in shift,
     clock slew 30.6 ps at TT against 60, no pin over the slew limit.
-  - The lane is not signed off yet. Its first ECO round left setup at
-    -114.0 ps at SS on sign-off's extraction; when this was written, the
-    second round's detailed route had held 3 markers from its 41st pass
-    to its 60th, with single passes of up to 50 minutes, and the round with
-    the clock leaf split had not run.
-  - The top has not been laid out on the mended RTL: its flow starts from
-    the lane's final views.
+  - The lane was not signed off: the second ECO round's detailed route
+    held 3 markers from its 41st pass to its 60th, with single passes of
+    up to 50 minutes, when that machine was replaced.
+- Run `signoff_clean_build_8` is the same build from a clean checkout on a
+  new machine, its ECO rounds on the flow of commit e121917, where the
+  lane's second round stops its detailed route after 24 passes and routes
+  the nets round its last markers again.
+  - The QR engine's ECO rounds and final stage gave the same figures, and
+    its sign-off run compared every figure with the record: SIGNOFF PASS,
+    27 passed.
+  - The lane did not repeat run `signoff_clean_build_7`: its first ECO
+    round added 997 cells against 743. That machine ran every stage about
+    twice as slowly. The lane's second ECO round routed to 0 markers in
+    7 passes and 50 minutes, so the cap was not reached. On sign-off's
+    extraction of that route the third round read setup -328.2 ps at SS, at
+    two address pins of an SRAM that the second round's slew repair had
+    buffered, more than its SLVT swaps can recover; the lane is not signed
+    off (run record `runs/signoff_clean_build_8.rst`).
+- The top has not been laid out on the mended RTL: its flow starts from the
+  lane's final views, which no clean build of the mended RTL has reached.
 - The lane's third ECO round now splits each clock leaf whose registers read
   over 55 ps of slew at TT (`flow/common/clock_split.tcl`). In run
   `signoff_clean_build_5` the lane failed sign-off on 22 clock pins up to
@@ -100,7 +114,7 @@ release runs are `runs/qr_engine_release_1.txt` (SIGNOFF PASS),
 `runs/pregel_demod_release_2.txt` (SIGNOFF FAIL on the IR check alone, which
 the release bars do not let stand open). No `make signoff` from a clean
 checkout has completed yet (runs `signoff_clean_build_2` to
-`signoff_clean_build_7`).
+`signoff_clean_build_8`).
 
 `signoff/pending` lists each open item with its figure and cause, and
 `runs/history.rst` keeps the earlier status.
