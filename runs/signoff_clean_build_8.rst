@@ -101,9 +101,15 @@ The round split eight clock leaves of 59.2 to 97.0 ps at TT.
 Not done when this record was written
 -------------------------------------
 
-- At 01:55, 5 h 38 min after the start, the lane was in its third ECO
+- At 01:50, 5 h 33 min after the start, the lane was in its third ECO
   round. Its final stage, views and sign-off, the top, the top's sign-off
   and the own scripts had not run.
-- The cause of the slow address nets (the route of the buffer's single-load
-  net to the SRAM pin, or the buffer's place) has not been read on the
-  layout.
+
+The two address nets, read on the second round's database: the SRAM spans
+y = 2.16 to 86.16 um at x = 28.94 to 45.66 um, and its pins ``addr_in[6]``
+and ``addr_in[7]`` lie on its right edge at y = 82.27 and 82.56 um, about
+29 um below the buffers. The global route guides of each net span
+y = 1.71 to 111.7 um and x = 27.9 to 46.7 um (21 and 32 guides): the route
+goes down the whole height of the SRAM and round it to reach a pin 29 um
+away. The reason the guides leave the short way, such as the use of the
+channel beside the SRAM's right edge at its pins, has not been read.
