@@ -85,7 +85,9 @@ reports shift too.
     7 passes and 50 minutes, so the cap was not reached. On sign-off's
     extraction of that route the third round read setup -328.2 ps at SS, at
     two address pins of an SRAM that the second round's slew repair had
-    buffered, more than its SLVT swaps can recover; the lane is not signed
+    buffered, whose nets are routed down the SRAM's whole height and round
+    it to pins 29 um from their buffers, more than its SLVT swaps can
+    recover; the lane is not signed
     off (run record `runs/signoff_clean_build_8.rst`).
 - The top has not been laid out on the mended RTL: its flow starts from the
   lane's final views, which no clean build of the mended RTL has reached.
