@@ -40,6 +40,10 @@ set eco_slew_margin 0
 # far from its pins, gets a repeater at the far end of the detour
 set eco_detour_repeaters 0
 set eco_detour_min 20.0              ;# um between the pins' box and the farthest route guide
+# Whether a buffer that drives a net on a path failing setup at SS by eco_setup_margin, whose route
+# strays eco_detour_min or more from its pins, moves to its loads, so that the nets on both sides
+# of it are routed again (SETUP ON DETOURS below)
+set eco_setup_detours 0
 # A round that repairs hold alone, where it fails, and routes only the nets it touched. The design
 # and setup repairs change nets whose sign-off parasitics the timer then keeps: a QN pin that lost
 # four of its five loads to a new buffer still read 60 ps instead of 40 at FF, so the hold repair
@@ -200,6 +204,111 @@ if {$eco_clock_leaf_slew > 0 && [llength $leaves]} {
     without wires, [llength [clock_leaves_over tt $eco_clock_leaf_slew]]"
 }
 
+# SETUP ON DETOURS
+# The incremental global route of a round sends some nets round the SRAMs when the channel mouths
+# are full. In run signoff_clean_build_8 the second round's slew buffers on two SRAM address pins
+# of column 1's bank 0 were placed in the band 29 um above the pins, and their nets ran down the
+# far side of the SRAM and round its foot: 95 um beyond their pins, about 150 ps of wire and
+# 300 ps of buffer at SS, and setup -328.2 ps. Routed again with its pins where they were, such a
+# net kept its detour (run eco_detour_probe_1), but once its driver had moved, it and the net
+# into the driver came back short (run eco_detour_probe_2). So a buffer with one load moves
+# beside that load, outside the macro where the load is a macro pin, and a buffer with more loads
+# moves to their mean; the legalizer puts it on the nearest free site. Other drivers stay and are
+# named in the log.
+# How far a net's route strays from its pins: the largest distance from the pins' box to the
+# centre of one of its route guides, in DBU
+proc route_detour {db_net} {
+  set box [$db_net getTermBBox]
+  set far 0
+  foreach guide [$db_net getGuides] {
+    set g [$guide getBox]
+    set x [expr {([$g xMin] + [$g xMax]) / 2}]
+    set y [expr {([$g yMin] + [$g yMax]) / 2}]
+    set far [expr {max($far, max(0, [$box xMin] - $x, $x - [$box xMax]) + max(0, [$box yMin] - $y, $y - [$box yMax]))}]
+  }
+  return $far
+}
+# Where a buffer goes, as the lower left corner of its outline: the mean of its loads' pins, or
+# beside a single load that is a macro pin, a micron off the macro's edge nearest the pin
+proc detour_target {loads buffer} {
+  global block
+  set dbu [$block getDbUnitsPerMicron]
+  set master [$buffer getMaster]
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    set pin [$iterm getBBox]
+    set x [expr {$x + ([$pin xMin] + [$pin xMax]) / 2.0 / [llength $loads]}]
+    set y [expr {$y + ([$pin yMin] + [$pin yMax]) / 2.0 / [llength $loads]}]
+  }
+  set inst [[lindex $loads 0] getInst]
+  if {[llength $loads] == 1 && [[$inst getMaster] isBlock]} {
+    set m [$inst getBBox]
+    set step [expr {$dbu + max([$master getWidth], [$master getHeight]) / 2.0}]
+    set edges [list [list [expr {$x - [$m xMin]}] [expr {[$m xMin] - $step}] $y] \
+      [list [expr {[$m xMax] - $x}] [expr {[$m xMax] + $step}] $y] \
+      [list [expr {$y - [$m yMin]}] $x [expr {[$m yMin] - $step}]] \
+      [list [expr {[$m yMax] - $y}] $x [expr {[$m yMax] + $step}]]]
+    lassign [lindex [lsort -real -index 0 $edges] 0] distance x y
+  }
+  return [list [expr {int($x - [$master getWidth] / 2.0)}] [expr {int($y - [$master getHeight] / 2.0)}]]
+}
+# The buffers moved, which the legalizer may move again
+set detour_moved {}
+proc setup_detour_moves {margin min_detour} {
+  global block detour_moved
+  set dbu [$block getDbUnitsPerMicron]
+  set seen {}
+  foreach path_end [find_timing_paths -path_delay max -scenes ss -group_path_count 1000 \
+      -endpoint_path_count 1 -slack_max [expr {$margin * 1e-12}]] {
+    foreach pin [[$path_end path] pins] {
+      if {[get_property $pin direction] ne "output"} continue
+      set inst [sta::sta_to_db_inst [$pin instance]]
+      set db_net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+      if {$inst eq "NULL" || [dict exists $seen [$db_net getName]]} continue
+      dict set seen [$db_net getName] 1
+      if {[$db_net getSigType] eq "CLOCK" || [llength [$db_net getBTerms]]} continue
+      set far [route_detour $db_net]
+      if {$far < $min_detour * $dbu} continue
+      set loads [lsearch -all -inline -not -exact [$db_net getITerms] [sta::sta_to_db_pin $pin]]
+      set cell [get_property [get_cells -of_objects $pin] ref_name]
+      set line [format "setup detour: net %s, %.1f um beyond its pins, driver %s (%s), %d loads" \
+        [$db_net getName] [expr {$far / double($dbu)}] [$inst getName] $cell [llength $loads]]
+      if {![llength $loads] || ![get_property [lindex [get_lib_cells */$cell] 0] is_buffer] ||
+          [$inst getPlacementStatus] ne "PLACED" || [dict exists $detour_moved [$inst getName]]} {
+        puts "$line, left"
+        continue
+      }
+      lassign [detour_target $loads $inst] x y
+      $inst setLocation $x $y
+      dict set detour_moved [$inst getName] 1
+      puts [format "%s, moved to (%.1f, %.1f)" $line [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    }
+  }
+  return [dict size $detour_moved]
+}
+# The nets on both sides of a moved buffer keep the parasitics of their old routes until they are
+# routed again, so the repairs of the round leave them as they are
+proc moved_buffer_nets {} {
+  global block detour_moved
+  set nets {}
+  foreach name [dict keys $detour_moved] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  return [dict values $nets]
+}
+if {$eco_setup_detours} {
+  puts $summary "eco: buffers on setup detours moved [setup_detour_moves $eco_setup_margin $eco_detour_min]"
+  foreach net [moved_buffer_nets] {
+    $net setDoNotTouch 1
+  }
+}
+
 # REPEATERS ON DETOURS
 # repair_design buffers along the Steiner tree of a net's pins. A net that the router sent round
 # congestion keeps the slew of its routed length: in run detector_lane_eco_8 a BUFx6f drove
@@ -253,7 +362,7 @@ proc net_pins {pins} {
 }
 # Nets still over the limit whose pins the design repair left as they were
 proc detour_repeaters {nets_before min_detour} {
-  global block
+  global block detour_moved
   set dbu [$block getDbUnitsPerMicron]
   set inserted 0
   dict for {name pins} [net_pins [slew_violator_pins]] {
@@ -262,6 +371,13 @@ proc detour_repeaters {nets_before min_detour} {
     set db_net [sta::sta_to_db_net $net]
     set driver [get_pins -of_objects $net -filter "direction==output"]
     if {[llength $driver] != 1 || [llength [$db_net getBTerms]]} continue
+    set on_moved 0
+    foreach iterm [$db_net getITerms] {
+      if {[dict exists $detour_moved [[$iterm getInst] getName]]} {
+        set on_moved 1
+      }
+    }
+    if {$on_moved} continue
     set guides [$db_net getGuides]
     if {![llength $guides]} continue
     set box [$db_net getTermBBox]
@@ -371,10 +487,14 @@ foreach corner $stage_corners {
 if {$hold_failing} {
   repair_timing -hold -hold_margin $hold_margin
 }
+foreach net [moved_buffer_nets] {
+  $net setDoNotTouch 0
+}
 
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $placed $name] && [same_outline [lindex [dict get $placed $name] 0] [[$inst getMaster] getName]]} {
+  if {[dict exists $placed $name] && [same_outline [lindex [dict get $placed $name] 0] [[$inst getMaster] getName]] &&
+      ![dict exists $detour_moved $name]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
     }

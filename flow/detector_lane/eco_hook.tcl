@@ -43,6 +43,9 @@ if {$round == 2} {
 # left +0.2 ps at FF, which the round passed on. A clock leaf whose registers read over 55 ps of
 # slew at TT, 5 ps under sign-off's limit, is cut in two (clock_split.tcl): in run
 # signoff_clean_build_5 a few long leaves of the gated trees brought 22 pins up to 124.2 ps.
+# Before the swaps, a buffer that drives a net on a failing path whose route strays round the
+# SRAMs moves to its loads (eco_setup_detours). In run signoff_clean_build_8 nine such nets, seven
+# of them driven by repair buffers, were on the paths that failed by up to 328.2 ps.
 if {$round == 3} {
   set eco_hold_only 1
   set eco_setup_flavour 1
@@ -53,4 +56,5 @@ if {$round == 3} {
   set eco_detour_repeaters 1
   set eco_clock_ndr_off 1
   set eco_clock_leaf_slew 55.0
+  set eco_setup_detours 1
 }
