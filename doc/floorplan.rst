@@ -278,9 +278,9 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
 - The ECO stage extracts the filled database with sign-off and repairs
   setup with a 10 ps margin at SS, by sizing and pin swaps alone, and hold,
   slew and load where they fail, on the routed wires. It writes the database
-  unchanged when nothing fails. Up to three rounds run, each on sign-off's
-  extraction of the routes that the round before left (``6_2_eco``,
-  ``6_3_eco``, ``6_4_eco``); the QR engine takes two and the lane three.
+  unchanged when nothing fails. Up to four rounds run, each on sign-off's
+  extraction of the routes that the round before left (``6_2_eco`` to
+  ``6_5_eco``); the QR engine takes two and the lane four.
 - The lane's second round routes every signal net again from the
   incremental global route's guides, with the clock nets' wires kept, and
   puts a repeater on each net that the router sent round the SRAMs and that
@@ -293,8 +293,17 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
   later pass took 15 to 50 minutes. In run ``signoff_clean_build_8`` it
   reached 0 markers in its seventh pass, so neither the bound nor the
   retries have yet been seen at work in this round.
-- The lane's third round repairs setup by swapping the cells of each
-  failing path to SLVT, which keeps their
+- The lane's third round first moves the buffers that drive nets on its
+  failing setup paths whose routes stray 20 um or more from their pins
+  (round the SRAMs, where the channel mouths are full): a buffer with one
+  load goes beside it, outside the macro where the load is an SRAM pin, and
+  a buffer with more loads goes to their mean. Their nets and the nets into
+  them are routed again. Routed again in place, such nets kept their
+  detours (run ``eco_detour_probe_1``); once their buffers had moved they
+  came back short (run ``eco_detour_probe_2``). The round's slew and hold
+  repairs leave those nets alone, since the timer still holds their old
+  routes' parasitics. The round then repairs setup
+  by swapping the cells of each failing path to SLVT, which keeps their
   outlines, pins and wires, slew and load where they still fail (with the
   same repeaters on detours), and hold where it is under 3 ps, up to 3 ps.
   It routes the few nets it touches with every other wire in place. The
@@ -320,10 +329,15 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
 - The round's own hold repair runs after the split and sees the split
   leaves' new nets without wires, and the old nets with sign-off's
   parasitics less the moved pins, so the moved registers' arrivals are
-  judged there on an estimate. The extraction of the final stage and
-  sign-off judge them on the routed wires.
+  judged there on an estimate. The extraction of the next round judges them
+  on the routed wires.
+- The lane's fourth round repeats the third on sign-off's extraction of the
+  third's routes, but splits only clock leaves over sign-off's limit of
+  60 ps at TT. In run ``signoff_clean_build_8`` the final stage read setup
+  -14.5 ps at SS on nine endpoints of column 0, hold -1.8 ps at FF and seven
+  pins over the slew limit after the third round.
 - In every round that keeps the clock wires (the QR engine's, and the
-  lane's second and third) the router holds the clock nets to the LEF's
+  lane's second to fourth) the router holds the clock nets to the LEF's
   spacing, as sign-off does, not to the double spacing that the tree stage
   gives their root nets. Kept on, that rule left 353 markers
   beside the root nets that the router could not clear, and that sign-off's

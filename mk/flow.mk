@@ -62,10 +62,11 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # BACK END: clock tree, route, fill, ECO, final database and GDS
 # Every stage reads the previous stage's database and writes its own.
 
-# ECO rounds of each level, up to three. The second round repairs on sign-off's extraction of the
-# first round's routes, and the third repairs hold alone on the second's (eco_hook.tcl).
-# Only the third round reads clock_split.tcl, where a level's hook sets eco_clock_leaf_slew.
-detector_lane_ECO_ROUNDS := 3
+# ECO rounds of each level, up to four. The second round repairs on sign-off's extraction of the
+# first round's routes, and the third and fourth repair hold alone on the round's before
+# (eco_hook.tcl). Only the third and fourth rounds read clock_split.tcl, where a level's hook sets
+# eco_clock_leaf_slew.
+detector_lane_ECO_ROUNDS := 4
 qr_engine_ECO_ROUNDS := 2
 BACK_END_COMMON := flow/common/platform.tcl flow/common/open_corners.tcl flow/common/back_end.tcl flow/common/read_sdc.tcl flow/common/clock_report.tcl
 
@@ -92,7 +93,9 @@ $(1)-final: $(1)-route
 	@cat build/$(1)/reports/6_3_eco_summary.txt
 	$$(call flow_stage,build/$(1)/6_4_eco.odb,build/$(1)/6_3_eco.odb $(BACK_END_COMMON) flow/common/eco.tcl flow/common/fill_cells.tcl flow/common/clock_split.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/eco_hook.tcl) constraints/$(1).sdc,$(if $(filter 1 2,$($(1)_ECO_ROUNDS)),cp build/$(1)/6_3_eco.odb build/$(1)/6_4_eco.odb && echo "eco: $($(1)_ECO_ROUNDS) rounds for this level" > build/$(1)/reports/6_4_eco_summary.txt,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_ROUND=3 ECO_STEP=extract $(OPENROAD) -no_init -exit flow/common/eco.tcl && FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_ROUND=3 ECO_STEP=repair $(OPENROAD) -no_init -exit flow/common/eco.tcl),build/$(1)/6_4_eco.log)
 	@cat build/$(1)/reports/6_4_eco_summary.txt
-	$$(call flow_stage,build/$(1)/6_final.odb,build/$(1)/6_4_eco.odb $(BACK_END_COMMON) flow/common/final.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/final.tcl,build/$(1)/6_final.log)
+	$$(call flow_stage,build/$(1)/6_5_eco.odb,build/$(1)/6_4_eco.odb $(BACK_END_COMMON) flow/common/eco.tcl flow/common/fill_cells.tcl flow/common/clock_split.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/eco_hook.tcl) constraints/$(1).sdc,$(if $(filter 1 2 3,$($(1)_ECO_ROUNDS)),cp build/$(1)/6_4_eco.odb build/$(1)/6_5_eco.odb && echo "eco: $($(1)_ECO_ROUNDS) rounds for this level" > build/$(1)/reports/6_5_eco_summary.txt,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_ROUND=4 ECO_STEP=extract $(OPENROAD) -no_init -exit flow/common/eco.tcl && FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_ROUND=4 ECO_STEP=repair $(OPENROAD) -no_init -exit flow/common/eco.tcl),build/$(1)/6_5_eco.log)
+	@cat build/$(1)/reports/6_5_eco_summary.txt
+	$$(call flow_stage,build/$(1)/6_final.odb,build/$(1)/6_5_eco.odb $(BACK_END_COMMON) flow/common/final.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/final.tcl,build/$(1)/6_final.log)
 	@cat build/$(1)/reports/6_final_summary.txt
 
 $(1)-gds: $(1)-final

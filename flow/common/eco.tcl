@@ -5,11 +5,11 @@ source flow/$level/settings.tcl
 # The first round repairs the filled database. The second repairs what still fails on the routes
 # that the first round left, which are the routes that are signed off, and reroutes only the nets
 # that it touched. The first round's clean route lays every signal net again, so its repair of
-# slew and hold rested on routes that were then replaced (run detector_lane_eco_6). A third round
-# can repair hold alone on the second round's routes (eco_hold_only).
+# slew and hold rested on routes that were then replaced (run detector_lane_eco_6). A third round,
+# and a fourth on the third's routes, can repair hold alone (eco_hold_only).
 set round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
-set stage_input $::env(FLOW_OUT)/[lindex {6_1_fill 6_2_eco 6_3_eco} [expr {$round - 1}]].odb
-set stage_name [lindex {6_2_eco 6_3_eco 6_4_eco} [expr {$round - 1}]]
+set stage_input $::env(FLOW_OUT)/[lindex {6_1_fill 6_2_eco 6_3_eco 6_4_eco} [expr {$round - 1}]].odb
+set stage_name [lindex {6_2_eco 6_3_eco 6_4_eco 6_5_eco} [expr {$round - 1}]]
 
 # SIGN-OFF PARASITICS
 # The stage runs in two sessions. The first has signoff extract the filled database, so that the

@@ -31,7 +31,7 @@ if {$round == 2} {
   set eco_clock_ndr_off 1
 }
 
-# THIRD ROUND
+# THIRD AND FOURTH ROUNDS
 # On sign-off's extraction of the second round's routes: setup by swapping the cells of failing
 # paths to SLVT, which needs no new route, then hold alone where it fails. The parasitics are
 # those of the final routes, so the hold margin is small, and the few nets touched are routed
@@ -46,7 +46,7 @@ if {$round == 2} {
 # Before the swaps, a buffer that drives a net on a failing path whose route strays round the
 # SRAMs moves to its loads (eco_setup_detours). In run signoff_clean_build_8 nine such nets, seven
 # of them driven by repair buffers, were on the paths that failed by up to 328.2 ps.
-if {$round == 3} {
+if {$round >= 3} {
   set eco_hold_only 1
   set eco_setup_flavour 1
   set hold_margin 3.0
@@ -57,4 +57,15 @@ if {$round == 3} {
   set eco_clock_ndr_off 1
   set eco_clock_leaf_slew 55.0
   set eco_setup_detours 1
+}
+
+# FOURTH ROUND
+# As the third, on sign-off's extraction of the third round's routes. The third round's changes
+# are timed on parasitics that its new routes replace, so they can leave new misses: in run
+# signoff_clean_build_8 the final stage read setup -14.5 ps at SS on nine endpoints of column 0,
+# hold -1.8 ps at FF and seven pins over the slew limit after it. A clock leaf is split here only
+# over sign-off's own limit of 60 ps at TT, since a split moves the arrivals of its registers and
+# no round follows to repair what that breaks.
+if {$round == 4} {
+  set eco_clock_leaf_slew 60.0
 }
