@@ -98,18 +98,90 @@ and -86.8 ps. The third round repairs setup by SLVT swaps alone, which
 cannot recover that, so this build's lane will fail its sign-off on setup.
 The round split eight clock leaves of 59.2 to 97.0 ps at TT.
 
-Not done when this record was written
--------------------------------------
-
-- At 01:50, 5 h 33 min after the start, the lane was in its third ECO
-  round. Its final stage, views and sign-off, the top, the top's sign-off
-  and the own scripts had not run.
-
 The two address nets, read on the second round's database: the SRAM spans
 y = 2.16 to 86.16 um at x = 28.94 to 45.66 um, and its pins ``addr_in[6]``
 and ``addr_in[7]`` lie on its right edge at y = 82.27 and 82.56 um, about
 29 um below the buffers. The global route guides of each net span
 y = 1.71 to 111.7 um and x = 27.9 to 46.7 um (21 and 32 guides): the route
 goes down the whole height of the SRAM and round it to reach a pin 29 um
-away. The reason the guides leave the short way, such as the use of the
-channel beside the SRAM's right edge at its pins, has not been read.
+away. The SRAMs' pin channels hold no rows, and every pin of a bank leaves its
+channel through the channel's mouth into the band between the banks; the
+route stage's global route needed 19 extra iterations to clear the overflow
+of those mouths (run ``detector_lane_groute_cts_7``).
+
+Third round on the moves
+------------------------
+
+The session of the build ended during the third round, which died with it;
+the machine and the build folder were kept. The clone was brought up to
+commit ee363fc, where a round can move the buffers of detoured nets on its
+failing setup paths to their loads (the lane's third round does). Probes on
+the second round's database had shown that such a net, routed again with
+its pins in place, keeps its detour (run ``eco_detour_probe_1``), and that
+it comes back short once its buffer moves (run ``eco_detour_probe_2``).
+
+That commit changes ``flow/common/eco.tcl`` and the lane's hook, which key
+every ECO round of both partitions, so make would have run the first and
+second rounds of both again (about 3 h on this machine) although the change
+adds nothing that they run: the moves are off in them, and the one changed
+condition tests a list that only the moves fill. The stamps of those rounds
+were therefore written again by hand: for each stage, the stamp on disk was
+first checked to equal the sum of the stage's inputs with the files of the
+commit that the round ran on, and only then replaced by the sum with the new
+files. The same was done for commit f59ef81 below. ``make`` then ran the
+lane's third round (its extraction included) and everything after it.
+
+The third round, 2,447 s::
+
+   eco: before setup_ss_ps -328.2, hold_ff_ps -10.3, max_slew_violations 53
+   eco: clock leaves split 8
+   eco: buffers on setup detours moved 7
+   eco: detour repeaters 9
+   eco: cells swapped to SLVT on setup paths 81
+   eco: cells added 52, resized 7, nets rerouted 349
+   eco: drc_markers 0, antenna_violations 0, unrouted_nets 0
+
+It moved the two slew buffers beside column 1 bank 0's address pins, four
+wire buffers to the mean of their loads and one earlier detour repeater
+beside its load; the two AO21 drivers of the address nets were left and
+their nets routed again through the moved buffers. Its detailed route went
+from 2,377 violations to 0 in five passes. A probe of the same round with
+the same inputs, run beside it on a scratch folder, was killed by the
+kernel for memory when both routes held about 25 GB.
+
+The final stage's extraction of that route read setup -14.5 ps at SS
+(TNS -45.0 ps) on nine endpoints of column 0's sum and high registers, hold
+-1.8 ps at FF and seven pins over the slew limit (worst 408.8 ps at the
+input of a third-round detour repeater); the SRAM address paths were no
+longer among the 20 worst, which all read -14.5 to +9.1 ps. On the worst
+path the launch register's clock arrives at 394.3 ps and the capture
+register's at 290.0 ps. Sign-off's extraction in the next round read the
+same -14.5 ps and -1.8 ps.
+
+Fourth round
+------------
+
+Commit f59ef81 adds a fourth ECO round for the lane, the third's repairs on
+sign-off's extraction of the third's routes, splitting only clock leaves
+over sign-off's 60 ps. Its stamps and those of the first three rounds were
+carried over as above, and ``make`` ran the fourth round, 2,022 s::
+
+   eco: before setup_ss_ps -14.5, hold_ff_ps -1.8, max_slew_violations 7
+   eco: clock leaves over 60.0 ps at TT 0
+   eco: buffers on setup detours moved 0
+   eco: detour repeaters 0
+   eco: cells swapped to SLVT on setup paths 104
+   eco: cells added 12, resized 0, nets rerouted 70
+   eco: drc_markers 0, antenna_violations 0, unrouted_nets 0
+
+Its route went from 1,008 violations to 0 in six passes. The final stage
+read setup +1.5 ps at SS (TNS 0), hold +4.5 ps at SS and +3.2 ps at FF, and
+no slew, load or fanout violation; 55,964 cells, 3,646 hold buffers
+(3.00% of cell area), SLVT 1.3%, utilization 56.8%. The QR engine's final
+stage ran again on its unchanged database under its new input name and
+gave the same figures (setup +7.0 ps, hold +6.6 ps at FF).
+
+The views of both partitions were then written. With ``-j2`` the two
+partitions' sign-off runs took both job slots and the top's flow waited
+behind them, so that make was stopped after the views and the build went on
+with ``make -j3 signoff TOP_THREADS=8``.
