@@ -4,14 +4,14 @@ detector_lane,cell_area_um2,8782.54
 detector_lane,core_area_um2,35540.7
 detector_lane,die_area_um2,37190.4
 detector_lane,excepted_endpoints,0
-detector_lane,exceptions,4
+detector_lane,exceptions,2
 detector_lane,hold_slack_ns,0.007001
 detector_lane,period_ns,0.941
 detector_lane,power_mw,62.0229
 detector_lane,setup_slack_ns,0.00917
 detector_lane,synth_cells,47625
-detector_lane,timed_endpoints,44066
-detector_lane,wire_length_um,458834
+detector_lane,timed_endpoints,54524
+detector_lane,wire_length_um,474877
 pregel_demod,bench_cycles_per_tone,4
 pregel_demod,cell_area_um2,4239.35
 pregel_demod,core_area_um2,239202
