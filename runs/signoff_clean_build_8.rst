@@ -185,3 +185,33 @@ The views of both partitions were then written. With ``-j2`` the two
 partitions' sign-off runs took both job slots and the top's flow waited
 behind them, so that make was stopped after the views and the build went on
 with ``make -j3 signoff TOP_THREADS=8``.
+
+Lane sign-off
+-------------
+
+Make's sign-off run of the lane on that database failed on the record alone
+(27 passed): three recorded figures of run ``detector_lane_eco_10``, the
+layout before the mends, lay more than 2% away. The timed endpoints rose
+from 44,066 to 54,524, since the shift mode now times the registers behind
+the clock gates; the exceptions fell from 4 to 2; the wire length rose from
+458,834 to 474,877 um. ``signoff run signoff/detector_lane.toml --record
+--only routing,constrained,exceptions`` renewed those four figures in
+``runs/signoff.csv`` (the other recorded figures lay within 2% and were
+left). ``make signoff-detector_lane`` then passed::
+
+   PASS  record       15 of 15 items passed, 0 s
+   SIGNOFF PASS detector_lane: 28 passed; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults
+
+Figures of that run: setup +1.51 ps at SS and hold +3.16 ps at FF (+4.51 ps
+at SS) in func; setup +2,868.4 ps and hold +3.16 ps in shift; clock slew
+59.55 ps at TT against 60; IR drop 0.34%; 0 DRC violations; power
+62.35 mW; 55,964 placed cells, 45,935 logic cells; 54,524 timed endpoints,
+2 exceptions; gate-level runs 24 of 24; mutants 90% (85% in control).
+Excerpt: ``runs/signoff_clean_build_8_lane.txt``. The QR engine's make run
+passed as well, 27 passed, with the recorded figures.
+
+The top's flow ran on the lane's and QR engine's views from these
+databases: placement 233 s, tree 1,368 s, global route 592 s, detailed
+route to 0 violations. Its ECO stage was running when this record was
+last written, and its sign-off and the own scripts had not run.
