@@ -336,6 +336,18 @@ cell layouts. ``make LEVEL-final`` runs them up to the final database and
   60 ps at TT. In run ``signoff_clean_build_8`` the final stage read setup
   -14.5 ps at SS on nine endpoints of column 0, hold -1.8 ps at FF and seven
   pins over the slew limit after the third round.
+- After the last round, a slew stage (``6_6_slew``) extracts that round's
+  routes with sign-off again and gives each net still over the slew or load
+  limit at any corner one repeater halfway between its driver and its
+  farthest load, where a row lies, and routes the repeater's nets again. In
+  run ``signoff_clean_build_9`` two nets of the lane stayed over the limit
+  after its fourth round, and the lane failed sign-off's electrical check on
+  them: a BUFx12 drove two AND3 inputs 74 um away through route guides that
+  climb to the die's top edge (487.8 ps at SS against 320), and an AO21x2
+  drove an SRAM address pin 13 um away through about 210 um of guides
+  (332.6 ps). The round's detour repeaters had passed them by, since no
+  guide of either detour lies on a row outside the SRAMs. The stage leaves
+  a database unchanged where nothing fails (the QR engine's in that run).
 - In every round that keeps the clock wires (the QR engine's, and the
   lane's second to fourth) the router holds the clock nets to the LEF's
   spacing, as sign-off does, not to the double spacing that the tree stage

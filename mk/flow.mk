@@ -66,6 +66,8 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # first round's routes, and the third and fourth repair hold alone on the round's before
 # (eco_hook.tcl). Only the third and fourth rounds read clock_split.tcl, where a level's hook sets
 # eco_clock_leaf_slew.
+# After them, the last slew repair (slew_eco.tcl) gives each net still over the slew or load limit
+# on sign-off's extraction a repeater halfway along its route.
 detector_lane_ECO_ROUNDS := 4
 qr_engine_ECO_ROUNDS := 2
 BACK_END_COMMON := flow/common/platform.tcl flow/common/open_corners.tcl flow/common/back_end.tcl flow/common/read_sdc.tcl flow/common/clock_report.tcl
@@ -95,7 +97,9 @@ $(1)-final: $(1)-route
 	@cat build/$(1)/reports/6_4_eco_summary.txt
 	$$(call flow_stage,build/$(1)/6_5_eco.odb,build/$(1)/6_4_eco.odb $(BACK_END_COMMON) flow/common/eco.tcl flow/common/fill_cells.tcl flow/common/clock_split.tcl flow/$(1)/settings.tcl $(wildcard flow/$(1)/eco_hook.tcl) constraints/$(1).sdc,$(if $(filter 1 2 3,$($(1)_ECO_ROUNDS)),cp build/$(1)/6_4_eco.odb build/$(1)/6_5_eco.odb && echo "eco: $($(1)_ECO_ROUNDS) rounds for this level" > build/$(1)/reports/6_5_eco_summary.txt,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_ROUND=4 ECO_STEP=extract $(OPENROAD) -no_init -exit flow/common/eco.tcl && FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_ROUND=4 ECO_STEP=repair $(OPENROAD) -no_init -exit flow/common/eco.tcl),build/$(1)/6_5_eco.log)
 	@cat build/$(1)/reports/6_5_eco_summary.txt
-	$$(call flow_stage,build/$(1)/6_final.odb,build/$(1)/6_5_eco.odb $(BACK_END_COMMON) flow/common/final.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/final.tcl,build/$(1)/6_final.log)
+	$$(call flow_stage,build/$(1)/6_6_slew.odb,build/$(1)/6_5_eco.odb $(BACK_END_COMMON) flow/common/slew_eco.tcl flow/common/fill_cells.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=extract $(OPENROAD) -no_init -exit flow/common/slew_eco.tcl && FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) ECO_STEP=repair $(OPENROAD) -no_init -exit flow/common/slew_eco.tcl,build/$(1)/6_6_slew.log)
+	@cat build/$(1)/reports/6_6_slew_summary.txt
+	$$(call flow_stage,build/$(1)/6_final.odb,build/$(1)/6_6_slew.odb $(BACK_END_COMMON) flow/common/final.tcl flow/$(1)/settings.tcl constraints/$(1).sdc,FLOW_LEVEL=$(1) FLOW_OUT=build/$(1) $(OPENROAD) -no_init -exit flow/common/final.tcl,build/$(1)/6_final.log)
 	@cat build/$(1)/reports/6_final_summary.txt
 
 $(1)-gds: $(1)-final

@@ -1,5 +1,5 @@
 source flow/common/back_end.tcl
-set stage_input $::env(FLOW_OUT)/6_5_eco.odb
+set stage_input $::env(FLOW_OUT)/6_6_slew.odb
 set stage_corners $repair_corners
 source flow/common/open_corners.tcl
 source flow/common/clock_report.tcl
