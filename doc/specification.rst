@@ -560,9 +560,10 @@ defect shown by a failing test, and the commit that makes it names that
 test: the factor word's coding of ``S`` (commit 607d98a), the dispatcher's
 owner check once a slot is released (e8d5a4d) and the push and status
 handshakes across a core reset (403a7e3). The QR engine of that RTL is
-laid out and signed off in run ``signoff_clean_build_7``, and the lane in run
-``signoff_clean_build_8``; the top is not signed off on it yet (see the
-README's status). An RTL change needs a
+laid out and signed off in runs ``signoff_clean_build_7`` and
+``signoff_clean_build_9``, and the lane in run ``signoff_clean_build_8``
+(run ``signoff_clean_build_9`` failed its electrical check on two nets); the
+top is not signed off on it yet (see the README's status). An RTL change needs a
 reason from a report, a review finding or a failing test. The lane's
 leaf clock gates are the first such candidate, because their branches set
 the lane's sinks apart from the common target (sign-off list row

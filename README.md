@@ -14,8 +14,9 @@ lanes (`u_lane0` to `u_lane3`) and 38 SRAM macros in all.
 Figures that rest on the typical-only SRAM models are estimates. The
 function rows are of the present RTL. The QR engine's layout rows are of the
 present RTL (run `signoff_clean_build_7`, repeated exactly by run
-`signoff_clean_build_8`), and so are the lane's rows that name run
-`signoff_clean_build_8`. The other layout rows, with
+`signoff_clean_build_8` and within 2 ps by run `signoff_clean_build_9`), and
+so are the lane's rows that name run `signoff_clean_build_8`, on the flow
+before the slew stage of commit 7f5bd57. The other layout rows, with
 commits up to 6ea92dc, are of the RTL before the three mends described below
 and of the shift mode before it timed the registers behind the clock gates.
 
@@ -55,8 +56,9 @@ and of the shift mode before it timed the registers behind the clock gates.
 | scan shift | every chain shifts | 24 of 24 chains, 55,166 flops, on the final netlists | `own_checks_final_5` | 6ea92dc |
 | flat timing across the levels | setup at SS, hold at SS and FF | met: setup +1.0 ps at SS, hold +5.5 ps at FF; across the boundaries setup at least +101.6 ps and hold at FF at least +7.5 ps | `own_checks_final_5` | 6ea92dc |
 
-**Of the mended RTL, the QR engine and the lane are signed off; the top
-is not yet.** After the layout
+**Of the mended RTL, the QR engine is signed off; the lane was signed off
+in run `signoff_clean_build_8` but failed one check in run
+`signoff_clean_build_9`, and the top is not yet signed off.** After the layout
 in the table's older rows, three defects were mended in the RTL, each shown
 by a failing test: the factor word's coding of an `S` of -3 to -1 (commit
 607d98a), the dispatcher's owner check once a slot is released (e8d5a4d),
@@ -95,9 +97,27 @@ reports shift too.
     wire length). The stamps of the ECO rounds that had already run were
     carried over to the changed ECO script by hand, each checked first
     against the files that the round ran on; the record says why.
-  - The top was in its ECO stage on those views when this was written;
-    its sign-off has not run, so the top's rows above are still of run
-    `pregel_demod_final_9`.
+  - The top reached its ECO stage on those views; that build then ended
+    with the machine, and the top's sign-off did not run.
+- Run `signoff_clean_build_9` is a `make signoff` from a clean clone of
+  commit 92a7fc3 on a new machine (record `runs/signoff_clean_build_9.rst`),
+  with no file changed and no stamp written by hand while it ran.
+  - The QR engine passes its whole sign-off again (SIGNOFF PASS, 27
+    passed, every recorded figure within 2%): setup +5.8 ps at SS, hold
+    +5.4 ps at FF.
+  - The lane failed its sign-off on the electrical check alone: after its
+    fourth ECO round two nets whose routes stray round the SRAMs and along
+    the die's edge read 487.8 ps and 332.6 ps of slew at SS against 320.
+    Its other figures met (setup +9.0 ps at SS, hold +4.2 ps at FF, clock
+    slew 52.9 ps at TT, every recorded figure within 2%).
+  - Commit 7f5bd57 adds a slew stage after the last ECO round, which gives
+    each net still over the limit on sign-off's extraction a repeater
+    halfway between its driver and its farthest load. On a copy of that
+    lane's database it cleared both nets with a clean route and left
+    timing as it was (run `slew_eco_probe_1`). The build went on at that
+    commit from the partitions' stamped stages; the lane's and the top's
+    sign-off had not run on it when this was written, so the top's rows
+    above are still of run `pregel_demod_final_9`.
 - The lane's third ECO round now splits each clock leaf whose registers read
   over 55 ps of slew at TT (`flow/common/clock_split.tcl`). In run
   `signoff_clean_build_5` the lane failed sign-off on 22 clock pins up to
@@ -123,7 +143,7 @@ release runs are `runs/qr_engine_release_1.txt` (SIGNOFF PASS),
 `runs/pregel_demod_release_2.txt` (SIGNOFF FAIL on the IR check alone, which
 the release bars do not let stand open). No `make signoff` from a clean
 checkout has completed yet (runs `signoff_clean_build_2` to
-`signoff_clean_build_8`).
+`signoff_clean_build_9`).
 
 `signoff/pending` lists each open item with its figure and cause, and
 `runs/history.rst` keeps the earlier status.
