@@ -122,5 +122,18 @@ clean clone of commit 7f5bd57, and ``make -j3 signoff TOP_THREADS=8`` ran
 there. Its stamps held for every stage up to the fourth ECO round, whose
 inputs that commit does not change; it ran the slew stage of both
 partitions, their final stages (whose script now reads the slew stage's
-database), the views, and the top from its first stage. It was running when
-this record was last written.
+database), the views, and the top from its first stage.
+
+The QR engine's slew stage found no pin over a limit and wrote its database
+unchanged (342 s, the extraction included); its final stage wrote the same
+netlist and DEF as before. The lane's slew stage, 1,405 s::
+
+   slew: pins over the slew or load limit before 4
+   slew: repeaters 2
+   slew: nets routed again 4
+   slew: drc_markers 0, antenna_violations 0, unrouted_nets 0
+
+and its final stage read setup +9.0 ps at SS, hold +14.3 ps at SS and
++4.2 ps at FF, and no slew, load or fanout violation, as the probe had.
+The top's flow and the partitions' sign-off runs were running when this
+record was last written.
