@@ -90,3 +90,75 @@ Other notes taken from the README:
   netlist (run ``qr_engine_final_2``).
 - The top's cell count of 17,017 was first read in run
   ``pregel_demod_final_3``.
+
+Status at runs signoff_clean_build_7 and signoff_clean_build_8
+---------------------------------------------------------------
+
+As the README carried it before run ``signoff_clean_build_9``:
+
+- Run ``signoff_clean_build_7`` is a ``make signoff`` of every level from a
+  clean checkout, its ECO rounds on the flow of commit aef2657.
+  - The QR engine passes its whole sign-off (SIGNOFF PASS, figures
+    recorded again for the new shift mode): setup +7.8 ps at SS and hold
+    +6.6 ps at FF in func, setup +2,805.8 ps and hold +6.6 ps in shift,
+    clock slew 30.6 ps at TT against 60, no pin over the slew limit.
+  - The lane was not signed off: the second ECO round's detailed route
+    held 3 markers from its 41st pass to its 60th, with single passes of
+    up to 50 minutes, when that machine was replaced.
+- Run ``signoff_clean_build_8`` is the same build from a clean checkout on a
+  new machine (record ``runs/signoff_clean_build_8.rst``), its ECO rounds on
+  the flow of commits e121917 to f59ef81.
+  - The QR engine's ECO rounds and final stage gave the same figures, and
+    its sign-off compared every figure with the record: SIGNOFF PASS,
+    27 passed (``runs/signoff_clean_build_8_qr.txt``), and the same again in
+    make's own run after its final stage ran a second time.
+  - The lane did not repeat run ``signoff_clean_build_7`` (its first ECO
+    round added 997 cells against 743; cause not found). On the second
+    round's routes the third round read setup -328.2 ps at SS on SRAM
+    address nets routed round an SRAM. The third round now moves the
+    buffers of such detoured nets on failing paths to their loads (commit
+    ee363fc), which cleared those paths, and a fourth round (commit
+    f59ef81) repaired what the third left (setup -14.5 ps, hold -1.8 ps at
+    FF, seven slew pins). The lane then passes its whole sign-off: SIGNOFF
+    PASS, 28 passed, setup +1.5 ps at SS and hold +3.2 ps at FF
+    (``runs/signoff_clean_build_8_lane.txt``), after three recorded figures
+    that moved by more than 2% were renewed (timed endpoints, exceptions,
+    wire length). The stamps of the ECO rounds that had already run were
+    carried over to the changed ECO script by hand, each checked first
+    against the files that the round ran on; the record says why.
+  - The top reached its ECO stage on those views; that build then ended
+    with the machine, and the top's sign-off did not run.
+- Run ``signoff_clean_build_9`` is a ``make signoff`` from a clean clone of
+  commit 92a7fc3 on a new machine (record ``runs/signoff_clean_build_9.rst``),
+  with no file changed and no stamp written by hand while it ran.
+  - The QR engine passes its whole sign-off again (SIGNOFF PASS, 27
+    passed, every recorded figure within 2%): setup +5.8 ps at SS, hold
+    +5.4 ps at FF.
+  - The lane failed its sign-off on the electrical check alone: after its
+    fourth ECO round two nets whose routes stray round the SRAMs and along
+    the die's edge read 487.8 ps and 332.6 ps of slew at SS against 320.
+    Its other figures met (setup +9.0 ps at SS, hold +4.2 ps at FF, clock
+    slew 52.9 ps at TT, every recorded figure within 2%).
+  - Commit 7f5bd57 adds a slew stage after the last ECO round, which gives
+    each net still over the limit on sign-off's extraction a repeater
+    halfway between its driver and its farthest load. On a copy of that
+    lane's database it cleared both nets with a clean route and left
+    timing as it was (run ``slew_eco_probe_1``).
+  - The build went on at that commit in a clean clone, from a copy of the
+    partitions' build folders, whose stamps held up to the fourth ECO
+    round. The lane's slew stage put in two repeaters and routed clean,
+    the QR engine's left its database unchanged, and both partitions pass
+    their whole sign-off (SIGNOFF PASS, 28 and 27 passed,
+    ``runs/signoff_clean_build_9_lane.txt``, ``runs/signoff_clean_build_9_qr.txt``).
+  - The top was being laid out on those views when this was written; its
+    sign-off and the own scripts have not run, so the top's rows above are
+    still of run ``pregel_demod_final_9``.
+- The lane's third ECO round now splits each clock leaf whose registers read
+  over 55 ps of slew at TT (``flow/common/clock_split.tcl``). In run
+  ``signoff_clean_build_5`` the lane failed sign-off on 22 clock pins up to
+  124.2 ps against 60, on long leaves routed on M2 and M3. A trial of the
+  split on the routed QR engine (run ``qr_leaf_split_trial_1``) routed clean
+  and lowered the worst clock slew from 30.6 to 27.9 ps with timing met. The
+  floorplan now keeps each partition's frozen core: the lane's die in run
+  ``signoff_clean_build_7`` is 183.168 x 203.040 um (37,190 um2 against the
+  goal of 37,200), where run ``signoff_clean_build_5`` failed that goal.

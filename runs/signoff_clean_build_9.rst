@@ -135,5 +135,24 @@ netlist and DEF as before. The lane's slew stage, 1,405 s::
 
 and its final stage read setup +9.0 ps at SS, hold +14.3 ps at SS and
 +4.2 ps at FF, and no slew, load or fanout violation, as the probe had.
-The top's flow and the partitions' sign-off runs were running when this
-record was last written.
+Make's sign-off runs of both partitions at this commit passed::
+
+   SIGNOFF PASS qr_engine: 27 passed; not applicable: lock, frozen, macros,
+   antenna, rebuilt, levels, faults
+   SIGNOFF PASS detector_lane: 28 passed; not applicable: lock, frozen,
+   antenna, rebuilt, levels, faults
+
+The lane's figures: setup +9.0 ps at SS and hold +4.2 ps at FF (+14.3 ps
+at SS) in func, setup +2,871.9 ps and hold +4.2 ps in shift; clock slew
+52.9 ps at TT against 60; every electrical item passed; IR drop 0.34%;
+0 DRC violations; power 62.36 mW; 56,238 placed cells, 45,935 logic cells;
+wire length 477,298 um; gate-level runs 24 of 24; mutants 90% (85% in
+control); every recorded figure within 2%. The QR engine's figures are those
+of the run at 92a7fc3 above. Excerpts: ``runs/signoff_clean_build_9_lane.txt``,
+``runs/signoff_clean_build_9_qr.txt``, and of the lane's failing run at
+92a7fc3 ``runs/signoff_clean_build_9_lane_92a7fc3.txt``, each written by
+``scripts/signoff_excerpt.py`` from the run's ``report.json``.
+
+The top's flow ran on these views: placement, the tree (923 s), global
+route (332 s) and detailed route; it was in its detailed route when this
+record was last written, and its sign-off and the own scripts had not run.

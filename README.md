@@ -12,11 +12,9 @@ lanes (`u_lane0` to `u_lane3`) and 38 SRAM macros in all.
 ## Targets and results
 
 Figures that rest on the typical-only SRAM models are estimates. The
-function rows are of the present RTL. The QR engine's layout rows are of the
-present RTL (run `signoff_clean_build_7`, repeated exactly by run
-`signoff_clean_build_8` and within 2 ps by run `signoff_clean_build_9`), and
-so are the lane's rows that name run `signoff_clean_build_8`, on the flow
-before the slew stage of commit 7f5bd57. The other layout rows, with
+function rows are of the present RTL. The rows that name run
+`signoff_clean_build_9` at commit 7f5bd57 are of the present RTL and flow,
+signed off at the QR engine and the lane. The other layout rows, with
 commits up to 6ea92dc, are of the RTL before the three mends described below
 and of the shift mode before it timed the registers behind the clock gates.
 
@@ -26,22 +24,22 @@ and of the shift mode before it timed the registers behind the clock gates.
 | testbench, 12 runs | BENCH PASS each | 12 of 12, with the weak-column and stale-factor cases; handshake sweeps across a core reset 0 of 600 positions failed | `bench_weak_stale_1` | 7313c15 |
 | four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` (`ci_mended_1`) | aae0339 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in the Verification chapter) | `ci_mended_1` | aae0339 |
-| gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist | `signoff_clean_build_7` (QR engine), `signoff_clean_build_8` (lane), `pregel_demod_final_9` | aef2657, f59ef81, 6ea92dc |
+| gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist | `signoff_clean_build_9` (QR engine and lane), `pregel_demod_final_9` (top) | 7f5bd57, 6ea92dc |
 | coverage, lines and branches | 90% each | lane 100 / 100%, QR engine 99.6 / 99.2%, top 99.9 / 99.7% | `ci_mended_1` | aae0339 |
 | survivor count K | 4 to 12, nearest the planned lane size | 4, the only value at 16 cycles a tone (open) | lane size script (specification, Survivor count) | |
-| lane cells | ceiling 46,000 (planned 23,000) | 45,935, buffers and ties aside, with leaf clock gates (open) | `signoff_clean_build_8` | f59ef81 |
-| QR engine cells | ceiling 42,000 (planned 21,000) | 39,422, buffers and ties aside | `signoff_clean_build_7` | aef2657 |
+| lane cells | ceiling 46,000 (planned 23,000) | 45,935, buffers and ties aside, with leaf clock gates (open) | `signoff_clean_build_9` | 7f5bd57 |
+| QR engine cells | ceiling 42,000 (planned 21,000) | 39,422, buffers and ties aside | `signoff_clean_build_9` | 7f5bd57 |
 | top cells | ceiling 20,000 (planned 10,000) | 17,017 with whole bus ports | `pregel_demod_final_6` | b16c015 |
 | placed setup, lane | WNS no worse than -47 ps | -7.8 ps, TNS -68.5 ps | `detector_lane_groute_27` | fa8b20f |
 | lane global route (review R1) | no overflow | 0 | `detector_lane_groute_27` | fa8b20f |
 | placed setup, QR engine | WNS no worse than -47 ps | -16.1 ps | `qr_engine_nomem_place_2` | 49af755 |
 | placed setup, top | WNS no worse than -47 ps | -16.5 ps on the lane's placement abstract and the routed QR engine (estimate) | `pregel_demod_close_place` | 2b93e26 |
-| routed setup and hold, QR engine | met | setup +7.8 ps at SS, hold +6.6 ps at FF, both modes, the shift mode timing the gated registers; SIGNOFF PASS, figures recorded | `signoff_clean_build_7` | aef2657 |
-| routed setup and hold, lane | met | setup +1.5 ps at SS, hold +3.2 ps at FF in func; setup +2,868.4 ps and hold +3.2 ps in shift, the gated registers timed; clock slew 59.6 ps at TT against 60; SIGNOFF PASS, figures recorded | `signoff_clean_build_8` | f59ef81 |
+| routed setup and hold, QR engine | met | setup +5.8 ps at SS, hold +5.4 ps at FF in func; setup +2,802.9 ps and hold +5.4 ps in shift, the gated registers timed; clock slew 40.1 ps at TT; SIGNOFF PASS, every recorded figure within 2% | `signoff_clean_build_9` | 7f5bd57 |
+| routed setup and hold, lane | met | setup +9.0 ps at SS, hold +4.2 ps at FF in func; setup +2,871.9 ps and hold +4.2 ps in shift, the gated registers timed; clock slew 52.9 ps at TT against 60; no pin over the slew limit after the slew stage; SIGNOFF PASS, every recorded figure within 2% | `signoff_clean_build_9` | 7f5bd57 |
 | routed setup and hold, top | met | setup +1.0 ps at SS, hold +5.5 ps at FF, 0 slew pins (worst 268.3 ps), on the partitions' final views | `pregel_demod_final_9` | 6ea92dc |
-| lane route after the tree and ECO | no overflow, no router marker | overflow 0, 0 markers after four ECO rounds | `signoff_clean_build_8` | f59ef81 |
+| lane route after the tree and ECO | no overflow, no router marker | overflow 0, 0 markers after four ECO rounds and the slew stage | `signoff_clean_build_9` | 7f5bd57 |
 | top detailed route | no violations | 0 markers, 0 after the ECO | `pregel_demod_final_9` | 6ea92dc |
-| DRC and LVS | clean | clean at every level, the SRAMs streamed as empty cells | `signoff_clean_build_7` (QR engine), `signoff_clean_build_8` (lane), `pregel_demod_final_9` | aef2657, f59ef81, 6ea92dc |
+| DRC and LVS | clean | clean at every level, the SRAMs streamed as empty cells | `signoff_clean_build_9` (QR engine and lane), `pregel_demod_final_9` (top) | 7f5bd57, 6ea92dc |
 | H-tree tap arrivals | within 20 ps at SS | 14.0 ps at SS, 17.1 at TT, 20.2 at FF, extracted | `taps_final_4` | 6ea92dc |
 | pin to tap | at most 200 ps | 164.4 to 178.3 ps at SS, 129.6 to 146.8 at TT, extracted | `taps_final_4` | 6ea92dc |
 | insertion below a tap | 300 ps at SS, sinks within 25 ps | QR engine 293.0 ps mean (282.7 to 305.0); top 299.8 ps (263.6 to 343.9), 243 of 4,337 sinks outside (open); lanes 271.6 ps (224.1 to 321.6, open) | `taps_final_4` | 6ea92dc |
@@ -50,15 +48,14 @@ and of the shift mode before it timed the registers behind the clock gates.
 | SLVT share | at most 25% of cells | 1.3% | `own_checks_final_5` | 6ea92dc |
 | utilization | lanes 54%, QR engine 58%, judged placed | placed 54.9% and 58.3%; final 56.5% and 60.5% with the trees and hold buffers, reported | `own_checks_final_5` | 6ea92dc |
 | idle power | at most 15% of full load | 1.8%, 5.14 mW against 283.73 mW (estimate) | `own_checks_final_5` | 6ea92dc |
-| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.30% (`signoff_clean_build_7`), lane 0.34% (`signoff_clean_build_8`); top 0.67% on VDD and 0.73% on VSS from the chip's contact points (own script, estimate); the sign-off check reads 2.65% and 4.32% with each partition's current at the middle of its straps (`tool:` row) | `signoff_clean_build_7`, `signoff_clean_build_8`, `own_checks_final_5`, `pregel_demod_final_9` | aef2657, f59ef81, 6ea92dc |
+| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.30%, lane 0.34% (`signoff_clean_build_9`); top 0.67% on VDD and 0.73% on VSS from the chip's contact points (own script, estimate); the sign-off check reads 2.65% and 4.32% with each partition's current at the middle of its straps (`tool:` row) | `signoff_clean_build_9`, `own_checks_final_5`, `pregel_demod_final_9` | 7f5bd57, 6ea92dc |
 | die ratio | near 1.3:1 | 1.32, 562.14 x 426.06 um, on the lane's placement abstract (183.2 x 203.0 um) | `pregel_demod_real_place`, `pregel_demod_close_route` | ae0a68b, e815b36 |
 | channels | at most 12 um | 11.91 um between the top's objects, but 30.9 um beside the QR engine (open, listed as the die ratio); lane pin channels 10.06 um | `own_checks_final_5` | 6ea92dc |
 | scan shift | every chain shifts | 24 of 24 chains, 55,166 flops, on the final netlists | `own_checks_final_5` | 6ea92dc |
 | flat timing across the levels | setup at SS, hold at SS and FF | met: setup +1.0 ps at SS, hold +5.5 ps at FF; across the boundaries setup at least +101.6 ps and hold at FF at least +7.5 ps | `own_checks_final_5` | 6ea92dc |
 
-**Of the mended RTL, the QR engine is signed off; the lane was signed off
-in run `signoff_clean_build_8` but failed one check in run
-`signoff_clean_build_9`, and the top is not yet signed off.** After the layout
+**Of the mended RTL, the QR engine and the lane are signed off at commit
+7f5bd57; the top is not yet.** After the layout
 in the table's older rows, three defects were mended in the RTL, each shown
 by a failing test: the factor word's coding of an `S` of -3 to -1 (commit
 607d98a), the dispatcher's owner check once a slot is released (e8d5a4d),
@@ -67,66 +64,32 @@ mode of every level now times the registers behind the clock gates and the
 `scan_en` tree (run `shift_gated_timing_1`), and the flat timing script
 reports shift too.
 
-- Run `signoff_clean_build_7` is a `make signoff` of every level from a
-  clean checkout, its ECO rounds on the flow of commit aef2657.
-  - The QR engine passes its whole sign-off (SIGNOFF PASS, figures
-    recorded again for the new shift mode): setup +7.8 ps at SS and hold
-    +6.6 ps at FF in func, setup +2,805.8 ps and hold +6.6 ps in shift,
-    clock slew 30.6 ps at TT against 60, no pin over the slew limit.
-  - The lane was not signed off: the second ECO round's detailed route
-    held 3 markers from its 41st pass to its 60th, with single passes of
-    up to 50 minutes, when that machine was replaced.
-- Run `signoff_clean_build_8` is the same build from a clean checkout on a
-  new machine (record `runs/signoff_clean_build_8.rst`), its ECO rounds on
-  the flow of commits e121917 to f59ef81.
-  - The QR engine's ECO rounds and final stage gave the same figures, and
-    its sign-off compared every figure with the record: SIGNOFF PASS,
-    27 passed (`runs/signoff_clean_build_8_qr.txt`), and the same again in
-    make's own run after its final stage ran a second time.
-  - The lane did not repeat run `signoff_clean_build_7` (its first ECO
-    round added 997 cells against 743; cause not found). On the second
-    round's routes the third round read setup -328.2 ps at SS on SRAM
-    address nets routed round an SRAM. The third round now moves the
-    buffers of such detoured nets on failing paths to their loads (commit
-    ee363fc), which cleared those paths, and a fourth round (commit
-    f59ef81) repaired what the third left (setup -14.5 ps, hold -1.8 ps at
-    FF, seven slew pins). The lane then passes its whole sign-off: SIGNOFF
-    PASS, 28 passed, setup +1.5 ps at SS and hold +3.2 ps at FF
-    (`runs/signoff_clean_build_8_lane.txt`), after three recorded figures
-    that moved by more than 2% were renewed (timed endpoints, exceptions,
-    wire length). The stamps of the ECO rounds that had already run were
-    carried over to the changed ECO script by hand, each checked first
-    against the files that the round ran on; the record says why.
-  - The top reached its ECO stage on those views; that build then ended
-    with the machine, and the top's sign-off did not run.
-- Run `signoff_clean_build_9` is a `make signoff` from a clean clone of
-  commit 92a7fc3 on a new machine (record `runs/signoff_clean_build_9.rst`),
-  with no file changed and no stamp written by hand while it ran.
-  - The QR engine passes its whole sign-off again (SIGNOFF PASS, 27
-    passed, every recorded figure within 2%): setup +5.8 ps at SS, hold
-    +5.4 ps at FF.
-  - The lane failed its sign-off on the electrical check alone: after its
-    fourth ECO round two nets whose routes stray round the SRAMs and along
-    the die's edge read 487.8 ps and 332.6 ps of slew at SS against 320.
-    Its other figures met (setup +9.0 ps at SS, hold +4.2 ps at FF, clock
-    slew 52.9 ps at TT, every recorded figure within 2%).
+- Run `signoff_clean_build_9` (record `runs/signoff_clean_build_9.rst`) is
+  a `make signoff` from a clean clone of commit 92a7fc3 on a new machine,
+  continued at commit 7f5bd57; no file of a clone changed and no stamp was
+  written by hand while it ran.
+  - At 92a7fc3 the QR engine passed its whole sign-off, and the lane failed
+    on the electrical check alone: after its fourth ECO round two nets whose
+    routes stray round the SRAMs and along the die's edge read 487.8 ps and
+    332.6 ps of slew at SS against 320.
   - Commit 7f5bd57 adds a slew stage after the last ECO round, which gives
     each net still over the limit on sign-off's extraction a repeater
-    halfway between its driver and its farthest load. On a copy of that
-    lane's database it cleared both nets with a clean route and left
-    timing as it was (run `slew_eco_probe_1`). The build went on at that
-    commit from the partitions' stamped stages; the lane's and the top's
-    sign-off had not run on it when this was written, so the top's rows
-    above are still of run `pregel_demod_final_9`.
-- The lane's third ECO round now splits each clock leaf whose registers read
-  over 55 ps of slew at TT (`flow/common/clock_split.tcl`). In run
-  `signoff_clean_build_5` the lane failed sign-off on 22 clock pins up to
-  124.2 ps against 60, on long leaves routed on M2 and M3. A trial of the
-  split on the routed QR engine (run `qr_leaf_split_trial_1`) routed clean
-  and lowered the worst clock slew from 30.6 to 27.9 ps with timing met. The
-  floorplan now keeps each partition's frozen core: the lane's die in run
-  `signoff_clean_build_7` is 183.168 x 203.040 um (37,190 um2 against the
-  goal of 37,200), where run `signoff_clean_build_5` failed that goal.
+    halfway between its driver and its farthest load (probe
+    `slew_eco_probe_1`). The build went on at that commit in a clean clone
+    from a copy of the partitions' build folders, whose stamps held up to
+    the fourth ECO round. The lane's slew stage put in two repeaters and
+    routed clean, the QR engine's left its database unchanged, and both
+    partitions pass their whole sign-off (SIGNOFF PASS, 28 and 27 passed,
+    `runs/signoff_clean_build_9_lane.txt`, `runs/signoff_clean_build_9_qr.txt`).
+  - The top was being laid out on those views when this was written; its
+    sign-off and the own scripts have not run, so the top's rows above are
+    still of run `pregel_demod_final_9`, before the mends.
+- The clean builds before it (runs `signoff_clean_build_2` to
+  `signoff_clean_build_8`, records in `runs/`) ended before the top's
+  sign-off. In run `signoff_clean_build_8` the lane passed its sign-off on
+  the flow before the slew stage, after the stamps of its ECO rounds had
+  been carried over by hand to a changed ECO script; `runs/history.rst`
+  keeps those builds' status.
 
 Of the layout before the mends, the QR engine (run `qr_engine_final_3`) and
 the lane (run `detector_lane_eco_10`) each passed their whole sign-off. The
@@ -160,7 +123,7 @@ checkout has completed yet (runs `signoff_clean_build_2` to
 | `flow/` | Yosys and OpenROAD stage scripts: `common/` for the partitions, `pregel_demod/` for the top |
 | `mk/` | make fragments by subject |
 | `signoff/` | sign-off configurations, the locked limits and the pending list |
-| `scripts/` | design description generator, floorplan check, layout picture, and the own sign-off scripts (scan shift, flat timing, clock skew and insertion, hold-buffer and SLVT shares, power, utilization and channels, coverage), and the clock arrivals of a partition by clock gate |
+| `scripts/` | design description generator, sign-off excerpt writer, floorplan check, layout picture, and the own sign-off scripts (scan shift, flat timing, clock skew and insertion, hold-buffer and SLVT shares, power, utilization and channels, coverage), and the clock arrivals of a partition by clock gate |
 | `doc/` | specification, interface, floorplan and integration chapters (reStructuredText) |
 | `runs/` | table of runs, a record of each run that decided something, and the status history |
 
@@ -198,4 +161,5 @@ mode times every register that its functional mode times.
 | `make own-checks` | the own sign-off scripts on the final files (`OWN_STAGE=placed` for the placed ones) |
 | `make early` | early sign-off runs of every level |
 
-`design.json` and `designs/*.json` are written by `scripts/design_json.py`.
+`design.json` and `designs/*.json` are written by `scripts/design_json.py`. The excerpts `runs/signoff_clean_build_9_*.txt` are written by
+`scripts/signoff_excerpt.py` from the sign-off runs' `report.json`.
