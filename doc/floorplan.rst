@@ -479,8 +479,9 @@ reference register nearest the mean is picked on arrivals without wires.
 .. figure:: images/detector_lane_routed.png
 
    The routed lane, M3 (red), M4 (green) and M5 (blue), with the SRAM rows in
-   the west and the logic in the east (run ``signoff_clean_build_8``, after the
-   four ECO rounds; drawn from the GDS by ``make detector_lane-image``).
+   the west and the logic in the east (run ``signoff_clean_build_9`` at commit
+   7f5bd57, after the four ECO rounds and the slew stage; drawn from the GDS by
+   ``make detector_lane-image``).
 
 Partition views
 ---------------
