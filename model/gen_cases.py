@@ -257,6 +257,17 @@ def errors_packets(rng):
     packet.vectors[-2].end_of_packet = True
     packet.vectors[9].index = 16
     packets.append(packet)
+
+    # Packets of error tones only, at 10, 11, 20, 21, 30 and 31 soft bits a tone, on each side of the steps of the
+    # beat count, which for an error tone comes from the format alone. Their vectors leave the symbol buffer one
+    # every two cycles; at three and four beats a tone the output falls behind them, so the order queue takes a push
+    # in a cycle in which its head leaves and one tone waits behind it.
+    for fmt in (Format(1, [5], [7]), Format(2, [5, 0], [7, 4]), Format(4, [3, 3, 2, 2], [7, 7, 6, 6]),
+                Format(3, [5, 5, 0], [7, 7, 4]), Format(3, [5, 5, 5], [7, 7, 7]), Format(4, [5, 5, 5, 0], [7, 7, 7, 4])):
+        packet = make_packet(rng, 8, 3, fmt, 30)
+        for position, vector in enumerate(packet.vectors):
+            vector.index = 8 + position
+        packets.append(packet)
     return packets
 
 
