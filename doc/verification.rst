@@ -147,6 +147,23 @@ until their lanes have acknowledged the third packet's own factors
 then checks ``INDEX_ERRORS`` and ``PACKETS`` against their values before the
 case.
 
+The errors case holds eleven packets:
+
+- Two packets with vectors whose indices are ``N`` or more, in a four-beat
+  and a one-beat format.
+- Three packets with a wrong end-of-packet flag: missing on the last vector,
+  set early twice and on the last vector as well, and set early and missing
+  at the end (with one error tone).
+- Six packets of error tones only (``N`` = 8, three symbols, indices 8 to
+  31), at 10, 11, 20, 21, 30 and 31 soft bits a tone, on each side of each
+  step of the beat count ``ceil(T/10)`` (Interface chapter, Soft bits). The
+  merger counts an error tone's zero beats from the format alone, so only
+  these packets show the count at its steps. Their vectors leave the symbol
+  buffer one every two cycles. At three and four beats a tone the output
+  falls behind them, so the order queue takes a push in a cycle in which its
+  head leaves while one tone waits behind it, three times in the run (seen
+  with a probe on a copy of the RTL, run ``bench_beat_steps_1``).
+
 The workload run prints ``FIGURE cycles_per_tone``, the steady-state cycles
 per output tone. It is the time from the last beat of the second symbol's
 sixteenth tone to the last beat of its last tone, divided by the 1,944 tones in
@@ -221,7 +238,7 @@ Results
 -------
 
 All twelve runs pass on the shared-unit lane at the survivor count ``K`` of 4
-(run ``bench_weak_stale_1``). Times are the simulator's wall-clock seconds on
+(run ``bench_beat_steps_1``, commit c8f0bce). Times are the simulator's wall-clock seconds on
 one thread, as ``tests/bench/run.sh`` reports them on a loaded machine, and
 the build takes about a minute more.
 
@@ -237,9 +254,10 @@ run                                seconds result
 ``idle``                           0.0     no output change in 4,000 cycles
 ``backpressure +seed=1``           0.2     430 beats
 ``backtoback``                     0.1     936 beats, third push refused once
-``errors``                         0.3     288 beats, 6 error tones, 3 packets
-                                           with a wrong end-of-packet flag,
-                                           then 820 beats of the 6 stale
+``errors``                         0.4     648 beats of 11 packets, 150 error
+                                           tones, 3 packets with a wrong
+                                           end-of-packet flag, then 820 beats
+                                           of the 6 stale
                                            packets, each third push taken
                                            after 32 refused ones
 ``reset_core``                     0.5     102 reset positions over a push,
@@ -251,7 +269,9 @@ run                                seconds result
 ``+case=extremes``
 ================================== ======= =====================================
 
-The twelve runs take about 3.6 s together. Every check was first seen to fail
+The twelve runs take about 3.6 s together. The other runs' figures are
+those of run ``bench_weak_stale_1`` (commit 7313c15), whose RTL and cases
+they share. Every check was first seen to fail
 on a faulty design: a wrong soft bit, a ready held high in reset or with no
 descriptor, a beat changed under backpressure, an APB transfer without a
 wait state, a push accepted with a tone count of 2,049, an address alias, a
@@ -270,6 +290,22 @@ of the 200 tones of the first sequence and 197 of the second have wrong soft
 bits, and the second sequence ends before the third packet's estimates are
 taken. The run stops at 40 failures, and these counts come from a copy of the
 bench without that limit.
+
+Two one-line faults of the top passed all twelve runs before the six packets
+of error tones only were added to the errors case, and the errors run fails
+on each now, while the other eleven runs pass on both (run
+``bench_beat_steps_1``, on copies of the RTL):
+
+- The descriptor check giving 20 soft bits three beats
+  (``apb_registers.sv``, ``tone_bits >= 20`` for ``> 20``): the 20-bit
+  packet's error tones leave with a third zero beat, from beat 361 on, and
+  the run stops at its 40-failure limit.
+- The order queue loading its head straight from a push at a count of 1
+  instead of 0 (``order_queue.sv``, ``bypass``): where a push meets a
+  leaving head with one tone stored, the stored tone becomes the head and
+  the pushed one is lost. A tone of the 21-bit packet is lost, so beat 479,
+  where the packet should end, lacks the packet-end flag, and the run stops
+  at its watchdog.
 
 Mutants
 -------
