@@ -291,9 +291,8 @@ bits, and the second sequence ends before the third packet's estimates are
 taken. The run stops at 40 failures, and these counts come from a copy of the
 bench without that limit.
 
-Two one-line faults of the top passed all twelve runs before the six packets
-of error tones only were added to the errors case, and the errors run fails
-on each now, while the other eleven runs pass on both (run
+The errors run fails on each of two one-line faults of the top, through its
+packets of error tones only, and the other eleven runs pass on both (run
 ``bench_beat_steps_1``, on copies of the RTL):
 
 - The descriptor check giving 20 soft bits three beats
