@@ -343,6 +343,9 @@ lane with registers held inverted        28 of 30     18 of 20
 the mended RTL with the weak and stale   28 of 30     18 of 20
 cases (commit aae0339, run
 ``ci_mended_1``)
+the same RTL, errors case with its       28 of 30     18 of 20
+packets of error tones only (commit
+8a8d624, run ``ci_beat_steps_1``)
 ======================================== ============ =============
 
 - The push check in the reset section catches the loss of the core-ready
@@ -371,7 +374,7 @@ dispatcher's ``head_ready`` check. The draw on the lane with the 28-cycle
 stream no longer holds the hold of ``a_weight`` either (one mutant of each
 draw was proved equivalent). The draw on the lane with registers held
 inverted keeps those three and adds the load condition of a column's write
-address. The draw on the mended RTL keeps the same four survivors, which
+address. The draws on the mended RTL keep the same four survivors, which
 are below.
 
 =================================== =====================================================

@@ -21,11 +21,11 @@ and of the shift mode before it timed the registers behind the clock gates.
 | target | limit | measured | run | commit |
 |---|---|---|---|---|
 | throughput, cycles per output tone | at most 4.0 | 4.000 | bench `workload` (`bench_weak_stale_1`) | 7313c15 |
-| testbench, 12 runs | BENCH PASS each | 12 of 12, with the weak-column and stale-factor cases and the error tones at the steps of the beat count (`bench_beat_steps_1`); handshake sweeps across a core reset 0 of 600 positions failed (`bench_weak_stale_1`) | `bench_beat_steps_1`, `bench_weak_stale_1` | c8f0bce, 7313c15 |
+| testbench, 12 runs | BENCH PASS each | 12 of 12, with the weak-column and stale-factor cases and the error tones at the steps of the beat count (`bench_beat_steps_1`); handshake sweeps across a core reset 0 of 600 positions failed (`ci_beat_steps_1`) | `bench_beat_steps_1`, `ci_beat_steps_1` | c8f0bce, 8a8d624 |
 | four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` (`ci_mended_1`) | aae0339 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in the Verification chapter) | `ci_mended_1` | aae0339 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in the Verification chapter) | `ci_beat_steps_1` | 8a8d624 |
 | gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist | `signoff_clean_build_9` (QR engine and lane), `pregel_demod_final_9` (top) | 7f5bd57, 6ea92dc |
-| coverage, lines and branches | 90% each | lane 100 / 100%, QR engine 99.6 / 99.2%, top 99.9 / 99.7% | `ci_mended_1` | aae0339 |
+| coverage, lines and branches | 90% each | lane 100 / 100%, QR engine 99.6 / 99.2%, top 99.9 / 99.7% | `ci_beat_steps_1` | 8a8d624 |
 | survivor count K | 4 to 12, nearest the planned lane size | 4, the only value at 16 cycles a tone (open) | lane size script (specification, Survivor count) | |
 | lane cells | ceiling 46,000 (planned 23,000) | 45,935, buffers and ties aside, with leaf clock gates (open) | `signoff_clean_build_9` | 7f5bd57 |
 | QR engine cells | ceiling 42,000 (planned 21,000) | 39,422, buffers and ties aside | `signoff_clean_build_9` | 7f5bd57 |
