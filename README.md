@@ -13,7 +13,7 @@ lanes (`u_lane0` to `u_lane3`) and 38 SRAM macros in all.
 
 Figures that rest on the typical-only SRAM models are estimates. The
 function rows are of the present RTL. The rows that name run
-`signoff_clean_build_9` at commit 7f5bd57 are of the present RTL and flow,
+`signoff_clean_build_10` at commit 8aef135 are of the present RTL and flow,
 signed off at the QR engine and the lane. The other layout rows, with
 commits up to 6ea92dc, are of the RTL before the three mends described below
 and of the shift mode before it timed the registers behind the clock gates.
@@ -24,22 +24,22 @@ and of the shift mode before it timed the registers behind the clock gates.
 | testbench, 12 runs | BENCH PASS each | 12 of 12, with the weak-column and stale-factor cases and the error tones at the steps of the beat count (`bench_beat_steps_1`); handshake sweeps across a core reset 0 of 600 positions failed (`ci_beat_steps_1`) | `bench_beat_steps_1`, `ci_beat_steps_1` | c8f0bce, 8a8d624 |
 | four-state reset simulation | no control output unknown after reset | 8 of 8 groups | `tests/reset4/run.sh` (`ci_mended_1`) | aae0339 |
 | mutants | 26 of 30, 14 of 20 in control | 28 of 30, 18 of 20 (survivors in the Verification chapter) | `ci_beat_steps_1` | 8a8d624 |
-| gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist | `signoff_clean_build_9` (QR engine and lane), `pregel_demod_final_9` (top) | 7f5bd57, 6ea92dc |
+| gate-level runs from random power-up state | pass | 24 of 24 on each level's final netlist | `signoff_clean_build_10` (QR engine and lane), `pregel_demod_final_9` (top) | 8aef135, 6ea92dc |
 | coverage, lines and branches | 90% each | lane 100 / 100%, QR engine 99.6 / 99.2%, top 99.9 / 99.7% | `ci_beat_steps_1` | 8a8d624 |
 | survivor count K | 4 to 12, nearest the planned lane size | 4, the only value at 16 cycles a tone (open) | lane size script (specification, Survivor count) | |
-| lane cells | ceiling 46,000 (planned 23,000) | 45,935, buffers and ties aside, with leaf clock gates (open) | `signoff_clean_build_9` | 7f5bd57 |
-| QR engine cells | ceiling 42,000 (planned 21,000) | 39,422, buffers and ties aside | `signoff_clean_build_9` | 7f5bd57 |
+| lane cells | ceiling 46,000 (planned 23,000) | 45,935, buffers and ties aside, with leaf clock gates (open) | `signoff_clean_build_10` | 8aef135 |
+| QR engine cells | ceiling 42,000 (planned 21,000) | 39,422, buffers and ties aside | `signoff_clean_build_10` | 8aef135 |
 | top cells | ceiling 20,000 (planned 10,000) | 17,017 with whole bus ports | `pregel_demod_final_6` | b16c015 |
 | placed setup, lane | WNS no worse than -47 ps | -7.8 ps, TNS -68.5 ps | `detector_lane_groute_27` | fa8b20f |
 | lane global route (review R1) | no overflow | 0 | `detector_lane_groute_27` | fa8b20f |
 | placed setup, QR engine | WNS no worse than -47 ps | -16.1 ps | `qr_engine_nomem_place_2` | 49af755 |
 | placed setup, top | WNS no worse than -47 ps | -16.5 ps on the lane's placement abstract and the routed QR engine (estimate) | `pregel_demod_close_place` | 2b93e26 |
-| routed setup and hold, QR engine | met | setup +5.8 ps at SS, hold +5.4 ps at FF in func; setup +2,802.9 ps and hold +5.4 ps in shift, the gated registers timed; clock slew 40.1 ps at TT; SIGNOFF PASS, every recorded figure within 2% | `signoff_clean_build_9` | 7f5bd57 |
-| routed setup and hold, lane | met | setup +9.0 ps at SS, hold +4.2 ps at FF in func; setup +2,871.9 ps and hold +4.2 ps in shift, the gated registers timed; clock slew 52.9 ps at TT against 60; no pin over the slew limit after the slew stage; SIGNOFF PASS, every recorded figure within 2% | `signoff_clean_build_9` | 7f5bd57 |
+| routed setup and hold, QR engine | met | setup +5.8 ps at SS, hold +5.4 ps at FF in func; setup +2,802.9 ps and hold +5.4 ps in shift, the gated registers timed; clock slew 40.1 ps at TT; SIGNOFF PASS, every recorded figure within 2% | `signoff_clean_build_10` | 8aef135 |
+| routed setup and hold, lane | met | setup +9.0 ps at SS, hold +4.2 ps at FF in func; setup +2,871.9 ps and hold +4.2 ps in shift, the gated registers timed; clock slew 52.9 ps at TT against 60; no pin over the slew limit after the slew stage; SIGNOFF PASS, every recorded figure within 2% | `signoff_clean_build_10` | 8aef135 |
 | routed setup and hold, top | met | setup +1.0 ps at SS, hold +5.5 ps at FF, 0 slew pins (worst 268.3 ps), on the partitions' final views | `pregel_demod_final_9` | 6ea92dc |
-| lane route after the tree and ECO | no overflow, no router marker | overflow 0, 0 markers after four ECO rounds and the slew stage | `signoff_clean_build_9` | 7f5bd57 |
+| lane route after the tree and ECO | no overflow, no router marker | overflow 0, 0 markers after four ECO rounds and the slew stage | `signoff_clean_build_10` | 8aef135 |
 | top detailed route | no violations | 0 markers, 0 after the ECO | `pregel_demod_final_9` | 6ea92dc |
-| DRC and LVS | clean | clean at every level, the SRAMs streamed as empty cells | `signoff_clean_build_9` (QR engine and lane), `pregel_demod_final_9` (top) | 7f5bd57, 6ea92dc |
+| DRC and LVS | clean | clean at every level, the SRAMs streamed as empty cells | `signoff_clean_build_10` (QR engine and lane), `pregel_demod_final_9` (top) | 8aef135, 6ea92dc |
 | H-tree tap arrivals | within 20 ps at SS | 14.0 ps at SS, 17.1 at TT, 20.2 at FF, extracted | `taps_final_4` | 6ea92dc |
 | pin to tap | at most 200 ps | 164.4 to 178.3 ps at SS, 129.6 to 146.8 at TT, extracted | `taps_final_4` | 6ea92dc |
 | insertion below a tap | 300 ps at SS, sinks within 25 ps | QR engine 293.0 ps mean (282.7 to 305.0); top 299.8 ps (263.6 to 343.9), 243 of 4,337 sinks outside (open); lanes 271.6 ps (224.1 to 321.6, open) | `taps_final_4` | 6ea92dc |
@@ -48,14 +48,14 @@ and of the shift mode before it timed the registers behind the clock gates.
 | SLVT share | at most 25% of cells | 1.3% | `own_checks_final_5` | 6ea92dc |
 | utilization | lanes 54%, QR engine 58%, judged placed | placed 54.9% and 58.3%; final 56.5% and 60.5% with the trees and hold buffers, reported | `own_checks_final_5` | 6ea92dc |
 | idle power | at most 15% of full load | 1.8%, 5.14 mW against 283.73 mW (estimate) | `own_checks_final_5` | 6ea92dc |
-| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.30%, lane 0.34% (`signoff_clean_build_9`); top 0.67% on VDD and 0.73% on VSS from the chip's contact points (own script, estimate); the sign-off check reads 2.65% and 4.32% with each partition's current at the middle of its straps (`tool:` row) | `signoff_clean_build_9`, `own_checks_final_5`, `pregel_demod_final_9` | 7f5bd57, 6ea92dc |
+| static IR drop | 0.8% in a partition, 1.2% at the top | QR engine 0.30%, lane 0.34% (`signoff_clean_build_10`); top 0.67% on VDD and 0.73% on VSS from the chip's contact points (own script, estimate); the sign-off check reads 2.65% and 4.32% with each partition's current at the middle of its straps (`tool:` row) | `signoff_clean_build_10`, `own_checks_final_5`, `pregel_demod_final_9` | 8aef135, 6ea92dc |
 | die ratio | near 1.3:1 | 1.32, 562.14 x 426.06 um, on the lane's placement abstract (183.2 x 203.0 um) | `pregel_demod_real_place`, `pregel_demod_close_route` | ae0a68b, e815b36 |
 | channels | at most 12 um | 11.91 um between the top's objects, but 30.9 um beside the QR engine (open, listed as the die ratio); lane pin channels 10.06 um | `own_checks_final_5` | 6ea92dc |
 | scan shift | every chain shifts | 24 of 24 chains, 55,166 flops, on the final netlists | `own_checks_final_5` | 6ea92dc |
 | flat timing across the levels | setup at SS, hold at SS and FF | met: setup +1.0 ps at SS, hold +5.5 ps at FF; across the boundaries setup at least +101.6 ps and hold at FF at least +7.5 ps | `own_checks_final_5` | 6ea92dc |
 
 **Of the mended RTL, the QR engine and the lane are signed off at commit
-7f5bd57; the top is not yet.** After the layout
+8aef135; the top is not yet.** After the layout
 in the table's older rows, three defects were mended in the RTL, each shown
 by a failing test: the factor word's coding of an `S` of -3 to -1 (commit
 607d98a), the dispatcher's owner check once a slot is released (e8d5a4d),
@@ -64,26 +64,32 @@ mode of every level now times the registers behind the clock gates and the
 `scan_en` tree (run `shift_gated_timing_1`), and the flat timing script
 reports shift too.
 
-- Run `signoff_clean_build_9` (record `runs/signoff_clean_build_9.rst`) is
-  a `make signoff` from a clean clone of commit 92a7fc3 on a new machine,
-  continued at commit 7f5bd57; no file of a clone changed and no stamp was
-  written by hand while it ran.
-  - At 92a7fc3 the QR engine passed its whole sign-off, and the lane failed
-    on the electrical check alone: after its fourth ECO round two nets whose
-    routes stray round the SRAMs and along the die's edge read 487.8 ps and
-    332.6 ps of slew at SS against 320.
-  - Commit 7f5bd57 adds a slew stage after the last ECO round, which gives
-    each net still over the limit on sign-off's extraction a repeater
-    halfway between its driver and its farthest load (probe
-    `slew_eco_probe_1`). The build went on at that commit in a clean clone
-    from a copy of the partitions' build folders, whose stamps held up to
-    the fourth ECO round. The lane's slew stage put in two repeaters and
-    routed clean, the QR engine's left its database unchanged, and both
-    partitions pass their whole sign-off (SIGNOFF PASS, 28 and 27 passed,
-    `runs/signoff_clean_build_9_lane.txt`, `runs/signoff_clean_build_9_qr.txt`).
-  - The top was being laid out on those views when this was written; its
-    sign-off and the own scripts have not run, so the top's rows above are
-    still of run `pregel_demod_final_9`, before the mends.
+- Run `signoff_clean_build_10` (record `runs/signoff_clean_build_10.rst`)
+  is a `make signoff` from a clean clone of commit 8aef135 with an empty
+  build folder; no file of the clone changed and no stamp was written by
+  hand while it ran.
+  - Both partitions repeated run `signoff_clean_build_9` figure for figure
+    and pass their whole sign-off (SIGNOFF PASS, 28 and 27 passed,
+    `runs/signoff_clean_build_10_lane.txt`,
+    `runs/signoff_clean_build_10_qr.txt`).
+  - The top was laid out on their views: detailed route with 0 violations,
+    and an ECO that took setup from -21.3 to +7.6 ps at SS and hold at FF
+    from -4.9 to +3.9 ps, 0 markers. Its sign-off and the own scripts were
+    running when this was written. Until they have passed, the top's rows
+    above stay those of run `pregel_demod_final_9` at commit 6ea92dc, the
+    last top layout whose sign-off finished, and the dispatcher's and the
+    handshakes' mends and the shift timing of the gated registers are in no
+    top layout that has been signed off.
+- Run `signoff_clean_build_9` (record `runs/signoff_clean_build_9.rst`) was
+  a `make signoff` from a clean clone of commit 92a7fc3, continued at commit
+  7f5bd57 in a clean clone from a copy of the partitions' build folders,
+  whose stamps held up to the fourth ECO round. At 92a7fc3 the lane failed
+  on the electrical check alone (two nets routed round the SRAMs at
+  487.8 ps and 332.6 ps of slew at SS against 320); commit 7f5bd57 adds
+  the slew stage, which gives each net still over the limit a repeater
+  halfway to its farthest load (probe `slew_eco_probe_1`), and both
+  partitions then passed. The top was in its detailed route when that
+  build was stopped.
 - The clean builds before it (runs `signoff_clean_build_2` to
   `signoff_clean_build_8`, records in `runs/`) ended before the top's
   sign-off. In run `signoff_clean_build_8` the lane passed its sign-off on
@@ -106,7 +112,7 @@ release runs are `runs/qr_engine_release_1.txt` (SIGNOFF PASS),
 `runs/pregel_demod_release_2.txt` (SIGNOFF FAIL on the IR check alone, which
 the release bars do not let stand open). No `make signoff` from a clean
 checkout has completed yet (runs `signoff_clean_build_2` to
-`signoff_clean_build_9`).
+`signoff_clean_build_9`; run `signoff_clean_build_10` was still running).
 
 `signoff/pending` lists each open item with its figure and cause, and
 `runs/history.rst` keeps the earlier status.
@@ -161,5 +167,5 @@ mode times every register that its functional mode times.
 | `make own-checks` | the own sign-off scripts on the final files (`OWN_STAGE=placed` for the placed ones) |
 | `make early` | early sign-off runs of every level |
 
-`design.json` and `designs/*.json` are written by `scripts/design_json.py`. The excerpts `runs/signoff_clean_build_9_*.txt` are written by
+`design.json` and `designs/*.json` are written by `scripts/design_json.py`. The excerpts `runs/signoff_clean_build_*.txt` are written by
 `scripts/signoff_excerpt.py` from the sign-off runs' `report.json`.
