@@ -68,5 +68,24 @@ The top's flow ran on the two partitions' views of this build.
 Run ``pregel_demod_final_9``, on the layout before the mends, read setup
 +1.0 ps at SS and hold +5.5 ps at FF after its ECO.
 
-The top's sign-off run, the own scripts and the top's hand-off views were
+The sections below were added after the run ended; the next line is what
 running when this record was last written.
+
+Top sign-off and own scripts (added after the run ended)
+--------------------------------------------------------
+
+Make's sign-off of the top (excerpt ``runs/signoff_clean_build_10_top.txt``)::
+
+   OPEN  ir      drop/VDD 2.6616 %, drop/VSS 4.3467 % at u_lane3 (tool: row)
+   FAIL  record  13 of 16 items passed: excepted_endpoints 10129 (recorded
+                 1026), exceptions 15 (22), timed_endpoints 26414 (21801)
+   SIGNOFF FAIL pregel_demod (not signed off): 27 passed; failed: record;
+   open: ir
+
+The record was written on the layout before the mends and was not renewed.
+Own scripts: scan shift, flat timing (func and shift, SS and FF), hold
+buffers, SLVT, power, IR, utilization, channels and coverage pass; the clock
+script fails: skew 133.7 ps at SS, 116.2 at TT, 109.0 at FF against 100;
+344.6 ps below a tap at SS against 330; below-tap window 129.7 ps at SS
+against 50; spread of the trees' means 5.4 ps at SS against 5. Hand-off
+views written and read back; taps spread 14.4 ps at SS; port hold passes.

@@ -74,12 +74,25 @@ reports shift too.
     `runs/signoff_clean_build_10_qr.txt`).
   - The top was laid out on their views: detailed route with 0 violations,
     and an ECO that took setup from -21.3 to +7.6 ps at SS and hold at FF
-    from -4.9 to +3.9 ps, 0 markers. Its sign-off and the own scripts were
-    running when this was written. Until they have passed, the top's rows
-    above stay those of run `pregel_demod_final_9` at commit 6ea92dc, the
-    last top layout whose sign-off finished, and the dispatcher's and the
-    handshakes' mends and the shift timing of the gated registers are in no
-    top layout that has been signed off.
+    from -4.9 to +3.9 ps, 0 markers. Make's sign-off of the top
+    (`runs/signoff_clean_build_10_top.txt`) passed 27 checks, DRC, LVS,
+    slack (setup +7.6 ps at SS, hold +3.9 ps at FF, shift setup
+    +3,781.6 ps), electrical and gate-level runs among them, and ended
+    SIGNOFF FAIL: the IR check stays open on its `tool:` row (2.66% and
+    4.35%), and the record check failed on three figures of the
+    constraints recorded on the layout before the mends (exceptions 15
+    against 22, excepted endpoints 10,129 against 1,026, timed endpoints
+    26,414 against 21,801); the record was not renewed in this run.
+  - Own scripts on this build: scan shift 24 of 24 chains (55,151 flops),
+    flat timing met in func and in shift at SS and FF, hold buffers 2.89%,
+    SLVT 1.3%, idle power 1.8%, own IR, utilization and channels pass; the
+    clock script fails as before, now with skew 133.7 ps at SS (109.0 at
+    FF) against 100 and 344.6 ps below a tap against 330. The hand-off
+    views of every level were written and read back, taps spread 14.4 ps
+    and pin to tap 162.7 to 177.1 ps at SS, port hold passes at SS and FF.
+  - So the design is not signed off: the table's top rows stay those of run
+    `pregel_demod_final_9` at commit 6ea92dc, and the figures of this top
+    are in its record (`runs/signoff_clean_build_10.rst`).
 - Run `signoff_clean_build_9` (record `runs/signoff_clean_build_9.rst`) was
   a `make signoff` from a clean clone of commit 92a7fc3, continued at commit
   7f5bd57 in a clean clone from a copy of the partitions' build folders,
