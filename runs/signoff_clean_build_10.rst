@@ -68,8 +68,8 @@ The top's flow ran on the two partitions' views of this build.
 Run ``pregel_demod_final_9``, on the layout before the mends, read setup
 +1.0 ps at SS and hold +5.5 ps at FF after its ECO.
 
-The sections below were added after the run ended; the next line is what
-running when this record was last written.
+The top's sign-off run, the own scripts and the top's hand-off views were
+still running when the part above was written.
 
 Top sign-off and own scripts (added after the run ended)
 --------------------------------------------------------
