@@ -125,7 +125,8 @@ release runs are `runs/qr_engine_release_1.txt` (SIGNOFF PASS),
 `runs/pregel_demod_release_2.txt` (SIGNOFF FAIL on the IR check alone, which
 the release bars do not let stand open). No `make signoff` from a clean
 checkout has completed yet (runs `signoff_clean_build_2` to
-`signoff_clean_build_9`; run `signoff_clean_build_10` was still running).
+`signoff_clean_build_9`); run `signoff_clean_build_10` completed but ended
+SIGNOFF FAIL at the top on the record check, as above.
 
 `signoff/pending` lists each open item with its figure and cause, and
 `runs/history.rst` keeps the earlier status.
