@@ -124,7 +124,7 @@ release runs are `runs/qr_engine_release_1.txt` (SIGNOFF PASS),
 `runs/detector_lane_release_2.txt` (SIGNOFF PASS) and
 `runs/pregel_demod_release_2.txt` (SIGNOFF FAIL on the IR check alone, which
 the release bars do not let stand open). No `make signoff` from a clean
-checkout has completed yet (runs `signoff_clean_build_2` to
+checkout has passed yet (runs `signoff_clean_build_2` to
 `signoff_clean_build_9`); run `signoff_clean_build_10` completed but ended
 SIGNOFF FAIL at the top on the record check, as above.
 
